@@ -1,0 +1,433 @@
+module deskew_ctrl
+  import nadir_pkg::*;
+#(
+  parameter int NUM_LANES = 4
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [NUM_LANES-1:0]      lane_enable,
+  input  logic [1:0]                ref_lane,
+  input  logic                      search_cmd,
+  input  logic [NUM_LANES-1:0]      lane_down,
+  input  logic [NUM_LANES-1:0][5:0] occupancy,
+  input  logic [NUM_LANES-1:0]      marker_valid,
+  input  logic [NUM_LANES-1:0]      marker_match,
+  input  logic [NUM_LANES-1:0][3:0] marker_tag,
+  input  logic                      comb_valid,
+  input  logic [11:0]               comb_pos,
+  input  logic                      comb_match,
+  input  logic [11:0]               next_pos,
+  input  logic                      window_skip,
+  input  logic                      window_wait,
+  input  logic [4:0]                window_delta,
+  output logic [NUM_LANES-1:0]      rd_en,
+  output logic [NUM_LANES-1:0]      consume_en,
+  output logic [NUM_LANES-1:0]      rewind,
+  output logic [NUM_LANES-1:0]      skip_en,
+  output logic [NUM_LANES-1:0][4:0] skip_count,
+  output logic [NUM_LANES-1:0][2:0] generation,
+  output logic                      common_read,
+  output logic                      restart,
+  output logic [NUM_LANES-1:0]      member,
+  output logic                      released,
+  output logic [NUM_LANES-1:0]      aligned,
+  output logic [1:0]                ref_used,
+  output logic [NUM_LANES-1:0]      drop_event,
+  output logic [NUM_LANES-1:0]      window_event,
+  output logic [NUM_LANES-1:0]      overflow_event,
+  output logic [NUM_LANES-1:0]      underflow_event,
+  output logic                      full_search_event,
+  output logic                      ref_moved_event
+);
+
+  typedef enum logic [1:0] {
+    ABSENT  = 2'd0,
+    SEARCH  = 2'd1,
+    HELD    = 2'd2,
+    ALIGNED = 2'd3
+  } lane_state_t;
+
+  localparam int TIMEOUT_BITS = 15;
+  localparam int SETTLE_SAMPLES = 16;
+  localparam logic signed [5:0] SETTLE_HALF = 6'(SETTLE_SAMPLES / 2);
+
+  lane_state_t [NUM_LANES-1:0]      state;
+  lane_state_t [NUM_LANES-1:0]      state_next;
+  logic [NUM_LANES-1:0][2:0]        generation_next;
+  logic signed [7:0]                read_level [NUM_LANES];
+  logic signed [7:0]                read_level_next [NUM_LANES];
+  logic signed [7:0]                settle_level_next [NUM_LANES];
+  logic [NUM_LANES-1:0][4:0]        settle_count;
+  logic [NUM_LANES-1:0][4:0]        settle_count_next;
+  logic signed [5:0]                settle_vote [NUM_LANES];
+  logic signed [5:0]                settle_vote_next [NUM_LANES];
+  logic [NUM_LANES-1:0][1:0]        miss_count;
+  logic [NUM_LANES-1:0][1:0]        miss_count_next;
+  logic [NUM_LANES-1:0]             marker_lost;
+  logic [NUM_LANES-1:0]             marker_lost_next;
+  logic [1:0]                       comb_miss;
+  logic                             ref_live;
+  logic [TIMEOUT_BITS-1:0]          search_timer;
+
+  logic [NUM_LANES-1:0]             present;
+  logic [NUM_LANES-1:0]             overflow;
+  logic [NUM_LANES-1:0]             ready;
+  logic [NUM_LANES-1:0]             result_current;
+  logic [NUM_LANES-1:0]             drop;
+  logic [NUM_LANES-1:0]             out_of_window;
+  logic [NUM_LANES-1:0]             drop_overflow;
+  logic [NUM_LANES-1:0]             drop_underflow;
+  logic                             ref_ok;
+  logic [1:0]                       ref_choice;
+  logic [1:0]                       ref_following;
+  logic [1:0]                       pace_lane;
+  logic                             any_aligned;
+  logic                             pace_ready;
+  logic [5:0]                       ref_occupancy;
+  logic                             ref_held;
+  logic                             ref_present;
+  logic signed [7:0]                join_base;
+  logic                             release_read;
+  logic                             comb_check;
+  logic                             comb_lost;
+  logic                             ref_timeout;
+  logic                             payload_next;
+
+  // per-lane status
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      present[k] = lane_enable[k] & ~lane_down[k];
+      overflow[k] = occupancy[k] >= 6'(OVERFLOW_LEVEL);
+      ready[k] = $signed({2'b00, occupancy[k]}) >= read_level[k];
+      result_current[k] = marker_valid[k] && (marker_tag[k][3:1] == generation[k]);
+      aligned[k] = state[k] == ALIGNED;
+    end
+  end
+
+  // reference lane
+  always_comb begin
+    ref_ok = 1'b0;
+    ref_choice = ref_used;
+    ref_following = ref_used;
+    for (int k = NUM_LANES - 1; k >= 0; k--) begin
+      if (lane_enable[k]) begin
+        ref_choice = 2'(k);
+      end
+      if (k == int'(ref_lane)) begin
+        ref_ok = present[k];
+      end
+    end
+    if (ref_ok) begin
+      ref_choice = ref_lane;
+    end
+    for (int i = NUM_LANES - 1; i >= 1; i--) begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        if (k == (int'(ref_used) + i) % NUM_LANES && lane_enable[k]) begin
+          ref_following = 2'(k);
+        end
+      end
+    end
+  end
+
+  // pace lane and read condition
+  always_comb begin
+    logic ref_aligned;
+    any_aligned = |aligned;
+    ref_aligned = 1'b0;
+    ref_occupancy = '0;
+    ref_held = 1'b0;
+    ref_present = 1'b0;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (k == int'(ref_used)) begin
+        ref_aligned = aligned[k];
+        ref_occupancy = occupancy[k];
+        ref_held = state[k] == HELD;
+        ref_present = present[k];
+      end
+    end
+    pace_lane = ref_used;
+    if (!ref_aligned) begin
+      for (int k = NUM_LANES - 1; k >= 0; k--) begin
+        if (aligned[k]) begin
+          pace_lane = 2'(k);
+        end
+      end
+    end
+    pace_ready = 1'b0;
+    join_base = '0;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (k == int'(pace_lane)) begin
+        pace_ready = ready[k];
+        join_base = read_level[k] - $signed({2'b00, occupancy[k]});
+      end
+    end
+
+    // the reference lane has no offset at the release
+    if (!released) begin
+      join_base = 8'(READ_POINT) - $signed({2'b00, ref_occupancy});
+    end
+  end
+
+  // full search
+  assign comb_check = released && comb_valid && (comb_pos == 12'(PILOT_LAST));
+  assign comb_lost = comb_check && !comb_match && (comb_miss == 2'd3);
+  assign restart = search_cmd || (released && !any_aligned) || comb_lost;
+
+  // release reads the header start of the reference lane
+  assign release_read = !released && !restart && ref_held && ref_present &&
+                        (ref_occupancy >= 6'(READ_POINT)) && (ref_occupancy < 6'(OVERFLOW_LEVEL));
+  assign common_read = release_read || (released && !restart && any_aligned && pace_ready);
+  assign ref_timeout = !released && !restart && !release_read && (search_timer == '1);
+  assign payload_next = next_pos == 12'(PAYLOAD_POS);
+
+  // lane states and buffer commands
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      logic enter_search;
+      logic join_now;
+      state_next[k] = state[k];
+      generation_next[k] = generation[k];
+      read_level_next[k] = read_level[k];
+      rd_en[k] = 1'b0;
+      consume_en[k] = 1'b0;
+      rewind[k] = 1'b0;
+      skip_en[k] = 1'b0;
+      skip_count[k] = window_delta;
+      member[k] = 1'b0;
+      drop[k] = 1'b0;
+      out_of_window[k] = 1'b0;
+      drop_overflow[k] = 1'b0;
+      drop_underflow[k] = 1'b0;
+      enter_search = 1'b0;
+      join_now = 1'b0;
+
+      case (state[k])
+        ABSENT: begin
+          if (present[k]) begin
+            enter_search = 1'b1;
+          end
+        end
+
+        SEARCH: begin
+          if (!present[k]) begin
+            state_next[k] = ABSENT;
+            generation_next[k] = generation[k] + 3'd1;
+          end else if (result_current[k] && marker_match[k]) begin
+            // the matching word ends the pilot, so the head goes to the word after it
+            state_next[k] = HELD;
+            generation_next[k] = generation[k] + 3'd1;
+            consume_en[k] = 1'b1;
+            rewind[k] = 1'b1;
+          end else begin
+            rd_en[k] = occupancy[k] != '0;
+            consume_en[k] = result_current[k];
+          end
+        end
+
+        HELD: begin
+          if (!present[k]) begin
+            state_next[k] = ABSENT;
+            generation_next[k] = generation[k] + 3'd1;
+          end else if (restart || overflow[k]) begin
+            enter_search = 1'b1;
+          end else if (release_read) begin
+            join_now = 1'b1;
+          end else if (released && (occupancy[k] >= 6'(READ_POINT - 1))) begin
+            // the offset is judged once the held lane stands one word short of the read point
+            if (window_skip && (occupancy[k] > 6'(window_delta))) begin
+              join_now = 1'b1;
+            end else if (!window_wait) begin
+              enter_search = 1'b1;
+              out_of_window[k] = 1'b1;
+            end
+          end
+        end
+
+        ALIGNED: begin
+          if (!present[k]) begin
+            state_next[k] = ABSENT;
+            generation_next[k] = generation[k] + 3'd1;
+            drop[k] = 1'b1;
+          end else if (restart) begin
+            enter_search = 1'b1;
+          end else if (overflow[k]) begin
+            enter_search = 1'b1;
+            drop[k] = 1'b1;
+            drop_overflow[k] = 1'b1;
+          end else if (marker_lost[k] && payload_next) begin
+            // the loss drops the lane at the payload start, a fixed position, and not
+            // when the late detector result happens to arrive
+            enter_search = 1'b1;
+            drop[k] = 1'b1;
+          end else if (common_read && (occupancy[k] == '0)) begin
+            enter_search = 1'b1;
+            drop[k] = 1'b1;
+            drop_underflow[k] = 1'b1;
+          end else begin
+            member[k] = 1'b1;
+            rd_en[k] = common_read;
+            consume_en[k] = 1'b1;
+          end
+        end
+      endcase
+
+      // the rewind re-reads words that were read but never consumed
+      if (enter_search) begin
+        state_next[k] = SEARCH;
+        generation_next[k] = generation[k] + 3'd1;
+        rewind[k] = 1'b1;
+      end
+
+      // a join skips to the common stream and reads with it
+      if (join_now) begin
+        state_next[k] = ALIGNED;
+        member[k] = 1'b1;
+        rd_en[k] = common_read;
+        skip_en[k] = 1'b1;
+        read_level_next[k] = $signed({2'b00, occupancy[k]}) - $signed({3'b000, window_delta}) + join_base;
+      end
+    end
+  end
+
+  // offset settling after a join
+  // the occupancy difference of two lanes takes two adjacent values, and the offset moves
+  // to the one seen in most samples, so a change of pace lane stays within half a word
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      logic signed [7:0] level_sample;
+      logic signed [5:0] vote;
+      level_sample = $signed({2'b00, occupancy[k]}) + join_base;
+      vote = settle_vote[k];
+      if (level_sample > read_level[k]) begin
+        vote = vote + 6'sd1;
+      end
+      if (level_sample < read_level[k]) begin
+        vote = vote - 6'sd1;
+      end
+      settle_count_next[k] = settle_count[k];
+      settle_vote_next[k] = settle_vote[k];
+      settle_level_next[k] = read_level_next[k];
+      if (state[k] == HELD && state_next[k] == ALIGNED) begin
+        settle_count_next[k] = 5'(SETTLE_SAMPLES);
+        settle_vote_next[k] = '0;
+      end else if (!member[k]) begin
+        settle_count_next[k] = '0;
+      end else if (settle_count[k] != '0) begin
+        settle_count_next[k] = settle_count[k] - 5'd1;
+        settle_vote_next[k] = vote;
+        if (settle_count[k] == 5'd1 && vote > SETTLE_HALF) begin
+          settle_level_next[k] = read_level[k] + 8'sd1;
+        end
+        if (settle_count[k] == 5'd1 && vote < -SETTLE_HALF) begin
+          settle_level_next[k] = read_level[k] - 8'sd1;
+        end
+      end
+    end
+  end
+
+  // marker loss, judged on frames where the lane was active at the frame start
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      miss_count_next[k] = miss_count[k];
+      marker_lost_next[k] = marker_lost[k];
+      if (state[k] != ALIGNED || state_next[k] != ALIGNED) begin
+        miss_count_next[k] = '0;
+        marker_lost_next[k] = 1'b0;
+      end else if (result_current[k] && marker_tag[k][0]) begin
+        if (marker_match[k]) begin
+          miss_count_next[k] = '0;
+        end else if (miss_count[k] == 2'd3) begin
+          marker_lost_next[k] = 1'b1;
+        end else begin
+          miss_count_next[k] = miss_count[k] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= {NUM_LANES{ABSENT}};
+      generation <= '0;
+      miss_count <= '0;
+      marker_lost <= '0;
+      settle_count <= '0;
+      for (int k = 0; k < NUM_LANES; k++) begin
+        read_level[k] <= 8'(READ_POINT);
+        settle_vote[k] <= '0;
+      end
+    end else begin
+      state <= state_next;
+      generation <= generation_next;
+      miss_count <= miss_count_next;
+      marker_lost <= marker_lost_next;
+      settle_count <= settle_count_next;
+      for (int k = 0; k < NUM_LANES; k++) begin
+        read_level[k] <= settle_level_next[k];
+        settle_vote[k] <= settle_vote_next[k];
+      end
+    end
+  end
+
+  // release, frame lock and reference lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+      comb_miss <= '0;
+      search_timer <= '0;
+      ref_used <= '0;
+      ref_live <= 1'b1;
+    end else begin
+      if (restart) begin
+        released <= 1'b0;
+      end else if (release_read) begin
+        released <= 1'b1;
+      end
+
+      if (restart) begin
+        comb_miss <= '0;
+      end else if (comb_check) begin
+        comb_miss <= comb_match ? 2'd0 : comb_miss + 2'd1;
+      end
+
+      if (restart || released || ref_timeout) begin
+        search_timer <= '0;
+      end else begin
+        search_timer <= search_timer + 1'b1;
+      end
+
+      // the choice follows the configuration until the release or the first time-out
+      if (restart) begin
+        ref_used <= ref_choice;
+        ref_live <= 1'b1;
+      end else if (ref_timeout) begin
+        ref_used <= ref_following;
+        ref_live <= 1'b0;
+      end else if (release_read) begin
+        ref_live <= 1'b0;
+      end else if (ref_live && !released) begin
+        ref_used <= ref_choice;
+      end
+    end
+  end
+
+  // event pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_event <= '0;
+      window_event <= '0;
+      overflow_event <= '0;
+      underflow_event <= '0;
+      full_search_event <= 1'b0;
+      ref_moved_event <= 1'b0;
+    end else begin
+      drop_event <= drop;
+      window_event <= out_of_window;
+      overflow_event <= drop_overflow;
+      underflow_event <= drop_underflow;
+      full_search_event <= restart;
+      ref_moved_event <= ref_timeout;
+    end
+  end
+
+endmodule

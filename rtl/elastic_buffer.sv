@@ -1,0 +1,176 @@
+module elastic_buffer (
+  input  logic        lane_clk,
+  input  logic        lane_rst_n,
+  input  logic [63:0] lane_data,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        rd_en,
+  input  logic        consume_en,
+  input  logic        rewind,
+  input  logic        skip_en,
+  input  logic [4:0]  skip_count,
+  output logic        rd_valid,
+  output logic [63:0] rd_data,
+  output logic [5:0]  occupancy,
+  output logic        lane_down
+);
+
+  localparam int DEPTH = 32;
+
+  function automatic logic [5:0] gray_to_binary(input logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int i = 4; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [5:0] binary_to_gray(input logic [5:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  logic              lane_up;
+  logic [63:0]       capture_data;
+  logic [5:0]        write_ptr;
+  logic [5:0]        write_ptr_next;
+  logic [5:0]        write_gray;
+  logic [5:0]        free_gray_lane;
+  logic [5:0]        free_lane;
+  logic              fifo_full;
+  logic              write_en;
+  logic [DEPTH-1:0]  entry_clk;
+  logic [63:0]       entry [DEPTH];
+  logic [5:0]        write_gray_core;
+  logic              lane_up_core;
+  logic              pointer_clear;
+  logic [5:0]        write_core;
+  logic [5:0]        head;
+  logic [5:0]        free;
+  logic [5:0]        free_gray;
+  logic              free_step;
+  logic [5:0]        free_next;
+  logic [5:0]        head_base;
+  logic [5:0]        head_next;
+  logic              read_step;
+  logic [5:0]        occupancy_base;
+  logic [5:0]        occupancy_next;
+
+  // lane side
+  always_ff @(posedge lane_clk) begin
+    capture_data <= lane_data;
+  end
+
+  sync_cell #(
+    .WIDTH(6)
+  ) free_sync (
+    .clk(lane_clk),
+    .rst_n(lane_rst_n),
+    .d(free_gray),
+    .q(free_gray_lane)
+  );
+
+  // a full buffer drops the incoming word so that unread words survive
+  assign free_lane = gray_to_binary(free_gray_lane);
+  assign fifo_full = (write_ptr - free_lane) == 6'(DEPTH);
+  assign write_en = lane_up & ~fifo_full;
+  assign write_ptr_next = write_ptr + 6'(write_en);
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      lane_up <= 1'b0;
+      write_ptr <= '0;
+      write_gray <= '0;
+    end else begin
+      lane_up <= 1'b1;
+      write_ptr <= write_ptr_next;
+      write_gray <= binary_to_gray(write_ptr_next);
+    end
+  end
+
+  // storage
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    clock_gate entry_gate (
+      .clk(lane_clk),
+      .enable(write_en && (write_ptr[4:0] == 5'(i))),
+      .test_enable(scan_en),
+      .gclk(entry_clk[i])
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= capture_data;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  sync_cell #(
+    .WIDTH(6)
+  ) write_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(write_gray),
+    .q(write_gray_core)
+  );
+
+  sync_cell lane_up_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(lane_up),
+    .q(lane_up_core)
+  );
+
+  // the flag clear stays off in scan so that shift data never clears the read side
+  assign lane_down = ~lane_up_core;
+  assign pointer_clear = lane_down & ~test_mode;
+
+  assign write_core = gray_to_binary(write_gray_core);
+  assign free_step = consume_en & (free != head);
+  assign free_next = free + 6'(free_step);
+
+  // rewind never comes with a read
+  assign head_base = rewind ? free_next : head + (skip_en ? 6'(skip_count) : 6'd0);
+  assign read_step = rd_en & ~rewind;
+  assign head_next = head_base + 6'(read_step);
+
+  // both occupancy candidates are formed before the late read enable selects one
+  assign occupancy_base = write_core - head_base;
+  assign occupancy_next = read_step ? occupancy_base - 6'd1 : occupancy_base;
+
+  // core side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      free <= '0;
+      free_gray <= '0;
+      occupancy <= '0;
+      rd_valid <= 1'b0;
+    end else if (pointer_clear) begin
+      head <= '0;
+      free <= '0;
+      free_gray <= '0;
+      occupancy <= write_core;
+      rd_valid <= 1'b0;
+    end else begin
+      head <= head_next;
+      free <= free_next;
+      free_gray <= binary_to_gray(free_next);
+      occupancy <= occupancy_next;
+      rd_valid <= rd_en;
+    end
+  end
+
+  // read register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else if (rd_en) begin
+      rd_data <= entry[head[4:0]];
+    end
+  end
+
+endmodule
