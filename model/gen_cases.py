@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+import dataclasses
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+from nadir_model import (FRAME_WORDS, LANES, MARKER_END, PATTERN_LENGTH, Receiver, Settings,
+                         delay_valid_cycles, expect_line, hard_symbols, unpack_words)
+from transmitter import Aperture, FarEnd, aligned_streams, lane_files, make_header
+
+CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+SEED = 20250
+LEAD_WORDS = 10
+TAIL_WORDS = 32
+APERTURE_LEVELS = [(56, 24, 20), (40, 30, 22), (64, 20, 18), (48, 28, 20)]
+
+
+def scintillation(depth, period, phase):
+    return lambda index: 1.0 + depth * np.sin(2 * np.pi * index / period + phase)
+
+
+def fade_profile(fall_start, zero_from, back_at):
+    def profile(index):
+        ramp = np.clip((zero_from - index) / (zero_from - fall_start), 0.0, 1.0)
+        return np.where(index >= back_at, 1.0, ramp)
+    return profile
+
+
+@dataclasses.dataclass
+class Case:
+    name: str
+    summary: str
+    frames: int
+    depth_m: int
+    repetitions: tuple
+    apertures: list
+    ref_lane: int = 0
+    full_expect: bool = True
+
+
+def mixed_apertures(skews):
+    return [Aperture(amplitude, background, sigma, skew, scintillation(0.2, 5000 + 700 * lane, lane))
+            for lane, ((amplitude, background, sigma), skew) in enumerate(zip(APERTURE_LEVELS, skews))]
+
+
+def fade_apertures(skews):
+    apertures = mixed_apertures(skews)
+    apertures[2].profile = fade_profile(2 * FRAME_WORDS - 512, 2 * FRAME_WORDS, 8 * FRAME_WORDS)
+    return apertures
+
+
+def cases():
+    reps = (1, 1, 2, 4, 1, 4, 2, 1, 1)
+    return [
+        Case("workload", "repetition 1 in every frame, M = 1, moderate noise and scintillation",
+             6, 1, (1,) * 6, mixed_apertures((0, 5, 12, 3))),
+        Case("rep_change", "M = 46, repetition 1, 1, 2, 4, 1, 4, 2, 1, 1 by frame",
+             9, 46, reps, mixed_apertures((0, 12, 6, 9))),
+        Case("stream_m1", "M = 1, repetition 1, lane 1 earliest and the reference lane 0 "
+             "12 words late, for the eight-reset run", 13, 1, (1,) * 13,
+             mixed_apertures((12, 0, 7, 4)), full_expect=False),
+        Case("fade", "M = 1, repetition 1, lane 2 fades out at the end of frame 1, "
+             "stays dark through frame 7 and returns at frame 8", 12, 1, (1,) * 12,
+             fade_apertures((0, 4, 8, 2))),
+        Case("low_snr", "four equal lanes at repetition 4 with the pulse amplitude equal to "
+             "the slot noise sigma, M = 1", 5, 1, (4,) * 5,
+             [Aperture(12, 40, 12, skew) for skew in (0, 3, 6, 9)]),
+    ]
+
+
+def choose_shift(result, repetitions):
+    common = max(set(repetitions[1:]), key=repetitions[1:].count)
+    magnitudes = np.abs(result.raw_llr[common][2:]).reshape(-1)
+    high = np.percentile(magnitudes, 90)
+    for shift in range(16):
+        if (int(high) >> shift) <= 7:
+            return shift
+    return 15
+
+
+def generate(case, index):
+    rng = np.random.default_rng(SEED + index)
+    rates = rng.integers(0, 8, size=case.frames)
+    headers = [make_header(frame, int(rates[frame]), case.repetitions[frame])
+               for frame in range(case.frames)]
+    far_end = FarEnd(case.depth_m, headers, rng)
+    skew_span = max(a.skew for a in case.apertures) - min(a.skew for a in case.apertures)
+    file_words = case.frames * FRAME_WORDS + LEAD_WORDS + skew_span + TAIL_WORDS
+    files, starts = lane_files(far_end, case.apertures, LEAD_WORDS, file_words, rng)
+    streams = aligned_streams(files, starts, case.frames)
+
+    settings = Settings(depth_m=case.depth_m, llr_shift=0, ref_lane=case.ref_lane)
+    settings.llr_shift = choose_shift(Receiver(settings).run(streams), list(case.repetitions))
+    result = Receiver(settings).run(streams)
+
+    directory = CASES_DIRECTORY / case.name
+    directory.mkdir(parents=True, exist_ok=True)
+    for lane in range(LANES):
+        text = "".join(f"{word:016x}\n" for word in files[lane].tolist())
+        (directory / f"lane{lane}.hex").write_text(text)
+    lines = [expect_line(cycle) for cycle in result.cycles]
+    (directory / "expect.hex").write_text("".join(line + "\n" for line in lines))
+
+    params = [file_words, case.depth_m, settings.llr_shift, settings.gain_target,
+              settings.gain_mu, settings.gain_init, settings.align_threshold,
+              settings.default_weight, *starts, len(lines), delay_valid_cycles(case.depth_m),
+              case.ref_lane, case.frames, *headers]
+    (directory / "params.hex").write_text("".join(f"{value:08x}\n" for value in params))
+
+    size = sum(path.stat().st_size for path in directory.iterdir())
+    return dict(case=case, result=result, headers=headers, settings=settings, starts=starts,
+                lines=len(lines), size=size, streams=streams, far_end=far_end)
+
+
+def binomial_tail_below(trials, probability, limit):
+    return sum(math.comb(trials, k) * probability ** k * (1 - probability) ** (trials - k)
+               for k in range(limit))
+
+
+def ppm_symbol_probability(distance):
+    grid = np.linspace(-12.0, 12.0, 48001)
+    step = grid[1] - grid[0]
+    density = np.exp(-(grid - distance) ** 2 / 2) / math.sqrt(2 * math.pi)
+    below = 0.5 * (1 + np.array([math.erf(value / math.sqrt(2)) for value in grid]))
+    return float(np.sum(density * below ** 3) * step)
+
+
+def low_snr_figures(run):
+    streams = run["streams"]
+    threshold = run["settings"].align_threshold
+    frames = run["case"].frames
+    raw = unpack_words(streams)
+    correct = total = 0
+    for lane in range(LANES):
+        for frame in range(frames):
+            base = frame * FRAME_WORDS
+            decided = hard_symbols(raw[lane, base:base + MARKER_END + 1]).reshape(-1)
+            sent = run["far_end"].frame_symbols(frame)[:MARKER_END + 1].reshape(-1)
+            correct += int(np.count_nonzero(decided == sent))
+            total += PATTERN_LENGTH
+    lane_probability = ppm_symbol_probability(1.0)
+    combined_probability = ppm_symbol_probability(2.0)
+    lane_miss = binomial_tail_below(PATTERN_LENGTH, lane_probability, threshold)
+    false_match = 1 - binomial_tail_below(PATTERN_LENGTH, 0.25, threshold)
+    return dict(
+        lane_probability=lane_probability,
+        measured_probability=correct / total,
+        mean=PATTERN_LENGTH * lane_probability,
+        sigma=math.sqrt(PATTERN_LENGTH * lane_probability * (1 - lane_probability)),
+        lane_miss=lane_miss,
+        drop=lane_miss ** 4,
+        false_match=false_match,
+        combined_probability=combined_probability,
+        combined_miss=binomial_tail_below(PATTERN_LENGTH, combined_probability, threshold),
+    )
+
+
+def table(header, rows):
+    cells = [header] + rows
+    widths = [max(len(str(row[column])) for row in cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(value).ljust(width) for value, width in zip(header, widths)), rule]
+    for row in rows:
+        lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)))
+    lines.append(rule)
+    return "\n".join(line.rstrip() for line in lines)
+
+
+def activity_text(run):
+    active = run["result"].active
+    frames = run["case"].frames
+    notes = []
+    for lane in range(LANES):
+        starts = [frame for frame in range(1, frames) if active[lane, frame * FRAME_WORDS]
+                  and not active[lane, frame * FRAME_WORDS - 1]]
+        drops = [frame for frame in range(1, frames) if active[lane, frame * FRAME_WORDS + MARKER_END]
+                 and not active[lane, frame * FRAME_WORDS + MARKER_END + 1]]
+        if starts == [1] and not drops:
+            continue
+        text = f"Lane {lane} is dropped after pos 53 of frame {', '.join(map(str, drops))}"
+        if len(starts) > 1:
+            text += f" and is active again from frame {', '.join(map(str, starts[1:]))}"
+        notes.append(text + ".")
+        weights = run["result"].weights[lane]
+        if all(weights[frame] == 0 for frame in drops):
+            notes.append("Its measured weight is already 0 in that frame, so the cycle at "
+                         "which the drop takes effect does not change the combined slots.")
+        else:
+            notes.append("The model takes the lane out of the combiner from pos 54, so the "
+                         "drop must take effect before pos 64 for the payload to match.")
+    return notes
+
+
+def readme(runs):
+    rows = []
+    for run in runs:
+        case = run["case"]
+        skews = ", ".join(str(a.skew - min(b.skew for b in case.apertures)) for a in case.apertures)
+        rows.append((case.name, case.frames, case.depth_m, skews, case.ref_lane,
+                     run["settings"].llr_shift, run["lines"]))
+
+    text = ["Test cases", "==========", "",
+            "Every file in this directory, this one included, is generated by the reference "
+            "model's case generator with a fixed seed. Run it from the repository root::", "",
+            "    python3 model/gen_cases.py", "",
+            "It rewrites every case, or only the cases named on its command line. "
+            "The model itself is checked by ``python3 model/test_model.py``.", "",
+            "Stimulus", "--------", "",
+            "Each lane file holds the words at the lane pins in lane clock order. The far end "
+            "sends frames with the marker, pilot, header and interleaved payload of the "
+            "Nadir-DEMOD specification (section Frame format), and each aperture adds its own "
+            "pulse amplitude, background level, Gaussian slot noise and skew before the samples "
+            "are rounded and clipped to 0..255. Every lane starts with idle words "
+            "(background and noise, no pulses), so that frame 0 begins "
+            f"{LEAD_WORDS} words into the file on the earliest lane and later on the others "
+            "by their skew (params.hex, words 8 to 11). After the last whole frame every lane "
+            f"carries at least {TAIL_WORDS} words of the next frame, enough for the common "
+            "read to reach the last payload word. Offsets in ppm are applied by the "
+            "testbench.", "",
+            "The expected output assumes a clean start: the release comes in frame 0, every "
+            "enabled lane is active from frame 1, and frame 1 is the first delivered entry "
+            "frame. expect.hex lists every output valid cycle that the lane files can "
+            "produce, from the first ``dec_frame_start``. Registers not given in params.hex "
+            "keep their reset values, and M and LLR_SHIFT must be written before the "
+            "release.", "",
+            table(("case", "frames", "M", "skew (words)", "ref lane", "llr_shift", "expect lines"),
+                  rows), "",
+            "Apart from ``low_snr`` the apertures have the levels below, in slot sample units, "
+            "and a slow scintillation of 20 % in amplitude with periods of 5,000 to 7,100 "
+            "words.", "",
+            table(("lane", "amplitude", "background", "sigma"),
+                  [(lane, *levels) for lane, levels in enumerate(APERTURE_LEVELS)]), "",
+            "The header byte of frame 0 is never decoded, because no lane is active in the "
+            "release frame. The model takes it as 0.", "",
+            "Cases", "-----", ""]
+    for run in runs:
+        case = run["case"]
+        text += [f"``{case.name}``", "", f"{case.summary[0].upper()}{case.summary[1:]}."]
+        notes = activity_text(run)
+        if notes:
+            text += ["", " ".join(notes) + " A rejoining lane starts again with the default "
+                     "weight and the initial gain."]
+        if not case.full_expect:
+            text += ["", "expect.hex holds the output of one clean start. After a reset the "
+                     "output restarts at a later frame, so only its properties can be checked "
+                     "against this file."]
+        decoded = run["result"].headers
+        for frame in range(1, case.frames):
+            sent = run["headers"][frame]
+            if decoded[frame] != sent:
+                text += ["", f"The header of frame {frame} is decoded as 0x{decoded[frame]:02x} "
+                         f"where 0x{sent:02x} was sent, and expect.hex follows the decoded "
+                         "header (params.hex holds the header as sent)."]
+        text.append("")
+
+    low = next((run for run in runs if run["case"].name == "low_snr"), None)
+    if low is not None:
+        figures = low_snr_figures(low)
+        matches = low["result"].lane_matches
+        header = ("lane",) + tuple(f"frame {frame}" for frame in range(matches.shape[1]))
+        rows = [(lane,) + tuple(int(count) for count in matches[lane]) for lane in range(LANES)]
+        combined = ("combined", "") + tuple(int(c) for c in low["result"].combined_matches[1:])
+        text += ["Marker margin at low SNR", "------------------------", "",
+                 "Matches of the 108-symbol window at pos 53 in ``low_snr`` (threshold "
+                 f"{low['settings'].align_threshold}), on each lane's raw samples and on the "
+                 "combined slots:", "",
+                 table(header, rows + [combined]), "",
+                 "With the pulse one noise sigma above the background, a hard decision is right "
+                 f"with probability {figures['lane_probability']:.3f} (measured "
+                 f"{figures['measured_probability']:.3f} on these files). The count at the "
+                 f"true position then has mean {figures['mean']:.1f} and sigma "
+                 f"{figures['sigma']:.1f}, a lane misses its marker in a frame with probability "
+                 f"{figures['lane_miss']:.3f}, and four misses running, which drop the lane, "
+                 f"have probability {figures['drop']:.1e}. A window of random symbols reaches "
+                 f"the threshold with probability {figures['false_match']:.1e}. The combined "
+                 "slots of four equal lanes are decided right with probability "
+                 f"{figures['combined_probability']:.3f}, and the combined marker is missed with "
+                 f"probability {figures['combined_miss']:.1e}. A clean start also needs the "
+                 "reference lane's marker in frame 0, which is missed with the lane figure "
+                 "above.", ""]
+    return "\n".join(text)
+
+
+def main(names):
+    selected = [(index, case) for index, case in enumerate(cases())
+                if not names or case.name in names]
+    unknown = set(names) - {case.name for case in cases()}
+    if unknown:
+        print(f"unknown case: {', '.join(sorted(unknown))}")
+        return 1
+    runs = []
+    for index, case in selected:
+        run = generate(case, index)
+        runs.append(run)
+        print(f"{case.name}: {run['lines']} expect lines, llr_shift {run['settings'].llr_shift}, "
+              f"{run['size'] / 1e6:.2f} MB")
+    if not names:
+        (CASES_DIRECTORY / "README.rst").write_text(readme(runs))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
