@@ -1,0 +1,158 @@
+Nadir-DEMOD design review
+=========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Rows DR-1 to DR-13 are the findings of that
+review. Rows DR-14 to DR-19 come from a second review of the revised plan,
+each of which held. Every row gives the failing case, its severity, the fix
+or the reason for none, and what covers it. Testbench runs are the
+``+test=`` runs of ``tests/nadir_demod_tb.sv``, model checks are in
+``model/test_model.py``, and sign-off checks are named by group and check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR-1
+     - At M = 46 and r = 1 the frame-start word spans three payloads, so it
+       arrives after 12,360 valid cycles, 192 more than the plan's delay.
+     - serious
+     - D = 2S + 64 floor(S / 2016), S = 12(11M + 1)
+     - ``workload`` at M = 46, model checks of D
+   * - DR-2
+     - With the commutator stepping once per LLR word, frame-start latency
+       grew from 12,360 to 49,440 valid cycles over the frames after a change
+       from r = 1 to r = 4.
+     - serious
+     - The commutator steps once per pair at every repetition, and words hold
+       8/r LLRs.
+     - ``rep_change``
+   * - DR-3
+     - At r = 4 a word needed eight lane words, so the fixed latency reached
+       20 cycles, and at r = 1 an idle cycle inside a pair moved it by one.
+     - serious
+     - Every word is one pair, latency is taken on its second lane word, and
+       the budget is 15 of the 16 cycles.
+     - ``rep_change``, ``workload``
+   * - DR-4
+     - A lane held in reset for 50 us stopped the release, and the held lanes
+       overflowed. A 5% symbol error rate on one lane forced a full search
+       about every seven frames.
+     - serious
+     - Per-lane states, release from one lane, drops with weight zero,
+       rejoin alone, frame lock on the combined slots, read point kept.
+     - ``lane_reset``, ``fade``
+   * - DR-5
+     - After a restart the first reads of every branch returned unwritten or
+       old words with ``dec_valid`` high.
+     - serious
+     - ``dec_valid`` low and ``dec_llr`` zero from each restart until the
+       first descriptor leaves.
+     - ``core_reset_access``, ``eight_resets``, sign-off function gatesim
+   * - DR-6
+     - Writing M from 46 to 20 with branch 0's pointer at 400 read words of
+       the wrong age as valid data.
+     - serious
+     - A write of M acts through a deinterleaver restart at the next payload,
+       a lane enable through the lane's own search.
+     - ``mid_writes``
+   * - DR-7
+     - The synchronized lane-reset flag cleared core flip-flops during shift,
+       so a chain unloaded zeros.
+     - serious
+     - The flag's reset is gated off in ``test_mode``, and state-driven
+       restarts are synchronous clears.
+     - scan shift simulation of every chain, sign-off function gatesim
+   * - DR-8
+     - Rotated macros laid their met4 supply bars parallel to the met5
+       straps, so no macro was powered.
+     - serious
+     - Macros unrotated (R0 and MX), with met5 straps across the bars.
+     - ``flow/check_floorplan.tcl``, sign-off layout macros, grid and ir
+   * - DR-9
+     - Rows flush with the die edge left the read-port tie-offs reachable only
+       through a 0.62 um strip, and 72 nets stayed unrouted.
+     - serious
+     - Rows 20 um inside the edges, tie-offs routed in the strips and
+       channels.
+     - ``flow/check_floorplan.tcl``, sign-off layout routing
+   * - DR-10
+     - With ``core_clk`` at the north-west corner the farthest sink lay 4.6 mm
+       from its pin, 3.6 to 3.9 ns of insertion at ss, and ``test_clk`` the
+       same.
+     - serious
+     - Clock pins at the head and foot of the middle channel, root where it
+       meets band 1, sinks within 3 mm.
+     - sign-off timing clocks, insertion report of every routed run
+   * - DR-11
+     - Two thirds of the cell area in a 0.97 mm2 west region gave 72 to 75%
+       there after repair while the overall figure read 55%.
+     - serious
+     - 55% per region and overall, gain, pilot and combiner logic moved into
+       the bands, outline derived per region.
+     - ``flow/check_floorplan.tcl``
+   * - DR-12
+     - The macro's 0.04 ns slew limit on ``addr0`` and ``wmask0`` is missed
+       by every kit cell (0.046 ns from a buf_16 at ss).
+     - minor
+     - ``wmask0`` tied high, run-time Liberty copy without the limit, an SDC
+       maximum transition, pins listed with the reason.
+     - sign-off timing electrical and exceptions
+   * - DR-13
+     - The rule of the cell count nearest 85,000 could pick three lanes where
+       four fit the machine.
+     - minor
+     - No change, because the requirements set the rule and four lanes are
+       nearest on the estimate. The first synthesis count decides.
+     - sign-off logic size, first synthesis in ``runs/``
+   * - DR-14
+     - At M = 46, words formed at r = 1 in frame n and sent in frames whose
+       header says r = 4 were demapped as repeats, damaging about three
+       frames at every change of repetition.
+     - serious
+     - A word keeps the repetition of its entry frame, found from a history of
+       five headers.
+     - ``rep_change``, model checks
+   * - DR-15
+     - Four lanes at a pulse amplitude of one noise sigma, at r = 4, missed
+       the 16-symbol marker in almost every frame, so the block kept
+       searching where the link should run.
+     - serious
+     - Pilot placed after the marker, and all 108 known symbols matched with
+       a threshold of 50.
+     - ``low_snr``, model checks
+   * - DR-16
+     - When a core reset ended inside lane 0's marker, the lanes 12 words
+       behind were held first and set a read point 13 cycles later than
+       before.
+     - serious
+     - The release is timed only from the reference lane, other holds lapse
+       and retry at the next frame, and the reference moves only after 2^15
+       cycles without a release.
+     - ``eight_resets``, ``core_reset_access``
+   * - DR-17
+     - A 20 us fade on every aperture drops all lanes, and the full search
+       that follows clears about 124 us of stored data that could have
+       bridged it.
+     - serious
+     - Not fixed. The flywheel over an all-lane fade is not built, and the
+       case stays open in the specification's open limitations.
+     - ``fade`` (behaviour as built)
+   * - DR-18
+     - At r = 4 the frame-start word had to wait for the next word, giving
+       16 or 17 cycles plus D against 14 at r = 1.
+     - serious
+     - On even steps at r = 4, branches j and j + 1 are read together.
+     - ``rep_change``
+   * - DR-19
+     - A release a fixed time after the marker captured a read point of 13 or
+       14 words, which gave 19.4 ns of latency spread across resets.
+     - serious
+     - Release on the reference lane's occupancy reaching R = 15, and every
+       later read paced to the same occupancy.
+     - ``eight_resets``, ``lane_reset``

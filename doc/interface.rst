@@ -1,0 +1,404 @@
+Nadir-DEMOD interface
+=====================
+
+This document gives what is seen at the pins of ``nadir_demod``: the ports
+and their budgets, the configuration and status packets, the registers, the
+decoder output, and the outcome wherever requests can meet on one address or
+resource. The unit behaviour behind it is in the Nadir-DEMOD specification.
+
+Ports
+-----
+
+All resets are active low and asynchronous. Budgets are at the slow corner.
+Lane budgets count from the lane clock at its pin, and core budgets from the
+mean arrival of ``core_clk`` at the port registers. Inputs are driven by
+``sky130_fd_sc_hd__buf_4``, and outputs see 10 fF, or 20 fF on ``cfg_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - dir
+     - width
+     - clock
+     - budget
+   * - ``lane_clk0`` to ``lane_clk3``
+     - in
+     - 1
+     -
+     - 100 MHz +/-100 ppm, asynchronous to every other clock
+   * - ``lane0_data`` to ``lane3_data``
+     - in
+     - 64
+     - ``lane_clk<k>``
+     - input delay 4.0 ns max, 0.0 ns min
+   * - ``lane0_rst_n`` to ``lane3_rst_n``
+     - in
+     - 1
+     - async
+     - deasserted by the front end while its CDR is locked
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 106.25 MHz (9.411 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     -
+   * - ``cfg_in_data``, ``cfg_in_valid``
+     - in
+     - 8, 1
+     - ``core_clk``
+     - input delay 4.7 ns
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - output delay 4.2 ns
+   * - ``cfg_out_data``, ``cfg_out_valid``
+     - out
+     - 8, 1
+     - ``core_clk``
+     - output delay 4.2 ns
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - input delay 4.7 ns
+   * - ``dec_llr``, ``dec_valid``, ``dec_frame_start``, ``dec_code_rate``
+     - out
+     - 16, 1, 1, 3
+     - ``core_clk``
+     - output delay 3.8 ns
+   * - ``test_clk``
+     - in
+     - 1
+     -
+     - 25 MHz, shift only
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - held in each mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``test_clk``
+     - shift only
+   * - ``scan_out``
+     - out
+     - 16
+     - ``test_clk``
+     - shift only
+
+Lane data
+---------
+
+Each lane delivers one 64-bit word per lane clock, with no handshake. The
+word holds eight unsigned 8-bit slot samples, slot i in bits [8i+7:8i] and
+slot 0 first in time. The frame format is given in the Nadir-DEMOD
+specification, section Frame format. The four lanes carry the same stream at
+the same word rate, with up to 12 words of path difference between them.
+
+Configuration input
+-------------------
+
+A byte moves on ``cfg_in`` in a cycle in which ``cfg_in_valid`` and
+``cfg_in_ready`` are both high. The first byte of a packet selects its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - bytes
+     - contents
+   * - write
+     - 2
+     - {2'b10, addr[5:0]}, then the data byte
+   * - read
+     - 1
+     - {2'b01, addr[5:0]}
+
+A first byte of any other form is dropped, and the next byte is again taken
+as a first byte. ``cfg_in_ready`` is low while the core is in reset and while
+a read response is held and has not started.
+
+Configuration output
+--------------------
+
+A byte moves on ``cfg_out`` in a cycle in which ``cfg_out_valid`` and
+``cfg_out_ready`` are both high. ``cfg_out_data`` is held stable while
+``cfg_out_valid`` is high and ``cfg_out_ready`` is low. A packet's bytes are
+offered back to back, and a packet has started once its first byte has moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - bytes
+     - contents
+   * - read response
+     - 3
+     - 8'h01, {2'b00, addr[5:0]}, data
+   * - SNR report
+     - 7
+     - 8'h02, header, status, snr0, snr1, snr2, snr3
+
+The SNR report is queued once per frame while the block is released and
+``CTRL`` [1] is set, from frame 1 on, after the SNR divider has finished and
+the frame's header has been decided at pos 63. The header byte is that
+frame's decoded header. The status byte is {released, 1'b0, reference lane in
+use [1:0], active mask [3:0]}. Each snr byte is the lane's SNR figure q
+(U2.6) from this frame's pilot, or 0 for a lane without a complete pilot.
+
+Registers
+---------
+
+Registers are 8 bits wide. Addresses that are not listed read 0 and ignore
+writes. Bits that are not listed read 0, and so do the bits of lanes that
+``NUM_LANES`` does not build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x4E
+     - [7:0] identifier
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x02
+     - [0] search command (writing 1 starts a full search, reads 0),
+       [1] SNR report enable
+   * - 0x02
+     - LANE_EN
+     - RW
+     - 0x0F
+     - [3:0] lane enables
+   * - 0x03
+     - REF_LANE
+     - RW
+     - 0x00
+     - [1:0] configured reference lane
+   * - 0x04
+     - DEPTH_M
+     - RW
+     - 46
+     - [5:0] branch depth M, written values clamped to 1 to 46
+   * - 0x05
+     - LLR_SHIFT
+     - RW
+     - 10
+     - [3:0] right shift before LLR saturation
+   * - 0x06
+     - GAIN_TARGET
+     - RW
+     - 128
+     - [7:0] target of the mean symbol peak
+   * - 0x07
+     - GAIN_MU
+     - RW
+     - 4
+     - [2:0] gain loop step exponent
+   * - 0x08
+     - GAIN_INIT_HI
+     - RW
+     - 0x01
+     - [3:0] gain_init[11:8]
+   * - 0x09
+     - GAIN_INIT_LO
+     - RW
+     - 0x00
+     - [7:0] gain_init[7:0]
+   * - 0x0A
+     - ALIGN_THRESH
+     - RW
+     - 50
+     - [6:0] marker match threshold, of 108 symbols
+   * - 0x0B
+     - DEFAULT_WEIGHT
+     - RW
+     - 16
+     - [5:0] weight of a lane until its first complete pilot
+   * - 0x10
+     - STATUS
+     - RO
+     - 0x00
+     - [7] released, [5:4] reference lane in use, [3:0] aligned mask
+   * - 0x11
+     - ACTIVE
+     - RO
+     - 0x00
+     - [3:0] active mask
+   * - 0x12
+     - LANE_DROP
+     - W1C
+     - 0x00
+     - [3:0] lane dropped, [7:4] lane out of the join window
+   * - 0x13
+     - LANE_FLOW
+     - W1C
+     - 0x00
+     - [3:0] overflow, [7:4] underflow
+   * - 0x14
+     - EVENTS
+     - W1C
+     - 0x00
+     - [0] full search, [1] SNR report overrun, [2] reference lane moved
+   * - 0x15
+     - HEADER
+     - RO
+     - 0x00
+     - [7:0] last decoded header
+   * - 0x18 to 0x1B
+     - SNR0 to SNR3
+     - RO
+     - 0x00
+     - [7:0] last SNR figure of the lane
+   * - 0x1C to 0x1F
+     - WEIGHT0 to WEIGHT3
+     - RO
+     - 0x00
+     - [5:0] weight in use
+
+``DEPTH_M`` reads back the clamped value at once, and the value takes effect
+at the next payload start. ``REF_LANE`` takes effect at the next full search.
+The datapath settings (``LLR_SHIFT``, ``GAIN_TARGET``, ``GAIN_MU``,
+``GAIN_INIT_HI``, ``GAIN_INIT_LO``, ``ALIGN_THRESH`` and ``DEFAULT_WEIGHT``)
+act from the cycle after the write on whatever word is then in the unit, so
+a write in mid-traffic changes results from a word that no frame boundary
+defines. They must be written before a search command, or while no lane is
+aligned, for results that the reference model can reproduce.
+
+Decoder output
+--------------
+
+Each output cycle (``dec_valid`` high) carries four LLRs, the i-th in
+``dec_llr[4i+3:4i]`` as 4-bit two's complement, positive for bit 0. The
+cycles of a deinterleaver word depend on the repetition r of its entry frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - output cycles
+     - LLRs in order
+     - per frame
+   * - 1
+     - two per word
+     - fields 0 to 3, then fields 4 to 7
+     - 16,128 LLRs in 4,032 cycles
+   * - 2
+     - one per word
+     - fields 0 to 3
+     - 8,064 LLRs in 2,016 cycles
+   * - 4
+     - one per two words
+     - fields 0 and 1 of the even word, then fields 0 and 1 of the odd word
+     - 4,032 LLRs in 1,008 cycles
+
+``dec_frame_start`` is high on the first output cycle of every entry frame,
+and ``dec_code_rate`` carries that frame's code rate (header bits [4:2]) on
+every output cycle. When ``dec_valid`` is low, ``dec_llr``,
+``dec_frame_start`` and ``dec_code_rate`` are all zero. The link has no
+back-pressure.
+
+``dec_frame_start`` is high exactly L_FIX core cycles after the common read
+of the lane word that comes D lane words after pos 65 of the frame-start pair,
+with L_FIX at most 16 and the same on every frame, at every repetition and
+after every reset. The derivation at the pins is in the Nadir-DEMOD
+specification, section Pipeline and latency. Between frame starts, the order
+of the output cycles is specified and their spacing follows the lane word
+rate, at most one output cycle in every valid cycle.
+
+Concurrent requests and restarts
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read response and SNR report both pending on ``cfg_out``
+     - At a packet boundary the read response goes first. A packet that has
+       started is never changed or interrupted, so a response that arrives
+       during a report waits for its end.
+   * - SNR report while another is held
+     - One report is held. A newer report replaces a held one that has not
+       started and sets ``EVENTS`` [1]. A started report is sent to its end.
+   * - back-pressure on ``cfg_out``
+     - Bytes wait with their data stable. A held read response keeps
+       ``cfg_in_ready`` low until it starts, so read commands never overrun,
+       and further SNR reports replace the held one as above.
+   * - register write and hardware update of a W1C bit in one cycle
+     - The hardware event wins and the bit stays set. A write of 0 to a bit
+       leaves it unchanged.
+   * - write and read of one register in successive packets
+     - The read returns the written value.
+   * - read of a register that hardware changes
+     - The response carries a value that the register held between the
+       acceptance of the read byte and the start of the response. Which one
+       is free.
+   * - write to a read-only or unlisted address
+     - Ignored.
+   * - write of ``DEPTH_M`` in mid-traffic
+     - The old M runs until the next payload start (pos 64). There the
+       deinterleaver restarts with the new M, ``dec_valid`` falls within
+       L_FIX core cycles and any frame in flight is cut. The frame whose
+       payload starts there is the first delivered with the new M, after
+       its D. Several writes before that payload start give one restart
+       with the last value. For a write accepted in the cycle of the payload
+       start's common read, which payload start applies is free.
+   * - write of ``LANE_EN`` in mid-traffic
+     - A cleared lane is dropped in the cycle after the write, with weight 0
+       and ``LANE_DROP`` set, and becomes ABSENT. If it was the pace lane,
+       the next aligned lane takes over with no change of latency. If it was
+       the last aligned lane, a full search follows. A set lane starts its
+       own search and joins at a later marker. No running branch or other
+       lane is touched.
+   * - search command (``CTRL`` [0])
+     - A full search starts in the cycle after the write, ``EVENTS`` [0] is
+       set, and the output is silent until the next release plus 4107 + D
+       valid cycles.
+   * - core reset alone
+     - While ``core_rst_n`` is low, ``cfg_in_ready``, ``cfg_out_valid``,
+       ``dec_valid`` and every ``dec_*`` output are low, the lane write sides
+       are held in reset too, and every register returns to its reset value.
+       After the release the block searches from the start.
+   * - ``cfg_in`` in the first cycles after a core reset
+     - ``cfg_in_ready`` rises no later than four core cycles after
+       ``core_rst_n`` rises. A byte offered from the first cycle after the
+       reset waits for ready and then moves exactly once. No byte moves while
+       ready is low.
+   * - lane reset alone
+     - Lane k becomes ABSENT within three core cycles of ``lane<k>_rst_n``
+       falling. It is dropped with weight 0 and ``LANE_DROP`` [k] set, and
+       none of its words is read after that. The other lanes, the
+       configuration port and the output run on, with no change of latency
+       unless it was the last aligned lane, when a full search follows. A
+       pulse that clears the reset synchronizer holds the write side in reset for at least one lane
+       cycle, which the core always sees.
+   * - lane data in the first cycles after a lane reset
+     - No word is written while the write side is in reset, and the write
+       side restarts at entry 0 together with the core's pointers. Whether
+       the words of the first three core cycles after the release are kept
+       is free, because the lane is then searching. The lane rejoins at the
+       first marker that it receives whole.
+   * - output at a release
+     - ``dec_valid`` stays low from the release until frame 1's first output
+       cycle, 4107 + D valid cycles plus L_FIX core cycles later. The
+       release frame is never delivered.
+   * - output at a full search
+     - ``dec_valid`` falls within L_FIX core cycles and stays low until the
+       next release plus 4107 + D valid cycles. Any frame in flight is cut.
+   * - output when a lane drops or joins
+     - No change of timing. The lane's weight is 0 while it is inactive.

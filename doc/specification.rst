@@ -1,0 +1,780 @@
+Nadir-DEMOD specification
+=========================
+
+Nadir-DEMOD is the demodulator of the optical crosslink receiver. It receives
+four copies of one 4-PPM stream, one from each telescope aperture, and
+delivers 4-bit soft bits to the decoder. Each lane is buffered and deskewed on
+its own recovered clock, gain-corrected and weighted by its channel state, and
+the lanes are summed slot by slot. The sum is demapped to max-log LLRs,
+repeated symbols are combined, and the LLRs pass a 12-branch convolutional
+deinterleaver held in twelve SRAM macros before they leave on the east edge.
+
+The design is hardened as one level, ``nadir_demod``, in sky130hd. The core
+clock is 106.25 MHz, 17/16 of the lane word rate, and the number of lanes is
+the parameter ``NUM_LANES`` (4, with 2 to 4 accepted). The ports, packets and
+registers are given in the Nadir-DEMOD interface, and the targets in the
+Nadir-DEMOD requirements, section Targets.
+
+Two terms are used throughout. The position ``pos`` of a lane word is its
+index in its frame, 0 to 4095. A valid cycle is a core cycle in which the
+common read takes one word from every aligned lane, so valid cycles occur at
+the lane word rate and every deinterleaver delay is counted in them.
+
+Frame format
+------------
+
+A frame is 4096 lane words, 40.96 us at 100 MHz. The far-end modulator and
+its interleaver must use this format and the interleaver unit below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - pos
+     - words
+     - contents
+   * - marker
+     - 0 to 7
+     - 8
+     - alignment pattern, symbols 0 to 15
+   * - pilot
+     - 8 to 53
+     - 46
+     - alignment pattern, symbols 16 to 107
+   * - header
+     - 54 to 63
+     - 10
+     - 8-bit header, five copies of two words
+   * - payload
+     - 64 to 4095
+     - 4032
+     - 2016 pairs of lane words, pair index q = (pos - 64) / 2
+
+A lane word holds eight unsigned 8-bit slot samples, slot i in bits
+[8i+7:8i], slot 0 first in time. Slots 0 to 3 form symbol 0 and slots 4 to 7
+symbol 1. A symbol value v (0 to 3) is the index of the pulsed slot and
+carries the bits (b1, b0) = (v[1], v[0]), b1 first in time.
+
+The marker and pilot together are one 108-symbol alignment pattern, taken
+from the PRBS7 x^7 + x^6 + 1. The state starts at 7'h7F, and each step
+computes nb = s[6] ^ s[5], shifts s left by one with nb entering at bit 0, and
+emits nb. The 216 emitted bits give symbol k = 2 b[2k] + b[2k+1], which
+begins 0 0 0 2 0 0 3 0 0 2 2 0 3 3 0 2. The package ``nadir_pkg`` holds the
+pattern as ``pattern_symbol(k)``, and the reference model computes it the
+same way.
+
+The header h[7:0] holds the repetition code in h[1:0] (0 for r = 1, 1 for
+r = 2, 2 for r = 4, and 3 reserved and taken as r = 1), the code rate in
+h[4:2] and the frame count modulo 8 in h[7:5]. Copy c (0 to 4) occupies pos
+54 + 2c and 55 + 2c as four symbols carrying (h7, h6), (h5, h4), (h3, h2) and
+(h1, h0) in time order.
+
+A payload pair carries four symbols, which hold 8/r code bits at repetition
+r. There are 4/r unique symbols, each sent r times in a row, so at r = 2
+symbols 0 and 1 repeat u0 and symbols 2 and 3 repeat u1, and at r = 4 all four
+repeat u0. Unique symbol u carries code bits 2u (b1) and 2u + 1 (b0).
+
+The far-end interleaver steps once per pair whatever the repetition. Its
+steps count on across frames and stand still through the 64 overhead words
+of each frame, and at step e it uses branch e mod 12 with a delay of 12jM
+steps on branch j. A word keeps the repetition of the frame in which it
+entered the interleaver, even when it is sent in a later frame. A word
+received at pair q of frame f on branch j = q mod 12 therefore entered k
+frames earlier, where k (0 to 4) is the number of thresholds t in {0, 2016,
+4032, 6048} with 12jM - q > t, and it is demapped with the repetition of
+frame f - k.
+
+Receive units
+-------------
+
+Data flows from west to east, and each unit is one module in its own file.
+SRAMs, clock gates, clock multiplexers, synchronizers and reset synchronizers
+are used only through the wrappers ``sram_512x32``, ``clock_gate``,
+``clock_mux``, ``sync_cell`` and ``reset_sync``.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each lane has a 32-entry FIFO of 64-bit flip-flop words (``elastic_buffer``).
+The lane side captures the pins in an input register and writes one entry on
+every lane clock, each entry behind its own clock gate. Pointers are 6-bit
+binary with Gray copies, and the write pointer's Gray copy advances at the
+same edge as the entry it counts. The Gray write pointer crosses to the core
+and the Gray free pointer to the lane side, each through a two-stage
+``sync_cell``. The lane side drops an incoming word when the FIFO is full
+(write pointer less the synchronized free pointer equal to 32), which protects
+every unread word.
+
+The core side keeps two pointers per lane. The head is the address of the
+next word to read, and the free pointer, which the lane side sees, never
+passes the head and moves at most one entry per cycle. Occupancy is the
+synchronized write pointer less the head. ``deskew_ctrl`` drives four
+commands: a read at the head (data registered, available the next cycle),
+a consume that advances the free pointer if it is behind the head, a rewind
+that sets the head to the free pointer, and a skip that advances the head by
+a count while the free pointer follows one entry per cycle.
+
+Marker detection
+~~~~~~~~~~~~~~~~
+
+A ``marker_detect`` unit keeps the hard decisions of the last 54 words, which
+are 108 symbols. A hard decision is the argmax of the four slots, with ties
+going to the lowest slot. The unit counts the symbols equal to the alignment
+pattern and reports a match when the count reaches ``ALIGN_THRESH`` (50 after
+reset). Its latency from input to result is fixed. One unit per lane works on
+the raw samples at the FIFO output and aligns the lanes. One more works on the
+combined slots and judges frame lock.
+
+Deskew
+~~~~~~
+
+``deskew_ctrl`` gives each lane one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - ABSENT
+     - lane disabled in ``LANE_EN``, or its write side in reset
+   * - SEARCH
+     - read one word per cycle while occupancy is at least 1, and judge the
+       window ending at each word in order
+   * - HELD
+     - marker found, head at pos 54, waiting to join
+   * - ALIGNED
+     - read by the common read
+
+A searching lane advances its free pointer for every word judged without a
+match. On a match, which is judged on the word at pos 53, the lane rewinds so
+that its head is exactly at pos 54, and it becomes HELD. A HELD lane whose
+occupancy reaches 30 before it can join returns to SEARCH.
+
+The reference lane is ``REF_LANE`` if that lane is enabled and out of reset,
+and otherwise the lowest enabled lane. If no release comes within 2^15 core
+cycles of the start of a search, the reference moves to the next enabled lane
+in cyclic order and ``EVENTS`` bit 2 is set. The reference is chosen again only
+at a full search.
+
+The release happens when the reference lane is HELD and its occupancy is at
+least R = 15 words. The release is the first common read, of pos 54, and every
+HELD lane becomes ALIGNED with it. From then on every ALIGNED lane is read
+once in each cycle in which the pace lane's occupancy less its offset s_pace
+is at least R. The pace lane is the reference lane while it is ALIGNED, and
+otherwise the lowest-index ALIGNED lane. Each lane's offset s_k is measured
+when it joins, as its occupancy less (occupancy of the pace lane less s_pace),
+and the reference's offset is 0 at release. A word at pos n is therefore read
+when the pace lane's word n + R - 1 has crossed the synchronizer, so both the
+release and every later read sit at a fixed number of words behind the pins,
+and a lane that drops or joins moves no latency.
+
+A lane that becomes HELD after the release compares its head with the next
+position p_c of the common read, as d = p_c - 54 (signed, modulo 4096).
+
+- For -16 <= d < 0 the lane waits and joins at the common read of pos 54.
+- For 0 <= d <= 16 the lane skips d words and joins.
+- Otherwise the lane is out of window. It returns to SEARCH and sets its bit
+  in ``LANE_DROP`` [7:4].
+
+An ALIGNED lane becomes active at the first common read of pos 0 after its
+join and stays active until it drops. The words of an inactive lane get weight
+0 and hold its gain loop at its initial value. After a clean start every lane
+becomes active at pos 0 of frame 1.
+
+An ALIGNED lane is dropped to SEARCH, with weight 0 from the same cycle and
+its bit set in ``LANE_DROP`` or ``LANE_FLOW``, on any of these events:
+
+- its reset flag, or its enable cleared,
+- overflow, an occupancy of 30 or more,
+- underflow, an occupancy of 0 at a common read,
+- its own marker missed at pos 53 in four frames running, counting only the
+  frames in which the lane was active at pos 0.
+
+A full search returns every lane to SEARCH, clears the release and silences
+the output. It happens when no lane is ALIGNED after a release, when the
+combined marker is missed at pos 53 in four frames running (counted from frame
+1), or on the search command in ``CTRL``. ``EVENTS`` bit 0 records it.
+
+``frame_timing`` counts positions from the release, which is pos 54 of frame
+0, and gives the field strobes and the frame start to the units below.
+
+Gain loop
+~~~~~~~~~
+
+Each lane has a ``gain_loop`` that works on the lane's active words in order,
+n = 0, 1, 2 and so on from activation. The arithmetic below is bit-exact, and
+the reference model implements exactly this.
+
+- The accumulator is 20 bits unsigned, and acc(-1) = acc(-2) = acc(-3) =
+  gain_init << 8.
+- The gain of word n is g(n) = acc(n-3)[19:8], 12 bits in Q4.8, where 256 is
+  1.0. The lag of three words does not depend on idle cycles.
+- The corrected sample is c(i) = min((x(i) g(n)) >> 8, 255) for the eight
+  slots.
+- With pk0 the largest of c(0) to c(3) and pk1 the largest of c(4) to c(7),
+  the error is e = gain_target - ((pk0 + pk1) >> 1), signed.
+- acc(n) = clamp(acc(n-1) + e 2^gain_mu, 0, 2^20 - 1).
+- While a lane's words are inactive, the accumulator and its history hold
+  gain_init << 8.
+
+The gain register is copied once per two multipliers to limit its fan-out,
+and synthesis must keep the copies. The update from word n is in the
+accumulator at most 3 core cycles after word n enters the multipliers. The
+unit keeps a short history of the accumulator and picks acc(n-3) by counting
+the bubbles in flight, so the results never depend on idle cycles.
+
+Pilot energy and weights
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pilot_energy`` sums over the pilot field (pos 8 to 53) of each lane's active
+words. For each pilot symbol with known slot v, E_s gains c(v) and E_n gains
+the other three corrected samples. At pos 53 the sums count only if all 46
+pilot words were active. Then C = max(0, 3 E_s - E_n), the SNR figure is q =
+min(255, floor(64 C / max(E_n, 1))) in U2.6, and the weight is w = min(63,
+q >> 2). One sequential divider (``snr_divider``) serves the lanes in turn
+after pos 53 and finishes well before the next frame.
+
+A lane's weight is ``DEFAULT_WEIGHT`` from its activation. At each frame
+start (pos 0), the weight measured from the previous frame's complete pilot
+replaces it, and an incomplete pilot leaves it unchanged.
+
+Combiner and header
+~~~~~~~~~~~~~~~~~~~
+
+The ``combiner`` forms y(v) = sum over lanes of w(k) c(k, v) for the eight
+slots, 16 bits unsigned, with weight 0 for every inactive lane.
+``header_decode`` takes the hard decision of each header symbol on the
+combined slots, takes the majority of the five copies bit by bit, and decides
+at pos 63. It keeps the headers of the current frame and the four before it,
+which the soft demapper needs for the repetition of earlier entry frames.
+
+Soft demap
+~~~~~~~~~~
+
+``soft_demap`` works on each payload pair, lane word A at even pos and B at
+odd pos. Symbols s0 and s1 come from A and s2 and s3 from B, each four slots
+of y. At r = 1 the unique symbols are s0 to s3. At r = 2 they are u0 = s0 + s1
+and u1 = s2 + s3, summed slot by slot, and at r = 4 u0 = s0 + s1 + s2 + s3.
+Each slot value z of a unique symbol has at most 18 bits.
+
+For each unique symbol, L_b1 = max(z0, z1) - max(z2, z3) and L_b0 = max(z0,
+z2) - max(z1, z3). Each LLR is (L >>> LLR_SHIFT), an arithmetic shift that
+rounds toward minus infinity, saturated to -8 to 7 as 4-bit two's complement.
+A positive LLR means that bit 0 is more likely. In the 32-bit word, field i
+is bits [4i+3:4i], field 2u holds the b1 LLR of unique symbol u and field
+2u + 1 its b0 LLR. Unused fields (4 to 7 at r = 2, 2 to 7 at r = 4) are zero.
+The repetition of each word is that of its entry frame, as the frame format
+states.
+
+Deinterleaver
+~~~~~~~~~~~~~
+
+Branch j (0 to 11) of the ``deinterleaver`` is held in macro j, with a length
+of L_j = (11 - j) M + 1 words and a pointer p_j. At payload step s the
+commutator serves branch j = s mod 12. It reads the word at p_j, which is the
+output word, then writes the new word at p_j, and then sets p_j to (p_j + 1)
+mod L_j. The read and the write take two cycles within the step.
+Every branch holds at least one word, so every branch runs through its macro
+and none needs a bypass. The pointer update of branch j is not needed until
+its next visit, 12 steps later, which takes the pointer loop out of the
+single-cycle address path.
+
+At r = 4, on each even step, the deinterleaver reads branches j and j + 1
+together. They are separate macros and the odd word is already stored, so
+the output does not wait for it. The write of branch j + 1 stays at its own
+step.
+
+The deinterleaver restarts at reset, at every release and at the first
+payload start (pos 64) after a write of ``DEPTH_M``, where the new M takes
+effect. A restart clears the pointers, the commutator, the step count and the
+descriptor FIFO synchronously. The step count starts again at the first
+payload start after a restart.
+
+The descriptor FIFO carries each entry frame across the delay. At every
+payload start after a restart, except that of the release frame, it takes
+{code rate, repetition, step number}, and that frame's output begins when the
+output step equals the stored step plus S. The release frame (frame 0) is
+never delivered, and frame 1 is the first.
+
+Output
+~~~~~~
+
+``dec_output`` gives four LLRs per output cycle, with the repetition r_o of
+the entry frame.
+
+- At r = 1 a word takes two output cycles, fields 0 to 3 and then 4 to 7.
+- At r = 2 a word takes one output cycle, fields 0 to 3.
+- At r = 4 one output cycle per even step carries fields 0 and 1 of the even
+  word and then fields 0 and 1 of the odd word.
+
+From every restart, and while the block is not released, ``dec_valid`` stays
+low until the first descriptor reaches its output step, so no unwritten or
+stale SRAM word is ever presented. The cycle-level rules at the pins are in
+the Nadir-DEMOD interface, section Decoder output.
+
+Configuration
+~~~~~~~~~~~~~
+
+``cfg_port`` parses the packets on ``cfg_in``, holds the mode and status
+registers, and sends read responses and the per-frame SNR report on
+``cfg_out``. A write of M or of the lane enables acts only through a
+deinterleaver restart or a lane's own search, never on a running branch or a
+running lane.
+
+Pipeline and latency
+--------------------
+
+Deinterleaver delay
+~~~~~~~~~~~~~~~~~~~
+
+A word on branch j waits 12((11 - j) M + 1) steps here, and the far-end
+interleaver adds 12jM, so every word sees S = 12(11M + 1) steps. A step is two
+valid cycles, and the commutator stands still through the 64 overhead words of
+each frame. The frame-start word therefore sees
+
+  D = 2S + 64 floor(S / 2016) valid cycles,
+
+the programmed deinterleaver delay. Because every payload is 2016 steps, 168
+turns of the commutator, every payload starts on branch 0 and D does not
+depend on the repetition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - S (steps)
+     - D (valid cycles)
+     - D at the lane word rate
+   * - 1
+     - 144
+     - 288
+     - 2.88 us
+   * - 46
+     - 6084
+     - 12,360
+     - 123.6 us
+
+Fixed latency
+~~~~~~~~~~~~~
+
+From the common read to the east pins the pipeline runs freely and carries a
+valid bit, so its latency L_FIX is a fixed number of core cycles. It is
+measured on the second lane word of each deinterleaver word, which completes
+the word. ``dec_frame_start`` is high exactly L_FIX core cycles after the
+common read of the lane word that comes D lane words after pos 65 of the
+frame-start pair. L_FIX must be at most 16 and is the same at every
+repetition, on every frame and after every reset. The stage budget is below.
+The figure is measured from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core cycles
+   * - FIFO read register
+     - 1
+   * - gain multipliers
+     - 2
+   * - weight multipliers
+     - 2
+   * - lane sum
+     - 1
+   * - repetition sum
+     - 1
+   * - demap and saturation
+     - 2
+   * - word packing
+     - 1
+   * - SRAM read and read register
+     - 2
+   * - output multiplexer and registers
+     - 3
+   * - total (bound 16)
+     - 15
+
+Lane pin to read
+~~~~~~~~~~~~~~~~
+
+The front end launches a word at a lane clock edge at the pin. The input
+register captures it one lane cycle later, and the FIFO entry is written and
+the Gray write pointer advances one lane cycle after that. The common read of
+word n is decided on the pace lane's word n + R - 1, so its start lies after
+the launch of word n by
+
+  lambda = (R + 1) T_lane + tau,  with (P - 1) T_core < tau <= P T_core,
+
+where P is the number of core clock edges from the write of word n + R - 1
+to the start of the read cycle, counting the first core edge after the write
+as 1. P is set by the two synchronizer stages and the read decision, and it
+must be at most 3 (see Sizes and margins). tau moves within one core period
+as the phases drift and across resets, and the only other change is the
+synchronizer's resolution window of a few tens of picoseconds. The ppm offset
+changes (R + 1) T_lane by 16 ps at most. The release is the common read of pos
+54, so the same expression gives the pin-to-release latency of the reference
+lane's pos 54.
+
+Latency at the pins
+~~~~~~~~~~~~~~~~~~~
+
+The testbench measures at the pins. For each delivered frame, let W be the
+pace lane's lane word that comes D words after pos 65 of the entry frame's
+first pair, and t_pin(W) the lane clock edge at which it is launched. The
+core clock edge that launches ``dec_frame_start`` then lies at
+
+  Lambda = t_fs - t_pin(W) = (R + 1) T_lane + tau + L_FIX T_core.
+
+Lambda must stay within one core period (9.411 ns) over every frame, every
+repetition and every reset, and L_FIX <= 16 holds when Lambda <= (R + 1)
+T_lane + (P + 16) T_core. At R = 15, (R + 1) T_lane is 160.0 ns.
+
+After a release the first ``dec_frame_start`` comes 4107 + D valid cycles
+plus L_FIX core cycles after the release, because the release reads pos 54 of
+frame 0 and frame 1 is the first entry frame. That is about 44 us at M = 1 and
+165 us at M = 46.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+     - tree
+   * - ``core_clk``
+     - 9.411 ns
+     - everything except the lane write sides, and all twelve macros
+     - pin at the head of the middle channel, clock multiplexer and root
+       where the channel meets band 1, branches west to the lane read sides
+       and east to the output registers
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 9.999 ns (100 MHz +/-100 ppm)
+     - lane k's write side, about 2,200 flip-flops
+     - local to lane k's strip at the west edge
+   * - ``test_clk``
+     - 40 ns
+     - every domain, in shift only
+     - pin at the foot of the middle channel, to the five clock multiplexers
+
+Each domain clock is ``clock_mux`` of its functional clock and ``test_clk``,
+selected by ``test_mode``. The four lanes carry one transmitted stream, so
+their word rates are equal and their phases are unrelated. The core reads at
+17/16 of the lane word rate and so has one idle cycle in about 17, which also
+absorbs the +/-100 ppm offset.
+
+Insertion delay is at most 3.5 ns on every clock. Skew is at most 0.5 ns in
+each lane domain and 0.7 ns in the core. The lane ports are timed from the
+lane clock at its pin, because the front end launches data and clock
+together. The core ports are timed from the mean clock arrival at their port
+registers, because the decoder and the controller sit on the chip's balanced
+tree.
+
+The crossings are the Gray pointers in both directions, the lane reset flags
+and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
+maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
+each other. The measured bit-to-bit skew of every pointer is reported from
+the routed design.
+
+Resets
+------
+
+Every reset pin is active low, asserted asynchronously and released through
+``reset_sync`` in its own domain, with two stages.
+
+- Lane k's write side is reset by ``lane<k>_rst_n`` or ``core_rst_n``. Its
+  reset state crosses to the core as a flag through ``sync_cell``, and while
+  the flag is set the core clears that lane's pointers synchronously. The
+  two sides' pointers therefore start again together.
+- A lane reset alone makes that lane ABSENT and drops it, and the other lanes
+  and the output run on. If it was the last ALIGNED lane, a full search
+  follows.
+- A core reset restarts everything, including the lane write sides, and
+  returns every register to its reset value.
+
+The reset from the lane flag is gated off in ``test_mode``, and in
+``test_mode`` every ``reset_sync`` passes its pin straight through, so no
+flip-flop is cleared during shift. Restarts driven by state (the deinterleaver
+restart and the full search) are synchronous clears, never resets. What each
+reset does at the ports is specified in the Nadir-DEMOD interface, section
+Concurrent requests and restarts.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - resets
+     - timed clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional
+     - ``core_clk``, ``lane_clk0`` to ``lane_clk3``
+   * - ``shift``
+     - 1
+     - 1
+     - inactive (high)
+     - ``test_clk``
+
+Sixteen scan chains are stitched by location after the first global
+placement: two in each lane domain and eight in the core. Each chain stays
+within one domain, so in shift no path crosses between domains and no lockup
+latch is needed. No chain ends on a synchronizer's first stage, because that
+flip-flop must drive only its second stage to keep its metastability window
+short. The clock gates take ``scan_en`` as their test enable. ``scan_out`` is
+tied low in the RTL and driven by the chains after stitching. Capture cycles
+(``test_mode`` 1, ``scan_en`` 0) are not a timed mode of this block.
+
+Memories
+--------
+
+The twelve macros are the kit's ``sky130_sram_2kbyte_1rw1r_32x512_8``, each
+683.1 x 416.54 um. Only the read-write port is used. ``wmask0`` is tied high,
+and the read-only port's select is tied high and its clock and address low.
+
+The read data appears after the falling edge of the read cycle, 0.38 to
+0.53 ns after it in the typical model. Each macro therefore has its own 32-bit
+read register within about 100 um of its data pins, captured at the next
+rising edge with half a cycle (4.706 ns) of budget. The address comes straight
+from a register.
+
+The macro's Liberty limits the slew on ``addr0`` and ``wmask0`` to 0.04 ns,
+which no kit cell meets. The flow therefore reads a run-time copy of that
+Liberty without the limit, the constraints set a maximum transition on those
+pins that a register and a short wire meet, and the pins are listed as macro
+pins with that reason. Note that ``addr0[8]`` sits on the west short edge,
+184 um from the data edge, so its wire runs in the column channel.
+
+The macros have a typical Liberty only, so sign-off derates them by 10%. Every
+figure that rests on the macro's timing or power is an estimate, and so are
+the SRAM read margin and the static IR drop. The macros obstruct met1 to met4,
+so every signal routes in the channels and bands.
+
+Floorplan
+---------
+
+The outline is derived from the macro sizes and the cell area. The cell area
+below is the requirements' estimate, 0.95 mm2, with two fifths in the west
+region (the 8,192 FIFO flip-flops and their read multiplexers) and the rest in
+the bands. The sizes are corrected from the measured cell area of each region
+at the first synthesis and again at RTL freeze, with the same rules.
+
+Utilization is cell area over the placeable area, which is the core less the
+macros and their halos, and it is held at 55% in each region as well as
+overall, so that no region is packed to reach the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+     - from the rule
+     - first outline
+   * - macro field
+     - three rows of four, 60 um apart in x, 10 um halos, 20 um from the
+       north, east and south edges
+     - 2912.4 x 1249.6 um
+     - 2912.4 x 1249.6 um
+   * - bands 1 and 2
+     - B = 0.6 A_cell / (2 x 0.55 x 2932.4 um) + 20 um of halos
+     - 196.7 um
+     - 200.2 um, 180.2 um placeable
+   * - die height
+     - 3 x 416.54 um + 2B + 40 um
+     - 1683 um
+     - 1690 um
+   * - west region
+     - X0 = 0.4 A_cell / (0.55 x height) + 10 um of halo
+     - 420.5 um
+     - 417.6 um, 407.6 um placeable
+   * - die width
+     - X0 + 2912.4 um + 20 um
+     - 3352.9 um
+     - 3350 um
+   * - outline
+     - long side east-west, about 2:1
+     - 5.64 mm2, 1.99:1
+     - 5.66 mm2, 1.98:1
+
+At this size the west region is at 55.2% and the bands at 53.9%, 54.4%
+overall. The rules give an outline within the 7 mm2 limit for a cell area up
+to 1.69 mm2.
+
+The macro columns start at x = 417.6, 1160.7, 1903.8 and 2646.9 um. The rows
+run from y = 20 um (south), 636.7 um (middle) and 1253.5 um (north), each
+416.54 um tall. The north row is placed R0 and the middle and south rows are
+mirrored (MX). The north and middle rows thus face their data pins into
+band 1 between them, and the south row faces its data pins north into band 2.
+Each macro's port-0 control pins lie at the west corner next to its band. The
+read-only port's tie-offs are routed in the edge strips and channels, and the
+channels and strips take no standard cells.
+
+- The west region holds four lane strips of 422.5 um, lane 0 at the north.
+  Each strip holds its lane's input registers, elastic buffer and marker
+  detection, with the core-side registers at its east side. The configuration
+  unit sits at the north end and ``deskew_ctrl`` at the middle.
+- Bands 1 and 2 run from the west region to the east edge. Their west ends
+  hold the gain loops and pilot energy units, lanes 0 and 1 in band 1 and
+  lanes 2 and 3 in band 2. Then come the combiner, the demapper and the
+  deinterleaver control, each macro's read register at its data pins, and the
+  output registers at the east end of band 1 beside the ``dec_*`` pins.
+- The middle channel runs from x = 1843.8 to 1903.8 um. The core clock root
+  sits where it meets band 1, 1.87 mm from the west edge. The die's
+  south-west corner is 3.03 mm from it, so the lane strips keep their core
+  sinks at their east sides, within 3 mm of the root.
+
+Pins are placed on the edges as follows, 342 in all. Their order is a
+hand-off view written by the floorplan stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - placement
+   * - west
+     - four lanes, each ``lane<k>_data``, ``lane_clk<k>`` and ``lane<k>_rst_n``
+       (264)
+     - at the middle of the lane's strip, about 6.4 um apart
+   * - north
+     - ``cfg_*``, ``core_rst_n`` (21), ``core_clk``
+     - ``cfg_*`` on the west region, ``core_clk`` at the head of the middle
+       channel
+   * - east
+     - ``dec_*`` (21)
+     - beside the output registers at the east end of band 1
+   * - south
+     - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en`` (34),
+       ``test_clk``
+     - scan pins on the west region, ``test_clk`` at the foot of the middle
+       channel
+
+Power grid
+----------
+
+The standard-cell rails are on met1, with vertical straps on met4 and
+horizontal straps on met5. The met5 straps are the block's supply pins for the
+chip grid, which also runs on met5. Each macro has its ``vccd1`` and ``vssd1``
+bars on met4 along its two short edges, running north-south in both R0 and MX.
+The horizontal met5 straps cross them, and the macro grid joins every crossing
+with vias. The macros are never rotated, because a 90-degree turn would lay
+the bars parallel to the met5 straps and leave them unreachable.
+
+Static IR drop must stay within 3% of the supply per rail, at the typical
+corner, with 6 mW for each macro (3.3 mA). Since the drop in this block adds to
+the drop in the chip grid up to its met5 pins, the 3% is shared out. This
+block holds its own drop, measured from its met5 pins, within 2%, and 1% is
+left to the chip grid. The macro power is an estimate on the typical-only
+model, so the IR figure is an estimate too.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+Every valid cycle carries eight slots, and valid cycles follow the lane word
+rate, which gives 800 Mslot/s at 100 MHz. With two code bits per symbol that
+is 400 Mb/s of code bits at r = 1, of which the payload carries 393.75 Mb/s.
+The core runs 106.25 / 100 = 17/16 times as fast, so one cycle in 17 is idle,
+and at -100 ppm the rate is 799.92 Mslot/s.
+
+FIFO depth and read point
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes differ by at most 12 words of path. The worst cases put the pace
+lane at one end of that spread.
+
+- A lane that lags the pace lane by 12 words, with one more core cycle of
+  synchronizer spread, holds R - 13 = 2 words at the common read, so R must be
+  at least 14 to avoid underflow.
+- A lane that leads by 12 words writes word n 12 words before the pace lane
+  does. The pace lane writes word n + R - 1 at most (R - 1 + 12) T_lane after
+  that, the read of word n follows within P core cycles and the consume
+  within one more. The lane side then needs the free pointer's two
+  synchronizer stages, so the full check at the write of word n + 32 sees the
+  freed entry only if the free pointer moved before the write of word n + 30.
+  This requires (R - 1 + 12) T_lane + (P + 1) T_core < 30 T_lane, which at
+  R = 15 gives (P + 1) T_core < 4 T_lane = 40.0 ns and allows P up to 3, with
+  2.4 ns to spare.
+
+R = 15 meets both ends with a FIFO of 32, with one word to spare on the
+lagging side, as long as P is at most 3. R = 16 would need P of 2 or less.
+
+The overflow level of 30 sits two words below the 32 entries, because a held
+lane's write pointer can run at most two words ahead of what the core has
+synchronized. The leading lane's occupancy peaks at R + 13 = 28, two below
+the level. A HELD lane that leads the reference reaches at most 28 at the
+release as well.
+
+Join window
+~~~~~~~~~~~
+
+A lane that becomes HELD after the release has its head at pos 54 and x words
+past pos 53 already visible, where x is set by the lane detector's latency.
+If it leads the pace lane by delta words, the common read is then at p_c =
+55 + x - delta - R, so d = x - delta - 14. Over delta from -13 to 13 (12 words
+and the synchronizer spread), d runs from x - 27 to x - 1. The skip side of
+the window (16) covers it for x up to 17. The wait side (-16) covers it only
+for x of 11 or more, and the consequence is listed under Open limitations. A
+waiting lane holds at most R + 13 = 28 words when it joins, below the
+overflow level.
+
+Gain loop closure
+~~~~~~~~~~~~~~~~~
+
+A sample enters the multipliers one cycle after its common read, and the
+update it causes is in the accumulator 3 core cycles later. The gain then
+multiplies the word three words on, which enters 3 cycles later, or 4 with an
+idle cycle. The loop closes in 3 to 4 core cycles against the bound of 8.
+
+Word widths
+~~~~~~~~~~~
+
+The combined slot peaks at 4 x 63 x 255 = 64,260, inside 16 bits. The r = 4
+sum peaks at 4 x 64,260 = 257,040, inside 18 bits.
+
+Branches and span
+~~~~~~~~~~~~~~~~~
+
+The longest branch, j = 0 at M = 46, holds 11 x 46 + 1 = 507 words of the
+macro's 512. The twelve branches hold 66M + 12 words, 3,048 at M = 46. The
+delay between branch 0 and branch 11 is 12 x 11 x 46 = 6,072 steps, 121.4 us at
+20 ns a step, plus 1.9 us of overhead in three frames, so the interleaver spans
+about 120 us. Longer fades are left to the link layer's erasure code.
+
+At most floor(S / 2016) + 1 descriptors are outstanding, four at M = 46, so
+the descriptor FIFO needs four entries. The repetition of a word can come from
+up to four frames back (k = 4 for q < 24 on branch 11 at M = 46), so the header
+history holds five headers.
+
+Marker threshold
+~~~~~~~~~~~~~~~~
+
+On random data a window matches 27 of 108 symbols on average. A threshold of
+50 gives a false match with probability 1.3e-6 per window, about 0.005 per
+lane per frame of search. A lane at a pulse amplitude of one noise sigma
+decides 55% of its symbols correctly and matches 59 on average, so it misses
+its marker in 2.8% of frames and four misses running come once in about
+1.6 million frames.
+
+Open limitations
+----------------
+
+- A short fade on every aperture clears the deinterleaver. When the last lane
+  drops, for example because the front end resets all four lanes during a
+  20 us fade, the block starts a full search. The deinterleaver and its
+  descriptors are cleared, and the output stays silent until the next release
+  plus 4107 + D valid cycles, about 165 us at M = 46, although the stored data
+  could have bridged the fade. Lanes that drop one after another within a
+  frame do the same, because each can rejoin only at a marker. No flywheel is
+  built.
+- The wait side of the join window covers a lane that leads the pace lane by
+  up to x + 2 words. Unless the lane detector's latency gives x >= 11, a lane
+  that leads by more can join only at a release, and after a drop it stays
+  out and is reported in ``LANE_DROP`` [7:4].
