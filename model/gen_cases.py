@@ -6,7 +6,7 @@ import sys
 
 import numpy as np
 
-from nadir_model import (FRAME_WORDS, LANES, MARKER_END, PATTERN_LENGTH, Receiver, Settings,
+from nadir_model import (FRAME_WORDS, LANES, MARKER_END, PATTERN_LENGTH, PAYLOAD_FIRST, Receiver, Settings,
                          delay_valid_cycles, expect_line, hard_symbols, unpack_words)
 from transmitter import Aperture, FarEnd, aligned_streams, lane_files, make_header
 
@@ -175,11 +175,11 @@ def activity_text(run):
     for lane in range(LANES):
         starts = [frame for frame in range(1, frames) if active[lane, frame * FRAME_WORDS]
                   and not active[lane, frame * FRAME_WORDS - 1]]
-        drops = [frame for frame in range(1, frames) if active[lane, frame * FRAME_WORDS + MARKER_END]
-                 and not active[lane, frame * FRAME_WORDS + MARKER_END + 1]]
+        drops = [frame for frame in range(1, frames) if active[lane, frame * FRAME_WORDS + PAYLOAD_FIRST - 1]
+                 and not active[lane, frame * FRAME_WORDS + PAYLOAD_FIRST]]
         if starts == [1] and not drops:
             continue
-        text = f"Lane {lane} is dropped after pos 53 of frame {', '.join(map(str, drops))}"
+        text = f"Lane {lane} is dropped from pos 64 of frame {', '.join(map(str, drops))}"
         if len(starts) > 1:
             text += f" and is active again from frame {', '.join(map(str, starts[1:]))}"
         notes.append(text + ".")

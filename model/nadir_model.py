@@ -176,7 +176,7 @@ class Receiver:
                     active[lane, base:base + FRAME_WORDS] = True
                     misses = 0 if matched[lane, frame] else misses + 1
                     if misses == MISSES_TO_DROP:
-                        active[lane, base + MARKER_END + 1:base + FRAME_WORDS] = False
+                        active[lane, base + PAYLOAD_FIRST:base + FRAME_WORDS] = False
                         joined = False
 
                 # a searching lane joins at pos 54 and becomes active at the next frame start
