@@ -284,6 +284,9 @@ module deskew_ctrl
         member[k] = 1'b1;
         rd_en[k] = common_read;
         skip_en[k] = 1'b1;
+
+        // a lane held near the overflow level must free the word of its first read at once
+        consume_en[k] = 1'b1;
         read_level_next[k] = $signed({2'b00, occupancy[k]}) - $signed({3'b000, window_delta}) + join_base;
       end
     end

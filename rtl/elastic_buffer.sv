@@ -50,7 +50,9 @@ module elastic_buffer (
   logic [5:0]        head;
   logic [5:0]        free;
   logic [5:0]        free_gray;
+  logic              free_catch;
   logic              free_step;
+  logic [5:0]        rewind_head;
   logic [5:0]        free_next;
   logic [5:0]        head_base;
   logic [5:0]        head_next;
@@ -129,13 +131,18 @@ module elastic_buffer (
   assign pointer_clear = lane_down & ~test_mode;
 
   assign write_core = gray_to_binary(write_gray_core);
-  assign free_step = consume_en & (free != head);
-  assign free_next = free + 6'(free_step);
 
   // rewind never comes with a read
-  assign head_base = rewind ? free_next : head + (skip_en ? 6'(skip_count) : 6'd0);
+  assign free_catch = consume_en & (free != head);
+  assign rewind_head = free + 6'(free_catch);
+  assign head_base = rewind ? rewind_head : head + (skip_en ? 6'(skip_count) : 6'd0);
   assign read_step = rd_en & ~rewind;
   assign head_next = head_base + 6'(read_step);
+
+  // a consumed word is freed in its own read cycle and not one cycle later, because a lane
+  // that leads the pace lane by 12 words has no spare entry for the later free pointer
+  assign free_step = free_catch | (consume_en & read_step);
+  assign free_next = free + 6'(free_step);
 
   // both occupancy candidates are formed before the late read enable selects one
   assign occupancy_base = write_core - head_base;

@@ -13,7 +13,7 @@ package nadir_pkg;
   localparam int PATTERN_WORDS = 54;
 
   // deskew
-  localparam int READ_POINT = 15;
+  localparam int READ_POINT = 14;
   localparam int OVERFLOW_LEVEL = 30;
   localparam int JOIN_WINDOW = 16;
 
