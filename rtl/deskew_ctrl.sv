@@ -288,6 +288,12 @@ module deskew_ctrl
         // a lane held near the overflow level must free the word of its first read at once
         consume_en[k] = 1'b1;
         read_level_next[k] = $signed({2'b00, occupancy[k]}) - $signed({3'b000, window_delta}) + join_base;
+
+        // the reference lane defines the read point, so on a rejoin it takes the read point
+        // itself and not an offset measured against a pace lane that may be a word off
+        if (k == int'(ref_used)) begin
+          read_level_next[k] = 8'(READ_POINT);
+        end
       end
     end
   end
@@ -310,10 +316,10 @@ module deskew_ctrl
       settle_count_next[k] = settle_count[k];
       settle_vote_next[k] = settle_vote[k];
       settle_level_next[k] = read_level_next[k];
-      if (state[k] == HELD && state_next[k] == ALIGNED) begin
+      if (state[k] == HELD && state_next[k] == ALIGNED && k != int'(ref_used)) begin
         settle_count_next[k] = 5'(SETTLE_SAMPLES);
         settle_vote_next[k] = '0;
-      end else if (!member[k]) begin
+      end else if (!member[k] || k == int'(ref_used)) begin
         settle_count_next[k] = '0;
       end else if (settle_count[k] != '0) begin
         settle_count_next[k] = settle_count[k] - 5'd1;

@@ -46,6 +46,7 @@ module snr_divider #(
   assign quotient_next = {quotient, fits};
   assign figure = quotient_next[8] ? 8'hff : quotient_next[7:0];
 
+  // a frame with no complete pilot (the release frame) gives no report
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -84,7 +85,7 @@ module snr_divider #(
             snr[lane] <= '0;
             weight_pending[lane] <= 1'b0;
             if (last_lane) begin
-              snr_done <= 1'b1;
+              snr_done <= |measure_complete;
               state <= IDLE;
             end else begin
               lane <= lane + 1'b1;
@@ -104,7 +105,7 @@ module snr_divider #(
             measured_weight[lane] <= figure[7:2];
             weight_pending[lane] <= 1'b1;
             if (last_lane) begin
-              snr_done <= 1'b1;
+              snr_done <= |measure_complete;
               state <= IDLE;
             end else begin
               lane <= lane + 1'b1;
