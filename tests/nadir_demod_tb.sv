@@ -1,0 +1,1419 @@
+`timescale 1ns/1ps
+
+module nadir_demod_tb;
+
+  // latency figures of the specification (P must be at most 3, L_FIX at most 16)
+  localparam int P = 3;
+  localparam int L_FIX = 15;
+  localparam int R = 14;
+  localparam int LATENCY_BOUND = 16;
+
+  localparam int FRAME_WORDS = 4096;
+  localparam int FRAME_SLOTS = FRAME_WORDS * 8;
+  localparam int PAYLOAD_STEPS = 2016;
+  localparam int FRAME_CORE_EDGES = 4400;
+  localparam real LANE_NOMINAL_NS = 10.0;
+  localparam real TEST_CLK_NS = 40.0;
+
+  localparam int MAX_WORDS = 1 << 17;
+  localparam int MAX_LINES = 1 << 17;
+  localparam int MAX_PARAMS = 256;
+  localparam int MAX_FRAMES = 64;
+  localparam int READ_SLOTS = 4096;
+  localparam int READ_PENDING_EDGES = 8;
+  localparam int READY_AFTER_RESET_EDGES = 5;
+  localparam int ERROR_LIMIT = 20;
+
+  localparam logic [5:0] ADDR_ID = 6'h00;
+  localparam logic [5:0] ADDR_CTRL = 6'h01;
+  localparam logic [5:0] ADDR_LANE_EN = 6'h02;
+  localparam logic [5:0] ADDR_REF_LANE = 6'h03;
+  localparam logic [5:0] ADDR_DEPTH_M = 6'h04;
+  localparam logic [5:0] ADDR_LLR_SHIFT = 6'h05;
+  localparam logic [5:0] ADDR_GAIN_TARGET = 6'h06;
+  localparam logic [5:0] ADDR_GAIN_MU = 6'h07;
+  localparam logic [5:0] ADDR_GAIN_INIT_HI = 6'h08;
+  localparam logic [5:0] ADDR_GAIN_INIT_LO = 6'h09;
+  localparam logic [5:0] ADDR_ALIGN_THRESH = 6'h0A;
+  localparam logic [5:0] ADDR_DEFAULT_WEIGHT = 6'h0B;
+  localparam logic [5:0] ADDR_STATUS = 6'h10;
+  localparam logic [5:0] ADDR_ACTIVE = 6'h11;
+  localparam logic [5:0] ADDR_LANE_DROP = 6'h12;
+  localparam logic [5:0] ADDR_LANE_FLOW = 6'h13;
+  localparam logic [5:0] ADDR_EVENTS = 6'h14;
+  localparam logic [5:0] ADDR_HEADER = 6'h15;
+
+  localparam int BYTE_WRITE_ADDR = 0;
+  localparam int BYTE_WRITE_DATA = 1;
+  localparam int BYTE_READ = 2;
+  localparam int BYTE_JUNK = 3;
+
+  // pins
+  logic [3:0] lane_clk = '0;
+  logic [63:0] lane_data [4] = '{default: '0};
+  logic [3:0] lane_rst_n = '0;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [7:0] cfg_in_data = '0;
+  logic cfg_in_valid = 1'b0;
+  wire cfg_in_ready;
+  wire [7:0] cfg_out_data;
+  wire cfg_out_valid;
+  logic cfg_out_ready = 1'b1;
+  wire [15:0] dec_llr;
+  wire dec_valid;
+  wire dec_frame_start;
+  wire [2:0] dec_code_rate;
+  logic test_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  nadir_demod dut (
+    .lane_clk0(lane_clk[0]),
+    .lane_clk1(lane_clk[1]),
+    .lane_clk2(lane_clk[2]),
+    .lane_clk3(lane_clk[3]),
+    .lane0_data(lane_data[0]),
+    .lane1_data(lane_data[1]),
+    .lane2_data(lane_data[2]),
+    .lane3_data(lane_data[3]),
+    .lane0_rst_n(lane_rst_n[0]),
+    .lane1_rst_n(lane_rst_n[1]),
+    .lane2_rst_n(lane_rst_n[2]),
+    .lane3_rst_n(lane_rst_n[3]),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_ready(cfg_out_ready),
+    .dec_llr(dec_llr),
+    .dec_valid(dec_valid),
+    .dec_frame_start(dec_frame_start),
+    .dec_code_rate(dec_code_rate),
+    .test_clk(test_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  string case_name;
+  int ppm = 0;
+  int seed = 0;
+  bit verbose = 1'b0;
+  bit snr_floor = 1'b0;
+  real core_period = 0.0;
+  real lane_period = 0.0;
+  real core_phase = 0.0;
+  real lane_phase [4] = '{default: 0.0};
+  real test_phase = 0.0;
+  real watchdog_ns = 0.0;
+  bit setup_done = 1'b0;
+
+  // case files
+  logic [63:0] lane_mem0 [MAX_WORDS];
+  logic [63:0] lane_mem1 [MAX_WORDS];
+  logic [63:0] lane_mem2 [MAX_WORDS];
+  logic [63:0] lane_mem3 [MAX_WORDS];
+  logic [19:0] expect_mem [MAX_LINES];
+  logic [31:0] params [MAX_PARAMS];
+  int words = 0;
+  int case_m = 0;
+  int llr_shift = 0;
+  int gain_target = 0;
+  int gain_mu = 0;
+  int gain_init = 0;
+  int align_threshold = 0;
+  int default_weight = 0;
+  int skew [4] = '{default: 0};
+  int expect_lines = 0;
+  int case_d = 0;
+  int case_ref = 0;
+  int frames = 0;
+  int decoded_rate [MAX_FRAMES];
+
+  // frames past fold_last repeat frames 2 to fold_last, so that the frame grid runs on past the files
+  bit fold_stream = 1'b0;
+  int fold_last = 0;
+
+  // lane pins
+  bit stream_on = 1'b0;
+  int pin_word [4] = '{default: -1};
+  int captured [4] = '{default: 0};
+  int capture_edge [4][MAX_WORDS];
+  real capture_time [4][MAX_WORDS];
+
+  // core clock
+  int core_edges = 0;
+  real last_edge_time = 0.0;
+  bit monitor_on = 1'b0;
+  int errors = 0;
+  bit finishing = 1'b0;
+
+  // configuration input
+  typedef struct {
+    logic [7:0] data;
+    int kind;
+    int id;
+  } cfg_byte_t;
+
+  typedef struct {
+    logic [5:0] addr;
+    int id;
+    int accepted;
+    bit started;
+  } read_t;
+
+  cfg_byte_t cfg_queue [$];
+  read_t read_queue [$];
+  int next_read_id = 0;
+  logic [7:0] read_data [READ_SLOTS];
+  bit read_done [READ_SLOTS];
+  bit read_checked [READ_SLOTS];
+  logic [7:0] read_expect [READ_SLOTS];
+  logic [7:0] read_mask [READ_SLOTS];
+  int bytes_taken = 0;
+  int release_edge = 0;
+  bit ready_checked_after_release = 1'b0;
+
+  // configuration output
+  logic [7:0] packet [8];
+  int packet_length = 0;
+  int packet_count = 0;
+  bit packet_presented = 1'b0;
+  bit held_valid = 1'b0;
+  logic [7:0] held_data = '0;
+  int ready_low_edge = 0;
+  int stall_start_edge = 0;
+  int stall_end_frame = 0;
+  bit stall_started_report = 1'b0;
+  int last_report_frame = 0;
+  int report_gaps = 0;
+  int reports_seen = 0;
+  int report_mask = 0;
+  int report_ref = 0;
+  int report_window = 0;
+  int read_before_report = 0;
+  int response_end_edge = 0;
+
+  // decoder output
+  int ref_lane = 0;
+  bit silent = 1'b0;
+  int expected_first = 0;
+  int current_frame = 0;
+  int frame_valid_count = 0;
+  bit count_void = 1'b0;
+  int d_cycles = 0;
+  bit compare_enabled = 1'b0;
+  bit compare_on = 1'b0;
+  bit compare_started = 1'b0;
+  int expect_index = 0;
+  bit overdue_reported = 1'b0;
+  int frame_starts = 0;
+  int k_min = 0;
+  int k_max = 0;
+  int k_count = 0;
+  real lambda_min = 0.0;
+  real lambda_max = 0.0;
+  real start_time_last = 0.0;
+  real throughput_ns = 0.0;
+  int throughput_frames = 0;
+  bit throughput_void = 1'b0;
+
+  // helpers
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * real'($urandom % 1000000) / 1000000.0;
+  endfunction
+
+  function automatic int deinterleaver_delay(int m);
+    int s;
+    s = 12 * (11 * m + 1);
+    return 2 * s + 64 * (s / PAYLOAD_STEPS);
+  endfunction
+
+  function automatic int file_frame(int frame);
+    if (!fold_stream || frame <= fold_last) return frame;
+    return 2 + (frame - 2) % (fold_last - 1);
+  endfunction
+
+  function automatic int file_index(int k, int g);
+    int frame;
+    int pos;
+    if (!fold_stream || g < skew[k] + FRAME_WORDS * (fold_last + 1)) return g;
+    frame = (g - skew[k]) / FRAME_WORDS;
+    pos = (g - skew[k]) % FRAME_WORDS;
+    return skew[k] + FRAME_WORDS * file_frame(frame) + pos;
+  endfunction
+
+  function automatic logic [63:0] lane_word(int k, int g);
+    int i;
+    i = file_index(k, g);
+    if (i < 0 || i >= words) return '0;
+    case (k)
+      0: return lane_mem0[i];
+      1: return lane_mem1[i];
+      2: return lane_mem2[i];
+      default: return lane_mem3[i];
+    endcase
+  endfunction
+
+  // header as sent, with the code rate as decoded where the clean run shows it
+  function automatic int frame_header(int frame);
+    int f;
+    int header;
+    if (frame < 0) return -1;
+    f = file_frame(frame);
+    if (f >= frames || f >= MAX_PARAMS - 16) return -1;
+    header = params[16 + f] & 8'hFF;
+    if (f < MAX_FRAMES && decoded_rate[f] >= 0) header = (header & 8'hE3) | (decoded_rate[f] << 2);
+    return header;
+  endfunction
+
+  function automatic int repetition(int header);
+    case (header & 3)
+      1: return 2;
+      2: return 4;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int frame_cycles(int header);
+    case (repetition(header))
+      2: return PAYLOAD_STEPS;
+      4: return PAYLOAD_STEPS / 2;
+      default: return 2 * PAYLOAD_STEPS;
+    endcase
+  endfunction
+
+  function automatic int word_index(int k, int frame, int pos);
+    return skew[k] + FRAME_WORDS * frame + pos;
+  endfunction
+
+  function automatic int ref_frame_now();
+    int g;
+    g = captured[ref_lane] - 1 - skew[ref_lane];
+    if (g < 0) return -1;
+    return g / FRAME_WORDS;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0.3f ns ERROR [%s] %s", $realtime, test_name, message);
+    if (errors >= ERROR_LIMIT && !finishing) finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    finishing = 1;
+    $display("%0.3f ns [%s] %0d core cycles, %0d frame starts, K %0d to %0d, Lambda %0.3f to %0.3f ns",
+             $realtime, test_name, core_edges, frame_starts, k_min, k_max, lambda_min, lambda_max);
+    $display("FIGURE cycles %0d", core_edges);
+    if (k_count > 0 && k_max - k_min > 1) begin
+      errors++;
+      $display("ERROR [%s] latency spread %0d core cycles, more than one", test_name, k_max - k_min);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $error("nadir_demod_tb: run %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  // restarts and latency bookkeeping
+
+  function automatic void begin_restart(int first_frame);
+    silent = 1;
+    expected_first = first_frame;
+    count_void = 1;
+    throughput_void = 1;
+    if (compare_on) compare_on = 0;
+    overdue_reported = 0;
+  endfunction
+
+  function automatic int latest_frame(int e);
+    int frame;
+    int index;
+    frame = -1;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      index = word_index(ref_lane, f, 65) + d_cycles + R - 1;
+      if (index >= captured[ref_lane] || index >= MAX_WORDS) break;
+      if (capture_edge[ref_lane][index] > e) break;
+      frame = f;
+    end
+    return frame;
+  endfunction
+
+  function automatic void frame_start(int e);
+    int frame;
+    int index;
+    int k;
+    int header;
+    int seen;
+    real lambda;
+    if (silent) begin
+      frame = latest_frame(e);
+      if (expected_first >= 0 && frame != expected_first) begin
+        fail($sformatf("first dec_frame_start after the restart at edge %0d fits frame %0d, expected frame %0d",
+                       e, frame, expected_first));
+        frame = expected_first;
+      end
+    end else begin
+      frame = current_frame + 1;
+      header = frame_header(current_frame);
+      if (!count_void && header >= 0 && frame_valid_count != frame_cycles(header))
+        fail($sformatf("frame %0d carried %0d valid cycles, expected %0d at repetition %0d",
+                       current_frame, frame_valid_count, frame_cycles(header), repetition(header)));
+    end
+    frame_starts++;
+    index = word_index(ref_lane, frame, 65) + d_cycles + R - 1;
+    if (frame < 0 || index >= captured[ref_lane]) begin
+      fail($sformatf("dec_frame_start at edge %0d for frame %0d comes before lane %0d captured word %0d",
+                     e, frame, ref_lane, index));
+    end else begin
+      k = e - capture_edge[ref_lane][index];
+      seen = index - (R - 1);
+      lambda = last_edge_time - (capture_time[ref_lane][seen] - lane_period);
+      $display("%0.3f ns [%s] frame %0d start at edge %0d: K = %0d (K - P = %0d), Lambda = %0.3f ns",
+               $realtime, test_name, frame, e, k, k - P, lambda);
+      if (k_count == 0 || k < k_min) k_min = k;
+      if (k_count == 0 || k > k_max) k_max = k;
+      if (k_count == 0 || lambda < lambda_min) lambda_min = lambda;
+      if (k_count == 0 || lambda > lambda_max) lambda_max = lambda;
+      k_count++;
+      // K counts from the first core edge after the capture, and the write pointer moves one lane cycle
+      // later, so one or two edges pass before the P edges of the specification start
+      if (k < P + L_FIX + 1 || k > P + L_FIX + 2)
+        fail($sformatf("frame %0d: K = %0d, expected %0d or %0d from P = %0d and L_FIX = %0d",
+                       frame, k, P + L_FIX + 1, P + L_FIX + 2, P, L_FIX));
+      if (k_max - k_min > 1)
+        fail($sformatf("frame %0d: K = %0d, outside %0d to %0d by more than one core cycle", frame, k, k_min, k_max));
+      if ($ceil((lambda - (R + 1) * lane_period) / core_period) != P + L_FIX)
+        fail($sformatf("frame %0d: Lambda = %0.3f ns gives P + L_FIX = %0.0f core cycles, expected %0d",
+                       frame, lambda, $ceil((lambda - (R + 1) * lane_period) / core_period), P + L_FIX));
+      if (lambda > (R + 1) * lane_period + (P + LATENCY_BOUND) * core_period)
+        fail($sformatf("frame %0d: Lambda = %0.3f ns, above (R + 1) T_lane + (P + 16) T_core", frame, lambda));
+      if (lambda_max - lambda_min > core_period)
+        fail($sformatf("frame %0d: Lambda spread %0.3f ns, more than one core period", frame, lambda_max - lambda_min));
+    end
+    if (!throughput_void) begin
+      throughput_ns += last_edge_time - start_time_last;
+      throughput_frames++;
+    end
+    start_time_last = last_edge_time;
+    throughput_void = 0;
+    current_frame = frame;
+    frame_valid_count = 0;
+    count_void = 0;
+    silent = 0;
+    expected_first = -1;
+    overdue_reported = 0;
+    if (compare_enabled && !compare_started) begin
+      compare_started = 1;
+      compare_on = 1;
+      expect_index = 0;
+    end
+  endfunction
+
+  // decoder output, sampled just ahead of each core edge
+
+  function automatic void dec_monitor(int e);
+    int header;
+    int index;
+    logic [19:0] seen;
+    if (!dec_valid) begin
+      if (dec_frame_start || dec_llr != 0 || dec_code_rate != 0)
+        fail($sformatf("edge %0d: dec_valid low with dec_frame_start %0b, dec_code_rate %0d, dec_llr 0x%04h",
+                       e, dec_frame_start, dec_code_rate, dec_llr));
+    end else if (!core_rst_n) begin
+      fail($sformatf("edge %0d: dec_valid high during core reset", e));
+    end else begin
+      if (dec_frame_start) begin
+        frame_start(e);
+      end else if (silent) begin
+        fail($sformatf("edge %0d: dec_valid high before the first dec_frame_start after the restart", e));
+        return;
+      end
+      frame_valid_count++;
+      seen = {dec_frame_start, dec_code_rate, dec_llr};
+      if (compare_on) begin
+        if (expect_index < expect_lines) begin
+          if (seen !== expect_mem[expect_index])
+            fail($sformatf("output line %0d at edge %0d: expected frame_start %0b code_rate %0d llr 0x%04h, seen %0b %0d 0x%04h",
+                           expect_index, e, expect_mem[expect_index][19], expect_mem[expect_index][18:16],
+                           expect_mem[expect_index][15:0], seen[19], seen[18:16], seen[15:0]));
+          expect_index++;
+        end
+      end else begin
+        header = frame_header(current_frame);
+        if (header >= 0 && dec_code_rate != header[4:2])
+          fail($sformatf("edge %0d: dec_code_rate %0d in frame %0d, header gives %0d",
+                         e, dec_code_rate, current_frame, header[4:2]));
+      end
+    end
+
+    // a running output must deliver the next frame on time
+    if (!silent && current_frame >= 0 && k_count > 0 && !overdue_reported) begin
+      index = word_index(ref_lane, current_frame + 1, 65) + d_cycles + R - 1;
+      if (index < captured[ref_lane] && (fold_stream || index < words)
+          && e > capture_edge[ref_lane][index] + k_max + 1) begin
+        overdue_reported = 1;
+        fail($sformatf("edge %0d: no dec_frame_start for frame %0d, due at edge %0d",
+                       e, current_frame + 1, capture_edge[ref_lane][index] + k_max));
+      end
+    end
+  endfunction
+
+  // configuration output
+
+  function automatic int first_unstarted_read();
+    foreach (read_queue[i]) if (!read_queue[i].started) return i;
+    return -1;
+  endfunction
+
+  function automatic void report_done(int e);
+    logic [7:0] status;
+    int pins_frame;
+    int frame;
+    int expected;
+    status = packet[2];
+    reports_seen++;
+    if (verbose)
+      $display("%0.3f ns [%s] SNR report %02h %02h %02h %02h %02h %02h %02h", $realtime, test_name,
+               packet[0], packet[1], packet[2], packet[3], packet[4], packet[5], packet[6]);
+    if (!status[7]) fail($sformatf("edge %0d: SNR report with the released bit clear", e));
+    if (status[6]) fail($sformatf("edge %0d: SNR report status bit 6 set (0x%02h)", e, status));
+    if (report_ref >= 0 && status[5:4] != report_ref[1:0])
+      fail($sformatf("edge %0d: SNR report gives reference lane %0d, expected %0d", e, status[5:4], report_ref));
+    if (report_mask >= 0 && status[3:0] != report_mask[3:0])
+      fail($sformatf("edge %0d: SNR report active mask 0x%h, expected 0x%h", e, status[3:0], report_mask[3:0]));
+    for (int k = 0; k < 4; k++) begin
+      if (!status[k] && packet[3 + k] != 0)
+        fail($sformatf("edge %0d: SNR report gives snr%0d = 0x%02h for an inactive lane", e, k, packet[3 + k]));
+      if (status[k] && snr_floor && packet[3 + k] == 0)
+        fail($sformatf("edge %0d: SNR report gives snr%0d = 0 for an active lane whose pulse is well above its noise", e, k));
+    end
+
+    // the frame it reports, found by its header
+    pins_frame = ref_frame_now();
+    frame = -1;
+    for (int f = pins_frame; f >= 1 && f >= pins_frame - report_window; f--) begin
+      expected = frame_header(f);
+      if (expected >= 0 && expected[7:0] == packet[1]) begin
+        frame = f;
+        break;
+      end
+    end
+    if (frame < 0) begin
+      fail($sformatf("edge %0d: SNR report header 0x%02h matches none of frames %0d to %0d",
+                     e, packet[1], pins_frame - report_window, pins_frame));
+    end else if (last_report_frame >= 0) begin
+      if (frame <= last_report_frame)
+        fail($sformatf("edge %0d: SNR report for frame %0d after the report for frame %0d", e, frame, last_report_frame));
+      else if (frame > last_report_frame + 1) begin
+        report_gaps++;
+        if (e - ready_low_edge > (frame - last_report_frame + 1) * FRAME_CORE_EDGES)
+          fail($sformatf("edge %0d: SNR reports for frames %0d to %0d missing with cfg_out_ready high",
+                         e, last_report_frame + 1, frame - 1));
+      end
+    end
+
+    // after a stall over several reports only the newest one may remain
+    if (frame >= 0 && stall_end_frame >= 0 && stall_started_report) begin
+      stall_started_report = 0;
+    end else if (frame >= 0 && stall_end_frame >= 0) begin
+      if (frame < stall_end_frame - 1)
+        fail($sformatf("edge %0d: SNR report for frame %0d after a stall that ended in frame %0d, a newer report had replaced it",
+                       e, frame, stall_end_frame));
+      stall_end_frame = -1;
+    end
+    if (frame >= 0) last_report_frame = frame;
+  endfunction
+
+  function automatic void packet_done(int e);
+    read_t read;
+    if (packet[0] == 8'h01) begin
+      if (read_queue.size() == 0) begin
+        fail($sformatf("edge %0d: read response with no read outstanding", e));
+        return;
+      end
+      read = read_queue.pop_front();
+      if (packet[1] !== {2'b00, read.addr})
+        fail($sformatf("edge %0d: read response names address 0x%02h, the read was of 0x%02h", e, packet[1], read.addr));
+      read_data[read.id] = packet[2];
+      read_done[read.id] = 1;
+      if (read_checked[read.id] && ((packet[2] ^ read_expect[read.id]) & read_mask[read.id]) != 0)
+        fail($sformatf("edge %0d: read of 0x%02h gave 0x%02h, expected 0x%02h (mask 0x%02h)",
+                       e, read.addr, packet[2], read_expect[read.id], read_mask[read.id]));
+    end else if (packet[0] == 8'h02) begin
+      report_done(e);
+    end
+  endfunction
+
+  function automatic void cfg_out_monitor(int e);
+    int index;
+    if (!core_rst_n && cfg_out_valid) fail($sformatf("edge %0d: cfg_out_valid high during core reset", e));
+    if (held_valid) begin
+      if (!cfg_out_valid)
+        fail($sformatf("edge %0d: cfg_out_valid fell before byte 0x%02h was taken", e, held_data));
+      else if (cfg_out_data !== held_data)
+        fail($sformatf("edge %0d: cfg_out_data changed from 0x%02h to 0x%02h while held", e, held_data, cfg_out_data));
+    end
+    if (packet_count > 0 && !cfg_out_valid)
+      fail($sformatf("edge %0d: gap in a cfg_out packet after byte %0d of %0d", e, packet_count, packet_length));
+
+    // the choice of packet is made when its first byte is offered
+    if (cfg_out_valid && packet_count == 0 && !packet_presented) begin
+      packet_presented = 1;
+      index = first_unstarted_read();
+      if (cfg_out_data == 8'h01) begin
+        if (index < 0) fail($sformatf("edge %0d: read response offered with no read outstanding", e));
+        else read_queue[index].started = 1;
+      end else if (cfg_out_data == 8'h02) begin
+        if (e == response_end_edge + 1) read_before_report++;
+        if (index >= 0 && e - read_queue[index].accepted >= READ_PENDING_EDGES)
+          fail($sformatf("edge %0d: SNR report offered while the response to the read of 0x%02h, accepted at edge %0d, was pending",
+                         e, read_queue[index].addr, read_queue[index].accepted));
+      end else begin
+        fail($sformatf("edge %0d: cfg_out packet starts with 0x%02h", e, cfg_out_data));
+      end
+    end
+
+    if (!cfg_out_ready) begin
+      if (ready_low_edge != e - 1) stall_start_edge = e;
+      ready_low_edge = e;
+    end else if (ready_low_edge == e - 1 && e - stall_start_edge > 2 * FRAME_CORE_EDGES) begin
+      stall_end_frame = ref_frame_now();
+      stall_started_report = packet_count > 0 && packet[0] == 8'h02;
+    end
+    if (cfg_out_valid && cfg_out_ready) begin
+      if (packet_count == 0) packet_length = (cfg_out_data == 8'h01) ? 3 : (cfg_out_data == 8'h02) ? 7 : 1;
+      packet[packet_count] = cfg_out_data;
+      packet_count++;
+      if (packet_count == packet_length) begin
+        if (packet[0] == 8'h01) response_end_edge = e;
+        packet_done(e);
+        packet_count = 0;
+        packet_presented = 0;
+      end
+    end
+    held_valid = cfg_out_valid && !cfg_out_ready;
+    held_data = cfg_out_data;
+  endfunction
+
+  function automatic void clear_cfg_state();
+    cfg_queue.delete();
+    read_queue.delete();
+    packet_count = 0;
+    packet_presented = 0;
+    held_valid = 0;
+    last_report_frame = -1;
+    cfg_in_valid = 0;
+    cfg_in_data = '0;
+  endfunction
+
+  // configuration input
+
+  function automatic void cfg_drive();
+    if (cfg_queue.size() != 0 && core_rst_n) begin
+      cfg_in_valid = 1'b1;
+      cfg_in_data = cfg_queue[0].data;
+    end else begin
+      cfg_in_valid = 1'b0;
+      cfg_in_data = '0;
+    end
+  endfunction
+
+  function automatic void cfg_in_monitor(int e);
+    cfg_byte_t b;
+    if (!core_rst_n && cfg_in_ready) fail($sformatf("edge %0d: cfg_in_ready high during core reset", e));
+    if (release_edge >= 0 && !ready_checked_after_release && e == release_edge + 1) begin
+      ready_checked_after_release = 1;
+      if (cfg_in_ready) fail($sformatf("edge %0d: cfg_in_ready high at the first core edge after the core reset", e));
+    end
+    if (cfg_in_valid && cfg_in_ready) begin
+      if (cfg_queue.size() == 0) begin
+        fail($sformatf("edge %0d: bench fault, byte taken with an empty queue", e));
+        return;
+      end
+      b = cfg_queue.pop_front();
+      bytes_taken++;
+      if (b.kind == BYTE_READ) read_queue.push_back('{addr: b.data[5:0], id: b.id, accepted: e, started: 1'b0});
+    end
+  endfunction
+
+  // core clock edge
+
+  function automatic void core_sample(int e);
+    if (!monitor_on) return;
+    if ($isunknown({cfg_in_ready, cfg_out_data, cfg_out_valid, dec_llr, dec_valid, dec_frame_start, dec_code_rate}))
+      fail($sformatf("edge %0d: unknown value on an output", e));
+    cfg_in_monitor(e);
+    cfg_out_monitor(e);
+    dec_monitor(e);
+  endfunction
+
+  task automatic wait_until(real t);
+    real delay;
+    delay = t - $realtime;
+    if (delay > 0.0) #(delay);
+  endtask
+
+  initial begin : core_clock
+    longint n;
+    real t;
+    wait (setup_done);
+    n = 0;
+    forever begin
+      t = core_phase + n * core_period;
+      wait_until(t);
+      core_sample(core_edges + 1);
+      core_clk = 1'b1;
+      core_edges++;
+      last_edge_time = $realtime;
+      wait_until(t + core_period / 2.0);
+      core_clk = 1'b0;
+      cfg_drive();
+      n++;
+    end
+  end
+
+  // lane clocks and data, with word g on the pins from the falling edge before its capture edge
+  for (genvar k = 0; k < 4; k++) begin : lane
+    initial begin : drive
+      longint n;
+      real t;
+      lane_data[k] = '0;
+      wait (setup_done);
+      pin_word[k] = -1;
+      captured[k] = 0;
+      n = 0;
+      forever begin
+        t = lane_phase[k] + n * lane_period;
+        wait_until(t);
+        lane_clk[k] = 1'b1;
+        if (pin_word[k] >= 0 && pin_word[k] < MAX_WORDS) begin
+          capture_edge[k][pin_word[k]] = core_edges + 1;
+          capture_time[k][pin_word[k]] = $realtime;
+          captured[k] = pin_word[k] + 1;
+        end
+        wait_until(t + lane_period / 2.0);
+        lane_clk[k] = 1'b0;
+        if (stream_on) begin
+          pin_word[k]++;
+          lane_data[k] = lane_word(k, pin_word[k]);
+        end
+        n++;
+      end
+    end
+  end
+
+  initial begin : scan_clock
+    real t;
+    wait (setup_done);
+    t = test_phase;
+    forever begin
+      wait_until(t);
+      test_clk = 1'b1;
+      wait_until(t + TEST_CLK_NS / 2.0);
+      test_clk = 1'b0;
+      scan_in = 16'($urandom);
+      t = t + TEST_CLK_NS;
+    end
+  end
+
+  initial begin : watchdog
+    wait (setup_done);
+    wait_until(watchdog_ns);
+    fail($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // test steps
+
+  task automatic wait_edges(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_word(int k, int g);
+    while (captured[k] <= g) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ref(int frame, int pos);
+    wait_word(ref_lane, word_index(ref_lane, frame, pos));
+  endtask
+
+  task automatic wait_lane_edge(int k);
+    case (k)
+      0: @(posedge lane_clk[0]);
+      1: @(posedge lane_clk[1]);
+      2: @(posedge lane_clk[2]);
+      default: @(posedge lane_clk[3]);
+    endcase
+  endtask
+
+  task automatic wait_frame_start(int frame);
+    int due;
+    due = word_index(ref_lane, frame, 65) + d_cycles + R - 1 + 64;
+    if (!fold_stream && due >= words) begin
+      fail($sformatf("bench fault: frame %0d cannot start within the lane files", frame));
+      finish_run();
+    end
+    while ((silent || current_frame < frame) && captured[ref_lane] <= due) @(posedge core_clk);
+    if (silent || current_frame < frame) begin
+      fail($sformatf("no dec_frame_start for frame %0d by lane word %0d", frame, due));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_expect_done();
+    int limit;
+    limit = words + d_cycles + 2 * FRAME_WORDS;
+    while (expect_index < expect_lines && captured[ref_lane] < limit) @(posedge core_clk);
+    if (expect_index < expect_lines) begin
+      fail($sformatf("only %0d of %0d expected output lines seen", expect_index, expect_lines));
+      finish_run();
+    end
+    $display("%0.3f ns [%s] all %0d expected output lines matched in order", $realtime, test_name, expect_lines);
+    compare_on = 0;
+  endtask
+
+  task automatic cfg_write(logic [5:0] addr, int data);
+    cfg_queue.push_back('{data: {2'b10, addr}, kind: BYTE_WRITE_ADDR, id: 0});
+    cfg_queue.push_back('{data: 8'(data), kind: BYTE_WRITE_DATA, id: 0});
+  endtask
+
+  task automatic cfg_junk(logic [7:0] data);
+    cfg_queue.push_back('{data: data, kind: BYTE_JUNK, id: 0});
+  endtask
+
+  task automatic cfg_read_start(logic [5:0] addr, bit check, int expected, int mask, output int id);
+    id = next_read_id % READ_SLOTS;
+    next_read_id++;
+    read_done[id] = 0;
+    read_checked[id] = check;
+    read_expect[id] = 8'(expected);
+    read_mask[id] = 8'(mask);
+    cfg_queue.push_back('{data: {2'b01, addr}, kind: BYTE_READ, id: id});
+  endtask
+
+  task automatic cfg_check(logic [5:0] addr, int expected, int mask = 8'hFF);
+    int id;
+    cfg_read_start(addr, 1, expected, mask, id);
+  endtask
+
+  task automatic cfg_read(logic [5:0] addr, output logic [7:0] data);
+    int id;
+    int limit;
+    cfg_read_start(addr, 0, 0, 0, id);
+    limit = core_edges + 40000;
+    while (!read_done[id] && core_edges < limit) @(posedge core_clk);
+    if (!read_done[id]) begin
+      fail($sformatf("no response to the read of 0x%02h", addr));
+      finish_run();
+    end
+    data = read_data[id];
+  endtask
+
+  task automatic cfg_drain();
+    int limit;
+    limit = core_edges + 40000;
+    while ((cfg_queue.size() != 0 || read_queue.size() != 0) && core_edges < limit) @(posedge core_clk);
+    if (cfg_queue.size() != 0 || read_queue.size() != 0) begin
+      fail($sformatf("configuration traffic stuck: %0d bytes to send, %0d reads outstanding",
+                     cfg_queue.size(), read_queue.size()));
+      finish_run();
+    end
+  endtask
+
+  task automatic check_reset_values();
+    cfg_check(ADDR_ID, 8'h4E);
+    cfg_check(ADDR_CTRL, 8'h02);
+    cfg_check(ADDR_LANE_EN, 8'h0F);
+    cfg_check(ADDR_REF_LANE, 8'h00);
+    cfg_check(ADDR_DEPTH_M, 46);
+    cfg_check(ADDR_LLR_SHIFT, 10);
+    cfg_check(ADDR_GAIN_TARGET, 128);
+    cfg_check(ADDR_GAIN_MU, 4);
+    cfg_check(ADDR_GAIN_INIT_HI, 8'h01);
+    cfg_check(ADDR_GAIN_INIT_LO, 8'h00);
+    cfg_check(ADDR_ALIGN_THRESH, 50);
+    cfg_check(ADDR_DEFAULT_WEIGHT, 16);
+    cfg_check(ADDR_STATUS, 8'h00);
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_check(ADDR_HEADER, 8'h00);
+    cfg_check(6'h0C, 8'h00);
+    cfg_check(6'h3F, 8'h00);
+  endtask
+
+  task automatic configure(int m);
+    cfg_write(ADDR_DEPTH_M, m);
+    cfg_write(ADDR_LLR_SHIFT, llr_shift);
+    cfg_write(ADDR_GAIN_TARGET, gain_target);
+    cfg_write(ADDR_GAIN_MU, gain_mu);
+    cfg_write(ADDR_GAIN_INIT_HI, gain_init >> 8);
+    cfg_write(ADDR_GAIN_INIT_LO, gain_init & 8'hFF);
+    cfg_write(ADDR_ALIGN_THRESH, align_threshold);
+    cfg_write(ADDR_DEFAULT_WEIGHT, default_weight);
+    cfg_write(ADDR_REF_LANE, ref_lane);
+  endtask
+
+  task automatic check_configuration(int m);
+    cfg_check(ADDR_DEPTH_M, m);
+    cfg_check(ADDR_LLR_SHIFT, llr_shift);
+    cfg_check(ADDR_GAIN_TARGET, gain_target);
+    cfg_check(ADDR_GAIN_MU, gain_mu);
+    cfg_check(ADDR_GAIN_INIT_HI, gain_init >> 8);
+    cfg_check(ADDR_GAIN_INIT_LO, gain_init & 8'hFF);
+    cfg_check(ADDR_ALIGN_THRESH, align_threshold);
+    cfg_check(ADDR_DEFAULT_WEIGHT, default_weight);
+    cfg_check(ADDR_REF_LANE, ref_lane);
+  endtask
+
+  task automatic read_status(output logic [7:0] status, output logic [7:0] active, output logic [7:0] drop,
+                             output logic [7:0] flow, output logic [7:0] events, output logic [7:0] header);
+    cfg_read(ADDR_STATUS, status);
+    cfg_read(ADDR_ACTIVE, active);
+    cfg_read(ADDR_LANE_DROP, drop);
+    cfg_read(ADDR_LANE_FLOW, flow);
+    cfg_read(ADDR_EVENTS, events);
+    cfg_read(ADDR_HEADER, header);
+  endtask
+
+  // status of a clean run, read mid-frame away from the reports
+  task automatic check_status_clean(int frame);
+    logic [7:0] status;
+    logic [7:0] active;
+    logic [7:0] drop;
+    logic [7:0] flow;
+    logic [7:0] events;
+    logic [7:0] header;
+    int expected;
+    wait_ref(frame, 2500);
+    read_status(status, active, drop, flow, events, header);
+    expected = frame_header(frame);
+    $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
+             $realtime, test_name, frame, status, active, drop, flow, events, header);
+    if (status != (8'h80 | (ref_lane << 4) | 8'h0F)) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
+    if (active != 8'h0F) fail($sformatf("frame %0d: ACTIVE 0x%02h", frame, active));
+    if (drop != 0) fail($sformatf("frame %0d: LANE_DROP 0x%02h", frame, drop));
+    if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
+    if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", frame, events));
+    if (expected >= 0 && header != expected[7:0])
+      fail($sformatf("frame %0d: HEADER 0x%02h, expected 0x%02h", frame, header, expected));
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    lane_rst_n = '0;
+    wait_edges(2);
+    monitor_on = 1;
+    wait_edges(8);
+    #(random_real(0.5, 4.0));
+    lane_rst_n = 4'hF;
+    wait_edges(2);
+    @(negedge core_clk);
+    #(random_real(0.2, 3.5));
+    core_rst_n = 1'b1;
+    release_edge = core_edges;
+    ready_checked_after_release = 0;
+    check_reset_values();
+    configure(case_m);
+    check_configuration(case_m);
+    cfg_drain();
+  endtask
+
+  task automatic start_stream();
+    begin_restart(1);
+    d_cycles = deinterleaver_delay(case_m);
+    #(random_real(0.0, 10.0));
+    stream_on = 1;
+    $display("%0.3f ns [%s] stream starts", $realtime, test_name);
+  endtask
+
+  // core reset at a random phase, with the caller's bytes offered from the first edge after it
+  task automatic core_reset(int cycles);
+    @(negedge core_clk);
+    #(random_real(0.2, 3.5));
+    core_rst_n = 1'b0;
+    begin_restart(-1);
+    clear_cfg_state();
+    $display("%0.3f ns [%s] core reset asserted", $realtime, test_name);
+    wait_edges(cycles);
+    @(negedge core_clk);
+    #(random_real(0.2, 3.5));
+  endtask
+
+  task automatic core_release();
+    int first;
+    core_rst_n = 1'b1;
+    release_edge = core_edges;
+    ready_checked_after_release = 0;
+    first = bytes_taken;
+    cfg_drive();
+    $display("%0.3f ns [%s] core reset released", $realtime, test_name);
+    while (bytes_taken == first && core_edges < release_edge + READY_AFTER_RESET_EDGES) @(posedge core_clk);
+    if (bytes_taken == first)
+      fail($sformatf("no cfg byte taken within %0d core edges of the core reset release", READY_AFTER_RESET_EDGES));
+  endtask
+
+  task automatic lane_reset(int k, real hold_ns);
+    wait_lane_edge(k);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[k] = 1'b0;
+    $display("%0.3f ns [%s] lane %0d reset asserted", $realtime, test_name, k);
+    #(hold_ns);
+    wait_lane_edge(k);
+    #(0.5);
+    lane_rst_n[k] = 1'b1;
+    $display("%0.3f ns [%s] lane %0d reset released, word %0d offered at its next edge",
+             $realtime, test_name, k, pin_word[k]);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    real mslot;
+    compare_enabled = 1;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = 4'hF;
+    check_status_clean(2);
+    wait_expect_done();
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    if (throughput_frames < 2) begin
+      fail($sformatf("only %0d frame intervals measured", throughput_frames));
+    end else begin
+      mslot = throughput_frames * FRAME_SLOTS * 1000.0 / throughput_ns;
+      $display("FIGURE mslot_per_s %0.2f", mslot);
+      if (mslot < 800.0) fail($sformatf("throughput %0.2f Mslot/s, below 800", mslot));
+    end
+  endtask
+
+  task automatic run_rep_change();
+    compare_enabled = 1;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = 4'hF;
+    check_status_clean(5);
+    wait_expect_done();
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    if (frame_starts < 4) fail($sformatf("only %0d frame starts seen", frame_starts));
+  endtask
+
+  task automatic run_low_snr();
+    compare_enabled = 1;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = 4'hF;
+    for (int f = 1; f < frames; f++) check_status_clean(f);
+    wait_expect_done();
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+  endtask
+
+  task automatic run_fade();
+    logic [7:0] status;
+    logic [7:0] active;
+    logic [7:0] drop;
+    logic [7:0] flow;
+    logic [7:0] events;
+    logic [7:0] header;
+    int dropped_frame;
+    int inactive_frame;
+    int rejoin_frame;
+    compare_enabled = 1;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = -1;
+    dropped_frame = -1;
+    inactive_frame = -1;
+    rejoin_frame = -1;
+    for (int f = 1; f < frames; f++) begin
+      wait_ref(f, 2500);
+      read_status(status, active, drop, flow, events, header);
+      $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
+               $realtime, test_name, f, status, active, drop, flow, events);
+      if (!status[7]) fail($sformatf("frame %0d: released bit clear", f));
+      if ((active & 8'h0B) != 8'h0B) fail($sformatf("frame %0d: ACTIVE 0x%02h, lanes 0, 1 and 3 must stay active", f, active));
+      if (events[0]) fail($sformatf("frame %0d: full search flagged", f));
+      if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", f, flow));
+      if (drop[2] && dropped_frame < 0) dropped_frame = f;
+      if (!active[2] && inactive_frame < 0) inactive_frame = f;
+      if (active[2] && inactive_frame >= 0 && rejoin_frame < 0) rejoin_frame = f;
+      if ((drop & 8'hFB) != 0) fail($sformatf("frame %0d: LANE_DROP 0x%02h, only lane 2 may drop", f, drop));
+    end
+    $display("%0.3f ns [%s] lane 2 inactive from frame %0d, dropped by frame %0d, active again by frame %0d",
+             $realtime, test_name, inactive_frame, dropped_frame, rejoin_frame);
+    if (inactive_frame < 0 || dropped_frame < 0) fail("lane 2 was never reported dropped during the fade");
+    if (rejoin_frame < 0 || !active[2]) fail("lane 2 did not rejoin after the fade");
+    if (status[3:0] != 4'hF) fail($sformatf("STATUS 0x%02h at the end, every lane must be aligned", status));
+    wait_expect_done();
+  endtask
+
+  task automatic run_eight_resets();
+    int reset_frame;
+    int first_reset_edge;
+    int last_reset_edge;
+    fold_stream = 1;
+    compare_enabled = 1;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = 4'hF;
+    for (int i = 1; i <= 8; i++) begin
+      reset_frame = current_frame;
+      wait_ref(reset_frame, $urandom_range(600, 3600));
+      if (i == 1) first_reset_edge = core_edges;
+      last_reset_edge = core_edges;
+      report_mask = -1;
+      core_reset($urandom_range(2, 60));
+      configure(case_m);
+      core_release();
+      cfg_check(ADDR_DEPTH_M, case_m);
+      expected_first = reset_frame + 2;
+      wait_frame_start(reset_frame + 2);
+      report_mask = 4'hF;
+    end
+    $display("%0.3f ns [%s] eight core resets within %0d core cycles", $realtime, test_name,
+             last_reset_edge - first_reset_edge);
+    $display("FIGURE latency_spread_cycles %0d", k_max - k_min);
+  endtask
+
+  task automatic run_lane_reset();
+    logic [7:0] value;
+    // the earliest lane paces the reads, so lane 2 trails it and its rejoin lies inside the join window
+    ref_lane = 1;
+    cfg_write(ADDR_REF_LANE, ref_lane);
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_check(ADDR_CTRL, 8'h02);
+    cfg_check(ADDR_EVENTS, 8'h01, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_ref = ref_lane;
+    compare_enabled = 1;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = 4'hF;
+    check_status_clean(2);
+    wait_ref(3, 1000);
+    compare_on = 0;
+    report_mask = -1;
+    lane_reset(2, 3000.0);
+
+    wait_ref(3, 2500);
+    cfg_check(ADDR_ACTIVE, 8'h0B);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0B);
+    cfg_check(ADDR_LANE_DROP, 8'h04);
+    cfg_write(ADDR_LANE_DROP, 8'h04);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    wait_ref(4, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0B);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    wait_ref(5, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+    wait_frame_start(7);
+    cfg_read(ADDR_ACTIVE, value);
+    if (value != 8'h0F) fail($sformatf("ACTIVE 0x%02h at frame 7", value));
+  endtask
+
+  task automatic run_core_reset_access();
+    compare_enabled = 1;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = 4'hF;
+    wait_frame_start(2);
+    wait_ref(2, 1500);
+    report_mask = -1;
+    core_reset(30);
+
+    // DEPTH_M first, so that its read-back proves the first byte after reset
+    cfg_write(ADDR_DEPTH_M, case_m);
+    cfg_check(ADDR_LLR_SHIFT, 10);
+    cfg_check(ADDR_DEPTH_M, case_m);
+    configure(case_m);
+    core_release();
+    check_configuration(case_m);
+    cfg_drain();
+    expected_first = 4;
+    wait_frame_start(4);
+    report_mask = 4'hF;
+    check_status_clean(4);
+    wait_frame_start(5);
+  endtask
+
+  task automatic run_mid_writes();
+    int arm;
+    compare_enabled = 1;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = 4'hF;
+    wait_frame_start(2);
+
+    // M from 1 to 2, effective at the payload start of frame 3
+    wait_ref(2, 2000);
+    compare_on = 0;
+    cfg_write(ADDR_DEPTH_M, 2);
+    cfg_check(ADDR_DEPTH_M, 2);
+    cfg_drain();
+    wait_ref(3, 32 + R - 1);
+    wait_edges(k_min);
+    d_cycles = deinterleaver_delay(2);
+    begin_restart(3);
+    wait_frame_start(3);
+    wait_frame_start(4);
+
+    // a write of 0 is clamped to 1
+    wait_ref(4, 2000);
+    cfg_write(ADDR_DEPTH_M, 0);
+    cfg_check(ADDR_DEPTH_M, 1);
+    cfg_drain();
+    wait_ref(5, 32 + R - 1);
+    wait_edges(k_min);
+    d_cycles = deinterleaver_delay(1);
+    begin_restart(5);
+    wait_frame_start(5);
+
+    // pace lane disabled, so that lane 1 paces until lane 0 rejoins
+    wait_ref(5, 1500);
+    report_mask = -1;
+    report_ref = -1;
+    cfg_write(ADDR_LANE_EN, 8'h0E);
+    cfg_check(ADDR_LANE_EN, 8'h0E);
+    cfg_drain();
+    wait_ref(5, 2500);
+    cfg_check(ADDR_LANE_DROP, 8'h01);
+    cfg_check(ADDR_ACTIVE, 8'h0E);
+    cfg_check(ADDR_STATUS, 8'h8E, 8'h8F);
+    cfg_write(ADDR_LANE_DROP, 8'h01);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    wait_frame_start(6);
+
+    wait_ref(6, 1500);
+    cfg_write(ADDR_LANE_EN, 8'h0F);
+    cfg_drain();
+    wait_ref(7, 2500);
+    cfg_check(ADDR_STATUS, 8'h8F, 8'h8F);
+    cfg_check(ADDR_ACTIVE, 8'h0E);
+    cfg_drain();
+    wait_ref(8, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+    report_ref = ref_lane;
+    wait_frame_start(9);
+  endtask
+
+  task automatic run_cfg_backpressure();
+    logic [7:0] value;
+    int stall;
+    int addr;
+    compare_enabled = 1;
+    report_window = 8;
+    start_stream();
+    wait_frame_start(1);
+    report_mask = 4'hF;
+
+    // a write and a read of one register in successive packets, and a dropped junk byte
+    cfg_write(ADDR_REF_LANE, 2);
+    cfg_check(ADDR_REF_LANE, 2);
+    cfg_junk(8'hC4);
+    cfg_junk(8'h00);
+    cfg_check(ADDR_ID, 8'h4E);
+    cfg_write(ADDR_REF_LANE, ref_lane);
+    cfg_check(ADDR_REF_LANE, ref_lane);
+    cfg_drain();
+
+    // a stall over three reports, from an idle port, with a read behind it
+    wait_ref(2, 2500);
+    while (cfg_out_valid || packet_count != 0) @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_out_ready = 1'b0;
+    cfg_check(ADDR_ID, 8'h4E);
+    repeat (3 * FRAME_WORDS + 500) @(negedge core_clk);
+    cfg_out_ready = 1'b1;
+    cfg_drain();
+
+    // random stretches of back-pressure with reads in flight
+    while (ref_frame_now() < 8) begin
+      stall = ($urandom % 4 == 0) ? $urandom_range(500, 3000) : $urandom_range(1, 40);
+      @(negedge core_clk);
+      cfg_out_ready = 1'b0;
+      addr = $urandom % 4;
+      case (addr)
+        0: cfg_check(ADDR_ID, 8'h4E);
+        1: cfg_check(ADDR_DEPTH_M, case_m);
+        2: cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+        default: cfg_check(ADDR_LLR_SHIFT, llr_shift);
+      endcase
+      repeat (stall) begin
+        @(negedge core_clk);
+        if (stall < 100) cfg_out_ready = $urandom % 3 == 0;
+      end
+      @(negedge core_clk);
+      cfg_out_ready = 1'b1;
+      wait_edges($urandom_range(1, 300));
+    end
+    cfg_drain();
+    wait_ref(ref_frame_now() + 1, 2500);
+    cfg_read(ADDR_EVENTS, value);
+    $display("%0.3f ns [%s] %0d SNR reports, %0d gaps from replaced reports, %0d read responses followed at once by a report, EVENTS 0x%02h",
+             $realtime, test_name, reports_seen, report_gaps, read_before_report, value);
+    if (report_gaps == 0) fail("no SNR report was replaced, so the overrun case was not reached");
+    if (value[1] != (report_gaps != 0)) fail($sformatf("EVENTS 0x%02h, overrun bit wrong for %0d replaced reports", value, report_gaps));
+    if (value[0]) fail("full search flagged");
+    cfg_write(ADDR_EVENTS, 8'h02);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    $display("%0.3f ns [%s] %0d output lines matched", $realtime, test_name, expect_index);
+  endtask
+
+  // set-up
+
+  task automatic load_case();
+    string dir;
+    int n;
+    dir = {"tests/cases/", case_name, "/"};
+    $readmemh({dir, "lane0.hex"}, lane_mem0);
+    $readmemh({dir, "lane1.hex"}, lane_mem1);
+    $readmemh({dir, "lane2.hex"}, lane_mem2);
+    $readmemh({dir, "lane3.hex"}, lane_mem3);
+    $readmemh({dir, "expect.hex"}, expect_mem);
+    $readmemh({dir, "params.hex"}, params);
+    words = params[0];
+    case_m = params[1];
+    llr_shift = params[2];
+    gain_target = params[3];
+    gain_mu = params[4];
+    gain_init = params[5];
+    align_threshold = params[6];
+    default_weight = params[7];
+    for (int k = 0; k < 4; k++) skew[k] = params[8 + k];
+    expect_lines = params[12];
+    case_d = params[13];
+    case_ref = params[14];
+    frames = params[15];
+    if (words > MAX_WORDS || expect_lines > MAX_LINES || frames > MAX_FRAMES) begin
+      $display("ERROR case %s is larger than the bench holds", case_name);
+      $error("nadir_demod_tb: case too large");
+      $finish;
+    end
+    if (case_d != deinterleaver_delay(case_m)) begin
+      $display("ERROR case %s gives D = %0d, M = %0d gives %0d", case_name, case_d, case_m, deinterleaver_delay(case_m));
+      $error("nadir_demod_tb: case inconsistent");
+      $finish;
+    end
+
+    // the clean run's frame starts give each frame's decoded code rate
+    for (int f = 0; f < MAX_FRAMES; f++) decoded_rate[f] = -1;
+    n = 0;
+    for (int i = 0; i < expect_lines; i++) begin
+      if (expect_mem[i][19]) begin
+        n++;
+        if (n < MAX_FRAMES) decoded_rate[n] = expect_mem[i][18:16];
+      end
+    end
+    fold_last = 0;
+    for (int k = 0; k < 4; k++) begin
+      n = (words - skew[k]) / FRAME_WORDS - 1;
+      if (k == 0 || n < fold_last) fold_last = n;
+    end
+  endtask
+
+  initial begin : main
+    real frames_needed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("ppm=%d", ppm)) ppm = 100;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 9.411;
+    // the seed moves the clock phases between runs, and a simulator seed still moves them further
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed ^ $urandom));
+    verbose = $test$plusargs("verbose");
+    case (test_name)
+      "workload": case_name = "workload";
+      "rep_change": case_name = "rep_change";
+      "fade": case_name = "fade";
+      "low_snr": case_name = "low_snr";
+      "eight_resets", "lane_reset", "core_reset_access", "mid_writes", "cfg_backpressure": case_name = "stream_m1";
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $error("nadir_demod_tb: unknown test");
+        $finish;
+      end
+    endcase
+    load_case();
+    snr_floor = case_name != "low_snr" && case_name != "fade";
+    ref_lane = case_ref;
+    report_ref = case_ref;
+    report_mask = -1;
+    report_window = 3;
+    last_report_frame = -1;
+    current_frame = -1;
+    release_edge = -1;
+    response_end_edge = -10;
+    ready_low_edge = -100000;
+    stall_end_frame = -1;
+    silent = 1;
+    expected_first = -1;
+    lane_period = LANE_NOMINAL_NS / (1.0 + ppm * 1.0e-6);
+    core_phase = random_real(0.0, core_period);
+    for (int k = 0; k < 4; k++) lane_phase[k] = random_real(0.0, lane_period);
+    test_phase = random_real(0.0, TEST_CLK_NS);
+    frames_needed = (test_name == "eight_resets") ? 19.0 : frames + 2.0;
+    watchdog_ns = frames_needed * FRAME_WORDS * lane_period + 20000.0;
+    $display("[%s] case %s, %0d words, M %0d, D %0d, reference lane %0d, skews %0d %0d %0d %0d, %0d expected lines",
+             test_name, case_name, words, case_m, case_d, ref_lane, skew[0], skew[1], skew[2], skew[3], expect_lines);
+    $display("[%s] core period %0.4f ns, lane period %0.5f ns (%0d ppm), lane phases %0.3f %0.3f %0.3f %0.3f ns",
+             test_name, core_period, lane_period, ppm, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]);
+    setup_done = 1;
+
+    power_on();
+    case (test_name)
+      "workload": run_workload();
+      "rep_change": run_rep_change();
+      "fade": run_fade();
+      "low_snr": run_low_snr();
+      "eight_resets": run_eight_resets();
+      "lane_reset": run_lane_reset();
+      "core_reset_access": run_core_reset_access();
+      "mid_writes": run_mid_writes();
+      default: run_cfg_backpressure();
+    endcase
+    cfg_drain();
+    wait_edges(4);
+    finish_run();
+  end
+
+endmodule
