@@ -10,6 +10,8 @@ module deskew_ctrl
   input  logic                      search_cmd,
   input  logic [NUM_LANES-1:0]      lane_down,
   input  logic [NUM_LANES-1:0][5:0] occupancy,
+  input  logic [NUM_LANES-1:0][5:0] write_pointer,
+  input  logic [NUM_LANES-1:0][5:0] read_pointer,
   input  logic [NUM_LANES-1:0]      marker_valid,
   input  logic [NUM_LANES-1:0]      marker_match,
   input  logic [NUM_LANES-1:0][3:0] marker_tag,
@@ -86,6 +88,19 @@ module deskew_ctrl
   logic [5:0]                       ref_occupancy;
   logic                             ref_held;
   logic                             ref_present;
+  logic                             ref_down;
+  logic [5:0]                       ref_write;
+  logic [5:0]                       ref_head;
+  logic                             ref_join;
+  logic                             pace_valid;
+  logic                             pace_ok;
+  logic                             pace_ok_next;
+  logic [5:0]                       pace_pointer;
+  logic [5:0]                       pace_pointer_next;
+  logic [5:0]                       pace_base;
+  logic [5:0]                       pace_level;
+  logic [5:0]                       pace_level_base;
+  logic [5:0]                       pace_level_next;
   logic signed [7:0]                join_base;
   logic                             release_read;
   logic                             comb_check;
@@ -137,12 +152,18 @@ module deskew_ctrl
     ref_occupancy = '0;
     ref_held = 1'b0;
     ref_present = 1'b0;
+    ref_down = 1'b0;
+    ref_write = '0;
+    ref_head = '0;
     for (int k = 0; k < NUM_LANES; k++) begin
       if (k == int'(ref_used)) begin
         ref_aligned = aligned[k];
         ref_occupancy = occupancy[k];
         ref_held = state[k] == HELD;
         ref_present = present[k];
+        ref_down = lane_down[k];
+        ref_write = write_pointer[k];
+        ref_head = read_pointer[k];
       end
     end
     pace_lane = ref_used;
@@ -153,10 +174,12 @@ module deskew_ctrl
         end
       end
     end
-    pace_ready = 1'b0;
-    join_base = '0;
+    // the reference lane's write pointer keeps pacing while the lane is disabled or searching,
+    // and another lane with its offset takes over only while the reference lane is in reset
+    pace_ready = pace_valid && pace_ok;
+    join_base = 8'(READ_POINT) - $signed({2'b00, pace_level});
     for (int k = 0; k < NUM_LANES; k++) begin
-      if (k == int'(pace_lane)) begin
+      if (!pace_valid && k == int'(pace_lane)) begin
         pace_ready = ready[k];
         join_base = read_level[k] - $signed({2'b00, occupancy[k]});
       end
@@ -182,6 +205,7 @@ module deskew_ctrl
 
   // lane states and buffer commands
   always_comb begin
+    ref_join = 1'b0;
     for (int k = 0; k < NUM_LANES; k++) begin
       logic enter_search;
       logic join_now;
@@ -205,6 +229,10 @@ module deskew_ctrl
         ABSENT: begin
           if (present[k]) begin
             enter_search = 1'b1;
+          end else begin
+            // a disabled lane is drained, so that its write side never stalls
+            rd_en[k] = occupancy[k] != '0;
+            consume_en[k] = 1'b1;
           end
         end
 
@@ -293,7 +321,34 @@ module deskew_ctrl
         // itself and not an offset measured against a pace lane that may be a word off
         if (k == int'(ref_used)) begin
           read_level_next[k] = 8'(READ_POINT);
+          ref_join = 1'b1;
         end
+      end
+    end
+  end
+
+  // pace pointer, the reference lane's head while it is aligned
+  // both candidates are formed before the late common read selects one
+  assign pace_base = ref_join ? ref_head + 6'(window_delta) : pace_pointer;
+  assign pace_pointer_next = pace_base + 6'(common_read);
+  assign pace_level_base = ref_write - pace_base;
+  assign pace_level_next = common_read ? pace_level_base - 6'd1 : pace_level_base;
+  assign pace_ok_next = common_read ? pace_level_base > 6'(READ_POINT) : pace_level_base >= 6'(READ_POINT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pace_valid <= 1'b0;
+      pace_ok <= 1'b0;
+      pace_pointer <= '0;
+      pace_level <= '0;
+    end else begin
+      pace_ok <= pace_ok_next;
+      pace_pointer <= pace_pointer_next;
+      pace_level <= pace_level_next;
+      if (restart || ref_down) begin
+        pace_valid <= 1'b0;
+      end else if (ref_join) begin
+        pace_valid <= 1'b1;
       end
     end
   end

@@ -14,6 +14,8 @@ module elastic_buffer (
   output logic        rd_valid,
   output logic [63:0] rd_data,
   output logic [5:0]  occupancy,
+  output logic [5:0]  write_pointer,
+  output logic [5:0]  read_pointer,
   output logic        lane_down
 );
 
@@ -131,6 +133,8 @@ module elastic_buffer (
   assign pointer_clear = lane_down & ~test_mode;
 
   assign write_core = gray_to_binary(write_gray_core);
+  assign write_pointer = write_core;
+  assign read_pointer = head;
 
   // rewind never comes with a read
   assign free_catch = consume_en & (free != head);

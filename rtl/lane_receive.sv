@@ -37,6 +37,8 @@ module lane_receive #(
   logic [NUM_LANES-1:0][4:0] skip_count;
   logic [NUM_LANES-1:0]      rd_valid;
   logic [NUM_LANES-1:0][5:0] occupancy;
+  logic [NUM_LANES-1:0][5:0] write_pointer;
+  logic [NUM_LANES-1:0][5:0] read_pointer;
   logic [NUM_LANES-1:0]      lane_down;
   logic [NUM_LANES-1:0]      marker_valid;
   logic [NUM_LANES-1:0]      marker_match;
@@ -68,6 +70,8 @@ module lane_receive #(
       .rd_valid(rd_valid[k]),
       .rd_data(d0_slots[k]),
       .occupancy(occupancy[k]),
+      .write_pointer(write_pointer[k]),
+      .read_pointer(read_pointer[k]),
       .lane_down(lane_down[k])
     );
 
@@ -99,6 +103,8 @@ module lane_receive #(
     .search_cmd(search_cmd),
     .lane_down(lane_down),
     .occupancy(occupancy),
+    .write_pointer(write_pointer),
+    .read_pointer(read_pointer),
     .marker_valid(marker_valid),
     .marker_match(marker_match),
     .marker_tag(marker_tag),

@@ -44,6 +44,8 @@ module marker_detect
   logic [4:0]                   partial_count [SUMS];
   logic [5:0]                   half_count [2];
   logic [6:0]                   total_count;
+  logic [5:0]                   fill;
+  logic [3:1]                   stage_full;
 
   // window of the last 54 words, newest word at the top
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,6 +55,23 @@ module marker_detect
       window <= {hard_symbol(in_slots[4*SAMPLE_W +: 4*SAMPLE_W]),
                  hard_symbol(in_slots[0 +: 4*SAMPLE_W]),
                  window[2*PATTERN_SYMBOLS-1:4]};
+    end
+  end
+
+  // the reset value of the window would count as hits, so a match waits for a full window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= '0;
+    end else if (in_valid && fill != 6'(PATTERN_WORDS)) begin
+      fill <= fill + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_full <= '0;
+    end else begin
+      stage_full <= {stage_full[2:1], fill == 6'(PATTERN_WORDS)};
     end
   end
 
@@ -113,7 +132,7 @@ module marker_detect
       end
       out_valid <= stage_valid[MD_LATENCY-1];
       out_tag <= stage_tag[MD_LATENCY-1];
-      match <= total_count >= threshold;
+      match <= stage_full[3] && (total_count >= threshold);
       match_count <= total_count;
     end
   end
