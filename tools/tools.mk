@@ -7,6 +7,8 @@ PDK_ROOT ?= /opt/pdk
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM = poppy sim
+# a testbench run: $(call SIM_RUN,TOP,SEED,FILES AND PLUSARGS); exits nonzero on $error
+SIM_RUN = $(SIM) --threads $(THREADS) --top $(1) --seed $(2) $(3)
 EQCHECK = eqcheck
 
 # kit and run-time views
