@@ -1,0 +1,83 @@
+ifndef SIM
+include tools/tools.mk
+endif
+
+CHECK_DIR := build/checks
+LAYOUT_DIR := build/nadir_demod
+CHECK_TIMEOUT ?= 1800
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Flip-flops and latches get 1 ns from clock to output, so that a clock tree of zero-delay
+# buffers never races the data behind it.
+CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=\#1
+
+# scan shift through every chain
+SCAN_NETLIST ?= $(LAYOUT_DIR)/place/nadir_demod.v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/place/scan_chains.txt
+
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) checks/scan_shift_tb.sv checks/scan_lengths.py
+	@mkdir -p $(CHECK_DIR)/scan
+	python3 checks/scan_lengths.py $(SCAN_CHAINS) $(CHECK_DIR)/scan/lengths.txt
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,scan_shift_tb,1,$(CELL_DEFINES) $(KIT_MODELS) $(SRAM_MODEL) \
+	  $(SCAN_NETLIST) checks/scan_shift_tb.sv $$(cat $(CHECK_DIR)/scan/lengths.txt)) \
+	  > $(CHECK_DIR)/scan/scan.log 2>&1 || { grep -v warning $(CHECK_DIR)/scan/scan.log | tail -n 30; exit 1; }
+	@sed -n '/^chain  expected/,/^SCAN/p' $(CHECK_DIR)/scan/scan.log
+	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan/scan.log
+
+# unknown outputs after reset, on the RTL and, when XPROP_NETLIST is set, on that netlist
+XPROP_NETLIST ?=
+XPROP_SEED ?= 1
+
+define xprop_run
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,xprop_tb,$(XPROP_SEED),$(CELL_DEFINES) $(KIT_MODELS) $(SRAM_MODEL) \
+	  $(2) checks/xprop_tb.sv) > $(CHECK_DIR)/xprop/$(1).log 2>&1 \
+	  || { grep -v -e warning -e Reading -e Writing $(CHECK_DIR)/xprop/$(1).log | tail -n 30; exit 1; }
+	@echo "$(1):"; sed -n '/^output  /,/^XPROP/p' $(CHECK_DIR)/xprop/$(1).log
+	@grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/$(1).log
+endef
+
+check-xprop: $(CHECK_RTL) $(XPROP_NETLIST) checks/xprop_tb.sv
+	@mkdir -p $(CHECK_DIR)/xprop
+	$(call xprop_run,rtl,$(CHECK_RTL))
+	$(if $(XPROP_NETLIST),$(call xprop_run,netlist,$(XPROP_NETLIST)))
+
+# Gray pointer delay and skew, from placement estimates until GRAY_SPEF names an extraction
+GRAY_DEF ?= $(LAYOUT_DIR)/place/placed.def
+GRAY_SPEF ?=
+
+check-gray: $(GRAY_DEF) $(GRAY_SPEF) $(MACRO_VIEWS) checks/gray_skew.tcl
+	@mkdir -p $(CHECK_DIR)
+	GRAY_DEF=$(GRAY_DEF) GRAY_SPEF=$(GRAY_SPEF) GRAY_REPORT=$(CHECK_DIR)/gray_skew.rpt \
+	  timeout $(CHECK_TIMEOUT) $(PNR) checks/gray_skew.tcl > $(CHECK_DIR)/gray_skew.log 2>&1 \
+	  || { grep -v STA-1010 $(CHECK_DIR)/gray_skew.log | tail -n 30; exit 1; }
+	@cat $(CHECK_DIR)/gray_skew.rpt
+
+# clock insertion and skew, once the layout has a clock tree
+CLOCK_DEF ?= $(LAYOUT_DIR)/cts/cts.def
+CLOCK_SPEF ?= $(LAYOUT_DIR)/cts/cts.spef
+
+check-clocks: checks/clock_tree.tcl $(MACRO_VIEWS)
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(CLOCK_DEF) || { echo "FAIL no clock tree yet: $(CLOCK_DEF) is missing (set CLOCK_DEF and CLOCK_SPEF)"; exit 1; }
+	@test -f $(CLOCK_SPEF) || { echo "FAIL no parasitics for the clock tree: $(CLOCK_SPEF) is missing"; exit 1; }
+	for mode in func shift; do \
+	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE=$$mode CLOCK_REPORT=$(CHECK_DIR)/clocks.$$mode.rpt \
+	    timeout $(CHECK_TIMEOUT) $(PNR) checks/clock_tree.tcl > $(CHECK_DIR)/clocks.$$mode.log 2>&1; \
+	  status=$$?; \
+	  grep -v STA-1010 $(CHECK_DIR)/clocks.$$mode.log | sed -n '/^Clocks of/,$$p'; \
+	  if [ $$status -ne 0 ]; then grep -v STA-1010 $(CHECK_DIR)/clocks.$$mode.log | tail -n 5; exit 1; fi; \
+	done
+
+# latency figures of the testbench runs that sign-off leaves
+LATENCY_LOGS ?= build/signoff/nadir_demod/bench
+
+check-latency: checks/latency.py
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/latency.py $(LATENCY_LOGS) $(CHECK_DIR)/latency.rpt
+
+checks: check-scan check-xprop check-gray check-latency check-clocks
+
+.PHONY: check-scan check-xprop check-gray check-clocks check-latency checks
