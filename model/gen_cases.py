@@ -6,8 +6,9 @@ import sys
 
 import numpy as np
 
-from nadir_model import (FRAME_WORDS, LANES, MARKER_END, PATTERN_LENGTH, PAYLOAD_FIRST, Receiver, Settings,
-                         delay_valid_cycles, expect_line, hard_symbols, unpack_words)
+from nadir_model import (FRAME_WORDS, HEADER_FIRST, HELD_LAG_LIMIT, LANES, LATE_JOIN_LAG, MARKER_END,
+                         PATTERN_LENGTH, PAYLOAD_FIRST, Receiver, Settings, delay_valid_cycles, expect_line,
+                         hard_symbols, unpack_words)
 from transmitter import Aperture, FarEnd, aligned_streams, lane_files, make_header
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -55,18 +56,18 @@ def cases():
     reps = (1, 1, 2, 4, 1, 4, 2, 1, 1)
     return [
         Case("workload", "repetition 1 in every frame, M = 1, moderate noise and scintillation",
-             6, 1, (1,) * 6, mixed_apertures((0, 5, 12, 3))),
+             6, 1, (1,) * 6, mixed_apertures((0, 4, 12, 3))),
         Case("rep_change", "M = 46, repetition 1, 1, 2, 4, 1, 4, 2, 1, 1 by frame",
-             9, 46, reps, mixed_apertures((0, 12, 6, 9))),
+             9, 46, reps, mixed_apertures((0, 12, 3, 11))),
         Case("stream_m1", "M = 1, repetition 1, lane 1 earliest and the reference lane 0 "
              "12 words late, for the eight-reset run", 13, 1, (1,) * 13,
              mixed_apertures((12, 0, 7, 4)), full_expect=False),
         Case("fade", "M = 1, repetition 1, lane 2 fades out at the end of frame 1, "
              "stays dark through frame 7 and returns at frame 8", 12, 1, (1,) * 12,
-             fade_apertures((0, 4, 8, 2))),
+             fade_apertures((0, 4, 11, 2))),
         Case("low_snr", "four equal lanes at repetition 4 with the pulse amplitude equal to "
              "the slot noise sigma, M = 1", 5, 1, (4,) * 5,
-             [Aperture(12, 40, 12, skew) for skew in (0, 3, 6, 9)]),
+             [Aperture(12, 40, 12, 0) for _ in range(LANES)]),
     ]
 
 
@@ -91,9 +92,10 @@ def generate(case, index):
     files, starts = lane_files(far_end, case.apertures, LEAD_WORDS, file_words, rng)
     streams = aligned_streams(files, starts, case.frames)
 
+    skews = [aperture.skew for aperture in case.apertures]
     settings = Settings(depth_m=case.depth_m, llr_shift=0, ref_lane=case.ref_lane)
-    settings.llr_shift = choose_shift(Receiver(settings).run(streams), list(case.repetitions))
-    result = Receiver(settings).run(streams)
+    settings.llr_shift = choose_shift(Receiver(settings).run(streams, skews), list(case.repetitions))
+    result = Receiver(settings).run(streams, skews)
 
     directory = CASES_DIRECTORY / case.name
     directory.mkdir(parents=True, exist_ok=True)
@@ -168,28 +170,40 @@ def table(header, rows):
     return "\n".join(line.rstrip() for line in lines)
 
 
+def activations(active):
+    flat = active.astype(np.int8)
+    rises = np.flatnonzero(np.diff(flat, prepend=0) == 1)
+    falls = np.flatnonzero(np.diff(flat, prepend=0) == -1)
+    return [divmod(int(word), FRAME_WORDS) for word in rises], [divmod(int(word), FRAME_WORDS) for word in falls]
+
+
+def held_lanes(case):
+    ref_skew = case.apertures[case.ref_lane].skew
+    return [lane for lane, aperture in enumerate(case.apertures) if aperture.skew - ref_skew <= HELD_LAG_LIMIT]
+
+
 def activity_text(run):
+    case = run["case"]
     active = run["result"].active
-    frames = run["case"].frames
+    held = held_lanes(case)
     notes = []
     for lane in range(LANES):
-        starts = [frame for frame in range(1, frames) if active[lane, frame * FRAME_WORDS]
-                  and not active[lane, frame * FRAME_WORDS - 1]]
-        drops = [frame for frame in range(1, frames) if active[lane, frame * FRAME_WORDS + PAYLOAD_FIRST - 1]
-                 and not active[lane, frame * FRAME_WORDS + PAYLOAD_FIRST]]
-        if starts == [1] and not drops:
+        rises, falls = activations(active[lane])
+        first = (0, HEADER_FIRST) if lane in held else (1, 0)
+        if rises == [first] and not falls:
             continue
+        drops = [frame for frame, pos in falls]
         text = f"Lane {lane} is dropped from pos 64 of frame {', '.join(map(str, drops))}"
-        if len(starts) > 1:
-            text += f" and is active again from frame {', '.join(map(str, starts[1:]))}"
+        if len(rises) > 1:
+            text += f" and is active again from frame {', '.join(str(frame) for frame, _ in rises[1:])}"
         notes.append(text + ".")
         weights = run["result"].weights[lane]
         if all(weights[frame] == 0 for frame in drops):
             notes.append("Its measured weight is already 0 in that frame, so the cycle at "
                          "which the drop takes effect does not change the combined slots.")
         else:
-            notes.append("The model takes the lane out of the combiner from pos 54, so the "
-                         "drop must take effect before pos 64 for the payload to match.")
+            notes.append("The model takes the lane out of the combiner from pos 64, so the "
+                         "drop must take effect exactly there for the payload to match.")
     return notes
 
 
@@ -198,7 +212,8 @@ def readme(runs):
     for run in runs:
         case = run["case"]
         skews = ", ".join(str(a.skew - min(b.skew for b in case.apertures)) for a in case.apertures)
-        rows.append((case.name, case.frames, case.depth_m, skews, case.ref_lane,
+        held = ", ".join(map(str, held_lanes(case)))
+        rows.append((case.name, case.frames, case.depth_m, skews, case.ref_lane, held,
                      run["settings"].llr_shift, run["lines"]))
 
     text = ["Test cases", "==========", "",
@@ -219,21 +234,28 @@ def readme(runs):
             f"carries at least {TAIL_WORDS} words of the next frame, enough for the common "
             "read to reach the last payload word. Offsets in ppm are applied by the "
             "testbench.", "",
-            "The expected output assumes a clean start: the release comes in frame 0, every "
-            "enabled lane is active from frame 1, and frame 1 is the first delivered entry "
-            "frame. expect.hex lists every output valid cycle that the lane files can "
-            "produce, from the first ``dec_frame_start``. Registers not given in params.hex "
-            "keep their reset values, and M and LLR_SHIFT must be written before the "
-            "release.", "",
-            table(("case", "frames", "M", "skew (words)", "ref lane", "llr_shift", "expect lines"),
-                  rows), "",
+            "The expected output assumes a clean start. The release is the common read of "
+            "pos 54 of frame 0. The lanes held at the release are the reference lane, every "
+            "lane that leads it and every lane that lags it by at most "
+            f"{HELD_LAG_LIMIT} words, and they are active from that read with the initial "
+            "gain and the default weight. A lane that lags the reference lane by "
+            f"{LATE_JOIN_LAG} words or more joins a few words after the release and is "
+            "active from pos 0 of frame 1. Whether a lane that lags by "
+            f"{HELD_LAG_LIMIT + 1} to {LATE_JOIN_LAG - 1} words is held depends on the "
+            "clock phases, so no case uses such a lag and the model rejects it. Frame 0, "
+            "the release frame, is the first delivered entry frame, and its header is "
+            "decoded from the lanes held at the release. Frame 0 has no complete pilot, so "
+            "the first SNR report is for frame 1 and measured weights apply from frame 2.", "",
+            "expect.hex lists every output valid cycle that the lane files can produce, from "
+            "the first ``dec_frame_start``. Registers not given in params.hex keep their "
+            "reset values, and M and LLR_SHIFT must be written before the release.", "",
+            table(("case", "frames", "M", "skew (words)", "ref lane", "held at release",
+                   "llr_shift", "expect lines"), rows), "",
             "Apart from ``low_snr`` the apertures have the levels below, in slot sample units, "
             "and a slow scintillation of 20 % in amplitude with periods of 5,000 to 7,100 "
             "words.", "",
             table(("lane", "amplitude", "background", "sigma"),
                   [(lane, *levels) for lane, levels in enumerate(APERTURE_LEVELS)]), "",
-            "The header byte of frame 0 is never decoded, because no lane is active in the "
-            "release frame. The model takes it as 0.", "",
             "Cases", "-----", ""]
     for run in runs:
         case = run["case"]
@@ -244,10 +266,10 @@ def readme(runs):
                      "weight and the initial gain."]
         if not case.full_expect:
             text += ["", "expect.hex holds the output of one clean start. After a reset the "
-                     "output restarts at a later frame, so only its properties can be checked "
-                     "against this file."]
+                     "output restarts with the release frame of that restart, so only its "
+                     "properties can be checked against this file."]
         decoded = run["result"].headers
-        for frame in range(1, case.frames):
+        for frame in range(case.frames):
             sent = run["headers"][frame]
             if decoded[frame] != sent:
                 text += ["", f"The header of frame {frame} is decoded as 0x{decoded[frame]:02x} "

@@ -15,6 +15,8 @@ BRANCHES = 12
 PATTERN_LENGTH = 108
 MARKER_END = 53
 MISSES_TO_DROP = 4
+HELD_LAG_LIMIT = 4
+LATE_JOIN_LAG = 10
 
 
 class ModelError(Exception):
@@ -116,6 +118,7 @@ class Result:
     snr: np.ndarray
     weights: np.ndarray
     active: np.ndarray
+    report_frames: list
     raw_llr: dict
 
 
@@ -126,7 +129,8 @@ class Receiver:
     def entry_frame(self, frame, step, depth_m):
         return frame - entry_frame_offset(step, depth_m)
 
-    def run(self, lane_words, depth_writes=()):
+    # skews are each lane's delay in words, only their differences to the reference lane count
+    def run(self, lane_words, skews=(0,) * LANES, depth_writes=()):
         lane_words = np.asarray(lane_words, dtype=np.uint64)
         frames = lane_words.shape[1] // FRAME_WORDS
         if frames < 2:
@@ -136,10 +140,11 @@ class Receiver:
 
         lane_matches = np.array([[pattern_matches(raw[lane], frame) for frame in range(frames)]
                                  for lane in range(LANES)])
-        active = self.activity(lane_matches)
+        active = self.activity(lane_matches, skews)
 
         corrected = np.stack([self.gain_loop(raw[lane], active[lane]) for lane in range(LANES)])
         snr, complete = self.pilot_energy(corrected, active)
+        report_frames = [frame for frame in range(frames) if complete[:, frame].any()]
         weights, weight_words = self.lane_weights(snr, complete, active)
         combined = np.einsum("lw,lws->ws", weight_words, corrected)
 
@@ -151,23 +156,46 @@ class Receiver:
         fields, raw_llr = self.demap(combined, headers, depth_by_frame)
         cycles, frame_start_words = self.deinterleave(fields, headers, depth_by_frame)
         return Result(cycles, frame_start_words, headers, lane_matches, combined_matches,
-                      snr, weights, active, raw_llr)
+                      snr, weights, active, report_frames, raw_llr)
 
     # lane activity
-    def activity(self, lane_matches):
+    def reference_lane(self):
+        settings = self.settings
+        enabled = [(settings.lane_enable >> lane) & 1 == 1 for lane in range(LANES)]
+        if not any(enabled):
+            raise ModelError("no lane is enabled")
+        return settings.ref_lane if enabled[settings.ref_lane] else enabled.index(True), enabled
+
+    def held_at_release(self, skews, matched):
+        ref_lane, enabled = self.reference_lane()
+        held = []
+        for lane in range(LANES):
+            lag = skews[lane] - skews[ref_lane]
+            candidate = enabled[lane] and bool(matched[lane, 0])
+            if candidate and HELD_LAG_LIMIT < lag < LATE_JOIN_LAG:
+                raise ModelError(f"lane {lane} lags the reference lane by {lag} words, "
+                                 "so whether it is held at the release depends on timing")
+            held.append(candidate and lag <= HELD_LAG_LIMIT)
+        return held
+
+    def activity(self, lane_matches, skews):
         settings = self.settings
         frames = lane_matches.shape[1]
         active = np.zeros((LANES, frames * FRAME_WORDS), dtype=bool)
         aligned = np.zeros((LANES, frames), dtype=bool)
         matched = lane_matches >= settings.align_threshold
-        enabled = [(settings.lane_enable >> lane) & 1 == 1 for lane in range(LANES)]
-        ref_lane = settings.ref_lane if enabled[settings.ref_lane] else enabled.index(True)
+        ref_lane, enabled = self.reference_lane()
         if not matched[ref_lane, 0]:
             raise ModelError(f"reference lane {ref_lane} has no marker in frame 0, so no release")
+        held = self.held_at_release(skews, matched)
 
         for lane in range(LANES):
             if not enabled[lane]:
                 continue
+
+            # lanes held at the release read pos 54 with it, later joins wait for pos 0
+            if held[lane]:
+                active[lane, HEADER_FIRST:FRAME_WORDS] = True
             joined = bool(matched[lane, 0])
             misses = 0
             for frame in range(1, frames):
@@ -330,7 +358,7 @@ class Receiver:
                 current = None
                 step = 0
                 delay = total_delay_steps(depth)
-            if frame > 0:
+            if self.delivers(frame):
                 descriptors.append((frame, code_rate(headers[frame]),
                                     repetition(headers[frame]), step))
 
@@ -367,6 +395,9 @@ class Receiver:
                 step += 1
 
         return cycles, frame_start_words
+
+    def delivers(self, frame):
+        return True
 
     @staticmethod
     def require(*stored):

@@ -4,11 +4,11 @@ import time
 
 import numpy as np
 
-from nadir_model import (FRAME_WORDS, PAYLOAD_FIRST, Receiver, Settings, code_rate,
-                         delay_valid_cycles, repetition)
+from nadir_model import (FRAME_WORDS, HEADER_FIRST, HELD_LAG_LIMIT, PAYLOAD_FIRST, ModelError, Receiver, Settings,
+                         code_rate, delay_valid_cycles, repetition)
 from transmitter import Aperture, FarEnd, aligned_streams, lane_files, make_header
 
-SKEWS = (0, 5, 12, 3)
+SKEWS = (0, 4, 12, 3)
 REPETITION_CHANGES = (1, 1, 2, 4, 1, 4, 2, 1, 1)
 
 
@@ -17,15 +17,22 @@ class CurrentFrameReceiver(Receiver):
         return frame
 
 
-def noiseless_run(depth_m, repetitions, receiver_class=Receiver, seed=7):
+class SkipReleaseReceiver(Receiver):
+    def delivers(self, frame):
+        return frame > 0
+
+
+def noiseless_run(depth_m, repetitions, receiver_class=Receiver, seed=7, skews=SKEWS, profiles=None):
     rng = np.random.default_rng(seed)
     headers = [make_header(frame, (3 * frame) % 8, count) for frame, count in enumerate(repetitions)]
     far_end = FarEnd(depth_m, headers, rng)
-    apertures = [Aperture(amplitude=100, background=20, sigma=0, skew=skew) for skew in SKEWS]
+    profiles = profiles or [None] * len(skews)
+    apertures = [Aperture(amplitude=100, background=20, sigma=0, skew=skew, profile=profile)
+                 for skew, profile in zip(skews, profiles)]
     frames = len(repetitions)
     files, starts = lane_files(far_end, apertures, 10, frames * FRAME_WORDS + 64, rng)
     settings = Settings(depth_m=depth_m, llr_shift=8)
-    result = receiver_class(settings).run(aligned_streams(files, starts, frames))
+    result = receiver_class(settings).run(aligned_streams(files, starts, frames), skews)
     return far_end, result
 
 
@@ -33,7 +40,7 @@ def expected_cycles(far_end, count):
     bits = []
     starts = []
     rates = []
-    frame = 1
+    frame = 0
     while len(bits) < count:
         assert frame < len(far_end.headers), "more output cycles than the far end sent"
         entry = far_end.entry_bits(frame)
@@ -82,12 +89,19 @@ def check_pilot_weight(gain_target):
     apertures = [Aperture(amplitude=30, background=20, sigma=0, skew=skew) for skew in SKEWS]
     files, starts = lane_files(far_end, apertures, 10, frames * FRAME_WORDS + 64, rng)
     settings = Settings(depth_m=1, llr_shift=9, gain_target=gain_target)
-    result = Receiver(settings).run(aligned_streams(files, starts, frames))
+    result = Receiver(settings).run(aligned_streams(files, starts, frames), SKEWS)
     assert (result.snr[:, 1:] == 96).all(), f"pilot figures {result.snr.tolist()}"
     assert (result.weights[:, 1] == 16).all() and (result.weights[:, 2:] == 24).all(), \
         f"weights {result.weights.tolist()}"
-    values = set(np.array([cycle[2] for cycle in result.cycles]).reshape(-1).tolist())
-    assert values == {3, -4, 5, -6}, f"LLR values {sorted(values)}"
+
+    # frame 0 is received on three lanes at the default weight, frame 1 on four, and measured
+    # weights apply from frame 2, while each entry frame spans two received frames at M = 1
+    starts = [index for index, cycle in enumerate(result.cycles) if cycle[0]]
+    expected = [{2, -3, 3, -4}, {3, -4, 5, -6}, {5, -6}]
+    for frame, values in enumerate(expected):
+        seen = set(np.array([cycle[2] for cycle in result.cycles[starts[frame]:starts[frame + 1]]])
+                   .reshape(-1).tolist())
+        assert seen == values, f"frame {frame} LLR values {sorted(seen)}, not {sorted(values)}"
 
 
 def check_delay(depth_m, expected, result):
@@ -100,6 +114,8 @@ def check_delay(depth_m, expected, result):
 
 def check_decode(far_end, result):
     assert len(result.frame_start_words) >= 4, "fewer than four frames delivered"
+    first = result.frame_start_words[0][0]
+    assert first == 0, f"first delivered frame {first}, not the release frame 0"
     errors = decode_errors(far_end, result)
     assert errors == 0, f"{errors} decode errors on a noiseless channel"
 
@@ -108,6 +124,44 @@ def check_entry_rule(depth_m, repetitions):
     far_end, result = noiseless_run(depth_m, repetitions, CurrentFrameReceiver)
     errors = decode_errors(far_end, result)
     assert errors > 0, "demapping with the current frame's repetition gave no error"
+
+
+def check_release_activation(result):
+    active = result.active
+    for lane, skew in enumerate(SKEWS):
+        first = int(np.argmax(active[lane]))
+        expected = HEADER_FIRST if skew - SKEWS[0] <= HELD_LAG_LIMIT else FRAME_WORDS
+        assert first == expected, f"lane {lane} with lag {skew - SKEWS[0]} active from word {first}, not {expected}"
+        assert active[lane, first:].all(), f"lane {lane} inactive after its activation"
+    assert (result.weights[:, :2] == Settings().default_weight).all(), f"weights {result.weights.tolist()}"
+
+
+def check_release_delivery(depth_m, repetitions):
+    far_end, result = noiseless_run(depth_m, repetitions, SkipReleaseReceiver)
+    assert decode_errors(far_end, result) > 0, "a model that skips the release frame gave no error"
+
+
+def check_timing_dependent_lag():
+    for lag in range(5, 10):
+        try:
+            noiseless_run(1, (1, 1), skews=(0, lag, 0, 0))
+        except ModelError:
+            continue
+        raise AssertionError(f"a lag of {lag} words was accepted")
+
+
+def check_reports(result):
+    frames = result.snr.shape[1]
+    assert result.report_frames == list(range(1, frames)), f"reports for frames {result.report_frames}"
+
+
+def check_marker_drop():
+    dark = lambda index: np.where(index >= 2 * FRAME_WORDS, 0.0, 1.0)
+    far_end, result = noiseless_run(1, (1,) * 7, profiles=[None, None, dark, None])
+    drop = 5 * FRAME_WORDS + PAYLOAD_FIRST
+    active = result.active[2]
+    assert active[drop - 1] and not active[drop:].any(), \
+        f"lane 2 inactive from word {int(np.argmin(active[FRAME_WORDS:])) + FRAME_WORDS}, not {drop}"
 
 
 def main():
@@ -123,6 +177,11 @@ def main():
     checks.append(("noiseless decode at M = 1", lambda: check_decode(far_short, result_short)))
     checks.append(("noiseless decode at M = 46", lambda: check_decode(far_long, result_long)))
     checks.append(("entry frame repetition rule", lambda: check_entry_rule(46, REPETITION_CHANGES)))
+    checks.append(("activation at the release", lambda: check_release_activation(result_short)))
+    checks.append(("release frame delivered", lambda: check_release_delivery(1, short)))
+    checks.append(("lags of 5 to 9 words rejected", check_timing_dependent_lag))
+    checks.append(("SNR reports only with a complete pilot", lambda: check_reports(result_short)))
+    checks.append(("drop at pos 64 after four misses", check_marker_drop))
 
     passed = failed = 0
     for name, check in checks:

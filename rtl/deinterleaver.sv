@@ -44,7 +44,6 @@ module deinterleaver
 
   // commutator, step count and descriptor FIFO
   logic                           running;
-  logic                           release_frame;
   logic [3:0]                     branch;
   logic [13:0]                    step_count;
   logic                           output_on;
@@ -77,12 +76,11 @@ module deinterleaver
   assign deliver_repetition = frame_begin ? fifo_repetition[fifo_head] : output_repetition;
   assign deliver_code_rate = frame_begin ? fifo_code_rate[fifo_head] : output_code_rate;
   assign pair_read = deliver && (deliver_repetition == REPEAT_4) && !step_branch[0];
-  assign push = accept && step_first && !release_frame;
+  assign push = accept && step_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      release_frame <= 1'b1;
       branch <= '0;
       step_count <= '0;
       output_on <= 1'b0;
@@ -96,7 +94,6 @@ module deinterleaver
       fifo_count <= '0;
     end else if (!released) begin
       running <= 1'b0;
-      release_frame <= 1'b1;
       branch <= '0;
       step_count <= '0;
       output_on <= 1'b0;
@@ -105,9 +102,6 @@ module deinterleaver
       fifo_count <= '0;
     end else if (accept) begin
       running <= 1'b1;
-      if (step_first) begin
-        release_frame <= 1'b0;
-      end
       branch <= (step_branch == 4'(BRANCHES - 1)) ? 4'd0 : step_branch + 4'd1;
       step_count <= step_number + 14'd1;
 

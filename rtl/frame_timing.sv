@@ -6,6 +6,7 @@ module frame_timing
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 restart,
+  input  logic                 released,
   input  logic                 common_read,
   input  logic [NUM_LANES-1:0] member,
   output logic [11:0]          next_pos,
@@ -23,12 +24,19 @@ module frame_timing
   logic [11:0]          delta_next;
   logic                 frame_start;
   logic                 pilot_end;
+  logic                 release_read;
+  logic                 activate;
 
   // the stream restarts at the header of the release frame
   assign pos_next = restart ? 12'(HEADER_POS) : next_pos + 12'(common_read);
   assign delta_next = pos_next - 12'(HEADER_POS);
   assign frame_start = next_pos == 12'(MARKER_POS);
   assign pilot_end = next_pos == 12'(PILOT_LAST);
+  assign release_read = common_read && !released;
+
+  // lanes held at the release are active from its read, so the release frame is delivered;
+  // a lane that joins later waits for the next frame start, where its gain loop starts
+  assign activate = common_read && (frame_start || release_read);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,14 +52,14 @@ module frame_timing
     end
   end
 
-  // lane activity from the first frame start after a join
+  // lane activity
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
     end else if (restart) begin
       active <= '0;
     end else begin
-      active <= member & (active | {NUM_LANES{common_read & frame_start}});
+      active <= member & (active | {NUM_LANES{activate}});
     end
   end
 
@@ -65,7 +73,7 @@ module frame_timing
     end else begin
       d0_valid <= common_read;
       d0_pos <= next_pos;
-      d0_active <= {NUM_LANES{common_read}} & member & (active | {NUM_LANES{frame_start}});
+      d0_active <= {NUM_LANES{common_read}} & member & (active | {NUM_LANES{activate}});
       d0_marker_check <= {NUM_LANES{common_read & pilot_end}} & member & active;
     end
   end

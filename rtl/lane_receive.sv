@@ -141,6 +141,7 @@ module lane_receive #(
     .clk(clk),
     .rst_n(rst_n),
     .restart(restart),
+    .released(released),
     .common_read(common_read),
     .member(member),
     .next_pos(next_pos),

@@ -8,6 +8,12 @@ module nadir_demod_tb;
   localparam int R = 14;
   localparam int LATENCY_BOUND = 16;
 
+  // a lane that lags the reference lane by up to HELD_LAG words is held at the release, one that lags
+  // by LATE_LAG or more joins after it
+  localparam int HELD_LAG = 4;
+  localparam int LATE_LAG = 10;
+  localparam int RESET_SPAN_LIMIT = 50000;
+
   localparam int FRAME_WORDS = 4096;
   localparam int FRAME_SLOTS = FRAME_WORDS * 8;
   localparam int PAYLOAD_STEPS = 2016;
@@ -138,6 +144,7 @@ module nadir_demod_tb;
   int case_ref = 0;
   int frames = 0;
   int decoded_rate [MAX_FRAMES];
+  int decoded_repeat [MAX_FRAMES];
 
   // frames past fold_last repeat frames 2 to fold_last, so that the frame grid runs on past the files
   bit fold_stream = 1'b0;
@@ -200,6 +207,7 @@ module nadir_demod_tb;
   int report_mask = 0;
   int report_ref = 0;
   int report_window = 0;
+  int release_frame = -1;
   int read_before_report = 0;
   int response_end_edge = 0;
 
@@ -274,6 +282,8 @@ module nadir_demod_tb;
     if (f >= frames || f >= MAX_PARAMS - 16) return -1;
     header = params[16 + f] & 8'hFF;
     if (f < MAX_FRAMES && decoded_rate[f] >= 0) header = (header & 8'hE3) | (decoded_rate[f] << 2);
+    if (f < MAX_FRAMES && decoded_repeat[f] >= 0 && frame_cycles(header) != frame_cycles(decoded_repeat[f]))
+      header = (header & 8'hFC) | decoded_repeat[f];
     return header;
   endfunction
 
@@ -295,6 +305,20 @@ module nadir_demod_tb;
 
   function automatic int word_index(int k, int frame, int pos);
     return skew[k] + FRAME_WORDS * frame + pos;
+  endfunction
+
+  function automatic int held_mask();
+    int lag;
+    int mask;
+    mask = 0;
+    for (int k = 0; k < 4; k++) begin
+      lag = skew[k] - skew[ref_lane];
+      if (lag > HELD_LAG && lag < LATE_LAG)
+        fail($sformatf("bench fault: lane %0d lags the reference lane %0d by %0d words, so its release is timing-dependent",
+                       k, ref_lane, lag));
+      if (lag <= HELD_LAG) mask |= 1 << k;
+    end
+    return mask;
   endfunction
 
   function automatic int ref_frame_now();
@@ -505,7 +529,7 @@ module nadir_demod_tb;
     // the frame it reports, found by its header
     pins_frame = ref_frame_now();
     frame = -1;
-    for (int f = pins_frame; f >= 1 && f >= pins_frame - report_window; f--) begin
+    for (int f = pins_frame; f >= 0 && f >= pins_frame - report_window; f--) begin
       expected = frame_header(f);
       if (expected >= 0 && expected[7:0] == packet[1]) begin
         frame = f;
@@ -515,6 +539,11 @@ module nadir_demod_tb;
     if (frame < 0) begin
       fail($sformatf("edge %0d: SNR report header 0x%02h matches none of frames %0d to %0d",
                      e, packet[1], pins_frame - report_window, pins_frame));
+    end else if (frame == release_frame) begin
+      fail($sformatf("edge %0d: SNR report for the release frame %0d, which has no complete pilot", e, frame));
+    end else if (last_report_frame < 0 && release_frame >= 0 && frame != release_frame + 1) begin
+      fail($sformatf("edge %0d: first SNR report after the release in frame %0d is for frame %0d, expected frame %0d",
+                     e, release_frame, frame, release_frame + 1));
     end else if (last_report_frame >= 0) begin
       if (frame <= last_report_frame)
         fail($sformatf("edge %0d: SNR report for frame %0d after the report for frame %0d", e, frame, last_report_frame));
@@ -892,7 +921,7 @@ module nadir_demod_tb;
   endtask
 
   // status of a clean run, read mid-frame away from the reports
-  task automatic check_status_clean(int frame);
+  task automatic check_status_clean(int frame, int active_mask = 8'h0F);
     logic [7:0] status;
     logic [7:0] active;
     logic [7:0] drop;
@@ -906,7 +935,7 @@ module nadir_demod_tb;
     $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
              $realtime, test_name, frame, status, active, drop, flow, events, header);
     if (status != (8'h80 | (ref_lane << 4) | 8'h0F)) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
-    if (active != 8'h0F) fail($sformatf("frame %0d: ACTIVE 0x%02h", frame, active));
+    if (active != active_mask) fail($sformatf("frame %0d: ACTIVE 0x%02h, expected 0x%02h", frame, active, active_mask));
     if (drop != 0) fail($sformatf("frame %0d: LANE_DROP 0x%02h", frame, drop));
     if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
     if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", frame, events));
@@ -935,11 +964,17 @@ module nadir_demod_tb;
   endtask
 
   task automatic start_stream();
-    begin_restart(1);
+    begin_restart(0);
+    release_frame = 0;
     d_cycles = deinterleaver_delay(case_m);
     #(random_real(0.0, 10.0));
     stream_on = 1;
     $display("%0.3f ns [%s] stream starts", $realtime, test_name);
+  endtask
+
+  // the lanes held at the release are active from its read of pos 54, the others from frame 1
+  task automatic check_release_status();
+    check_status_clean(release_frame, held_mask());
   endtask
 
   // core reset at a random phase, with the caller's bytes offered from the first edge after it
@@ -987,7 +1022,8 @@ module nadir_demod_tb;
     real mslot;
     compare_enabled = 1;
     start_stream();
-    wait_frame_start(1);
+    check_release_status();
+    wait_frame_start(0);
     report_mask = 4'hF;
     check_status_clean(2);
     wait_expect_done();
@@ -1007,7 +1043,8 @@ module nadir_demod_tb;
   task automatic run_rep_change();
     compare_enabled = 1;
     start_stream();
-    wait_frame_start(1);
+    check_release_status();
+    wait_frame_start(0);
     report_mask = 4'hF;
     check_status_clean(5);
     wait_expect_done();
@@ -1020,7 +1057,8 @@ module nadir_demod_tb;
   task automatic run_low_snr();
     compare_enabled = 1;
     start_stream();
-    wait_frame_start(1);
+    check_release_status();
+    wait_frame_start(0);
     report_mask = 4'hF;
     for (int f = 1; f < frames; f++) check_status_clean(f);
     wait_expect_done();
@@ -1041,7 +1079,8 @@ module nadir_demod_tb;
     int rejoin_frame;
     compare_enabled = 1;
     start_stream();
-    wait_frame_start(1);
+    check_release_status();
+    wait_frame_start(0);
     report_mask = -1;
     dropped_frame = -1;
     inactive_frame = -1;
@@ -1070,36 +1109,48 @@ module nadir_demod_tb;
 
   task automatic run_eight_resets();
     int reset_frame;
+    int reset_edge;
     int first_reset_edge;
     int last_reset_edge;
+    int span;
     fold_stream = 1;
     compare_enabled = 1;
     start_stream();
-    wait_frame_start(1);
+    wait_frame_start(0);
     report_mask = 4'hF;
+
+    // each reset goes in shortly before the reference lane's next marker, so that the next frame is the
+    // release frame and is delivered
     for (int i = 1; i <= 8; i++) begin
       reset_frame = current_frame;
-      wait_ref(reset_frame, $urandom_range(600, 3600));
-      if (i == 1) first_reset_edge = core_edges;
-      last_reset_edge = core_edges;
+      wait_ref(reset_frame, $urandom_range(3600, 3900));
+      reset_edge = core_edges;
+      if (i == 1) first_reset_edge = reset_edge;
+      last_reset_edge = reset_edge;
       report_mask = -1;
       core_reset($urandom_range(2, 60));
       configure(case_m);
       core_release();
       cfg_check(ADDR_DEPTH_M, case_m);
-      expected_first = reset_frame + 2;
-      wait_frame_start(reset_frame + 2);
+      expected_first = reset_frame + 1;
+      release_frame = reset_frame + 1;
+      wait_frame_start(reset_frame + 1);
+      $display("%0.3f ns [%s] reset %0d in frame %0d, first output %0d core cycles after it",
+               $realtime, test_name, i, reset_frame, core_edges - reset_edge);
       report_mask = 4'hF;
     end
-    $display("%0.3f ns [%s] eight core resets within %0d core cycles", $realtime, test_name,
-             last_reset_edge - first_reset_edge);
+    span = core_edges - first_reset_edge;
+    $display("%0.3f ns [%s] eight core resets within %0d core cycles, %0d to the first output after the last",
+             $realtime, test_name, last_reset_edge - first_reset_edge, span);
+    $display("FIGURE reset_span_cycles %0d", span);
     $display("FIGURE latency_spread_cycles %0d", k_max - k_min);
+    if (span > RESET_SPAN_LIMIT)
+      fail($sformatf("eight core resets and their restarts took %0d core cycles, more than %0d", span, RESET_SPAN_LIMIT));
   endtask
 
+  // lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window
   task automatic run_lane_reset();
     logic [7:0] value;
-    // the earliest lane paces the reads, so lane 2 trails it and its rejoin lies inside the join window
-    ref_lane = 1;
     cfg_write(ADDR_REF_LANE, ref_lane);
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_check(ADDR_CTRL, 8'h02);
@@ -1110,7 +1161,8 @@ module nadir_demod_tb;
     report_ref = ref_lane;
     compare_enabled = 1;
     start_stream();
-    wait_frame_start(1);
+    check_release_status();
+    wait_frame_start(0);
     report_mask = 4'hF;
     check_status_clean(2);
     wait_ref(3, 1000);
@@ -1148,7 +1200,8 @@ module nadir_demod_tb;
   task automatic run_core_reset_access();
     compare_enabled = 1;
     start_stream();
-    wait_frame_start(1);
+    check_release_status();
+    wait_frame_start(0);
     report_mask = 4'hF;
     wait_frame_start(2);
     wait_ref(2, 1500);
@@ -1163,8 +1216,10 @@ module nadir_demod_tb;
     core_release();
     check_configuration(case_m);
     cfg_drain();
-    expected_first = 4;
-    wait_frame_start(4);
+    expected_first = 3;
+    release_frame = 3;
+    check_status_clean(3, held_mask());
+    wait_frame_start(3);
     report_mask = 4'hF;
     check_status_clean(4);
     wait_frame_start(5);
@@ -1174,7 +1229,8 @@ module nadir_demod_tb;
     int arm;
     compare_enabled = 1;
     start_stream();
-    wait_frame_start(1);
+    check_release_status();
+    wait_frame_start(0);
     report_mask = 4'hF;
     wait_frame_start(2);
 
@@ -1202,7 +1258,7 @@ module nadir_demod_tb;
     begin_restart(5);
     wait_frame_start(5);
 
-    // pace lane disabled, so that lane 1 paces until lane 0 rejoins
+    // the reference lane disabled, while pacing stays on its write pointer
     wait_ref(5, 1500);
     report_mask = -1;
     report_ref = -1;
@@ -1243,7 +1299,8 @@ module nadir_demod_tb;
     compare_enabled = 1;
     report_window = 8;
     start_stream();
-    wait_frame_start(1);
+    check_release_status();
+    wait_frame_start(0);
     report_mask = 4'hF;
 
     // a write and a read of one register in successive packets, and a dropped junk byte
@@ -1306,6 +1363,7 @@ module nadir_demod_tb;
   task automatic load_case();
     string dir;
     int n;
+    int last;
     dir = {"tests/cases/", case_name, "/"};
     $readmemh({dir, "lane0.hex"}, lane_mem0);
     $readmemh({dir, "lane1.hex"}, lane_mem1);
@@ -1337,12 +1395,30 @@ module nadir_demod_tb;
       $finish;
     end
 
-    // the clean run's frame starts give each frame's decoded code rate
-    for (int f = 0; f < MAX_FRAMES; f++) decoded_rate[f] = -1;
-    n = 0;
-    for (int i = 0; i < expect_lines; i++) begin
-      if (expect_mem[i][19]) begin
+    // the clean run's frame starts give each frame's decoded code rate, and their spacing its repetition
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      decoded_rate[f] = -1;
+      decoded_repeat[f] = -1;
+    end
+    n = -1;
+    last = 0;
+    for (int i = 0; i <= expect_lines; i++) begin
+      if (i == expect_lines || expect_mem[i][19]) begin
+        if (n >= 0 && n < MAX_FRAMES && i < expect_lines) begin
+          case (i - last)
+            2 * PAYLOAD_STEPS: decoded_repeat[n] = 0;
+            PAYLOAD_STEPS: decoded_repeat[n] = 1;
+            PAYLOAD_STEPS / 2: decoded_repeat[n] = 2;
+            default: begin
+              $display("ERROR case %s: frame %0d holds %0d output lines", case_name, n, i - last);
+              $error("nadir_demod_tb: case inconsistent");
+              $finish;
+            end
+          endcase
+        end
+        if (i == expect_lines) break;
         n++;
+        last = i;
         if (n < MAX_FRAMES) decoded_rate[n] = expect_mem[i][18:16];
       end
     end
