@@ -69,6 +69,9 @@ foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
 if {[llength $chain_ends]} {
   # scan_out follows the last flip-flop of each chain, and nothing at the chip level
   # reads it in functional mode. The shift mode times it. Before stitching it is tied low.
+  # The delay only gives the false path a timed end to cover.
+  set_output_delay {*}$core_edge -max 0.0 [get_ports scan_out*]
+  set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
   set_false_path -to [get_ports scan_out*]
 }
 
