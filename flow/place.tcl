@@ -1,0 +1,191 @@
+source flow/settings.tcl
+set out $build_dir/place
+file mkdir $out
+
+read_liberty $lib_slow
+read_liberty $sram_lib
+read_db $build_dir/scan_swap/scan_swap.odb
+read_sdc $sdc_func
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -signal -layer $wire_rc_signal
+set_wire_rc -clock -layer $wire_rc_clock
+
+# Repairs leave the wire between the two stages of every synchronizer alone, so the pair
+# keeps its settling time and the stitching finds the second stage on the first's output.
+set synchronizer_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp $sync_first_stage [string map {\\ {}} [$inst getName]]]} {
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+    incr synchronizer_nets
+  }
+}
+puts "synchronizer nets kept: $synchronizer_nets"
+
+global_placement -density $place_density
+
+source flow/scan_stitch.tcl
+
+# every tied pin gets a tie cell of its own beside it, the macros' unused port too
+repair_tie_fanout -separation 1
+
+# port buffers and electrical repair
+set netlist_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set netlist_cells [$inst getName] 1
+}
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Cell moves of the setup repair ignore the fences, so it only sizes and buffers here.
+repair_timing -setup -skip_cell_moves
+
+# Buffers that repair puts on a net join the driver's group or none. The legalizer would
+# pull the first into a far fence and push the second out of a near one, so every new cell,
+# and every cell outside its fence, joins the fence that it stands in or, once that is full,
+# the nearest one within reach that has room.
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+# taps and end caps inside a box
+proc physical_area {box} {
+  set area 0.0
+  foreach {x y cell} $::physical_cells {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set area [expr {$area + $cell}]
+    }
+  }
+  return $area
+}
+
+proc join_fences {} {
+  set ::physical_cells {}
+  foreach inst [$::block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      lappend ::physical_cells {*}[$inst getLocation] [cell_area $inst]
+    }
+  }
+  set fences {}
+  set room [dict create]
+  foreach region [$::block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set area 0.0
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+      set area [expr {$area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    }
+    set used 0.0
+    foreach inst [$group getInsts] {
+      if {[dict exists $::netlist_cells [$inst getName]]} {
+        set used [expr {$used + [cell_area $inst]}]
+      }
+    }
+    foreach box [$region getBoundaries] {
+      set used [expr {$used + [physical_area $box]}]
+    }
+    dict set room $group [expr {$::join_fill_limit * $area - $used}]
+  }
+  set joined 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set group [$inst getGroup]
+    if {$group ne "NULL" && ![dict exists $::netlist_cells [$inst getName]]} {
+      $group removeInst $inst
+    } elseif {$group ne "NULL"} {
+      set home 0
+      foreach box [[$group getRegion] getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set home 1
+        }
+      }
+      if {$home} {
+        continue
+      }
+      $group removeInst $inst
+    }
+    set reach [expr {round($::join_reach * [$::block getDbUnitsPerMicron])}]
+    set near {}
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      set distance [expr {max(0, $x0 - $x, $x - $x1 + 1) + max(0, $y0 - $y, $y - $y1 + 1)}]
+      if {$distance <= $reach} {
+        lappend near [list $distance $group]
+      }
+    }
+    if {[llength $near] == 0 || [lindex [lsort -integer -index 0 $near] 0 0] > 0} {
+      continue
+    }
+    foreach candidate [lsort -integer -index 0 $near] {
+      set group [lindex $candidate 1]
+      if {[dict get $room $group] > [cell_area $inst]} {
+        $group addInst $inst
+        dict set room $group [expr {[dict get $room $group] - [cell_area $inst]}]
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+puts "cells joined to fences: [join_fences]"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $out/place.odb
+write_def $out/placed.def
+write_verilog $out/$top.v
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+set handle [open $out/timing.txt w]
+puts $handle [format "%-12s %9s %11s %9s" clock wns_ns tns_ns failing]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set tns 0.0
+  foreach path $paths {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  set wns [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+  puts $handle [format "%-12s %9.3f %11.3f %9d" $name $wns $tns [llength $paths]]
+}
+
+# worst paths by module: the cell's path less its own name
+proc module_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(.*)/[^/]+$} $name -> cell]} {
+    return [expr {[regexp {^(.*)\.[^.]+$} $cell -> parent] ? $parent : "(top)"}]
+  }
+  return "(port $name)"
+}
+puts $handle ""
+puts $handle [format "%8s  %-44s %-44s" slack from to]
+set worst [lrange [lsort -real -index 0 [lmap path [find_timing_paths -path_delay max \
+  -group_path_count 20 -endpoint_path_count 1] {list [get_property $path slack] $path}]] 0 19]
+foreach entry $worst {
+  lassign $entry slack path
+  puts $handle [format "%8.3f  %-44s %-44s" $slack [module_of [get_property $path startpoint]] \
+    [module_of [get_property $path endpoint]]]
+}
+close $handle
+report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
+report_checks -path_delay max -path_group core_clk -group_path_count 5 -fields {fanout cap slew} -digits 3 > $out/paths.txt
+report_design_area
+
+# congestion of a global route on met1 to met4; the database above stays unrouted
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose

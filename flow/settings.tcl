@@ -1,0 +1,123 @@
+set top nadir_demod
+set build_dir build/$top
+
+# kit
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set track_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+set lib_slow $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set row_height 2.72
+set site_width 0.46
+
+# run-time copies of the macro views
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef build/views/$sram_master.lef
+set sram_lib build/views/${sram_master}_TT_1p8V_25C.lib
+
+set dont_use {
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__probe_p_*
+  sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__macro_*
+}
+
+set sdc_func constraints/$top.func.sdc
+
+# floorplan: outline
+set utilization 0.55
+set aspect_limits {1.8 2.2}
+set core_margin 10.0
+set macro_edge_margin 20.0
+set macro_halo 10.0
+set macro_gap_x 60.0
+set macro_columns 4
+set macro_rows 3
+
+# Cell area grows after synthesis by the scan twins, which are counted exactly, and by port
+# buffers, the scan enable tree and repair, which the growth covers. Measured on a full
+# placement, the west region, mostly flops, grew 8% and the bands 11%. Taps and end caps
+# take 2% of every row.
+set placement_growth {west 1.08 bands 1.11}
+set physical_share 0.02
+set tap_distance 14.0
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_master sky130_fd_sc_hd__decap_3
+
+# floorplan: macros
+# branch j sits in row j / 4 (north first) and column j % 4 (west first); every row faces
+# its port-0 data pins into the band below (north row) or above (middle and south rows)
+set sram_pattern {\.g_branch\[([0-9]+)\]\.}
+set macro_row_orient {R0 MX MX}
+set macro_row_band {1 1 2}
+
+# floorplan: placement regions, first match wins
+set region_members {
+  cfg       {^u_cfg\.}
+  deskew    {^u_receive\.(deskew|timing)\.}
+  lane0     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[0\]\.}
+  lane1     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[1\]\.}
+  lane2     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[2\]\.}
+  lane3     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[3\]\.}
+  gain01    {^u_combine\.g_lane\[[01]\]\.}
+  gain23    {^u_combine\.g_lane\[[23]\]\.}
+  output    {^u_output\.}
+}
+set west_order {cfg lane0 lane1 deskew lane2 lane3}
+set west_centre deskew
+# The gain loops and pilot energy run east from the west end of each band. The lane sum,
+# demapper and deinterleaver control have no fence and float in the rest of both bands.
+set band_spans {1 gain01 2 gain23}
+
+# cells of no unit (top level and the receive and combine levels) follow their neighbours
+set glue_pattern {^((u_receive|u_combine)\.)?[^.]+$}
+set glue_fanout 32
+
+# the read registers are one flat vector, 32 bits a branch
+set read_register_pattern {^u_deinterleaver\.read_data\[([0-9]+)\]}
+set read_register_width 32
+set read_register_pad 6.0
+
+# floorplan: pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_pitch_tracks 4
+
+# power grid
+set power_net vccd1
+set ground_net vssd1
+set rail_width 0.48
+set strap_met4 {width 1.6 pitch 27.6 offset 13.8}
+set strap_met5 {width 1.6 pitch 27.2 offset 13.6}
+
+# scan
+set scan_twin {^sky130_fd_sc_hd__(e?df)}
+set scan_enable_port scan_en
+set scan_chains {lane_clk0 2 lane_clk1 2 lane_clk2 2 lane_clk3 2 core_clk 8}
+set scan_column 50.0
+set clock_mux_cell sky130_fd_sc_hd__mux2_4
+set clock_gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dlclkp_4}
+set sync_first_stage {\.stage1(\[[0-9]+\])?(\$|$)}
+set scan_enable_buffer sky130_fd_sc_hd__buf_8
+set scan_enable_fanout 24
+
+# placement
+# just over the fill of every region, so the cells of no fence spread over both bands
+set place_density 0.56
+# new cells join a fence up to the upper bound of the floorplan check
+set join_fill_limit 0.60
+set join_reach 30.0
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set wire_rc_signal met2
+set wire_rc_clock met3
+
+# congestion estimate after placement
+set route_adjustment {met1 0.5 met2 0.3 met3 0.2 met4 0.2}
+
+# floorplan check
+# Repair adds buffers unevenly, most at the small fences whose nets leave them, so each
+# region is held within 5 points of the target.
+set utilization_tolerance 0.05
