@@ -7,7 +7,8 @@ review. Rows DR-14 to DR-19 come from a second review of the revised plan,
 each of which held. Every row gives the failing case, its severity, the fix
 or the reason for none, and what covers it. Testbench runs are the
 ``+test=`` runs of ``tests/nadir_demod_tb.sv``, model checks are in
-``model/test_model.py``, and sign-off checks are named by group and check.
+``model/test_model.py``, the project's own checks are the targets of
+``checks/checks.mk``, and sign-off checks are named by group and check.
 
 .. list-table::
    :header-rows: 1
@@ -38,15 +39,17 @@ or the reason for none, and what covers it. Testbench runs are the
      - serious
      - Every word is one pair, latency is taken on its second lane word, and
        the budget is 15 of the 16 cycles.
-     - ``rep_change``, ``workload``
+     - ``rep_change``, ``workload``, latency at the pins in every run (K 19
+       or 20), ``check-latency``
    * - DR-4
      - A lane held in reset for 50 us stopped the release, and the held lanes
        overflowed. A 5% symbol error rate on one lane forced a full search
        about every seven frames.
      - serious
      - Per-lane states, release from one lane, drops with weight zero,
-       rejoin alone, frame lock on the combined slots, read point kept.
-     - ``lane_reset``, ``fade``
+       rejoin alone, frame lock on the combined slots, read point kept by
+       pacing on the reference lane's write pointer.
+     - ``lane_reset``, ``fade``, ``mid_writes``
    * - DR-5
      - After a restart the first reads of every branch returned unwritten or
        old words with ``dec_valid`` high.
@@ -67,7 +70,7 @@ or the reason for none, and what covers it. Testbench runs are the
      - serious
      - The flag's reset is gated off in ``test_mode``, and state-driven
        restarts are synchronous clears.
-     - scan shift simulation of every chain, sign-off function gatesim
+     - ``check-scan``, sign-off function gatesim
    * - DR-8
      - Rotated macros laid their met4 supply bars parallel to the met5
        straps, so no macro was powered.
@@ -88,7 +91,8 @@ or the reason for none, and what covers it. Testbench runs are the
      - serious
      - Clock pins at the head and foot of the middle channel, root where it
        meets band 1, sinks within 3 mm.
-     - sign-off timing clocks, insertion report of every routed run
+     - sign-off timing clocks, insertion report of every routed run,
+       ``check-clocks`` once the layout has a clock tree
    * - DR-11
      - Two thirds of the cell area in a 0.97 mm2 west region gave 72 to 75%
        there after repair while the overall figure read 55%.
@@ -124,8 +128,11 @@ or the reason for none, and what covers it. Testbench runs are the
        searching where the link should run.
      - serious
      - Pilot placed after the marker, and all 108 known symbols matched with
-       a threshold of 50.
-     - ``low_snr``, model checks
+       a threshold of 50. No match before the window has filled since reset.
+       The margin of the threshold against payload windows and the header
+       decode at one sigma stay open in the specification's open
+       limitations.
+     - ``low_snr``, ``eight_resets``, model checks
    * - DR-16
      - When a core reset ended inside lane 0's marker, the lanes 12 words
        behind were held first and set a read point 13 cycles later than
@@ -153,6 +160,8 @@ or the reason for none, and what covers it. Testbench runs are the
      - A release a fixed time after the marker captured a read point of 13 or
        14 words, which gave 19.4 ns of latency spread across resets.
      - serious
-     - Release on the reference lane's occupancy reaching R = 15, and every
-       later read paced to the same occupancy.
-     - ``eight_resets``, ``lane_reset``
+     - Release on the reference lane's occupancy reaching R = 14, and every
+       later read paced on the reference lane's write pointer.
+     - ``eight_resets`` at -100 and +100 ppm (latency spread 0, eight resets
+       in about 30,300 core cycles against the limit of 50,000),
+       ``lane_reset``, ``mid_writes``, ``check-latency``

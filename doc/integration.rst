@@ -62,9 +62,11 @@ Resets
 Every reset is active low and asynchronous, and each is synchronized inside
 the block. ``lane<k>_rst_n`` must be held low by the front end while lane k's
 CDR is out of lock. It affects that lane only, and the rest of the block runs
-on. ``core_rst_n`` restarts the whole block, lane write sides included. After
-any reset the block finds its markers and releases by itself, and the output
-resumes after the delay given in the Nadir-DEMOD interface, section
+on. If lane k is the reference lane, another lane paces the read until it
+rejoins, which moves the output latency by less than one lane word for that
+time. ``core_rst_n`` restarts the whole block, lane write sides included.
+After any reset the block finds its markers and releases by itself, and the
+output resumes after the delay given in the Nadir-DEMOD interface, section
 Concurrent requests and restarts.
 
 Static test signals

@@ -147,10 +147,12 @@ offered back to back, and a packet has started once its first byte has moved.
      - 8'h02, header, status, snr0, snr1, snr2, snr3
 
 The SNR report is queued once per frame while the block is released and
-``CTRL`` [1] is set, from frame 1 on, after the SNR divider has finished and
-the frame's header has been decided at pos 63. The header byte is that
-frame's decoded header. The status byte is {released, 1'b0, reference lane in
-use [1:0], active mask [3:0]}. Each snr byte is the lane's SNR figure q
+``CTRL`` [1] is set, for every frame in which at least one lane has a complete
+pilot, after the SNR divider has finished and the frame's header has been
+decided at pos 63. The release frame has no complete pilot and gives no
+report, so after a release the first report is for frame 1. The header byte
+is that frame's decoded header. The status byte is {released, 1'b0, reference
+lane in use [1:0], active mask [3:0]}. Each snr byte is the lane's SNR figure q
 (U2.6) from this frame's pilot, or 0 for a lane without a complete pilot.
 
 Registers
@@ -314,11 +316,11 @@ back-pressure.
 
 ``dec_frame_start`` is high exactly L_FIX core cycles after the common read
 of the lane word that comes D lane words after pos 65 of the frame-start pair,
-with L_FIX at most 16 and the same on every frame, at every repetition and
-after every reset. The derivation at the pins is in the Nadir-DEMOD
-specification, section Pipeline and latency. Between frame starts, the order
-of the output cycles is specified and their spacing follows the lane word
-rate, at most one output cycle in every valid cycle.
+with L_FIX at most 16 (15 as built) and the same on every frame, at every
+repetition and after every reset. The derivation at the pins is in the
+Nadir-DEMOD specification, section Pipeline and latency. Between frame
+starts, the order of the output cycles is specified and their spacing follows
+the lane word rate, at most one output cycle in every valid cycle.
 
 Concurrent requests and restarts
 --------------------------------
@@ -360,14 +362,14 @@ Concurrent requests and restarts
        start's common read, which payload start applies is free.
    * - write of ``LANE_EN`` in mid-traffic
      - A cleared lane is dropped in the cycle after the write, with weight 0
-       and ``LANE_DROP`` set, and becomes ABSENT. If it was the pace lane,
-       the next aligned lane takes over with no change of latency. If it was
-       the last aligned lane, a full search follows. A set lane starts its
-       own search and joins at a later marker. No running branch or other
-       lane is touched.
+       and ``LANE_DROP`` set, and becomes ABSENT. Its words are drained, so
+       if it is the reference lane its write pointer still paces the read
+       and the latency does not change. If it was the last aligned lane, a
+       full search follows. A set lane starts its own search and joins at a
+       later marker. No running branch or other lane is touched.
    * - search command (``CTRL`` [0])
      - A full search starts in the cycle after the write, ``EVENTS`` [0] is
-       set, and the output is silent until the next release plus 4107 + D
+       set, and the output is silent until the next release plus 11 + D
        valid cycles.
    * - core reset alone
      - While ``core_rst_n`` is low, ``cfg_in_ready``, ``cfg_out_valid``,
@@ -382,11 +384,14 @@ Concurrent requests and restarts
    * - lane reset alone
      - Lane k becomes ABSENT within three core cycles of ``lane<k>_rst_n``
        falling. It is dropped with weight 0 and ``LANE_DROP`` [k] set, and
-       none of its words is read after that. The other lanes, the
-       configuration port and the output run on, with no change of latency
-       unless it was the last aligned lane, when a full search follows. A
-       pulse that clears the reset synchronizer holds the write side in reset for at least one lane
-       cycle, which the core always sees.
+       none of its words enters the datapath after that. The other lanes, the
+       configuration port and the output run on, and if it was the last
+       aligned lane a full search follows. The latency does not change
+       unless it is the reference lane. Then the lowest-index aligned lane
+       paces the read, within one lane word of the reference lane's pacing,
+       until the reference lane rejoins and restores the read point. A pulse
+       that clears the reset synchronizer holds the write side in reset for
+       at least one lane cycle, which the core always sees.
    * - lane data in the first cycles after a lane reset
      - No word is written while the write side is in reset, and the write
        side restarts at entry 0 together with the core's pointers. Whether
@@ -394,11 +399,13 @@ Concurrent requests and restarts
        is free, because the lane is then searching. The lane rejoins at the
        first marker that it receives whole.
    * - output at a release
-     - ``dec_valid`` stays low from the release until frame 1's first output
-       cycle, 4107 + D valid cycles plus L_FIX core cycles later. The
-       release frame is never delivered.
+     - ``dec_valid`` stays low from the release until the release frame's
+       first output cycle, 11 + D valid cycles plus L_FIX core cycles later.
+       The release frame is delivered, with its header decoded from the
+       lanes held at the release.
    * - output at a full search
      - ``dec_valid`` falls within L_FIX core cycles and stays low until the
-       next release plus 4107 + D valid cycles. Any frame in flight is cut.
+       next release plus 11 + D valid cycles. Any frame in flight is cut.
    * - output when a lane drops or joins
-     - No change of timing. The lane's weight is 0 while it is inactive.
+     - No change of timing, except for a reset of the reference lane as
+       above. The lane's weight is 0 while it is inactive.

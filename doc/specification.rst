@@ -110,9 +110,12 @@ next word to read, and the free pointer, which the lane side sees, never
 passes the head and moves at most one entry per cycle. Occupancy is the
 synchronized write pointer less the head. ``deskew_ctrl`` drives four
 commands: a read at the head (data registered, available the next cycle),
-a consume that advances the free pointer if it is behind the head, a rewind
-that sets the head to the free pointer, and a skip that advances the head by
-a count while the free pointer follows one entry per cycle.
+a consume that frees the word read in the same cycle or advances the free
+pointer by one if it is behind the head, a rewind that sets the head to the
+free pointer, and a skip that advances the head by a count while the free
+pointer follows one entry per cycle. A consumed word is freed in its own read
+cycle, because the lane side of a lane that leads by 12 words has no entry to
+spare for a free pointer one cycle later (see Sizes and margins).
 
 Marker detection
 ~~~~~~~~~~~~~~~~
@@ -121,9 +124,11 @@ A ``marker_detect`` unit keeps the hard decisions of the last 54 words, which
 are 108 symbols. A hard decision is the argmax of the four slots, with ties
 going to the lowest slot. The unit counts the symbols equal to the alignment
 pattern and reports a match when the count reaches ``ALIGN_THRESH`` (50 after
-reset). Its latency from input to result is fixed. One unit per lane works on
-the raw samples at the FIFO output and aligns the lanes. One more works on the
-combined slots and judges frame lock.
+reset). Its latency from input to result is fixed. No match is reported until
+54 words have entered the window since reset, because the cleared window
+would count its zeros as hits. One unit per lane works on the raw samples at
+the FIFO output and aligns the lanes. One more works on the combined slots and
+judges frame lock.
 
 Deskew
 ~~~~~~
@@ -136,7 +141,8 @@ Deskew
    * - state
      - meaning
    * - ABSENT
-     - lane disabled in ``LANE_EN``, or its write side in reset
+     - lane disabled in ``LANE_EN``, or its write side in reset, and every
+       word that arrives is read and freed
    * - SEARCH
      - read one word per cycle while occupancy is at least 1, and judge the
        window ending at each word in order
@@ -157,29 +163,48 @@ in cyclic order and ``EVENTS`` bit 2 is set. The reference is chosen again only
 at a full search.
 
 The release happens when the reference lane is HELD and its occupancy is at
-least R = 15 words. The release is the first common read, of pos 54, and every
+least R = 14 words. The release is the first common read, of pos 54, and every
 HELD lane becomes ALIGNED with it. From then on every ALIGNED lane is read
-once in each cycle in which the pace lane's occupancy less its offset s_pace
-is at least R. The pace lane is the reference lane while it is ALIGNED, and
-otherwise the lowest-index ALIGNED lane. Each lane's offset s_k is measured
-when it joins, as its occupancy less (occupancy of the pace lane less s_pace),
-and the reference's offset is 0 at release. A word at pos n is therefore read
-when the pace lane's word n + R - 1 has crossed the synchronizer, so both the
-release and every later read sit at a fixed number of words behind the pins,
-and a lane that drops or joins moves no latency.
+once in each cycle in which the pace level is at least R. The pace level is
+the reference lane's synchronized write pointer less a pace pointer, which is
+set to the reference lane's head at the release and advances at every common
+read. A word at pos n is therefore read when the reference lane's word
+n + R - 1 has crossed the synchronizer, so the release and every later read
+sit a fixed number of words behind the pins.
 
-A lane that becomes HELD after the release compares its head with the next
-position p_c of the common read, as d = p_c - 54 (signed, modulo 4096).
+The pace pointer follows the reference lane whenever that lane is out of reset,
+so pacing does not depend on whether the lane is ALIGNED, HELD, searching or
+disabled. A disabled lane is drained so that its write side keeps writing. Only
+a reset of the reference lane moves pacing. Until the reference lane rejoins,
+the lowest-index ALIGNED lane paces. It reads when its occupancy less its
+offset s_k is at least R, and s_k is measured at its join as its occupancy less
+the pace level. The occupancy difference of two lanes takes two adjacent
+values, so in the 16 cycles after a join the offset moves by one to the value
+seen in most of them. Pacing then stays within one lane word of the reference
+lane's. A rejoining reference lane takes the read point R again, and the pace
+pointer restarts from its head.
 
-- For -16 <= d < 0 the lane waits and joins at the common read of pos 54.
-- For 0 <= d <= 16 the lane skips d words and joins.
+A lane that becomes HELD after the release is judged when its occupancy
+reaches R - 1. It compares its head with the next position p_c of the common
+read, as d = p_c - 54 (signed, modulo 4096).
+
+- For -16 <= d < 0 the lane is ahead. It waits, judged again in every cycle,
+  and joins at the common read of pos 54. The wait is bounded by the overflow
+  level, at which a HELD lane returns to SEARCH.
+- For 0 <= d <= 16 the lane is behind. If it holds more than d words, it
+  skips d words and joins.
 - Otherwise the lane is out of window. It returns to SEARCH and sets its bit
   in ``LANE_DROP`` [7:4].
 
-An ALIGNED lane becomes active at the first common read of pos 0 after its
-join and stays active until it drops. The words of an inactive lane get weight
-0 and hold its gain loop at its initial value. After a clean start every lane
-becomes active at pos 0 of frame 1.
+The lanes held at the release are active from the release read at pos 54,
+and their gain loops start there. A lane that joins later becomes active at
+the first common read of pos 0 after its join. A lane stays active until it
+drops. The words of an inactive lane get weight 0 and hold its gain loop at
+its initial value. After a clean start the reference lane, every lane that
+leads it and every lane that lags it by 4 words or less are held at the
+release. A lane that lags by 10 words or more joins after the release and is
+active from pos 0 of frame 1. For a lag of 5 to 9 words the outcome depends
+on the clock phases.
 
 An ALIGNED lane is dropped to SEARCH, with weight 0 from the same cycle and
 its bit set in ``LANE_DROP`` or ``LANE_FLOW``, on any of these events:
@@ -188,7 +213,9 @@ its bit set in ``LANE_DROP`` or ``LANE_FLOW``, on any of these events:
 - overflow, an occupancy of 30 or more,
 - underflow, an occupancy of 0 at a common read,
 - its own marker missed at pos 53 in four frames running, counting only the
-  frames in which the lane was active at pos 0.
+  frames in which the lane was active at pos 0. This drop takes effect from
+  pos 64 of the fourth frame, a fixed point that does not move with idle
+  cycles.
 
 A full search returns every lane to SEARCH, clears the release and silences
 the output. It happens when no lane is ALIGNED after a release, when the
@@ -232,7 +259,9 @@ the other three corrected samples. At pos 53 the sums count only if all 46
 pilot words were active. Then C = max(0, 3 E_s - E_n), the SNR figure is q =
 min(255, floor(64 C / max(E_n, 1))) in U2.6, and the weight is w = min(63,
 q >> 2). One sequential divider (``snr_divider``) serves the lanes in turn
-after pos 53 and finishes well before the next frame.
+after pos 53 and finishes well before the next frame. It signals an SNR
+report only for a frame in which at least one lane has a complete pilot. The
+release frame never has one, because its lanes become active at pos 54.
 
 A lane's weight is ``DEFAULT_WEIGHT`` from its activation. At each frame
 start (pos 0), the weight measured from the previous frame's complete pilot
@@ -245,8 +274,10 @@ The ``combiner`` forms y(v) = sum over lanes of w(k) c(k, v) for the eight
 slots, 16 bits unsigned, with weight 0 for every inactive lane.
 ``header_decode`` takes the hard decision of each header symbol on the
 combined slots, takes the majority of the five copies bit by bit, and decides
-at pos 63. It keeps the headers of the current frame and the four before it,
-which the soft demapper needs for the repetition of earlier entry frames.
+at pos 63. The header of the release frame is decoded from the lanes held at
+the release. The unit keeps the headers of the current frame and the four
+before it, which the soft demapper needs for the repetition of earlier entry
+frames.
 
 Soft demap
 ~~~~~~~~~~
@@ -291,10 +322,10 @@ descriptor FIFO synchronously. The step count starts again at the first
 payload start after a restart.
 
 The descriptor FIFO carries each entry frame across the delay. At every
-payload start after a restart, except that of the release frame, it takes
+payload start after a restart, that of the release frame included, it takes
 {code rate, repetition, step number}, and that frame's output begins when the
 output step equals the stored step plus S. The release frame (frame 0) is
-never delivered, and frame 1 is the first.
+therefore the first frame delivered after a release.
 
 Output
 ~~~~~~
@@ -363,8 +394,8 @@ measured on the second lane word of each deinterleaver word, which completes
 the word. ``dec_frame_start`` is high exactly L_FIX core cycles after the
 common read of the lane word that comes D lane words after pos 65 of the
 frame-start pair. L_FIX must be at most 16 and is the same at every
-repetition, on every frame and after every reset. The stage budget is below.
-The figure is measured from the RTL.
+repetition, on every frame and after every reset. As built it is 15 core
+cycles, made up as below.
 
 .. list-table::
    :header-rows: 1
@@ -373,18 +404,12 @@ The figure is measured from the RTL.
      - core cycles
    * - FIFO read register
      - 1
-   * - gain multipliers
-     - 2
-   * - weight multipliers
-     - 2
-   * - lane sum
-     - 1
-   * - repetition sum
-     - 1
-   * - demap and saturation
-     - 2
-   * - word packing
-     - 1
+   * - combining path: gain multipliers (2), weight multipliers (2), lane sum
+       (1)
+     - 5
+   * - demapper: repetition sum (1), demap and saturation (2), word packing
+       (1)
+     - 4
    * - SRAM read and read register
      - 2
    * - output multiplexer and registers
@@ -398,39 +423,49 @@ Lane pin to read
 The front end launches a word at a lane clock edge at the pin. The input
 register captures it one lane cycle later, and the FIFO entry is written and
 the Gray write pointer advances one lane cycle after that. The common read of
-word n is decided on the pace lane's word n + R - 1, so its start lies after
-the launch of word n by
+word n is decided on the reference lane's word n + R - 1, so its start lies
+after the launch of word n by
 
   lambda = (R + 1) T_lane + tau,  with (P - 1) T_core < tau <= P T_core,
 
 where P is the number of core clock edges from the write of word n + R - 1
 to the start of the read cycle, counting the first core edge after the write
-as 1. P is set by the two synchronizer stages and the read decision, and it
-must be at most 3 (see Sizes and margins). tau moves within one core period
-as the phases drift and across resets, and the only other change is the
-synchronizer's resolution window of a few tens of picoseconds. The ppm offset
-changes (R + 1) T_lane by 16 ps at most. The release is the common read of pos
-54, so the same expression gives the pin-to-release latency of the reference
-lane's pos 54.
+as 1. The two synchronizer stages and the registered read decision give
+P = 3, which is the most that the FIFO allows (see Sizes and margins).
+Counted from the capture edge, as the testbench counts, P is 3 or 4. tau
+moves within one core period as the phases drift and across resets, and the
+only other change is the synchronizer's resolution window of a few tens of
+picoseconds. The ppm offset changes (R + 1) T_lane by 15 ps at most. The
+release is the common read of pos 54, so the same expression gives the
+pin-to-release latency of the reference lane's pos 54.
 
 Latency at the pins
 ~~~~~~~~~~~~~~~~~~~
 
 The testbench measures at the pins. For each delivered frame, let W be the
-pace lane's lane word that comes D words after pos 65 of the entry frame's
-first pair, and t_pin(W) the lane clock edge at which it is launched. The
-core clock edge that launches ``dec_frame_start`` then lies at
+reference lane's lane word that comes D words after pos 65 of the entry
+frame's first pair, and t_pin(W) the lane clock edge at which it is launched.
+The core clock edge that launches ``dec_frame_start`` then lies at
 
   Lambda = t_fs - t_pin(W) = (R + 1) T_lane + tau + L_FIX T_core.
 
-Lambda must stay within one core period (9.411 ns) over every frame, every
-repetition and every reset, and L_FIX <= 16 holds when Lambda <= (R + 1)
-T_lane + (P + 16) T_core. At R = 15, (R + 1) T_lane is 160.0 ns.
+At R = 14, (R + 1) T_lane is 150.0 ns, and with P = 3 and L_FIX = 15 Lambda
+lies between 310.0 and 319.4 ns. Lambda must stay within one core period
+(9.411 ns) over every frame, every repetition and every reset, and
+L_FIX <= 16 holds when Lambda <= (R + 1) T_lane + (P + 16) T_core.
 
-After a release the first ``dec_frame_start`` comes 4107 + D valid cycles
-plus L_FIX core cycles after the release, because the release reads pos 54 of
-frame 0 and frame 1 is the first entry frame. That is about 44 us at M = 1 and
-165 us at M = 46.
+The testbench also counts K, the core edges from the capture of the
+reference lane's word W + R - 1 in the input register to ``dec_frame_start``.
+The FIFO write follows the capture by one lane cycle, so one or two of those
+edges come before the P edges, and K = P + L_FIX + 1 or 2, that is 19 or 20.
+Over the ten testbench runs K was 19 or 20 and Lambda 310.3 to 319.3 ns.
+
+After a release the first ``dec_frame_start`` comes 11 + D valid cycles plus
+L_FIX core cycles after the release, because the release reads pos 54 of
+frame 0 and frame 0 is the first entry frame. That is about 3.1 us at M = 1
+and 124 us at M = 46. After a reset the release comes at the first marker
+that the reference lane receives whole, so at M = 1 the first output follows
+the reset by about one frame.
 
 Clocks
 ------
@@ -687,43 +722,47 @@ and at -100 ppm the rate is 799.92 Mslot/s.
 FIFO depth and read point
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lanes differ by at most 12 words of path. The worst cases put the pace
-lane at one end of that spread.
+The lanes differ by at most 12 words of path, and the clock phases add less
+than one word, so a lane leads or lags the reference lane by less than
+13 T_lane.
 
-- A lane that lags the pace lane by 12 words, with one more core cycle of
-  synchronizer spread, holds R - 13 = 2 words at the common read, so R must be
-  at least 14 to avoid underflow.
-- A lane that leads by 12 words writes word n 12 words before the pace lane
-  does. The pace lane writes word n + R - 1 at most (R - 1 + 12) T_lane after
-  that, the read of word n follows within P core cycles and the consume
-  within one more. The lane side then needs the free pointer's two
-  synchronizer stages, so the full check at the write of word n + 32 sees the
-  freed entry only if the free pointer moved before the write of word n + 30.
-  This requires (R - 1 + 12) T_lane + (P + 1) T_core < 30 T_lane, which at
-  R = 15 gives (P + 1) T_core < 4 T_lane = 40.0 ns and allows P up to 3, with
-  2.4 ns to spare.
+- A lane that lags by less than 13 T_lane writes word n before the reference
+  lane writes word n + 13. Its occupancy crosses the same two synchronizer
+  stages and register as the read decision on the reference lane's word
+  n + R - 1, so at R = 14 it holds at least word n at the read. R = 14 is the
+  least read point that avoids underflow.
+- A lane that leads by delta writes word n at time t, and the reference lane
+  writes word n + R - 1 at t + delta + (R - 1) T_lane. The read of word n
+  starts at the P-th core edge after that write, and the entry is freed at
+  the end of the same cycle, at most (P + 1) T_core after the write. The free
+  pointer then crosses two synchronizer stages in the lane clock, so the full
+  check at the write of word n + 32 sees the freed entry only if the free
+  pointer moved before the write of word n + 30. This requires
+  delta + (R - 1) T_lane + (P + 1) T_core < 30 T_lane. With delta below
+  13 T_lane and R = 14 it reads (P + 1) T_core < 4 T_lane = 40.0 ns, which
+  P = 3 meets with 2.4 ns to spare.
 
-R = 15 meets both ends with a FIFO of 32, with one word to spare on the
-lagging side, as long as P is at most 3. R = 16 would need P of 2 or less.
+R = 14 therefore covers 12 words of path difference at every clock phase, in
+both directions, at +/-100 ppm and with a FIFO of 32. R = 15, or a free
+pointer that moves one cycle after the read, would cover a lead of only about
+12.2 words, which a lane 12 words ahead exceeds at some clock phases.
 
 The overflow level of 30 sits two words below the 32 entries, because a held
 lane's write pointer can run at most two words ahead of what the core has
-synchronized. The leading lane's occupancy peaks at R + 13 = 28, two below
-the level. A HELD lane that leads the reference reaches at most 28 at the
-release as well.
+synchronized. The leading lane's occupancy peaks at R + 13 = 27, three below
+the level.
 
 Join window
 ~~~~~~~~~~~
 
-A lane that becomes HELD after the release has its head at pos 54 and x words
-past pos 53 already visible, where x is set by the lane detector's latency.
-If it leads the pace lane by delta words, the common read is then at p_c =
-55 + x - delta - R, so d = x - delta - 14. Over delta from -13 to 13 (12 words
-and the synchronizer spread), d runs from x - 27 to x - 1. The skip side of
-the window (16) covers it for x up to 17. The wait side (-16) covers it only
-for x of 11 or more, and the consequence is listed under Open limitations. A
-waiting lane holds at most R + 13 = 28 words when it joins, below the
-overflow level.
+A lane that becomes HELD after the release is judged when its occupancy
+reaches R - 1 = 13, when it holds pos 54 to 66. If it lags the reference lane
+by delta words (negative when it leads), the common read is then near pos
+53 + delta, so d is delta - 1, moved by the clock phases by less than one.
+Over 12 words of path difference at any phase, d lies between -14 and 12,
+inside the window. A lane behind skips at most 12 of the 13 words it holds. A
+lane ahead waits up to 14 words and holds at most R + 13 = 27 words when it
+joins, below the overflow level.
 
 Gain loop closure
 ~~~~~~~~~~~~~~~~~
@@ -759,9 +798,9 @@ Marker threshold
 On random data a window matches 27 of 108 symbols on average. A threshold of
 50 gives a false match with probability 1.3e-6 per window, about 0.005 per
 lane per frame of search. A lane at a pulse amplitude of one noise sigma
-decides 55% of its symbols correctly and matches 59 on average, so it misses
-its marker in 2.8% of frames and four misses running come once in about
-1.6 million frames.
+decides 55% of its symbols correctly and matches 59.6 on average, so it misses
+its marker in 2.5% of frames, and four misses running, which drop the lane,
+have a probability of 4.2e-7 per frame.
 
 Open limitations
 ----------------
@@ -770,11 +809,14 @@ Open limitations
   drops, for example because the front end resets all four lanes during a
   20 us fade, the block starts a full search. The deinterleaver and its
   descriptors are cleared, and the output stays silent until the next release
-  plus 4107 + D valid cycles, about 165 us at M = 46, although the stored data
+  plus 11 + D valid cycles, about 124 us at M = 46, although the stored data
   could have bridged the fade. Lanes that drop one after another within a
   frame do the same, because each can rejoin only at a marker. No flywheel is
   built.
-- The wait side of the join window covers a lane that leads the pace lane by
-  up to x + 2 words. Unless the lane detector's latency gives x >= 11, a lane
-  that leads by more can join only at a release, and after a drop it stays
-  out and is reported in ``LANE_DROP`` [7:4].
+- The marker threshold of 50 has little margin against payload windows, which
+  are not random data in the sense of the figure above. In ``stream_m1`` the
+  best payload windows matched 46 to 49 of 108 symbols.
+- At a pulse amplitude of one noise sigma the majority decode of the header
+  can fail, and the header carries no check. In ``low_snr`` the header of
+  frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
+  as 1 and the frame was demapped at r = 1.
