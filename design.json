@@ -105,7 +105,9 @@
       "+test=fade +ppm=0 +seed=6",
       "+test=mid_writes +seed=7",
       "+test=cfg_backpressure +ppm=-100 +seed=8",
-      "+test=low_snr +seed=9"
+      "+test=low_snr +seed=9",
+      "+test=clean +ppm=100 +seed=10",
+      "+test=marker_loss +ppm=-100 +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

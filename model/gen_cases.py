@@ -7,8 +7,8 @@ import sys
 import numpy as np
 
 from nadir_model import (FRAME_WORDS, HEADER_FIRST, HELD_LAG_LIMIT, LANES, LATE_JOIN_LAG, MARKER_END,
-                         PATTERN_LENGTH, PAYLOAD_FIRST, Receiver, Settings, delay_valid_cycles, expect_line,
-                         hard_symbols, unpack_words)
+                         PATTERN, PATTERN_LENGTH, PAYLOAD_FIRST, Receiver, Settings,
+                         delay_valid_cycles, expect_line, hard_symbols, unpack_words)
 from transmitter import Aperture, FarEnd, aligned_streams, lane_files, make_header
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -39,11 +39,33 @@ class Case:
     apertures: list
     ref_lane: int = 0
     full_expect: bool = True
+    settings: dict = dataclasses.field(default_factory=dict)
 
 
 def mixed_apertures(skews):
     return [Aperture(amplitude, background, sigma, skew, scintillation(0.2, 5000 + 700 * lane, lane))
             for lane, ((amplitude, background, sigma), skew) in enumerate(zip(APERTURE_LEVELS, skews))]
+
+
+def noiseless_apertures(skews, marker_errors=None):
+    marker_errors = marker_errors or {}
+    return [Aperture(amplitude, background, 0, skew, scintillation(0.2, 5000 + 700 * lane, lane),
+                     marker_errors.get(lane))
+            for lane, ((amplitude, background, _), skew) in enumerate(zip(APERTURE_LEVELS, skews))]
+
+
+# two complementary halves of the pattern, so that every symbol is wrong in one frame of each pair
+def marker_loss_apertures(skews):
+    rng = np.random.default_rng(SEED - 1)
+    half = np.sort(rng.choice(PATTERN_LENGTH, PATTERN_LENGTH // 2, replace=False))
+    other = np.setdiff1d(np.arange(PATTERN_LENGTH), half)
+    near = np.sort(rng.choice(PATTERN_LENGTH, PATTERN_LENGTH // 2 - 1, replace=False))
+    errors = {
+        1: {frame: near for frame in range(1, 8)},
+        2: {1: half, 2: other, 3: half, 5: other, 6: half, 7: other},
+        3: {2: half, 3: other, 4: half, 5: other},
+    }
+    return noiseless_apertures(skews, errors)
 
 
 def fade_apertures(skews):
@@ -68,6 +90,16 @@ def cases():
         Case("low_snr", "four equal lanes at repetition 4 with the pulse amplitude equal to "
              "the slot noise sigma, M = 1", 5, 1, (4,) * 5,
              [Aperture(12, 40, 12, 0) for _ in range(LANES)]),
+        Case("clean", "no slot noise, M = 2, repetition 2, lane 2 leading the reference lane by "
+             "12 words, GAIN_MU 1 and GAIN_INIT 0.75, so that every marker count is 108 and "
+             "ALIGN_THRESH is 108", 6, 2, (2,) * 6, noiseless_apertures((12, 9, 0, 12)),
+             settings=dict(gain_mu=1, gain_init=0x0C0, align_threshold=108)),
+        Case("marker_loss", "no slot noise, M = 1, repetition 1 and ALIGN_THRESH 55, with "
+             "pattern symbols sent wrong on lanes 1 to 3. Lane 1 has 53 wrong symbols in "
+             "frames 1 to 7, so its count of 55 is exactly the threshold. Lane 2 has 54 wrong "
+             "symbols, a count of 54, in frames 1 to 3 and 5 to 7, and lane 3 in frames 2 to 5. "
+             "On each lane the wrong symbols of one such frame are the complement of those of the next", 8, 1,
+             (1,) * 8, marker_loss_apertures((2, 0, 5, 12)), settings=dict(align_threshold=55)),
     ]
 
 
@@ -93,7 +125,7 @@ def generate(case, index):
     streams = aligned_streams(files, starts, case.frames)
 
     skews = [aperture.skew for aperture in case.apertures]
-    settings = Settings(depth_m=case.depth_m, llr_shift=0, ref_lane=case.ref_lane)
+    settings = Settings(depth_m=case.depth_m, llr_shift=0, ref_lane=case.ref_lane, **case.settings)
     settings.llr_shift = choose_shift(Receiver(settings).run(streams, skews), list(case.repetitions))
     result = Receiver(settings).run(streams, skews)
 
@@ -111,9 +143,27 @@ def generate(case, index):
               case.ref_lane, case.frames, *headers]
     (directory / "params.hex").write_text("".join(f"{value:08x}\n" for value in params))
 
+    best = best_false_window(files, starts, case.frames)
+
     size = sum(path.stat().st_size for path in directory.iterdir())
     return dict(case=case, result=result, headers=headers, settings=settings, starts=starts,
-                lines=len(lines), size=size, streams=streams, far_end=far_end)
+                lines=len(lines), size=size, streams=streams, far_end=far_end, best=best)
+
+
+# best count of any window of a lane file that does not end at pos 53 of a frame, and where it ends
+def best_false_window(files, starts, frames):
+    best = []
+    for lane in range(LANES):
+        symbols = hard_symbols(unpack_words(files[lane])).reshape(-1)
+
+        # window i holds words i to i + 53, so a marker window starts at pos 0
+        windows = np.lib.stride_tricks.sliding_window_view(symbols, PATTERN_LENGTH)[::2]
+        counts = np.count_nonzero(windows == PATTERN, axis=1)
+        markers = starts[lane] + FRAME_WORDS * np.arange(frames + 1)
+        counts[markers[markers < len(counts)]] = 0
+        index = int(np.argmax(counts))
+        best.append((int(counts[index]), index + MARKER_END - starts[lane]))
+    return best
 
 
 def binomial_tail_below(trials, probability, limit):
@@ -207,6 +257,21 @@ def activity_text(run):
     return notes
 
 
+def false_window_notes(runs):
+    notes = []
+    for run in runs:
+        threshold = run["settings"].align_threshold
+        for lane, (count, word) in enumerate(run["best"]):
+            if count < threshold:
+                continue
+            frame, pos = divmod(word, FRAME_WORDS)
+            active = 0 <= word < run["result"].active.shape[1] and run["result"].active[lane, word]
+            state = "active and does not search" if active else "not active"
+            notes.append(f"In ``{run['case'].name}`` the window ending at pos {pos} of frame {frame} on "
+                         f"lane {lane} matches {count} symbols, where the lane is {state}.")
+    return [" ".join(notes)] if notes else []
+
+
 def readme(runs):
     rows = []
     for run in runs:
@@ -214,7 +279,8 @@ def readme(runs):
         skews = ", ".join(str(a.skew - min(b.skew for b in case.apertures)) for a in case.apertures)
         held = ", ".join(map(str, held_lanes(case)))
         rows.append((case.name, case.frames, case.depth_m, skews, case.ref_lane, held,
-                     run["settings"].llr_shift, run["lines"]))
+                     run["settings"].llr_shift, run["settings"].align_threshold, max(count for count, _ in run["best"]),
+                     run["lines"]))
 
     text = ["Test cases", "==========", "",
             "Every file in this directory, this one included, is generated by the reference "
@@ -250,10 +316,14 @@ def readme(runs):
             "the first ``dec_frame_start``. Registers not given in params.hex keep their "
             "reset values, and M and LLR_SHIFT must be written before the release.", "",
             table(("case", "frames", "M", "skew (words)", "ref lane", "held at release",
-                   "llr_shift", "expect lines"), rows), "",
+                   "llr_shift", "threshold", "best false window", "expect lines"), rows), "",
+            "The threshold is ALIGN_THRESH, and the best false window is the highest count of "
+            "the 108-symbol window on any lane at any word of the lane files other than pos 53 "
+            "of a frame. A searching lane would take such a window for a marker if it reached the "
+            "threshold.", *false_window_notes(runs), "",
             "Apart from ``low_snr`` the apertures have the levels below, in slot sample units, "
             "and a slow scintillation of 20 % in amplitude with periods of 5,000 to 7,100 "
-            "words.", "",
+            "words. ``clean`` and ``marker_loss`` use the same levels without slot noise.", "",
             table(("lane", "amplitude", "background", "sigma"),
                   [(lane, *levels) for lane, levels in enumerate(APERTURE_LEVELS)]), "",
             "Cases", "-----", ""]

@@ -20,12 +20,26 @@ class Aperture:
     sigma: float
     skew: int = 0
     profile: object = None
+    marker_errors: dict = None
 
     def factor(self, words):
         index = np.arange(words)
         if self.profile is None:
             return np.ones(words)
         return np.asarray(self.profile(index), dtype=float)
+
+    # marker_errors maps a frame to the pattern symbols sent wrong in it, each moved by 1 to 3
+    def sent_symbols(self, symbols, rng):
+        if not self.marker_errors:
+            return symbols
+        symbols = symbols.copy()
+        for frame, indices in self.marker_errors.items():
+            indices = np.asarray(indices)
+            words = frame * FRAME_WORDS + indices // 2
+            columns = indices % 2
+            offsets = rng.integers(1, 4, size=len(indices))
+            symbols[words, columns] = (symbols[words, columns] + offsets) % 4
+        return symbols
 
 
 class FarEnd:
@@ -101,7 +115,8 @@ def lane_files(far_end, apertures, lead, file_words, rng):
                             aperture.background, aperture.sigma, rng)
         length = file_words - start
         amplitude = aperture.amplitude * aperture.factor(length)
-        data = slot_samples(symbols[:length], amplitude, aperture.background,
+        sent = aperture.sent_symbols(symbols, rng)
+        data = slot_samples(sent[:length], amplitude, aperture.background,
                             aperture.sigma, rng)
         files.append(pack_words(np.concatenate([idle, data])))
     return np.stack(files), starts

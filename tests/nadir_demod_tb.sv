@@ -207,6 +207,7 @@ module nadir_demod_tb;
   int report_mask = 0;
   int report_ref = 0;
   int report_window = 0;
+  int pilot_then_drop = 0;
   int release_frame = -1;
   int read_before_report = 0;
   int response_end_edge = 0;
@@ -519,10 +520,11 @@ module nadir_demod_tb;
       fail($sformatf("edge %0d: SNR report gives reference lane %0d, expected %0d", e, status[5:4], report_ref));
     if (report_mask >= 0 && status[3:0] != report_mask[3:0])
       fail($sformatf("edge %0d: SNR report active mask 0x%h, expected 0x%h", e, status[3:0], report_mask[3:0]));
+    // a lane dropped at pos 64 has a complete pilot in that frame and an SNR figure in its report
     for (int k = 0; k < 4; k++) begin
-      if (!status[k] && packet[3 + k] != 0)
+      if (!status[k] && !pilot_then_drop[k] && packet[3 + k] != 0)
         fail($sformatf("edge %0d: SNR report gives snr%0d = 0x%02h for an inactive lane", e, k, packet[3 + k]));
-      if (status[k] && snr_floor && packet[3 + k] == 0)
+      if ((status[k] || pilot_then_drop[k]) && snr_floor && packet[3 + k] == 0)
         fail($sformatf("edge %0d: SNR report gives snr%0d = 0 for an active lane whose pulse is well above its noise", e, k));
     end
 
@@ -1067,6 +1069,64 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
+  // every marker count is 108 and ALIGN_THRESH is 108, so every lane aligns and the frame lock holds
+  task automatic run_clean();
+    compare_enabled = 1;
+    start_stream();
+    check_release_status();
+    wait_frame_start(0);
+    report_mask = 4'hF;
+    for (int f = 1; f < frames; f++) check_status_clean(f);
+    wait_expect_done();
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+  endtask
+
+  // lane 1 counts exactly the threshold in frames 1 to 7, lane 2 misses frames 1 to 3 and 5 to 7, and
+  // lane 3 misses frames 2 to 5, drops at pos 64 of frame 5 and rejoins at the marker of frame 6
+  task automatic run_marker_loss();
+    logic [7:0] status;
+    logic [7:0] active;
+    logic [7:0] drop;
+    logic [7:0] flow;
+    logic [7:0] events;
+    logic [7:0] header;
+    logic [7:0] aligned_mask;
+    logic [7:0] active_mask;
+    compare_enabled = 1;
+    start_stream();
+    check_release_status();
+    wait_frame_start(0);
+    report_mask = 4'hF;
+    for (int f = 1; f < frames; f++) begin
+      if (f == 5) report_mask = 4'h7;
+      if (f == 7) report_mask = 4'hF;
+      pilot_then_drop = (f == 5) ? 4'h8 : 4'h0;
+      aligned_mask = (f == 5) ? 8'h07 : 8'h0F;
+      active_mask = (f == 5 || f == 6) ? 8'h07 : 8'h0F;
+      wait_ref(f, 2500);
+      read_status(status, active, drop, flow, events, header);
+      $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
+               $realtime, test_name, f, status, active, drop, flow, events);
+      if (status != (8'h80 | (ref_lane << 4) | aligned_mask))
+        fail($sformatf("frame %0d: STATUS 0x%02h, expected aligned mask 0x%02h", f, status, aligned_mask));
+      if (active != active_mask) fail($sformatf("frame %0d: ACTIVE 0x%02h, expected 0x%02h", f, active, active_mask));
+      if (drop != ((f == 5) ? 8'h08 : 8'h00)) fail($sformatf("frame %0d: LANE_DROP 0x%02h", f, drop));
+      if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", f, flow));
+      if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", f, events));
+      if (drop != 0) begin
+        cfg_write(ADDR_LANE_DROP, drop);
+        cfg_check(ADDR_LANE_DROP, 8'h00);
+        cfg_drain();
+      end
+    end
+    wait_expect_done();
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+  endtask
+
   task automatic run_fade();
     logic [7:0] status;
     logic [7:0] active;
@@ -1192,9 +1252,42 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_mask = 4'hF;
-    wait_frame_start(7);
+
+    // the reference lane is reset just ahead of the frame start of frame 6, so that frame's latency is paced
+    // by lane 1, which leads it by 12 words, until the reference lane rejoins at the marker of frame 7
+    wait_ref(6, 150);
+    report_mask = -1;
+    report_ref = -1;
+    lane_reset(ref_lane, random_real(1000.0, 3000.0));
+    wait_frame_start(6);
+    wait_ref(6, 2500);
+    cfg_check(ADDR_ACTIVE, 8'h0F & ~(1 << ref_lane));
+    cfg_check(ADDR_STATUS, 8'h80 | (8'h0F & ~(1 << ref_lane)), 8'h8F);
+    cfg_check(ADDR_LANE_DROP, 1 << ref_lane);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_write(ADDR_LANE_DROP, 1 << ref_lane);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    wait_ref(7, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0F & ~(1 << ref_lane));
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    report_ref = ref_lane;
+
+    wait_ref(8, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+    wait_frame_start(9);
     cfg_read(ADDR_ACTIVE, value);
-    if (value != 8'h0F) fail($sformatf("ACTIVE 0x%02h at frame 7", value));
+    if (value != 8'h0F) fail($sformatf("ACTIVE 0x%02h at frame 9", value));
   endtask
 
   task automatic run_core_reset_access();
@@ -1442,6 +1535,8 @@ module nadir_demod_tb;
       "rep_change": case_name = "rep_change";
       "fade": case_name = "fade";
       "low_snr": case_name = "low_snr";
+      "clean": case_name = "clean";
+      "marker_loss": case_name = "marker_loss";
       "eight_resets", "lane_reset", "core_reset_access", "mid_writes", "cfg_backpressure": case_name = "stream_m1";
       default: begin
         $display("ERROR unknown test %s", test_name);
@@ -1481,6 +1576,8 @@ module nadir_demod_tb;
       "rep_change": run_rep_change();
       "fade": run_fade();
       "low_snr": run_low_snr();
+      "clean": run_clean();
+      "marker_loss": run_marker_loss();
       "eight_resets": run_eight_resets();
       "lane_reset": run_lane_reset();
       "core_reset_access": run_core_reset_access();
