@@ -57,6 +57,14 @@ module deskew_ctrl
   lane_state_t [NUM_LANES-1:0]      state_next;
   logic [NUM_LANES-1:0][2:0]        generation_next;
   logic signed [7:0]                read_level [NUM_LANES];
+  logic signed [7:0]                level [NUM_LANES];
+  logic signed [7:0]                level_up [NUM_LANES];
+  logic signed [7:0]                level_down [NUM_LANES];
+  logic signed [7:0]                level_lead [NUM_LANES];
+  logic [NUM_LANES-1:0]             join_pending;
+  logic [NUM_LANES-1:0]             join_now;
+  logic signed [7:0]                join_level [NUM_LANES];
+  logic signed [7:0]                join_level_next [NUM_LANES];
   logic signed [7:0]                read_level_next [NUM_LANES];
   logic signed [7:0]                settle_level_next [NUM_LANES];
   logic [NUM_LANES-1:0][4:0]        settle_count;
@@ -97,23 +105,38 @@ module deskew_ctrl
   logic                             pace_ok_next;
   logic [5:0]                       pace_pointer;
   logic [5:0]                       pace_pointer_next;
-  logic [5:0]                       pace_base;
+  logic [5:0]                       pace_join;
+  logic [5:0]                       pace_level_join;
+  logic [5:0]                       pace_level_hold;
   logic [5:0]                       pace_level;
-  logic [5:0]                       pace_level_base;
   logic [5:0]                       pace_level_next;
   logic signed [7:0]                join_base;
+  logic                             join_base_fixed;
   logic                             release_read;
   logic                             comb_check;
   logic                             comb_lost;
   logic                             ref_timeout;
   logic                             payload_next;
 
+  // a join loads read_level one cycle late, from the level registered in the join cycle, to
+  // keep the join decision off its input. until then the registered join level stands in for it
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      level[k] = join_pending[k] ? join_level[k] : read_level[k];
+      level_up[k] = join_pending[k] ? join_level[k] + 8'sd1 : read_level[k] + 8'sd1;
+      level_down[k] = join_pending[k] ? join_level[k] - 8'sd1 : read_level[k] - 8'sd1;
+      level_lead[k] = join_pending[k] ? join_level[k] - $signed({2'b00, occupancy[k]}) :
+                                        read_level[k] - $signed({2'b00, occupancy[k]});
+    end
+  end
+
   // per-lane status
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
       present[k] = lane_enable[k] & ~lane_down[k];
       overflow[k] = occupancy[k] >= 6'(OVERFLOW_LEVEL);
-      ready[k] = $signed({2'b00, occupancy[k]}) >= read_level[k];
+      ready[k] = join_pending[k] ? $signed({2'b00, occupancy[k]}) >= join_level[k] :
+                                 $signed({2'b00, occupancy[k]}) >= read_level[k];
       result_current[k] = marker_valid[k] && (marker_tag[k][3:1] == generation[k]);
       aligned[k] = state[k] == ALIGNED;
     end
@@ -177,18 +200,18 @@ module deskew_ctrl
     // the reference lane's write pointer keeps pacing while the lane is disabled or searching,
     // and another lane with its offset takes over only while the reference lane is in reset
     pace_ready = pace_valid && pace_ok;
-    join_base = 8'(READ_POINT) - $signed({2'b00, pace_level});
     for (int k = 0; k < NUM_LANES; k++) begin
       if (!pace_valid && k == int'(pace_lane)) begin
         pace_ready = ready[k];
-        join_base = read_level[k] - $signed({2'b00, occupancy[k]});
       end
     end
 
+    // without a pace pointer the join base is the pace lane's lead, which is resolved below
+    // for every candidate lane so that the late pace lane only selects a result.
     // the reference lane has no offset at the release
-    if (!released) begin
-      join_base = 8'(READ_POINT) - $signed({2'b00, ref_occupancy});
-    end
+    join_base_fixed = !released || pace_valid;
+    join_base = released ? 8'(READ_POINT) - $signed({2'b00, pace_level}) :
+                           8'(READ_POINT) - $signed({2'b00, ref_occupancy});
   end
 
   // full search
@@ -208,10 +231,9 @@ module deskew_ctrl
     ref_join = 1'b0;
     for (int k = 0; k < NUM_LANES; k++) begin
       logic enter_search;
-      logic join_now;
       state_next[k] = state[k];
       generation_next[k] = generation[k];
-      read_level_next[k] = read_level[k];
+      read_level_next[k] = level[k];
       rd_en[k] = 1'b0;
       consume_en[k] = 1'b0;
       rewind[k] = 1'b0;
@@ -223,7 +245,7 @@ module deskew_ctrl
       drop_overflow[k] = 1'b0;
       drop_underflow[k] = 1'b0;
       enter_search = 1'b0;
-      join_now = 1'b0;
+      join_now[k] = 1'b0;
 
       case (state[k])
         ABSENT: begin
@@ -259,11 +281,11 @@ module deskew_ctrl
           end else if (restart || overflow[k]) begin
             enter_search = 1'b1;
           end else if (release_read) begin
-            join_now = 1'b1;
+            join_now[k] = 1'b1;
           end else if (released && (occupancy[k] >= 6'(READ_POINT - 1))) begin
             // the offset is judged once the held lane stands one word short of the read point
             if (window_skip && (occupancy[k] > 6'(window_delta))) begin
-              join_now = 1'b1;
+              join_now[k] = 1'b1;
             end else if (!window_wait) begin
               enter_search = 1'b1;
               out_of_window[k] = 1'b1;
@@ -307,7 +329,7 @@ module deskew_ctrl
       end
 
       // a join skips to the common stream and reads with it
-      if (join_now) begin
+      if (join_now[k]) begin
         state_next[k] = ALIGNED;
         member[k] = 1'b1;
         rd_en[k] = common_read;
@@ -315,25 +337,45 @@ module deskew_ctrl
 
         // a lane held near the overflow level must free the word of its first read at once
         consume_en[k] = 1'b1;
-        read_level_next[k] = $signed({2'b00, occupancy[k]}) - $signed({3'b000, window_delta}) + join_base;
-
-        // the reference lane defines the read point, so on a rejoin it takes the read point
-        // itself and not an offset measured against a pace lane that may be a word off
         if (k == int'(ref_used)) begin
-          read_level_next[k] = 8'(READ_POINT);
           ref_join = 1'b1;
         end
       end
     end
   end
 
+  // level of a lane joining now, loaded into read_level in the next cycle
+  // the reference lane defines the read point, so on a rejoin it takes the read point
+  // itself and not an offset measured against a pace lane that may be a word off
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      logic signed [7:0] lane_start;
+      lane_start = $signed({2'b00, occupancy[k]}) - $signed({3'b000, window_delta});
+      join_level_next[k] = lane_start + join_base;
+      if (!join_base_fixed) begin
+        for (int p = 0; p < NUM_LANES; p++) begin
+          if (p == int'(pace_lane)) begin
+            join_level_next[k] = lane_start + level_lead[p];
+          end
+        end
+      end
+      if (k == int'(ref_used)) begin
+        join_level_next[k] = 8'(READ_POINT);
+      end
+    end
+  end
+
   // pace pointer, the reference lane's head while it is aligned
-  // both candidates are formed before the late common read selects one
-  assign pace_base = ref_join ? ref_head + 6'(window_delta) : pace_pointer;
-  assign pace_pointer_next = pace_base + 6'(common_read);
-  assign pace_level_base = ref_write - pace_base;
-  assign pace_level_next = common_read ? pace_level_base - 6'd1 : pace_level_base;
-  assign pace_ok_next = common_read ? pace_level_base > 6'(READ_POINT) : pace_level_base >= 6'(READ_POINT);
+  // both candidates are formed before the late join and common read select one
+  assign pace_join = ref_head + 6'(window_delta);
+  assign pace_level_join = ref_write - pace_join;
+  assign pace_level_hold = ref_write - pace_pointer;
+  assign pace_pointer_next = ref_join ? (common_read ? pace_join + 6'd1 : pace_join) :
+                                        (common_read ? pace_pointer + 6'd1 : pace_pointer);
+  assign pace_level_next = ref_join ? (common_read ? pace_level_join - 6'd1 : pace_level_join) :
+                                      (common_read ? pace_level_hold - 6'd1 : pace_level_hold);
+  assign pace_ok_next = ref_join ? (common_read ? pace_level_join > 6'(READ_POINT) : pace_level_join >= 6'(READ_POINT)) :
+                                   (common_read ? pace_level_hold > 6'(READ_POINT) : pace_level_hold >= 6'(READ_POINT));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -358,16 +400,27 @@ module deskew_ctrl
   // to the one seen in most samples, so a change of pace lane stays within half a word
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
-      logic signed [7:0] level_sample;
-      logic signed [5:0] vote;
-      level_sample = $signed({2'b00, occupancy[k]}) + join_base;
-      vote = settle_vote[k];
-      if (level_sample > read_level[k]) begin
-        vote = vote + 6'sd1;
+      logic              above;
+      logic              below;
+      logic              vote_high;
+      logic              vote_low;
+      // join base against the lane's own lead, which saves an adder
+      above = join_base > level_lead[k];
+      below = join_base < level_lead[k];
+      if (!join_base_fixed) begin
+        for (int p = 0; p < NUM_LANES; p++) begin
+          if (p == int'(pace_lane)) begin
+            above = level_lead[p] > level_lead[k];
+            below = level_lead[p] < level_lead[k];
+          end
+        end
       end
-      if (level_sample < read_level[k]) begin
-        vote = vote - 6'sd1;
-      end
+
+      // vote limits for each step, before the sample selects one
+      vote_high = above ? (settle_vote[k] >= SETTLE_HALF) :
+                  below ? (settle_vote[k] > SETTLE_HALF + 6'sd1) : (settle_vote[k] > SETTLE_HALF);
+      vote_low = below ? (settle_vote[k] <= -SETTLE_HALF) :
+                 above ? (settle_vote[k] < -SETTLE_HALF - 6'sd1) : (settle_vote[k] < -SETTLE_HALF);
       settle_count_next[k] = settle_count[k];
       settle_vote_next[k] = settle_vote[k];
       settle_level_next[k] = read_level_next[k];
@@ -378,12 +431,12 @@ module deskew_ctrl
         settle_count_next[k] = '0;
       end else if (settle_count[k] != '0) begin
         settle_count_next[k] = settle_count[k] - 5'd1;
-        settle_vote_next[k] = vote;
-        if (settle_count[k] == 5'd1 && vote > SETTLE_HALF) begin
-          settle_level_next[k] = read_level[k] + 8'sd1;
+        settle_vote_next[k] = settle_vote[k] + (above ? 6'sd1 : 6'sd0) - (below ? 6'sd1 : 6'sd0);
+        if (settle_count[k] == 5'd1 && vote_high) begin
+          settle_level_next[k] = level_up[k];
         end
-        if (settle_count[k] == 5'd1 && vote < -SETTLE_HALF) begin
-          settle_level_next[k] = read_level[k] - 8'sd1;
+        if (settle_count[k] == 5'd1 && vote_low) begin
+          settle_level_next[k] = level_down[k];
         end
       end
     end
@@ -416,8 +469,10 @@ module deskew_ctrl
       miss_count <= '0;
       marker_lost <= '0;
       settle_count <= '0;
+      join_pending <= '0;
       for (int k = 0; k < NUM_LANES; k++) begin
         read_level[k] <= 8'(READ_POINT);
+        join_level[k] <= 8'(READ_POINT);
         settle_vote[k] <= '0;
       end
     end else begin
@@ -426,8 +481,10 @@ module deskew_ctrl
       miss_count <= miss_count_next;
       marker_lost <= marker_lost_next;
       settle_count <= settle_count_next;
+      join_pending <= join_now;
       for (int k = 0; k < NUM_LANES; k++) begin
         read_level[k] <= settle_level_next[k];
+        join_level[k] <= join_level_next[k];
         settle_vote[k] <= settle_vote_next[k];
       end
     end

@@ -56,10 +56,14 @@ module elastic_buffer (
   logic              free_step;
   logic [5:0]        rewind_head;
   logic [5:0]        free_next;
-  logic [5:0]        head_base;
+  logic [5:0]        free_plus;
+  logic [5:0]        free_gray_next;
+  logic [5:0]        head_skip;
   logic [5:0]        head_next;
   logic              read_step;
-  logic [5:0]        occupancy_base;
+  logic [5:0]        occupancy_free;
+  logic [5:0]        occupancy_head;
+  logic [5:0]        occupancy_skip;
   logic [5:0]        occupancy_next;
 
   // lane side
@@ -138,19 +142,29 @@ module elastic_buffer (
 
   // rewind never comes with a read
   assign free_catch = consume_en & (free != head);
-  assign rewind_head = free + 6'(free_catch);
-  assign head_base = rewind ? rewind_head : head + (skip_en ? 6'(skip_count) : 6'd0);
   assign read_step = rd_en & ~rewind;
-  assign head_next = head_base + 6'(read_step);
+  assign free_step = free_catch | (consume_en & read_step);
+
+  // pointer and occupancy candidates come from registers alone, and the late commands
+  // from the deskew control only select among them
+  assign free_plus = free + 6'd1;
+  assign head_skip = head + 6'(skip_count);
+  assign rewind_head = free_catch ? free_plus : free;
+  assign head_next = rewind ? rewind_head :
+                     skip_en ? (read_step ? head_skip + 6'd1 : head_skip) :
+                     (read_step ? head + 6'd1 : head);
 
   // a consumed word is freed in its own read cycle and not one cycle later, because a lane
   // that leads the pace lane by 12 words has no spare entry for the later free pointer
-  assign free_step = free_catch | (consume_en & read_step);
-  assign free_next = free + 6'(free_step);
+  assign free_next = free_step ? free_plus : free;
+  assign free_gray_next = free_step ? binary_to_gray(free_plus) : binary_to_gray(free);
 
-  // both occupancy candidates are formed before the late read enable selects one
-  assign occupancy_base = write_core - head_base;
-  assign occupancy_next = read_step ? occupancy_base - 6'd1 : occupancy_base;
+  assign occupancy_free = write_core - free;
+  assign occupancy_head = write_core - head;
+  assign occupancy_skip = occupancy_head - 6'(skip_count);
+  assign occupancy_next = rewind ? (free_catch ? occupancy_free - 6'd1 : occupancy_free) :
+                          skip_en ? (read_step ? occupancy_skip - 6'd1 : occupancy_skip) :
+                          (read_step ? occupancy_head - 6'd1 : occupancy_head);
 
   // core side
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,7 +183,7 @@ module elastic_buffer (
     end else begin
       head <= head_next;
       free <= free_next;
-      free_gray <= binary_to_gray(free_next);
+      free_gray <= free_gray_next;
       occupancy <= occupancy_next;
       rd_valid <= rd_en;
     end

@@ -21,15 +21,27 @@ module frame_timing
 
   logic [NUM_LANES-1:0] active;
   logic [11:0]          pos_next;
-  logic [11:0]          delta_next;
+  logic [11:0]          pos_step;
+  logic [11:0]          delta_hold;
+  logic [11:0]          delta_step;
+  logic                 skip_next;
+  logic                 wait_next;
+  logic [4:0]           delta_low_next;
   logic                 frame_start;
   logic                 pilot_end;
   logic                 release_read;
   logic                 activate;
 
   // the stream restarts at the header of the release frame
-  assign pos_next = restart ? 12'(HEADER_POS) : next_pos + 12'(common_read);
-  assign delta_next = pos_next - 12'(HEADER_POS);
+  // window figures for both outcomes of the late common read
+  assign pos_step = next_pos + 12'd1;
+  assign pos_next = restart ? 12'(HEADER_POS) : (common_read ? pos_step : next_pos);
+  assign delta_hold = next_pos - 12'(HEADER_POS);
+  assign delta_step = pos_step - 12'(HEADER_POS);
+  assign skip_next = restart || (common_read ? delta_step <= 12'(JOIN_WINDOW) : delta_hold <= 12'(JOIN_WINDOW));
+  assign wait_next = !restart && (common_read ? delta_step >= 12'(FRAME_WORDS - JOIN_WINDOW) :
+                                                delta_hold >= 12'(FRAME_WORDS - JOIN_WINDOW));
+  assign delta_low_next = restart ? 5'd0 : (common_read ? delta_step[4:0] : delta_hold[4:0]);
   assign frame_start = next_pos == 12'(MARKER_POS);
   assign pilot_end = next_pos == 12'(PILOT_LAST);
   assign release_read = common_read && !released;
@@ -46,9 +58,9 @@ module frame_timing
       window_delta <= '0;
     end else begin
       next_pos <= pos_next;
-      window_skip <= delta_next <= 12'(JOIN_WINDOW);
-      window_wait <= delta_next >= 12'(FRAME_WORDS - JOIN_WINDOW);
-      window_delta <= delta_next[4:0];
+      window_skip <= skip_next;
+      window_wait <= wait_next;
+      window_delta <= delta_low_next;
     end
   end
 

@@ -22,16 +22,28 @@ module marker_detect
   localparam int SUMS = GROUPS / 3;
 
   // hard decision, ties to the lowest slot
+  // the six slot compares run side by side and the pair winners select one
   function automatic logic [1:0] hard_symbol(input logic [4*SAMPLE_W-1:0] slots);
-    logic [SAMPLE_W-1:0] low_peak;
-    logic [SAMPLE_W-1:0] high_peak;
+    logic [SAMPLE_W-1:0] s0;
+    logic [SAMPLE_W-1:0] s1;
+    logic [SAMPLE_W-1:0] s2;
+    logic [SAMPLE_W-1:0] s3;
     logic                low_index;
     logic                high_index;
-    low_index = slots[SAMPLE_W +: SAMPLE_W] > slots[0 +: SAMPLE_W];
-    low_peak = low_index ? slots[SAMPLE_W +: SAMPLE_W] : slots[0 +: SAMPLE_W];
-    high_index = slots[3*SAMPLE_W +: SAMPLE_W] > slots[2*SAMPLE_W +: SAMPLE_W];
-    high_peak = high_index ? slots[3*SAMPLE_W +: SAMPLE_W] : slots[2*SAMPLE_W +: SAMPLE_W];
-    if (high_peak > low_peak) begin
+    logic                high_wins;
+    s0 = slots[0 +: SAMPLE_W];
+    s1 = slots[SAMPLE_W +: SAMPLE_W];
+    s2 = slots[2*SAMPLE_W +: SAMPLE_W];
+    s3 = slots[3*SAMPLE_W +: SAMPLE_W];
+    low_index = s1 > s0;
+    high_index = s3 > s2;
+    case ({high_index, low_index})
+      2'b00: high_wins = s2 > s0;
+      2'b01: high_wins = s2 > s1;
+      2'b10: high_wins = s3 > s0;
+      default: high_wins = s3 > s1;
+    endcase
+    if (high_wins) begin
       return {1'b1, high_index};
     end
     return {1'b0, low_index};

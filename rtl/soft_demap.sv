@@ -147,6 +147,8 @@ module soft_demap
   // repetition sums
   logic [1:0]       pair_repetition;
   logic [3:0][16:0] second_sum;
+  logic [3:0][17:0] four_bits;
+  logic [3:0][17:0] four_carries;
 
   always_comb begin
     pair_repetition = frame_repetition;
@@ -157,9 +159,13 @@ module soft_demap
     end
   end
 
+  // four-word sum as carry-save terms before a single adder
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       second_sum[v] = 17'(in_slots[v]) + 17'(in_slots[4+v]);
+      four_bits[v] = 18'(first_sum[v]) ^ 18'(in_slots[v]) ^ 18'(in_slots[4+v]);
+      four_carries[v] = {(18'(first_sum[v]) & 18'(in_slots[v])) | (18'(first_sum[v]) & 18'(in_slots[4+v])) |
+                         (18'(in_slots[v]) & 18'(in_slots[4+v]))} << 1;
     end
   end
 
@@ -193,7 +199,7 @@ module soft_demap
               sum_slots[1][v] <= 18'(second_sum[v]);
             end
             REPEAT_4: begin
-              sum_slots[0][v] <= 18'(first_sum[v]) + 18'(in_slots[v]) + 18'(in_slots[4+v]);
+              sum_slots[0][v] <= four_bits[v] + four_carries[v];
             end
             default: begin
               sum_slots[0][v] <= 18'(first_slots[v]);
