@@ -22,10 +22,10 @@ module deskew_ctrl
   input  logic                      window_skip,
   input  logic                      window_wait,
   input  logic [4:0]                window_delta,
-  output logic [NUM_LANES-1:0]      rd_en,
-  output logic [NUM_LANES-1:0]      consume_en,
-  output logic [NUM_LANES-1:0]      rewind,
-  output logic [NUM_LANES-1:0]      skip_en,
+  output logic [NUM_LANES-1:0][1:0] rd_en,
+  output logic [NUM_LANES-1:0][1:0] consume_en,
+  output logic [NUM_LANES-1:0][1:0] rewind,
+  output logic [NUM_LANES-1:0][1:0] skip_en,
   output logic [NUM_LANES-1:0][4:0] skip_count,
   output logic [NUM_LANES-1:0][2:0] generation,
   output logic                      common_read,
@@ -77,6 +77,9 @@ module deskew_ctrl
   logic [NUM_LANES-1:0]             marker_lost_next;
   logic [1:0]                       comb_miss;
   logic                             ref_live;
+  logic [1:0]                       ref_used_next;
+  logic [NUM_LANES-1:0]             ref_select;
+  logic [NUM_LANES-1:0]             ref_select_next;
   logic [TIMEOUT_BITS-1:0]          search_timer;
 
   logic [NUM_LANES-1:0]             present;
@@ -179,15 +182,13 @@ module deskew_ctrl
     ref_write = '0;
     ref_head = '0;
     for (int k = 0; k < NUM_LANES; k++) begin
-      if (k == int'(ref_used)) begin
-        ref_aligned = aligned[k];
-        ref_occupancy = occupancy[k];
-        ref_held = state[k] == HELD;
-        ref_present = present[k];
-        ref_down = lane_down[k];
-        ref_write = write_pointer[k];
-        ref_head = read_pointer[k];
-      end
+      ref_aligned |= ref_select[k] & aligned[k];
+      ref_occupancy |= {6{ref_select[k]}} & occupancy[k];
+      ref_held |= ref_select[k] & (state[k] == HELD);
+      ref_present |= ref_select[k] & present[k];
+      ref_down |= ref_select[k] & lane_down[k];
+      ref_write |= {6{ref_select[k]}} & write_pointer[k];
+      ref_head |= {6{ref_select[k]}} & read_pointer[k];
     end
     pace_lane = ref_used;
     if (!ref_aligned) begin
@@ -227,121 +228,156 @@ module deskew_ctrl
   assign payload_next = next_pos == 12'(PAYLOAD_POS);
 
   // lane states and buffer commands
+  // every outcome is formed for both values of the common read, which then only selects one,
+  // so the read decision meets the buffers at their last multiplexer. a common read implies no
+  // restart, and before the release it is the release read
+  lane_state_t [1:0][NUM_LANES-1:0] state_case;
+  logic [1:0][NUM_LANES-1:0][2:0]   generation_case;
+  logic [1:0][NUM_LANES-1:0]        member_case;
+  logic [1:0][NUM_LANES-1:0]        drop_case;
+  logic [1:0][NUM_LANES-1:0]        window_case;
+  logic [1:0][NUM_LANES-1:0]        overflow_case;
+  logic [1:0][NUM_LANES-1:0]        underflow_case;
+  logic [1:0][NUM_LANES-1:0]        join_case;
+  logic [1:0]                       ref_join_case;
+
   always_comb begin
-    ref_join = 1'b0;
-    for (int k = 0; k < NUM_LANES; k++) begin
-      logic enter_search;
-      state_next[k] = state[k];
-      generation_next[k] = generation[k];
-      read_level_next[k] = level[k];
-      rd_en[k] = 1'b0;
-      consume_en[k] = 1'b0;
-      rewind[k] = 1'b0;
-      skip_en[k] = 1'b0;
-      skip_count[k] = window_delta;
-      member[k] = 1'b0;
-      drop[k] = 1'b0;
-      out_of_window[k] = 1'b0;
-      drop_overflow[k] = 1'b0;
-      drop_underflow[k] = 1'b0;
-      enter_search = 1'b0;
-      join_now[k] = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      logic read_now;
+      logic release_now;
+      logic restart_now;
+      read_now = c == 1;
+      release_now = (c == 1) && !released;
+      restart_now = (c == 0) && restart;
+      ref_join_case[c] = 1'b0;
+      for (int k = 0; k < NUM_LANES; k++) begin
+        logic enter_search;
+        state_case[c][k] = state[k];
+        generation_case[c][k] = generation[k];
+        rd_en[k][c] = 1'b0;
+        consume_en[k][c] = 1'b0;
+        rewind[k][c] = 1'b0;
+        skip_en[k][c] = 1'b0;
+        member_case[c][k] = 1'b0;
+        drop_case[c][k] = 1'b0;
+        window_case[c][k] = 1'b0;
+        overflow_case[c][k] = 1'b0;
+        underflow_case[c][k] = 1'b0;
+        enter_search = 1'b0;
+        join_case[c][k] = 1'b0;
 
-      case (state[k])
-        ABSENT: begin
-          if (present[k]) begin
-            enter_search = 1'b1;
-          end else begin
-            // a disabled lane is drained, so that its write side never stalls
-            rd_en[k] = occupancy[k] != '0;
-            consume_en[k] = 1'b1;
-          end
-        end
-
-        SEARCH: begin
-          if (!present[k]) begin
-            state_next[k] = ABSENT;
-            generation_next[k] = generation[k] + 3'd1;
-          end else if (result_current[k] && marker_match[k]) begin
-            // the matching word ends the pilot, so the head goes to the word after it
-            state_next[k] = HELD;
-            generation_next[k] = generation[k] + 3'd1;
-            consume_en[k] = 1'b1;
-            rewind[k] = 1'b1;
-          end else begin
-            rd_en[k] = occupancy[k] != '0;
-            consume_en[k] = result_current[k];
-          end
-        end
-
-        HELD: begin
-          if (!present[k]) begin
-            state_next[k] = ABSENT;
-            generation_next[k] = generation[k] + 3'd1;
-          end else if (restart || overflow[k]) begin
-            enter_search = 1'b1;
-          end else if (release_read) begin
-            join_now[k] = 1'b1;
-          end else if (released && (occupancy[k] >= 6'(READ_POINT - 1))) begin
-            // the offset is judged once the held lane stands one word short of the read point
-            if (window_skip && (occupancy[k] > 6'(window_delta))) begin
-              join_now[k] = 1'b1;
-            end else if (!window_wait) begin
+        case (state[k])
+          ABSENT: begin
+            if (present[k]) begin
               enter_search = 1'b1;
-              out_of_window[k] = 1'b1;
+            end else begin
+              // a disabled lane is drained, so that its write side never stalls
+              rd_en[k][c] = occupancy[k] != '0;
+              consume_en[k][c] = 1'b1;
             end
           end
-        end
 
-        ALIGNED: begin
-          if (!present[k]) begin
-            state_next[k] = ABSENT;
-            generation_next[k] = generation[k] + 3'd1;
-            drop[k] = 1'b1;
-          end else if (restart) begin
-            enter_search = 1'b1;
-          end else if (overflow[k]) begin
-            enter_search = 1'b1;
-            drop[k] = 1'b1;
-            drop_overflow[k] = 1'b1;
-          end else if (marker_lost[k] && payload_next) begin
-            // the loss drops the lane at the payload start, a fixed position, and not
-            // when the late detector result happens to arrive
-            enter_search = 1'b1;
-            drop[k] = 1'b1;
-          end else if (common_read && (occupancy[k] == '0)) begin
-            enter_search = 1'b1;
-            drop[k] = 1'b1;
-            drop_underflow[k] = 1'b1;
-          end else begin
-            member[k] = 1'b1;
-            rd_en[k] = common_read;
-            consume_en[k] = 1'b1;
+          SEARCH: begin
+            if (!present[k]) begin
+              state_case[c][k] = ABSENT;
+              generation_case[c][k] = generation[k] + 3'd1;
+            end else if (result_current[k] && marker_match[k]) begin
+              // the matching word ends the pilot, so the head goes to the word after it
+              state_case[c][k] = HELD;
+              generation_case[c][k] = generation[k] + 3'd1;
+              consume_en[k][c] = 1'b1;
+              rewind[k][c] = 1'b1;
+            end else begin
+              rd_en[k][c] = occupancy[k] != '0;
+              consume_en[k][c] = result_current[k];
+            end
           end
+
+          HELD: begin
+            if (!present[k]) begin
+              state_case[c][k] = ABSENT;
+              generation_case[c][k] = generation[k] + 3'd1;
+            end else if (restart_now || overflow[k]) begin
+              enter_search = 1'b1;
+            end else if (release_now) begin
+              join_case[c][k] = 1'b1;
+            end else if (released && (occupancy[k] >= 6'(READ_POINT - 1))) begin
+              // the offset is judged once the held lane stands one word short of the read point
+              if (window_skip && (occupancy[k] > 6'(window_delta))) begin
+                join_case[c][k] = 1'b1;
+              end else if (!window_wait) begin
+                enter_search = 1'b1;
+                window_case[c][k] = 1'b1;
+              end
+            end
+          end
+
+          ALIGNED: begin
+            if (!present[k]) begin
+              state_case[c][k] = ABSENT;
+              generation_case[c][k] = generation[k] + 3'd1;
+              drop_case[c][k] = 1'b1;
+            end else if (restart_now) begin
+              enter_search = 1'b1;
+            end else if (overflow[k]) begin
+              enter_search = 1'b1;
+              drop_case[c][k] = 1'b1;
+              overflow_case[c][k] = 1'b1;
+            end else if (marker_lost[k] && payload_next) begin
+              // the loss drops the lane at the payload start, a fixed position, and not
+              // when the late detector result happens to arrive
+              enter_search = 1'b1;
+              drop_case[c][k] = 1'b1;
+            end else if (read_now && (occupancy[k] == '0)) begin
+              enter_search = 1'b1;
+              drop_case[c][k] = 1'b1;
+              underflow_case[c][k] = 1'b1;
+            end else begin
+              member_case[c][k] = 1'b1;
+              rd_en[k][c] = read_now;
+              consume_en[k][c] = 1'b1;
+            end
+          end
+        endcase
+
+        // the rewind re-reads words that were read but never consumed
+        if (enter_search) begin
+          state_case[c][k] = SEARCH;
+          generation_case[c][k] = generation[k] + 3'd1;
+          rewind[k][c] = 1'b1;
         end
-      endcase
 
-      // the rewind re-reads words that were read but never consumed
-      if (enter_search) begin
-        state_next[k] = SEARCH;
-        generation_next[k] = generation[k] + 3'd1;
-        rewind[k] = 1'b1;
-      end
+        // a join skips to the common stream and reads with it
+        if (join_case[c][k]) begin
+          state_case[c][k] = ALIGNED;
+          member_case[c][k] = 1'b1;
+          rd_en[k][c] = read_now;
+          skip_en[k][c] = 1'b1;
 
-      // a join skips to the common stream and reads with it
-      if (join_now[k]) begin
-        state_next[k] = ALIGNED;
-        member[k] = 1'b1;
-        rd_en[k] = common_read;
-        skip_en[k] = 1'b1;
-
-        // a lane held near the overflow level must free the word of its first read at once
-        consume_en[k] = 1'b1;
-        if (k == int'(ref_used)) begin
-          ref_join = 1'b1;
+          // a lane held near the overflow level must free the word of its first read at once
+          consume_en[k][c] = 1'b1;
+          if (ref_select[k]) begin
+            ref_join_case[c] = 1'b1;
+          end
         end
       end
     end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      state_next[k] = state_case[common_read][k];
+      generation_next[k] = generation_case[common_read][k];
+      read_level_next[k] = level[k];
+      skip_count[k] = window_delta;
+      member[k] = member_case[common_read][k];
+      drop[k] = drop_case[common_read][k];
+      out_of_window[k] = window_case[common_read][k];
+      drop_overflow[k] = overflow_case[common_read][k];
+      drop_underflow[k] = underflow_case[common_read][k];
+      join_now[k] = join_case[common_read][k];
+    end
+    ref_join = ref_join_case[common_read];
   end
 
   // level of a lane joining now, loaded into read_level in the next cycle
@@ -359,7 +395,7 @@ module deskew_ctrl
           end
         end
       end
-      if (k == int'(ref_used)) begin
+      if (ref_select[k]) begin
         join_level_next[k] = 8'(READ_POINT);
       end
     end
@@ -424,10 +460,10 @@ module deskew_ctrl
       settle_count_next[k] = settle_count[k];
       settle_vote_next[k] = settle_vote[k];
       settle_level_next[k] = read_level_next[k];
-      if (state[k] == HELD && state_next[k] == ALIGNED && k != int'(ref_used)) begin
+      if (state[k] == HELD && state_next[k] == ALIGNED && !ref_select[k]) begin
         settle_count_next[k] = 5'(SETTLE_SAMPLES);
         settle_vote_next[k] = '0;
-      end else if (!member[k] || k == int'(ref_used)) begin
+      end else if (!member[k] || ref_select[k]) begin
         settle_count_next[k] = '0;
       end else if (settle_count[k] != '0) begin
         settle_count_next[k] = settle_count[k] - 5'd1;
@@ -490,6 +526,22 @@ module deskew_ctrl
     end
   end
 
+  // the choice follows the configuration until the release or the first time-out
+  // the reference lane is also held one-hot, loaded from the same next value
+  always_comb begin
+    ref_used_next = ref_used;
+    if (restart) begin
+      ref_used_next = ref_choice;
+    end else if (ref_timeout) begin
+      ref_used_next = ref_following;
+    end else if (!release_read && ref_live && !released) begin
+      ref_used_next = ref_choice;
+    end
+    for (int k = 0; k < NUM_LANES; k++) begin
+      ref_select_next[k] = ref_used_next == 2'(k);
+    end
+  end
+
   // release, frame lock and reference lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,6 +549,7 @@ module deskew_ctrl
       comb_miss <= '0;
       search_timer <= '0;
       ref_used <= '0;
+      ref_select <= NUM_LANES'(1);
       ref_live <= 1'b1;
     end else begin
       if (restart) begin
@@ -517,17 +570,12 @@ module deskew_ctrl
         search_timer <= search_timer + 1'b1;
       end
 
-      // the choice follows the configuration until the release or the first time-out
+      ref_used <= ref_used_next;
+      ref_select <= ref_select_next;
       if (restart) begin
-        ref_used <= ref_choice;
         ref_live <= 1'b1;
-      end else if (ref_timeout) begin
-        ref_used <= ref_following;
+      end else if (ref_timeout || release_read) begin
         ref_live <= 1'b0;
-      end else if (release_read) begin
-        ref_live <= 1'b0;
-      end else if (ref_live && !released) begin
-        ref_used <= ref_choice;
       end
     end
   end

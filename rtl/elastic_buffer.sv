@@ -6,10 +6,11 @@ module elastic_buffer (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic        rd_en,
-  input  logic        consume_en,
-  input  logic        rewind,
-  input  logic        skip_en,
+  input  logic        common_read,
+  input  logic [1:0]  rd_en,
+  input  logic [1:0]  consume_en,
+  input  logic [1:0]  rewind,
+  input  logic [1:0]  skip_en,
   input  logic [4:0]  skip_count,
   output logic        rd_valid,
   output logic [63:0] rd_data,
@@ -52,15 +53,20 @@ module elastic_buffer (
   logic [5:0]        head;
   logic [5:0]        free;
   logic [5:0]        free_gray;
-  logic              free_catch;
-  logic              free_step;
-  logic [5:0]        rewind_head;
-  logic [5:0]        free_next;
+  logic [1:0]        free_catch;
+  logic [1:0]        free_step;
+  logic [1:0]        read_step;
+  logic [1:0][5:0]   rewind_head;
+  logic [1:0][5:0]   head_case;
+  logic [1:0][5:0]   free_case;
+  logic [1:0][5:0]   free_gray_case;
+  logic [1:0][5:0]   occupancy_case;
   logic [5:0]        free_plus;
+  logic [5:0]        free_next;
   logic [5:0]        free_gray_next;
   logic [5:0]        head_skip;
   logic [5:0]        head_next;
-  logic              read_step;
+  logic              read_now;
   logic [5:0]        occupancy_free;
   logic [5:0]        occupancy_head;
   logic [5:0]        occupancy_skip;
@@ -140,31 +146,40 @@ module elastic_buffer (
   assign write_pointer = write_core;
   assign read_pointer = head;
 
-  // rewind never comes with a read
-  assign free_catch = consume_en & (free != head);
-  assign read_step = rd_en & ~rewind;
-  assign free_step = free_catch | (consume_en & read_step);
-
-  // pointer and occupancy candidates come from registers alone, and the late commands
-  // from the deskew control only select among them
+  // pointer and occupancy candidates come from registers alone. the commands come for both
+  // outcomes of the common read, which selects between the two results at the very end
   assign free_plus = free + 6'd1;
   assign head_skip = head + 6'(skip_count);
-  assign rewind_head = free_catch ? free_plus : free;
-  assign head_next = rewind ? rewind_head :
-                     skip_en ? (read_step ? head_skip + 6'd1 : head_skip) :
-                     (read_step ? head + 6'd1 : head);
-
-  // a consumed word is freed in its own read cycle and not one cycle later, because a lane
-  // that leads the pace lane by 12 words has no spare entry for the later free pointer
-  assign free_next = free_step ? free_plus : free;
-  assign free_gray_next = free_step ? binary_to_gray(free_plus) : binary_to_gray(free);
-
   assign occupancy_free = write_core - free;
   assign occupancy_head = write_core - head;
   assign occupancy_skip = occupancy_head - 6'(skip_count);
-  assign occupancy_next = rewind ? (free_catch ? occupancy_free - 6'd1 : occupancy_free) :
-                          skip_en ? (read_step ? occupancy_skip - 6'd1 : occupancy_skip) :
-                          (read_step ? occupancy_head - 6'd1 : occupancy_head);
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      // rewind never comes with a read
+      free_catch[c] = consume_en[c] & (free != head);
+      read_step[c] = rd_en[c] & ~rewind[c];
+      free_step[c] = free_catch[c] | (consume_en[c] & read_step[c]);
+      rewind_head[c] = free_catch[c] ? free_plus : free;
+      head_case[c] = rewind[c] ? rewind_head[c] :
+                     skip_en[c] ? (read_step[c] ? head_skip + 6'd1 : head_skip) :
+                     (read_step[c] ? head + 6'd1 : head);
+
+      // a consumed word is freed in its own read cycle and not one cycle later, because a lane
+      // that leads the pace lane by 12 words has no spare entry for the later free pointer
+      free_case[c] = free_step[c] ? free_plus : free;
+      free_gray_case[c] = free_step[c] ? binary_to_gray(free_plus) : binary_to_gray(free);
+      occupancy_case[c] = rewind[c] ? (free_catch[c] ? occupancy_free - 6'd1 : occupancy_free) :
+                          skip_en[c] ? (read_step[c] ? occupancy_skip - 6'd1 : occupancy_skip) :
+                          (read_step[c] ? occupancy_head - 6'd1 : occupancy_head);
+    end
+  end
+
+  assign head_next = head_case[common_read];
+  assign free_next = free_case[common_read];
+  assign free_gray_next = free_gray_case[common_read];
+  assign occupancy_next = occupancy_case[common_read];
+  assign read_now = rd_en[common_read];
 
   // core side
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,7 +200,7 @@ module elastic_buffer (
       free <= free_next;
       free_gray <= free_gray_next;
       occupancy <= occupancy_next;
-      rd_valid <= rd_en;
+      rd_valid <= read_now;
     end
   end
 
@@ -193,7 +208,7 @@ module elastic_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= '0;
-    end else if (rd_en) begin
+    end else if (read_now) begin
       rd_data <= entry[head[4:0]];
     end
   end

@@ -58,6 +58,11 @@ module gain_loop (
   logic [19:0]      acc_back1_hold;
   logic [19:0]      acc_back2_hold;
 
+  logic [7:0]       target;
+  logic [2:0]       mu;
+  logic [16:0]      offset_even;
+  logic [16:0]      offset_odd;
+
   logic [1:0]       run_count;
   logic [1:0]       run_count_next;
   logic [1:0]       in_flight;
@@ -127,10 +132,26 @@ module gain_loop (
   assign peak0 = pick(peak_select0, corrected[0], corrected[1], corrected[2], corrected[3]);
   assign peak1 = pick(peak_select1, corrected[4], corrected[5], corrected[6], corrected[7]);
 
+  // loop settings, registered in every lane
+  // each lane keeps its own copy so that synthesis cannot share the settings logic between the
+  // lanes. a settings write therefore reaches the loop one cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= '0;
+      mu <= '0;
+    end else begin
+      target <= gain_target;
+      mu <= gain_mu;
+    end
+  end
+
   // error split into terms that need no carry before the integrator
   // e = target - ((pk0 + pk1) >> 1) = (target - 255) + (~pk0 >> 1) + (~pk1 >> 1) + (~pk0[0] | ~pk1[0])
+  // both offsets come from registers, so the late rounding bit only picks one
+  assign offset_even = 17'($signed({9'd0, target}) - 17'sd255) << mu;
+  assign offset_odd = 17'($signed({9'd0, target}) - 17'sd254) << mu;
   assign round_up = !(peak0[0] && peak1[0]);
-  assign offset_next = 17'($signed({9'd0, gain_target}) - 17'sd255 + $signed({16'd0, round_up})) << gain_mu;
+  assign offset_next = round_up ? offset_odd : offset_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,8 +167,8 @@ module gain_loop (
       s2_active <= s1_active;
       s2_first <= s1_first;
       out_slots <= corrected;
-      peak_term0 <= {7'd0, ~peak0[7:1]} << gain_mu;
-      peak_term1 <= {7'd0, ~peak1[7:1]} << gain_mu;
+      peak_term0 <= {7'd0, ~peak0[7:1]} << mu;
+      peak_term1 <= {7'd0, ~peak1[7:1]} << mu;
       step_offset <= offset_next;
     end
   end

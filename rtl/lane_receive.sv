@@ -30,10 +30,10 @@ module lane_receive #(
   output logic                       ref_moved_event
 );
 
-  logic [NUM_LANES-1:0]      rd_en;
-  logic [NUM_LANES-1:0]      consume_en;
-  logic [NUM_LANES-1:0]      rewind;
-  logic [NUM_LANES-1:0]      skip_en;
+  logic [NUM_LANES-1:0][1:0] rd_en;
+  logic [NUM_LANES-1:0][1:0] consume_en;
+  logic [NUM_LANES-1:0][1:0] rewind;
+  logic [NUM_LANES-1:0][1:0] skip_en;
   logic [NUM_LANES-1:0][4:0] skip_count;
   logic [NUM_LANES-1:0]      rd_valid;
   logic [NUM_LANES-1:0][5:0] occupancy;
@@ -62,6 +62,7 @@ module lane_receive #(
       .rst_n(rst_n),
       .test_mode(test_mode),
       .scan_en(scan_en),
+      .common_read(common_read),
       .rd_en(rd_en[k]),
       .consume_en(consume_en[k]),
       .rewind(rewind[k]),

@@ -277,13 +277,24 @@ module soft_demap
   end
 
   // shift, saturate and pack
-  function automatic logic [3:0] saturate(input logic signed [18:0] value, input logic [3:0] shift);
+  // the shifted value fits in four bits when every bit from shift + 3 up equals the sign, so
+  // the range check works on the unshifted difference with a mask, beside the shift
+  logic [18:0] high_mask;
+
+  assign high_mask = 19'h7ffff << (llr_shift + 5'd3);
+
+  function automatic logic [3:0] saturate(input logic signed [18:0] value, input logic [3:0] shift,
+                                          input logic [18:0] mask);
     logic signed [18:0] shifted;
+    logic               above;
+    logic               below;
     shifted = value >>> shift;
-    if (shifted > 19'sd7) begin
+    above = !value[18] && ((value & mask) != '0);
+    below = value[18] && ((value | ~mask) != '1);
+    if (above) begin
       return 4'sd7;
     end
-    if (shifted < -19'sd8) begin
+    if (below) begin
       return -4'sd8;
     end
     return shifted[3:0];
@@ -297,7 +308,7 @@ module soft_demap
       word_valid <= step_valid && released;
       if (step_valid) begin
         for (int i = 0; i < 8; i++) begin
-          word[4*i +: 4] <= saturate(difference[i], llr_shift);
+          word[4*i +: 4] <= saturate(difference[i], llr_shift, high_mask);
         end
       end
     end
