@@ -2,12 +2,12 @@ TOP := nadir_demod
 BUILD := build/$(TOP)
 
 # layout stages in flow order; a stage takes part once its script exists
-FLOW_ORDER := floorplan pdn scan_swap place cts route
+FLOW_ORDER := floorplan pdn scan_swap place cts route eco final
 STAGES := $(foreach stage,$(FLOW_ORDER),$(if $(wildcard flow/$(stage).tcl),$(stage)))
 LAST_STAGE := $(lastword $(STAGES))
 
 # the netlist of the last stage is the one proved equal to the RTL
-EQ_NETLIST := $(BUILD)/$(LAST_STAGE)/$(TOP).v
+EQ_NETLIST := $(if $(filter final,$(LAST_STAGE)),$(BUILD)/final/final.v,$(BUILD)/$(LAST_STAGE)/$(TOP).v)
 
 all: flow
 
@@ -17,17 +17,24 @@ SDC := constraints/$(TOP).func.sdc
 KIT_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 OPENROAD ?= openroad
+CELL_LIB_FAST := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export SYNTH_NETLIST
 
 # inputs of each stage besides its script, the settings and the database before it
 inputs_floorplan = $(SYNTH_NETLIST) $(MACRO_VIEWS) $(KIT_LEF) $(CELL_LIB_SLOW)
 inputs_place = flow/scan_stitch.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW)
-inputs_cts = $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW)
-inputs_route = $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW)
+inputs_cts = $(SDC) constraints/$(TOP).shift.sdc $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
+inputs_route = flow/route_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
+inputs_eco = flow/route_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
+inputs_final = $(MACRO_VIEWS) $(CELL_LIB_SLOW)
 
 # outputs of each stage besides its database
 outputs_floorplan = $(BUILD)/floorplan/pin_order.txt
 outputs_place = $(BUILD)/place/placed.def $(BUILD)/place/$(TOP).v
+outputs_cts = $(BUILD)/cts/cts.def $(BUILD)/cts/cts.spef
+outputs_route = $(BUILD)/route/route.def $(BUILD)/route/route.spef
+outputs_eco = $(BUILD)/eco/eco.def
+outputs_final = $(BUILD)/final/final.def $(BUILD)/final/final.v $(BUILD)/final/final.max.spef $(BUILD)/final/final.min.spef
 
 # A stage runs again only when the checksum of its inputs changes, whatever their dates.
 define stage_rules
@@ -50,17 +57,61 @@ $(call chain_stages,,$(STAGES))
 
 flow: $(BUILD)/$(LAST_STAGE)/$(LAST_STAGE).odb
 
-# picture of the placed layout
-$(BUILD)/place/layout.png: $(BUILD)/place/placed.def flow/layout_image.tcl $(MACRO_VIEWS)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(BUILD)/place/layout_image.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/place/layout_image.log; exit 1; }
+# layout with the cells' own GDS; pins copied to the drawing datatype
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+$(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/gds_merge.py $(SRAM_LEF)
+	klayout -zz -r flow/gds_merge.py -rd def_file=$< -rd out_file=$@ -rd top_name=$(TOP) -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(abspath $(KIT_LEF) $(SRAM_LEF))" -rd cells="$(CELL_GDS)" > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
+
+gds: $(BUILD)/final/final.gds
+
+# picture of the routed layout
+$(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/layout_image.tcl $(MACRO_VIEWS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/layout_image.tcl > $(BUILD)/final/layout_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/layout_image.log; exit 1; }
 	test -s $@
 
-doc/images/layout.png: $(BUILD)/place/layout.png
+doc/images/layout.png: $(BUILD)/final/layout.png
 	mkdir -p $(@D)
 	cp $< $@
 
 image: doc/images/layout.png
+
+# hand-off views
+VIEWS_OUT := $(BUILD)/views
+FINAL := $(BUILD)/final
+
+# The timing views are written from constraints without the port drivers, which would
+# otherwise be counted into every arc.
+$(VIEWS_OUT)/$(TOP).model.sdc: $(SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_OUT)/$(TOP).lef &: $(FINAL)/final.odb $(FINAL)/final.max.spef $(VIEWS_OUT)/$(TOP).model.sdc flow/views.tcl
+	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(VIEWS_OUT)/slow.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/slow.log; exit 1; }
+
+$(VIEWS_OUT)/$(TOP)_fast.lib: $(FINAL)/final.odb $(FINAL)/final.min.spef $(VIEWS_OUT)/$(TOP).model.sdc flow/views.tcl
+	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(VIEWS_OUT)/fast.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/fast.log; exit 1; }
+
+HANDOFF := $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).max.spef $(VIEWS_OUT)/$(TOP).min.spef \
+  $(VIEWS_OUT)/$(TOP).func.sdc $(VIEWS_OUT)/$(TOP).shift.sdc $(VIEWS_OUT)/pin_order.txt
+
+define copy_view
+$(1): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).gds,$(FINAL)/final.gds))
+$(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).v,$(FINAL)/final.v))
+$(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).max.spef,$(FINAL)/final.max.spef))
+$(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).min.spef,$(FINAL)/final.min.spef))
+$(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).func.sdc,constraints/$(TOP).func.sdc))
+$(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).shift.sdc,constraints/$(TOP).shift.sdc))
+$(eval $(call copy_view,$(VIEWS_OUT)/pin_order.txt,$(BUILD)/floorplan/pin_order.txt))
+
+views: $(HANDOFF) $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_OUT)/$(TOP)_fast.lib $(VIEWS_OUT)/$(TOP).lef
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/place/placed.def
@@ -79,5 +130,5 @@ ci:
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
 
-.PHONY: all flow image check-floorplan early ci clean-layout
+.PHONY: all flow gds image views check-floorplan early ci clean-layout
 .DELETE_ON_ERROR:

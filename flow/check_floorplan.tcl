@@ -105,20 +105,24 @@ for {set row 0} {$row < [llength $field]} {incr row} {
     append detail "row $row has [llength $entries] macros; "
   }
   set previous ""
+  set gaps $macro_gaps_x
   foreach entry $entries {
     lassign $entry x0 y0 x1 y1 inst
     if {[$inst getOrient] ne $orient || ![$inst isFixed]} {
       set macro_ok 0
       append detail "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]; "
     }
-    if {$previous ne "" && ![near [expr {$x0 - $previous}] $macro_gap_x]} {
-      set macro_ok 0
-      append detail [format "gap %.2f before %s; " [expr {$x0 - $previous}] [$inst getName]]
+    if {$previous ne ""} {
+      if {![near [expr {$x0 - $previous}] [lindex $gaps 0]]} {
+        set macro_ok 0
+        append detail [format "gap %.2f before %s; " [expr {$x0 - $previous}] [$inst getName]]
+      }
+      set gaps [lrange $gaps 1 end]
     }
     set previous $x1
   }
 }
-check macro_orientation $macro_ok [expr {$detail eq "" ? "rows [join $macro_row_orient {, }] from north, $macro_gap_x um apart" : $detail}]
+check macro_orientation $macro_ok [expr {$detail eq "" ? "rows [join $macro_row_orient {, }] from north, channels [join $macro_gaps_x {, }] um" : $detail}]
 
 set north [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getBBox] yMax]}]]
 set south [tcl::mathfunc::min {*}[lmap inst $macros {um [[$inst getBBox] yMin]}]]
@@ -205,11 +209,35 @@ foreach channel $channels {
 check channel_blockages [expr {[llength $channels] == $macro_rows * ($macro_columns - 1) && $open_channels == 0}] \
   "[llength $channels] channels, $open_channels without a soft blockage"
 
-# placement regions: fences, their places, and their cells
+# placement regions: fences, their places, and their cells. The flow drops the fences after
+# placement, so a later layout is held to those of the floorplan.
 set region_boxes [dict create]
 foreach region [$block getRegions] {
   dict set region_boxes [$region getName] [lmap box [$region getBoundaries] {box_um $box}]
   check fence_[$region getName] [expr {[$region getRegionType] eq "EXCLUSIVE"}] "type [$region getRegionType]"
+}
+if {[dict size $region_boxes] == 0} {
+  set floorplan_def [file join [file dirname $def_file] .. floorplan floorplan.def]
+  if {![file readable $floorplan_def]} {
+    puts "FAIL cannot read $floorplan_def for the fences"
+    exit 1
+  }
+  set handle [open $floorplan_def]
+  set text [read $handle]
+  close $handle
+  regexp {\nUNITS DISTANCE MICRONS ([0-9]+)} $text -> def_units
+  regexp {\nREGIONS [0-9]+ ;(.*?)\nEND REGIONS} $text -> regions_text
+  foreach line [split $regions_text \n] {
+    if {![regexp {^\s*- (\S+) (.*) \+ TYPE (\S+)} $line -> name points type]} {
+      continue
+    }
+    set boxes {}
+    foreach {x0 y0 x1 y1} [regexp -all -inline {[-0-9]+} $points] {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $def_units}}]
+    }
+    dict set region_boxes $name $boxes
+    check fence_$name [expr {$type eq "FENCE"}] "type $type in [file tail $floorplan_def]"
+  }
 }
 set expected [concat $west_order [join [dict values $band_spans]] output]
 for {set branch 0} {$branch < $macro_rows * $macro_columns} {incr branch} {
@@ -309,7 +337,8 @@ for {set branch 0} {$branch < $macro_rows * $macro_columns} {incr branch} {
 check read_registers $read_ok [expr {$detail eq "" ? "each along its macro's read data pins" : $detail}]
 
 # utilization: cell area over the free area of each fence, of the rest of each band, and
-# overall; the channels under soft blockages are left out of the placement area
+# overall, each at most the ceiling; the channels under soft blockages are left out of the
+# placement area
 set region_area [dict create]
 dict for {region boxes} $region_boxes {
   set area 0.0
@@ -335,6 +364,9 @@ set unplaced 0
 foreach inst $cells {
   if {![$inst isPlaced]} {
     incr unplaced
+  }
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    continue
   }
   set box [box_um [$inst getBBox]]
   lassign $box x0 y0 x1 y1
@@ -377,11 +409,12 @@ dict for {region area} $region_area {
     puts [format "info utilization_%s: %.1f%% of %.0f um2 outside the fences" $region [expr {100 * $share}] $area]
     continue
   }
-  check utilization_$region [expr {abs($share - $utilization) <= $utilization_tolerance}] \
+  check utilization_$region [expr {$share <= $utilization + $utilization_tolerance}] \
     [format "%.1f%% of %.0f um2" [expr {100 * $share}] $area]
 }
 
 # The logic of no fence may settle in either band, so the bands' free area is one region.
+# The bands are sized for their wires, so their free area is well below the ceiling.
 set free_area [expr {[dict get $region_area band1] + [dict get $region_area band2]}]
 set free_cells 0.0
 foreach band {band1 band2} {
@@ -389,7 +422,7 @@ foreach band {band1 band2} {
     set free_cells [expr {$free_cells + [dict get $used $band]}]
   }
 }
-check utilization_bands [expr {abs($free_cells / $free_area - $utilization) <= $utilization_tolerance}] \
+check utilization_bands [expr {$free_cells / $free_area <= $utilization + $utilization_tolerance}] \
   [format "%.1f%% of the %.0f um2 of both bands outside the fences" [expr {100 * $free_cells / $free_area}] $free_area]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set kept_out 0.0
@@ -400,7 +433,7 @@ set free [expr {$core_area - $kept_out}]
 set placement_area [expr {$free - $channel_area}]
 set outside [expr {[dict exists $used outside] ? [dict get $used outside] : 0.0}]
 set placed_cells [expr {$total_cells - $outside}]
-check utilization_overall [expr {abs($placed_cells / $placement_area - $utilization) <= $utilization_tolerance}] \
+check utilization_overall [expr {$placed_cells / $placement_area <= $utilization + $utilization_tolerance}] \
   [format "%.1f%% of the %.0f um2 placement area; %.1f%% of the core less macros and halos, whose channels (%.0f um2) hold %.0f um2 more" \
     [expr {100 * $placed_cells / $placement_area}] $placement_area [expr {100 * $total_cells / $free}] $channel_area $outside]
 

@@ -145,6 +145,11 @@ foreach region [concat $west_order [join [dict values $band_spans]] output] {
 
 set fill [expr {$utilization - $physical_share}]
 
+# a fence with a lower ceiling takes more room for its cells
+dict for {region ceiling} $wire_bound_utilization {
+  dict set demand $region [expr {[dict get $demand $region] * $fill / ($ceiling - $physical_share)}]
+}
+
 # outline: macro field; the core margins are whole sites and rows, since the rows start on
 # the site grid of the die
 set sram [$db findMaster $sram_master]
@@ -152,7 +157,7 @@ set macro_w [microns [$sram getWidth]]
 set macro_h [microns [$sram getHeight]]
 set core_x0 [snap_up $core_margin $site_width]
 set core_y0 [snap_up $core_margin $row_height]
-set field_w [expr {$macro_columns * $macro_w + ($macro_columns - 1) * $macro_gap_x}]
+set field_w [expr {$macro_columns * $macro_w + [tcl::mathop::+ {*}$macro_gaps_x]}]
 set band_length [expr {$macro_halo + $field_w + $macro_edge_margin - $core_x0}]
 
 # outline: each band holds its spans, its read registers and half the cells of no fence
@@ -186,14 +191,44 @@ dict for {region area} $demand {
   set band_demand_total [expr {$band_demand_total + $area}]
 }
 
-# outline: core height in whole rows, band 1 takes the rounding
+# outline: band heights, for the cells or for the wires across the band, whichever is more;
+# the wires also run over the halos on either side
+set pitches [dict create]
+set handle [open $track_file]
+while {[gets $handle line] >= 0} {
+  if {[llength $line] == 4} {
+    lassign $line layer axis offset pitch
+    dict set pitches $layer $axis [list $offset $pitch]
+  }
+}
+close $handle
+set horizontal_tracks 0.0
+foreach layer {met1 met3} {
+  set pitch [lindex [dict get $pitches $layer Y] 1]
+  set horizontal_tracks [expr {$horizontal_tracks + (1.0 - [dict get $route_adjustment $layer]) / $pitch}]
+}
+set band_h [dict create]
+set band_limit [dict create]
+foreach band {1 2} {
+  set for_cells [expr {[dict get $band_demand $band] / ($fill * $band_length)}]
+  set for_wires [expr {[dict get $band_crossings $band] / ($track_usage * $horizontal_tracks) - 2 * $macro_halo}]
+  dict set band_h $band [expr {max($for_cells, $for_wires)}]
+  dict set band_limit $band [expr {$for_wires > $for_cells ? "wires" : "cells"}]
+}
+
+# outline: core height in whole rows, band 1 takes the rounding. Band 2 is whole rows too,
+# so that the middle row of macros, which stands on it, keeps its pins on the manufacturing
+# grid; off it, every wire into them broke the grid rule.
 set fixed_h [expr {$macro_rows * $macro_h + 2 * ($macro_edge_margin - $core_y0) + 4 * $macro_halo}]
-set band2_h [expr {[dict get $band_demand 2] / ($fill * $band_length)}]
-set core_h [snap_up [expr {$fixed_h + [dict get $band_demand 1] / ($fill * $band_length) + $band2_h}] $row_height]
+set band2_h [snap_up [dict get $band_h 2] $row_height]
+set core_h [snap_up [expr {$fixed_h + [dict get $band_h 1] + $band2_h}] $row_height]
 set band1_h [expr {$core_h - $fixed_h - $band2_h}]
 
-# outline: west region, and a core width in whole sites
+# outline: west region, and a core width in whole sites; the region widens where the
+# outline would be shorter than the least aspect
 set west_w [expr {$west_demand / ($fill * $core_h)}]
+set least_w [expr {[lindex $aspect_limits 0] * ($core_h + 2 * $core_y0) - 2 * $core_x0 - $band_length}]
+set west_w [expr {max($west_w, $least_w)}]
 set core_w [snap_up [expr {$west_w + $band_length}] $site_width]
 set west_w [expr {$core_w - $band_length}]
 set die_w [expr {$core_w + 2 * $core_x0}]
@@ -209,15 +244,6 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # tracks from the kit's table
-set pitches [dict create]
-set handle [open $track_file]
-while {[gets $handle line] >= 0} {
-  if {[llength $line] == 4} {
-    lassign $line layer axis offset pitch
-    dict set pitches $layer $axis [list $offset $pitch]
-  }
-}
-close $handle
 dict for {layer axes} $pitches {
   lassign [dict get $axes X] x_offset x_pitch
   lassign [dict get $axes Y] y_offset y_pitch
@@ -231,8 +257,10 @@ set row_y [list \
   [expr {$macro_edge_margin + $macro_h + 2 * $macro_halo + $band2_h}] \
   $macro_edge_margin]
 set column_x {}
-for {set column 0} {$column < $macro_columns} {incr column} {
-  lappend column_x [expr {$field_x0 + $column * ($macro_w + $macro_gap_x)}]
+set x $field_x0
+foreach gap [concat $macro_gaps_x 0.0] {
+  lappend column_x $x
+  set x [expr {$x + $macro_w + $gap}]
 }
 
 set macro_of_branch [dict create]
@@ -533,7 +561,10 @@ puts $handle [format "cells %d, demand %.0f um2 (scan twins and growth %s includ
 puts $handle [format "die %.2f x %.2f um, aspect %.2f, core %.2f x %.2f um" $die_w $die_h $aspect $core_w $core_h]
 puts $handle [format "west region %.2f um wide, bands %.2f and %.2f um, band length %.2f um" \
   $west_w $band1_h $band2_h $band_length]
+puts $handle [format "band heights set by %s and %s, %.3f horizontal tracks per um, %s nets across" \
+  [dict get $band_limit 1] [dict get $band_limit 2] $horizontal_tracks $band_crossings]
 puts $handle [format "taps and end caps %.3f of the rows assumed, cell fill %.4f" $physical_share $fill]
+puts $handle "lower ceilings, with the room above scaled to them: $wire_bound_utilization"
 dict for {region area} $demand {
   puts $handle [format "demand %-8s %10.0f um2" [expr {$region eq "" ? "bands" : $region}] $area]
 }

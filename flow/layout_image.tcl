@@ -1,6 +1,6 @@
 source flow/settings.tcl
-set def_file $build_dir/place/placed.def
-set image $build_dir/place/layout.png
+set def_file $build_dir/final/final.def
+set image $build_dir/final/layout.png
 
 read_lef $tech_lef
 read_lef $cell_lef

@@ -8,6 +8,7 @@ read_db $build_dir/scan_swap/scan_swap.odb
 read_sdc $sdc_func
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source $layer_rc
 set_wire_rc -signal -layer $wire_rc_signal
 set_wire_rc -clock -layer $wire_rc_clock
 

@@ -27,12 +27,19 @@ set dont_use {
 set sdc_func constraints/$top.func.sdc
 
 # floorplan: outline
+# Utilization is a ceiling in every region. The bands are sized by their wires, so the
+# design as a whole stays below it.
 set utilization 0.55
 set aspect_limits {1.8 2.2}
 set core_margin 10.0
 set macro_edge_margin 20.0
 set macro_halo 10.0
-set macro_gap_x 60.0
+# Channels between the macro columns, from west to east, sized for the wires that cross
+# between the bands at 80% of the 2.5 vertical tracks per um that met2 and met4 leave after
+# the route adjustments. The first carries the corrected slots, weights and pilot sums of
+# lanes 2 and 3 to the combiner, about 270 wires with the deinterleaver's, the middle one
+# the core clock and the south row's address, write and read data, and the last only tie-offs.
+set macro_gaps_x {140.0 100.0 60.0}
 set macro_columns 4
 set macro_rows 3
 
@@ -61,15 +68,34 @@ set region_members {
   lane1     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[1\]\.}
   lane2     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[2\]\.}
   lane3     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[3\]\.}
-  gain01    {^u_combine\.g_lane\[[01]\]\.}
-  gain23    {^u_combine\.g_lane\[[23]\]\.}
+  gain0     {^u_combine\.g_lane\[0\]\.}
+  gain1     {^u_combine\.g_lane\[1\]\.}
+  gain2     {^u_combine\.g_lane\[2\]\.}
+  gain3     {^u_combine\.g_lane\[3\]\.}
+  combine   {^u_combine\.(u_combiner|u_divider)\.}
   output    {^u_output\.}
 }
 set west_order {cfg lane0 lane1 deskew lane2 lane3}
 set west_centre deskew
-# The gain loops and pilot energy run east from the west end of each band. The lane sum,
-# demapper and deinterleaver control have no fence and float in the rest of both bands.
-set band_spans {1 gain01 2 gain23}
+# Each lane's gain loop and pilot energy is a box of its own at the west end of its band, so
+# that its logic stays compact. The combiner follows in band 1, and lanes 2 and 3 reach it
+# through the first channel. The demapper and the deinterleaver control have no fence.
+set band_spans {1 {gain0 gain1 combine} 2 {gain2 gain3}}
+
+# floorplan: band heights
+# A band is as tall as its cells need, or as its wires need where that is more. The count is
+# the most nets across any north-south cut of the band, from the global route of the placed
+# design, and they may fill 80% of the horizontal tracks that met1 and met3 leave after the
+# route adjustments. The gain loops and the combiner set it: their wires run along the band,
+# so their use of those tracks falls with the band's height and not with a lower fill.
+set band_crossings {1 780 2 600}
+set track_usage 0.8
+
+# At those heights the wires left over after the clock tree lay in the combiner's fence and
+# in the second gain fence of each band, which also carries the first one's outputs and the
+# read data of the west macros. These fences are filled to a lower ceiling so that their
+# wires have room, in band length that is otherwise left nearly empty.
+set wire_bound_utilization {gain1 0.50 gain3 0.50 combine 0.42}
 
 # cells of no unit (top level and the receive and combine levels) follow their neighbours
 set glue_pattern {^((u_receive|u_combine)\.)?[^.]+$}
@@ -111,11 +137,36 @@ set join_fill_limit 0.60
 set join_reach 30.0
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
+# Wire estimates take the platform's layer values, fitted to extraction. The technology
+# LEF's own left the clock trees 1.2 ns short of their extracted insertion.
+set layer_rc $platform/setRC.tcl
 set wire_rc_signal met2
 set wire_rc_clock met3
 
-# congestion estimate after placement
-set route_adjustment {met1 0.5 met2 0.3 met3 0.2 met4 0.2}
+# clock tree
+# The bound leaves room under the lane domains' 0.5 ns for what routing adds.
+set lib_fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_skew_aim 0.35
+set hold_margin 0.05
+set tie_padding 1
+
+# global route
+# met1 loses most to the rails and the vias down to the cells' pins. met4 has no pins, so
+# the channels' long north-south wires go there.
+set route_adjustment {met1 0.5 met2 0.3 met3 0.2 met4 0.1}
+
+# detailed route and extraction
+set port_buffer sky130_fd_sc_hd__buf_2
+set antenna_margin 30
+set route_iterations 64
+set rc_rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# fill; the netlist leaves out the cells that have no function
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set physical_only {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*}
 
 # floorplan check
 # Repair adds buffers unevenly, most at the small fences whose nets leave them, so each

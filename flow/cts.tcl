@@ -1,0 +1,159 @@
+source flow/settings.tcl
+set out $build_dir/cts
+file mkdir $out
+
+define_corners slow fast
+read_liberty -corner slow $lib_slow
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $lib_fast
+read_liberty -corner fast $sram_lib
+read_db $build_dir/place/place.odb
+read_sdc $sdc_func
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source $layer_rc
+set_wire_rc -signal -layer $wire_rc_signal
+set_wire_rc -clock -layer $wire_rc_clock
+
+set block [ord::get_db_block]
+
+# The fences go once the cells are placed. The tree builder keeps its buffers out of every
+# region, guides too, so with the west region all fences the lane trees were built in the
+# first channel, 0.7 mm from their registers, with 2 ns more insertion and 0.9 ns of skew.
+# The fences stay in the floorplan's database, where the floorplan check reads them.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+  }
+  odb::dbRegion_destroy $region
+}
+
+# The macros' clock pins leave the register tree's sinks for the time it is built, and
+# join the net of their own read registers after it, so that each macro is clocked with
+# the registers that talk to it and not by a tree of its own.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk0]
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# A tie cell beside some cells breaks the implant spacing rule, so it keeps a site clear
+# on each side through every legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+
+# The five clock muxes stand as the wrappers put them: the tree builder would otherwise
+# copy them and resize them, and the scan checks find each domain by its mux.
+set clock_muxes [get_cells -quiet -filter "ref_name == $clock_mux_cell" *clock_mux.mux_cell]
+if {[llength $clock_muxes] != 5} {
+  error "expected five clock muxes, found [llength $clock_muxes]"
+}
+set_dont_touch $clock_muxes
+
+# Clock trees. The upper levels run up to 2 mm from the root, so they get wide wires.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_skew_aim -apply_ndr half -no_gate_clones
+
+# read registers' leaf nets, by branch
+set leaf_of_branch [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $read_register_pattern [string map {\\ {}} [$inst getName]] -> bit]} {
+    dict set leaf_of_branch [expr {$bit / $read_register_width}] [[$inst findITerm CLK] getNet]
+  }
+}
+
+# Each macro gets a copy of its read registers' leaf cell, driven from the same net and
+# placed at its clock pin, so that the long wire to the pin does not slow that leaf.
+foreach iterm $macro_clock_pins {
+  set macro [$iterm getInst]
+  regexp $sram_pattern [string map {\\ {}} [$macro getName]] -> branch
+  set leaf [dict get $leaf_of_branch $branch]
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf_cell [$pin getInst]
+    }
+  }
+  set master [$leaf_cell getMaster]
+  set copy [odb::dbInst_create $block $master macro_clock_$branch]
+  set net [odb::dbNet_create $block macro_clock_$branch]
+  $net setSigType CLOCK
+  foreach pin [$leaf_cell getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {[$pin isInputSignal]} {
+      [$copy findITerm $name] connect [$pin getNet]
+    } elseif {[$pin isOutputSignal]} {
+      [$copy findITerm $name] connect $net
+    }
+  }
+  $iterm connect $net
+  set box [$iterm getBBox]
+  $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $copy setPlacementStatus PLACED
+}
+global_connect
+
+# Port budgets count from the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# repair at the slow corner for setup and at both for hold
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin
+
+# trees and timing after the repair
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $out/skew.txt
+report_clock_latency -digits 3 >> $out/skew.txt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $out/endpoints.txt
+report_checks -path_delay min -group_path_count 10 -format end >> $out/endpoints.txt
+
+# Shift mode, whose constraints override the functional ones from here on. test_clk is
+# brought to the five muxes by a tree of its own, from the port buffer, balanced against
+# the domain trees behind the muxes. Repair had buffered that net as a signal, so those
+# buffers go first.
+read_sdc constraints/$top.shift.sdc
+set test_net ""
+set old_buffers {}
+foreach mux $clock_muxes {
+  set net [get_nets -of_objects [get_pins -of_objects $mux -filter "lib_pin_name == A1"]]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {[string match input* [get_name $cell]] || ![string match *buf* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend old_buffers [get_name $cell]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  set test_net [get_name $net]
+}
+set old_buffers [lsort -unique $old_buffers]
+if {[llength $old_buffers]} {
+  remove_buffers {*}$old_buffers
+}
+clock_tree_synthesis -clk_nets [get_nets $test_net] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_skew_aim -apply_ndr none -no_gate_clones
+
+# hold along the scan chains
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+report_clock_latency -digits 3 >> $out/skew.txt
+
+detailed_placement
+check_placement -verbose
+
+write_db $out/cts.odb
+write_def $out/cts.def
+estimate_parasitics -placement -spef_file $out/cts.spef
+file rename -force $out/cts_slow.spef $out/cts.spef
+file delete $out/cts_fast.spef
+report_design_area

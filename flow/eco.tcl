@@ -1,0 +1,96 @@
+source flow/settings.tcl
+set out $build_dir/eco
+file mkdir $out
+
+define_corners slow fast
+read_liberty -corner slow $lib_slow
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $lib_fast
+read_liberty -corner fast $sram_lib
+read_db $build_dir/route/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# timing on the extracted routes; the timer takes them from SPEF, each corner its own wires
+extract_parasitics -ext_model_file $rc_rules_max
+write_spef $out/route.max.spef
+extract_parasitics -ext_model_file $rc_rules_min
+write_spef $out/route.min.spef
+read_spef -corner slow $out/route.max.spef
+read_spef -corner fast $out/route.min.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.txt
+
+# Last repairs of slew, load, setup and hold on the extracted wires. The cells that change
+# and their nets are routed again, and every other wire stays.
+source flow/route_rules.tcl
+global_route -start_incremental
+
+# Every input that switches in some mode drives one buffer, which repairs keep.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+      -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+  }
+}
+
+# Repair leaves nets under case analysis alone, but the test pins are constant only within
+# a mode, so their nets are repaired with it lifted.
+set test_pins [get_ports {test_mode scan_en scan_in*}]
+unset_case_analysis $test_pins
+repair_design
+set_case_analysis 0 $test_pins
+repair_timing -setup -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental -allow_congestion -keep_to_tracks
+
+# antennas left by the first route
+repair_antennas -ratio_margin $antenna_margin
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $out/antenna.rpt
+
+write_db $out/eco.odb
+write_def $out/eco.def
