@@ -121,8 +121,16 @@ check-floorplan: $(BUILD)/place/placed.def $(BUILD)/floorplan/pin_order.txt
 early: $(BUILD)/place/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
+# router violations, unrouted nets, loose supply pins, stray macros and slack that the
+# open items do not list
+gate: $(BUILD)/$(LAST_STAGE)/$(LAST_STAGE).odb
+	GATE_STAGE=$(LAST_STAGE) $(PNR) flow/ci_gate.tcl > $(BUILD)/$(LAST_STAGE)/gate.log 2>&1 \
+	  || { grep GATE $(BUILD)/$(LAST_STAGE)/gate.log; exit 1; }
+	grep -E '^worst|^GATE' $(BUILD)/$(LAST_STAGE)/gate.log
+
 ci:
 	$(MAKE) flow
+	$(MAKE) gate
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
@@ -147,5 +155,5 @@ signoff:
 	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-floorplan $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: all flow gds image views check-floorplan early ci clean-layout signoff
+.PHONY: all flow gds image views check-floorplan early gate ci clean-layout signoff
 .DELETE_ON_ERROR:
