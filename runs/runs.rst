@@ -70,3 +70,113 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - not run
      - 0.69
      - `placement.rst`
+   * - place-5
+     - bed7626
+     - placement
+     - -0.384
+     - -4.5
+     - not run
+     - not run
+     - not run
+     - not read
+     - `rtl_timing.rst`
+   * - place-6
+     - df6298f
+     - placement
+     - +0.796
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - not read
+     - `rtl_timing.rst`
+   * - layout-1
+     - 9796f37
+     - placement
+     - -0.437
+     - -3.0
+     - not run
+     - 33,906 (3.8%)
+     - not run
+     - not read
+     - `layout.rst`
+   * - layout-3
+     - working tree after bed7626
+     - placement
+     - -1.378
+     - -15.6
+     - not run
+     - 12,033 (0.7%)
+     - not run
+     - not read
+     - `layout.rst`
+   * - layout-4
+     - working tree after bed7626
+     - clock tree
+     - -2.45
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - `layout.rst`
+   * - layout-5
+     - working tree after bed7626
+     - clock tree
+     - +0.207
+     - 0.0
+     - +0.053
+     - not run
+     - not run
+     - not read
+     - `layout.rst`
+   * - layout-6
+     - working tree after bed7626
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 930
+     - 1,713 off-grid, 1,131 antenna
+     - not read
+     - `layout.rst`
+   * - layout-8
+     - working tree after bed7626
+     - GDS
+     - -0.567 (sign-off)
+     - not read
+     - -0.398 (shift, sign-off)
+     - 4,208 (0.4%)
+     - 0
+     - not read
+     - `layout.rst`
+   * - layout-10
+     - working tree after bed7626
+     - GDS
+     - met (sign-off)
+     - 0.0
+     - -0.281 (shift)
+     - 2,576
+     - 0
+     - not read
+     - `layout.rst`
+   * - layout-12
+     - df6298f
+     - GDS
+     - -0.808 (sign-off)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - `layout.rst`
+   * - layout-13
+     - df6298f
+     - GDS
+     - +0.221 (sign-off)
+     - 0.0
+     - -0.213 (shift, sign-off)
+     - 2,530 (0.2%)
+     - 0
+     - 1.05 (all cells)
+     - `layout.rst`
