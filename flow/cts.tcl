@@ -78,7 +78,7 @@ foreach iterm $macro_clock_pins {
     }
   }
   set master [$leaf_cell getMaster]
-  set copy [odb::dbInst_create $block $master macro_clock_$branch]
+  set copy [odb::dbInst_create $block $master macro_clock_buffer_$branch]
   set net [odb::dbNet_create $block macro_clock_$branch]
   $net setSigType CLOCK
   foreach pin [$leaf_cell getITerms] {
