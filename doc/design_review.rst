@@ -76,30 +76,41 @@ or the reason for none, and what covers it. Testbench runs are the
        straps, so no macro was powered.
      - serious
      - Macros unrotated (R0 and MX), with met5 straps across the bars.
-     - ``flow/check_floorplan.tcl``, sign-off layout macros, grid and ir
+     - ``flow/check_floorplan.tcl`` (its macro checks pass on the final
+       layout of run layout-13), sign-off layout macros, grid and ir (not yet run on
+       the routed layout)
    * - DR-9
      - Rows flush with the die edge left the read-port tie-offs reachable only
        through a 0.62 um strip, and 72 nets stayed unrouted.
      - serious
      - Rows 20 um inside the edges, tie-offs routed in the strips and
        channels.
-     - ``flow/check_floorplan.tcl``, sign-off layout routing
+     - ``flow/check_floorplan.tcl``, detailed route of run layout-13 with no
+       violation and no antenna fault, sign-off layout routing (not yet run
+       on the routed layout)
    * - DR-10
      - With ``core_clk`` at the north-west corner the farthest sink lay 4.6 mm
        from its pin, 3.6 to 3.9 ns of insertion at ss, and ``test_clk`` the
        same.
      - serious
      - Clock pins at the head and foot of the middle channel, root where it
-       meets band 1, sinks within 3 mm.
-     - sign-off timing clocks, insertion report of every routed run,
-       ``check-clocks`` once the layout has a clock tree
+       meets band 1, a tree for each domain with wide wires on its trunk, each
+       macro clocked from a copy of its read registers' leaf cell, and
+       ``test_clk`` with its own tree to the five clock multiplexers.
+       Insertion is still over 3.5 ns on ``core_clk`` and ``test_clk`` in
+       run layout-13 and stays open.
+     - ``check-clocks`` on the layout of run layout-13 (fails on ``core_clk`` and
+       ``test_clk``), sign-off timing clocks
    * - DR-11
      - Two thirds of the cell area in a 0.97 mm2 west region gave 72 to 75%
        there after repair while the overall figure read 55%.
      - serious
-     - 55% per region and overall, gain, pilot and combiner logic moved into
-       the bands, outline derived per region.
-     - ``flow/check_floorplan.tcl``
+     - 55% as a ceiling in every region, gain, pilot and combiner logic
+       fenced in the bands, outline derived per region, and bands sized by
+       their wires where those need more than their cells.
+     - ``flow/check_floorplan.tcl``, which passes on the placed design of
+       run layout-13 and fails on its final layout after the clock tree and repair
+       buffers (open)
    * - DR-12
      - The macro's 0.04 ns slew limit on ``addr0`` and ``wmask0`` is missed
        by every kit cell (0.046 ns from a buf_16 at ss).

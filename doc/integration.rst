@@ -1,8 +1,9 @@
 Nadir-DEMOD integration notes
 =============================
 
-``nadir_demod`` is one hard macro in sky130hd, with its signal routing on
-met1 to met4 and its supply pins on met5. It sits with the front-end macro
+``nadir_demod`` is one hard macro in sky130hd, 3496.0 x 1942.08 um
+(6.79 mm2) with the long side east-west, with its signal routing on met1 to
+met4 and its supply pins on met5. It sits with the front-end macro
 abutting its west edge and the decoder to its east. These notes give what the
 chip team needs to place, clock, power and time it. The ports, packets and
 registers are in the Nadir-DEMOD interface.
@@ -23,12 +24,13 @@ Pins are on all four edges, 342 in all. Their sides follow the data flow.
        its lane's strip
    * - north
      - ``cfg_*`` and ``core_rst_n`` over the west region, ``core_clk`` at the
-       head of the middle channel
+       head of the middle channel (x = 1999.85 um)
    * - east
      - ``dec_*``, at the east end of band 1
    * - south
      - ``scan_in``, ``scan_out``, ``test_mode`` and ``scan_en`` over the west
        region, ``test_clk`` at the foot of the middle channel
+       (x = 1999.85 um)
 
 The exact order and coordinates are in the pin-order file, a hand-off view
 written by the floorplan stage, and the LEF carries the same shapes. The front
@@ -49,8 +51,10 @@ already contains.
 The core ports count from the mean arrival of ``core_clk`` at the block's
 port registers. The chip's core tree must deliver the decoder's and the
 controller's clocks at that arrival, so it balances the block's pin early by
-the block's own insertion delay, which the Liberty views give. Insertion is at
-most 3.5 ns on every clock.
+the block's own insertion delay, which the Liberty views give. Insertion is
+specified at most 3.5 ns on every clock. The routed layout of run layout-13 exceeds
+it on ``core_clk`` and ``test_clk``, as the Nadir-DEMOD specification, section
+Clocks, records, and its Liberty views carry the insertion as built.
 
 ``test_clk`` (25 MHz) is used only in shift, where it drives every domain
 through the five clock multiplexers. In ``func`` it is not timed and should be
@@ -103,7 +107,8 @@ the supply near the macro field.
 Hand-off views
 --------------
 
-Every view is built by make from a clean checkout of the block's repository.
+Every view is built by ``make views`` from a clean checkout of the block's
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -113,19 +118,25 @@ Every view is built by make from a clean checkout of the block's repository.
    * - GDS
      - merged layout with the macros, for chip assembly, DRC and LVS
    * - LEF
-     - abstract with pins, met1 to met4 obstructions and met5 supply pins
+     - abstract with the signal pins and the met5 supply pins, the whole
+       outline obstructed on li1 to met5
    * - Liberty, slow corner (ss, 1.60 V, 100 C)
-     - timing model for setup
-   * - Liberty, fast corner (ff)
-     - timing model for hold
+     - timing model for setup, on the maximum parasitics
+   * - Liberty, fast corner (ff, 1.95 V, -40 C)
+     - timing model for hold, on the minimum parasitics
    * - netlist
      - routed gate-level Verilog with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block, for flat timing
-   * - SDC
-     - the block's constraints by mode, with the port budgets above
+   * - SPEF, maximum and minimum
+     - extracted parasitics of the routed block for each corner, for flat
+       timing
+   * - SDC, ``func`` and ``shift``
+     - the block's constraints for each mode, with the port budgets above
    * - pin order
      - side, order and coordinates of every pin, from the floorplan stage
 
 The Liberty views carry the lane, core and test clocks with their insertion
-delays and every port's arcs against them.
+delays and every port's arcs against them. Each corner is written in a session
+of its own, from the functional constraints without their port drivers, so
+that no arc counts the driver that the chip supplies. The models leave out the
+path exceptions that use ``-through`` or ``-to``, so they may be tighter than
+the block.

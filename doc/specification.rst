@@ -490,13 +490,26 @@ Clocks
    * - ``test_clk``
      - 40 ns
      - every domain, in shift only
-     - pin at the foot of the middle channel, to the five clock multiplexers
+     - pin at the foot of the middle channel, a tree of its own to the five
+       clock multiplexers
 
 Each domain clock is ``clock_mux`` of its functional clock and ``test_clk``,
 selected by ``test_mode``. The four lanes carry one transmitted stream, so
 their word rates are equal and their phases are unrelated. The core reads at
 17/16 of the lane word rate and so has one idle cycle in about 17, which also
 absorbs the +/-100 ppm offset.
+
+Each domain has its own tree behind its clock multiplexer. The five
+multiplexers are kept as single cells where the wrappers put them, since the
+scan checks find each domain by its multiplexer. The upper levels of the core
+tree run up to 2 mm from the root, so the trunks of the domain trees use wide
+wires. The macros' clock pins
+are left out of the core tree while it is built. Each macro is then clocked by
+a copy of its read registers' leaf clock cell, driven from the same net and
+placed at the macro's clock pin, so the macro sees the clock of the registers
+that talk to it and the long wire to its pin does not slow that leaf.
+``test_clk`` is brought from its port buffer to the five multiplexers by a
+tree of its own, balanced against the domain trees behind them.
 
 Insertion delay is at most 3.5 ns on every clock. Skew is at most 0.5 ns in
 each lane domain and 0.7 ns in the core. The lane ports are timed from the
@@ -505,11 +518,35 @@ together. The core ports are timed from the mean clock arrival at their port
 registers, because the decoder and the controller sit on the chip's balanced
 tree.
 
+The trees of run layout-13 (commit e9096b1) give the following at the slow corner.
+The insertion on ``core_clk`` and ``test_clk`` is over the limit and is
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion (ns)
+     - skew (ns)
+     - result
+   * - ``core_clk``
+     - 3.715 to 4.227
+     - 0.511
+     - insertion over 3.5 ns, open
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 2.22 to 2.75
+     - 0.372 at most
+     - met
+   * - ``test_clk``
+     - 4.689 to 5.575
+     - 0.886
+     - insertion over 3.5 ns, open
+
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. The measured bit-to-bit skew of every pointer is reported from
-the routed design.
+each other. On the routed layout of run layout-13 the eight pointers have a bit delay
+of at most 0.906 ns and a bit-to-bit skew of at most 0.285 ns.
 
 Resets
 ------
@@ -593,75 +630,113 @@ so every signal routes in the channels and bands.
 Floorplan
 ---------
 
-The outline is derived from the macro sizes and the cell area. The cell area
-below is the requirements' estimate, 0.95 mm2, with two fifths in the west
-region (the 8,192 FIFO flip-flops and their read multiplexers) and the rest in
-the bands. The sizes are corrected from the measured cell area of each region
-at the first synthesis and again at RTL freeze, with the same rules.
+The outline is derived from the macro field, the cell area of each region and
+the wires that cross the bands. The cell area is measured on the synthesized
+netlist with the scan twin of every flip-flop, and it is grown by 8% in the
+west region and 11% in the bands for the port buffers, the scan enable tree and
+repair. Taps and end caps take 2% of every row. The floorplan stage repeats the
+derivation for every netlist and records it with the layout.
 
-Utilization is cell area over the placeable area, which is the core less the
-macros and their halos, and it is held at 55% in each region as well as
-overall, so that no region is packed to reach the figure.
+Utilization is cell area over the placeable area of a region. It is a ceiling
+of 55% in every region, which leaves a cell fill of 53% beside the taps. The
+combiner's fence and the second gain fence of each band are held to 42% and
+50%, because the wires left over at the band heights below lie in them, and
+their areas are scaled up to match. A band is as tall as its cells need, or as
+its wires need where that is more, and both bands are set by their wires. The
+design as a whole is therefore well below the ceiling. After placement it
+fills 35.4% of the placement area and 32.3% of the core less the macros and
+their halos.
+
+The wire need of a band comes from N, the most nets across any north-south cut
+of the band in the global route of the placed design. They may fill 80% of the
+horizontal tracks that met1 and met3 leave after the route adjustments. met1
+keeps half of its tracks at a pitch of 0.34 um and met3 80% at 0.68 um, which
+gives 0.5 / 0.34 um + 0.8 / 0.68 um = 2.647 tracks per um. The nets also run
+over the 10 um halos on either side of the band.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - rule
-     - from the rule
-     - first outline
+     - as built
    * - macro field
-     - three rows of four, 60 um apart in x, 10 um halos, 20 um from the
-       north, east and south edges
-     - 2912.4 x 1249.6 um
-     - 2912.4 x 1249.6 um
+     - three rows of four, channels of 140, 100 and 60 um from west to east,
+       10 um halos, 20 um from the north, east and south edges
+     - 3032.4 x 1249.6 um
+   * - band length
+     - from the west region to the east side of the core
+     - 3052.28 um
+   * - band for its wires
+     - N / (0.8 x 2.647 per um) - 20 um, with N = 780 in band 1 and 600 in
+       band 2
+     - 348.3 and 263.3 um
+   * - band for its cells
+     - A_band / (0.53 x 3052.28 um)
+     - 185.8 and 110.7 um
    * - bands 1 and 2
-     - B = 0.6 A_cell / (2 x 0.55 x 2932.4 um) + 20 um of halos
-     - 196.7 um
-     - 200.2 um, 180.2 um placeable
+     - the larger of the two, band 2 in whole rows, band 1 taking the rounding
+       of the core height
+     - 348.62 and 263.84 um
    * - die height
-     - 3 x 416.54 um + 2B + 40 um
-     - 1683 um
-     - 1690 um
+     - 3 x 416.54 um + 40 um of edge margins + 40 um of halos + both bands
+     - 1942.08 um
    * - west region
-     - X0 = 0.4 A_cell / (0.55 x height) + 10 um of halo
-     - 420.5 um
-     - 417.6 um, 407.6 um placeable
+     - X0 = A_west / (0.53 x 1920.32 um), and at least what an aspect of 1.8
+       needs
+     - 422.9 um for the cells, 423.48 um as set by the aspect
    * - die width
-     - X0 + 2912.4 um + 20 um
-     - 3352.9 um
-     - 3350 um
+     - X0 + band length + 20.24 um of core margins, in whole sites
+     - 3496.0 um
    * - outline
-     - long side east-west, about 2:1
-     - 5.64 mm2, 1.99:1
-     - 5.66 mm2, 1.98:1
+     - long side east-west, aspect 1.8 to 2.2
+     - 6.79 mm2, 1.80:1
 
-At this size the west region is at 55.2% and the bands at 53.9%, 54.4%
-overall. The rules give an outline within the 7 mm2 limit for a cell area up
-to 1.69 mm2.
+The outline lies within the 7 mm2 limit. Band 2 is a whole number of rows
+because the middle macro row stands on it, and off the row grid every wire into
+the middle row's pins broke the manufacturing grid rule.
 
-The macro columns start at x = 417.6, 1160.7, 1903.8 and 2646.9 um. The rows
-run from y = 20 um (south), 636.7 um (middle) and 1253.5 um (north), each
+The channels are sized for the wires that cross between the bands, at 80% of
+the 2.5 vertical tracks per um that met2 and met4 leave. The first channel
+carries the corrected slots, weights and pilot sums of lanes 2 and 3 to the
+combiner in band 1, about 270 wires with the deinterleaver's, and is 140 um
+wide. The middle channel carries ``core_clk`` and the south row's address,
+write and read data, and the last only the read-port tie-offs. Long
+north-south wires run on met4, which keeps 90% of its tracks, and no wire is
+routed over the macros on met3 or met4. The channels between macros and the
+edge strips take no standard cells.
+
+The macro columns start at x = 443.6, 1266.7, 2049.8 and 2792.9 um, and the
+rows at y = 20.0 um (south), 720.38 um (middle) and 1505.54 um (north), each
 416.54 um tall. The north row is placed R0 and the middle and south rows are
 mirrored (MX). The north and middle rows thus face their data pins into
 band 1 between them, and the south row faces its data pins north into band 2.
-Each macro's port-0 control pins lie at the west corner next to its band. The
-read-only port's tie-offs are routed in the edge strips and channels, and the
-channels and strips take no standard cells.
+Each macro's port-0 control pins lie at the west corner next to its band.
 
-- The west region holds four lane strips of 422.5 um, lane 0 at the north.
-  Each strip holds its lane's input registers, elastic buffer and marker
-  detection, with the core-side registers at its east side. The configuration
-  unit sits at the north end and ``deskew_ctrl`` at the middle.
-- Bands 1 and 2 run from the west region to the east edge. Their west ends
-  hold the gain loops and pilot energy units, lanes 0 and 1 in band 1 and
-  lanes 2 and 3 in band 2. Then come the combiner, the demapper and the
-  deinterleaver control, each macro's read register at its data pins, and the
-  output registers at the east end of band 1 beside the ``dec_*`` pins.
-- The middle channel runs from x = 1843.8 to 1903.8 um. The core clock root
-  sits where it meets band 1, 1.87 mm from the west edge. The die's
-  south-west corner is 3.03 mm from it, so the lane strips keep their core
-  sinks at their east sides, within 3 mm of the root.
+- The west region holds four lane strips, lane 0 at the north. Each strip
+  holds its lane's input registers, elastic buffer and marker detection, with
+  the core-side registers at its east side. The configuration unit sits at the
+  north end and ``deskew_ctrl`` in a square at the middle, with lanes 1 and 2
+  on either side of it.
+- Each lane's gain loop and pilot energy unit has a fence of its own at the
+  west end of its band, lanes 0 and 1 in band 1 and lanes 2 and 3 in band 2.
+  The combiner follows in band 1 and reaches across the first channel, where
+  lanes 2 and 3 come up to it. The demapper and the deinterleaver control have
+  no fence and spread over both bands. Each macro's read register is a strip
+  of whole rows along its data pins, and the output registers sit at the east
+  end of band 1 beside the ``dec_*`` pins.
+- The middle channel runs from x = 1949.8 to 2049.8 um. The core clock
+  multiplexer, the root of the core tree, stands where it meets band 1, 2.0 mm
+  from the west edge.
+
+The fences hold through placement only. The clock tree builder keeps its
+buffers out of every region, so the regions are removed at the start of the
+clock tree stage, and they stay in the floorplan's database for the
+floorplan check. That check holds every region within 5 points of its ceiling.
+It passes on the placed design of run layout-13 and fails on its final layout, where
+the clock tree and repair buffers bring the lane strips to 62 to 64%, the
+configuration unit to 60.7%, the output registers to 64% and the read register
+strips to 61 to 80%. This is open.
 
 Pins are placed on the edges as follows, 342 in all. Their order is a
 hand-off view written by the floorplan stage.
@@ -675,11 +750,12 @@ hand-off view written by the floorplan stage.
    * - west
      - four lanes, each ``lane<k>_data``, ``lane_clk<k>`` and ``lane<k>_rst_n``
        (264)
-     - at the middle of the lane's strip, about 6.4 um apart
+     - at the middle of the lane's strip, about 2.7 um apart, clock and
+       reset between the data halves
    * - north
      - ``cfg_*``, ``core_rst_n`` (21), ``core_clk``
      - ``cfg_*`` on the west region, ``core_clk`` at the head of the middle
-       channel
+       channel (x = 1999.85 um)
    * - east
      - ``dec_*`` (21)
      - beside the output registers at the east end of band 1
@@ -687,7 +763,7 @@ hand-off view written by the floorplan stage.
      - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en`` (34),
        ``test_clk``
      - scan pins on the west region, ``test_clk`` at the foot of the middle
-       channel
+       channel (x = 1999.85 um)
 
 Power grid
 ----------
@@ -802,6 +878,39 @@ decides 55% of its symbols correctly and matches 59.6 on average, so it misses
 its marker in 2.5% of frames, and four misses running, which drop the lane,
 have a probability of 4.2e-7 per frame.
 
+Layout margins
+~~~~~~~~~~~~~~
+
+The table gives the routed and extracted layout of run layout-13 (commit e9096b1) at
+the slow corner. Only the sign-off's slack and electrical groups were run on
+it. The shift-mode hold path and the clock pin slew are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run layout-13
+     - target
+   * - setup slack, ``func``
+     - +0.221 ns
+     - at least 0, met
+   * - hold slack, ``shift``
+     - -0.213 ns, from ``scan_in[8]`` into lane 3's marker window
+     - at least 0, open
+   * - clock pin slew
+     - 23 pins over, worst 0.582 ns at ``macro_clock_7/A``
+     - at most 0.5 ns, open
+   * - global route overflow
+     - 2,530 tracks (0.2% of the die), peak 112% at the mouth of the first
+       channel in band 1
+     -
+   * - detailed route
+     - 0 violations, 0 antenna faults
+     - 0, met
+   * - layer usage
+     - met1 36.8%, met2 37.4%, met3 44.6%, met4 20.3%
+     -
+
 Open limitations
 ----------------
 
@@ -820,3 +929,7 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
+- The layout of run layout-13 is not signed off. It misses the insertion limit on
+  ``core_clk`` and ``test_clk`` (see Clocks), hold in shift on one path and
+  the slew limit on 23 clock pins (see Sizes and margins, Layout margins), and
+  the floorplan check on the final layout (see Floorplan).
