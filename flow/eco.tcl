@@ -49,8 +49,10 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$bare} {
+    # bracketed names would not match their nets in the parasitics
+    set name port_[string map {[ _ ] _} [$bterm getName]]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
-      -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+      -buffer_name $name -net_name $name
   }
 }
 

@@ -242,7 +242,8 @@ proc buffer_tree {net master fanout prefix} {
       set y [expr {([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]]) / [llength $chunk]}]
       set name ${prefix}_${level}_$count
       set buffer [odb::dbInst_create $::block $master $name]
-      set leaf [odb::dbNet_create $::block $name]
+      # a net named as its driver breaks netlist readers and parasitics
+      set leaf [odb::dbNet_create $::block ${name}_net]
       [$buffer findITerm X] connect $leaf
       foreach sink $chunk {
         set iterm [lindex $sink 2]
