@@ -17,7 +17,9 @@ period_re = re.compile(rf"^\[(\w+)\] core period ({NUMBER}) ns, lane period ({NU
                        rf"lane phases .* ns$")
 frame_re = re.compile(rf"^({NUMBER}) ns \[(\w+)\] frame (\d+) start at edge (\d+): K = (\d+) "
                       rf"\(K - P = (-?\d+)\), Lambda = ({NUMBER}) ns$")
-resets_re = re.compile(r"^\S+ ns \[(\w+)\] eight core resets within (\d+) core cycles$")
+# the span runs to the first output after the last reset when the testbench gives it
+resets_re = re.compile(r"^\S+ ns \[(\w+)\] eight core resets within (\d+) core cycles"
+                       r"(?:, (\d+) to the first output after the last)?$")
 spread_re = re.compile(r"^FIGURE latency_spread_cycles (\d+)$")
 
 # lines that carry a figure read here; any of them that the patterns above miss fails
@@ -48,7 +50,7 @@ for log in logs:
             k = int(match.group(5))
             run["frames"].append({"k": k, "p": k - int(match.group(6)), "lambda": float(match.group(7))})
         elif match := resets_re.match(line):
-            run["resets"] = int(match.group(2))
+            run["resets"] = int(match.group(3) or match.group(2))
         elif match := spread_re.match(line):
             run["spread"] = int(match.group(1))
         elif any(word in line for word in watched):
