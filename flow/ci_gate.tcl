@@ -108,7 +108,7 @@ foreach {corner kind} {slow max fast min slow min fast max} {
   set slack [worst_slack -$kind -corner $corner]
   puts [format "worst %s slack at %s: %.3f ns" $kind $corner $slack]
   set check [expr {$kind eq "max" ? "setup" : "hold"}]
-  if {$slack < 0 && ![listed "nadir_demod:slack*"]} {
+  if {$slack < 0 && ![listed "nadir_demod:slack:$check/func*"] && ![listed "nadir_demod:slack:$check/\\**"]} {
     fail [format "%s slack %.3f ns at the %s corner" $check $slack $corner]
   }
 }
