@@ -1,0 +1,93 @@
+Sign-off run on layout-13
+=========================
+
+The whole sign-off (``signoff run signoff/nadir_demod.toml``, version 1.6d) ran on
+the final layout of layout-13: RTL df6298f, flow e9096b1. It ended
+``SIGNOFF FAIL`` with 19 checks passed, 11 failed and 4 not applicable, before the
+open items were listed. The verdict lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   ERROR rtl          0 of 1 items passed
+   ERROR structure    0 of 1 items passed
+   ERROR equiv        0 of 1 items passed
+   ERROR crossings    0 of 1 items passed
+   PASS  bench        20 of 20 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  antenna      1 of 1 items passed
+   ERROR power        0 of 1 items passed
+   ERROR ir           0 of 1 items passed
+   ERROR gatesim      12 of 13 items passed
+   FAIL  electrical   17 of 19 items passed
+   FAIL  parasitics   0 of 3 items passed
+   FAIL  slack        39 of 42 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          27 of 27 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        1 of 1 items passed
+   ERROR record       0 of 1 items passed
+   figures: bench_mslot_per_s=800.07 synth_cells=58331 die_area_um2=6.7895e+06
+     cell_area_um2=9.8342e+05 wire_length_um=4.6807e+06 setup_slack_ns=0.22113
+     hold_slack_ns=-0.21297
+
+Causes
+------
+
+Seven checks stopped on the final netlist, whose reader refused it::
+
+   final.v:102747: ERROR: Cannot add cell `\macro_clock_0' because a signal with
+   the same name was already created at final.v:3856
+
+The clock-tree stage named each macro clock copy and its net alike. The same kind
+of clash, and port buffers whose names held the port's bus brackets, left 1,068
+nets without parasitics (733 scan-enable tree nets and the port nets of 160 lane
+inputs, 7 scan inputs and 2 configuration inputs). Commit be8586f names all of them
+apart; the layout has to be rebuilt to show it.
+
+The timing misses:
+
+.. code-block:: text
+
+   fail hold/shift/ss_100C_1v60: -0.21297 ns, scan_in[8] to
+     u_receive.g_lane[3].marker.window[144]$_DFFE_PP0P_/SCD
+   fail slew/func/ss_100C_1v60: 23 pins over; worst macro_clock_7/A 0.5822 ns
+     (at most 0.5)
+
+The shift hold path is a chain head whose shift clock arrives late against an
+input delay of 0. The slew misses sit on the parent net of one macro clock copy.
+``record`` needs a recorded run, which waits for the rebuilt layout.
+
+The project's own checks on the same layout
+-------------------------------------------
+
+.. code-block:: text
+
+   SCAN PASS: 16 chains, 1582 shift cycles
+   clock        sinks      min (ns)      max (ns) skew (ns)  result
+   core_clk      8145         3.715         4.227     0.511  FAIL
+   lane_clk0     2139         2.327         2.649     0.322  pass
+   lane_clk1     2139         2.222         2.543     0.321  pass
+   lane_clk2     2139         2.381         2.753     0.372  pass
+   lane_clk3     2139         2.275         2.593     0.318  pass
+   lane  direction     worst (ns)  best (ns) skew (ns)  result
+   1     core-to-lane       0.906      0.621     0.285  pass   (worst of eight)
+   test=eight_resets,ppm=-100,seed=2  K 19-19  reset window 31091  pass
+   test=eight_resets,ppm=100,seed=1   K 19-20  reset window 31268  pass
+   PASS 12 runs
+
+The clock check judges the functional mode first and stops there, so test_clk
+(4.689 to 5.575 ns and 0.886 ns of skew in the flow's own report) was not judged
+by it on this layout. The four-state check and equivalence were not run on this
+final netlist.

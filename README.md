@@ -14,7 +14,7 @@ four LLRs per valid cycle. Configuration and status travel as in-band packets on
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of commit COMMIT: the west region with the four
+The picture is the routed layout of run layout-13 (flow commit e9096b1, RTL df6298f): the west region with the four
 lane strips, two bands between the three rows of four macros, and the decoder
 pins on the east edge.
 
@@ -49,7 +49,42 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 Status
 ------
 
-STATUS_TEXT
+The design is **not signed off**. The whole sign-off run on layout-13 ended with
+open items, each listed in `signoff/pending` with its figure; `runs/signoff.rst` has
+the run's verdicts and excerpts.
+
+Closed (figures from the runs named in the table):
+
+- the full RTL at four lanes, with the fixes of both reviews of the plan except the
+  all-aperture fade (see `doc/design_review.rst`); RTL freeze is declared at commit
+  df6298f, after which an RTL change needs a reason from a report, a review or a
+  failing test;
+- the testbench, twelve runs in 29.5 s, every LLR against the reference model in
+  the workload, rep_change, fade, low_snr, clean and marker_loss runs; coverage
+  97.1% of lines and 94.3% of branches; mutants 28 of 30 and 17 of 20;
+- placement, clock trees, routing with no router violation and no antenna fault,
+  GDS, LVS, the hand-off views (`make views`);
+- in the sign-off run: lock, design, size, bench, coverage, mutants, grid, macros,
+  placement, antenna, routing, corners, clocks, sdc, constrained, exceptions, lvs,
+  and functional setup and hold at every corner;
+- the project's checks: scan shift through all 16 chains of the final netlist, Gray
+  pointer delay and skew, latency figures of the testbench runs.
+
+Open:
+
+- the netlist-reading checks (rtl, equiv, structure, crossings, gatesim on the final
+  netlist, power, ir) stopped on a cell and a net of one name in layout-13's final
+  netlist, and 1,068 nets had no parasitics for a related naming fault; the flow
+  has been corrected (commit be8586f) and the layout is to be rebuilt and signed off
+  again;
+- hold in shift mode at `scan_in[8]` (-0.213 ns), 23 clock pins at 0.582 ns slew,
+  core_clk and test_clk insertion over 3.5 ns, and eight regions over 55% on the
+  final layout;
+- overall utilization of 35% against 55%, because the bands are sized by their
+  wires; static IR drop not yet measured; the all-aperture fade case of the plan's
+  second review, which is not built;
+- the locked IR limit gives this level the whole 3% per rail, which the chip grid
+  must share (`ir_share` in `signoff/pending`).
 
 Building and testing
 --------------------
