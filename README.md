@@ -99,7 +99,7 @@ signed off.
 
 The test command, which `.ci/run` calls:
 
-    signoff run signoff/nadir_demod.toml --only lock,design,bench,mutants --out build/signoff/bench && make ci
+    signoff run signoff/nadir_demod.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench && make ci
 
 `make ci` runs the flow at full size through detailed routing, the early sign-off
 on the placed DEF, the floorplan and scan check, and the equivalence proof of the
