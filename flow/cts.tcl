@@ -58,6 +58,43 @@ set_dont_touch $clock_muxes
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_skew_aim -apply_ndr half -no_gate_clones
 
+# tree cells
+proc tree_cell {inst} {
+  return [regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc new_clock_cell {master name location input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [output_pin $inst] connect $net
+  lassign $location x y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set dbu [$block getDbUnitsPerMicron]
+
 # read registers' leaf nets, by branch
 set leaf_of_branch [dict create]
 foreach inst [$block getInsts] {
@@ -66,33 +103,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each macro gets a copy of its read registers' leaf cell, driven from the same net and
-# placed at its clock pin, so that the long wire to the pin does not slow that leaf.
+# Each macro gets a copy of its read registers' leaf cell at its clock pin, so that it is
+# clocked with the registers that talk to it. The copy hangs from a small copy of the
+# leaf's parent, beside that parent: on the parent's own net, the wire to the pin had
+# pushed the slew of all its leaves over the limit, and a full-size copy led the leaves
+# by 0.6 ns.
 foreach iterm $macro_clock_pins {
   set macro [$iterm getInst]
   regexp $sram_pattern [string map {\\ {}} [$macro getName]] -> branch
-  set leaf [dict get $leaf_of_branch $branch]
-  foreach pin [$leaf getITerms] {
-    if {[$pin isOutputSignal]} {
-      set leaf_cell [$pin getInst]
-    }
+  set leaf_cell [driver_of [dict get $leaf_of_branch $branch]]
+  set parent_cell [driver_of [[$leaf_cell findITerm A] getNet]]
+  if {$parent_cell eq "NULL" || ![tree_cell $parent_cell]} {
+    error "leaf [$leaf_cell getName] of branch $branch has no tree cell above it"
   }
-  set master [$leaf_cell getMaster]
-  set copy [odb::dbInst_create $block $master macro_clock_buffer_$branch]
-  set net [odb::dbNet_create $block macro_clock_$branch]
-  $net setSigType CLOCK
-  foreach pin [$leaf_cell getITerms] {
-    set name [[$pin getMTerm] getName]
-    if {[$pin isInputSignal]} {
-      [$copy findITerm $name] connect [$pin getNet]
-    } elseif {[$pin isOutputSignal]} {
-      [$copy findITerm $name] connect $net
-    }
-  }
-  $iterm connect $net
   set box [$iterm getBBox]
-  $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $copy setPlacementStatus PLACED
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set parent_box [$parent_cell getBBox]
+  set beside [list [expr {[$parent_box xMin] / double($dbu)}] [expr {[$parent_box yMin] / double($dbu)}]]
+  set feed_master [regsub {_[0-9]+$} [[$parent_cell getMaster] getName] _$macro_feed_drive]
+  set feed [new_clock_cell $feed_master macro_clock_feed_$branch $beside [[$parent_cell findITerm A] getNet]]
+  set copy [new_clock_cell [[$leaf_cell getMaster] getName] macro_clock_$branch $pin [[output_pin $feed] getNet]]
+  $iterm connect [[output_pin $copy] getNet]
 }
 global_connect
 

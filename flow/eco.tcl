@@ -65,6 +65,34 @@ set_case_analysis 0 $test_pins
 repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
 
+# Shift mode times scan_in against the mean arrival of test_clk, so a chain head clocked
+# late misses hold at the fast corner. Repair under the functional constraints cannot see
+# it, and padded the cfg inputs instead, so these paths alone get delay cells, ahead of
+# the head's scan input, with the shift constraints loaded. The functional constraints'
+# case analysis on scan_in outlasts the shift constraints read over them, so it is lifted.
+# The margin is wide because a session with both corners reads these paths 0.08 ns better
+# than sign-off, which times one corner at a time.
+read_sdc constraints/$top.shift.sdc
+unset_case_analysis [get_ports scan_in*]
+set scan_pads 0
+for {set round 0} {$round < 8} {incr round} {
+  set paths [find_timing_paths -path_delay min -from [get_ports scan_in*] -slack_max $scan_hold_margin \
+    -group_path_count 100 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    puts [format "shift hold %.3f ns at %s" [get_property $path slack] [get_full_name $pin]]
+    insert_buffer -buffer_cell $scan_delay_cell -load_pins $pin \
+      -buffer_name scan_hold_$scan_pads -net_name scan_hold_$scan_pads
+    incr scan_pads
+  }
+}
+puts "scan input delay cells: $scan_pads"
+report_worst_slack -min -digits 3
+read_sdc $sdc_func
+
 detailed_placement
 check_placement
 

@@ -145,6 +145,16 @@ foreach region [concat $west_order [join [dict values $band_spans]] output] {
 
 set fill [expr {$utilization - $physical_share}]
 
+# room for the trees and the later repairs
+foreach region [dict keys $demand] {
+  foreach {pattern growth} $tree_growth {
+    if {[string match $pattern $region]} {
+      dict set demand $region [expr {[dict get $demand $region] * $growth}]
+      break
+    }
+  }
+}
+
 # a fence with a lower ceiling takes more room for its cells
 dict for {region ceiling} $wire_bound_utilization {
   dict set demand $region [expr {[dict get $demand $region] * $fill / ($ceiling - $physical_share)}]
@@ -556,8 +566,8 @@ close $handle
 
 # record of the derivation
 set handle [open $out/outline.txt w]
-puts $handle [format "cells %d, demand %.0f um2 (scan twins and growth %s included)" \
-  $cell_count [expr {$west_demand + $band_demand_total}] $placement_growth]
+puts $handle [format "cells %d, demand %.0f um2 (scan twins, growth %s and %s included)" \
+  $cell_count [expr {$west_demand + $band_demand_total}] $placement_growth $tree_growth]
 puts $handle [format "die %.2f x %.2f um, aspect %.2f, core %.2f x %.2f um" $die_w $die_h $aspect $core_w $core_h]
 puts $handle [format "west region %.2f um wide, bands %.2f and %.2f um, band length %.2f um" \
   $west_w $band1_h $band2_h $band_length]

@@ -87,7 +87,8 @@ proc join_fences {} {
     foreach box [$region getBoundaries] {
       set used [expr {$used + [physical_area $box]}]
     }
-    dict set room $group [expr {$::join_fill_limit * $area - $used}]
+    set limit [expr {[string match read* [$group getName]] ? $::read_join_fill_limit : $::join_fill_limit}]
+    dict set room $group [expr {$limit * $area - $used}]
   }
   set joined 0
   foreach inst [$::block getInsts] {

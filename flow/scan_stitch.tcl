@@ -266,8 +266,10 @@ proc buffer_tree {net master fanout prefix} {
 set scan_enable_tree {}
 set scan_enable_buffers [buffer_tree [[$block findBTerm $scan_enable_port] getNet] \
   [$db findMaster $scan_enable_buffer] $scan_enable_fanout scan_enable_tree]
-foreach object $scan_enable_tree {
-  $object setDoNotTouch 1
+# Only the tree's buffers are held. Its nets stay open to repair, which buffers the long
+# wires between levels; a held net had reached 2.8 ns of slew at ss.
+foreach {buffer leaf} $scan_enable_tree {
+  $buffer setDoNotTouch 1
 }
 global_connect
 

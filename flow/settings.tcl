@@ -49,6 +49,15 @@ set macro_rows 3
 # take 2% of every row.
 set placement_growth {west 1.08 bands 1.11}
 set physical_share 0.02
+
+# Once the fences are dropped after placement, the clock trees and the hold and repair
+# buffers add to the regions again, most where the trees end. The factors bring each
+# region's demand up to the cell area that routed layouts held there against its netlist
+# (lane strips 1.24 to 1.27, cfg 1.21, output up to 1.40, the gain fences of no lower
+# ceiling 1.18), so that it ends within the ceiling. A read strip takes whole rows, and
+# needs a third.
+set tree_growth {lane* 1.17 cfg 1.17 deskew 1.17 read* 1.18 output 1.25 gain0 1.06 gain2 1.06}
+
 set tap_distance 14.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set endcap_master sky130_fd_sc_hd__decap_3
@@ -134,6 +143,9 @@ set scan_enable_fanout 24
 set place_density 0.56
 # new cells join a fence up to the upper bound of the floorplan check
 set join_fill_limit 0.60
+# The read strips, which repair fills up to that bound, take hold buffers and clock cells
+# after the fences are dropped, up to 10 points more, so new cells join them only to this.
+set read_join_fill_limit 0.45
 set join_reach 30.0
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
@@ -144,12 +156,19 @@ set wire_rc_signal met2
 set wire_rc_clock met3
 
 # clock tree
-# The bound leaves room under the lane domains' 0.5 ns for what routing adds.
+# No skew on purpose, so that repair keeps the trees as built. Skew spent on setup had
+# pushed the late end of the core tree out by 0.3 ns.
 set lib_fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_skew_aim 0.35
+set clock_skew_aim 0
+# drive of the copy of a leaf's parent that feeds a macro's clock copy
+set macro_feed_drive 4
+
 set hold_margin 0.05
+# margin kept on the scan inputs' shift hold
+set scan_hold_margin 0.3
+set scan_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set tie_padding 1
 
 # global route

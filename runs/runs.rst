@@ -180,3 +180,43 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.05 (all cells)
      - `layout.rst`
+   * - layout-14
+     - df6298f
+     - GDS
+     - +0.161
+     - not read
+     - +0.081
+     - not read
+     - 0
+     - not read
+     - `clock_trees.rst`
+   * - layout-15
+     - df6298f
+     - GDS
+     - +0.110 (sign-off)
+     - 0.0
+     - +0.085 (sign-off)
+     - 1,587
+     - 0
+     - not read
+     - `clock_trees.rst`
+   * - layout-16
+     - df6298f
+     - GDS
+     - +0.005
+     - 0.0
+     - +0.089
+     - not read
+     - 0
+     - not read
+     - `clock_trees.rst`
+   * - layout-17
+     - df6298f
+     - GDS
+     - -2.229
+     - not read
+     - +0.089
+     - not read
+     - 0
+     - not read
+     - `clock_trees.rst`
