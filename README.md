@@ -26,13 +26,14 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.221 ns (func) | sign-off, layout-13, e9096b1 |
-| hold at ss, tt and ff | >= 0 | -0.213 ns in shift at `scan_in[8]`; func met | sign-off, layout-13 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.221 ns (layout-13, e9096b1); met at sign-off in layout-16 | sign-off slack |
+| slew at ss | 0.5 ns | 698 scan-enable pins over, worst 1.013 ns (missed) | sign-off electrical, layout-16 |
+| hold at ss, tt and ff | >= 0 | met in both modes at every corner (shift was -0.213 ns in layout-13) | sign-off slack, layout-16, 95b6899 |
 | lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; slack met in func | sign-off, layout-13 |
 | Gray pointers, each bit | <= 8 ns | 0.906 ns worst | `check-gray`, layout-13 |
 | Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.285 ns worst | `check-gray`, layout-13 |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.372 / 0.511 ns | `check-clocks`, layout-13 |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.75 ns; core_clk 4.227 ns, test_clk 5.575 ns (missed) | `check-clocks`, layout-13 |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.316 / 0.756 ns (core missed; 0.511 ns in layout-13) | `check-clocks`, layout-16 |
+| insertion delay, every clock | <= 3.5 ns | lanes 2.71 ns; core_clk 3.780 ns (missed); test_clk 5.575 ns in layout-15 (missed) | `check-clocks`, layout-16 |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame | testbench, `check-latency`, df6298f |
 | lane-pin-to-release spread | <= 1 core cycle | 0 and 1 cycle over eight resets | testbench eight_resets, df6298f |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 | testbench eight_resets, df6298f |
@@ -40,7 +41,7 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload, df6298f |
 | cells | about 85,000 (ceiling 170,000) | 58,343 at four lanes | synthesis, df6298f |
 | outline, halos included | <= 7 mm2, about 2:1 | 6.79 mm2, 3496.0 x 1942.1 um, 1.80:1 | layout-13 |
-| utilization | 55% | at most 55% per region on the placed layout; 35.4% overall, because the bands are sized by their wires; over 55% in eight regions on the final layout (missed) | floorplan check, layout-13 |
+| utilization | 55% | at most 55% per region on the placed layout; about 35% overall, because the bands are sized by their wires; four read strips at 60.4 to 65.6% on the final layout (missed) | floorplan check, layout-16 |
 | signal routing | met1 to met4 | met1 to met4; detailed route clean | sign-off routing, layout-13 |
 | static IR drop | 3% per rail | not measured (power and ir stopped on a netlist name clash) | sign-off, layout-13 |
 | testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
@@ -49,9 +50,11 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 Status
 ------
 
-The design is **not signed off**. The whole sign-off run on layout-13 ended with
-open items, each listed in `signoff/pending` with its figure; `runs/signoff.rst` has
-the run's verdicts and excerpts.
+The design is **not signed off**. The whole sign-off run on layout-13 and the
+sign-off's slack, electrical and parasitics groups on layout-16 left open items,
+each listed in `signoff/pending` with its figure; `runs/signoff.rst` and
+`runs/clock_trees.rst` have the verdicts and excerpts. Figures are from commit
+95b6899 and before, as each row names.
 
 Closed (figures from the runs named in the table):
 
@@ -72,17 +75,17 @@ Closed (figures from the runs named in the table):
 
 Open:
 
-- the netlist-reading checks (rtl, equiv, structure, crossings, gatesim on the final
-  netlist, power, ir) stopped on a cell and a net of one name in layout-13's final
-  netlist, and 1,068 nets had no parasitics for a related naming fault; the flow
-  has been corrected (commit be8586f) and the layout is to be rebuilt and signed off
-  again;
-- hold in shift mode at `scan_in[8]` (-0.213 ns), 23 clock pins at 0.582 ns slew,
-  core_clk and test_clk insertion over 3.5 ns, and eight regions over 55% on the
-  final layout;
-- overall utilization of 35% against 55%, because the bands are sized by their
-  wires; static IR drop not yet measured; the all-aperture fade case of the plan's
-  second review, which is not built;
+- the whole sign-off last ran on layout-13. There the netlist-reading checks (rtl,
+  equiv, structure, crossings, gatesim on the final netlist, power, ir) stopped on
+  a cell and a net of one name, and 1,068 nets had no parasitics for a related
+  naming fault. The flow names them apart since be8586f, and on layout-16 every net
+  carries parasitics; the whole run on the current flow is still to be made;
+- slew at ss on 698 scan-enable leaf pins (worst 1.013 ns), core_clk insertion up
+  to 3.780 ns with 0.756 ns of skew, test_clk insertion, and four read strips over
+  55% on the final layout (layout-16);
+- overall utilization of about 35% against 55%, because the bands are sized by
+  their wires; static IR drop not yet measured; the all-aperture fade case of the
+  plan's second review, which is not built;
 - the locked IR limit gives this level the whole 3% per rail, which the chip grid
   must share (`ir_share` in `signoff/pending`).
 
