@@ -929,7 +929,13 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The layout of run layout-13 is not signed off. It misses the insertion limit on
+- The layout is not signed off. Run layout-13 missed the insertion limit on
   ``core_clk`` and ``test_clk`` (see Clocks), hold in shift on one path and
   the slew limit on 23 clock pins (see Sizes and margins, Layout margins), and
-  the floorplan check on the final layout (see Floorplan).
+  the floorplan check on the final layout (see Floorplan). In run layout-16
+  every slack passes, shift hold included, while 698 scan-enable leaf pins
+  exceed the 0.5 ns slew limit at ss (worst 1.013 ns), ``core_clk`` insertion
+  reaches 3.780 ns with 0.756 ns of skew, and four read strips exceed 55%.
+- The best payload windows of the ``rep_change`` and ``fade`` cases reach 51
+  matches, above the threshold of 50, on an aligned lane, where only the check
+  at pos 53 counts; a searching lane could hold on such a window.
