@@ -95,3 +95,12 @@ To close the slew misses the ECO's design repair was given margins of 40% on sle
 and 20% on load. It buffered far more nets, and the flow's own timing then read
 setup at -2.229 ns at the slow corner (hold +0.089 ns, router clean). The margins
 were taken out again, so the flow stands as in layout-16.
+
+CI on the landed flow
+---------------------
+
+``make ci`` at commit 4d02fb7 rebuilt layout-16 from the floorplan and reproduced it
+(the gate read setup +0.005 ns and hold +0.089 ns, ``GATE PASS``). The early
+sign-off on the placed DEF passed lock, constrained, exceptions, sdc and placement,
+the floorplan check passed 77 of 77 on the placed design, and the equivalence proof
+of the final netlist against the RTL ended ``EQUIVALENT``.

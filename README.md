@@ -14,7 +14,7 @@ four LLRs per valid cycle. Configuration and status travel as in-band packets on
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-13 (flow commit e9096b1, RTL df6298f): the west region with the four
+The picture is the routed layout of run layout-16 (flow commit 95b6899, RTL df6298f): the west region with the four
 lane strips, two bands between the three rows of four macros, and the decoder
 pins on the east edge.
 
