@@ -38,7 +38,7 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - not run
      - not run
      - not run
-     - 0.68
+     - not read
      - `placement.rst`
    * - place-2
      - 7c44860
@@ -48,7 +48,7 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - not run
      - not run
      - not run
-     - 0.69
+     - not read
      - `placement.rst`
    * - place-3
      - d027ac3
@@ -58,7 +58,7 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - not run
      - not run
      - not run
-     - 0.69
+     - not read
      - `placement.rst`
    * - place-4
      - 9796f37
@@ -68,7 +68,7 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - not run
      - 99,193 (13% of the die)
      - not run
-     - 0.69
+     - not read
      - `placement.rst`
    * - place-5
      - bed7626
