@@ -53,6 +53,14 @@ name = "dec_*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# scan chain ends, ahead of the entries that their last flip-flops would match otherwise
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out follows the last flip-flop of its chain, of whatever domain the stitching ends it in; nothing reads it in functional mode, where its paths are false, and the shift mode times it against test_clk"
+
 # elastic buffers
 [[crossing]]
 scheme = "synchroniser"
