@@ -148,10 +148,13 @@ FINAL_CHECKS := SCAN_NETLIST=$(FINAL)/final.v XPROP_NETLIST=$(FINAL)/final.v \
 # Every stage from the RTL to GDS and the hand-off views, the whole sign-off, then the
 # project's own checks. Each part runs even when an earlier one fails, and the target
 # fails if any of them did.
+# options of the sign-off command: --record for the run whose figures runs/signoff.csv keeps
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) flow gds views image
 	status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-floorplan $(FINAL_CHECKS) || status=1; \
 	exit $$status
 

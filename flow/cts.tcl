@@ -54,9 +54,10 @@ if {[llength $clock_muxes] != 5} {
 }
 set_dont_touch $clock_muxes
 
-# Clock trees. The upper levels run up to 2 mm from the root, so they get wide wires.
+# Clock trees. The upper levels run up to 2 mm from the root, so every level above the
+# leaves gets wide wires.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_skew_aim -apply_ndr half -no_gate_clones
+  -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones
 
 # tree cells
 proc tree_cell {inst} {

@@ -15,10 +15,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 
 # timing on the extracted routes; the timer takes them from SPEF, each corner its own wires
 extract_parasitics -ext_model_file $rc_rules_max
@@ -31,95 +27,158 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.txt
 
-# Last repairs of slew, load, setup and hold on the extracted wires. The cells that change
-# and their nets are routed again, and every other wire stays.
-source flow/route_rules.tcl
-global_route -start_incremental
+# The clock trees are evened out on the extracted wires: the routes leave some leaf drivers
+# with far more load than the tree builder estimated, which spreads the arrivals and slows
+# the late end of each tree.
+repair_clock_tree -max_slew $clock_even_slew -max_skew $clock_even_skew -rounds $clock_even_rounds \
+  -route_args [list -droute_end_iter $route_iterations] -extract_args [list -ext_model_file $rc_rules_max]
+extract_parasitics -ext_model_file $rc_rules_max
+write_spef $out/route.max.spef
+extract_parasitics -ext_model_file $rc_rules_min
+write_spef $out/route.min.spef
+read_spef -corner slow $out/route.max.spef
+read_spef -corner fast $out/route.min.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
-# Every input that switches in some mode drives one buffer, which repairs keep.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
+# Last repairs of slew, load, setup and hold on the extracted wires, in rounds. The cells
+# that change and their nets are routed again, and every other wire stays. A round's new
+# wires are only estimated while it repairs, so the next round reads them extracted; the
+# rounds end once no slew or load limit is broken in either mode.
+source flow/route_rules.tcl
+set test_pins [get_ports {test_mode scan_en scan_in*}]
+
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    # bracketed names would not match their nets in the parasitics
-    set name port_[string map {[ _ ] _} [$bterm getName]]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
-      -buffer_name $name -net_name $name
-  }
+  return $state
 }
 
-# Repair leaves nets under case analysis alone, but the test pins are constant only within
-# a mode, so their nets are repaired with it lifted.
-set test_pins [get_ports {test_mode scan_en scan_in*}]
-unset_case_analysis $test_pins
-repair_design
-set_case_analysis 0 $test_pins
-repair_timing -setup -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin
+# electrical misses with the test pins free, as sign-off reads both modes
+proc electrical_misses {file} {
+  unset_case_analysis $::test_pins
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
+  set_case_analysis 0 $::test_pins
+  set pins [dict create]
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  close $handle
+  return [dict size $pins]
+}
 
-# Shift mode times scan_in against the mean arrival of test_clk, so a chain head clocked
-# late misses hold at the fast corner. Repair under the functional constraints cannot see
-# it, and padded the cfg inputs instead, so these paths alone get delay cells, ahead of
-# the head's scan input, with the shift constraints loaded. The functional constraints'
-# case analysis on scan_in outlasts the shift constraints read over them, so it is lifted.
-# The margin is wide because a session with both corners reads these paths 0.08 ns better
-# than sign-off, which times one corner at a time.
-read_sdc constraints/$top.shift.sdc
-unset_case_analysis [get_ports scan_in*]
-set scan_pads 0
-for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay min -from [get_ports scan_in*] -slack_max $scan_hold_margin \
-    -group_path_count 100 -endpoint_path_count 1]
-  if {![llength $paths]} {
+puts "electrical misses before the rounds: [electrical_misses $out/electrical_0.txt]"
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set before [snapshot]
+  global_route -start_incremental
+
+  if {$round == 1} {
+    # Every input that switches in some mode drives one buffer, which repairs keep.
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set bare 0
+      foreach iterm [$net getITerms] {
+        if {![regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+          set bare 1
+        }
+      }
+      if {$bare} {
+        # bracketed names would not match their nets in the parasitics
+        set name port_[string map {[ _ ] _} [$bterm getName]]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+          -buffer_name $name -net_name $name
+      }
+    }
+  }
+
+  # Repair leaves nets under case analysis alone, but the test pins are constant only within
+  # a mode, so their nets are repaired with it lifted.
+  unset_case_analysis $test_pins
+  repair_design
+  set_case_analysis 0 $test_pins
+  repair_timing -setup -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin
+
+  if {$round == 1} {
+    # Shift mode times scan_in against the mean arrival of test_clk, so a chain head clocked
+    # late misses hold at the fast corner. Repair under the functional constraints cannot
+    # see it, and padded the cfg inputs instead, so these paths alone get delay cells, ahead
+    # of the head's scan input, with the shift constraints loaded. The functional
+    # constraints' case analysis on scan_in outlasts the shift constraints read over them,
+    # so it is lifted. The margin is wide because a session with both corners reads these
+    # paths 0.08 ns better than sign-off, which times one corner at a time.
+    read_sdc constraints/$top.shift.sdc
+    unset_case_analysis [get_ports scan_in*]
+    set scan_pads 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set paths [find_timing_paths -path_delay min -from [get_ports scan_in*] -slack_max $scan_hold_margin \
+        -group_path_count 100 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        break
+      }
+      foreach path $paths {
+        set pin [get_property $path endpoint]
+        puts [format "shift hold %.3f ns at %s" [get_property $path slack] [get_full_name $pin]]
+        insert_buffer -buffer_cell $scan_delay_cell -load_pins $pin \
+          -buffer_name scan_hold_$scan_pads -net_name scan_hold_$scan_pads
+        incr scan_pads
+      }
+    }
+    puts "scan input delay cells: $scan_pads"
+    report_worst_slack -min -digits 3
+    read_sdc $sdc_func
+  }
+
+  detailed_placement
+  check_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "round $round: nets routed again: [dict size $touched]"
+  global_route -end_incremental -allow_congestion -keep_to_tracks
+
+  # antennas left by the first route and by this round's wires
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+  extract_parasitics -ext_model_file $rc_rules_max
+  write_spef $out/eco.max.spef
+  extract_parasitics -ext_model_file $rc_rules_min
+  write_spef $out/eco.min.spef
+  read_spef -corner slow $out/eco.max.spef
+  read_spef -corner fast $out/eco.min.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  set misses [electrical_misses $out/electrical_$round.txt]
+  puts "round $round: electrical misses $misses"
+  if {$misses == 0} {
     break
   }
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    puts [format "shift hold %.3f ns at %s" [get_property $path slack] [get_full_name $pin]]
-    insert_buffer -buffer_cell $scan_delay_cell -load_pins $pin \
-      -buffer_name scan_hold_$scan_pads -net_name scan_hold_$scan_pads
-    incr scan_pads
-  }
 }
-puts "scan input delay cells: $scan_pads"
-report_worst_slack -min -digits 3
-read_sdc $sdc_func
-
-detailed_placement
-check_placement
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
-    }
-  }
-}
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -allow_congestion -keep_to_tracks
-
-# antennas left by the first route
-repair_antennas -ratio_margin $antenna_margin
-detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/eco.odb

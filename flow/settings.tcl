@@ -54,8 +54,10 @@ set physical_share 0.02
 # buffers add to the regions again, most where the trees end. The factors bring each
 # region's demand up to the cell area that routed layouts held there against its netlist
 # (lane strips 1.24 to 1.27, cfg 1.21, output up to 1.40, the gain fences of no lower
-# ceiling 1.18), so that it ends within the ceiling. A read strip takes whole rows, and
-# needs a third.
+# ceiling 1.18), so that it ends within the ceiling. A read strip takes whole rows: two
+# rows end at 47 to 65% on the routed layout, late hold and clock cells included. A third
+# row (a factor of 1.6) brought every strip within the ceiling, but the core tree built on
+# that placement came out 0.26 ns later at its late end, so the strips keep two rows.
 set tree_growth {lane* 1.17 cfg 1.17 deskew 1.17 read* 1.18 output 1.25 gain0 1.06 gain2 1.06}
 
 set tap_distance 14.0
@@ -162,10 +164,20 @@ set lib_fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_skew_aim 0
+# Non-default rules on every level but the leaves: on the netlist of df6298f the routed
+# core tree then ended 0.11 ns earlier at its late end, with 0.05 ns less skew, than with
+# rules on the upper half only.
+set clock_ndr full
 # drive of the copy of a leaf's parent that feeds a macro's clock copy
 set macro_feed_drive 4
 
 set hold_margin 0.05
+# evening out the routed trees, on the extracted wires
+set clock_even_slew 0.4
+set clock_even_skew 0.3
+set clock_even_rounds 3
+# most rounds of the last repairs on the routed design
+set eco_rounds 5
 # margin kept on the scan inputs' shift hold
 set scan_hold_margin 0.3
 set scan_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
