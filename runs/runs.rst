@@ -220,3 +220,53 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `clock_trees.rst`
+   * - layout-18
+     - df6298f
+     - routed, final DEF
+     - +0.003
+     - 0.0
+     - +0.095
+     - not read
+     - 0
+     - not read
+     - `routed_repair.rst`
+   * - layout-19
+     - df6298f
+     - routed, final DEF
+     - +0.039
+     - 0.0
+     - +0.095
+     - 4,401
+     - 0
+     - not read
+     - `routed_repair.rst`
+   * - layout-20
+     - df6298f
+     - routed, final DEF
+     - +0.009
+     - 0.0
+     - +0.096
+     - 4,401
+     - 0
+     - not read
+     - `routed_repair.rst`
+   * - layout-21
+     - df6298f
+     - routed, final DEF
+     - +0.173
+     - 0.0
+     - +0.107
+     - 3,945
+     - 0
+     - not read
+     - `routed_repair.rst`
+   * - layout-22
+     - df6298f
+     - GDS
+     - +0.015
+     - 0.0
+     - +0.108
+     - 4,090
+     - 0
+     - not read
+     - `routed_repair.rst`
