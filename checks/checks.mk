@@ -63,13 +63,15 @@ check-clocks: checks/clock_tree.tcl $(MACRO_VIEWS)
 	@mkdir -p $(CHECK_DIR)
 	@test -f $(CLOCK_DEF) || { echo "FAIL no clock tree yet: $(CLOCK_DEF) is missing (set CLOCK_DEF and CLOCK_SPEF)"; exit 1; }
 	@test -f $(CLOCK_SPEF) || { echo "FAIL no parasitics for the clock tree: $(CLOCK_SPEF) is missing"; exit 1; }
+	failed=0; \
 	for mode in func shift; do \
 	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE=$$mode CLOCK_REPORT=$(CHECK_DIR)/clocks.$$mode.rpt \
 	    timeout $(CHECK_TIMEOUT) $(PNR) checks/clock_tree.tcl > $(CHECK_DIR)/clocks.$$mode.log 2>&1; \
 	  status=$$?; \
 	  grep -v STA-1010 $(CHECK_DIR)/clocks.$$mode.log | sed -n '/^Clocks of/,$$p'; \
-	  if [ $$status -ne 0 ]; then grep -v STA-1010 $(CHECK_DIR)/clocks.$$mode.log | tail -n 5; exit 1; fi; \
-	done
+	  if [ $$status -ne 0 ]; then grep -v STA-1010 $(CHECK_DIR)/clocks.$$mode.log | tail -n 5; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # latency figures of the testbench runs that sign-off leaves
 LATENCY_LOGS ?= build/signoff/nadir_demod/bench
