@@ -10,6 +10,7 @@ read_liberty -corner fast $sram_lib
 read_db $build_dir/route/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+set_max_transition $eco_max_slew [current_design]
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
@@ -72,6 +73,36 @@ proc electrical_misses {file} {
   return [dict size $pins]
 }
 
+# Sign-off's extraction read long clock wires up to a third slower than the flow's (0.59
+# against 0.445 ns at the clock copy of one macro, 0.503 against 0.458 ns at one leaf buffer,
+# in layouts 22 and 25), and repair leaves clock nets alone. So each tree cell whose loads see
+# more than clock_net_slew grows one size, up to 16. Returns the cells still over that can
+# grow.
+proc clock_nets_over {resize} {
+  set over 0
+  foreach cell [get_cells -quiet {clkbuf_* macro_clock_feed_*}] {
+    set master [get_property $cell ref_name]
+    if {![regexp {__clk(buf|inv)_([0-9]+)$} $master -> kind drive] || $drive >= 16} {
+      continue
+    }
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    set slew 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    if {$slew <= $::clock_net_slew} {
+      continue
+    }
+    incr over
+    if {$resize} {
+      set bigger [regsub {_[0-9]+$} $master _[expr {$drive * 2}]]
+      puts [format "clock net of %s: %.3f ns at its loads, %s to %s" [get_full_name $cell] $slew $master $bigger]
+      replace_cell $cell $bigger
+    }
+  }
+  return $over
+}
+
 puts "electrical misses before the rounds: [electrical_misses $out/electrical_0.txt]"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [snapshot]
@@ -101,6 +132,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Repair leaves nets under case analysis alone, but the test pins are constant only within
   # a mode, so their nets are repaired with it lifted.
+  clock_nets_over 1
   unset_case_analysis $test_pins
   repair_design
   set_case_analysis 0 $test_pins
@@ -135,6 +167,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "scan input delay cells: $scan_pads"
     report_worst_slack -min -digits 3
     read_sdc $sdc_func
+    set_max_transition $eco_max_slew [current_design]
   }
 
   detailed_placement
@@ -173,7 +206,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_spef -corner fast $out/eco.min.spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  set misses [electrical_misses $out/electrical_$round.txt]
+  set misses [expr {[electrical_misses $out/electrical_$round.txt] + [clock_nets_over 0]}]
   puts "round $round: electrical misses $misses"
   if {$misses == 0} {
     break
