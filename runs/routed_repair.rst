@@ -97,3 +97,74 @@ passes, core_clk skew passes (0.547 ns against 0.7) while its insertion misses
 3.5 ns by 52 ps, lane skew is at most 0.281 ns with insertion 2.260 to 2.723 ns,
 and four read strips stay over 55%. The outline is 3567.3 x 1942.1 um (6.93 mm2,
 1.84:1).
+
+Clock slews at sign-off (layouts 23 to 26)
+------------------------------------------
+
+The whole sign-off on layout-22 (``runs/signoff.rst``) failed two items that the flow's
+own figures had passed. ``clocks``: 51 of 16,677 clock pins over the 150 ps slew limit
+at the typical corner (worst 168 ps). The tree as built had met it (124 ps worst at
+the route stage, in the flow's extraction); the evening on the routed wires, with its
+slew aim of 0.4 ns, let leaves reach 0.29 ns at the slow corner and 0.19 ns at the
+typical one. ``electrical``: 17 pins over 0.5 ns at ss, the worst the clock copy of
+macro 11 (0.590 ns; the flow read 0.445 ns) and 15 signal pins within 11 ps of the
+limit. Sign-off's extraction reads those nets slower than the flow's, and repair
+leaves clock nets alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout-23
+     - layout-24
+     - layout-25
+     - layout-26
+   * - change
+     - evening aim 0.2 ns; last repairs to 0.47 ns
+     - as layout-23, every macro clock feed at drive 8
+     - as layout-23, macro clock feeds over 0.35 ns grow a size in the ECO
+     - as layout-25, every tree cell whose loads read over 0.35 ns
+   * - setup / hold, flow (ns)
+     - +0.006 / +0.108
+     - +0.006 / +0.098
+     - +0.001 / +0.108
+     - +0.009 / +0.108
+   * - core_clk insertion, skew (ns)
+     - 3.041 to 3.532, 0.491
+     - 2.957 to 3.589, 0.632
+     - 3.056 to 3.545, 0.489
+     - 3.079 to 3.522, 0.442
+   * - clock-pin slew at tt, flow's extraction
+     - 136 ps worst
+     - 132 ps worst
+     - not read
+     - not read
+   * - macro clock copies, slew at ss (flow)
+     - up to 0.465 ns
+     - up to 0.290 ns
+     - up to 0.271 ns
+     - not read
+   * - sign-off ``--only slack,electrical,clocks``
+     - not run
+     - not run
+     - slack and clocks pass (setup +0.131, hold +0.104); one pin over, ``clkbuf_leaf_509__0683_/A`` 0.503 ns (flow 0.458)
+     - all pass (setup +0.137, hold +0.104)
+
+Layout-24 was run on six threads and layout-23 to 26 otherwise on eight. Making every
+macro feed drive 8 (layout-24) sped the macros' clocks and slowed the leaves that share
+their parents, so core_clk skew rose to 0.632 ns and its late end to 3.589 ns; the flow
+instead grows only the tree cells whose wires read slow. In layout-25 the last miss was
+a drive-8 inverter at (3001, 1157) um with a leaf 700 um away at (3207, 458) um; layout-26
+grew it and two neighbours to drive 16 as well. Upsizing the 60 latest core leaves from
+drive 8 to 16 was also tried, as a what-if on layout-22's extracted wires without
+routing: the late end moved from 3.552 to 3.595 ns, as the parents' load grew, so it
+was not taken.
+
+The core_clk insertion stays over 3.5 ns by 22 ps in layout-26. The figure is the late
+arrival at the slow corner with the constraints' 5% late derate, as ``check-clocks``
+judges it. Its trace in layout-22: the port's buffer and the 430 um to the clock mux
+take 0.33 ns, the mux 0.37 ns, the root buffer 0.37 ns, and the tree below it wanders
+(from the root at x 2082 um west to x 774 um, back east to x 1213 um and south) over
+about 3.2 mm of wire for a sink 2.2 mm from the root. test_clk's latest sinks (5.59 ns)
+are lane 0's registers behind its entry clock gates, reached over 3.1 ns of tree from
+the test_clk pin at the south edge to the lane clock mux at the west edge.

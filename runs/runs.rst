@@ -270,3 +270,43 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `routed_repair.rst`
+   * - layout-23
+     - df6298f
+     - routed, final DEF
+     - +0.006
+     - 0.0
+     - +0.108
+     - not read
+     - not read
+     - not read
+     - `routed_repair.rst`
+   * - layout-24
+     - df6298f
+     - routed, final DEF
+     - +0.006
+     - 0.0
+     - +0.098
+     - 3,618
+     - 0
+     - not read
+     - `routed_repair.rst`
+   * - layout-25
+     - df6298f
+     - GDS
+     - +0.131 (sign-off)
+     - 0.0
+     - +0.104 (sign-off)
+     - not read
+     - not read
+     - not read
+     - `routed_repair.rst`
+   * - layout-26
+     - df6298f
+     - GDS
+     - +0.137 (sign-off)
+     - 0.0
+     - +0.104 (sign-off)
+     - 4,090
+     - 0
+     - not read
+     - `routed_repair.rst`, `signoff.rst`
