@@ -14,7 +14,7 @@ four LLRs per valid cycle. Configuration and status travel as in-band packets on
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-16 (flow commit 95b6899, RTL df6298f): the west region with the four
+The picture is the routed layout of run layout-26 (flow commit 5e290bc, RTL df6298f): the west region with the four
 lane strips, two bands between the three rows of four macros, and the decoder
 pins on the east edge.
 
@@ -26,68 +26,64 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.221 ns (layout-13, e9096b1); met at sign-off in layout-16 | sign-off slack |
-| slew at ss | 0.5 ns | 698 scan-enable pins over, worst 1.013 ns (missed) | sign-off electrical, layout-16 |
-| hold at ss, tt and ff | >= 0 | met in both modes at every corner (shift was -0.213 ns in layout-13) | sign-off slack, layout-16, 95b6899 |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; slack met in func | sign-off, layout-13 |
-| Gray pointers, each bit | <= 8 ns | 0.906 ns worst | `check-gray`, layout-13 |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.285 ns worst | `check-gray`, layout-13 |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.316 / 0.756 ns (core missed; 0.511 ns in layout-13) | `check-clocks`, layout-16 |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.71 ns; core_clk 3.780 ns (missed); test_clk 5.575 ns in layout-15 (missed) | `check-clocks`, layout-16 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.137 ns | sign-off slack, layout-26, 5e290bc |
+| slew, load and fanout; clock-pin slew at tt | 0.5 ns; 150 ps | met | sign-off electrical and clocks, layout-26, 5e290bc |
+| hold at ss, tt and ff | >= 0 | +0.104 ns, both modes, every corner | sign-off slack, layout-26, 5e290bc |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; slack met in func | sign-off, layout-26, 5e290bc |
+| Gray pointers, each bit | <= 8 ns | 0.854 ns worst | `check-gray`, layout-26, 5e290bc |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.209 ns worst | `check-gray`, layout-26, 5e290bc |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.289 / 0.442 ns | `check-clocks`, layout-26, 5e290bc |
+| insertion delay, every clock | <= 3.5 ns | lanes 2.722 ns; core_clk 3.522 ns (missed, late-derated at ss); test_clk 5.589 ns (missed) | `check-clocks`, layout-26, 5e290bc |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame | testbench, `check-latency`, df6298f |
 | lane-pin-to-release spread | <= 1 core cycle | 0 and 1 cycle over eight resets | testbench eight_resets, df6298f |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 | testbench eight_resets, df6298f |
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 (4 with an idle cycle) | specification, Gain loop closure |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload, df6298f |
 | cells | about 85,000 (ceiling 170,000) | 58,343 at four lanes | synthesis, df6298f |
-| outline, halos included | <= 7 mm2, about 2:1 | 6.79 mm2, 3496.0 x 1942.1 um, 1.80:1 | layout-13 |
-| utilization | 55% | at most 55% per region on the placed layout; about 35% overall, because the bands are sized by their wires; four read strips at 60.4 to 65.6% on the final layout (missed) | floorplan check, layout-16 |
-| signal routing | met1 to met4 | met1 to met4; detailed route clean | sign-off routing, layout-13 |
-| static IR drop | 3% per rail | not measured (power and ir stopped on a netlist name clash) | sign-off, layout-13 |
+| outline, halos included | <= 7 mm2, about 2:1 | 6.93 mm2, 3567.3 x 1942.1 um, 1.84:1 | floorplan check, layout-26, 5e290bc |
+| utilization | 55% | at most 55% per region on the placed layout; about 35% overall, because the bands are sized by their wires; four read strips at 60.6 to 67.4% on the final layout (missed) | floorplan check, layout-26, 5e290bc |
+| signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-26, 5e290bc |
+| static IR drop | 3% per rail | 0.04% per rail, ideal supplies at the met5 pins; 239.1 mW | sign-off ir and power, layout-26, 5e290bc |
 | testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
 | mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | sign-off mutants, df6298f |
 
 Status
 ------
 
-The design is **not signed off**. The whole sign-off run on layout-13 and the
-sign-off's slack, electrical and parasitics groups on layout-16 left open items,
-each listed in `signoff/pending` with its figure; `runs/signoff.rst` and
-`runs/clock_trees.rst` have the verdicts and excerpts. Figures are from commit
-95b6899 and before, as each row names.
+The whole sign-off passes: `make signoff` on commit 5e290bc (run layout-26) rebuilt
+every stage from the RTL to GDS and the hand-off views, and `signoff run` ended
+**SIGNOFF PASS** in both modes at every corner (`runs/signoff.rst`, figures in
+`runs/signoff.csv`). The project's own targets that the command does not measure are
+not all met; each miss stands in `signoff/pending` with its figure. Figures are from
+commit 5e290bc unless a row names another run.
 
-Closed (figures from the runs named in the table):
+Closed:
 
 - the full RTL at four lanes, with the fixes of both reviews of the plan except the
   all-aperture fade (see `doc/design_review.rst`); RTL freeze is declared at commit
   df6298f, after which an RTL change needs a reason from a report, a review or a
   failing test;
-- the testbench, twelve runs in 29.5 s, every LLR against the reference model in
-  the workload, rep_change, fade, low_snr, clean and marker_loss runs; coverage
-  97.1% of lines and 94.3% of branches; mutants 28 of 30 and 17 of 20;
-- placement, clock trees, routing with no router violation and no antenna fault,
-  GDS, LVS, the hand-off views (`make views`);
-- in the sign-off run: lock, design, size, bench, coverage, mutants, grid, macros,
-  placement, antenna, routing, corners, clocks, sdc, constrained, exceptions, lvs,
-  and functional setup and hold at every corner;
-- the project's checks: scan shift through all 16 chains of the final netlist, Gray
-  pointer delay and skew, latency figures of the testbench runs.
+- the testbench, twelve runs, every LLR against the reference model in the workload,
+  rep_change, fade, low_snr, clean and marker_loss runs; coverage 97.1% of lines and
+  94.3% of branches; mutants 28 of 30 and 17 of 20;
+- placement, clock trees, routing, GDS, the hand-off views (`make views`), and the
+  whole sign-off on them, DRC, LVS, IR and power included;
+- the project's checks: scan shift through all 16 chains of the final netlist, the
+  four-state reset check, Gray pointer delay and skew, lane clock skew and insertion,
+  core clock skew, and the latency figures of the testbench runs.
 
 Open:
 
-- the whole sign-off last ran on layout-13. There the netlist-reading checks (rtl,
-  equiv, structure, crossings, gatesim on the final netlist, power, ir) stopped on
-  a cell and a net of one name, and 1,068 nets had no parasitics for a related
-  naming fault. The flow names them apart since be8586f, and on layout-16 every net
-  carries parasitics; the whole run on the current flow is still to be made;
-- slew at ss on 698 scan-enable leaf pins (worst 1.013 ns), core_clk insertion up
-  to 3.780 ns with 0.756 ns of skew, test_clk insertion, and four read strips over
-  55% on the final layout (layout-16);
-- overall utilization of about 35% against 55%, because the bands are sized by
-  their wires; static IR drop not yet measured; the all-aperture fade case of the
-  plan's second review, which is not built;
+- core_clk insertion 3.522 ns against 3.5 ns (late arrival at ss with the 5% late
+  derate), and test_clk insertion up to 5.589 ns, whose pin at the south edge is
+  3.1 ns of tree from the west lane clock muxes (`runs/routed_repair.rst`);
+- four read strips over the 55% ceiling on the final layout (60.6 to 67.4%), and
+  overall utilization of about 35%, because the bands are sized by their wires;
+- the all-aperture fade case of the plan's second review, which is not built;
 - the locked IR limit gives this level the whole 3% per rail, which the chip grid
-  must share (`ir_share` in `signoff/pending`).
+  must share (`ir_share` in `signoff/pending`);
+- CI (`.ci/run`) was not run on commit 5e290bc; the last CI-equivalent run was on
+  layout-16's flow.
 
 Building and testing
 --------------------
