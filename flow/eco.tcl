@@ -130,9 +130,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
+  clock_nets_over 1
   # Repair leaves nets under case analysis alone, but the test pins are constant only within
   # a mode, so their nets are repaired with it lifted.
-  clock_nets_over 1
   unset_case_analysis $test_pins
   repair_design
   set_case_analysis 0 $test_pins

@@ -175,15 +175,16 @@ set clock_net_slew 0.35
 
 set hold_margin 0.05
 # evening out the routed trees, on the extracted wires. The slew aim is that of the built
-# trees at the slow corner: an aim of 0.4 ns let leaves reach 0.29 ns there and 0.17 ns at
-# the typical corner, over the 150 ps that sign-off allows at clock pins.
+# trees at the slow corner: an aim of 0.4 ns let clock pins reach 0.29 ns there and 0.19 ns
+# at the typical corner in the flow's extraction (168 ps in sign-off's), over the 150 ps that
+# sign-off allows at clock pins (layout-22).
 set clock_even_slew 0.2
 set clock_even_skew 0.3
 set clock_even_rounds 3
 # most rounds of the last repairs on the routed design
 set eco_rounds 5
-# Sign-off's extraction read slews up to 2% above the flow's on repaired nets, so the last
-# repairs work to a slew limit below the specification's 0.5 ns.
+# Sign-off read 15 repaired signal pins at up to 0.511 ns that the flow had read under 0.5 ns
+# (layout-22), so the last repairs work to a slew limit below the specification's 0.5 ns.
 set eco_max_slew 0.47
 # margin kept on the scan inputs' shift hold
 set scan_hold_margin 0.3
