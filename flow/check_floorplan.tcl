@@ -792,7 +792,8 @@ if {$tree_ok} {
     set pending [lrange $pending 1 end]
     set fanout 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      # an antenna diode is no load of the tree
+      if {![$iterm isInputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       incr fanout
