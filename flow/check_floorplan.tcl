@@ -623,7 +623,7 @@ proc clock_port {net} {
     }
     set inst [$source getInst]
     set master [[$inst getMaster] getName]
-    if {$master eq $::clock_mux_cell} {
+    if {$master in [list $::clock_mux_cell $::clock_mux_routed_cell]} {
       set net [[$inst findITerm A0] getNet]
     } elseif {[$inst findITerm GCLK] ne "NULL"} {
       set net [[$inst findITerm CLK] getNet]

@@ -130,6 +130,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
+  if {$round == 1} {
+    # Each clock mux stands at the head of its tree, and the wrapper's drive-4 cell took
+    # 0.37 ns rising and 0.58 ns falling on the core clock at the slow corner. On layout-26's
+    # routed trees drive 8 brought the core clock's late end 54 ps earlier. The muxes are
+    # freed for the legalizer, since the wider cell may cover a tap, and stay untouchable by
+    # repair.
+    set routed_mux_master [[ord::get_db] findMaster $clock_mux_routed_cell]
+    foreach inst [$block getInsts] {
+      if {[string match *clock_mux.mux_cell [$inst getName]] && [[$inst getMaster] getName] eq $clock_mux_cell} {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+        $inst swapMaster $routed_mux_master
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+
   clock_nets_over 1
   # Repair leaves nets under case analysis alone, but the test pins are constant only within
   # a mode, so their nets are repaired with it lifted.
