@@ -21,7 +21,13 @@ set block [ord::get_db_block]
 # region, guides too, so with the west region all fences the lane trees were built in the
 # first channel, 0.7 mm from their registers, with 2 ns more insertion and 0.9 ns of skew.
 # The fences stay in the floorplan's database, where the floorplan check reads them.
+set read_strips {}
 foreach region [$block getRegions] {
+  if {[string match read* [$region getName]]} {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set members [concat {*}[lmap group [$region getGroups] {$group getInsts}]]
+    lappend read_strips [list [$region getName] $boxes $members]
+  }
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       $group removeInst $inst
@@ -127,6 +133,25 @@ foreach iterm $macro_clock_pins {
   $iterm connect [[output_pin $copy] getNet]
 }
 global_connect
+
+# The read strips' fences come back once the trees stand, so that repair and hold cells are
+# placed beside the strips, and the legalizer moves the trees' cells out of them. Without
+# them such cells filled four strips to 60.6 to 67.4% (layout-26). Kept while the trees
+# were built, the fences bent the core tree round the strips, 0.32 ns later at its late end.
+foreach strip $read_strips {
+  lassign $strip name boxes members
+  set fence [odb::dbRegion_create $block $name]
+  $fence setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $fence {*}$box
+  }
+  # the group outlives its region
+  set group [$block findGroup $name]
+  $fence addGroup $group
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
 
 # Port budgets count from the built tree, so the constraints are read again.
 set ::clock_tree_built 1

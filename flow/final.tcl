@@ -6,6 +6,17 @@ read_liberty $lib_slow
 read_liberty $sram_lib
 read_db $build_dir/eco/eco.odb
 
+# the read strips' fences, kept through the repairs, end here
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+  }
+  odb::dbRegion_destroy $region
+}
+
 # fill
 filler_placement $fill_cells
 global_connect

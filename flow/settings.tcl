@@ -54,10 +54,10 @@ set physical_share 0.02
 # buffers add to the regions again, most where the trees end. The factors bring each
 # region's demand up to the cell area that routed layouts held there against its netlist
 # (lane strips 1.24 to 1.27, cfg 1.21, output up to 1.40, the gain fences of no lower
-# ceiling 1.18), so that it ends within the ceiling. A read strip takes whole rows: two
-# rows end at 47 to 65% on the routed layout, late hold and clock cells included. A third
-# row (a factor of 1.6) brought every strip within the ceiling, but the core tree built on
-# that placement came out 0.26 ns later at its late end, so the strips keep two rows.
+# ceiling 1.18), so that it ends within the ceiling. The read strips keep their fences
+# through the repairs, so their late cells stand beside them. Without, a strip ended at up to
+# 67% (layout-26), and a larger strip (a factor of 1.6) made the core tree 0.26 ns later at
+# its late end (layout-21).
 set tree_growth {lane* 1.17 cfg 1.17 deskew 1.17 read* 1.18 output 1.25 gain0 1.06 gain2 1.06}
 
 set tap_distance 14.0
@@ -147,8 +147,8 @@ set scan_enable_fanout 24
 set place_density 0.56
 # new cells join a fence up to the upper bound of the floorplan check
 set join_fill_limit 0.60
-# The read strips, which repair fills up to that bound, take hold buffers and clock cells
-# after the fences are dropped, up to 10 points more, so new cells join them only to this.
+# The read strips take only the cells that placement adds, and repair later resizes their
+# own, so new cells join them only to this.
 set read_join_fill_limit 0.45
 set join_reach 30.0
 set signal_layers {met1 met4}
