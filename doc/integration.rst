@@ -52,9 +52,10 @@ The core ports count from the mean arrival of ``core_clk`` at the block's
 port registers. The chip's core tree must deliver the decoder's and the
 controller's clocks at that arrival, so it balances the block's pin early by
 the block's own insertion delay, which the Liberty views give. Insertion is
-specified at most 3.5 ns on every clock. The routed layout of run layout-13 exceeds
-it on ``core_clk`` and ``test_clk``, as the Nadir-DEMOD specification, section
-Clocks, records, and its Liberty views carry the insertion as built.
+specified at most 3.5 ns on every clock. The routed layout of run layout-30 exceeds
+it on ``core_clk`` (3.526 ns) and ``test_clk`` (5.129 ns), as the Nadir-DEMOD
+specification, section Clocks, records, and its Liberty views carry the
+insertion as built.
 
 ``test_clk`` (25 MHz) is used only in shift, where it drives every domain
 through the five clock multiplexers. In ``func`` it is not timed and should be

@@ -501,7 +501,9 @@ absorbs the +/-100 ppm offset.
 
 Each domain has its own tree behind its clock multiplexer. The five
 multiplexers are kept as single cells where the wrappers put them, since the
-scan checks find each domain by its multiplexer. The upper levels of the core
+scan checks find each domain by its multiplexer. The wrapper's cell has drive 4,
+and the last repairs on the routed layout grow each multiplexer to drive 8,
+which takes about 50 ps off every clock's insertion. The upper levels of the core
 tree run up to 2 mm from the root, so the trunks of the domain trees use wide
 wires. The macros' clock pins
 are left out of the core tree while it is built. Each macro is then clocked by
@@ -518,9 +520,11 @@ together. The core ports are timed from the mean clock arrival at their port
 registers, because the decoder and the controller sit on the chip's balanced
 tree.
 
-The trees of run layout-13 (commit e9096b1) give the following at the slow corner.
-The insertion on ``core_clk`` and ``test_clk`` is over the limit and is
-open.
+The trees of run layout-30 (commit 854fe98) give the following at the slow corner,
+as the late arrival at each sink with the 5% late derate. The insertion on
+``core_clk`` and ``test_clk`` is over the limit and is open. ``test_clk`` enters
+at the south edge, 1.5 mm from the core multiplexer and about 3.7 mm of wiring
+from lane 0's, so its latest sinks lie about 1.6 ns beyond the lane trees.
 
 .. list-table::
    :header-rows: 1
@@ -530,23 +534,23 @@ open.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 3.715 to 4.227
-     - 0.511
-     - insertion over 3.5 ns, open
+     - 2.957 to 3.526
+     - 0.569
+     - insertion over 3.5 ns by 26 ps, open
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.22 to 2.75
-     - 0.372 at most
+     - 2.138 to 2.608
+     - 0.292 at most
      - met
    * - ``test_clk``
-     - 4.689 to 5.575
-     - 0.886
+     - 3.977 to 5.129
+     - 1.152
      - insertion over 3.5 ns, open
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-13 the eight pointers have a bit delay
-of at most 0.906 ns and a bit-to-bit skew of at most 0.285 ns.
+each other. On the routed layout of run layout-30 the eight pointers have a bit delay
+of at most 0.850 ns and a bit-to-bit skew of at most 0.207 ns.
 
 Resets
 ------
@@ -729,14 +733,15 @@ Each macro's port-0 control pins lie at the west corner next to its band.
   multiplexer, the root of the core tree, stands where it meets band 1, 2.0 mm
   from the west edge.
 
-The fences hold through placement only. The clock tree builder keeps its
-buffers out of every region, so the regions are removed at the start of the
-clock tree stage, and they stay in the floorplan's database for the
-floorplan check. That check holds every region within 5 points of its ceiling.
-It passes on the placed design of run layout-13 and fails on its final layout, where
-the clock tree and repair buffers bring the lane strips to 62 to 64%, the
-configuration unit to 60.7%, the output registers to 64% and the read register
-strips to 61 to 80%. This is open.
+The fences hold through placement. The clock tree builder keeps its buffers
+and its wires out of every region, so the regions are removed while the trees
+are built. The read register strips get their fences back before the first
+repair and keep them until fill, so that repair, hold and tree cells are placed
+beside them. The other regions are sized for the cells that the trees and
+repairs add to them. The floorplan's database keeps every fence for the
+floorplan check, which holds every region within 5 points of its ceiling. On
+the final layout of run layout-30 it passes in every region, the read strips at
+42.6 to 49.9%.
 
 Pins are placed on the edges as follows, 342 in all. Their order is a
 hand-off view written by the floorplan stage.
@@ -881,34 +886,35 @@ have a probability of 4.2e-7 per frame.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-13 (commit e9096b1) at
-the slow corner. Only the sign-off's slack and electrical groups were run on
-it. The shift-mode hold path and the clock pin slew are open.
+The table gives the routed and extracted layout of run layout-30 (commit 854fe98),
+as the whole sign-off read it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-13
+     - run layout-30
      - target
-   * - setup slack, ``func``
-     - +0.221 ns
+   * - setup slack, ``func``, ss
+     - +0.067 ns
      - at least 0, met
-   * - hold slack, ``shift``
-     - -0.213 ns, from ``scan_in[8]`` into lane 3's marker window
-     - at least 0, open
-   * - clock pin slew
-     - 23 pins over, worst 0.582 ns at ``macro_clock_7/A``
-     - at most 0.5 ns, open
-   * - global route overflow
-     - 2,530 tracks (0.2% of the die), peak 112% at the mouth of the first
-       channel in band 1
+   * - hold slack, ``func``, ff
+     - +0.085 ns
+     - at least 0, met
+   * - hold slack, ``shift``, ff
+     - +0.025 ns
+     - at least 0, met
+   * - slew, load and fanout; clock pin slew at tt
+     - no pin over; 124 ps worst clock pin slew
+     - 0.5 ns; 150 ps, met
+   * - global route overflow after repair
+     - 2,805 tracks
      -
-   * - detailed route
-     - 0 violations, 0 antenna faults
+   * - detailed route, DRC and LVS
+     - 0 violations, clean
      - 0, met
-   * - layer usage
-     - met1 36.8%, met2 37.4%, met3 44.6%, met4 20.3%
+   * - wire length
+     - met1 1.61 m, met2 1.51 m, met3 1.01 m, met4 0.64 m
      -
 
 Open limitations
@@ -929,13 +935,9 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The layout is not signed off. Run layout-13 missed the insertion limit on
-  ``core_clk`` and ``test_clk`` (see Clocks), hold in shift on one path and
-  the slew limit on 23 clock pins (see Sizes and margins, Layout margins), and
-  the floorplan check on the final layout (see Floorplan). In run layout-16
-  every slack passes, shift hold included, while 698 scan-enable leaf pins
-  exceed the 0.5 ns slew limit at ss (worst 1.013 ns), ``core_clk`` insertion
-  reaches 3.780 ns with 0.756 ns of skew, and four read strips exceed 55%.
+- The design is not signed off. The whole sign-off passes on run layout-30, but
+  the insertion of ``core_clk`` (3.526 ns) and ``test_clk`` (5.129 ns) exceeds
+  the 3.5 ns limit (see Clocks).
 - The best payload windows of the ``rep_change`` and ``fade`` cases reach 51
   matches, above the threshold of 50, on an aligned lane, where only the check
   at pos 53 counts; a searching lane could hold on such a window.

@@ -310,3 +310,53 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `routed_repair.rst`, `signoff.rst`
+   * - layout-27
+     - mux wrapper at drive 8 (not landed)
+     - GDS
+     - +0.005 (flow)
+     - 0.0
+     - +0.099 (flow)
+     - not read
+     - 0
+     - not read
+     - `read_strips_clock_muxes.rst`
+   * - layout-28
+     - df6298f
+     - ECO on layout-26
+     - +0.012 (flow)
+     - 0.0
+     - +0.108 (flow)
+     - 4,090
+     - 0
+     - not read
+     - `read_strips_clock_muxes.rst`
+   * - layout-29
+     - df6298f
+     - GDS
+     - +0.018 (flow)
+     - 0.0
+     - +0.080 (flow)
+     - not read
+     - 0
+     - not read
+     - `read_strips_clock_muxes.rst`
+   * - layout-30
+     - df6298f
+     - GDS
+     - +0.067 (sign-off)
+     - 0.0
+     - +0.025 (sign-off)
+     - 2,805
+     - 0
+     - 0.999 (sign-off)
+     - `read_strips_clock_muxes.rst`, `signoff.rst`
+   * - layout-31
+     - df6298f
+     - ECO on layout-30
+     - +0.002 (flow)
+     - 0.0
+     - +0.090 (flow)
+     - 2,805
+     - 0
+     - not read
+     - `read_strips_clock_muxes.rst`

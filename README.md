@@ -14,7 +14,7 @@ four LLRs per valid cycle. Configuration and status travel as in-band packets on
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-26 (flow commit 5e290bc, RTL df6298f): the west region with the four
+The picture is the routed layout of run layout-30 (flow commit 854fe98, RTL df6298f): the west region with the four
 lane strips, two bands between the three rows of four macros, and the decoder
 pins on the east edge.
 
@@ -26,43 +26,43 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.137 ns | sign-off slack, layout-26, 5e290bc |
-| slew, load and fanout; clock-pin slew at tt | 0.5 ns; 150 ps | met | sign-off electrical and clocks, layout-26, 5e290bc |
-| hold at ss, tt and ff | >= 0 | +0.104 ns, both modes, every corner | sign-off slack, layout-26, 5e290bc |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; slack met in func | sign-off, layout-26, 5e290bc |
-| Gray pointers, each bit | <= 8 ns | 0.854 ns worst | `check-gray`, layout-26, 5e290bc |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.209 ns worst | `check-gray`, layout-26, 5e290bc |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.289 / 0.442 ns | `check-clocks`, layout-26, 5e290bc |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.722 ns; core_clk 3.522 ns (missed, late-derated at ss); test_clk 5.589 ns (missed) | `check-clocks`, layout-26, 5e290bc |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.067 ns | sign-off slack, layout-30, 854fe98 |
+| slew, load and fanout; clock-pin slew at tt | 0.5 ns; 150 ps | met; 124 ps | sign-off electrical and clocks, layout-30, 854fe98 |
+| hold at ss, tt and ff | >= 0 | +0.025 ns (shift, ff); +0.085 ns in func | sign-off slack, layout-30, 854fe98 |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; slack met in func | sign-off, layout-30, 854fe98 |
+| Gray pointers, each bit | <= 8 ns | 0.850 ns worst | `check-gray`, layout-30, 854fe98 |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.207 ns worst | `check-gray`, layout-30, 854fe98 |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.292 / 0.569 ns | `check-clocks`, layout-30, 854fe98 |
+| insertion delay, every clock | <= 3.5 ns | lanes 2.608 ns; core_clk 3.526 ns (missed, late-derated at ss); test_clk 5.129 ns (missed) | `check-clocks`, layout-30, 854fe98 |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame | testbench, `check-latency`, df6298f |
 | lane-pin-to-release spread | <= 1 core cycle | 0 and 1 cycle over eight resets | testbench eight_resets, df6298f |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 | testbench eight_resets, df6298f |
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 (4 with an idle cycle) | specification, Gain loop closure |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload, df6298f |
 | cells | about 85,000 (ceiling 170,000) | 58,343 at four lanes | synthesis, df6298f |
-| outline, halos included | <= 7 mm2, about 2:1 | 6.93 mm2, 3567.3 x 1942.1 um, 1.84:1 | floorplan check, layout-26, 5e290bc |
-| utilization | 55% | at most 55% per region on the placed layout; about 35% overall, because the bands are sized by their wires; four read strips at 60.6 to 67.4% on the final layout (missed) | floorplan check, layout-26, 5e290bc |
-| signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-26, 5e290bc |
-| static IR drop | 3% per rail | 0.04% per rail, ideal supplies at the met5 pins; 239.1 mW | sign-off ir and power, layout-26, 5e290bc |
+| outline, halos included | <= 7 mm2, about 2:1 | 6.93 mm2, 3567.3 x 1942.1 um, 1.84:1 | floorplan check, layout-30, 854fe98 |
+| utilization | 55% | every region within the check's 5 points of 55% on the final layout (highest 56.6%, read strips 42.6 to 49.9%); 37.1% overall, because the bands are sized by their wires (open) | floorplan check, layout-30, 854fe98 |
+| signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-30, 854fe98 |
+| static IR drop | 3% per rail | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
 | testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
 | mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | sign-off mutants, df6298f |
 
 Status
 ------
 
-The whole sign-off passes: `make signoff` on commit 5e290bc (run layout-26) rebuilt
-every stage from the RTL to GDS and the hand-off views, and `signoff run` ended
-**SIGNOFF PASS** in both modes at every corner (`runs/signoff.rst`, figures in
-`runs/signoff.csv`). The project's own targets that the command does not measure are
-not all met; each miss stands in `signoff/pending` with its figure. Figures are from
-commit 5e290bc unless a row names another run.
+The design is not signed off: the whole sign-off passes, but two of the project's own
+targets are missed. `make signoff` on commit 854fe98 (run layout-30) rebuilt every stage
+from the RTL to GDS and the hand-off views, and `signoff run` ended **SIGNOFF PASS** in
+both modes at every corner (`runs/signoff.rst`, figures in `runs/signoff.csv`). Each miss
+of the project's own checks stands in `signoff/pending` with its figure. Figures are from
+commit 854fe98 unless a row names another run.
 
 Closed:
 
 - the full RTL at four lanes, with the fixes of both reviews of the plan except the
   all-aperture fade (see `doc/design_review.rst`); RTL freeze is declared at commit
   df6298f, after which an RTL change needs a reason from a report, a review or a
-  failing test;
+  failing test, and none has been made since;
 - the testbench, twelve runs, every LLR against the reference model in the workload,
   rep_change, fade, low_snr, clean and marker_loss runs; coverage 97.1% of lines and
   94.3% of branches; mutants 28 of 30 and 17 of 20;
@@ -70,20 +70,24 @@ Closed:
   whole sign-off on them, DRC, LVS, IR and power included;
 - the project's checks: scan shift through all 16 chains of the final netlist, the
   four-state reset check, Gray pointer delay and skew, lane clock skew and insertion,
-  core clock skew, and the latency figures of the testbench runs.
+  core clock skew, the latency figures of the testbench runs, and the floorplan check
+  on the final layout (77 of 77), the read strips included
+  (`runs/read_strips_clock_muxes.rst`);
+- CI (`.ci/run`) passed on commit fcd3b13, whose layout is that of layout-26. On
+  commit 854fe98 the parts of `make ci` were run by hand on the sign-off run's build
+  (see `runs/signoff.rst`).
 
 Open:
 
-- core_clk insertion 3.522 ns against 3.5 ns (late arrival at ss with the 5% late
-  derate), and test_clk insertion up to 5.589 ns, whose pin at the south edge is
-  3.1 ns of tree from the west lane clock muxes (`runs/routed_repair.rst`);
-- four read strips over the 55% ceiling on the final layout (60.6 to 67.4%), and
-  overall utilization of about 35%, because the bands are sized by their wires;
+- core_clk insertion 3.526 ns against 3.5 ns (late arrival at ss with the 5% late
+  derate), and test_clk insertion up to 5.129 ns, whose pin at the south edge is
+  about 3.7 mm of wiring from lane 0's clock mux at the west edge. Attempts on the
+  core tree are recorded in `runs/clock_trees.rst`, `runs/routed_repair.rst` and
+  `runs/read_strips_clock_muxes.rst`;
+- overall utilization of 37.1%, because the bands are sized by their wires;
 - the all-aperture fade case of the plan's second review, which is not built;
 - the locked IR limit gives this level the whole 3% per rail, which the chip grid
-  must share (`ir_share` in `signoff/pending`);
-- CI (`.ci/run`) was not run on commit 5e290bc; the last CI-equivalent run was on
-  layout-16's flow.
+  must share (`ir_share` in `signoff/pending`).
 
 Building and testing
 --------------------
