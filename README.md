@@ -73,9 +73,9 @@ Closed:
   core clock skew, the latency figures of the testbench runs, and the floorplan check
   on the final layout (77 of 77), the read strips included
   (`runs/read_strips_clock_muxes.rst`);
-- CI (`.ci/run`) passed on commit fcd3b13, whose layout is that of layout-26. On
-  commit 854fe98 the parts of `make ci` were run by hand on the sign-off run's build
-  (see `runs/signoff.rst`).
+- CI: `.ci/run` passed in a clean clone of commit 93dc340 with an empty home folder
+  (11 minutes on eight threads), and its flow gave the same final DEF, byte for byte,
+  as the sign-off run of layout-30.
 
 Open:
 
