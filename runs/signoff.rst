@@ -46,6 +46,17 @@ The project's checks in the same run:
 
 The two insertion misses stand in ``signoff/pending`` under a key without a colon.
 
+The mutants group passed at 28 of 30 and 17 of 20 (limits 26 and 14). One mutant was
+equivalent, and these five survived every testbench run. No test drives their cases yet:
+
+.. code-block:: text
+
+   14  all      rtl/frame_timing.sv:39   delta_hold[8] stuck at 0
+   22  all      rtl/deskew_ctrl.sv:297   HELD lane no longer present: next state stuck (skip_en of lane 3)
+   90  control  rtl/deskew_ctrl.sv:187   'state[k] == HELD' inverted in ref_held
+   96  control  rtl/deskew_ctrl.sv:219   released stuck at 1 in comb_check
+   102 control  rtl/deskew_ctrl.sv:306   'occupancy[k] > window_delta' stuck at 1 (skip_en of lane 2)
+
 The parts of ``make ci`` then ran on the same build: the gate on the final database
 (``GATE PASS``, the flow's own worst setup slack +0.002 ns at slow and hold +0.088 ns at
 fast), the early sign-off on the placed DEF (lock, constrained, exceptions, sdc and

@@ -85,6 +85,13 @@ Open:
   core tree are recorded in `runs/clock_trees.rst`, `runs/routed_repair.rst` and
   `runs/read_strips_clock_muxes.rst`;
 - overall utilization of 37.1%, because the bands are sized by their wires;
+- five mutants survive every testbench run (sign-off mutants on layout-30's run, which
+  passes at 28 of 30 and 17 of 20): a bit of the frame timing's hold delta
+  (`frame_timing.sv:39`), a held lane that loses its presence (`deskew_ctrl.sv:297`),
+  the reference lane's held state at the release (`deskew_ctrl.sv:187`), the combined
+  marker check before the release (`deskew_ctrl.sv:219`) and the offset judged when a
+  held lane joins (`deskew_ctrl.sv:306`). No test yet drives these cases, so they
+  stand as weaknesses of the testbench (`runs/signoff.rst`);
 - the all-aperture fade case of the plan's second review, which is not built;
 - the locked IR limit gives this level the whole 3% per rail, which the chip grid
   must share (`ir_share` in `signoff/pending`).
