@@ -47,7 +47,7 @@ The project's checks in the same run:
 The two insertion misses stand in ``signoff/pending`` under a key without a colon.
 
 The mutants group passed at 28 of 30 and 17 of 20 (limits 26 and 14). One mutant was
-equivalent, and these five survived every testbench run. No test drives their cases yet:
+equivalent, and these five survived every testbench run:
 
 .. code-block:: text
 
@@ -56,6 +56,16 @@ equivalent, and these five survived every testbench run. No test drives their ca
    90  control  rtl/deskew_ctrl.sv:187   'state[k] == HELD' inverted in ref_held
    96  control  rtl/deskew_ctrl.sv:219   released stuck at 1 in comb_check
    102 control  rtl/deskew_ctrl.sv:306   'occupancy[k] > window_delta' stuck at 1 (skip_en of lane 2)
+
+Mutant 14 turns a lane that leads the common read into an out-of-window lane in any
+cycle without a common read while it waits to join. The lane_reset run's only leading
+rejoin (lane 2, 5 words ahead) waits through five reads, and none of them had an idle
+cycle. The run now ends with a reset of lane 1, which leads by 12 words, and checks that
+it rejoins with no drop recorded. With it, ``signoff run --only
+lock,design,bench,mutants,coverage`` caught mutant 14 in that run (29 of 30 and 17 of
+20, coverage unchanged at 97.1% and 94.3%). The other four have no test yet: mutant 102
+needs a lane that lags by 13 to 16 words, beyond the cases' 12, and mutants 22, 90 and
+96 need a lane reset or a release within a few cycles of a state change.
 
 The parts of ``make ci`` then ran on the same build: the gate on the final database
 (``GATE PASS``, the flow's own worst setup slack +0.002 ns at slow and hold +0.088 ns at

@@ -1288,6 +1288,30 @@ module nadir_demod_tb;
     wait_frame_start(9);
     cfg_read(ADDR_ACTIVE, value);
     if (value != 8'h0F) fail($sformatf("ACTIVE 0x%02h at frame 9", value));
+
+    // Lane 1 leads the reference lane by 12 words, so after its reset it waits 12 common reads
+    // inside the join window, which takes in cycles without a common read, and joins with no
+    // drop recorded.
+    wait_ref(9, 1000);
+    report_mask = -1;
+    lane_reset(1, 3000.0);
+    wait_ref(10, 2500);
+    cfg_check(ADDR_ACTIVE, 8'h0D);
+    cfg_check(ADDR_LANE_DROP, 8'h02);
+    cfg_write(ADDR_LANE_DROP, 8'h02);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    wait_ref(11, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    wait_ref(12, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
   endtask
 
   task automatic run_core_reset_access();

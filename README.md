@@ -45,7 +45,7 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-30, 854fe98 |
 | static IR drop | 3% per rail | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
 | testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
-| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | sign-off mutants, df6298f |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, testbench with the lane 1 rejoin |
 
 Status
 ------
@@ -65,7 +65,7 @@ Closed:
   failing test, and none has been made since;
 - the testbench, twelve runs, every LLR against the reference model in the workload,
   rep_change, fade, low_snr, clean and marker_loss runs; coverage 97.1% of lines and
-  94.3% of branches; mutants 28 of 30 and 17 of 20;
+  94.3% of branches; mutants 29 of 30 and 17 of 20;
 - placement, clock trees, routing, GDS, the hand-off views (`make views`), and the
   whole sign-off on them, DRC, LVS, IR and power included;
 - the project's checks: scan shift through all 16 chains of the final netlist, the
@@ -85,13 +85,14 @@ Open:
   core tree are recorded in `runs/clock_trees.rst`, `runs/routed_repair.rst` and
   `runs/read_strips_clock_muxes.rst`;
 - overall utilization of 37.1%, because the bands are sized by their wires;
-- five mutants survive every testbench run (sign-off mutants on layout-30's run, which
-  passes at 28 of 30 and 17 of 20): a bit of the frame timing's hold delta
-  (`frame_timing.sv:39`), a held lane that loses its presence (`deskew_ctrl.sv:297`),
-  the reference lane's held state at the release (`deskew_ctrl.sv:187`), the combined
-  marker check before the release (`deskew_ctrl.sv:219`) and the offset judged when a
-  held lane joins (`deskew_ctrl.sv:306`). No test yet drives these cases, so they
-  stand as weaknesses of the testbench (`runs/signoff.rst`);
+- four mutants survive every testbench run (29 of 30 and 17 of 20 caught, sign-off's
+  bench, mutants and coverage groups on the testbench of this commit): a held lane that
+  loses its presence (`deskew_ctrl.sv:297`), the reference lane's held state at the
+  release (`deskew_ctrl.sv:187`), the combined marker check before the release
+  (`deskew_ctrl.sv:219`) and the offset judged when a lane that lags by 13 to 16 words
+  joins (`deskew_ctrl.sv:306`), a lag beyond the 12 words that the cases use. No test
+  yet drives these cases, so they stand as weaknesses of the testbench
+  (`runs/signoff.rst`);
 - the all-aperture fade case of the plan's second review, which is not built;
 - the locked IR limit gives this level the whole 3% per rail, which the chip grid
   must share (`ir_share` in `signoff/pending`).
