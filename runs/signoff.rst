@@ -59,8 +59,8 @@ equivalent, and these five survived every testbench run:
 
 Mutant 14 turns a lane that leads the common read into an out-of-window lane in any
 cycle without a common read while it waits to join. The lane_reset run's only leading
-rejoin (lane 2, 5 words ahead) waits through five reads, and none of them had an idle
-cycle. The run now ends with a reset of lane 1, which leads by 12 words, and checks that
+rejoin (lane 2, 5 words ahead) waits through five reads, and the mutant survived it,
+presumably because no cycle without a common read fell in that short wait. The run now ends with a reset of lane 1, which leads by 12 words, and checks that
 it rejoins with no drop recorded. With it, ``signoff run --only
 lock,design,bench,mutants,coverage`` caught mutant 14 in that run (29 of 30 and 17 of
 20, coverage unchanged at 97.1% and 94.3%). The other four have no test yet: mutant 102
