@@ -45,13 +45,13 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-30, 854fe98 |
 | static IR drop | 3% per rail | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
 | testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, testbench with the lane 1 rejoin |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, testbench of 6e2e56a |
 
 Status
 ------
 
-The design is not signed off: the whole sign-off passes, but two of the project's own
-targets are missed. `make signoff` on commit 854fe98 (run layout-30) rebuilt every stage
+The design is not signed off: the whole sign-off passes, but the project's own targets
+of clock insertion and overall utilization are missed. `make signoff` on commit 854fe98 (run layout-30) rebuilt every stage
 from the RTL to GDS and the hand-off views, and `signoff run` ended **SIGNOFF PASS** in
 both modes at every corner (`runs/signoff.rst`, figures in `runs/signoff.csv`). Each miss
 of the project's own checks stands in `signoff/pending` with its figure. Figures are from
@@ -73,9 +73,9 @@ Closed:
   core clock skew, the latency figures of the testbench runs, and the floorplan check
   on the final layout (77 of 77), the read strips included
   (`runs/read_strips_clock_muxes.rst`);
-- CI: `.ci/run` passed in a clean clone of commit 93dc340 with an empty home folder
-  (11 minutes on eight threads), and its flow gave the same final DEF, byte for byte,
-  as the sign-off run of layout-30.
+- CI: `.ci/run` passed in clean clones of commits 93dc340 and db15b89 with an empty
+  home folder (11 minutes on eight threads each), and its flow gave the same final DEF,
+  byte for byte, as the sign-off run of layout-30.
 
 Open:
 
@@ -86,7 +86,7 @@ Open:
   `runs/read_strips_clock_muxes.rst`;
 - overall utilization of 37.1%, because the bands are sized by their wires;
 - four mutants survive every testbench run (29 of 30 and 17 of 20 caught, sign-off's
-  bench, mutants and coverage groups on the testbench of this commit): a held lane that
+  bench, mutants and coverage groups on the testbench of commit 6e2e56a): a held lane that
   loses its presence (`deskew_ctrl.sv:297`), the reference lane's held state at the
   release (`deskew_ctrl.sv:187`), the combined marker check before the release
   (`deskew_ctrl.sv:219`) and the offset judged when a lane that lags by 13 to 16 words
