@@ -1208,6 +1208,40 @@ module nadir_demod_tb;
       fail($sformatf("eight core resets and their restarts took %0d core cycles, more than %0d", span, RESET_SPAN_LIMIT));
   endtask
 
+  // Lane k is reset for 3 us from pos 1000 of the given frame. It rejoins at the next frame's
+  // marker and is active from the frame after that, with its reset recorded as its only drop.
+  task automatic lane_rejoin(int k, int frame);
+    logic [7:0] others;
+    others = 8'h0F & ~(8'h01 << k);
+    wait_ref(frame, 1000);
+    compare_on = 0;
+    report_mask = -1;
+    lane_reset(k, 3000.0);
+
+    wait_ref(frame, 2500);
+    cfg_check(ADDR_ACTIVE, others);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | others);
+    cfg_check(ADDR_LANE_DROP, 8'h01 << k);
+    cfg_write(ADDR_LANE_DROP, 8'h01 << k);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    wait_ref(frame + 1, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, others);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    wait_ref(frame + 2, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+  endtask
+
   // lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window
   task automatic run_lane_reset();
     logic [7:0] value;
@@ -1225,33 +1259,7 @@ module nadir_demod_tb;
     wait_frame_start(0);
     report_mask = 4'hF;
     check_status_clean(2);
-    wait_ref(3, 1000);
-    compare_on = 0;
-    report_mask = -1;
-    lane_reset(2, 3000.0);
-
-    wait_ref(3, 2500);
-    cfg_check(ADDR_ACTIVE, 8'h0B);
-    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0B);
-    cfg_check(ADDR_LANE_DROP, 8'h04);
-    cfg_write(ADDR_LANE_DROP, 8'h04);
-    cfg_check(ADDR_LANE_DROP, 8'h00);
-    cfg_drain();
-
-    wait_ref(4, 2500);
-    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
-    cfg_check(ADDR_ACTIVE, 8'h0B);
-    cfg_check(ADDR_LANE_DROP, 8'h00);
-    cfg_drain();
-
-    wait_ref(5, 2500);
-    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
-    cfg_check(ADDR_ACTIVE, 8'h0F);
-    cfg_check(ADDR_LANE_DROP, 8'h00);
-    cfg_check(ADDR_LANE_FLOW, 8'h00);
-    cfg_check(ADDR_EVENTS, 8'h00);
-    cfg_drain();
-    report_mask = 4'hF;
+    lane_rejoin(2, 3);
 
     // the reference lane is reset just ahead of the frame start of frame 6, so that frame's latency is paced
     // by lane 1, which leads it by 12 words, until the reference lane rejoins at the marker of frame 7
@@ -1292,26 +1300,7 @@ module nadir_demod_tb;
     // Lane 1 leads the reference lane by 12 words, so after its reset it waits 12 common reads
     // inside the join window, which takes in cycles without a common read, and joins with no
     // drop recorded.
-    wait_ref(9, 1000);
-    report_mask = -1;
-    lane_reset(1, 3000.0);
-    wait_ref(10, 2500);
-    cfg_check(ADDR_ACTIVE, 8'h0D);
-    cfg_check(ADDR_LANE_DROP, 8'h02);
-    cfg_write(ADDR_LANE_DROP, 8'h02);
-    cfg_check(ADDR_LANE_DROP, 8'h00);
-    cfg_drain();
-    wait_ref(11, 2500);
-    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
-    cfg_check(ADDR_LANE_DROP, 8'h00);
-    cfg_drain();
-    wait_ref(12, 2500);
-    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
-    cfg_check(ADDR_ACTIVE, 8'h0F);
-    cfg_check(ADDR_LANE_DROP, 8'h00);
-    cfg_check(ADDR_LANE_FLOW, 8'h00);
-    cfg_check(ADDR_EVENTS, 8'h00);
-    cfg_drain();
+    lane_rejoin(1, 9);
   endtask
 
   task automatic run_core_reset_access();
