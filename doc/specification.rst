@@ -502,8 +502,9 @@ absorbs the +/-100 ppm offset.
 Each domain has its own tree behind its clock multiplexer. The five
 multiplexers are kept as single cells where the wrappers put them, since the
 scan checks find each domain by its multiplexer. The wrapper's cell has drive 4,
-and the last repairs on the routed layout grow each multiplexer to drive 8,
-which takes about 50 ps off every clock's insertion. The upper levels of the core
+and the last repairs on the routed layout grow each multiplexer to drive 8. On
+the routed trees of run layout-26 that brought the core clock's late end from
+3.522 to 3.479 ns (run layout-28). The upper levels of the core
 tree run up to 2 mm from the root, so the trunks of the domain trees use wide
 wires. The macros' clock pins
 are left out of the core tree while it is built. Each macro is then clocked by
@@ -522,9 +523,11 @@ tree.
 
 The trees of run layout-30 (commit 854fe98) give the following at the slow corner,
 as the late arrival at each sink with the 5% late derate. The insertion on
-``core_clk`` and ``test_clk`` is over the limit and is open. ``test_clk`` enters
-at the south edge, 1.5 mm from the core multiplexer and about 3.7 mm of wiring
-from lane 0's, so its latest sinks lie about 1.6 ns beyond the lane trees.
+``core_clk`` and ``test_clk`` is over the limit and is open. The latest
+``test_clk`` sink is a register of lane 0's elastic buffer. Its clock takes
+2.56 ns from the ``test_clk`` pin at the south edge to lane 0's multiplexer at
+the west edge, 1.0 ns of it in three repair buffers in series. The functional
+constraints do not define ``test_clk``, so repair buffers its tree as a signal.
 
 .. list-table::
    :header-rows: 1

@@ -137,7 +137,7 @@ global_connect
 # The read strips' fences come back once the trees stand, so that repair and hold cells are
 # placed beside the strips, and the legalizer moves the trees' cells out of them. Without
 # them such cells filled four strips to 60.6 to 67.4% (layout-26). Kept while the trees
-# were built, the fences bent the core tree round the strips, 0.32 ns later at its late end.
+# were built, they left the core tree 0.32 ns later at its late end (layout-29).
 foreach strip $read_strips {
   lassign $strip name boxes members
   set fence [odb::dbRegion_create $block $name]

@@ -69,8 +69,9 @@ Read strips. In layout-26 the four strips that missed held 45% of their area aft
 placement, 55 to 61% after the tree stage and 61 to 68% after routing, from slew repair buffers (the
 ``load_slew`` cells) and hold and tree cells that the legalizer put into them once the
 fences were gone. Keeping the strips' fences through the whole tree stage (layout-29) kept
-every strip under the ceiling, but the tree builder routes round regions too, and the core
-tree ended 0.32 ns later. In layout-30 the fences are lifted only while the trees are built
+every strip under the ceiling, but the core tree ended 0.32 ns later. The tree builder
+keeps its buffers and guides out of regions, which is the likely cause; its paths in that
+run were not traced. In layout-30 the fences are lifted only while the trees are built
 and come back before the first repair, so the legalizer places new cells beside the strips
 and moves the trees' leaf cells out of them. The strips then end at 42.6 to 49.9%, and the
 global route's overflow after repair fell from 4,090 to 2,805 tracks. The fences end in
@@ -87,6 +88,10 @@ leaves at slews of 0.30 to 0.36 ns. In layout-31 the ECO stage gave each tree ne
 end moved to another branch, through a level-6 cell that took 0.33 ns for 0.25 pF, and
 ended at 3.556 ns with more skew. Which copies loaded that branch was not traced. It was not taken.
 
-The core clock's insertion stays over 3.5 ns by 26 ps in layout-30. test_clk's latest sinks
-(5.13 ns) remain lane registers reached from its pin at the south edge through the lane
-clock muxes at the west edge.
+The core clock's insertion stays over 3.5 ns by 26 ps in layout-30. test_clk's latest sink
+(5.129 ns) is a register of lane 0's elastic buffer. Its trace on the final layout, on the
+falling edge (5.109 ns): the port buffer and the test tree take 1.55 ns to a leaf buffer,
+three repair buffers in series (``load_slew563`` to ``load_slew565``) 1.02 ns more to lane
+0's clock mux, the mux 0.72 ns, and lane 0's tree behind its entry clock gate 1.82 ns. The
+functional constraints do not define test_clk, so the repairs after the tree treat its
+nets as signals. That chain is not yet mended.

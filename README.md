@@ -45,7 +45,7 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-30, 854fe98 |
 | static IR drop | 3% per rail | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
 | testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, testbench of 6e2e56a |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, testbench of c4b04f1 |
 
 Status
 ------
@@ -80,13 +80,15 @@ Closed:
 Open:
 
 - core_clk insertion 3.526 ns against 3.5 ns (late arrival at ss with the 5% late
-  derate), and test_clk insertion up to 5.129 ns, whose pin at the south edge is
-  about 3.7 mm of wiring from lane 0's clock mux at the west edge. Attempts on the
-  core tree are recorded in `runs/clock_trees.rst`, `runs/routed_repair.rst` and
+  derate), and test_clk insertion up to 5.129 ns: its latest sink, in lane 0, is
+  2.56 ns of tree from the test_clk pin at the south edge to lane 0's clock mux at
+  the west edge, 1.0 ns of it in three repair buffers that the functional-mode repair
+  put on the test tree, where test_clk is not a clock. Attempts on the core tree are
+  recorded in `runs/clock_trees.rst`, `runs/routed_repair.rst` and
   `runs/read_strips_clock_muxes.rst`;
 - overall utilization of 37.1%, because the bands are sized by their wires;
 - four mutants survive every testbench run (29 of 30 and 17 of 20 caught, sign-off's
-  bench, mutants and coverage groups on the testbench of commit 6e2e56a): a held lane that
+  bench, mutants and coverage groups on the testbench of commit c4b04f1): a held lane that
   loses its presence (`deskew_ctrl.sv:297`), the reference lane's held state at the
   release (`deskew_ctrl.sv:187`), the combined marker check before the release
   (`deskew_ctrl.sv:219`) and the offset judged when a lane that lags by 13 to 16 words
