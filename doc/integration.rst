@@ -89,10 +89,11 @@ Power
 The supply pins are the block's horizontal met5 straps, ``vccd1`` and
 ``vssd1``, which the chip grid must join along their whole length. The
 static IR limit of 3% per rail counts from the chip supply to every cell, and
-the drops in the chip grid and in the block add. The block therefore holds its
-own drop within 2% from its met5 pins, and the chip grid must deliver the
-supply to those pins within 1%. The block's IR figure rests on 6 mW per SRAM
-macro and a simulated workload, so it is an estimate.
+the drops in the chip grid and in the block add. The limit is shared in equal
+halves: the block holds its own drop within 1.5% from its met5 pins, and the
+chip grid must deliver the supply to those pins within 1.5%. The block's IR
+figure rests on 6 mW per SRAM macro and a simulated workload, so it is an
+estimate.
 
 SRAM model
 ----------

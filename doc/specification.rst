@@ -785,11 +785,11 @@ with vias. The macros are never rotated, because a 90-degree turn would lay
 the bars parallel to the met5 straps and leave them unreachable.
 
 Static IR drop must stay within 3% of the supply per rail, at the typical
-corner, with 6 mW for each macro (3.3 mA). Since the drop in this block adds to
-the drop in the chip grid up to its met5 pins, the 3% is shared out. This
-block holds its own drop, measured from its met5 pins, within 2%, and 1% is
-left to the chip grid. The macro power is an estimate on the typical-only
-model, so the IR figure is an estimate too.
+corner, with 6 mW for each macro (3.3 mA). The drop in this block adds to the
+drop in the chip grid up to its met5 pins, so the 3% is shared out in equal
+halves. This block holds its own drop, measured from its met5 pins, within
+1.5%, and the chip grid keeps the other 1.5%. The macro power is an estimate
+on the typical-only model, so the IR figure is an estimate too.
 
 Sizes and margins
 -----------------

@@ -6,7 +6,8 @@ kit = "sky130hd"
 cells = 170000
 
 [limits]
-ir_drop_pct = 3.0
+# 3% per rail from the pad to the cell, shared: half to this block's own grid, half to the chip grid above its met5 pins
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "met4"
@@ -67,3 +68,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mslot_per_s"
 min = 800.0
+
+# outline at the specification's 55% utilization: 0.999 mm2 of cells / 0.55 = 1.82 mm2
+# beside twelve macros with 10 um halos (3.68 mm2) gives a 5.50 mm2 core, and about
+# 5.7 mm2 of die with its edge margins on a 2:1 outline
+[[goal]]
+figure = "die_area_um2"
+max = 5750000.0

@@ -43,7 +43,7 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | outline, halos included | <= 7 mm2, about 2:1 | 6.93 mm2, 3567.3 x 1942.1 um, 1.84:1 | floorplan check, layout-30, 854fe98 |
 | utilization | 55% | every region within the check's 5 points of 55% on the final layout (highest 56.6%, read strips 42.6 to 49.9%); 37.1% overall, because the bands are sized by their wires (open) | floorplan check, layout-30, 854fe98 |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-30, 854fe98 |
-| static IR drop | 3% per rail | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
 | testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
 | mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, testbench of c4b04f1 |
 
@@ -96,8 +96,8 @@ Open:
   yet drives these cases, so they stand as weaknesses of the testbench
   (`runs/signoff.rst`);
 - the all-aperture fade case of the plan's second review, which is not built;
-- the locked IR limit gives this level the whole 3% per rail, which the chip grid
-  must share (`ir_share` in `signoff/pending`).
+- the die area of layout-30, 6.93 mm2, against the 5.75 mm2 goal of the outline at
+  55% utilization.
 
 Building and testing
 --------------------
