@@ -44,16 +44,25 @@ check-xprop: $(CHECK_RTL) $(XPROP_NETLIST) checks/xprop_tb.sv
 	$(call xprop_run,rtl,$(CHECK_RTL))
 	$(if $(XPROP_NETLIST),$(call xprop_run,netlist,$(XPROP_NETLIST)))
 
+# A check that writes a record names the layout's run in it, and its records go to runs/
+# only when LAYOUT_RUN is given.
+LAYOUT_RUN ?=
+RECORD_STATUS ?= draft
+RECORD_DIR := $(if $(LAYOUT_RUN),runs,$(CHECK_DIR))
+export LAYOUT_RUN RECORD_STATUS
+
 # Gray pointer delay and skew, from placement estimates until GRAY_SPEF names an extraction
 GRAY_DEF ?= $(LAYOUT_DIR)/place/placed.def
 GRAY_SPEF ?=
+GRAY_RECORD ?= $(RECORD_DIR)/gray_skew.rst
 
 check-gray: $(GRAY_DEF) $(GRAY_SPEF) $(MACRO_VIEWS) checks/gray_skew.tcl
 	@mkdir -p $(CHECK_DIR)
-	GRAY_DEF=$(GRAY_DEF) GRAY_SPEF=$(GRAY_SPEF) GRAY_REPORT=$(CHECK_DIR)/gray_skew.rpt \
+	GRAY_DEF=$(GRAY_DEF) GRAY_SPEF=$(GRAY_SPEF) GRAY_REPORT=$(CHECK_DIR)/gray_skew.rpt GRAY_RECORD=$(GRAY_RECORD) \
 	  timeout $(CHECK_TIMEOUT) $(PNR) checks/gray_skew.tcl > $(CHECK_DIR)/gray_skew.log 2>&1 \
 	  || { grep -v STA-1010 $(CHECK_DIR)/gray_skew.log | tail -n 30; exit 1; }
 	@cat $(CHECK_DIR)/gray_skew.rpt
+	@echo "record: $(GRAY_RECORD)"
 
 # clock insertion and skew, once the layout has a clock tree
 CLOCK_DEF ?= $(LAYOUT_DIR)/cts/cts.def

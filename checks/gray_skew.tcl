@@ -86,6 +86,7 @@ set pointers {
   free  core-to-lane free_gray   free_sync.stage1
 }
 set rows {}
+set bit_rows {}
 set failed 0
 foreach lane $lanes {
   foreach {pointer direction source sink} $pointers {
@@ -106,6 +107,8 @@ foreach lane $lanes {
         lappend missing $bit
         continue
       }
+      lappend bit_rows [list $lane $direction $bit [get_full_name $from] [get_full_name $to] \
+        [format %.3f $late] [format %.3f $early]]
       if {$worst eq "" || $late > $worst} {
         set worst $late
       }
@@ -139,6 +142,76 @@ foreach row $rows {
   puts $report [format "%-5s %-13s %10s %10s %9s  %s" {*}$row]
 }
 close $report
+
+# the same figures as a record for runs/, bit by bit
+set record_file [expr {[info exists ::env(GRAY_RECORD)] ? $::env(GRAY_RECORD) : ""}]
+if {$record_file ne ""} {
+  set run [expr {[info exists ::env(LAYOUT_RUN)] ? $::env(LAYOUT_RUN) : ""}]
+  set status [expr {[info exists ::env(RECORD_STATUS)] ? $::env(RECORD_STATUS) : "draft"}]
+  set record [open $record_file w]
+  puts $record "Gray pointer skew"
+  puts $record "================="
+  puts $record ""
+  puts $record "This file is generated from the layout of run [expr {$run eq "" ? "(unnamed)" : $run}] by this command::"
+  puts $record ""
+  puts $record "    make check-gray GRAY_DEF=$def_file GRAY_SPEF=$spef_file LAYOUT_RUN=$run"
+  puts $record ""
+  if {$status eq "draft"} {
+    puts $record "It is a draft and will be generated again from the release layout."
+  } else {
+    puts $record "It is the record of the $status layout."
+  }
+  puts $record ""
+  puts $record "Every Gray pointer crosses through a two-stage synchronizer: the write pointer"
+  puts $record "of each lane into the core, and the free pointer of the core into each lane. A"
+  puts $record "bit's delay runs from the clock pin of the flip-flop that launches it to the D pin"
+  puts $record "of the synchronizer's first stage, at the slow corner"
+  puts $record "(``[file tail $lib_slow]``) with the derates of the functional constraints and"
+  puts $record "[expr {$propagated ? "propagated" : "ideal"}] clocks. The late delay takes the late derate and the early delay the"
+  puts $record "early one. A pointer's skew is its latest late delay less its earliest early"
+  puts $record "delay. Each bit must arrive within $delay_limit ns and each pointer's skew stay"
+  puts $record "within $skew_limit ns (the Nadir-DEMOD requirements, section Targets)."
+  puts $record ""
+  puts $record "Pointers"
+  puts $record "--------"
+  puts $record ""
+  set line "==== ============ ========== ========== ========== ======"
+  puts $record $line
+  puts $record [format "%-4s %-12s %-10s %-10s %-10s %s" lane pointer "late (ns)" "early (ns)" "skew (ns)" result]
+  puts $record $line
+  foreach row $rows {
+    lassign $row lane direction worst best skew result
+    set name [dict get {lane-to-core write core-to-lane free} $direction]
+    puts $record [format "%-4s %-12s %-10s %-10s %-10s %s" $lane $name $worst $best $skew $result]
+  }
+  puts $record $line
+  puts $record ""
+  puts $record "Bits"
+  puts $record "----"
+  puts $record ""
+  puts $record "The write pointer is launched by ``write_gray`` in the lane clock and captured by"
+  puts $record "``write_sync.stage1`` in the core clock, the free pointer by ``free_gray`` in the"
+  puts $record "core clock and ``free_sync.stage1`` in the lane clock, both in"
+  puts $record "``u_receive.g_lane\[k\].buffer``."
+  puts $record ""
+  set line "==== ======= === ========== =========="
+  puts $record $line
+  puts $record [format "%-4s %-7s %-3s %-10s %s" lane pointer bit "late (ns)" "early (ns)"]
+  puts $record $line
+  foreach row $bit_rows {
+    lassign $row lane direction bit from to late early
+    set name [dict get {lane-to-core write core-to-lane free} $direction]
+    puts $record [format "%-4s %-7s %-3s %-10s %s" $lane $name $bit $late $early]
+  }
+  puts $record $line
+  puts $record ""
+  if {[llength $rows] == 2 * [llength $lanes] && !$failed} {
+    puts $record "All [llength $rows] pointers are within both limits."
+  } else {
+    puts $record "$failed of [expr {2 * [llength $lanes]}] pointers fail or were not measured."
+  }
+  close $record
+}
 
 set text [open $report_file]
 puts -nonewline [read $text]
