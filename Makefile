@@ -143,7 +143,7 @@ include checks/checks.mk
 FINAL_CHECKS := SCAN_NETLIST=$(FINAL)/final.v XPROP_NETLIST=$(FINAL)/final.v \
   GRAY_DEF=$(FINAL)/final.def GRAY_SPEF=$(FINAL)/final.max.spef \
   CLOCK_DEF=$(FINAL)/final.def CLOCK_SPEF=$(FINAL)/final.max.spef \
-  LATENCY_LOGS=build/signoff/$(TOP)/bench CHECK_DEF=$(FINAL)/final.def
+  LATENCY_LOGS=build/signoff/$(TOP)/bench CHECK_DEF=$(FINAL)/final.def RESETS_NETLIST=$(FINAL)/final.v
 
 # Every stage from the RTL to GDS and the hand-off views, the whole sign-off, then the
 # project's own checks. Each part runs even when an earlier one fails, and the target
@@ -155,7 +155,7 @@ signoff:
 	$(MAKE) flow gds views image
 	status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-floorplan $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-floorplan $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 .PHONY: all flow gds image views check-floorplan early gate ci clean-layout signoff

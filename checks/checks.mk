@@ -82,6 +82,30 @@ check-clocks: checks/clock_tree.tcl $(MACRO_VIEWS)
 	done; \
 	exit $$failed
 
+# eight core resets at M = 1 at both ppm offsets of the bench runs, on the RTL and on
+# RESETS_NETLIST, with a probe on the release
+RESETS_NETLIST ?= $(LAYOUT_DIR)/final/final.v
+RESETS_RECORD ?= $(RECORD_DIR)/eight_resets.rst
+RESETS_DIR := $(CHECK_DIR)/resets
+RESETS_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# design, ppm, seed, design files; the run's exit code goes into its log for the report
+define resets_run
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,nadir_demod_tb,$(3),$(CELL_DEFINES) $(KIT_MODELS) $(SRAM_MODEL) $(4) \
+	  $(RESETS_BENCH) checks/release_probe.sv +test=eight_resets +ppm=$(2) +seed=$(3)) \
+	  > $(RESETS_DIR)/$(1).$(2).log 2>&1; echo "EXIT $$?" >> $(RESETS_DIR)/$(1).$(2).log
+endef
+
+check-resets: $(CHECK_RTL) $(RESETS_NETLIST) $(RESETS_BENCH) checks/release_probe.sv checks/eight_resets.py
+	rm -rf $(RESETS_DIR)
+	mkdir -p $(RESETS_DIR)
+	$(call resets_run,rtl,100,1,$(CHECK_RTL))
+	$(call resets_run,rtl,-100,2,$(CHECK_RTL))
+	$(if $(RESETS_NETLIST),python3 checks/eight_resets.py probe $(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh)
+	$(if $(RESETS_NETLIST),$(call resets_run,netlist,100,1,$(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh))
+	$(if $(RESETS_NETLIST),$(call resets_run,netlist,-100,2,$(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh))
+	python3 checks/eight_resets.py report $(RESETS_RECORD) $(RESETS_DIR) "$(LAYOUT_RUN)" $(RECORD_STATUS) "$(RESETS_NETLIST)"
+
 # latency figures of the testbench runs that sign-off leaves
 LATENCY_LOGS ?= build/signoff/nadir_demod/bench
 
@@ -89,6 +113,6 @@ check-latency: checks/latency.py
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/latency.py $(LATENCY_LOGS) $(CHECK_DIR)/latency.rpt
 
-checks: check-scan check-xprop check-gray check-latency check-clocks
+checks: check-scan check-xprop check-gray check-latency check-clocks check-resets
 
-.PHONY: check-scan check-xprop check-gray check-clocks check-latency checks
+.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets checks
