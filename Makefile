@@ -95,6 +95,10 @@ $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_OUT)/$(TOP).lef &: $(FINAL)/final.odb $(FIN
 $(VIEWS_OUT)/$(TOP)_fast.lib: $(FINAL)/final.odb $(FINAL)/final.min.spef $(VIEWS_OUT)/$(TOP).model.sdc flow/views.tcl
 	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(VIEWS_OUT)/fast.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/fast.log; exit 1; }
 
+# the typical corner, on wires that its session extracts with the nominal rules
+$(VIEWS_OUT)/$(TOP)_typical.lib $(VIEWS_OUT)/$(TOP).nom.spef &: $(FINAL)/final.odb $(VIEWS_OUT)/$(TOP).model.sdc flow/views.tcl
+	VIEW_CORNER=typical $(PNR) flow/views.tcl > $(VIEWS_OUT)/typical.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/typical.log; exit 1; }
+
 HANDOFF := $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).max.spef $(VIEWS_OUT)/$(TOP).min.spef \
   $(VIEWS_OUT)/$(TOP).func.sdc $(VIEWS_OUT)/$(TOP).shift.sdc $(VIEWS_OUT)/pin_order.txt
 
@@ -111,7 +115,9 @@ $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).func.sdc,constraints/$(TOP).func.sdc
 $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).shift.sdc,constraints/$(TOP).shift.sdc))
 $(eval $(call copy_view,$(VIEWS_OUT)/pin_order.txt,$(BUILD)/floorplan/pin_order.txt))
 
-views: $(HANDOFF) $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_OUT)/$(TOP)_fast.lib $(VIEWS_OUT)/$(TOP).lef
+LIBERTY_VIEWS := $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_OUT)/$(TOP)_typical.lib $(VIEWS_OUT)/$(TOP)_fast.lib
+
+views: $(HANDOFF) $(LIBERTY_VIEWS) $(VIEWS_OUT)/$(TOP).nom.spef $(VIEWS_OUT)/$(TOP).lef
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/place/placed.def
