@@ -106,6 +106,37 @@ check-resets: $(CHECK_RTL) $(RESETS_NETLIST) $(RESETS_BENCH) checks/release_prob
 	$(if $(RESETS_NETLIST),$(call resets_run,netlist,-100,2,$(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh))
 	python3 checks/eight_resets.py report $(RESETS_RECORD) $(RESETS_DIR) "$(LAYOUT_RUN)" $(RECORD_STATUS) "$(RESETS_NETLIST)"
 
+# hand-off views against the final netlist's ports, and port timing through the Liberty
+# views against the flat extracted design at each corner
+HANDOFF_DIR ?= $(LAYOUT_DIR)/views
+VIEWS_NETLIST ?= $(LAYOUT_DIR)/final/final.v
+VIEWS_LEF ?= $(HANDOFF_DIR)/nadir_demod.lef
+VIEWS_PIN_ORDER ?= $(HANDOFF_DIR)/pin_order.txt
+VIEWS_LIB_SLOW ?= $(HANDOFF_DIR)/nadir_demod_slow.lib
+VIEWS_LIB_TYPICAL ?= $(HANDOFF_DIR)/nadir_demod_typical.lib
+VIEWS_LIB_FAST ?= $(HANDOFF_DIR)/nadir_demod_fast.lib
+VIEWS_CHECK_DIR := $(CHECK_DIR)/views
+VIEWS_INPUTS := $(VIEWS_NETLIST) $(VIEWS_LEF) $(VIEWS_PIN_ORDER) $(VIEWS_LIB_SLOW) $(VIEWS_LIB_TYPICAL) $(VIEWS_LIB_FAST)
+
+# corner, side (flat or model), Liberty view
+define port_timing
+	TIMING_SIDE=$(2) TIMING_CORNER=$(1) TIMING_MODEL=$(3) TIMING_WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v \
+	  TIMING_OUT=$(VIEWS_CHECK_DIR)/$(2).$(1).tsv timeout $(CHECK_TIMEOUT) $(PNR) checks/port_timing.tcl \
+	  > $(VIEWS_CHECK_DIR)/$(2).$(1).log 2>&1 || { grep -v STA-1010 $(VIEWS_CHECK_DIR)/$(2).$(1).log | tail -n 20; exit 1; }
+endef
+
+check-views: $(VIEWS_INPUTS) $(MACRO_VIEWS) checks/views.py checks/port_timing.tcl
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	python3 checks/views.py wrapper $(VIEWS_NETLIST) $(VIEWS_CHECK_DIR)/wrapper.v
+	$(call port_timing,slow,flat,)
+	$(call port_timing,slow,model,$(VIEWS_LIB_SLOW))
+	$(call port_timing,typical,flat,)
+	$(call port_timing,typical,model,$(VIEWS_LIB_TYPICAL))
+	$(call port_timing,fast,flat,)
+	$(call port_timing,fast,model,$(VIEWS_LIB_FAST))
+	python3 checks/views.py compare $(VIEWS_INPUTS) $(VIEWS_CHECK_DIR) $(CHECK_DIR)/views.rpt
+
 # latency figures of the testbench runs that sign-off leaves
 LATENCY_LOGS ?= build/signoff/nadir_demod/bench
 
@@ -113,6 +144,6 @@ check-latency: checks/latency.py
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/latency.py $(LATENCY_LOGS) $(CHECK_DIR)/latency.rpt
 
-checks: check-scan check-xprop check-gray check-latency check-clocks check-resets
+checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views
 
-.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets checks
+.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views checks
