@@ -55,7 +55,8 @@ release_re = re.compile(rf"^PROBE release of frame (\d+) at edge (\d+), read fro
 read_re = re.compile(r"^PROBE read (\d+) after the release, of pos (\d+), at edge (\d+)$")
 start_re = re.compile(rf"^{NUMBER} ns \[eight_resets\] frame (\d+) start at edge (\d+): K = (\d+) "
                       rf"\(K - P = -?\d+\), Lambda = ({NUMBER}) ns$")
-window_re = re.compile(r"^\S+ ns \[eight_resets\] eight core resets within (\d+) core cycles")
+window_re = re.compile(r"^\S+ ns \[eight_resets\] eight core resets within (\d+) core cycles"
+                       r"(?:, (\d+) to the first output after the last)?$")
 watched = ("PROBE", "start at edge", "eight core resets", "core reset", "core period", "] case ")
 
 
@@ -97,6 +98,7 @@ def read_run(log):
                                              "lambda": float(match.group(4))})
         elif match := window_re.match(line):
             run["window"] = int(match.group(1))
+            run["span"] = int(match.group(2)) if match.group(2) else None
         elif any(word in line for word in watched):
             run["problems"].append(f"unparsed line: {line}")
     if "BENCH PASS" not in lines:
@@ -142,8 +144,10 @@ def judge(run):
         problems.append(f"M = {run.get('m')}, not the shortest delay")
     if run.get("skew", 0) < LANE_SKEW:
         problems.append(f"lane skew {run.get('skew')} words, below {LANE_SKEW}")
-    if run.get("window", RESET_WINDOW + 1) > RESET_WINDOW:
-        problems.append(f"eight resets within {run.get('window')} core cycles, above {RESET_WINDOW}")
+    # the span runs to the first output after the last reset where the testbench gives it
+    span = run.get("span") or run.get("window", RESET_WINDOW + 1)
+    if span > RESET_WINDOW:
+        problems.append(f"eight resets and their restarts take {span} core cycles, above {RESET_WINDOW}")
     latencies = [row["pin_to_release"] for row in rows]
     if latencies and max(latencies) - min(latencies) > SPREAD_CYCLES * core_ns:
         problems.append(f"lane-pin-to-release spread {max(latencies) - min(latencies):.3f} ns, "
@@ -205,8 +209,9 @@ def report(record, log_dir, run_name, status, netlist):
             run = runs[name]
             rows = judge(run)
             verdict = "pass" if not run["problems"] else "FAIL"
+            span = f", {run['span']} to the first output after the last" if run.get("span") else ""
             text.append(f"At {run.get('ppm', 0.0):+.0f} ppm, core period {run.get('core_ns', 0.0):.3f} ns, "
-                        f"eight resets within {run.get('window', '-')} core cycles: {verdict}.")
+                        f"eight resets within {run.get('window', '-')} core cycles{span}: {verdict}.")
             text.append("")
             text.append(table(run, rows))
             if run["errors"]:

@@ -28,7 +28,7 @@ by one.
 RTL
 ---
 
-At -100 ppm, core period 9.411 ns, eight resets within 30427 core cycles: pass.
+At -100 ppm, core period 9.411 ns, eight resets within 30427 core cycles, 31329 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
@@ -46,7 +46,7 @@ start  0     2087.867     -           171.316             299          15       
 spread                                7.947 (0.84 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========
 
-At +100 ppm, core period 9.411 ns, eight resets within 30594 core cycles: pass.
+At +100 ppm, core period 9.411 ns, eight resets within 30594 core cycles, 31294 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
@@ -67,7 +67,7 @@ spread                                8.643 (0.92 cycle)  0            0        
 Final netlist (build/nadir_demod/final/final.v)
 -----------------------------------------------
 
-At -100 ppm, core period 9.411 ns, eight resets within 30427 core cycles: FAIL.
+At -100 ppm, core period 9.411 ns, eight resets within 30427 core cycles, 31329 to the first output after the last: FAIL.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
@@ -95,7 +95,7 @@ The testbench reported:
 - FAIL: the testbench did not pass (2 errors)
 - FAIL: simulator exit 1
 
-At +100 ppm, core period 9.411 ns, eight resets within 30594 core cycles: FAIL.
+At +100 ppm, core period 9.411 ns, eight resets within 30594 core cycles, 31294 to the first output after the last: FAIL.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
