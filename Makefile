@@ -100,7 +100,7 @@ $(VIEWS_OUT)/$(TOP)_typical.lib $(VIEWS_OUT)/$(TOP).nom.spef &: $(FINAL)/final.o
 	VIEW_CORNER=typical $(PNR) flow/views.tcl > $(VIEWS_OUT)/typical.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/typical.log; exit 1; }
 
 HANDOFF := $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).max.spef $(VIEWS_OUT)/$(TOP).min.spef \
-  $(VIEWS_OUT)/$(TOP).func.sdc $(VIEWS_OUT)/$(TOP).shift.sdc $(VIEWS_OUT)/pin_order.txt
+  $(VIEWS_OUT)/$(TOP).func.sdc $(VIEWS_OUT)/$(TOP).shift.sdc $(VIEWS_OUT)/pin_order.txt $(VIEWS_OUT)/scan_chains.txt
 
 define copy_view
 $(1): $(2)
@@ -114,6 +114,11 @@ $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).min.spef,$(FINAL)/final.min.spef))
 $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).func.sdc,constraints/$(TOP).func.sdc))
 $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).shift.sdc,constraints/$(TOP).shift.sdc))
 $(eval $(call copy_view,$(VIEWS_OUT)/pin_order.txt,$(BUILD)/floorplan/pin_order.txt))
+
+# the chain file is written beside the placed database
+$(VIEWS_OUT)/scan_chains.txt: $(BUILD)/place/place.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/place/scan_chains.txt $@
 
 LIBERTY_VIEWS := $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_OUT)/$(TOP)_typical.lib $(VIEWS_OUT)/$(TOP)_fast.lib
 
