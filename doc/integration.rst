@@ -1,99 +1,292 @@
 Nadir-DEMOD integration notes
 =============================
 
-``nadir_demod`` is one hard macro in sky130hd, 3496.0 x 1942.08 um
-(6.79 mm2) with the long side east-west, with its signal routing on met1 to
-met4 and its supply pins on met5. It sits with the front-end macro
-abutting its west edge and the decoder to its east. These notes give what the
-chip team needs to place, clock, power and time it. The ports, packets and
-registers are in the Nadir-DEMOD interface.
+``nadir_demod`` is one hard macro in sky130hd, 3567.30 x 1942.08 um (6.93 mm2)
+with the long side east-west. Its signal routing is on met1 to met4 and its
+supply pins are on met5. The front-end macro abuts its west edge and the decoder
+lies to its east. The ports, packets and registers are specified in the
+Nadir-DEMOD interface.
+
+Figures below come from the routed layout of run layout-30 (commit 854fe98)
+unless a row names another source. The floorplan is being revised, so they will
+be replaced by those of the release layout, and ``runs/gray_skew.rst`` and
+``runs/eight_resets.rst`` are drafts until then.
 
 Pins
 ----
 
-Pins are on all four edges, 342 in all. Their sides follow the data flow.
+The 342 signal pins sit on all four edges, in the order of the data flow. The
+pin-order view gives the edge, layer and centre of every pin, and the LEF
+carries the same shapes. Coordinates are from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
+     - layer
+     - pins, in order
+     - place
    * - west
-     - ``lane<k>_data``, ``lane_clk<k>`` and ``lane<k>_rst_n`` for each lane,
-       grouped by lane with lane 0 at the north, each group at the middle of
-       its lane's strip
+     - met3
+     - for lane 0, then 1, 2 and 3 from north to south: ``lane<k>_data[0]`` to
+       ``[31]``, ``lane<k>_rst_n``, ``lane_clk<k>``, ``lane<k>_data[32]`` to
+       ``[63]`` (264)
+     - x = 0.4 um, 2.72 um apart, each group at the middle of its lane's strip:
+       lane 0 at y = 1571.8 to 1748.6 um, lane 1 at 1166.5 to 1343.3 um,
+       lane 2 at 550.5 to 727.3 um, lane 3 at 142.5 to 319.3 um
    * - north
-     - ``cfg_*`` and ``core_rst_n`` over the west region, ``core_clk`` at the
-       head of the middle channel (x = 1999.85 um)
+     - met2
+     - ``cfg_in_data[0]`` to ``[7]``, ``cfg_in_ready``, ``cfg_in_valid``,
+       ``core_rst_n``, ``cfg_out_data[0]`` to ``[7]``, ``cfg_out_ready``,
+       ``cfg_out_valid`` from west to east, then ``core_clk`` (22)
+     - configuration at x = 239.0 to 275.8 um, 1.84 um apart; ``core_clk`` at
+       x = 2071.15 um, the head of the middle channel
    * - east
-     - ``dec_*``, at the east end of band 1
+     - met3
+     - ``dec_llr[0]`` to ``[15]``, ``dec_code_rate[0]`` to ``[2]``,
+       ``dec_frame_start``, ``dec_valid`` from north to south (21)
+     - y = 1348.1 down to 1293.7 um, 2.72 um apart, at the east end of band 1
    * - south
-     - ``scan_in``, ``scan_out``, ``test_mode`` and ``scan_en`` over the west
-       region, ``test_clk`` at the foot of the middle channel
-       (x = 1999.85 um)
-
-The exact order and coordinates are in the pin-order file, a hand-off view
-written by the floorplan stage, and the LEF carries the same shapes. The front
-end must bring each lane's data, clock and reset to its group, since the lane
-budget assumes that data and clock arrive together.
+     - met2
+     - ``test_mode``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in
+       pairs for i = 0 to 15 from west to east, then ``test_clk`` (35)
+     - test and scan at x = 227.0 to 287.7 um, 1.84 um apart; ``test_clk`` at
+       x = 2071.15 um, the foot of the middle channel
 
 Clocks
 ------
 
-Each lane clock is its own domain, asynchronous to every other clock. Its
-budget counts from the lane clock at the block's pin, because the front end
-launches data and clock together and no chip-level tree balances the lane
-clock. The chip grid must therefore route each ``lane_clk<k>`` with its data,
-with no tree of its own. With a minimum input delay of 0.0 ns, the lane inputs
-carry hold buffers of about the lane tree's insertion delay, which the block
-already contains.
+.. list-table::
+   :header-rows: 1
 
-The core ports count from the mean arrival of ``core_clk`` at the block's
-port registers. The chip's core tree must deliver the decoder's and the
-controller's clocks at that arrival, so it balances the block's pin early by
-the block's own insertion delay, which the Liberty views give. Insertion is
-specified at most 3.5 ns on every clock. The routed layout of run layout-30 exceeds
-it on ``core_clk`` (3.526 ns) and ``test_clk`` (5.129 ns), as the Nadir-DEMOD
-specification, section Clocks, records, and its Liberty views carry the
-insertion as built.
+   * - clock
+     - period
+     - budgets count from
+     - insertion at ss (late arrival, 5% OCV)
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 9.999 ns (100 MHz +/-100 ppm)
+     - the lane clock at the block's pin
+     - 2.139 to 2.608 ns, skew at most 0.292 ns in a lane
+   * - ``core_clk``
+     - 9.411 ns (106.25 MHz)
+     - the mean arrival at the core port registers
+     - 2.957 to 3.526 ns, skew 0.569 ns
+   * - ``test_clk``
+     - 40 ns (25 MHz), shift only
+     - the mean arrival at the registers
+     - 3.977 to 5.129 ns
 
-``test_clk`` (25 MHz) is used only in shift, where it drives every domain
-through the five clock multiplexers. In ``func`` it is not timed and should be
-held low.
+Each lane clock is its own domain, asynchronous to every other clock. The front
+end launches data and clock together, so each ``lane_clk<k>`` must be routed with
+its data and must not get a tree of its own.
 
-Resets
-------
+The core ports count from the mean arrival of ``core_clk`` at the block's port
+registers, so the chip's core tree must deliver ``core_clk`` to the block's pin
+early by that arrival, against the clocks of the decoder's and the controller's
+registers. The Liberty views carry the clock tree of every functional clock as
+its insertion, and the arrival to balance against is:
 
-Every reset is active low and asynchronous, and each is synchronized inside
-the block. ``lane<k>_rst_n`` must be held low by the front end while lane k's
-CDR is out of lock. It affects that lane only, and the rest of the block runs
-on. If lane k is the reference lane, another lane paces the read until it
-rejoins, which moves the output latency by less than one lane word for that
-time. ``core_rst_n`` restarts the whole block, lane write sides included.
-After any reset the block finds its markers and releases by itself, and the
-output resumes after the delay given in the Nadir-DEMOD interface, section
-Concurrent requests and restarts.
+.. list-table::
+   :header-rows: 1
 
-Static test signals
--------------------
+   * - corner
+     - core port reference arrival, early to late
+   * - ss, 1.60 V, 100 C
+     - 3.051 to 3.373 ns
+   * - tt, 1.80 V, 25 C
+     - 1.723 to 1.904 ns
+   * - ff, 1.95 V, -40 C
+     - 1.172 to 1.296 ns
 
-``test_mode`` and ``scan_en`` are static in each mode and are not timed as
-signals. In functional use both must be tied or driven low. In shift both are
-high, every reset pin is held high, and only ``test_clk`` runs. The sixteen
-scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and their lengths are
-listed with the netlist. Capture cycles are not a timed mode of this block.
+Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
+``test_clk`` is not a clock in functional mode and must be held low there.
+
+Constraints
+-----------
+
+The block's constraints for each mode are hand-off views and apply unchanged at
+the chip level. All budgets are at the slow corner, with 5% on-chip variation and
+10% on the SRAMs' delays. Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and
+outputs see 10 fF, or 20 fF on ``cfg_*``. Mode ``func`` holds ``test_mode`` and
+``scan_en`` at 0 and times the functional clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - budget in ``func``
+   * - lane inputs
+     - ``lane<k>_data``, from ``lane_clk<k>``
+     - input delay 4.0 ns max, 0.0 ns min; uncertainty 0.30 ns setup, 0.05 ns hold
+   * - configuration inputs
+     - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
+     - input delay 4.7 ns max, 0.0 ns min; uncertainty 0.28 ns setup, 0.05 ns
+       hold
+   * - configuration outputs
+     - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``
+     - output delay 4.2 ns max, 0.0 ns min
+   * - decoder outputs
+     - ``dec_*``
+     - output delay 3.8 ns max, 0.0 ns min
+   * - reset pins
+     - ``core_rst_n``, ``lane<k>_rst_n``
+     - 8 ns from the pin to the reset synchronizers, clock latency ignored, no
+       hold check
+   * - test pins
+     - ``test_mode``, ``scan_en``, ``scan_in``
+     - held at 0; ``scan_out`` is a false path
+
+In mode ``shift`` (``test_mode`` = 1, ``scan_en`` = 1, every reset pin held at 1)
+only ``test_clk`` is timed. The tester and the chip wiring get 10 ns of the 40 ns
+period on each side: every input has an input delay of 10 ns max and 0.0 ns min,
+and every output an output delay of 10 ns max and 0.0 ns min, against the mean
+arrival of ``test_clk``.
+
+The port slacks of run layout-30 at the functional budgets, from ``check-views``
+on the flat extracted design (setup at ss, hold at ff), are below. They leave out
+the clock reconvergence credit of the block's reference register, which the chip
+cannot take either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup slack at ss
+     - hold slack at ff
+   * - lane inputs
+     - 1.871 ns
+     - 0.398 ns
+   * - configuration inputs
+     - 0.608 ns (``cfg_out_ready``)
+     - 0.139 ns
+   * - configuration outputs
+     - 3.038 ns
+     - 0.215 ns
+   * - decoder outputs
+     - 2.939 ns
+     - 0.195 ns
 
 Power
 -----
 
-The supply pins are the block's horizontal met5 straps, ``vccd1`` and
-``vssd1``, which the chip grid must join along their whole length. The
-static IR limit of 3% per rail counts from the chip supply to every cell, and
-the drops in the chip grid and in the block add. The limit is shared in equal
-halves: the block holds its own drop within 1.5% from its met5 pins, and the
-chip grid must deliver the supply to those pins within 1.5%. The block's IR
-figure rests on 6 mW per SRAM macro and a simulated workload, so it is an
-estimate.
+The supply pins are the block's horizontal met5 straps: 71 of ``vccd1`` and 72 of
+``vssd1``, each 1.6 um wide, on a pitch of 27.2 um per net with the two nets
+13.6 um apart, from x = 10.12 to 3557.18 um. The first ``vssd1`` strap lies at
+y = 23.68 um and the first ``vccd1`` strap at y = 37.28 um. The chip grid runs on
+met5 and must join every strap along its length, which a chip grid on the same
+pitch and offset does. The LEF leaves met5 unobstructed between the straps.
+
+The static IR limit is 3% per rail, counted from the chip supply to every cell,
+and the drops of the chip grid and of the block add. The block holds 1.5% from
+its met5 pins, and the chip grid must deliver the supply to those pins within the
+other 1.5%. The block's own drop was 0.04% (0.803 mV) per rail at the whole
+sign-off of run layout-30, with ideal supplies at the met5 pins and 240.2 mW
+(about 133 mA at 1.80 V) at the workload's activity. Both figures rest on 6 mW
+per SRAM macro and are estimates.
+
+Front end
+---------
+
+The front-end macro abuts the west edge. Each lane's 66 pins form one group at
+the middle of its lane's strip, with the clock and reset between the two data
+halves, so that data and clock arrive together. The front end launches each lane
+word at a ``lane_clk<k>`` edge, and the lane budget counts from that clock at the
+block's pin. The block carries hold buffers on the lane inputs for the 0.0 ns
+minimum input delay, so the front end needs none.
+
+``lane<k>_rst_n`` must be held low while lane k's CDR is out of lock. The
+four lanes may differ by up to 12 lane words of path.
+
+Decoder link
+------------
+
+The decoder output leaves on the east edge: four 4-bit LLRs in ``dec_llr`` with
+``dec_valid``, ``dec_frame_start`` and ``dec_code_rate``. The link has no
+back-pressure, so the decoder must accept one output cycle in every core cycle
+in which ``dec_valid`` is high. All ``dec_*`` outputs are registered on
+``core_clk`` and are zero while ``dec_valid`` is low. The decoder captures them
+on the chip's core tree, balanced against the block as given under Clocks.
+
+Reset sequencing
+----------------
+
+Every reset pin is active low and asynchronous, and each is released through a
+two-stage synchronizer in its own domain. No order is needed between the pins.
+
+- ``core_rst_n`` resets the whole block, lane write sides included. The outputs
+  go low within 12.2 ns of its falling edge at ss (run layout-30, through the
+  core reset synchronizer and the reset tree), so they are low at every core
+  edge from the third after it. ``cfg_in_ready`` rises no later than four core cycles
+  after ``core_rst_n`` rises.
+- ``lane<k>_rst_n`` resets lane k's write side alone, and the rest of the block
+  runs on.
+- After a reset the block searches for its markers and releases on the first
+  marker that the reference lane receives whole. ``DEPTH_M``, ``LLR_SHIFT`` and the
+  other datapath settings must be written before that release.
+- In shift every reset pin is held high, and the reset synchronizers pass their
+  pins straight through, so no flip-flop is cleared.
+
+Fixed latencies
+---------------
+
+Ranging and time transfer rely on the latency from the lane pins to
+``dec_frame_start``. It is made of the parts below, with R = 14 the read point,
+P = 3 the core edges of the synchronizers and the read decision, and D the
+programmed deinterleaver delay in valid cycles, D = 2S + 64 floor(S / 2016) with
+S = 12(11M + 1), 288 at M = 1 and 12,360 at M = 46. The derivation is in the
+Nadir-DEMOD specification, section Pipeline and latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - latency
+     - measured
+   * - lane pin to the release read, from the launch of pos 54 at the reference
+       lane's pin
+     - (R + 1) T_lane + tau, with (P - 1) T_core < tau <= P T_core after the
+       write
+     - 168.845 to 179.023 ns, within 8.643 ns (0.92 core cycle) over eight resets
+       at each offset
+   * - release read to the read of the word D lane words after pos 65
+     - 11 + D valid cycles
+     - 299 at M = 1 after every reset
+   * - that read to ``dec_frame_start`` (L_FIX)
+     - 15 core cycles
+     - 15 after every reset
+
+The measured column is from ``runs/eight_resets.rst``, on the RTL and on the final
+netlist of run layout-30 at -100 and +100 ppm. Only tau moves, within one core
+period, as the lane and core clocks drift and across resets. The pin-to-pin
+latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.7 to 320.1 ns there.
+
+Test hookup
+-----------
+
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Each stays within
+one clock domain, so no lockup latch is needed. The chain file of the hand-off
+views gives each chain's clock, length and end flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flip-flops each (run layout-30)
+   * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - ``lane_clk0`` to ``lane_clk3``
+     - 1070 and 1069
+   * - 8 to 15
+     - ``core_clk``
+     - 1016 (chain 8) and 1015
+
+A shift holds ``test_mode`` and ``scan_en`` high and every reset pin high, and
+clocks ``test_clk`` alone at up to 25 MHz, so a load takes 1070 cycles. In
+functional use ``test_mode``, ``scan_en`` and ``scan_in`` must be tied or driven
+low and ``test_clk`` held low. Capture cycles (``test_mode`` 1, ``scan_en`` 0)
+are not a timed mode of this block. The scan check shifted a random pattern
+through all sixteen chains of the final netlist of run layout-30 intact.
 
 SRAM model
 ----------
@@ -109,8 +302,9 @@ the supply near the macro field.
 Hand-off views
 --------------
 
-Every view is built by ``make views`` from a clean checkout of the block's
-repository.
+``make views`` builds every view from a clean checkout of the block's
+repository into ``build/nadir_demod/views``, and ``make check-views`` holds the
+LEF, the pin order and the Liberty views to the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -118,27 +312,50 @@ repository.
    * - view
      - use
    * - GDS
-     - merged layout with the macros, for chip assembly, DRC and LVS
+     - merged layout with the macros, pins also on the drawing datatype, for
+       chip assembly, DRC and LVS
    * - LEF
-     - abstract with the signal pins and the met5 supply pins, the whole
-       outline obstructed on li1 to met5
-   * - Liberty, slow corner (ss, 1.60 V, 100 C)
-     - timing model for setup, on the maximum parasitics
-   * - Liberty, fast corner (ff, 1.95 V, -40 C)
-     - timing model for hold, on the minimum parasitics
+     - abstract with the signal pins, the met5 supply pins, and obstructions
+       over the whole block on li1 to met4
+   * - Liberty at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C)
+     - timing model of mode ``func``, on the maximum, nominal and minimum
+       extraction
    * - netlist
      - routed gate-level Verilog with the scan chains stitched
-   * - SPEF, maximum and minimum
-     - extracted parasitics of the routed block for each corner, for flat
-       timing
+   * - SPEF, maximum, nominal and minimum
+     - extracted parasitics for flat timing at each corner
    * - SDC, ``func`` and ``shift``
-     - the block's constraints for each mode, with the port budgets above
+     - the block's constraints for each mode
    * - pin order
-     - side, order and coordinates of every pin, from the floorplan stage
+     - edge, layer and centre of every pin, from the floorplan stage
+   * - scan chains
+     - clock, length and end flip-flops of each chain
 
-The Liberty views carry the lane, core and test clocks with their insertion
-delays and every port's arcs against them. Each corner is written in a session
-of its own, from the functional constraints without their port drivers, so
-that no arc counts the driver that the chip supplies. The models leave out the
-path exceptions that use ``-through`` or ``-to``, so they may be tighter than
-the block.
+Each Liberty view is written in a session of its own with one corner loaded,
+from the functional constraints without their port drivers, so that no arc
+counts a driver that the chip supplies. Their clock-to-output arcs carry no
+derate, so the chip's own 5% applies to them, while their setup and hold arcs
+already hold the block's. Timed so, every port slack through each view was within
+6.6 ps of the flat extracted design's (``check-views``, run layout-30).
+
+Open limitations
+----------------
+
+- The block is not signed off. The whole sign-off passes on run layout-30, but
+  the insertion of ``core_clk`` (3.526 ns) and ``test_clk`` (5.129 ns) exceeds
+  the specified 3.5 ns, and the die of 6.93 mm2 exceeds the 5.75 mm2 goal.
+- The Liberty views model mode ``func`` only and carry no ``test_clk`` arcs.
+  Shift timing at the chip level needs the netlist and SPEF with the ``shift``
+  constraints.
+- The Liberty views leave out path exceptions with ``-through`` or ``-to``, the
+  false path to ``scan_out`` in ``func`` among them, which the chip must keep
+  itself. On the reset pins they carry setup arcs against the clocks in place of
+  the 8 ns bound that the block meets on its own, so the chip should treat those
+  pins as asynchronous, as the block's constraints do, rather than time the arcs.
+- On the final netlist of run layout-30 the testbench's eight-reset run fails
+  checks that assume zero delay: outputs read 1.3 ns after ``core_rst_n`` falls,
+  and a pin-to-pin latency of 320.1 ns against the 319.4 ns of zero delay. The
+  latency figures above meet their limits in the same runs.
+- A fade that drops every lane starts a full search, which clears the
+  deinterleaver, so the output is silent until the next release plus 11 + D
+  valid cycles, about 124 us at M = 46.

@@ -30,13 +30,15 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | slew, load and fanout; clock-pin slew at tt | 0.5 ns; 150 ps | met; 124 ps | sign-off electrical and clocks, layout-30, 854fe98 |
 | hold at ss, tt and ff | >= 0 | +0.025 ns (shift, ff); +0.085 ns in func | sign-off slack, layout-30, 854fe98 |
 | lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; slack met in func | sign-off, layout-30, 854fe98 |
-| Gray pointers, each bit | <= 8 ns | 0.850 ns worst | `check-gray`, layout-30, 854fe98 |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.207 ns worst | `check-gray`, layout-30, 854fe98 |
+| Gray pointers, each bit | <= 8 ns | 0.850 ns worst | `check-gray`, `runs/gray_skew.rst` (draft), layout-30, 854fe98 |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.207 ns worst | `check-gray`, `runs/gray_skew.rst` (draft), layout-30, 854fe98 |
 | clock skew, lanes / core | 0.5 / 0.7 ns | 0.292 / 0.569 ns | `check-clocks`, layout-30, 854fe98 |
 | insertion delay, every clock | <= 3.5 ns | lanes 2.608 ns; core_clk 3.526 ns (missed, late-derated at ss); test_clk 5.129 ns (missed) | `check-clocks`, layout-30, 854fe98 |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame | testbench, `check-latency`, df6298f |
-| lane-pin-to-release spread | <= 1 core cycle | 0 and 1 cycle over eight resets | testbench eight_resets, df6298f |
-| eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 | testbench eight_resets, df6298f |
+| lane-pin-to-release spread | <= 1 core cycle | 8.643 ns (0.92 cycle) worst over eight resets, RTL and netlist | `check-resets`, `runs/eight_resets.rst` (draft), layout-30 |
+| release-to-pins latency after every reset | identical | 299 valid cycles, then 15 core cycles, after every reset | `check-resets`, `runs/eight_resets.rst` (draft), layout-30 |
+| eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,329 and 31,294 to the first output after the last; the testbench fails on the netlist at zero-delay checks (open) | `check-resets`, layout-30 |
+| hand-off views against the flat design | port slack within 20 ps | within 6.6 ps at ss, tt and ff | `check-views`, layout-30 |
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 (4 with an idle cycle) | specification, Gain loop closure |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload, df6298f |
 | cells | about 85,000 (ceiling 170,000) | 58,343 at four lanes | synthesis, df6298f |
@@ -66,13 +68,16 @@ Closed:
 - the testbench, twelve runs, every LLR against the reference model in the workload,
   rep_change, fade, low_snr, clean and marker_loss runs; coverage 97.1% of lines and
   94.3% of branches; mutants 29 of 30 and 17 of 20;
-- placement, clock trees, routing, GDS, the hand-off views (`make views`), and the
-  whole sign-off on them, DRC, LVS, IR and power included;
+- placement, clock trees, routing, GDS, the hand-off views (`make views`, Liberty at
+  ss, tt and ff), and the whole sign-off on them, DRC, LVS, IR and power included;
 - the project's checks: scan shift through all 16 chains of the final netlist, the
   four-state reset check, Gray pointer delay and skew, lane clock skew and insertion,
-  core clock skew, the latency figures of the testbench runs, and the floorplan check
+  core clock skew, the latency figures of the testbench runs, the floorplan check
   on the final layout (77 of 77), the read strips included
-  (`runs/read_strips_clock_muxes.rst`);
+  (`runs/read_strips_clock_muxes.rst`), and the hand-off views against the final
+  netlist and the flat design (`check-views`);
+- the records for chip integration, generated from the layout-30 files as drafts
+  until the release layout: `runs/gray_skew.rst` and `runs/eight_resets.rst`;
 - CI: `.ci/run` passed in clean clones of commits 93dc340 and db15b89 with an empty
   home folder (11 minutes on eight threads each), and its flow gave the same final DEF,
   byte for byte, as the sign-off run of layout-30.
@@ -95,6 +100,10 @@ Open:
   joins (`deskew_ctrl.sv:306`), a lag beyond the 12 words that the cases use. No test
   yet drives these cases, so they stand as weaknesses of the testbench
   (`runs/signoff.rst`);
+- the eight-reset run on the final netlist of layout-30: its latency figures meet
+  their targets, but the testbench fails 5 of its checks at +100 ppm and 2 at -100 ppm,
+  each a zero-delay assumption (outputs read 1.3 ns after `core_rst_n` falls, and
+  Lambda against the window of zero delay), see `checks/README.rst`;
 - the all-aperture fade case of the plan's second review, which is not built;
 - the die area of layout-30, 6.93 mm2, against the 5.75 mm2 goal of the outline at
   55% utilization.
@@ -119,8 +128,9 @@ on the placed DEF, the floorplan and scan check, and the equivalence proof of th
 last netlist against the RTL. `make signoff` rebuilds every stage from a clean
 checkout to GDS and the hand-off views, then runs the whole sign-off and the
 project's own checks in `checks/` (scan shift through every chain, a four-state
-reset check, Gray pointer delay and skew, clock skew and insertion, and the
-latency figures of the testbench runs).
+reset check, Gray pointer delay and skew, clock skew and insertion, the latency
+figures of the testbench runs, the eight-reset run on the RTL and the netlist, and
+the hand-off views).
 
 The design has one level, so no flat timing across a hierarchy is needed.
 
