@@ -174,31 +174,81 @@ report_checks -path_delay max -group_path_count 10 -format end > $out/endpoints.
 report_checks -path_delay min -group_path_count 10 -format end >> $out/endpoints.txt
 
 # Shift mode, whose constraints override the functional ones from here on. test_clk is
-# brought to the five muxes by a tree of its own, from the port buffer, balanced against
-# the domain trees behind the muxes. Repair had buffered that net as a signal, so those
-# buffers go first.
+# brought to the five muxes by a tree of its own, from its port buffer. The earlier stages
+# saw that net as a signal and put buffers and inverter pairs on it, so the muxes are
+# joined to the port buffer again and those cells go first.
 read_sdc constraints/$top.shift.sdc
-set test_net ""
-set old_buffers {}
+set port_net [[$block findBTerm test_clk] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set test_root [[output_pin $port_buffer] getNet]
+$port_buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+set mux_pins {}
+set stale {}
+set frontier [list $test_root]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match *clock_mux.mux_cell [$inst getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+        lappend mux_pins $iterm
+      } elseif {[tree_cell $inst] || [regexp {__(clk)?(buf|inv|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend stale $inst
+        lappend next [[output_pin $inst] getNet]
+      } else {
+        error "test_clk reaches [$inst getName] besides the clock muxes"
+      }
+    }
+  }
+  set frontier $next
+}
+if {[llength $mux_pins] != 5} {
+  error "test_clk reaches [llength $mux_pins] clock muxes"
+}
+foreach iterm $mux_pins {
+  set mux [$iterm getInst]
+  $mux setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $test_root
+  $mux setDoNotTouch 1
+}
+foreach inst $stale {
+  set net [[output_pin $inst] getNet]
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "test tree: [llength $stale] old buffers and inverters removed"
+
+clock_tree_synthesis -clk_nets [get_nets [$test_root getName]] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones
+
+# The functional constraints do not define test_clk, so the later repairs would take the
+# test tree for signal nets and buffer them (three such buffers cost 1.0 ns in layout-30).
+# Its nets are kept from them.
+set test_tree_nets {}
 foreach mux $clock_muxes {
   set net [get_nets -of_objects [get_pins -of_objects $mux -filter "lib_pin_name == A1"]]
   while {1} {
+    lappend test_tree_nets [get_name $net]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    if {[string match input* [get_name $cell]] || ![string match *buf* [get_property $cell ref_name]]} {
+    if {$driver eq ""} {
       break
     }
-    lappend old_buffers [get_name $cell]
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {__(clk)?(buf|inv)} [get_property $cell ref_name]]} {
+      break
+    }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   }
-  set test_net [get_name $net]
 }
-set old_buffers [lsort -unique $old_buffers]
-if {[llength $old_buffers]} {
-  remove_buffers {*}$old_buffers
-}
-clock_tree_synthesis -clk_nets [get_nets $test_net] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_skew_aim -apply_ndr none -no_gate_clones
+set test_tree_nets [lsort -unique $test_tree_nets]
+set_dont_touch [get_nets $test_tree_nets]
+puts "test tree: [llength $test_tree_nets] nets kept from repair"
 
 # hold along the scan chains
 estimate_parasitics -placement

@@ -453,24 +453,11 @@ for {set row 0} {$row < $macro_rows} {incr row} {
   }
 }
 
-# The core clock mux stands where the middle channel meets band 1, the root of the core
-# tree, with core_clk coming down the channel from the north edge.
-set middle_channel [expr {([lindex $column_x 1] + $macro_w + [lindex $column_x 2]) / 2.0}]
-set core_mux ""
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq $clock_mux_cell && [[$iterm getMTerm] getName] eq "A0"} {
-    set core_mux [$iterm getInst]
-  }
-}
-if {$core_mux eq ""} {
-  error "no clock mux on core_clk"
-}
-set mux_w [microns [[$core_mux getMaster] getWidth]]
-set mux_y [expr {[lindex [band_rows 1] 1] - $row_height}]
-set mux_row [expr {round(($mux_y - $core_y0) / $row_height)}]
-place_inst -name [$core_mux getName] -location [list [site_x [expr {$middle_channel - $mux_w / 2}]] $mux_y] \
-  -orientation [expr {$mux_row % 2 ? "MX" : "R0"}] -status FIRM
-
+# The core clock mux, the root of the core tree, stands in a channel at the middle of the
+# middle macro row. core_clk comes down the channel from the north edge and test_clk up it
+# from the south edge, so each pin reaches the mux over half the die height and the tree
+# behind it reaches the far sinks over less than 3 mm.
+set root_channel [expr {([lindex $column_x $clock_root_channel] + $macro_w + [lindex $column_x [expr {$clock_root_channel + 1}]]) / 2.0}]
 # pins
 proc place_edge_pins {names edge centre} {
   set layer [expr {$edge in {west east} ? $::pin_layer_horizontal : $::pin_layer_vertical}]
@@ -515,8 +502,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   place_edge_pins $names west [box_centre lane$lane y]
 }
 place_edge_pins [concat [ports cfg_in*] [ports core_rst_n] [ports cfg_out*]] north [box_centre cfg x]
-place_edge_pins [ports core_clk] north $middle_channel
-place_edge_pins [ports test_clk] south $middle_channel
+place_edge_pins [ports core_clk] north $root_channel
+place_edge_pins [ports test_clk] south $root_channel
 place_edge_pins [lreverse [concat [ports dec_llr*] [ports dec_code_rate*] [ports dec_frame_start] [ports dec_valid]]] east [box_centre output y]
 set scan {}
 foreach input [ports scan_in*] output [ports scan_out*] {
@@ -527,6 +514,37 @@ place_edge_pins [concat [ports test_mode] [ports scan_en] $scan] south [expr {($
 # taps and end caps; row pieces too short for a tap are dropped
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $endcap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_distance
+
+set core_mux ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $clock_mux_cell && [[$iterm getMTerm] getName] eq "A0"} {
+    set core_mux [$iterm getInst]
+  }
+}
+if {$core_mux eq ""} {
+  error "no clock mux on core_clk"
+}
+set mux_w [microns [[$core_mux getMaster] getWidth]]
+set mux_y [expr {$core_y0 + [snap [expr {[lindex $row_y 1] + $macro_h / 2 - $core_y0}] $row_height]}]
+set mux_row [expr {round(($mux_y - $core_y0) / $row_height)}]
+# after the taps, since a row that holds a placed cell is not cut at the macros; the mux
+# moves east past any tap in its way
+set mux_x [site_x [expr {$root_channel - $mux_w / 2}]]
+set taken 1
+while {$taken} {
+  set taken 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [microns [$box yMin]] < $mux_y + $row_height - 0.01 && [microns [$box yMax]] > $mux_y + 0.01 \
+        && [microns [$box xMin]] < $mux_x + $mux_w && [microns [$box xMax]] > $mux_x && $inst ne $core_mux} {
+      set mux_x [expr {[microns [$box xMax]]}]
+      set taken 1
+    }
+  }
+}
+place_inst -name [$core_mux getName] -location [list $mux_x $mux_y] \
+  -orientation [expr {$mux_row % 2 ? "MX" : "R0"}] -status FIRM
+
 
 # every port must have been placed
 foreach bterm [$block getBTerms] {

@@ -135,6 +135,8 @@ set scan_enable_port scan_en
 set scan_chains {lane_clk0 2 lane_clk1 2 lane_clk2 2 lane_clk3 2 core_clk 8}
 set scan_column 50.0
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
+# the channel of the core clock root, counted from the west
+set clock_root_channel 0
 # The routed database's clock muxes grow to this cell in the last repairs (flow/eco.tcl).
 set clock_mux_routed_cell sky130_fd_sc_hd__mux2_8
 set clock_gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dlclkp_4}
