@@ -102,6 +102,13 @@ slot 0 first in time. The frame format is given in the Nadir-DEMOD
 specification, section Frame format. The four lanes carry the same stream at
 the same word rate, with up to 12 words of path difference between them.
 
+A lane whose path lags the reference lane by more than 12 words is not
+aligned. At 13 words it is either out of the join window at its marker or
+joins and is then dropped for underflow, and at 14 words or more it is out of
+the join window at every marker. Each attempt sets its bits in ``LANE_DROP``
+and ``LANE_FLOW`` as the Nadir-DEMOD specification, section Deskew, gives
+them. The other lanes and the output timing do not change.
+
 Configuration input
 -------------------
 
@@ -151,7 +158,8 @@ The SNR report is queued once per frame while the block is released and
 pilot, after the SNR divider has finished and the frame's header has been
 decided at pos 63. The release frame has no complete pilot and gives no
 report, so after a release the first report is for frame 1. The header byte
-is that frame's decoded header. The status byte is {released, 1'b0, reference
+is that frame's decoded header, or in a bridged frame the header that
+stands for it. The status byte is {released, 1'b0, reference
 lane in use [1:0], active mask [3:0]}. Each snr byte is the lane's SNR figure q
 (U2.6) from this frame's pilot, or 0 for a lane without a complete pilot.
 
@@ -255,7 +263,8 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - EVENTS
      - W1C
      - 0x00
-     - [0] full search, [1] SNR report overrun, [2] reference lane moved
+     - [0] full search, [1] SNR report overrun, [2] reference lane moved,
+       [3] fade bridge started
    * - 0x15
      - HEADER
      - RO
@@ -322,6 +331,14 @@ Nadir-DEMOD specification, section Pipeline and latency. Between frame
 starts, the order of the output cycles is specified and their spacing follows
 the lane word rate, at most one output cycle in every valid cycle.
 
+During a fade bridge the output runs on at the same cadence. A word that the
+common read takes while no lane is active carries LLRs of 0 in every field
+that its repetition uses, so the fade reaches the decoder as erasures after
+the deinterleaver delay, and the words stored before it leave unchanged. A
+frame that enters during the bridge is delivered with ``dec_frame_start`` and
+the code rate and repetition of the last decided header, and L_FIX and D do
+not change.
+
 Concurrent requests and restarts
 --------------------------------
 
@@ -365,8 +382,9 @@ Concurrent requests and restarts
        and ``LANE_DROP`` set, and becomes ABSENT. Its words are drained, so
        if it is the reference lane its write pointer still paces the read
        and the latency does not change. If it was the last aligned lane, a
-       full search follows. A set lane starts its own search and joins at a
-       later marker. No running branch or other lane is touched.
+       fade bridge follows. A set lane starts its own search and joins at a
+       later marker, which ends a bridge. No running branch or other lane is
+       touched.
    * - search command (``CTRL`` [0])
      - A full search starts in the cycle after the write, ``EVENTS`` [0] is
        set, and the output is silent until the next release plus 11 + D
@@ -386,7 +404,7 @@ Concurrent requests and restarts
        falling. It is dropped with weight 0 and ``LANE_DROP`` [k] set, and
        none of its words enters the datapath after that. The other lanes, the
        configuration port and the output run on, and if it was the last
-       aligned lane a full search follows. The latency does not change
+       aligned lane a fade bridge follows. The latency does not change
        unless it is the reference lane. Then the lowest-index aligned lane
        paces the read, within one lane word of the reference lane's pacing,
        until the reference lane rejoins and restores the read point. A pulse
@@ -409,3 +427,27 @@ Concurrent requests and restarts
    * - output when a lane drops or joins
      - No change of timing, except for a reset of the reference lane as
        above. The lane's weight is 0 while it is inactive.
+   * - last aligned lane dropped (fade bridge)
+     - The release stays set and ``EVENTS`` [3] is set, beside the lane's
+       own ``LANE_DROP`` or ``LANE_FLOW`` bit. ``STATUS`` shows the release
+       with an empty aligned mask and ``ACTIVE`` reads 0. The output runs on
+       as given in Decoder output. A frame without a complete pilot gives no
+       SNR report.
+   * - lane joins during a bridge
+     - The bridge ends at that common read and the lane is active from the
+       next frame start. The fixed latency L_FIX does not change. If the
+       lane is the reference lane, its pin-to-read latency is that of the
+       release within one core cycle, and otherwise the read keeps the
+       bridge's timing until the reference lane rejoins.
+   * - fade on every lane without lane resets
+     - No bridge. The combined marker is missed in the same four frames as
+       the lanes' own markers, and the full search that it starts at pos 53
+       comes before the lanes' drops at pos 64.
+   * - no lane joins in a bridge
+     - A full search follows the third common read of pos 4095 in the
+       bridge, with ``EVENTS`` [0] set and the output as at any full search.
+   * - search command or core reset during a bridge
+     - As at any other time. The bridge ends, and so does the release.
+   * - write of ``DEPTH_M`` during a bridge
+     - As in mid-traffic. The bridged common read reaches the next payload
+       start, where the deinterleaver restarts with the new M.

@@ -196,6 +196,36 @@ read, as d = p_c - 54 (signed, modulo 4096).
 - Otherwise the lane is out of window. It returns to SEARCH and sets its bit
   in ``LANE_DROP`` [7:4].
 
+The deskew covers a lane whose path lags the reference lane by up to 12 words
+(see Sizes and margins). The join window rule also decides a longer lag, with
+the outcomes below. The lane is then judged with 13 words held and d is 12 or
+more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lag of the lane's path
+     - d at the judgement
+     - outcome
+   * - 13 words
+     - 12 or 13, by the clock phases
+     - At d = 12 the lane skips 12 words and joins with one. A later common
+       read finds its FIFO empty, at once or as the phases drift, and the
+       lane is dropped for underflow. At d = 13 it is out of window.
+   * - 14 to 16 words
+     - 13 to 16
+     - Out of window, because the lane does not hold more than d words.
+   * - more than 16 words
+     - 16 or more
+     - Out of window.
+
+Either way the lane returns to SEARCH, with ``LANE_DROP`` [4 + k] set when it
+is out of window and ``LANE_DROP`` [k] and ``LANE_FLOW`` [4 + k] when it
+underflows, and it is judged again at every marker. Its words enter the
+combiner only from the first pos 0 after a join until the next drop, so a lag
+of 14 words or more keeps the lane out of the combiner. The other lanes and
+the output timing do not change.
+
 The lanes held at the release are active from the release read at pos 54,
 and their gain loops start there. A lane that joins later becomes active at
 the first common read of pos 0 after its join. A lane stays active until it
@@ -218,12 +248,72 @@ its bit set in ``LANE_DROP`` or ``LANE_FLOW``, on any of these events:
   cycles.
 
 A full search returns every lane to SEARCH, clears the release and silences
-the output. It happens when no lane is ALIGNED after a release, when the
-combined marker is missed at pos 53 in four frames running (counted from frame
-1), or on the search command in ``CTRL``. ``EVENTS`` bit 0 records it.
+the output. It happens at the end of a fade bridge that no lane has joined,
+when the combined marker is missed at pos 53 in four frames running, or on the
+search command in ``CTRL``. ``EVENTS`` bit 0 records it. The combined marker
+is checked from frame 1 on, and a frame in which no lane is active at the
+common read of pos 53 is not checked and leaves the miss count as it is.
 
 ``frame_timing`` counts positions from the release, which is pos 54 of frame
-0, and gives the field strobes and the frame start to the units below.
+0, and gives the field strobes and the frame start to the units below. It
+counts on through a fade bridge.
+
+Fade bridge
+~~~~~~~~~~~
+
+When the last ALIGNED lane drops after a release, for any of the events
+above, the block bridges the fade. The release stays set, and frame timing,
+the demapper and the deinterleaver run on without any lane. ``EVENTS`` bit 3
+records the start of every bridge.
+
+- While no lane is ALIGNED, the common read follows a pattern of 16 reads in
+  every 17 core cycles, which is the nominal lane word rate. A counter of 17
+  states runs freely from the core reset, and its last state is the idle
+  cycle. The pace pointer advances at every common read, as it always does.
+- No lane is active, so every word of the bridge has weight 0 on every lane.
+  The combined slots are zero, and the demapper gives LLRs of 0. The
+  deinterleaver steps at its usual payload positions, so the words that it
+  held before the fade leave it unchanged, and ``dec_valid`` keeps its
+  cadence.
+- A frame in which no lane is active at the common read of pos 63 is a
+  bridged frame. Its header is not decoded, and the last decided header
+  stands for it, in ``HEADER`` and in the header history of the demapper.
+  Its combined marker is not checked either (see above).
+
+Lanes come back on their own. A lane that leaves reset searches, becomes HELD
+at its marker and is judged by the join window against the next position of
+the common read, as after any release. The first lane that joins ends the
+bridge at that common read, and it is active from the first common read of
+pos 0 after its join. Several lanes can join at the same common read.
+
+- The reference lane takes the read point R and the pace pointer restarts
+  from its head, as at every rejoin of the reference lane.
+- Another lane measures its offset s_k against the pace level. The pace
+  pointer is valid only from the reference lane's last join to its next
+  reset. Without it the bridge's pace level is taken as R, so the joining
+  lane reads at the occupancy that it holds after its skip, and the common
+  read stays where the bridge had it.
+
+The bridge counts the common reads of pos 4095 that it makes, and a full
+search follows the third of them in the next cycle. A bridge whose first read
+is at pos p therefore lasts at most 12,288 - p positions, and it covers at
+least the markers of the next two frames. The limit falls outside the
+positions at which a lane can join (pos 54 to 70), so whether a lane joins in
+time does not depend on the clock phases. A search command or a core reset
+ends a bridge as it would at any other time.
+
+A fade that reaches every lane at once while the lanes stay out of reset
+does not lead to a bridge. The lanes stay ALIGNED through their first three
+missed markers, and the combined marker, missed in the same frames, starts a
+full search at pos 53 of the fourth, ahead of the lanes' own drops at pos 64.
+A bridge therefore follows lane resets, ``LANE_EN``, overflow or underflow, or
+marker losses of lanes that faded at different times.
+
+The pipeline from the common read to the pins does not change, so the fixed
+latency after a bridge equals that before it. The pin-to-read latency of the
+reference lane returns to that of the release, within one core cycle, when it
+rejoins. Until then the read keeps the bridge's timing, which lies within
+2.2 lane words of the reference lane's pacing (see Sizes and margins).
 
 Gain loop
 ~~~~~~~~~
@@ -275,9 +365,10 @@ slots, 16 bits unsigned, with weight 0 for every inactive lane.
 ``header_decode`` takes the hard decision of each header symbol on the
 combined slots, takes the majority of the five copies bit by bit, and decides
 at pos 63. The header of the release frame is decoded from the lanes held at
-the release. The unit keeps the headers of the current frame and the four
-before it, which the soft demapper needs for the repetition of earlier entry
-frames.
+the release. In a bridged frame the unit keeps its last decided header and
+gives it again at pos 63. The unit keeps the headers of the current frame and
+the four before it, which the soft demapper needs for the repetition of
+earlier entry frames.
 
 Soft demap
 ~~~~~~~~~~
@@ -309,6 +400,20 @@ Every branch holds at least one word, so every branch runs through its macro
 and none needs a bypass. The pointer update of branch j is not needed until
 its next visit, 12 steps later, which takes the pointer loop out of the
 single-cycle address path.
+
+The read word is selected along the macro rows, so that only one 32-bit word
+runs the length of a band. Branch j sits in row j / 4, north first, and
+column j mod 4, west first. Beside each macro's read register, a select flag
+is loaded one cycle ahead from the branch number of the step pipeline, and
+the register forwards its word when the flag is set, or zero. The forwarded
+words of a row are ORed from west to east, each strip adding its own word to
+that of its western neighbour, and the three rows' results are ORed at the
+east end into the output register. The odd branches forward the low byte of
+their word in the same way for the repetition-4 pair, under a second flag
+that is set when the selected branch is the odd branch or the even branch
+before it. Each strip's read register, flags, gating and OR stage are held
+under the instance path ``u_deinterleaver.g_branch[j]``. The select adds no
+register, so the latency does not change.
 
 At r = 4, on each even step, the deinterleaver reads branches j and j + 1
 together. They are separate macros and the odd word is already stored, so
@@ -412,7 +517,7 @@ cycles, made up as below.
      - 4
    * - SRAM read and read register
      - 2
-   * - output multiplexer and registers
+   * - read select along the macro rows, output registers
      - 3
    * - total (bound 16)
      - 15
@@ -729,9 +834,9 @@ Each macro's port-0 control pins lie at the west corner next to its band.
   west end of its band, lanes 0 and 1 in band 1 and lanes 2 and 3 in band 2.
   The combiner follows in band 1 and reaches across the first channel, where
   lanes 2 and 3 come up to it. The demapper and the deinterleaver control have
-  no fence and spread over both bands. Each macro's read register is a strip
-  of whole rows along its data pins, and the output registers sit at the east
-  end of band 1 beside the ``dec_*`` pins.
+  no fence and spread over both bands. Each macro's read register, with its
+  word select, is a strip of whole rows along its data pins, and the output
+  registers sit at the east end of band 1 beside the ``dec_*`` pins.
 - The middle channel runs from x = 1949.8 to 2049.8 um. The core clock
   multiplexer, the root of the core tree, stands where it meets band 1, 2.0 mm
   from the west edge.
@@ -848,6 +953,24 @@ inside the window. A lane behind skips at most 12 of the 13 words it holds. A
 lane ahead waits up to 14 words and holds at most R + 13 = 27 words when it
 joins, below the overflow level.
 
+Fade bridge
+~~~~~~~~~~~
+
+The bridged read runs at the nominal word rate, and the lanes may run 100 ppm
+fast or slow against it. Over the longest bridge of 12,288 positions the
+common read therefore moves by up to 1.23 lane words against the lanes' pins.
+It also reads in bursts of 16 cycles, which take it up to 16/17 of a word
+ahead of a read paced by a lane. The bridge's read point thus lies within 2.2
+lane words of the reference lane's pacing.
+
+A lane behind the read point can join only if it lags it by less than
+13 T_lane (see Join window). At the worst phases and over a whole bridge, that
+holds for a lane whose path lags the reference lane by up to 9 words. A lane
+with 10 to 12 words of lag can be out of window during a bridge. It joins at a
+later marker, once the reference lane or a lane nearer to it has ended the
+bridge. A lane that leads waits up to 1.23 words longer than after a release
+and holds at most 28 words when it joins, below the overflow level of 30.
+
 Gain loop closure
 ~~~~~~~~~~~~~~~~~
 
@@ -923,14 +1046,11 @@ as the whole sign-off read it.
 Open limitations
 ----------------
 
-- A short fade on every aperture clears the deinterleaver. When the last lane
-  drops, for example because the front end resets all four lanes during a
-  20 us fade, the block starts a full search. The deinterleaver and its
-  descriptors are cleared, and the output stays silent until the next release
-  plus 11 + D valid cycles, about 124 us at M = 46, although the stored data
-  could have bridged the fade. Lanes that drop one after another within a
-  frame do the same, because each can rejoin only at a marker. No flywheel is
-  built.
+- A fade on every aperture that outlasts the fade bridge, between two and
+  three frames, ends in a full search, and the output is silent until the
+  next release plus 11 + D valid cycles, about 124 us at M = 46.
+- A lane whose path lags the reference lane by 10 to 12 words may fail to
+  end a bridge on its own (see Sizes and margins, Fade bridge).
 - The marker threshold of 50 has little margin against payload windows, which
   are not random data in the sense of the figure above. In ``stream_m1`` the
   best payload windows matched 46 to 49 of 108 symbols.

@@ -17,10 +17,19 @@ MARKER_END = 53
 MISSES_TO_DROP = 4
 HELD_LAG_LIMIT = 4
 LATE_JOIN_LAG = 10
+DESKEW_RANGE = 12
+BRIDGE_FRAME_ENDS = 3
+BRIDGE_JOIN_LAG = 9
 
 
 class ModelError(Exception):
     pass
+
+
+class BridgeExpired(ModelError):
+    def __init__(self, word):
+        super().__init__(f"no lane joined the fade bridge, so a full search follows the read of word {word}")
+        self.word = word
 
 
 def alignment_pattern():
@@ -129,8 +138,11 @@ class Receiver:
     def entry_frame(self, frame, step, depth_m):
         return frame - entry_frame_offset(step, depth_m)
 
-    # skews are each lane's delay in words, only their differences to the reference lane count
-    def run(self, lane_words, skews=(0,) * LANES, depth_writes=()):
+    # skews are each lane's delay in words, only their differences to the reference lane count.
+    # lane_resets holds (lane, first, last): the lane drops at word first, in the common word count,
+    # and receives nothing up to word last. The cycle at which a reset drops a lane is not modelled,
+    # so a case must make the words around first equal with and without that lane
+    def run(self, lane_words, skews=(0,) * LANES, depth_writes=(), lane_resets=()):
         lane_words = np.asarray(lane_words, dtype=np.uint64)
         frames = lane_words.shape[1] // FRAME_WORDS
         if frames < 2:
@@ -140,7 +152,7 @@ class Receiver:
 
         lane_matches = np.array([[pattern_matches(raw[lane], frame) for frame in range(frames)]
                                  for lane in range(LANES)])
-        active = self.activity(lane_matches, skews)
+        active = self.activity(lane_matches, skews, lane_resets)
 
         corrected = np.stack([self.gain_loop(raw[lane], active[lane]) for lane in range(LANES)])
         snr, complete = self.pilot_energy(corrected, active)
@@ -148,9 +160,12 @@ class Receiver:
         weights, weight_words = self.lane_weights(snr, complete, active)
         combined = np.einsum("lw,lws->ws", weight_words, corrected)
 
-        headers = [self.decode_header(combined, frame) for frame in range(frames)]
+        headers = []
+        for frame in range(frames):
+            live = active[:, frame * FRAME_WORDS + HEADER_FIRST + 2 * HEADER_COPIES - 1].any()
+            headers.append(self.decode_header(combined, frame) if live else headers[-1])
         combined_matches = np.array([pattern_matches(combined, frame) for frame in range(frames)])
-        self.check_frame_lock(combined_matches)
+        self.check_frame_lock(combined_matches, active)
 
         depth_by_frame = self.depth_schedule(frames, depth_writes)
         fields, raw_llr = self.demap(combined, headers, depth_by_frame)
@@ -171,6 +186,8 @@ class Receiver:
         held = []
         for lane in range(LANES):
             lag = skews[lane] - skews[ref_lane]
+            if enabled[lane] and abs(lag) > DESKEW_RANGE:
+                raise ModelError(f"lane {lane} is {lag} words from the reference lane, outside the deskew range")
             candidate = enabled[lane] and bool(matched[lane, 0])
             if candidate and HELD_LAG_LIMIT < lag < LATE_JOIN_LAG:
                 raise ModelError(f"lane {lane} lags the reference lane by {lag} words, "
@@ -178,43 +195,103 @@ class Receiver:
             held.append(candidate and lag <= HELD_LAG_LIMIT)
         return held
 
-    def activity(self, lane_matches, skews):
+    # events of a frame in word order: reset drops, marker checks at pos 54, marker losses at pos 64,
+    # and joins near pos 54 + lag - 1, where a join that meets a drop is taken last
+    @staticmethod
+    def frame_events(frame, resets, enabled, lags):
+        base = frame * FRAME_WORDS
+        events = []
+        for lane in range(LANES):
+            if not enabled[lane]:
+                continue
+            for first, _ in resets[lane]:
+                if base <= first < base + FRAME_WORDS:
+                    events.append((first, 0, "reset", lane))
+            events.append((base + HEADER_FIRST, 1, "marker", lane))
+            events.append((base + PAYLOAD_FIRST, 2, "loss", lane))
+            events.append((base + HEADER_FIRST + max(0, lags[lane] - 1), 3, "join", lane))
+        return sorted(events)
+
+    def activity(self, lane_matches, skews, lane_resets=()):
         settings = self.settings
         frames = lane_matches.shape[1]
-        active = np.zeros((LANES, frames * FRAME_WORDS), dtype=bool)
-        aligned = np.zeros((LANES, frames), dtype=bool)
+        words = frames * FRAME_WORDS
+        active = np.zeros((LANES, words), dtype=bool)
         matched = lane_matches >= settings.align_threshold
         ref_lane, enabled = self.reference_lane()
+
+        # a lane in reset over any word of a marker does not receive it whole
+        resets = [[] for _ in range(LANES)]
+        for lane, first, last in lane_resets:
+            resets[lane].append((first, last))
+            for frame in range(frames):
+                base = frame * FRAME_WORDS
+                if first <= base + MARKER_END and last >= base:
+                    matched[lane, frame] = False
         if not matched[ref_lane, 0]:
             raise ModelError(f"reference lane {ref_lane} has no marker in frame 0, so no release")
         held = self.held_at_release(skews, matched)
 
+        # lanes that are not held join just after the release and are active from frame 1
+        joined = [enabled[lane] and bool(matched[lane, 0]) for lane in range(LANES)]
+        lags = [skew - skews[ref_lane] for skew in skews]
+        counted = list(joined)
+        misses = [0] * LANES
+        active_from = [HEADER_FIRST if lane_held else None for lane_held in held]
+        bridge_limit = None
+        pace_valid = True
+        loose_read_point = False
+
+        def drop(lane, word):
+            if active_from[lane] is not None and active_from[lane] < word:
+                active[lane, active_from[lane]:word] = True
+            active_from[lane] = None
+            joined[lane] = counted[lane] = False
+            misses[lane] = 0
+
+        for frame in range(1, frames):
+            base = frame * FRAME_WORDS
+            for lane in range(LANES):
+                if joined[lane] and active_from[lane] is None:
+                    active_from[lane] = base
+                counted[lane] = joined[lane]
+
+            for word, _, kind, lane in self.frame_events(frame, resets, enabled, lags):
+                if bridge_limit is not None and word > bridge_limit:
+                    raise BridgeExpired(bridge_limit)
+                was_joined = any(joined)
+                if kind == "reset":
+                    pace_valid = pace_valid and lane != ref_lane
+                if kind == "reset" and joined[lane]:
+                    drop(lane, word)
+                elif kind == "marker" and counted[lane]:
+                    misses[lane] = 0 if matched[lane, frame] else misses[lane] + 1
+                elif kind == "join" and not joined[lane] and matched[lane, frame]:
+                    late = lags[lane] > BRIDGE_JOIN_LAG and lane != ref_lane
+                    if late and (bridge_limit is not None or loose_read_point):
+                        raise ModelError(f"lane {lane} lags by {lags[lane]} words and joins against the bridge's "
+                                         "read point, so whether it is in window depends on timing")
+                    # without the pace pointer the read keeps the bridge's timing until the reference lane joins
+                    if bridge_limit is not None:
+                        loose_read_point = not pace_valid
+                    if lane == ref_lane:
+                        pace_valid = True
+                        loose_read_point = False
+                    joined[lane] = True
+                    misses[lane] = 0
+                    bridge_limit = None
+                elif kind == "loss" and counted[lane] and misses[lane] == MISSES_TO_DROP:
+                    drop(lane, word)
+
+                # the bridge runs until its third read of pos 4095
+                if was_joined and not any(joined):
+                    bridge_limit = (word // FRAME_WORDS + BRIDGE_FRAME_ENDS) * FRAME_WORDS - 1
+
+        if bridge_limit is not None and bridge_limit < words:
+            raise BridgeExpired(bridge_limit)
         for lane in range(LANES):
-            if not enabled[lane]:
-                continue
-
-            # lanes held at the release read pos 54 with it, later joins wait for pos 0
-            if held[lane]:
-                active[lane, HEADER_FIRST:FRAME_WORDS] = True
-            joined = bool(matched[lane, 0])
-            misses = 0
-            for frame in range(1, frames):
-                base = frame * FRAME_WORDS
-                if joined:
-                    active[lane, base:base + FRAME_WORDS] = True
-                    misses = 0 if matched[lane, frame] else misses + 1
-                    if misses == MISSES_TO_DROP:
-                        active[lane, base + PAYLOAD_FIRST:base + FRAME_WORDS] = False
-                        joined = False
-
-                # a searching lane joins at pos 54 and becomes active at the next frame start
-                elif matched[lane, frame]:
-                    joined = True
-                    misses = 0
-                aligned[lane, frame] = joined
-
-        if not aligned[:, 1:].any(axis=0).all():
-            raise ModelError("no lane aligned after the release, so a full search follows")
+            if active_from[lane] is not None:
+                active[lane, active_from[lane]:] = True
         return active
 
     # gain loop
@@ -295,9 +372,11 @@ class Receiver:
                 header |= 1 << bit
         return header
 
-    def check_frame_lock(self, combined_matches):
+    def check_frame_lock(self, combined_matches, active):
         misses = 0
         for frame, count in enumerate(combined_matches[1:], start=1):
+            if not active[:, frame * FRAME_WORDS + MARKER_END].any():
+                continue
             misses = 0 if count >= self.settings.align_threshold else misses + 1
             if misses == MISSES_TO_DROP:
                 raise ModelError(f"combined marker missed four frames running at frame {frame}")

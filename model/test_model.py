@@ -4,8 +4,8 @@ import time
 
 import numpy as np
 
-from nadir_model import (FRAME_WORDS, HEADER_FIRST, HELD_LAG_LIMIT, PAYLOAD_FIRST, ModelError, Receiver, Settings,
-                         code_rate, delay_valid_cycles, repetition)
+from nadir_model import (FRAME_WORDS, HEADER_FIRST, HELD_LAG_LIMIT, PAYLOAD_FIRST, BridgeExpired, ModelError,
+                         Receiver, Settings, code_rate, delay_valid_cycles, repetition)
 from transmitter import Aperture, FarEnd, aligned_streams, lane_files, make_header
 
 SKEWS = (0, 4, 12, 3)
@@ -22,7 +22,7 @@ class SkipReleaseReceiver(Receiver):
         return frame > 0
 
 
-def noiseless_run(depth_m, repetitions, receiver_class=Receiver, seed=7, skews=SKEWS, profiles=None):
+def noiseless_run(depth_m, repetitions, receiver_class=Receiver, seed=7, skews=SKEWS, profiles=None, lane_resets=()):
     rng = np.random.default_rng(seed)
     headers = [make_header(frame, (3 * frame) % 8, count) for frame, count in enumerate(repetitions)]
     far_end = FarEnd(depth_m, headers, rng)
@@ -32,7 +32,7 @@ def noiseless_run(depth_m, repetitions, receiver_class=Receiver, seed=7, skews=S
     frames = len(repetitions)
     files, starts = lane_files(far_end, apertures, 10, frames * FRAME_WORDS + 64, rng)
     settings = Settings(depth_m=depth_m, llr_shift=8)
-    result = receiver_class(settings).run(aligned_streams(files, starts, frames), skews)
+    result = receiver_class(settings).run(aligned_streams(files, starts, frames), skews, lane_resets=lane_resets)
     return far_end, result
 
 
@@ -164,6 +164,40 @@ def check_marker_drop():
         f"lane 2 inactive from word {int(np.argmin(active[FRAME_WORDS:])) + FRAME_WORDS}, not {drop}"
 
 
+# every lane is reset from pos 1000 of frame 3, for 2000 words (20 us) unless given
+def fade_resets(length=2000, stagger=0):
+    first = 3 * FRAME_WORDS + 1000
+    return [(lane, first + lane * stagger, first + lane * stagger + length - 1) for lane in range(4)]
+
+
+def check_bridge(depth_m, stagger):
+    repetitions = (1,) * 8
+    _, clean = noiseless_run(depth_m, repetitions)
+    _, faded = noiseless_run(depth_m, repetitions, lane_resets=fade_resets(stagger=stagger))
+    assert faded.frame_start_words == clean.frame_start_words, "frame starts moved across the bridge"
+    assert len(faded.cycles) == len(clean.cycles), f"{len(faded.cycles)} output cycles, not {len(clean.cycles)}"
+    erased = 0
+    for index, (seen, expected) in enumerate(zip(faded.cycles, clean.cycles)):
+        if seen[2] != expected[2]:
+            assert not any(seen[2]), f"cycle {index} carries {seen[2]}, neither the clean LLRs nor erasures"
+            erased += 1
+    assert erased > 0, "the fade left no erased output cycle"
+
+    # frame 4 is bridged, its lanes rejoin at its marker and are active from frame 5
+    assert faded.headers[4] == faded.headers[3], "the bridged frame's header was decoded"
+    assert not faded.active[:, 4 * FRAME_WORDS:5 * FRAME_WORDS].any(), "a lane is active in the bridged frame"
+    assert faded.active[:, 5 * FRAME_WORDS].all(), "the lanes are not active from frame 5"
+
+
+def check_bridge_limit():
+    try:
+        noiseless_run(1, (1,) * 8, lane_resets=fade_resets(length=3 * FRAME_WORDS))
+    except BridgeExpired as error:
+        assert error.word == 6 * FRAME_WORDS - 1, f"full search after word {error.word}"
+        return
+    raise AssertionError("a fade of three frames was bridged")
+
+
 def main():
     checks = []
     short = (1, 2, 4, 1, 4, 2, 1, 1)
@@ -182,6 +216,9 @@ def main():
     checks.append(("lags of 5 to 9 words rejected", check_timing_dependent_lag))
     checks.append(("SNR reports only with a complete pilot", lambda: check_reports(result_short)))
     checks.append(("drop at pos 64 after four misses", check_marker_drop))
+    checks.append(("fade bridge at M = 46", lambda: check_bridge(46, 0)))
+    checks.append(("fade bridge, lanes dropping in turn", lambda: check_bridge(1, 300)))
+    checks.append(("fade bridge limit", check_bridge_limit))
 
     passed = failed = 0
     for name, check in checks:
