@@ -4,7 +4,8 @@ Nadir-DEMOD design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Rows DR-1 to DR-13 are the findings of that
 review. Rows DR-14 to DR-19 come from a second review of the revised plan,
-each of which held. Every row gives the failing case, its severity, the fix
+each of which held. Rows DR-20 to DR-27 come from the review of the revision
+at RTL freeze, for its fade bridge and distributed read select. Every row gives the failing case, its severity, the fix
 or the reason for none, and what covers it. Testbench runs are the
 ``+test=`` runs of ``tests/nadir_demod_tb.sv``, model checks are in
 ``model/test_model.py``, the project's own checks are the targets of
@@ -158,9 +159,9 @@ or the reason for none, and what covers it. Testbench runs are the
        that follows clears about 124 us of stored data that could have
        bridged it.
      - serious
-     - Not fixed. The flywheel over an all-lane fade is not built, and the
-       case stays open in the specification's open limitations.
-     - ``fade`` (behaviour as built)
+     - Fixed at RTL freeze by the fade bridge, which keeps the release and
+       runs the deinterleaver on LLRs of 0 (see DR-20 to DR-27).
+     - model checks of the fade bridge
    * - DR-18
      - At r = 4 the frame-start word had to wait for the next word, giving
        16 or 17 cycles plus D against 14 at r = 1.
@@ -176,3 +177,65 @@ or the reason for none, and what covers it. Testbench runs are the
      - ``eight_resets`` at -100 and +100 ppm (latency spread 0, eight resets
        in about 30,300 core cycles against the limit of 50,000),
        ``lane_reset``, ``mid_writes``, ``check-latency``
+   * - DR-20
+     - A lane other than the reference lane that ended a bridge took its
+       offset against a free-running read. A lane 12 words ahead paced at 28
+       words and lost a word to the full check, a lane 12 words behind a
+       read 1.2 words fast was never in window, and a one-sample offset set
+       the read point 13 words behind the reference path.
+     - serious
+     - A bridge ends in a release at pos 54. The read stops there, the
+       reference in use or the lowest-index HELD lane takes the read point R
+       when it holds R words, and the other HELD lanes join as at a release.
+     - model check ``bridge released by another lane``
+   * - DR-21
+     - The lane that ended a bridge became active only at the next pos 0, so
+       a 20 us fade gave 10,203 words of LLR 0 and lost the join frame's
+       header.
+     - serious
+     - Lanes held at a bridge's release are active from its read of pos 54,
+       and that frame's header is decoded.
+     - model check ``fade bridge at M = 46``
+   * - DR-22
+     - The kept header of a bridged frame demapped the entry frame's words
+       that arrive after the fade, which are real data with a repetition that
+       may have changed.
+     - serious
+     - Every word of a bridged entry frame is demapped to LLRs of 0 and
+       delivered with the kept cycle count and code rate.
+     - model check ``bridged frame erased``
+   * - DR-23
+     - The three-frame limit, counted from the drop, expired before the join
+       at pos 54 of the third frame, so a drop at pos 40 and a fade of 82 us
+       ended in a full search.
+     - minor
+     - The limit is three frames in a row without a decoded header. A fade is
+       bridged at every phase when its lanes leave reset within 8,129
+       positions of the last drop, and the specification states it.
+     - model check ``fade bridge limit``
+   * - DR-24
+     - A lane that joined and dropped again before it became active started
+       the limit again, so a flapping CDR was never ended by a full search.
+     - minor
+     - The limit follows the headers and not the drops.
+     - none yet
+   * - DR-25
+     - Frame starts delivered during a bridge are timed by the bridged read,
+       up to 12.2 ns late at +100 ppm.
+     - minor
+     - Stated with their bounds, and ``STATUS`` bit 6 shows the bridge so
+       that ranging can discard them.
+     - none yet
+   * - DR-26
+     - Marker loss on the last lane cannot start a bridge, because the
+       combined marker full search comes 11 positions earlier.
+     - minor
+     - Stated in the specification and the interface.
+     - none yet
+   * - DR-27
+     - The interface did not give the bridge's outcomes at the pins, nor
+       those of requests that meet it.
+     - minor
+     - Rows for the bridge, its release, its limit and the requests that meet
+       it, ``STATUS`` bit 6 and ``EVENTS`` bit 3.
+     - none yet

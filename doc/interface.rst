@@ -243,7 +243,8 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - STATUS
      - RO
      - 0x00
-     - [7] released, [5:4] reference lane in use, [3:0] aligned mask
+     - [7] released, [6] fade bridge, [5:4] reference lane in use, [3:0]
+       aligned mask
    * - 0x11
      - ACTIVE
      - RO
@@ -263,8 +264,8 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - EVENTS
      - W1C
      - 0x00
-     - [0] full search, [1] SNR report overrun, [2] reference lane moved,
-       [3] fade bridge started
+     - [0] full search, [1] SNR report overrun, [2] reference lane moved (at
+       a search time-out or a bridge's release), [3] fade bridge started
    * - 0x15
      - HEADER
      - RO
@@ -331,13 +332,16 @@ Nadir-DEMOD specification, section Pipeline and latency. Between frame
 starts, the order of the output cycles is specified and their spacing follows
 the lane word rate, at most one output cycle in every valid cycle.
 
-During a fade bridge the output runs on at the same cadence. A word that the
-common read takes while no lane is active carries LLRs of 0 in every field
-that its repetition uses, so the fade reaches the decoder as erasures after
-the deinterleaver delay, and the words stored before it leave unchanged. A
-frame that enters during the bridge is delivered with ``dec_frame_start`` and
-the code rate and repetition of the last decided header, and L_FIX and D do
-not change.
+During a fade bridge the output runs on, at most one output cycle in every
+valid cycle. A word that the common read takes while no lane is active
+carries LLRs of 0, and so does every word whose entry frame is a bridged
+frame, so the fade reaches the decoder as erasures after the deinterleaver
+delay, and the words stored before it leave unchanged. A bridged entry frame
+is delivered with ``dec_frame_start`` and the cycle count and code rate of
+the last decided header. L_FIX and D do not change. A frame start that falls
+inside a bridge, while ``STATUS`` [6] is set, is timed by the bridged read
+and not by a lane's pins, within the bounds that the Nadir-DEMOD
+specification, section Fade bridge, gives.
 
 Concurrent requests and restarts
 --------------------------------
@@ -428,24 +432,37 @@ Concurrent requests and restarts
      - No change of timing, except for a reset of the reference lane as
        above. The lane's weight is 0 while it is inactive.
    * - last aligned lane dropped (fade bridge)
-     - The release stays set and ``EVENTS`` [3] is set, beside the lane's
-       own ``LANE_DROP`` or ``LANE_FLOW`` bit. ``STATUS`` shows the release
-       with an empty aligned mask and ``ACTIVE`` reads 0. The output runs on
+     - The release stays set, ``STATUS`` [6] and ``EVENTS`` [3] are set,
+       beside the lane's own ``LANE_DROP`` or ``LANE_FLOW`` bit. ``STATUS``
+       shows an empty aligned mask and ``ACTIVE`` reads 0. The output runs on
        as given in Decoder output. A frame without a complete pilot gives no
        SNR report.
-   * - lane joins during a bridge
-     - The bridge ends at that common read and the lane is active from the
-       next frame start. The fixed latency L_FIX does not change. If the
-       lane is the reference lane, its pin-to-read latency is that of the
-       release within one core cycle, and otherwise the read keeps the
-       bridge's timing until the reference lane rejoins.
+   * - lanes return during a bridge
+     - The bridge ends with a release at pos 54 of the first frame whose
+       marker a returning lane receives whole, and ``STATUS`` [6] clears.
+       The reference in use stays if it has returned, and otherwise the
+       lowest-index returned lane takes it and ``EVENTS`` [2] is set. The
+       lanes held at that release are active from it, and that frame's header
+       is decoded. L_FIX does not change, and Lambda holds at the reference
+       lane's pins as after a release.
+   * - two lanes return in the same frame of a bridge
+     - As at a release. The reference lane is chosen as above, and a lane
+       that lags it by 4 words or less is held at the release.
    * - fade on every lane without lane resets
      - No bridge. The combined marker is missed in the same four frames as
        the lanes' own markers, and the full search that it starts at pos 53
        comes before the lanes' drops at pos 64.
-   * - no lane joins in a bridge
-     - A full search follows the third common read of pos 4095 in the
-       bridge, with ``EVENTS`` [0] set and the output as at any full search.
+   * - no lane returns in a bridge
+     - Three frames in a row without a decoded header start a full search in
+       the cycle after the third one's pos 63, with ``EVENTS`` [0] set and
+       the output as at any full search.
+   * - the reference lane is the last to drop while out of reset (cleared
+       enable, overflow, underflow)
+     - A bridge follows as for any other drop. The bridged read follows its
+       own pattern and not the reference lane's write pointer.
+   * - the last lane drops after a complete pilot and before pos 63
+     - The frame is bridged. Its SNR report is sent, with the header that
+       stands for it, and its words are delivered as LLRs of 0.
    * - search command or core reset during a bridge
      - As at any other time. The bridge ends, and so does the release.
    * - write of ``DEPTH_M`` during a bridge

@@ -248,11 +248,13 @@ its bit set in ``LANE_DROP`` or ``LANE_FLOW``, on any of these events:
   cycles.
 
 A full search returns every lane to SEARCH, clears the release and silences
-the output. It happens at the end of a fade bridge that no lane has joined,
+the output. It happens at the end of a fade bridge that no lane has released,
 when the combined marker is missed at pos 53 in four frames running, or on the
 search command in ``CTRL``. ``EVENTS`` bit 0 records it. The combined marker
 is checked from frame 1 on, and a frame in which no lane is active at the
-common read of pos 53 is not checked and leaves the miss count as it is.
+common read of pos 53 is not checked and leaves the miss count as it is. Three
+frames in a row without a decoded header also start a full search (see Fade
+bridge).
 
 ``frame_timing`` counts positions from the release, which is pos 54 of frame
 0, and gives the field strobes and the frame start to the units below. It
@@ -263,44 +265,65 @@ Fade bridge
 
 When the last ALIGNED lane drops after a release, for any of the events
 above, the block bridges the fade. The release stays set, and frame timing,
-the demapper and the deinterleaver run on without any lane. ``EVENTS`` bit 3
-records the start of every bridge.
+the demapper and the deinterleaver run on without any lane. ``STATUS`` bit 6
+shows the bridge, and ``EVENTS`` bit 3 records its start.
 
 - While no lane is ALIGNED, the common read follows a pattern of 16 reads in
   every 17 core cycles, which is the nominal lane word rate. A counter of 17
   states runs freely from the core reset, and its last state is the idle
-  cycle. The pace pointer advances at every common read, as it always does.
+  cycle.
 - No lane is active, so every word of the bridge has weight 0 on every lane.
   The combined slots are zero, and the demapper gives LLRs of 0. The
   deinterleaver steps at its usual payload positions, so the words that it
   held before the fade leave it unchanged, and ``dec_valid`` keeps its
   cadence.
 - A frame in which no lane is active at the common read of pos 63 is a
-  bridged frame. Its header is not decoded, and the last decided header
-  stands for it, in ``HEADER`` and in the header history of the demapper.
-  Its combined marker is not checked either (see above).
+  bridged frame, and its header is not decoded. The last decided header
+  stands for it in ``HEADER``, in the header history and in the descriptor
+  FIFO, so the frame is delivered with that header's repetition and code
+  rate. Every word whose entry frame is a bridged frame is demapped to LLRs of
+  0, because its repetition is not known. The combined marker of a bridged
+  frame is not checked either.
 
-Lanes come back on their own. A lane that leaves reset searches, becomes HELD
-at its marker and is judged by the join window against the next position of
-the common read, as after any release. The first lane that joins ends the
-bridge at that common read, and it is active from the first common read of
-pos 0 after its join. Several lanes can join at the same common read.
+A bridge ends in a release at pos 54 that keeps the frame count. Returning
+lanes search and become HELD at their markers, but while no lane is ALIGNED a
+HELD lane is not judged by the join window. Instead the common read stops
+before pos 54 of every bridged frame.
 
-- The reference lane takes the read point R and the pace pointer restarts
-  from its head, as at every rejoin of the reference lane.
-- Another lane measures its offset s_k against the pace level. The pace
-  pointer is valid only from the reference lane's last join to its next
-  reset. Without it the bridge's pace level is taken as R, so the joining
-  lane reads at the occupancy that it holds after its skip, and the common
-  read stays where the bridge had it.
+.. list-table::
+   :header-rows: 1
 
-The bridge counts the common reads of pos 4095 that it makes, and a full
-search follows the third of them in the next cycle. A bridge whose first read
-is at pos p therefore lasts at most 12,288 - p positions, and it covers at
-least the markers of the next two frames. The limit falls outside the
-positions at which a lane can join (pos 54 to 70), so whether a lane joins in
-time does not depend on the clock phases. A search command or a core reset
-ends a bridge as it would at any other time.
+   * - at the stop
+     - outcome
+   * - no lane HELD
+     - The stop lasts up to 16 read slots of the pattern, and the read then
+       goes on. The slots that the stop took are made up in the idle cycles of
+       the pattern that follow.
+   * - a lane HELD
+     - The reference in use stays if it is HELD, and otherwise it moves to the
+       lowest-index HELD lane, which sets ``EVENTS`` bit 2. The read stays
+       stopped until the reference lane holds R words. Its read of pos 54 is
+       then a release in every respect: every HELD lane becomes ALIGNED and
+       active with that read, the reference lane takes the read point R and
+       the pace pointer starts at its head, and the other lanes' offsets are
+       measured and settled against it.
+
+Lanes that return later join by the join window against the new reference
+lane, and are active from the next frame start. The reference in use goes
+back to ``REF_LANE`` only at a full search. As after any release, the
+reference lane's pin-to-read latency is that of a release within one core
+cycle, now at the pins of the new reference lane, and the fixed latency
+L_FIX does not change.
+
+Three frames in a row without a decoded header, counted at the common read of
+pos 63, start a full search in the next cycle. A bridge therefore lasts at
+most three frames. A lane can end it only at the marker of a frame that it
+receives whole, so a fade is bridged at every phase when its lanes leave reset
+within 8,129 positions of the last drop, and when the drop falls after pos 63
+of its frame, within 12,288 positions less the drop's pos. Because the count
+follows the headers and not the drops, a lane that releases a bridge and
+drops again before pos 63 does not start the count again. A search command or
+a core reset ends a bridge as it would at any other time.
 
 A fade that reaches every lane at once while the lanes stay out of reset
 does not lead to a bridge. The lanes stay ALIGNED through their first three
@@ -309,11 +332,10 @@ full search at pos 53 of the fourth, ahead of the lanes' own drops at pos 64.
 A bridge therefore follows lane resets, ``LANE_EN``, overflow or underflow, or
 marker losses of lanes that faded at different times.
 
-The pipeline from the common read to the pins does not change, so the fixed
-latency after a bridge equals that before it. The pin-to-read latency of the
-reference lane returns to that of the release, within one core cycle, when it
-rejoins. Until then the read keeps the bridge's timing, which lies within
-2.2 lane words of the reference lane's pacing (see Sizes and margins).
+Frame starts that the output delivers during a bridge are timed by the
+bridged read and not by any lane's pins. They stay within 2.2 lane words of
+the pacing before the bridge, and they can come up to 16 words later while
+the read makes up a stop (see Sizes and margins).
 
 Gain loop
 ~~~~~~~~~
@@ -366,9 +388,9 @@ slots, 16 bits unsigned, with weight 0 for every inactive lane.
 combined slots, takes the majority of the five copies bit by bit, and decides
 at pos 63. The header of the release frame is decoded from the lanes held at
 the release. In a bridged frame the unit keeps its last decided header and
-gives it again at pos 63. The unit keeps the headers of the current frame and
-the four before it, which the soft demapper needs for the repetition of
-earlier entry frames.
+gives it again at pos 63, marked as not decoded. The unit keeps the headers
+of the current frame and the four before it, with those marks, which the soft
+demapper needs for the repetition of earlier entry frames.
 
 Soft demap
 ~~~~~~~~~~
@@ -386,7 +408,7 @@ A positive LLR means that bit 0 is more likely. In the 32-bit word, field i
 is bits [4i+3:4i], field 2u holds the b1 LLR of unique symbol u and field
 2u + 1 its b0 LLR. Unused fields (4 to 7 at r = 2, 2 to 7 at r = 4) are zero.
 The repetition of each word is that of its entry frame, as the frame format
-states.
+states. A word whose entry frame's header was not decoded is all zero.
 
 Deinterleaver
 ~~~~~~~~~~~~~
@@ -957,19 +979,28 @@ Fade bridge
 ~~~~~~~~~~~
 
 The bridged read runs at the nominal word rate, and the lanes may run 100 ppm
-fast or slow against it. Over the longest bridge of 12,288 positions the
-common read therefore moves by up to 1.23 lane words against the lanes' pins.
-It also reads in bursts of 16 cycles, which take it up to 16/17 of a word
-ahead of a read paced by a lane. The bridge's read point thus lies within 2.2
-lane words of the reference lane's pacing.
+fast or slow against it. Over three frames (12,288 positions) the common read
+therefore moves by up to 1.23 lane words against the lanes' pins. It also
+reads in bursts of 16 cycles, which take it up to 16/17 of a word ahead of a
+read paced by a lane. The bridged read thus stays within 2.2 lane words of
+the pacing before the bridge, and a lane within the deskew range leads it by
+less than 15.2 words or lags it by less than 15.2.
 
-A lane behind the read point can join only if it lags it by less than
-13 T_lane (see Join window). At the worst phases and over a whole bridge, that
-holds for a lane whose path lags the reference lane by up to 9 words. A lane
-with 10 to 12 words of lag can be out of window during a bridge. It joins at a
-later marker, once the reference lane or a lane nearer to it has ended the
-bridge. A lane that leads waits up to 1.23 words longer than after a release
-and holds at most 28 words when it joins, below the overflow level of 30.
+The stop before pos 54 must find such a lane HELD on the marker of the same
+frame.
+
+- A lane that leads the bridged read is HELD before the stop. When the read
+  reaches pos 54 it holds less than R + 13 + 1.23 words, that is 28 at most,
+  below the overflow level of 30, and the bridge is released at once.
+- A lane that lags is HELD about 7 core cycles after its word at pos 53 has
+  crossed, for the buffer read, the marker detection and the state update.
+  When the read reaches pos 54, a lane at the read point has crossed pos 66,
+  so a lane that lags by up to about 5 words is HELD already, and the 16
+  slots of the stop cover a lag of about 20 words.
+
+Lanes held at a bridge's release follow the rule of a release, so a lane
+that lags the new reference lane by 5 to 9 words is held or joins later as
+the clock phases fall.
 
 Gain loop closure
 ~~~~~~~~~~~~~~~~~
@@ -1046,11 +1077,12 @@ as the whole sign-off read it.
 Open limitations
 ----------------
 
-- A fade on every aperture that outlasts the fade bridge, between two and
-  three frames, ends in a full search, and the output is silent until the
-  next release plus 11 + D valid cycles, about 124 us at M = 46.
-- A lane whose path lags the reference lane by 10 to 12 words may fail to
-  end a bridge on its own (see Sizes and margins, Fade bridge).
+- A fade on every aperture that outlasts the fade bridge ends in a full
+  search, and the output is silent until the next release plus 11 + D valid
+  cycles, about 124 us at M = 46. Every word whose entry frame was bridged is
+  delivered as LLRs of 0.
+- Frame starts inside a bridge are not tied to any lane's pins, so ranging
+  must discard the frame starts delivered while ``STATUS`` bit 6 is set.
 - The marker threshold of 50 has little margin against payload windows, which
   are not random data in the sense of the figure above. In ``stream_m1`` the
   best payload windows matched 46 to 49 of 108 symbols.

@@ -9,6 +9,7 @@ PILOT_FIRST = 8
 PILOT_WORDS = 46
 HEADER_FIRST = 54
 HEADER_COPIES = 5
+HEADER_LAST = 63
 PAYLOAD_FIRST = 64
 PAYLOAD_STEPS = 2016
 BRANCHES = 12
@@ -18,8 +19,7 @@ MISSES_TO_DROP = 4
 HELD_LAG_LIMIT = 4
 LATE_JOIN_LAG = 10
 DESKEW_RANGE = 12
-BRIDGE_FRAME_ENDS = 3
-BRIDGE_JOIN_LAG = 9
+UNDECODED_LIMIT = 3
 
 
 class ModelError(Exception):
@@ -28,7 +28,7 @@ class ModelError(Exception):
 
 class BridgeExpired(ModelError):
     def __init__(self, word):
-        super().__init__(f"no lane joined the fade bridge, so a full search follows the read of word {word}")
+        super().__init__(f"three frames without a decoded header, so a full search follows the read of word {word}")
         self.word = word
 
 
@@ -160,15 +160,18 @@ class Receiver:
         weights, weight_words = self.lane_weights(snr, complete, active)
         combined = np.einsum("lw,lws->ws", weight_words, corrected)
 
+        # a bridged frame keeps the last decided header, and its entry frame is not demapped
         headers = []
+        decoded = []
         for frame in range(frames):
-            live = active[:, frame * FRAME_WORDS + HEADER_FIRST + 2 * HEADER_COPIES - 1].any()
+            live = bool(active[:, frame * FRAME_WORDS + HEADER_LAST].any())
             headers.append(self.decode_header(combined, frame) if live else headers[-1])
+            decoded.append(live)
         combined_matches = np.array([pattern_matches(combined, frame) for frame in range(frames)])
         self.check_frame_lock(combined_matches, active)
 
         depth_by_frame = self.depth_schedule(frames, depth_writes)
-        fields, raw_llr = self.demap(combined, headers, depth_by_frame)
+        fields, raw_llr = self.demap(combined, headers, depth_by_frame, decoded)
         cycles, frame_start_words = self.deinterleave(fields, headers, depth_by_frame)
         return Result(cycles, frame_start_words, headers, lane_matches, combined_matches,
                       snr, weights, active, report_frames, raw_llr)
@@ -183,24 +186,43 @@ class Receiver:
 
     def held_at_release(self, skews, matched):
         ref_lane, enabled = self.reference_lane()
+        spread = [skews[lane] for lane in range(LANES) if enabled[lane]]
+        if max(spread) - min(spread) > DESKEW_RANGE:
+            raise ModelError(f"the enabled lanes span {max(spread) - min(spread)} words, outside the deskew range")
+        return self.held_lanes(skews, [enabled[lane] and bool(matched[lane, 0]) for lane in range(LANES)], ref_lane)
+
+    @staticmethod
+    def held_lanes(skews, candidates, ref_lane):
         held = []
         for lane in range(LANES):
             lag = skews[lane] - skews[ref_lane]
-            if enabled[lane] and abs(lag) > DESKEW_RANGE:
-                raise ModelError(f"lane {lane} is {lag} words from the reference lane, outside the deskew range")
-            candidate = enabled[lane] and bool(matched[lane, 0])
-            if candidate and HELD_LAG_LIMIT < lag < LATE_JOIN_LAG:
-                raise ModelError(f"lane {lane} lags the reference lane by {lag} words, "
+            if candidates[lane] and HELD_LAG_LIMIT < lag < LATE_JOIN_LAG:
+                raise ModelError(f"lane {lane} lags the reference lane {ref_lane} by {lag} words, "
                                  "so whether it is held at the release depends on timing")
-            held.append(candidate and lag <= HELD_LAG_LIMIT)
+            held.append(candidates[lane] and lag <= HELD_LAG_LIMIT)
         return held
 
-    # events of a frame in word order: reset drops, marker checks at pos 54, marker losses at pos 64,
-    # and joins near pos 54 + lag - 1, where a join that meets a drop is taken last
+    # The reference in use stays when it has returned. Otherwise lanes become HELD in the order of their
+    # skews, the lowest-index HELD lane takes the reference, and a lane that becomes HELD before that lane
+    # holds R words can take it over
+    def bridge_reference(self, skews, returning, ref_lane):
+        lanes = [lane for lane in range(LANES) if returning[lane]]
+        if ref_lane in lanes:
+            return ref_lane
+        choice = min(lanes, key=lambda lane: (skews[lane], lane))
+        while True:
+            self.held_lanes(skews, returning, choice)
+            held = [lane for lane in lanes if skews[lane] - skews[choice] <= HELD_LAG_LIMIT]
+            if min(held) == choice:
+                return choice
+            choice = min(held)
+
+    # events of a frame in word order: reset drops, marker checks and the bridge's stop at pos 54, header
+    # decisions at pos 63, marker losses at pos 64, and joins near pos 54 + lag - 1
     @staticmethod
     def frame_events(frame, resets, enabled, lags):
         base = frame * FRAME_WORDS
-        events = []
+        events = [(base + HEADER_FIRST, 2, "stop", None), (base + HEADER_LAST, 3, "header", None)]
         for lane in range(LANES):
             if not enabled[lane]:
                 continue
@@ -208,15 +230,14 @@ class Receiver:
                 if base <= first < base + FRAME_WORDS:
                     events.append((first, 0, "reset", lane))
             events.append((base + HEADER_FIRST, 1, "marker", lane))
-            events.append((base + PAYLOAD_FIRST, 2, "loss", lane))
-            events.append((base + HEADER_FIRST + max(0, lags[lane] - 1), 3, "join", lane))
-        return sorted(events)
+            events.append((base + PAYLOAD_FIRST, 4, "loss", lane))
+            events.append((base + HEADER_FIRST + max(0, lags[lane] - 1), 5, "join", lane))
+        return sorted(events, key=lambda event: event[:2])
 
     def activity(self, lane_matches, skews, lane_resets=()):
         settings = self.settings
         frames = lane_matches.shape[1]
-        words = frames * FRAME_WORDS
-        active = np.zeros((LANES, words), dtype=bool)
+        active = np.zeros((LANES, frames * FRAME_WORDS), dtype=bool)
         matched = lane_matches >= settings.align_threshold
         ref_lane, enabled = self.reference_lane()
 
@@ -234,13 +255,10 @@ class Receiver:
 
         # lanes that are not held join just after the release and are active from frame 1
         joined = [enabled[lane] and bool(matched[lane, 0]) for lane in range(LANES)]
-        lags = [skew - skews[ref_lane] for skew in skews]
         counted = list(joined)
         misses = [0] * LANES
         active_from = [HEADER_FIRST if lane_held else None for lane_held in held]
-        bridge_limit = None
-        pace_valid = True
-        loose_read_point = False
+        undecoded = 0
 
         def drop(lane, word):
             if active_from[lane] is not None and active_from[lane] < word:
@@ -256,39 +274,36 @@ class Receiver:
                     active_from[lane] = base
                 counted[lane] = joined[lane]
 
+            lags = [skew - skews[ref_lane] for skew in skews]
             for word, _, kind, lane in self.frame_events(frame, resets, enabled, lags):
-                if bridge_limit is not None and word > bridge_limit:
-                    raise BridgeExpired(bridge_limit)
-                was_joined = any(joined)
-                if kind == "reset":
-                    pace_valid = pace_valid and lane != ref_lane
+                bridge = not any(joined)
                 if kind == "reset" and joined[lane]:
                     drop(lane, word)
                 elif kind == "marker" and counted[lane]:
                     misses[lane] = 0 if matched[lane, frame] else misses[lane] + 1
-                elif kind == "join" and not joined[lane] and matched[lane, frame]:
-                    late = lags[lane] > BRIDGE_JOIN_LAG and lane != ref_lane
-                    if late and (bridge_limit is not None or loose_read_point):
-                        raise ModelError(f"lane {lane} lags by {lags[lane]} words and joins against the bridge's "
-                                         "read point, so whether it is in window depends on timing")
-                    # without the pace pointer the read keeps the bridge's timing until the reference lane joins
-                    if bridge_limit is not None:
-                        loose_read_point = not pace_valid
-                    if lane == ref_lane:
-                        pace_valid = True
-                        loose_read_point = False
-                    joined[lane] = True
-                    misses[lane] = 0
-                    bridge_limit = None
                 elif kind == "loss" and counted[lane] and misses[lane] == MISSES_TO_DROP:
                     drop(lane, word)
 
-                # the bridge runs until its third read of pos 4095
-                if was_joined and not any(joined):
-                    bridge_limit = (word // FRAME_WORDS + BRIDGE_FRAME_ENDS) * FRAME_WORDS - 1
+                # a bridge is released at pos 54 like the first release, and later lanes join against it
+                elif kind == "stop" and bridge:
+                    returning = [enabled[other] and bool(matched[other, frame]) for other in range(LANES)]
+                    if any(returning):
+                        ref_lane = self.bridge_reference(skews, returning, ref_lane)
+                        lags = [skew - skews[ref_lane] for skew in skews]
+                        for other, other_held in enumerate(self.held_lanes(skews, returning, ref_lane)):
+                            joined[other] = returning[other]
+                            if other_held:
+                                active_from[other] = word
+                elif kind == "join" and not bridge and not joined[lane] and matched[lane, frame]:
+                    joined[lane] = True
+                    misses[lane] = 0
 
-        if bridge_limit is not None and bridge_limit < words:
-            raise BridgeExpired(bridge_limit)
+                elif kind == "header":
+                    live = any(start is not None and start <= word for start in active_from)
+                    undecoded = 0 if live else undecoded + 1
+                    if undecoded == UNDECODED_LIMIT:
+                        raise BridgeExpired(word)
+
         for lane in range(LANES):
             if active_from[lane] is not None:
                 active[lane, active_from[lane]:] = True
@@ -394,7 +409,7 @@ class Receiver:
         return schedule
 
     # soft demap
-    def demap(self, combined, headers, depth_by_frame):
+    def demap(self, combined, headers, depth_by_frame, decoded):
         frames = len(headers)
         shift = self.settings.llr_shift
         payload = combined.reshape(frames, FRAME_WORDS, 8)[:, PAYLOAD_FIRST:]
@@ -414,7 +429,8 @@ class Receiver:
             for step in range(PAYLOAD_STEPS):
                 entry = self.entry_frame(frame, step, depth_by_frame[frame][0])
                 count = repetition(headers[entry]) if entry >= 0 else 1
-                fields[frame, step] = candidates[count][frame, step]
+                if entry < 0 or decoded[entry]:
+                    fields[frame, step] = candidates[count][frame, step]
         return fields, raw_llr
 
     # deinterleaver, descriptor FIFO and output

@@ -165,15 +165,15 @@ def check_marker_drop():
 
 
 # every lane is reset from pos 1000 of frame 3, for 2000 words (20 us) unless given
-def fade_resets(length=2000, stagger=0):
+def fade_resets(length=2000, stagger=0, lanes=range(4)):
     first = 3 * FRAME_WORDS + 1000
-    return [(lane, first + lane * stagger, first + lane * stagger + length - 1) for lane in range(4)]
+    return [(lane, first + lane * stagger, first + lane * stagger + length - 1) for lane in lanes]
 
 
-def check_bridge(depth_m, stagger):
+def compare_bridge(depth_m, lane_resets, skews=SKEWS):
     repetitions = (1,) * 8
-    _, clean = noiseless_run(depth_m, repetitions)
-    _, faded = noiseless_run(depth_m, repetitions, lane_resets=fade_resets(stagger=stagger))
+    _, clean = noiseless_run(depth_m, repetitions, skews=skews)
+    _, faded = noiseless_run(depth_m, repetitions, skews=skews, lane_resets=lane_resets)
     assert faded.frame_start_words == clean.frame_start_words, "frame starts moved across the bridge"
     assert len(faded.cycles) == len(clean.cycles), f"{len(faded.cycles)} output cycles, not {len(clean.cycles)}"
     erased = 0
@@ -182,20 +182,52 @@ def check_bridge(depth_m, stagger):
             assert not any(seen[2]), f"cycle {index} carries {seen[2]}, neither the clean LLRs nor erasures"
             erased += 1
     assert erased > 0, "the fade left no erased output cycle"
+    return clean, faded
 
-    # frame 4 is bridged, its lanes rejoin at its marker and are active from frame 5
-    assert faded.headers[4] == faded.headers[3], "the bridged frame's header was decoded"
-    assert not faded.active[:, 4 * FRAME_WORDS:5 * FRAME_WORDS].any(), "a lane is active in the bridged frame"
-    assert faded.active[:, 5 * FRAME_WORDS].all(), "the lanes are not active from frame 5"
+
+def first_active(result):
+    return [int(np.argmax(result.active[lane, FRAME_WORDS:])) + FRAME_WORDS for lane in range(4)]
+
+
+# the lanes return for frame 4's marker, and lane 2, which lags by 12 words, joins after that release
+def check_bridge_release(depth_m, stagger):
+    clean, faded = compare_bridge(depth_m, fade_resets(stagger=stagger))
+    assert faded.headers == clean.headers, "a header was lost although every frame has an active lane at pos 63"
+    release = 4 * FRAME_WORDS + HEADER_FIRST
+    after = [release, release, 5 * FRAME_WORDS, release]
+    last_drop = 3 * FRAME_WORDS + 1000 + 3 * stagger
+    assert not faded.active[:, last_drop:release].any(), "a lane is active in the bridge"
+    starts = [int(np.argmax(faded.active[lane, last_drop:])) + last_drop for lane in range(4)]
+    assert starts == after, f"lanes active again from {starts}, not {after}"
+
+
+# a fade over frame 4's marker leaves frame 4 bridged: its header is kept and its entry frame erased
+def check_bridged_frame():
+    clean, faded = compare_bridge(1, fade_resets(length=6000))
+    assert faded.headers[4] == faded.headers[3] != clean.headers[4], "the bridged frame's header was not kept"
+    assert not faded.active[:, 4 * FRAME_WORDS:5 * FRAME_WORDS + HEADER_FIRST].any(), "a lane active in the bridge"
+
+
+# lane 0 stays in reset for frame 4, so lane 1 takes the reference: lane 3 leads it by a word and is held,
+# lane 2 lags it by 10 and joins later, and lane 0 joins against lane 1 at frame 5
+def check_bridge_reference():
+    skews = (0, 2, 12, 1)
+    lane_resets = fade_resets(lanes=(1, 2, 3)) + [(0, 3 * FRAME_WORDS + 1000, 4 * FRAME_WORDS + 100)]
+    _, faded = compare_bridge(1, lane_resets, skews)
+    release = 4 * FRAME_WORDS + HEADER_FIRST
+    after = [6 * FRAME_WORDS, release, 5 * FRAME_WORDS, release]
+    starts = [int(np.argmax(faded.active[lane, 3 * FRAME_WORDS + 1000:])) + 3 * FRAME_WORDS + 1000
+              for lane in range(4)]
+    assert starts == after, f"lanes active again from {starts}, not {after}"
 
 
 def check_bridge_limit():
     try:
         noiseless_run(1, (1,) * 8, lane_resets=fade_resets(length=3 * FRAME_WORDS))
     except BridgeExpired as error:
-        assert error.word == 6 * FRAME_WORDS - 1, f"full search after word {error.word}"
+        assert error.word == 6 * FRAME_WORDS + 63, f"full search after word {error.word}"
         return
-    raise AssertionError("a fade of three frames was bridged")
+    raise AssertionError("a fade over three markers was bridged")
 
 
 def main():
@@ -216,8 +248,10 @@ def main():
     checks.append(("lags of 5 to 9 words rejected", check_timing_dependent_lag))
     checks.append(("SNR reports only with a complete pilot", lambda: check_reports(result_short)))
     checks.append(("drop at pos 64 after four misses", check_marker_drop))
-    checks.append(("fade bridge at M = 46", lambda: check_bridge(46, 0)))
-    checks.append(("fade bridge, lanes dropping in turn", lambda: check_bridge(1, 300)))
+    checks.append(("fade bridge at M = 46", lambda: check_bridge_release(46, 0)))
+    checks.append(("fade bridge, lanes dropping in turn", lambda: check_bridge_release(1, 300)))
+    checks.append(("bridged frame erased", check_bridged_frame))
+    checks.append(("bridge released by another lane", check_bridge_reference))
     checks.append(("fade bridge limit", check_bridge_limit))
 
     passed = failed = 0
