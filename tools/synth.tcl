@@ -3,7 +3,12 @@ set out build/nadir_demod/synth
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 file mkdir $out
 
-set_thread_count 8
+# the make include passes its thread count down
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
 
 # libraries, slow corner first for the units
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

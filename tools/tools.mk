@@ -1,6 +1,7 @@
 included_goal := $(.DEFAULT_GOAL)
 
 THREADS ?= 8
+export THREADS
 PDK_ROOT ?= /opt/pdk
 
 # tools
