@@ -300,8 +300,9 @@ before pos 54 of every bridged frame.
        goes on. The slots that the stop took are made up in the idle cycles of
        the pattern that follow.
    * - a lane HELD
-     - The reference in use stays if it is HELD, and otherwise it moves to the
-       lowest-index HELD lane, which sets ``EVENTS`` bit 2. The read stays
+     - The reference in use stays if it is HELD. Otherwise it moves to the
+       lowest-index HELD lane, and on to a lower-index lane that becomes HELD
+       before the release, which sets ``EVENTS`` bit 2. The read stays
        stopped until the reference lane holds R words. Its read of pos 54 is
        then a release in every respect: every HELD lane becomes ALIGNED and
        active with that read, the reference lane takes the read point R and

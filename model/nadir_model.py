@@ -371,9 +371,16 @@ class Receiver:
                     register = settings.default_weight
                 elif frame > 0 and complete[lane, frame - 1]:
                     register = min(63, int(snr[lane, frame - 1]) >> 2)
+
+                # a lane activated by a bridge's release starts again at the default weight
+                segment = active[lane, base:base + FRAME_WORDS]
+                values = np.full(FRAME_WORDS, register)
+                rises = np.flatnonzero(segment[1:] & ~segment[:-1]) + 1
+                if rises.size:
+                    register = settings.default_weight
+                    values[rises[0]:] = register
                 weights[lane, frame] = register
-                weight_words[lane, base:base + FRAME_WORDS] = np.where(
-                    active[lane, base:base + FRAME_WORDS], register, 0)
+                weight_words[lane, base:base + FRAME_WORDS] = np.where(segment, values, 0)
         return weights, weight_words
 
     # header and frame lock
