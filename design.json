@@ -19,6 +19,7 @@
     "rtl/combine_path.sv",
     "rtl/header_decode.sv",
     "rtl/soft_demap.sv",
+    "rtl/read_strip.sv",
     "rtl/deinterleaver.sv",
     "rtl/dec_output.sv",
     "rtl/cfg_port.sv",

@@ -19,6 +19,7 @@ module cfg_port (
   output logic [6:0]  align_threshold,
   output logic [5:0]  default_weight,
   input  logic        released,
+  input  logic        bridge,
   input  logic [3:0]  aligned,
   input  logic [3:0]  active,
   input  logic [1:0]  ref_used,
@@ -31,7 +32,8 @@ module cfg_port (
   input  logic [3:0]  overflow_event,
   input  logic [3:0]  underflow_event,
   input  logic        full_search_event,
-  input  logic        ref_moved_event
+  input  logic        ref_moved_event,
+  input  logic        bridge_event
 );
 
   localparam logic [7:0] ID_VALUE = 8'h4e;
@@ -82,10 +84,10 @@ module cfg_port (
   logic        report_enable;
   logic [7:0]  lane_drop;
   logic [7:0]  lane_flow;
-  logic [2:0]  events;
+  logic [3:0]  events;
   logic [7:0]  drop_clear;
   logic [7:0]  flow_clear;
-  logic [2:0]  events_clear;
+  logic [3:0]  events_clear;
   logic        report_overrun;
 
   logic        response_held;
@@ -196,7 +198,7 @@ module cfg_port (
   // status flags, write 1 to clear, a new event wins
   assign drop_clear = (write_strobe && (write_addr == ADDR_LANE_DROP)) ? write_data : 8'd0;
   assign flow_clear = (write_strobe && (write_addr == ADDR_LANE_FLOW)) ? write_data : 8'd0;
-  assign events_clear = (write_strobe && (write_addr == ADDR_EVENTS)) ? write_data[2:0] : 3'd0;
+  assign events_clear = (write_strobe && (write_addr == ADDR_EVENTS)) ? write_data[3:0] : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,7 +208,7 @@ module cfg_port (
     end else begin
       lane_drop <= {window_event, drop_event} | (lane_drop & ~drop_clear);
       lane_flow <= {underflow_event, overflow_event} | (lane_flow & ~flow_clear);
-      events <= {ref_moved_event, report_overrun, full_search_event} | (events & ~events_clear);
+      events <= {bridge_event, ref_moved_event, report_overrun, full_search_event} | (events & ~events_clear);
     end
   end
 
@@ -225,11 +227,11 @@ module cfg_port (
       ADDR_GAIN_INIT_LO: read_data = gain_init[7:0];
       ADDR_ALIGN_THRESH: read_data = {1'b0, align_threshold};
       ADDR_DEFAULT_WEIGHT: read_data = {2'd0, default_weight};
-      ADDR_STATUS: read_data = {released, 1'b0, ref_used, aligned};
+      ADDR_STATUS: read_data = {released, bridge, ref_used, aligned};
       ADDR_ACTIVE: read_data = {4'd0, active};
       ADDR_LANE_DROP: read_data = lane_drop;
       ADDR_LANE_FLOW: read_data = lane_flow;
-      ADDR_EVENTS: read_data = {5'd0, events};
+      ADDR_EVENTS: read_data = {4'd0, events};
       ADDR_HEADER: read_data = header;
       ADDR_SNR0: read_data = snr[0];
       ADDR_SNR1: read_data = snr[1];

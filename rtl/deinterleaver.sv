@@ -143,7 +143,7 @@ module deinterleaver
   logic       write_first;
   logic [1:0] write_repetition;
   logic [2:0] write_code_rate;
-  logic [3:0] select_branch;
+  logic       select_odd;
   logic       select_deliver;
   logic       select_first;
   logic [1:0] select_repetition;
@@ -162,7 +162,7 @@ module deinterleaver
       write_first <= 1'b0;
       write_repetition <= '0;
       write_code_rate <= '0;
-      select_branch <= '0;
+      select_odd <= 1'b0;
       select_deliver <= 1'b0;
       select_first <= 1'b0;
       select_repetition <= '0;
@@ -182,7 +182,7 @@ module deinterleaver
       write_first <= read_first;
       write_repetition <= read_repetition;
       write_code_rate <= read_code_rate;
-      select_branch <= write_branch;
+      select_odd <= write_branch[0];
       select_first <= write_first;
       select_repetition <= write_repetition;
       select_code_rate <= write_code_rate;
@@ -196,7 +196,6 @@ module deinterleaver
   logic [BRANCHES-1:0][8:0]   pointer;
   logic [31:0]                write_data;
   logic [BRANCHES-1:0][31:0]  memory_rdata;
-  logic [BRANCHES-1:0][31:0]  read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,7 +230,18 @@ module deinterleaver
     end
   end
 
+  // Branch j sits in macro row j / 4 (north first) and column j % 4 (west first). Each read
+  // strip forwards its word only when it holds the selected branch, and the strips of a row
+  // are ORed from west to east, so that one word per row runs along the band.
+  localparam int COLUMNS = 4;
+
+  logic [BRANCHES-1:0][31:0] east_word;
+  logic [BRANCHES-1:0][7:0]  east_pair;
+
   for (genvar j = 0; j < BRANCHES; j++) begin : g_branch
+    logic [31:0] west_word;
+    logic [7:0]  west_pair;
+
     sram_512x32 memory (
       .clk(clk),
       .cs(memory_cs[j]),
@@ -241,34 +251,40 @@ module deinterleaver
       .rdata(memory_rdata[j])
     );
 
-    // read data settles after the falling edge, so capture on the next rising edge
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_data[j] <= '0;
-      end else if (read_pending[j]) begin
-        read_data[j] <= memory_rdata[j];
-      end
+    if (j % COLUMNS == 0) begin : g_west
+      assign west_word = '0;
+    end else begin : g_chain
+      assign west_word = east_word[j-1];
     end
+
+    // the odd branches of a row chain their bytes from column 1 to column 3
+    if (j % COLUMNS == 3) begin : g_pair_chain
+      assign west_pair = east_pair[j-2];
+    end else begin : g_pair_west
+      assign west_pair = '0;
+    end
+
+    read_strip #(
+      .BRANCH(j)
+    ) strip (
+      .clk(clk),
+      .rst_n(rst_n),
+      .capture(read_pending[j]),
+      .memory_word(memory_rdata[j]),
+      .branch_next(write_branch),
+      .west_word(west_word),
+      .west_pair(west_pair),
+      .east_word(east_word[j]),
+      .east_pair(east_pair[j])
+    );
   end
 
-  // word select
+  // rows meet at the east end
   logic [31:0] selected_word;
   logic [7:0]  selected_pair;
 
-  always_comb begin
-    selected_word = '0;
-    selected_pair = '0;
-    for (int j = 0; j < BRANCHES; j++) begin
-      if (select_branch == 4'(j)) begin
-        selected_word = read_data[j];
-      end
-    end
-    for (int j = 1; j < BRANCHES; j += 2) begin
-      if (select_branch[3:1] == 3'(j / 2)) begin
-        selected_pair = read_data[j][7:0];
-      end
-    end
-  end
+  assign selected_word = east_word[3] | east_word[7] | east_word[11];
+  assign selected_pair = east_pair[3] | east_pair[7] | east_pair[11];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +300,7 @@ module deinterleaver
       out_first <= select_first;
       out_repetition <= select_repetition;
       out_code_rate <= select_code_rate;
-      out_odd <= select_branch[0];
+      out_odd <= select_odd;
       out_word <= selected_word;
       out_pair <= selected_pair;
     end

@@ -22,6 +22,8 @@ module deskew_ctrl
   input  logic                      window_skip,
   input  logic                      window_wait,
   input  logic [4:0]                window_delta,
+  input  logic                      marker_live,
+  input  logic                      frame_lost,
   output logic [NUM_LANES-1:0][1:0] rd_en,
   output logic [NUM_LANES-1:0][1:0] consume_en,
   output logic [NUM_LANES-1:0][1:0] rewind,
@@ -32,6 +34,7 @@ module deskew_ctrl
   output logic                      restart,
   output logic [NUM_LANES-1:0]      member,
   output logic                      released,
+  output logic                      bridge,
   output logic [NUM_LANES-1:0]      aligned,
   output logic [1:0]                ref_used,
   output logic [NUM_LANES-1:0]      drop_event,
@@ -39,7 +42,8 @@ module deskew_ctrl
   output logic [NUM_LANES-1:0]      overflow_event,
   output logic [NUM_LANES-1:0]      underflow_event,
   output logic                      full_search_event,
-  output logic                      ref_moved_event
+  output logic                      ref_moved_event,
+  output logic                      bridge_event
 );
 
   typedef enum logic [1:0] {
@@ -52,6 +56,8 @@ module deskew_ctrl
   localparam int TIMEOUT_BITS = 15;
   localparam int SETTLE_SAMPLES = 16;
   localparam logic signed [5:0] SETTLE_HALF = 6'(SETTLE_SAMPLES / 2);
+  localparam int PATTERN_LAST = 16;
+  localparam int STOP_SLOTS = 16;
 
   lane_state_t [NUM_LANES-1:0]      state;
   lane_state_t [NUM_LANES-1:0]      state_next;
@@ -120,6 +126,19 @@ module deskew_ctrl
   logic                             comb_lost;
   logic                             ref_timeout;
   logic                             payload_next;
+  logic [NUM_LANES-1:0]             held;
+  logic                             any_held;
+  logic [1:0]                       held_choice;
+  logic                             bridge_move;
+  logic                             bridge_moved;
+  logic                             bridge_stop;
+  logic                             bridge_read;
+  logic                             bridge_seen;
+  logic                             opening;
+  logic [4:0]                       pattern_count;
+  logic                             pattern_slot;
+  logic [4:0]                       stop_slots;
+  logic [4:0]                       make_up;
 
   // a join loads read_level one cycle late, from the level registered in the join cycle, to
   // keep the join decision off its input. until then the registered join level stands in for it
@@ -142,6 +161,7 @@ module deskew_ctrl
                                  $signed({2'b00, occupancy[k]}) >= read_level[k];
       result_current[k] = marker_valid[k] && (marker_tag[k][3:1] == generation[k]);
       aligned[k] = state[k] == ALIGNED;
+      held[k] = state[k] == HELD;
     end
   end
 
@@ -171,9 +191,10 @@ module deskew_ctrl
   end
 
   // pace lane and read condition
+  assign any_aligned = |aligned;
+
   always_comb begin
     logic ref_aligned;
-    any_aligned = |aligned;
     ref_aligned = 1'b0;
     ref_occupancy = '0;
     ref_held = 1'b0;
@@ -199,10 +220,11 @@ module deskew_ctrl
       end
     end
     // the reference lane's write pointer keeps pacing while the lane is disabled or searching,
-    // and another lane with its offset takes over only while the reference lane is in reset
-    pace_ready = pace_valid && pace_ok;
+    // and another lane with its offset takes over only while the reference lane is in reset.
+    // in a bridge the pattern stands in for both, so that the late lane level meets it last
+    pace_ready = any_aligned ? (pace_valid && pace_ok) : bridge_read;
     for (int k = 0; k < NUM_LANES; k++) begin
-      if (!pace_valid && k == int'(pace_lane)) begin
+      if (any_aligned && !pace_valid && k == int'(pace_lane)) begin
         pace_ready = ready[k];
       end
     end
@@ -210,20 +232,68 @@ module deskew_ctrl
     // without a pace pointer the join base is the pace lane's lead, which is resolved below
     // for every candidate lane so that the late pace lane only selects a result.
     // the reference lane has no offset at the release
-    join_base_fixed = !released || pace_valid;
-    join_base = released ? 8'(READ_POINT) - $signed({2'b00, pace_level}) :
-                           8'(READ_POINT) - $signed({2'b00, ref_occupancy});
+    // a bridge ends in a release, which measures every offset against the reference lane
+    join_base_fixed = !released || pace_valid || bridge;
+    join_base = (released && !bridge) ? 8'(READ_POINT) - $signed({2'b00, pace_level}) :
+                                        8'(READ_POINT) - $signed({2'b00, ref_occupancy});
+  end
+
+  // fade bridge, 16 reads in 17 cycles while no lane is aligned
+  assign bridge = released && !any_aligned;
+  assign any_held = |held;
+  assign pattern_slot = pattern_count != 5'(PATTERN_LAST);
+
+  // The read stops before pos 54 of every bridged frame so that a returning lane can release
+  // the bridge there. Without a held lane the stop ends after 16 slots, which the idle cycles
+  // then make up.
+  assign bridge_stop = bridge && (next_pos == 12'(HEADER_POS));
+  assign bridge_read = bridge_stop ? (pattern_slot && !any_held && (stop_slots == 5'(STOP_SLOTS))) :
+                                     (pattern_slot || (make_up != '0));
+  assign opening = !released || bridge_stop;
+
+  always_comb begin
+    held_choice = ref_used;
+    for (int k = NUM_LANES - 1; k >= 0; k--) begin
+      if (held[k]) begin
+        held_choice = 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_count <= '0;
+      stop_slots <= '0;
+      make_up <= '0;
+    end else begin
+      pattern_count <= pattern_slot ? pattern_count + 5'd1 : 5'd0;
+
+      if (!bridge_stop) begin
+        stop_slots <= '0;
+      end else if (pattern_slot && !any_held && (stop_slots != 5'(STOP_SLOTS))) begin
+        stop_slots <= stop_slots + 5'd1;
+      end
+
+      if (!bridge) begin
+        make_up <= '0;
+      end else if (bridge_stop && pattern_slot && !common_read && (make_up != '1)) begin
+        make_up <= make_up + 5'd1;
+      end else if (!bridge_stop && !pattern_slot && common_read) begin
+        make_up <= make_up - 5'd1;
+      end
+    end
   end
 
   // full search
-  assign comb_check = released && comb_valid && (comb_pos == 12'(PILOT_LAST));
+  // frames with no lane active at pos 53 leave the miss count alone
+  assign comb_check = released && comb_valid && (comb_pos == 12'(PILOT_LAST)) && marker_live;
   assign comb_lost = comb_check && !comb_match && (comb_miss == 2'd3);
-  assign restart = search_cmd || (released && !any_aligned) || comb_lost;
+  assign restart = search_cmd || comb_lost || frame_lost;
 
-  // release reads the header start of the reference lane
-  assign release_read = !released && !restart && ref_held && ref_present &&
+  // release reads the header start of the reference lane, also at the stop of a bridge
+  assign release_read = opening && !restart && ref_held && ref_present &&
                         (ref_occupancy >= 6'(READ_POINT)) && (ref_occupancy < 6'(OVERFLOW_LEVEL));
-  assign common_read = release_read || (released && !restart && any_aligned && pace_ready);
+  assign common_read = release_read || (released && !restart && pace_ready);
   assign ref_timeout = !released && !restart && !release_read && (search_timer == '1);
   assign payload_next = next_pos == 12'(PAYLOAD_POS);
 
@@ -247,7 +317,7 @@ module deskew_ctrl
       logic release_now;
       logic restart_now;
       read_now = c == 1;
-      release_now = (c == 1) && !released;
+      release_now = (c == 1) && opening;
       restart_now = (c == 0) && restart;
       ref_join_case[c] = 1'b0;
       for (int k = 0; k < NUM_LANES; k++) begin
@@ -301,7 +371,7 @@ module deskew_ctrl
               enter_search = 1'b1;
             end else if (release_now) begin
               join_case[c][k] = 1'b1;
-            end else if (released && (occupancy[k] >= 6'(READ_POINT - 1))) begin
+            end else if (released && !bridge && (occupancy[k] >= 6'(READ_POINT - 1))) begin
               // the offset is judged once the held lane stands one word short of the read point
               if (window_skip && (occupancy[k] > 6'(window_delta))) begin
                 join_case[c][k] = 1'b1;
@@ -526,14 +596,22 @@ module deskew_ctrl
     end
   end
 
-  // the choice follows the configuration until the release or the first time-out
+  // The choice follows the configuration until the release or the first time-out. At the stop
+  // of a bridge a reference lane that is not held gives way to the lowest-index held lane, and a
+  // lane that took over gives way to a lower-index one, so that the choice does not depend on
+  // which lane's marker crossed first.
   // the reference lane is also held one-hot, loaded from the same next value
+  assign bridge_move = bridge_stop && !restart && !release_read && any_held &&
+                       (!ref_held || (bridge_moved && (held_choice != ref_used)));
+
   always_comb begin
     ref_used_next = ref_used;
     if (restart) begin
       ref_used_next = ref_choice;
     end else if (ref_timeout) begin
       ref_used_next = ref_following;
+    end else if (bridge_move) begin
+      ref_used_next = held_choice;
     end else if (!release_read && ref_live && !released) begin
       ref_used_next = ref_choice;
     end
@@ -551,6 +629,7 @@ module deskew_ctrl
       ref_used <= '0;
       ref_select <= NUM_LANES'(1);
       ref_live <= 1'b1;
+      bridge_moved <= 1'b0;
     end else begin
       if (restart) begin
         released <= 1'b0;
@@ -572,6 +651,11 @@ module deskew_ctrl
 
       ref_used <= ref_used_next;
       ref_select <= ref_select_next;
+      if (!bridge) begin
+        bridge_moved <= 1'b0;
+      end else if (bridge_move) begin
+        bridge_moved <= 1'b1;
+      end
       if (restart) begin
         ref_live <= 1'b1;
       end else if (ref_timeout || release_read) begin
@@ -589,13 +673,17 @@ module deskew_ctrl
       underflow_event <= '0;
       full_search_event <= 1'b0;
       ref_moved_event <= 1'b0;
+      bridge_event <= 1'b0;
+      bridge_seen <= 1'b0;
     end else begin
       drop_event <= drop;
       window_event <= out_of_window;
       overflow_event <= drop_overflow;
       underflow_event <= drop_underflow;
       full_search_event <= restart;
-      ref_moved_event <= ref_timeout;
+      ref_moved_event <= ref_timeout || bridge_move;
+      bridge_event <= bridge && !bridge_seen;
+      bridge_seen <= bridge;
     end
   end
 

@@ -7,6 +7,7 @@ module frame_timing
   input  logic                 rst_n,
   input  logic                 restart,
   input  logic                 released,
+  input  logic                 bridge,
   input  logic                 common_read,
   input  logic [NUM_LANES-1:0] member,
   output logic [11:0]          next_pos,
@@ -16,7 +17,10 @@ module frame_timing
   output logic                 d0_valid,
   output logic [11:0]          d0_pos,
   output logic [NUM_LANES-1:0] d0_active,
-  output logic [NUM_LANES-1:0] d0_marker_check
+  output logic [NUM_LANES-1:0] d0_marker_check,
+  output logic                 marker_live,
+  output logic                 header_live,
+  output logic                 frame_lost
 );
 
   logic [NUM_LANES-1:0] active;
@@ -31,6 +35,8 @@ module frame_timing
   logic                 pilot_end;
   logic                 release_read;
   logic                 activate;
+  logic                 live_now;
+  logic [1:0]           undecoded;
 
   // the stream restarts at the header of the release frame
   // window figures for both outcomes of the late common read
@@ -44,11 +50,13 @@ module frame_timing
   assign delta_low_next = restart ? 5'd0 : (common_read ? delta_step[4:0] : delta_hold[4:0]);
   assign frame_start = next_pos == 12'(MARKER_POS);
   assign pilot_end = next_pos == 12'(PILOT_LAST);
-  assign release_read = common_read && !released;
+  assign release_read = common_read && (!released || bridge);
 
   // lanes held at the release are active from its read, so the release frame is delivered;
-  // a lane that joins later waits for the next frame start, where its gain loop starts
+  // a lane that joins later waits for the next frame start, where its gain loop starts.
+  // a bridge ends in a release, and its other reads carry no lane
   assign activate = common_read && (frame_start || release_read);
+  assign live_now = |(member & (active | {NUM_LANES{activate}}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,6 +80,30 @@ module frame_timing
       active <= '0;
     end else begin
       active <= member & (active | {NUM_LANES{activate}});
+    end
+  end
+
+  // Lanes active at pos 53 and pos 63 of a frame, which the frame lock and the header decoder
+  // read several cycles later. Three frames in a row without a decoded header end a bridge in a
+  // full search.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_live <= 1'b1;
+      header_live <= 1'b1;
+      undecoded <= '0;
+      frame_lost <= 1'b0;
+    end else begin
+      frame_lost <= 1'b0;
+      if (restart) begin
+        undecoded <= '0;
+      end else if (common_read && (next_pos == 12'(HEADER_LAST))) begin
+        header_live <= live_now;
+        undecoded <= live_now ? 2'd0 : undecoded + 2'd1;
+        frame_lost <= !live_now && (undecoded == 2'd2);
+      end
+      if (common_read && (next_pos == 12'(PILOT_LAST))) begin
+        marker_live <= live_now;
+      end
     end
   end
 

@@ -6,7 +6,9 @@ module header_decode
   input  logic             in_valid,
   input  logic [11:0]      in_pos,
   input  logic [7:0][15:0] in_slots,
+  input  logic             live,
   output logic             header_valid,
+  output logic             decoded,
   output logic [7:0]       header,
   output logic [1:0]       repetition,
   output logic [2:0]       code_rate
@@ -100,12 +102,18 @@ module header_decode
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
+      decoded <= 1'b1;
       header <= '0;
       repetition <= '0;
       code_rate <= '0;
     end else begin
       header_valid <= last_word;
+
+      // a frame with no active lane at pos 63 keeps the last decided header
       if (last_word) begin
+        decoded <= live;
+      end
+      if (last_word && live) begin
         header <= majority;
         repetition <= (majority[1:0] == 2'd3) ? 2'd0 : majority[1:0];
         code_rate <= majority[4:2];

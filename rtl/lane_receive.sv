@@ -20,6 +20,8 @@ module lane_receive #(
   output logic [NUM_LANES-1:0]       d0_active,
   output logic [NUM_LANES-1:0][63:0] d0_slots,
   output logic                       released,
+  output logic                       bridge,
+  output logic                       header_live,
   output logic [NUM_LANES-1:0]       aligned,
   output logic [1:0]                 ref_used,
   output logic [NUM_LANES-1:0]       drop_event,
@@ -27,7 +29,8 @@ module lane_receive #(
   output logic [NUM_LANES-1:0]       overflow_event,
   output logic [NUM_LANES-1:0]       underflow_event,
   output logic                       full_search_event,
-  output logic                       ref_moved_event
+  output logic                       ref_moved_event,
+  output logic                       bridge_event
 );
 
   logic [NUM_LANES-1:0][1:0] rd_en;
@@ -52,6 +55,8 @@ module lane_receive #(
   logic                      window_skip;
   logic                      window_wait;
   logic [4:0]                window_delta;
+  logic                      marker_live;
+  logic                      frame_lost;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     elastic_buffer buffer (
@@ -116,6 +121,8 @@ module lane_receive #(
     .window_skip(window_skip),
     .window_wait(window_wait),
     .window_delta(window_delta),
+    .marker_live(marker_live),
+    .frame_lost(frame_lost),
     .rd_en(rd_en),
     .consume_en(consume_en),
     .rewind(rewind),
@@ -126,6 +133,7 @@ module lane_receive #(
     .restart(restart),
     .member(member),
     .released(released),
+    .bridge(bridge),
     .aligned(aligned),
     .ref_used(ref_used),
     .drop_event(drop_event),
@@ -133,7 +141,8 @@ module lane_receive #(
     .overflow_event(overflow_event),
     .underflow_event(underflow_event),
     .full_search_event(full_search_event),
-    .ref_moved_event(ref_moved_event)
+    .ref_moved_event(ref_moved_event),
+    .bridge_event(bridge_event)
   );
 
   frame_timing #(
@@ -143,6 +152,7 @@ module lane_receive #(
     .rst_n(rst_n),
     .restart(restart),
     .released(released),
+    .bridge(bridge),
     .common_read(common_read),
     .member(member),
     .next_pos(next_pos),
@@ -152,7 +162,10 @@ module lane_receive #(
     .d0_valid(d0_valid),
     .d0_pos(d0_pos),
     .d0_active(d0_active),
-    .d0_marker_check(d0_marker_check)
+    .d0_marker_check(d0_marker_check),
+    .marker_live(marker_live),
+    .header_live(header_live),
+    .frame_lost(frame_lost)
   );
 
 endmodule

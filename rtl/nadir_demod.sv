@@ -106,6 +106,8 @@ module nadir_demod #(
   logic [NUM_LANES-1:0]          d0_active;
   logic [NUM_LANES-1:0][63:0]    d0_slots;
   logic                          released;
+  logic                          bridge;
+  logic                          header_live;
   logic [NUM_LANES-1:0]          aligned;
   logic [1:0]                    ref_used;
   logic [NUM_LANES-1:0]          drop_event;
@@ -114,6 +116,7 @@ module nadir_demod #(
   logic [NUM_LANES-1:0]          underflow_event;
   logic                          full_search_event;
   logic                          ref_moved_event;
+  logic                          bridge_event;
 
   assign lane_data_pin = {lane3_data, lane2_data, lane1_data, lane0_data};
   assign lane_data = lane_data_pin[NUM_LANES-1:0];
@@ -140,6 +143,8 @@ module nadir_demod #(
     .d0_active(d0_active),
     .d0_slots(d0_slots),
     .released(released),
+    .bridge(bridge),
+    .header_live(header_live),
     .aligned(aligned),
     .ref_used(ref_used),
     .drop_event(drop_event),
@@ -147,7 +152,8 @@ module nadir_demod #(
     .overflow_event(overflow_event),
     .underflow_event(underflow_event),
     .full_search_event(full_search_event),
-    .ref_moved_event(ref_moved_event)
+    .ref_moved_event(ref_moved_event),
+    .bridge_event(bridge_event)
   );
 
   // gain, weights and lane sum
@@ -199,6 +205,7 @@ module nadir_demod #(
 
   // header
   logic       header_valid;
+  logic       header_decoded;
   logic [7:0] header;
   logic [1:0] header_repetition;
   logic [2:0] header_code_rate;
@@ -209,7 +216,9 @@ module nadir_demod #(
     .in_valid(combined_valid),
     .in_pos(combined_pos),
     .in_slots(combined_slots),
+    .live(header_live),
     .header_valid(header_valid),
+    .decoded(header_decoded),
     .header(header),
     .repetition(header_repetition),
     .code_rate(header_code_rate)
@@ -235,6 +244,7 @@ module nadir_demod #(
     .header_valid(header_valid),
     .header_repetition(header_repetition),
     .header_code_rate(header_code_rate),
+    .header_decoded(header_decoded),
     .in_valid(combined_valid),
     .in_pos(combined_pos),
     .in_slots(combined_slots),
@@ -357,6 +367,7 @@ module nadir_demod #(
     .align_threshold(align_threshold),
     .default_weight(default_weight),
     .released(released),
+    .bridge(bridge),
     .aligned(aligned_status),
     .active(active_status),
     .ref_used(ref_used),
@@ -369,7 +380,8 @@ module nadir_demod #(
     .overflow_event(overflow_status),
     .underflow_event(underflow_status),
     .full_search_event(full_search_event),
-    .ref_moved_event(ref_moved_event)
+    .ref_moved_event(ref_moved_event),
+    .bridge_event(bridge_event)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module soft_demap
   input  logic             header_valid,
   input  logic [1:0]       header_repetition,
   input  logic [2:0]       header_code_rate,
+  input  logic             header_decoded,
   input  logic             in_valid,
   input  logic [11:0]      in_pos,
   input  logic [7:0][15:0] in_slots,
@@ -62,24 +63,29 @@ module soft_demap
     end
   end
 
-  // repetition of the last five frames, newest first
+  // repetition of the last five frames, newest first, and whether each header was decoded
   logic [4:0][1:0] repetition_history;
+  logic [4:0]      decoded_history;
   logic [2:0]      code_rate_current;
   logic [1:0]      frame_repetition;
+  logic            frame_decoded;
   logic [2:0]      frame_code_rate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       repetition_history <= '0;
+      decoded_history <= '1;
       code_rate_current <= '0;
     end else if (header_valid) begin
       repetition_history <= {repetition_history[3:0], header_repetition};
+      decoded_history <= {decoded_history[3:0], header_decoded};
       code_rate_current <= header_code_rate;
     end
   end
 
   // the header can be decided in the same cycle as the first pair completes
   assign frame_repetition = header_valid ? header_repetition : repetition_history[0];
+  assign frame_decoded = header_valid ? header_decoded : decoded_history[0];
   assign frame_code_rate = header_valid ? header_code_rate : code_rate_current;
 
   // frames back to the entry frame of the next pair
@@ -146,15 +152,18 @@ module soft_demap
 
   // repetition sums
   logic [1:0]       pair_repetition;
+  logic             pair_decoded;
   logic [3:0][16:0] second_sum;
   logic [3:0][17:0] four_bits;
   logic [3:0][17:0] four_carries;
 
   always_comb begin
     pair_repetition = frame_repetition;
+    pair_decoded = frame_decoded;
     for (int k = 1; k < 5; k++) begin
       if (pair_frames_back == 3'(k)) begin
         pair_repetition = repetition_history[k];
+        pair_decoded = decoded_history[k];
       end
     end
   end
@@ -192,22 +201,26 @@ module soft_demap
         sum_repetition <= frame_repetition;
         sum_code_rate <= frame_code_rate;
         sum_slots <= '0;
-        for (int v = 0; v < 4; v++) begin
-          case (pair_repetition)
-            REPEAT_2: begin
-              sum_slots[0][v] <= 18'(first_sum[v]);
-              sum_slots[1][v] <= 18'(second_sum[v]);
-            end
-            REPEAT_4: begin
-              sum_slots[0][v] <= four_bits[v] + four_carries[v];
-            end
-            default: begin
-              sum_slots[0][v] <= 18'(first_slots[v]);
-              sum_slots[1][v] <= 18'(first_slots[4+v]);
-              sum_slots[2][v] <= 18'(in_slots[v]);
-              sum_slots[3][v] <= 18'(in_slots[4+v]);
-            end
-          endcase
+
+        // an entry frame without a decoded header is delivered as LLRs of 0
+        if (pair_decoded) begin
+          for (int v = 0; v < 4; v++) begin
+            case (pair_repetition)
+              REPEAT_2: begin
+                sum_slots[0][v] <= 18'(first_sum[v]);
+                sum_slots[1][v] <= 18'(second_sum[v]);
+              end
+              REPEAT_4: begin
+                sum_slots[0][v] <= four_bits[v] + four_carries[v];
+              end
+              default: begin
+                sum_slots[0][v] <= 18'(first_slots[v]);
+                sum_slots[1][v] <= 18'(first_slots[4+v]);
+                sum_slots[2][v] <= 18'(in_slots[v]);
+                sum_slots[3][v] <= 18'(in_slots[4+v]);
+              end
+            endcase
+          end
         end
       end
     end
