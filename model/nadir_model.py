@@ -9,6 +9,7 @@ PILOT_FIRST = 8
 PILOT_WORDS = 46
 HEADER_FIRST = 54
 HEADER_COPIES = 5
+HEADER_LAST = 63
 PAYLOAD_FIRST = 64
 PAYLOAD_STEPS = 2016
 BRANCHES = 12
@@ -17,10 +18,18 @@ MARKER_END = 53
 MISSES_TO_DROP = 4
 HELD_LAG_LIMIT = 4
 LATE_JOIN_LAG = 10
+DESKEW_RANGE = 12
+UNDECODED_LIMIT = 3
 
 
 class ModelError(Exception):
     pass
+
+
+class BridgeExpired(ModelError):
+    def __init__(self, word):
+        super().__init__(f"three frames without a decoded header, so a full search follows the read of word {word}")
+        self.word = word
 
 
 def alignment_pattern():
@@ -129,8 +138,11 @@ class Receiver:
     def entry_frame(self, frame, step, depth_m):
         return frame - entry_frame_offset(step, depth_m)
 
-    # skews are each lane's delay in words, only their differences to the reference lane count
-    def run(self, lane_words, skews=(0,) * LANES, depth_writes=()):
+    # skews are each lane's delay in words, only their differences to the reference lane count.
+    # lane_resets holds (lane, first, last): the lane drops at word first, in the common word count,
+    # and receives nothing up to word last. The cycle at which a reset drops a lane is not modelled,
+    # so a case must make the words around first equal with and without that lane
+    def run(self, lane_words, skews=(0,) * LANES, depth_writes=(), lane_resets=()):
         lane_words = np.asarray(lane_words, dtype=np.uint64)
         frames = lane_words.shape[1] // FRAME_WORDS
         if frames < 2:
@@ -140,7 +152,7 @@ class Receiver:
 
         lane_matches = np.array([[pattern_matches(raw[lane], frame) for frame in range(frames)]
                                  for lane in range(LANES)])
-        active = self.activity(lane_matches, skews)
+        active = self.activity(lane_matches, skews, lane_resets)
 
         corrected = np.stack([self.gain_loop(raw[lane], active[lane]) for lane in range(LANES)])
         snr, complete = self.pilot_energy(corrected, active)
@@ -148,12 +160,18 @@ class Receiver:
         weights, weight_words = self.lane_weights(snr, complete, active)
         combined = np.einsum("lw,lws->ws", weight_words, corrected)
 
-        headers = [self.decode_header(combined, frame) for frame in range(frames)]
+        # a bridged frame keeps the last decided header, and its entry frame is not demapped
+        headers = []
+        decoded = []
+        for frame in range(frames):
+            live = bool(active[:, frame * FRAME_WORDS + HEADER_LAST].any())
+            headers.append(self.decode_header(combined, frame) if live else headers[-1])
+            decoded.append(live)
         combined_matches = np.array([pattern_matches(combined, frame) for frame in range(frames)])
-        self.check_frame_lock(combined_matches)
+        self.check_frame_lock(combined_matches, active)
 
         depth_by_frame = self.depth_schedule(frames, depth_writes)
-        fields, raw_llr = self.demap(combined, headers, depth_by_frame)
+        fields, raw_llr = self.demap(combined, headers, depth_by_frame, decoded)
         cycles, frame_start_words = self.deinterleave(fields, headers, depth_by_frame)
         return Result(cycles, frame_start_words, headers, lane_matches, combined_matches,
                       snr, weights, active, report_frames, raw_llr)
@@ -168,53 +186,127 @@ class Receiver:
 
     def held_at_release(self, skews, matched):
         ref_lane, enabled = self.reference_lane()
+        spread = [skews[lane] for lane in range(LANES) if enabled[lane]]
+        if max(spread) - min(spread) > DESKEW_RANGE:
+            raise ModelError(f"the enabled lanes span {max(spread) - min(spread)} words, outside the deskew range")
+        return self.held_lanes(skews, [enabled[lane] and bool(matched[lane, 0]) for lane in range(LANES)], ref_lane)
+
+    @staticmethod
+    def held_lanes(skews, candidates, ref_lane):
         held = []
         for lane in range(LANES):
             lag = skews[lane] - skews[ref_lane]
-            candidate = enabled[lane] and bool(matched[lane, 0])
-            if candidate and HELD_LAG_LIMIT < lag < LATE_JOIN_LAG:
-                raise ModelError(f"lane {lane} lags the reference lane by {lag} words, "
+            if candidates[lane] and HELD_LAG_LIMIT < lag < LATE_JOIN_LAG:
+                raise ModelError(f"lane {lane} lags the reference lane {ref_lane} by {lag} words, "
                                  "so whether it is held at the release depends on timing")
-            held.append(candidate and lag <= HELD_LAG_LIMIT)
+            held.append(candidates[lane] and lag <= HELD_LAG_LIMIT)
         return held
 
-    def activity(self, lane_matches, skews):
+    # The reference in use stays when it has returned. Otherwise lanes become HELD in the order of their
+    # skews, the lowest-index HELD lane takes the reference, and a lane that becomes HELD before that lane
+    # holds R words can take it over
+    def bridge_reference(self, skews, returning, ref_lane):
+        lanes = [lane for lane in range(LANES) if returning[lane]]
+        if ref_lane in lanes:
+            return ref_lane
+        choice = min(lanes, key=lambda lane: (skews[lane], lane))
+        while True:
+            self.held_lanes(skews, returning, choice)
+            held = [lane for lane in lanes if skews[lane] - skews[choice] <= HELD_LAG_LIMIT]
+            if min(held) == choice:
+                return choice
+            choice = min(held)
+
+    # events of a frame in word order: reset drops, marker checks and the bridge's stop at pos 54, header
+    # decisions at pos 63, marker losses at pos 64, and joins near pos 54 + lag - 1
+    @staticmethod
+    def frame_events(frame, resets, enabled, lags):
+        base = frame * FRAME_WORDS
+        events = [(base + HEADER_FIRST, 2, "stop", None), (base + HEADER_LAST, 3, "header", None)]
+        for lane in range(LANES):
+            if not enabled[lane]:
+                continue
+            for first, _ in resets[lane]:
+                if base <= first < base + FRAME_WORDS:
+                    events.append((first, 0, "reset", lane))
+            events.append((base + HEADER_FIRST, 1, "marker", lane))
+            events.append((base + PAYLOAD_FIRST, 4, "loss", lane))
+            events.append((base + HEADER_FIRST + max(0, lags[lane] - 1), 5, "join", lane))
+        return sorted(events, key=lambda event: event[:2])
+
+    def activity(self, lane_matches, skews, lane_resets=()):
         settings = self.settings
         frames = lane_matches.shape[1]
         active = np.zeros((LANES, frames * FRAME_WORDS), dtype=bool)
-        aligned = np.zeros((LANES, frames), dtype=bool)
         matched = lane_matches >= settings.align_threshold
         ref_lane, enabled = self.reference_lane()
+
+        # a lane in reset over any word of a marker does not receive it whole
+        resets = [[] for _ in range(LANES)]
+        for lane, first, last in lane_resets:
+            resets[lane].append((first, last))
+            for frame in range(frames):
+                base = frame * FRAME_WORDS
+                if first <= base + MARKER_END and last >= base:
+                    matched[lane, frame] = False
         if not matched[ref_lane, 0]:
             raise ModelError(f"reference lane {ref_lane} has no marker in frame 0, so no release")
         held = self.held_at_release(skews, matched)
 
+        # lanes that are not held join just after the release and are active from frame 1
+        joined = [enabled[lane] and bool(matched[lane, 0]) for lane in range(LANES)]
+        counted = list(joined)
+        misses = [0] * LANES
+        active_from = [HEADER_FIRST if lane_held else None for lane_held in held]
+        undecoded = 0
+
+        def drop(lane, word):
+            if active_from[lane] is not None and active_from[lane] < word:
+                active[lane, active_from[lane]:word] = True
+            active_from[lane] = None
+            joined[lane] = counted[lane] = False
+            misses[lane] = 0
+
+        for frame in range(1, frames):
+            base = frame * FRAME_WORDS
+            for lane in range(LANES):
+                if joined[lane] and active_from[lane] is None:
+                    active_from[lane] = base
+                counted[lane] = joined[lane]
+
+            lags = [skew - skews[ref_lane] for skew in skews]
+            for word, _, kind, lane in self.frame_events(frame, resets, enabled, lags):
+                bridge = not any(joined)
+                if kind == "reset" and joined[lane]:
+                    drop(lane, word)
+                elif kind == "marker" and counted[lane]:
+                    misses[lane] = 0 if matched[lane, frame] else misses[lane] + 1
+                elif kind == "loss" and counted[lane] and misses[lane] == MISSES_TO_DROP:
+                    drop(lane, word)
+
+                # a bridge is released at pos 54 like the first release, and later lanes join against it
+                elif kind == "stop" and bridge:
+                    returning = [enabled[other] and bool(matched[other, frame]) for other in range(LANES)]
+                    if any(returning):
+                        ref_lane = self.bridge_reference(skews, returning, ref_lane)
+                        lags = [skew - skews[ref_lane] for skew in skews]
+                        for other, other_held in enumerate(self.held_lanes(skews, returning, ref_lane)):
+                            joined[other] = returning[other]
+                            if other_held:
+                                active_from[other] = word
+                elif kind == "join" and not bridge and not joined[lane] and matched[lane, frame]:
+                    joined[lane] = True
+                    misses[lane] = 0
+
+                elif kind == "header":
+                    live = any(start is not None and start <= word for start in active_from)
+                    undecoded = 0 if live else undecoded + 1
+                    if undecoded == UNDECODED_LIMIT:
+                        raise BridgeExpired(word)
+
         for lane in range(LANES):
-            if not enabled[lane]:
-                continue
-
-            # lanes held at the release read pos 54 with it, later joins wait for pos 0
-            if held[lane]:
-                active[lane, HEADER_FIRST:FRAME_WORDS] = True
-            joined = bool(matched[lane, 0])
-            misses = 0
-            for frame in range(1, frames):
-                base = frame * FRAME_WORDS
-                if joined:
-                    active[lane, base:base + FRAME_WORDS] = True
-                    misses = 0 if matched[lane, frame] else misses + 1
-                    if misses == MISSES_TO_DROP:
-                        active[lane, base + PAYLOAD_FIRST:base + FRAME_WORDS] = False
-                        joined = False
-
-                # a searching lane joins at pos 54 and becomes active at the next frame start
-                elif matched[lane, frame]:
-                    joined = True
-                    misses = 0
-                aligned[lane, frame] = joined
-
-        if not aligned[:, 1:].any(axis=0).all():
-            raise ModelError("no lane aligned after the release, so a full search follows")
+            if active_from[lane] is not None:
+                active[lane, active_from[lane]:] = True
         return active
 
     # gain loop
@@ -279,9 +371,16 @@ class Receiver:
                     register = settings.default_weight
                 elif frame > 0 and complete[lane, frame - 1]:
                     register = min(63, int(snr[lane, frame - 1]) >> 2)
+
+                # a lane activated by a bridge's release starts again at the default weight
+                segment = active[lane, base:base + FRAME_WORDS]
+                values = np.full(FRAME_WORDS, register)
+                rises = np.flatnonzero(segment[1:] & ~segment[:-1]) + 1
+                if rises.size:
+                    register = settings.default_weight
+                    values[rises[0]:] = register
                 weights[lane, frame] = register
-                weight_words[lane, base:base + FRAME_WORDS] = np.where(
-                    active[lane, base:base + FRAME_WORDS], register, 0)
+                weight_words[lane, base:base + FRAME_WORDS] = np.where(segment, values, 0)
         return weights, weight_words
 
     # header and frame lock
@@ -295,9 +394,11 @@ class Receiver:
                 header |= 1 << bit
         return header
 
-    def check_frame_lock(self, combined_matches):
+    def check_frame_lock(self, combined_matches, active):
         misses = 0
         for frame, count in enumerate(combined_matches[1:], start=1):
+            if not active[:, frame * FRAME_WORDS + MARKER_END].any():
+                continue
             misses = 0 if count >= self.settings.align_threshold else misses + 1
             if misses == MISSES_TO_DROP:
                 raise ModelError(f"combined marker missed four frames running at frame {frame}")
@@ -315,7 +416,7 @@ class Receiver:
         return schedule
 
     # soft demap
-    def demap(self, combined, headers, depth_by_frame):
+    def demap(self, combined, headers, depth_by_frame, decoded):
         frames = len(headers)
         shift = self.settings.llr_shift
         payload = combined.reshape(frames, FRAME_WORDS, 8)[:, PAYLOAD_FIRST:]
@@ -335,7 +436,8 @@ class Receiver:
             for step in range(PAYLOAD_STEPS):
                 entry = self.entry_frame(frame, step, depth_by_frame[frame][0])
                 count = repetition(headers[entry]) if entry >= 0 else 1
-                fields[frame, step] = candidates[count][frame, step]
+                if entry < 0 or decoded[entry]:
+                    fields[frame, step] = candidates[count][frame, step]
         return fields, raw_llr
 
     # deinterleaver, descriptor FIFO and output
