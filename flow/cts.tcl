@@ -105,8 +105,9 @@ set dbu [$block getDbUnitsPerMicron]
 # read registers' leaf nets, by branch
 set leaf_of_branch [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp $read_register_pattern [string map {\\ {}} [$inst getName]] -> bit]} {
-    dict set leaf_of_branch [expr {$bit / $read_register_width}] [[$inst findITerm CLK] getNet]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $read_register_pattern $name -> branch] && [regexp $read_word_pattern $name]} {
+    dict set leaf_of_branch $branch [[$inst findITerm CLK] getNet]
   }
 }
 

@@ -38,8 +38,8 @@ proc site_x {x} {
 # names in the database escape the brackets of flattened paths
 proc region_of {name} {
   set name [string map {\\ {}} $name]
-  if {[regexp $::read_register_pattern $name -> bit]} {
-    return read[expr {$bit / $::read_register_width}]
+  if {[regexp $::read_register_pattern $name -> branch]} {
+    return read$branch
   }
   foreach {region pattern} $::region_members {
     if {[regexp $pattern $name]} {
@@ -525,7 +525,11 @@ if {$core_mux eq ""} {
   error "no clock mux on core_clk"
 }
 set mux_w [microns [[$core_mux getMaster] getWidth]]
-set mux_y [expr {$core_y0 + [snap [expr {[lindex $row_y 1] + $macro_h / 2 - $core_y0}] $row_height]}]
+if {$clock_root_place eq "middle_row"} {
+  set mux_y [expr {$core_y0 + [snap [expr {[lindex $row_y 1] + $macro_h / 2 - $core_y0}] $row_height]}]
+} else {
+  set mux_y [expr {[lindex [band_rows 1] 1] - $row_height}]
+}
 set mux_row [expr {round(($mux_y - $core_y0) / $row_height)}]
 # after the taps, since a row that holds a placed cell is not cut at the macros; the mux
 # moves east past any tap in its way

@@ -112,9 +112,9 @@ set wire_bound_utilization {gain1 0.50 gain3 0.50 combine 0.42}
 set glue_pattern {^((u_receive|u_combine)\.)?[^.]+$}
 set glue_fanout 32
 
-# the read registers are one flat vector, 32 bits a branch
-set read_register_pattern {^u_deinterleaver\.read_data\[([0-9]+)\]}
-set read_register_width 32
+# each branch's read strip: its read register, select flags and OR stage
+set read_register_pattern {^u_deinterleaver\.g_branch\[([0-9]+)\]\.strip\.}
+set read_word_pattern {\.strip\.read_word\[}
 set read_register_pad 6.0
 
 # floorplan: pins
@@ -135,8 +135,10 @@ set scan_enable_port scan_en
 set scan_chains {lane_clk0 2 lane_clk1 2 lane_clk2 2 lane_clk3 2 core_clk 8}
 set scan_column 50.0
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
-# the channel of the core clock root, counted from the west
+# The core clock root: the channel it stands in, counted from the west, and whether it
+# stands at the middle of the middle macro row or at the top of band 1.
 set clock_root_channel 0
+set clock_root_place middle_row
 # The routed database's clock muxes grow to this cell in the last repairs (flow/eco.tcl).
 set clock_mux_routed_cell sky130_fd_sc_hd__mux2_8
 set clock_gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dlclkp_4}
