@@ -21,7 +21,7 @@ CELL_LIB_FAST := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 export SYNTH_NETLIST
 
 # inputs of each stage besides its script, the settings and the database before it
-inputs_floorplan = $(SYNTH_NETLIST) $(MACRO_VIEWS) $(KIT_LEF) $(CELL_LIB_SLOW)
+inputs_floorplan = $(SYNTH_NETLIST) $(MACRO_VIEWS) $(KIT_LEF) $(CELL_LIB_SLOW) flow/pin_order.txt
 inputs_place = flow/scan_stitch.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW)
 inputs_cts = $(SDC) constraints/$(TOP).shift.sdc $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
 inputs_route = flow/route_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
@@ -29,7 +29,7 @@ inputs_eco = flow/route_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_
 inputs_final = $(MACRO_VIEWS) $(CELL_LIB_SLOW)
 
 # outputs of each stage besides its database
-outputs_floorplan = $(BUILD)/floorplan/pin_order.txt
+outputs_floorplan =
 outputs_place = $(BUILD)/place/placed.def $(BUILD)/place/$(TOP).v
 outputs_cts = $(BUILD)/cts/cts.def $(BUILD)/cts/cts.spef
 outputs_route = $(BUILD)/route/route.def $(BUILD)/route/route.spef
@@ -113,7 +113,7 @@ $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).max.spef,$(FINAL)/final.max.spef))
 $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).min.spef,$(FINAL)/final.min.spef))
 $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).func.sdc,constraints/$(TOP).func.sdc))
 $(eval $(call copy_view,$(VIEWS_OUT)/$(TOP).shift.sdc,constraints/$(TOP).shift.sdc))
-$(eval $(call copy_view,$(VIEWS_OUT)/pin_order.txt,$(BUILD)/floorplan/pin_order.txt))
+$(eval $(call copy_view,$(VIEWS_OUT)/pin_order.txt,flow/pin_order.txt))
 
 # the chain file is written beside the placed database
 $(VIEWS_OUT)/scan_chains.txt: $(BUILD)/place/place.odb
@@ -126,7 +126,7 @@ views: $(HANDOFF) $(LIBERTY_VIEWS) $(VIEWS_OUT)/$(TOP).nom.spef $(VIEWS_OUT)/$(T
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/place/placed.def
-check-floorplan: $(BUILD)/place/placed.def $(BUILD)/floorplan/pin_order.txt
+check-floorplan: $(BUILD)/place/placed.def flow/pin_order.txt
 	CHECK_DEF=$(CHECK_DEF) $(PNR) flow/check_floorplan.tcl
 
 early: $(BUILD)/place/placed.def

@@ -3,7 +3,6 @@ set def_file $build_dir/place/placed.def
 if {[info exists ::env(CHECK_DEF)]} {
   set def_file $::env(CHECK_DEF)
 }
-set pin_order_file [file join [file dirname $def_file] .. floorplan pin_order.txt]
 if {[info exists ::env(CHECK_PIN_ORDER)]} {
   set pin_order_file $::env(CHECK_PIN_ORDER)
 }
@@ -458,7 +457,7 @@ foreach inst $cells {
 check fence_members [expr {$strays == 0}] "$strays grouped cells outside their fence"
 
 # pins: sides and places
-set middle_channel [lindex $channels [expr {($macro_columns - 2) / 2}]]
+set root_channel [lindex $channels $clock_root_channel]
 set pin_ok 1
 set detail ""
 set signal_pin_layers [dict create]
@@ -490,7 +489,7 @@ foreach bterm [$block getBTerms] {
     set span [list $core_x0 $band_x0 $x]
   } elseif {$name eq "core_clk" || $name eq "test_clk"} {
     set wanted [expr {$name eq "core_clk" ? "north" : "south"}]
-    set span [list [lindex $middle_channel 0] [lindex $middle_channel 2] $x]
+    set span [list [lindex $root_channel 0] [lindex $root_channel 2] $x]
   } elseif {[string match dec_* $name]} {
     set wanted east
     lassign [extent output] ax0 ay0 ax1 ay1
@@ -507,7 +506,7 @@ foreach bterm [$block getBTerms] {
     append detail "$name outside its stretch of edge; "
   }
 }
-check pin_sides $pin_ok [expr {$detail eq "" ? "lanes west by strip, cfg north over the west region, clocks at the middle channel, dec east beside the output registers, scan south" : $detail}]
+check pin_sides $pin_ok [expr {$detail eq "" ? "lanes west by strip, cfg north over the west region, clocks at the core clock root's channel, dec east beside the output registers, scan south" : $detail}]
 
 set handle [open $pin_order_file]
 set listed 0

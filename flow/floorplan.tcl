@@ -458,58 +458,32 @@ for {set row 0} {$row < $macro_rows} {incr row} {
 # from the south edge, so each pin reaches the mux over half the die height and the tree
 # behind it reaches the far sinks over less than 3 mm.
 set root_channel [expr {([lindex $column_x $clock_root_channel] + $macro_w + [lindex $column_x [expr {$clock_root_channel + 1}]]) / 2.0}]
-# pins
-proc place_edge_pins {names edge centre} {
-  set layer [expr {$edge in {west east} ? $::pin_layer_horizontal : $::pin_layer_vertical}]
-  set axis [expr {$edge in {west east} ? "Y" : "X"}]
-  lassign [dict get $::pitches $layer $axis] offset pitch
-  set step [expr {$pitch * $::pin_pitch_tracks}]
-  set first [expr {$centre - $step * ([llength $names] - 1) / 2.0}]
-  set index 0
-  foreach name $names {
-    set position [expr {$offset + [snap [expr {$first + $index * $step - $offset}] $pitch]}]
-    switch $edge {
-      west  { set location [list 0 $position] }
-      east  { set location [list $::die_w $position] }
-      north { set location [list $position $::die_h] }
-      south { set location [list $position 0] }
+# pins, at the places of the project's pin order, which is handed over as it stands
+set handle [open $pin_order_file]
+set listed {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^#.* die ([0-9.]+) x ([0-9.]+) um} $line -> order_w order_h]} {
+    if {abs($order_w - $die_w) > 0.01 || abs($order_h - $die_h) > 0.01} {
+      error [format "pin order is for a %.2f x %.2f um die, the outline is %.2f x %.2f um" $order_w $order_h $die_w $die_h]
     }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    incr index
+    continue
   }
-}
-
-proc ports {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
   }
-  return [lsort -dictionary $names]
+  lassign $line edge name layer x y
+  set on_edge [dict get [dict create west [expr {$x < 1.0}] east [expr {$x > $die_w - 1.0}] \
+    north [expr {$y > $die_h - 1.0}] south [expr {$y < 1.0}]] $edge]
+  if {!$on_edge || [$block findBTerm $name] eq "NULL" || $name in $listed} {
+    error "pin order line not on its edge, of no port, or repeated: $line"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  lappend listed $name
 }
-
-proc box_centre {region axis} {
-  set box [lindex [dict get $::boxes $region] 0]
-  lassign $box x0 y0 x1 y1
-  return [expr {$axis eq "x" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+close $handle
+if {[llength $listed] != [llength [$block getBTerms]]} {
+  error "pin order lists [llength $listed] of [llength [$block getBTerms]] ports"
 }
-
-# each lane at the middle of its strip, clock and reset between the data halves
-for {set lane 0} {$lane < 4} {incr lane} {
-  set data [lreverse [ports "lane${lane}_data*"]]
-  set names [concat [lrange $data 0 31] [ports "lane_clk$lane"] [ports "lane${lane}_rst_n"] [lrange $data 32 end]]
-  place_edge_pins $names west [box_centre lane$lane y]
-}
-place_edge_pins [concat [ports cfg_in*] [ports core_rst_n] [ports cfg_out*]] north [box_centre cfg x]
-place_edge_pins [ports core_clk] north $root_channel
-place_edge_pins [ports test_clk] south $root_channel
-place_edge_pins [lreverse [concat [ports dec_llr*] [ports dec_code_rate*] [ports dec_frame_start] [ports dec_valid]]] east [box_centre output y]
-set scan {}
-foreach input [ports scan_in*] output [ports scan_out*] {
-  lappend scan $input $output
-}
-place_edge_pins [concat [ports test_mode] [ports scan_en] $scan] south [expr {($core_x0 + $band_x0) / 2.0}]
 
 # taps and end caps; row pieces too short for a tap are dropped
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $endcap_master \
@@ -556,35 +530,6 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no place"
   }
 }
-
-# pin order, by edge and along it
-set rows {}
-foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-  if {$x <= 1.0} {
-    set edge west; set along $y
-  } elseif {$x >= $die_w - 1.0} {
-    set edge east; set along $y
-  } elseif {$y >= $die_h - 1.0} {
-    set edge north; set along $x
-  } else {
-    set edge south; set along $x
-  }
-  lappend rows [list $edge $along [$bterm getName] $layer $x $y]
-}
-set handle [open $out/pin_order.txt w]
-puts $handle "# $top pins, die [format {%.2f x %.2f} $die_w $die_h] um; edge, pin, layer, centre x and y in um"
-foreach edge {north east south west} {
-  set order [expr {$edge in {north south} ? "-increasing" : "-decreasing"}]
-  foreach row [lsort -real $order -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
-    lassign $row edge along name layer x y
-    puts $handle [format "%-5s %-20s %s %9.3f %9.3f" $edge $name $layer $x $y]
-  }
-}
-close $handle
 
 # record of the derivation
 set handle [open $out/outline.txt w]

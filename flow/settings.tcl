@@ -118,6 +118,7 @@ set read_word_pattern {\.strip\.read_word\[}
 set read_register_pad 6.0
 
 # floorplan: pins
+set pin_order_file flow/pin_order.txt
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_pitch_tracks 4
