@@ -16,6 +16,7 @@ SEED = 20250
 LEAD_WORDS = 10
 TAIL_WORDS = 32
 APERTURE_LEVELS = [(56, 24, 20), (40, 30, 22), (64, 20, 18), (48, 28, 20)]
+FRAME_LOCK_MISSES = (9, 11, 12, 13)
 
 
 def scintillation(depth, period, phase):
@@ -40,6 +41,8 @@ class Case:
     ref_lane: int = 0
     full_expect: bool = True
     settings: dict = dataclasses.field(default_factory=dict)
+    expect_frames: int = None
+    model_lanes: int = 0xF
 
 
 def mixed_apertures(skews):
@@ -61,10 +64,15 @@ def marker_loss_apertures(skews):
     other = np.setdiff1d(np.arange(PATTERN_LENGTH), half)
     near = np.sort(rng.choice(PATTERN_LENGTH, PATTERN_LENGTH // 2 - 1, replace=False))
     errors = {
+        0: {},
         1: {frame: near for frame in range(1, 8)},
         2: {1: half, 2: other, 3: half, 5: other, 6: half, 7: other},
         3: {2: half, 3: other, 4: half, 5: other},
     }
+
+    # far-end errors on every lane: the combined marker is missed in these frames as well
+    for lane in errors:
+        errors[lane].update({frame: half for frame in FRAME_LOCK_MISSES})
     return noiseless_apertures(skews, errors)
 
 
@@ -79,8 +87,9 @@ def cases():
     return [
         Case("workload", "repetition 1 in every frame, M = 1, moderate noise and scintillation",
              6, 1, (1,) * 6, mixed_apertures((0, 4, 12, 3))),
-        Case("rep_change", "M = 46, repetition 1, 1, 2, 4, 1, 4, 2, 1, 1 by frame",
-             9, 46, reps, mixed_apertures((0, 12, 3, 11))),
+        Case("rep_change", "M = 46, repetition 1, 1, 2, 4, 1, 4, 2, 1, 1 by frame, and lane 2 "
+             "lagging the reference lane by 15 words, out of the join window at every marker",
+             9, 46, reps, mixed_apertures((0, 12, 15, 11)), model_lanes=0xB),
         Case("stream_m1", "M = 1, repetition 1, lane 1 earliest and the reference lane 0 "
              "12 words late, for the eight-reset run", 13, 1, (1,) * 13,
              mixed_apertures((12, 0, 7, 4)), full_expect=False),
@@ -98,8 +107,10 @@ def cases():
              "pattern symbols sent wrong on lanes 1 to 3. Lane 1 has 53 wrong symbols in "
              "frames 1 to 7, so its count of 55 is exactly the threshold. Lane 2 has 54 wrong "
              "symbols, a count of 54, in frames 1 to 3 and 5 to 7, and lane 3 in frames 2 to 5. "
-             "On each lane the wrong symbols of one such frame are the complement of those of the next", 8, 1,
-             (1,) * 8, marker_loss_apertures((2, 0, 5, 12)), settings=dict(align_threshold=55)),
+             "On each lane the wrong symbols of one such frame are the complement of those of the next. "
+             "Every lane also has 54 wrong symbols in frames 9, 11, 12 and 13, where the combined marker "
+             "is missed as well. expect.hex covers frames 0 to 7 only", 16, 1,
+             (1,) * 16, marker_loss_apertures((2, 0, 5, 12)), settings=dict(align_threshold=55), expect_frames=8),
     ]
 
 
@@ -122,10 +133,11 @@ def generate(case, index):
     skew_span = max(a.skew for a in case.apertures) - min(a.skew for a in case.apertures)
     file_words = case.frames * FRAME_WORDS + LEAD_WORDS + skew_span + TAIL_WORDS
     files, starts = lane_files(far_end, case.apertures, LEAD_WORDS, file_words, rng)
-    streams = aligned_streams(files, starts, case.frames)
+    streams = aligned_streams(files, starts, case.expect_frames or case.frames)
 
     skews = [aperture.skew for aperture in case.apertures]
-    settings = Settings(depth_m=case.depth_m, llr_shift=0, ref_lane=case.ref_lane, **case.settings)
+    settings = Settings(depth_m=case.depth_m, llr_shift=0, ref_lane=case.ref_lane,
+                        lane_enable=case.model_lanes, **case.settings)
     settings.llr_shift = choose_shift(Receiver(settings).run(streams, skews), list(case.repetitions))
     result = Receiver(settings).run(streams, skews)
 
@@ -238,6 +250,9 @@ def activity_text(run):
     held = held_lanes(case)
     notes = []
     for lane in range(LANES):
+        if not (case.model_lanes >> lane) & 1:
+            notes.append(f"Lane {lane} is never active, and expect.hex is computed without it.")
+            continue
         rises, falls = activations(active[lane])
         first = (0, HEADER_FIRST) if lane in held else (1, 0)
         if rises == [first] and not falls:
@@ -331,15 +346,16 @@ def readme(runs):
         case = run["case"]
         text += [f"``{case.name}``", "", f"{case.summary[0].upper()}{case.summary[1:]}."]
         notes = activity_text(run)
+        if any(note.startswith("Lane") and "active again" in note for note in notes):
+            notes.append("A rejoining lane starts again with the default weight and the initial gain.")
         if notes:
-            text += ["", " ".join(notes) + " A rejoining lane starts again with the default "
-                     "weight and the initial gain."]
+            text += ["", " ".join(notes)]
         if not case.full_expect:
             text += ["", "expect.hex holds the output of one clean start. After a reset the "
                      "output restarts with the release frame of that restart, so only its "
                      "properties can be checked against this file."]
         decoded = run["result"].headers
-        for frame in range(case.frames):
+        for frame in range(len(decoded)):
             sent = run["headers"][frame]
             if decoded[frame] != sent:
                 text += ["", f"The header of frame {frame} is decoded as 0x{decoded[frame]:02x} "

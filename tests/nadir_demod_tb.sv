@@ -12,6 +12,10 @@ module nadir_demod_tb;
   // by LATE_LAG or more joins after it
   localparam int HELD_LAG = 4;
   localparam int LATE_LAG = 10;
+
+  // a lane that lags by WINDOW_LAG words or more holds fewer words than it would skip when it is judged,
+  // so it is out of the join window at every marker
+  localparam int WINDOW_LAG = 14;
   localparam int RESET_SPAN_LIMIT = 50000;
 
   localparam int FRAME_WORDS = 4096;
@@ -143,6 +147,7 @@ module nadir_demod_tb;
   int case_d = 0;
   int case_ref = 0;
   int frames = 0;
+  int expect_frames = 0;
   int decoded_rate [MAX_FRAMES];
   int decoded_repeat [MAX_FRAMES];
 
@@ -187,6 +192,7 @@ module nadir_demod_tb;
   logic [7:0] read_expect [READ_SLOTS];
   logic [7:0] read_mask [READ_SLOTS];
   int bytes_taken = 0;
+  int byte_edge = 0;
   int release_edge = 0;
   bit ready_checked_after_release = 1'b0;
 
@@ -314,12 +320,25 @@ module nadir_demod_tb;
     mask = 0;
     for (int k = 0; k < 4; k++) begin
       lag = skew[k] - skew[ref_lane];
+      if (lag >= WINDOW_LAG) continue;
       if (lag > HELD_LAG && lag < LATE_LAG)
         fail($sformatf("bench fault: lane %0d lags the reference lane %0d by %0d words, so its release is timing-dependent",
                        k, ref_lane, lag));
       if (lag <= HELD_LAG) mask |= 1 << k;
     end
     return mask;
+  endfunction
+
+  // lanes that can align with the reference lane, and lanes out of the join window
+  function automatic int aligned_mask();
+    int mask;
+    mask = 0;
+    for (int k = 0; k < 4; k++) if (skew[k] - skew[ref_lane] < WINDOW_LAG) mask |= 1 << k;
+    return mask;
+  endfunction
+
+  function automatic int window_mask();
+    return 4'hF & ~aligned_mask();
   endfunction
 
   function automatic int ref_frame_now();
@@ -677,6 +696,7 @@ module nadir_demod_tb;
       end
       b = cfg_queue.pop_front();
       bytes_taken++;
+      byte_edge = e;
       if (b.kind == BYTE_READ) read_queue.push_back('{addr: b.data[5:0], id: b.id, accepted: e, started: 1'b0});
     end
   endfunction
@@ -822,6 +842,20 @@ module nadir_demod_tb;
     cfg_queue.push_back('{data: 8'(data), kind: BYTE_WRITE_DATA, id: 0});
   endtask
 
+  // a write whose data byte moves at core edge e, for a command that must land in a given cycle
+  task automatic cfg_write_at(logic [5:0] addr, int data, int e);
+    cfg_drain();
+    if (core_edges > e - 2) begin
+      fail($sformatf("bench fault: edge %0d for the write of 0x%02h has passed", e, addr));
+      return;
+    end
+    while (core_edges < e - 2) @(posedge core_clk);
+    cfg_write(addr, data);
+    while (cfg_queue.size() != 0) @(posedge core_clk);
+    if (byte_edge != e)
+      fail($sformatf("bench fault: the write of 0x%02h moved at edge %0d, not %0d", addr, byte_edge, e));
+  endtask
+
   task automatic cfg_junk(logic [7:0] data);
     cfg_queue.push_back('{data: data, kind: BYTE_JUNK, id: 0});
   endtask
@@ -923,7 +957,7 @@ module nadir_demod_tb;
   endtask
 
   // status of a clean run, read mid-frame away from the reports
-  task automatic check_status_clean(int frame, int active_mask = 8'h0F);
+  task automatic check_status_clean(int frame, int active_mask = -1);
     logic [7:0] status;
     logic [7:0] active;
     logic [7:0] drop;
@@ -931,14 +965,16 @@ module nadir_demod_tb;
     logic [7:0] events;
     logic [7:0] header;
     int expected;
+    if (active_mask < 0) active_mask = aligned_mask();
     wait_ref(frame, 2500);
     read_status(status, active, drop, flow, events, header);
     expected = frame_header(frame);
     $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
              $realtime, test_name, frame, status, active, drop, flow, events, header);
-    if (status != (8'h80 | (ref_lane << 4) | 8'h0F)) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
+    if (status != (8'h80 | (ref_lane << 4) | aligned_mask())) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
     if (active != active_mask) fail($sformatf("frame %0d: ACTIVE 0x%02h, expected 0x%02h", frame, active, active_mask));
-    if (drop != 0) fail($sformatf("frame %0d: LANE_DROP 0x%02h", frame, drop));
+    if (drop != window_mask() << 4)
+      fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, window_mask() << 4));
     if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
     if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", frame, events));
     if (expected >= 0 && header != expected[7:0])
@@ -1042,15 +1078,24 @@ module nadir_demod_tb;
     end
   endtask
 
+  // Lane 2 lags the reference lane by 15 words, so it is judged out of the join window at every
+  // marker, sets its LANE_DROP bit again after each clear, and never enters the combiner.
   task automatic run_rep_change();
     compare_enabled = 1;
     start_stream();
     check_release_status();
+    cfg_write(ADDR_LANE_DROP, window_mask() << 4);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
     wait_frame_start(0);
-    report_mask = 4'hF;
+    report_mask = aligned_mask();
+    check_status_clean(4);
+    cfg_write(ADDR_LANE_DROP, window_mask() << 4);
+    cfg_drain();
     check_status_clean(5);
     wait_expect_done();
-    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_DROP, window_mask() << 4);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     if (frame_starts < 4) fail($sformatf("only %0d frame starts seen", frame_starts));
@@ -1084,6 +1129,36 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
+  // Every lane misses its marker in frame 9, where a search command lands two cycles after the common
+  // read of pos 53, while that word is still on its way to the frame lock. The search counts as a
+  // restart of the combined marker count, so the three misses in frames 11 to 13 after the new release
+  // must not start another full search.
+  task automatic frame_lock_after_search();
+    int capture;
+    int search_edge;
+    wait_ref(9, 53 + R - 1);
+    capture = capture_edge[ref_lane][word_index(ref_lane, 9, 53 + R - 1)];
+    search_edge = capture + k_max - L_FIX + 1;
+    report_mask = -1;
+    cfg_write_at(ADDR_CTRL, 8'h03, search_edge);
+    $display("%0.3f ns [%s] search command at edge %0d, pos 53 of frame 9 read at edge %0d or %0d",
+             $realtime, test_name, search_edge, capture + k_min - L_FIX, capture + k_max - L_FIX);
+    wait_edges(LATENCY_BOUND);
+    begin_restart(10);
+    release_frame = 10;
+    last_report_frame = -1;
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_STATUS, 8'h00, 8'h80);
+    cfg_drain();
+
+    check_status_clean(10, held_mask());
+    wait_frame_start(10);
+    report_mask = 4'hF;
+    for (int f = 11; f <= 14; f++) check_status_clean(f);
+    wait_frame_start(14);
+  endtask
+
   // lane 1 counts exactly the threshold in frames 1 to 7, lane 2 misses frames 1 to 3 and 5 to 7, and
   // lane 3 misses frames 2 to 5, drops at pos 64 of frame 5 and rejoins at the marker of frame 6
   task automatic run_marker_loss();
@@ -1100,7 +1175,7 @@ module nadir_demod_tb;
     check_release_status();
     wait_frame_start(0);
     report_mask = 4'hF;
-    for (int f = 1; f < frames; f++) begin
+    for (int f = 1; f < expect_frames; f++) begin
       if (f == 5) report_mask = 4'h7;
       if (f == 7) report_mask = 4'hF;
       pilot_then_drop = (f == 5) ? 4'h8 : 4'h0;
@@ -1125,6 +1200,7 @@ module nadir_demod_tb;
     wait_expect_done();
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
+    frame_lock_after_search();
   endtask
 
   task automatic run_fade();
@@ -1396,6 +1472,52 @@ module nadir_demod_tb;
     report_mask = 4'hF;
     report_ref = ref_lane;
     wait_frame_start(9);
+
+    // A full search onto reference lane 2. Lane 1 leads it by 7 words, lane 3 by 3 and lane 0 lags it by
+    // 5, so lane 0 may be held at the release or join after it. Lane 3 is reset from the capture of lane
+    // 2's pos 61, after its own marker and before the release, so it is not aligned by the release and
+    // rejoins at the next marker with no drop recorded.
+    wait_ref(9, 1500);
+    report_mask = -1;
+    report_ref = -1;
+    cfg_write(ADDR_REF_LANE, 2);
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(10);
+    ref_lane = 2;
+    release_frame = 10;
+    last_report_frame = -1;
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_STATUS, 8'h00, 8'h80);
+    cfg_drain();
+    wait_ref(10, 61);
+    lane_reset(3, random_real(1000.0, 2000.0));
+    wait_frame_start(10);
+
+    wait_ref(10, 2500);
+    cfg_check(ADDR_STATUS, 8'hA7);
+    cfg_check(ADDR_ACTIVE, 8'h06, 8'h0E);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_ref = 2;
+    wait_ref(11, 2500);
+    cfg_check(ADDR_STATUS, 8'hAF);
+    cfg_check(ADDR_ACTIVE, 8'h07);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    wait_ref(12, 2500);
+    cfg_check(ADDR_STATUS, 8'hAF);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+    wait_frame_start(12);
   endtask
 
   task automatic run_cfg_backpressure();
@@ -1524,6 +1646,7 @@ module nadir_demod_tb;
         end
         if (i == expect_lines) break;
         n++;
+        expect_frames = n + 1;
         last = i;
         if (n < MAX_FRAMES) decoded_rate[n] = expect_mem[i][18:16];
       end
