@@ -67,6 +67,47 @@ lock,design,bench,mutants,coverage`` caught mutant 14 in that run (29 of 30 and 
 needs a lane that lags by 13 to 16 words, beyond the cases' 12, and mutants 22, 90 and
 96 need a lane reset or a release within a few cycles of a state change.
 
+The testbench of commit 5484a97 adds tests for the other four within the same twelve
+runs, and the same command (``-j 3``) then caught mutants 90, 96 and 102, for 29 of 30
+and 20 of 20, with coverage at 97.9% of lines and 95.3% of branches:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 84 s
+   PASS  coverage     3 of 3 items passed, 88 s
+   PASS  mutants      2 of 2 items passed, 387 s
+           note: survivor 22 (all): rtl/deskew_ctrl.sv:297: the value after 'if (!present[k]) begin'
+           stuck at 0, in the logic of u_receive.g_lane[3].buffer.skip_en
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+     - first failure with the mutant
+   * - 102
+     - ``rep_change``: lane 2 lags the reference lane by 15 words and is out of the join
+       window at every marker
+     - ``frame 0: LANE_DROP 0x04, expected 0x40``, since the lane joins with a skip
+       longer than what it holds and overflows
+   * - 90
+     - ``mid_writes``: a full search onto reference lane 2
+     - ``frame 10: K = 24``, a release 16 words late
+   * - 96
+     - ``marker_loss``: a search command two cycles after the common read of pos 53 in a
+       frame whose combined marker is missed, then three missed frames after the release
+     - ``no dec_frame_start for frame 13``, a full search after the third miss
+   * - 22
+     - ``mid_writes``: lane 3 reset while it is held for the release
+     - survives
+
+Mutant 22 takes away lane 3's join only in a cycle without a common read. The lane then
+joins at the next common read, with the same skip, because the window figures change
+only at a read. The outcome at the pins differs only if lane 3 loses its presence in
+the single cycle between the two, where the unmutated lane would be dropped with
+``LANE_DROP`` [3] set. No run places a reset or an enable write in that cycle, which
+the pins do not show.
+
 The parts of ``make ci`` then ran on the same build: the gate on the final database
 (``GATE PASS``, the flow's own worst setup slack +0.002 ns at slow and hold +0.088 ns at
 fast), the early sign-off on the placed DEF (lock, constrained, exceptions, sdc and

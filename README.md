@@ -44,8 +44,8 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | utilization | 55% | every region within the check's 5 points of 55% on the final layout (highest 56.6%, read strips 42.6 to 49.9%); 37.1% overall, because the bands are sized by their wires (open) | floorplan check, layout-30, 854fe98 |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-30, 854fe98 |
 | static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
-| testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, testbench of c4b04f1 |
+| testbench coverage | 90% lines and branches | 97.9% and 95.3% | sign-off coverage, testbench of 5484a97 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutants, testbench of 5484a97 |
 
 Status
 ------
@@ -64,8 +64,8 @@ Closed:
   df6298f, after which an RTL change needs a reason from a report, a review or a
   failing test, and none has been made since;
 - the testbench, twelve runs, every LLR against the reference model in the workload,
-  rep_change, fade, low_snr, clean and marker_loss runs; coverage 97.1% of lines and
-  94.3% of branches; mutants 29 of 30 and 17 of 20;
+  rep_change, fade, low_snr, clean and marker_loss runs; coverage 97.9% of lines and
+  95.3% of branches; mutants 29 of 30 and 20 of 20;
 - placement, clock trees, routing, GDS, the hand-off views (`make views`), and the
   whole sign-off on them, DRC, LVS, IR and power included;
 - the project's checks: scan shift through all 16 chains of the final netlist, the
@@ -87,13 +87,10 @@ Open:
   recorded in `runs/clock_trees.rst`, `runs/routed_repair.rst` and
   `runs/read_strips_clock_muxes.rst`;
 - overall utilization of 37.1%, because the bands are sized by their wires;
-- four mutants survive every testbench run (29 of 30 and 17 of 20 caught, sign-off's
-  bench, mutants and coverage groups on the testbench of commit c4b04f1): a held lane that
-  loses its presence (`deskew_ctrl.sv:297`), the reference lane's held state at the
-  release (`deskew_ctrl.sv:187`), the combined marker check before the release
-  (`deskew_ctrl.sv:219`) and the offset judged when a lane that lags by 13 to 16 words
-  joins (`deskew_ctrl.sv:306`), a lag beyond the 12 words that the cases use. No test
-  yet drives these cases, so they stand as weaknesses of the testbench
+- one mutant survives every testbench run (29 of 30 and 20 of 20 caught, sign-off's
+  bench, mutants and coverage groups on the testbench of commit 5484a97): lane 3's join
+  in a cycle without a common read (`deskew_ctrl.sv:297`), which moves the join by one
+  cycle and shows at the pins only if the lane loses its presence in that cycle
   (`runs/signoff.rst`);
 - the all-aperture fade case of the plan's second review, which is not built;
 - the die area of layout-30, 6.93 mm2, against the 5.75 mm2 goal of the outline at
