@@ -73,6 +73,18 @@ check-clocks: checks/clock_tree.tcl $(MACRO_VIEWS)
 	done; \
 	exit $$failed
 
+# gain loop closure, probed in the RTL during the testbench's workload run
+GAIN_BOUND ?= 8
+
+check-gain: $(CHECK_RTL) tests/nadir_demod_tb.sv checks/gain_loop_probe.sv
+	@mkdir -p $(CHECK_DIR)
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,nadir_demod_tb --top gain_loop_probe,1,$(CELL_DEFINES) $(KIT_MODELS) \
+	  $(SRAM_MODEL) $(CHECK_RTL) tests/nadir_demod_tb.sv checks/gain_loop_probe.sv \
+	  +test=workload +period_ns=9.411 +gain_bound=$(GAIN_BOUND)) > $(CHECK_DIR)/gain_loop.log 2>&1 \
+	  || { grep -e ERROR -e '^GAIN' -e '^BENCH' $(CHECK_DIR)/gain_loop.log | tail -n 30; exit 1; }
+	@grep -e '^GAIN LOOP' -e '^BENCH' $(CHECK_DIR)/gain_loop.log
+	@grep -q '^GAIN LOOP PASS' $(CHECK_DIR)/gain_loop.log && grep -q '^BENCH PASS' $(CHECK_DIR)/gain_loop.log
+
 # latency figures of the testbench runs that sign-off leaves
 LATENCY_LOGS ?= build/signoff/nadir_demod/bench
 
@@ -80,6 +92,6 @@ check-latency: checks/latency.py
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/latency.py $(LATENCY_LOGS) $(CHECK_DIR)/latency.rpt
 
-checks: check-scan check-xprop check-gray check-latency check-clocks
+checks: check-scan check-xprop check-gray check-latency check-clocks check-gain
 
-.PHONY: check-scan check-xprop check-gray check-clocks check-latency checks
+.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-gain checks

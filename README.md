@@ -37,7 +37,7 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame | testbench, `check-latency`, df6298f |
 | lane-pin-to-release spread | <= 1 core cycle | 0 and 1 cycle over eight resets | testbench eight_resets, df6298f |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 | testbench eight_resets, df6298f |
-| gain loop, sample to correcting gain | <= 8 core cycles | 3 (4 with an idle cycle) | specification, Gain loop closure |
+| gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 94,150 corrections | `check-gain` on the RTL, workload run |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload, df6298f |
 | cells | about 85,000 (ceiling 170,000) | 58,343 at four lanes | synthesis, df6298f |
 | outline, halos included | <= 7 mm2, about 2:1 | 6.93 mm2, 3567.3 x 1942.1 um, 1.84:1 | floorplan check, layout-30, 854fe98 |
@@ -70,7 +70,8 @@ Closed:
   whole sign-off on them, DRC, LVS, IR and power included;
 - the project's checks: scan shift through all 16 chains of the final netlist, the
   four-state reset check, Gray pointer delay and skew, lane clock skew and insertion,
-  core clock skew, the latency figures of the testbench runs, and the floorplan check
+  core clock skew, the latency figures of the testbench runs, the gain loop closure on
+  the RTL (`check-gain`), and the floorplan check
   on the final layout (77 of 77), the read strips included
   (`runs/read_strips_clock_muxes.rst`);
 - CI: `.ci/run` passed in clean clones of commits 93dc340 and db15b89 with an empty
