@@ -151,6 +151,9 @@ module nadir_demod_tb;
   int decoded_rate [MAX_FRAMES];
   int decoded_repeat [MAX_FRAMES];
 
+  // while the reference lane is in reset another lane paces the read, within one lane word
+  int pace_lane = -1;
+
   // frames past fold_last repeat frames 2 to fold_last, so that the frame grid runs on past the files
   bit fold_stream = 1'b0;
   int fold_last = 0;
@@ -419,7 +422,15 @@ module nadir_demod_tb;
     end
     frame_starts++;
     index = word_index(ref_lane, frame, 65) + d_cycles + R - 1;
-    if (frame < 0 || index >= captured[ref_lane]) begin
+    if (pace_lane >= 0 && frame >= 0 && index < captured[ref_lane]) begin
+      seen = index - (R - 1);
+      lambda = last_edge_time - (capture_time[ref_lane][seen] - lane_period);
+      $display("%0.3f ns [%s] frame %0d delivered at edge %0d while lane %0d paces: K = %0d, Lambda = %0.3f ns",
+               $realtime, test_name, frame, e, pace_lane, e - capture_edge[ref_lane][index], lambda);
+      if (k_count > 0 && (lambda < lambda_min - lane_period || lambda > lambda_max + lane_period))
+        fail($sformatf("frame %0d: Lambda = %0.3f ns while lane %0d paces, more than one lane word from %0.3f to %0.3f ns",
+                       frame, lambda, pace_lane, lambda_min, lambda_max));
+    end else if (frame < 0 || index >= captured[ref_lane]) begin
       fail($sformatf("dec_frame_start at edge %0d for frame %0d comes before lane %0d captured word %0d",
                      e, frame, ref_lane, index));
     end else begin
@@ -1342,6 +1353,7 @@ module nadir_demod_tb;
     wait_ref(6, 150);
     report_mask = -1;
     report_ref = -1;
+    pace_lane = 1;
     lane_reset(ref_lane, random_real(1000.0, 3000.0));
     wait_frame_start(6);
     wait_ref(6, 2500);
@@ -1354,6 +1366,8 @@ module nadir_demod_tb;
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
 
+    wait_ref(7, 54 + R + 32);
+    pace_lane = -1;
     wait_ref(7, 2500);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
     cfg_check(ADDR_ACTIVE, 8'h0F & ~(1 << ref_lane));
