@@ -102,6 +102,13 @@ slot 0 first in time. The frame format is given in the Nadir-DEMOD
 specification, section Frame format. The four lanes carry the same stream at
 the same word rate, with up to 12 words of path difference between them.
 
+A lane whose path lags the reference lane by more than 12 words is not
+aligned. At 13 words it is either out of the join window at its marker or
+joins and is then dropped for underflow, and at 14 words or more it is out of
+the join window at every marker. Each attempt sets its bits in ``LANE_DROP``
+and ``LANE_FLOW`` as the Nadir-DEMOD specification, section Deskew, gives
+them. The other lanes and the output timing do not change.
+
 Configuration input
 -------------------
 
@@ -151,7 +158,8 @@ The SNR report is queued once per frame while the block is released and
 pilot, after the SNR divider has finished and the frame's header has been
 decided at pos 63. The release frame has no complete pilot and gives no
 report, so after a release the first report is for frame 1. The header byte
-is that frame's decoded header. The status byte is {released, 1'b0, reference
+is that frame's decoded header, or in a bridged frame the header that
+stands for it. The status byte is {released, 1'b0, reference
 lane in use [1:0], active mask [3:0]}. Each snr byte is the lane's SNR figure q
 (U2.6) from this frame's pilot, or 0 for a lane without a complete pilot.
 
@@ -235,7 +243,8 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - STATUS
      - RO
      - 0x00
-     - [7] released, [5:4] reference lane in use, [3:0] aligned mask
+     - [7] released, [6] fade bridge, [5:4] reference lane in use, [3:0]
+       aligned mask
    * - 0x11
      - ACTIVE
      - RO
@@ -255,7 +264,8 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - EVENTS
      - W1C
      - 0x00
-     - [0] full search, [1] SNR report overrun, [2] reference lane moved
+     - [0] full search, [1] SNR report overrun, [2] reference lane moved (at
+       a search time-out or a bridge's release), [3] fade bridge started
    * - 0x15
      - HEADER
      - RO
@@ -322,6 +332,17 @@ Nadir-DEMOD specification, section Pipeline and latency. Between frame
 starts, the order of the output cycles is specified and their spacing follows
 the lane word rate, at most one output cycle in every valid cycle.
 
+During a fade bridge the output runs on, at most one output cycle in every
+valid cycle. A word that the common read takes while no lane is active
+carries LLRs of 0, and so does every word whose entry frame is a bridged
+frame, so the fade reaches the decoder as erasures after the deinterleaver
+delay, and the words stored before it leave unchanged. A bridged entry frame
+is delivered with ``dec_frame_start`` and the cycle count and code rate of
+the last decided header. L_FIX and D do not change. A frame start that falls
+inside a bridge, while ``STATUS`` [6] is set, is timed by the bridged read
+and not by a lane's pins, within the bounds that the Nadir-DEMOD
+specification, section Fade bridge, gives.
+
 Concurrent requests and restarts
 --------------------------------
 
@@ -365,8 +386,9 @@ Concurrent requests and restarts
        and ``LANE_DROP`` set, and becomes ABSENT. Its words are drained, so
        if it is the reference lane its write pointer still paces the read
        and the latency does not change. If it was the last aligned lane, a
-       full search follows. A set lane starts its own search and joins at a
-       later marker. No running branch or other lane is touched.
+       fade bridge follows. A set lane starts its own search and joins at a
+       later marker, which ends a bridge. No running branch or other lane is
+       touched.
    * - search command (``CTRL`` [0])
      - A full search starts in the cycle after the write, ``EVENTS`` [0] is
        set, and the output is silent until the next release plus 11 + D
@@ -386,7 +408,7 @@ Concurrent requests and restarts
        falling. It is dropped with weight 0 and ``LANE_DROP`` [k] set, and
        none of its words enters the datapath after that. The other lanes, the
        configuration port and the output run on, and if it was the last
-       aligned lane a full search follows. The latency does not change
+       aligned lane a fade bridge follows. The latency does not change
        unless it is the reference lane. Then the lowest-index aligned lane
        paces the read, within one lane word of the reference lane's pacing,
        until the reference lane rejoins and restores the read point. A pulse
@@ -409,3 +431,40 @@ Concurrent requests and restarts
    * - output when a lane drops or joins
      - No change of timing, except for a reset of the reference lane as
        above. The lane's weight is 0 while it is inactive.
+   * - last aligned lane dropped (fade bridge)
+     - The release stays set, ``STATUS`` [6] and ``EVENTS`` [3] are set,
+       beside the lane's own ``LANE_DROP`` or ``LANE_FLOW`` bit. ``STATUS``
+       shows an empty aligned mask and ``ACTIVE`` reads 0. The output runs on
+       as given in Decoder output. A frame without a complete pilot gives no
+       SNR report.
+   * - lanes return during a bridge
+     - The bridge ends with a release at pos 54 of the first frame whose
+       marker a returning lane receives whole, and ``STATUS`` [6] clears.
+       The reference in use stays if it has returned, and otherwise the
+       lowest-index returned lane takes it and ``EVENTS`` [2] is set. The
+       lanes held at that release are active from it, and that frame's header
+       is decoded. L_FIX does not change, and Lambda holds at the reference
+       lane's pins as after a release.
+   * - two lanes return in the same frame of a bridge
+     - As at a release. The reference lane is chosen as above, and a lane
+       that lags it by 4 words or less is held at the release.
+   * - fade on every lane without lane resets
+     - No bridge. The combined marker is missed in the same four frames as
+       the lanes' own markers, and the full search that it starts at pos 53
+       comes before the lanes' drops at pos 64.
+   * - no lane returns in a bridge
+     - Three frames in a row without a decoded header start a full search in
+       the cycle after the third one's pos 63, with ``EVENTS`` [0] set and
+       the output as at any full search.
+   * - the reference lane is the last to drop while out of reset (cleared
+       enable, overflow, underflow)
+     - A bridge follows as for any other drop. The bridged read follows its
+       own pattern and not the reference lane's write pointer.
+   * - the last lane drops after a complete pilot and before pos 63
+     - The frame is bridged. Its SNR report is sent, with the header that
+       stands for it, and its words are delivered as LLRs of 0.
+   * - search command or core reset during a bridge
+     - As at any other time. The bridge ends, and so does the release.
+   * - write of ``DEPTH_M`` during a bridge
+     - As in mid-traffic. The bridged common read reaches the next payload
+       start, where the deinterleaver restarts with the new M.
