@@ -7,7 +7,7 @@ import sys
 import numpy as np
 
 from nadir_model import (FRAME_WORDS, HEADER_FIRST, HELD_LAG_LIMIT, LANES, LATE_JOIN_LAG, MARKER_END,
-                         PATTERN, PATTERN_LENGTH, PAYLOAD_FIRST, Receiver, Settings,
+                         PATTERN, PATTERN_LENGTH, PAYLOAD_FIRST, PAYLOAD_STEPS, Receiver, Settings,
                          delay_valid_cycles, expect_line, hard_symbols, unpack_words)
 from transmitter import Aperture, FarEnd, aligned_streams, lane_files, make_header
 
@@ -17,6 +17,20 @@ LEAD_WORDS = 10
 TAIL_WORDS = 32
 APERTURE_LEVELS = [(56, 24, 20), (40, 30, 22), (64, 20, 18), (48, 28, 20)]
 FRAME_LOCK_MISSES = (9, 11, 12, 13)
+
+# front-end lane resets during fades, (lane, first word, last word) counted from pos 0 of frame 0:
+# every lane for 20 us from pos 1000 of frame 8 of clean, the lanes one after another from pos 1000 of
+# its frame 11, and every lane for 14,500 words (3.5 frames) from pos 1000 of frame 12 of fade
+SHORT_FADE = tuple((lane, 8 * FRAME_WORDS + 1000, 8 * FRAME_WORDS + 2999) for lane in range(LANES))
+STAGGERED_FADE = tuple((lane, 11 * FRAME_WORDS + 1000 + 300 * lane, 11 * FRAME_WORDS + 2999 + 300 * lane)
+                       for lane in range(LANES))
+LONG_FADE = tuple((lane, 12 * FRAME_WORDS + 1000, 12 * FRAME_WORDS + 15499) for lane in range(LANES))
+
+# An aperture goes dark this many words before its lane's reset, so that the cycle at which the reset
+# drops the lane does not change the combined slots. The common read lags the pins by R + 1 words and
+# the synchronizer, so the drop reaches words some 18 words older than the first word that the reset
+# keeps out of the buffer.
+DARK_LEAD = 32
 
 
 def scintillation(depth, period, phase):
@@ -28,6 +42,17 @@ def fade_profile(fall_start, zero_from, back_at):
         ramp = np.clip((zero_from - index) / (zero_from - fall_start), 0.0, 1.0)
         return np.where(index >= back_at, 1.0, ramp)
     return profile
+
+
+def darkened(profile, resets, lane):
+    windows = [(first - DARK_LEAD, last) for other, first, last in resets if other == lane]
+
+    def shaded(index):
+        level = np.ones(len(index)) if profile is None else np.asarray(profile(index), dtype=float)
+        for start, end in windows:
+            level = np.where((index >= start) & (index <= end), 0.0, level)
+        return level
+    return shaded
 
 
 @dataclasses.dataclass
@@ -43,6 +68,8 @@ class Case:
     settings: dict = dataclasses.field(default_factory=dict)
     expect_frames: int = None
     model_lanes: int = 0xF
+    depth_writes: tuple = ()
+    lane_resets: tuple = ()
 
 
 def mixed_apertures(skews):
@@ -79,6 +106,15 @@ def marker_loss_apertures(skews):
 def fade_apertures(skews):
     apertures = mixed_apertures(skews)
     apertures[2].profile = fade_profile(2 * FRAME_WORDS - 512, 2 * FRAME_WORDS, 8 * FRAME_WORDS)
+    for lane, aperture in enumerate(apertures):
+        aperture.profile = darkened(aperture.profile, LONG_FADE, lane)
+    return apertures
+
+
+def bridge_apertures(skews, resets):
+    apertures = noiseless_apertures(skews)
+    for lane, aperture in enumerate(apertures):
+        aperture.profile = darkened(aperture.profile, resets, lane)
     return apertures
 
 
@@ -94,15 +130,23 @@ def cases():
              "12 words late, for the eight-reset run", 13, 1, (1,) * 13,
              mixed_apertures((12, 0, 7, 4)), full_expect=False),
         Case("fade", "M = 1, repetition 1, lane 2 fades out at the end of frame 1, "
-             "stays dark through frame 7 and returns at frame 8", 12, 1, (1,) * 12,
-             fade_apertures((0, 4, 11, 2))),
+             "stays dark through frame 7 and returns at frame 8. Every aperture goes dark for 3.5 frames "
+             f"from pos {1000 - DARK_LEAD} of frame 12, and the front end resets every lane from pos 1000 for 14,500 words, "
+             "longer than a fade bridge lasts. expect.hex covers frames 0 to 11 only", 18, 1, (1,) * 18,
+             fade_apertures((0, 4, 11, 2)), expect_frames=12, lane_resets=LONG_FADE),
         Case("low_snr", "four equal lanes at repetition 4 with the pulse amplitude equal to "
              "the slot noise sigma, M = 1", 5, 1, (4,) * 5,
              [Aperture(12, 40, 12, 0) for _ in range(LANES)]),
         Case("clean", "no slot noise, M = 2, repetition 2, lane 2 leading the reference lane by "
              "12 words, GAIN_MU 1 and GAIN_INIT 0.75, so that every marker count is 108 and "
-             "ALIGN_THRESH is 108", 6, 2, (2,) * 6, noiseless_apertures((12, 9, 0, 12)),
-             settings=dict(gain_mu=1, gain_init=0x0C0, align_threshold=108)),
+             "ALIGN_THRESH is 108. M is written to 46 in frame 5 and takes effect at the payload "
+             f"start of frame 6. Every aperture is dark from pos {1000 - DARK_LEAD} of frame 8 for 20 us, while the "
+             "front end resets every lane from pos 1000 for 2,000 words, and in frame 11 the lanes "
+             "go dark and are reset one after another, 300 words apart, from pos 1000, each for "
+             "2,000 words", 16, 2, (2,) * 16,
+             bridge_apertures((12, 9, 0, 12), SHORT_FADE + STAGGERED_FADE),
+             settings=dict(gain_mu=1, gain_init=0x0C0, align_threshold=108), depth_writes=((6, 46),),
+             lane_resets=SHORT_FADE + STAGGERED_FADE),
         Case("marker_loss", "no slot noise, M = 1, repetition 1 and ALIGN_THRESH 55, with "
              "pattern symbols sent wrong on lanes 1 to 3. Lane 1 has 53 wrong symbols in "
              "frames 1 to 7, so its count of 55 is exactly the threshold. Lane 2 has 54 wrong "
@@ -138,8 +182,12 @@ def generate(case, index):
     skews = [aperture.skew for aperture in case.apertures]
     settings = Settings(depth_m=case.depth_m, llr_shift=0, ref_lane=case.ref_lane,
                         lane_enable=case.model_lanes, **case.settings)
-    settings.llr_shift = choose_shift(Receiver(settings).run(streams, skews), list(case.repetitions))
-    result = Receiver(settings).run(streams, skews)
+    modelled = [reset for reset in case.lane_resets if reset[1] < streams.shape[1]]
+    settings.llr_shift = choose_shift(Receiver(settings).run(streams, skews, case.depth_writes, modelled),
+                                      list(case.repetitions))
+    result = Receiver(settings).run(streams, skews, case.depth_writes, modelled)
+    if case.lane_resets and case.name == "clean":
+        bridge = bridge_figures(case, far_end, settings, result, rng)
 
     directory = CASES_DIRECTORY / case.name
     directory.mkdir(parents=True, exist_ok=True)
@@ -159,10 +207,57 @@ def generate(case, index):
 
     size = sum(path.stat().st_size for path in directory.iterdir())
     return dict(case=case, result=result, headers=headers, settings=settings, starts=starts,
-                lines=len(lines), size=size, streams=streams, far_end=far_end, best=best)
+                lines=len(lines), size=size, streams=streams, far_end=far_end, best=best,
+                bridge=bridge if case.lane_resets and case.name == "clean" else None)
 
 
-# best count of any window of a lane file that does not end at pos 53 of a frame, and where it ends
+# output cycles by entry frame, from the frame starts
+def entry_frames(result):
+    segments = {}
+    index = -1
+    for cycle in result.cycles:
+        if cycle[0]:
+            index += 1
+        segments.setdefault(result.frame_start_words[index][0], []).append(cycle)
+    return segments
+
+
+# The same far end and apertures without the fades give the reference. At repetition 2 each output
+# cycle carries one payload pair, entry step q of its frame, which the far end sent 12jM steps later on
+# branch j = q mod 12. Every pair received before the first fade must leave unchanged, and every pair
+# received from the fade's first dark word to the release that ends the bridge must leave as LLRs of 0.
+def bridge_figures(case, far_end, settings, result, rng):
+    steady = noiseless_apertures([aperture.skew for aperture in case.apertures])
+    skew_span = max(a.skew for a in case.apertures) - min(a.skew for a in case.apertures)
+    files, starts = lane_files(far_end, steady, LEAD_WORDS, case.frames * FRAME_WORDS + LEAD_WORDS + skew_span
+                               + TAIL_WORDS, rng)
+    reference = Receiver(settings).run(aligned_streams(files, starts, case.frames),
+                                       [a.skew for a in steady], case.depth_writes)
+    if result.frame_start_words != reference.frame_start_words:
+        raise AssertionError("the fades moved a frame start")
+    faded = entry_frames(result)
+    steady_frames = entry_frames(reference)
+    dark_from = SHORT_FADE[0][1] - DARK_LEAD
+    released = (dark_from // FRAME_WORDS + 1) * FRAME_WORDS + HEADER_FIRST
+    depth, restart_frame = case.depth_writes[0][1], case.depth_writes[0][0]
+    kept = erased = 0
+    for frame, cycles in faded.items():
+        if len(cycles) != len(steady_frames[frame]):
+            raise AssertionError(f"entry frame {frame} has {len(cycles)} cycles, not {len(steady_frames[frame])}")
+        for step, (seen, expected) in enumerate(zip(cycles, steady_frames[frame])):
+            sent = frame * PAYLOAD_STEPS + step + (12 * (step % 12) * depth if frame >= restart_frame else 0)
+            word = (sent // PAYLOAD_STEPS) * FRAME_WORDS + PAYLOAD_FIRST + 2 * (sent % PAYLOAD_STEPS)
+            if word < dark_from:
+                if seen != expected:
+                    raise AssertionError(f"entry frame {frame} step {step}, received before the fade, changed")
+                kept += 1
+            elif word < released:
+                if any(seen[2]):
+                    raise AssertionError(f"entry frame {frame} step {step}, received in the fade, carries {seen[2]}")
+                erased += 1
+    return dict(kept=kept, erased=erased)
+
+
 def best_false_window(files, starts, frames):
     best = []
     for lane in range(LANES):
@@ -248,6 +343,7 @@ def activity_text(run):
     case = run["case"]
     active = run["result"].active
     held = held_lanes(case)
+    resets = [reset for reset in case.lane_resets if reset[1] < active.shape[1]]
     notes = []
     for lane in range(LANES):
         if not (case.model_lanes >> lane) & 1:
@@ -258,17 +354,24 @@ def activity_text(run):
         if rises == [first] and not falls:
             continue
         drops = [frame for frame, pos in falls]
-        text = f"Lane {lane} is dropped from pos 64 of frame {', '.join(map(str, drops))}"
+        places = ", ".join(f"pos {pos} of frame {frame}" for frame, pos in falls)
+        text = f"Lane {lane} is dropped from {places}"
         if len(rises) > 1:
-            text += f" and is active again from frame {', '.join(str(frame) for frame, _ in rises[1:])}"
+            text += ", and is active again from " + ", ".join(
+                f"pos {pos} of frame {frame}" for frame, pos in rises[1:])
         notes.append(text + ".")
         weights = run["result"].weights[lane]
+        if any(other == lane for other, _, _ in resets):
+            continue
         if all(weights[frame] == 0 for frame in drops):
             notes.append("Its measured weight is already 0 in that frame, so the cycle at "
                          "which the drop takes effect does not change the combined slots.")
         else:
             notes.append("The model takes the lane out of the combiner from pos 64, so the "
                          "drop must take effect exactly there for the payload to match.")
+    if resets:
+        notes.append(f"Each aperture is dark from {DARK_LEAD} words before its lane's reset, so the "
+                     "cycle at which the reset drops the lane does not change the combined slots.")
     return notes
 
 
@@ -350,6 +453,13 @@ def readme(runs):
             notes.append("A rejoining lane starts again with the default weight and the initial gain.")
         if notes:
             text += ["", " ".join(notes)]
+        bridge = run.get("bridge")
+        if bridge:
+            text += ["", "Against the same far end and apertures without the fades, the "
+                     f"{bridge['kept']} output cycles whose payload pairs arrived before the first fade "
+                     f"are unchanged, and the {bridge['erased']} whose pairs arrived between its first "
+                     "dark word and the release that ends its bridge carry LLRs of 0. The generator "
+                     "checks both."]
         if not case.full_expect:
             text += ["", "expect.hex holds the output of one clean start. After a reset the "
                      "output restarts with the release frame of that restart, so only its "

@@ -151,6 +151,13 @@ module nadir_demod_tb;
   int decoded_rate [MAX_FRAMES];
   int decoded_repeat [MAX_FRAMES];
 
+  // fade bridges: frames whose header the last decided one stands for, entry frames delivered as
+  // erasures, and frame starts timed by the bridged read rather than by a lane's pins
+  int kept_header [MAX_FRAMES];
+  int erased_first = -1;
+  int erased_last = -1;
+  bit bridge_on = 1'b0;
+
   // while the reference lane is in reset another lane paces the read, within one lane word
   int pace_lane = -1;
 
@@ -288,6 +295,7 @@ module nadir_demod_tb;
     int f;
     int header;
     if (frame < 0) return -1;
+    if (frame < MAX_FRAMES && kept_header[frame] >= 0) return kept_header[frame];
     f = file_frame(frame);
     if (f >= frames || f >= MAX_PARAMS - 16) return -1;
     header = params[16 + f] & 8'hFF;
@@ -422,7 +430,10 @@ module nadir_demod_tb;
     end
     frame_starts++;
     index = word_index(ref_lane, frame, 65) + d_cycles + R - 1;
-    if (pace_lane >= 0 && frame >= 0 && index < captured[ref_lane]) begin
+    if (bridge_on) begin
+      $display("%0.3f ns [%s] frame %0d delivered at edge %0d inside a fade bridge, timed by the bridged read",
+               $realtime, test_name, frame, e);
+    end else if (pace_lane >= 0 && frame >= 0 && index < captured[ref_lane]) begin
       seen = index - (R - 1);
       lambda = last_edge_time - (capture_time[ref_lane][seen] - lane_period);
       $display("%0.3f ns [%s] frame %0d delivered at edge %0d while lane %0d paces: K = %0d, Lambda = %0.3f ns",
@@ -499,6 +510,9 @@ module nadir_demod_tb;
       end
       frame_valid_count++;
       seen = {dec_frame_start, dec_code_rate, dec_llr};
+      if (current_frame >= erased_first && current_frame <= erased_last && dec_llr != 0)
+        fail($sformatf("edge %0d: dec_llr 0x%04h in entry frame %0d, which entered during a fade bridge",
+                       e, dec_llr, current_frame));
       if (compare_on) begin
         if (expect_index < expect_lines) begin
           if (seen !== expect_mem[expect_index])
@@ -516,7 +530,7 @@ module nadir_demod_tb;
     end
 
     // a running output must deliver the next frame on time
-    if (!silent && current_frame >= 0 && k_count > 0 && !overdue_reported) begin
+    if (!silent && !bridge_on && current_frame >= 0 && k_count > 0 && !overdue_reported) begin
       index = word_index(ref_lane, current_frame + 1, 65) + d_cycles + R - 1;
       if (index < captured[ref_lane] && (fold_stream || index < words)
           && e > capture_edge[ref_lane][index] + k_max + 1) begin
@@ -1065,6 +1079,52 @@ module nadir_demod_tb;
              $realtime, test_name, k, pin_word[k]);
   endtask
 
+  // Lane k is held in reset from just after the capture of its word first - 1 until just after the
+  // capture of its word last, so that it writes none of the words first to last.
+  task automatic lane_outage(int k, int first, int last);
+    while (captured[k] < first) wait_lane_edge(k);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[k] = 1'b0;
+    while (captured[k] <= last) wait_lane_edge(k);
+    #(0.5);
+    lane_rst_n[k] = 1'b1;
+  endtask
+
+  // every lane out for the given words from pos of frame, lane k starting stagger * k words later
+  task automatic fade_lanes(int frame, int pos, int stagger, int length);
+    for (int k = 0; k < 4; k++) begin
+      automatic int lane = k;
+      automatic int first = word_index(k, frame, pos + stagger * k);
+      fork
+        lane_outage(lane, first, first + length - 1);
+      join_none
+    end
+    $display("%0.3f ns [%s] lanes reset for %0d words from pos %0d of frame %0d, %0d words apart",
+             $realtime, test_name, length, pos, frame, stagger);
+  endtask
+
+  task automatic check_bridge(int frame, int drop_mask);
+    logic [7:0] status;
+    logic [7:0] active;
+    logic [7:0] drop;
+    logic [7:0] flow;
+    logic [7:0] events;
+    logic [7:0] header;
+    read_status(status, active, drop, flow, events, header);
+    $display("%0.3f ns [%s] bridge in frame %0d: status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
+             $realtime, test_name, frame, status, active, drop, flow, events, header);
+    if (status != (8'hC0 | (ref_lane << 4))) fail($sformatf("frame %0d: STATUS 0x%02h in a bridge", frame, status));
+    if (active != 0) fail($sformatf("frame %0d: ACTIVE 0x%02h in a bridge", frame, active));
+    if (drop != drop_mask) fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, drop_mask));
+    if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
+    if (events != 8'h08) fail($sformatf("frame %0d: EVENTS 0x%02h, expected the bridge bit alone", frame, events));
+    cfg_write(ADDR_LANE_DROP, drop);
+    cfg_write(ADDR_EVENTS, events);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1125,14 +1185,64 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
-  // every marker count is 108 and ALIGN_THRESH is 108, so every lane aligns and the frame lock holds
+  // Every marker count is 108 and ALIGN_THRESH is 108, so every lane aligns and the frame lock holds.
+  // From frame 6 M is 46, and two fades are bridged with every LLR against the reference model: every
+  // lane reset for 20 us in frame 8, and the lanes reset one after another in frame 11.
   task automatic run_clean();
     compare_enabled = 1;
     start_stream();
     check_release_status();
     wait_frame_start(0);
     report_mask = 4'hF;
-    for (int f = 1; f < frames; f++) check_status_clean(f);
+    for (int f = 1; f <= 5; f++) check_status_clean(f);
+
+    // M to 46 at the payload start of frame 6, where frame 5's output is cut
+    cfg_write(ADDR_DEPTH_M, 46);
+    cfg_check(ADDR_DEPTH_M, 46);
+    cfg_drain();
+    wait_ref(6, 32 + R - 1);
+    wait_edges(k_min);
+    d_cycles = deinterleaver_delay(46);
+    begin_restart(6);
+    compare_on = 1;
+    check_status_clean(7);
+
+    // The output runs on through the bridge, with LLRs of 0 for the words read while no lane is
+    // active. The lanes return at the marker of frame 9, where the bridge ends in a release.
+    fade_lanes(8, 1000, 0, 2000);
+    wait_ref(8, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    wait_ref(8, 2000);
+    check_bridge(8, 8'h0F);
+    wait_ref(9, 54 + R + 32);
+    bridge_on = 0;
+    release_frame = 9;
+    last_report_frame = -1;
+    check_status_clean(9);
+    report_mask = 4'hF;
+    check_status_clean(10);
+
+    // lanes 0 to 2 drop first and lane 1 paces the read, then lane 3's drop starts the bridge
+    fade_lanes(11, 1000, 300, 2000);
+    wait_ref(11, 1450);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0C);
+    cfg_check(ADDR_ACTIVE, 8'h0C);
+    cfg_check(ADDR_LANE_DROP, 8'h03);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    wait_ref(11, 1900);
+    bridge_on = 1;
+    report_mask = -1;
+    wait_ref(11, 2500);
+    check_bridge(11, 8'h0F);
+    wait_ref(12, 54 + R + 32);
+    bridge_on = 0;
+    release_frame = 12;
+    last_report_frame = -1;
+    check_status_clean(12);
+    report_mask = 4'hF;
+    check_status_clean(13);
     wait_expect_done();
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_check(ADDR_LANE_FLOW, 8'h00);
@@ -1232,7 +1342,9 @@ module nadir_demod_tb;
     dropped_frame = -1;
     inactive_frame = -1;
     rejoin_frame = -1;
-    for (int f = 1; f < frames; f++) begin
+    for (int f = 1; f < expect_frames; f++) begin
+      // lane 2 drops at pos 64 of frame 5, after a complete pilot that its report may measure
+      pilot_then_drop = (f == 5) ? 4'h4 : 4'h0;
       wait_ref(f, 2500);
       read_status(status, active, drop, flow, events, header);
       $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
@@ -1252,6 +1364,51 @@ module nadir_demod_tb;
     if (rejoin_frame < 0 || !active[2]) fail("lane 2 did not rejoin after the fade");
     if (status[3:0] != 4'hF) fail($sformatf("STATUS 0x%02h at the end, every lane must be aligned", status));
     wait_expect_done();
+    cfg_write(ADDR_LANE_DROP, drop);
+    cfg_drain();
+    long_fade();
+  endtask
+
+  // Every lane is reset for 14,500 words from pos 1000 of frame 12. Frames 13 to 15 have no decoded
+  // header, so the full search after the third one's pos 63 ends the bridge, and the output stays
+  // silent until the release at the lanes' return in frame 16. Entry frames 13 and 14, delivered
+  // inside the bridge with frame 12's header, carry LLRs of 0 only.
+  task automatic long_fade();
+    fade_lanes(12, 1000, 0, 14500);
+    wait_ref(12, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    for (int f = 13; f <= 15; f++) kept_header[f] = frame_header(12);
+    erased_first = 13;
+    erased_last = 14;
+    wait_ref(12, 2000);
+    check_bridge(12, 8'h0F);
+    wait_ref(14, 2500);
+    cfg_check(ADDR_STATUS, 8'hC0 | (ref_lane << 4));
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    cfg_check(ADDR_HEADER, frame_header(12));
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+
+    // the read of pos 63 may come up to 16 words late after a stop, and the cut follows within L_FIX
+    wait_ref(15, 63 + R + 32);
+    wait_edges(LATENCY_BOUND);
+    begin_restart(16);
+    bridge_on = 0;
+    release_frame = 16;
+    last_report_frame = -1;
+    wait_ref(15, 2500);
+    cfg_check(ADDR_STATUS, 8'h00);
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    check_status_clean(16, held_mask());
+    wait_frame_start(16);
+    report_mask = 4'hF;
+    check_status_clean(17);
+    wait_frame_start(17);
   endtask
 
   task automatic run_eight_resets();
@@ -1641,6 +1798,7 @@ module nadir_demod_tb;
     for (int f = 0; f < MAX_FRAMES; f++) begin
       decoded_rate[f] = -1;
       decoded_repeat[f] = -1;
+      kept_header[f] = -1;
     end
     n = -1;
     last = 0;
@@ -1651,7 +1809,8 @@ module nadir_demod_tb;
             2 * PAYLOAD_STEPS: decoded_repeat[n] = 0;
             PAYLOAD_STEPS: decoded_repeat[n] = 1;
             PAYLOAD_STEPS / 2: decoded_repeat[n] = 2;
-            default: begin
+            // a frame that a deinterleaver restart cuts short gives no repetition
+            default: if (i - last > 2 * PAYLOAD_STEPS) begin
               $display("ERROR case %s: frame %0d holds %0d output lines", case_name, n, i - last);
               $error("nadir_demod_tb: case inconsistent");
               $finish;
