@@ -20,11 +20,14 @@ FRAME_LOCK_MISSES = (9, 11, 12, 13)
 
 # front-end lane resets during fades, (lane, first word, last word) counted from pos 0 of frame 0:
 # every lane for 20 us from pos 1000 of frame 8 of clean, the lanes one after another from pos 1000 of
-# its frame 11, and every lane for 14,500 words (3.5 frames) from pos 1000 of frame 12 of fade
+# its frame 11, every lane for 14,500 words (3.5 frames) from pos 1000 of frame 12 of fade, and from
+# pos 1000 of its frame 17 lanes 1 and 3 for 2,000 words and lanes 0 and 2 for 6,000
 SHORT_FADE = tuple((lane, 8 * FRAME_WORDS + 1000, 8 * FRAME_WORDS + 2999) for lane in range(LANES))
 STAGGERED_FADE = tuple((lane, 11 * FRAME_WORDS + 1000 + 300 * lane, 11 * FRAME_WORDS + 2999 + 300 * lane)
                        for lane in range(LANES))
 LONG_FADE = tuple((lane, 12 * FRAME_WORDS + 1000, 12 * FRAME_WORDS + 15499) for lane in range(LANES))
+SPLIT_FADE = tuple((lane, 17 * FRAME_WORDS + 1000, 17 * FRAME_WORDS + 999 + (2000 if lane % 2 else 6000))
+                   for lane in range(LANES))
 
 # An aperture goes dark this many words before its lane's reset, so that the cycle at which the reset
 # drops the lane does not change the combined slots. The common read lags the pins by R + 1 words and
@@ -107,7 +110,7 @@ def fade_apertures(skews):
     apertures = mixed_apertures(skews)
     apertures[2].profile = fade_profile(2 * FRAME_WORDS - 512, 2 * FRAME_WORDS, 8 * FRAME_WORDS)
     for lane, aperture in enumerate(apertures):
-        aperture.profile = darkened(aperture.profile, LONG_FADE, lane)
+        aperture.profile = darkened(aperture.profile, LONG_FADE + SPLIT_FADE, lane)
     return apertures
 
 
@@ -132,8 +135,10 @@ def cases():
         Case("fade", "M = 1, repetition 1, lane 2 fades out at the end of frame 1, "
              "stays dark through frame 7 and returns at frame 8. Every aperture goes dark for 3.5 frames "
              f"from pos {1000 - DARK_LEAD} of frame 12, and the front end resets every lane from pos 1000 for 14,500 words, "
-             "longer than a fade bridge lasts. expect.hex covers frames 0 to 11 only", 18, 1, (1,) * 18,
-             fade_apertures((0, 4, 11, 2)), expect_frames=12, lane_resets=LONG_FADE),
+             "longer than a fade bridge lasts. From pos 1000 of frame 17 lanes 1 and 3 are reset for "
+             "2,000 words and lanes 0 and 2 for 6,000, each with its aperture dark, so that the bridge "
+             "ends without the reference lane. expect.hex covers frames 0 to 11 only", 21, 1, (1,) * 21,
+             fade_apertures((0, 4, 11, 2)), expect_frames=12, lane_resets=LONG_FADE + SPLIT_FADE),
         Case("low_snr", "four equal lanes at repetition 4 with the pulse amplitude equal to "
              "the slot noise sigma, M = 1", 5, 1, (4,) * 5,
              [Aperture(12, 40, 12, 0) for _ in range(LANES)]),

@@ -1407,8 +1407,58 @@ module nadir_demod_tb;
     check_status_clean(16, held_mask());
     wait_frame_start(16);
     report_mask = 4'hF;
-    check_status_clean(17);
     wait_frame_start(17);
+    split_fade();
+  endtask
+
+  // From pos 1000 of frame 17 lanes 1 and 3 are reset for 2,000 words and lanes 0 and 2, the
+  // reference lane among them, for 6,000. At the stop before pos 54 of frame 18 lane 3, which leads
+  // lane 1 by 2 words, is held first and lane 1 before the release, so the reference moves to lane 1,
+  // the lowest index. Lanes 0 and 2 join it by the join window at the marker of frame 19.
+  task automatic split_fade();
+    for (int k = 0; k < 4; k++) begin
+      automatic int lane = k;
+      automatic int first = word_index(k, 17, 1000);
+      fork
+        lane_outage(lane, first, first + ((lane % 2 == 1) ? 2000 : 6000) - 1);
+      join_none
+    end
+    wait_ref(17, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    report_ref = -1;
+    wait_ref(17, 2000);
+    check_bridge(17, 8'h0F);
+
+    wait_ref(18, 54 + R + 32);
+    bridge_on = 0;
+    ref_lane = 1;
+    release_frame = 18;
+    last_report_frame = -1;
+    wait_ref(18, 2500);
+    cfg_check(ADDR_STATUS, 8'h9A);
+    cfg_check(ADDR_ACTIVE, 8'h0A);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h04);
+    cfg_write(ADDR_EVENTS, 8'h04);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_ref = 1;
+    report_mask = 4'hA;
+    wait_ref(19, 2500);
+    cfg_check(ADDR_STATUS, 8'h9F);
+    cfg_check(ADDR_ACTIVE, 8'h0A);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+    wait_ref(20, 2500);
+    cfg_check(ADDR_STATUS, 8'h9F);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    wait_frame_start(20);
   endtask
 
   task automatic run_eight_resets();
