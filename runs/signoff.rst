@@ -4,15 +4,15 @@ Sign-off runs
 Testbench on the fade bridge RTL
 --------------------------------
 
-After the merge of the fade bridge RTL (720ce1d), the testbench of commit e6bce80 adds the
+After the merge of the fade bridge RTL (720ce1d), the testbench of commit f38a1cf adds the
 bridge tests to the clean and fade runs, still twelve runs, and ``signoff run --only
 lock,design,bench,mutants,coverage -j 3`` passed on it:
 
 .. code-block:: text
 
-   PASS  bench        20 of 20 items passed, 109 s
+   PASS  bench        20 of 20 items passed, 110 s
    PASS  coverage     3 of 3 items passed, 112 s
-   PASS  mutants      2 of 2 items passed, 428 s
+   PASS  mutants      2 of 2 items passed, 447 s
            note: survivor 23 (all): rtl/deskew_ctrl.sv:367: the value after 'if (!present[k]) begin'
            stuck at 0, in the logic of u_receive.g_lane[3].buffer.skip_en
 
@@ -21,7 +21,7 @@ lock,design,bench,mutants,coverage -j 3`` passed on it:
 
    * - figure
      - testbench 5484a97, RTL df6298f
-     - testbench e6bce80, RTL 720ce1d
+     - testbench f38a1cf, RTL 720ce1d
    * - mutants, all
      - 29 of 30
      - 29 of 30
@@ -30,21 +30,24 @@ lock,design,bench,mutants,coverage -j 3`` passed on it:
      - 20 of 20
    * - lines covered
      - 97.9% (1,338 of 1,367)
-     - 97.7% (1,394 of 1,427)
+     - 98.0% (1,398 of 1,427)
    * - branches covered
      - 95.3% (484 of 508)
-     - 95.2% (518 of 544)
+     - 95.6% (520 of 544)
    * - simulation time of the twelve runs
      - 15.3 s
-     - 16.0 s
+     - 22.5 s
 
 The survivor is the one that survived before, drawn again under a new number at the line
 that the RTL change moved. The draw on the new RTL includes the bridge's own mutants
 (``released && !bridge`` in the join window, caught by mid_writes), and the three
 deskew mutants caught before are caught again by the same runs (numbers 90, 101 and
-103). Of the bridge logic, only the move of the reference to another lane at a bridge's
-stop (``bridge_move``, ``deskew_ctrl.sv:613`` and ``:656``) is not reached, because in
-every bridge of the runs the reference lane returns with the others.
+103). The bridge logic is reached in full: testbench e6bce80, whose bridges all ended with
+the reference lane, had left the move of the reference at a bridge's stop
+(``deskew_ctrl.sv:613`` and ``:656``) unreached at 97.7% and 95.2%, and the last bridge of
+the fade run now ends without it. The simulation time rose with the longer clean and fade
+runs (3.3 and 3.7 s), and the other runs were also slower in this run than in the one
+before, so part of the rise is the machine's load.
 
 Layout-30: SIGNOFF PASS
 -----------------------

@@ -44,8 +44,8 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | utilization | 55% | every region within the check's 5 points of 55% on the final layout (highest 56.6%, read strips 42.6 to 49.9%); 37.1% overall, because the bands are sized by their wires (open) | floorplan check, layout-30, 854fe98 |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-30, 854fe98 |
 | static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
-| testbench coverage | 90% lines and branches | 97.7% and 95.2% | sign-off coverage, testbench of e6bce80, RTL 720ce1d |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutants, testbench of e6bce80, RTL 720ce1d |
+| testbench coverage | 90% lines and branches | 98.0% and 95.6% | sign-off coverage, testbench of f38a1cf, RTL 720ce1d |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutants, testbench of f38a1cf, RTL 720ce1d |
 
 Status
 ------
@@ -65,7 +65,7 @@ Closed:
   failing test, and none has been made since;
 - the testbench, twelve runs, every LLR against the reference model in the workload,
   rep_change, fade, low_snr, clean and marker_loss runs, the fade bridge included;
-  coverage 97.7% of lines and 95.2% of branches; mutants 29 of 30 and 20 of 20;
+  coverage 98.0% of lines and 95.6% of branches; mutants 29 of 30 and 20 of 20;
 - placement, clock trees, routing, GDS, the hand-off views (`make views`), and the
   whole sign-off on them, DRC, LVS, IR and power included;
 - the project's checks: scan shift through all 16 chains of the final netlist, the
@@ -89,13 +89,12 @@ Open:
   `runs/read_strips_clock_muxes.rst`;
 - overall utilization of 37.1%, because the bands are sized by their wires;
 - one mutant survives every testbench run (29 of 30 and 20 of 20 caught, sign-off's
-  bench, mutants and coverage groups on the testbench of commit e6bce80): lane 3's join
+  bench, mutants and coverage groups on the testbench of commit f38a1cf): lane 3's join
   in a cycle without a common read (`deskew_ctrl.sv:367`), which moves the join by one
   cycle and shows at the pins only if the lane loses its presence in that cycle
   (`runs/signoff.rst`);
 - the fade bridge of RTL 720ce1d passes the testbench's bridge tests in the clean and fade
-  runs, but the layout has not been rebuilt with it, and no run moves the reference to
-  another lane at a bridge's release;
+  runs, but the layout has not been rebuilt with it;
 - the die area of layout-30, 6.93 mm2, against the 5.75 mm2 goal of the outline at
   55% utilization.
 
