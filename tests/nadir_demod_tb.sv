@@ -12,6 +12,10 @@ module nadir_demod_tb;
   // by LATE_LAG or more joins after it
   localparam int HELD_LAG = 4;
   localparam int LATE_LAG = 10;
+
+  // a lane that lags by WINDOW_LAG words or more holds fewer words than it would skip when it is judged,
+  // so it is out of the join window at every marker
+  localparam int WINDOW_LAG = 14;
   localparam int RESET_SPAN_LIMIT = 50000;
 
   localparam int FRAME_WORDS = 4096;
@@ -143,8 +147,19 @@ module nadir_demod_tb;
   int case_d = 0;
   int case_ref = 0;
   int frames = 0;
+  int expect_frames = 0;
   int decoded_rate [MAX_FRAMES];
   int decoded_repeat [MAX_FRAMES];
+
+  // fade bridges: frames whose header the last decided one stands for, entry frames delivered as
+  // erasures, and frame starts timed by the bridged read rather than by a lane's pins
+  int kept_header [MAX_FRAMES];
+  int erased_first = -1;
+  int erased_last = -1;
+  bit bridge_on = 1'b0;
+
+  // while the reference lane is in reset another lane paces the read, within one lane word
+  int pace_lane = -1;
 
   // frames past fold_last repeat frames 2 to fold_last, so that the frame grid runs on past the files
   bit fold_stream = 1'b0;
@@ -187,6 +202,7 @@ module nadir_demod_tb;
   logic [7:0] read_expect [READ_SLOTS];
   logic [7:0] read_mask [READ_SLOTS];
   int bytes_taken = 0;
+  int byte_edge = 0;
   int release_edge = 0;
   bit ready_checked_after_release = 1'b0;
 
@@ -279,6 +295,7 @@ module nadir_demod_tb;
     int f;
     int header;
     if (frame < 0) return -1;
+    if (frame < MAX_FRAMES && kept_header[frame] >= 0) return kept_header[frame];
     f = file_frame(frame);
     if (f >= frames || f >= MAX_PARAMS - 16) return -1;
     header = params[16 + f] & 8'hFF;
@@ -314,12 +331,25 @@ module nadir_demod_tb;
     mask = 0;
     for (int k = 0; k < 4; k++) begin
       lag = skew[k] - skew[ref_lane];
+      if (lag >= WINDOW_LAG) continue;
       if (lag > HELD_LAG && lag < LATE_LAG)
         fail($sformatf("bench fault: lane %0d lags the reference lane %0d by %0d words, so its release is timing-dependent",
                        k, ref_lane, lag));
       if (lag <= HELD_LAG) mask |= 1 << k;
     end
     return mask;
+  endfunction
+
+  // lanes that can align with the reference lane, and lanes out of the join window
+  function automatic int aligned_mask();
+    int mask;
+    mask = 0;
+    for (int k = 0; k < 4; k++) if (skew[k] - skew[ref_lane] < WINDOW_LAG) mask |= 1 << k;
+    return mask;
+  endfunction
+
+  function automatic int window_mask();
+    return 4'hF & ~aligned_mask();
   endfunction
 
   function automatic int ref_frame_now();
@@ -400,7 +430,18 @@ module nadir_demod_tb;
     end
     frame_starts++;
     index = word_index(ref_lane, frame, 65) + d_cycles + R - 1;
-    if (frame < 0 || index >= captured[ref_lane]) begin
+    if (bridge_on) begin
+      $display("%0.3f ns [%s] frame %0d delivered at edge %0d inside a fade bridge, timed by the bridged read",
+               $realtime, test_name, frame, e);
+    end else if (pace_lane >= 0 && frame >= 0 && index < captured[ref_lane]) begin
+      seen = index - (R - 1);
+      lambda = last_edge_time - (capture_time[ref_lane][seen] - lane_period);
+      $display("%0.3f ns [%s] frame %0d delivered at edge %0d while lane %0d paces: K = %0d, Lambda = %0.3f ns",
+               $realtime, test_name, frame, e, pace_lane, e - capture_edge[ref_lane][index], lambda);
+      if (k_count > 0 && (lambda < lambda_min - lane_period || lambda > lambda_max + lane_period))
+        fail($sformatf("frame %0d: Lambda = %0.3f ns while lane %0d paces, more than one lane word from %0.3f to %0.3f ns",
+                       frame, lambda, pace_lane, lambda_min, lambda_max));
+    end else if (frame < 0 || index >= captured[ref_lane]) begin
       fail($sformatf("dec_frame_start at edge %0d for frame %0d comes before lane %0d captured word %0d",
                      e, frame, ref_lane, index));
     end else begin
@@ -469,6 +510,9 @@ module nadir_demod_tb;
       end
       frame_valid_count++;
       seen = {dec_frame_start, dec_code_rate, dec_llr};
+      if (current_frame >= erased_first && current_frame <= erased_last && dec_llr != 0)
+        fail($sformatf("edge %0d: dec_llr 0x%04h in entry frame %0d, which entered during a fade bridge",
+                       e, dec_llr, current_frame));
       if (compare_on) begin
         if (expect_index < expect_lines) begin
           if (seen !== expect_mem[expect_index])
@@ -486,7 +530,7 @@ module nadir_demod_tb;
     end
 
     // a running output must deliver the next frame on time
-    if (!silent && current_frame >= 0 && k_count > 0 && !overdue_reported) begin
+    if (!silent && !bridge_on && current_frame >= 0 && k_count > 0 && !overdue_reported) begin
       index = word_index(ref_lane, current_frame + 1, 65) + d_cycles + R - 1;
       if (index < captured[ref_lane] && (fold_stream || index < words)
           && e > capture_edge[ref_lane][index] + k_max + 1) begin
@@ -677,6 +721,7 @@ module nadir_demod_tb;
       end
       b = cfg_queue.pop_front();
       bytes_taken++;
+      byte_edge = e;
       if (b.kind == BYTE_READ) read_queue.push_back('{addr: b.data[5:0], id: b.id, accepted: e, started: 1'b0});
     end
   endfunction
@@ -822,6 +867,20 @@ module nadir_demod_tb;
     cfg_queue.push_back('{data: 8'(data), kind: BYTE_WRITE_DATA, id: 0});
   endtask
 
+  // a write whose data byte moves at core edge e, for a command that must land in a given cycle
+  task automatic cfg_write_at(logic [5:0] addr, int data, int e);
+    cfg_drain();
+    if (core_edges > e - 2) begin
+      fail($sformatf("bench fault: edge %0d for the write of 0x%02h has passed", e, addr));
+      return;
+    end
+    while (core_edges < e - 2) @(posedge core_clk);
+    cfg_write(addr, data);
+    while (cfg_queue.size() != 0) @(posedge core_clk);
+    if (byte_edge != e)
+      fail($sformatf("bench fault: the write of 0x%02h moved at edge %0d, not %0d", addr, byte_edge, e));
+  endtask
+
   task automatic cfg_junk(logic [7:0] data);
     cfg_queue.push_back('{data: data, kind: BYTE_JUNK, id: 0});
   endtask
@@ -923,7 +982,7 @@ module nadir_demod_tb;
   endtask
 
   // status of a clean run, read mid-frame away from the reports
-  task automatic check_status_clean(int frame, int active_mask = 8'h0F);
+  task automatic check_status_clean(int frame, int active_mask = -1);
     logic [7:0] status;
     logic [7:0] active;
     logic [7:0] drop;
@@ -931,14 +990,16 @@ module nadir_demod_tb;
     logic [7:0] events;
     logic [7:0] header;
     int expected;
+    if (active_mask < 0) active_mask = aligned_mask();
     wait_ref(frame, 2500);
     read_status(status, active, drop, flow, events, header);
     expected = frame_header(frame);
     $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
              $realtime, test_name, frame, status, active, drop, flow, events, header);
-    if (status != (8'h80 | (ref_lane << 4) | 8'h0F)) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
+    if (status != (8'h80 | (ref_lane << 4) | aligned_mask())) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
     if (active != active_mask) fail($sformatf("frame %0d: ACTIVE 0x%02h, expected 0x%02h", frame, active, active_mask));
-    if (drop != 0) fail($sformatf("frame %0d: LANE_DROP 0x%02h", frame, drop));
+    if (drop != window_mask() << 4)
+      fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, window_mask() << 4));
     if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
     if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", frame, events));
     if (expected >= 0 && header != expected[7:0])
@@ -1018,6 +1079,52 @@ module nadir_demod_tb;
              $realtime, test_name, k, pin_word[k]);
   endtask
 
+  // Lane k is held in reset from just after the capture of its word first - 1 until just after the
+  // capture of its word last, so that it writes none of the words first to last.
+  task automatic lane_outage(int k, int first, int last);
+    while (captured[k] < first) wait_lane_edge(k);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[k] = 1'b0;
+    while (captured[k] <= last) wait_lane_edge(k);
+    #(0.5);
+    lane_rst_n[k] = 1'b1;
+  endtask
+
+  // every lane out for the given words from pos of frame, lane k starting stagger * k words later
+  task automatic fade_lanes(int frame, int pos, int stagger, int length);
+    for (int k = 0; k < 4; k++) begin
+      automatic int lane = k;
+      automatic int first = word_index(k, frame, pos + stagger * k);
+      fork
+        lane_outage(lane, first, first + length - 1);
+      join_none
+    end
+    $display("%0.3f ns [%s] lanes reset for %0d words from pos %0d of frame %0d, %0d words apart",
+             $realtime, test_name, length, pos, frame, stagger);
+  endtask
+
+  task automatic check_bridge(int frame, int drop_mask);
+    logic [7:0] status;
+    logic [7:0] active;
+    logic [7:0] drop;
+    logic [7:0] flow;
+    logic [7:0] events;
+    logic [7:0] header;
+    read_status(status, active, drop, flow, events, header);
+    $display("%0.3f ns [%s] bridge in frame %0d: status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
+             $realtime, test_name, frame, status, active, drop, flow, events, header);
+    if (status != (8'hC0 | (ref_lane << 4))) fail($sformatf("frame %0d: STATUS 0x%02h in a bridge", frame, status));
+    if (active != 0) fail($sformatf("frame %0d: ACTIVE 0x%02h in a bridge", frame, active));
+    if (drop != drop_mask) fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, drop_mask));
+    if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
+    if (events != 8'h08) fail($sformatf("frame %0d: EVENTS 0x%02h, expected the bridge bit alone", frame, events));
+    cfg_write(ADDR_LANE_DROP, drop);
+    cfg_write(ADDR_EVENTS, events);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1042,15 +1149,24 @@ module nadir_demod_tb;
     end
   endtask
 
+  // Lane 2 lags the reference lane by 15 words, so it is judged out of the join window at every
+  // marker, sets its LANE_DROP bit again after each clear, and never enters the combiner.
   task automatic run_rep_change();
     compare_enabled = 1;
     start_stream();
     check_release_status();
+    cfg_write(ADDR_LANE_DROP, window_mask() << 4);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
     wait_frame_start(0);
-    report_mask = 4'hF;
+    report_mask = aligned_mask();
+    check_status_clean(4);
+    cfg_write(ADDR_LANE_DROP, window_mask() << 4);
+    cfg_drain();
     check_status_clean(5);
     wait_expect_done();
-    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_DROP, window_mask() << 4);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     if (frame_starts < 4) fail($sformatf("only %0d frame starts seen", frame_starts));
@@ -1069,19 +1185,99 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
-  // every marker count is 108 and ALIGN_THRESH is 108, so every lane aligns and the frame lock holds
+  // Every marker count is 108 and ALIGN_THRESH is 108, so every lane aligns and the frame lock holds.
+  // From frame 6 M is 46, and two fades are bridged with every LLR against the reference model: every
+  // lane reset for 20 us in frame 8, and the lanes reset one after another in frame 11.
   task automatic run_clean();
     compare_enabled = 1;
     start_stream();
     check_release_status();
     wait_frame_start(0);
     report_mask = 4'hF;
-    for (int f = 1; f < frames; f++) check_status_clean(f);
+    for (int f = 1; f <= 5; f++) check_status_clean(f);
+
+    // M to 46 at the payload start of frame 6, where frame 5's output is cut
+    cfg_write(ADDR_DEPTH_M, 46);
+    cfg_check(ADDR_DEPTH_M, 46);
+    cfg_drain();
+    wait_ref(6, 32 + R - 1);
+    wait_edges(k_min);
+    d_cycles = deinterleaver_delay(46);
+    begin_restart(6);
+    compare_on = 1;
+    check_status_clean(7);
+
+    // The output runs on through the bridge, with LLRs of 0 for the words read while no lane is
+    // active. The lanes return at the marker of frame 9, where the bridge ends in a release.
+    fade_lanes(8, 1000, 0, 2000);
+    wait_ref(8, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    wait_ref(8, 2000);
+    check_bridge(8, 8'h0F);
+    wait_ref(9, 54 + R + 32);
+    bridge_on = 0;
+    release_frame = 9;
+    last_report_frame = -1;
+    check_status_clean(9);
+    report_mask = 4'hF;
+    check_status_clean(10);
+
+    // lanes 0 to 2 drop first and lane 1 paces the read, then lane 3's drop starts the bridge
+    fade_lanes(11, 1000, 300, 2000);
+    wait_ref(11, 1450);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0C);
+    cfg_check(ADDR_ACTIVE, 8'h0C);
+    cfg_check(ADDR_LANE_DROP, 8'h03);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    wait_ref(11, 1900);
+    bridge_on = 1;
+    report_mask = -1;
+    wait_ref(11, 2500);
+    check_bridge(11, 8'h0F);
+    wait_ref(12, 54 + R + 32);
+    bridge_on = 0;
+    release_frame = 12;
+    last_report_frame = -1;
+    check_status_clean(12);
+    report_mask = 4'hF;
+    check_status_clean(13);
     wait_expect_done();
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
+  endtask
+
+  // Every lane misses its marker in frame 9, where a search command lands two cycles after the common
+  // read of pos 53, while that word is still on its way to the frame lock. The search counts as a
+  // restart of the combined marker count, so the three misses in frames 11 to 13 after the new release
+  // must not start another full search.
+  task automatic frame_lock_after_search();
+    int capture;
+    int search_edge;
+    wait_ref(9, 53 + R - 1);
+    capture = capture_edge[ref_lane][word_index(ref_lane, 9, 53 + R - 1)];
+    search_edge = capture + k_max - L_FIX + 1;
+    report_mask = -1;
+    cfg_write_at(ADDR_CTRL, 8'h03, search_edge);
+    $display("%0.3f ns [%s] search command at edge %0d, pos 53 of frame 9 read at edge %0d or %0d",
+             $realtime, test_name, search_edge, capture + k_min - L_FIX, capture + k_max - L_FIX);
+    wait_edges(LATENCY_BOUND);
+    begin_restart(10);
+    release_frame = 10;
+    last_report_frame = -1;
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_STATUS, 8'h00, 8'h80);
+    cfg_drain();
+
+    check_status_clean(10, held_mask());
+    wait_frame_start(10);
+    report_mask = 4'hF;
+    for (int f = 11; f <= 14; f++) check_status_clean(f);
+    wait_frame_start(14);
   endtask
 
   // lane 1 counts exactly the threshold in frames 1 to 7, lane 2 misses frames 1 to 3 and 5 to 7, and
@@ -1100,7 +1296,7 @@ module nadir_demod_tb;
     check_release_status();
     wait_frame_start(0);
     report_mask = 4'hF;
-    for (int f = 1; f < frames; f++) begin
+    for (int f = 1; f < expect_frames; f++) begin
       if (f == 5) report_mask = 4'h7;
       if (f == 7) report_mask = 4'hF;
       pilot_then_drop = (f == 5) ? 4'h8 : 4'h0;
@@ -1125,6 +1321,7 @@ module nadir_demod_tb;
     wait_expect_done();
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
+    frame_lock_after_search();
   endtask
 
   task automatic run_fade();
@@ -1145,7 +1342,9 @@ module nadir_demod_tb;
     dropped_frame = -1;
     inactive_frame = -1;
     rejoin_frame = -1;
-    for (int f = 1; f < frames; f++) begin
+    for (int f = 1; f < expect_frames; f++) begin
+      // lane 2 drops at pos 64 of frame 5, after a complete pilot that its report may measure
+      pilot_then_drop = (f == 5) ? 4'h4 : 4'h0;
       wait_ref(f, 2500);
       read_status(status, active, drop, flow, events, header);
       $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
@@ -1165,6 +1364,101 @@ module nadir_demod_tb;
     if (rejoin_frame < 0 || !active[2]) fail("lane 2 did not rejoin after the fade");
     if (status[3:0] != 4'hF) fail($sformatf("STATUS 0x%02h at the end, every lane must be aligned", status));
     wait_expect_done();
+    cfg_write(ADDR_LANE_DROP, drop);
+    cfg_drain();
+    long_fade();
+  endtask
+
+  // Every lane is reset for 14,500 words from pos 1000 of frame 12. Frames 13 to 15 have no decoded
+  // header, so the full search after the third one's pos 63 ends the bridge, and the output stays
+  // silent until the release at the lanes' return in frame 16. Entry frames 13 and 14, delivered
+  // inside the bridge with frame 12's header, carry LLRs of 0 only.
+  task automatic long_fade();
+    fade_lanes(12, 1000, 0, 14500);
+    wait_ref(12, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    for (int f = 13; f <= 15; f++) kept_header[f] = frame_header(12);
+    erased_first = 13;
+    erased_last = 14;
+    wait_ref(12, 2000);
+    check_bridge(12, 8'h0F);
+    wait_ref(14, 2500);
+    cfg_check(ADDR_STATUS, 8'hC0 | (ref_lane << 4));
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    cfg_check(ADDR_HEADER, frame_header(12));
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+
+    // the read of pos 63 may come up to 16 words late after a stop, and the cut follows within L_FIX
+    wait_ref(15, 63 + R + 32);
+    wait_edges(LATENCY_BOUND);
+    begin_restart(16);
+    bridge_on = 0;
+    release_frame = 16;
+    last_report_frame = -1;
+    wait_ref(15, 2500);
+    cfg_check(ADDR_STATUS, 8'h00);
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    check_status_clean(16, held_mask());
+    wait_frame_start(16);
+    report_mask = 4'hF;
+    wait_frame_start(17);
+    split_fade();
+  endtask
+
+  // From pos 1000 of frame 17 lanes 1 and 3 are reset for 2,000 words and lanes 0 and 2, the
+  // reference lane among them, for 6,000. At the stop before pos 54 of frame 18 lane 3, which leads
+  // lane 1 by 2 words, is held first and lane 1 before the release, so the reference moves to lane 1,
+  // the lowest index. Lanes 0 and 2 join it by the join window at the marker of frame 19.
+  task automatic split_fade();
+    for (int k = 0; k < 4; k++) begin
+      automatic int lane = k;
+      automatic int first = word_index(k, 17, 1000);
+      fork
+        lane_outage(lane, first, first + ((lane % 2 == 1) ? 2000 : 6000) - 1);
+      join_none
+    end
+    wait_ref(17, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    report_ref = -1;
+    wait_ref(17, 2000);
+    check_bridge(17, 8'h0F);
+
+    wait_ref(18, 54 + R + 32);
+    bridge_on = 0;
+    ref_lane = 1;
+    release_frame = 18;
+    last_report_frame = -1;
+    wait_ref(18, 2500);
+    cfg_check(ADDR_STATUS, 8'h9A);
+    cfg_check(ADDR_ACTIVE, 8'h0A);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h04);
+    cfg_write(ADDR_EVENTS, 8'h04);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_ref = 1;
+    report_mask = 4'hA;
+    wait_ref(19, 2500);
+    cfg_check(ADDR_STATUS, 8'h9F);
+    cfg_check(ADDR_ACTIVE, 8'h0A);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+    wait_ref(20, 2500);
+    cfg_check(ADDR_STATUS, 8'h9F);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    wait_frame_start(20);
   endtask
 
   task automatic run_eight_resets();
@@ -1266,6 +1560,7 @@ module nadir_demod_tb;
     wait_ref(6, 150);
     report_mask = -1;
     report_ref = -1;
+    pace_lane = 1;
     lane_reset(ref_lane, random_real(1000.0, 3000.0));
     wait_frame_start(6);
     wait_ref(6, 2500);
@@ -1278,6 +1573,8 @@ module nadir_demod_tb;
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
 
+    wait_ref(7, 54 + R + 32);
+    pace_lane = -1;
     wait_ref(7, 2500);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
     cfg_check(ADDR_ACTIVE, 8'h0F & ~(1 << ref_lane));
@@ -1396,6 +1693,52 @@ module nadir_demod_tb;
     report_mask = 4'hF;
     report_ref = ref_lane;
     wait_frame_start(9);
+
+    // A full search onto reference lane 2. Lane 1 leads it by 7 words, lane 3 by 3 and lane 0 lags it by
+    // 5, so lane 0 may be held at the release or join after it. Lane 3 is reset from the capture of lane
+    // 2's pos 61, after its own marker and before the release, so it is not aligned by the release and
+    // rejoins at the next marker with no drop recorded.
+    wait_ref(9, 1500);
+    report_mask = -1;
+    report_ref = -1;
+    cfg_write(ADDR_REF_LANE, 2);
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(10);
+    ref_lane = 2;
+    release_frame = 10;
+    last_report_frame = -1;
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_STATUS, 8'h00, 8'h80);
+    cfg_drain();
+    wait_ref(10, 61);
+    lane_reset(3, random_real(1000.0, 2000.0));
+    wait_frame_start(10);
+
+    wait_ref(10, 2500);
+    cfg_check(ADDR_STATUS, 8'hA7);
+    cfg_check(ADDR_ACTIVE, 8'h06, 8'h0E);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_ref = 2;
+    wait_ref(11, 2500);
+    cfg_check(ADDR_STATUS, 8'hAF);
+    cfg_check(ADDR_ACTIVE, 8'h07);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    wait_ref(12, 2500);
+    cfg_check(ADDR_STATUS, 8'hAF);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+    wait_frame_start(12);
   endtask
 
   task automatic run_cfg_backpressure();
@@ -1505,6 +1848,7 @@ module nadir_demod_tb;
     for (int f = 0; f < MAX_FRAMES; f++) begin
       decoded_rate[f] = -1;
       decoded_repeat[f] = -1;
+      kept_header[f] = -1;
     end
     n = -1;
     last = 0;
@@ -1515,7 +1859,8 @@ module nadir_demod_tb;
             2 * PAYLOAD_STEPS: decoded_repeat[n] = 0;
             PAYLOAD_STEPS: decoded_repeat[n] = 1;
             PAYLOAD_STEPS / 2: decoded_repeat[n] = 2;
-            default: begin
+            // a frame that a deinterleaver restart cuts short gives no repetition
+            default: if (i - last > 2 * PAYLOAD_STEPS) begin
               $display("ERROR case %s: frame %0d holds %0d output lines", case_name, n, i - last);
               $error("nadir_demod_tb: case inconsistent");
               $finish;
@@ -1524,6 +1869,7 @@ module nadir_demod_tb;
         end
         if (i == expect_lines) break;
         n++;
+        expect_frames = n + 1;
         last = i;
         if (n < MAX_FRAMES) decoded_rate[n] = expect_mem[i][18:16];
       end

@@ -39,15 +39,15 @@ the sign-off run's excerpts in `runs/signoff.rst`.
 | release-to-pins latency after every reset | identical | 299 valid cycles, then 15 core cycles, after every reset | `check-resets`, `runs/eight_resets.rst` (draft), layout-30 |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,329 and 31,294 to the first output after the last; the testbench fails on the netlist at zero-delay checks (open) | `check-resets`, layout-30 |
 | hand-off views against the flat design | port slack within 20 ps | within 6.6 ps at ss, tt and ff | `check-views`, layout-30 |
-| gain loop, sample to correcting gain | <= 8 core cycles | 3 (4 with an idle cycle) | specification, Gain loop closure |
+| gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 94,150 corrections | `check-gain` on the RTL, workload run |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload, df6298f |
 | cells | about 85,000 (ceiling 170,000) | 58,343 at four lanes | synthesis, df6298f |
 | outline, halos included | <= 7 mm2, about 2:1 | 6.93 mm2, 3567.3 x 1942.1 um, 1.84:1 | floorplan check, layout-30, 854fe98 |
 | utilization | 55% | every region within the check's 5 points of 55% on the final layout (highest 56.6%, read strips 42.6 to 49.9%); 37.1% overall, because the bands are sized by their wires (open) | floorplan check, layout-30, 854fe98 |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs, layout-30, 854fe98 |
 | static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.04% per rail, ideal supplies at the met5 pins; 240.2 mW | sign-off ir and power, layout-30, 854fe98 |
-| testbench coverage | 90% lines and branches | 97.1% and 94.3% | sign-off coverage, df6298f |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, testbench of c4b04f1 |
+| testbench coverage | 90% lines and branches | 98.0% and 95.6% | sign-off coverage, testbench of f38a1cf, RTL 720ce1d |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutants, testbench of f38a1cf, RTL 720ce1d |
 
 Status
 ------
@@ -66,13 +66,14 @@ Closed:
   df6298f, after which an RTL change needs a reason from a report, a review or a
   failing test, and none has been made since;
 - the testbench, twelve runs, every LLR against the reference model in the workload,
-  rep_change, fade, low_snr, clean and marker_loss runs; coverage 97.1% of lines and
-  94.3% of branches; mutants 29 of 30 and 17 of 20;
-- placement, clock trees, routing, GDS, the hand-off views (`make views`, Liberty at
-  ss, tt and ff), and the whole sign-off on them, DRC, LVS, IR and power included;
+  rep_change, fade, low_snr, clean and marker_loss runs, the fade bridge included;
+  coverage 98.0% of lines and 95.6% of branches; mutants 29 of 30 and 20 of 20;
+- placement, clock trees, routing, GDS, the hand-off views (`make views`), and the
+  whole sign-off on them, DRC, LVS, IR and power included;
 - the project's checks: scan shift through all 16 chains of the final netlist, the
   four-state reset check, Gray pointer delay and skew, lane clock skew and insertion,
-  core clock skew, the latency figures of the testbench runs, the floorplan check
+  core clock skew, the latency figures of the testbench runs, the gain loop closure on
+  the RTL (`check-gain`), and the floorplan check
   on the final layout (77 of 77), the read strips included
   (`runs/read_strips_clock_muxes.rst`), and the hand-off views against the final
   netlist and the flat design (`check-views`);
@@ -92,19 +93,15 @@ Open:
   recorded in `runs/clock_trees.rst`, `runs/routed_repair.rst` and
   `runs/read_strips_clock_muxes.rst`;
 - overall utilization of 37.1%, because the bands are sized by their wires;
-- four mutants survive every testbench run (29 of 30 and 17 of 20 caught, sign-off's
-  bench, mutants and coverage groups on the testbench of commit c4b04f1): a held lane that
-  loses its presence (`deskew_ctrl.sv:297`), the reference lane's held state at the
-  release (`deskew_ctrl.sv:187`), the combined marker check before the release
-  (`deskew_ctrl.sv:219`) and the offset judged when a lane that lags by 13 to 16 words
-  joins (`deskew_ctrl.sv:306`), a lag beyond the 12 words that the cases use. No test
-  yet drives these cases, so they stand as weaknesses of the testbench
+- one mutant survives every testbench run (29 of 30 and 20 of 20 caught, sign-off's
+  bench, mutants and coverage groups on the testbench of commit f38a1cf): lane 3's join
+  in a cycle without a common read (`deskew_ctrl.sv:367`), which moves the join by one
+  cycle and shows at the pins only if the lane loses its presence in that cycle
   (`runs/signoff.rst`);
 - the eight-reset run on the final netlist of layout-30: its latency figures meet
   their targets, but the testbench fails 5 of its checks at +100 ppm and 2 at -100 ppm,
   each a zero-delay assumption (outputs read 1.3 ns after `core_rst_n` falls, and
   Lambda against the window of zero delay), see `checks/README.rst`;
-- the all-aperture fade case of the plan's second review, which is not built;
 - the die area of layout-30, 6.93 mm2, against the 5.75 mm2 goal of the outline at
   55% utilization.
 
