@@ -608,9 +608,9 @@ Clocks
    * - ``core_clk``
      - 9.411 ns
      - everything except the lane write sides, and all twelve macros
-     - pin at the head of the middle channel, clock multiplexer and root
-       where the channel meets band 1, branches west to the lane read sides
-       and east to the output registers
+     - pin on the north edge over the first channel, clock multiplexer and
+       root in that channel at the middle of the middle macro row, branches
+       west to the lane read sides and east to the output registers
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - lane k's write side, about 2,200 flip-flops
@@ -618,8 +618,8 @@ Clocks
    * - ``test_clk``
      - 40 ns
      - every domain, in shift only
-     - pin at the foot of the middle channel, a tree of its own to the five
-       clock multiplexers
+     - pin on the south edge under the first channel, a tree of its own from
+       its port buffer to the five clock multiplexers
 
 Each domain clock is ``clock_mux`` of its functional clock and ``test_clk``,
 selected by ``test_mode``. The four lanes carry one transmitted stream, so
@@ -640,7 +640,10 @@ a copy of its read registers' leaf clock cell, driven from the same net and
 placed at the macro's clock pin, so the macro sees the clock of the registers
 that talk to it and the long wire to its pin does not slow that leaf.
 ``test_clk`` is brought from its port buffer to the five multiplexers by a
-tree of its own, balanced against the domain trees behind them.
+tree of its own, built as a clock with the domain trees' wide-wire rules. The
+functional constraints do not define ``test_clk``, so its nets are kept from
+every repair after the clock tree stage, which would otherwise buffer them as
+signals.
 
 Insertion delay is at most 3.5 ns on every clock. Skew is at most 0.5 ns in
 each lane domain and 0.7 ns in the core. The lane ports are timed from the
@@ -649,13 +652,41 @@ together. The core ports are timed from the mean clock arrival at their port
 registers, because the decoder and the controller sit on the chip's balanced
 tree.
 
-The trees of run layout-30 (commit 854fe98) give the following at the slow corner,
-as the late arrival at each sink with the 5% late derate. The insertion on
-``core_clk`` and ``test_clk`` is over the limit and is open. The latest
-``test_clk`` sink is a register of lane 0's elastic buffer. Its clock takes
-2.56 ns from the ``test_clk`` pin at the south edge to lane 0's multiplexer at
-the west edge, 1.0 ns of it in three repair buffers in series. The functional
-constraints do not define ``test_clk``, so repair buffers its tree as a signal.
+The insertion of each domain is the pin-to-multiplexer path, the multiplexer,
+and the domain tree behind it. The budget below uses the stage delays of run
+layout-37 at the slow corner with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - length
+     - delay (ns)
+   * - ``core_clk`` pin to the core multiplexer's output
+     - 0.97 mm
+     - 0.88
+   * - core domain tree, multiplexer output to the late sinks
+     - up to 2.7 mm, ten levels
+     - 2.13 to 2.72
+   * - ``test_clk`` pin to lane 0's multiplexer output
+     - 2.7 mm
+     - about 2.15
+   * - lane domain tree, multiplexer output to the sinks
+     - within the lane strip
+     - 1.85 to 2.1
+
+``core_clk`` and ``test_clk`` both drive the core domain through its one
+multiplexer, and they enter on opposite edges 1.94 mm apart, so at least one
+of them lies 0.97 mm or more from it. With the core tree at 2.72 ns, a pin
+path of 0.78 ns at most would meet 3.5 ns, and 0.97 mm takes 0.88 ns. The
+multiplexer therefore stands half way, in the first channel at the middle of
+the middle macro row, where the core tree's far sinks are nearest (about 2.7 mm
+against 3.5 mm from the top of band 1). Each lane multiplexer stands at the
+west edge beside its lane clock pin. The budget misses 3.5 ns on ``core_clk``
+by about 0.1 ns and on ``test_clk`` by about 1 ns, and both stand open.
+
+The trees of run layout-37 (commit c702a09) give the following at the slow
+corner, as the late arrival at each sink with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -665,16 +696,16 @@ constraints do not define ``test_clk``, so repair buffers its tree as a signal.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 2.957 to 3.526
-     - 0.569
-     - insertion over 3.5 ns by 26 ps, open
+     - 3.005 to 3.594
+     - 0.589
+     - insertion over 3.5 ns by 94 ps, open
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.138 to 2.608
-     - 0.292 at most
+     - 2.092 to 2.878
+     - 0.279 at most
      - met
    * - ``test_clk``
-     - 3.977 to 5.129
-     - 1.152
+     - 3.669 to 4.555
+     - 0.886
      - insertion over 3.5 ns, open
 
 The crossings are the Gray pointers in both directions, the lane reset flags
@@ -819,15 +850,22 @@ over the 10 um halos on either side of the band.
    * - west region
      - X0 = A_west / (0.53 x 1920.32 um), and at least what an aspect of 1.8
        needs
-     - 422.9 um for the cells, 423.48 um as set by the aspect
+     - 490.18 um, set by its cells
    * - die width
      - X0 + band length + 20.24 um of core margins, in whole sites
-     - 3496.0 um
+     - 3562.70 um
    * - outline
      - long side east-west, aspect 1.8 to 2.2
-     - 6.79 mm2, 1.80:1
+     - 6.92 mm2, 1.83:1
 
-The outline lies within the 7 mm2 limit. Band 2 is a whole number of rows
+The outline lies within the 7 mm2 limit, but not within the 5.75 mm2 that 55%
+utilization on a 2:1 outline needs. Three arrangements at that size (all gain
+loops and the combiner in band 1, this arrangement with open channels, and this
+arrangement with the flip-flop regions filled to 58% and the multiplier regions
+to 50%) overflowed the global router by 103,000 to 137,000 tracks at placement,
+where this outline overflowed by 3,714. The macro field is 1.33 mm high and the
+aspect limit holds the bands to about 290 um together at that size, too low for
+the gain loops' and combiner's wiring on met1 and met3. The die goal is open. Band 2 is a whole number of rows
 because the middle macro row stands on it, and off the row grid every wire into
 the middle row's pins broke the manufacturing grid rule.
 
@@ -835,13 +873,13 @@ The channels are sized for the wires that cross between the bands, at 80% of
 the 2.5 vertical tracks per um that met2 and met4 leave. The first channel
 carries the corrected slots, weights and pilot sums of lanes 2 and 3 to the
 combiner in band 1, about 270 wires with the deinterleaver's, and is 140 um
-wide. The middle channel carries ``core_clk`` and the south row's address,
+wide. The middle channel carries the south row's address,
 write and read data, and the last only the read-port tie-offs. Long
 north-south wires run on met4, which keeps 90% of its tracks, and no wire is
 routed over the macros on met3 or met4. The channels between macros and the
 edge strips take no standard cells.
 
-The macro columns start at x = 443.6, 1266.7, 2049.8 and 2792.9 um, and the
+The macro columns start at x = 510.3, 1333.4, 2116.5 and 2859.6 um, and the
 rows at y = 20.0 um (south), 720.38 um (middle) and 1505.54 um (north), each
 416.54 um tall. The north row is placed R0 and the middle and south rows are
 mirrored (MX). The north and middle rows thus face their data pins into
@@ -860,9 +898,9 @@ Each macro's port-0 control pins lie at the west corner next to its band.
   no fence and spread over both bands. Each macro's read register, with its
   word select, is a strip of whole rows along its data pins, and the output
   registers sit at the east end of band 1 beside the ``dec_*`` pins.
-- The middle channel runs from x = 1949.8 to 2049.8 um. The core clock
-  multiplexer, the root of the core tree, stands where it meets band 1, 2.0 mm
-  from the west edge.
+- The first channel runs from x = 1193.4 to 1333.4 um. The core clock
+  multiplexer, the root of the core tree, stands in it at the middle of the
+  middle macro row, 1.26 mm from the west edge (see Clocks).
 
 The fences hold through placement. The clock tree builder keeps its buffers
 and its wires out of every region, so the regions are removed while the trees
@@ -874,8 +912,10 @@ floorplan check, which holds every region within 5 points of its ceiling. On
 the final layout of run layout-30 it passes in every region, the read strips at
 42.6 to 49.9%.
 
-Pins are placed on the edges as follows, 342 in all. Their order is a
-hand-off view written by the floorplan stage.
+Pins are placed on the edges as follows, 342 in all. The project's pin order
+gives every pin's edge, layer and place. The floorplan stage reads it and
+checks it against the outline and the netlist's ports, and it is handed over
+as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -890,16 +930,16 @@ hand-off view written by the floorplan stage.
        reset between the data halves
    * - north
      - ``cfg_*``, ``core_rst_n`` (21), ``core_clk``
-     - ``cfg_*`` on the west region, ``core_clk`` at the head of the middle
-       channel (x = 1999.85 um)
+     - ``cfg_*`` on the west region, ``core_clk`` over the first channel
+       (x = 1263.39 um)
    * - east
      - ``dec_*`` (21)
      - beside the output registers at the east end of band 1
    * - south
      - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en`` (34),
        ``test_clk``
-     - scan pins on the west region, ``test_clk`` at the foot of the middle
-       channel (x = 1999.85 um)
+     - scan pins on the west region, ``test_clk`` under the first channel
+       (x = 1263.39 um)
 
 Power grid
 ----------

@@ -360,3 +360,103 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `read_strips_clock_muxes.rst`
+   * - place-55a
+     - df6298f
+     - placement
+     - -2.211
+     - -57.4
+     - not run
+     - 136,956
+     - not run
+     - not read
+     - `floorplan_55.rst`
+   * - place-55b
+     - df6298f
+     - placement
+     - -1.414
+     - -11.4
+     - not run
+     - 103,053
+     - not run
+     - not read
+     - `floorplan_55.rst`
+   * - place-55c
+     - df6298f
+     - placement
+     - -1.021
+     - -7.67
+     - not run
+     - 109,546
+     - not run
+     - not read
+     - `floorplan_55.rst`
+   * - place-55d
+     - df6298f
+     - placement
+     - -0.117
+     - -0.117
+     - not run
+     - 38,271
+     - not run
+     - not read
+     - `floorplan_55.rst`
+   * - layout-32
+     - df6298f
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 8
+     - not read
+     - `clock_plan.rst`
+   * - layout-33
+     - df6298f
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - `clock_plan.rst`
+   * - layout-34
+     - df6298f
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - `clock_plan.rst`
+   * - layout-35
+     - 720ce1d
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - `clock_plan.rst`
+   * - layout-36
+     - 720ce1d
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - `clock_plan.rst`
+   * - layout-37
+     - 720ce1d
+     - GDS
+     - +0.022 (flow)
+     - 0.0
+     - +0.122 (flow)
+     - not read
+     - 0
+     - not read
+     - `clock_plan.rst`
