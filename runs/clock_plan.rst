@@ -91,12 +91,23 @@ Runs
      - 3.669 to 4.555
      - 2.878
      - 0
+   * - layout-38
+     - 720ce1d
+     - as layout-37, root at the top of band 1 in the first channel, 0.46 mm
+       from the ``core_clk`` pin, four threads
+     - 3.248 to 3.677
+     - 4.136 to 4.730
+     - 2.696
+     - 0
 
 Layout-33's separate feed for the core multiplexer let the core domain's
 ``test_clk`` sinks start at 3.446 ns, but the lane branch got later, and so did
 ``lane_clk3``, whose multiplexer's neighbourhood changed. It was not kept. On
 the RTL of 720ce1d the root in the first channel gives a core tree 0.36 ns
 earlier at its late end than the old root (layout-35 against layout-36).
+Moving it to the top of band 1 in the same channel shortens the ``core_clk``
+pin's wire by half a millimetre, but the tree behind it ends later, and the late
+end moves out by 83 ps (layout-38). The middle of the middle row stays.
 
 Where the time goes
 -------------------

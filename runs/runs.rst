@@ -460,3 +460,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `clock_plan.rst`
+   * - layout-38
+     - 720ce1d
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - `clock_plan.rst`
