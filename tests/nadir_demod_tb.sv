@@ -127,6 +127,10 @@ module nadir_demod_tb;
   real watchdog_ns = 0.0;
   bit setup_done = 1'b0;
 
+  // a netlist run gives the cell models' delay from clock to output, 0 for the RTL
+  real clock_to_output = 0.0;
+  real reset_fall_time = 0.0;
+
   // case files
   logic [63:0] lane_mem0 [MAX_WORDS];
   logic [63:0] lane_mem1 [MAX_WORDS];
@@ -414,6 +418,7 @@ module nadir_demod_tb;
     int header;
     int seen;
     real lambda;
+    real ideal_lambda;
     if (silent) begin
       frame = latest_frame(e);
       if (expected_first >= 0 && frame != expected_first) begin
@@ -448,6 +453,9 @@ module nadir_demod_tb;
       k = e - capture_edge[ref_lane][index];
       seen = index - (R - 1);
       lambda = last_edge_time - (capture_time[ref_lane][seen] - lane_period);
+      // In a netlist the write pointer leaves its flip-flop one clock-to-output delay after the
+      // lane edge, and the P edges count from then.
+      ideal_lambda = lambda - clock_to_output;
       $display("%0.3f ns [%s] frame %0d start at edge %0d: K = %0d (K - P = %0d), Lambda = %0.3f ns",
                $realtime, test_name, frame, e, k, k - P, lambda);
       if (k_count == 0 || k < k_min) k_min = k;
@@ -462,10 +470,10 @@ module nadir_demod_tb;
                        frame, k, P + L_FIX + 1, P + L_FIX + 2, P, L_FIX));
       if (k_max - k_min > 1)
         fail($sformatf("frame %0d: K = %0d, outside %0d to %0d by more than one core cycle", frame, k, k_min, k_max));
-      if ($ceil((lambda - (R + 1) * lane_period) / core_period) != P + L_FIX)
+      if ($ceil((ideal_lambda - (R + 1) * lane_period) / core_period) != P + L_FIX)
         fail($sformatf("frame %0d: Lambda = %0.3f ns gives P + L_FIX = %0.0f core cycles, expected %0d",
-                       frame, lambda, $ceil((lambda - (R + 1) * lane_period) / core_period), P + L_FIX));
-      if (lambda > (R + 1) * lane_period + (P + LATENCY_BOUND) * core_period)
+                       frame, lambda, $ceil((ideal_lambda - (R + 1) * lane_period) / core_period), P + L_FIX));
+      if (ideal_lambda > (R + 1) * lane_period + (P + LATENCY_BOUND) * core_period)
         fail($sformatf("frame %0d: Lambda = %0.3f ns, above (R + 1) T_lane + (P + 16) T_core", frame, lambda));
       if (lambda_max - lambda_min > core_period)
         fail($sformatf("frame %0d: Lambda spread %0.3f ns, more than one core period", frame, lambda_max - lambda_min));
@@ -732,6 +740,10 @@ module nadir_demod_tb;
     if (!monitor_on) return;
     if ($isunknown({cfg_in_ready, cfg_out_data, cfg_out_valid, dec_llr, dec_valid, dec_frame_start, dec_code_rate}))
       fail($sformatf("edge %0d: unknown value on an output", e));
+
+    // A netlist's outputs see core_rst_n fall two clock-to-output delays late, through the reset
+    // synchronizer and their own flip-flops. Until then they hold the last cycle and are not judged.
+    if (!core_rst_n && $realtime < reset_fall_time + 2.0 * clock_to_output) return;
     cfg_in_monitor(e);
     cfg_out_monitor(e);
     dec_monitor(e);
@@ -1045,6 +1057,7 @@ module nadir_demod_tb;
     @(negedge core_clk);
     #(random_real(0.2, 3.5));
     core_rst_n = 1'b0;
+    reset_fall_time = $realtime;
     begin_restart(-1);
     clear_cfg_state();
     $display("%0.3f ns [%s] core reset asserted", $realtime, test_name);
@@ -1889,6 +1902,7 @@ module nadir_demod_tb;
     // the seed moves the clock phases between runs, and a simulator seed still moves them further
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed ^ $urandom));
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("clock_to_output_ns=%f", clock_to_output)) clock_to_output = 0.0;
     case (test_name)
       "workload": case_name = "workload";
       "rep_change": case_name = "rep_change";
@@ -1927,6 +1941,9 @@ module nadir_demod_tb;
              test_name, case_name, words, case_m, case_d, ref_lane, skew[0], skew[1], skew[2], skew[3], expect_lines);
     $display("[%s] core period %0.4f ns, lane period %0.5f ns (%0d ppm), lane phases %0.3f %0.3f %0.3f %0.3f ns",
              test_name, core_period, lane_period, ppm, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]);
+    if (clock_to_output > 0.0)
+      $display("[%s] netlist timing: %0.3f ns from clock to output in every flip-flop and latch", test_name,
+               clock_to_output);
     setup_done = 1;
 
     power_on();
