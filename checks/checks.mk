@@ -12,7 +12,8 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 # Flip-flops and latches get 1 ns from clock to output, so that a clock tree of zero-delay
 # buffers never races the data behind it.
-CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=\#1
+CELL_DELAY_NS := 1
+CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=\#$(CELL_DELAY_NS)
 
 # scan shift through every chain
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place/nadir_demod.v
@@ -89,12 +90,17 @@ RESETS_RECORD ?= $(RECORD_DIR)/eight_resets.rst
 RESETS_DIR := $(CHECK_DIR)/resets
 RESETS_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# design, ppm, seed, design files; the run's exit code goes into its log for the report
+# design, ppm, seed, design files, further plusargs; the run's exit code goes into its log
+# for the report
 define resets_run
 	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,nadir_demod_tb,$(3),$(CELL_DEFINES) $(KIT_MODELS) $(SRAM_MODEL) $(4) \
-	  $(RESETS_BENCH) checks/release_probe.sv +test=eight_resets +ppm=$(2) +seed=$(3)) \
+	  $(RESETS_BENCH) checks/release_probe.sv +test=eight_resets +ppm=$(2) +seed=$(3) $(5)) \
 	  > $(RESETS_DIR)/$(1).$(2).log 2>&1; echo "EXIT $$?" >> $(RESETS_DIR)/$(1).$(2).log
 endef
+
+# The testbench allows for the cell models' delay on the netlist, where the reset reaches the
+# outputs and the write pointer its synchronizer that much later.
+RESETS_NETLIST_ARGS := +clock_to_output_ns=$(CELL_DELAY_NS)
 
 check-resets: $(CHECK_RTL) $(RESETS_NETLIST) $(RESETS_BENCH) checks/release_probe.sv checks/eight_resets.py
 	rm -rf $(RESETS_DIR)
@@ -102,8 +108,8 @@ check-resets: $(CHECK_RTL) $(RESETS_NETLIST) $(RESETS_BENCH) checks/release_prob
 	$(call resets_run,rtl,100,1,$(CHECK_RTL))
 	$(call resets_run,rtl,-100,2,$(CHECK_RTL))
 	$(if $(RESETS_NETLIST),python3 checks/eight_resets.py probe $(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh)
-	$(if $(RESETS_NETLIST),$(call resets_run,netlist,100,1,$(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh))
-	$(if $(RESETS_NETLIST),$(call resets_run,netlist,-100,2,$(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh))
+	$(if $(RESETS_NETLIST),$(call resets_run,netlist,100,1,$(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh,$(RESETS_NETLIST_ARGS)))
+	$(if $(RESETS_NETLIST),$(call resets_run,netlist,-100,2,$(RESETS_NETLIST) $(RESETS_DIR)/netlist_probe.svh,$(RESETS_NETLIST_ARGS)))
 	python3 checks/eight_resets.py report $(RESETS_RECORD) $(RESETS_DIR) "$(LAYOUT_RUN)" $(RECORD_STATUS) "$(RESETS_NETLIST)"
 
 # hand-off views against the final netlist's ports, and port timing through the Liberty
