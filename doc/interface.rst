@@ -382,8 +382,10 @@ Concurrent requests and restarts
        with the last value. For a write accepted in the cycle of the payload
        start's common read, which payload start applies is free.
    * - write of ``LANE_EN`` in mid-traffic
-     - A cleared lane is dropped in the cycle after the write, with weight 0
-       and ``LANE_DROP`` set, and becomes ABSENT. Its words are drained, so
+     - A cleared lane becomes ABSENT in the cycle after the write. An aligned
+       lane is dropped there, with weight 0 and ``LANE_DROP`` [k] set, while
+       a lane that is searching, or held at its marker and waiting to join,
+       sets no bit. Its words are drained, so
        if it is the reference lane its write pointer still paces the read
        and the latency does not change. If it was the last aligned lane, a
        fade bridge follows. A set lane starts its own search and joins at a
@@ -405,8 +407,10 @@ Concurrent requests and restarts
        ready is low.
    * - lane reset alone
      - Lane k becomes ABSENT within three core cycles of ``lane<k>_rst_n``
-       falling. It is dropped with weight 0 and ``LANE_DROP`` [k] set, and
-       none of its words enters the datapath after that. The other lanes, the
+       falling, and none of its words enters the datapath after that. An
+       aligned lane is dropped with weight 0 and ``LANE_DROP`` [k] set, while
+       a lane that is searching, or held at its marker and waiting to join,
+       sets no bit. The other lanes, the
        configuration port and the output run on, and if it was the last
        aligned lane a fade bridge follows. The latency does not change
        unless it is the reference lane. Then the lowest-index aligned lane

@@ -236,8 +236,9 @@ release. A lane that lags by 10 words or more joins after the release and is
 active from pos 0 of frame 1. For a lag of 5 to 9 words the outcome depends
 on the clock phases.
 
-An ALIGNED lane is dropped to SEARCH, with weight 0 from the same cycle and
-its bit set in ``LANE_DROP`` or ``LANE_FLOW``, on any of these events:
+An ALIGNED lane is dropped, with weight 0 from the same cycle and its bit set
+in ``LANE_DROP`` or ``LANE_FLOW``, on any of the events below. Its reset flag
+or a cleared enable makes it ABSENT, and the other events return it to SEARCH.
 
 - its reset flag, or its enable cleared,
 - overflow, an occupancy of 30 or more,
@@ -246,6 +247,9 @@ its bit set in ``LANE_DROP`` or ``LANE_FLOW``, on any of these events:
   frames in which the lane was active at pos 0. This drop takes effect from
   pos 64 of the fourth frame, a fixed point that does not move with idle
   cycles.
+
+The reset flag or a cleared enable of a lane that is searching or HELD makes
+it ABSENT and sets no bit, because the lane is not in the common read.
 
 A full search returns every lane to SEARCH, clears the release and silences
 the output. It happens at the end of a fade bridge that no lane has released,
@@ -724,9 +728,10 @@ Every reset pin is active low, asserted asynchronously and released through
   reset state crosses to the core as a flag through ``sync_cell``, and while
   the flag is set the core clears that lane's pointers synchronously. The
   two sides' pointers therefore start again together.
-- A lane reset alone makes that lane ABSENT and drops it, and the other lanes
-  and the output run on. If it was the last ALIGNED lane, a full search
-  follows.
+- A lane reset alone makes that lane ABSENT. An ALIGNED lane is dropped with
+  ``LANE_DROP`` [k] set, while a searching or HELD lane sets no bit (see
+  Deskew). The other lanes and the output run on, and if it was the last
+  ALIGNED lane a fade bridge follows.
 - A core reset restarts everything, including the lane write sides, and
   returns every register to its reset value.
 
