@@ -1139,6 +1139,7 @@ Open limitations
 - The design is not signed off. The whole sign-off passes on run layout-30, but
   the insertion of ``core_clk`` (3.526 ns) and ``test_clk`` (5.129 ns) exceeds
   the 3.5 ns limit (see Clocks).
-- The best payload windows of the ``rep_change`` and ``fade`` cases reach 51
-  matches, above the threshold of 50, on an aligned lane, where only the check
-  at pos 53 counts; a searching lane could hold on such a window.
+- The best payload window of the ``rep_change`` case reaches 51 matches, above
+  the threshold of 50, on an aligned lane, where only the check at pos 53
+  counts. A searching lane could take such a window for its marker. The best
+  payload window of the ``fade`` case reaches 49 matches.
