@@ -187,7 +187,11 @@ or the reason for none, and what covers it. Testbench runs are the
      - A bridge ends in a release at pos 54. The read stops there, the
        reference in use or the lowest-index HELD lane takes the read point R
        when it holds R words, and the other HELD lanes join as at a release.
-     - model check ``bridge released by another lane``
+     - model check ``bridge released by another lane``, ``fade`` (its last
+       bridge is released by lanes 3 and 1, lane 1 takes the reference, the
+       other lanes join at the next marker, and K and Lambda hold at lane 1's
+       pins), ``clean`` (two bridges released by every lane, every LLR
+       against the model)
    * - DR-21
      - The lane that ended a bridge became active only at the next pos 0, so
        a 20 us fade gave 10,203 words of LLR 0 and lost the join frame's
@@ -212,7 +216,9 @@ or the reason for none, and what covers it. Testbench runs are the
      - The limit is three frames in a row without a decoded header. A fade is
        bridged at every phase when its lanes leave reset within 8,129
        positions of the last drop, and the specification states it.
-     - model check ``fade bridge limit``
+     - model check ``fade bridge limit``, ``fade`` (a fade from pos 1000 of
+       frame 12 bridges frames 13 to 15 and ends in a full search after frame
+       15's pos 63, with the output silent from then on)
    * - DR-24
      - A lane that joined and dropped again before it became active started
        the limit again, so a flapping CDR was never ended by a full search.
@@ -225,7 +231,9 @@ or the reason for none, and what covers it. Testbench runs are the
      - minor
      - Stated with their bounds, and ``STATUS`` bit 6 shows the bridge so
        that ranging can discard them.
-     - none yet
+     - ``fade`` delivers frames 13 and 14 inside a bridge, with ``STATUS`` bit
+       6 set, as LLRs of 0 with frame 12's code rate. Their starts are logged
+       and their timing is not judged.
    * - DR-26
      - Marker loss on the last lane cannot start a bridge, because the
        combined marker full search comes 11 positions earlier.
@@ -238,4 +246,7 @@ or the reason for none, and what covers it. Testbench runs are the
      - minor
      - Rows for the bridge, its release, its limit and the requests that meet
        it, ``STATUS`` bit 6 and ``EVENTS`` bit 3.
-     - none yet
+     - ``clean`` and ``fade`` for the bridge, its release, its limit and the
+       reference move, with ``STATUS`` bit 6 and ``EVENTS`` bits 2 and 3. No
+       run has a search command, a core reset or a write of ``DEPTH_M``
+       during a bridge.
