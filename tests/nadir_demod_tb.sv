@@ -1549,6 +1549,31 @@ module nadir_demod_tb;
     report_mask = 4'hF;
   endtask
 
+  // Lane k, which leads the reference lane by 12 words, is dropped by a reset at pos 2600 of the
+  // given frame. At the next marker it is HELD from about its pos 63 and waits for the common read
+  // of pos 54 at about its pos 83. A reset from its pos 70 makes it ABSENT with no drop recorded.
+  task automatic held_lane_reset(int k, int frame);
+    logic [7:0] others;
+    others = 8'h0F & ~(8'h01 << k);
+    report_mask = -1;
+    wait_ref(frame, 2600);
+    lane_reset(k, 3000.0);
+    cfg_check(ADDR_LANE_DROP, 8'h01 << k);
+    cfg_write(ADDR_LANE_DROP, 8'h01 << k);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    wait_word(k, word_index(k, frame + 1, 70));
+    lane_reset(k, 500.0);
+    wait_ref(frame + 1, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | others);
+    cfg_check(ADDR_ACTIVE, others);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+  endtask
+
   // lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window
   task automatic run_lane_reset();
     logic [7:0] value;
@@ -1611,6 +1636,7 @@ module nadir_demod_tb;
     // inside the join window, which takes in cycles without a common read, and joins with no
     // drop recorded.
     lane_rejoin(1, 9);
+    held_lane_reset(1, 11);
   endtask
 
   task automatic run_core_reset_access();
