@@ -4,8 +4,9 @@ Nadir-DEMOD design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Rows DR-1 to DR-13 are the findings of that
 review. Rows DR-14 to DR-19 come from a second review of the revised plan,
-each of which held. Rows DR-20 to DR-27 come from the review of the revision
-at RTL freeze, for its fade bridge and distributed read select. Every row gives the failing case, its severity, the fix
+each of which held. Rows DR-20 to DR-30 come from the review of the revision
+at RTL freeze, for its fade bridge and distributed read select (DR-20 to DR-27),
+its floorplan at 55% (DR-28 and DR-29) and its clock plan (DR-30). Every row gives the failing case, its severity, the fix
 or the reason for none, and what covers it. Testbench runs are the
 ``+test=`` runs of ``tests/nadir_demod_tb.sv``, model checks are in
 ``model/test_model.py``, the project's own checks are the targets of
@@ -250,3 +251,34 @@ or the reason for none, and what covers it. Testbench runs are the
        reference move, with ``STATUS`` bit 6 and ``EVENTS`` bits 2 and 3. No
        run has a search command, a core reset or a write of ``DEPTH_M``
        during a bridge.
+   * - DR-28
+     - The outline at 55% did not add up. With channels of 140, 60 and 60 um
+       and bands of 150 um, a west region of 580 um gave a die of 3,612.5 x
+       1,629.6 um, 5.89 mm2 at an aspect of 2.22, and at the planned 3,530 um
+       width the lane strips alone filled the west region to 57.5%.
+     - serious
+     - The outline is derived from the regions' cell area and checked against
+       the die goal and the aspect limit by the floorplan stage. Three
+       arrangements at 5.75 mm2 or less were built and judged at placement.
+     - ``runs/floorplan_55.rst`` (place-55a to place-55d), die goal open
+   * - DR-29
+     - Bands of 150 um carry about 360 nets across a cut, where layout-30
+       needed 780 and 600, and the distributed read select removes at most
+       304 and 88 of them.
+     - serious
+     - No fix within the goal. The three arrangements at the goal overflowed
+       the global router by 103,000 to 137,000 tracks at placement, so the
+       layout keeps bands sized by their wires, and the die goal and the
+       overall utilization stand open.
+     - ``runs/floorplan_55.rst``
+   * - DR-30
+     - ``test_clk`` does not reach 3.5 ns: with layout-30's stage delays the
+       pin to lane 0's multiplexer and lane 0's tree give 3.76 to 3.83 ns,
+       and the pin to the core multiplexer and the core tree about 3.77 ns,
+       even without the repair buffers.
+     - serious
+     - The test tree is rebuilt from its port buffer and kept from repair, and
+       the core clock root moves to the first channel at the middle of the
+       middle row. The specification gives the budget by stage. ``test_clk``
+       and ``core_clk`` stay over 3.5 ns (4.555 and 3.594 ns on layout-37).
+     - ``check-clocks``, ``runs/clock_plan.rst``
