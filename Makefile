@@ -166,7 +166,7 @@ signoff:
 	$(MAKE) flow gds views image
 	status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-floorplan $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-floorplan $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 .PHONY: all flow gds image views check-floorplan early gate ci clean-layout signoff

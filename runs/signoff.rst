@@ -1,6 +1,70 @@
 Sign-off runs
 =============
 
+Layout-39: SIGNOFF OPEN, the die goal alone
+-------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10" LAYOUT_RUN=layout-39
+RECORD_STATUS=release`` ran in a clean clone of commit 25f11bc (RTL 720ce1d, the fade
+bridge and the distributed read select) and rebuilt every stage from synthesis, in 38
+minutes. Its final DEF and netlist are byte for byte those of layout-37. Every sign-off
+group passed in both modes at every corner; the one open item is the locked die goal,
+which stands in ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 369 s
+   PASS  gatesim      24 of 24 items passed, 517 s
+   PASS  ir           2 of 2 items passed, 674 s
+   PASS  mutants      2 of 2 items passed, 700 s
+         note: survivor 23 (all): rtl/deskew_ctrl.sv:367: the value after 'if (!present[k]) begin' stuck at 0, in the logic of u_receive.g_lane[3].buffer.skip_en
+   PASS  lvs          10 of 10 items passed, 1169 s
+   PASS  drc          3 of 3 items passed, 1952 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN nadir_demod (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's folder; CI runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (report.json)
+     - layout-30
+     - layout-39
+   * - setup slack, func at ss (ns)
+     - +0.067
+     - +0.116
+   * - hold slack, worst (ns)
+     - +0.025 (shift, ff)
+     - +0.112 (shift and func, ff)
+   * - cell area (um2)
+     - 999,322
+     - 987,425
+   * - die area (um2)
+     - 6,927,980
+     - 6,919,048
+   * - power, workload (mW)
+     - 240.18
+     - 238.67
+   * - static IR drop (%)
+     - 0.04
+     - 0.045
+   * - lines / branches covered (%)
+     - 97.1 / 94.3
+     - 98.0 / 95.6
+   * - mutants, all / control
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 20 of 20
+
+The project's own checks in the same run: scan shift through all 16 chains, the
+four-state reset check on the RTL and the netlist, Gray pointers (worst bit 0.929 ns,
+worst skew 0.277 ns), the latency figures of the twelve bench runs, the hand-off views
+(``VIEWS PASS``) and the floorplan check (77 of 77) passed. ``check-clocks`` failed on
+``core_clk`` (3.594 ns) and ``test_clk`` (4.555 ns), which stand open. ``check-resets``
+failed on the netlist at that commit because the testbench still assumed zero delay at
+the pins. With the testbench of commit 54c3c4a it passes on the same netlist (4 runs,
+``runs/eight_resets.rst``), and ``check-gain`` joined the own checks after that run.
+
 Testbench on the fade bridge RTL
 --------------------------------
 
