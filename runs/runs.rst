@@ -460,16 +460,6 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `clock_plan.rst`, `read_select.rst`
-   * - layout-39
-     - 720ce1d
-     - GDS (make signoff, 25f11bc)
-     - +0.116 (sign-off)
-     - 0.0
-     - +0.112 (sign-off)
-     - 3,378
-     - 0
-     - 0.987 (sign-off)
-     - `signoff.rst`
    * - layout-38
      - 720ce1d
      - GDS
@@ -480,3 +470,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `clock_plan.rst`
+   * - layout-39
+     - 720ce1d
+     - GDS (make signoff, 25f11bc)
+     - +0.116 (sign-off)
+     - 0.0
+     - +0.112 (sign-off)
+     - 3,378
+     - 0
+     - 0.987 (sign-off)
+     - `signoff.rst`
