@@ -1,23 +1,24 @@
 Nadir-DEMOD integration notes
 =============================
 
-``nadir_demod`` is one hard macro in sky130hd, 3567.30 x 1942.08 um (6.93 mm2)
+``nadir_demod`` is one hard macro in sky130hd, 3562.70 x 1942.08 um (6.92 mm2)
 with the long side east-west. Its signal routing is on met1 to met4 and its
 supply pins are on met5. The front-end macro abuts its west edge and the decoder
 lies to its east. The ports, packets and registers are specified in the
 Nadir-DEMOD interface.
 
-Figures below come from the routed layout of run layout-30 (commit 854fe98)
-unless a row names another source. The floorplan is being revised, so they will
-be replaced by those of the release layout, and ``runs/gray_skew.rst`` and
-``runs/eight_resets.rst`` are drafts until then.
+Figures below come from the release layout, run layout-39, which
+``make signoff`` built from a clean checkout of commit 25f11bc (RTL 720ce1d).
+Its whole sign-off passes every group except the die goal, so the verdict is
+SIGNOFF OPEN.
 
 Pins
 ----
 
 The 342 signal pins sit on all four edges, in the order of the data flow. The
-pin-order view gives the edge, layer and centre of every pin, and the LEF
-carries the same shapes. Coordinates are from the block's lower left corner.
+pin order, which the floorplan stage reads to place every port and which the
+views hand over unchanged, gives the edge, layer and centre of every pin. The
+LEF carries the same shapes. Coordinates are from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +32,17 @@ carries the same shapes. Coordinates are from the block's lower left corner.
      - for lane 0, then 1, 2 and 3 from north to south: ``lane<k>_data[0]`` to
        ``[31]``, ``lane<k>_rst_n``, ``lane_clk<k>``, ``lane<k>_data[32]`` to
        ``[63]`` (264)
-     - x = 0.4 um, 2.72 um apart, each group at the middle of its lane's strip:
-       lane 0 at y = 1571.8 to 1748.6 um, lane 1 at 1166.5 to 1343.3 um,
-       lane 2 at 550.5 to 727.3 um, lane 3 at 142.5 to 319.3 um
+     - x = 0.4 um, 2.72 um apart on average (2.04 to 3.40 um in lanes 1 to 3),
+       each group at the middle of its lane's strip: lane 0 at y = 1570.5 to
+       1747.3 um, lane 1 at 1160.4 to 1336.5 um, lane 2 at 553.2 to 730.0 um,
+       lane 3 at 142.5 to 319.3 um
    * - north
      - met2
      - ``cfg_in_data[0]`` to ``[7]``, ``cfg_in_ready``, ``cfg_in_valid``,
        ``core_rst_n``, ``cfg_out_data[0]`` to ``[7]``, ``cfg_out_ready``,
        ``cfg_out_valid`` from west to east, then ``core_clk`` (22)
-     - configuration at x = 239.0 to 275.8 um, 1.84 um apart; ``core_clk`` at
-       x = 2071.15 um, the head of the middle channel
+     - configuration at x = 236.7 to 273.5 um, 1.84 um apart; ``core_clk`` at
+       x = 1263.39 um, over the first channel
    * - east
      - met3
      - ``dec_llr[0]`` to ``[15]``, ``dec_code_rate[0]`` to ``[2]``,
@@ -50,8 +52,8 @@ carries the same shapes. Coordinates are from the block's lower left corner.
      - met2
      - ``test_mode``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in
        pairs for i = 0 to 15 from west to east, then ``test_clk`` (35)
-     - test and scan at x = 227.0 to 287.7 um, 1.84 um apart; ``test_clk`` at
-       x = 2071.15 um, the foot of the middle channel
+     - test and scan at x = 224.7 to 285.4 um, 1.84 um apart; ``test_clk`` at
+       x = 1263.39 um, under the first channel
 
 Clocks
 ------
@@ -66,25 +68,32 @@ Clocks
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - the lane clock at the block's pin
-     - 2.139 to 2.608 ns, skew at most 0.292 ns in a lane
+     - 2.092 to 2.878 ns, skew at most 0.279 ns in a lane
    * - ``core_clk``
      - 9.411 ns (106.25 MHz)
-     - the mean arrival at the core port registers
-     - 2.957 to 3.526 ns, skew 0.569 ns
+     - the mean arrival over the core registers
+     - 3.005 to 3.594 ns, skew 0.589 ns
    * - ``test_clk``
      - 40 ns (25 MHz), shift only
      - the mean arrival at the registers
-     - 3.977 to 5.129 ns
+     - 3.669 to 4.555 ns, skew 0.886 ns
+
+The insertion figures are from the project's clock check (``check-clocks``) on
+the final layout of run layout-39 with its maximum extraction.
 
 Each lane clock is its own domain, asynchronous to every other clock. The front
 end launches data and clock together, so each ``lane_clk<k>`` must be routed with
 its data and must not get a tree of its own.
 
-The core ports count from the mean arrival of ``core_clk`` at the block's port
-registers, so the chip's core tree must deliver ``core_clk`` to the block's pin
-early by that arrival, against the clocks of the decoder's and the controller's
+The core ports count from the mean arrival of ``core_clk`` over the block's
+core registers. The constraints take the register nearest that mean as their
+reference (``u_combine.g_lane[2].u_gain.acc_back1[16]`` on run layout-39), so
+the chip's core tree must deliver ``core_clk`` to the block's pin early by that
+register's arrival, against the clocks of the decoder's and the controller's
 registers. The Liberty views carry the clock tree of every functional clock as
-its insertion, and the arrival to balance against is:
+its insertion. The arrival to balance against is below, as the port budget
+times that ``check-views`` wrote for the flat extracted design of run
+layout-39.
 
 .. list-table::
    :header-rows: 1
@@ -92,14 +101,23 @@ its insertion, and the arrival to balance against is:
    * - corner
      - core port reference arrival, early to late
    * - ss, 1.60 V, 100 C
-     - 3.051 to 3.373 ns
+     - 3.097 to 3.423 ns
    * - tt, 1.80 V, 25 C
-     - 1.723 to 1.904 ns
+     - 1.745 to 1.928 ns
    * - ff, 1.95 V, -40 C
-     - 1.172 to 1.296 ns
+     - 1.189 to 1.315 ns
 
 Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
+The core multiplexer stands in the first channel at the middle of the middle
+macro row, between the ``core_clk`` pin above it and the ``test_clk`` pin below
+it, and each lane multiplexer stands at the west edge beside its lane clock pin.
 ``test_clk`` is not a clock in functional mode and must be held low there.
+
+The lane and core domains meet only inside the block, at the Gray pointers, the
+lane reset flags and the FIFO words. On run layout-39 every Gray pointer bit
+arrives within 0.929 ns and no pointer has more than 0.277 ns of bit-to-bit
+skew, against limits of 8 ns and 1.0 ns (``check-gray``, slow corner, maximum
+extraction).
 
 Constraints
 -----------
@@ -143,10 +161,11 @@ period on each side: every input has an input delay of 10 ns max and 0.0 ns min,
 and every output an output delay of 10 ns max and 0.0 ns min, against the mean
 arrival of ``test_clk``.
 
-The port slacks of run layout-30 at the functional budgets, from ``check-views``
+The port slacks of run layout-39 at the functional budgets, from ``check-views``
 on the flat extracted design (setup at ss, hold at ff), are below. They leave out
 the clock reconvergence credit of the block's reference register, which the chip
-cannot take either.
+cannot take either. ``cfg_out_ready`` has almost no setup margin left, so its
+4.7 ns input budget must be met in full.
 
 .. list-table::
    :header-rows: 1
@@ -155,35 +174,42 @@ cannot take either.
      - setup slack at ss
      - hold slack at ff
    * - lane inputs
-     - 1.871 ns
-     - 0.398 ns
+     - 1.837 ns
+     - 0.335 ns
    * - configuration inputs
-     - 0.608 ns (``cfg_out_ready``)
-     - 0.139 ns
+     - 0.039 ns (``cfg_out_ready``)
+     - 0.180 ns
    * - configuration outputs
-     - 3.038 ns
-     - 0.215 ns
+     - 3.169 ns
+     - 0.140 ns
    * - decoder outputs
-     - 2.939 ns
-     - 0.195 ns
+     - 3.789 ns
+     - 0.109 ns
+
+``check-views`` times mode ``func`` alone. In mode ``shift`` the sign-off run of
+layout-39 gives the outputs 23.61 ns of setup slack at ss and 0.254 ns of hold
+slack at ff, and no path from an input is below the mode's worst slacks of
+17.312 ns (setup, ss) and 0.112 ns (hold, ff).
 
 Power
 -----
 
-The supply pins are the block's horizontal met5 straps: 71 of ``vccd1`` and 72 of
-``vssd1``, each 1.6 um wide, on a pitch of 27.2 um per net with the two nets
-13.6 um apart, from x = 10.12 to 3557.18 um. The first ``vssd1`` strap lies at
-y = 23.68 um and the first ``vccd1`` strap at y = 37.28 um. The chip grid runs on
-met5 and must join every strap along its length, which a chip grid on the same
-pitch and offset does. The LEF leaves met5 unobstructed between the straps.
+The supply pins are the block's horizontal met5 straps: 70 of ``vccd1`` and 71
+of ``vssd1``, each 1.6 um wide, on a pitch of 27.2 um per net with the two nets
+13.6 um apart, from x = 10.12 to 3552.58 um. The first ``vssd1`` strap spans
+y = 23.68 to 25.28 um and the first ``vccd1`` strap 37.28 to 38.88 um. The chip grid
+runs on met5 and must join every strap along its length, which a chip grid on
+the same pitch and offset does. The LEF leaves met5 unobstructed between the
+straps.
 
 The static IR limit is 3% per rail, counted from the chip supply to every cell,
 and the drops of the chip grid and of the block add. The block holds 1.5% from
 its met5 pins, and the chip grid must deliver the supply to those pins within the
-other 1.5%. The block's own drop was 0.04% (0.803 mV) per rail at the whole
-sign-off of run layout-30, with ideal supplies at the met5 pins and 240.2 mW
-(about 133 mA at 1.80 V) at the workload's activity. Both figures rest on 6 mW
-per SRAM macro and are estimates.
+other 1.5%. The block's own drop was 0.044% (0.791 mV) on ``vccd1`` and 0.045%
+(0.803 mV) on ``vssd1`` at the whole sign-off of run layout-39, with ideal
+supplies at the met5 pins and 238.7 mW (about 133 mA at 1.80 V) at the
+workload's activity. Both figures rest on 6 mW per SRAM macro and are
+estimates.
 
 Front end
 ---------
@@ -206,7 +232,9 @@ The decoder output leaves on the east edge: four 4-bit LLRs in ``dec_llr`` with
 back-pressure, so the decoder must accept one output cycle in every core cycle
 in which ``dec_valid`` is high. All ``dec_*`` outputs are registered on
 ``core_clk`` and are zero while ``dec_valid`` is low. The decoder captures them
-on the chip's core tree, balanced against the block as given under Clocks.
+on the chip's core tree, balanced against the block as given under Clocks. The
+output keeps its cadence through a fade bridge, with LLRs of 0 (see Fade
+bridge).
 
 Reset sequencing
 ----------------
@@ -214,13 +242,15 @@ Reset sequencing
 Every reset pin is active low and asynchronous, and each is released through a
 two-stage synchronizer in its own domain. No order is needed between the pins.
 
-- ``core_rst_n`` resets the whole block, lane write sides included. The outputs
-  go low within 12.2 ns of its falling edge at ss (run layout-30, through the
-  core reset synchronizer and the reset tree), so they are low at every core
-  edge from the third after it. ``cfg_in_ready`` rises no later than four core cycles
-  after ``core_rst_n`` rises.
+- ``core_rst_n`` resets the whole block, lane write sides included. Through the
+  core reset synchronizer's asynchronous clear and the reset tree, the ``dec_*``
+  outputs go low within 10.9 ns of its falling edge at ss and the ``cfg_*``
+  outputs within 7.5 ns (flat timing of run layout-39 on its maximum extraction,
+  with the late derate). The outputs are therefore low at every core edge from
+  the third after the fall. ``cfg_in_ready`` rises no later than four
+  core cycles after ``core_rst_n`` rises.
 - ``lane<k>_rst_n`` resets lane k's write side alone, and the rest of the block
-  runs on.
+  runs on. If lane k was the last aligned lane, a fade bridge follows.
 - After a reset the block searches for its markers and releases on the first
   marker that the reference lane receives whole. ``DEPTH_M``, ``LLR_SHIFT`` and the
   other datapath settings must be written before that release.
@@ -256,10 +286,42 @@ Nadir-DEMOD specification, section Pipeline and latency.
      - 15 core cycles
      - 15 after every reset
 
-The measured column is from ``runs/eight_resets.rst``, on the RTL and on the final
-netlist of run layout-30 at -100 and +100 ppm. Only tau moves, within one core
-period, as the lane and core clocks drift and across resets. The pin-to-pin
-latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.7 to 320.1 ns there.
+The measured column is from the run record Eight resets, on the RTL and on the
+final netlist of run layout-39 at -100 and +100 ppm. Only tau moves, within one
+core period, as the lane and core clocks drift and across resets. The pin-to-pin
+latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.7 to 320.1 ns in
+the eight-reset runs of layout-39, the top of that range on the netlist, whose
+cell models add 1 ns from clock to output. The eight-reset check of the sign-off
+run itself failed on the netlist, because the testbench of commit 25f11bc still
+judged it with zero delay at the pins (outputs read at a core edge 1.3 ns after
+``core_rst_n`` fell). The record comes from the same RTL and netlist with the
+testbench of commit 54c3c4a, which allows for the cells' delay and passes.
+
+Fade bridge
+-----------
+
+When the last aligned lane drops after a release, the block bridges the fade.
+The release stays set, and frame timing, the demapper and the deinterleaver run
+on without any lane. The common read takes 16 words in every 17 core cycles,
+the nominal lane word rate, and ``dec_valid`` keeps its cadence. The bridge is
+seen in the registers of the Nadir-DEMOD interface, section Registers:
+``STATUS`` bit 6 is set while it lasts, and ``EVENTS`` bit 3 records its start.
+
+- Every word that the common read takes while no lane is active leaves as LLRs
+  of 0, and so does every word whose entry frame is bridged. A bridged frame is
+  delivered with ``dec_frame_start`` and with the code rate of the last decided
+  header. The fade thus reaches the decoder as erasures after the deinterleaver
+  delay, and the words stored before it leave unchanged.
+- Frame starts delivered while ``STATUS`` bit 6 is set are timed by the bridged
+  read and not by any lane's pins. They lie within 2.2 lane words of the pacing
+  before the bridge, or up to 16 words later while the read makes up a stop
+  before a marker, so ranging and time transfer must discard them.
+- A bridge ends with a release at the marker of the first frame that a
+  returning lane receives whole. The frame count, D and L_FIX are kept, and
+  Lambda holds again at the pins of the reference lane in use.
+- A bridge lasts at most three frames, and if no lane returns a full search
+  follows. A fade that reaches every lane at once while the lanes stay out of
+  reset starts a full search without a bridge (see Open limitations).
 
 Test hookup
 -----------
@@ -273,20 +335,20 @@ views gives each chain's clock, length and end flip-flops.
 
    * - chains
      - domain
-     - flip-flops each (run layout-30)
+     - flip-flops each (run layout-39)
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - ``lane_clk0`` to ``lane_clk3``
      - 1070 and 1069
    * - 8 to 15
      - ``core_clk``
-     - 1016 (chain 8) and 1015
+     - 1020 (chains 11 and 15) and 1021
 
 A shift holds ``test_mode`` and ``scan_en`` high and every reset pin high, and
 clocks ``test_clk`` alone at up to 25 MHz, so a load takes 1070 cycles. In
 functional use ``test_mode``, ``scan_en`` and ``scan_in`` must be tied or driven
 low and ``test_clk`` held low. Capture cycles (``test_mode`` 1, ``scan_en`` 0)
 are not a timed mode of this block. The scan check shifted a random pattern
-through all sixteen chains of the final netlist of run layout-30 intact.
+through all sixteen chains of the final netlist of run layout-39 intact.
 
 SRAM model
 ----------
@@ -336,14 +398,15 @@ from the functional constraints without their port drivers, so that no arc
 counts a driver that the chip supplies. Their clock-to-output arcs carry no
 derate, so the chip's own 5% applies to them, while their setup and hold arcs
 already hold the block's. Timed so, every port slack through each view was within
-6.6 ps of the flat extracted design's (``check-views``, run layout-30).
+4.9 ps of the flat extracted design's (``check-views``, run layout-39).
 
 Open limitations
 ----------------
 
-- The block is not signed off. The whole sign-off passes on run layout-30, but
-  the insertion of ``core_clk`` (3.526 ns) and ``test_clk`` (5.129 ns) exceeds
-  the specified 3.5 ns, and the die of 6.93 mm2 exceeds the 5.75 mm2 goal.
+- The block is not signed off. On run layout-39 every group of the whole
+  sign-off passes except the die goal, because the die of 6.92 mm2 exceeds the
+  goal of 5.75 mm2. The insertion of ``core_clk`` (3.594 ns) and ``test_clk``
+  (4.555 ns) also exceeds the specified 3.5 ns.
 - The Liberty views model mode ``func`` only and carry no ``test_clk`` arcs.
   Shift timing at the chip level needs the netlist and SPEF with the ``shift``
   constraints.
@@ -352,10 +415,9 @@ Open limitations
   itself. On the reset pins they carry setup arcs against the clocks in place of
   the 8 ns bound that the block meets on its own, so the chip should treat those
   pins as asynchronous, as the block's constraints do, rather than time the arcs.
-- On the final netlist of run layout-30 the testbench's eight-reset run fails
-  checks that assume zero delay: outputs read 1.3 ns after ``core_rst_n`` falls,
-  and a pin-to-pin latency of 320.1 ns against the 319.4 ns of zero delay. The
-  latency figures above meet their limits in the same runs.
-- A fade that drops every lane starts a full search, which clears the
-  deinterleaver, so the output is silent until the next release plus 11 + D
+- A fade that outlasts the fade bridge, or that reaches every lane at once while
+  the lanes stay out of reset, starts a full search, which clears the
+  deinterleaver. The output is then silent until the next release plus 11 + D
   valid cycles, about 124 us at M = 46.
+- Frame starts inside a fade bridge are not tied to any lane's pins (see Fade
+  bridge).
