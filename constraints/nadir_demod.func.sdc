@@ -47,7 +47,7 @@ foreach lane {0 1 2 3} {
   set_input_delay -clock lane_clk$lane -min 0.0 [get_ports lane${lane}_data*]
 }
 
-# configuration and decoder ports, counted from the mean clock arrival at their registers
+# configuration and decoder ports, counted from the mean clock arrival over the core registers
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 

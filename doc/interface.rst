@@ -11,7 +11,7 @@ Ports
 
 All resets are active low and asynchronous. Budgets are at the slow corner.
 Lane budgets count from the lane clock at its pin, and core budgets from the
-mean arrival of ``core_clk`` at the port registers. Inputs are driven by
+mean arrival of ``core_clk`` over the core registers. Inputs are driven by
 ``sky130_fd_sc_hd__buf_4``, and outputs see 10 fF, or 20 fF on ``cfg_*``.
 
 .. list-table::

@@ -652,7 +652,7 @@ signals.
 Insertion delay is at most 3.5 ns on every clock. Skew is at most 0.5 ns in
 each lane domain and 0.7 ns in the core. The lane ports are timed from the
 lane clock at its pin, because the front end launches data and clock
-together. The core ports are timed from the mean clock arrival at their port
+together. The core ports are timed from the mean clock arrival over the core
 registers, because the decoder and the controller sit on the chip's balanced
 tree.
 
@@ -715,8 +715,8 @@ corner, as the late arrival at each sink with the 5% late derate.
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-30 the eight pointers have a bit delay
-of at most 0.850 ns and a bit-to-bit skew of at most 0.207 ns.
+each other. On the routed layout of run layout-39 the eight pointers have a bit delay
+of at most 0.929 ns and a bit-to-bit skew of at most 0.277 ns.
 
 Resets
 ------
@@ -914,8 +914,8 @@ repair and keep them until fill, so that repair, hold and tree cells are placed
 beside them. The other regions are sized for the cells that the trees and
 repairs add to them. The floorplan's database keeps every fence for the
 floorplan check, which holds every region within 5 points of its ceiling. On
-the final layout of run layout-30 it passes in every region, the read strips at
-42.6 to 49.9%.
+the final layout of run layout-39 it passes in every region, the read strips at
+40.5 to 47.1%.
 
 Pins are placed on the edges as follows, 342 in all. The project's pin order
 gives every pin's edge, layer and place. The floorplan stage reads it and
@@ -1089,35 +1089,35 @@ have a probability of 4.2e-7 per frame.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-30 (commit 854fe98),
-as the whole sign-off read it.
+The table gives the routed and extracted layout of run layout-39 (``make signoff``
+on commit 25f11bc), as the whole sign-off read it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-30
+     - run layout-39
      - target
    * - setup slack, ``func``, ss
-     - +0.067 ns
+     - +0.116 ns
      - at least 0, met
    * - hold slack, ``func``, ff
-     - +0.085 ns
+     - +0.112 ns
      - at least 0, met
    * - hold slack, ``shift``, ff
-     - +0.025 ns
+     - +0.112 ns
      - at least 0, met
    * - slew, load and fanout; clock pin slew at tt
-     - no pin over; 124 ps worst clock pin slew
+     - no pin over; 124.6 ps worst clock pin slew
      - 0.5 ns; 150 ps, met
    * - global route overflow after repair
-     - 2,805 tracks
+     - 3,378 tracks
      -
    * - detailed route, DRC and LVS
      - 0 violations, clean
      - 0, met
    * - wire length
-     - met1 1.61 m, met2 1.51 m, met3 1.01 m, met4 0.64 m
+     - met1 1.56 m, met2 1.49 m, met3 0.99 m, met4 0.62 m
      -
 
 Open limitations
@@ -1136,9 +1136,10 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The design is not signed off. The whole sign-off passes on run layout-30, but
-  the insertion of ``core_clk`` (3.526 ns) and ``test_clk`` (5.129 ns) exceeds
-  the 3.5 ns limit (see Clocks).
+- The design is not signed off. On run layout-39 every sign-off group passes
+  but the die goal: the outline is 6.92 mm2 against the 5.75 mm2 that 55%
+  utilization needs (see Floorplan). The insertion of ``core_clk`` (3.594 ns)
+  and ``test_clk`` (4.555 ns) exceeds the 3.5 ns limit (see Clocks).
 - The best payload window of the ``rep_change`` case reaches 51 matches, above
   the threshold of 50, on an aligned lane, where only the check at pos 53
   counts. A searching lane could take such a window for its marker. The best
