@@ -34,6 +34,10 @@ module nadir_demod_tb;
   localparam int READY_AFTER_RESET_EDGES = 5;
   localparam int ERROR_LIMIT = 20;
 
+  // A dark aperture gives its background level in every slot. Ties decide symbol 0, which the
+  // 108-symbol pattern holds 29 times, far below any threshold that a case uses.
+  localparam logic [63:0] DARK_WORD = {8{8'd24}};
+
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
   localparam logic [5:0] ADDR_LANE_EN = 6'h02;
@@ -52,6 +56,7 @@ module nadir_demod_tb;
   localparam logic [5:0] ADDR_LANE_FLOW = 6'h13;
   localparam logic [5:0] ADDR_EVENTS = 6'h14;
   localparam logic [5:0] ADDR_HEADER = 6'h15;
+  localparam logic [5:0] ADDR_WEIGHT0 = 6'h1C;
 
   localparam int BYTE_WRITE_ADDR = 0;
   localparam int BYTE_WRITE_DATA = 1;
@@ -155,8 +160,9 @@ module nadir_demod_tb;
   int decoded_rate [MAX_FRAMES];
   int decoded_repeat [MAX_FRAMES];
 
-  // fade bridges: frames whose header the last decided one stands for, entry frames delivered as
-  // erasures, and frame starts timed by the bridged read rather than by a lane's pins
+  // fade bridges: frames whose header the last decided one stands for (or 0, decoded from dark
+  // apertures), entry frames delivered as erasures, and frame starts timed by the bridged read rather
+  // than by a lane's pins
   int kept_header [MAX_FRAMES];
   int erased_first = -1;
   int erased_last = -1;
@@ -169,8 +175,10 @@ module nadir_demod_tb;
   bit fold_stream = 1'b0;
   int fold_last = 0;
 
-  // lane pins
+  // lane pins, with words dark_first to dark_last of each lane replaced by a dark word
   bit stream_on = 1'b0;
+  int dark_first [4] = '{default: -1};
+  int dark_last [4] = '{default: -1};
   int pin_word [4] = '{default: -1};
   int captured [4] = '{default: 0};
   int capture_edge [4][MAX_WORDS];
@@ -284,6 +292,7 @@ module nadir_demod_tb;
 
   function automatic logic [63:0] lane_word(int k, int g);
     int i;
+    if (g >= dark_first[k] && g <= dark_last[k]) return DARK_WORD;
     i = file_index(k, g);
     if (i < 0 || i >= words) return '0;
     case (k)
@@ -1665,6 +1674,87 @@ module nadir_demod_tb;
     report_mask = 4'hF;
     check_status_clean(4);
     wait_frame_start(5);
+    core_reset_in_bridge(5);
+    fade_without_resets(8);
+  endtask
+
+  // Every lane is reset from pos 1000 of the given frame for 1,500 words, and a core reset at pos 2000
+  // ends the bridge and its release. The block searches from the start, and the lanes release it at
+  // the next marker.
+  task automatic core_reset_in_bridge(int frame);
+    fade_lanes(frame, 1000, 0, 1500);
+    wait_ref(frame, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    wait_ref(frame, 1400);
+    check_bridge(frame, 8'h0F);
+    wait_ref(frame, 2000);
+    core_reset(30);
+    bridge_on = 0;
+    cfg_check(ADDR_STATUS, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    configure(case_m);
+    core_release();
+    check_configuration(case_m);
+    cfg_drain();
+    expected_first = frame + 1;
+    release_frame = frame + 1;
+    check_status_clean(frame + 1, held_mask());
+    wait_frame_start(frame + 1);
+    report_mask = 4'hF;
+    check_status_clean(frame + 2);
+  endtask
+
+  // Every aperture is dark from pos 4000 of frame - 1 to pos 1000 of frame + 3 while the lanes stay
+  // out of reset. The lanes stay aligned through three missed markers, and the fourth miss of the
+  // combined marker starts a full search at pos 53 of frame + 3, ahead of the lanes' own drops at
+  // pos 64, so no bridge follows and no LANE_DROP bit is set.
+  task automatic fade_without_resets(int frame);
+    logic [7:0] status;
+    logic [7:0] active;
+    logic [7:0] drop;
+    logic [7:0] flow;
+    logic [7:0] events;
+    logic [7:0] header;
+    for (int k = 0; k < 4; k++) begin
+      dark_first[k] = word_index(k, frame - 1, 4000);
+      dark_last[k] = word_index(k, frame + 3, 1000);
+    end
+
+    // dark frames decode header 0 and measure no pilot
+    for (int f = frame; f <= frame + 2; f++) kept_header[f] = 0;
+    wait_ref(frame - 1, 4000);
+    report_mask = -1;
+    snr_floor = 0;
+    check_status_clean(frame + 2);
+
+    // the read of pos 53 and the outputs before it fall in the gap of the overhead words
+    wait_ref(frame + 3, 53 + R - 1);
+    begin_restart(frame + 4);
+    wait_ref(frame + 3, 2500);
+    read_status(status, active, drop, flow, events, header);
+    $display("%0.3f ns [%s] frame %0d after four dark markers: status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
+             $realtime, test_name, frame + 3, status, active, drop, flow, events);
+    if (status != (ref_lane << 4)) fail($sformatf("frame %0d: STATUS 0x%02h after the combined marker's full search", frame + 3, status));
+    if (active != 0) fail($sformatf("frame %0d: ACTIVE 0x%02h after a full search", frame + 3, active));
+    if (drop != 0) fail($sformatf("frame %0d: LANE_DROP 0x%02h, the lanes dropped ahead of the full search", frame + 3, drop));
+    if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame + 3, flow));
+    if (events != 8'h01) fail($sformatf("frame %0d: EVENTS 0x%02h, expected the full search bit alone", frame + 3, events));
+    cfg_write(ADDR_EVENTS, events);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    release_frame = frame + 4;
+    last_report_frame = -1;
+    snr_floor = 1;
+
+    // the held lanes start again at the default weight, and the release frame's header is decoded
+    wait_ref(frame + 4, 120);
+    cfg_check(ADDR_HEADER, frame_header(frame + 4));
+    for (int k = 0; k < 4; k++) if (held_mask() & (1 << k)) cfg_check(ADDR_WEIGHT0 + k, default_weight);
+    cfg_drain();
+    check_status_clean(frame + 4, held_mask());
+    wait_frame_start(frame + 4);
   endtask
 
   task automatic run_mid_writes();
