@@ -1646,6 +1646,70 @@ module nadir_demod_tb;
     // drop recorded.
     lane_rejoin(1, 9);
     held_lane_reset(1, 11);
+    fold_stream = 1;
+    flapping_bridge(15);
+  endtask
+
+  // Every lane is reset from pos 1000 of the given frame, lanes 1 to 3 past the end of the bridge and
+  // the reference lane for 2,000 words. The reference lane then releases the bridge at the marker of
+  // each of the next three frames and is reset again from its pos 73, so that it drops before the
+  // common read of pos 63. None of the three frames has a decoded header, and the full search after
+  // the third one's pos 63 ends the bridge.
+  task automatic flapping_bridge(int frame);
+    automatic int first = word_index(ref_lane, frame, 1000);
+    check_status_clean(frame - 1);
+    for (int k = 0; k < 4; k++) begin
+      automatic int lane = k;
+      automatic int from = word_index(k, frame, 1000);
+      if (lane != ref_lane) fork
+        lane_outage(lane, from, from + 3 * FRAME_WORDS - 1);
+      join_none
+    end
+    fork
+      begin
+        lane_outage(ref_lane, first, first + 1999);
+        for (int f = frame + 1; f <= frame + 3; f++) begin
+          first = word_index(ref_lane, f, 73);
+          lane_outage(ref_lane, first, first + 499);
+        end
+      end
+    join_none
+    wait_ref(frame, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    for (int f = frame + 1; f <= frame + 3; f++) kept_header[f] = frame_header(frame);
+    erased_first = frame + 1;
+    erased_last = frame + 2;
+    wait_ref(frame, 2000);
+    check_bridge(frame, 8'h0F);
+
+    // each release by the reference lane ends in a new bridge with its own drop
+    for (int f = frame + 1; f <= frame + 2; f++) begin
+      wait_ref(f, 2500);
+      check_bridge(f, 8'h01);
+    end
+
+    wait_ref(frame + 3, 63 + R + 32);
+    wait_edges(LATENCY_BOUND);
+    begin_restart(frame + 4);
+    bridge_on = 0;
+    release_frame = frame + 4;
+    last_report_frame = -1;
+    wait_ref(frame + 3, 2500);
+    cfg_check(ADDR_STATUS, 8'h00);
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    cfg_check(ADDR_LANE_DROP, 8'h01);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h09);
+    cfg_write(ADDR_LANE_DROP, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h09);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    check_status_clean(frame + 4, held_mask());
+    wait_frame_start(frame + 4);
+    report_mask = 4'hF;
+    wait_frame_start(frame + 5);
   endtask
 
   task automatic run_core_reset_access();
@@ -2051,7 +2115,11 @@ module nadir_demod_tb;
     core_phase = random_real(0.0, core_period);
     for (int k = 0; k < 4; k++) lane_phase[k] = random_real(0.0, lane_period);
     test_phase = random_real(0.0, TEST_CLK_NS);
-    frames_needed = (test_name == "eight_resets") ? 19.0 : frames + 2.0;
+    case (test_name)
+      "eight_resets": frames_needed = 19.0;
+      "lane_reset": frames_needed = 23.0;
+      default: frames_needed = frames + 2.0;
+    endcase
     watchdog_ns = frames_needed * FRAME_WORDS * lane_period + 20000.0;
     $display("[%s] case %s, %0d words, M %0d, D %0d, reference lane %0d, skews %0d %0d %0d %0d, %0d expected lines",
              test_name, case_name, words, case_m, case_d, ref_lane, skew[0], skew[1], skew[2], skew[3], expect_lines);
