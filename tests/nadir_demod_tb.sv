@@ -1932,6 +1932,87 @@ module nadir_demod_tb;
     cfg_drain();
     report_mask = 4'hF;
     wait_frame_start(12);
+    fold_stream = 1;
+    depth_write_in_bridge(13);
+    search_in_bridge(17);
+  endtask
+
+  // Every lane is reset from pos 1000 of the given frame for 5,000 words, and M is written to 2 in
+  // the bridge. The deinterleaver restarts at the bridged read of the next payload start, and that
+  // frame, which has no lane at its pos 63, is delivered with the new M, the last decided header and
+  // LLRs of 0. The lanes release the bridge at the marker after it. The reference lane 2 stays, and
+  // lane 0, 5 words behind it, is held at that release or joins just after it.
+  task automatic depth_write_in_bridge(int frame);
+    fade_lanes(frame, 1000, 0, 5000);
+    wait_ref(frame, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    report_ref = -1;
+    kept_header[frame + 1] = frame_header(frame);
+    erased_first = frame + 1;
+    erased_last = frame + 1;
+    wait_ref(frame, 1400);
+    check_bridge(frame, 8'h0F);
+    wait_ref(frame, 2000);
+    cfg_write(ADDR_DEPTH_M, 2);
+    cfg_check(ADDR_DEPTH_M, 2);
+    cfg_drain();
+
+    wait_ref(frame + 1, 32 + R - 1);
+    wait_edges(k_min);
+    d_cycles = deinterleaver_delay(2);
+    begin_restart(frame + 1);
+    wait_frame_start(frame + 1);
+
+    wait_ref(frame + 2, 54 + R + 32);
+    bridge_on = 0;
+    release_frame = frame + 2;
+    last_report_frame = -1;
+    wait_frame_start(frame + 2);
+    wait_ref(frame + 2, 2500);
+    cfg_check(ADDR_STATUS, 8'hAF);
+    cfg_check(ADDR_ACTIVE, 8'h0E, 8'h0E);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_check(ADDR_DEPTH_M, 2);
+    cfg_drain();
+    report_ref = ref_lane;
+    check_status_clean(frame + 3);
+    report_mask = 4'hF;
+  endtask
+
+  // Every lane is reset from pos 1000 of the given frame for 2,000 words, and a search command onto
+  // lane 0 in the bridge ends it and its release. The lanes release again at the next marker.
+  task automatic search_in_bridge(int frame);
+    fade_lanes(frame, 1000, 0, 2000);
+    wait_ref(frame, 1000);
+    bridge_on = 1;
+    report_mask = -1;
+    report_ref = -1;
+    wait_ref(frame, 1400);
+    check_bridge(frame, 8'h0F);
+    wait_ref(frame, 2000);
+    cfg_write(ADDR_REF_LANE, 0);
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(frame + 1);
+    bridge_on = 0;
+    ref_lane = 0;
+    release_frame = frame + 1;
+    last_report_frame = -1;
+    cfg_check(ADDR_STATUS, 8'h00);
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_ref = ref_lane;
+    check_status_clean(frame + 1, held_mask());
+    wait_frame_start(frame + 1);
+    report_mask = 4'hF;
+    check_status_clean(frame + 2);
   endtask
 
   task automatic run_cfg_backpressure();
@@ -2117,7 +2198,7 @@ module nadir_demod_tb;
     test_phase = random_real(0.0, TEST_CLK_NS);
     case (test_name)
       "eight_resets": frames_needed = 19.0;
-      "lane_reset": frames_needed = 23.0;
+      "lane_reset", "mid_writes": frames_needed = 23.0;
       default: frames_needed = frames + 2.0;
     endcase
     watchdog_ns = frames_needed * FRAME_WORDS * lane_period + 20000.0;
