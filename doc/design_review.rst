@@ -225,7 +225,11 @@ or the reason for none, and what covers it. Testbench runs are the
        the limit again, so a flapping CDR was never ended by a full search.
      - minor
      - The limit follows the headers and not the drops.
-     - none yet
+     - ``lane_reset`` (every lane drops at pos 1000 of frame 15, and the
+       reference lane releases the bridge at the markers of frames 16 to 18
+       and is reset again from its pos 73 each time, so that each release ends
+       in a new bridge with ``LANE_DROP`` [0]. The full search after frame 18's
+       pos 63 ends it.)
    * - DR-25
      - Frame starts delivered during a bridge are timed by the bridged read,
        up to 12.2 ns late at +100 ppm.
@@ -240,7 +244,11 @@ or the reason for none, and what covers it. Testbench runs are the
        combined marker full search comes 11 positions earlier.
      - minor
      - Stated in the specification and the interface.
-     - none yet
+     - ``core_reset_access`` (every aperture is dark from pos 4000 of frame 7
+       to pos 1000 of frame 11 with the lanes out of reset. The lanes stay
+       aligned through frame 10, and the full search at pos 53 of frame 11
+       sets ``EVENTS`` bit 0 alone, with no ``LANE_DROP`` bit and the output
+       silent until the release in frame 12.)
    * - DR-27
      - The interface did not give the bridge's outcomes at the pins, nor
        those of requests that meet it.
@@ -248,9 +256,9 @@ or the reason for none, and what covers it. Testbench runs are the
      - Rows for the bridge, its release, its limit and the requests that meet
        it, ``STATUS`` bit 6 and ``EVENTS`` bit 3.
      - ``clean`` and ``fade`` for the bridge, its release, its limit and the
-       reference move, with ``STATUS`` bit 6 and ``EVENTS`` bits 2 and 3. No
-       run has a search command, a core reset or a write of ``DEPTH_M``
-       during a bridge.
+       reference move, with ``STATUS`` bit 6 and ``EVENTS`` bits 2 and 3,
+       ``mid_writes`` for a write of ``DEPTH_M`` and a search command during a
+       bridge, and ``core_reset_access`` for a core reset during a bridge.
    * - DR-28
      - The outline at 55% did not add up. With channels of 140, 60 and 60 um
        and bands of 150 um, a west region of 580 um gave a die of 3,612.5 x
