@@ -1,6 +1,52 @@
 Sign-off runs
 =============
 
+Testbench with the bridge requests: core_reset_access fails
+-----------------------------------------------------------
+
+The testbench of this record adds the remaining bridge cases to three of the twelve
+runs. ``lane_reset`` ends with a bridge that the reference lane releases at three
+markers running and leaves again before pos 63 each time (DR-24). ``mid_writes`` writes
+``DEPTH_M`` during a bridge that spans a payload start, and then gives a search command
+during another bridge. ``core_reset_access`` resets the core during a bridge, and then
+darkens every aperture from pos 4000 of frame 7 to pos 1000 of frame 11 while the lanes
+stay out of reset (DR-26). The reference model stops at a combined marker full search,
+so these checks read the stated outcomes at the pins and registers.
+
+``signoff run --only lock,design,bench,mutants,coverage -j 3`` on RTL 720ce1d failed:
+
+.. code-block:: text
+
+   FAIL  bench        19 of 20 items passed, 864 s
+           fail run/test=core_reset_access,ppm=-100,seed=5: BENCH FAIL: 20 errors in run core_reset_access
+   ERROR coverage     1 of 2 items passed, 865 s
+   ERROR mutants      0 of 1 items passed, 876 s
+   SIGNOFF FAIL nadir_demod (not signed off): 2 passed; failed: bench, coverage, mutants
+
+The other eleven runs pass, the new steps of ``lane_reset`` and ``mid_writes`` among
+them, and the twelve runs take 20.9 s. In ``core_reset_access`` the core reset during
+the bridge gives the stated outcome, and the dark frames give it up to the full search:
+the lanes stay aligned through frame 10, and the full search at pos 53 of frame 11 sets
+``EVENTS`` bit 0 alone, with no ``LANE_DROP`` bit and no bridge. The release in frame 12
+then fails its first check:
+
+.. code-block:: text
+
+   494215.065 ns ERROR [core_reset_access] edge 52515: read of 0x15 gave 0x00, expected 0x94 (mask 0xff)
+   494243.298 ns ERROR [core_reset_access] edge 52518: read of 0x1c gave 0x00, expected 0x10 (mask 0xff)
+   494271.531 ns ERROR [core_reset_access] edge 52521: read of 0x1d gave 0x00, expected 0x10 (mask 0xff)
+   496803.090 ns ERROR [core_reset_access] edge 52790: dec_code_rate 0 in frame 12, header gives 5
+
+The lanes held at that release read a weight of 0 in ``WEIGHT0`` to ``WEIGHT3``, the
+weight that the dark pilots give, where the specification (section Pilot energy and
+weights) gives ``DEFAULT_WEIGHT`` from each activation. The combined slots of the
+release frame are then zero, its header decodes as 0x00 and the frame is delivered with
+code rate 0. Before the earlier full searches of the testbench the lanes' measured
+weights were not 0, and no run compares the release frame after them against the
+model, which is presumably why the fault did not show before. It stands open for the RTL, and until it is fixed coverage and mutants cannot
+be measured on this testbench. Their last figures are those of testbench f38a1cf
+below.
+
 Layout-39: SIGNOFF OPEN, the die goal alone
 -------------------------------------------
 

@@ -95,9 +95,11 @@ Open:
 - one mutant survives every run: lane 3's join in a cycle without a common read
   (`deskew_ctrl.sv:367`), which shows at the pins only if the lane loses its presence
   in that cycle (`runs/signoff.rst`);
-- two findings of the review of the fade bridge have no testbench run yet (DR-24, a
-  lane that rejoins and drops before pos 63, and DR-26), and no run meets a bridge with
-  a search command, a core reset or a write of M.
+- the testbench run core_reset_access fails on RTL 720ce1d: after the full search that
+  a fade of every lane without lane resets starts (DR-26), the lanes held at the next
+  release read a weight of 0, the dark pilots' weight, instead of the default weight,
+  so the release frame's header decodes as 0x00. Until it is fixed, coverage and
+  mutants cannot be measured on the current testbench (`runs/signoff.rst`).
 
 Building and testing
 --------------------
