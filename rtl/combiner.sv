@@ -4,6 +4,7 @@ module combiner #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [5:0]                 default_weight,
+  input  logic                       released,
   input  logic                       in_valid,
   input  logic [11:0]                in_pos,
   input  logic [NUM_LANES-1:0]       in_active,
@@ -59,7 +60,11 @@ module combiner #(
       weight_taken <= 1'b0;
     end else begin
       weight_taken <= in_valid && frame_start;
-      if (in_valid) begin
+      // a full search ends the lanes' activity without an inactive word, so the next
+      // release starts every lane at the default weight again
+      if (!released) begin
+        was_active <= '0;
+      end else if (in_valid) begin
         was_active <= in_active;
         lane_weight <= word_weight;
       end

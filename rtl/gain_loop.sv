@@ -2,6 +2,7 @@ module gain_loop (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [11:0] gain_init,
+  input  logic        released,
   input  logic [7:0]  gain_target,
   input  logic [2:0]  gain_mu,
   input  logic        in_valid,
@@ -195,7 +196,11 @@ module gain_loop (
     acc_hold = acc;
     acc_back1_hold = acc_back1;
     acc_back2_hold = acc_back2;
-    if (s2_valid && s2_active) begin
+    if (!released) begin
+      acc_hold = acc_init;
+      acc_back1_hold = acc_init;
+      acc_back2_hold = acc_init;
+    end else if (s2_valid && s2_active) begin
       acc_hold = acc_next;
       acc_back1_hold = acc;
       acc_back2_hold = acc_back1;
@@ -210,7 +215,7 @@ module gain_loop (
   // active words since the last inactive one, counting the word in stage 1, saturating at 3
   always_comb begin
     run_count_next = run_count;
-    if (in_valid && !in_active) begin
+    if (!released || (in_valid && !in_active)) begin
       run_count_next = 2'd0;
     end else if (in_valid && run_count != 2'd3) begin
       run_count_next = run_count + 2'd1;

@@ -173,6 +173,7 @@ module nadir_demod #(
     .gain_target(gain_target),
     .gain_mu(gain_mu),
     .default_weight(default_weight),
+    .released(released),
     .in_valid(d0_valid),
     .in_pos(d0_pos),
     .in_active(d0_active),

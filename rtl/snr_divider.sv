@@ -8,6 +8,7 @@ module snr_divider #(
   input  logic [NUM_LANES-1:0][16:0] contrast,
   input  logic [NUM_LANES-1:0][16:0] noise_energy,
   input  logic                       weight_taken,
+  input  logic                       released,
   output logic [NUM_LANES-1:0][7:0]  snr,
   output logic [NUM_LANES-1:0][5:0]  measured_weight,
   output logic [NUM_LANES-1:0]       weight_pending,
@@ -118,6 +119,11 @@ module snr_divider #(
           state <= IDLE;
         end
       endcase
+
+      // a weight measured before a full search never reaches the lanes of the next release
+      if (!released) begin
+        weight_pending <= '0;
+      end
     end
   end
 
