@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Testbench with the bridge requests: core_reset_access fails
+Testbench with the bridge requests: a fault found and fixed
 -----------------------------------------------------------
 
 The testbench of this record adds the remaining bridge cases to three of the twelve
@@ -43,9 +43,26 @@ weights) gives ``DEFAULT_WEIGHT`` from each activation. The combined slots of th
 release frame are then zero, its header decodes as 0x00 and the frame is delivered with
 code rate 0. Before the earlier full searches of the testbench the lanes' measured
 weights were not 0, and no run compares the release frame after them against the
-model, which is presumably why the fault did not show before. It stands open for the RTL, and until it is fixed coverage and mutants cannot
-be measured on this testbench. Their last figures are those of testbench f38a1cf
-below.
+model, which is presumably why the fault did not show before.
+
+The cause: the combiner and the gain loops learn that a lane left its active state only
+from an inactive word, and a full search stops the common read without one. The lanes
+that the next release activates were therefore still marked active, kept the weight
+that the dark pilots had given and the gain loop's old accumulator, and a measured
+weight still pending from the last frame before the search would have been taken at
+the next frame start. The RTL of 9e3f18c clears the lanes' activity in the combiner
+and the gain loops and drops a pending weight while the block is not released. With
+it the same command passed:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 286 s
+   PASS  coverage     3 of 3 items passed, 304 s
+   PASS  mutants      2 of 2 items passed, 720 s
+         note: survivor 23 (all): rtl/deskew_ctrl.sv:367: the value after 'if (!present[k]) begin' stuck at 0, in the logic of u_receive.g_lane[3].buffer.skip_en
+
+Lines 98.1% and branches 96.2% are covered, and mutants are 29 of 30 and 20 of 20.
+``check-gain`` still reads 3 to 4 core cycles over 94,150 corrections.
 
 Layout-39: SIGNOFF OPEN, the die goal alone
 -------------------------------------------

@@ -61,9 +61,10 @@ DRC, LVS, IR and power included, and the one open item is the locked die goal of
 5.75 mm2. The project's own checks miss clock insertion and overall utilization. Each
 miss stands in `signoff/pending` with its figure.
 
-RTL freeze is declared again at commit 720ce1d, which added the fade bridge and the
-distributed read select after the review of the revision (`doc/design_review.rst`,
-DR-20 to DR-30). No RTL change has been made since.
+RTL freeze is declared again at commit 9e3f18c. Commit 720ce1d added the fade bridge
+and the distributed read select after the review of the revision (`doc/design_review.rst`,
+DR-20 to DR-30), and 9e3f18c fixed the weight and gain that lanes took at a release after
+a full search, which a testbench run had found. No RTL change has been made since.
 
 Closed:
 
@@ -95,11 +96,6 @@ Open:
 - one mutant survives every run: lane 3's join in a cycle without a common read
   (`deskew_ctrl.sv:367`), which shows at the pins only if the lane loses its presence
   in that cycle (`runs/signoff.rst`);
-- the testbench run core_reset_access fails on RTL 720ce1d: after the full search that
-  a fade of every lane without lane resets starts (DR-26), the lanes held at the next
-  release read a weight of 0, the dark pilots' weight, instead of the default weight,
-  so the release frame's header decodes as 0x00. Until it is fixed, coverage and
-  mutants cannot be measured on the current testbench (`runs/signoff.rst`).
 
 Building and testing
 --------------------
