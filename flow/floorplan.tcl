@@ -240,6 +240,29 @@ set west_w [expr {$west_demand / ($fill * $core_h)}]
 set least_w [expr {[lindex $aspect_limits 0] * ($core_h + 2 * $core_y0) - 2 * $core_x0 - $band_length}]
 set west_w [expr {max($west_w, $least_w)}]
 set core_w [snap_up [expr {$west_w + $band_length}] $site_width]
+
+# The outline is frozen with the pin order, whose header gives the die. A netlist whose
+# west region needs a few sites more or less keeps it; one that needs more than half a
+# percent of the width more stops here, since its pins would have to move.
+set handle [open $pin_order_file]
+set frozen {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^#.* die ([0-9.]+) x ([0-9.]+) um} $line -> frozen_w frozen_h]} {
+    set frozen [list $frozen_w $frozen_h]
+    break
+  }
+}
+close $handle
+if {[llength $frozen] == 0} {
+  error "pin order $pin_order_file gives no die"
+}
+lassign $frozen frozen_w frozen_h
+set derived_w [expr {$core_w + 2 * $core_x0}]
+if {$derived_w > 1.005 * $frozen_w || abs($frozen_h - ($core_h + 2 * $core_y0)) > 0.01} {
+  error [format "derived outline %.2f x %.2f um does not fit the frozen %.2f x %.2f um of the pin order" \
+    $derived_w [expr {$core_h + 2 * $core_y0}] $frozen_w $frozen_h]
+}
+set core_w [expr {$frozen_w - 2 * $core_x0}]
 set west_w [expr {$core_w - $band_length}]
 set die_w [expr {$core_w + 2 * $core_x0}]
 set die_h [expr {$core_h + 2 * $core_y0}]
