@@ -362,7 +362,7 @@ dict for {branch inst} $macro_of_branch {
 # way to the read register strips, so it widens until its free area holds its cells.
 proc span_boxes {band x0 direction area} {
   lassign [band_rows $band] low high
-  set width [expr {$area / ($::fill * ($high - $low))}]
+  set width [expr {max($area / ($::fill * ($high - $low)), $::span_min_width)}]
   for {set round 0} {$round < 20} {incr round} {
     set x1 [site_x [expr {$x0 + $direction * $width}]]
     set left [expr {min($x0, $x1)}]

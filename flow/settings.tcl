@@ -117,6 +117,10 @@ set read_register_pattern {^u_deinterleaver\.g_branch\[([0-9]+)\]\.strip\.}
 set read_word_pattern {\.strip\.read_word\[}
 set read_register_pad 6.0
 
+# A span is never narrower than this, so that the widest scan flip-flop (about 20 um)
+# always finds a place in it; the output registers' span came to 19.8 um by their area.
+set span_min_width 30.0
+
 # floorplan: pins
 set pin_order_file flow/pin_order.txt
 set pin_layer_horizontal met3
