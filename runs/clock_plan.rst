@@ -91,6 +91,13 @@ Runs
      - 3.669 to 4.555
      - 2.878
      - 0
+   * - layout-40
+     - 9e3f18c
+     - as layout-37, the release run (``make signoff`` on commit 30d5f53)
+     - 3.206 to 3.845
+     - 4.300 to 4.973
+     - 2.960
+     - 0
    * - layout-38
      - 720ce1d
      - as layout-37, root at the top of band 1 in the first channel, 0.46 mm
@@ -127,7 +134,11 @@ Outcome
 -------
 
 ``test_clk`` improves from 5.129 to 4.555 ns and the core skew stays within
-0.7 ns, but both clocks stay over 3.5 ns (``core_clk`` by 94 ps). Both stand in
+0.7 ns, but both clocks stay over 3.5 ns (``core_clk`` by 94 ps). The release run,
+layout-40, has the same flow and the RTL of 9e3f18c, which changes a few gates of the
+combine path. Its trees ended 0.25 ns later on ``core_clk`` (3.845 ns) and 0.42 ns later
+on ``test_clk`` (4.973 ns): the tree builder's late end moves by that much with small
+changes of the placed netlist, so the figures of one run are not a bound for the next. Both stand in
 the list of open items. Meeting the limit on this outline needs a core tree
 about 0.4 ns shallower, which the tree builder's options did not give on earlier
 layouts (runs/clock_trees.rst), or a lower die, which the floorplans at the
