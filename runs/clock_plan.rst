@@ -91,13 +91,6 @@ Runs
      - 3.669 to 4.555
      - 2.878
      - 0
-   * - layout-40
-     - 9e3f18c
-     - as layout-37, the release run (``make signoff`` on commit 30d5f53)
-     - 3.206 to 3.845
-     - 4.300 to 4.973
-     - 2.960
-     - 0
    * - layout-38
      - 720ce1d
      - as layout-37, root at the top of band 1 in the first channel, 0.46 mm
@@ -105,6 +98,13 @@ Runs
      - 3.248 to 3.677
      - 4.136 to 4.730
      - 2.696
+     - 0
+   * - layout-40
+     - 9e3f18c
+     - as layout-37, the release run (``make signoff`` on commit 30d5f53)
+     - 3.206 to 3.845
+     - 4.300 to 4.973
+     - 2.960
      - 0
 
 Layout-33's separate feed for the core multiplexer let the core domain's
