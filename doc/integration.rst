@@ -7,10 +7,17 @@ supply pins are on met5. The front-end macro abuts its west edge and the decoder
 lies to its east. The ports, packets and registers are specified in the
 Nadir-DEMOD interface.
 
-Figures below come from the release layout, run layout-39, which
-``make signoff`` built from a clean checkout of commit 25f11bc (RTL 720ce1d).
-Its whole sign-off passes every group except the die goal, so the verdict is
-SIGNOFF OPEN.
+Figures below come from run layout-39, which ``make signoff`` built from a
+clean checkout of commit 25f11bc (RTL 720ce1d). The release layout is run
+layout-40 (commit 30d5f53, RTL 9e3f18c), whose RTL differs only in the weight
+and gain that lanes take at a release after a full search. Its whole sign-off
+also passes every group except the die goal (SIGNOFF OPEN), with the same pins
+and outline. Its figures that differ from layout-39's are these: ``core_clk``
+insertion 3.206 to 3.845 ns (skew 0.639 ns), ``test_clk`` 4.300 to 4.973 ns,
+lane clocks 2.264 to 2.960 ns, setup slack +0.091 ns at ss, hold slack +0.062 ns
+at ff, Gray pointers at most 0.875 ns a bit and 0.248 ns of skew, power 241.1 mW.
+The port slacks and reference arrivals below were not read again on layout-40;
+the hand-off views of layout-40 pass ``check-views`` within 4.9 ps.
 
 Pins
 ----

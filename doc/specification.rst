@@ -689,8 +689,11 @@ against 3.5 mm from the top of band 1). Each lane multiplexer stands at the
 west edge beside its lane clock pin. The budget misses 3.5 ns on ``core_clk``
 by about 0.1 ns and on ``test_clk`` by about 1 ns, and both stand open.
 
-The trees of run layout-37 (commit c702a09) give the following at the slow
-corner, as the late arrival at each sink with the 5% late derate.
+The trees of run layout-40, the release run (commit 30d5f53), give the following
+at the slow corner, as the late arrival at each sink with the 5% late derate.
+Layout-37, whose netlist differed by a few gates, gave 3.594 ns on ``core_clk`` and
+4.555 ns on ``test_clk``, so the tree builder's late end moves by a few tenths of a
+nanosecond between such netlists.
 
 .. list-table::
    :header-rows: 1
@@ -700,23 +703,23 @@ corner, as the late arrival at each sink with the 5% late derate.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 3.005 to 3.594
-     - 0.589
-     - insertion over 3.5 ns by 94 ps, open
+     - 3.206 to 3.845
+     - 0.639
+     - insertion over 3.5 ns by 0.345 ns, open
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.092 to 2.878
-     - 0.279 at most
+     - 2.264 to 2.960
+     - 0.329 at most
      - met
    * - ``test_clk``
-     - 3.669 to 4.555
-     - 0.886
+     - 4.300 to 4.973
+     - 0.673
      - insertion over 3.5 ns, open
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-39 the eight pointers have a bit delay
-of at most 0.929 ns and a bit-to-bit skew of at most 0.277 ns.
+each other. On the routed layout of run layout-40 the eight pointers have a bit delay
+of at most 0.875 ns and a bit-to-bit skew of at most 0.248 ns.
 
 Resets
 ------
@@ -914,8 +917,8 @@ repair and keep them until fill, so that repair, hold and tree cells are placed
 beside them. The other regions are sized for the cells that the trees and
 repairs add to them. The floorplan's database keeps every fence for the
 floorplan check, which holds every region within 5 points of its ceiling. On
-the final layout of run layout-39 it passes in every region, the read strips at
-40.5 to 47.1%.
+the final layout of run layout-40 it passes in every region, the read strips at
+43.6 to 48.0%.
 
 Pins are placed on the edges as follows, 342 in all. The project's pin order
 gives every pin's edge, layer and place. The floorplan stage reads it and
@@ -1089,35 +1092,35 @@ have a probability of 4.2e-7 per frame.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-39 (``make signoff``
-on commit 25f11bc), as the whole sign-off read it.
+The table gives the routed and extracted layout of run layout-40 (``make signoff``
+on commit 30d5f53), as the whole sign-off read it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-39
+     - run layout-40
      - target
    * - setup slack, ``func``, ss
-     - +0.116 ns
+     - +0.091 ns
      - at least 0, met
    * - hold slack, ``func``, ff
-     - +0.112 ns
+     - +0.100 ns
      - at least 0, met
    * - hold slack, ``shift``, ff
-     - +0.112 ns
+     - +0.062 ns
      - at least 0, met
    * - slew, load and fanout; clock pin slew at tt
-     - no pin over; 124.6 ps worst clock pin slew
+     - no pin over; 118.4 ps worst clock pin slew
      - 0.5 ns; 150 ps, met
    * - global route overflow after repair
-     - 3,378 tracks
+     - 6,023 tracks
      -
    * - detailed route, DRC and LVS
      - 0 violations, clean
      - 0, met
    * - wire length
-     - met1 1.56 m, met2 1.49 m, met3 0.99 m, met4 0.62 m
+     - met1 1.61 m, met2 1.49 m, met3 1.00 m, met4 0.61 m
      -
 
 Open limitations
@@ -1136,10 +1139,10 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The design is not signed off. On run layout-39 every sign-off group passes
+- The design is not signed off. On run layout-40 every sign-off group passes
   but the die goal: the outline is 6.92 mm2 against the 5.75 mm2 that 55%
-  utilization needs (see Floorplan). The insertion of ``core_clk`` (3.594 ns)
-  and ``test_clk`` (4.555 ns) exceeds the 3.5 ns limit (see Clocks).
+  utilization needs (see Floorplan). The insertion of ``core_clk`` (3.845 ns)
+  and ``test_clk`` (4.973 ns) exceeds the 3.5 ns limit (see Clocks).
 - The best payload window of the ``rep_change`` case reaches 51 matches, above
   the threshold of 50, on an aligned lane, where only the check at pos 53
   counts. A searching lane could take such a window for its marker. The best

@@ -1,9 +1,9 @@
 Eight resets
 ============
 
-This file is generated from the RTL and the final netlist of run layout-39 by this command::
+This file is generated from the RTL and the final netlist of run layout-40 by this command::
 
-    make check-resets LAYOUT_RUN=layout-39
+    make check-resets LAYOUT_RUN=layout-40
 
 It is the record of the release layout.
 

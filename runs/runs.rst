@@ -480,3 +480,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 0.987 (sign-off)
      - `signoff.rst`
+   * - layout-40
+     - 9e3f18c
+     - GDS (make signoff, 30d5f53)
+     - +0.091 (sign-off)
+     - 0.0
+     - +0.062 (sign-off)
+     - 6,023
+     - 0
+     - 0.992 (sign-off)
+     - `signoff.rst`, `clock_plan.rst`

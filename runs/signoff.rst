@@ -1,6 +1,38 @@
 Sign-off runs
 =============
 
+Layout-40: the release run, SIGNOFF OPEN
+----------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10" LAYOUT_RUN=layout-40
+RECORD_STATUS=release`` ran in a clean clone of commit 30d5f53 (release 1.0, RTL
+9e3f18c) inside the project's folder, so that the lock check ran too. Every group
+passed; the one open item is the locked die goal:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        20 of 20 items passed, 722 s
+   PASS  gatesim      24 of 24 items passed, 1206 s
+   PASS  mutants      2 of 2 items passed, 1388 s
+   PASS  drc          3 of 3 items passed, 1975 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN nadir_demod (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures (report.json): setup +0.091 ns (func, ss), hold +0.062 ns (shift, ff) and
++0.100 ns (func, ff), worst clock pin slew 118.4 ps, cell area 992,270 um2, die
+6,919,048 um2, power 241.1 mW, static IR drop 0.045% (0.803 mV), DRC 0, coverage
+98.1% of lines and 96.2% of branches, mutants 29 of 30 and 20 of 20.
+
+The project's own checks in the same run: scan shift (16 chains), the four-state reset
+check on the RTL and the netlist, Gray pointers (worst bit 0.875 ns, worst skew
+0.248 ns, ``runs/gray_skew.rst``), the latency figures of the twelve runs, the eight
+resets on the RTL and the netlist (``runs/eight_resets.rst``), the hand-off views
+(within 4.9 ps), the gain loop closure (3 to 4 core cycles) and the floorplan check
+(77 of 77) passed. ``check-clocks`` failed on ``core_clk`` (3.845 ns) and ``test_clk``
+(4.973 ns), which stand open. CI (``.ci/run`` with an empty home folder) passed in a
+clean clone of commit d6ce37d, which adds only records to 30d5f53, in 13 minutes.
+
 Testbench with the bridge requests: a fault found and fixed
 -----------------------------------------------------------
 

@@ -15,27 +15,27 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-39 (`make signoff` on commit 25f11bc,
-RTL 720ce1d): the west region with the four lane strips, two bands between the three
+The picture is the routed layout of run layout-40 (`make signoff` on commit 30d5f53,
+release 1.0, RTL 9e3f18c): the west region with the four lane strips, two bands between the three
 rows of four macros, the clock pins over and under the first channel, and the decoder
 pins on the east edge.
 
 Targets
 -------
 
-Measured figures come from run layout-39 unless a row names another. Runs are listed in
+Measured figures come from run layout-40, the release run, unless a row names another. Runs are listed in
 `runs/runs.rst`, the sign-off run's excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.116 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.112 ns (ff) | sign-off slack |
-| slew, load and fanout; clock-pin slew at tt | 0.5 ns; 150 ps | met; 124.6 ps | sign-off electrical and clocks |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.091 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.062 ns (shift, ff); +0.100 ns in func | sign-off slack |
+| slew, load and fanout; clock-pin slew at tt | 0.5 ns; 150 ps | met; 118.4 ps | sign-off electrical and clocks |
 | lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met | sign-off slack |
-| Gray pointers, each bit | <= 8 ns | 0.929 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.277 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.279 / 0.589 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.878 ns; core_clk 3.594 ns (missed, late-derated at ss); test_clk 4.555 ns (missed) | `check-clocks`, `runs/clock_plan.rst` |
+| Gray pointers, each bit | <= 8 ns | 0.875 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.248 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.329 / 0.639 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 2.960 ns; core_clk 3.845 ns (missed, late-derated at ss); test_clk 4.973 ns (missed) | `check-clocks`, `runs/clock_plan.rst` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
 | lane-pin-to-release spread | <= 1 core cycle | 8.643 ns (0.92 cycle) worst over eight resets, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | release-to-pins latency after every reset | identical | 299 valid cycles, then 15 core cycles, after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
@@ -43,21 +43,21 @@ Measured figures come from run layout-39 unless a row names another. Runs are li
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 94,150 corrections | `check-gain` on the RTL |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload |
 | hand-off views against the flat design | port slack within 20 ps | within 4.9 ps at ss, tt and ff | `check-views` |
-| cells | about 85,000 | 57,063 at four lanes | sign-off size |
+| cells | about 85,000 | 57,033 at four lanes | sign-off size |
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 6.92 mm2, 3562.70 x 1942.08 um, 1.83:1 (goal missed) | sign-off goals, `runs/floorplan_55.rst` |
-| utilization | 55% | every region within 5 points of 55% (highest 55.6%); 33.8% of the core less macros and halos overall (missed) | `check-floorplan` |
+| utilization | 55% | every region within 5 points of 55% (highest 57.4%); 33.9% of the core less macros and halos overall (missed) | `check-floorplan` |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.045% (0.803 mV), ideal supplies at the met5 pins; 238.7 mW | sign-off ir and power |
-| testbench coverage | 90% lines and branches | 98.0% and 95.6% | sign-off coverage |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.045% (0.803 mV), ideal supplies at the met5 pins; 241.1 mW | sign-off ir and power |
+| testbench coverage | 90% lines and branches | 98.1% and 96.2% | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-The design is not signed off. `make signoff` from a clean checkout of commit 25f11bc
-(run layout-39) rebuilt every stage from the RTL to GDS and the hand-off views, and
+The design is not signed off. `make signoff` from a clean checkout of commit 30d5f53
+(run layout-40) rebuilt every stage from the RTL to GDS and the hand-off views, and
 `signoff run` ended **SIGNOFF OPEN**: every group passed in both modes at every corner,
-DRC, LVS, IR and power included, and the one open item is the locked die goal of
+lock, DRC, LVS, IR and power included, and the one open item is the locked die goal of
 5.75 mm2. The project's own checks miss clock insertion and overall utilization. Each
 miss stands in `signoff/pending` with its figure.
 
@@ -72,7 +72,7 @@ Closed:
   its revision;
 - the testbench, twelve runs, every LLR against the reference model in the workload,
   rep_change, fade, low_snr, clean and marker_loss runs, the fade bridge included;
-  coverage 98.0% of lines and 95.6% of branches; mutants 29 of 30 and 20 of 20;
+  coverage 98.1% of lines and 96.2% of branches; mutants 29 of 30 and 20 of 20;
 - placement, clock trees, routing, GDS, the hand-off views (`make views`: GDS, LEF,
   Liberty at ss, tt and ff, netlist, SPEF, SDC of each mode, the pin order and the scan
   chains), and the whole sign-off on them;
@@ -89,13 +89,24 @@ Open:
 - the die goal: 6.92 mm2 against 5.75 mm2. Three floorplans at the goal overflowed the
   global router by 103,000 to 137,000 tracks at placement (`runs/floorplan_55.rst`);
 - overall utilization of 33.8%, because the bands are sized by their wires;
-- clock insertion: core_clk 3.594 ns and test_clk 4.555 ns against 3.5 ns. The test tree
+- clock insertion: core_clk 3.845 ns and test_clk 4.973 ns against 3.5 ns (3.594 and
+  4.555 ns on layout-39, whose netlist differed by a few gates). The test tree
   is now built from its port buffer and kept from repair, and the core root stands at
   the middle of the die's height, but the core tree alone takes 2.72 ns behind its
   multiplexer and each clock pin lies 0.97 mm from it (`runs/clock_plan.rst`);
 - one mutant survives every run: lane 3's join in a cycle without a common read
   (`deskew_ctrl.sv:367`), which shows at the pins only if the lane loses its presence
   in that cycle (`runs/signoff.rst`);
+
+Release
+-------
+
+Release 1.0 is commit 30d5f53, tagged `v1.0`. `make signoff` from a clean checkout of
+it is run layout-40 (SIGNOFF OPEN, the die goal alone open), and its own checks miss
+clock insertion. The release is not signed off: the die goal, clock insertion and
+overall utilization stand open in `signoff/pending` with their figures and causes.
+It builds from a clean checkout with the installed tools alone. The verdict of
+`signoff run --release` on the same build is in `runs/signoff.rst`.
 
 Building and testing
 --------------------
