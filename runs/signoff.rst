@@ -33,6 +33,23 @@ resets on the RTL and the netlist (``runs/eight_resets.rst``), the hand-off view
 (4.973 ns), which stand open. CI (``.ci/run`` with an empty home folder) passed in a
 clean clone of commit d6ce37d, which adds only records to 30d5f53, in 13 minutes.
 
+Release bars on layout-40
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nadir_demod.toml --release --out build/signoff/release -j 12`` on the
+same build ended in 35 minutes:
+
+.. code-block:: text
+
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 6.919e+06 (at most 5.75e+06) [open: layout-39: 3562.70 x 1942.08 um = 6,919,048 um2 against 5,750,000; ...]
+   SIGNOFF FAIL nadir_demod (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+At a release nothing may be open, so the die goal that the ordinary run lists as open
+fails there; every other group, the record included, passed. The open row's text names
+layout-39 because commit 30d5f53 still held that run's figures in the list of open
+items.
+
 Testbench with the bridge requests: a fault found and fixed
 -----------------------------------------------------------
 

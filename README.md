@@ -105,8 +105,9 @@ Release 1.0 is commit 30d5f53, tagged `v1.0`. `make signoff` from a clean checko
 it is run layout-40 (SIGNOFF OPEN, the die goal alone open), and its own checks miss
 clock insertion. The release is not signed off: the die goal, clock insertion and
 overall utilization stand open in `signoff/pending` with their figures and causes.
-It builds from a clean checkout with the installed tools alone. The verdict of
-`signoff run --release` on the same build is in `runs/signoff.rst`.
+It builds from a clean checkout with the installed tools alone. `signoff run --release`
+on the same build ended **SIGNOFF FAIL** on the die goal alone, 29 groups passing
+(`runs/signoff.rst`).
 
 Building and testing
 --------------------
