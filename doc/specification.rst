@@ -687,7 +687,8 @@ multiplexer therefore stands half way, in the first channel at the middle of
 the middle macro row, where the core tree's far sinks are nearest (about 2.7 mm
 against 3.5 mm from the top of band 1). Each lane multiplexer stands at the
 west edge beside its lane clock pin. The budget misses 3.5 ns on ``core_clk``
-by about 0.1 ns and on ``test_clk`` by about 1 ns, and both stand open.
+by about 0.1 ns and on ``test_clk`` by about 1 ns on layout-37, and by 0.35 and
+1.47 ns on the release run, layout-40. Both stand open.
 
 The trees of run layout-40, the release run (commit 30d5f53), give the following
 at the slow corner, as the late arrival at each sink with the 5% late derate.

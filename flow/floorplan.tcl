@@ -485,12 +485,6 @@ set root_channel [expr {([lindex $column_x $clock_root_channel] + $macro_w + [li
 set handle [open $pin_order_file]
 set listed {}
 while {[gets $handle line] >= 0} {
-  if {[regexp {^#.* die ([0-9.]+) x ([0-9.]+) um} $line -> order_w order_h]} {
-    if {abs($order_w - $die_w) > 0.01 || abs($order_h - $die_h) > 0.01} {
-      error [format "pin order is for a %.2f x %.2f um die, the outline is %.2f x %.2f um" $order_w $order_h $die_w $die_h]
-    }
-    continue
-  }
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue
   }

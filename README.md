@@ -23,7 +23,7 @@ pins on the east edge.
 Targets
 -------
 
-Measured figures come from run layout-40, the release run, unless a row names another. Runs are listed in
+Measured figures come from run layout-40, the release run (`make signoff` on commit 30d5f53), unless a row names another. Runs are listed in
 `runs/runs.rst`, the sign-off run's excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
