@@ -1147,6 +1147,31 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
+  // The last aligned lane drops at drop_pos of the frame, and the bridge is checked at check_pos.
+  // The next kept_frames frames are delivered with this frame's header, the first erased_frames of
+  // them as erasures, and with free_report any lane may carry the SNR reports.
+  task automatic bridge_entry(int frame, int drop_pos, int check_pos, int kept_frames = 0,
+                              int erased_frames = 0, bit free_report = 0);
+    wait_ref(frame, drop_pos);
+    bridge_on = 1;
+    report_mask = -1;
+    if (free_report) report_ref = -1;
+    for (int f = frame + 1; f <= frame + kept_frames; f++) kept_header[f] = frame_header(frame);
+    if (erased_frames > 0) begin
+      erased_first = frame + 1;
+      erased_last = frame + erased_frames;
+    end
+    wait_ref(frame, check_pos);
+    check_bridge(frame, 8'h0F);
+  endtask
+
+  // every lane reset together from pos 1000 for the given words
+  task automatic fade_into_bridge(int frame, int length, int check_pos, int kept_frames = 0,
+                                  int erased_frames = 0, bit free_report = 0);
+    fade_lanes(frame, 1000, 0, length);
+    bridge_entry(frame, 1000, check_pos, kept_frames, erased_frames, free_report);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1231,12 +1256,7 @@ module nadir_demod_tb;
 
     // The output runs on through the bridge, with LLRs of 0 for the words read while no lane is
     // active. The lanes return at the marker of frame 9, where the bridge ends in a release.
-    fade_lanes(8, 1000, 0, 2000);
-    wait_ref(8, 1000);
-    bridge_on = 1;
-    report_mask = -1;
-    wait_ref(8, 2000);
-    check_bridge(8, 8'h0F);
+    fade_into_bridge(8, 2000, 2000);
     wait_ref(9, 54 + R + 32);
     bridge_on = 0;
     release_frame = 9;
@@ -1253,11 +1273,7 @@ module nadir_demod_tb;
     cfg_check(ADDR_LANE_DROP, 8'h03);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
-    wait_ref(11, 1900);
-    bridge_on = 1;
-    report_mask = -1;
-    wait_ref(11, 2500);
-    check_bridge(11, 8'h0F);
+    bridge_entry(11, 1900, 2500);
     wait_ref(12, 54 + R + 32);
     bridge_on = 0;
     release_frame = 12;
@@ -1396,15 +1412,7 @@ module nadir_demod_tb;
   // silent until the release at the lanes' return in frame 16. Entry frames 13 and 14, delivered
   // inside the bridge with frame 12's header, carry LLRs of 0 only.
   task automatic long_fade();
-    fade_lanes(12, 1000, 0, 14500);
-    wait_ref(12, 1000);
-    bridge_on = 1;
-    report_mask = -1;
-    for (int f = 13; f <= 15; f++) kept_header[f] = frame_header(12);
-    erased_first = 13;
-    erased_last = 14;
-    wait_ref(12, 2000);
-    check_bridge(12, 8'h0F);
+    fade_into_bridge(12, 14500, 2000, 3, 2);
     wait_ref(14, 2500);
     cfg_check(ADDR_STATUS, 8'hC0 | (ref_lane << 4));
     cfg_check(ADDR_ACTIVE, 8'h00);
@@ -1445,12 +1453,7 @@ module nadir_demod_tb;
         lane_outage(lane, first, first + ((lane % 2 == 1) ? 2000 : 6000) - 1);
       join_none
     end
-    wait_ref(17, 1000);
-    bridge_on = 1;
-    report_mask = -1;
-    report_ref = -1;
-    wait_ref(17, 2000);
-    check_bridge(17, 8'h0F);
+    bridge_entry(17, 1000, 2000, 0, 0, 1);
 
     wait_ref(18, 54 + R + 32);
     bridge_on = 0;
@@ -1674,14 +1677,7 @@ module nadir_demod_tb;
         end
       end
     join_none
-    wait_ref(frame, 1000);
-    bridge_on = 1;
-    report_mask = -1;
-    for (int f = frame + 1; f <= frame + 3; f++) kept_header[f] = frame_header(frame);
-    erased_first = frame + 1;
-    erased_last = frame + 2;
-    wait_ref(frame, 2000);
-    check_bridge(frame, 8'h0F);
+    bridge_entry(frame, 1000, 2000, 3, 2);
 
     // each release by the reference lane ends in a new bridge with its own drop
     for (int f = frame + 1; f <= frame + 2; f++) begin
@@ -1746,12 +1742,7 @@ module nadir_demod_tb;
   // ends the bridge and its release. The block searches from the start, and the lanes release it at
   // the next marker.
   task automatic core_reset_in_bridge(int frame);
-    fade_lanes(frame, 1000, 0, 1500);
-    wait_ref(frame, 1000);
-    bridge_on = 1;
-    report_mask = -1;
-    wait_ref(frame, 1400);
-    check_bridge(frame, 8'h0F);
+    fade_into_bridge(frame, 1500, 1400);
     wait_ref(frame, 2000);
     core_reset(30);
     bridge_on = 0;
@@ -1943,16 +1934,7 @@ module nadir_demod_tb;
   // LLRs of 0. The lanes release the bridge at the marker after it. The reference lane 2 stays, and
   // lane 0, 5 words behind it, is held at that release or joins just after it.
   task automatic depth_write_in_bridge(int frame);
-    fade_lanes(frame, 1000, 0, 5000);
-    wait_ref(frame, 1000);
-    bridge_on = 1;
-    report_mask = -1;
-    report_ref = -1;
-    kept_header[frame + 1] = frame_header(frame);
-    erased_first = frame + 1;
-    erased_last = frame + 1;
-    wait_ref(frame, 1400);
-    check_bridge(frame, 8'h0F);
+    fade_into_bridge(frame, 5000, 1400, 1, 1, 1);
     wait_ref(frame, 2000);
     cfg_write(ADDR_DEPTH_M, 2);
     cfg_check(ADDR_DEPTH_M, 2);
@@ -1985,13 +1967,7 @@ module nadir_demod_tb;
   // Every lane is reset from pos 1000 of the given frame for 2,000 words, and a search command onto
   // lane 0 in the bridge ends it and its release. The lanes release again at the next marker.
   task automatic search_in_bridge(int frame);
-    fade_lanes(frame, 1000, 0, 2000);
-    wait_ref(frame, 1000);
-    bridge_on = 1;
-    report_mask = -1;
-    report_ref = -1;
-    wait_ref(frame, 1400);
-    check_bridge(frame, 8'h0F);
+    fade_into_bridge(frame, 2000, 1400, 0, 0, 1);
     wait_ref(frame, 2000);
     cfg_write(ADDR_REF_LANE, 0);
     cfg_write(ADDR_CTRL, 8'h03);
