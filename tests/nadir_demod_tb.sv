@@ -1101,6 +1101,20 @@ module nadir_demod_tb;
              $realtime, test_name, k, pin_word[k]);
   endtask
 
+  // A front end relocks its clock data recovery in a reset, so the lane clock may come back at
+  // another phase. The step delays every later edge and is taken only while the lane is in reset.
+  task automatic lane_reset_phase(int k, real hold_ns, real step);
+    wait_lane_edge(k);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[k] = 1'b0;
+    #(hold_ns);
+    lane_phase[k] += step;
+    wait_lane_edge(k);
+    #(0.5);
+    lane_rst_n[k] = 1'b1;
+    $display("%0.3f ns [%s] lane %0d reset released with its clock %0.3f ns later", $realtime, test_name, k, step);
+  endtask
+
   // Lane k is held in reset from just after the capture of its word first - 1 until just after the
   // capture of its word last, so that it writes none of the words first to last.
   task automatic lane_outage(int k, int first, int last);
@@ -1318,6 +1332,99 @@ module nadir_demod_tb;
     wait_frame_start(14);
   endtask
 
+  // time of the FIFO write of word g of lane k, one lane cycle after its capture, on the lane's
+  // present clock
+  function automatic real write_time(int k, int g);
+    int last;
+    last = captured[k] - 1;
+    return capture_time[k][last] + (g + 1 - last) * lane_period + clock_to_output;
+  endfunction
+
+  function automatic real edge_time(int e);
+    return core_phase + (e - 1) * core_period;
+  endfunction
+
+  function automatic int first_edge_after(real t);
+    return int'($floor((t - core_phase) / core_period)) + 2;
+  endfunction
+
+  // Lane 3 lags the reference lane by 10 words, so after a full search it joins a few words after
+  // the release, in the cycle in which its occupancy reaches R - 1. The reference lane and lane 3 are
+  // reset in the given frame, and their clocks come back at phases that put that cycle P core edges
+  // after lane 3's write of pos 66 and leave it without a common read, because no write of the
+  // reference lane crosses in the same core cycle. LANE_EN then clears lane 3 from the next cycle,
+  // when it is aligned, so its drop is recorded.
+  task automatic disable_after_join(int frame);
+    automatic int join_word = word_index(3, frame + 1, 66);
+    automatic real slack = lane_period - core_period;
+    real step_3;
+    real step_ref;
+    real write_3;
+    real lead;
+    real trail;
+    int first;
+    int ref_word;
+    report_mask = -1;
+    report_ref = -1;
+    wait_ref(frame, 2600);
+
+    // lane 3's write to the middle of a core cycle, and a reference lane write half the slack ahead of it
+    write_3 = write_time(3, join_word);
+    step_3 = 0.5 - ((write_3 - core_phase) / core_period - $floor((write_3 - core_phase) / core_period));
+    if (step_3 < 0.0) step_3 += 1.0;
+    step_3 *= core_period;
+    first = first_edge_after(write_3 + step_3);
+    step_ref = edge_time(first - 1) - slack / 2.0 - write_time(ref_lane, captured[ref_lane]);
+    step_ref -= lane_period * $floor(step_ref / lane_period);
+    fork
+      lane_reset_phase(ref_lane, 1000.0, step_ref);
+      lane_reset_phase(3, 1000.0, step_3);
+    join
+    cfg_check(ADDR_LANE_DROP, 8'h09);
+    cfg_write(ADDR_LANE_DROP, 8'h09);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    // the crossing as the new clocks give it
+    write_3 = write_time(3, join_word);
+    ref_word = captured[ref_lane];
+    while (write_time(ref_lane, ref_word + 1) < edge_time(first - 1)) ref_word++;
+    lead = edge_time(first - 1) - write_time(ref_lane, ref_word);
+    trail = write_time(ref_lane, ref_word + 1) - edge_time(first);
+    $display("%0.3f ns [%s] lane 3 writes pos 66 of frame %0d %0.3f ns before edge %0d, the reference lane %0.3f ns before edge %0d and %0.3f ns after edge %0d",
+             $realtime, test_name, frame + 1, edge_time(first) - write_3, first, lead, first - 1, trail, first);
+    if (first_edge_after(write_3) != first || lead < slack / 4.0 || trail < slack / 4.0)
+      fail("bench fault: the clock phases leave no core cycle without a common read at lane 3's join");
+
+    wait_ref(frame, 3600);
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(frame + 1);
+    release_frame = frame + 1;
+    last_report_frame = -1;
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_STATUS, 8'h00, 8'h80);
+    cfg_drain();
+
+    // The join is judged in the cycle that starts at edge first + P - 1. The port writes a register in
+    // the cycle after its data byte moves, and the cleared enable acts in the cycle after the write.
+    cfg_write_at(ADDR_LANE_EN, 8'h07, first + P - 1);
+    wait_ref(frame + 1, 300);
+    cfg_check(ADDR_LANE_DROP, 8'h08);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h07);
+    cfg_check(ADDR_ACTIVE, held_mask());
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_check(ADDR_HEADER, frame_header(frame + 1));
+    cfg_write(ADDR_LANE_DROP, 8'h08);
+    cfg_write(ADDR_LANE_EN, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    wait_frame_start(frame + 1);
+  endtask
+
   // lane 1 counts exactly the threshold in frames 1 to 7, lane 2 misses frames 1 to 3 and 5 to 7, and
   // lane 3 misses frames 2 to 5, drops at pos 64 of frame 5 and rejoins at the marker of frame 6
   task automatic run_marker_loss();
@@ -1360,6 +1467,7 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     frame_lock_after_search();
+    disable_after_join(14);
   endtask
 
   task automatic run_fade();
