@@ -154,7 +154,7 @@ include checks/checks.mk
 FINAL_CHECKS := SCAN_NETLIST=$(FINAL)/final.v XPROP_NETLIST=$(FINAL)/final.v \
   GRAY_DEF=$(FINAL)/final.def GRAY_SPEF=$(FINAL)/final.max.spef \
   CLOCK_DEF=$(FINAL)/final.def CLOCK_SPEF=$(FINAL)/final.max.spef \
-  LATENCY_LOGS=build/signoff/$(TOP)/bench CHECK_DEF=$(FINAL)/final.def RESETS_NETLIST=$(FINAL)/final.v
+  LATENCY_LOGS=build/signoff/$(TOP)/bench CHECK_DEF=$(FINAL)/final.def CHECK_LAYOUT=final RESETS_NETLIST=$(FINAL)/final.v
 
 # Every stage from the RTL to GDS and the hand-off views, the whole sign-off, then the
 # project's own checks. Each part runs even when an earlier one fails, and the target

@@ -24,6 +24,9 @@ if {$block eq "NULL"} {
   exit 1
 }
 set dbu [$block getDbUnitsPerMicron]
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_w [expr {double([$sram getWidth]) / $dbu}]
+set macro_h [expr {double([$sram getHeight]) / $dbu}]
 set passed 0
 set failed 0
 
@@ -62,15 +65,22 @@ proc inside {x y box} {
 
 # outline
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_w die_h
-lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set aspect [expr {$die_w / $die_h}]
-check outline [expr {$aspect >= [lindex $aspect_limits 0] && $aspect <= [lindex $aspect_limits 1]}] \
-  [format "%.1f x %.1f um, aspect %.2f, long side east-west" $die_w $die_h $aspect]
-set margins [list $core_x0 $core_y0 [expr {$die_w - $core_x1}] [expr {$die_h - $core_y1}]]
-check core_margin [expr {[tcl::mathfunc::min {*}$margins] >= $core_margin && [tcl::mathfunc::max {*}$margins] < $core_margin + $row_height}] \
-  [format "core %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
+check outline [expr {$aspect >= [lindex $aspect_limits 0] && $aspect <= [lindex $aspect_limits 1] && $die_w * $die_h <= $die_area_limit}] \
+  [format "%.2f x %.2f um, %.0f um2, aspect %.3f, long side east-west" $die_w $die_h [expr {$die_w * $die_h}] $aspect]
 
-# macros: three rows of four, unrotated, 20 um from the north, east and south edges
+# The rows under the edge-row macros are removed, so the core is taken from the die and
+# the margins, and the rows must lie inside it and reach its west and east sides.
+set core_x0 [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
+set core_y0 [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
+set core_x1 [expr {$die_w - $core_x0}]
+set core_y1 [expr {$die_h - $core_y0}]
+lassign [box_um [$block getCoreArea]] rows_x0 rows_y0 rows_x1 rows_y1
+check core_margin [expr {[near $rows_x0 $core_x0] && [near $rows_x1 $core_x1] && $rows_y0 >= $core_y0 - 0.01 && $rows_y1 <= $core_y1 + 0.01}] \
+  [format "core %.2f %.2f %.2f %.2f, rows %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1 $rows_x0 $rows_y0 $rows_x1 $rows_y1]
+
+# macros: five on the north and south edges and a pair at the east end of the centre,
+# unrotated, at the places of the plan
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -80,75 +90,102 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-check macro_count [expr {[llength $macros] == $macro_rows * $macro_columns}] "[llength $macros] macros"
-set rows [dict create]
+check macro_count [expr {[llength $macros] == [dict size $macro_places]}] "[llength $macros] macros"
+
+set macro_at [dict create]
 foreach inst $macros {
-  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  dict lappend rows [format %.3f $y0] [list $x0 $y0 $x1 $y1 $inst]
+  if {[regexp $sram_pattern [string map {\\ {}} [$inst getName]] -> branch]} {
+    dict set macro_at $branch $inst
+  }
 }
-set row_keys [lsort -real -decreasing [dict keys $rows]]
-check macro_rows [expr {[llength $row_keys] == $macro_rows}] "[llength $row_keys] rows of macros"
-
-set field {}
-set halo_boxes {}
-set macro_ok 1
+set north_y [expr {$die_h - $macro_edge_margin}]
+set column_x {}
+set row_y [dict create]
+set place_ok 1
 set detail ""
-foreach key $row_keys {
-  lappend field [lsort -real -index 0 [dict get $rows $key]]
+foreach column {0 1 2 3 4} {
+  lappend column_x {}
 }
-for {set row 0} {$row < [llength $field]} {incr row} {
-  set entries [lindex $field $row]
-  set orient [lindex $macro_row_orient $row]
-  if {[llength $entries] != $macro_columns} {
-    set macro_ok 0
-    append detail "row $row has [llength $entries] macros; "
+dict for {branch place} $macro_places {
+  lassign $place row column orient
+  if {![dict exists $macro_at $branch]} {
+    set place_ok 0
+    append detail "no macro for branch $branch; "
+    continue
   }
-  set previous ""
-  set gaps $macro_gaps_x
-  foreach entry $entries {
-    lassign $entry x0 y0 x1 y1 inst
-    if {[$inst getOrient] ne $orient || ![$inst isFixed]} {
-      set macro_ok 0
-      append detail "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]; "
-    }
-    if {$previous ne ""} {
-      if {![near [expr {$x0 - $previous}] [lindex $gaps 0]]} {
-        set macro_ok 0
-        append detail [format "gap %.2f before %s; " [expr {$x0 - $previous}] [$inst getName]]
-      }
-      set gaps [lrange $gaps 1 end]
-    }
-    set previous $x1
+  set inst [dict get $macro_at $branch]
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {[$inst getOrient] ne $orient || ![$inst isFixed]} {
+    set place_ok 0
+    append detail "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]; "
+  }
+  if {$branch == $middle_pair_west} {
+    set pair_west_x $x0
+  } elseif {[lindex $column_x $column] eq ""} {
+    lset column_x $column $x0
+  } elseif {![near [lindex $column_x $column] $x0]} {
+    set place_ok 0
+    append detail "branch $branch off column $column; "
+  }
+  if {![dict exists $row_y $row]} {
+    dict set row_y $row $y0
+  } elseif {![near [dict get $row_y $row] $y0]} {
+    set place_ok 0
+    append detail "branch $branch off the $row row; "
   }
 }
-check macro_orientation $macro_ok [expr {$detail eq "" ? "rows [join $macro_row_orient {, }] from north, channels [join $macro_gaps_x {, }] um" : $detail}]
+check macro_places $place_ok [expr {$detail eq "" ? "north row of five R0, south row of five MX, pair at the east end of the centre, at the places of the plan" : $detail}]
 
-set north [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getBBox] yMax]}]]
-set south [tcl::mathfunc::min {*}[lmap inst $macros {um [[$inst getBBox] yMin]}]]
-set east [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getBBox] xMax]}]]
-check macro_edges [expr {[near [expr {$die_h - $north}] $macro_edge_margin] && [near $south $macro_edge_margin] &&
-  [near [expr {$die_w - $east}] $macro_edge_margin]}] \
-  [format "north %.2f, east %.2f, south %.2f um from the die edge" [expr {$die_h - $north}] [expr {$die_w - $east}] $south]
+set gap_ok [expr {[llength [lsearch -all $column_x {}]] == 0}]
+set gaps {}
+if {$gap_ok} {
+  foreach left [lrange $column_x 0 end-1] right [lrange $column_x 1 end] {
+    set gap [expr {$right - $left - $macro_w}]
+    lappend gaps [format %.2f $gap]
+    if {abs($gap - $macro_gap) > $site_width} {
+      set gap_ok 0
+    }
+  }
+}
+check macro_gaps $gap_ok "gaps of [join $gaps {, }] um between columns, $macro_gap um planned"
+set pair_gap [expr {[lindex $column_x end] - $pair_west_x - $macro_w}]
+check pair_gap [expr {abs($pair_gap - $middle_pair_gap) <= $site_width}] \
+  [format "%.2f um between the pair's macros, %.1f um planned" $pair_gap $middle_pair_gap]
 
-# every row faces its read data pins into its band
+set margins [list [expr {$die_h - [dict get $row_y north] - $macro_h}] [dict get $row_y south] \
+  [lindex $column_x 0] [expr {$die_w - [lindex $column_x end] - $macro_w}]]
+check macro_edges [expr {[tcl::mathfunc::min {*}$margins] >= $macro_edge_margin - 0.01 &&
+  [tcl::mathfunc::max {*}$margins] < $macro_edge_margin + $row_height}] \
+  [format "north %.2f, south %.2f, west %.2f, east %.2f um from the die edge" {*}$margins]
+
+set centre_y0 [expr {[dict get $row_y south] + $macro_h + $macro_halo}]
+set centre_y1 [expr {[dict get $row_y north] - $macro_halo}]
+set pair_x0 [expr {$pair_west_x - $macro_halo}]
+set pair_y0 [expr {[dict get $row_y middle] - $macro_halo}]
+set pair_y1 [expr {[dict get $row_y middle] + $macro_h + $macro_halo}]
+set centre_ok [expr {$pair_y0 > $centre_y0 + $span_min_width && $pair_y1 < $centre_y1 - $span_min_width}]
+check centre $centre_ok [format "centre %.2f to %.2f um high, pair from x %.2f um with strips of %.2f and %.2f um" \
+  $centre_y0 $centre_y1 $pair_x0 [expr {$pair_y0 - $centre_y0}] [expr {$centre_y1 - $pair_y1}]]
+
+# every macro faces its read data pins into the centre or a strip beside the pair, never
+# towards the die edge
 set facing_ok 1
 set detail ""
-for {set row 0} {$row < [llength $field]} {incr row} {
-  foreach entry [lindex $field $row] {
-    lassign $entry x0 y0 x1 y1 inst
-    set pin_y [um [[[$inst findITerm {dout0[0]}] getBBox] yMin]]
-    set wanted [expr {[lindex $macro_row_orient $row] eq "R0" ? "south" : "north"}]
-    set side [expr {abs($pin_y - $y0) < abs($pin_y - $y1) ? "south" : "north"}]
-    if {$side ne $wanted} {
-      set facing_ok 0
-      append detail "[$inst getName] faces $side; "
-    }
+dict for {branch inst} $macro_at {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set pin_y [um [[[$inst findITerm {dout0[0]}] getBBox] yMin]]
+  set side [expr {abs($pin_y - $y0) < abs($pin_y - $y1) ? "south" : "north"}]
+  set row [lindex [dict get $macro_places $branch] 0]
+  if {($row eq "north" && $side ne "south") || ($row eq "south" && $side ne "north")} {
+    set facing_ok 0
+    append detail "branch $branch faces $side; "
   }
 }
-check macro_data_pins $facing_ok [expr {$detail eq "" ? "north row faces band 1, middle row band 1, south row band 2" : $detail}]
+check macro_data_pins $facing_ok [expr {$detail eq "" ? "edge rows face the centre, the pair faces its strips" : $detail}]
 
-# halos and the channels between macros
+# halos and the gaps between edge-row macros
 set halo_ok 1
+set halo_boxes {}
 foreach inst $macros {
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
@@ -178,35 +215,42 @@ foreach inst $cells {
 }
 check keep_out [expr {$intruders == 0}] "$intruders cells inside macro halos"
 
-set soft {}
+set blocked {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    lappend soft [box_um [$blockage getBBox]]
+  lappend blocked [box_um [$blockage getBBox]]
+}
+set gap_boxes {}
+if {[llength [lsearch -all $column_x {}]] == 0} {
+  foreach row {north south} {
+    set y [dict get $row_y $row]
+    foreach left [lrange $column_x 0 end-1] right [lrange $column_x 1 end] {
+      lappend gap_boxes [list [expr {$left + $macro_w + $macro_halo}] $y [expr {$right - $macro_halo}] [expr {$y + $macro_h}]]
+    }
   }
 }
-set channels {}
-foreach row $field {
-  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-    lassign $left lx0 ly0 lx1 ly1
-    lassign $right rx0 ry0 rx1 ry1
-    lappend channels [list [expr {$lx1 + $macro_halo}] $ly0 [expr {$rx0 - $macro_halo}] $ly1]
-  }
-}
-set open_channels 0
-set channel_area 0.0
-foreach channel $channels {
-  lassign $channel x0 y0 x1 y1
+set open_gaps 0
+foreach gap $gap_boxes {
+  lassign $gap x0 y0 x1 y1
   set covered 0.0
-  foreach box $soft {
-    set covered [expr {$covered + [overlap $channel $box]}]
+  foreach box $blocked {
+    set covered [expr {$covered + [overlap $gap $box]}]
   }
-  if {$covered < 0.99 * ($x1 - $x0) * ($y1 - $y0)} {
-    incr open_channels
+  if {$x1 > $x0 && $covered < 0.99 * ($x1 - $x0) * ($y1 - $y0)} {
+    incr open_gaps
   }
-  set channel_area [expr {$channel_area + ($x1 - $x0) * ($y1 - $y0 + 2 * $macro_halo)}]
 }
-check channel_blockages [expr {[llength $channels] == $macro_rows * ($macro_columns - 1) && $open_channels == 0}] \
-  "[llength $channels] channels, $open_channels without a soft blockage"
+set gap_cells 0
+foreach inst $cells {
+  set box [box_um [$inst getBBox]]
+  foreach gap $gap_boxes {
+    if {[overlap $box $gap] > 0} {
+      incr gap_cells
+      break
+    }
+  }
+}
+check gap_blockages [expr {[llength $gap_boxes] == 2 * ($macro_columns - 1) && $open_gaps == 0 && $gap_cells == 0}] \
+  "[llength $gap_boxes] gaps, $open_gaps without a blockage, $gap_cells cells in them"
 
 # placement regions: fences, their places, and their cells. The flow drops the fences after
 # placement, so a later layout is held to those of the floorplan.
@@ -238,8 +282,8 @@ if {[dict size $region_boxes] == 0} {
     check fence_$name [expr {$type eq "FENCE"}] "type $type in [file tail $floorplan_def]"
   }
 }
-set expected [concat $west_order [join [dict values $band_spans]] output]
-for {set branch 0} {$branch < $macro_rows * $macro_columns} {incr branch} {
+set expected [concat $lane_regions output]
+foreach branch [dict keys $macro_places] {
   lappend expected read$branch
 }
 set missing {}
@@ -260,65 +304,30 @@ proc extent {region} {
     [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
 }
 
-set band_x0 [lindex [extent [lindex $west_order 0]] 2]
-set bands [dict create \
-  1 [list $band_x0 [expr {[lindex $field 1 0 3] + $macro_halo}] $core_x1 [expr {[lindex $field 0 0 1] - $macro_halo}]] \
-  2 [list $band_x0 [expr {[lindex $field 2 0 3] + $macro_halo}] $core_x1 [expr {[lindex $field 1 0 1] - $macro_halo}]]]
+# lane blocks: lanes 0 and 1 in the north half of the centre, 2 and 3 in the south half,
+# the first of each pair at the west edge and the second beside it
+set block_ok 1
+set detail ""
+foreach {west east} $lane_regions {
+  lassign [extent $west] wx0 wy0 wx1 wy1
+  lassign [extent $east] ex0 ey0 ex1 ey1
+  if {![near $wx0 $core_x0] || ![near $ex0 $wx1] || ![near $wy0 $ey0] || ![near $wy1 $ey1] || $ex1 > $pair_x0} {
+    set block_ok 0
+  }
+  append detail [format "%s and %s %.1f to %.1f um high, to x %.1f um; " $west $east $wy0 $wy1 $ex1]
+}
+lassign [extent [lindex $lane_regions 0]] -> north_y0 -> north_y1
+lassign [extent [lindex $lane_regions 2]] -> south_y0 -> south_y1
+check lane_blocks [expr {$block_ok && [near $north_y0 $south_y1] && $north_y1 > $centre_y1 - $row_height && $south_y0 < $centre_y0 + $row_height}] \
+  [string trimright $detail "; "]
 
-# west region: its fences tile it, in the order of the plan from north to south, with the
-# deskew control in the middle
-set west_ok 1
-set west_area 0.0
-set previous_y $core_y1
-foreach region $west_order {
-  foreach box [dict get $region_boxes $region] {
-    lassign $box x0 y0 x1 y1
-    set west_area [expr {$west_area + ($x1 - $x0) * ($y1 - $y0)}]
-    if {$x0 < $core_x0 - 0.01 || $x1 > $band_x0 + 0.01} {
-      set west_ok 0
-    }
-  }
-  lassign [extent $region] x0 y0 x1 y1
-  set middle [expr {($y0 + $y1) / 2}]
-  if {$middle > $previous_y} {
-    set west_ok 0
-  }
-  set previous_y $middle
-}
-if {abs($west_area - ($band_x0 - $core_x0) * ($core_y1 - $core_y0)) > 1.0} {
-  set west_ok 0
-}
-lassign [extent $west_centre] x0 y0 x1 y1
-set centre_y [expr {($y0 + $y1) / 2}]
-if {abs($centre_y - ($core_y0 + $core_y1) / 2) > ($core_y1 - $core_y0) / 6} {
-  set west_ok 0
-}
-lassign [extent [lindex $west_order 0]] x0 y0 x1 y1
-check west_region [expr {$west_ok && [near $y1 $core_y1]}] \
-  [format "%.1f um wide, full height, %s from north, %s in the middle" [expr {$band_x0 - $core_x0}] [join $west_order {, }] $west_centre]
-
-lassign [dict get $bands 1] b1x0 b1y0 b1x1 b1y1
-lassign [dict get $bands 2] b2x0 b2y0 b2x1 b2y1
-set gain_ok 1
-dict for {band regions} $band_spans {
-  lassign [dict get $bands $band] bx0 by0 bx1 by1
-  set west_end $band_x0
-  foreach region $regions {
-    lassign [extent $region] x0 y0 x1 y1
-    if {![near $x0 $west_end] || $y0 < $by0 || $y1 > $by1} {
-      set gain_ok 0
-    }
-    set west_end $x1
-  }
-}
-check gain_regions $gain_ok "gain loops and pilot energy from the west end of the bands: [join [dict values $band_spans] { / }]"
 lassign [extent output] x0 y0 x1 y1
-check output_region [expr {[near $x1 $core_x1] && $y0 >= $b1y0 && $y1 <= $b1y1}] \
-  [format "east end of band 1, %.1f um wide" [expr {$x1 - $x0}]]
+check output_region [expr {[near $x1 $core_x1] && $y0 >= $pair_y1 - 0.01 && $y1 <= $centre_y1 + 0.01}] \
+  [format "east end of the strip above the pair, %.1f um wide" [expr {$x1 - $x0}]]
 
 set read_ok 1
 set detail ""
-for {set branch 0} {$branch < $macro_rows * $macro_columns} {incr branch} {
+foreach branch [dict keys $macro_places] {
   lassign [extent read$branch] x0 y0 x1 y1
   set best 1e9
   foreach inst $macros {
@@ -335,10 +344,20 @@ for {set branch 0} {$branch < $macro_rows * $macro_columns} {incr branch} {
 }
 check read_registers $read_ok [expr {$detail eq "" ? "each along its macro's read data pins" : $detail}]
 
-# utilization: cell area over the free area of each fence, of the rest of each band, and
-# overall, each at most the ceiling; the channels under soft blockages are left out of the
-# placement area
+# utilization: cell area over the free area of each fence and of the open core outside the
+# fences, each at most the ceiling, and overall over the core less the macros and halos
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set kept_out 0.0
+foreach halo $halo_boxes {
+  set kept_out [expr {$kept_out + [overlap $halo [list $core_x0 $core_y0 $core_x1 $core_y1]]}]
+}
+set free [expr {$core_area - $kept_out}]
+set gap_area 0.0
+foreach gap $gap_boxes {
+  set gap_area [expr {$gap_area + [overlap $gap [list $core_x0 $core_y0 $core_x1 $core_y1]]}]
+}
 set region_area [dict create]
+set fenced 0.0
 dict for {region boxes} $region_boxes {
   set area 0.0
   foreach box $boxes {
@@ -346,17 +365,10 @@ dict for {region boxes} $region_boxes {
     set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
   }
   dict set region_area $region $area
+  set fenced [expr {$fenced + $area}]
 }
-foreach band {1 2} {
-  lassign [dict get $bands $band] x0 y0 x1 y1
-  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  dict for {region boxes} $region_boxes {
-    foreach box $boxes {
-      set area [expr {$area - [overlap $box [dict get $bands $band]]}]
-    }
-  }
-  dict set region_area band$band $area
-}
+dict set region_area open [expr {$free - $gap_area - $fenced}]
+
 set used [dict create]
 set total_cells 0.0
 set unplaced 0
@@ -364,7 +376,8 @@ foreach inst $cells {
   if {![$inst isPlaced]} {
     incr unplaced
   }
-  if {[[$inst getMaster] getName] in $fill_cells} {
+  set master [[$inst getMaster] getName]
+  if {$master in $fill_cells} {
     continue
   }
   set box [box_um [$inst getBBox]]
@@ -386,14 +399,7 @@ foreach inst $cells {
     }
   }
   if {$where eq ""} {
-    foreach band {1 2} {
-      if {[inside $x $y [dict get $bands $band]]} {
-        set where band$band
-      }
-    }
-  }
-  if {$where eq ""} {
-    set where outside
+    set where open
   }
   if {![dict exists $used $where]} {
     dict set used $where 0.0
@@ -404,37 +410,19 @@ check placed [expr {$unplaced == 0}] "$unplaced cells unplaced"
 
 dict for {region area} $region_area {
   set share [expr {([dict exists $used $region] ? [dict get $used $region] : 0.0) / $area}]
-  if {[string match band* $region]} {
-    puts [format "info utilization_%s: %.1f%% of %.0f um2 outside the fences" $region [expr {100 * $share}] $area]
-    continue
-  }
+  set name [expr {$region eq "open" ? "open centre and strips outside the fences" : $region}]
   check utilization_$region [expr {$share <= $utilization + $utilization_tolerance}] \
-    [format "%.1f%% of %.0f um2" [expr {100 * $share}] $area]
+    [format "%.1f%% of %.0f um2 (%s)" [expr {100 * $share}] $area $name]
 }
 
-# The logic of no fence may settle in either band, so the bands' free area is one region.
-# The bands are sized for their wires, so their free area is well below the ceiling.
-set free_area [expr {[dict get $region_area band1] + [dict get $region_area band2]}]
-set free_cells 0.0
-foreach band {band1 band2} {
-  if {[dict exists $used $band]} {
-    set free_cells [expr {$free_cells + [dict get $used $band]}]
-  }
-}
-check utilization_bands [expr {$free_cells / $free_area <= $utilization + $utilization_tolerance}] \
-  [format "%.1f%% of the %.0f um2 of both bands outside the fences" [expr {100 * $free_cells / $free_area}] $free_area]
-set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set kept_out 0.0
-foreach halo $halo_boxes {
-  set kept_out [expr {$kept_out + [overlap $halo [list $core_x0 $core_y0 $core_x1 $core_y1]]}]
-}
-set free [expr {$core_area - $kept_out}]
-set placement_area [expr {$free - $channel_area}]
-set outside [expr {[dict exists $used outside] ? [dict get $used outside] : 0.0}]
-set placed_cells [expr {$total_cells - $outside}]
-check utilization_overall [expr {$placed_cells / $placement_area <= $utilization + $utilization_tolerance}] \
-  [format "%.1f%% of the %.0f um2 placement area; %.1f%% of the core less macros and halos, whose channels (%.0f um2) hold %.0f um2 more" \
-    [expr {100 * $placed_cells / $placement_area}] $placement_area [expr {100 * $total_cells / $free}] $channel_area $outside]
+# The placed layout lacks the clock trees and the repairs, so only the ceiling holds there;
+# the final layout is held within the overall tolerance of the target.
+set final_layout [expr {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT) eq "final"}]
+set overall [expr {$total_cells / $free}]
+set low [expr {$final_layout ? $utilization - $utilization_overall_tolerance : 0.0}]
+check utilization_overall [expr {$overall >= $low && $overall <= $utilization + $utilization_overall_tolerance}] \
+  [format "%.1f%% of the %.0f um2 of the core less macros and halos, %s" [expr {100 * $overall}] $free \
+    [expr {$final_layout ? "within [expr {round(100 * $utilization_overall_tolerance)}] points of [expr {round(100 * $utilization)}]%" : "placed, at most [expr {round(100 * ($utilization + $utilization_overall_tolerance))}]%"}]]
 
 # grouped cells stand in their own fence
 set strays 0
@@ -456,8 +444,14 @@ foreach inst $cells {
 }
 check fence_members [expr {$strays == 0}] "$strays grouped cells outside their fence"
 
-# pins: sides and places
-set root_channel [lindex $channels $clock_root_channel]
+# pins: sides and places; north and south pins enter through the gaps of the edge rows
+set gap_spans {}
+foreach left [lrange $column_x 0 end-1] right [lrange $column_x 1 end] {
+  if {$left ne "" && $right ne ""} {
+    lappend gap_spans [list [expr {$left + $macro_w}] $right]
+  }
+}
+set root_gap [lindex $gap_spans $clock_root_gap]
 set pin_ok 1
 set detail ""
 set signal_pin_layers [dict create]
@@ -486,17 +480,27 @@ foreach bterm [$block getBTerms] {
     set span [list $ay0 $ay1 $y]
   } elseif {[string match cfg_* $name] || $name eq "core_rst_n"} {
     set wanted north
-    set span [list $core_x0 $band_x0 $x]
-  } elseif {$name eq "core_clk" || $name eq "test_clk"} {
-    set wanted [expr {$name eq "core_clk" ? "north" : "south"}]
-    set span [list [lindex $root_channel 0] [lindex $root_channel 2] $x]
+  } elseif {$name eq "core_clk"} {
+    set wanted north
+    set span [list {*}$root_gap $x]
   } elseif {[string match dec_* $name]} {
     set wanted east
     lassign [extent output] ax0 ay0 ax1 ay1
     set span [list $ay0 $ay1 $y]
-  } elseif {[string match scan_* $name] || $name eq "test_mode"} {
+  } elseif {[string match scan_* $name] || $name in {test_mode test_clk}} {
     set wanted south
-    set span [list $core_x0 $band_x0 $x]
+  }
+  if {$side in {north south}} {
+    set in_gap 0
+    foreach gap $gap_spans {
+      if {$x > [lindex $gap 0] + 1.0 && $x < [lindex $gap 1] - 1.0} {
+        set in_gap 1
+      }
+    }
+    if {!$in_gap} {
+      set pin_ok 0
+      append detail "$name not in a gap of the $side row; "
+    }
   }
   if {$side ne $wanted} {
     set pin_ok 0
@@ -506,7 +510,7 @@ foreach bterm [$block getBTerms] {
     append detail "$name outside its stretch of edge; "
   }
 }
-check pin_sides $pin_ok [expr {$detail eq "" ? "lanes west by strip, cfg north over the west region, clocks at the core clock root's channel, dec east beside the output registers, scan south" : $detail}]
+check pin_sides $pin_ok [expr {$detail eq "" ? "lanes west by block, cfg and core_clk north in gaps, core_clk above the core clock root, dec east beside the output registers, scan and test_clk south in gaps" : $detail}]
 
 set handle [open $pin_order_file]
 set listed 0

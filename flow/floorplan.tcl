@@ -64,12 +64,12 @@ foreach inst [$block getInsts] {
     lappend glue $inst
   }
 }
-if {[llength $sram_insts] != $macro_rows * $macro_columns} {
-  error "expected [expr {$macro_rows * $macro_columns}] macros, found [llength $sram_insts]"
+if {[llength $sram_insts] != [dict size $macro_places]} {
+  error "expected [dict size $macro_places] macros, found [llength $sram_insts]"
 }
 
 # Glue between units belongs to no module of its own. A fence would push it out, so each
-# glue cell joins the fence of most of its neighbours, or stays in the bands.
+# glue cell joins the fence of most of its neighbours, or stays in the open centre.
 for {set round 0} {$round < 4} {incr round} {
   set moved 0
   foreach inst $glue {
@@ -95,18 +95,18 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set best ""
     set most 0
-    set west 0
+    set lanes 0
     dict for {region count} $votes {
       if {$count > $most} {
         set best $region
         set most $count
       }
-      if {$region in $west_order} {
-        incr west $count
+      if {$region in $lane_regions} {
+        incr lanes $count
       }
     }
-    # the west region is all fences, so glue that mostly serves it goes to its busiest one
-    if {$best ne "" && (2 * $most > $total || ($best in $west_order && 2 * $west > $total))} {
+    # glue that mostly serves the lane blocks goes to the busiest of them
+    if {$best ne "" && (2 * $most > $total || ($best in $lane_regions && 2 * $lanes > $total))} {
       dict set region_by_inst $inst $best
       incr moved
     }
@@ -133,11 +133,11 @@ dict for {inst region} $region_by_inst {
   if {![dict exists $demand $region]} {
     dict set demand $region 0.0
   }
-  set growth [dict get $placement_growth [expr {$region in $west_order ? "west" : "bands"}]]
+  set growth [dict get $placement_growth [expr {$region in $lane_regions ? "lanes" : "open"}]]
   dict set demand $region [expr {[dict get $demand $region] + $area * $growth}]
   incr cell_count
 }
-foreach region [concat $west_order [join [dict values $band_spans]] output] {
+foreach region [concat $lane_regions output] {
   if {![dict exists $demand $region]} {
     error "placement region $region has no cells; check region_members"
   }
@@ -155,95 +155,32 @@ foreach region [dict keys $demand] {
   }
 }
 
-# a fence with a lower ceiling takes more room for its cells
-dict for {region ceiling} $wire_bound_utilization {
-  dict set demand $region [expr {[dict get $demand $region] * $fill / ($ceiling - $physical_share)}]
-}
-
-# outline: macro field; the core margins are whole sites and rows, since the rows start on
-# the site grid of the die
+# outline: five macro columns set the width, with gaps for the wires that pass between
+# the macros, and the height follows from the cells or the least aspect, whichever is more
 set sram [$db findMaster $sram_master]
 set macro_w [microns [$sram getWidth]]
 set macro_h [microns [$sram getHeight]]
 set core_x0 [snap_up $core_margin $site_width]
 set core_y0 [snap_up $core_margin $row_height]
-set field_w [expr {$macro_columns * $macro_w + [tcl::mathop::+ {*}$macro_gaps_x]}]
-set band_length [expr {$macro_halo + $field_w + $macro_edge_margin - $core_x0}]
+set derived_w [expr {$core_x0 + [snap_up [expr {2 * $macro_edge_margin + $macro_columns * $macro_w \
+  + ($macro_columns - 1) * $macro_gap - 2 * $core_x0}] $site_width] + $core_x0}]
 
-# outline: each band holds its spans, its read registers and half the cells of no fence
-set west_demand 0.0
-foreach region $west_order {
-  set west_demand [expr {$west_demand + [dict get $demand $region]}]
-}
-set band_demand [dict create 1 0.0 2 0.0]
-set band_demand_total 0.0
+# centre: the core between the edge rows' halos; the east end beside the middle pair
+# loses the pair's height and halos
+set edge_rows_h [expr {2 * ($macro_edge_margin + $macro_h + $macro_halo)}]
+set total_demand 0.0
 dict for {region area} $demand {
-  if {$region in $west_order} {
-    continue
-  }
-  set share [dict create 1 0.0 2 0.0]
-  if {$region eq ""} {
-    set share [dict create 1 [expr {$area / 2}] 2 [expr {$area / 2}]]
-  } elseif {[regexp {^read([0-9]+)$} $region -> branch]} {
-    dict set share [lindex $macro_row_band [expr {$branch / $macro_columns}]] $area
-  } elseif {$region eq "output"} {
-    dict set share 1 $area
-  } else {
-    dict for {band regions} $band_spans {
-      if {$region in $regions} {
-        dict set share $band $area
-      }
-    }
-  }
-  foreach band {1 2} {
-    dict set band_demand $band [expr {[dict get $band_demand $band] + [dict get $share $band]}]
-  }
-  set band_demand_total [expr {$band_demand_total + $area}]
+  set total_demand [expr {$total_demand + $area}]
 }
+set pair_w [expr {2 * $macro_w + $macro_gap + $macro_halo + $macro_edge_margin - $core_x0}]
+set full_w [expr {$derived_w - 2 * $core_x0}]
+set centre_for_cells [expr {($total_demand / $fill + $pair_w * ($macro_h + 2 * $macro_halo)) / $full_w}]
+set height_for_cells [expr {$centre_for_cells + $edge_rows_h}]
+set height_for_aspect [expr {$derived_w / [lindex $aspect_limits 1]}]
+set derived_h [expr {2 * $core_y0 + [snap_up [expr {max($height_for_cells, $height_for_aspect) - 2 * $core_y0}] $row_height]}]
 
-# outline: band heights, for the cells or for the wires across the band, whichever is more;
-# the wires also run over the halos on either side
-set pitches [dict create]
-set handle [open $track_file]
-while {[gets $handle line] >= 0} {
-  if {[llength $line] == 4} {
-    lassign $line layer axis offset pitch
-    dict set pitches $layer $axis [list $offset $pitch]
-  }
-}
-close $handle
-set horizontal_tracks 0.0
-foreach layer {met1 met3} {
-  set pitch [lindex [dict get $pitches $layer Y] 1]
-  set horizontal_tracks [expr {$horizontal_tracks + (1.0 - [dict get $route_adjustment $layer]) / $pitch}]
-}
-set band_h [dict create]
-set band_limit [dict create]
-foreach band {1 2} {
-  set for_cells [expr {[dict get $band_demand $band] / ($fill * $band_length)}]
-  set for_wires [expr {[dict get $band_crossings $band] / ($track_usage * $horizontal_tracks) - 2 * $macro_halo}]
-  dict set band_h $band [expr {max($for_cells, $for_wires)}]
-  dict set band_limit $band [expr {$for_wires > $for_cells ? "wires" : "cells"}]
-}
-
-# outline: core height in whole rows, band 1 takes the rounding. Band 2 is whole rows too,
-# so that the middle row of macros, which stands on it, keeps its pins on the manufacturing
-# grid; off it, every wire into them broke the grid rule.
-set fixed_h [expr {$macro_rows * $macro_h + 2 * ($macro_edge_margin - $core_y0) + 4 * $macro_halo}]
-set band2_h [snap_up [dict get $band_h 2] $row_height]
-set core_h [snap_up [expr {$fixed_h + [dict get $band_h 1] + $band2_h}] $row_height]
-set band1_h [expr {$core_h - $fixed_h - $band2_h}]
-
-# outline: west region, and a core width in whole sites; the region widens where the
-# outline would be shorter than the least aspect
-set west_w [expr {$west_demand / ($fill * $core_h)}]
-set least_w [expr {[lindex $aspect_limits 0] * ($core_h + 2 * $core_y0) - 2 * $core_x0 - $band_length}]
-set west_w [expr {max($west_w, $least_w)}]
-set core_w [snap_up [expr {$west_w + $band_length}] $site_width]
-
-# The outline is frozen with the pin order, whose header gives the die. A netlist whose
-# west region needs a few sites more or less keeps it; one that needs more than half a
-# percent of the width more stops here, since its pins would have to move.
+# The outline is frozen with the pin order, whose header gives the die. It must hold the
+# derived outline, since the pins cannot move with each netlist.
 set handle [open $pin_order_file]
 set frozen {}
 while {[gets $handle line] >= 0} {
@@ -256,19 +193,14 @@ close $handle
 if {[llength $frozen] == 0} {
   error "pin order $pin_order_file gives no die"
 }
-lassign $frozen frozen_w frozen_h
-set derived_w [expr {$core_w + 2 * $core_x0}]
-if {$derived_w > 1.005 * $frozen_w || abs($frozen_h - ($core_h + 2 * $core_y0)) > 0.01} {
+lassign $frozen die_w die_h
+if {abs($die_w - $derived_w) > 0.01 || $derived_h > $die_h + 0.01} {
   error [format "derived outline %.2f x %.2f um does not fit the frozen %.2f x %.2f um of the pin order" \
-    $derived_w [expr {$core_h + 2 * $core_y0}] $frozen_w $frozen_h]
+    $derived_w $derived_h $die_w $die_h]
 }
-set core_w [expr {$frozen_w - 2 * $core_x0}]
-set west_w [expr {$core_w - $band_length}]
-set die_w [expr {$core_w + 2 * $core_x0}]
-set die_h [expr {$core_h + 2 * $core_y0}]
 set aspect [expr {$die_w / $die_h}]
-if {$aspect < [lindex $aspect_limits 0] || $aspect > [lindex $aspect_limits 1]} {
-  error [format "outline %.1f x %.1f um has aspect %.2f" $die_w $die_h $aspect]
+if {$aspect < [lindex $aspect_limits 0] || $aspect > [lindex $aspect_limits 1] || $die_w * $die_h > $die_area_limit} {
+  error [format "outline %.2f x %.2f um has aspect %.3f and %.0f um2" $die_w $die_h $aspect [expr {$die_w * $die_h}]]
 }
 
 set core_x1 [expr {$die_w - $core_x0}]
@@ -277,24 +209,35 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # tracks from the kit's table
+set pitches [dict create]
+set handle [open $track_file]
+while {[gets $handle line] >= 0} {
+  if {[llength $line] == 4} {
+    lassign $line layer axis offset pitch
+    dict set pitches $layer $axis [list $offset $pitch]
+  }
+}
+close $handle
 dict for {layer axes} $pitches {
   lassign [dict get $axes X] x_offset x_pitch
   lassign [dict get $axes Y] y_offset y_pitch
   make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
 
-# macro field, rows from north to south
-set field_x0 [expr {$core_x0 + $west_w + $macro_halo}]
-set row_y [list \
-  [expr {$die_h - $macro_edge_margin - $macro_h}] \
-  [expr {$macro_edge_margin + $macro_h + 2 * $macro_halo + $band2_h}] \
-  $macro_edge_margin]
+# macros: columns on the site grid and rows on the row grid, so that every macro pin
+# stays on the manufacturing grid
+set first_x [expr {$core_x0 + [snap_up [expr {$macro_edge_margin - $core_x0}] $site_width]}]
+set last_x [expr {$core_x0 + floor(($die_w - $macro_edge_margin - $macro_w - $core_x0) / $site_width + 1e-9) * $site_width}]
 set column_x {}
-set x $field_x0
-foreach gap [concat $macro_gaps_x 0.0] {
-  lappend column_x $x
-  set x [expr {$x + $macro_w + $gap}]
+for {set column 0} {$column < $macro_columns} {incr column} {
+  lappend column_x [site_x [expr {$first_x + $column * ($last_x - $first_x) / ($macro_columns - 1)}]]
 }
+set row_y [dict create \
+  north [expr {$core_y0 + floor(($die_h - $macro_edge_margin - $macro_h - $core_y0) / $row_height + 1e-9) * $row_height}] \
+  south [expr {$core_y0 + [snap_up [expr {$macro_edge_margin - $core_y0}] $row_height]}]]
+set centre_y0 [expr {[dict get $row_y south] + $macro_h + $macro_halo}]
+set centre_y1 [expr {[dict get $row_y north] - $macro_halo}]
+dict set row_y middle [expr {$core_y0 + [snap [expr {($centre_y0 + $centre_y1 - $macro_h) / 2 - $core_y0}] $row_height]}]
 
 set macro_of_branch [dict create]
 foreach inst $sram_insts {
@@ -303,32 +246,48 @@ foreach inst $sram_insts {
   }
   dict set macro_of_branch $branch $inst
 }
+if {[lsort -integer [dict keys $macro_of_branch]] ne [lsort -integer [dict keys $macro_places]]} {
+  error "macro places name branches [dict keys $macro_places], the netlist has [dict keys $macro_of_branch]"
+}
+# The pair's east macro stands in the last column and the west one the pair's own gap west
+# of it.
+set macro_x [dict create]
+dict for {branch place} $macro_places {
+  lassign $place row column orient
+  dict set macro_x $branch [lindex $column_x $column]
+}
+dict set macro_x $middle_pair_west [site_x [expr {[lindex $column_x end] - $macro_w - $middle_pair_gap}]]
 dict for {branch inst} $macro_of_branch {
-  set row [expr {$branch / $macro_columns}]
-  set column [expr {$branch % $macro_columns}]
+  lassign [dict get $macro_places $branch] row column orient
   place_macro -macro_name [$inst getName] \
-    -location [list [lindex $column_x $column] [lindex $row_y $row]] \
-    -orientation [lindex $macro_row_orient $row] -exact
+    -location [list [dict get $macro_x $branch] [dict get $row_y $row]] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   set halo [dbu $macro_halo]
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# bands between the halos, west region to the east edge
-set band_x0 [expr {$core_x0 + floor($west_w / $site_width) * $site_width}]
-set band_y [dict create \
-  1 [list [expr {[lindex $row_y 1] + $macro_h + $macro_halo}] [expr {[lindex $row_y 0] - $macro_halo}]] \
-  2 [list [expr {[lindex $row_y 2] + $macro_h + $macro_halo}] [expr {[lindex $row_y 1] - $macro_halo}]]]
+# the gaps between edge-row macros carry wires only
+foreach row {north south} {
+  set y [dict get $row_y $row]
+  foreach left [lrange $column_x 0 end-1] right [lrange $column_x 1 end] {
+    create_blockage -region [list [expr {$left + $macro_w}] [expr {$y - $macro_halo}] $right [expr {$y + $macro_h + $macro_halo}]]
+  }
+}
 
-# rows that lie wholly inside a band
-proc band_rows {band} {
-  lassign [dict get $::band_y $band] low high
+# The centre runs from the west edge to the middle pair, and the pair has a strip above
+# and below it. Rows that lie wholly inside a span of y are the placeable ones.
+set pair_x0 [expr {[dict get $macro_x $middle_pair_west] - $macro_halo}]
+set pair_y0 [expr {[dict get $row_y middle] - $macro_halo}]
+set pair_y1 [expr {[dict get $row_y middle] + $macro_h + $macro_halo}]
+proc row_span {low high} {
   set low [expr {$::core_y0 + [snap_up [expr {$low - $::core_y0}] $::row_height]}]
   set high [expr {$::core_y0 + floor(($high - $::core_y0) / $::row_height + 1e-9) * $::row_height}]
   return [list $low $high]
 }
+lassign [row_span $centre_y0 $centre_y1] rows_y0 rows_y1
 
-# read registers: a strip of whole rows along each macro's read data pins
+# read registers: a strip of whole rows along each macro's read data pins, on the side of
+# the centre or of a pair strip that the pins face
 set read_x {}
 foreach mterm [$sram getMTerms] {
   if {[string match {dout0*} [$mterm getName]]} {
@@ -340,38 +299,40 @@ set read_x0 [expr {[tcl::mathfunc::min {*}$read_x] - $read_register_pad}]
 set read_x1 [expr {[tcl::mathfunc::max {*}$read_x] + $read_register_pad}]
 
 set boxes [dict create]
-set strips [dict create 1 {} 2 {}]
+set strips {}
 dict for {branch inst} $macro_of_branch {
-  set row [expr {$branch / $macro_columns}]
-  set band [lindex $macro_row_band $row]
-  set x0 [site_x [expr {[lindex $column_x [expr {$branch % $macro_columns}]] + $read_x0}]]
-  set x1 [site_x [expr {[lindex $column_x [expr {$branch % $macro_columns}]] + $read_x1}]]
+  lassign [dict get $macro_places $branch] row column orient
+  set x0 [site_x [expr {[dict get $macro_x $branch] + $read_x0}]]
+  set x1 [site_x [expr {[dict get $macro_x $branch] + $read_x1}]]
   set area [expr {[dict exists $demand read$branch] ? [dict get $demand read$branch] : 0.0}]
   set rows [expr {max(1, int(ceil($area / ($fill * ($x1 - $x0) * $row_height))))}]
-  lassign [band_rows $band] low high
-  if {[lindex $macro_row_orient $row] eq "R0"} {
+  set macro_y0 [dict get $row_y $row]
+  if {$orient eq "R0"} {
+    lassign [row_span 0 [expr {$macro_y0 - $macro_halo}]] -> high
     set box [list $x0 [expr {$high - $rows * $row_height}] $x1 $high]
   } else {
+    lassign [row_span [expr {$macro_y0 + $macro_h + $macro_halo}] $core_y1] low
     set box [list $x0 $low $x1 [expr {$low + $rows * $row_height}]]
   }
   dict set boxes read$branch [list $box]
-  dict lappend strips $band $box
+  lappend strips $box
 }
 
-# A span runs the full height of a band from x0 towards x1 (either direction) and gives
-# way to the read register strips, so it widens until its free area holds its cells.
-proc span_boxes {band x0 direction area} {
-  lassign [band_rows $band] low high
-  set width [expr {max($area / ($::fill * ($high - $low)), $::span_min_width)}]
+# Each lane is a block of half the centre's height, lanes 0 and 1 in the north half and
+# lanes 2 and 3 in the south half, the first of each pair at the west edge and the second
+# east of it. A block gives way to the read strips in it and grows east until its free rows
+# hold its cells. As slices of a quarter of the height, 1.2 mm long, the elastic buffers'
+# 32 gated trees and read multiplexers each spanned the slice, the global route after the
+# tree stage overflowed by 11,000 tracks there, and the read paths missed setup by 0.4 ns.
+proc lane_block {region x0 low high} {
+  set width [expr {max([dict get $::demand $region] / ($::fill * ($high - $low)), $::span_min_width)}]
   for {set round 0} {$round < 20} {incr round} {
-    set x1 [site_x [expr {$x0 + $direction * $width}]]
-    set left [expr {min($x0, $x1)}]
-    set right [expr {max($x0, $x1)}]
-    set cuts [list $left $right]
-    foreach strip [dict get $::strips $band] {
+    set x1 [site_x [expr {$x0 + $width}]]
+    set cuts [list $x0 $x1]
+    foreach strip $::strips {
       lassign $strip sx0 sy0 sx1 sy1
-      if {$sx1 > $left && $sx0 < $right} {
-        lappend cuts [expr {max($sx0, $left)}] [expr {min($sx1, $right)}]
+      if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $low && $sy0 < $high} {
+        lappend cuts [expr {max($sx0, $x0)}] [expr {min($sx1, $x1)}]
       }
     }
     set cuts [lsort -real -unique $cuts]
@@ -380,9 +341,9 @@ proc span_boxes {band x0 direction area} {
     foreach a [lrange $cuts 0 end-1] b [lrange $cuts 1 end] {
       set bottom $low
       set upper $high
-      foreach strip [dict get $::strips $band] {
+      foreach strip $::strips {
         lassign $strip sx0 sy0 sx1 sy1
-        if {$sx0 < $b && $sx1 > $a} {
+        if {$sx0 < $b && $sx1 > $a && $sy1 > $low && $sy0 < $high} {
           if {$sy0 <= $low} { set bottom [expr {max($bottom, $sy1)}] }
           if {$sy1 >= $high} { set upper [expr {min($upper, $sy0)}] }
         }
@@ -390,64 +351,27 @@ proc span_boxes {band x0 direction area} {
       lappend result [list $a $bottom $b $upper]
       set free [expr {$free + ($b - $a) * ($upper - $bottom)}]
     }
-    set missing [expr {$area / $::fill - $free}]
+    set missing [expr {[dict get $::demand $region] / $::fill - $free}]
     if {$missing <= $::site_width * ($high - $low)} {
       return $result
     }
     set width [expr {$width + $missing / ($high - $low)}]
   }
-  error "span in band $band does not converge"
+  error "block of $region does not converge"
 }
 
-dict for {band regions} $band_spans {
-  set x0 $band_x0
-  foreach region $regions {
-    dict set boxes $region [span_boxes $band $x0 1 [dict get $demand $region]]
-    set x0 [tcl::mathfunc::max {*}[lmap box [dict get $boxes $region] {lindex $box 2}]]
-  }
-}
-dict set boxes output [span_boxes 1 $core_x1 -1 [dict get $demand output]]
-
-# West region, slices from north to south, the last taking the rounding. The deskew control
-# is a square in the middle, so that its deep paths stay short, and the lanes on either side
-# of it take half of the room beside it each.
-set centre_w [site_x [expr {$core_x0 + sqrt([dict get $demand $west_centre] / $fill)}]]
-set centre_w [expr {$centre_w - $core_x0}]
-set centre_h [snap [expr {[dict get $demand $west_centre] / ($fill * $centre_w)}] $row_height]
-set side_h [snap [expr {$centre_h / 2}] $row_height]
-set side_area [expr {($band_x0 - $core_x0 - $centre_w) * $side_h}]
-set centre_index [lsearch $west_order $west_centre]
-set top_y $core_y1
-foreach region $west_order {
-  set index [lsearch $west_order $region]
-  set area [expr {[dict get $demand $region] / $fill}]
-  if {$index == $centre_index} {
-    set centre_x0 [site_x [expr {($core_x0 + $band_x0 - $centre_w) / 2}]]
-    set box [list $centre_x0 [expr {$top_y - $centre_h}] [expr {$centre_x0 + $centre_w}] $top_y]
-    dict set boxes $region [list $box]
-    set centre_box $box
-    set top_y [expr {$top_y - $centre_h}]
-    continue
-  }
-  if {abs($index - $centre_index) == 1} {
-    set area [expr {$area - $side_area}]
-  }
-  if {$region eq [lindex $west_order end]} {
-    set bottom $core_y0
-  } else {
-    set bottom [expr {$top_y - [snap [expr {$area / ($band_x0 - $core_x0)}] $row_height]}]
-  }
-  dict set boxes $region [list [list $core_x0 $bottom $band_x0 $top_y]]
-  set top_y $bottom
+set half_rows [expr {round(($rows_y1 - $rows_y0) / $row_height) / 2}]
+set half_y [expr {$rows_y1 - $half_rows * $row_height}]
+foreach {west east low high} [list {*}[lrange $lane_regions 0 1] $half_y $rows_y1 {*}[lrange $lane_regions 2 3] $rows_y0 $half_y] {
+  dict set boxes $west [lane_block $west $core_x0 $low $high]
+  set x1 [tcl::mathfunc::max {*}[lmap box [dict get $boxes $west] {lindex $box 2}]]
+  dict set boxes $east [lane_block $east $x1 $low $high]
 }
 
-# the room beside the centre, upper half to the lane above, lower half to the lane below
-lassign $centre_box cx0 cy0 cx1 cy1
-set split [expr {$cy1 - $side_h}]
-dict lappend boxes [lindex $west_order [expr {$centre_index - 1}]] \
-  [list $core_x0 $split $cx0 $cy1] [list $cx1 $split $band_x0 $cy1]
-dict lappend boxes [lindex $west_order [expr {$centre_index + 1}]] \
-  [list $core_x0 $cy0 $cx0 $split] [list $cx1 $cy0 $band_x0 $split]
+# output registers at the east end of the strip above the middle pair, beside the dec_* pins
+lassign [row_span $pair_y1 $centre_y1] upper_y0 upper_y1
+set output_w [expr {max([dict get $demand output] / ($fill * ($upper_y1 - $upper_y0)), $span_min_width)}]
+dict set boxes output [list [list [site_x [expr {$core_x1 - $output_w}]] $upper_y0 $core_x1 $upper_y1]]
 
 # fences, with each cell of the netlist in its own
 dict for {region list} $boxes {
@@ -465,22 +389,6 @@ dict for {inst region} $region_by_inst {
   }
 }
 
-# channels between macros stay for wires
-for {set row 0} {$row < $macro_rows} {incr row} {
-  set y0 [expr {[lindex $row_y $row] - $macro_halo}]
-  set y1 [expr {[lindex $row_y $row] + $macro_h + $macro_halo}]
-  for {set column 1} {$column < $macro_columns} {incr column} {
-    set x0 [expr {[lindex $column_x [expr {$column - 1}]] + $macro_w + $macro_halo}]
-    set x1 [expr {[lindex $column_x $column] - $macro_halo}]
-    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
-  }
-}
-
-# The core clock mux, the root of the core tree, stands in a channel at the middle of the
-# middle macro row. core_clk comes down the channel from the north edge and test_clk up it
-# from the south edge, so each pin reaches the mux over half the die height and the tree
-# behind it reaches the far sinks over less than 3 mm.
-set root_channel [expr {([lindex $column_x $clock_root_channel] + $macro_w + [lindex $column_x [expr {$clock_root_channel + 1}]]) / 2.0}]
 # pins, at the places of the project's pin order, which is handed over as it stands
 set handle [open $pin_order_file]
 set listed {}
@@ -494,6 +402,18 @@ while {[gets $handle line] >= 0} {
   if {!$on_edge || [$block findBTerm $name] eq "NULL" || $name in $listed} {
     error "pin order line not on its edge, of no port, or repeated: $line"
   }
+  # north and south pins enter between two macros of the edge row
+  if {$edge in {north south}} {
+    set in_gap 0
+    foreach left [lrange $column_x 0 end-1] right [lrange $column_x 1 end] {
+      if {$x > $left + $macro_w + 1.0 && $x < $right - 1.0} {
+        set in_gap 1
+      }
+    }
+    if {!$in_gap} {
+      error "pin order line not in a gap of the $edge row: $line"
+    }
+  }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
   lappend listed $name
 }
@@ -506,40 +426,53 @@ if {[llength $listed] != [llength [$block getBTerms]]} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $endcap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_distance
 
-set core_mux ""
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq $clock_mux_cell && [[$iterm getMTerm] getName] eq "A0"} {
-    set core_mux [$iterm getInst]
-  }
-}
-if {$core_mux eq ""} {
-  error "no clock mux on core_clk"
-}
-set mux_w [microns [[$core_mux getMaster] getWidth]]
-if {$clock_root_place eq "middle_row"} {
-  set mux_y [expr {$core_y0 + [snap [expr {[lindex $row_y 1] + $macro_h / 2 - $core_y0}] $row_height]}]
-} else {
-  set mux_y [expr {[lindex [band_rows 1] 1] - $row_height}]
-}
-set mux_row [expr {round(($mux_y - $core_y0) / $row_height)}]
-# after the taps, since a row that holds a placed cell is not cut at the macros; the mux
-# moves east past any tap in its way
-set mux_x [site_x [expr {$root_channel - $mux_w / 2}]]
-set taken 1
-while {$taken} {
-  set taken 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isPlaced] && [microns [$box yMin]] < $mux_y + $row_height - 0.01 && [microns [$box yMax]] > $mux_y + 0.01 \
-        && [microns [$box xMin]] < $mux_x + $mux_w && [microns [$box xMax]] > $mux_x && $inst ne $core_mux} {
-      set mux_x [expr {[microns [$box xMax]]}]
-      set taken 1
+# Clock muxes, after the taps, since a row that holds a placed cell is not cut at the
+# macros. A mux moves east past any tap in its way.
+proc place_mux {mux x y} {
+  set width [microns [[$mux getMaster] getWidth]]
+  set y [expr {$::core_y0 + [snap [expr {$y - $::core_y0}] $::row_height]}]
+  set row [expr {round(($y - $::core_y0) / $::row_height)}]
+  set x [site_x [expr {$x - $width / 2}]]
+  set taken 1
+  while {$taken} {
+    set taken 0
+    foreach inst [$::block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isPlaced] && [microns [$box yMin]] < $y + $::row_height - 0.01 && [microns [$box yMax]] > $y + 0.01 \
+          && [microns [$box xMin]] < $x + $width && [microns [$box xMax]] > $x && $inst ne $mux} {
+        set x [microns [$box xMax]]
+        set taken 1
+      }
     }
   }
+  place_inst -name [$mux getName] -location [list $x $y] -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
 }
-place_inst -name [$core_mux getName] -location [list $mux_x $mux_y] \
-  -orientation [expr {$mux_row % 2 ? "MX" : "R0"}] -status FIRM
 
+proc clock_mux_of {port} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::clock_mux_cell && [[$iterm getMTerm] getName] eq "A0"} {
+      return [$iterm getInst]
+    }
+  }
+  error "no clock mux on $port"
+}
+
+# The core clock mux, the root of the core tree, stands at the middle of the centre below
+# a gap of the north row. core_clk comes down that gap and test_clk up a gap of the south
+# row, and the tree behind the mux reaches the farthest macro over about 1.9 mm.
+set gap_x [expr {([lindex $column_x $clock_root_gap] + $macro_w + [lindex $column_x [expr {$clock_root_gap + 1}]]) / 2.0}]
+place_mux [clock_mux_of core_clk] $gap_x [expr {($rows_y0 + $rows_y1) / 2}]
+
+# Each lane mux stands at the middle of its block, so that the lane tree behind it spans
+# half the block each way. From the block's west side the tree's skew reached 1.2 ns.
+foreach region $lane_regions port {lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+  set list [dict get $boxes $region]
+  set x0 [tcl::mathfunc::min {*}[lmap box $list {lindex $box 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $list {lindex $box 2}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $list {lindex $box 1}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $list {lindex $box 3}]]
+  place_mux [clock_mux_of $port] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
 
 # every port must have been placed
 foreach bterm [$block getBTerms] {
@@ -551,16 +484,17 @@ foreach bterm [$block getBTerms] {
 # record of the derivation
 set handle [open $out/outline.txt w]
 puts $handle [format "cells %d, demand %.0f um2 (scan twins, growth %s and %s included)" \
-  $cell_count [expr {$west_demand + $band_demand_total}] $placement_growth $tree_growth]
-puts $handle [format "die %.2f x %.2f um, aspect %.2f, core %.2f x %.2f um" $die_w $die_h $aspect $core_w $core_h]
-puts $handle [format "west region %.2f um wide, bands %.2f and %.2f um, band length %.2f um" \
-  $west_w $band1_h $band2_h $band_length]
-puts $handle [format "band heights set by %s and %s, %.3f horizontal tracks per um, %s nets across" \
-  [dict get $band_limit 1] [dict get $band_limit 2] $horizontal_tracks $band_crossings]
+  $cell_count $total_demand $placement_growth $tree_growth]
+puts $handle [format "die %.2f x %.2f um, aspect %.3f, %.0f um2" $die_w $die_h $aspect [expr {$die_w * $die_h}]]
+puts $handle [format "height for the cells %.2f um, for the aspect %.2f um, derived %.2f um" \
+  $height_for_cells $height_for_aspect $derived_h]
+puts $handle [format "centre rows %.2f to %.2f um, middle pair from x %.2f um, strips %.2f to %.2f and %.2f to %.2f um" \
+  $rows_y0 $rows_y1 $pair_x0 $centre_y0 $pair_y0 $pair_y1 $centre_y1]
+puts $handle [format "macro columns at %s um, rows at %s um" [join [lmap x $column_x {format %.2f $x}] {, }] \
+  [join [lmap row {north middle south} {format "%s %.2f" $row [dict get $row_y $row]}] {, }]]
 puts $handle [format "taps and end caps %.3f of the rows assumed, cell fill %.4f" $physical_share $fill]
-puts $handle "lower ceilings, with the room above scaled to them: $wire_bound_utilization"
 dict for {region area} $demand {
-  puts $handle [format "demand %-8s %10.0f um2" [expr {$region eq "" ? "bands" : $region}] $area]
+  puts $handle [format "demand %-8s %10.0f um2" [expr {$region eq "" ? "open" : $region}] $area]
 }
 dict for {region list} $boxes {
   foreach box $list {

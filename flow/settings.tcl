@@ -27,86 +27,68 @@ set dont_use {
 set sdc_func constraints/$top.func.sdc
 
 # floorplan: outline
-# Utilization is a ceiling in every region. The bands are sized by their wires, so the
-# design as a whole stays below it.
+# Utilization is a ceiling in every fence and in the open centre.
 set utilization 0.55
 set aspect_limits {1.8 2.2}
+set die_area_limit 5750000.0
 set core_margin 10.0
 set macro_edge_margin 20.0
 set macro_halo 10.0
-# Channels between the macro columns, from west to east, sized for the wires that cross
-# between the bands at 80% of the 2.5 vertical tracks per um that met2 and met4 leave after
-# the route adjustments. The first carries the corrected slots, weights and pilot sums of
-# lanes 2 and 3 to the combiner, about 270 wires with the deinterleaver's, the middle one
-# the core clock and the south row's address, write and read data, and the last only tie-offs.
-set macro_gaps_x {140.0 100.0 60.0}
-set macro_columns 4
-set macro_rows 3
+# Gap between the macros of an edge row: the halos, and between them the vertical tracks
+# for the pins that enter there and the macros' control and tie-off wires.
+set macro_gap 24.2
+set macro_columns 5
 
 # Cell area grows after synthesis by the scan twins, which are counted exactly, and by port
 # buffers, the scan enable tree and repair, which the growth covers. Measured on a full
-# placement, the west region, mostly flops, grew 8% and the bands 11%. Taps and end caps
+# placement, the lane strips, mostly flops, grew 8% and the rest 11%. Taps and end caps
 # take 2% of every row.
-set placement_growth {west 1.08 bands 1.11}
+set placement_growth {lanes 1.08 open 1.11}
 set physical_share 0.02
 
 # Once the fences are dropped after placement, the clock trees and the hold and repair
 # buffers add to the regions again, most where the trees end. The factors bring each
 # region's demand up to the cell area that routed layouts held there against its netlist
-# (lane strips 1.24 to 1.27, cfg 1.21, output up to 1.40, the gain fences of no lower
-# ceiling 1.18), so that it ends within the ceiling. The read strips keep their fences
-# through the repairs, so their late cells stand beside them. Without, a strip ended at up to
-# 67% (layout-26), and a larger strip (a factor of 1.6) made the core tree 0.26 ns later at
-# its late end (layout-21).
-set tree_growth {lane* 1.17 cfg 1.17 deskew 1.17 read* 1.18 output 1.25 gain0 1.06 gain2 1.06}
+# (lane strips 1.24 to 1.27, output up to 1.40), so that it ends within the ceiling. The
+# read strips keep their fences through the repairs, so their late cells stand beside them.
+set tree_growth {lane* 1.17 read* 1.18 output 1.25}
 
 set tap_distance 14.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set endcap_master sky130_fd_sc_hd__decap_3
 
 # floorplan: macros
-# branch j sits in row j / 4 (north first) and column j % 4 (west first); every row faces
-# its port-0 data pins into the band below (north row) or above (middle and south rows)
+# Five macros along the north edge and five along the south edge face their port-0 data
+# pins into the centre, and a pair at the east end of the centre faces them south. The read
+# select chains of the RTL run 0 to 3 along the north row, 4 to 7 from the south-east
+# corner through the pair to the north-east corner, and 8 to 11 along the south row, so that
+# two chains end in the strip above the pair beside the output registers and the third
+# crosses to them through the open centre. Chains that crossed the pair itself, with the
+# pair facing both strips, overflowed its gap and detoured 2 mm round it.
 set sram_pattern {\.g_branch\[([0-9]+)\]\.}
-set macro_row_orient {R0 MX MX}
-set macro_row_band {1 1 2}
+set macro_places {
+  0 {north 0 R0}   1 {north 1 R0}   2 {north 2 R0}   3 {north 3 R0}   7 {north 4 R0}
+  6 {middle 3 R0}  5 {middle 4 R0}
+  8 {south 0 MX}   9 {south 1 MX}  10 {south 2 MX}  11 {south 3 MX}   4 {south 4 MX}
+}
+set middle_pair_west 6
+# The pair's own gap carries the east macro's port-0 controls, the west macro's tie-offs
+# and the trees between the strips. At the edge rows' 24.2 um the centre's east end was
+# the narrower and the routed design missed setup by 0.42 ns (layout-51, against +0.03 ns).
+set middle_pair_gap 70.0
 
 # floorplan: placement regions, first match wins
 set region_members {
-  cfg       {^u_cfg\.}
-  deskew    {^u_receive\.(deskew|timing)\.}
   lane0     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[0\]\.}
   lane1     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[1\]\.}
   lane2     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[2\]\.}
   lane3     {^(u_receive\.g_lane|g_lane_clock|g_lane_reset)\[3\]\.}
-  gain0     {^u_combine\.g_lane\[0\]\.}
-  gain1     {^u_combine\.g_lane\[1\]\.}
-  gain2     {^u_combine\.g_lane\[2\]\.}
-  gain3     {^u_combine\.g_lane\[3\]\.}
-  combine   {^u_combine\.(u_combiner|u_divider)\.}
   output    {^u_output\.}
 }
-set west_order {cfg lane0 lane1 deskew lane2 lane3}
-set west_centre deskew
-# Each lane's gain loop and pilot energy is a box of its own at the west end of its band, so
-# that its logic stays compact. The combiner follows in band 1, and lanes 2 and 3 reach it
-# through the first channel. The demapper and the deinterleaver control have no fence.
-set band_spans {1 {gain0 gain1 combine} 2 {gain2 gain3}}
-
-# floorplan: band heights
-# A band is as tall as its cells need, or as its wires need where that is more. The count is
-# the most nets across any north-south cut of the band, from the global route of the placed
-# design, and they may fill 80% of the horizontal tracks that met1 and met3 leave after the
-# route adjustments. The gain loops and the combiner set it: their wires run along the band,
-# so their use of those tracks falls with the band's height and not with a lower fill.
-set band_crossings {1 780 2 600}
-set track_usage 0.8
-
-# At those heights the wires left over after the clock tree lay in the combiner's fence and
-# in the second gain fence of each band, which also carries the first one's outputs and the
-# read data of the west macros. These fences are filled to a lower ceiling so that their
-# wires have room, in band length that is otherwise left nearly empty.
-set wire_bound_utilization {gain1 0.50 gain3 0.50 combine 0.42}
+# Lane blocks, west then east in the north half, then in the south half. The gain loops,
+# pilot energy, combiner, deskew, configuration, demapper and deinterleaver control have no
+# fence: they follow their wires in the open centre east of the lane blocks.
+set lane_regions {lane0 lane1 lane2 lane3}
 
 # cells of no unit (top level and the receive and combine levels) follow their neighbours
 set glue_pattern {^((u_receive|u_combine)\.)?[^.]+$}
@@ -116,9 +98,12 @@ set glue_fanout 32
 set read_register_pattern {^u_deinterleaver\.g_branch\[([0-9]+)\]\.strip\.}
 set read_word_pattern {\.strip\.read_word\[}
 set read_register_pad 6.0
+# Each branch's address and control registers join its read strip, so that they stand near
+# the macro's pins. Left open, they followed the commutator to the centre's east end, 2.1 mm
+# from branch 0. The pointer bits of all branches form one flat vector, 9 to a branch.
 
-# A span is never narrower than this, so that the widest scan flip-flop (about 20 um)
-# always finds a place in it; the output registers' span came to 19.8 um by their area.
+# A fence is never narrower than this, so that the widest scan flip-flop (about 20 um)
+# always finds a place in it.
 set span_min_width 30.0
 
 # floorplan: pins
@@ -140,20 +125,22 @@ set scan_enable_port scan_en
 set scan_chains {lane_clk0 2 lane_clk1 2 lane_clk2 2 lane_clk3 2 core_clk 8}
 set scan_column 50.0
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
-# The core clock root: the channel it stands in, counted from the west, and whether it
-# stands at the middle of the middle macro row or at the top of band 1.
-set clock_root_channel 0
-set clock_root_place middle_row
+# The core clock root stands below this gap of the north row, counted from the west.
+set clock_root_gap 1
 # The routed database's clock muxes grow to this cell in the last repairs (flow/eco.tcl).
 set clock_mux_routed_cell sky130_fd_sc_hd__mux2_8
 set clock_gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dlclkp_4}
 set sync_first_stage {\.stage1(\[[0-9]+\])?(\$|$)}
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set scan_enable_fanout 24
+set reset_tree_buffer sky130_fd_sc_hd__buf_8
+set reset_tree_fanout 24
+set reset_tree_trunk_buffer sky130_fd_sc_hd__buf_16
+set reset_tree_split_gap 100.0
 
 # placement
-# just over the fill of every region, so the cells of no fence spread over both bands
-set place_density 0.56
+# just over the fill of every region, so the cells of no fence spread over the open centre
+set place_density 0.70
 # new cells join a fence up to the upper bound of the floorplan check
 set join_fill_limit 0.60
 # The read strips take only the cells that placement adds, and repair later resizes their
@@ -175,6 +162,8 @@ set lib_fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_skew_aim 0
+# sinks per leaf cluster; the default gave about 25 and a tree one level deeper
+set clock_sink_cluster 48
 # Non-default rules on every level but the leaves: on the netlist of df6298f the routed
 # core tree then ended 0.11 ns earlier at its late end, with 0.05 ns less skew, than with
 # rules on the upper half only.
@@ -185,6 +174,10 @@ set macro_feed_drive 4
 set clock_net_slew 0.35
 
 set hold_margin 0.05
+# Setup repair before the last stage aims this far beyond zero, since the routed and
+# extracted wires take back 0.4 to 0.8 ns on the paths that cross the lane blocks and the
+# strips' mouths.
+set setup_margin 0.3
 # evening out the routed trees, on the extracted wires. The slew aim is that of the built
 # trees at the slow corner: an aim of 0.4 ns let clock pins reach 0.29 ns there and 0.19 ns
 # at the typical corner in the flow's extraction (168 ps in sign-off's), over the 150 ps that
@@ -204,13 +197,14 @@ set tie_padding 1
 
 # global route
 # met1 loses most to the rails and the vias down to the cells' pins. met4 has no pins, so
-# the channels' long north-south wires go there.
+# the long north-south wires through the gaps go there.
 set route_adjustment {met1 0.5 met2 0.3 met3 0.2 met4 0.1}
 
 # detailed route and extraction
 set port_buffer sky130_fd_sc_hd__buf_2
 set antenna_margin 30
 set route_iterations 64
+set route_calls 4
 set rc_rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set rc_rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
@@ -222,3 +216,5 @@ set physical_only {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc
 # Repair adds buffers unevenly, most at the small fences whose nets leave them, so each
 # region is held within 5 points of the target.
 set utilization_tolerance 0.05
+# the whole core less macros and halos, on a layout with its clock trees
+set utilization_overall_tolerance 0.03
