@@ -27,6 +27,126 @@ global_placement -density $place_density
 
 source flow/scan_stitch.tcl
 
+# Each reset is a buffer tree as well, split in four along the longer sides of its sinks
+# down to clusters of reset_tree_fanout pins, with a buffer at every split, and its
+# synchronizer and test-mode mux stand at the root. Left to repair, the core reset became
+# a chain of 45 buffers after routing, 11.8 ns from the synchronizer to the last macro's
+# read strip, and its recovery check failed by 3.5 ns. A tree clustered in location order
+# fared little better (10 ns), since its upper levels zigzagged along the die.
+# A cluster splits where its sinks leave an empty stretch wider than the split gap, as
+# between the strips above and below the middle pair, and otherwise at the median of its
+# longer side. A split across the pair left the tree's nodes on the pair and its paths
+# crossing it four times.
+proc halves {sinks} {
+  set best {}
+  foreach axis {0 1} {
+    set order [lsort -real -index $axis $sinks]
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      set gap [expr {[lindex $order $i $axis] - [lindex $order [expr {$i - 1}] $axis]}]
+      if {$gap > $::reset_tree_split_gap && ($best eq "" || $gap > [lindex $best 0])} {
+        set best [list $gap $axis $i]
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best gap axis split
+    set order [lsort -real -index $axis $sinks]
+    return [list [lrange $order 0 [expr {$split - 1}]] [lrange $order $split end]]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -real -index $along $sinks]
+  set half [expr {[llength $order] / 2}]
+  return [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]]
+}
+
+proc reset_node {sinks prefix} {
+  set x [expr {([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]]) / [llength $sinks]}]
+  set y [expr {([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]]) / [llength $sinks]}]
+  if {[llength $sinks] <= $::reset_tree_fanout} {
+    set master $::reset_tree_buffer
+    set loads $sinks
+  } else {
+    set loads {}
+    foreach half [halves $sinks] {
+      if {[llength $half] <= $::reset_tree_fanout} {
+        lappend loads [reset_node $half $prefix]
+        continue
+      }
+      foreach quarter [halves $half] {
+        lappend loads [reset_node $quarter $prefix]
+      }
+    }
+    set master $::reset_tree_trunk_buffer
+  }
+  set name ${prefix}_$::reset_tree_count
+  incr ::reset_tree_count
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  lappend ::reset_tree_buffers $buffer
+  return [list $x $y [$buffer findITerm A]]
+}
+
+set reset_trees {}
+foreach net [$block getNets] {
+  set pins 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+      incr pins
+    }
+  }
+  if {$pins > $reset_tree_fanout} {
+    lappend reset_trees $net
+  }
+}
+set reset_tree_count 0
+set reset_tree_buffers {}
+foreach net $reset_trees {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [concat [centre [$iterm getInst]] [list $iterm]]
+    }
+  }
+  set first $reset_tree_count
+  set root [reset_node $sinks reset_tree]
+  [lindex $root 2] connect $net
+
+  # the net's driver and the synchronizer behind it move to the root
+  lassign $root x y
+  set source [driver $net]
+  set moved {}
+  while {$source ne "NULL"} {
+    set inst [$source getInst]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lappend moved [$inst getName]
+    set source NULL
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && [driver $input] ne "NULL" &&
+          [string match *reset_sync* [[[driver $input] getInst] getName]] && [[[driver $input] getInst] getName] ni $moved} {
+        set source [driver $input]
+      }
+    }
+  }
+  puts "reset tree on [$net getName]: [expr {$reset_tree_count - $first}] buffers, root at [format "%.0f %.0f" $x $y] with [join $moved {, }]"
+}
+# the tree's buffers are kept, its nets stay open to repair
+foreach buffer $reset_tree_buffers {
+  $buffer setDoNotTouch 1
+}
+global_connect
+
 # every tied pin gets a tie cell of its own beside it, the macros' unused port too
 repair_tie_fanout -separation 1
 
@@ -40,7 +160,7 @@ buffer_ports
 repair_design
 
 # Cell moves of the setup repair ignore the fences, so it only sizes and buffers here.
-repair_timing -setup -skip_cell_moves
+repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
 
 # Buffers that repair puts on a net join the driver's group or none. The legalizer would
 # pull the first into a far fence and push the second out of a near one, so every new cell,
