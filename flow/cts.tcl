@@ -18,8 +18,8 @@ set_wire_rc -clock -layer $wire_rc_clock
 set block [ord::get_db_block]
 
 # The fences go once the cells are placed. The tree builder keeps its buffers out of every
-# region, guides too, so with the west region all fences the lane trees were built in the
-# first channel, 0.7 mm from their registers, with 2 ns more insertion and 0.9 ns of skew.
+# region, guides too, so with fenced lane regions the lane trees were built outside them,
+# 0.7 mm from their registers, with 2 ns more insertion and 0.9 ns of skew.
 # The fences stay in the floorplan's database, where the floorplan check reads them.
 set read_strips {}
 foreach region [$block getRegions] {
@@ -63,7 +63,8 @@ set_dont_touch $clock_muxes
 # Clock trees. The upper levels run up to 2 mm from the root, so every level above the
 # leaves gets wide wires.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones
+  -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones -sink_clustering_size $clock_sink_cluster
+
 
 # tree cells
 proc tree_cell {inst} {
@@ -78,6 +79,40 @@ proc output_pin {inst} {
   }
   return NULL
 }
+
+# The lane trees lie within their lane regions, where the 32 gated trees of each elastic
+# buffer radiate from the region's middle. With the wide-wire rule their wires overflowed
+# the global route by 31,026 tracks after this stage, and by 12,509 without it (lanes in
+# slices of a quarter of the centre), so every net of the lane trees, behind the clock gates
+# too, keeps the kit's own wire.
+set lane_tree_nets 0
+foreach mux [$block getInsts] {
+  if {![string match *g_lane_clock*lane_clock_mux.mux_cell [$mux getName]]} {
+    continue
+  }
+  set frontier [list [[output_pin $mux] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr lane_tree_nets
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([tree_cell $inst] || [lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] >= 0)} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+puts "lane trees: wide-wire rule taken off $lane_tree_nets nets"
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -161,7 +196,7 @@ read_sdc $sdc_func
 # repair at the slow corner for setup and at both for hold
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_cell_moves
+repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # trees and timing after the repair
@@ -175,17 +210,15 @@ report_checks -path_delay max -group_path_count 10 -format end > $out/endpoints.
 report_checks -path_delay min -group_path_count 10 -format end >> $out/endpoints.txt
 
 # Shift mode, whose constraints override the functional ones from here on. test_clk is
-# brought to the five muxes by a tree of its own, from its port buffer. The earlier stages
-# saw that net as a signal and put buffers and inverter pairs on it, so the muxes are
-# joined to the port buffer again and those cells go first.
+# brought to the five muxes by a tree of its own, from a port buffer at the head of the
+# pin's gap. The earlier stages saw that net as a signal and put buffers and inverter pairs
+# on it, the port buffer among them, so every such cell goes and the tree starts again.
 read_sdc constraints/$top.shift.sdc
-set port_net [[$block findBTerm test_clk] getNet]
-set port_buffer [[lindex [$port_net getITerms] 0] getInst]
-set test_root [[output_pin $port_buffer] getNet]
-$port_buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+set port [$block findBTerm test_clk]
+set port_net [$port getNet]
 set mux_pins {}
 set stale {}
-set frontier [list $test_root]
+set frontier [list $port_net]
 while {[llength $frontier]} {
   set next {}
   foreach net $frontier {
@@ -209,6 +242,22 @@ while {[llength $frontier]} {
 if {[llength $mux_pins] != 5} {
   error "test_clk reaches [llength $mux_pins] clock muxes"
 }
+foreach inst $stale {
+  set net [[output_pin $inst] getNet]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "test tree: [llength $stale] old buffers and inverters removed"
+
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] test_clk_port_buffer]
+set test_root [odb::dbNet_create $block test_clk_root]
+[$port_buffer findITerm A] connect $port_net
+[output_pin $port_buffer] connect $test_root
 foreach iterm $mux_pins {
   set mux [$iterm getInst]
   $mux setDoNotTouch 0
@@ -216,14 +265,24 @@ foreach iterm $mux_pins {
   $iterm connect $test_root
   $mux setDoNotTouch 1
 }
-foreach inst $stale {
-  set net [[output_pin $inst] getNet]
-  odb::dbInst_destroy $inst
-  if {[llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
+set pin_box [$port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set nearest ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$pin_x < [$box xMin] || $pin_x > [$box xMax]} {
+    continue
+  }
+  set distance [expr {abs([$box yMin] - $pin_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance [$box yMin]]
   }
 }
-puts "test tree: [llength $stale] old buffers and inverters removed"
+$port_buffer setLocation [expr {$pin_x - [[$port_buffer getMaster] getWidth] / 2}] [lindex $nearest 1]
+$port_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
 
 clock_tree_synthesis -clk_nets [get_nets [$test_root getName]] -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones
