@@ -187,7 +187,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_max_transition $eco_max_slew [current_design]
   }
 
+  # Only new and resized cells move in legalization. With every cell free, the legalizer
+  # moved thousands of neighbours in the open centre, whose fill reaches 0.70, the rounds
+  # routed up to 11,000 nets again, and setup fell from -0.004 to -2.479 ns over five rounds.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 
   set touched [dict create]
@@ -214,6 +229,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # antennas left by the first route and by this round's wires
   repair_antennas -ratio_margin $antenna_margin
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
+  route_again $out/drc.rpt
 
   extract_parasitics -ext_model_file $rc_rules_max
   write_spef $out/eco.max.spef

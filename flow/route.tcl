@@ -28,7 +28,7 @@ global_route -congestion_report_file $out/congestion.rpt -allow_congestion -keep
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_cell_moves
+repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt -allow_congestion -keep_to_tracks
@@ -39,6 +39,7 @@ check_placement
 
 # detailed route
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
+route_again $out/drc.rpt
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/route.odb

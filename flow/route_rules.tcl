@@ -16,3 +16,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The router stops a call once its count of violations no longer falls, and a further
+# call goes on from those wires. In the crowded mouths of the pair's strips one call of
+# the last repairs left 2,851 violations.
+proc route_again {report} {
+  for {set call 1} {$call < $::route_calls} {incr call} {
+    set handle [open $report]
+    set count [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+    close $handle
+    if {$count == 0} {
+      return
+    }
+    puts "detailed route call [expr {$call + 1}]: $count violations left"
+    detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
+  }
+}
