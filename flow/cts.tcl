@@ -63,7 +63,7 @@ set_dont_touch $clock_muxes
 # Clock trees. The upper levels run up to 2 mm from the root, so every level above the
 # leaves gets wide wires.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones
+  -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones -sink_clustering_size $clock_sink_cluster
 
 
 # tree cells

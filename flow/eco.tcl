@@ -115,10 +115,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      # antenna diodes that the router's repair hung on the pin's net are no load of its own
       set bare 0
       foreach iterm [$net getITerms] {
-        if {![regexp {__(clk)?buf_|__diode_} [[[$iterm getInst] getMaster] getName]]} {
+        if {![regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
           set bare 1
         }
       }
