@@ -6,7 +6,9 @@ working concrete cases through it. Rows DR-1 to DR-13 are the findings of that
 review. Rows DR-14 to DR-19 come from a second review of the revised plan,
 each of which held. Rows DR-20 to DR-30 come from the review of the revision
 at RTL freeze, for its fade bridge and distributed read select (DR-20 to DR-27),
-its floorplan at 55% (DR-28 and DR-29) and its clock plan (DR-30). Every row gives the failing case, its severity, the fix
+its floorplan at 55% (DR-28 and DR-29) and its clock plan (DR-30). Rows DR-31 to
+DR-37 come from the review of the edge-row floorplan, with five macros on each long
+edge and a pair at the east end of the centre. Every row gives the failing case, its severity, the fix
 or the reason for none, and what covers it. Testbench runs are the
 ``+test=`` runs of ``tests/nadir_demod_tb.sv``, model checks are in
 ``model/test_model.py``, the project's own checks are the targets of
@@ -290,3 +292,67 @@ or the reason for none, and what covers it. Testbench runs are the
        middle row. The specification gives the budget by stage. ``test_clk``
        and ``core_clk`` stay over 3.5 ns (4.555 and 3.594 ns on layout-37).
      - ``check-clocks``, ``runs/clock_plan.rst``
+   * - DR-31
+     - The outline is set by the aspect limit, not by the cells: five macros in
+       a row fix the width at 3552.58 um, so the height cannot fall below
+       1614.81 um, and the 939,852 um2 of demand fill the core less the
+       macros and halos to about 48% before the trees and repairs, against
+       55% within 3 points.
+     - minor
+     - No change: the clock trees, the reset trees and the repairs add about
+       6 points, and the final layout of layout-48 fills 54.1% of the core
+       less the macros and halos. The floorplan check holds the final layout
+       within 3 points of 55% and the placed one below 58%.
+     - ``check-floorplan`` (utilization_overall on the final layout)
+   * - DR-32
+     - ``test_clk`` from the first gap of the south row reaches the core
+       multiplexer over 1.52 mm against 0.81 mm for ``core_clk``, so it
+       arrives 0.4 to 0.6 ns later on the shared core tree.
+     - serious
+     - ``test_clk``, ``test_mode`` and ``scan_en`` move to the second gap,
+       directly below the core multiplexer, with chains 8 to 15; chains 0
+       to 7 take the first gap.
+     - ``check-clocks``
+   * - DR-33
+     - The read select chains cross the pair: branch 5 faces the strip above
+       and branch 6 the strip below, and the ends of the second and third
+       chains lie in the strip below while the output register is reached
+       from above, 40 wires at each crossing.
+     - serious
+     - No RTL change: the crossings run through the pair's own gap or round
+       its west end, and the global route and the detailed route of the
+       layout carry them. The specification states the crossings.
+     - global and detailed route of the layout, sign-off routing
+   * - DR-34
+     - The address and control registers of branches 0, 1, 8 and 9 cannot
+       stand near their macros while the lane fences hold, so their wires to
+       the macros' pins run up to 2.1 mm and the statement that a register
+       and a short wire meet the pins' transition limit no longer holds.
+     - serious
+     - Tried: the registers joined their branch's read strip, and the global
+       route at placement overflowed by 13,850 tracks against 2,793 without,
+       because each strip then needs the commutator's shared signals. The
+       registers stay beside the commutator, repair buffers the long wires,
+       and the specification says so.
+     - sign-off electrical (transition at the macro pins) and timing
+   * - DR-35
+     - The gap count left out the read port's ``addr1[0]``, ``addr1[1]`` and
+       ``clk1`` on the edge at the die, whose tie-offs run along the margin
+       into a gap: the worst gap carries 40 wires, not 37.
+     - minor
+     - Count corrected; 40 wires against about 57 tracks.
+     - sign-off routing
+   * - DR-36
+     - A paragraph of the clock plan still placed the core multiplexer in the
+       first channel of the old floorplan and each lane multiplexer at the
+       west edge, and the memories section named a column channel.
+     - minor
+     - Rewritten from the new floorplan.
+     - review of the specification
+   * - DR-37
+     - The pin table did not place ``core_rst_n``, one of the 21 pins of the
+       third gap of the north row.
+     - minor
+     - ``core_rst_n`` is named in the pin table, between the configuration
+       input and output groups.
+     - ``check-floorplan`` (pin_order, pin_sides)

@@ -1,23 +1,18 @@
 Nadir-DEMOD integration notes
 =============================
 
-``nadir_demod`` is one hard macro in sky130hd, 3562.70 x 1942.08 um (6.92 mm2)
+``nadir_demod`` is one hard macro in sky130hd, 3552.58 x 1615.68 um (5.740 mm2)
 with the long side east-west. Its signal routing is on met1 to met4 and its
 supply pins are on met5. The front-end macro abuts its west edge and the decoder
 lies to its east. The ports, packets and registers are specified in the
 Nadir-DEMOD interface.
 
-Figures below come from run layout-39, which ``make signoff`` built from a
-clean checkout of commit 25f11bc (RTL 720ce1d). The release layout is run
-layout-40 (commit 30d5f53, RTL 9e3f18c), whose RTL differs only in the weight
-and gain that lanes take at a release after a full search. Its whole sign-off
-also passes every group except the die goal (SIGNOFF OPEN), with the same pins
-and outline. Its figures that differ from layout-39's are these: ``core_clk``
-insertion 3.206 to 3.845 ns (skew 0.639 ns), ``test_clk`` 4.300 to 4.973 ns,
-lane clocks 2.264 to 2.960 ns, setup slack +0.091 ns at ss, hold slack +0.062 ns
-at ff, Gray pointers at most 0.875 ns a bit and 0.248 ns of skew, power 241.1 mW.
-The port slacks and reference arrivals below were not read again on layout-40;
-the hand-off views of layout-40 pass ``check-views`` within 4.9 ps.
+The outline, pins and clocks below are those of the current layout, run
+layout-53, which ``make signoff`` built from a clean checkout of commit d62d4ee
+(RTL 9e3f18c). That layout meets the die goal but not setup, slew or clock
+insertion (see Open limitations). Where a section gives figures of run layout-39
+or layout-40, they belong to release 1.0 on the former floorplan of three macro
+rows (6.92 mm2) and were not read again on layout-53.
 
 Pins
 ----
@@ -39,28 +34,30 @@ LEF carries the same shapes. Coordinates are from the block's lower left corner.
      - for lane 0, then 1, 2 and 3 from north to south: ``lane<k>_data[0]`` to
        ``[31]``, ``lane<k>_rst_n``, ``lane_clk<k>``, ``lane<k>_data[32]`` to
        ``[63]`` (264)
-     - x = 0.4 um, 2.72 um apart on average (2.04 to 3.40 um in lanes 1 to 3),
-       each group at the middle of its lane's strip: lane 0 at y = 1570.5 to
-       1747.3 um, lane 1 at 1160.4 to 1336.5 um, lane 2 at 553.2 to 730.0 um,
-       lane 3 at 142.5 to 319.3 um
+     - x = 0.4 um, 2.04 um apart, each lane at the middle of a quarter of the
+       centre's height: lane 0 at y = 1011.5 to 1144.1 um, lane 1 at 832.0 to
+       964.6 um, lane 2 at 651.8 to 784.4 um, lane 3 at 472.3 to 604.9 um
    * - north
      - met2
-     - ``cfg_in_data[0]`` to ``[7]``, ``cfg_in_ready``, ``cfg_in_valid``,
-       ``core_rst_n``, ``cfg_out_data[0]`` to ``[7]``, ``cfg_out_ready``,
-       ``cfg_out_valid`` from west to east, then ``core_clk`` (22)
-     - configuration at x = 236.7 to 273.5 um, 1.84 um apart; ``core_clk`` at
-       x = 1263.39 um, over the first channel
+     - ``core_clk``, then ``cfg_in_data[0]`` to ``[7]``, ``cfg_in_ready``,
+       ``cfg_in_valid``, ``core_rst_n``, ``cfg_out_data[0]`` to ``[7]``,
+       ``cfg_out_ready``, ``cfg_out_valid`` from west to east (22)
+     - ``core_clk`` at x = 1423.01 um, in the second gap of the north macro row;
+       configuration at x = 2120.83 to 2139.23 um, 0.92 um apart, in the third
    * - east
      - met3
      - ``dec_llr[0]`` to ``[15]``, ``dec_code_rate[0]`` to ``[2]``,
        ``dec_frame_start``, ``dec_valid`` from north to south (21)
-     - y = 1348.1 down to 1293.7 um, 2.72 um apart, at the east end of band 1
+     - y = 1125.1 down to 1070.7 um, 2.72 um apart, in the strip above the
+       macro pair, beside the output registers
    * - south
      - met2
-     - ``test_mode``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in
-       pairs for i = 0 to 15 from west to east, then ``test_clk`` (35)
-     - test and scan at x = 224.7 to 285.4 um, 1.84 um apart; ``test_clk`` at
-       x = 1263.39 um, under the first channel
+     - ``scan_in[i]`` and ``scan_out[i]`` in pairs for i = 0 to 7, then
+       ``test_clk``, ``test_mode``, ``scan_en`` and the pairs for i = 8 to 15,
+       from west to east (35)
+     - chains 0 to 7 at x = 708.6 to 722.4 um in the first gap of the south
+       macro row; ``test_clk`` at x = 1414.73 um and the rest to 1430.83 um in
+       the second, below the core clock multiplexer
 
 Clocks
 ------
@@ -75,18 +72,19 @@ Clocks
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - the lane clock at the block's pin
-     - 2.092 to 2.878 ns, skew at most 0.279 ns in a lane
+     - 2.185 to 2.970 ns, skew at most 0.442 ns in a lane
    * - ``core_clk``
      - 9.411 ns (106.25 MHz)
      - the mean arrival over the core registers
-     - 3.005 to 3.594 ns, skew 0.589 ns
+     - 3.735 to 4.142 ns, skew 0.407 ns
    * - ``test_clk``
      - 40 ns (25 MHz), shift only
      - the mean arrival at the registers
-     - 3.669 to 4.555 ns, skew 0.886 ns
+     - 3.642 to 4.392 ns, skew 0.750 ns
 
 The insertion figures are from the project's clock check (``check-clocks``) on
-the final layout of run layout-39 with its maximum extraction.
+the final layout of run layout-53 with its maximum extraction. They exceed the
+3.5 ns limit on ``core_clk`` and ``test_clk``.
 
 Each lane clock is its own domain, asynchronous to every other clock. The front
 end launches data and clock together, so each ``lane_clk<k>`` must be routed with
@@ -115,14 +113,14 @@ layout-39.
      - 1.189 to 1.315 ns
 
 Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
-The core multiplexer stands in the first channel at the middle of the middle
-macro row, between the ``core_clk`` pin above it and the ``test_clk`` pin below
-it, and each lane multiplexer stands at the west edge beside its lane clock pin.
+The core multiplexer stands at the middle of the centre's height, between the
+``core_clk`` pin above it and the ``test_clk`` pin below it, and each lane
+multiplexer stands at the middle of its lane block.
 ``test_clk`` is not a clock in functional mode and must be held low there.
 
 The lane and core domains meet only inside the block, at the Gray pointers, the
-lane reset flags and the FIFO words. On run layout-39 every Gray pointer bit
-arrives within 0.929 ns and no pointer has more than 0.277 ns of bit-to-bit
+lane reset flags and the FIFO words. On run layout-53 every Gray pointer bit
+arrives within 0.876 ns and no pointer has more than 0.237 ns of bit-to-bit
 skew, against limits of 8 ns and 1.0 ns (``check-gray``, slow corner, maximum
 extraction).
 
@@ -222,8 +220,9 @@ Front end
 ---------
 
 The front-end macro abuts the west edge. Each lane's 66 pins form one group at
-the middle of its lane's strip, with the clock and reset between the two data
-halves, so that data and clock arrive together. The front end launches each lane
+the middle of a quarter of the centre's height, 2.04 um apart, with the clock and
+reset between the two data halves, so that data and clock arrive together. The
+west edge holds no pin outside y = 472 to 1145 um, where the macro rows stand. The front end launches each lane
 word at a ``lane_clk<k>`` edge, and the lane budget counts from that clock at the
 block's pin. The block carries hold buffers on the lane inputs for the 0.0 ns
 minimum input delay, so the front end needs none.
@@ -410,10 +409,12 @@ already hold the block's. Timed so, every port slack through each view was withi
 Open limitations
 ----------------
 
-- The block is not signed off. On run layout-39 every group of the whole
-  sign-off passes except the die goal, because the die of 6.92 mm2 exceeds the
-  goal of 5.75 mm2. The insertion of ``core_clk`` (3.594 ns) and ``test_clk``
-  (4.555 ns) also exceeds the specified 3.5 ns.
+- The block is not signed off. On run layout-53 the die of 5.740 mm2 meets the
+  goal, but setup misses by 0.330 ns on two endpoints, nine pins exceed the
+  0.5 ns slew limit and 28 clock pins 150 ps at tt, and the insertion of
+  ``core_clk`` (4.142 ns) and ``test_clk`` (4.392 ns) exceeds the specified
+  3.5 ns. Release 1.0, on the former floorplan, passes every group but the die
+  goal.
 - The Liberty views model mode ``func`` only and carry no ``test_clk`` arcs.
   Shift timing at the chip level needs the netlist and SPEF with the ``shift``
   constraints.

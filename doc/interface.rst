@@ -132,6 +132,11 @@ A first byte of any other form is dropped, and the next byte is again taken
 as a first byte. ``cfg_in_ready`` is low while the core is in reset and while
 a read response is held and has not started.
 
+Every byte is registered before it is decoded, so a write is performed in the
+core cycle after the cycle in which its data byte moves, and the register
+holds the new value from the cycle after that. Where this document says "the
+cycle after the write", the write is the cycle after the data byte moves.
+
 Configuration output
 --------------------
 

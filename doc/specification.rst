@@ -428,14 +428,14 @@ and none needs a bypass. The pointer update of branch j is not needed until
 its next visit, 12 steps later, which takes the pointer loop out of the
 single-cycle address path.
 
-The read word is selected along the macro rows, so that only one 32-bit word
-runs the length of a band. Branch j sits in row j / 4, north first, and
-column j mod 4, west first. Beside each macro's read register, a select flag
-is loaded one cycle ahead from the branch number of the step pipeline, and
-the register forwards its word when the flag is set, or zero. The forwarded
-words of a row are ORed from west to east, each strip adding its own word to
-that of its western neighbour, and the three rows' results are ORed at the
-east end into the output register. The odd branches forward the low byte of
+The read word is selected along three chains of four branches (0 to 3, 4 to
+7 and 8 to 11), so that only one 32-bit word per chain runs along the macros.
+Beside each macro's read register, a select flag is loaded one cycle ahead
+from the branch number of the step pipeline, and the register forwards its
+word when the flag is set, or zero. The forwarded words of a chain are ORed in
+branch order, each strip adding its own word to that of the branch before it,
+and the results of the three chains are ORed into the output register. The
+Floorplan section gives the macro that holds each branch. The odd branches forward the low byte of
 their word in the same way for the repetition-4 pair, under a second flag
 that is set when the selected branch is the odd branch or the even branch
 before it. Each strip's read register, flags, gating and OR stage are held
@@ -612,18 +612,19 @@ Clocks
    * - ``core_clk``
      - 9.411 ns
      - everything except the lane write sides, and all twelve macros
-     - pin on the north edge over the first channel, clock multiplexer and
-       root in that channel at the middle of the middle macro row, branches
-       west to the lane read sides and east to the output registers
+     - pin in the second gap of the north row, clock multiplexer and root
+       below it at the middle of the centre, branches west to the lane read
+       sides and east to the pair and the output registers
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - lane k's write side, about 2,200 flip-flops
-     - local to lane k's strip at the west edge
+     - clock multiplexer at the middle of lane k's block, tree within the
+       block
    * - ``test_clk``
      - 40 ns
      - every domain, in shift only
-     - pin on the south edge under the first channel, a tree of its own from
-       its port buffer to the five clock multiplexers
+     - pin in the first gap of the south row, a tree of its own from a port
+       buffer at the head of that gap to the five clock multiplexers
 
 Each domain clock is ``clock_mux`` of its functional clock and ``test_clk``,
 selected by ``test_mode``. The four lanes carry one transmitted stream, so
@@ -634,20 +635,21 @@ absorbs the +/-100 ppm offset.
 Each domain has its own tree behind its clock multiplexer. The five
 multiplexers are kept as single cells where the wrappers put them, since the
 scan checks find each domain by its multiplexer. The wrapper's cell has drive 4,
-and the last repairs on the routed layout grow each multiplexer to drive 8. On
-the routed trees of run layout-26 that brought the core clock's late end from
-3.522 to 3.479 ns (run layout-28). The upper levels of the core
-tree run up to 2 mm from the root, so the trunks of the domain trees use wide
-wires. The macros' clock pins
-are left out of the core tree while it is built. Each macro is then clocked by
-a copy of its read registers' leaf clock cell, driven from the same net and
-placed at the macro's clock pin, so the macro sees the clock of the registers
-that talk to it and the long wire to its pin does not slow that leaf.
-``test_clk`` is brought from its port buffer to the five multiplexers by a
-tree of its own, built as a clock with the domain trees' wide-wire rules. The
-functional constraints do not define ``test_clk``, so its nets are kept from
-every repair after the clock tree stage, which would otherwise buffer them as
-signals.
+and the last repairs on the routed layout grow each multiplexer to drive 8. The
+floorplan places the core multiplexer at the middle of the centre's height
+below the second gap of the north row, and each lane multiplexer at the middle
+of its lane block. The upper levels of the core tree run up to 1.9 mm from the
+root, so the core tree's trunks use wide wires. The lane trees lie within their
+blocks, where the 32 gated trees of each elastic buffer radiate from the
+block's middle, and keep the kit's own wire. The macros' clock pins are left
+out of the core tree while it is built. Each macro is then clocked by a copy of
+its read registers' leaf clock cell, driven from the same net and placed at the
+macro's clock pin, so the macro sees the clock of the registers that talk to it
+and the long wire to its pin does not slow that leaf. ``test_clk`` is brought
+from a port buffer at the head of its gap to the five multiplexers by a tree of
+its own, built as a clock with the core tree's wide-wire rules. The functional
+constraints do not define ``test_clk``, so its nets are kept from every repair
+after the clock tree stage, which would otherwise buffer them as signals.
 
 Insertion delay is at most 3.5 ns on every clock. Skew is at most 0.5 ns in
 each lane domain and 0.7 ns in the core. The lane ports are timed from the
@@ -657,8 +659,12 @@ registers, because the decoder and the controller sit on the chip's balanced
 tree.
 
 The insertion of each domain is the pin-to-multiplexer path, the multiplexer,
-and the domain tree behind it. The budget below uses the stage delays of run
-layout-37 at the slow corner with the 5% late derate.
+and the domain tree behind it. ``core_clk`` comes down the second gap of the
+north row to the core multiplexer, 0.81 mm. ``test_clk`` drives the core
+domain through the same multiplexer, so its pin stands in the second gap of the
+south row, directly below, also 0.81 mm away, and from there it reaches the
+lane multiplexers over 0.7 to 1.6 mm. The budget below uses the stage delays of
+run layout-53 (its final layout) at the slow corner with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -667,34 +673,31 @@ layout-37 at the slow corner with the 5% late derate.
      - length
      - delay (ns)
    * - ``core_clk`` pin to the core multiplexer's output
-     - 0.97 mm
-     - 0.88
+     - 0.81 mm
+     - 1.34, 0.40 of it in a drive-2 port buffer that the last repairs added
    * - core domain tree, multiplexer output to the late sinks
-     - up to 2.7 mm, ten levels
-     - 2.13 to 2.72
-   * - ``test_clk`` pin to lane 0's multiplexer output
-     - 2.7 mm
-     - about 2.15
+     - up to 1.9 mm, nine levels
+     - 2.40 to 2.80
+   * - ``test_clk`` pin to lane 3's multiplexer output
+     - 1.1 mm
+     - 2.32
    * - lane domain tree, multiplexer output to the sinks
-     - within the lane strip
-     - 1.85 to 2.1
+     - within the lane block
+     - 1.6 to 2.1
 
-``core_clk`` and ``test_clk`` both drive the core domain through its one
-multiplexer, and they enter on opposite edges 1.94 mm apart, so at least one
-of them lies 0.97 mm or more from it. With the core tree at 2.72 ns, a pin
-path of 0.78 ns at most would meet 3.5 ns, and 0.97 mm takes 0.88 ns. The
-multiplexer therefore stands half way, in the first channel at the middle of
-the middle macro row, where the core tree's far sinks are nearest (about 2.7 mm
-against 3.5 mm from the top of band 1). Each lane multiplexer stands at the
-west edge beside its lane clock pin. The budget misses 3.5 ns on ``core_clk``
-by about 0.1 ns and on ``test_clk`` by about 1 ns on layout-37, and by 0.35 and
-1.47 ns on the release run, layout-40. Both stand open.
+``test_clk`` carries both the longest pin paths and, through the core
+multiplexer, the deepest tree. Its core branch is as long as ``core_clk``'s, but
+the test tree's own buffers add about 0.3 ns ahead of the core multiplexer, and
+its paths to the lane multiplexers are up to twice as long as those of the lane
+pins. The port buffer on ``core_clk`` comes from the last repairs' rule that
+gives every input a buffer of its own unless only buffers load it: the antenna
+diode that the router's repair put on the net counted as a load. Both clocks
+stand open.
 
-The trees of run layout-40, the release run (commit 30d5f53), give the following
-at the slow corner, as the late arrival at each sink with the 5% late derate.
-Layout-37, whose netlist differed by a few gates, gave 3.594 ns on ``core_clk`` and
-4.555 ns on ``test_clk``, so the tree builder's late end moves by a few tenths of a
-nanosecond between such netlists.
+The trees of run layout-53 (``make signoff`` on commit d62d4ee) give the
+following at the slow corner, as the late arrival at each sink with the 5% late
+derate. The route stage of the same run read ``core_clk`` at 2.891 to 3.453 ns,
+before the port buffer.
 
 .. list-table::
    :header-rows: 1
@@ -704,23 +707,24 @@ nanosecond between such netlists.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 3.206 to 3.845
-     - 0.639
-     - insertion over 3.5 ns by 0.345 ns, open
+     - 3.735 to 4.142
+     - 0.407
+     - insertion over 3.5 ns, open
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.264 to 2.960
-     - 0.329 at most
+     - 2.185 to 2.970
+     - 0.442 at most
      - met
    * - ``test_clk``
-     - 4.300 to 4.973
-     - 0.673
-     - insertion over 3.5 ns, open
+     - 3.642 to 4.392
+     - 0.750
+     - insertion and skew over their limits, open
+
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-40 the eight pointers have a bit delay
-of at most 0.875 ns and a bit-to-bit skew of at most 0.248 ns.
+each other. On the routed layout of run layout-53 the eight pointers have a bit delay
+of at most 0.876 ns and a bit-to-bit skew of at most 0.237 ns.
 
 Resets
 ------
@@ -788,46 +792,43 @@ The read data appears after the falling edge of the read cycle, 0.38 to
 0.53 ns after it in the typical model. Each macro therefore has its own 32-bit
 read register within about 100 um of its data pins, captured at the next
 rising edge with half a cycle (4.706 ns) of budget. The address comes straight
-from a register.
+from a register, whose wire to the macro is buffered by repair where the
+register stands far from it (see Floorplan).
 
 The macro's Liberty limits the slew on ``addr0`` and ``wmask0`` to 0.04 ns,
 which no kit cell meets. The flow therefore reads a run-time copy of that
 Liberty without the limit, the constraints set a maximum transition on those
-pins that a register and a short wire meet, and the pins are listed as macro
-pins with that reason. Note that ``addr0[8]`` sits on the west short edge,
-184 um from the data edge, so its wire runs in the column channel.
+pins that a register and a buffered wire meet, and the pins are listed as macro
+pins with that reason. Note that ``addr0[2]`` to ``addr0[8]``, ``csb0``,
+``web0`` and ``clk0`` sit on the west short edge, up to 184 um from the data
+edge, so their wires run in the gap or margin west of the macro.
 
 The macros have a typical Liberty only, so sign-off derates them by 10%. Every
 figure that rests on the macro's timing or power is an estimate, and so are
 the SRAM read margin and the static IR drop. The macros obstruct met1 to met4,
-so every signal routes in the channels and bands.
+so every signal routes in the centre, the gaps and the margins.
 
 Floorplan
 ---------
 
-The outline is derived from the macro field, the cell area of each region and
-the wires that cross the bands. The cell area is measured on the synthesized
-netlist with the scan twin of every flip-flop, and it is grown by 8% in the
-west region and 11% in the bands for the port buffers, the scan enable tree and
-repair. Taps and end caps take 2% of every row. The floorplan stage repeats the
-derivation for every netlist and records it with the layout.
+The twelve macros stand in two edge rows and a pair. Five macros line the north
+edge and five the south edge, and the pair sits at the east end of the space
+between the rows. That space, the centre, holds every standard cell. It runs
+the full width of the die, so the data flow from the lanes on the west edge to
+the decoder on the east edge never crosses an edge row, and the wide
+cross-sections (the 256 lane bits, the corrected slots and weights and the
+combiner's sums) lie in one region of 2.1 x 0.72 mm with all four routing
+layers free. Only the demapper's 32-bit write word, the macro addresses and
+controls, and the read select chains reach along the rows.
 
-Utilization is cell area over the placeable area of a region. It is a ceiling
-of 55% in every region, which leaves a cell fill of 53% beside the taps. The
-combiner's fence and the second gain fence of each band are held to 42% and
-50%, because the wires left over at the band heights below lie in them, and
-their areas are scaled up to match. A band is as tall as its cells need, or as
-its wires need where that is more, and both bands are set by their wires. The
-design as a whole is therefore well below the ceiling. After placement it
-fills 35.4% of the placement area and 32.3% of the core less the macros and
-their halos.
-
-The wire need of a band comes from N, the most nets across any north-south cut
-of the band in the global route of the placed design. They may fill 80% of the
-horizontal tracks that met1 and met3 leave after the route adjustments. met1
-keeps half of its tracks at a pitch of 0.34 um and met3 80% at 0.68 um, which
-gives 0.5 / 0.34 um + 0.8 / 0.68 um = 2.647 tracks per um. The nets also run
-over the 10 um halos on either side of the band.
+The outline is set by the macros' width and the aspect limit, and the cell area
+then fills the centre. The cell area is measured on the synthesized netlist
+with the scan twin of every flip-flop, and it is grown by 8% in the lane blocks
+and 11% elsewhere for the port buffers, the scan enable tree and repair, and
+by the growth of the clock trees and late repairs in each fence. Taps and end
+caps take 2% of every row. The floorplan stage repeats the derivation for every
+netlist, records it with the layout, and stops if the frozen outline of the pin
+order does not hold it.
 
 .. list-table::
    :header-rows: 1
@@ -835,96 +836,129 @@ over the 10 um halos on either side of the band.
    * - item
      - rule
      - as built
-   * - macro field
-     - three rows of four, channels of 140, 100 and 60 um from west to east,
-       10 um halos, 20 um from the north, east and south edges
-     - 3032.4 x 1249.6 um
-   * - band length
-     - from the west region to the east side of the core
-     - 3052.28 um
-   * - band for its wires
-     - N / (0.8 x 2.647 per um) - 20 um, with N = 780 in band 1 and 600 in
-       band 2
-     - 348.3 and 263.3 um
-   * - band for its cells
-     - A_band / (0.53 x 3052.28 um)
-     - 185.8 and 110.7 um
-   * - bands 1 and 2
-     - the larger of the two, band 2 in whole rows, band 1 taking the rounding
-       of the core height
-     - 348.62 and 263.84 um
-   * - die height
-     - 3 x 416.54 um + 40 um of edge margins + 40 um of halos + both bands
-     - 1942.08 um
-   * - west region
-     - X0 = A_west / (0.53 x 1920.32 um), and at least what an aspect of 1.8
-       needs
-     - 490.18 um, set by its cells
+   * - edge rows
+     - five macros each, north R0 and south MX, 20 um from the edges (whole
+       rows), 10 um halos
+     - columns at x = 20.24, 727.72, 1434.74, 2142.22 and 2849.24 um
+   * - gaps in the edge rows
+     - the two halos, and between them the vertical tracks for the pins that
+       enter there and the control and tie-off wires of the two macros
+       beside it
+     - 24.2 um planned, 23.92 to 24.38 um on the site grid
    * - die width
-     - X0 + band length + 20.24 um of core margins, in whole sites
-     - 3562.70 um
+     - 2 x 20 + 5 x 683.1 + 4 x 24.2 um, in whole sites
+     - 3552.58 um
+   * - die height
+     - the larger of the height for the cells and width / 2.2, in whole rows
+     - 1615.68 um (for the cells 1569.4 um)
+   * - height for the cells
+     - (A / 0.53 + A_pair) / core width + 2 x (20 + 416.54 + 10) um
+     - A = 939,852 um2 of demand on the netlist of 9e3f18c
    * - outline
-     - long side east-west, aspect 1.8 to 2.2
-     - 6.92 mm2, 1.83:1
+     - long side east-west, aspect 1.8 to 2.2, at most 5.75 mm2
+     - 5.740 mm2, 2.199:1
+   * - centre
+     - between the edge rows' halos
+     - y = 448.30 to 1167.76 um
+   * - middle pair
+     - east macro in column 5, west macro 70 um west of it, centred in the
+       centre's height on the row grid
+     - x = 2096.22 and 2849.24 um, y = 601.12 um, strips of 142.82 um below
+       and 140.10 um above
 
-The outline lies within the 7 mm2 limit, but not within the 5.75 mm2 that 55%
-utilization on a 2:1 outline needs. Three arrangements at that size (all gain
-loops and the combiner in band 1, this arrangement with open channels, and this
-arrangement with the flip-flop regions filled to 58% and the multiplier regions
-to 50%) overflowed the global router by 103,000 to 137,000 tracks at placement,
-where this outline overflowed by 3,714. The macro field is 1.33 mm high and the
-aspect limit holds the bands to about 290 um together at that size, too low for
-the gain loops' and combiner's wiring on met1 and met3. The die goal is open. Band 2 is a whole number of rows
-because the middle macro row stands on it, and off the row grid every wire into
-the middle row's pins broke the manufacturing grid rule.
+A gap of an edge row carries at most 21 pins on met2, 0.92 um apart on average
+(0.46 to 1.38 um in the second gap of the south row, on the met2 tracks), and the
+wires of the two macros beside it: the west macro's read-port tie-offs (six on
+met3 at its east edge, and ``addr1[0]``, ``addr1[1]`` and ``clk1`` on its edge
+at the die, which run along the edge margin into the gap) and the east macro's
+port-0 controls (ten, on met3 at its west edge, within 184 um of the centre).
+The gap of 24.2 um, the two halos and 4.2 um between them, has 52 met2 and
+26 met4 tracks, about 57 after the route adjustments and a met4 supply strap,
+against at most 40 wires (the third gap of the north row). No standard cell is
+placed in a gap. The pair's own gap is 70 um. It carries the east macro's
+port-0 controls, the west macro's tie-offs and the clock and reset trees
+between the strips, and at 24.2 um the routed design missed setup by 0.42 ns
+(run layout-51) where at 70 um it met it at the route stage (run layout-52).
 
-The channels are sized for the wires that cross between the bands, at 80% of
-the 2.5 vertical tracks per um that met2 and met4 leave. The first channel
-carries the corrected slots, weights and pilot sums of lanes 2 and 3 to the
-combiner in band 1, about 270 wires with the deinterleaver's, and is 140 um
-wide. The middle channel carries the south row's address,
-write and read data, and the last only the read-port tie-offs. Long
-north-south wires run on met4, which keeps 90% of its tracks, and no wire is
-routed over the macros on met3 or met4. The channels between macros and the
-edge strips take no standard cells.
+The north row is placed R0, so its port-0 data and control pins face south into
+the centre, and the south row is mirrored (MX), so its pins face north. Both
+macros of the pair are R0 and face the strip below them. The macros are never
+rotated (see Power grid). The deinterleaver's read select chains run from
+branch 0 to 3 along the north row, from branch 4 at the south-east corner
+through the pair to branch 7 at the north-east corner, and from branch 8 to 11
+along the south row. Chains 0 to 3 and 4 to 7 end in the strip above the pair,
+beside the output registers, and the end of chain 8 to 11, at the west mouth of
+the strip below, crosses to them through the open centre. The second chain
+crosses from the strip below the pair to the one above through the open centre
+as well, west of the pair, so no chain runs through the pair's own gap. With the
+pair facing both strips, two chain crossings of 40 wires each (the word and the
+repetition-4 byte) filled that gap and detoured 2 mm round the pair (run
+layout-48).
 
-The macro columns start at x = 510.3, 1333.4, 2116.5 and 2859.6 um, and the
-rows at y = 20.0 um (south), 720.38 um (middle) and 1505.54 um (north), each
-416.54 um tall. The north row is placed R0 and the middle and south rows are
-mirrored (MX). The north and middle rows thus face their data pins into
-band 1 between them, and the south row faces its data pins north into band 2.
-Each macro's port-0 control pins lie at the west corner next to its band.
+.. list-table::
+   :header-rows: 1
 
-- The west region holds four lane strips, lane 0 at the north. Each strip
-  holds its lane's input registers, elastic buffer and marker detection, with
-  the core-side registers at its east side. The configuration unit sits at the
-  north end and ``deskew_ctrl`` in a square at the middle, with lanes 1 and 2
-  on either side of it.
-- Each lane's gain loop and pilot energy unit has a fence of its own at the
-  west end of its band, lanes 0 and 1 in band 1 and lanes 2 and 3 in band 2.
-  The combiner follows in band 1 and reaches across the first channel, where
-  lanes 2 and 3 come up to it. The demapper and the deinterleaver control have
-  no fence and spread over both bands. Each macro's read register, with its
-  word select, is a strip of whole rows along its data pins, and the output
-  registers sit at the east end of band 1 beside the ``dec_*`` pins.
-- The first channel runs from x = 1193.4 to 1333.4 um. The core clock
-  multiplexer, the root of the core tree, stands in it at the middle of the
-  middle macro row, 1.26 mm from the west edge (see Clocks).
+   * - branch
+     - row and column
+     - orientation
+   * - 0, 1, 2, 3, 7
+     - north, columns 1 to 5
+     - R0
+   * - 6, 5
+     - pair, west and east
+     - R0
+   * - 8, 9, 10, 11, 4
+     - south, columns 1 to 5
+     - MX
 
-The fences hold through placement. The clock tree builder keeps its buffers
-and its wires out of every region, so the regions are removed while the trees
-are built. The read register strips get their fences back before the first
-repair and keep them until fill, so that repair, hold and tree cells are placed
-beside them. The other regions are sized for the cells that the trees and
-repairs add to them. The floorplan's database keeps every fence for the
-floorplan check, which holds every region within 5 points of its ceiling. On
-the final layout of run layout-40 it passes in every region, the read strips at
-43.6 to 48.0%.
+Placement regions are fences, each holding its own cells and no others.
+
+- Each lane is a block of half the centre's height (132 rows, 359 um), lanes
+  0 and 1 in the north half and lanes 2 and 3 in the south half, the first of
+  each pair at the west edge and the second east of it. A block holds the
+  lane's input registers, elastic buffer, marker detection and read side, and
+  it is as long as its cells need at a fill of 53%, about 0.61 mm. The blocks
+  at the north and south give way to the read strips of branches 0, 1, 8 and
+  9. As slices of a quarter of the height and 1.2 mm long, the elastic
+  buffers' 32 gated clock trees and read multiplexers each spanned the slice,
+  the global route after the clock tree stage overflowed by about 11,000
+  tracks over the slices, and the read paths into the core missed setup by
+  0.4 ns.
+- Each macro's read register, with its word select, is a strip of whole rows
+  along its data pins. The branch pointers and the macro selects and write
+  enables have no fence and stand beside the commutator at the east end of
+  the centre, so the address wires of branches 0, 1, 8 and 9 run up to 2.1 mm
+  and are buffered by repair. In the read strips they overflowed the global
+  route by 13,850 tracks at placement, against 2,793 without, because each
+  branch's pointer compare and select decode then needs the commutator's
+  shared signals at every strip.
+- The output registers are a fence at the east end of the strip above the
+  pair, beside the ``dec_*`` pins.
+- The gain loops, pilot energy, combiner, deskew control, frame timing,
+  header decode, demapper, deinterleaver control and configuration have no
+  fence. They follow their wires in the open centre east of the lane blocks,
+  and the placement density of 0.70 keeps them there. At a density of 0.56,
+  just over the fences' fill, they spread into the pair's strips, and the
+  strips' west mouths overflowed the global route by 13,561 tracks at
+  placement, against 3,799 at 0.70.
+
+Utilization is cell area over the free area of a region. It is a ceiling of
+55% in every fence and in the open centre, which leaves a cell fill of 53%
+beside the taps, and each region is held within 5 points of it on the final
+layout. Over the core less the macros and their halos the final layout must lie
+within 3 points of 55%. On the final layout of run layout-53 it fills 54.3%, the
+lane blocks 56.0 to 59.3%, the open centre 53.0% and the read strips 40.0 to
+47.7%. The fences hold through placement. The clock tree
+builder keeps its buffers and its wires out of every region, so the regions
+are removed while the trees are built. The read register strips get their
+fences back before the first repair and keep them until fill, so that repair,
+hold and tree cells are placed beside them. The floorplan's database keeps
+every fence for the floorplan check.
 
 Pins are placed on the edges as follows, 342 in all. The project's pin order
-gives every pin's edge, layer and place. The floorplan stage reads it and
-checks it against the outline and the netlist's ports, and it is handed over
-as it stands.
+gives every pin's edge, layer and place. It is generated once for the outline
+and then kept. The floorplan stage reads it, checks it against the outline,
+the gaps and the netlist's ports, and it is handed over as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -935,20 +969,23 @@ as it stands.
    * - west
      - four lanes, each ``lane<k>_data``, ``lane_clk<k>`` and ``lane<k>_rst_n``
        (264)
-     - at the middle of the lane's strip, about 2.7 um apart, clock and
-       reset between the data halves
+     - lanes 0 to 3 from north to south, each at the middle of a quarter of
+       the centre's height, 2.04 um apart, clock and reset between the data
+       halves. Lanes 1 and 3 cross the blocks of lanes 0 and 2 to their own.
    * - north
-     - ``cfg_*``, ``core_rst_n`` (21), ``core_clk``
-     - ``cfg_*`` on the west region, ``core_clk`` over the first channel
-       (x = 1263.39 um)
+     - ``core_clk``; ``cfg_*`` and ``core_rst_n`` (21)
+     - ``core_clk`` alone in the second gap (x = 1423.01 um), above the core
+       clock root; ``cfg_*`` and ``core_rst_n`` in the third gap (x = 2120.83
+       to 2139.23 um), ``core_rst_n`` between the input and output groups
    * - east
      - ``dec_*`` (21)
-     - beside the output registers at the east end of band 1
+     - in the strip above the pair, beside the output registers
    * - south
-     - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en`` (34),
-       ``test_clk``
-     - scan pins on the west region, ``test_clk`` under the first channel
-       (x = 1263.39 um)
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+       (35)
+     - chains 0 to 7 in the first gap; ``test_clk``, ``test_mode``,
+       ``scan_en`` and chains 8 to 15 in the second, below the core clock
+       multiplexer
 
 Power grid
 ----------
@@ -1093,35 +1130,35 @@ have a probability of 4.2e-7 per frame.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-40 (``make signoff``
-on commit 30d5f53), as the whole sign-off read it.
+The table gives the routed and extracted layout of run layout-53 (``make
+signoff`` on commit d62d4ee), as the whole sign-off read it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-40
+     - run layout-53
      - target
    * - setup slack, ``func``, ss
-     - +0.091 ns
+     - -0.330 ns on 2 endpoints
+     - at least 0, missed
+   * - hold slack, every mode and corner
+     - +0.115 ns
      - at least 0, met
-   * - hold slack, ``func``, ff
-     - +0.100 ns
-     - at least 0, met
-   * - hold slack, ``shift``, ff
-     - +0.062 ns
-     - at least 0, met
-   * - slew, load and fanout; clock pin slew at tt
-     - no pin over; 118.4 ps worst clock pin slew
-     - 0.5 ns; 150 ps, met
-   * - global route overflow after repair
-     - 6,023 tracks
-     -
+   * - slew, load and fanout
+     - 9 pins over 0.5 ns at ss, worst 1.011 ns
+     - 0.5 ns, missed
+   * - clock pin slew at tt
+     - 155.52 ps on the worst of 28 pins over the limit
+     - 150 ps, missed
    * - detailed route, DRC and LVS
      - 0 violations, clean
      - 0, met
+   * - static IR drop
+     - 0.044% (0.799 mV)
+     - 1.5%, met
    * - wire length
-     - met1 1.61 m, met2 1.49 m, met3 1.00 m, met4 0.61 m
+     - 4.59 m
      -
 
 Open limitations
@@ -1140,10 +1177,12 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The design is not signed off. On run layout-40 every sign-off group passes
-  but the die goal: the outline is 6.92 mm2 against the 5.75 mm2 that 55%
-  utilization needs (see Floorplan). The insertion of ``core_clk`` (3.845 ns)
-  and ``test_clk`` (4.973 ns) exceeds the 3.5 ns limit (see Clocks).
+- The design is not signed off. On run layout-53 the outline meets the die
+  goal (5.740 mm2) and the overall utilization is 54.3%, but setup misses by
+  0.330 ns on two endpoints, nine pins exceed the 0.5 ns slew limit and 28
+  clock pins the 150 ps clock slew limit at tt, and the insertion of
+  ``core_clk`` (4.142 ns) and ``test_clk`` (4.392 ns) exceeds 3.5 ns (see
+  Clocks and Layout margins).
 - The best payload window of the ``rep_change`` case reaches 51 matches, above
   the threshold of 50, on an aligned lane, where only the check at pos 53
   counts. A searching lane could take such a window for its marker. The best

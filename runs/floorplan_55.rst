@@ -103,8 +103,8 @@ regions harder to give the multipliers room (place-55c) did not change the outco
 Outcome
 -------
 
-All three arrangements miss by more than an order of magnitude of overflow, so the
-layout keeps layout-30's floorplan, and the die goal stands open in the list of open items
-with layout-30's 6.93 mm2. Closing it needs a change of the macro field itself (fewer or
-larger macros, or rotated macros with a grid that reaches them) or routing above met4,
-which the specification reserves for the chip grid.
+All three arrangements missed by more than an order of magnitude of overflow, so
+layout-30's floorplan was kept at first and the die goal stood open. The cause named
+above, bands that the macro field leaves too thin, is removed by a fourth arrangement
+with the macros along both long edges and every cell in one centre between them. It
+meets the goal and is the layout's floorplan from layout-41 on (``edge_rows.rst``).

@@ -490,3 +490,163 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 0.992 (sign-off)
      - `signoff.rst`, `clock_plan.rst`
+   * - place-55e
+     - 9e3f18c
+     - detailed route (no fence)
+     - not read
+     - not read
+     - not read
+     - 2,764 (placement)
+     - 0
+     - not read
+     - `edge_rows.rst`
+   * - place-55f
+     - 9e3f18c
+     - placement, density 0.56 / 0.70
+     - not read
+     - not read
+     - not run
+     - 13,561 / 3,565
+     - not run
+     - not read
+     - `edge_rows.rst`
+   * - place-55h
+     - 9e3f18c
+     - placement
+     - not read
+     - not read
+     - not run
+     - 13,850
+     - not run
+     - not read
+     - `edge_rows.rst`
+   * - place-55i
+     - 9e3f18c
+     - placement
+     - not read
+     - not read
+     - not run
+     - 29,736
+     - not run
+     - not read
+     - `edge_rows.rst`
+   * - layout-41
+     - 9e3f18c
+     - last repairs (stopped, RSZ-3003)
+     - -0.255 (route)
+     - not read
+     - +0.007 (route)
+     - 4,722 (route)
+     - 0 (route)
+     - not read
+     - `edge_rows.rst`
+   * - layout-42
+     - 9e3f18c
+     - last repairs (stopped)
+     - -3.468 (route)
+     - -841.4 (route)
+     - +0.072 (route)
+     - not read
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-43
+     - 9e3f18c
+     - last repairs (stopped)
+     - -1.632 (route)
+     - not read
+     - +0.038 (route)
+     - not read
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-44
+     - 9e3f18c
+     - last repairs (stopped)
+     - -1.040 (route)
+     - not read
+     - +0.016 (route)
+     - 36,889 (route)
+     - 0 (route)
+     - not read
+     - `edge_rows.rst`
+   * - layout-45
+     - 9e3f18c
+     - final
+     - -2.479 (last repairs)
+     - not read
+     - +0.117 (last repairs)
+     - 8,057 (route)
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-46
+     - 9e3f18c
+     - last repairs (stopped)
+     - -4.192 (last repairs)
+     - not read
+     - +0.121 (last repairs)
+     - 11,472 (route)
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-47
+     - 9e3f18c
+     - last repairs (stopped)
+     - -0.761 (route)
+     - not read
+     - +0.089 (route)
+     - 9,513 (route)
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-48
+     - 9e3f18c
+     - final
+     - -0.112
+     - -0.417
+     - +0.118
+     - not read
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-49
+     - 9e3f18c
+     - last repairs (stopped)
+     - -0.594 (route)
+     - not read
+     - not read
+     - 8,380 (route)
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-50
+     - 9e3f18c
+     - last repairs (stopped, extraction)
+     - +0.147 (route)
+     - 0.0 (route)
+     - +0.101 (route)
+     - 11,658 (route)
+     - 0 (route)
+     - not read
+     - `edge_rows.rst`
+   * - layout-51
+     - 9e3f18c
+     - last repairs (stopped)
+     - -0.416 (route)
+     - not read
+     - +0.088 (route)
+     - 20,045 (route)
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-52
+     - 9e3f18c
+     - final
+     - -0.495 (last repairs)
+     - not read
+     - +0.124 (last repairs)
+     - 20,822 (route)
+     - 0 (route)
+     - not read
+     - `edge_rows.rst`

@@ -15,99 +15,104 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-40 (`make signoff` on commit 30d5f53,
-release 1.0, RTL 9e3f18c): the west region with the four lane strips, two bands between the three
-rows of four macros, the clock pins over and under the first channel, and the decoder
-pins on the east edge.
+The picture is the routed layout of run layout-53 (`make signoff` on commit d62d4ee,
+RTL 9e3f18c): five macros along each long edge, a pair at the east end of the centre
+between them, the four lane blocks at the west end of the centre with their pins on the
+west edge, the clock pins in the second gaps of the north and south rows, and the
+decoder pins on the east edge.
 
 Targets
 -------
 
-Measured figures come from run layout-40, the release run (`make signoff` on commit 30d5f53), unless a row names another. Runs are listed in
-`runs/runs.rst`, the sign-off run's excerpts in `runs/signoff.rst`.
+Measured figures come from run layout-53 (`make signoff` on commit d62d4ee) unless a
+row names another. Runs are listed in `runs/runs.rst`, this floorplan's runs in
+`runs/edge_rows.rst`, the sign-off excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.091 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.062 ns (shift, ff); +0.100 ns in func | sign-off slack |
-| slew, load and fanout; clock-pin slew at tt | 0.5 ns; 150 ps | met; 118.4 ps | sign-off electrical and clocks |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | -0.330 ns on 2 endpoints (missed) | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.115 ns | sign-off slack |
+| slew, load and fanout | 0.5 ns | 9 pins over at ss, worst 1.011 ns (missed) | sign-off electrical |
+| clock-pin slew at tt | 150 ps | 155.52 ps, 28 pins over (missed) | sign-off clocks |
 | lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met | sign-off slack |
-| Gray pointers, each bit | <= 8 ns | 0.875 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.248 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.329 / 0.639 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.960 ns; core_clk 3.845 ns (missed, late-derated at ss); test_clk 4.973 ns (missed) | `check-clocks`, `runs/clock_plan.rst` |
+| Gray pointers, each bit | <= 8 ns | 0.876 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.237 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.442 / 0.407 ns; test_clk 0.750 ns (missed) | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 2.970 ns; core_clk 4.142 ns and test_clk 4.392 ns (missed, late-derated at ss) | `check-clocks`, `runs/edge_rows.rst` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
-| lane-pin-to-release spread | <= 1 core cycle | 8.643 ns (0.92 cycle) worst over eight resets, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
-| release-to-pins latency after every reset | identical | 299 valid cycles, then 15 core cycles, after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
-| eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 (testbench); 31,329 and 31,294 to the first output after the last reset | sign-off bench, `check-resets` |
+| lane-pin-to-release spread | <= 1 core cycle | 8.843 ns (0.94 cycle) worst over the runs; eight resets within one cycle, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
+| release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
+| eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 (testbench) | sign-off bench, `check-resets` |
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 94,150 corrections | `check-gain` on the RTL |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload |
-| hand-off views against the flat design | port slack within 20 ps | within 4.9 ps at ss, tt and ff | `check-views` |
-| cells | about 85,000 | 57,033 at four lanes | sign-off size |
-| outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 6.92 mm2, 3562.70 x 1942.08 um, 1.83:1 (goal missed) | sign-off goals, `runs/floorplan_55.rst` |
-| utilization | 55% | every region within 5 points of 55% (highest 57.4%); 33.9% of the core less macros and halos overall (missed) | `check-floorplan` |
+| hand-off views against the flat design | port slack within 20 ps | within 16.0 ps at ss, tt and ff | `check-views` |
+| cells | about 85,000 | 57,631 at four lanes | sign-off size |
+| outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
+| utilization | 55% | 54.3% of the core less macros and halos; every region within 5 points of its ceiling | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.045% (0.803 mV), ideal supplies at the met5 pins; 241.1 mW | sign-off ir and power |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV), ideal supplies at the met5 pins; 243.8 mW | sign-off ir and power |
 | testbench coverage | 90% lines and branches | 98.1% and 96.2% | sign-off coverage |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutants |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-The design is not signed off. `make signoff` from a clean checkout of commit 30d5f53
-(run layout-40) rebuilt every stage from the RTL to GDS and the hand-off views, and
-`signoff run` ended **SIGNOFF OPEN**: every group passed in both modes at every corner,
-lock, DRC, LVS, IR and power included, and the one open item is the locked die goal of
-5.75 mm2. The project's own checks miss clock insertion and overall utilization. Each
-miss stands in `signoff/pending` with its figure.
+The design is not signed off. `make signoff` from a clean checkout of commit d62d4ee
+(run layout-53) rebuilt every stage from the RTL to GDS and the hand-off views, and
+`signoff run` ended **SIGNOFF FAIL**: 25 groups passed, the die goal, DRC, LVS, IR,
+antennas, hold, coverage and mutants among them, and setup (-0.330 ns on two
+endpoints), slew (nine pins) and clock-pin slew at tt (28 pins) failed. The goals group
+failed only on the open-item row of the die goal, which the new floorplan meets and
+which is now removed. The project's own checks pass but clock insertion. Each miss
+stands in `signoff/pending` with its figure and cause.
 
-RTL freeze is declared again at commit 9e3f18c. Commit 720ce1d added the fade bridge
-and the distributed read select after the review of the revision (`doc/design_review.rst`,
-DR-20 to DR-30), and 9e3f18c fixed the weight and gain that lanes took at a release after
-a full search, which a testbench run had found. No RTL change has been made since.
+The floorplan changed after release 1.0. Five macros now stand along each long edge and
+a pair at the east end of the centre between them, so the outline meets the 5.75 mm2
+goal at 55% utilization. Three arrangements of three macro rows had overflowed the
+global route at that size (`runs/floorplan_55.rst`). The closure of the new floorplan is
+not finished: its last repairs lose 0.3 to 0.5 ns of setup while fixing the slews of
+wires that detour through the lane blocks and the mouths of the pair's strips
+(`runs/edge_rows.rst`).
+
+RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
 Closed:
 
-- the full RTL at four lanes with the fade bridge, and the reviews of the plan and of
-  its revision;
+- the full RTL at four lanes with the fade bridge, and the reviews of the plan, of its
+  revision and of the edge-row floorplan;
 - the testbench, twelve runs, every LLR against the reference model in the workload,
   rep_change, fade, low_snr, clean and marker_loss runs, the fade bridge included;
-  coverage 98.1% of lines and 96.2% of branches; mutants 29 of 30 and 20 of 20;
+  coverage 98.1% of lines and 96.2% of branches; mutants 30 of 30 and 20 of 20;
+- the outline at the die goal, 5.740 mm2 at 2.199:1, and 54.3% utilization;
 - placement, clock trees, routing, GDS, the hand-off views (`make views`: GDS, LEF,
   Liberty at ss, tt and ff, netlist, SPEF, SDC of each mode, the pin order and the scan
-  chains), and the whole sign-off on them;
-- the project's checks: scan shift through all 16 chains of the final netlist, the
-  four-state reset check, Gray pointer delay and skew, lane clock skew and insertion,
-  core clock skew, the latency figures of the testbench runs, the eight-reset run on the
-  RTL and the final netlist, the gain loop closure on the RTL, the hand-off views
-  against the flat design, and the floorplan check (77 of 77);
-- the pin order, `flow/pin_order.txt`, which the floorplan stage reads and the views
-  hand over as it stands.
+  chains), DRC, LVS, IR and hold;
+- the project's checks but clock insertion: scan shift through all 16 chains of the
+  final netlist, the four-state reset check, Gray pointer delay and skew, lane and core
+  clock skew, the latency figures, the eight-reset run on the RTL and the final
+  netlist, the gain loop closure, the hand-off views and the floorplan check (64 of 64);
+- the pin order, `flow/pin_order.txt`, written once by `scripts/pin_order.py`, which
+  the floorplan stage reads and the views hand over as it stands.
 
 Open:
 
-- the die goal: 6.92 mm2 against 5.75 mm2. Three floorplans at the goal overflowed the
-  global router by 103,000 to 137,000 tracks at placement (`runs/floorplan_55.rst`);
-- overall utilization of 33.8%, because the bands are sized by their wires;
-- clock insertion: core_clk 3.845 ns and test_clk 4.973 ns against 3.5 ns (3.594 and
-  4.555 ns on layout-39, whose netlist differed by a few gates). The test tree
-  is now built from its port buffer and kept from repair, and the core root stands at
-  the middle of the die's height, but the core tree alone takes 2.72 ns behind its
-  multiplexer and each clock pin lies 0.97 mm from it (`runs/clock_plan.rst`);
-- one mutant survives every run: lane 3's join in a cycle without a common read
-  (`deskew_ctrl.sv:367`), which shows at the pins only if the lane loses its presence
-  in that cycle (`runs/signoff.rst`);
+- setup at ss: -0.330 ns on two endpoints of the deinterleaver's control;
+- slew: nine pins over 0.5 ns at ss, on wires that the last repairs leave detoured;
+- clock-pin slew at tt: 28 pins at up to 155.52 ps, from leaves of 48 sinks;
+- clock insertion: core_clk 4.142 ns, 0.4 ns of it in a port buffer that the last
+  repairs added because an antenna diode on the pin's net counted as a load, and
+  test_clk 4.392 ns with 0.750 ns of skew, since its pin stands below the core
+  multiplexer and reaches the lane multiplexers of the west blocks over 1.6 mm;
+- the integration notes (`doc/integration.rst`) still give the figures of release 1.0
+  on the old floorplan where the note says so.
 
 Release
 -------
 
-Release 1.0 is commit 30d5f53, tagged `v1.0`. `make signoff` from a clean checkout of
-it is run layout-40 (SIGNOFF OPEN, the die goal alone open), and its own checks miss
-clock insertion. The release is not signed off: the die goal, clock insertion and
-overall utilization stand open in `signoff/pending` with their figures and causes.
-It builds from a clean checkout with the installed tools alone. `signoff run --release`
-on the same build ended **SIGNOFF FAIL** on the die goal alone, 29 groups passing
-(`runs/signoff.rst`).
+Release 1.0 is commit 30d5f53, tagged `v1.0`, on the old floorplan of three macro rows
+(run layout-40, SIGNOFF OPEN with the die goal alone open, 6.92 mm2). It is not signed
+off. `signoff run --release` on its build ended **SIGNOFF FAIL** on the die goal alone
+(`runs/signoff.rst`). No release has been made on the edge-row floorplan.
 
 Building and testing
 --------------------
