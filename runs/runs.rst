@@ -650,3 +650,43 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0 (route)
      - not read
      - `edge_rows.rst`
+   * - layout-53
+     - 9e3f18c
+     - GDS (make signoff, d62d4ee)
+     - -0.330 (sign-off)
+     - -0.482 (sign-off)
+     - +0.115 (sign-off)
+     - 20,822 (route)
+     - 0
+     - 1.022 (sign-off)
+     - `edge_rows.rst`, `signoff.rst`
+   * - layout-54
+     - 9e3f18c
+     - final
+     - -0.211
+     - -0.368
+     - +0.124
+     - not read
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-55
+     - 9e3f18c
+     - last repairs
+     - -0.979 (last repairs)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `edge_rows.rst`
+   * - layout-56
+     - 9e3f18c
+     - last repairs (make signoff on 5ec783a, stopped)
+     - -0.719 (last repairs)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `edge_rows.rst`
