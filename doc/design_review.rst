@@ -312,17 +312,21 @@ or the reason for none, and what covers it. Testbench runs are the
      - ``test_clk``, ``test_mode`` and ``scan_en`` move to the second gap,
        directly below the core multiplexer, with chains 8 to 15; chains 0
        to 7 take the first gap.
-     - ``check-clocks``
+     - ``check-clocks`` (``test_clk`` 3.642 to 4.392 ns on layout-53, still
+       open: its paths to the west lane multiplexers run 1.6 mm)
    * - DR-33
      - The read select chains cross the pair: branch 5 faces the strip above
        and branch 6 the strip below, and the ends of the second and third
        chains lie in the strip below while the output register is reached
        from above, 40 wires at each crossing.
      - serious
-     - No RTL change: the crossings run through the pair's own gap or round
-       its west end, and the global route and the detailed route of the
-       layout carry them. The specification states the crossings.
-     - global and detailed route of the layout, sign-off routing
+     - No RTL change: branches move between macros so that both pair macros
+       face the strip below, chains 0 to 3 and 4 to 7 end in the strip above
+       beside the output registers, and the two remaining crossings run
+       through the open centre west of the pair. With two crossings through
+       the pair, 60 slews of up to 1.08 ns stayed on wires that went 2 mm
+       round it (layout-48).
+     - ``runs/edge_rows.rst``, sign-off routing and electrical
    * - DR-34
      - The address and control registers of branches 0, 1, 8 and 9 cannot
        stand near their macros while the lane fences hold, so their wires to
