@@ -203,16 +203,22 @@ foreach inst $macros {
 }
 check macro_halos $halo_ok "$macro_halo um on every side of every macro"
 
-set intruders 0
-foreach inst $cells {
-  set box [box_um [$inst getBBox]]
-  foreach halo $halo_boxes {
-    if {[overlap $box $halo] > 0} {
-      incr intruders
-      break
+# cells that overlap any of the boxes
+proc cells_in {boxes} {
+  set count 0
+  foreach inst $::cells {
+    set box [box_um [$inst getBBox]]
+    foreach other $boxes {
+      if {[overlap $box $other] > 0} {
+        incr count
+        break
+      }
     }
   }
+  return $count
 }
+
+set intruders [cells_in $halo_boxes]
 check keep_out [expr {$intruders == 0}] "$intruders cells inside macro halos"
 
 set blocked {}
@@ -239,16 +245,7 @@ foreach gap $gap_boxes {
     incr open_gaps
   }
 }
-set gap_cells 0
-foreach inst $cells {
-  set box [box_um [$inst getBBox]]
-  foreach gap $gap_boxes {
-    if {[overlap $box $gap] > 0} {
-      incr gap_cells
-      break
-    }
-  }
-}
+set gap_cells [cells_in $gap_boxes]
 check gap_blockages [expr {[llength $gap_boxes] == 2 * ($macro_columns - 1) && $open_gaps == 0 && $gap_cells == 0}] \
   "[llength $gap_boxes] gaps, $open_gaps without a blockage, $gap_cells cells in them"
 

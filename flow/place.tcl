@@ -81,18 +81,8 @@ proc reset_node {sinks prefix} {
     }
     set master $::reset_tree_trunk_buffer
   }
-  set name ${prefix}_$::reset_tree_count
+  set buffer [tree_buffer [[ord::get_db] findMaster $master] ${prefix}_$::reset_tree_count $x $y $loads]
   incr ::reset_tree_count
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $::block ${name}_net]
-  [$buffer findITerm X] connect $net
-  foreach load $loads {
-    set iterm [lindex $load 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $buffer setPlacementStatus PLACED
   lappend ::reset_tree_buffers $buffer
   return [list $x $y [$buffer findITerm A]]
 }

@@ -222,6 +222,22 @@ foreach {port count} $scan_chains {
     incr chain
   }
 }
+# a placed buffer that drives the loads, each given as {x y iterm}
+proc tree_buffer {master name x y loads} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  # a net named as its driver breaks netlist readers and parasitics
+  set net [odb::dbNet_create $::block ${name}_net]
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Scan enable as a buffer tree, leaves next to their flops. The tree is kept out of repair,
 # which would otherwise merge leaves of this static net into wider ones.
 proc buffer_tree {net master fanout prefix} {
@@ -240,20 +256,9 @@ proc buffer_tree {net master fanout prefix} {
       set chunk [lrange $order $first [expr {$first + $fanout - 1}]]
       set x [expr {([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 0}]]) / [llength $chunk]}]
       set y [expr {([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]]) / [llength $chunk]}]
-      set name ${prefix}_${level}_$count
-      set buffer [odb::dbInst_create $::block $master $name]
-      # a net named as its driver breaks netlist readers and parasitics
-      set leaf [odb::dbNet_create $::block ${name}_net]
-      [$buffer findITerm X] connect $leaf
-      foreach sink $chunk {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $leaf
-      }
+      set buffer [tree_buffer $master ${prefix}_${level}_$count $x $y $chunk]
       [$buffer findITerm A] connect $net
-      $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-      $buffer setPlacementStatus PLACED
-      lappend ::scan_enable_tree $buffer $leaf
+      lappend ::scan_enable_tree $buffer [[$buffer findITerm X] getNet]
       lappend next [list $x $y [$buffer findITerm A]]
       incr count
     }
