@@ -676,20 +676,21 @@ run layout-53 (its final layout) at the slow corner with the 5% late derate.
      - 0.81 mm
      - 1.34, 0.40 of it in a drive-2 port buffer that the last repairs added
    * - core domain tree, multiplexer output to the late sinks
-     - up to 1.9 mm, nine levels
+     - up to 1.9 mm, eight levels
      - 2.40 to 2.80
    * - ``test_clk`` pin to lane 3's multiplexer output
      - 1.1 mm
      - 2.32
    * - lane domain tree, multiplexer output to the sinks
      - within the lane block
-     - 1.6 to 2.1
+     - up to 2.08 (lane 3)
 
 ``test_clk`` carries both the longest pin paths and, through the core
-multiplexer, the deepest tree. Its core branch is as long as ``core_clk``'s, but
-the test tree's own buffers add about 0.3 ns ahead of the core multiplexer, and
-its paths to the lane multiplexers are up to twice as long as those of the lane
-pins. The port buffer on ``core_clk`` comes from the last repairs' rule that
+multiplexer, the deepest tree. Its core branch is as long as ``core_clk``'s but
+passes the test tree's own buffers ahead of the core multiplexer, and its paths
+to the lane multiplexers are up to twice as long as those of the lane pins. Its
+latest sink lies behind lane 3's multiplexer, which it reaches in 2.32 ns
+through four clock buffers. The port buffer on ``core_clk`` comes from the last repairs' rule that
 gives every input a buffer of its own unless only buffers load it: the antenna
 diode that the router's repair put on the net counted as a load. Both clocks
 stand open.
