@@ -690,7 +690,7 @@ multiplexer, the deepest tree. Its core branch is as long as ``core_clk``'s but
 passes the test tree's own buffers ahead of the core multiplexer, and its paths
 to the lane multiplexers are up to twice as long as those of the lane pins. Its
 latest sink lies behind lane 3's multiplexer, which it reaches in 2.32 ns
-through four clock buffers. The port buffer on ``core_clk`` comes from the last repairs' rule that
+through its port buffer and four tree buffers. The port buffer on ``core_clk`` comes from the last repairs' rule that
 gives every input a buffer of its own unless only buffers load it: the antenna
 diode that the router's repair put on the net counted as a load. Both clocks
 stand open.

@@ -141,6 +141,12 @@ Routed runs
        may move cells
      -
      - -0.979 ns after the extra rounds; not kept
+   * - layout-57
+     - the configuration of layout-53 with antenna diodes counted as no load in
+       the last repairs' port-buffer rule, six threads
+     - +0.032
+     - the last repairs ended at -1.133 ns with 10 slews over their aim; not
+       kept
 
 The last repairs start from about 1,900 slews over their aim on the extracted
 routes (1,189 over 0.6 ns in layout-52), most on wires that detoured through the
@@ -191,7 +197,10 @@ builder's own clusters and takes the margin of layout-54.
 Layout-56, ``make signoff`` on commit 5ec783a, was stopped after its flow: the last
 repairs ended at -0.719 ns with 24 slews over their aim, so the three changes
 together were worse than layout-53, and commit d8236da reverts them. The diode rule
-alone, and the tree builder's own leaves alone, are not yet measured.
+alone (layout-57) ended worse too, at -1.133 ns with 10 slews, although it removes the
+port buffer ahead of the core clock root; the final repairs' setup swings by several
+tenths of a nanosecond with such small changes, so it was not kept either. The tree
+builder's own leaves alone are not yet measured.
 
 .. list-table::
    :header-rows: 1

@@ -690,3 +690,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - not read
      - not read
      - `edge_rows.rst`
+   * - layout-57
+     - 9e3f18c
+     - final
+     - -1.133 (last repairs)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `edge_rows.rst`

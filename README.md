@@ -25,7 +25,8 @@ Targets
 -------
 
 Measured figures come from run layout-53 (`make signoff` on commit d62d4ee) unless a
-row names another. Runs are listed in `runs/runs.rst`, this floorplan's runs in
+row names another. The later commits change documents and records, and one flow
+refactor whose placed DEF is byte for byte that of layout-53. Runs are listed in `runs/runs.rst`, this floorplan's runs in
 `runs/edge_rows.rst`, the sign-off excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
