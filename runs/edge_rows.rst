@@ -197,8 +197,8 @@ builder's own clusters and takes the margin of layout-54.
 Layout-56, ``make signoff`` on commit 5ec783a, was stopped after its flow: the last
 repairs ended at -0.719 ns with 24 slews over their aim, so the three changes
 together were worse than layout-53, and commit d8236da reverts them. The diode rule
-alone (layout-57) ended worse too, at -1.133 ns with 10 slews, although it removes the
-port buffer ahead of the core clock root; the final repairs' setup swings by several
+alone (layout-57) ended worse too, at -1.133 ns with 10 slews; its clock insertion was
+not read. The final repairs' setup swings by several
 tenths of a nanosecond with such small changes, so it was not kept either. The tree
 builder's own leaves alone are not yet measured.
 
