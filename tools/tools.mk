@@ -7,6 +7,9 @@ PDK_ROOT ?= /opt/pdk
 # tools
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+# the router's own options and steps, which the layout scripts pick up
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 SIM = poppy sim
 # a testbench run: $(call SIM_RUN,TOP,SEED,FILES AND PLUSARGS); exits nonzero on $error
 SIM_RUN = $(SIM) --threads $(THREADS) --top $(1) --seed $(2) $(3)
