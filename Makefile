@@ -38,7 +38,7 @@ outputs_final = $(BUILD)/final/final.def $(BUILD)/final/final.v $(BUILD)/final/f
 
 # A stage runs again only when the checksum of its inputs changes, whatever their dates.
 define stage_rules
-$(BUILD)/$(1)/inputs.sha256: $(if $(2),$(BUILD)/$(2)/$(2).odb) $(inputs_$(1)) flow/$(1).tcl flow/settings.tcl FORCE
+$(BUILD)/$(1)/inputs.sha256: $(if $(2),$(BUILD)/$(2)/$(2).odb) $(inputs_$(1)) flow/$(1).tcl flow/settings.tcl $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(filter-out FORCE,$$^); echo "threads $(THREADS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

@@ -63,7 +63,7 @@ set_dont_touch $clock_muxes
 # Clock trees. The upper levels run up to 2 mm from the root, so every level above the
 # leaves gets wide wires.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones -sink_clustering_size $clock_sink_cluster
+  -apply_ndr $clock_ndr -sink_clustering_size $clock_sink_cluster {*}$clock_tree_options
 
 
 # tree cells
@@ -196,7 +196,7 @@ read_sdc $sdc_func
 # repair at the slow corner for setup and at both for hold
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 
 # trees and timing after the repair
@@ -285,7 +285,7 @@ global_connect
 detailed_placement
 
 clock_tree_synthesis -clk_nets [get_nets [$test_root getName]] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_skew_aim -apply_ndr $clock_ndr -no_gate_clones
+  -apply_ndr $clock_ndr {*}$clock_tree_options
 
 # The functional constraints do not define test_clk, so the later repairs would take the
 # test tree for signal nets and buffer them (three such buffers cost 1.0 ns in layout-30).

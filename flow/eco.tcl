@@ -30,9 +30,10 @@ report_check_types -max_slew -max_capacitance -violators > $out/electrical_befor
 
 # The clock trees are evened out on the extracted wires: the routes leave some leaf drivers
 # with far more load than the tree builder estimated, which spreads the arrivals and slows
-# the late end of each tree.
-repair_clock_tree -max_slew $clock_even_slew -max_skew $clock_even_skew -rounds $clock_even_rounds \
-  -route_args [list -droute_end_iter $route_iterations] -extract_args [list -ext_model_file $rc_rules_max]
+# the late end of each tree. OpenROAD has no such step, so it stands with the tools.
+if {[llength [info procs even_clock_trees]]} {
+  even_clock_trees
+}
 extract_parasitics -ext_model_file $rc_rules_max
 write_spef $out/route.max.spef
 extract_parasitics -ext_model_file $rc_rules_min
@@ -153,7 +154,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   unset_case_analysis $test_pins
   repair_design
   set_case_analysis 0 $test_pins
-  repair_timing -setup -skip_cell_moves
+  repair_timing -setup {*}$setup_repair_options
   repair_timing -hold -hold_margin $hold_margin
 
   if {$round == 1} {
@@ -224,7 +225,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   puts "round $round: nets routed again: [dict size $touched]"
-  global_route -end_incremental -allow_congestion -keep_to_tracks
+  global_route -end_incremental -allow_congestion {*}$route_options
 
   # antennas left by the first route and by this round's wires
   repair_antennas -ratio_margin $antenna_margin

@@ -150,7 +150,7 @@ buffer_ports
 repair_design
 
 # Cell moves of the setup repair ignore the fences, so it only sizes and buffers here.
-repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 
 # Buffers that repair puts on a net join the driver's group or none. The legalizer would
 # pull the first into a far fence and push the second out of a near one, so every new cell,

@@ -20,18 +20,16 @@ set block [ord::get_db_block]
 
 source flow/route_rules.tcl
 
-# Routes keep to the tracks: on a crowded die the router would otherwise draw upper-layer
-# wires between them, off the manufacturing grid.
-global_route -congestion_report_file $out/congestion.rpt -allow_congestion -keep_to_tracks -verbose
+global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose {*}$route_options
 
 # repair on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt -allow_congestion -keep_to_tracks
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt -allow_congestion {*}$route_options
 
 # antennas, on the SRAM pins too, whose run-time view gives their gate area
 repair_antennas -ratio_margin $antenna_margin

@@ -218,3 +218,12 @@ set physical_only {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc
 set utilization_tolerance 0.05
 # the whole core less macros and halos, on a layout with its clock trees
 set utilization_overall_tolerance 0.03
+
+# the router's own options and steps, from the tools' hooks; without them every script
+# runs on OpenROAD's commands alone
+set clock_tree_options {}
+set setup_repair_options {}
+set route_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -57,8 +57,8 @@ lifted, at the start of each round.
 Routed repair. Until layout-16 the last repair ran on placement estimates, and
 sign-off then read 698 scan-enable leaf pins over the slew limit on the extracted
 wires. The ECO stage now works on the routed database in rounds: the trees are first
-evened on extracted wires (``repair_clock_tree -max_slew 0.4 -max_skew 0.3 -rounds 3``,
-which took core_clk's derated skew from 649 to 498 ps in layout-18; its second round
+evened on extracted wires (a slew aim of 0.4 ns, a skew limit of 0.3 ns and three
+rounds, which took core_clk's derated skew from 649 to 498 ps in layout-18; its second round
 made things worse and was undone), then each round repairs slew and load with the
 test pins' case analysis lifted, then setup and hold, reroutes the changed nets
 incrementally and extracts again, until no miss is left or ``eco_rounds`` (5) are
