@@ -390,7 +390,9 @@ Concurrent requests and restarts
      - A cleared lane becomes ABSENT in the cycle after the write. An aligned
        lane is dropped there, with weight 0 and ``LANE_DROP`` [k] set, while
        a lane that is searching, or held at its marker and waiting to join,
-       sets no bit. Its words are drained, so
+       sets no bit. A lane that joins in the cycle of the write is aligned in
+       the cycle after it, also before its first common read, so its bit is
+       set. Its words are drained, so
        if it is the reference lane its write pointer still paces the read
        and the latency does not change. If it was the last aligned lane, a
        fade bridge follows. A set lane starts its own search and joins at a

@@ -189,12 +189,21 @@ reaches R - 1. It compares its head with the next position p_c of the common
 read, as d = p_c - 54 (signed, modulo 4096).
 
 - For -16 <= d < 0 the lane is ahead. It waits, judged again in every cycle,
-  and joins at the common read of pos 54. The wait is bounded by the overflow
-  level, at which a HELD lane returns to SEARCH.
+  until p_c is 54 in the cycle after the common read of pos 53, and then
+  joins as a lane with d = 0. The wait is bounded by the overflow level, at
+  which a HELD lane returns to SEARCH.
 - For 0 <= d <= 16 the lane is behind. If it holds more than d words, it
   skips d words and joins.
 - Otherwise the lane is out of window. It returns to SEARCH and sets its bit
   in ``LANE_DROP`` [7:4].
+
+A join takes effect in the cycle of the judgement that decides it, whether or
+not that cycle has a common read, and the lane is ALIGNED from the next cycle.
+Its first read is the common read of p_c, in the cycle of the join or, when
+the pace level is below R there, at the next common read. An ahead lane
+therefore joins in the cycle after the common read of pos 53 and first reads
+pos 54, and when that cycle has no common read it is ALIGNED for at least one
+cycle before its first read.
 
 The deskew covers a lane whose path lags the reference lane by up to 12 words
 (see Sizes and margins). The join window rule also decides a longer lag, with
@@ -249,7 +258,12 @@ or a cleared enable makes it ABSENT, and the other events return it to SEARCH.
   cycles.
 
 The reset flag or a cleared enable of a lane that is searching or HELD makes
-it ABSENT and sets no bit, because the lane is not in the common read.
+it ABSENT and sets no bit, because the lane is not in the common read. This
+holds in the cycle of a join too, and the lane then neither joins nor is read.
+From the next cycle on the lane is ALIGNED, also while it waits for its first
+read, and it is dropped as above with ``LANE_DROP`` [k] set. A lane dropped
+before its first read is not active, so the drop changes no weight and no
+output.
 
 A full search returns every lane to SEARCH, clears the release and silences
 the output. It happens at the end of a fade bridge that no lane has released,
