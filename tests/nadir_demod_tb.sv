@@ -1694,6 +1694,137 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
+  // whether the cycle after the common read of pos 53 of the frame has no common read, from the
+  // reference lane's writes of pos 66 and 67 on its present clock
+  function automatic bit idle_after_pilot(int frame);
+    real write_66;
+    write_66 = write_time(ref_lane, word_index(ref_lane, frame, 66));
+    return first_edge_after(write_66 + lane_period) != first_edge_after(write_66) + 1;
+  endfunction
+
+  // Lane k, aligned in the given frame, is left alone in the common read from pos 1000, so that the
+  // next frame's header is decoded from its words only. A lane one word off the common read would
+  // decode that header with its nibbles swapped. The other lanes are enabled again after the header
+  // and rejoin at the marker of frame + 2. dropped holds the aligned lanes that the write drops.
+  task automatic decode_alone(int k, int frame, logic [7:0] dropped);
+    automatic int header = frame_header(frame + 1);
+    if (header[7:4] == header[3:0])
+      fail($sformatf("bench fault: the header 0x%02h of frame %0d reads the same one word off", header, frame + 1));
+    wait_ref(frame, 1000);
+    cfg_write(ADDR_LANE_EN, 1 << k);
+    cfg_drain();
+
+    wait_ref(frame + 1, 63 + R + 32);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | (1 << k));
+    cfg_check(ADDR_ACTIVE, 1 << k);
+    cfg_check(ADDR_HEADER, header);
+    cfg_check(ADDR_LANE_DROP, dropped);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_write(ADDR_LANE_DROP, dropped);
+    cfg_write(ADDR_LANE_EN, 8'h0F);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+  endtask
+
+  // Lanes 1 and 2 lead the reference lane by 12 and 5 words. The reference lane is reset in the given
+  // frame and comes back with its clock stepped so that its write of pos 66 of frame + 2 falls half the
+  // slack ahead of a core edge, which leaves the cycle after the common read of pos 53 without a common
+  // read. After a full search lanes 1 and 2 are reset, wait at the marker of frame + 2 and join in that
+  // idle cycle. A LANE_EN write in the same cycle clears lane 1 from the read of pos 54, when it is
+  // aligned and has read nothing, so its drop is recorded. Lane 2 reads from pos 54 on, which the
+  // header of frame + 3 shows with lane 2 alone.
+  task automatic disable_at_idle_join(int frame);
+    automatic int word_66 = word_index(ref_lane, frame + 2, 66);
+    automatic real slack = lane_period - core_period;
+    real write_66;
+    real lead;
+    real trail;
+    int first;
+    report_mask = -1;
+    wait_ref(frame, 2600);
+
+    // the reference lane's write of pos 66 half the slack ahead of the next core edge
+    write_66 = write_time(ref_lane, word_66);
+    first = first_edge_after(write_66 + slack / 2.0);
+    lane_reset_phase(ref_lane, 1000.0, edge_time(first) - slack / 2.0 - write_66);
+    cfg_check(ADDR_LANE_DROP, 8'h01);
+    cfg_write(ADDR_LANE_DROP, 8'h01);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    // the crossing as the new clock gives it
+    write_66 = write_time(ref_lane, word_66);
+    lead = edge_time(first) - write_66;
+    trail = write_time(ref_lane, word_66 + 1) - edge_time(first + 1);
+    $display("%0.3f ns [%s] the reference lane writes pos 66 of frame %0d %0.3f ns before edge %0d and pos 67 %0.3f ns after edge %0d",
+             $realtime, test_name, frame + 2, lead, first, trail, first + 1);
+    if (first_edge_after(write_66) != first || lead < slack / 4.0 || trail < slack / 4.0 || !idle_after_pilot(frame + 2))
+      fail("bench fault: the clock phase leaves a common read in the cycle after the read of pos 53");
+
+    wait_ref(frame, 3600);
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(frame + 1);
+    release_frame = frame + 1;
+    last_report_frame = -1;
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_check(ADDR_STATUS, 8'h00, 8'h80);
+    cfg_drain();
+    wait_frame_start(frame + 1);
+
+    wait_ref(frame + 1, 1000);
+    fork
+      lane_reset(1, 1000.0);
+      lane_reset(2, 1000.0);
+    join
+    cfg_check(ADDR_LANE_DROP, 8'h06);
+    cfg_write(ADDR_LANE_DROP, 8'h06);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    // The read of pos 53 starts at edge first + P - 1 and the idle cycle, in which both lanes join, at
+    // edge first + P. A data byte that moves at that edge writes LANE_EN in the idle cycle.
+    cfg_write_at(ADDR_LANE_EN, 8'h0D, first + P);
+    wait_ref(frame + 2, 300);
+    cfg_check(ADDR_LANE_DROP, 8'h02);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0D);
+    cfg_check(ADDR_ACTIVE, 8'h09);
+    cfg_check(ADDR_HEADER, frame_header(frame + 2));
+    cfg_write(ADDR_LANE_DROP, 8'h02);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    decode_alone(2, frame + 2, 8'h09);
+  endtask
+
+  // Lane 2 is reset in the given frame, waits at the next marker and joins in the cycle after the
+  // common read of pos 53, which has a common read of its own. It reads from pos 54 on, which the
+  // header of frame + 2 shows with lane 2 alone, and every lane is active again from frame + 4.
+  task automatic ordinary_ahead_join(int frame);
+    report_mask = -1;
+    wait_ref(frame, 1000);
+    if (idle_after_pilot(frame + 1))
+      fail($sformatf("bench fault: the cycle after the read of pos 53 of frame %0d has no common read", frame + 1));
+    lane_reset(2, 1000.0);
+    cfg_check(ADDR_LANE_DROP, 8'h04);
+    cfg_write(ADDR_LANE_DROP, 8'h04);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    decode_alone(2, frame + 1, 8'h0B);
+
+    wait_ref(frame + 3, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h04);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    report_mask = 4'hF;
+    check_status_clean(frame + 4);
+  endtask
+
   // lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window
   task automatic run_lane_reset();
     logic [7:0] value;
@@ -1759,6 +1890,8 @@ module nadir_demod_tb;
     held_lane_reset(1, 11);
     fold_stream = 1;
     flapping_bridge(15);
+    disable_at_idle_join(20);
+    ordinary_ahead_join(24);
   endtask
 
   // Every lane is reset from pos 1000 of the given frame, lanes 1 to 3 past the end of the bridge and
@@ -2282,7 +2415,8 @@ module nadir_demod_tb;
     test_phase = random_real(0.0, TEST_CLK_NS);
     case (test_name)
       "eight_resets": frames_needed = 19.0;
-      "lane_reset", "mid_writes": frames_needed = 23.0;
+      "lane_reset": frames_needed = 30.0;
+      "mid_writes": frames_needed = 23.0;
       default: frames_needed = frames + 2.0;
     endcase
     watchdog_ns = frames_needed * FRAME_WORDS * lane_period + 20000.0;
