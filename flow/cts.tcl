@@ -195,7 +195,10 @@ read_sdc $sdc_func
 
 # repair at the slow corner for setup and at both for hold
 estimate_parasitics -placement
+set test_pins [get_ports {test_mode scan_en scan_in*}]
+unset_case_analysis $test_pins
 repair_design
+set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 

@@ -2,11 +2,14 @@ source flow/settings.tcl
 set out $build_dir/eco
 file mkdir $out
 
-define_corners slow fast
+# The typical corner is loaded for the clock pins' slew, which sign-off limits there.
+define_corners slow fast typical
 read_liberty -corner slow $lib_slow
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $lib_fast
 read_liberty -corner fast $sram_lib
+read_liberty -corner typical $lib_typical
+read_liberty -corner typical $sram_lib
 read_db $build_dir/route/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -18,12 +21,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 set block [ord::get_db_block]
 
 # timing on the extracted routes; the timer takes them from SPEF, each corner its own wires
-extract_parasitics -ext_model_file $rc_rules_max
-write_spef $out/route.max.spef
-extract_parasitics -ext_model_file $rc_rules_min
-write_spef $out/route.min.spef
-read_spef -corner slow $out/route.max.spef
-read_spef -corner fast $out/route.min.spef
+proc extract_corners {name} {
+  foreach {corner rules suffix} [list slow $::rc_rules_max max fast $::rc_rules_min min typical $::rc_rules_nom nom] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::out/$name.$suffix.spef
+  }
+  foreach {corner suffix} {slow max fast min typical nom} {
+    read_spef -corner $corner $::out/$name.$suffix.spef
+  }
+}
+extract_corners route
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.txt
@@ -34,12 +41,7 @@ report_check_types -max_slew -max_capacitance -violators > $out/electrical_befor
 if {[llength [info procs even_clock_trees]]} {
   even_clock_trees
 }
-extract_parasitics -ext_model_file $rc_rules_max
-write_spef $out/route.max.spef
-extract_parasitics -ext_model_file $rc_rules_min
-write_spef $out/route.min.spef
-read_spef -corner slow $out/route.max.spef
-read_spef -corner fast $out/route.min.spef
+extract_corners route
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -83,7 +85,7 @@ proc clock_nets_over {resize} {
   set over 0
   foreach cell [get_cells -quiet {clkbuf_* macro_clock_feed_*}] {
     set master [get_property $cell ref_name]
-    if {![regexp {__clk(buf|inv)_([0-9]+)$} $master -> kind drive] || $drive >= 16} {
+    if {![regexp {__(clk)?(buf|inv)_([0-9]+)$} $master -> clock kind drive]} {
       continue
     }
     set out [get_pins -of_objects $cell -filter "direction == output"]
@@ -91,7 +93,18 @@ proc clock_nets_over {resize} {
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
       set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
     }
-    if {$slew <= $::clock_net_slew} {
+    # a tree cell at its largest size whose loads break the repairs' slew aim is split
+    if {$drive >= 16} {
+      if {$slew > $::eco_max_slew} {
+        incr over
+        if {$resize} {
+          puts [format "clock net of %s: %.3f ns at its loads" [get_full_name $cell] $slew]
+          split_driver [$::block findInst [get_full_name $cell]]
+        }
+      }
+      continue
+    }
+    if {$clock eq "" || $slew <= $::clock_net_slew} {
       continue
     }
     incr over
@@ -104,6 +117,119 @@ proc clock_nets_over {resize} {
   return $over
 }
 
+# pins over the specification's slew limit in either mode, above the repairs' own aim
+proc limit_misses {} {
+  set_max_transition $::slew_limit [current_design]
+  set count [electrical_misses $::out/electrical_limit.txt]
+  set_max_transition $::eco_max_slew [current_design]
+  return $count
+}
+
+# scores compare element by element, larger is better
+proc better {score other} {
+  foreach value $score against $other {
+    if {$value > $against} {
+      return 1
+    } elseif {$value < $against} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# A copy of a clock driver on its input net takes the half of its sinks on the far side.
+proc split_driver {inst} {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set input {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set dbu [$::block getDbUnitsPerMicron]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -real -index $axis $sinks]
+  set far [lrange $order [expr {[llength $order] / 2}] end]
+  set copy [odb::dbInst_create $::block $master ${name}_split]
+  set net [odb::dbNet_create $::block ${name}_split_net]
+  $net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach sink $far {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set x [expr {([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 0}]]) / [llength $far]}]
+  set y [expr {([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]) / [llength $far]}]
+  $copy setLocation [expr {round($x * [$::block getDbUnitsPerMicron])}] [expr {round($y * [$::block getDbUnitsPerMicron])}]
+  $copy setPlacementStatus PLACED
+  puts "[llength $far] of [llength $sinks] sinks of $name to ${name}_split"
+}
+
+# Sign-off limits the slew at register clock pins at the typical corner. A leaf driver at its
+# largest size whose pins see more there gets a copy on its input net, which takes the half
+# of its sinks on the far side. Returns the drivers over the aim.
+proc clock_pins_over {split} {
+  set sinks [dict create]
+  foreach pin [concat [all_registers -edge_triggered -clock_pins] \
+    [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "lib_pin_name == clk0"]] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  set_max_transition -clock_path $::clock_pin_slew_typical [all_clocks]
+  report_check_types -max_slew -corner typical -violators -digits 3 > $::out/clock_pins_typical.txt
+  set_max_transition -clock_path $::slew_limit [all_clocks]
+  set drivers [dict create]
+  set handle [open $::out/clock_pins_typical.txt]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name] && [dict exists $sinks $name]} {
+      set pin [dict get $sinks $name]
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $handle
+  if {!$split} {
+    return [dict size $drivers]
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$::block findInst $name]
+    set master [$inst getMaster]
+    if {![regexp {_16$} [$master getName]]} {
+      set bigger [regsub {_[0-9]+$} [$master getName] _16]
+      puts "clock pins of $name over the typical aim: [$master getName] to $bigger"
+      replace_cell [get_cells $name] $bigger
+      continue
+    }
+    split_driver $inst
+  }
+  global_connect
+  return [dict size $drivers]
+}
+
+set best_score ""
+set best_round 0
 puts "electrical misses before the rounds: [electrical_misses $out/electrical_0.txt]"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [snapshot]
@@ -149,6 +275,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   clock_nets_over 1
+  clock_pins_over 1
   # Repair leaves nets under case analysis alone, but the test pins are constant only within
   # a mode, so their nets are repaired with it lifted.
   unset_case_analysis $test_pins
@@ -232,21 +359,37 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
   route_again $out/drc.rpt
 
-  extract_parasitics -ext_model_file $rc_rules_max
-  write_spef $out/eco.max.spef
-  extract_parasitics -ext_model_file $rc_rules_min
-  write_spef $out/eco.min.spef
-  read_spef -corner slow $out/eco.max.spef
-  read_spef -corner fast $out/eco.min.spef
+  extract_corners eco
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  set misses [expr {[electrical_misses $out/electrical_$round.txt] + [clock_nets_over 0]}]
-  puts "round $round: electrical misses $misses"
-  if {$misses == 0} {
+  set misses [expr {[electrical_misses $out/electrical_$round.txt] + [clock_nets_over 0] + [clock_pins_over 0]}]
+  set setup [worst_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  set over_limit [limit_misses]
+  puts [format "round %d: electrical misses %d, %d over the limit, setup %.3f ns, hold %.3f ns" \
+    $round $misses $over_limit $setup $hold]
+
+  # A round can lose setup on wires that the router sent round the crowded strip mouths, so
+  # the best round is kept: one without slews over the limit, then by setup, then by
+  # fewer misses.
+  set score [list [expr {$over_limit == 0 && $hold >= 0}] [expr {min($setup, 0.0)}] [expr {-$misses}] $setup]
+  if {$best_score eq "" || [better $score $best_score]} {
+    set best_score $score
+    set best_round $round
+    check_antennas -report_file $out/antenna.rpt
+    file copy -force $out/drc.rpt $out/drc_kept.rpt
+    foreach suffix {max min nom} {
+      file copy -force $out/eco.$suffix.spef $out/eco_kept.$suffix.spef
+    }
+    write_db $out/eco.odb
+    write_def $out/eco.def
+  }
+  if {$misses == 0 && $setup >= 0} {
     break
   }
 }
-check_antennas -report_file $out/antenna.rpt
-
-write_db $out/eco.odb
-write_def $out/eco.def
+file rename -force $out/drc_kept.rpt $out/drc.rpt
+foreach suffix {max min nom} {
+  file rename -force $out/eco_kept.$suffix.spef $out/eco.$suffix.spef
+}
+puts [format "kept round %d of %d: setup %.3f ns, %d misses" $best_round [expr {min($round, $eco_rounds)}] [lindex $best_score 3] [expr {-[lindex $best_score 2]}]]

@@ -23,7 +23,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "synchronizer nets kept: $synchronizer_nets"
 
-global_placement -density $place_density
+# Cells swell where the global routes crowd: the route stage's overflow fell from 19,921 to
+# 12,288 tracks (layout-53 against layout-60), most of it in the lane blocks.
+global_placement -density $place_density -routability_driven
 
 source flow/scan_stitch.tcl
 
@@ -147,7 +149,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 buffer_ports
+# Repair leaves nets under case analysis alone, and the test pins are constant only within a
+# mode, so the scan enable tree's long wires are repaired with it lifted.
+set test_pins [get_ports {test_mode scan_en scan_in*}]
+unset_case_analysis $test_pins
 repair_design
+set_case_analysis 0 $test_pins
 
 # Cell moves of the setup repair ignore the fences, so it only sizes and buffers here.
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options

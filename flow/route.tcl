@@ -25,7 +25,10 @@ global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verb
 # repair on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
+set test_pins [get_ports {test_mode scan_en scan_in*}]
+unset_case_analysis $test_pins
 repair_design
+set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -186,10 +186,14 @@ set clock_even_slew 0.2
 set clock_even_skew 0.3
 set clock_even_rounds 3
 # most rounds of the last repairs on the routed design
-set eco_rounds 5
+set eco_rounds 8
 # Sign-off read 15 repaired signal pins at up to 0.511 ns that the flow had read under 0.5 ns
 # (layout-22), so the last repairs work to a slew limit below the specification's 0.5 ns.
 set eco_max_slew 0.47
+set slew_limit 0.5
+# Sign-off allows 150 ps at register clock pins at the typical corner, and read up to 3 ps
+# more there than the flow's extraction (layout-53).
+set clock_pin_slew_typical 0.14
 # margin kept on the scan inputs' shift hold
 set scan_hold_margin 0.3
 set scan_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
@@ -207,6 +211,8 @@ set route_iterations 64
 set route_calls 4
 set rc_rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set rc_rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set rc_rules_nom $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set lib_typical $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # fill; the netlist leaves out the cells that have no function
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

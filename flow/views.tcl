@@ -3,7 +3,6 @@ set corner $::env(VIEW_CORNER)
 set out $build_dir/views
 
 # one corner a session, so that no view takes another corner's delays
-set lib_typical $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty [dict get [list slow $lib_slow typical $lib_typical fast $lib_fast] $corner]
 read_liberty $sram_lib
 read_db $build_dir/final/final.odb
@@ -11,7 +10,7 @@ read_db $build_dir/final/final.odb
 # The final stage extracts the slow and fast wires only, so the typical ones are
 # extracted here with the kit's nominal rules.
 if {$corner eq "typical"} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+  extract_parasitics -ext_model_file $rc_rules_nom
   write_spef $out/$top.nom.spef
   read_spef $out/$top.nom.spef
 } else {
