@@ -161,13 +161,25 @@ proc split_driver {inst} {
       lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
     }
   }
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set order [lsort -real -index $axis $sinks]
+  if {[llength $sinks] < 2} {
+    puts "$name drives one sink and is not split"
+    return
+  }
+  # the sinks farthest from the driver go to the copy
+  set box [$inst getBBox]
+  set dbu [$::block getDbUnitsPerMicron]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set order [lsort -real -index 3 [lmap sink $sinks {
+    linsert $sink end [expr {abs([lindex $sink 0] - $x0) + abs([lindex $sink 1] - $y0)}]
+  }]]
   set far [lrange $order [expr {[llength $order] / 2}] end]
-  set copy [odb::dbInst_create $::block $master ${name}_split]
-  set net [odb::dbNet_create $::block ${name}_split_net]
+  set copy_name ${name}_split
+  for {set index 1} {[$::block findInst $copy_name] ne "NULL"} {incr index} {
+    set copy_name ${name}_split$index
+  }
+  set copy [odb::dbInst_create $::block $master $copy_name]
+  set net [odb::dbNet_create $::block ${copy_name}_net]
   $net setSigType CLOCK
   foreach iterm [$copy getITerms] {
     if {[$iterm isInputSignal]} {
@@ -185,7 +197,7 @@ proc split_driver {inst} {
   set y [expr {([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]) / [llength $far]}]
   $copy setLocation [expr {round($x * [$::block getDbUnitsPerMicron])}] [expr {round($y * [$::block getDbUnitsPerMicron])}]
   $copy setPlacementStatus PLACED
-  puts "[llength $far] of [llength $sinks] sinks of $name to ${name}_split"
+  puts "[llength $far] of [llength $sinks] sinks of $name to $copy_name"
 }
 
 # Sign-off limits the slew at register clock pins at the typical corner. A leaf driver at its
