@@ -200,7 +200,8 @@ together were worse than layout-53, and commit d8236da reverts them. The diode r
 alone (layout-57) ended worse too, at -1.133 ns with 10 slews; its clock insertion was
 not read. The final repairs' setup swings by several
 tenths of a nanosecond with such small changes, so it was not kept either. The tree
-builder's own leaves alone are not yet measured.
+builder's own leaves alone are not yet measured. The closure goes on in
+``routed_closure.rst``, from the cause of the pins that the last repairs met.
 
 .. list-table::
    :header-rows: 1

@@ -700,3 +700,93 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - not read
      - not read
      - `edge_rows.rst`
+   * - layout-58
+     - 9e3f18c
+     - last repairs (on layout-53's routes)
+     - +0.019 (every round undone)
+     - not read
+     - not read
+     - (layout-53)
+     - not read
+     - not read
+     - `routed_closure.rst`
+   * - layout-59
+     - 9e3f18c
+     - last repairs, stopped
+     - -1.899 (last repairs, round 1)
+     - not read
+     - not read
+     - 20,258 (route)
+     - not read
+     - not read
+     - `routed_closure.rst`
+   * - layout-60
+     - 9e3f18c
+     - last repairs, stopped (RCX-0577)
+     - +0.106 (route)
+     - not read
+     - not read
+     - 12,288 (route)
+     - not read
+     - not read
+     - `routed_closure.rst`
+   * - layout-61
+     - 9e3f18c
+     - last repairs, stopped
+     - -1.454 (last repairs, round 2)
+     - not read
+     - not read
+     - 24,879 (route)
+     - not read
+     - not read
+     - `routed_closure.rst`
+   * - layout-62
+     - 9e3f18c
+     - last repairs
+     - -2.094 (last repairs)
+     - not read
+     - +0.122 (last repairs)
+     - not read
+     - not read
+     - not read
+     - `routed_closure.rst`
+   * - layout-63
+     - 9e3f18c
+     - last repairs (on layout-53's routes)
+     - -0.100 (last repairs)
+     - not read
+     - +0.125 (last repairs)
+     - (layout-53)
+     - not read
+     - not read
+     - `routed_closure.rst`
+   * - layout-64
+     - 9e3f18c
+     - last repairs, stopped (RCX-0577)
+     - -4.829 (last repairs, round 1)
+     - not read
+     - +0.106 (last repairs)
+     - 18,762 (route)
+     - not read
+     - not read
+     - `routed_closure.rst`
+   * - layout-65
+     - 9e3f18c
+     - last repairs
+     - +0.073 (last repairs)
+     - not read
+     - +0.115 (last repairs)
+     - 11,957 (route)
+     - not read
+     - not read
+     - `routed_closure.rst`
+   * - layout-66
+     - 9e3f18c
+     - last repairs, stopped (RCX-0577)
+     - -4.256 (last repairs, round 2)
+     - not read
+     - +0.105 (last repairs)
+     - 18,762 (route)
+     - not read
+     - not read
+     - `routed_closure.rst`
