@@ -790,3 +790,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - not read
      - not read
      - `routed_closure.rst`
+   * - layout-67
+     - 9e3f18c
+     - GDS (make signoff, 0e7eee5)
+     - +0.177 (sign-off)
+     - 0 (sign-off)
+     - +0.108 (sign-off)
+     - 11,957 (route)
+     - 0
+     - not read
+     - `routed_closure.rst`

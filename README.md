@@ -15,7 +15,7 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-53 (`make signoff` on commit d62d4ee,
+The picture is the routed layout of run layout-67 (`make signoff` on commit 0e7eee5,
 RTL 9e3f18c): five macros along each long edge, a pair at the east end of the centre
 between them, the four lane blocks at the west end of the centre with their pins on the
 west edge, the clock pins in the second gaps of the north and south rows, and the
@@ -31,15 +31,15 @@ refactor whose placed DEF is byte for byte that of layout-53. Runs are listed in
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | -0.330 ns on 2 endpoints (missed) | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.115 ns | sign-off slack |
-| slew, load and fanout | 0.5 ns | 9 pins over at ss, worst 1.011 ns (missed) | sign-off electrical |
-| clock-pin slew at tt | 150 ps | 155.52 ps, 28 pins over (missed) | sign-off clocks |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.177 ns (layout-67) | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.108 ns (layout-67) | sign-off slack |
+| slew, load and fanout | 0.5 ns | 0.484 ns worst (layout-67) | sign-off electrical |
+| clock-pin slew at tt | 150 ps | 135.2 ps (layout-67) | sign-off clocks |
 | lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met | sign-off slack |
 | Gray pointers, each bit | <= 8 ns | 0.876 ns worst | `check-gray`, `runs/gray_skew.rst` |
 | Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.237 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.442 / 0.407 ns; test_clk 0.750 ns (missed) | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.970 ns; core_clk 4.142 ns and test_clk 4.392 ns (missed, late-derated at ss) | `check-clocks`, `runs/edge_rows.rst` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | layout-67: 0.317 / 0.664 ns; test_clk 0.664 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | layout-67: lanes 2.881 ns; core_clk 4.234 ns and test_clk 4.431 ns (missed, late-derated at ss) | `check-clocks`, `runs/routed_closure.rst` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
 | lane-pin-to-release spread | <= 1 core cycle | 8.843 ns (0.94 cycle) worst over the runs; eight resets within one cycle, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
@@ -58,54 +58,28 @@ refactor whose placed DEF is byte for byte that of layout-53. Runs are listed in
 Status
 ------
 
-The design is not signed off. `make signoff` from a clean checkout of commit d62d4ee
-(run layout-53) rebuilt every stage from the RTL to GDS and the hand-off views, and
-`signoff run` ended **SIGNOFF FAIL**: 25 groups passed, the die goal, DRC, LVS, IR,
-antennas, hold, coverage and mutants among them, and setup (-0.330 ns on two
-endpoints), slew (nine pins) and clock-pin slew at tt (28 pins) failed. The goals group
-failed only on the open-item row of the die goal, which the new floorplan meets and
-which is now removed. The project's own checks pass but clock insertion. Each miss
-stands in `signoff/pending` with its figure and cause.
-
-The floorplan changed after release 1.0. Five macros now stand along each long edge and
-a pair at the east end of the centre between them, so the outline meets the 5.75 mm2
-goal at 55% utilization. Three arrangements of three macro rows had overflowed the
-global route at that size (`runs/floorplan_55.rst`). The closure of the new floorplan is
-not finished: its last repairs lose 0.3 to 0.5 ns of setup while fixing the slews of
-wires that detour through the lane blocks and the mouths of the pair's strips
-(`runs/edge_rows.rst`).
+Run layout-67 (`make signoff` in a clean clone of commit 0e7eee5, RTL 9e3f18c, eight
+threads) passed every sign-off check: setup +0.177 ns at ss, hold +0.108 ns, slew at
+most 0.484 ns, clock-pin slew at most 135.2 ps at tt, DRC, LVS, IR, antennas, the die
+goal, coverage and mutants. Its verdict was **SIGNOFF FAIL** only because
+`signoff/pending` still listed the setup, slew and clock-slew rows of layout-53, which
+the sign-off command asks to remove; they are removed in the next commit, and the
+sign-off run has not yet been made again with them gone. The design is therefore not
+yet signed off. The project's own checks pass but clock insertion (core_clk 4.234 ns,
+test_clk 4.431 ns against 3.5 ns), which stands in `signoff/pending`. The first try of
+layout-67 on commit 04a4d8b stopped in the last repairs; its earlier stages, whose
+input checksums are unchanged, were reused by the run on 0e7eee5. CI has not been run
+on these commits. The closure runs are in `runs/routed_closure.rst`; the target table
+below still gives layout-53's figures where layout-67's are not copied in.
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
-Closed:
-
-- the full RTL at four lanes with the fade bridge, and the reviews of the plan, of its
-  revision and of the edge-row floorplan;
-- the testbench, twelve runs, every LLR against the reference model in the workload,
-  rep_change, fade, low_snr, clean and marker_loss runs, the fade bridge included;
-  coverage 98.1% of lines and 96.2% of branches; mutants 30 of 30 and 20 of 20;
-- the outline at the die goal, 5.740 mm2 at 2.199:1, and 54.3% utilization;
-- placement, clock trees, routing, GDS, the hand-off views (`make views`: GDS, LEF,
-  Liberty at ss, tt and ff, netlist, SPEF, SDC of each mode, the pin order and the scan
-  chains), DRC, LVS, IR and hold;
-- the project's checks but clock insertion: scan shift through all 16 chains of the
-  final netlist, the four-state reset check, Gray pointer delay and skew, lane and core
-  clock skew, the latency figures, the eight-reset run on the RTL and the final
-  netlist, the gain loop closure, the hand-off views and the floorplan check (64 of 64);
-- the pin order, `flow/pin_order.txt`, written once by `scripts/pin_order.py`, which
-  the floorplan stage reads and the views hand over as it stands.
-
 Open:
 
-- setup at ss: -0.330 ns on two endpoints of the deinterleaver's control;
-- slew: nine pins over 0.5 ns at ss, on wires that the last repairs leave detoured;
-- clock-pin slew at tt: 28 pins at up to 155.52 ps, from leaves of 48 sinks;
-- clock insertion: core_clk 4.142 ns, 0.4 ns of it in a port buffer that the last
-  repairs added because an antenna diode on the pin's net counted as a load, and
-  test_clk 4.392 ns with 0.750 ns of skew, since its pin stands below the core
-  multiplexer and reaches the lane multiplexers of the west blocks over 1.6 mm;
-- the integration notes (`doc/integration.rst`) still give the figures of release 1.0
-  on the old floorplan where the note says so.
+- a sign-off run of layout-67 with the stale open-item rows removed, and CI on it;
+- clock insertion, as above;
+- the integration notes (`doc/integration.rst`) still give figures of layout-53 and
+  of release 1.0 where they say so.
 
 Release
 -------
