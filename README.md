@@ -74,6 +74,11 @@ below still gives layout-53's figures where layout-67's are not copied in.
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
+Closed on layout-67: every sign-off group's checks (setup, hold, slew, clock-pin slew,
+DRC, LVS, IR, antennas, the die goal at 5.740 mm2, coverage, mutants), and the
+project's checks of scan shift, four-state reset, Gray pointers, latency, eight
+resets, gain loop, hand-off views and floorplan (54.0% overall).
+
 Open:
 
 - a sign-off run of layout-67 with the stale open-item rows removed, and CI on it;
