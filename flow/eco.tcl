@@ -137,7 +137,7 @@ proc better {score other} {
   return 0
 }
 
-# A copy of a clock driver on its input net takes the half of its sinks on the far side.
+# A copy of a clock driver on its input net takes the half of its sinks farthest from it.
 proc split_driver {inst} {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -200,9 +200,9 @@ proc split_driver {inst} {
   puts "[llength $far] of [llength $sinks] sinks of $name to $copy_name"
 }
 
-# Sign-off limits the slew at register clock pins at the typical corner. A leaf driver at its
-# largest size whose pins see more there gets a copy on its input net, which takes the half
-# of its sinks on the far side. Returns the drivers over the aim.
+# Sign-off limits the slew at register clock pins at the typical corner. A leaf driver whose
+# pins see more there grows to drive 16, or once at 16 is split. Returns the drivers over the
+# aim.
 proc clock_pins_over {split} {
   set sinks [dict create]
   foreach pin [concat [all_registers -edge_triggered -clock_pins] \
