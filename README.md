@@ -68,8 +68,8 @@ sign-off run has not yet been made again with them gone. The design is therefore
 yet signed off. The project's own checks pass but clock insertion (core_clk 4.234 ns,
 test_clk 4.431 ns against 3.5 ns), which stands in `signoff/pending`. The first try of
 layout-67 on commit 04a4d8b stopped in the last repairs; its earlier stages, whose
-input checksums are unchanged, were reused by the run on 0e7eee5. CI has not been run
-on these commits. The closure runs are in `runs/routed_closure.rst`; the target table
+input checksums are unchanged, were reused by the run on 0e7eee5. Later commits change records, the open items and comments
+of the last repairs' script, no command. CI has not been run on these commits. The closure runs are in `runs/routed_closure.rst`; the target table
 below still gives layout-53's figures where layout-67's are not copied in.
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
