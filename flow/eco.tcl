@@ -254,9 +254,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
+      # Antenna diodes that the router's repair hung on the pin's net are no load of its
+      # own: on layout-53 and layout-67 the diode on core_clk drew a drive-2 port buffer
+      # ahead of the core clock's root buffer, 0.32 ns of insertion.
       set bare 0
       foreach iterm [$net getITerms] {
-        if {![regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+        if {![regexp {__(clk)?buf_|__diode_} [[[$iterm getInst] getMaster] getName]]} {
           set bare 1
         }
       }
