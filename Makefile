@@ -122,6 +122,13 @@ $(VIEWS_OUT)/scan_chains.txt: $(BUILD)/place/place.odb
 
 LIBERTY_VIEWS := $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_OUT)/$(TOP)_typical.lib $(VIEWS_OUT)/$(TOP)_fast.lib
 
+# how soon after core_rst_n falls the outputs are low, for the integration notes
+reset-outputs: $(FINAL)/final.def $(FINAL)/final.max.spef scripts/reset_outputs.tcl
+	mkdir -p build/checks
+	RESET_OUT_DEF=$(FINAL)/final.def RESET_OUT_SPEF=$(FINAL)/final.max.spef RESET_OUT_REPORT=build/checks/reset_outputs.rpt \
+	  $(PNR) scripts/reset_outputs.tcl > build/checks/reset_outputs.log 2>&1 || { tail -n 20 build/checks/reset_outputs.log; exit 1; }
+	cat build/checks/reset_outputs.rpt
+
 views: $(HANDOFF) $(LIBERTY_VIEWS) $(VIEWS_OUT)/$(TOP).nom.spef $(VIEWS_OUT)/$(TOP).lef
 
 # floorplan and scan targets on the placed design
@@ -169,5 +176,5 @@ signoff:
 	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-floorplan $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: all flow gds image views check-floorplan early gate ci clean-layout signoff
+.PHONY: all flow gds image views reset-outputs check-floorplan early gate ci clean-layout signoff
 .DELETE_ON_ERROR:
