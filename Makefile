@@ -129,6 +129,17 @@ reset-outputs: $(FINAL)/final.def $(FINAL)/final.max.spef scripts/reset_outputs.
 	  $(PNR) scripts/reset_outputs.tcl > build/checks/reset_outputs.log 2>&1 || { tail -n 20 build/checks/reset_outputs.log; exit 1; }
 	cat build/checks/reset_outputs.rpt
 
+# stage-by-stage trace of one clock's latest and earliest sink on the final layout:
+# make clock-trace TRACE_CLOCK=core_clk TRACE_MODE=func [TRACE_FILTER=glob]
+TRACE_CLOCK ?= core_clk
+TRACE_MODE ?= func
+clock-trace: $(FINAL)/final.def $(FINAL)/final.max.spef scripts/clock_trace.tcl
+	mkdir -p build/checks
+	TRACE_DEF=$(FINAL)/final.def TRACE_SPEF=$(FINAL)/final.max.spef TRACE_CLOCK=$(TRACE_CLOCK) TRACE_MODE=$(TRACE_MODE) \
+	  $(PNR) scripts/clock_trace.tcl > build/checks/clock_trace.$(TRACE_CLOCK).log 2>&1 \
+	  || { tail -n 20 build/checks/clock_trace.$(TRACE_CLOCK).log; exit 1; }
+	sed -n '/^TRACE/,$$p' build/checks/clock_trace.$(TRACE_CLOCK).log
+
 views: $(HANDOFF) $(LIBERTY_VIEWS) $(VIEWS_OUT)/$(TOP).nom.spef $(VIEWS_OUT)/$(TOP).lef
 
 # floorplan and scan targets on the placed design
@@ -176,5 +187,5 @@ signoff:
 	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-floorplan $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: all flow gds image views reset-outputs check-floorplan early gate ci clean-layout signoff
+.PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci clean-layout signoff
 .DELETE_ON_ERROR:
