@@ -7,12 +7,10 @@ supply pins are on met5. The front-end macro abuts its west edge and the decoder
 lies to its east. The ports, packets and registers are specified in the
 Nadir-DEMOD interface.
 
-The outline, pins and clocks below are those of the current layout, run
-layout-53, which ``make signoff`` built from a clean checkout of commit d62d4ee
-(RTL 9e3f18c). That layout meets the die goal but not setup, slew or clock
-insertion (see Open limitations). Where a section gives figures of run layout-39
-or layout-40, they belong to release 1.0 on the former floorplan of three macro
-rows (6.92 mm2) and were not read again on layout-53.
+Every figure below is from run layout-70, which ``make signoff`` built from a
+clean checkout of commit 4ce97db (RTL 9e3f18c), the layout of release 1.1. Its
+sign-off verdict is SIGNOFF PASS. The project's clock check still fails on the
+insertion of ``core_clk`` and ``test_clk`` (see Open limitations).
 
 Pins
 ----
@@ -72,18 +70,18 @@ Clocks
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - the lane clock at the block's pin
-     - 2.185 to 2.970 ns, skew at most 0.442 ns in a lane
+     - 2.201 to 2.882 ns, skew at most 0.319 ns in a lane
    * - ``core_clk``
      - 9.411 ns (106.25 MHz)
      - the mean arrival over the core registers
-     - 3.735 to 4.142 ns, skew 0.407 ns
+     - 3.339 to 3.988 ns, skew 0.649 ns
    * - ``test_clk``
      - 40 ns (25 MHz), shift only
      - the mean arrival at the registers
-     - 3.642 to 4.392 ns, skew 0.750 ns
+     - 3.764 to 4.413 ns, skew 0.649 ns
 
 The insertion figures are from the project's clock check (``check-clocks``) on
-the final layout of run layout-53 with its maximum extraction. They exceed the
+the final layout of run layout-70 with its maximum extraction. They exceed the
 3.5 ns limit on ``core_clk`` and ``test_clk``.
 
 Each lane clock is its own domain, asynchronous to every other clock. The front
@@ -92,13 +90,13 @@ its data and must not get a tree of its own.
 
 The core ports count from the mean arrival of ``core_clk`` over the block's
 core registers. The constraints take the register nearest that mean as their
-reference (``u_combine.g_lane[2].u_gain.acc_back1[16]`` on run layout-39), so
-the chip's core tree must deliver ``core_clk`` to the block's pin early by that
-register's arrival, against the clocks of the decoder's and the controller's
-registers. The Liberty views carry the clock tree of every functional clock as
-its insertion. The arrival to balance against is below, as the port budget
-times that ``check-views`` wrote for the flat extracted design of run
-layout-39.
+reference, so the chip's core tree must deliver ``core_clk`` to the block's pin
+early by that register's arrival, against the clocks of the decoder's and the
+controller's registers. The Liberty views carry the clock tree of every
+functional clock as its insertion. The arrival to balance against is below: the
+difference between the port budget times that ``check-views`` wrote for the flat
+extracted design and for the Liberty views of run layout-70, over the
+configuration and decoder ports.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +104,11 @@ layout-39.
    * - corner
      - core port reference arrival, early to late
    * - ss, 1.60 V, 100 C
-     - 3.097 to 3.423 ns
+     - 3.389 to 3.746 ns
    * - tt, 1.80 V, 25 C
-     - 1.745 to 1.928 ns
+     - 1.871 to 2.068 ns
    * - ff, 1.95 V, -40 C
-     - 1.189 to 1.315 ns
+     - 1.265 to 1.399 ns
 
 Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
 The core multiplexer stands at the middle of the centre's height, between the
@@ -119,8 +117,8 @@ multiplexer stands at the middle of its lane block.
 ``test_clk`` is not a clock in functional mode and must be held low there.
 
 The lane and core domains meet only inside the block, at the Gray pointers, the
-lane reset flags and the FIFO words. On run layout-53 every Gray pointer bit
-arrives within 0.876 ns and no pointer has more than 0.237 ns of bit-to-bit
+lane reset flags and the FIFO words. On run layout-70 every Gray pointer bit
+arrives within 0.921 ns and no pointer has more than 0.269 ns of bit-to-bit
 skew, against limits of 8 ns and 1.0 ns (``check-gray``, slow corner, maximum
 extraction).
 
@@ -166,10 +164,10 @@ period on each side: every input has an input delay of 10 ns max and 0.0 ns min,
 and every output an output delay of 10 ns max and 0.0 ns min, against the mean
 arrival of ``test_clk``.
 
-The port slacks of run layout-39 at the functional budgets, from ``check-views``
+The port slacks of run layout-70 at the functional budgets, from ``check-views``
 on the flat extracted design (setup at ss, hold at ff), are below. They leave out
 the clock reconvergence credit of the block's reference register, which the chip
-cannot take either. ``cfg_out_ready`` has almost no setup margin left, so its
+cannot take either. ``cfg_out_ready`` has the least setup margin, 0.48 ns, so its
 4.7 ns input budget must be met in full.
 
 .. list-table::
@@ -179,22 +177,22 @@ cannot take either. ``cfg_out_ready`` has almost no setup margin left, so its
      - setup slack at ss
      - hold slack at ff
    * - lane inputs
-     - 1.837 ns
-     - 0.335 ns
+     - 1.869 ns
+     - 0.440 ns
    * - configuration inputs
-     - 0.039 ns (``cfg_out_ready``)
-     - 0.180 ns
+     - 0.480 ns (``cfg_out_ready``)
+     - 0.212 ns
    * - configuration outputs
-     - 3.169 ns
-     - 0.140 ns
+     - 2.421 ns
+     - 0.358 ns
    * - decoder outputs
-     - 3.789 ns
+     - 3.741 ns
      - 0.109 ns
 
 ``check-views`` times mode ``func`` alone. In mode ``shift`` the sign-off run of
-layout-39 gives the outputs 23.61 ns of setup slack at ss and 0.254 ns of hold
+layout-70 gives the outputs 25.242 ns of setup slack at ss and 0.283 ns of hold
 slack at ff, and no path from an input is below the mode's worst slacks of
-17.312 ns (setup, ss) and 0.112 ns (hold, ff).
+15.622 ns (setup, ss) and 0.105 ns (hold, ff).
 
 Power
 -----
@@ -210,10 +208,10 @@ straps.
 The static IR limit is 3% per rail, counted from the chip supply to every cell,
 and the drops of the chip grid and of the block add. The block holds 1.5% from
 its met5 pins, and the chip grid must deliver the supply to those pins within the
-other 1.5%. The block's own drop was 0.044% (0.791 mV) on ``vccd1`` and 0.045%
-(0.803 mV) on ``vssd1`` at the whole sign-off of run layout-39, with ideal
-supplies at the met5 pins and 238.7 mW (about 133 mA at 1.80 V) at the
-workload's activity. Both figures rest on 6 mW per SRAM macro and are
+other 1.5%. The block's own drop was 0.044% (0.799 mV) on each of ``vccd1`` and
+``vssd1`` at the whole sign-off of run layout-70, with ideal supplies at the met5
+pins and 241.4 mW (about 134 mA at 1.80 V, typical corner) at the workload's
+activity. Both figures rest on 6 mW per SRAM macro and are
 estimates.
 
 Front end
@@ -250,9 +248,9 @@ two-stage synchronizer in its own domain. No order is needed between the pins.
 
 - ``core_rst_n`` resets the whole block, lane write sides included. Through the
   core reset synchronizer's asynchronous clear and the reset tree, the ``dec_*``
-  outputs go low within 10.9 ns of its falling edge at ss and the ``cfg_*``
-  outputs within 7.5 ns (flat timing of run layout-39 on its maximum extraction,
-  with the late derate). The outputs are therefore low at every core edge from
+  outputs go low within 10.234 ns of its falling edge at ss and the ``cfg_*``
+  outputs within 10.242 ns (``make reset-outputs`` on the final layout of run
+  layout-70 and its maximum extraction, with the late derate). The outputs are therefore low at every core edge from
   the third after the fall. ``cfg_in_ready`` rises no later than four
   core cycles after ``core_rst_n`` rises.
 - ``lane<k>_rst_n`` resets lane k's write side alone, and the rest of the block
@@ -293,15 +291,12 @@ Nadir-DEMOD specification, section Pipeline and latency.
      - 15 after every reset
 
 The measured column is from the run record Eight resets, on the RTL and on the
-final netlist of run layout-39 at -100 and +100 ppm. Only tau moves, within one
+final netlist of run layout-70 at -100 and +100 ppm. Only tau moves, within one
 core period, as the lane and core clocks drift and across resets. The pin-to-pin
-latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.7 to 320.1 ns in
-the eight-reset runs of layout-39, the top of that range on the netlist, whose
-cell models add 1 ns from clock to output. The eight-reset check of the sign-off
-run itself failed on the netlist, because the testbench of commit 25f11bc still
-judged it with zero delay at the pins (outputs read at a core edge 1.3 ns after
-``core_rst_n`` fell). The record comes from the same RTL and netlist with the
-testbench of commit 54c3c4a, which allows for the cells' delay and passes.
+latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.197 to 319.378 ns
+over the twelve testbench runs of the sign-off of layout-70, on the RTL
+(``check-latency``), and moved by at most 8.843 ns (0.94 core cycle) within a
+run. The eight-reset check passed on the RTL and on the final netlist.
 
 Fade bridge
 -----------
@@ -341,7 +336,7 @@ views gives each chain's clock, length and end flip-flops.
 
    * - chains
      - domain
-     - flip-flops each (run layout-39)
+     - flip-flops each (run layout-70)
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - ``lane_clk0`` to ``lane_clk3``
      - 1070 and 1069
@@ -354,7 +349,7 @@ clocks ``test_clk`` alone at up to 25 MHz, so a load takes 1070 cycles. In
 functional use ``test_mode``, ``scan_en`` and ``scan_in`` must be tied or driven
 low and ``test_clk`` held low. Capture cycles (``test_mode`` 1, ``scan_en`` 0)
 are not a timed mode of this block. The scan check shifted a random pattern
-through all sixteen chains of the final netlist of run layout-39 intact.
+through all sixteen chains of the final netlist of run layout-70 intact.
 
 SRAM model
 ----------
@@ -404,17 +399,19 @@ from the functional constraints without their port drivers, so that no arc
 counts a driver that the chip supplies. Their clock-to-output arcs carry no
 derate, so the chip's own 5% applies to them, while their setup and hold arcs
 already hold the block's. Timed so, every port slack through each view was within
-4.9 ps of the flat extracted design's (``check-views``, run layout-39).
+13.8 ps of the flat extracted design's at ss, 10.7 ps at tt and 6.1 ps at ff
+(``check-views``, run layout-70, against 20 ps).
 
 Open limitations
 ----------------
 
-- The block is not signed off. On run layout-53 the die of 5.740 mm2 meets the
-  goal, but setup misses by 0.330 ns on two endpoints, nine pins exceed the
-  0.5 ns slew limit and 28 clock pins 150 ps at tt, and the insertion of
-  ``core_clk`` (4.142 ns) and ``test_clk`` (4.392 ns) exceeds the specified
-  3.5 ns. Release 1.0, on the former floorplan, passes every group but the die
-  goal.
+- The insertion of ``core_clk`` (3.339 to 3.988 ns) and ``test_clk`` (3.764 to
+  4.413 ns) exceeds the specified 3.5 ns; the lane clocks meet it. The sign-off
+  passes, but the project's clock check fails on these two clocks. The chip's
+  core tree must allow for the block's reference arrival given under Clocks, and
+  a tester for ``test_clk``'s.
+- The slew margin is small: the worst pin at ss is at 0.496 ns against the
+  0.5 ns limit (``antbuf34501/A``).
 - The Liberty views model mode ``func`` only and carry no ``test_clk`` arcs.
   Shift timing at the chip level needs the netlist and SPEF with the ``shift``
   constraints.

@@ -678,7 +678,7 @@ north row to the core multiplexer, 0.81 mm. ``test_clk`` drives the core
 domain through the same multiplexer, so its pin stands in the second gap of the
 south row, directly below, also 0.81 mm away, and from there it reaches the
 lane multiplexers over 0.7 to 1.6 mm. The budget below uses the stage delays of
-run layout-53 (its final layout) at the slow corner with the 5% late derate.
+run layout-70 (its final layout) at the slow corner with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -688,31 +688,33 @@ run layout-53 (its final layout) at the slow corner with the 5% late derate.
      - delay (ns)
    * - ``core_clk`` pin to the core multiplexer's output
      - 0.81 mm
-     - 1.34, 0.40 of it in a drive-2 port buffer that the last repairs added
+     - 1.03: the root buffer at the pin 0.63, the multiplexer 0.39
+   * - ``test_clk`` pin to the core multiplexer's output
+     - 0.81 mm
+     - 1.45: the port buffer and the test tree's root 1.06, the multiplexer
+       0.40
    * - core domain tree, multiplexer output to the late sinks
      - up to 1.9 mm, eight levels
-     - 2.40 to 2.80
-   * - ``test_clk`` pin to lane 3's multiplexer output
-     - 1.1 mm
-     - 2.32
+     - 2.96
+   * - ``test_clk`` pin to lane 0's and lane 3's multiplexer outputs
+     - 1.1 to 1.6 mm
+     - 2.33 and 2.36
    * - lane domain tree, multiplexer output to the sinks
      - within the lane block
-     - up to 2.08 (lane 3)
+     - up to 1.98 (lane 3)
 
-``test_clk`` carries both the longest pin paths and, through the core
-multiplexer, the deepest tree. Its core branch is as long as ``core_clk``'s but
-passes the test tree's own buffers ahead of the core multiplexer, and its paths
-to the lane multiplexers are up to twice as long as those of the lane pins. Its
-latest sink lies behind lane 3's multiplexer, which it reaches in 2.32 ns
-through its port buffer and four tree buffers. The port buffer on ``core_clk`` comes from the last repairs' rule that
-gives every input a buffer of its own unless only buffers load it: the antenna
-diode that the router's repair put on the net counted as a load. Both clocks
-stand open.
+The core tree is the larger part of both clocks' insertion. It balances every
+sink to the farthest of the 3.55 mm centre: its latest sink, a register of lane
+3's gain loop 0.33 mm from the multiplexer, is reached through the tree's root
+buffer and seven levels that run about 1.9 mm east and back, each 0.2 to
+0.55 ns. ``test_clk`` adds its port buffer and the test tree's root, 0.42 ns
+more than ``core_clk`` ahead of the multiplexer. Both clocks stand open; meeting
+3.5 ns needs a core tree about 0.5 ns shallower for ``core_clk`` and 0.9 ns for
+``test_clk``.
 
-The trees of run layout-53 (``make signoff`` on commit d62d4ee) give the
+The trees of run layout-70 (``make signoff`` on commit 4ce97db) give the
 following at the slow corner, as the late arrival at each sink with the 5% late
-derate. The route stage of the same run read ``core_clk`` at 2.891 to 3.453 ns,
-before the port buffer.
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -722,24 +724,24 @@ before the port buffer.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 3.735 to 4.142
-     - 0.407
+     - 3.339 to 3.988
+     - 0.649
      - insertion over 3.5 ns, open
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.185 to 2.970
-     - 0.442 at most
+     - 2.201 to 2.882
+     - 0.319 at most
      - met
    * - ``test_clk``
-     - 3.642 to 4.392
-     - 0.750
-     - insertion and skew over their limits, open
+     - 3.764 to 4.413
+     - 0.649
+     - insertion over 3.5 ns, open
 
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-53 the eight pointers have a bit delay
-of at most 0.876 ns and a bit-to-bit skew of at most 0.237 ns.
+each other. On the routed layout of run layout-70 the eight pointers have a bit delay
+of at most 0.921 ns and a bit-to-bit skew of at most 0.269 ns.
 
 Resets
 ------
@@ -961,9 +963,9 @@ Utilization is cell area over the free area of a region. It is a ceiling of
 55% in every fence and in the open centre, which leaves a cell fill of 53%
 beside the taps, and each region is held within 5 points of it on the final
 layout. Over the core less the macros and their halos the final layout must lie
-within 3 points of 55%. On the final layout of run layout-53 it fills 54.3%, the
-lane blocks 56.0 to 59.3%, the open centre 53.0% and the read strips 40.0 to
-47.7%. The fences hold through placement. The clock tree
+within 3 points of 55%. On the final layout of run layout-70 it fills 54.0%, the
+lane blocks 55.6 to 58.0%, the open centre 53.1%, the output region 51.6% and the
+read strips 40.0 to 49.2%. The fences hold through placement. The clock tree
 builder keeps its buffers and its wires out of every region, so the regions
 are removed while the trees are built. The read register strips get their
 fences back before the first repair and keep them until fill, so that repair,
@@ -1145,27 +1147,28 @@ have a probability of 4.2e-7 per frame.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-53 (``make
-signoff`` on commit d62d4ee), as the whole sign-off read it.
+The table gives the routed and extracted layout of run layout-70 (``make
+signoff`` on commit 4ce97db), as the whole sign-off read it; its verdict was
+SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-53
+     - run layout-70
      - target
    * - setup slack, ``func``, ss
-     - -0.330 ns on 2 endpoints
-     - at least 0, missed
+     - +0.151 ns
+     - at least 0, met
    * - hold slack, every mode and corner
-     - +0.115 ns
+     - +0.105 ns
      - at least 0, met
    * - slew, load and fanout
-     - 9 pins over 0.5 ns at ss, worst 1.011 ns
-     - 0.5 ns, missed
+     - no pin over; worst slew 0.496 ns at ss
+     - 0.5 ns, met
    * - clock pin slew at tt
-     - 155.52 ps on the worst of 28 pins over the limit
-     - 150 ps, missed
+     - 135.2 ps worst, no pin over
+     - 150 ps, met
    * - detailed route, DRC and LVS
      - 0 violations, clean
      - 0, met
@@ -1173,7 +1176,7 @@ signoff`` on commit d62d4ee), as the whole sign-off read it.
      - 0.044% (0.799 mV)
      - 1.5%, met
    * - wire length
-     - 4.59 m
+     - 4.68 m
      -
 
 Open limitations
@@ -1192,12 +1195,10 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The design is not signed off. On run layout-53 the outline meets the die
-  goal (5.740 mm2) and the overall utilization is 54.3%, but setup misses by
-  0.330 ns on two endpoints, nine pins exceed the 0.5 ns slew limit and 28
-  clock pins the 150 ps clock slew limit at tt, and the insertion of
-  ``core_clk`` (4.142 ns) and ``test_clk`` (4.392 ns) exceeds 3.5 ns (see
-  Clocks and Layout margins).
+- The insertion of ``core_clk`` (3.988 ns) and ``test_clk`` (4.413 ns) on run
+  layout-70 exceeds 3.5 ns (see Clocks); every other figure of Layout margins
+  meets its target, and the outline meets the die goal at 5.740 mm2 with 54.0%
+  overall utilization.
 - The best payload window of the ``rep_change`` case reaches 51 matches, above
   the threshold of 50, on an aligned lane, where only the check at pos 53
   counts. A searching lane could take such a window for its marker. The best

@@ -1,11 +1,11 @@
 Eight resets
 ============
 
-This file is generated from the RTL and the final netlist of run layout-53 by this command::
+This file is generated from the RTL and the final netlist of run layout-70 by this command::
 
-    make check-resets LAYOUT_RUN=layout-53
+    make check-resets LAYOUT_RUN=layout-70
 
-It is a draft and will be generated again from the release layout.
+It is the record of the release layout.
 
 The testbench's ``eight_resets`` run (case ``stream_m1``, M = 1, the reference lane 12
 words behind the earliest lane) starts the block and then asserts ``core_rst_n`` shortly

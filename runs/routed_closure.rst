@@ -150,5 +150,90 @@ and the verdict failed only on the open-item rows of layout-53:
    SIGNOFF FAIL nadir_demod (not signed off): 26 passed; failed: slack, clocks, electrical
 
 The project's checks passed but the clock check (core_clk 3.569 to 4.234 ns, test_clk
-3.766 to 4.431 ns against 3.5 ns). The floorplan check read 54.0% overall. A sign-off
-run with the stale rows removed has not been made.
+3.766 to 4.431 ns against 3.5 ns). The floorplan check read 54.0% overall.
+
+Layout-68, ``make signoff`` in a clean clone of commit 7192492 with the stale rows
+removed, rebuilt every stage at eight threads. Its last repairs read round for round as
+layout-67's and kept round 5 of 5 at +0.047 ns, and the sign-off repeated layout-67's
+figures: **SIGNOFF PASS** (29 passed; not applicable: frozen, rebuilt, levels, faults,
+record), setup +0.177 ns, hold +0.108 ns. The project's checks passed but the clock
+check, as on layout-67.
+
+Clock insertion on the edge-row floorplan
+-----------------------------------------
+
+The project's clock check read ``core_clk`` at 3.569 to 4.234 ns and ``test_clk`` at
+3.766 to 4.431 ns on layout-67, against 3.5 ns, late-derated at ss on the slow
+extraction. A trace of the latest sink of each, arrival at each stage's output
+(rising edge at the sink; ``make clock-trace`` on the final DEF and its slow SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - layout-67, ``core_clk``
+     - layout-69, ``core_clk``
+     - layout-69, ``test_clk``
+   * - port buffer
+     - 0.524 (drive 2, added by the last repairs)
+     - none
+     - 0.673 (tree root size, 449 um north of the south pin)
+   * - root buffer before the multiplexer
+     - 0.855
+     - 0.626
+     - 1.053
+   * - core clock multiplexer (drive 8)
+     - 1.254
+     - 1.026
+     - 1.451
+   * - tree root buffer
+     - 1.668
+     - 1.440
+     - 1.864
+   * - tree levels 2 to 7
+     - 1.916, 2.136, 2.469, 2.920, 3.414, 4.008
+     - 1.688, 1.908, 2.241, 2.681, 3.202, 3.749
+     - as ``core_clk`` plus 0.425
+   * - leaf, then the register's clock pin
+     - 4.222, 4.234
+     - 3.978, 3.988
+     - 4.413 at the pin
+
+On layout-67 the latest ``core_clk`` sink took 0.32 ns in a drive-2 port buffer that the
+last repairs had put ahead of the root buffer at the pin: their rule gives every input a
+buffer of its own unless only buffers load it, and the antenna diode that the router's
+repair hung on the pin's net counted as a load. Commit 4ce97db counts diodes as no load
+in that rule (it had been tried before only together with other changes, layout-56, and
+alone before the present last repairs, layout-57, whose clock figures were not read).
+
+Layout-69 ran the last repairs of 4ce97db on layout-67's routed database at four threads.
+They kept round 7 of 7 at +0.019 ns with no pin over the aim, and ``core_clk`` fell to
+3.339 to 3.988 ns. ``test_clk`` moved only from 4.431 to 4.413 ns, since its port buffer
+is the test tree's root and stays. Layout-70, ``make signoff`` in a clean clone of
+4ce97db at eight threads, repeated the last repairs round for round (round 7 of 7,
++0.019 ns) and ended **SIGNOFF PASS** (29 passed; not applicable: frozen, rebuilt,
+levels, faults, record): setup +0.151 ns at ss, hold +0.105 ns, slew at most 0.496 ns,
+clock pins at most 135.2 ps at tt, DRC, LVS, antennas, IR 0.044% and the die goal. The
+project's checks passed but the clock check:
+
+::
+
+   clock        sinks      min (ns)      max (ns) skew (ns)  result
+   core_clk      8190         3.339         3.988     0.649  FAIL
+   lane_clk0     2139         2.355         2.630     0.276  pass
+   lane_clk1     2139         2.535         2.758     0.223  pass
+   lane_clk2     2139         2.201         2.493     0.292  pass
+   lane_clk3     2139         2.563         2.882     0.319  pass
+   test_clk     16746         3.764         4.413     0.649  FAIL
+
+Cause of what is left. The core tree behind the multiplexer takes 2.96 ns to its latest
+sink, which lies 0.33 mm from the multiplexer (a register of lane 3's gain loop at x =
+1517 um, y = 460 um). The tree balances every sink to the farthest of the 3.55 mm
+centre, so that sink's clock runs from the tree's root buffer 0.54 mm east to level 2,
+then through levels 3 to 7 east and back, about 1.9 mm of tree in all, at 0.2 to 0.55 ns
+a level. Ahead of the multiplexer ``core_clk`` takes 1.03 ns from its pin and
+``test_clk`` 1.45 ns, through the port buffer 449 um north of its pin and the test
+tree's root. Meeting 3.5 ns needs a core tree about 0.5 ns shallower for ``core_clk`` and
+0.9 ns for ``test_clk``. The tree builder's options on the earlier floorplans
+(``runs/clock_trees.rst``, ``runs/clock_plan.rst``) and the leaf clusters of 48 on this
+one (layout-50) did not give that. Both clocks stay open.

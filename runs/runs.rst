@@ -800,3 +800,33 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `routed_closure.rst`
+   * - layout-68
+     - 9e3f18c
+     - GDS (make signoff, 7192492)
+     - +0.177 (sign-off)
+     - 0 (sign-off)
+     - +0.108 (sign-off)
+     - 11,957 (route)
+     - 0
+     - 1.016
+     - `routed_closure.rst`
+   * - layout-69
+     - 9e3f18c
+     - last repairs on layout-67's routed database, four threads
+     - +0.019 (last repairs)
+     - not read
+     - +0.113 (last repairs)
+     - (layout-67)
+     - 0
+     - not read
+     - `routed_closure.rst`
+   * - layout-70
+     - 9e3f18c
+     - GDS (make signoff, 4ce97db), release 1.1
+     - +0.151 (sign-off)
+     - 0 (sign-off)
+     - +0.105 (sign-off)
+     - 11,957 (route)
+     - 0
+     - 1.016
+     - `routed_closure.rst`

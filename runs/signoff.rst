@@ -1,6 +1,62 @@
 Sign-off runs
 =============
 
+Layout-70: release 1.1, SIGNOFF PASS
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10" LAYOUT_RUN=layout-70`` ran in a
+clean clone of commit 4ce97db (RTL 9e3f18c); its stages were built by the same make
+targets in that clone just before (``make flow gds views image``), so that the whole
+sign-off did not overlap the previous one. Every group passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        20 of 20 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS nadir_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   slack setup/func/ss_100C_1v60 0.15059 ns (at least 0), u_combine.u_combiner.w1_weight[1]$_DFF_PP0_/Q to u_combine.u_combiner.weighted[12]$_DFF_PP0_/D
+   slack hold/func/ff_n40C_1v95 0.10547 ns (at least 0)
+   electrical slew/func/ss_100C_1v60 0 pins over; worst antbuf34501/A 0.4964 ns (at most 0.5)
+   clocks slew/func/tt_025C_1v80 135.22 ps (at most 150), 0 of 16722 pins over
+   ir drop/vccd1 0.044389 % (at most 1.5), 0.799 mV
+   goals die_area_um2 5.7398e+06 (at most 5.75e+06)
+
+Figures (report.json): cell area 1,015,914 um2, 81,592 placed cells, power 241.4 mW at
+tt, wire length 4.68 m, coverage 98.1% of lines and 96.2% of branches, mutants 30 of 30
+and 20 of 20. The project's checks in the same run passed but ``check-clocks``
+(``core_clk`` 3.339 to 3.988 ns, ``test_clk`` 3.764 to 4.413 ns against 3.5 ns; see
+``routed_closure.rst``): scan shift (16 chains), four-state reset on the RTL and the
+netlist, Gray pointers (worst bit 0.921 ns, worst skew 0.269 ns), latency of the twelve
+runs, eight resets on the RTL and the netlist, hand-off views (within 13.8 ps), gain
+loop (3 to 4 core cycles) and floorplan (64 of 64, 54.0% overall).
+
+``signoff run signoff/nadir_demod.toml --release --out build/signoff/release -j 10`` on
+the same build ended in 37 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2220 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nadir_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The Gray pointer and eight-reset records (``gray_skew.rst``, ``eight_resets.rst``) were
+then written again from the same build with ``RECORD_STATUS=release``. The run before,
+layout-68 (``make signoff`` in a clean clone of commit 7192492), also ended SIGNOFF PASS
+with the same groups, setup +0.177 ns and hold +0.108 ns, and ``core_clk`` 0.25 ns
+later (4.234 ns).
+
 Layout-40: the release run, SIGNOFF OPEN
 ----------------------------------------
 

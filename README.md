@@ -15,84 +15,91 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-67 (`make signoff` on commit 0e7eee5,
-RTL 9e3f18c): five macros along each long edge, a pair at the east end of the centre
-between them, the four lane blocks at the west end of the centre with their pins on the
-west edge, the clock pins in the second gaps of the north and south rows, and the
-decoder pins on the east edge.
+The picture is the routed layout of run layout-70 (`make signoff` on commit 4ce97db,
+RTL 9e3f18c), the layout of release 1.1: five macros along each long edge, a pair at the
+east end of the centre between them, the four lane blocks at the west end of the centre
+with their pins on the west edge, the clock pins in the second gaps of the north and
+south rows, and the decoder pins on the east edge.
 
 Targets
 -------
 
-Measured figures come from run layout-53 (`make signoff` on commit d62d4ee) unless a
-row names another. The later commits change documents and records, and one flow
-refactor whose placed DEF is byte for byte that of layout-53. Runs are listed in `runs/runs.rst`, this floorplan's runs in
-`runs/edge_rows.rst`, the sign-off excerpts in `runs/signoff.rst`.
+Every measured figure comes from run layout-70 (`make signoff` in a clean clone of commit
+4ce97db, eight threads; sign-off verdict **SIGNOFF PASS**). The later commits add two
+report scripts (`make reset-outputs`, `make clock-trace`) and change documents and
+records only; no stage's inputs. Runs are listed in `runs/runs.rst`, the closure of this
+floorplan in `runs/routed_closure.rst`, the sign-off excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.177 ns (layout-67) | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.108 ns (layout-67) | sign-off slack |
-| slew, load and fanout | 0.5 ns | 0.484 ns worst (layout-67) | sign-off electrical |
-| clock-pin slew at tt | 150 ps | 135.2 ps (layout-67) | sign-off clocks |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met | sign-off slack |
-| Gray pointers, each bit | <= 8 ns | 0.876 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.237 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | layout-67: 0.317 / 0.664 ns; test_clk 0.664 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | layout-67: lanes 2.881 ns; core_clk 4.234 ns and test_clk 4.431 ns (missed, late-derated at ss) | `check-clocks`, `runs/routed_closure.rst` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.151 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.105 ns | sign-off slack |
+| slew, load and fanout | 0.5 ns | 0.496 ns worst, no pin over | sign-off electrical |
+| clock-pin slew at tt | 150 ps | 135.2 ps | sign-off clocks |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least 0.480 ns (`cfg_out_ready`) | sign-off slack, `check-views` |
+| Gray pointers, each bit | <= 8 ns | 0.921 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.269 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.319 / 0.649 ns; test_clk 0.649 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 2.882 ns; **core_clk 3.988 ns and test_clk 4.413 ns, missed** (late-derated at ss) | `check-clocks`, `runs/routed_closure.rst` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
 | lane-pin-to-release spread | <= 1 core cycle | 8.843 ns (0.94 cycle) worst over the runs; eight resets within one cycle, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 (testbench) | sign-off bench, `check-resets` |
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 94,150 corrections | `check-gain` on the RTL |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload |
-| hand-off views against the flat design | port slack within 20 ps | within 16.0 ps at ss, tt and ff | `check-views` |
-| cells | about 85,000 | 57,631 at four lanes | sign-off size |
+| hand-off views against the flat design | port slack within 20 ps | within 13.8 ps at ss, 10.7 at tt, 6.1 at ff | `check-views` |
+| cells | about 85,000 | 57,631 at four lanes (synthesis); 81,592 placed with taps, trees and repairs | sign-off size |
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
-| utilization | 55% | 54.3% of the core less macros and halos; every region within 5 points of its ceiling | `check-floorplan` (64 of 64) |
+| utilization | 55% | 54.0% of the core less macros and halos; every region within 5 points of its ceiling | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV), ideal supplies at the met5 pins; 243.8 mW | sign-off ir and power |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 241.4 mW | sign-off ir and power |
 | testbench coverage | 90% lines and branches | 98.1% and 96.2% | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-Run layout-67 (`make signoff` in a clean clone of commit 0e7eee5, RTL 9e3f18c, eight
-threads) passed every sign-off check: setup +0.177 ns at ss, hold +0.108 ns, slew at
-most 0.484 ns, clock-pin slew at most 135.2 ps at tt, DRC, LVS, IR, antennas, the die
-goal, coverage and mutants. Its verdict was **SIGNOFF FAIL** only because
-`signoff/pending` still listed the setup, slew and clock-slew rows of layout-53, which
-the sign-off command asks to remove; they are removed in the next commit, and the
-sign-off run has not yet been made again with them gone. The design is therefore not
-yet signed off. The project's own checks pass but clock insertion (core_clk 4.234 ns,
-test_clk 4.431 ns against 3.5 ns), which stands in `signoff/pending`. The first try of
-layout-67 on commit 04a4d8b stopped in the last repairs; its earlier stages, whose
-input checksums are unchanged, were reused by the run on 0e7eee5. Later commits change records, the open items and comments
-of the last repairs' script, no command. CI has not been run on these commits. The closure runs are in `runs/routed_closure.rst`; the target table
-below still gives layout-53's figures where layout-67's are not copied in.
+**Signed off**: run layout-70 (`make signoff` in a clean clone of commit 4ce97db, RTL
+9e3f18c, eight threads) ended **SIGNOFF PASS** (29 groups passed; frozen, rebuilt,
+levels, faults and record not applicable). On the same build, `signoff run --release` also ended **SIGNOFF PASS** (30 passed, the
+record included). This layout is release 1.1.
+
+The project's own checks on the same layout pass but one: scan shift through all 16
+chains, the four-state reset check on the RTL and the netlist, Gray pointers, latency,
+the eight resets on the RTL and the netlist, the hand-off views, the gain loop and the
+floorplan (64 of 64). The clock check fails on insertion: `core_clk` 3.339 to 3.988 ns and
+`test_clk` 3.764 to 4.413 ns against 3.5 ns. That miss stands in `signoff/pending` with
+its cause; it is the one open item.
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
-Closed on layout-67: every sign-off group's checks (setup, hold, slew, clock-pin slew,
-DRC, LVS, IR, antennas, the die goal at 5.740 mm2, coverage, mutants), and the
-project's checks of scan shift, four-state reset, Gray pointers, latency, eight
-resets, gain loop, hand-off views and floorplan (54.0% overall).
+Closed: every sign-off group (setup, hold, slew, clock-pin slew, DRC, LVS, IR at 1.5%,
+antennas, the die goal at 5.740 mm2, coverage, mutants, equivalence, gate-level
+simulation), and the project's checks listed above. The run before it, layout-68 on
+commit 7192492, also ended SIGNOFF PASS with the core clock 0.25 ns later.
 
 Open:
 
-- a sign-off run of layout-67 with the stale open-item rows removed, and CI on it;
-- clock insertion, as above;
-- the integration notes (`doc/integration.rst`) still give figures of layout-53 and
-  of release 1.0 where they say so.
+- clock insertion of `core_clk` and `test_clk`, as above. The core tree behind its
+  multiplexer takes 2.96 ns to its latest sink, balancing every sink to the farthest of
+  the 3.55 mm centre; meeting 3.5 ns needs that tree about 0.5 ns shallower for
+  `core_clk` and 0.9 ns for `test_clk` (`runs/routed_closure.rst`).
 
 Release
 -------
 
-Release 1.0 is commit 30d5f53, tagged `v1.0`, on the old floorplan of three macro rows
-(run layout-40, SIGNOFF OPEN with the die goal alone open, 6.92 mm2). It is not signed
-off. `signoff run --release` on its build ended **SIGNOFF FAIL** on the die goal alone
-(`runs/signoff.rst`). No release has been made on the edge-row floorplan.
+Release 1.1 is commit 4ce97db, tagged `v1.1`: run layout-70, `make signoff` from a clean
+checkout and `signoff run --release` on the same build, both **SIGNOFF PASS**
+(`runs/signoff.rst`). Its hand-off views come from `make views`: GDS, LEF, Liberty at ss,
+tt and ff (each written in a session of its own with one corner loaded), the netlist,
+SPEF, the SDC of each mode, the pin order and the chain file; `doc/integration.rst`
+gives what chip integration needs. Open in it: the insertion of `core_clk` and
+`test_clk`, a project check (`signoff/pending`). The commits after 4ce97db change no
+stage's inputs.
+
+Release 1.0 is commit 30d5f53, tagged `v1.0`, on the former floorplan of three macro
+rows (run layout-40, 6.92 mm2). It was not signed off: `signoff run --release` on its
+build ended SIGNOFF FAIL on the die goal alone.
 
 Building and testing
 --------------------
@@ -118,6 +125,12 @@ reset check, Gray pointer delay and skew, clock skew and insertion, the latency
 figures of the testbench runs, the eight-reset run on the RTL and the netlist, and
 the hand-off views).
 
+Two report targets read the final layout for the records and the integration notes:
+`make reset-outputs` gives the latest arrival from `core_rst_n`'s fall at the decoder
+and configuration outputs, and `make clock-trace TRACE_CLOCK=core_clk TRACE_MODE=func`
+traces a clock's latest and earliest sink stage by stage. Both fail when they cannot
+read their inputs or find no path.
+
 The design has one level, so no flat timing across a hierarchy is needed.
 
 | folder | contents |
@@ -128,6 +141,7 @@ The design has one level, so no flat timing across a hierarchy is needed.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | layout scripts and settings, one script per stage |
 | `checks/` | the project's own checks |
+| `scripts/` | pin order and macro view generators, the two report scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and the records of runs that decided something |
