@@ -52,7 +52,14 @@ the same build ended in 37 minutes:
    SIGNOFF PASS nadir_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The Gray pointer and eight-reset records (``gray_skew.rst``, ``eight_resets.rst``) were
-then written again from the same build with ``RECORD_STATUS=release``. The run before,
+then written again from the same build with ``RECORD_STATUS=release``. A first try at
+that, through the top makefile at two threads while the release run went on, started
+the layout stages again, since the thread count is part of each stage's checksum; it
+was stopped in the route stage. Floorplan to tree stage had been rewritten with
+outputs byte for byte those of layout-68, the routed database and every later stage's
+files were untouched, and the release run reads only the synthesis netlist, the final
+DEF and the GDS. The records were then written through ``checks/checks.mk`` alone at
+eight threads. The run before,
 layout-68 (``make signoff`` in a clean clone of commit 7192492), also ended SIGNOFF PASS
 with the same groups, setup +0.177 ns and hold +0.108 ns, and ``core_clk`` 0.25 ns
 later (4.234 ns).
