@@ -159,7 +159,10 @@ set wire_rc_clock met3
 # No skew on purpose, so that repair keeps the trees as built. Skew spent on setup had
 # pushed the late end of the core tree out by 0.3 ns.
 set lib_fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+# The trees are built from full-size cells alone: on layout-70 the core tree's second and
+# third levels were drive-8 inverters, and without the drive-8 cells the tree stage put
+# the core tree's latency at 2.75 to 2.78 ns where it had been 3.36 to 3.43 ns (layout-71).
+set clock_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_skew_aim 0
 # sinks per leaf cluster; the default gave about 25 and a tree one level deeper
