@@ -678,7 +678,7 @@ north row to the core multiplexer, 0.81 mm. ``test_clk`` drives the core
 domain through the same multiplexer, so its pin stands in the second gap of the
 south row, directly below, also 0.81 mm away, and from there it reaches the
 lane multiplexers over 0.7 to 1.6 mm. The budget below uses the stage delays of
-run layout-70 (its final layout) at the slow corner with the 5% late derate.
+run layout-72 (its final layout) at the slow corner with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -688,31 +688,31 @@ run layout-70 (its final layout) at the slow corner with the 5% late derate.
      - delay (ns)
    * - ``core_clk`` pin to the core multiplexer's output
      - 0.81 mm
-     - 1.03: the root buffer at the pin 0.63, the multiplexer 0.39
+     - 0.98: the root buffer at the pin 0.64, the multiplexer 0.34
    * - ``test_clk`` pin to the core multiplexer's output
-     - 0.81 mm
-     - 1.45: the port buffer and the test tree's root 1.06, the multiplexer
-       0.40
+     - 0.81 mm, through the test tree's root 0.7 mm west
+     - 1.99: the port buffer and the test tree 1.61, the multiplexer 0.38
    * - core domain tree, multiplexer output to the late sinks
-     - up to 1.9 mm, eight levels
-     - 2.96
-   * - ``test_clk`` pin to lane 0's and lane 3's multiplexer outputs
-     - 1.1 to 1.6 mm
-     - 2.33 and 2.36
+     - up to 2.6 mm, seven levels of full-size cells
+     - 2.10
+   * - ``test_clk`` pin to lane 3's multiplexer output
+     - 1.1 mm
+     - 2.05
    * - lane domain tree, multiplexer output to the sinks
      - within the lane block
-     - up to 1.98 (lane 3)
+     - up to 1.90 (lane 3)
 
-The core tree is the larger part of both clocks' insertion. It balances every
-sink to the farthest of the 3.55 mm centre: its latest sink, a register of lane
-3's gain loop 0.33 mm from the multiplexer, is reached through the tree's root
-buffer and seven levels that run about 1.9 mm east and back, each 0.2 to
-0.55 ns. ``test_clk`` adds its port buffer and the test tree's root, 0.42 ns
-more than ``core_clk`` ahead of the multiplexer. Both clocks stand open; meeting
-3.5 ns needs a core tree about 0.5 ns shallower for ``core_clk`` and 0.9 ns for
-``test_clk``.
+The trees are built from full-size cells alone (drive 16), which took the core
+tree 0.65 ns earlier at the tree stage than a tree with drive-8 cells. The core
+tree is still the larger part of both clocks' insertion. ``test_clk`` reaches the
+core multiplexer through the test tree, which balances the five multiplexer
+inputs against each other: its root stands among the lane multiplexers, 0.7 mm
+west of the core multiplexer, and the core multiplexer's input arrives 1.61 ns
+after the pin, 0.96 ns later than ``core_clk``'s. ``core_clk`` meets 3.5 ns;
+``test_clk`` stays open, and meeting it needs the core multiplexer's test input
+fed straight from the port buffer, outside the test tree's balance.
 
-The trees of run layout-70 (``make signoff`` on commit 4ce97db) give the
+The trees of run layout-72 (``make signoff`` on commit 92d39f5) give the
 following at the slow corner, as the late arrival at each sink with the 5% late
 derate.
 
@@ -724,24 +724,24 @@ derate.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 3.339 to 3.988
-     - 0.649
-     - insertion over 3.5 ns, open
+     - 2.691 to 3.076
+     - 0.385
+     - met
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.201 to 2.882
-     - 0.319 at most
+     - 2.101 to 2.846
+     - 0.253 at most
      - met
    * - ``test_clk``
-     - 3.764 to 4.413
-     - 0.649
+     - 3.698 to 4.086
+     - 0.388
      - insertion over 3.5 ns, open
 
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-70 the eight pointers have a bit delay
-of at most 0.921 ns and a bit-to-bit skew of at most 0.269 ns.
+each other. On the routed layout of run layout-72 the eight pointers have a bit delay
+of at most 0.935 ns and a bit-to-bit skew of at most 0.270 ns.
 
 Resets
 ------
@@ -963,9 +963,9 @@ Utilization is cell area over the free area of a region. It is a ceiling of
 55% in every fence and in the open centre, which leaves a cell fill of 53%
 beside the taps, and each region is held within 5 points of it on the final
 layout. Over the core less the macros and their halos the final layout must lie
-within 3 points of 55%. On the final layout of run layout-70 it fills 54.0%, the
-lane blocks 55.6 to 58.0%, the open centre 53.1%, the output region 51.6% and the
-read strips 40.0 to 49.2%. The fences hold through placement. The clock tree
+within 3 points of 55%. On the final layout of run layout-72 it fills 54.0%, the
+lane blocks 55.3 to 58.2%, the open centre 53.3%, the output region 49.9% and the
+read strips 40.4 to 47.3%. The fences hold through placement. The clock tree
 builder keeps its buffers and its wires out of every region, so the regions
 are removed while the trees are built. The read register strips get their
 fences back before the first repair and keep them until fill, so that repair,
@@ -1147,27 +1147,27 @@ have a probability of 4.2e-7 per frame.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-70 (``make
-signoff`` on commit 4ce97db), as the whole sign-off read it; its verdict was
+The table gives the routed and extracted layout of run layout-72 (``make
+signoff`` on commit 92d39f5), as the whole sign-off read it; its verdict was
 SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-70
+     - run layout-72
      - target
    * - setup slack, ``func``, ss
-     - +0.151 ns
+     - +0.261 ns
      - at least 0, met
    * - hold slack, every mode and corner
-     - +0.105 ns
+     - +0.111 ns
      - at least 0, met
    * - slew, load and fanout
-     - no pin over; worst slew 0.496 ns at ss
+     - no pin over; worst slew 0.473 ns at ss
      - 0.5 ns, met
    * - clock pin slew at tt
-     - 135.2 ps worst, no pin over
+     - 133.0 ps worst, no pin over
      - 150 ps, met
    * - detailed route, DRC and LVS
      - 0 violations, clean
@@ -1176,7 +1176,7 @@ SIGNOFF PASS.
      - 0.044% (0.799 mV)
      - 1.5%, met
    * - wire length
-     - 4.68 m
+     - 4.65 m
      -
 
 Open limitations
@@ -1195,8 +1195,8 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The insertion of ``core_clk`` (3.988 ns) and ``test_clk`` (4.413 ns) on run
-  layout-70 exceeds 3.5 ns (see Clocks); every other figure of Layout margins
+- The insertion of ``test_clk`` (4.086 ns) on run layout-72 exceeds 3.5 ns
+  (see Clocks); every other figure of Layout margins
   meets its target, and the outline meets the die goal at 5.740 mm2 with 54.0%
   overall utilization.
 - The best payload window of the ``rep_change`` case reaches 51 matches, above

@@ -1,9 +1,9 @@
 Gray pointer skew
 =================
 
-This file is generated from the layout of run layout-70 by this command::
+This file is generated from the layout of run layout-72 by this command::
 
-    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-70
+    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-72
 
 It is the record of the release layout.
 
@@ -23,14 +23,14 @@ Pointers
 ==== ============ ========== ========== ========== ======
 lane pointer      late (ns)  early (ns) skew (ns)  result
 ==== ============ ========== ========== ========== ======
-0    write        0.803      0.625      0.178      pass
-0    free         0.810      0.655      0.155      pass
-1    write        0.806      0.616      0.190      pass
-1    free         0.902      0.645      0.256      pass
-2    write        0.781      0.610      0.171      pass
-2    free         0.881      0.646      0.235      pass
-3    write        0.861      0.663      0.197      pass
-3    free         0.921      0.652      0.269      pass
+0    write        0.797      0.643      0.155      pass
+0    free         0.834      0.639      0.195      pass
+1    write        0.802      0.616      0.185      pass
+1    free         0.921      0.669      0.252      pass
+2    write        0.797      0.632      0.165      pass
+2    free         0.899      0.661      0.237      pass
+3    write        0.847      0.636      0.211      pass
+3    free         0.935      0.665      0.270      pass
 ==== ============ ========== ========== ========== ======
 
 Bits
@@ -44,54 +44,54 @@ core clock and ``free_sync.stage1`` in the lane clock, both in
 ==== ======= === ========== ==========
 lane pointer bit late (ns)  early (ns)
 ==== ======= === ========== ==========
-0    write   0   0.749      0.625
-0    write   1   0.777      0.652
-0    write   2   0.803      0.675
-0    write   3   0.802      0.674
-0    write   4   0.791      0.663
-0    write   5   0.801      0.673
-0    free    0   0.810      0.684
-0    free    1   0.782      0.656
-0    free    2   0.781      0.655
-0    free    3   0.786      0.660
-0    free    4   0.787      0.661
-0    free    5   0.797      0.672
-1    write   0   0.739      0.616
-1    write   1   0.768      0.645
-1    write   2   0.749      0.626
-1    write   3   0.799      0.676
-1    write   4   0.748      0.626
-1    write   5   0.806      0.683
-1    free    0   0.902      0.748
-1    free    1   0.838      0.712
-1    free    2   0.840      0.713
-1    free    3   0.808      0.682
-1    free    4   0.772      0.645
-1    free    5   0.811      0.685
-2    write   0   0.767      0.644
-2    write   1   0.745      0.621
-2    write   2   0.743      0.620
-2    write   3   0.759      0.636
-2    write   4   0.781      0.656
-2    write   5   0.734      0.610
-2    free    0   0.881      0.728
-2    free    1   0.822      0.696
-2    free    2   0.836      0.710
-2    free    3   0.788      0.662
-2    free    4   0.790      0.664
-2    free    5   0.772      0.646
-3    write   0   0.861      0.734
-3    write   1   0.836      0.708
-3    write   2   0.827      0.700
-3    write   3   0.791      0.663
-3    write   4   0.794      0.666
-3    write   5   0.810      0.683
-3    free    0   0.921      0.771
-3    free    1   0.795      0.669
-3    free    2   0.829      0.702
-3    free    3   0.778      0.652
-3    free    4   0.802      0.675
-3    free    5   0.897      0.744
+0    write   0   0.769      0.643
+0    write   1   0.797      0.671
+0    write   2   0.782      0.655
+0    write   3   0.785      0.659
+0    write   4   0.773      0.647
+0    write   5   0.783      0.657
+0    free    0   0.834      0.705
+0    free    1   0.802      0.673
+0    free    2   0.763      0.639
+0    free    3   0.763      0.639
+0    free    4   0.809      0.681
+0    free    5   0.780      0.656
+1    write   0   0.740      0.616
+1    write   1   0.774      0.651
+1    write   2   0.750      0.627
+1    write   3   0.802      0.679
+1    write   4   0.750      0.627
+1    write   5   0.800      0.678
+1    free    0   0.921      0.766
+1    free    1   0.853      0.725
+1    free    2   0.856      0.728
+1    free    3   0.826      0.698
+1    free    4   0.797      0.669
+1    free    5   0.834      0.706
+2    write   0   0.797      0.671
+2    write   1   0.758      0.632
+2    write   2   0.767      0.641
+2    write   3   0.786      0.660
+2    write   4   0.786      0.661
+2    write   5   0.760      0.634
+2    free    0   0.899      0.744
+2    free    1   0.840      0.712
+2    free    2   0.847      0.720
+2    free    3   0.806      0.678
+2    free    4   0.805      0.678
+2    free    5   0.789      0.661
+3    write   0   0.847      0.725
+3    write   1   0.800      0.675
+3    write   2   0.803      0.679
+3    write   3   0.761      0.636
+3    write   4   0.769      0.644
+3    write   5   0.784      0.660
+3    free    0   0.935      0.784
+3    free    1   0.810      0.682
+3    free    2   0.841      0.713
+3    free    3   0.793      0.665
+3    free    4   0.816      0.688
+3    free    5   0.910      0.756
 ==== ======= === ========== ==========
 
 All 8 pointers are within both limits.

@@ -237,3 +237,66 @@ tree's root. Meeting 3.5 ns needs a core tree about 0.5 ns shallower for ``core_
 0.9 ns for ``test_clk``. The tree builder's options on the earlier floorplans
 (``runs/clock_trees.rst``, ``runs/clock_plan.rst``) and the leaf clusters of 48 on this
 one (layout-50) did not give that. Both clocks stay open.
+
+Tree cells (layout-71)
+----------------------
+
+The trace above shows drive-8 inverters at the core tree's second and third levels.
+Layout-71 ran the tree stage alone on layout-70's placement, at three threads, with the
+tree builder's cells changed and all else as in 4ce97db. Latency is the tree builder's
+own report (``CTS-0901``) on its placement estimate, late and early sink; setup is the
+stage's own after its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree cells
+     - core tree (ns)
+     - test tree (ns)
+     - setup after the stage (ns)
+   * - drive 8 and 16, buffers and inverters (layout-70's)
+     - 3.359 to 3.427
+     - 3.071 to 3.378
+     - +0.503
+   * - buffers of drive 8 and 16 only
+     - 3.958 to 3.991
+     - 3.259 to 3.988
+     - +0.511
+   * - as layout-70's, at most 300 um between tree cells
+     - 4.141 to 4.181
+     - 3.922 to 4.310
+     - +0.479
+   * - drive 16 only, buffer and inverter
+     - 2.750 to 2.782
+     - 2.966 to 3.238
+     - +0.538
+
+The full-size cells alone took 0.65 ns off the core tree at this stage, and the flow
+now builds every tree from them (commit 92d39f5).
+
+Layout-72, ``make signoff`` in a clean clone of commit 92d39f5 at eight threads, repeated
+layout-71's tree stage exactly (core tree 2.750 to 2.782 ns). The route stage overflowed
+12,377 tracks where layout-70's had 11,957. The last repairs started at +0.094 ns after
+round 1 (layout-70: -0.299 ns) and kept round 7 of 7 at +0.085 ns with no pin over the
+aim. The sign-off ended **SIGNOFF PASS**: setup +0.261 ns at ss, hold +0.111 ns, slew at
+most 0.473 ns, clock pins at most 133.0 ps at tt. The clock check:
+
+::
+
+   clock        sinks      min (ns)      max (ns) skew (ns)  result
+   core_clk      8190         2.691         3.076     0.385  pass
+   lane_clk0     2139         2.101         2.354     0.253  pass
+   lane_clk1     2139         2.385         2.599     0.214  pass
+   lane_clk2     2139         2.154         2.385     0.230  pass
+   lane_clk3     2139         2.625         2.846     0.221  pass
+   test_clk     16746         3.698         4.086     0.388  FAIL
+
+``core_clk`` now meets 3.5 ns with 0.42 ns to spare. ``test_clk`` does not. Its trace
+(``make clock-trace TRACE_CLOCK=test_clk TRACE_MODE=shift``) shows why: the test tree now
+balances the five multiplexer inputs, and its root stands at x = 718 um among the lane
+multiplexers, 0.7 mm west of the core multiplexer and of the port buffer, so the core
+multiplexer's test input arrives at 1.605 ns, where layout-70's unbalanced test tree had
+it at 1.056 ns. Behind the multiplexer ``test_clk`` rides the core tree, 0.96 ns after
+``core_clk``. Fed straight from the port buffer, as ``core_clk`` is from its root buffer,
+the core multiplexer's test input would come about 0.5 ns earlier; that is not yet built
+or measured.

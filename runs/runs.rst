@@ -830,3 +830,24 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.016
      - `routed_closure.rst`
+   * - layout-71
+     - 9e3f18c
+     - tree stage alone on layout-70's placement, four sets of tree cells, three
+       threads
+     - +0.479 to +0.538 (tree stage)
+     - not read
+     - +0.098 to +0.117 (tree stage)
+     - not run
+     - not run
+     - not read
+     - `routed_closure.rst`
+   * - layout-72
+     - 9e3f18c
+     - GDS (make signoff, 92d39f5), release 1.2
+     - +0.261 (sign-off)
+     - 0 (sign-off)
+     - +0.111 (sign-off)
+     - 12,377 (route)
+     - 0
+     - 1.017
+     - `routed_closure.rst`

@@ -1,6 +1,48 @@
 Sign-off runs
 =============
 
+Layout-72: release 1.2, SIGNOFF PASS
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10" LAYOUT_RUN=layout-72
+RECORD_STATUS=release`` ran in a clean clone of commit 92d39f5 (RTL 9e3f18c), from an
+empty build folder. Every group passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS nadir_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   slack setup/func/ss_100C_1v60 0.26143 ns (at least 0), u_receive.g_lane[1].buffer.rd_data[46]$_DFFE_PP0P_/Q to u_combine.g_lane[1].u_gain.product_high[94]$_DFF_PP0_/D
+   slack hold/func/ff_n40C_1v95 0.11113 ns (at least 0)
+   electrical slew/func/ss_100C_1v60 0 pins over; worst u_deinterleaver.g_branch[0].memory.macro/din0[6] 0.473 ns (at most 0.5)
+   clocks slew/func/tt_025C_1v80 133.04 ps (at most 150), 0 of 16722 pins over
+   ir drop/vccd1 0.044389 % (at most 1.5), 0.799 mV
+   goals die_area_um2 5.7398e+06 (at most 5.75e+06)
+
+Figures (report.json): cell area 1,016,601 um2, 79,195 placed cells, power 240.5 mW at
+tt, wire length 4.65 m, coverage 98.1% of lines and 96.2% of branches, mutants 30 of 30
+and 20 of 20. The project's checks in the same run passed but ``check-clocks`` on
+``test_clk`` (3.698 to 4.086 ns against 3.5 ns; ``core_clk`` 2.691 to 3.076 ns passes;
+see ``routed_closure.rst``): scan shift (16 chains), four-state reset on the RTL and the
+netlist, Gray pointers (worst bit 0.935 ns, worst skew 0.270 ns), latency of the twelve
+runs, eight resets on the RTL and the netlist, hand-off views (within 15.0 ps), gain loop
+(3 to 4 core cycles) and floorplan (64 of 64, 54.0% overall).
+
+``signoff run signoff/nadir_demod.toml --release --out build/signoff/release -j 6`` on
+the same build, started while the project's checks ran, ended in 43 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2560 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nadir_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Layout-70: release 1.1, SIGNOFF PASS
 ------------------------------------
 
