@@ -68,7 +68,10 @@ chains, the four-state reset check on the RTL and the netlist, Gray pointers, la
 the eight resets on the RTL and the netlist, the hand-off views, the gain loop and the
 floorplan (64 of 64). The clock check passes `core_clk` (2.691 to 3.076 ns) and the lane
 clocks, and fails on `test_clk`: 3.698 to 4.086 ns against 3.5 ns. That miss stands in
-`signoff/pending` with its cause; it is the one open item.
+`signoff/pending` with its cause; it is the one open item. CI (`.ci/run` with an empty home
+folder) passed in a clean clone of commit 92d39f5 in 47 minutes: the bench, mutant and
+coverage groups, the flow through the last repairs, the gate, the early sign-off, the
+floorplan check and the equivalence proof of the final netlist.
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
