@@ -123,7 +123,7 @@ $(VIEWS_OUT)/scan_chains.txt: $(BUILD)/place/place.odb
 LIBERTY_VIEWS := $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_OUT)/$(TOP)_typical.lib $(VIEWS_OUT)/$(TOP)_fast.lib
 
 # how soon after core_rst_n falls the outputs are low, for the integration notes
-reset-outputs: $(FINAL)/final.def $(FINAL)/final.max.spef scripts/reset_outputs.tcl
+reset-outputs: $(FINAL)/final.def $(FINAL)/final.max.spef scripts/reset_outputs.tcl scripts/read_layout.tcl
 	mkdir -p build/checks
 	RESET_OUT_DEF=$(FINAL)/final.def RESET_OUT_SPEF=$(FINAL)/final.max.spef RESET_OUT_REPORT=build/checks/reset_outputs.rpt \
 	  $(PNR) scripts/reset_outputs.tcl > build/checks/reset_outputs.log 2>&1 || { tail -n 20 build/checks/reset_outputs.log; exit 1; }
@@ -133,7 +133,7 @@ reset-outputs: $(FINAL)/final.def $(FINAL)/final.max.spef scripts/reset_outputs.
 # make clock-trace TRACE_CLOCK=core_clk TRACE_MODE=func [TRACE_FILTER=glob]
 TRACE_CLOCK ?= core_clk
 TRACE_MODE ?= func
-clock-trace: $(FINAL)/final.def $(FINAL)/final.max.spef scripts/clock_trace.tcl
+clock-trace: $(FINAL)/final.def $(FINAL)/final.max.spef scripts/clock_trace.tcl scripts/read_layout.tcl
 	mkdir -p build/checks
 	TRACE_DEF=$(FINAL)/final.def TRACE_SPEF=$(FINAL)/final.max.spef TRACE_CLOCK=$(TRACE_CLOCK) TRACE_MODE=$(TRACE_MODE) \
 	  $(PNR) scripts/clock_trace.tcl > build/checks/clock_trace.$(TRACE_CLOCK).log 2>&1 \

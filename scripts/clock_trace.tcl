@@ -5,6 +5,7 @@
 # TRACE_FILTER (a glob over pin names) narrows the sinks. Exits nonzero when a file is
 # missing or the clock reaches no sink.
 source flow/settings.tcl
+source scripts/read_layout.tcl
 
 foreach name {TRACE_DEF TRACE_SPEF TRACE_MODE TRACE_CLOCK} {
   if {![info exists ::env($name)]} {
@@ -12,22 +13,7 @@ foreach name {TRACE_DEF TRACE_SPEF TRACE_MODE TRACE_CLOCK} {
     exit 1
   }
 }
-set sdc_file constraints/$top.$::env(TRACE_MODE).sdc
-foreach file [list $tech_lef $cell_lef $sram_lef $lib_slow $sram_lib $sdc_file $::env(TRACE_DEF) $::env(TRACE_SPEF)] {
-  if {![file readable $file]} {
-    puts "FAIL cannot read $file"
-    exit 1
-  }
-}
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_liberty $lib_slow
-read_liberty $sram_lib
-read_def $::env(TRACE_DEF)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-read_spef $::env(TRACE_SPEF)
+read_slow_layout $::env(TRACE_DEF) $::env(TRACE_SPEF) constraints/$top.$::env(TRACE_MODE).sdc
 
 set clock $::env(TRACE_CLOCK)
 set filter [expr {[info exists ::env(TRACE_FILTER)] ? $::env(TRACE_FILTER) : "*"}]

@@ -5,27 +5,13 @@
 # Writes RESET_OUT_REPORT and exits nonzero when an output port has no such path or a
 # file is missing.
 source flow/settings.tcl
+source scripts/read_layout.tcl
 
 set def_file $::env(RESET_OUT_DEF)
 set spef_file $::env(RESET_OUT_SPEF)
 set report_file $::env(RESET_OUT_REPORT)
 set sdc_file constraints/$top.func.sdc
-foreach file [list $tech_lef $cell_lef $sram_lef $lib_slow $sram_lib $sdc_file $def_file $spef_file] {
-  if {![file readable $file]} {
-    puts "FAIL cannot read $file"
-    exit 1
-  }
-}
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_liberty $lib_slow
-read_liberty $sram_lib
-read_def $def_file
-set ::clock_tree_built 1
-read_sdc $sdc_file
-read_spef $spef_file
+read_slow_layout $def_file $spef_file $sdc_file
 # the asynchronous clear arcs of the flip-flops carry the reset
 set sta_preset_clear_arcs_enabled 1
 
