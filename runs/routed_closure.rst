@@ -165,15 +165,17 @@ Clock insertion on the edge-row floorplan
 The project's clock check read ``core_clk`` at 3.569 to 4.234 ns and ``test_clk`` at
 3.766 to 4.431 ns on layout-67, against 3.5 ns, late-derated at ss on the slow
 extraction. A trace of the latest sink of each, arrival at each stage's output
-(rising edge at the sink; ``make clock-trace`` on the final DEF and its slow SPEF):
+(rising edge at the sink; ``make clock-trace`` on the final DEF and its slow SPEF of
+each run; layout-69's last repairs, traced on their own DEF, read the same as
+layout-70's):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - layout-67, ``core_clk``
-     - layout-69, ``core_clk``
-     - layout-69, ``test_clk``
+     - layout-70, ``core_clk``
+     - layout-70, ``test_clk``
    * - port buffer
      - 0.524 (drive 2, added by the last repairs)
      - none
@@ -226,7 +228,7 @@ project's checks passed but the clock check:
    lane_clk3     2139         2.563         2.882     0.319  pass
    test_clk     16746         3.764         4.413     0.649  FAIL
 
-Cause of what is left. The core tree behind the multiplexer takes 2.96 ns to its latest
+Cause of what was left on layout-70. The core tree behind the multiplexer takes 2.96 ns to its latest
 sink, which lies 0.33 mm from the multiplexer (a register of lane 3's gain loop at x =
 1517 um, y = 460 um). The tree balances every sink to the farthest of the 3.55 mm
 centre, so that sink's clock runs from the tree's root buffer 0.54 mm east to level 2,
@@ -236,7 +238,7 @@ a level. Ahead of the multiplexer ``core_clk`` takes 1.03 ns from its pin and
 tree's root. Meeting 3.5 ns needs a core tree about 0.5 ns shallower for ``core_clk`` and
 0.9 ns for ``test_clk``. The tree builder's options on the earlier floorplans
 (``runs/clock_trees.rst``, ``runs/clock_plan.rst``) and the leaf clusters of 48 on this
-one (layout-50) did not give that. Both clocks stay open.
+one (layout-50) did not give that; the tree cells below did.
 
 Tree cells (layout-71)
 ----------------------
