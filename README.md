@@ -26,7 +26,7 @@ Targets
 
 Every measured figure comes from run layout-72 (`make signoff` in a clean clone of commit
 92d39f5, eight threads; sign-off verdict **SIGNOFF PASS**). The later commits change
-documents and records only; no stage's inputs. Runs are listed in `runs/runs.rst`, the closure of this
+documents, records and the two report scripts' shared reader; no stage's inputs. Runs are listed in `runs/runs.rst`, the closure of this
 floorplan in `runs/routed_closure.rst`, the sign-off excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
