@@ -213,9 +213,9 @@ report_checks -path_delay max -group_path_count 10 -format end > $out/endpoints.
 report_checks -path_delay min -group_path_count 10 -format end >> $out/endpoints.txt
 
 # Shift mode, whose constraints override the functional ones from here on. test_clk is
-# brought to the five muxes by a tree of its own, from a port buffer at the head of the
-# pin's gap. The earlier stages saw that net as a signal and put buffers and inverter pairs
-# on it, the port buffer among them, so every such cell goes and the tree starts again.
+# brought to the five muxes from a port buffer at the head of the pin's gap. The earlier
+# stages saw that net as a signal and put buffers and inverter pairs on it, the port
+# buffer among them, so every such cell goes and the test nets are built again.
 read_sdc constraints/$top.shift.sdc
 set port [$block findBTerm test_clk]
 set port_net [$port getNet]
@@ -261,12 +261,61 @@ set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root
 set test_root [odb::dbNet_create $block test_clk_root]
 [$port_buffer findITerm A] connect $port_net
 [output_pin $port_buffer] connect $test_root
+# The core multiplexer, 0.35 mm north of the port buffer, takes its test input straight
+# from it. Each lane multiplexer, 0.9 to 1.6 mm away, takes it from a full-size buffer of
+# its own beside the port buffer, on the pin's net, so that the lanes' longer wires and
+# slower inputs are made up by one stage less. Built as one balanced tree (layout-72) the
+# test tree put its root among the lane multiplexers, 0.7 mm west, and every input arrived
+# with the farthest, the core multiplexer's at 1.605 ns against 1.056 ns unbalanced
+# (layout-70), which left test_clk at 4.086 ns where core_clk met 3.5 ns. The test nets
+# take the core tree's wide-wire rule.
+set core_tree_ndr NULL
+foreach iterm $mux_pins {
+  if {[string match *core_clock_mux* [[$iterm getInst] getName]]} {
+    set net [[output_pin [$iterm getInst]] getNet]
+    # the multiplexer's own net or, where the tree builder left that one plain, its root's
+    foreach level {0 1} {
+      set core_tree_ndr [$net getNonDefaultRule]
+      if {$core_tree_ndr ne "NULL"} {
+        break
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [tree_cell [$load getInst]]} {
+          set net [[output_pin [$load getInst]] getNet]
+        }
+      }
+    }
+  }
+}
+if {$core_tree_ndr eq "NULL"} {
+  error "the core tree's root net has no wide-wire rule to give the test nets"
+}
+$test_root setSigType CLOCK
+$test_root setNonDefaultRule $core_tree_ndr
+set test_feeds {}
 foreach iterm $mux_pins {
   set mux [$iterm getInst]
+  set name [string map {\\ {}} [$mux getName]]
+  if {[string match *core_clock_mux* $name]} {
+    set net $test_root
+  } elseif {[regexp {g_lane_clock\[(\d+)\]} $name -> lane]} {
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_test_clk_lane$lane]
+    set net [odb::dbNet_create $block test_clk_lane$lane]
+    $net setSigType CLOCK
+    $net setNonDefaultRule $core_tree_ndr
+    [$feed findITerm A] connect $port_net
+    [output_pin $feed] connect $net
+    lappend test_feeds $feed
+  } else {
+    error "test_clk reaches the multiplexer $name, neither the core's nor a lane's"
+  }
   $mux setDoNotTouch 0
   $iterm disconnect
-  $iterm connect $test_root
+  $iterm connect $net
   $mux setDoNotTouch 1
+}
+if {[llength $test_feeds] != 4} {
+  error "expected four lane feeds of test_clk, built [llength $test_feeds]"
 }
 set pin_box [$port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -284,11 +333,12 @@ foreach row [$block getRows] {
 }
 $port_buffer setLocation [expr {$pin_x - [[$port_buffer getMaster] getWidth] / 2}] [lindex $nearest 1]
 $port_buffer setPlacementStatus PLACED
+foreach feed $test_feeds {
+  $feed setLocation {*}[$port_buffer getLocation]
+  $feed setPlacementStatus PLACED
+}
 global_connect
 detailed_placement
-
-clock_tree_synthesis -clk_nets [get_nets [$test_root getName]] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -apply_ndr $clock_ndr {*}$clock_tree_options
 
 # The functional constraints do not define test_clk, so the later repairs would take the
 # test tree for signal nets and buffer them (three such buffers cost 1.0 ns in layout-30).
