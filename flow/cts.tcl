@@ -261,14 +261,34 @@ set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root
 set test_root [odb::dbNet_create $block test_clk_root]
 [$port_buffer findITerm A] connect $port_net
 [output_pin $port_buffer] connect $test_root
+set pin_box [$port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set nearest ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$pin_x < [$box xMin] || $pin_x > [$box xMax]} {
+    continue
+  }
+  set distance [expr {abs([$box yMin] - $pin_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance [$box yMin]]
+  }
+}
+$port_buffer setLocation [expr {$pin_x - [[$port_buffer getMaster] getWidth] / 2}] [lindex $nearest 1]
+$port_buffer setPlacementStatus PLACED
+lassign [$port_buffer getLocation] port_buffer_x port_buffer_y
+
 # The core multiplexer, 0.35 mm north of the port buffer, takes its test input straight
-# from it. Each lane multiplexer, 0.9 to 1.6 mm away, takes it from a full-size buffer of
-# its own beside the port buffer, on the pin's net, so that the lanes' longer wires and
-# slower inputs are made up by one stage less. Built as one balanced tree (layout-72) the
-# test tree put its root among the lane multiplexers, 0.7 mm west, and every input arrived
-# with the farthest, the core multiplexer's at 1.605 ns against 1.056 ns unbalanced
-# (layout-70), which left test_clk at 4.086 ns where core_clk met 3.5 ns. The test nets
-# take the core tree's wide-wire rule.
+# from it, and each lane multiplexer from a full-size buffer of its own beside it, on one
+# wire. A lane multiplexer beyond test_feed_reach takes it from a buffer on the pin's net
+# instead, one stage earlier, with a repeater half way along its wire. Built as one
+# balanced tree (layout-72) the test tree put its root among the lane multiplexers, 0.7 mm
+# west, and every input arrived with the farthest, the core multiplexer's at 1.605 ns
+# against 1.056 ns unbalanced (layout-70), which left test_clk at 4.086 ns where core_clk
+# met 3.5 ns. With every lane buffer on the port buffer's output lane 0, the farthest,
+# came last at the tree stage (3.448 ns), and with all four on the pin's net that net's
+# slew reached 0.474 ns (layout-73). The test nets take the core tree's wide-wire rule.
 set core_tree_ndr NULL
 foreach iterm $mux_pins {
   if {[string match *core_clock_mux* [[$iterm getInst] getName]]} {
@@ -290,53 +310,51 @@ foreach iterm $mux_pins {
 if {$core_tree_ndr eq "NULL"} {
   error "the core tree's root net has no wide-wire rule to give the test nets"
 }
+proc test_cell {name input location} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_root_buffer] $name]
+  set net [odb::dbNet_create $::block [string map {clkbuf_ {}} $name]]
+  $net setSigType CLOCK
+  $net setNonDefaultRule $::core_tree_ndr
+  [$inst findITerm A] connect $input
+  [output_pin $inst] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
 $test_root setSigType CLOCK
 $test_root setNonDefaultRule $core_tree_ndr
-set test_feeds {}
+set test_feeds 0
+set direct_feeds {}
 foreach iterm $mux_pins {
   set mux [$iterm getInst]
   set name [string map {\\ {}} [$mux getName]]
+  lassign [$mux getLocation] mux_x mux_y
+  set reach [expr {(abs($mux_x - $port_buffer_x) + abs($mux_y - $port_buffer_y)) / double($dbu)}]
   if {[string match *core_clock_mux* $name]} {
     set net $test_root
   } elseif {[regexp {g_lane_clock\[(\d+)\]} $name -> lane]} {
-    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_test_clk_lane$lane]
-    set net [odb::dbNet_create $block test_clk_lane$lane]
-    $net setSigType CLOCK
-    $net setNonDefaultRule $core_tree_ndr
-    [$feed findITerm A] connect $port_net
-    [output_pin $feed] connect $net
-    lappend test_feeds $feed
+    incr test_feeds
+    if {$reach > $test_feed_reach} {
+      set net [test_cell clkbuf_test_clk_lane$lane $port_net [list $port_buffer_x $port_buffer_y]]
+      set half_way [list [expr {($mux_x + $port_buffer_x) / 2}] [expr {($mux_y + $port_buffer_y) / 2}]]
+      set net [test_cell clkbuf_test_clk_lane${lane}_half $net $half_way]
+      lappend direct_feeds $lane
+    } else {
+      set net [test_cell clkbuf_test_clk_lane$lane $test_root [list $port_buffer_x $port_buffer_y]]
+    }
   } else {
     error "test_clk reaches the multiplexer $name, neither the core's nor a lane's"
   }
+  puts [format "test tree: %s at %.0f um from the port buffer" $name $reach]
   $mux setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
   $mux setDoNotTouch 1
 }
-if {[llength $test_feeds] != 4} {
-  error "expected four lane feeds of test_clk, built [llength $test_feeds]"
+if {$test_feeds != 4} {
+  error "expected four lane feeds of test_clk, built $test_feeds"
 }
-set pin_box [$port getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set nearest ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {$pin_x < [$box xMin] || $pin_x > [$box xMax]} {
-    continue
-  }
-  set distance [expr {abs([$box yMin] - $pin_y)}]
-  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-    set nearest [list $distance [$box yMin]]
-  }
-}
-$port_buffer setLocation [expr {$pin_x - [[$port_buffer getMaster] getWidth] / 2}] [lindex $nearest 1]
-$port_buffer setPlacementStatus PLACED
-foreach feed $test_feeds {
-  $feed setLocation {*}[$port_buffer getLocation]
-  $feed setPlacementStatus PLACED
-}
+puts "test tree: lanes fed from the pin's net: $direct_feeds"
 global_connect
 detailed_placement
 
