@@ -312,9 +312,11 @@ or the reason for none, and what covers it. Testbench runs are the
      - ``test_clk``, ``test_mode`` and ``scan_en`` move to the second gap,
        directly below the core multiplexer, with chains 8 to 15; chains 0
        to 7 take the first gap.
-     - ``check-clocks`` (``test_clk`` 3.698 to 4.086 ns on layout-72, still
-       open: the test tree balances the core multiplexer's input against the
-       west lane multiplexers, 1.1 to 1.6 mm away)
+     - ``check-clocks`` (``test_clk`` 3.698 to 4.086 ns on layout-72, where
+       the test tree balanced the core multiplexer's input against the west
+       lane multiplexers, 1.1 to 1.6 mm away; 2.881 to 3.529 ns on layout-77
+       with the core multiplexer fed from the port buffer and each lane from a
+       buffer of its own, still 29 ps over at lane 3)
    * - DR-33
      - The read select chains cross the pair: branch 5 faces the strip above
        and branch 6 the strip below, and the ends of the second and third

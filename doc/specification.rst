@@ -637,8 +637,9 @@ Clocks
    * - ``test_clk``
      - 40 ns
      - every domain, in shift only
-     - pin in the first gap of the south row, a tree of its own from a port
-       buffer at the head of that gap to the five clock multiplexers
+     - pin in the second gap of the south row, a port buffer at the head of
+       that gap feeding the core multiplexer, and a full-size buffer for each
+       lane multiplexer beside it
 
 Each domain clock is ``clock_mux`` of its functional clock and ``test_clk``,
 selected by ``test_mode``. The four lanes carry one transmitted stream, so
@@ -659,11 +660,19 @@ block's middle, and keep the kit's own wire. The macros' clock pins are left
 out of the core tree while it is built. Each macro is then clocked by a copy of
 its read registers' leaf clock cell, driven from the same net and placed at the
 macro's clock pin, so the macro sees the clock of the registers that talk to it
-and the long wire to its pin does not slow that leaf. ``test_clk`` is brought
-from a port buffer at the head of its gap to the five multiplexers by a tree of
-its own, built as a clock with the core tree's wide-wire rules. The functional
-constraints do not define ``test_clk``, so its nets are kept from every repair
-after the clock tree stage, which would otherwise buffer them as signals.
+and the long wire to its pin does not slow that leaf. ``test_clk`` enters at a
+port buffer at the head of its gap, which drives the core multiplexer 0.35 mm
+north of it directly. Each lane multiplexer takes ``test_clk`` from a full-size
+buffer of its own beside the port buffer, on one wire with the core tree's
+wide-wire rule: lanes 1 to 3 (0.66 to 1.28 mm away) from buffers on the port
+buffer's output, and lane 0 (1.64 mm away) from a buffer on the pin's own net,
+one stage earlier, with a repeater half way along its wire. No tree balances
+these inputs against each other: a balanced test tree delivered every input
+with the farthest. The pin's net carries only two buffers, since with every
+lane buffer on it its slew reached 0.47 ns against the 0.5 ns limit. The
+functional constraints do not define ``test_clk``, so its nets are kept from
+every repair after the clock tree stage, which would otherwise buffer them as
+signals.
 
 Insertion delay is at most 3.5 ns on every clock. Skew is at most 0.5 ns in
 each lane domain and 0.7 ns in the core. The lane ports are timed from the
@@ -676,9 +685,10 @@ The insertion of each domain is the pin-to-multiplexer path, the multiplexer,
 and the domain tree behind it. ``core_clk`` comes down the second gap of the
 north row to the core multiplexer, 0.81 mm. ``test_clk`` drives the core
 domain through the same multiplexer, so its pin stands in the second gap of the
-south row, directly below, also 0.81 mm away, and from there it reaches the
-lane multiplexers over 0.7 to 1.6 mm. The budget below uses the stage delays of
-run layout-72 (its final layout) at the slow corner with the 5% late derate.
+south row, directly below; its port buffer at the head of the gap is 0.35 mm
+from the multiplexer, and from there it reaches the lane multiplexers over 0.66
+to 1.64 mm. The budget below uses the stage delays of run layout-77 (its final
+layout) at the slow corner with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -688,31 +698,30 @@ run layout-72 (its final layout) at the slow corner with the 5% late derate.
      - delay (ns)
    * - ``core_clk`` pin to the core multiplexer's output
      - 0.81 mm
-     - 0.98: the root buffer at the pin 0.64, the multiplexer 0.34
+     - 0.95: the root buffer at the pin 0.62, the multiplexer 0.33
    * - ``test_clk`` pin to the core multiplexer's output
-     - 0.81 mm, through the test tree's root 0.7 mm west
-     - 1.99: the port buffer and the test tree 1.61, the multiplexer 0.38
-   * - core domain tree, multiplexer output to the late sinks
+     - 0.45 mm to the port buffer, then 0.35 mm
+     - 1.07: the port buffer 0.71, the multiplexer 0.35
+   * - core domain tree, multiplexer output to the latest sink
      - up to 2.6 mm, seven levels of full-size cells
-     - 2.10
+     - 2.24
    * - ``test_clk`` pin to lane 3's multiplexer output
-     - 1.1 mm
-     - 2.05
+     - 0.45 mm, then 0.66 mm
+     - 1.56: the port buffer 0.71, lane 3's buffer and wire 0.44, the
+       multiplexer 0.41
    * - lane domain tree, multiplexer output to the sinks
      - within the lane block
-     - up to 1.90 (lane 3)
+     - up to 1.97 (lane 3)
 
 The trees are built from full-size cells alone (drive 16), which took the core
 tree 0.65 ns earlier at the tree stage than a tree with drive-8 cells. The core
-tree is still the larger part of both clocks' insertion. ``test_clk`` reaches the
-core multiplexer through the test tree, which balances the five multiplexer
-inputs against each other: its root stands among the lane multiplexers, 0.7 mm
-west of the core multiplexer, and the core multiplexer's input arrives 1.61 ns
-after the pin, 0.96 ns later than ``core_clk``'s. ``core_clk`` meets 3.5 ns;
-``test_clk`` stays open, and meeting it needs the core multiplexer's test input
-fed straight from the port buffer, outside the test tree's balance.
+tree is the larger part of both clocks' insertion in the core domain. In shift,
+lane 3 comes last: its tree behind the multiplexer is the deepest, and its test
+input passes the port buffer and a lane buffer, so ``test_clk`` ends 29 ps over
+3.5 ns there. Meeting it needs lanes 2 and 3 one stage shorter without more
+load on the pin's net, which stays open.
 
-The trees of run layout-72 (``make signoff`` on commit 92d39f5) give the
+The trees of run layout-77 (``make signoff`` on commit 0359d9d) give the
 following at the slow corner, as the late arrival at each sink with the 5% late
 derate.
 
@@ -724,17 +733,17 @@ derate.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 2.691 to 3.076
-     - 0.385
+     - 2.767 to 3.196
+     - 0.429
      - met
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.101 to 2.846
-     - 0.253 at most
+     - 2.246 to 2.911
+     - 0.201 at most
      - met
    * - ``test_clk``
-     - 3.698 to 4.086
-     - 0.388
-     - insertion over 3.5 ns, open
+     - 2.881 to 3.529
+     - 0.648
+     - insertion 29 ps over 3.5 ns, open
 
 
 The crossings are the Gray pointers in both directions, the lane reset flags
@@ -963,9 +972,9 @@ Utilization is cell area over the free area of a region. It is a ceiling of
 55% in every fence and in the open centre, which leaves a cell fill of 53%
 beside the taps, and each region is held within 5 points of it on the final
 layout. Over the core less the macros and their halos the final layout must lie
-within 3 points of 55%. On the final layout of run layout-72 it fills 54.0%, the
-lane blocks 55.3 to 58.2%, the open centre 53.3%, the output region 49.9% and the
-read strips 40.4 to 47.3%. The fences hold through placement. The clock tree
+within 3 points of 55%. On the final layout of run layout-77 it fills 54.0%, the
+lane blocks 55.2 to 58.1%, the open centre 53.3%, the output region 49.7% and the
+read strips 40.2 to 48.3%. The fences hold through placement. The clock tree
 builder keeps its buffers and its wires out of every region, so the regions
 are removed while the trees are built. The read register strips get their
 fences back before the first repair and keep them until fill, so that repair,
@@ -1147,27 +1156,27 @@ have a probability of 4.2e-7 per frame.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-72 (``make
-signoff`` on commit 92d39f5), as the whole sign-off read it; its verdict was
-SIGNOFF PASS.
+The table gives the routed and extracted layout of run layout-77 (``make
+signoff`` on commit 0359d9d), as the whole sign-off read it; its verdict, with
+the run's figures recorded, was SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-72
+     - run layout-77
      - target
    * - setup slack, ``func``, ss
-     - +0.261 ns
+     - +0.345 ns
      - at least 0, met
    * - hold slack, every mode and corner
-     - +0.111 ns
+     - +0.117 ns
      - at least 0, met
    * - slew, load and fanout
-     - no pin over; worst slew 0.473 ns at ss
+     - no pin over; worst slew 0.489 ns at ss
      - 0.5 ns, met
    * - clock pin slew at tt
-     - 133.0 ps worst, no pin over
+     - 132.1 ps worst, no pin over
      - 150 ps, met
    * - detailed route, DRC and LVS
      - 0 violations, clean
@@ -1195,8 +1204,8 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The insertion of ``test_clk`` (4.086 ns) on run layout-72 exceeds 3.5 ns
-  (see Clocks); every other figure of Layout margins
+- The insertion of ``test_clk`` (3.529 ns) on run layout-77 exceeds 3.5 ns by
+  29 ps (see Clocks); every other figure of Layout margins
   meets its target, and the outline meets the die goal at 5.740 mm2 with 54.0%
   overall utilization.
 - The best payload window of the ``rep_change`` case reaches 51 matches, above

@@ -302,3 +302,95 @@ it at 1.056 ns. Behind the multiplexer ``test_clk`` rides the core tree, 0.96 ns
 ``core_clk``. Fed straight from the port buffer, as ``core_clk`` is from its root buffer,
 the core multiplexer's test input would come about 0.5 ns earlier; that is not yet built
 or measured.
+
+Test clock feeds (layouts 73 to 76)
+-----------------------------------
+
+This machine was new, so the stages up to placement were built again from commit 3f28275
+at eight threads; the tree stage of layout-72 then repeated exactly (core tree 2.750 to
+2.782 ns, test tree 2.966 to 3.238 ns in ``CTS-0901``, setup +0.538 ns after the stage).
+
+Layout-73 ran the tree stage alone on that placement with the test clock's distribution
+changed, all else as in 3f28275. The figures are the project's clock check and
+``scripts/clock_trace.tcl`` on the stage's DEF and its placement estimate (``cts.spef``),
+so they read a little apart from the routed ones; slews are the rising transition at
+the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test clock distribution
+     - ``test_clk`` (ns)
+     - skew (ns)
+     - slew at the pin's buffers / lane 0's multiplexer (ns)
+   * - one balanced tree from the port buffer (layout-72's)
+     - 3.581 to 4.195
+     - 0.614
+     - 0.315 / 0.113
+   * - A: core multiplexer on the port buffer, a buffer for each lane beside it on its output
+     - 2.838 to 3.448
+     - 0.610
+     - 0.319 / 0.447
+   * - B: as A, with the four lane buffers on the pin's net
+     - 2.944 to 3.362
+     - 0.417
+     - 0.474 / 0.449
+   * - I: as A, with lane 0 (1.64 mm away) on the pin's net and a repeater half way
+     - 2.864 to 3.364
+     - 0.500
+     - 0.354 / 0.242
+
+A fed lane 0's multiplexer last (3.448 ns), over 1.64 mm of wire from a buffer that
+the port buffer drives. B took one stage off every lane but loaded the pin's net with
+five buffers: that net, driven by the constraints' drive-4 model through 449 um of
+wire, rose in 0.474 ns, and lane 0's multiplexer input in 0.449 ns (0.476 and 0.463 ns on
+the routes of layout-74), against the 0.5 ns limit. I keeps B's gain for the farthest
+lane alone, with a repeater half way along its wire, and leaves both slews well inside
+the limit. Its latest sinks are lane 3's, 3.364 ns, whose tree behind the multiplexer
+is the deepest, then lanes 2 and 0 at 3.354 and 3.349 ns.
+
+Layout-74 took B (commit 9623003) through the route and the last repairs in the working
+checkout. The route overflowed 10,929 tracks and ended with setup -0.119 ns; two lane
+feeds, unbuffered over 1.3 and 0.7 mm of met3, kept antenna faults after the route stage
+(the router's repair may only bridge a net that repair must leave alone), which the
+last repairs' first round cleared with jumpers. Round 2's route then left 7 shorts at
+the south-west corner of the pair's west macro (x = 2093 to 2097 um, y = 598 to 602 um),
+and the stage stopped, since a layout with shorts cannot be extracted.
+
+Layout-75 took I (commit 57c1df6) the same way: the route overflowed 10,935 tracks and
+ended at setup +0.114 ns with no antenna fault; the last repairs reached -0.154 ns after
+round 1 and +0.082 ns after round 2, and round 3's route left 4 shorts at the same macro
+corner, where the rounds' slew buffers crowd the row ends beside the halo. The last
+repairs now take the nets of such violations off the routes and route them again, up to
+twice, before they give up (commit 0359d9d).
+
+Layout-76 ran those last repairs on layout-75's route in the working checkout, at eight
+threads. Rounds 1 and 2 repeated layout-75's; in round 3 the first attempt left the same
+4 shorts on 8 nets and the second closed the route. The rounds then kept round 5 of 5 at
++0.059 ns with no pin over the aim. The clock check on the final layout and its slow
+extraction:
+
+::
+
+   clock        sinks      min (ns)      max (ns) skew (ns)  result
+   core_clk      8190         2.767         3.196     0.429  pass
+   lane_clk0     2139         2.246         2.447     0.201  pass
+   lane_clk1     2139         2.490         2.652     0.162  pass
+   lane_clk2     2139         2.270         2.423     0.153  pass
+   lane_clk3     2139         2.747         2.911     0.163  pass
+   test_clk     16746         2.881         3.529     0.648  FAIL
+
+``test_clk`` fell from 4.086 to 3.529 ns and stays 29 ps over. The latest sink per lane
+(``scripts/clock_trace.tcl`` with a filter on ``u_receive.g_lane[k]``) is 3.429, 3.411,
+3.467 and 3.529 ns for lanes 0 to 3, and 3.310 ns in the core. Lane 3 comes last: its
+test input passes the port buffer (0.711 ns at its output) and its lane buffer (1.152 ns
+at the multiplexer's input), and its tree behind the multiplexer is the deepest (1.972
+ns). The routes read slower than the tree stage's estimate, at lane 3 by 0.165 ns. The
+rising slews at the pin's buffers and the four lane multiplexers' test inputs are 0.327
+ns and 0.242, 0.349, 0.427 and 0.237 ns. The next step is lanes 2 and 3 one stage
+shorter: on the pin's net they would load it to about four buffers, so a distribution
+that keeps that net's slew well inside 0.5 ns is still to be found.
+
+Layout-77, ``make signoff`` in a clean clone of commit 0359d9d at eight threads, wrote the
+same final DEF as layout-76 (the same SHA-256) through the same rounds, with the same
+clock check. Its sign-off is in ``signoff.rst``.

@@ -851,3 +851,44 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.017
      - `routed_closure.rst`
+   * - layout-73
+     - 9e3f18c
+     - tree stage alone on the placement of 3f28275 (built again on a new
+       machine), three distributions of the test clock, four and eight threads
+     - +0.538 (tree stage)
+     - 0 (tree stage)
+     - +0.110 (tree stage)
+     - not run
+     - not run
+     - not read
+     - `routed_closure.rst`
+   * - layout-74
+     - 9e3f18c
+     - last repairs (9623003), stopped in round 2 on 7 shorts
+     - -0.119 (route)
+     - -0.120 (route)
+     - +0.106 (route)
+     - 10,929 (route)
+     - 7 shorts (round 2)
+     - not read
+     - `routed_closure.rst`
+   * - layout-75
+     - 9e3f18c
+     - last repairs (57c1df6), stopped in round 3 on 4 shorts
+     - +0.114 (route)
+     - 0 (route)
+     - +0.100 (route)
+     - 10,935 (route)
+     - 4 shorts (round 3)
+     - not read
+     - `routed_closure.rst`
+   * - layout-76
+     - 9e3f18c
+     - final layout in the working checkout (0359d9d)
+     - +0.059 (last repairs)
+     - 0 (last repairs)
+     - +0.122 (last repairs)
+     - 10,935 (route)
+     - 0
+     - not read
+     - `routed_closure.rst`
