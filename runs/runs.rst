@@ -892,3 +892,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `routed_closure.rst`
+   * - layout-77
+     - 9e3f18c
+     - GDS (make signoff, 0359d9d)
+     - +0.345 (sign-off)
+     - 0 (sign-off)
+     - +0.117 (sign-off)
+     - 10,935 (route)
+     - 0
+     - 1.016
+     - `routed_closure.rst`
