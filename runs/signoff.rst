@@ -1,6 +1,50 @@
 Sign-off runs
 =============
 
+Layout-77: SIGNOFF PASS
+-----------------------
+
+``make signoff THREADS=8`` ran in a clean clone of commit 0359d9d (RTL 9e3f18c), from an
+empty build folder, without ``--record`` in ``SIGNOFF_ARGS``. Every group passed but the
+record, which compares the run's figures with ``runs/signoff.csv``, still layout-72's:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail excepted_endpoints: 982, recorded as 984 (within 0.02)
+   SIGNOFF FAIL nadir_demod (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/nadir_demod.toml --out build/signoff/nadir_demod --record -j 6`` on
+the same build then ended in about 45 minutes, sharing the cores with a CI run, and wrote this run's
+figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 2176 s
+   PASS  electrical   19 of 19 items passed, 2175 s
+   PASS  drc          3 of 3 items passed, 2070 s
+   PASS  lvs          10 of 10 items passed, 2334 s
+   PASS  clocks       22 of 22 items passed, 2440 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS nadir_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   slack setup/func/ss_100C_1v60 0.34504 ns (at least 0), u_demap.max_slots[216]$_DFFE_PP0P_/Q to u_demap.difference[131]$_DFFE_PP0P_/D
+   slack hold/func/ff_n40C_1v95 0.11667 ns (at least 0), u_frame_lock.stage_tag[3][5]$_DFF_PP0_/Q to u_frame_lock.stage_tag[4][5]$_DFF_PP0_/D
+   electrical slew/func/ss_100C_1v60 0 pins over; worst u_deinterleaver._2883_/B2 0.4894 ns (at most 0.5)
+   clocks slew/func/tt_025C_1v80 132.11 ps (at most 150), u_demap.max_slots[172]$_DFFE_PP0P_/CLK; 0 of 16722 pins over
+   ir drop/vccd1 0.044389 % (at most 1.5), 0.799 mV at u_deinterleaver.g_branch[0].memory.macro (361.79, 1386.03)
+   goals die_area_um2 5.7398e+06 (at most 5.75e+06)
+
+Figures (report.json of the first run): cell area 1,015,892 um2, 79,317 placed cells,
+power 240.4 mW at tt, wire length 4.65 m, coverage 98.1% of lines and 96.2% of branches,
+mutants 30 of 30 and 20 of 20. The project's checks in the ``make signoff`` run passed but
+``check-clocks`` on ``test_clk`` (2.881 to 3.529 ns against 3.5 ns; ``core_clk`` 2.767 to
+3.196 ns passes; see ``routed_closure.rst``): scan shift (16 chains), four-state reset on
+the RTL and the netlist, Gray pointers (worst bit 0.939 ns, worst skew 0.272 ns), latency
+of the twelve runs, eight resets on the RTL and the netlist, hand-off views (within 15.4
+ps at ss, 11.3 at tt, 6.8 at ff), gain loop (3 to 4 core cycles) and floorplan (64 of 64,
+54.0% overall). The release run was not made on this layout.
+
 Layout-72: release 1.2, SIGNOFF PASS
 ------------------------------------
 

@@ -15,8 +15,8 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-72 (`make signoff` on commit 92d39f5,
-RTL 9e3f18c), the layout of release 1.2: five macros along each long edge, a pair at the
+The picture is the routed layout of run layout-77 (`make signoff` on commit 0359d9d,
+RTL 9e3f18c): five macros along each long edge, a pair at the
 east end of the centre between them, the four lane blocks at the west end of the centre
 with their pins on the west edge, the clock pins in the second gaps of the north and
 south rows, and the decoder pins on the east edge.
@@ -24,69 +24,74 @@ south rows, and the decoder pins on the east edge.
 Targets
 -------
 
-Every measured figure comes from run layout-72 (`make signoff` in a clean clone of commit
-92d39f5, eight threads; sign-off verdict **SIGNOFF PASS**). The later commits change
-documents, records and the two report scripts' shared reader; no stage's inputs. Runs are listed in `runs/runs.rst`, the closure of this
-floorplan in `runs/routed_closure.rst`, the sign-off excerpts in `runs/signoff.rst`.
+Every measured figure comes from run layout-77 (`make signoff` in a clean clone of commit
+0359d9d, eight threads, then `signoff run --record` on the same build; verdict **SIGNOFF
+PASS**). Runs are listed in `runs/runs.rst`, the closure of this floorplan in
+`runs/routed_closure.rst`, the sign-off excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.261 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.111 ns | sign-off slack |
-| slew, load and fanout | 0.5 ns | 0.473 ns worst, no pin over | sign-off electrical |
-| clock-pin slew at tt | 150 ps | 133.0 ps | sign-off clocks |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least 0.525 ns (`cfg_out_ready`) | sign-off slack, `check-views` |
-| Gray pointers, each bit | <= 8 ns | 0.935 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.270 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.253 / 0.385 ns; test_clk 0.388 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.846 ns, core_clk 3.076 ns; **test_clk 4.086 ns, missed** (late-derated at ss) | `check-clocks`, `runs/routed_closure.rst` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.345 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.117 ns | sign-off slack |
+| slew, load and fanout | 0.5 ns | 0.489 ns worst, no pin over | sign-off electrical |
+| clock-pin slew at tt | 150 ps | 132.1 ps | sign-off clocks |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.753 ns at ss (`cfg_out_ready`, flat extracted) | sign-off slack, `check-views` |
+| Gray pointers, each bit | <= 8 ns | 0.939 ns worst | `check-gray` (record of release 1.2: `runs/gray_skew.rst`) |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.272 ns worst | `check-gray` (record of release 1.2: `runs/gray_skew.rst`) |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.201 / 0.429 ns; test_clk 0.648 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 2.911 ns, core_clk 3.196 ns; **test_clk 3.529 ns, missed by 29 ps** (late-derated at ss) | `check-clocks`, `runs/routed_closure.rst` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
 | lane-pin-to-release spread | <= 1 core cycle | 8.843 ns (0.94 cycle) worst over the runs; eight resets within one cycle, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 (testbench) | sign-off bench, `check-resets` |
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 94,150 corrections | `check-gain` on the RTL |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload |
-| hand-off views against the flat design | port slack within 20 ps | within 15.0 ps at ss, 11.1 at tt, 7.0 at ff | `check-views` |
-| cells | about 85,000 | 57,631 at four lanes (synthesis); 79,195 placed with taps, trees and repairs | sign-off size |
+| hand-off views against the flat design | port slack within 20 ps | within 15.4 ps at ss, 11.3 at tt, 6.8 at ff | `check-views` |
+| cells | about 85,000 | 57,631 at four lanes (synthesis); 79,317 placed with taps, trees and repairs | sign-off size |
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
 | utilization | 55% | 54.0% of the core less macros and halos; every region within 5 points of its ceiling | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 240.5 mW | sign-off ir and power |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 240.4 mW | sign-off ir and power |
 | testbench coverage | 90% lines and branches | 98.1% and 96.2% | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-**Signed off**: run layout-72 (`make signoff` in a clean clone of commit 92d39f5, RTL
-9e3f18c, eight threads) ended **SIGNOFF PASS** (29 groups passed; frozen, rebuilt,
-levels, faults and record not applicable). On the same build, `signoff run --release` also ended **SIGNOFF PASS** (30 passed, the
-record included). This layout is release 1.2.
+**Signed off**: run layout-77 (`make signoff` in a clean clone of commit 0359d9d, RTL
+9e3f18c, eight threads, then `signoff run --record` on the same build) ended **SIGNOFF
+PASS** (29 groups passed; frozen, rebuilt, levels, faults and record not applicable).
+The `make signoff` run itself ended SIGNOFF FAIL on its record group alone, since the
+committed figures were layout-72's (982 excepted endpoints against 984 recorded);
+`runs/signoff.csv` now holds layout-77's figures. The release run (`signoff run
+--release`) has not been run on this layout, so release 1.2 stays the release.
 
 The project's own checks on the same layout pass but one: scan shift through all 16
 chains, the four-state reset check on the RTL and the netlist, Gray pointers, latency,
 the eight resets on the RTL and the netlist, the hand-off views, the gain loop and the
-floorplan (64 of 64). The clock check passes `core_clk` (2.691 to 3.076 ns) and the lane
-clocks, and fails on `test_clk`: 3.698 to 4.086 ns against 3.5 ns. That miss stands in
-`signoff/pending` with its cause; it is the one open item. CI (`.ci/run` with an empty home
-folder) passed in a clean clone of commit 92d39f5 in 47 minutes: the bench, mutant and
-coverage groups, the flow through the last repairs, the gate, the early sign-off, the
-floorplan check and the equivalence proof of the final netlist.
+floorplan (64 of 64). The clock check passes `core_clk` (2.767 to 3.196 ns) and the lane
+clocks, and fails on `test_clk`: 2.881 to 3.529 ns against 3.5 ns, 29 ps over at lane 3
+(layout-72: 3.698 to 4.086 ns). That miss stands in `signoff/pending` with its cause; it
+is the one open item. CI (`.ci/run` with an empty home folder) last passed on commit
+92d39f5; the commits since change the tree stage and the last repairs, which CI's flow
+runs, and have not been through CI on this machine.
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
 Closed: every sign-off group (setup, hold, slew, clock-pin slew, DRC, LVS, IR at 1.5%,
 antennas, the die goal at 5.740 mm2, coverage, mutants, equivalence, gate-level
 simulation), the insertion of `core_clk` and the lane clocks, and the project's checks
-listed above. The two runs before, layout-68 (commit 7192492) and layout-70 (commit
-4ce97db, release 1.1), also ended SIGNOFF PASS, with `core_clk` at 4.234 and 3.988 ns.
+listed above. The runs before, layout-68 (commit 7192492), layout-70 (commit 4ce97db,
+release 1.1) and layout-72 (commit 92d39f5, release 1.2), also ended SIGNOFF PASS.
 
 Open:
 
-- clock insertion of `test_clk`, as above. The test tree balances the core
-  multiplexer's test input against the four lane multiplexers 1.1 to 1.6 mm away, so
-  that input arrives 1.61 ns after the pin, 0.96 ns after `core_clk`'s; meeting 3.5 ns
-  needs the core multiplexer fed straight from the port buffer (`runs/routed_closure.rst`).
+- clock insertion of `test_clk`, as above. The core multiplexer now takes its test input
+  straight from the port buffer and each lane multiplexer from a buffer of its own (lane
+  0 from one on the pin's net, with a repeater half way); lane 3, whose tree is the
+  deepest, still comes 29 ps late. Taking a stage off lanes 2 and 3 as well would load
+  the pin's net to a slew near the 0.5 ns limit (`runs/routed_closure.rst`).
+- the slew margin is small: the worst pin at ss is at 0.489 ns against 0.5 ns.
 
 Release
 -------
@@ -96,8 +101,10 @@ checkout and `signoff run --release` on the same build, both **SIGNOFF PASS**
 (`runs/signoff.rst`). Its hand-off views come from `make views`: GDS, LEF, Liberty at ss,
 tt and ff (each written in a session of its own with one corner loaded), the netlist,
 SPEF, the SDC of each mode, the pin order and the chain file; `doc/integration.rst`
-gives what chip integration needs. Open in it: the insertion of `test_clk`, a project
-check (`signoff/pending`). The commits after 92d39f5 change no stage's inputs.
+gives what chip integration needs, for this release. Open in it: the insertion of
+`test_clk` (4.086 ns), a project check. The Gray pointer and eight-reset records in
+`runs/` are this release's. Layout-77 on commit 0359d9d, signed off as above, changes the
+test clock's distribution and the last repairs; it has not been released.
 
 Release 1.1 is commit 4ce97db, tagged `v1.1` (run layout-70, both verdicts SIGNOFF PASS,
 `core_clk` and `test_clk` insertion open). Release 1.0 is commit 30d5f53, tagged `v1.0`,
