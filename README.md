@@ -27,7 +27,8 @@ Targets
 Every measured figure comes from run layout-77 (`make signoff` in a clean clone of commit
 0359d9d, eight threads, then `signoff run --record` on the same build; verdict **SIGNOFF
 PASS**). Runs are listed in `runs/runs.rst`, the closure of this floorplan in
-`runs/routed_closure.rst`, the sign-off excerpts in `runs/signoff.rst`.
+`runs/routed_closure.rst`, the sign-off excerpts in `runs/signoff.rst`. The commits after
+0359d9d change records and documents only, no stage's inputs.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
@@ -72,7 +73,7 @@ the eight resets on the RTL and the netlist, the hand-off views, the gain loop a
 floorplan (64 of 64). The clock check passes `core_clk` (2.767 to 3.196 ns) and the lane
 clocks, and fails on `test_clk`: 2.881 to 3.529 ns against 3.5 ns, 29 ps over at lane 3
 (layout-72: 3.698 to 4.086 ns). That miss stands in `signoff/pending` with its cause; it
-is the one open item. CI (`.ci/run` with an empty home folder) last passed on commit
+is the one miss. CI (`.ci/run` with an empty home folder) last passed on commit
 92d39f5; the commits since change the tree stage and the last repairs, which CI's flow
 runs, and have not been through CI on this machine.
 
