@@ -663,7 +663,7 @@ macro's clock pin, so the macro sees the clock of the registers that talk to it
 and the long wire to its pin does not slow that leaf. ``test_clk`` enters at a
 port buffer at the head of its gap, which drives the core multiplexer 0.35 mm
 north of it directly. Each lane multiplexer takes ``test_clk`` from a full-size
-buffer of its own beside the port buffer, on one wire with the core tree's
+buffer of its own beside the port buffer, whose wire keeps the core tree's
 wide-wire rule: lanes 1 to 3 (0.66 to 1.28 mm away) from buffers on the port
 buffer's output, and lane 0 (1.64 mm away) from a buffer on the pin's own net,
 one stage earlier, with a repeater half way along its wire. No tree balances
