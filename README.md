@@ -73,9 +73,11 @@ the eight resets on the RTL and the netlist, the hand-off views, the gain loop a
 floorplan (64 of 64). The clock check passes `core_clk` (2.767 to 3.196 ns) and the lane
 clocks, and fails on `test_clk`: 2.881 to 3.529 ns against 3.5 ns, 29 ps over at lane 3
 (layout-72: 3.698 to 4.086 ns). That miss stands in `signoff/pending` with its cause; it
-is the one miss. CI (`.ci/run` with an empty home folder) last passed on commit
-92d39f5; the commits since change the tree stage and the last repairs, which CI's flow
-runs, and have not been through CI on this machine.
+is the one miss. CI (`.ci/run` with an empty home folder) passed in a clean clone of
+commit 0359d9d in 60 minutes, beside the sign-off's record run: the bench, mutant and
+coverage groups, the flow through the last repairs (the same rounds as layout-77), the
+gate, the early sign-off, the floorplan check and the equivalence proof of the final
+netlist (EQUIVALENT).
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
