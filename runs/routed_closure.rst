@@ -351,7 +351,7 @@ is the deepest, then lanes 2 and 0 at 3.354 and 3.349 ns.
 
 Layout-74 took B (commit 9623003) through the route and the last repairs in the working
 checkout. The route overflowed 10,929 tracks and ended with setup -0.119 ns; two lane
-feeds, unbuffered over 1.3 and 0.7 mm of met3, kept antenna faults after the route stage
+feeds, unbuffered over 1.27 and 0.66 mm (lanes 2 and 3), kept side-area antenna faults on met3 after the route stage
 (the router's repair may only bridge a net that repair must leave alone), which the
 last repairs' first round cleared with jumpers. Round 2's route then left 7 shorts at
 the south-west corner of the pair's west macro (x = 2093 to 2097 um, y = 598 to 602 um),
@@ -360,7 +360,9 @@ and the stage stopped, since a layout with shorts cannot be extracted.
 Layout-75 took I (commit 57c1df6) the same way: the route overflowed 10,935 tracks and
 ended at setup +0.114 ns with no antenna fault; the last repairs reached -0.154 ns after
 round 1 and +0.082 ns after round 2, and round 3's route left 4 shorts at the same macro
-corner, where the rounds' slew buffers crowd the row ends beside the halo. The last
+corner. The route stage's own congestion report already puts that corner's gcell first,
+capacity 18 against a use of 31, with the nets of both runs' shorts among its users;
+which cells crowd it was not traced further. The last
 repairs now take the nets of such violations off the routes and route them again, up to
 twice, before they give up (commit 0359d9d).
 
