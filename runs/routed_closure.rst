@@ -361,7 +361,8 @@ Layout-75 took I (commit 57c1df6) the same way: the route overflowed 10,935 trac
 ended at setup +0.114 ns with no antenna fault; the last repairs reached -0.154 ns after
 round 1 and +0.082 ns after round 2, and round 3's route left 4 shorts at the same macro
 corner. The route stage's own congestion report already puts that corner's gcell first,
-capacity 18 against a use of 31, with the nets of both runs' shorts among its users;
+capacity 18 against a use of 30 (layout-74) and 31 (layout-75), with nets of each run's
+shorts among its users;
 which cells crowd it was not traced further. The last
 repairs now take the nets of such violations off the routes and route them again, up to
 twice, before they give up (commit 0359d9d).
