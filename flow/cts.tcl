@@ -280,15 +280,29 @@ $port_buffer setPlacementStatus PLACED
 lassign [$port_buffer getLocation] port_buffer_x port_buffer_y
 
 # The core multiplexer, 0.35 mm north of the port buffer, takes its test input straight
-# from it, and each lane multiplexer from a full-size buffer of its own beside it, on one
-# wire. A lane multiplexer beyond test_feed_reach takes it from a buffer on the pin's net
-# instead, one stage earlier, with a repeater half way along its wire. Built as one
-# balanced tree (layout-72) the test tree put its root among the lane multiplexers, 0.7 mm
-# west, and every input arrived with the farthest, the core multiplexer's at 1.605 ns
-# against 1.056 ns unbalanced (layout-70), which left test_clk at 4.086 ns where core_clk
-# met 3.5 ns. With every lane buffer on the port buffer's output lane 0, the farthest,
-# came last at the tree stage (3.448 ns), and with all four on the pin's net that net's
-# slew reached 0.474 ns (layout-73). The test nets take the core tree's wide-wire rule.
+# from it. A lane multiplexer takes it by one of three feeds, after its distance from the
+# port buffer:
+# - nearer than test_feed_near: a full-size buffer on the pin's net, beside the port
+#   buffer, one stage ahead of the others;
+# - up to test_feed_reach: an inverter of its own, beside the port buffer, behind a root
+#   inverter on the port buffer's output;
+# - beyond it: a full-size buffer on the pin's net and an inverter pair half way along
+#   its wire.
+# Built as one balanced tree (layout-72) the test tree put its root among the lane
+# multiplexers, 0.7 mm west, and every input arrived with the farthest, the core
+# multiplexer's at 1.605 ns against 1.056 ns unbalanced (layout-70). Every lane on a buffer
+# of its own behind the port buffer left lane 0, the farthest, last at the tree stage
+# (3.448 ns), and with all four on the pin's net that net's slew reached 0.474 ns
+# (layout-73). With lane 0 alone on the pin's net (layout-77) lane 3, the nearest, came last
+# on the routes (3.529 ns): its tree behind the multiplexer is the deepest (2.25 ns at the
+# tree stage, against 2.06 to 2.09 ns for the others), and its feed passed two buffers.
+# Rebuilt on layout-77's tree stage database (scripts/test_feed_probe.tcl, variant
+# mix_pin16_inv16, against base), the present feeds put every lane's latest sink at
+# 3.115 to 3.277 ns and the core's at 3.341 ns (against 3.254 to 3.364 ns and 3.305 ns), with
+# three buffers on the pin's net at a slew of 0.395 ns: an inverter stage drives a long wire
+# faster than a buffer, whose small first stage is slow at the slow corner, and the root
+# inverter keeps the port buffer's load light. The feeds keep an even number of
+# inversions. The test nets take the core tree's wide-wire rule.
 set core_tree_ndr NULL
 foreach iterm $mux_pins {
   if {[string match *core_clock_mux* [[$iterm getInst] getName]]} {
@@ -310,9 +324,12 @@ foreach iterm $mux_pins {
 if {$core_tree_ndr eq "NULL"} {
   error "the core tree's root net has no wide-wire rule to give the test nets"
 }
-proc test_cell {name input location} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_root_buffer] $name]
-  set net [odb::dbNet_create $::block [string map {clkbuf_ {}} $name]]
+proc test_cell {name input location {master ""}} {
+  if {$master eq ""} {
+    set master $::clock_root_buffer
+  }
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block [string map {clkbuf_ {} clkinv_ {}} $name]]
   $net setSigType CLOCK
   $net setNonDefaultRule $::core_tree_ndr
   [$inst findITerm A] connect $input
@@ -325,6 +342,9 @@ $test_root setSigType CLOCK
 $test_root setNonDefaultRule $core_tree_ndr
 set test_feeds 0
 set direct_feeds {}
+set here [list $port_buffer_x $port_buffer_y]
+set test_inverter [lsearch -inline -glob $clock_buffers *clkinv*]
+set test_root_inverter ""
 foreach iterm $mux_pins {
   set mux [$iterm getInst]
   set name [string map {\\ {}} [$mux getName]]
@@ -335,12 +355,19 @@ foreach iterm $mux_pins {
   } elseif {[regexp {g_lane_clock\[(\d+)\]} $name -> lane]} {
     incr test_feeds
     if {$reach > $test_feed_reach} {
-      set net [test_cell clkbuf_test_clk_lane$lane $port_net [list $port_buffer_x $port_buffer_y]]
+      set net [test_cell clkbuf_test_clk_lane$lane $port_net $here]
       set half_way [list [expr {($mux_x + $port_buffer_x) / 2}] [expr {($mux_y + $port_buffer_y) / 2}]]
-      set net [test_cell clkbuf_test_clk_lane${lane}_half $net $half_way]
+      set net [test_cell clkinv_test_clk_lane${lane}_half $net $half_way $test_inverter]
+      set net [test_cell clkinv_test_clk_lane${lane}_half_out $net $half_way $test_inverter]
+      lappend direct_feeds $lane
+    } elseif {$reach < $test_feed_near} {
+      set net [test_cell clkbuf_test_clk_lane$lane $port_net $here]
       lappend direct_feeds $lane
     } else {
-      set net [test_cell clkbuf_test_clk_lane$lane $test_root [list $port_buffer_x $port_buffer_y]]
+      if {$test_root_inverter eq ""} {
+        set test_root_inverter [test_cell clkinv_test_clk_root_inv $test_root $here $test_inverter]
+      }
+      set net [test_cell clkinv_test_clk_lane$lane $test_root_inverter $here $test_inverter]
     }
   } else {
     error "test_clk reaches the multiplexer $name, neither the core's nor a lane's"

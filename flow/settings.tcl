@@ -171,11 +171,15 @@ set clock_sink_cluster 48
 # core tree then ended 0.11 ns earlier at its late end, with 0.05 ns less skew, than with
 # rules on the upper half only.
 set clock_ndr full
-# A lane multiplexer farther than this from test_clk's port buffer (Manhattan, um) takes
-# its test input from a buffer on the pin's net, with a repeater half way. On one wire of
-# 1.62 mm lane 0's multiplexer saw a rising slew of 0.463 ns on the routes of layout-74,
-# and the pin's net 0.476 ns with all four lane buffers on it, against the 0.5 ns limit.
+# A lane multiplexer farther than test_feed_reach from test_clk's port buffer (Manhattan,
+# um) takes its test input from a buffer on the pin's net, with an inverter pair half way.
+# On one wire of 1.62 mm lane 0's multiplexer saw a rising slew of 0.463 ns on the routes
+# of layout-74, and the pin's net 0.476 ns with all four lane buffers on it, against the
+# 0.5 ns limit. One nearer than test_feed_near takes it from a buffer on the pin's net
+# alone; those in between from an inverter of their own behind an inverter on the port
+# buffer's output (flow/cts.tcl gives the figures).
 set test_feed_reach 1400
+set test_feed_near 800
 # drive of the copy of a leaf's parent that feeds a macro's clock copy
 set macro_feed_drive 4
 # slew aim on the routed clock nets above the registers, in the flow's extraction
