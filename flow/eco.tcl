@@ -140,8 +140,9 @@ proc better {score other} {
 # A round whose route does not close after the router's calls takes the nets of the
 # violations off the routes and routes them again, up to twice. On layouts 74 and 75 the
 # calls of round 2 and round 3 left 4 to 7 shorts at the south-west corner of the pair's
-# west macro, where the round's slew buffers crowd the row ends beside its halo, and no
-# layout could be extracted from that. A route that still does not close stops the stage.
+# west macro, a gcell that the route stage's congestion report already puts over its
+# capacity (18 tracks, 30 to 31 used), and no layout could be extracted from that. A route
+# that still does not close stops the stage.
 proc reroute_violations {report round} {
   for {set attempt 1} {1} {incr attempt} {
     set handle [open $report]
