@@ -316,7 +316,9 @@ or the reason for none, and what covers it. Testbench runs are the
        the test tree balanced the core multiplexer's input against the west
        lane multiplexers, 1.1 to 1.6 mm away; 2.881 to 3.529 ns on layout-77
        with the core multiplexer fed from the port buffer and each lane from a
-       buffer of its own, still 29 ps over at lane 3)
+       buffer of its own, still 29 ps over at lane 3; 2.985 to 3.398 ns, met,
+       on layout-78 with lane 3 on the pin's net and lanes 1 and 2 on
+       inverters behind a root inverter)
    * - DR-33
      - The read select chains cross the pair: branch 5 faces the strip above
        and branch 6 the strip below, and the ends of the second and third

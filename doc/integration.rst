@@ -7,10 +7,10 @@ supply pins are on met5. The front-end macro abuts its west edge and the decoder
 lies to its east. The ports, packets and registers are specified in the
 Nadir-DEMOD interface.
 
-Every figure below is from run layout-72, which ``make signoff`` built from a
-clean checkout of commit 92d39f5 (RTL 9e3f18c), the layout of release 1.2. Its
-sign-off verdict is SIGNOFF PASS. The project's clock check still fails on the
-insertion of ``test_clk`` (see Open limitations).
+Every figure below is from run layout-78, which ``make signoff`` built from a
+clean checkout of commit 218d62d (RTL 9e3f18c), the layout of release 1.3. Its
+sign-off verdict is SIGNOFF PASS, and every check of the project's own passed on
+it.
 
 Pins
 ----
@@ -70,19 +70,19 @@ Clocks
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - the lane clock at the block's pin
-     - 2.101 to 2.846 ns, skew at most 0.253 ns in a lane
+     - 2.244 to 2.958 ns, skew at most 0.217 ns in a lane
    * - ``core_clk``
      - 9.411 ns (106.25 MHz)
      - the mean arrival over the core registers
-     - 2.691 to 3.076 ns, skew 0.385 ns
+     - 2.742 to 3.050 ns, skew 0.308 ns
    * - ``test_clk``
      - 40 ns (25 MHz), shift only
      - the mean arrival at the registers
-     - 3.698 to 4.086 ns, skew 0.388 ns
+     - 2.985 to 3.398 ns, skew 0.412 ns
 
 The insertion figures are from the project's clock check (``check-clocks``) on
-the final layout of run layout-72 with its maximum extraction. ``test_clk``
-exceeds the 3.5 ns limit.
+the final layout of run layout-78 with its maximum extraction. Every clock meets
+the 3.5 ns limit.
 
 Each lane clock is its own domain, asynchronous to every other clock. The front
 end launches data and clock together, so each ``lane_clk<k>`` must be routed with
@@ -95,7 +95,7 @@ early by that register's arrival, against the clocks of the decoder's and the
 controller's registers. The Liberty views carry the clock tree of every
 functional clock as its insertion. The arrival to balance against is below: the
 difference between the port budget times that ``check-views`` wrote for the flat
-extracted design and for the Liberty views of run layout-72, over the
+extracted design and for the Liberty views of run layout-78, over the
 configuration and decoder ports.
 
 .. list-table::
@@ -104,21 +104,24 @@ configuration and decoder ports.
    * - corner
      - core port reference arrival, early to late
    * - ss, 1.60 V, 100 C
-     - 2.622 to 2.898 ns
+     - 2.688 to 2.971 ns
    * - tt, 1.80 V, 25 C
-     - 1.475 to 1.630 ns
+     - 1.515 to 1.674 ns
    * - ff, 1.95 V, -40 C
-     - 1.011 to 1.118 ns
+     - 1.040 to 1.150 ns
 
 Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
 The core multiplexer stands at the middle of the centre's height, between the
 ``core_clk`` pin above it and the ``test_clk`` pin below it, and each lane
-multiplexer stands at the middle of its lane block.
+multiplexer stands at the middle of its lane block. ``test_clk`` reaches the five
+multiplexers from a port buffer at the head of its gap and from buffers beside
+it, with no tree balancing them; its insertion above is the latest arrival over
+every domain.
 ``test_clk`` is not a clock in functional mode and must be held low there.
 
 The lane and core domains meet only inside the block, at the Gray pointers, the
-lane reset flags and the FIFO words. On run layout-72 every Gray pointer bit
-arrives within 0.935 ns and no pointer has more than 0.270 ns of bit-to-bit
+lane reset flags and the FIFO words. On run layout-78 every Gray pointer bit
+arrives within 0.936 ns and no pointer has more than 0.269 ns of bit-to-bit
 skew, against limits of 8 ns and 1.0 ns (``check-gray``, slow corner, maximum
 extraction).
 
@@ -164,11 +167,11 @@ period on each side: every input has an input delay of 10 ns max and 0.0 ns min,
 and every output an output delay of 10 ns max and 0.0 ns min, against the mean
 arrival of ``test_clk``.
 
-The port slacks of run layout-72 at the functional budgets, from ``check-views``
+The port slacks of run layout-78 at the functional budgets, from ``check-views``
 on the flat extracted design (setup at ss, hold at ff), are below. They leave out
 the clock reconvergence credit of the block's reference register, which the chip
-cannot take either. ``cfg_out_ready`` has the least setup margin, 0.53 ns, so its
-4.7 ns input budget must be met in full.
+cannot take either. ``cfg_out_ready`` has the least setup margin, 0.245 ns, so
+its 4.7 ns input budget must be met in full.
 
 .. list-table::
    :header-rows: 1
@@ -177,22 +180,22 @@ cannot take either. ``cfg_out_ready`` has the least setup margin, 0.53 ns, so it
      - setup slack at ss
      - hold slack at ff
    * - lane inputs
-     - 1.860 ns
-     - 0.448 ns
+     - 1.741 ns
+     - 0.492 ns
    * - configuration inputs
-     - 0.525 ns (``cfg_out_ready``)
-     - 0.187 ns
+     - 0.245 ns (``cfg_out_ready``)
+     - 0.195 ns
    * - configuration outputs
-     - 2.552 ns
-     - 0.340 ns
+     - 2.556 ns
+     - 0.328 ns
    * - decoder outputs
-     - 3.870 ns
-     - 0.153 ns
+     - 3.957 ns
+     - 0.113 ns
 
 ``check-views`` times mode ``func`` alone. In mode ``shift`` the sign-off run of
-layout-72 gives the outputs 25.243 ns of setup slack at ss and 0.321 ns of hold
+layout-78 gives the outputs 25.660 ns of setup slack at ss and 0.260 ns of hold
 slack at ff, and no path from an input is below the mode's worst slacks of
-15.858 ns (setup, ss) and 0.111 ns (hold, ff).
+16.866 ns (setup, ss) and 0.104 ns (hold, ff).
 
 Power
 -----
@@ -209,8 +212,8 @@ The static IR limit is 3% per rail, counted from the chip supply to every cell,
 and the drops of the chip grid and of the block add. The block holds 1.5% from
 its met5 pins, and the chip grid must deliver the supply to those pins within the
 other 1.5%. The block's own drop was 0.044% (0.799 mV) on each of ``vccd1`` and
-``vssd1`` at the whole sign-off of run layout-72, with ideal supplies at the met5
-pins and 240.5 mW (about 134 mA at 1.80 V, typical corner) at the workload's
+``vssd1`` at the whole sign-off of run layout-78, with ideal supplies at the met5
+pins and 240.6 mW (about 134 mA at 1.80 V, typical corner) at the workload's
 activity. Both figures rest on 6 mW per SRAM macro and are
 estimates.
 
@@ -248,9 +251,9 @@ two-stage synchronizer in its own domain. No order is needed between the pins.
 
 - ``core_rst_n`` resets the whole block, lane write sides included. Through the
   core reset synchronizer's asynchronous clear and the reset tree, the ``dec_*``
-  outputs go low within 10.034 ns of its falling edge at ss and the ``cfg_*``
-  outputs within 9.260 ns (``make reset-outputs`` on the final layout of run
-  layout-72 and its maximum extraction, with the late derate). The outputs are therefore low at every core edge from
+  outputs go low within 10.198 ns of its falling edge at ss and the ``cfg_*``
+  outputs within 9.665 ns (``make reset-outputs`` on the final layout of run
+  layout-78 and its maximum extraction, with the late derate). The outputs are therefore low at every core edge from
   the third after the fall. ``cfg_in_ready`` rises no later than four
   core cycles after ``core_rst_n`` rises.
 - ``lane<k>_rst_n`` resets lane k's write side alone, and the rest of the block
@@ -291,10 +294,10 @@ Nadir-DEMOD specification, section Pipeline and latency.
      - 15 after every reset
 
 The measured column is from the run record Eight resets, on the RTL and on the
-final netlist of run layout-72 at -100 and +100 ppm. Only tau moves, within one
+final netlist of run layout-78 at -100 and +100 ppm. Only tau moves, within one
 core period, as the lane and core clocks drift and across resets. The pin-to-pin
 latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.197 to 319.378 ns
-over the twelve testbench runs of the sign-off of layout-72, on the RTL
+over the twelve testbench runs of the sign-off of layout-78, on the RTL
 (``check-latency``), and moved by at most 8.843 ns (0.94 core cycle) within a
 run. The eight-reset check passed on the RTL and on the final netlist.
 
@@ -336,7 +339,7 @@ views gives each chain's clock, length and end flip-flops.
 
    * - chains
      - domain
-     - flip-flops each (run layout-72)
+     - flip-flops each (run layout-78)
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - ``lane_clk0`` to ``lane_clk3``
      - 1070 and 1069
@@ -349,7 +352,7 @@ clocks ``test_clk`` alone at up to 25 MHz, so a load takes 1070 cycles. In
 functional use ``test_mode``, ``scan_en`` and ``scan_in`` must be tied or driven
 low and ``test_clk`` held low. Capture cycles (``test_mode`` 1, ``scan_en`` 0)
 are not a timed mode of this block. The scan check shifted a random pattern
-through all sixteen chains of the final netlist of run layout-72 intact.
+through all sixteen chains of the final netlist of run layout-78 intact.
 
 SRAM model
 ----------
@@ -399,18 +402,14 @@ from the functional constraints without their port drivers, so that no arc
 counts a driver that the chip supplies. Their clock-to-output arcs carry no
 derate, so the chip's own 5% applies to them, while their setup and hold arcs
 already hold the block's. Timed so, every port slack through each view was within
-15.0 ps of the flat extracted design's at ss, 11.1 ps at tt and 7.0 ps at ff
-(``check-views``, run layout-72, against 20 ps).
+14.1 ps of the flat extracted design's at ss, 11.1 ps at tt and 6.2 ps at ff
+(``check-views``, run layout-78, against 20 ps).
 
 Open limitations
 ----------------
 
-- The insertion of ``test_clk`` (3.698 to 4.086 ns) exceeds the specified
-  3.5 ns; ``core_clk`` and the lane clocks meet it. The sign-off passes, but the
-  project's clock check fails on ``test_clk``. A tester must allow for that
-  arrival; shift runs at 25 MHz with 10 ns of budget on each side.
-- The slew margin is small: the worst pin at ss is at 0.473 ns against the
-  0.5 ns limit (an SRAM data input).
+- The slew margin is small: the worst pin at ss is at 0.477 ns against the
+  0.5 ns limit (a combiner register's data input).
 - The Liberty views model mode ``func`` only and carry no ``test_clk`` arcs.
   Shift timing at the chip level needs the netlist and SPEF with the ``shift``
   constraints.

@@ -638,8 +638,8 @@ Clocks
      - 40 ns
      - every domain, in shift only
      - pin in the second gap of the south row, a port buffer at the head of
-       that gap feeding the core multiplexer, and a full-size buffer for each
-       lane multiplexer beside it
+       that gap feeding the core multiplexer and a root inverter, and beside it
+       a full-size buffer or inverter for each lane multiplexer
 
 Each domain clock is ``clock_mux`` of its functional clock and ``test_clk``,
 selected by ``test_mode``. The four lanes carry one transmitted stream, so
@@ -662,14 +662,21 @@ its read registers' leaf clock cell, driven from the same net and placed at the
 macro's clock pin, so the macro sees the clock of the registers that talk to it
 and the long wire to its pin does not slow that leaf. ``test_clk`` enters at a
 port buffer at the head of its gap, which drives the core multiplexer 0.35 mm
-north of it directly. Each lane multiplexer takes ``test_clk`` from a full-size
-buffer of its own beside the port buffer, whose wire keeps the core tree's
-wide-wire rule: lanes 1 to 3 (0.66 to 1.28 mm away) from buffers on the port
-buffer's output, and lane 0 (1.64 mm away) from a buffer on the pin's own net,
-one stage earlier, with a repeater half way along its wire. No tree balances
-these inputs against each other: a balanced test tree delivered every input
-with the farthest. The pin's net carries only two buffers, since with every
-lane buffer on it its slew reached 0.47 ns against the 0.5 ns limit. The
+north of it directly. Each lane multiplexer takes ``test_clk`` by a feed of its
+own, which starts beside the port buffer and whose wire keeps the core tree's
+wide-wire rule. Lane 3 (0.66 mm away), whose tree behind the multiplexer is the
+deepest, takes it from a full-size buffer on the pin's own net, one stage ahead
+of the port buffer. Lanes 1 and 2 (1.02 and 1.28 mm away) take it from a
+full-size inverter each, behind a root inverter on the port buffer's output.
+Lane 0 (1.64 mm away) takes it from a buffer on the pin's net with an inverter
+pair half way along its wire. Every feed inverts an even number of times. At the
+slow corner an inverter drives a long wire faster than a buffer, whose small
+first stage is slow, but it loads the stage before it five times as much, so one
+root inverter carries the load of both inverters and the port buffer keeps a
+light load. No tree balances these inputs against each other: a balanced test
+tree delivered every input with the farthest. The pin's net carries three
+buffers, at a rising slew of 0.40 ns on the routes; with all four lane buffers on
+it its slew reached 0.47 ns against the 0.5 ns limit. The
 functional constraints do not define ``test_clk``, so its nets are kept from
 every repair after the clock tree stage, which would otherwise buffer them as
 signals.
@@ -687,7 +694,7 @@ north row to the core multiplexer, 0.81 mm. ``test_clk`` drives the core
 domain through the same multiplexer, so its pin stands in the second gap of the
 south row, directly below; its port buffer at the head of the gap is 0.35 mm
 from the multiplexer, and from there it reaches the lane multiplexers over 0.66
-to 1.64 mm. The budget below uses the stage delays of run layout-77 (its final
+to 1.64 mm. The budget below uses the stage delays of run layout-78 (its final
 layout) at the slow corner with the 5% late derate.
 
 .. list-table::
@@ -698,30 +705,31 @@ layout) at the slow corner with the 5% late derate.
      - delay (ns)
    * - ``core_clk`` pin to the core multiplexer's output
      - 0.81 mm
-     - 0.95: the root buffer at the pin 0.62, the multiplexer 0.33
+     - 0.94: the root buffer at the pin 0.61, the multiplexer 0.32
    * - ``test_clk`` pin to the core multiplexer's output
      - 0.45 mm to the port buffer, then 0.35 mm
-     - 1.07: the port buffer 0.71, the multiplexer 0.35
+     - 1.18: the port buffer 0.82, the multiplexer 0.35
    * - core domain tree, multiplexer output to the latest sink
      - up to 2.6 mm, seven levels of full-size cells
-     - 2.24
+     - 2.11
+   * - ``test_clk`` pin to lane 0's multiplexer output
+     - 0.45 mm, then 1.64 mm
+     - 1.67: lane 0's buffer 0.89, the inverter pair and the wires 0.40, the
+       multiplexer 0.38
    * - ``test_clk`` pin to lane 3's multiplexer output
      - 0.45 mm, then 0.66 mm
-     - 1.56: the port buffer 0.71, lane 3's buffer and wire 0.44, the
-       multiplexer 0.41
+     - 1.28: lane 3's buffer 0.86, the wire 0.02, the multiplexer 0.40
    * - lane domain tree, multiplexer output to the sinks
      - within the lane block
-     - up to 1.97 (lane 3)
+     - 1.59 (lane 2) to 2.04 (lane 3)
 
 The trees are built from full-size cells alone (drive 16), which took the core
 tree 0.65 ns earlier at the tree stage than a tree with drive-8 cells. The core
 tree is the larger part of both clocks' insertion in the core domain. In shift,
-lane 3 comes last: its tree behind the multiplexer is the deepest, and its test
-input passes the port buffer and a lane buffer, so ``test_clk`` ends 29 ps over
-3.5 ns there. Meeting it needs lanes 2 and 3 one stage shorter without more
-load on the pin's net, which stays open.
+the lanes' latest sinks come at 3.312 to 3.398 ns: lane 3's feed is one stage
+shorter than the others', which makes up for its deeper tree.
 
-The trees of run layout-77 (``make signoff`` on commit 0359d9d) give the
+The trees of run layout-78 (``make signoff`` on commit 218d62d) give the
 following at the slow corner, as the late arrival at each sink with the 5% late
 derate.
 
@@ -733,24 +741,24 @@ derate.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 2.767 to 3.196
-     - 0.429
+     - 2.742 to 3.050
+     - 0.308
      - met
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.246 to 2.911
-     - 0.201 at most
+     - 2.244 to 2.958
+     - 0.217 at most
      - met
    * - ``test_clk``
-     - 2.881 to 3.529
-     - 0.648
-     - insertion 29 ps over 3.5 ns, open
+     - 2.985 to 3.398
+     - 0.412
+     - met
 
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-72 the eight pointers have a bit delay
-of at most 0.935 ns and a bit-to-bit skew of at most 0.270 ns.
+each other. On the routed layout of run layout-78 the eight pointers have a bit delay
+of at most 0.936 ns and a bit-to-bit skew of at most 0.269 ns.
 
 Resets
 ------
@@ -972,9 +980,9 @@ Utilization is cell area over the free area of a region. It is a ceiling of
 55% in every fence and in the open centre, which leaves a cell fill of 53%
 beside the taps, and each region is held within 5 points of it on the final
 layout. Over the core less the macros and their halos the final layout must lie
-within 3 points of 55%. On the final layout of run layout-77 it fills 54.0%, the
-lane blocks 55.2 to 58.1%, the open centre 53.3%, the output region 49.7% and the
-read strips 40.2 to 48.3%. The fences hold through placement. The clock tree
+within 3 points of 55%. On the final layout of run layout-78 it fills 53.9%, the
+lane blocks 55.2 to 57.9%, the open centre 53.1%, the output region 49.6% and the
+read strips 40.2 to 48.8%. The fences hold through placement. The clock tree
 builder keeps its buffers and its wires out of every region, so the regions
 are removed while the trees are built. The read register strips get their
 fences back before the first repair and keep them until fill, so that repair,
@@ -1156,27 +1164,28 @@ have a probability of 4.2e-7 per frame.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-77 (``make
-signoff`` on commit 0359d9d), as the whole sign-off read it; its verdict, with
-the run's figures recorded, was SIGNOFF PASS.
+The table gives the routed and extracted layout of run layout-78 (``make
+signoff`` on commit 218d62d), as the whole sign-off read it; its verdict, with
+the run's figures recorded, was SIGNOFF PASS, and the release run on the same
+build passed too.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-77
+     - run layout-78
      - target
    * - setup slack, ``func``, ss
-     - +0.345 ns
+     - +0.279 ns
      - at least 0, met
    * - hold slack, every mode and corner
-     - +0.117 ns
+     - +0.104 ns
      - at least 0, met
    * - slew, load and fanout
-     - no pin over; worst slew 0.489 ns at ss
+     - no pin over; worst slew 0.477 ns at ss
      - 0.5 ns, met
    * - clock pin slew at tt
-     - 132.1 ps worst, no pin over
+     - 133.4 ps worst, no pin over
      - 150 ps, met
    * - detailed route, DRC and LVS
      - 0 violations, clean
@@ -1185,7 +1194,7 @@ the run's figures recorded, was SIGNOFF PASS.
      - 0.044% (0.799 mV)
      - 1.5%, met
    * - wire length
-     - 4.65 m
+     - 4.67 m
      -
 
 Open limitations
@@ -1204,10 +1213,6 @@ Open limitations
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
-- The insertion of ``test_clk`` (3.529 ns) on run layout-77 exceeds 3.5 ns by
-  29 ps (see Clocks); every other figure of Layout margins
-  meets its target, and the outline meets the die goal at 5.740 mm2 with 54.0%
-  overall utilization.
 - The best payload window of the ``rep_change`` case reaches 51 matches, above
   the threshold of 50, on an aligned lane, where only the check at pos 53
   counts. A searching lane could take such a window for its marker. The best

@@ -1,9 +1,9 @@
 Eight resets
 ============
 
-This file is generated from the RTL and the final netlist of run layout-72 by this command::
+This file is generated from the RTL and the final netlist of run layout-78 by this command::
 
-    make check-resets LAYOUT_RUN=layout-72
+    make check-resets LAYOUT_RUN=layout-78
 
 It is the record of the release layout.
 

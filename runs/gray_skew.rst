@@ -1,9 +1,9 @@
 Gray pointer skew
 =================
 
-This file is generated from the layout of run layout-72 by this command::
+This file is generated from the layout of run layout-78 by this command::
 
-    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-72
+    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-78
 
 It is the record of the release layout.
 
@@ -23,14 +23,14 @@ Pointers
 ==== ============ ========== ========== ========== ======
 lane pointer      late (ns)  early (ns) skew (ns)  result
 ==== ============ ========== ========== ========== ======
-0    write        0.797      0.643      0.155      pass
-0    free         0.834      0.639      0.195      pass
-1    write        0.802      0.616      0.185      pass
-1    free         0.921      0.669      0.252      pass
-2    write        0.797      0.632      0.165      pass
-2    free         0.899      0.661      0.237      pass
-3    write        0.847      0.636      0.211      pass
-3    free         0.935      0.665      0.270      pass
+0    write        0.805      0.629      0.176      pass
+0    free         0.813      0.660      0.154      pass
+1    write        0.810      0.618      0.192      pass
+1    free         0.921      0.670      0.251      pass
+2    write        0.805      0.639      0.167      pass
+2    free         0.881      0.656      0.225      pass
+3    write        0.848      0.636      0.212      pass
+3    free         0.936      0.667      0.269      pass
 ==== ============ ========== ========== ========== ======
 
 Bits
@@ -44,54 +44,54 @@ core clock and ``free_sync.stage1`` in the lane clock, both in
 ==== ======= === ========== ==========
 lane pointer bit late (ns)  early (ns)
 ==== ======= === ========== ==========
-0    write   0   0.769      0.643
-0    write   1   0.797      0.671
-0    write   2   0.782      0.655
-0    write   3   0.785      0.659
-0    write   4   0.773      0.647
-0    write   5   0.783      0.657
-0    free    0   0.834      0.705
-0    free    1   0.802      0.673
-0    free    2   0.763      0.639
-0    free    3   0.763      0.639
-0    free    4   0.809      0.681
-0    free    5   0.780      0.656
-1    write   0   0.740      0.616
-1    write   1   0.774      0.651
-1    write   2   0.750      0.627
-1    write   3   0.802      0.679
-1    write   4   0.750      0.627
-1    write   5   0.800      0.678
+0    write   0   0.753      0.629
+0    write   1   0.785      0.660
+0    write   2   0.803      0.675
+0    write   3   0.805      0.676
+0    write   4   0.794      0.666
+0    write   5   0.804      0.675
+0    free    0   0.813      0.687
+0    free    1   0.786      0.660
+0    free    2   0.788      0.662
+0    free    3   0.787      0.661
+0    free    4   0.795      0.669
+0    free    5   0.804      0.678
+1    write   0   0.742      0.618
+1    write   1   0.775      0.652
+1    write   2   0.752      0.629
+1    write   3   0.796      0.673
+1    write   4   0.752      0.628
+1    write   5   0.810      0.687
 1    free    0   0.921      0.766
 1    free    1   0.853      0.725
-1    free    2   0.856      0.728
-1    free    3   0.826      0.698
-1    free    4   0.797      0.669
-1    free    5   0.834      0.706
-2    write   0   0.797      0.671
-2    write   1   0.758      0.632
-2    write   2   0.767      0.641
-2    write   3   0.786      0.660
-2    write   4   0.786      0.661
-2    write   5   0.760      0.634
-2    free    0   0.899      0.744
-2    free    1   0.840      0.712
-2    free    2   0.847      0.720
-2    free    3   0.806      0.678
-2    free    4   0.805      0.678
-2    free    5   0.789      0.661
-3    write   0   0.847      0.725
-3    write   1   0.800      0.675
-3    write   2   0.803      0.679
+1    free    2   0.860      0.732
+1    free    3   0.825      0.697
+1    free    4   0.798      0.670
+1    free    5   0.830      0.702
+2    write   0   0.805      0.679
+2    write   1   0.769      0.642
+2    write   2   0.775      0.648
+2    write   3   0.794      0.668
+2    write   4   0.795      0.668
+2    write   5   0.766      0.639
+2    free    0   0.881      0.727
+2    free    1   0.831      0.704
+2    free    2   0.833      0.706
+2    free    3   0.799      0.673
+2    free    4   0.794      0.667
+2    free    5   0.783      0.656
+3    write   0   0.848      0.726
+3    write   1   0.815      0.690
+3    write   2   0.801      0.676
 3    write   3   0.761      0.636
-3    write   4   0.769      0.644
-3    write   5   0.784      0.660
-3    free    0   0.935      0.784
-3    free    1   0.810      0.682
-3    free    2   0.841      0.713
-3    free    3   0.793      0.665
+3    write   4   0.771      0.646
+3    write   5   0.775      0.651
+3    free    0   0.936      0.784
+3    free    1   0.812      0.684
+3    free    2   0.846      0.718
+3    free    3   0.795      0.667
 3    free    4   0.816      0.688
-3    free    5   0.910      0.756
+3    free    5   0.918      0.763
 ==== ======= === ========== ==========
 
 All 8 pointers are within both limits.

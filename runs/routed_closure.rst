@@ -397,3 +397,120 @@ that keeps that net's slew well inside 0.5 ns is still to be found.
 Layout-77, ``make signoff`` in a clean clone of commit 0359d9d at eight threads, wrote the
 same final DEF as layout-76 (the same SHA-256) through the same rounds, with the same
 clock check. Its sign-off is in ``signoff.rst``.
+
+Test clock feeds with inverters (layout-78)
+-------------------------------------------
+
+On layout-77 lane 3, the nearest lane, came last, and lanes 2 and 0 followed within 0.1
+ns. ``scripts/test_feed_probe.tcl`` takes layout-77's tree stage database, rebuilds the
+feeds from the pin to the five clock multiplexers, estimates the wires as that stage
+does and reads the latest ``test_clk`` sink of each domain at the slow corner with the
+shift constraints. Its ``base`` variant, the feeds as built, gives the tree stage's own
+figures (3.364 ns at lane 3). All cells are full-size (drive 16) unless named. The
+variants ran on the script's code before its checks of the environment and of an unknown
+variant were added; ``mix_pin16_inv16`` run again on the committed script gave the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - core (ns)
+     - lanes 0 / 1 / 2 / 3 (ns)
+     - slew at the pin's loads (ns)
+   * - ``base``: layout-77's feeds
+     - 3.305
+     - 3.349 / 3.254 / 3.354 / 3.364
+     - 0.354
+   * - ``pin3``: as built, lane 3's buffer on the pin's net
+     - 3.341
+     - 3.398 / 3.282 / 3.389 / 3.072
+     - 0.395
+   * - ``inv16_16``: a port inverter, an inverter per multiplexer (lane 0 with a half-way buffer)
+     - 3.445
+     - 3.509 / 3.223 / 3.223 / 3.219
+     - 0.454
+   * - ``inv8_16``: as ``inv16_16`` with a drive-8 port inverter
+     - 3.502
+     - 3.576 / 3.281 / 3.281 / 3.277
+     - 0.374
+   * - ``root16_16``: core on the port buffer, lanes 1 to 3 on inverters behind a root inverter
+     - 3.292
+     - 3.350 / 3.198 / 3.258 / 3.339
+     - 0.355
+   * - ``mix_root_inv``: as ``root16_16``, lane 0's half-way repeater an inverter pair (drive 8, 16)
+     - 3.292
+     - 3.242 / 3.198 / 3.258 / 3.339
+     - 0.355
+   * - ``mix_pin16_buf``: as ``root16_16``, lane 3's buffer on the pin's net
+     - 3.341
+     - 3.396 / 3.199 / 3.261 / 3.115
+     - 0.395
+   * - ``mix_pin8_buf``: as ``mix_pin16_buf``, lane 3's buffer drive 8
+     - 3.333
+     - 3.386 / 3.191 / 3.254 / 3.202
+     - 0.385
+   * - ``mix_pin16_inv16``: as ``mix_pin16_buf``, lane 0's half-way repeater an inverter pair
+     - 3.341
+     - 3.277 / 3.199 / 3.261 / 3.115
+     - 0.395
+
+An inverter stage drives a long wire faster than a buffer, whose small first stage is
+slow at the slow corner, but its input loads the stage before it five times as much
+(38.3 fF against 7.45 fF): a port inverter loaded the pin's net or, at drive 8, was
+itself too slow for five wires, and the core multiplexer behind it came one stage
+later. Behind a root inverter on the port buffer's output, lanes 1 and 2 gained 0.06 and
+0.10 ns and the port buffer kept its load. Lane 3 gained only on the pin's net, one
+stage earlier, with a third buffer there (slew 0.395 ns); lane 0 gained 0.12 ns from an
+inverter pair in place of its half-way buffer. The routes of layout-77 read later than
+this estimate by 0.080, 0.157, 0.113 and 0.165 ns at lanes 0 to 3 and 0.005 ns in the
+core, so ``mix_pin16_inv16`` was expected at about 3.37 ns on the routes. Commit 9ad8b79
+builds it at the tree stage (``test_feed_near`` 800 um: lane 3 at 664 um takes the pin's
+net; lanes 1 and 2 at 1024 and 1275 um the root inverter; lane 0 beyond
+``test_feed_reach`` the pin's net and the inverter pair).
+
+Layout-78, ``make signoff`` in a clean clone of commit 218d62d at eight threads, built the
+same placement as layout-77 (the same SHA-256 of ``place.odb``), so only the tree stage
+and those after it differ. Setup after the tree stage was +0.538 ns, as on layout-77. The
+clock check on each stage's DEF and its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``test_clk``, layout-77 (ns)
+     - ``test_clk``, layout-78 (ns)
+   * - tree stage (placement estimate)
+     - 2.864 to 3.364
+     - 2.944 to 3.346
+   * - route stage (its extraction)
+     - 2.921 to 3.686
+     - 3.029 to 3.474
+   * - final layout (maximum extraction)
+     - 2.881 to 3.529
+     - 2.985 to 3.398
+
+The route overflowed 10,967 tracks (layout-77: 10,935) and ended at setup +0.125 ns. The
+last repairs kept round 7 of 7 at +0.112 ns with no pin over the aim; every round's route
+closed on the router's own calls, so the step that routes a round's violations again did
+not run. The clock check on the final layout:
+
+::
+
+   clock        sinks      min (ns)      max (ns) skew (ns)  result
+   core_clk      8190         2.742         3.050     0.308  pass
+   lane_clk0     2139         2.244         2.450     0.206  pass
+   lane_clk1     2139         2.509         2.666     0.157  pass
+   lane_clk2     2139         2.257         2.392     0.134  pass
+   lane_clk3     2139         2.741         2.958     0.217  pass
+   test_clk     16746         2.985         3.398     0.412  pass
+
+``test_clk`` meets 3.5 ns with 102 ps to spare. The latest sink per lane
+(``scripts/clock_trace.tcl`` with a filter on ``u_receive.g_lane[k]``) is 3.398, 3.388,
+3.395 and 3.312 ns for lanes 0 to 3, against 3.429, 3.411, 3.467 and 3.529 ns on
+layout-77; the last sink is lane 0's. Lane 3's multiplexer input now arrives at 0.878 ns
+(1.152 ns), lane 0's at 1.290 ns (its half-way inverter pair 0.40 ns with the wires), and
+the core multiplexer's at 0.830 ns (0.716 ns), since the pin's net carries three buffers.
+The rising slews are 0.402 ns at the pin's three buffers (0.327 ns with two), and 0.154,
+0.234, 0.303 and 0.261 ns at the lane multiplexers' test inputs. Its sign-off, and the
+release run on the same build, are in ``signoff.rst``.

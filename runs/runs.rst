@@ -902,3 +902,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.016
      - `routed_closure.rst`
+   * - layout-78
+     - 9e3f18c
+     - GDS (make signoff, 218d62d), release 1.3
+     - +0.279 (sign-off)
+     - 0 (sign-off)
+     - +0.104 (sign-off)
+     - 10,967 (route)
+     - 0
+     - 1.014
+     - `routed_closure.rst`

@@ -1,6 +1,62 @@
 Sign-off runs
 =============
 
+Layout-78: release 1.3, SIGNOFF PASS
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` ran in a clean clone of commit
+218d62d (RTL 9e3f18c), from an empty build folder, beside a CI run at four threads, and
+wrote this run's figures into ``runs/signoff.csv``. Every group passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1221 s
+   PASS  electrical   19 of 19 items passed, 1219 s
+   PASS  clocks       22 of 22 items passed, 1449 s
+   PASS  lvs          10 of 10 items passed, 1364 s
+   PASS  drc          3 of 3 items passed, 1962 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nadir_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   slack setup/func/ss_100C_1v60 0.27946 ns (at least 0), cfg_out_ready to u_cfg.send_bytes[20]$_DFFE_PP0P_/D
+   slack hold/func/ff_n40C_1v95 0.10419 ns (at least 0), u_receive.g_lane[0].buffer.g_entry[29].stored[11]$_DFF_P_/Q to u_receive.g_lane[0].buffer.g_entry[28].stored[18]$_DFF_P_/SCD
+   electrical slew/func/ss_100C_1v60 0 pins over; worst u_combine.u_combiner.weighted[11]$_DFF_PP0_/D 0.4774 ns (at most 0.5)
+   clocks slew/func/tt_025C_1v80 133.41 ps (at most 150), u_demap.max_slots[172]$_DFFE_PP0P_/CLK; 0 of 16722 pins over
+   ir drop/vccd1 0.044389 % (at most 1.5), 0.799 mV at u_deinterleaver.g_branch[0].memory.macro (361.79, 1386.03)
+   goals die_area_um2 5.7398e+06 (at most 5.75e+06)
+
+Figures (report.json): cell area 1,013,920 um2, 81,243 placed cells, power 240.6 mW at
+tt, wire length 4.67 m, coverage 98.1% of lines and 96.2% of branches, mutants 30 of 30
+and 20 of 20, 980 excepted endpoints. The project's checks in the same run all passed:
+scan shift (16 chains), four-state reset on the RTL and the netlist, Gray pointers (worst
+bit 0.936 ns, worst skew 0.269 ns), clocks (``test_clk`` 2.985 to 3.398 ns, ``core_clk``
+2.742 to 3.050 ns, lanes 2.244 to 2.958 ns; see ``routed_closure.rst``), latency of the
+twelve runs, eight resets on the RTL and the netlist, hand-off views (within 14.1 ps at
+ss, 11.1 at tt, 6.2 at ff), gain loop (3 to 4 core cycles) and floorplan (64 of 64, 53.9%
+overall). The setup path that binds is a configuration input's port budget:
+``cfg_out_ready`` has 0.245 ns of setup at ss in ``check-views`` (0.753 ns on layout-77).
+
+The Gray pointer and eight-reset records were then written again from the same build,
+with the run's name and the release status (``make -f checks/checks.mk check-gray
+GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef
+LAYOUT_RUN=layout-78 RECORD_STATUS=release`` and ``check-resets
+RESETS_NETLIST=build/nadir_demod/final/final.v`` with the same two settings, into a
+folder of their own); both passed with the figures above.
+
+``signoff run signoff/nadir_demod.toml --release --out build/signoff/release -j 8`` on
+the same build, started as the project's checks ended and beside the two records, ended
+in 40 minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1034 s
+   PASS  lvs          10 of 10 items passed, 1895 s
+   PASS  drc          3 of 3 items passed, 2406 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nadir_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Layout-77: SIGNOFF PASS
 -----------------------
 

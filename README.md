@@ -15,8 +15,8 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-77 (`make signoff` on commit 0359d9d,
-RTL 9e3f18c): five macros along each long edge, a pair at the
+The picture is the routed layout of run layout-78 (`make signoff` on commit 218d62d,
+RTL 9e3f18c), the layout of release 1.3: five macros along each long edge, a pair at the
 east end of the centre between them, the four lane blocks at the west end of the centre
 with their pins on the west edge, the clock pins in the second gaps of the north and
 south rows, and the decoder pins on the east edge.
@@ -24,95 +24,96 @@ south rows, and the decoder pins on the east edge.
 Targets
 -------
 
-Every measured figure comes from run layout-77 (`make signoff` in a clean clone of commit
-0359d9d, eight threads, then `signoff run --record` on the same build; verdict **SIGNOFF
-PASS**). Runs are listed in `runs/runs.rst`, the closure of this floorplan in
-`runs/routed_closure.rst`, the sign-off excerpts in `runs/signoff.rst`. The commits after
-0359d9d change records and documents only, no stage's inputs.
+Every measured figure comes from run layout-78 (`make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 218d62d; verdict **SIGNOFF
+PASS**, and `signoff run --release` on the same build: **SIGNOFF PASS**). Runs are listed
+in `runs/runs.rst`, the closure of this floorplan in `runs/routed_closure.rst`, the
+sign-off excerpts in `runs/signoff.rst`. The commits after 218d62d change records and
+documents only, no stage's inputs.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.345 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.117 ns | sign-off slack |
-| slew, load and fanout | 0.5 ns | 0.489 ns worst, no pin over | sign-off electrical |
-| clock-pin slew at tt | 150 ps | 132.1 ps | sign-off clocks |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.753 ns at ss (`cfg_out_ready`, flat extracted) | sign-off slack, `check-views` |
-| Gray pointers, each bit | <= 8 ns | 0.939 ns worst | `check-gray` (record of release 1.2: `runs/gray_skew.rst`) |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.272 ns worst | `check-gray` (record of release 1.2: `runs/gray_skew.rst`) |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.201 / 0.429 ns; test_clk 0.648 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.911 ns, core_clk 3.196 ns; **test_clk 3.529 ns, missed by 29 ps** (late-derated at ss) | `check-clocks`, `runs/routed_closure.rst` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.279 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.104 ns | sign-off slack |
+| slew, load and fanout | 0.5 ns | 0.477 ns worst, no pin over | sign-off electrical |
+| clock-pin slew at tt | 150 ps | 133.4 ps | sign-off clocks |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.245 ns at ss (`cfg_out_ready`, flat extracted) | sign-off slack, `check-views` |
+| Gray pointers, each bit | <= 8 ns | 0.936 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.269 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.217 / 0.308 ns; test_clk 0.412 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 2.958 ns, core_clk 3.050 ns, test_clk 3.398 ns (late-derated at ss) | `check-clocks`, `runs/routed_closure.rst` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
 | lane-pin-to-release spread | <= 1 core cycle | 8.843 ns (0.94 cycle) worst over the runs; eight resets within one cycle, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 (testbench) | sign-off bench, `check-resets` |
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 94,150 corrections | `check-gain` on the RTL |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload |
-| hand-off views against the flat design | port slack within 20 ps | within 15.4 ps at ss, 11.3 at tt, 6.8 at ff | `check-views` |
-| cells | about 85,000 | 57,631 at four lanes (synthesis); 79,317 placed with taps, trees and repairs | sign-off size |
+| hand-off views against the flat design | port slack within 20 ps | within 14.1 ps at ss, 11.1 at tt, 6.2 at ff | `check-views` |
+| cells | about 85,000 | 57,631 at four lanes (synthesis); 81,243 placed with taps, trees and repairs | sign-off size |
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
-| utilization | 55% | 54.0% of the core less macros and halos; every region within 5 points of its ceiling | `check-floorplan` (64 of 64) |
+| utilization | 55% | 53.9% of the core less macros and halos; every region within 5 points of its ceiling | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 240.4 mW | sign-off ir and power |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 240.6 mW | sign-off ir and power |
 | testbench coverage | 90% lines and branches | 98.1% and 96.2% | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-**Signed off**: run layout-77 (`make signoff` in a clean clone of commit 0359d9d, RTL
-9e3f18c, eight threads, then `signoff run --record` on the same build) ended **SIGNOFF
-PASS** (29 groups passed; frozen, rebuilt, levels, faults and record not applicable).
-The `make signoff` run itself ended SIGNOFF FAIL on its record group alone, since the
-committed figures were layout-72's (982 excepted endpoints against 984 recorded);
-`runs/signoff.csv` now holds layout-77's figures. The release run (`signoff run
---release`) has not been run on this layout, so release 1.2 stays the release.
+**Signed off**: run layout-78 (`make signoff` in a clean clone of commit 218d62d, RTL
+9e3f18c, eight threads, with `--record`) ended **SIGNOFF PASS** (29 groups passed;
+frozen, rebuilt, levels, faults and record not applicable), and `signoff run --release`
+on the same build ended **SIGNOFF PASS** as well (`runs/signoff.rst`).
 
-The project's own checks on the same layout pass but one: scan shift through all 16
-chains, the four-state reset check on the RTL and the netlist, Gray pointers, latency,
-the eight resets on the RTL and the netlist, the hand-off views, the gain loop and the
-floorplan (64 of 64). The clock check passes `core_clk` (2.767 to 3.196 ns) and the lane
-clocks, and fails on `test_clk`: 2.881 to 3.529 ns against 3.5 ns, 29 ps over at lane 3
-(layout-72: 3.698 to 4.086 ns). That miss stands in `signoff/pending` with its cause; it
-is the one miss. CI (`.ci/run` with an empty home folder) passed in a clean clone of
-commit 0359d9d in 60 minutes, beside the sign-off's record run: the bench, mutant and
-coverage groups, the flow through the last repairs (the same rounds as layout-77), the
-gate, the early sign-off, the floorplan check and the equivalence proof of the final
-netlist (EQUIVALENT).
+Every check of the project's own passed in the same run: scan shift through all 16
+chains, the four-state reset check on the RTL and the netlist, Gray pointers, clock skew
+and insertion (`test_clk` 2.985 to 3.398 ns, `core_clk` 2.742 to 3.050 ns, the lane
+clocks 2.244 to 2.958 ns), latency, the eight resets on the RTL and the netlist, the
+hand-off views, the gain loop and the floorplan (64 of 64). `signoff/pending` holds no
+open item. CI (`.ci/run` with an empty home folder, four threads) passed in a clean clone
+of commit 218d62d in 52 minutes, beside the sign-off run: the bench, mutant and coverage
+groups, the flow through the last repairs, the gate, the early sign-off, the floorplan
+check and the equivalence proof of the final netlist (EQUIVALENT).
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
 Closed: every sign-off group (setup, hold, slew, clock-pin slew, DRC, LVS, IR at 1.5%,
 antennas, the die goal at 5.740 mm2, coverage, mutants, equivalence, gate-level
-simulation), the insertion of `core_clk` and the lane clocks, and the project's checks
-listed above. The runs before, layout-68 (commit 7192492), layout-70 (commit 4ce97db,
-release 1.1) and layout-72 (commit 92d39f5, release 1.2), also ended SIGNOFF PASS.
+simulation), the insertion and skew of every clock, and the project's checks listed
+above. `test_clk`, 29 ps over on layout-77, now meets 3.5 ns with 102 ps to spare: lane
+3's multiplexer takes its test input from a buffer on the pin's net, lanes 1 and 2 from
+inverters behind a root inverter, and lane 0's half-way repeater is an inverter pair
+(`runs/routed_closure.rst`). The earlier runs layout-68, layout-70 (release 1.1),
+layout-72 (release 1.2) and layout-77 also ended SIGNOFF PASS.
 
-Open:
+Open, as weaknesses rather than misses:
 
-- clock insertion of `test_clk`, as above. The core multiplexer now takes its test input
-  straight from the port buffer and each lane multiplexer from a buffer of its own (lane
-  0 from one on the pin's net, with a repeater half way); lane 3, whose tree is the
-  deepest, still comes 29 ps late. Taking a stage off lanes 2 and 3 as well would load
-  the pin's net to a slew near the 0.5 ns limit (`runs/routed_closure.rst`).
-- the slew margin is small: the worst pin at ss is at 0.489 ns against 0.5 ns.
+- the slew margin is small: the worst pin at ss is at 0.477 ns against 0.5 ns.
+- the least port setup margin fell to 0.245 ns at ss (`cfg_out_ready`, against a 4.7 ns
+  input budget; 0.753 ns on layout-77), so the chip must meet that budget in full.
+- the gcell at the south-west corner of the pair's west macro stays over capacity at the
+  route stage, so a round of the last repairs may need to route the nets of its
+  violations again (layouts 74 to 77 did; on layout-78 every round closed without it).
+  That step's own stop, a route still open after two attempts, has not been exercised.
 
 Release
 -------
 
-Release 1.2 is commit 92d39f5, tagged `v1.2`: run layout-72, `make signoff` from a clean
+Release 1.3 is commit 218d62d, tagged `v1.3`: run layout-78, `make signoff` from a clean
 checkout and `signoff run --release` on the same build, both **SIGNOFF PASS**
 (`runs/signoff.rst`). Its hand-off views come from `make views`: GDS, LEF, Liberty at ss,
 tt and ff (each written in a session of its own with one corner loaded), the netlist,
 SPEF, the SDC of each mode, the pin order and the chain file; `doc/integration.rst`
-gives what chip integration needs, for this release. Open in it: the insertion of
-`test_clk` (4.086 ns), a project check. The Gray pointer and eight-reset records in
-`runs/` are this release's. Layout-77 on commit 0359d9d, signed off as above, changes the
-test clock's distribution and the last repairs; it has not been released.
+gives what chip integration needs. Nothing is open in it. The Gray pointer and
+eight-reset records in `runs/` are this release's. The commits after 218d62d add its
+records and documents, and change no stage's inputs.
 
-Release 1.1 is commit 4ce97db, tagged `v1.1` (run layout-70, both verdicts SIGNOFF PASS,
-`core_clk` and `test_clk` insertion open). Release 1.0 is commit 30d5f53, tagged `v1.0`,
-on the former floorplan of three macro rows (run layout-40, 6.92 mm2); it was not signed
-off, since `signoff run --release` on its build ended SIGNOFF FAIL on the die goal alone.
+Release 1.2 is commit 92d39f5, tagged `v1.2` (run layout-72, both verdicts SIGNOFF PASS,
+`test_clk` insertion 4.086 ns open). Release 1.1 is commit 4ce97db, tagged `v1.1` (run
+layout-70, both verdicts SIGNOFF PASS, `core_clk` and `test_clk` insertion open). Release
+1.0 is commit 30d5f53, tagged `v1.0`, on the former floorplan of three macro rows (run
+layout-40, 6.92 mm2); it was not signed off, since `signoff run --release` on its build
+ended SIGNOFF FAIL on the die goal alone.
 
 Building and testing
 --------------------
