@@ -665,15 +665,15 @@ port buffer at the head of its gap, which drives the core multiplexer 0.35 mm
 north of it directly. Each lane multiplexer takes ``test_clk`` by a feed of its
 own, which starts beside the port buffer and whose wire keeps the core tree's
 wide-wire rule. Lane 3 (0.66 mm away), whose tree behind the multiplexer is the
-deepest, takes it from a full-size buffer on the pin's own net, one stage ahead
-of the port buffer. Lanes 1 and 2 (1.02 and 1.28 mm away) take it from a
+deepest, takes it from a full-size buffer on the pin's own net, beside the port
+buffer rather than behind it. Lanes 1 and 2 (1.02 and 1.28 mm away) take it from a
 full-size inverter each, behind a root inverter on the port buffer's output.
 Lane 0 (1.64 mm away) takes it from a buffer on the pin's net with an inverter
 pair half way along its wire. Every feed inverts an even number of times. At the
 slow corner an inverter drives a long wire faster than a buffer, whose small
-first stage is slow, but it loads the stage before it five times as much, so one
-root inverter carries the load of both inverters and the port buffer keeps a
-light load. No tree balances these inputs against each other: a balanced test
+first stage is slow, but it loads the stage before it five times as much, so the
+two lane inverters hang on one root inverter and the port buffer drives only that
+inverter and the core multiplexer. No tree balances these inputs against each other: a balanced test
 tree delivered every input with the farthest. The pin's net carries three
 buffers, at a rising slew of 0.40 ns on the routes; with all four lane buffers on
 it its slew reached 0.47 ns against the 0.5 ns limit. The
@@ -726,8 +726,9 @@ layout) at the slow corner with the 5% late derate.
 The trees are built from full-size cells alone (drive 16), which took the core
 tree 0.65 ns earlier at the tree stage than a tree with drive-8 cells. The core
 tree is the larger part of both clocks' insertion in the core domain. In shift,
-the lanes' latest sinks come at 3.312 to 3.398 ns: lane 3's feed is one stage
-shorter than the others', which makes up for its deeper tree.
+the lanes' latest sinks come at 3.312 to 3.398 ns: lane 3's feed passes one
+buffer, against three cells on each of the others', which makes up for its deeper
+tree.
 
 The trees of run layout-78 (``make signoff`` on commit 218d62d) give the
 following at the slow corner, as the late arrival at each sink with the 5% late
