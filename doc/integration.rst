@@ -114,9 +114,9 @@ Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
 The core multiplexer stands at the middle of the centre's height, between the
 ``core_clk`` pin above it and the ``test_clk`` pin below it, and each lane
 multiplexer stands at the middle of its lane block. ``test_clk`` reaches the five
-multiplexers from a port buffer at the head of its gap and from buffers and inverters beside
-it, with no tree balancing them; its insertion above is the latest arrival over
-every domain.
+multiplexers from a port buffer at the head of its gap and from buffers and
+inverters beside it, with no tree balancing them; its insertion above is the
+latest arrival over every domain.
 ``test_clk`` is not a clock in functional mode and must be held low there.
 
 The lane and core domains meet only inside the block, at the Gray pointers, the
