@@ -158,6 +158,7 @@ gate: $(BUILD)/$(LAST_STAGE)/$(LAST_STAGE).odb
 	grep -E '^worst|^GATE' $(BUILD)/$(LAST_STAGE)/gate.log
 
 ci:
+	$(MAKE) check-reroute
 	$(MAKE) flow
 	$(MAKE) gate
 	$(MAKE) early
@@ -184,7 +185,7 @@ signoff:
 	$(MAKE) flow gds views image
 	status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-floorplan $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-reroute check-floorplan $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 .PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci clean-layout signoff
