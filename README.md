@@ -94,7 +94,8 @@ Open, as weaknesses rather than misses:
 - the gcell at the south-west corner of the pair's west macro stays over capacity at the
   route stage, so a round of the last repairs may need to route the nets of its
   violations again (layouts 74 to 77 did; on layout-78 every round closed without it).
-  That step's own stop, a route still open after two attempts, has not been exercised.
+  That step's own stop, a route still open after two attempts, has not been met on a
+  layout; `check-reroute` covers it with stand-ins for the router (`checks/README.rst`).
 
 Release
 -------
@@ -130,14 +131,15 @@ The test command, which `.ci/run` calls:
 
     signoff run signoff/nadir_demod.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench && make ci
 
-`make ci` runs the flow at full size through detailed routing, the early sign-off
+`make ci` runs the check of the last repairs' reroute step, then the flow at full
+size through detailed routing and the last repairs, the early sign-off
 on the placed DEF, the floorplan and scan check, and the equivalence proof of the
 last netlist against the RTL. `make signoff` rebuilds every stage from a clean
 checkout to GDS and the hand-off views, then runs the whole sign-off and the
 project's own checks in `checks/` (scan shift through every chain, a four-state
 reset check, Gray pointer delay and skew, clock skew and insertion, the latency
-figures of the testbench runs, the eight-reset run on the RTL and the netlist, and
-the hand-off views).
+figures of the testbench runs, the eight-reset run on the RTL and the netlist, the
+hand-off views, the gain loop, the last repairs' reroute step and the floorplan).
 
 Two report targets read the final layout for the records and the integration notes:
 `make reset-outputs` gives the latest arrival from `core_rst_n`'s fall at the decoder
