@@ -514,3 +514,13 @@ the core multiplexer's at 0.830 ns (0.716 ns), since the pin's net carries three
 The rising slews are 0.402 ns at the pin's three buffers (0.327 ns with two), and 0.154,
 0.234, 0.303 and 0.261 ns at the lane multiplexers' test inputs. Its sign-off, and the
 release run on the same build, are in ``signoff.rst``.
+
+The least port setup margin fell from 0.753 ns (layout-77) to 0.245 ns, on
+``cfg_out_ready`` to ``u_cfg.send_bytes[20]`` (``check-views``, flat, ss; sign-off's
+worst setup, +0.279 ns, is the same path). The clocks at both ends moved by less than
+10 ps. The route stage's repair put an inverter pair (``rebuffer23537``, ``rebuffer23538``)
+between the pin and its input buffer, so the pin's net no longer drove buffers alone,
+and the last repairs' first round then gave the pin a port buffer of its own
+(``port_cfg_out_ready33676``, drive 2), as they do for every such input: 0.45 ns more
+ahead of the input buffer than on layout-77. The margin stays positive; no change was
+made for it.
