@@ -70,10 +70,13 @@ chains, the four-state reset check on the RTL and the netlist, Gray pointers, cl
 and insertion (`test_clk` 2.985 to 3.398 ns, `core_clk` 2.742 to 3.050 ns, the lane
 clocks 2.244 to 2.958 ns), latency, the eight resets on the RTL and the netlist, the
 hand-off views, the gain loop and the floorplan (64 of 64). `signoff/pending` holds no
-open item. CI (`.ci/run` with an empty home folder, four threads) passed in a clean clone
-of commit 218d62d in 52 minutes, beside the sign-off run: the bench, mutant and coverage
-groups, the flow through the last repairs, the gate, the early sign-off, the floorplan
-check and the equivalence proof of the final netlist (EQUIVALENT).
+open item. CI (`.ci/run` with an empty home folder) passed in a clean clone of commit
+218d62d in 52 minutes at four threads, beside the sign-off run, and again in a clean clone
+of commit d8da59f, which adds the reroute step's check to `make ci`, in 40 minutes at
+eight threads: the bench, mutant and coverage groups, the reroute step's check (4 of 4
+cases), the flow through the last repairs (the same rounds as layout-78), the gate, the
+early sign-off, the floorplan check and the equivalence proof of the final netlist
+(EQUIVALENT).
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
