@@ -74,9 +74,9 @@ open item. CI (`.ci/run` with an empty home folder) passed in a clean clone of c
 218d62d in 52 minutes at four threads, beside the sign-off run, and again in a clean clone
 of commit d8da59f, which adds the reroute step's check to `make ci`, in 40 minutes at
 eight threads: the bench, mutant and coverage groups, the reroute step's check (4 of 4
-cases), the flow through the last repairs (the same rounds as layout-78), the gate, the
-early sign-off, the floorplan check and the equivalence proof of the final netlist
-(EQUIVALENT).
+cases), the flow through the last repairs (the same rounds as layout-78, and a final DEF
+with the same SHA-256), the gate, the early sign-off, the floorplan check and the
+equivalence proof of the final netlist (EQUIVALENT).
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
