@@ -510,7 +510,9 @@ not run. The clock check on the final layout:
 3.395 and 3.312 ns for lanes 0 to 3, against 3.429, 3.411, 3.467 and 3.529 ns on
 layout-77; the last sink is lane 0's. Lane 3's multiplexer input now arrives at 0.878 ns
 (1.152 ns), lane 0's at 1.290 ns (its half-way inverter pair 0.40 ns with the wires), and
-the core multiplexer's at 0.830 ns (0.716 ns), since the pin's net carries three buffers.
+the core multiplexer's at 0.830 ns (0.716 ns): the port buffer's input rises later and
+slower on a pin's net with three buffers (0.321 ns, against 0.263 ns), and its output
+drives the root inverter's larger input.
 The rising slews are 0.402 ns at the pin's three buffers (0.327 ns with two), and 0.154,
 0.234, 0.303 and 0.261 ns at the lane multiplexers' test inputs. Its sign-off, and the
 release run on the same build, are in ``signoff.rst``.

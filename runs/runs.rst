@@ -902,6 +902,16 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.016
      - `routed_closure.rst`
+   * - feed probe
+     - 9e3f18c
+     - tree stage of layout-77, test clock feeds rebuilt (13 variants)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - `routed_closure.rst`
    * - layout-78
      - 9e3f18c
      - GDS (make signoff, 218d62d), release 1.3
