@@ -164,9 +164,15 @@ pilot, after the SNR divider has finished and the frame's header has been
 decided at pos 63. The release frame has no complete pilot and gives no
 report, so after a release the first report is for frame 1. The header byte
 is that frame's decoded header, or in a bridged frame the header that
-stands for it. The status byte is {released, 1'b0, reference
-lane in use [1:0], active mask [3:0]}. Each snr byte is the lane's SNR figure q
-(U2.6) from this frame's pilot, or 0 for a lane without a complete pilot.
+stands for it. The status byte is {released, report lost, reference lane in
+use [1:0], active mask [3:0]}. Each snr byte is the lane's SNR figure q (U2.6)
+from this frame's pilot, or 0 for a lane without a complete pilot.
+
+Report lost (bit 6) is 1 in a report that replaced a held report, the event
+that also sets ``EVENTS`` [1], so a controller that reads only ``cfg_out`` can
+tell that the report before it was lost. It is captured with the other status
+bits when the report is queued, and nothing carries over from one report to the
+next. Release 1.3 sends this bit as 0.
 
 Registers
 ---------
@@ -362,7 +368,13 @@ Concurrent requests and restarts
        during a report waits for its end.
    * - SNR report while another is held
      - One report is held. A newer report replaces a held one that has not
-       started and sets ``EVENTS`` [1]. A started report is sent to its end.
+       started, sets ``EVENTS`` [1] and carries report lost = 1. A started
+       report is sent to its end.
+   * - SNR report queued while the slot is empty
+     - The report is held with report lost = 0.
+   * - SNR report queued in the cycle in which the held one starts
+     - The held report is sent and the new one is held with report lost = 0,
+       since nothing was lost. ``EVENTS`` [1] is not set.
    * - back-pressure on ``cfg_out``
      - Bytes wait with their data stable. A held read response keeps
        ``cfg_in_ready`` low until it starts, so read commands never overrun,
