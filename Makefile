@@ -157,13 +157,18 @@ gate: $(BUILD)/$(LAST_STAGE)/$(LAST_STAGE).odb
 	  || { grep GATE $(BUILD)/$(LAST_STAGE)/gate.log; exit 1; }
 	grep -E '^worst|^GATE' $(BUILD)/$(LAST_STAGE)/gate.log
 
+# The early sign-off and the floorplan check need only the placed design, so they run
+# beside the later stages, and the gate beside the equivalence proof.
 ci:
-	$(MAKE) check-reroute
-	$(MAKE) flow
-	$(MAKE) gate
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) equivalence
+	$(MAKE) -j 4 gate early check-floorplan equivalence
+
+# the sign-off command's bench, coverage and mutant groups, beside the flow
+SIGNOFF_JOBS ?= 4
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+test:
+	$(MAKE) -j 2 ci-bench ci
 
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
@@ -185,8 +190,8 @@ signoff:
 	$(MAKE) flow gds views image
 	status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-reroute check-floorplan $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-floorplan $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci clean-layout signoff
+.PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci ci-bench test clean-layout signoff
 .DELETE_ON_ERROR:

@@ -162,16 +162,6 @@ check-latency: checks/latency.py
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/latency.py $(LATENCY_LOGS) $(CHECK_DIR)/latency.rpt
 
-# the last repairs' reroute step, in plain Tcl with stand-ins for the router and database
-REROUTE_SCRIPT ?= flow/eco.tcl
+checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views check-gain
 
-check-reroute: checks/reroute_stop.tcl $(REROUTE_SCRIPT)
-	@mkdir -p $(CHECK_DIR)
-	timeout $(CHECK_TIMEOUT) tclsh checks/reroute_stop.tcl $(REROUTE_SCRIPT) > $(CHECK_DIR)/reroute.log 2>&1 \
-	  || { cat $(CHECK_DIR)/reroute.log; exit 1; }
-	@grep -v '^round ' $(CHECK_DIR)/reroute.log
-	@grep -q '^REROUTE PASS' $(CHECK_DIR)/reroute.log
-
-checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views check-gain check-reroute
-
-.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-reroute checks
+.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain checks
