@@ -79,9 +79,12 @@ doc/images/layout.png: $(BUILD)/final/layout.png
 
 image: doc/images/layout.png
 
-# hand-off views
-VIEWS_OUT := $(BUILD)/views
-FINAL := $(BUILD)/final
+# hand-off views, of release 1.3's layout unless LAYOUT names another final folder
+LAYOUT ?= $(BUILD)/final
+VIEWS_OUT ?= $(BUILD)/views
+FINAL := $(LAYOUT)
+export VIEWS_LAYOUT := $(FINAL)
+export VIEWS_OUT
 
 # The timing views are written from constraints without the port drivers, which would
 # otherwise be counted into every arc.
@@ -175,6 +178,7 @@ clean-layout:
 
 # the project's own checks, on the final layout and the sign-off run's testbench logs
 include checks/checks.mk
+include eco/lost_report/lost_report.mk
 FINAL_CHECKS := SCAN_NETLIST=$(FINAL)/final.v XPROP_NETLIST=$(FINAL)/final.v \
   GRAY_DEF=$(FINAL)/final.def GRAY_SPEF=$(FINAL)/final.max.spef \
   CLOCK_DEF=$(FINAL)/final.def CLOCK_SPEF=$(FINAL)/final.max.spef \

@@ -1,11 +1,12 @@
 source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
-set out $build_dir/views
+set layout $::env(VIEWS_LAYOUT)
+set out $::env(VIEWS_OUT)
 
 # one corner a session, so that no view takes another corner's delays
 read_liberty [dict get [list slow $lib_slow typical $lib_typical fast $lib_fast] $corner]
 read_liberty $sram_lib
-read_db $build_dir/final/final.odb
+read_db $layout/final.odb
 
 # The final stage extracts the slow and fast wires only, so the typical ones are
 # extracted here with the kit's nominal rules.
@@ -14,7 +15,7 @@ if {$corner eq "typical"} {
   write_spef $out/$top.nom.spef
   read_spef $out/$top.nom.spef
 } else {
-  read_spef $build_dir/final/final.[dict get {slow max fast min} $corner].spef
+  read_spef $layout/final.[dict get {slow max fast min} $corner].spef
 }
 
 # the port budgets count from the mean clock arrival on these wires
