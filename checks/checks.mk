@@ -15,18 +15,30 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CELL_DELAY_NS := 1
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=\#$(CELL_DELAY_NS)
 
-# scan shift through every chain
+# scan shift through every chain, with the capture of the flip-flops behind the shift hold
+# exceptions asserted at every edge
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place/nadir_demod.v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/place/scan_chains.txt
+SHIFT_SDC := constraints/nadir_demod.shift.sdc
+# one of those flip-flops (RTL or instance name) whose scan enable is tied to 0 in a copy
+# of the netlist, to see the check fail
+SHIFT_FORCE ?=
+SHIFT_FORCED_NETLIST := $(CHECK_DIR)/scan/forced.v
 
-check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) checks/scan_shift_tb.sv checks/scan_lengths.py
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SHIFT_SDC) checks/scan_shift_tb.sv checks/scan_lengths.py \
+  checks/shift_capture.py
 	@mkdir -p $(CHECK_DIR)/scan
 	python3 checks/scan_lengths.py $(SCAN_CHAINS) $(CHECK_DIR)/scan/lengths.txt
+	python3 checks/shift_capture.py $(SCAN_NETLIST) $(SHIFT_SDC) $(CHECK_DIR)/scan/capture_flops.sv \
+	  $(CHECK_DIR)/scan/capture.txt $(if $(SHIFT_FORCE),'$(SHIFT_FORCE)' $(SHIFT_FORCED_NETLIST))
 	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,scan_shift_tb,1,$(CELL_DEFINES) $(KIT_MODELS) $(SRAM_MODEL) \
-	  $(SCAN_NETLIST) checks/scan_shift_tb.sv $$(cat $(CHECK_DIR)/scan/lengths.txt)) \
-	  > $(CHECK_DIR)/scan/scan.log 2>&1 || { grep -v warning $(CHECK_DIR)/scan/scan.log | tail -n 30; exit 1; }
-	@sed -n '/^chain  expected/,/^SCAN/p' $(CHECK_DIR)/scan/scan.log
+	  $(if $(SHIFT_FORCE),$(SHIFT_FORCED_NETLIST),$(SCAN_NETLIST)) checks/scan_shift_tb.sv $(CHECK_DIR)/scan/capture_flops.sv \
+	  $$(cat $(CHECK_DIR)/scan/lengths.txt $(CHECK_DIR)/scan/capture.txt)) \
+	  > $(CHECK_DIR)/scan/scan.log 2>&1 \
+	  || { grep -v -e warning -e Reading -e Writing $(CHECK_DIR)/scan/scan.log | tail -n 40; exit 1; }
+	@sed -n '/^chain  expected/,/^SHIFT CAPTURE/p' $(CHECK_DIR)/scan/scan.log
 	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan/scan.log
+	@grep -q '^SHIFT CAPTURE PASS' $(CHECK_DIR)/scan/scan.log
 
 # unknown outputs after reset, on the RTL and, when XPROP_NETLIST is set, on that netlist
 XPROP_NETLIST ?=
