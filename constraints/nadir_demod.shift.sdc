@@ -76,6 +76,7 @@ set fifo_words [get_cells -hierarchical *g_entry?*stored*]
 # left out, because delay cells on them would eat into the functional 8 ns bound and the
 # Gray skew. Only the D pins are named, so the scan paths into the same flip-flops keep
 # their hold checks.
+# check-scan asserts that these flip-flops take their scan input at every shift edge
 set_false_path -hold -to $write_pointer_sync
 set_false_path -hold -to $lane_flag_sync ;# functional D pins, idle in shift
 set_false_path -hold -to $free_pointer_sync ;# functional D pins, idle in shift

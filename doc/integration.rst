@@ -165,7 +165,11 @@ In mode ``shift`` (``test_mode`` = 1, ``scan_en`` = 1, every reset pin held at 1
 only ``test_clk`` is timed. The tester and the chip wiring get 10 ns of the 40 ns
 period on each side: every input has an input delay of 10 ns max and 0.0 ns min,
 and every output an output delay of 10 ns max and 0.0 ns min, against the mean
-arrival of ``test_clk``.
+arrival of ``test_clk``. Hold is not checked on the functional D pins of the
+synchronizers' first stages and of the elastic buffers' read registers, because with
+``scan_en`` at 1 every flip-flop takes its scan input. The scan shift check
+(``check-scan``) asserts on the netlist that each of these flip-flops has its scan
+enable at 1 and captures its scan input at every ``test_clk`` edge of the shift.
 
 The port slacks of run layout-78 at the functional budgets, from ``check-views``
 on the flat extracted design (setup at ss, hold at ff), are below. They leave out
