@@ -71,12 +71,11 @@ and insertion (`test_clk` 2.985 to 3.398 ns, `core_clk` 2.742 to 3.050 ns, the l
 clocks 2.244 to 2.958 ns), latency, the eight resets on the RTL and the netlist, the
 hand-off views, the gain loop and the floorplan (64 of 64). `signoff/pending` holds no
 open item. CI (`.ci/run` with an empty home folder) passed in a clean clone of commit
-218d62d in 52 minutes at four threads, beside the sign-off run, and again in a clean clone
-of commit d8da59f, which adds the reroute step's check to `make ci`, in 40 minutes at
-eight threads: the bench, mutant and coverage groups, the reroute step's check (4 of 4
-cases), the flow through the last repairs (the same rounds as layout-78, and a final DEF
-with the same SHA-256), the gate, the early sign-off, the floorplan check and the
-equivalence proof of the final netlist (EQUIVALENT).
+218d62d, and again, with the sign-off groups run beside the flow, in a clean clone of
+commit 48e12d3 (42 minutes, see Building and testing): the bench, mutant and coverage
+groups, the flow through the last repairs (the same rounds as layout-78), the gate, the
+early sign-off, the floorplan check and the equivalence proof of the final netlist
+(EQUIVALENT).
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
@@ -97,8 +96,10 @@ Open, as weaknesses rather than misses:
 - the gcell at the south-west corner of the pair's west macro stays over capacity at the
   route stage, so a round of the last repairs may need to route the nets of its
   violations again (layouts 74 to 77 did; on layout-78 every round closed without it).
-  That step's own stop, a route still open after two attempts, has not been met on a
-  layout; `check-reroute` covers it with stand-ins for the router (`checks/README.rst`).
+  That step stops the stage with an error naming the nets when the route is still open
+  after two attempts. This stop has not been met on a layout, and no test covers it.
+- CI takes about 42 minutes, over the aim of 30, and the last repairs bound it (see
+  Building and testing).
 
 Release
 -------
@@ -130,19 +131,53 @@ The sign-off command `signoff` (version 1.6d) is a tool the project needs: it ju
 the function, logic, timing, layout and decks, and only its SIGNOFF PASS counts as
 signed off.
 
-The test command, which `.ci/run` calls:
+The test command, which `.ci/run` calls with the thread counts that it takes from the
+machine (`THREADS=8 SIGNOFF_JOBS=5` on 15 cores, `THREADS=4` below 12 cores):
 
-    signoff run signoff/nadir_demod.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench && make ci
+    make test THREADS=8 SIGNOFF_JOBS=5
 
-`make ci` runs the check of the last repairs' reroute step, then the flow at full
-size through detailed routing and the last repairs, the early sign-off
-on the placed DEF, the floorplan and scan check, and the equivalence proof of the
-last netlist against the RTL. `make signoff` rebuilds every stage from a clean
-checkout to GDS and the hand-off views, then runs the whole sign-off and the
-project's own checks in `checks/` (scan shift through every chain, a four-state
-reset check, Gray pointer delay and skew, clock skew and insertion, the latency
-figures of the testbench runs, the eight-reset run on the RTL and the netlist, the
-hand-off views, the gain loop, the last repairs' reroute step and the floorplan).
+`make test` runs two parts side by side. `make ci-bench` is `signoff run
+signoff/nadir_demod.toml --only lock,design,bench,mutants,coverage`. `make ci` runs the
+flow at full size through detailed routing and the last repairs, and then the gate on
+router violations, unrouted nets, loose supplies, stray macros and slack that
+`signoff/pending` does not list, and the equivalence proof of the last netlist against
+the RTL. The early sign-off on the placed DEF and the floorplan and scan check start as
+soon as placement ends, beside the later stages. The layout runs at a pinned thread
+count, so that a CI run at eight threads writes the same final DEF as the release runs.
+`make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views,
+then runs the whole sign-off and the project's own checks in `checks/` (scan shift
+through every chain with the capture of the flip-flops behind the shift hold
+exceptions, a four-state reset check, Gray pointer delay and skew, clock skew and
+insertion, the latency figures of the testbench runs, the eight-reset run on the RTL and
+the netlist, the hand-off views, the gain loop and the floorplan).
+
+CI times, from `.ci/run` with an empty home folder in a clean clone of commit 48e12d3
+on 15 cores (eight layout threads, five sign-off jobs). Two simulations and a synthesis
+of other work ran on the machine at the same time, so the layout steps are slower than
+on an idle machine: the two long detailed routes of the last repairs took 753 and 699 s
+here and 582 and 468 s in the eight-thread CI run of commit d8da59f.
+
+| part | start (s) | time (s) |
+| --- | --- | --- |
+| sign-off bench group, 12 runs | 0 | 490 |
+| sign-off coverage group | 0 | 494 |
+| sign-off mutant group | 0 | 1,194 |
+| synthesis and reference netlist | 0 | 29 |
+| floorplan, grid, scan swap, placement | 29 | 30 |
+| early sign-off (beside the tree and route stages) | 59 | 105 |
+| clock trees | 60 | 28 |
+| route | 88 | 398 |
+| last repairs, 7 rounds | 486 | 2,001 |
+| final stage | 2,487 | 10 |
+| gate and equivalence proof (side by side) | 2,497 | 15 |
+| whole run | 0 | 2,512 |
+
+The last repairs bound CI: their rounds' detailed routes clear the crowded mouths of the
+read strips mostly on one core (750 s of wall time for 950 s of CPU in round 1), so more
+threads do not shorten them, and the sign-off groups end well before them. Cutting their
+rounds would change the layout of the release, so CI lasts as long as the flow, about 32
+minutes on the timings of commit d8da59f's run and 42 on this one, and does not reach
+the aim of 30 minutes without dropping a check or changing the released layout.
 
 Two report targets read the final layout for the records and the integration notes:
 `make reset-outputs` gives the latest arrival from `core_rst_n`'s fall at the decoder
