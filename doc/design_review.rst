@@ -365,3 +365,57 @@ or the reason for none, and what covers it. Testbench runs are the
      - ``core_rst_n`` is named in the pin table, between the configuration
        input and output groups.
      - ``check-floorplan`` (pin_order, pin_sides)
+
+Lost-report change (release 1.4)
+--------------------------------
+
+The change that sets bit 6 of the SNR report's status byte when the report replaced a
+held one was reviewed against the requirements, the released interface document and
+the released RTL and netlist before it was made. Its rows are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - ECO-1
+     - With a flag set at a replacement and cleared when a report's first byte
+       moves, report C replaces B while A is held, C's status is captured with
+       the flag still 0, A's start clears it, and A and C both go out with
+       bit 6 = 0.
+     - serious
+     - Bit 6 is 1 in a report that replaced a held report, captured with the
+       other status bits when it is queued. Nothing carries over between
+       reports.
+     - model check "SNR report slot and its lost flag"; the change's bench runs
+       (a replacement, two replacements, a report queued as the held one
+       starts)
+   * - ECO-2
+     - Goals of no cell moved and of counts bounded by the synthesis difference
+       fail on a correct change: repair resizes drivers and legalization moves
+       them, whole cones are copied, antenna repair adds diodes.
+     - serious
+     - Cells added are bounded by the copied cone plus an allowance set after
+       one trial, cells moved by the cells resized or added, and nets rerouted
+       are recorded.
+     - the change's sign-off configuration, checks frozen and goals
+   * - ECO-3
+     - The sign-off command draws its mutants across the design, and none of
+       release 1.3's draw lay on the changed lines. The project runs no mutants
+       of its own.
+     - minor
+     - Two faults in the change's configuration, the bit stuck at 0 and at 1,
+       each of which must fail the bench.
+     - the change's sign-off configuration, check faults
+   * - ECO-4
+     - ``make eco`` already names the last stage of the frozen flow, and
+       ``make views`` read the frozen final database, so release 1.4's views
+       would have been release 1.3's.
+     - minor
+     - The target is ``make lost-report`` with its own build folder, and
+       ``make views`` takes the layout folder (``LAYOUT``).
+     - ``make lost-report``; ``make views LAYOUT=build/lost_report/final``
