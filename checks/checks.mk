@@ -157,11 +157,12 @@ check-views: $(VIEWS_INPUTS) $(MACRO_VIEWS) checks/views.py checks/port_timing.t
 
 # gain loop closure, probed in the RTL during the testbench's workload run
 GAIN_BOUND ?= 8
+GAIN_BENCH ?= tests/nadir_demod_tb.sv
 
-check-gain: $(CHECK_RTL) tests/nadir_demod_tb.sv checks/gain_loop_probe.sv
+check-gain: $(CHECK_RTL) $(GAIN_BENCH) checks/gain_loop_probe.sv
 	@mkdir -p $(CHECK_DIR)
 	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,nadir_demod_tb --top gain_loop_probe,1,$(CELL_DEFINES) $(KIT_MODELS) \
-	  $(SRAM_MODEL) $(CHECK_RTL) tests/nadir_demod_tb.sv checks/gain_loop_probe.sv \
+	  $(SRAM_MODEL) $(CHECK_RTL) $(GAIN_BENCH) checks/gain_loop_probe.sv \
 	  +test=workload +period_ns=9.411 +gain_bound=$(GAIN_BOUND)) > $(CHECK_DIR)/gain_loop.log 2>&1 \
 	  || { grep -e ERROR -e '^GAIN' -e '^BENCH' $(CHECK_DIR)/gain_loop.log | tail -n 30; exit 1; }
 	@grep -e '^GAIN LOOP' -e '^BENCH' $(CHECK_DIR)/gain_loop.log
