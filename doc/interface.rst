@@ -143,7 +143,12 @@ Configuration output
 A byte moves on ``cfg_out`` in a cycle in which ``cfg_out_valid`` and
 ``cfg_out_ready`` are both high. ``cfg_out_data`` is held stable while
 ``cfg_out_valid`` is high and ``cfg_out_ready`` is low. A packet's bytes are
-offered back to back, and a packet has started once its first byte has moved.
+offered back to back. A packet starts when it is first offered, in a cycle in
+which ``cfg_out`` is idle or the last byte of the packet before it moves, and
+from then it is sent to its end, however long ``cfg_out_ready`` stays low. A
+held report or response that has started is therefore no longer held. Releases
+1.3 and 1.4 behave so; before release 1.4 this document counted a packet as
+started only once its first byte had moved, which neither release does.
 
 .. list-table::
    :header-rows: 1
