@@ -922,3 +922,23 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.014
      - `routed_closure.rst`
+   * - ci-48e12d3
+     - 9e3f18c
+     - final stage (CI in a clean clone, eight threads), timing of each part
+     - +0.111 (flow)
+     - not read
+     - +0.118 (flow)
+     - not read
+     - 0
+     - not read
+     - README (Building and testing)
+   * - lost-report-1
+     - 9e3f18c with the lost-report patch
+     - GDS (make lost-report on layout-78's final database), sign-off trial without the function group
+     - +0.281 (sign-off)
+     - 0 (sign-off)
+     - +0.104 (sign-off)
+     - not read
+     - 0
+     - 1.014
+     - `lost_report.rst`
