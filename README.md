@@ -77,6 +77,15 @@ groups, the flow through the last repairs (the same rounds as layout-78), the ga
 early sign-off, the floorplan check and the equivalence proof of the final netlist
 (EQUIVALENT).
 
+Release 1.4, the lost-report change made as an ECO on release 1.3's final database
+(`make lost-report`, `eco/lost_report/`), is **not signed off yet**. Its first run,
+lost-report-1 on layout-78's database, passed every logic, timing, layout and deck check
+of its configuration `signoff/nadir_demod_lost_report.toml` (23 of 23, the frozen check
+among them), with setup +0.281 ns, hold +0.104 ns and a worst slew of 0.487 ns at ss
+(`runs/lost_report.rst`). Its design check fails: the patched bench has 17 runs, and the
+sign-off command allows 12 (`signoff/pending`). No `make signoff` from a clean checkout
+has run both configurations yet.
+
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
 
 Closed: every sign-off group (setup, hold, slew, clock-pin slew, DRC, LVS, IR at 1.5%,
@@ -99,10 +108,27 @@ Open, as weaknesses rather than misses:
   That step stops the stage with an error naming the nets when the route is still open
   after two attempts. This stop has not been met on a layout, and no test covers it.
 - CI takes about 42 minutes, over the aim of 30, and the last repairs bound it (see
-  Building and testing).
+  Building and testing). CI does not yet run the lost-report change.
+- release 1.4: the change's five bench runs must be folded into the released twelve;
+  the worst slew rose to 0.487 ns at the cone's input from the release flag, since the
+  ECO repairs to 0.5 ns and not to the release's 0.47 ns aim; the project's own checks
+  have not run on its layout.
+- the change's testbench found that a report offered on `cfg_out` with
+  `cfg_out_ready` low is sent, not replaced, in both releases. The interface document
+  now counts a packet as started once it is offered, as the RTL does.
 
 Release
 -------
+
+Release 1.4 is in progress: the lost-report change (the SNR report's status bit 6 is 1
+in a report that replaced a held one, `doc/interface.rst`), made on release 1.3's final
+database without changing its RTL, flow, constraints or synthesis script. `make
+lost-report` applies the patches in `eco/lost_report/` to a copy of the sources,
+synthesizes it with the release's script, copies the changed register's cone into the
+database, places and routes only it, and writes `build/lost_report/final`. `make views
+LAYOUT=build/lost_report/final VIEWS_OUT=build/lost_report/views` writes its hand-off
+views, and `make signoff` runs both configurations and the project's checks on both
+layouts. `make flow` still rebuilds release 1.3's database.
 
 Release 1.3 is commit 218d62d, tagged `v1.3`: run layout-78, `make signoff` from a clean
 checkout and `signoff run --release` on the same build, both **SIGNOFF PASS**
