@@ -71,10 +71,13 @@ and insertion (`test_clk` 2.985 to 3.398 ns, `core_clk` 2.742 to 3.050 ns, the l
 clocks 2.244 to 2.958 ns), latency, the eight resets on the RTL and the netlist, the
 hand-off views, the gain loop and the floorplan (64 of 64). `signoff/pending` holds no
 open item. CI (`.ci/run` with an empty home folder) passed in a clean clone of commit
-218d62d, and again, with the sign-off groups run beside the flow, in a clean clone of
-commit 48e12d3 (42 minutes, see Building and testing): the bench, mutant and coverage
-groups, the flow through the last repairs (the same rounds as layout-78), the gate, the
-early sign-off, the floorplan check and the equivalence proof of the final netlist
+218d62d, and again, with the sign-off groups run beside the flow, in clean clones of
+commit 48e12d3 (42 minutes, see Building and testing) and of commit 843827e (40
+minutes, with the scan check's capture assertion and the lost-report make include): the
+bench, mutant and coverage groups, the flow through the last repairs (the same rounds as
+layout-78, and on 843827e a final DEF with the same SHA-256, 2ac3986f, although the
+shift constraints' comments changed the tree stage's inputs), the gate, the early
+sign-off, the floorplan check and the equivalence proof of the final netlist
 (EQUIVALENT).
 
 Release 1.4, the lost-report change made as an ECO on release 1.3's final database
