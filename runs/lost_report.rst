@@ -81,12 +81,34 @@ IR drop                        0.044%                        0.044%
 Added are the 8 cone cells and the 5 slew buffers. The router also rewired 132 nets, the
 changed ones and their neighbours.
 
+Function group
+--------------
+
+``signoff run signoff/nadir_demod_lost_report.toml --only
+lock,design,bench,coverage,mutants,gatesim,goals,faults -j 6`` on the same build, after
+the testbench patch was added (commit b69fa4d):
+
+========  ==================================================================
+check     result
+========  ==================================================================
+design    fails, 13 of 14: the bench has 17 runs and the command allows 12
+bench     passes, 25 of 25: every released run and the five new ones
+coverage  passes, 3 of 3
+gatesim   passes, 34 of 34
+mutants   passes, 2 of 2: 50 of the 51 drawn mutants caught, 1 equivalent
+goals     not judged: the frozen figures come from the other run
+========  ==================================================================
+
+The run of ``report_start_cycle`` printed ``QUEUE CYCLE HIT 2``. The two faults on the
+new bit were still running when this record was written.
+
 Open
 ----
 
 - The worst slew rose to 0.487 ns, at the cone's input from the release flag. The
   ECO's repair works to the specification's 0.5 ns, where the release's last repairs
   aim at 0.47 ns because sign-off reads their pins slower than the flow does.
-- The function group and the faults of the change's configuration were run apart from
-  the rest (see the README), and the project's own checks have not been run on this
-  layout.
+- The bench's 17 runs break the command's limit of 12, so the design check fails; the
+  five new runs must be folded into the released runs.
+- The function group was run apart from the rest, the faults' results are not recorded
+  here, and the project's own checks have not been run on this layout.
