@@ -85,8 +85,9 @@ Release 1.4, the lost-report change made as an ECO on release 1.3's final databa
 lost-report-1 on layout-78's database, passed every logic, timing, layout and deck check
 of its configuration `signoff/nadir_demod_lost_report.toml` (23 of 23, the frozen check
 among them), with setup +0.281 ns, hold +0.104 ns and a worst slew of 0.487 ns at ss
-(`runs/lost_report.rst`). Its design check fails: the patched bench has 17 runs, and the
-sign-off command allows 12 (`signoff/pending`). No `make signoff` from a clean checkout
+(`runs/lost_report.rst`). Run apart, its bench (all 17 runs), coverage, gate simulation
+and mutant checks passed. Its design check fails: the patched bench has 17 runs, and
+the sign-off command allows 12 (`signoff/pending`). No `make signoff` from a clean checkout
 has run both configurations yet.
 
 RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
