@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # Usage: cone.py OLD_REGISTERS.tsv NEW.v NEW_REGISTERS.tsv CHANGED.txt CONE.tcl REPORT.txt
 #
-# Synthesis maps unchanged logic differently from one run to the next (about a third of
-# the registers' next-state cones differ in structure between two runs of one RTL), so
-# the changed registers are the ones that the RTL patch names, and the sign-off run's
-# equivalence proves the rest unchanged.
+# Synthesis maps unchanged logic differently once the RTL changes at all: after the
+# one-line lost-report patch, 5,984 next-state pins of the 16,722 registers differed in
+# structure from release 1.3's netlist. So the changed registers are the ones that the
+# patch names, and the sign-off run's equivalence proves the rest unchanged.
 import re
 import sys
 
