@@ -96,11 +96,11 @@ bench     passes, 25 of 25: every released run and the five new ones
 coverage  passes, 3 of 3
 gatesim   passes, 34 of 34
 mutants   passes, 2 of 2: 50 of the 51 drawn mutants caught, 1 equivalent
+faults    passes, 2 of 2: the bench fails with the bit stuck at 0 and at 1
 goals     not judged: the frozen figures come from the other run
 ========  ==================================================================
 
-The run of ``report_start_cycle`` printed ``QUEUE CYCLE HIT 2``. The two faults on the
-new bit were still running when this record was written.
+The run of ``report_start_cycle`` printed ``QUEUE CYCLE HIT 2``.
 
 Open
 ----
@@ -110,5 +110,5 @@ Open
   aim at 0.47 ns because sign-off reads their pins slower than the flow does.
 - The bench's 17 runs break the command's limit of 12, so the design check fails; the
   five new runs must be folded into the released runs.
-- The function group was run apart from the rest, the faults' results are not recorded
-  here, and the project's own checks have not been run on this layout.
+- The function group was run apart from the rest, and the project's own checks have not
+  been run on this layout.

@@ -86,7 +86,8 @@ lost-report-1 on layout-78's database, passed every logic, timing, layout and de
 of its configuration `signoff/nadir_demod_lost_report.toml` (23 of 23, the frozen check
 among them), with setup +0.281 ns, hold +0.104 ns and a worst slew of 0.487 ns at ss
 (`runs/lost_report.rst`). Run apart, its bench (all 17 runs), coverage, gate simulation
-and mutant checks passed. Its design check fails: the patched bench has 17 runs, and
+and mutant checks passed, and both faults on the new bit (stuck at 0 and at 1) failed
+the bench as they must. Its design check fails: the patched bench has 17 runs, and
 the sign-off command allows 12 (`signoff/pending`). No `make signoff` from a clean checkout
 has run both configurations yet.
 
