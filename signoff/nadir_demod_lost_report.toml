@@ -17,8 +17,8 @@ gds = "build/lost_report/final/final.gds"
 [frozen]
 start = "build/nadir_demod/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "none yet"
+except = ["rebuffer7793", "u_cfg._0761_"]
+reason = "u_cfg._0761_ computed the old next state of the status bit and is left without a load by the patch, so it is removed. rebuffer7793, a drive-2 inverter on the copy of the release flag that the cone reads, broke the slew limit with the cone's load and is resized to drive 8, which legalization moves by 2.7 um."
 
 # The copied cone has 8 cells. The allowance covers the buffers and resized drivers that
 # slew repair adds on the cone's input nets and antenna diodes (5 buffers on the trial run).
