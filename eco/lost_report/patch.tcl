@@ -60,9 +60,9 @@ global_route -start_incremental
 # repair added, and a gate hung on the far end of such a net saw 2.1 ns of slew on the
 # first trial. The cone reads each signal from the copy with the least distance from its
 # driver to the registers that it feeds, over that driver's strength, since the delay that
-# the new load adds grows with its wire and falls with the drive. On the second trial the
-# nearest copy of cfg_out_ready, behind a drive-2 inverter on the port's critical path,
-# took its setup slack from 0.255 to 0.047 ns. A port's own net keeps its one buffer.
+# the new load adds grows with its wire and falls with the drive. The nearest copy of
+# cfg_out_ready, behind a drive-2 inverter on the port's critical path, took its setup
+# slack from 0.255 to 0.047 ns on the third trial. A port's own net keeps its one buffer.
 proc copies {net} {
   set found [list $net]
   set pending [list $net]
@@ -239,26 +239,32 @@ foreach output $cone_outputs {
 }
 global_connect
 
-# The new cells start at the registers that they feed, whose neighbours give most of the
-# cone's inputs, and only they move in legalization. Placed at the mean of all the
-# drivers, the cone drew long wires from the drive-1 registers beside it and 31 slew
-# misses on the third trial.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only new and resized cells move in legalization; every other cell is locked.
+proc legalize_changes {before} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
+
+# The new cells start at the registers that they feed, whose neighbours give most of the
+# cone's inputs. Started at the mean of all its drivers on the fourth trial, the cone
+# left cfg_out_ready 0.241 ns of setup slack in the flow's timing, against 0.254 ns.
 foreach inst $added {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changes $before
 
 # Only the nets whose pins were added or moved are routed again.
 proc touched_nets {before} {
@@ -339,20 +345,7 @@ for {set round 2} {$round <= 3} {incr round} {
   set_case_analysis 0 $test_pins
   repair_timing -setup -setup_margin 0 {*}$setup_repair_options
   repair_timing -hold -hold_margin 0
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $state $name] &&
-        [dict get $state $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  legalize_changes $state
   set rerouted [lsort -unique [concat $rerouted [route_changes $state $round]]]
   extract_corners
   set figures [timing_summary round$round]
