@@ -34,26 +34,29 @@ No register or clock sink was added, and the scan chains are unchanged.
 Trials
 ------
 
-The edit was tried four times on the same database before the script was committed.
-Each trial's figures are the flow's own, on its extraction:
+The edit was tried five times on the same database before the script was committed.
+The figures are the flow's own, on its extraction, after round 1 and after the last
+repair round:
 
-=====  ==============================================  ==========  ==============  ========
-trial  edit                                            setup (ns)  cfg_out_ready   misses
-=====  ==============================================  ==========  ==============  ========
-1      register outputs read at the register, antenna  -1.821      -0.303          33
+=====  =============================================  ===============  ===============  =========
+trial  edit                                           setup (ns)       cfg_out_ready    misses
+=====  =============================================  ===============  ===============  =========
+1      register outputs read at the register, antenna  -1.821 / +0.010  -0.303 / +0.010  33 / 0
        repair on the global routes
-2      copies nearest the cone, antennas judged on     +0.047      +0.047          0
-       the wires
-3      copy cost distance over drive                   +0.112      +0.241          0
-4      cells started at the register they feed         +0.112      +0.254          0
-=====  ==============================================  ==========  ==============  ========
+2      as 1, antennas judged on the routed wires      -1.821 / +0.056  -0.303 / +0.056  33 / 0
+3      copies nearest the registers fed               -0.287 / +0.047  -0.287 / +0.047  33 / 0
+4      copy cost distance over drive                  +0.027 / +0.112  +0.241 / +0.241  31 / 0
+5      cells started at the register they feed        -0.027 / +0.112  +0.254 / +0.254  32 / 0
+=====  =============================================  ===============  ===============  =========
 
 Trial 1 hung a new gate on the far end of the release flag's net (2.1 ns of slew), and
 the antenna repair on the global routes flagged 64 nets of the released layout, which is
-clean on its wires, and hung diodes and buffers on them. Trial 2 read ``cfg_out_ready``
-behind a drive-2 inverter on the port's critical path. Trial 4 is the committed script:
+clean on its wires, and hung diodes and buffers on them. Trial 3 read ``cfg_out_ready``
+behind a drive-2 inverter on the port's critical path. Trial 5 is the committed script:
 round 1 routed 19 nets and left 32 slew misses on the cone's input nets, and round 2's
-repair (5 buffers, one inverter resized from drive 2 to 8) cleared them.
+repair (5 buffers, one inverter resized from drive 2 to 8) cleared them. After the
+script's two legalization steps were made one, a rerun on the same database gave the
+same figures and the same list of changed cells and nets.
 
 Result
 ------

@@ -932,6 +932,16 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - README (Building and testing)
+   * - lost-report trials 1 to 5
+     - 9e3f18c with the lost-report patch
+     - ECO edit, place and route on layout-78's final database, flow timing only
+     - +0.010 to +0.112 (flow)
+     - not read
+     - +0.118 (flow)
+     - not read
+     - 0
+     - not read
+     - `lost_report.rst`
    * - lost-report-1
      - 9e3f18c with the lost-report patch
      - GDS (make lost-report on layout-78's final database), sign-off trial without the function group
