@@ -104,8 +104,10 @@ the same word rate, with up to 12 words of path difference between them.
 
 A lane whose path lags the reference lane by more than 12 words is not
 aligned. At 13 words it is either out of the join window at its marker or
-joins and is then dropped for underflow, and at 14 words or more it is out of
-the join window at every marker. Each attempt sets its bits in ``LANE_DROP``
+joins and is then dropped for underflow, unless its clock edge comes before
+the reference lane's. It then lags by less than 13 lane words, joins at
+d = 12 and stays aligned, in step. At 14 words or more it is out of the join
+window at every marker. Each attempt sets its bits in ``LANE_DROP``
 and ``LANE_FLOW`` as the Nadir-DEMOD specification, section Deskew, gives
 them. The other lanes and the output timing do not change.
 
@@ -219,7 +221,8 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - DEPTH_M
      - RW
      - 46
-     - [5:0] branch depth M, written values clamped to 1 to 46
+     - [5:0] branch depth M. The whole data byte is clamped as an
+       unsigned number to 1 to 46, so 0 gives 1 and 47 to 255 give 46
    * - 0x05
      - LLR_SHIFT
      - RW
@@ -291,7 +294,10 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - SNR0 to SNR3
      - RO
      - 0x00
-     - [7:0] last SNR figure of the lane
+     - [7:0] the lane's snr byte as the report gives it, taken at every
+       frame's common read of pos 53: q from that frame's pilot, or 0
+       without a complete pilot, also in bridged frames and with reports
+       disabled
    * - 0x1C to 0x1F
      - WEIGHT0 to WEIGHT3
      - RO
@@ -299,7 +305,12 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - [5:0] weight in use
 
 ``DEPTH_M`` reads back the clamped value at once, and the value takes effect
-at the next payload start. ``REF_LANE`` takes effect at the next full search.
+at the next payload start. From a full search until the release or the first
+search time-out the reference follows ``REF_LANE`` in every cycle (the lowest
+enabled lane when that lane is disabled or in reset), so writes of
+``REF_LANE`` and ``LANE_EN`` and lane resets move it at once. After the first
+time-out it moves only at further time-outs, and after the release only as
+the Nadir-DEMOD specification, section Fade bridge, gives.
 The datapath settings (``LLR_SHIFT``, ``GAIN_TARGET``, ``GAIN_MU``,
 ``GAIN_INIT_HI``, ``GAIN_INIT_LO``, ``ALIGN_THRESH`` and ``DEFAULT_WEIGHT``)
 act from the cycle after the write on whatever word is then in the unit, so
@@ -344,9 +355,12 @@ back-pressure.
 of the lane word that comes D lane words after pos 65 of the frame-start pair,
 with L_FIX at most 16 (15 as built) and the same on every frame, at every
 repetition and after every reset. The derivation at the pins is in the
-Nadir-DEMOD specification, section Pipeline and latency. Between frame
-starts, the order of the output cycles is specified and their spacing follows
-the lane word rate, at most one output cycle in every valid cycle.
+Nadir-DEMOD specification, section Pipeline and latency. A step's output
+cycle (at r = 4, the even step's) comes L_FIX core cycles after the common
+read of the second lane word of the step's pair, and at r = 1 its second
+output cycle comes in the next core cycle. Between frame starts, the order
+of the output cycles is specified and their spacing follows the lane word
+rate, at most one output cycle in every valid cycle.
 
 During a fade bridge the output runs on, at most one output cycle in every
 valid cycle. A word that the common read takes while no lane is active
@@ -401,8 +415,9 @@ Concurrent requests and restarts
        L_FIX core cycles and any frame in flight is cut. The frame whose
        payload starts there is the first delivered with the new M, after
        its D. Several writes before that payload start give one restart
-       with the last value. For a write accepted in the cycle of the payload
-       start's common read, which payload start applies is free.
+       with the last value. A write performed up to four core cycles after
+       the common read of pos 64 takes effect at that payload start, and a
+       write performed five or more cycles after it at the next one.
    * - write of ``LANE_EN`` in mid-traffic
      - A cleared lane becomes ABSENT in the cycle after the write. An aligned
        lane is dropped there, with weight 0 and ``LANE_DROP`` [k] set, while
@@ -413,8 +428,10 @@ Concurrent requests and restarts
        if it is the reference lane its write pointer still paces the read
        and the latency does not change. If it was the last aligned lane, a
        fade bridge follows. A set lane starts its own search and joins at a
-       later marker, which ends a bridge. No running branch or other lane is
-       touched.
+       later marker, which ends a bridge. Because a disabled lane's words
+       pass its marker detection while they are drained, a lane enabled
+       inside its marker can join at that marker, in step. No running
+       branch or other lane is touched.
    * - search command (``CTRL`` [0])
      - A full search starts in the cycle after the write, ``EVENTS`` [0] is
        set, and the output is silent until the next release plus 11 + D
@@ -468,8 +485,9 @@ Concurrent requests and restarts
    * - lanes return during a bridge
      - The bridge ends with a release at pos 54 of the first frame whose
        marker a returning lane receives whole, and ``STATUS`` [6] clears.
-       The reference in use stays if it has returned, and otherwise the
-       lowest-index returned lane takes it and ``EVENTS`` [2] is set. The
+       The reference in use stays if it is held at its marker. Otherwise
+       it moves to the lowest-index held lane, and on to a lower-index lane
+       that is held before the release, and ``EVENTS`` [2] is set. The
        lanes held at that release are active from it, and that frame's header
        is decoded. L_FIX does not change, and Lambda holds at the reference
        lane's pins as after a release.

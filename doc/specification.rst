@@ -157,10 +157,14 @@ that its head is exactly at pos 54, and it becomes HELD. A HELD lane whose
 occupancy reaches 30 before it can join returns to SEARCH.
 
 The reference lane is ``REF_LANE`` if that lane is enabled and out of reset,
-and otherwise the lowest enabled lane. If no release comes within 2^15 core
-cycles of the start of a search, the reference moves to the next enabled lane
-in cyclic order and ``EVENTS`` bit 2 is set. The reference is chosen again only
-at a full search.
+and otherwise the lowest enabled lane. From a full search until the release
+or the first time-out the reference follows this rule in every cycle, so
+writes of ``REF_LANE`` and ``LANE_EN`` and lane resets move it at once, and a
+full search with no lane enabled chooses it as soon as a lane is enabled. If
+no release comes within 2^15 core cycles of the start of a search, the
+reference moves to the next enabled lane in cyclic order and ``EVENTS`` bit 2
+is set, and again after every further 2^15 core cycles without a release.
+After the first time-out the reference moves only at further time-outs.
 
 The release happens when the reference lane is HELD and its occupancy is at
 least R = 14 words. The release is the first common read, of pos 54, and every
@@ -220,7 +224,10 @@ more.
      - 12 or 13, by the clock phases
      - At d = 12 the lane skips 12 words and joins with one. A later common
        read finds its FIFO empty, at once or as the phases drift, and the
-       lane is dropped for underflow. At d = 13 it is out of window.
+       lane is dropped for underflow. A lane whose clock edge comes before
+       the reference lane's lags by less than 13 T_lane (see Sizes and
+       margins), so it joins at d = 12 and stays aligned, in step. At d = 13
+       it is out of window.
    * - 14 to 16 words
      - 13 to 16
      - Out of window, because the lane does not hold more than d words.
@@ -461,10 +468,10 @@ together. They are separate macros and the odd word is already stored, so
 the output does not wait for it. The write of branch j + 1 stays at its own
 step.
 
-The deinterleaver restarts at reset, at every release and at the first
-payload start (pos 64) after a write of ``DEPTH_M``, where the new M takes
-effect. A restart clears the pointers, the commutator, the step count and the
-descriptor FIFO synchronously. The step count starts again at the first
+The deinterleaver restarts at reset, at every release except a bridge's, and
+at the first payload start (pos 64) after a write of ``DEPTH_M``, where the
+new M takes effect. A restart clears the pointers, the commutator, the step
+count and the descriptor FIFO synchronously. The step count starts again at the first
 payload start after a restart.
 
 The descriptor FIFO carries each entry frame across the delay. At every
@@ -1121,7 +1128,7 @@ frame.
   slots of the stop cover a lag of about 20 words.
 
 Lanes held at a bridge's release follow the rule of a release, so a lane
-that lags the new reference lane by 5 to 9 words is held or joins later as
+that lags the new reference lane by 5 to 10 words is held or joins later as
 the clock phases fall.
 
 Gain loop closure
