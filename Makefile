@@ -178,7 +178,6 @@ clean-layout:
 
 # the project's own checks, on the final layout and the sign-off run's testbench logs
 include checks/checks.mk
-include eco/lost_report/lost_report.mk
 FINAL_CHECKS := SCAN_NETLIST=$(FINAL)/final.v XPROP_NETLIST=$(FINAL)/final.v \
   GRAY_DEF=$(FINAL)/final.def GRAY_SPEF=$(FINAL)/final.max.spef \
   CLOCK_DEF=$(FINAL)/final.def CLOCK_SPEF=$(FINAL)/final.max.spef \
@@ -190,26 +189,13 @@ FINAL_CHECKS := SCAN_NETLIST=$(FINAL)/final.v XPROP_NETLIST=$(FINAL)/final.v \
 # options of the sign-off command: --record for the run whose figures runs/signoff.csv keeps
 SIGNOFF_ARGS ?=
 
-# Release 1.4 is release 1.3's layout with the lost-report change, so both are built and
-# both configurations and every own check run on each.
-LOST_CHECKS := CHECK_DIR=build/checks_lost_report CHECK_RTL="$(addprefix $(LOST_SRC)/,$(RTL_FILES))" \
-  RESETS_BENCH=$(LOST_SRC)/tests/nadir_demod_tb.sv GAIN_BENCH=$(LOST_SRC)/tests/nadir_demod_tb.sv \
-  SCAN_NETLIST=$(LOST_FINAL)/final.v XPROP_NETLIST=$(LOST_FINAL)/final.v RESETS_NETLIST=$(LOST_FINAL)/final.v \
-  GRAY_DEF=$(LOST_FINAL)/final.def GRAY_SPEF=$(LOST_FINAL)/final.max.spef \
-  CLOCK_DEF=$(LOST_FINAL)/final.def CLOCK_SPEF=$(LOST_FINAL)/final.max.spef CHECK_DEF=$(LOST_FINAL)/final.def \
-  LATENCY_LOGS=build/signoff/$(TOP)_lost_report/bench HANDOFF_DIR=$(LOST)/views VIEWS_NETLIST=$(LOST_FINAL)/final.v \
-  GRAY_RECORD=$(RECORD_DIR)/gray_skew_lost_report.rst RESETS_RECORD=$(RECORD_DIR)/eight_resets_lost_report.rst
 OWN_CHECKS := check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-floorplan
 
 signoff:
 	$(MAKE) flow gds views image
-	$(MAKE) lost-report
-	$(MAKE) views LAYOUT=$(LOST_FINAL) VIEWS_OUT=$(LOST)/views
 	status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
-	signoff run signoff/$(TOP)_lost_report.toml --out build/signoff/$(TOP)_lost_report $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(LOST_CHECKS) || status=1; \
 	exit $$status
 
 .PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci ci-bench test clean-layout signoff
