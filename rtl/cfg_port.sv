@@ -1,4 +1,6 @@
-module cfg_port (
+module cfg_port #(
+  parameter int NUM_LANES = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [7:0]  in_data,
@@ -41,6 +43,7 @@ module cfg_port (
   localparam logic [7:0] DEPTH_MAX = 8'd46;
   localparam logic [7:0] READ_TYPE = 8'h01;
   localparam logic [7:0] REPORT_TYPE = 8'h02;
+  localparam logic [3:0] LANES_BUILT = 4'((1 << NUM_LANES) - 1);
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
@@ -161,7 +164,7 @@ module cfg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_enable <= 1'b1;
-      lane_enable <= 4'hf;
+      lane_enable <= LANES_BUILT;
       ref_lane <= 2'd0;
       depth_m <= 6'd46;
       llr_shift <= 4'd10;
@@ -178,7 +181,7 @@ module cfg_port (
       if (write_strobe) begin
         case (write_addr)
           ADDR_CTRL: report_enable <= write_data[1];
-          ADDR_LANE_EN: lane_enable <= write_data[3:0];
+          ADDR_LANE_EN: lane_enable <= write_data[3:0] & LANES_BUILT;
           ADDR_REF_LANE: ref_lane <= write_data[1:0];
           ADDR_DEPTH_M: depth_m <= depth_clamped;
           ADDR_LLR_SHIFT: llr_shift <= write_data[3:0];

@@ -347,7 +347,9 @@ module nadir_demod #(
     underflow_status[NUM_LANES-1:0] = underflow_event;
   end
 
-  cfg_port u_cfg (
+  cfg_port #(
+    .NUM_LANES(NUM_LANES)
+  ) u_cfg (
     .clk(clk),
     .rst_n(rst_n),
     .in_data(cfg_in_data),
