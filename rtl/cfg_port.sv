@@ -29,6 +29,8 @@ module cfg_port #(
   input  logic [3:0][7:0] snr,
   input  logic [3:0][5:0] weight,
   input  logic        snr_done,
+  input  logic        pilot_end,
+  input  logic        header_done,
   input  logic [3:0]  drop_event,
   input  logic [3:0]  window_event,
   input  logic [3:0]  overflow_event,
@@ -99,6 +101,10 @@ module cfg_port #(
   logic [7:0]  response_data;
 
   logic        report_new;
+  logic        report_ready;
+  logic        header_ready;
+  logic        snr_waiting;
+  logic        header_pending;
   logic        report_held;
   logic [5:0][7:0] report_bytes;
 
@@ -275,8 +281,28 @@ module cfg_port #(
     end
   end
 
+  // report queueing
+  // the divider can finish before or after the header decision at pos 63, so a report waits for
+  // whichever comes last. a pilot end opens the header wait of its frame
+  assign report_ready = snr_done || snr_waiting;
+  assign header_ready = header_done || !header_pending;
+  assign report_new = report_ready && header_ready && released && report_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snr_waiting <= 1'b0;
+      header_pending <= 1'b0;
+    end else begin
+      snr_waiting <= report_ready && !header_ready && released;
+      if (pilot_end) begin
+        header_pending <= 1'b1;
+      end else if (header_done) begin
+        header_pending <= 1'b0;
+      end
+    end
+  end
+
   // held snr report, a newer one replaces it until it starts
-  assign report_new = snr_done && released && report_enable;
   assign report_overrun = report_new && report_held && !start_report;
 
   always_ff @(posedge clk or negedge rst_n) begin

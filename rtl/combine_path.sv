@@ -16,7 +16,8 @@ module combine_path #(parameter int NUM_LANES = 4) (
   output logic [NUM_LANES-1:0][11:0]  gain,
   output logic [NUM_LANES-1:0][7:0]   snr,
   output logic [NUM_LANES-1:0][5:0]   weight,
-  output logic                        snr_done
+  output logic                        snr_done,
+  output logic                        pilot_end
 );
 
   // gain 2, weight 2, lane sum 1
@@ -82,6 +83,8 @@ module combine_path #(parameter int NUM_LANES = 4) (
       .noise_energy    (noise_energy[k])
     );
   end
+
+  assign pilot_end = measure_valid[0];
 
   snr_divider #(.NUM_LANES(NUM_LANES)) u_divider (
     .clk              (clk),

@@ -163,6 +163,7 @@ module nadir_demod #(
   logic [NUM_LANES-1:0][7:0]  snr;
   logic [NUM_LANES-1:0][5:0]  weight;
   logic                       snr_done;
+  logic                       pilot_end;
 
   combine_path #(
     .NUM_LANES(NUM_LANES)
@@ -184,7 +185,8 @@ module nadir_demod #(
     .gain(),
     .snr(snr),
     .weight(weight),
-    .snr_done(snr_done)
+    .snr_done(snr_done),
+    .pilot_end(pilot_end)
   );
 
   // frame lock on the combined slots
@@ -378,6 +380,8 @@ module nadir_demod #(
     .snr(snr_status),
     .weight(weight_status),
     .snr_done(snr_done),
+    .pilot_end(pilot_end),
+    .header_done(header_valid),
     .drop_event(drop_status),
     .window_event(window_status),
     .overflow_event(overflow_status),
