@@ -43,6 +43,7 @@ module lane_receive #(
   logic [NUM_LANES-1:0][5:0] write_pointer;
   logic [NUM_LANES-1:0][5:0] read_pointer;
   logic [NUM_LANES-1:0]      lane_down;
+  logic [NUM_LANES-1:0]      marker_clear;
   logic [NUM_LANES-1:0]      marker_valid;
   logic [NUM_LANES-1:0]      marker_match;
   logic [NUM_LANES-1:0][3:0] marker_tag;
@@ -81,6 +82,10 @@ module lane_receive #(
       .lane_down(lane_down[k])
     );
 
+    // the lane's reset flag empties its window, so a marker cut by the reset never matches.
+    // the clear stays off in scan, as the buffer's pointer clear does
+    assign marker_clear[k] = lane_down[k] & ~test_mode;
+
     // the tag carries the search generation and the pilot-end check of the word
     marker_detect #(
       .SAMPLE_W(8),
@@ -88,6 +93,7 @@ module lane_receive #(
     ) marker (
       .clk(clk),
       .rst_n(rst_n),
+      .clear(marker_clear[k]),
       .in_valid(rd_valid[k]),
       .in_slots(d0_slots[k]),
       .in_tag({generation[k], d0_marker_check[k]}),

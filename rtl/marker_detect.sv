@@ -6,6 +6,7 @@ module marker_detect
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  clear,
   input  logic                  in_valid,
   input  logic [8*SAMPLE_W-1:0] in_slots,
   input  logic [TAG_W-1:0]      in_tag,
@@ -63,6 +64,8 @@ module marker_detect
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
+    end else if (clear) begin
+      window <= '0;
     end else if (in_valid) begin
       window <= {hard_symbol(in_slots[4*SAMPLE_W +: 4*SAMPLE_W]),
                  hard_symbol(in_slots[0 +: 4*SAMPLE_W]),
@@ -71,8 +74,11 @@ module marker_detect
   end
 
   // the reset value of the window would count as hits, so a match waits for a full window
+  // after a reset or a clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fill <= '0;
+    end else if (clear) begin
       fill <= '0;
     end else if (in_valid && fill != 6'(PATTERN_WORDS)) begin
       fill <= fill + 6'd1;
@@ -81,6 +87,8 @@ module marker_detect
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_full <= '0;
+    end else if (clear) begin
       stage_full <= '0;
     end else begin
       stage_full <= {stage_full[2:1], fill == 6'(PATTERN_WORDS)};

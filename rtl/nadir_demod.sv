@@ -196,6 +196,7 @@ module nadir_demod #(
   ) u_frame_lock (
     .clk(clk),
     .rst_n(rst_n),
+    .clear(1'b0),
     .in_valid(combined_valid),
     .in_slots(combined_slots),
     .in_tag(combined_pos),
