@@ -60,10 +60,11 @@ module combiner #(
       weight_taken <= 1'b0;
     end else begin
       weight_taken <= in_valid && frame_start;
-      // a full search ends the lanes' activity without an inactive word, so the next
-      // release starts every lane at the default weight again
+      // a full search ends the lanes' activity without an inactive word, so the weights are
+      // cleared here and the next release starts every lane at the default weight again
       if (!released) begin
         was_active <= '0;
+        lane_weight <= '0;
       end else if (in_valid) begin
         was_active <= in_active;
         lane_weight <= word_weight;
