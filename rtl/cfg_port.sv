@@ -1,4 +1,6 @@
-module cfg_port (
+module cfg_port #(
+  parameter int NUM_LANES = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [7:0]  in_data,
@@ -27,6 +29,8 @@ module cfg_port (
   input  logic [3:0][7:0] snr,
   input  logic [3:0][5:0] weight,
   input  logic        snr_done,
+  input  logic        pilot_end,
+  input  logic        header_done,
   input  logic [3:0]  drop_event,
   input  logic [3:0]  window_event,
   input  logic [3:0]  overflow_event,
@@ -41,6 +45,7 @@ module cfg_port (
   localparam logic [7:0] DEPTH_MAX = 8'd46;
   localparam logic [7:0] READ_TYPE = 8'h01;
   localparam logic [7:0] REPORT_TYPE = 8'h02;
+  localparam logic [3:0] LANES_BUILT = 4'((1 << NUM_LANES) - 1);
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
@@ -96,6 +101,10 @@ module cfg_port (
   logic [7:0]  response_data;
 
   logic        report_new;
+  logic        report_ready;
+  logic        header_ready;
+  logic        snr_waiting;
+  logic        header_pending;
   logic        report_held;
   logic [5:0][7:0] report_bytes;
 
@@ -161,7 +170,7 @@ module cfg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_enable <= 1'b1;
-      lane_enable <= 4'hf;
+      lane_enable <= LANES_BUILT;
       ref_lane <= 2'd0;
       depth_m <= 6'd46;
       llr_shift <= 4'd10;
@@ -178,7 +187,7 @@ module cfg_port (
       if (write_strobe) begin
         case (write_addr)
           ADDR_CTRL: report_enable <= write_data[1];
-          ADDR_LANE_EN: lane_enable <= write_data[3:0];
+          ADDR_LANE_EN: lane_enable <= write_data[3:0] & LANES_BUILT;
           ADDR_REF_LANE: ref_lane <= write_data[1:0];
           ADDR_DEPTH_M: depth_m <= depth_clamped;
           ADDR_LLR_SHIFT: llr_shift <= write_data[3:0];
@@ -272,8 +281,28 @@ module cfg_port (
     end
   end
 
+  // report queueing
+  // the divider can finish before or after the header decision at pos 63, so a report waits for
+  // whichever comes last. a pilot end opens the header wait of its frame
+  assign report_ready = snr_done || snr_waiting;
+  assign header_ready = header_done || !header_pending;
+  assign report_new = report_ready && header_ready && released && report_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snr_waiting <= 1'b0;
+      header_pending <= 1'b0;
+    end else begin
+      snr_waiting <= report_ready && !header_ready && released;
+      if (pilot_end) begin
+        header_pending <= 1'b1;
+      end else if (header_done) begin
+        header_pending <= 1'b0;
+      end
+    end
+  end
+
   // held snr report, a newer one replaces it until it starts
-  assign report_new = snr_done && released && report_enable;
   assign report_overrun = report_new && report_held && !start_report;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -284,7 +313,7 @@ module cfg_port (
       if (report_new) begin
         report_held <= 1'b1;
         report_bytes[0] <= header;
-        report_bytes[1] <= {released, 1'b0, ref_used, active};
+        report_bytes[1] <= {released, report_overrun, ref_used, active};
         report_bytes[2] <= snr[0];
         report_bytes[3] <= snr[1];
         report_bytes[4] <= snr[2];

@@ -163,6 +163,7 @@ module nadir_demod #(
   logic [NUM_LANES-1:0][7:0]  snr;
   logic [NUM_LANES-1:0][5:0]  weight;
   logic                       snr_done;
+  logic                       pilot_end;
 
   combine_path #(
     .NUM_LANES(NUM_LANES)
@@ -184,7 +185,8 @@ module nadir_demod #(
     .gain(),
     .snr(snr),
     .weight(weight),
-    .snr_done(snr_done)
+    .snr_done(snr_done),
+    .pilot_end(pilot_end)
   );
 
   // frame lock on the combined slots
@@ -194,6 +196,7 @@ module nadir_demod #(
   ) u_frame_lock (
     .clk(clk),
     .rst_n(rst_n),
+    .clear(1'b0),
     .in_valid(combined_valid),
     .in_slots(combined_slots),
     .in_tag(combined_pos),
@@ -347,7 +350,9 @@ module nadir_demod #(
     underflow_status[NUM_LANES-1:0] = underflow_event;
   end
 
-  cfg_port u_cfg (
+  cfg_port #(
+    .NUM_LANES(NUM_LANES)
+  ) u_cfg (
     .clk(clk),
     .rst_n(rst_n),
     .in_data(cfg_in_data),
@@ -376,6 +381,8 @@ module nadir_demod #(
     .snr(snr_status),
     .weight(weight_status),
     .snr_done(snr_done),
+    .pilot_end(pilot_end),
+    .header_done(header_valid),
     .drop_event(drop_status),
     .window_event(window_status),
     .overflow_event(overflow_status),
