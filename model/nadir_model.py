@@ -507,6 +507,29 @@ class Receiver:
             raise ModelError("an unwritten deinterleaver word would be delivered")
 
 
+def report_status(released, lost, ref_lane, active):
+    return (released & 1) << 7 | (lost & 1) << 6 | (ref_lane & 3) << 4 | (active & 0xF)
+
+
+# The configuration output holds one SNR report. A report queued while another is held
+# replaces it and carries the lost flag, unless the held one starts in that same cycle.
+class ReportSlot:
+    def __init__(self):
+        self.held = None
+
+    def cycle(self, queued=None, start=False):
+        started = self.held if start else None
+        if start:
+            self.held = None
+        if queued is not None:
+            released, ref_lane, active = queued
+            self.held = report_status(released, self.held is not None, ref_lane, active)
+        return started
+
+    def reset(self):
+        self.held = None
+
+
 def expect_line(cycle):
     frame_start, rate, llrs = cycle
     value = frame_start << 19 | rate << 16
