@@ -277,8 +277,12 @@ class Receiver:
             lags = [skew - skews[ref_lane] for skew in skews]
             for word, _, kind, lane in self.frame_events(frame, resets, enabled, lags):
                 bridge = not any(joined)
-                if kind == "reset" and joined[lane]:
-                    drop(lane, word)
+                # a reset clears the lane's marker window and HELD state, so a marker judged before it
+                # in this frame no longer lets the lane join
+                if kind == "reset":
+                    matched[lane, frame] = False
+                    if joined[lane]:
+                        drop(lane, word)
                 elif kind == "marker" and counted[lane]:
                     misses[lane] = 0 if matched[lane, frame] else misses[lane] + 1
                 elif kind == "loss" and counted[lane] and misses[lane] == MISSES_TO_DROP:

@@ -179,6 +179,20 @@ def check_marker_drop():
         f"lane 2 inactive from word {int(np.argmin(active[FRAME_WORDS:])) + FRAME_WORDS}, not {drop}"
 
 
+# Lane 1, which lags by 4 words, is reset in frame 2 by a pulse at pos 17 and by resets of 19 to 188
+# words from pos 45 to 55. After each of them the first marker that it receives whole is that of frame 3,
+# so it rejoins there and is active from frame 4.
+def check_lane_reset_in_marker(result):
+    base = 2 * FRAME_WORDS
+    receiver = Receiver(Settings(depth_m=1, llr_shift=8))
+    spans = [(17, 17)] + [(first, first + length) for first in range(45, 56) for length in (19, 188)]
+    for first, last in spans:
+        active = receiver.activity(result.lane_matches, SKEWS, [(1, base + first, base + last)])[1]
+        back = int(np.argmax(active[base + first:])) + base + first
+        assert active[base + first - 1] and back == 4 * FRAME_WORDS and active[back:].all(), \
+            f"reset over pos {first} to {last} of frame 2: lane 1 active again from word {back}, not {4 * FRAME_WORDS}"
+
+
 # every lane is reset from pos 1000 of frame 3, for 2000 words (20 us) unless given
 def fade_resets(length=2000, stagger=0, lanes=range(4)):
     first = 3 * FRAME_WORDS + 1000
@@ -264,6 +278,7 @@ def main():
     checks.append(("SNR reports only with a complete pilot", lambda: check_reports(result_short)))
     checks.append(("SNR report slot and its lost flag", check_report_slot))
     checks.append(("drop at pos 64 after four misses", check_marker_drop))
+    checks.append(("lane reset in a marker", lambda: check_lane_reset_in_marker(result_short)))
     checks.append(("fade bridge at M = 46", lambda: check_bridge_release(46, 0)))
     checks.append(("fade bridge, lanes dropping in turn", lambda: check_bridge_release(1, 300)))
     checks.append(("bridged frame erased", check_bridged_frame))
