@@ -16,7 +16,7 @@ SEED = 20250
 LEAD_WORDS = 10
 TAIL_WORDS = 32
 APERTURE_LEVELS = [(56, 24, 20), (40, 30, 22), (64, 20, 18), (48, 28, 20)]
-FRAME_LOCK_MISSES = (9, 11, 12, 13)
+FRAME_LOCK_MISSES = (9, 12, 13, 14)
 
 # front-end lane resets during fades, (lane, first word, last word) counted from pos 0 of frame 0:
 # every lane for 20 us from pos 1000 of frame 8 of clean, the lanes one after another from pos 1000 of
@@ -157,9 +157,12 @@ def cases():
              "frames 1 to 7, so its count of 55 is exactly the threshold. Lane 2 has 54 wrong "
              "symbols, a count of 54, in frames 1 to 3 and 5 to 7, and lane 3 in frames 2 to 5. "
              "On each lane the wrong symbols of one such frame are the complement of those of the next. "
-             "Every lane also has 54 wrong symbols in frames 9, 11, 12 and 13, where the combined marker "
-             "is missed as well. expect.hex covers frames 0 to 7 only", 16, 1,
-             (1,) * 16, marker_loss_apertures((2, 0, 5, 12)), settings=dict(align_threshold=55), expect_frames=8),
+             "Every lane also has 54 wrong symbols in frames 9 and 12 to 14, where the combined marker "
+             "is missed as well, and matches its marker in frames 10, 11 and 15 to 17. A full search "
+             "in frame 9 is therefore released by the markers of frames 10 and 11 and followed by three "
+             "combined-marker misses, and a full search after the marker of frame 15 is released by the "
+             "markers of frames 16 and 17. expect.hex covers frames 0 to 7 only", 18, 1,
+             (1,) * 18, marker_loss_apertures((2, 0, 5, 12)), settings=dict(align_threshold=55), expect_frames=8),
     ]
 
 
