@@ -1069,7 +1069,7 @@ module nadir_demod_tb;
   endtask
 
   // status of a clean run, read mid-frame away from the reports
-  task automatic check_status_clean(int frame, int active_mask = -1);
+  task automatic check_status_clean(int frame, int active_mask = -1, int pos = 2500);
     logic [7:0] status;
     logic [7:0] active;
     logic [7:0] drop;
@@ -1078,7 +1078,7 @@ module nadir_demod_tb;
     logic [7:0] header;
     int expected;
     if (active_mask < 0) active_mask = aligned_mask();
-    wait_ref(frame, 2500);
+    wait_ref(frame, pos);
     read_status(status, active, drop, flow, events, header);
     expected = frame_header(frame);
     $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
@@ -1368,10 +1368,19 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
+  // after a full search and before its release: nothing released, aligned or active
+  task automatic check_searching(int frame);
+    wait_ref(frame, 2500);
+    cfg_check(ADDR_STATUS, 8'h00, 8'hCF);
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    cfg_drain();
+  endtask
+
   // Every lane misses its marker in frame 9, where a search command lands two cycles after the common
-  // read of pos 53, while that word is still on its way to the frame lock. The search counts as a
-  // restart of the combined marker count, so the three misses in frames 11 to 13 after the new release
-  // must not start another full search.
+  // read of pos 53, while that word is still on its way to the frame lock. After a full search a lane
+  // is held only at a marker one frame after its own last match, so the lanes match in frame 10 and
+  // release in frame 11. The search counts as a restart of the combined marker count, so the three
+  // misses in frames 12 to 14 after the new release must not start another full search.
   task automatic frame_lock_after_search();
     int capture;
     int search_edge;
@@ -1383,19 +1392,19 @@ module nadir_demod_tb;
     $display("%0.3f ns [%s] search command at edge %0d, pos 53 of frame 9 read at edge %0d or %0d",
              $realtime, test_name, search_edge, capture + k_min - L_FIX, capture + k_max - L_FIX);
     wait_edges(LATENCY_BOUND);
-    begin_restart(10);
-    release_frame = 10;
+    begin_restart(11);
+    release_frame = 11;
     last_report_frame = -1;
     cfg_check(ADDR_EVENTS, 8'h01);
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_STATUS, 8'h00, 8'h80);
     cfg_drain();
+    check_searching(10);
 
-    check_status_clean(10, held_mask());
-    wait_frame_start(10);
+    check_status_clean(11, held_mask());
+    wait_frame_start(11);
     report_mask = 4'hF;
-    for (int f = 11; f <= 14; f++) check_status_clean(f);
-    wait_frame_start(14);
+    for (int f = 12; f <= 15; f++) check_status_clean(f);
   endtask
 
   // time of the FIFO write of word g of lane k, one lane cycle after its capture, on the lane's
@@ -1415,13 +1424,13 @@ module nadir_demod_tb;
   endfunction
 
   // Lane 3 lags the reference lane by 10 words, so after a full search it joins a few words after
-  // the release, in the cycle in which its occupancy reaches R - 1. The reference lane and lane 3 are
+  // the release, which comes at the second marker after the search, in the cycle in which its occupancy reaches R - 1. The reference lane and lane 3 are
   // reset in the given frame, and their clocks come back at phases that put that cycle P core edges
   // after lane 3's write of pos 66 and leave it without a common read, because no write of the
   // reference lane crosses in the same core cycle. LANE_EN then clears lane 3 from the next cycle,
   // when it is aligned, so its drop is recorded.
   task automatic disable_after_join(int frame);
-    automatic int join_word = word_index(3, frame + 1, 66);
+    automatic int join_word = word_index(3, frame + 2, 66);
     automatic real slack = lane_period - core_period;
     real step_3;
     real step_ref;
@@ -1458,7 +1467,7 @@ module nadir_demod_tb;
     lead = edge_time(first - 1) - write_time(ref_lane, ref_word);
     trail = write_time(ref_lane, ref_word + 1) - edge_time(first);
     $display("%0.3f ns [%s] lane 3 writes pos 66 of frame %0d %0.3f ns before edge %0d, the reference lane %0.3f ns before edge %0d and %0.3f ns after edge %0d",
-             $realtime, test_name, frame + 1, edge_time(first) - write_3, first, lead, first - 1, trail, first);
+             $realtime, test_name, frame + 2, edge_time(first) - write_3, first, lead, first - 1, trail, first);
     if (first_edge_after(write_3) != first || lead < slack / 4.0 || trail < slack / 4.0)
       fail("bench fault: the clock phases leave no core cycle without a common read at lane 3's join");
 
@@ -1466,29 +1475,30 @@ module nadir_demod_tb;
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_drain();
     wait_edges(LATENCY_BOUND);
-    begin_restart(frame + 1);
-    release_frame = frame + 1;
+    begin_restart(frame + 2);
+    release_frame = frame + 2;
     last_report_frame = -1;
     cfg_check(ADDR_EVENTS, 8'h01);
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_STATUS, 8'h00, 8'h80);
     cfg_drain();
+    check_searching(frame + 1);
 
     // The join is judged in the cycle that starts at edge first + P - 1. The port writes a register in
     // the cycle after its data byte moves, and the cleared enable acts in the cycle after the write.
     cfg_write_at(ADDR_LANE_EN, 8'h07, first + P - 1);
-    wait_ref(frame + 1, 300);
+    wait_ref(frame + 2, 300);
     cfg_check(ADDR_LANE_DROP, 8'h08);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h07);
     cfg_check(ADDR_ACTIVE, held_mask());
     cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
-    cfg_check(ADDR_HEADER, frame_header(frame + 1));
+    cfg_check(ADDR_HEADER, frame_header(frame + 2));
     cfg_write(ADDR_LANE_DROP, 8'h08);
     cfg_write(ADDR_LANE_EN, 8'h0F);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
-    wait_frame_start(frame + 1);
+    wait_frame_start(frame + 2);
   endtask
 
   // lane 1 counts exactly the threshold in frames 1 to 7, lane 2 misses frames 1 to 3 and 5 to 7, and
@@ -1533,7 +1543,7 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     frame_lock_after_search();
-    disable_after_join(14);
+    disable_after_join(15);
   endtask
 
   task automatic run_fade();
@@ -1582,9 +1592,9 @@ module nadir_demod_tb;
   endtask
 
   // Every lane is reset for 14,500 words from pos 1000 of frame 12. Frames 13 to 15 have no decoded
-  // header, so the full search after the third one's pos 63 ends the bridge, and the output stays
-  // silent until the release at the lanes' return in frame 16. Entry frames 13 and 14, delivered
-  // inside the bridge with frame 12's header, carry LLRs of 0 only.
+  // header, so the full search after the third one's pos 63 ends the bridge. The lanes return late in
+  // frame 15, match in frame 16 and release in frame 17, and the output stays silent until then. Entry
+  // frames 13 and 14, delivered inside the bridge with frame 12's header, carry LLRs of 0 only.
   task automatic long_fade();
     fade_into_bridge(12, 14500, 2000, 3, 2);
     wait_ref(14, 2500);
@@ -1597,9 +1607,9 @@ module nadir_demod_tb;
     // the read of pos 63 may come up to 16 words late after a stop, and the cut follows within L_FIX
     wait_ref(15, 63 + R + 32);
     wait_edges(LATENCY_BOUND);
-    begin_restart(16);
+    begin_restart(17);
     bridge_on = 0;
-    release_frame = 16;
+    release_frame = 17;
     last_report_frame = -1;
     wait_ref(15, 2500);
     cfg_check(ADDR_STATUS, 8'h00);
@@ -1608,10 +1618,10 @@ module nadir_demod_tb;
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
-    check_status_clean(16, held_mask());
-    wait_frame_start(16);
-    report_mask = 4'hF;
+    check_searching(16);
+    check_status_clean(17, held_mask(), 700);
     wait_frame_start(17);
+    report_mask = 4'hF;
     split_fade();
   endtask
 
@@ -1794,14 +1804,14 @@ module nadir_demod_tb;
   endtask
 
   // Lanes 1 and 2 lead the reference lane by 12 and 5 words. The reference lane is reset in the given
-  // frame and comes back with its clock stepped so that its write of pos 66 of frame + 2 falls half the
+  // frame and comes back with its clock stepped so that its write of pos 66 of frame + 3 falls half the
   // slack ahead of a core edge, which leaves the cycle after the common read of pos 53 without a common
-  // read. After a full search lanes 1 and 2 are reset, wait at the marker of frame + 2 and join in that
-  // idle cycle. A LANE_EN write in the same cycle clears lane 1 from the read of pos 54, when it is
-  // aligned and has read nothing, so its drop is recorded. Lane 2 reads from pos 54 on, which the
-  // header of frame + 3 shows with lane 2 alone.
+  // read. A full search releases at the marker of frame + 2, and then lanes 1 and 2 are reset, wait at
+  // the marker of frame + 3 and join in that idle cycle. A LANE_EN write in the same cycle clears lane 1
+  // from the read of pos 54, when it is aligned and has read nothing, so its drop is recorded. Lane 2
+  // reads from pos 54 on, which the header of frame + 4 shows with lane 2 alone.
   task automatic disable_at_idle_join(int frame);
-    automatic int word_66 = word_index(ref_lane, frame + 2, 66);
+    automatic int word_66 = word_index(ref_lane, frame + 3, 66);
     automatic real slack = lane_period - core_period;
     real write_66;
     real lead;
@@ -1824,24 +1834,25 @@ module nadir_demod_tb;
     lead = edge_time(first) - write_66;
     trail = write_time(ref_lane, word_66 + 1) - edge_time(first + 1);
     $display("%0.3f ns [%s] the reference lane writes pos 66 of frame %0d %0.3f ns before edge %0d and pos 67 %0.3f ns after edge %0d",
-             $realtime, test_name, frame + 2, lead, first, trail, first + 1);
-    if (first_edge_after(write_66) != first || lead < slack / 4.0 || trail < slack / 4.0 || !idle_after_pilot(frame + 2))
+             $realtime, test_name, frame + 3, lead, first, trail, first + 1);
+    if (first_edge_after(write_66) != first || lead < slack / 4.0 || trail < slack / 4.0 || !idle_after_pilot(frame + 3))
       fail("bench fault: the clock phase leaves a common read in the cycle after the read of pos 53");
 
     wait_ref(frame, 3600);
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_drain();
     wait_edges(LATENCY_BOUND);
-    begin_restart(frame + 1);
-    release_frame = frame + 1;
+    begin_restart(frame + 2);
+    release_frame = frame + 2;
     last_report_frame = -1;
     cfg_check(ADDR_EVENTS, 8'h01);
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_STATUS, 8'h00, 8'h80);
     cfg_drain();
-    wait_frame_start(frame + 1);
+    check_searching(frame + 1);
+    wait_frame_start(frame + 2);
 
-    wait_ref(frame + 1, 1000);
+    wait_ref(frame + 2, 1000);
     fork
       lane_reset(1, 1000.0);
       lane_reset(2, 1000.0);
@@ -1854,17 +1865,17 @@ module nadir_demod_tb;
     // The read of pos 53 starts at edge first + P - 1 and the idle cycle, in which both lanes join, at
     // edge first + P. A data byte that moves at that edge writes LANE_EN in the idle cycle.
     cfg_write_at(ADDR_LANE_EN, 8'h0D, first + P);
-    wait_ref(frame + 2, 300);
+    wait_ref(frame + 3, 300);
     cfg_check(ADDR_LANE_DROP, 8'h02);
     cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0D);
     cfg_check(ADDR_ACTIVE, 8'h09);
-    cfg_check(ADDR_HEADER, frame_header(frame + 2));
+    cfg_check(ADDR_HEADER, frame_header(frame + 3));
     cfg_write(ADDR_LANE_DROP, 8'h02);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
-    decode_alone(2, frame + 2, 8'h09);
+    decode_alone(2, frame + 3, 8'h09);
   endtask
 
   // Lane 2 is reset in the given frame, waits at the next marker and joins in the cycle after the
@@ -1891,7 +1902,10 @@ module nadir_demod_tb;
     check_status_clean(frame + 4);
   endtask
 
-  // lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window
+  // Lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window. The search
+  // command ahead of the stream needs a second marker one frame after the first, so the block releases
+  // at the marker of frame 1, and its output, which restarts there, is not that of the clean start in
+  // the case file.
   task automatic run_lane_reset();
     logic [7:0] value;
     cfg_write(ADDR_REF_LANE, ref_lane);
@@ -1902,10 +1916,12 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_ref = ref_lane;
-    compare_enabled = 1;
     start_stream();
+    begin_restart(1);
+    release_frame = 1;
+    check_searching(0);
     check_release_status();
-    wait_frame_start(0);
+    wait_frame_start(1);
     report_mask = 4'hF;
     check_status_clean(2);
     lane_rejoin(2, 3);
@@ -1956,15 +1972,15 @@ module nadir_demod_tb;
     held_lane_reset(1, 11);
     fold_stream = 1;
     flapping_bridge(15);
-    disable_at_idle_join(20);
-    ordinary_ahead_join(24);
+    disable_at_idle_join(21);
+    ordinary_ahead_join(26);
   endtask
 
   // Every lane is reset from pos 1000 of the given frame, lanes 1 to 3 past the end of the bridge and
   // the reference lane for 2,000 words. The reference lane then releases the bridge at the marker of
   // each of the next three frames and is reset again from its pos 73, so that it drops before the
   // common read of pos 63. None of the three frames has a decoded header, and the full search after
-  // the third one's pos 63 ends the bridge.
+  // the third one's pos 63 ends the bridge. The lanes release two markers later.
   task automatic flapping_bridge(int frame);
     automatic int first = word_index(ref_lane, frame, 1000);
     check_status_clean(frame - 1);
@@ -1994,9 +2010,9 @@ module nadir_demod_tb;
 
     wait_ref(frame + 3, 63 + R + 32);
     wait_edges(LATENCY_BOUND);
-    begin_restart(frame + 4);
+    begin_restart(frame + 5);
     bridge_on = 0;
-    release_frame = frame + 4;
+    release_frame = frame + 5;
     last_report_frame = -1;
     wait_ref(frame + 3, 2500);
     cfg_check(ADDR_STATUS, 8'h00);
@@ -2009,10 +2025,11 @@ module nadir_demod_tb;
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
-    check_status_clean(frame + 4, held_mask());
-    wait_frame_start(frame + 4);
-    report_mask = 4'hF;
+    check_searching(frame + 4);
+    check_status_clean(frame + 5, held_mask());
     wait_frame_start(frame + 5);
+    report_mask = 4'hF;
+    wait_frame_start(frame + 6);
   endtask
 
   task automatic run_core_reset_access();
@@ -2042,8 +2059,8 @@ module nadir_demod_tb;
     check_status_clean(4);
     wait_frame_start(5);
     core_reset_in_bridge(5);
-    fade_without_resets(8);
     fold_stream = 1;
+    fade_without_resets(8);
     report_mask = 4'hF;
     report_lost_reset();
   endtask
@@ -2074,7 +2091,8 @@ module nadir_demod_tb;
   // Every aperture is dark from pos 4000 of frame - 1 to pos 1000 of frame + 3 while the lanes stay
   // out of reset. The lanes stay aligned through three missed markers, and the fourth miss of the
   // combined marker starts a full search at pos 53 of frame + 3, ahead of the lanes' own drops at
-  // pos 64, so no bridge follows and no LANE_DROP bit is set.
+  // pos 64, so no bridge follows and no LANE_DROP bit is set. The lanes match again in frame + 4 and
+  // release in frame + 5.
   task automatic fade_without_resets(int frame);
     logic [7:0] status;
     logic [7:0] active;
@@ -2096,7 +2114,7 @@ module nadir_demod_tb;
 
     // the read of pos 53 and the outputs before it fall in the gap of the overhead words
     wait_ref(frame + 3, 53 + R - 1);
-    begin_restart(frame + 4);
+    begin_restart(frame + 5);
     wait_ref(frame + 3, 2500);
     read_status(status, active, drop, flow, events, header);
     $display("%0.3f ns [%s] frame %0d after four dark markers: status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
@@ -2109,17 +2127,18 @@ module nadir_demod_tb;
     cfg_write(ADDR_EVENTS, events);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
-    release_frame = frame + 4;
+    release_frame = frame + 5;
     last_report_frame = -1;
     snr_floor = 1;
+    check_searching(frame + 4);
 
     // the held lanes start again at the default weight, and the release frame's header is decoded
-    wait_ref(frame + 4, 120);
-    cfg_check(ADDR_HEADER, frame_header(frame + 4));
+    wait_ref(frame + 5, 120);
+    cfg_check(ADDR_HEADER, frame_header(frame + 5));
     for (int k = 0; k < 4; k++) if (held_mask() & (1 << k)) cfg_check(ADDR_WEIGHT0 + k, default_weight);
     cfg_drain();
-    check_status_clean(frame + 4, held_mask());
-    wait_frame_start(frame + 4);
+    check_status_clean(frame + 5, held_mask());
+    wait_frame_start(frame + 5);
   endtask
 
   task automatic run_mid_writes();
@@ -2189,9 +2208,10 @@ module nadir_demod_tb;
     wait_frame_start(9);
 
     // A full search onto reference lane 2. Lane 1 leads it by 7 words, lane 3 by 3 and lane 0 lags it by
-    // 5, so lane 0 may be held at the release or join after it. Lane 3 is reset from the capture of lane
+    // 5, so lane 0 may be held at the release or join after it. The release comes at the second marker. Lane 3 is reset from the capture of lane
     // 2's pos 61, after its own marker and before the release, so it is not aligned by the release and
     // rejoins at the next marker with no drop recorded.
+    fold_stream = 1;
     wait_ref(9, 1500);
     report_mask = -1;
     report_ref = -1;
@@ -2199,19 +2219,20 @@ module nadir_demod_tb;
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_drain();
     wait_edges(LATENCY_BOUND);
-    begin_restart(10);
+    begin_restart(11);
     ref_lane = 2;
-    release_frame = 10;
+    release_frame = 11;
     last_report_frame = -1;
     cfg_check(ADDR_EVENTS, 8'h01);
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_STATUS, 8'h00, 8'h80);
     cfg_drain();
-    wait_ref(10, 61);
-    lane_reset(3, random_real(1000.0, 2000.0));
-    wait_frame_start(10);
+    check_searching(10);
+    wait_ref(11, 61);
+    lane_reset(3, random_real(1100.0, 2000.0));
+    wait_frame_start(11);
 
-    wait_ref(10, 2500);
+    wait_ref(11, 2500);
     cfg_check(ADDR_STATUS, 8'hA7);
     cfg_check(ADDR_ACTIVE, 8'h06, 8'h0E);
     cfg_check(ADDR_LANE_DROP, 8'h00);
@@ -2219,12 +2240,12 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_ref = 2;
-    wait_ref(11, 2500);
+    wait_ref(12, 2500);
     cfg_check(ADDR_STATUS, 8'hAF);
     cfg_check(ADDR_ACTIVE, 8'h07);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
-    wait_ref(12, 2500);
+    wait_ref(13, 2500);
     cfg_check(ADDR_STATUS, 8'hAF);
     cfg_check(ADDR_ACTIVE, 8'h0F);
     cfg_check(ADDR_LANE_DROP, 8'h00);
@@ -2232,10 +2253,9 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_mask = 4'hF;
-    wait_frame_start(12);
-    fold_stream = 1;
-    depth_write_in_bridge(13);
-    search_in_bridge(17);
+    wait_frame_start(13);
+    depth_write_in_bridge(14);
+    search_in_bridge(18);
   endtask
 
   // Every lane is reset from pos 1000 of the given frame for 5,000 words, and M is written to 2 in
@@ -2275,7 +2295,7 @@ module nadir_demod_tb;
   endtask
 
   // Every lane is reset from pos 1000 of the given frame for 2,000 words, and a search command onto
-  // lane 0 in the bridge ends it and its release. The lanes release again at the next marker.
+  // lane 0 in the bridge ends it and its release. The lanes release again at the second marker after it.
   task automatic search_in_bridge(int frame);
     fade_into_bridge(frame, 2000, 1400, 0, 0, 1);
     wait_ref(frame, 2000);
@@ -2283,10 +2303,10 @@ module nadir_demod_tb;
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_drain();
     wait_edges(LATENCY_BOUND);
-    begin_restart(frame + 1);
+    begin_restart(frame + 2);
     bridge_on = 0;
     ref_lane = 0;
-    release_frame = frame + 1;
+    release_frame = frame + 2;
     last_report_frame = -1;
     cfg_check(ADDR_STATUS, 8'h00);
     cfg_check(ADDR_ACTIVE, 8'h00);
@@ -2295,10 +2315,11 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_ref = ref_lane;
-    check_status_clean(frame + 1, held_mask());
-    wait_frame_start(frame + 1);
+    check_searching(frame + 1);
+    check_status_clean(frame + 2, held_mask());
+    wait_frame_start(frame + 2);
     report_mask = 4'hF;
-    check_status_clean(frame + 2);
+    check_status_clean(frame + 3);
   endtask
 
   task automatic run_cfg_backpressure();
@@ -2793,8 +2814,8 @@ module nadir_demod_tb;
     test_phase = random_real(0.0, TEST_CLK_NS);
     case (test_name)
       "eight_resets": frames_needed = 19.0;
-      "lane_reset": frames_needed = 30.0;
-      "mid_writes": frames_needed = 23.0;
+      "lane_reset": frames_needed = 33.0;
+      "mid_writes": frames_needed = 24.0;
       "core_reset_access": frames_needed = 26.0;
       "cfg_backpressure": frames_needed = 50.0;
       default: frames_needed = frames + 2.0;
