@@ -1068,6 +1068,11 @@ module nadir_demod_tb;
     cfg_read(ADDR_HEADER, header);
   endtask
 
+  // an inactive lane shows the weight in use, 0
+  task automatic check_weights(int active_mask);
+    for (int k = 0; k < 4; k++) if (!active_mask[k]) cfg_check(ADDR_WEIGHT0 + k, 8'h00);
+  endtask
+
   // status of a clean run, read mid-frame away from the reports
   task automatic check_status_clean(int frame, int active_mask = -1, int pos = 2500);
     logic [7:0] status;
@@ -1091,6 +1096,8 @@ module nadir_demod_tb;
     if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", frame, events));
     if (expected >= 0 && header != expected[7:0])
       fail($sformatf("frame %0d: HEADER 0x%02h, expected 0x%02h", frame, header, expected));
+    check_weights(active_mask);
+    cfg_drain();
   endtask
 
   task automatic power_on();
@@ -1220,6 +1227,7 @@ module nadir_demod_tb;
     if (drop != drop_mask) fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, drop_mask));
     if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
     if (events != 8'h08) fail($sformatf("frame %0d: EVENTS 0x%02h, expected the bridge bit alone", frame, events));
+    check_weights(0);
     cfg_write(ADDR_LANE_DROP, drop);
     cfg_write(ADDR_EVENTS, events);
     cfg_check(ADDR_LANE_DROP, 8'h00);
@@ -1368,11 +1376,12 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
-  // after a full search and before its release: nothing released, aligned or active
+  // after a full search and before its release: nothing released, aligned or active, and no weight
   task automatic check_searching(int frame);
     wait_ref(frame, 2500);
     cfg_check(ADDR_STATUS, 8'h00, 8'hCF);
     cfg_check(ADDR_ACTIVE, 8'h00);
+    check_weights(0);
     cfg_drain();
   endtask
 
@@ -1579,6 +1588,8 @@ module nadir_demod_tb;
       if (!active[2] && inactive_frame < 0) inactive_frame = f;
       if (active[2] && inactive_frame >= 0 && rejoin_frame < 0) rejoin_frame = f;
       if ((drop & 8'hFB) != 0) fail($sformatf("frame %0d: LANE_DROP 0x%02h, only lane 2 may drop", f, drop));
+      check_weights(active);
+      cfg_drain();
     end
     $display("%0.3f ns [%s] lane 2 inactive from frame %0d, dropped by frame %0d, active again by frame %0d",
              $realtime, test_name, inactive_frame, dropped_frame, rejoin_frame);
@@ -1723,6 +1734,7 @@ module nadir_demod_tb;
 
     wait_ref(frame, 2500);
     cfg_check(ADDR_ACTIVE, others);
+    check_weights(others);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | others);
     cfg_check(ADDR_LANE_DROP, 8'h01 << k);
     cfg_write(ADDR_LANE_DROP, 8'h01 << k);
@@ -1732,6 +1744,7 @@ module nadir_demod_tb;
     wait_ref(frame + 1, 2500);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
     cfg_check(ADDR_ACTIVE, others);
+    check_weights(others);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
 
@@ -2184,6 +2197,7 @@ module nadir_demod_tb;
     wait_ref(5, 2500);
     cfg_check(ADDR_LANE_DROP, 8'h01);
     cfg_check(ADDR_ACTIVE, 8'h0E);
+    check_weights(8'h0E);
     cfg_check(ADDR_STATUS, 8'h8E, 8'h8F);
     cfg_write(ADDR_LANE_DROP, 8'h01);
     cfg_check(ADDR_LANE_DROP, 8'h00);
