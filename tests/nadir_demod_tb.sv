@@ -1987,6 +1987,63 @@ module nadir_demod_tb;
     flapping_bridge(15);
     disable_at_idle_join(21);
     ordinary_ahead_join(26);
+    report_mask = -1;
+    lane_reset_pulse(31);
+    for (int f = 33; f <= 37; f += 2) lane_reset_at_marker(f);
+    wait_ref(39, 20);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_drain();
+  endtask
+
+  // lane 1 dropped by its reset in the given frame, not active in the next one
+  task automatic check_lane_1_out(int frame);
+    wait_ref(frame, 2500);
+    cfg_check(ADDR_ACTIVE, 8'h0D);
+    cfg_check(ADDR_LANE_DROP, 8'h02);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_write(ADDR_LANE_DROP, 8'h02);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    wait_ref(frame + 1, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0D);
+    check_weights(8'h0D);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_drain();
+  endtask
+
+  // A reset of 100 ps on lane 1 while its pins show pos 17 of the given frame. The reset empties the
+  // lane's marker window, so the marker of that frame is not whole and the lane is active from
+  // frame + 2.
+  task automatic lane_reset_pulse(int frame);
+    automatic int word = word_index(1, frame, 17);
+    wait_word(1, word - 4);
+    while (pin_word[1] < word) #(0.5);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[1] = 1'b0;
+    #(0.1);
+    lane_rst_n[1] = 1'b1;
+    $display("%0.3f ns [%s] lane 1 reset for 100 ps with pos 17 of frame %0d on its pins", $realtime, test_name, frame);
+    check_lane_1_out(frame);
+  endtask
+
+  // Lane 1 is reset for 20 to 200 core cycles at the common read of pos 45 to 55 of the given frame.
+  // Its marker window starts empty, so it judges no window before the marker of frame + 1, and it is
+  // never out of the join window.
+  task automatic lane_reset_at_marker(int frame);
+    automatic int pos = $urandom_range(45, 55);
+    automatic int cycles = $urandom_range(20, 200);
+    wait_ref(frame, 20);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_drain();
+    wait_ref(frame, pos + R - 1);
+    wait_edges(P);
+    $display("%0.3f ns [%s] lane 1 reset for %0d core cycles from the common read of pos %0d of frame %0d",
+             $realtime, test_name, cycles, pos, frame);
+    lane_reset(1, cycles * core_period);
+    check_lane_1_out(frame);
   endtask
 
   // Every lane is reset from pos 1000 of the given frame, lanes 1 to 3 past the end of the bridge and
@@ -2828,7 +2885,7 @@ module nadir_demod_tb;
     test_phase = random_real(0.0, TEST_CLK_NS);
     case (test_name)
       "eight_resets": frames_needed = 19.0;
-      "lane_reset": frames_needed = 33.0;
+      "lane_reset": frames_needed = 40.0;
       "mid_writes": frames_needed = 24.0;
       "core_reset_access": frames_needed = 26.0;
       "cfg_backpressure": frames_needed = 50.0;
