@@ -2327,6 +2327,41 @@ module nadir_demod_tb;
     wait_frame_start(13);
     depth_write_in_bridge(14);
     search_in_bridge(18);
+    two_lane_reports(22);
+  endtask
+
+  // With lanes 0 and 1 alone the SNR divider finishes before the header is decided at pos 63, and
+  // each report must still carry its own frame's header, so three reports in a row are found by
+  // their headers as frames + 1 to + 3. Lanes 2 and 3 rejoin at the marker of frame + 4.
+  task automatic two_lane_reports(int frame);
+    wait_ref(frame, 1000);
+    report_mask = -1;
+    cfg_write(ADDR_LANE_EN, 8'h03);
+    cfg_check(ADDR_LANE_EN, 8'h03);
+    cfg_drain();
+    wait_ref(frame, 2500);
+    cfg_check(ADDR_ACTIVE, 8'h03);
+    check_weights(8'h03);
+    cfg_check(ADDR_LANE_DROP, 8'h0C);
+    cfg_write(ADDR_LANE_DROP, 8'h0C);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    report_mask = 4'h3;
+    for (int f = frame + 1; f <= frame + 3; f++) begin
+      wait_ref(f, 2500);
+      cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h03);
+      cfg_check(ADDR_ACTIVE, 8'h03);
+      cfg_check(ADDR_LANE_DROP, 8'h00);
+      cfg_check(ADDR_HEADER, frame_header(f));
+      check_weights(8'h03);
+      cfg_drain();
+    end
+    cfg_write(ADDR_LANE_EN, 8'h0F);
+    cfg_drain();
+    wait_ref(frame + 4, 2500);
+    report_mask = -1;
+    for (int f = frame + 1; f <= frame + 3; f++) check_lost(f, 0);
+    check_status_clean(frame + 5);
   endtask
 
   // Every lane is reset from pos 1000 of the given frame for 5,000 words, and M is written to 2 in
@@ -2886,7 +2921,7 @@ module nadir_demod_tb;
     case (test_name)
       "eight_resets": frames_needed = 19.0;
       "lane_reset": frames_needed = 40.0;
-      "mid_writes": frames_needed = 24.0;
+      "mid_writes": frames_needed = 29.0;
       "core_reset_access": frames_needed = 26.0;
       "cfg_backpressure": frames_needed = 50.0;
       default: frames_needed = frames + 2.0;
