@@ -175,6 +175,20 @@ check-latency: checks/latency.py
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/latency.py $(LATENCY_LOGS) $(CHECK_DIR)/latency.rpt
 
-checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views check-gain
+# LANE_EN of blocks built with two and three lanes, in Verilator, which takes parameters that the
+# main testbench must leave alone
+LANES_RTL ?= $(CHECK_RTL)
+LANES_DIR := $(CHECK_DIR)/lanes
 
-.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain checks
+check-lanes: $(LANES_RTL) checks/lane_count_tb.sv
+	@mkdir -p $(LANES_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module lane_count_tb \
+	  -j 3 --Mdir $(LANES_DIR)/obj $(KIT_MODELS) $(SRAM_MODEL) $(LANES_RTL) checks/lane_count_tb.sv \
+	  > $(LANES_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(LANES_DIR)/build.log; exit 1; }
+	timeout $(CHECK_TIMEOUT) $(LANES_DIR)/obj/Vlane_count_tb > $(LANES_DIR)/lanes.log 2>&1 || true
+	@grep -e 'LANE_EN reads' -e '^ERROR' -e '^LANE COUNT' $(LANES_DIR)/lanes.log
+	@grep -q '^LANE COUNT PASS' $(LANES_DIR)/lanes.log
+
+checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views check-gain check-lanes
+
+.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes checks
