@@ -169,6 +169,10 @@ module nadir_demod_tb;
   int erased_last = -1;
   bit bridge_on = 1'b0;
 
+  // a payload window that resembles the alignment pattern, ending at false_pos of false_frame on every lane
+  int false_frame = -1;
+  int false_pos = 0;
+
   // while the reference lane is in reset another lane paces the read, within one lane word
   int pace_lane = -1;
 
@@ -310,9 +314,38 @@ module nadir_demod_tb;
     return skew[k] + FRAME_WORDS * file_frame(frame) + pos;
   endfunction
 
+  // symbol k of the 108-symbol alignment pattern, from the PRBS7 x^7 + x^6 + 1
+  function automatic int pattern_symbol(int k);
+    logic [6:0] state;
+    logic [1:0] symbol;
+    state = 7'h7F;
+    for (int b = 0; b <= 2 * k + 1; b++) begin
+      state = {state[5:0], state[6] ^ state[5]};
+      if (b == 2 * k) symbol[1] = state[0];
+      if (b == 2 * k + 1) symbol[0] = state[0];
+    end
+    return symbol;
+  endfunction
+
+  // Word i of the false window holds symbols 2i and 2i + 1 of the pattern, 52 of the 108 moved to
+  // the next slot, so that the window matches 56 symbols.
+  function automatic logic [63:0] false_word(int i);
+    logic [63:0] word;
+    int symbol;
+    word = DARK_WORD;
+    for (int half = 0; half < 2; half++) begin
+      symbol = pattern_symbol(2 * i + half);
+      if ((2 * i + half) * 41 % 108 < 52) symbol = (symbol + 1) % 4;
+      word[32 * half + 8 * symbol +: 8] = 8'd96;
+    end
+    return word;
+  endfunction
+
   function automatic logic [63:0] lane_word(int k, int g);
     int i;
     if (g >= dark_first[k] && g <= dark_last[k]) return DARK_WORD;
+    i = g - word_index(k, false_frame, false_pos - 53);
+    if (false_frame >= 0 && i >= 0 && i < 54) return false_word(i);
     i = file_index(k, g);
     if (i < 0 || i >= words) return '0;
     case (k)
@@ -2328,6 +2361,38 @@ module nadir_demod_tb;
     depth_write_in_bridge(14);
     search_in_bridge(18);
     two_lane_reports(22);
+    false_window_search(28);
+  endtask
+
+  // Every lane carries a window of 54 payload words that matches 56 pattern symbols, ending at pos 1222
+  // of the given frame, and a search command lands about 300 words ahead of it. A single match after
+  // a full search only arms a lane, so the window releases nothing, and neither does the marker of
+  // frame + 1, 4096 judged words after no match. The lanes release at the marker of frame + 2 with
+  // the timing of any release.
+  task automatic false_window_search(int frame);
+    automatic int hits = 0;
+    for (int i = 0; i < 108; i++) if ((i * 41) % 108 >= 52) hits++;
+    false_frame = frame;
+    false_pos = 1222;
+    wait_ref(frame, 870 + R - 1);
+    report_mask = -1;
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(frame + 2);
+    release_frame = frame + 2;
+    last_report_frame = -1;
+    $display("%0.3f ns [%s] search command at pos %0d of frame %0d, a window of %0d pattern symbols ends at pos %0d",
+             $realtime, test_name, captured[ref_lane] - 1 - word_index(ref_lane, frame, 0), frame, hits, false_pos);
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_drain();
+    check_searching(frame);
+    check_searching(frame + 1);
+    check_status_clean(frame + 2, held_mask());
+    wait_frame_start(frame + 2);
+    report_mask = 4'hF;
+    check_status_clean(frame + 3);
   endtask
 
   // With lanes 0 and 1 alone the SNR divider finishes before the header is decided at pos 63, and
@@ -2921,7 +2986,7 @@ module nadir_demod_tb;
     case (test_name)
       "eight_resets": frames_needed = 19.0;
       "lane_reset": frames_needed = 40.0;
-      "mid_writes": frames_needed = 29.0;
+      "mid_writes": frames_needed = 33.0;
       "core_reset_access": frames_needed = 26.0;
       "cfg_backpressure": frames_needed = 50.0;
       default: frames_needed = frames + 2.0;
