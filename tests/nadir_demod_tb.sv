@@ -2166,6 +2166,47 @@ module nadir_demod_tb;
     fade_without_resets(8);
     report_mask = 4'hF;
     report_lost_reset();
+    leading_lane_search(24, 45);
+    leading_lane_search(30, 4090);
+  endtask
+
+  // Lane 1 leads the reference lane by 12 words, the most that the deskew covers. A search command
+  // at the common read of pos of the frame leaves it with a backlog of about 26 words to read out,
+  // near the marker of the reference lane (pos 45) or of its own (pos 4090). The first marker after
+  // the command arms the lanes and the next one releases. No lane may be active out of step: each is
+  // held at the release and measures its pilot, or searches again and joins at a later marker, and
+  // none sets a LANE_DROP or LANE_FLOW bit. Lanes 1 and 3, which lead by 8 words or more, may miss
+  // the first marker while they read out their backlog.
+  task automatic leading_lane_search(int frame, int pos);
+    automatic int armed = (pos < 53) ? frame : frame + 1;
+    logic [7:0] active;
+    wait_ref(frame, pos + R - 1);
+    report_mask = -1;
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(armed + 1);
+    release_frame = armed + 1;
+    last_report_frame = -1;
+    $display("%0.3f ns [%s] search command at the common read of pos %0d of frame %0d", $realtime, test_name,
+             pos, frame);
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_drain();
+    check_searching(armed);
+    wait_frame_start(armed + 1);
+    for (int f = armed + 1; f <= armed + 3; f++) begin
+      wait_ref(f, 2500);
+      cfg_read(ADDR_ACTIVE, active);
+      $display("%0.3f ns [%s] frame %0d after the search: ACTIVE 0x%02h", $realtime, test_name, f, active);
+      if (!active[ref_lane]) fail($sformatf("frame %0d: ACTIVE 0x%02h without the reference lane", f, active));
+      check_weights(active);
+      cfg_check(ADDR_LANE_DROP, 8'h00);
+      cfg_check(ADDR_LANE_FLOW, 8'h00);
+      cfg_drain();
+    end
+    if (active != 8'h0F) fail($sformatf("ACTIVE 0x%02h in frame %0d, two frames after the release", active, armed + 3));
+    report_mask = 4'hF;
   endtask
 
   // Every lane is reset from pos 1000 of the given frame for 1,500 words, and a core reset at pos 2000
@@ -2987,7 +3028,7 @@ module nadir_demod_tb;
       "eight_resets": frames_needed = 19.0;
       "lane_reset": frames_needed = 40.0;
       "mid_writes": frames_needed = 33.0;
-      "core_reset_access": frames_needed = 26.0;
+      "core_reset_access": frames_needed = 38.0;
       "cfg_backpressure": frames_needed = 50.0;
       default: frames_needed = frames + 2.0;
     endcase
