@@ -277,8 +277,12 @@ class Receiver:
             lags = [skew - skews[ref_lane] for skew in skews]
             for word, _, kind, lane in self.frame_events(frame, resets, enabled, lags):
                 bridge = not any(joined)
-                if kind == "reset" and joined[lane]:
-                    drop(lane, word)
+                # a reset clears the lane's marker window and HELD state, so a marker judged before it
+                # in this frame no longer lets the lane join
+                if kind == "reset":
+                    matched[lane, frame] = False
+                    if joined[lane]:
+                        drop(lane, word)
                 elif kind == "marker" and counted[lane]:
                     misses[lane] = 0 if matched[lane, frame] else misses[lane] + 1
                 elif kind == "loss" and counted[lane] and misses[lane] == MISSES_TO_DROP:
@@ -505,6 +509,29 @@ class Receiver:
     def require(*stored):
         if any(word is None for word in stored):
             raise ModelError("an unwritten deinterleaver word would be delivered")
+
+
+def report_status(released, lost, ref_lane, active):
+    return (released & 1) << 7 | (lost & 1) << 6 | (ref_lane & 3) << 4 | (active & 0xF)
+
+
+# The configuration output holds one SNR report. A report queued while another is held
+# replaces it and carries the lost flag, unless the held one starts in that same cycle.
+class ReportSlot:
+    def __init__(self):
+        self.held = None
+
+    def cycle(self, queued=None, start=False):
+        started = self.held if start else None
+        if start:
+            self.held = None
+        if queued is not None:
+            released, ref_lane, active = queued
+            self.held = report_status(released, self.held is not None, ref_lane, active)
+        return started
+
+    def reset(self):
+        self.held = None
 
 
 def expect_line(cycle):

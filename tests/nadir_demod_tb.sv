@@ -29,6 +29,7 @@ module nadir_demod_tb;
   localparam int MAX_LINES = 1 << 17;
   localparam int MAX_PARAMS = 256;
   localparam int MAX_FRAMES = 64;
+  localparam int MAX_PIN_WORDS = MAX_FRAMES * FRAME_WORDS;
   localparam int READ_SLOTS = 4096;
   localparam int READ_PENDING_EDGES = 8;
   localparam int READY_AFTER_RESET_EDGES = 5;
@@ -168,6 +169,10 @@ module nadir_demod_tb;
   int erased_last = -1;
   bit bridge_on = 1'b0;
 
+  // a payload window that resembles the alignment pattern, ending at false_pos of false_frame on every lane
+  int false_frame = -1;
+  int false_pos = 0;
+
   // while the reference lane is in reset another lane paces the read, within one lane word
   int pace_lane = -1;
 
@@ -181,8 +186,8 @@ module nadir_demod_tb;
   int dark_last [4] = '{default: -1};
   int pin_word [4] = '{default: -1};
   int captured [4] = '{default: 0};
-  int capture_edge [4][MAX_WORDS];
-  real capture_time [4][MAX_WORDS];
+  int capture_edge [4][MAX_PIN_WORDS];
+  real capture_time [4][MAX_PIN_WORDS];
 
   // core clock
   int core_edges = 0;
@@ -240,6 +245,25 @@ module nadir_demod_tb;
   int read_before_report = 0;
   int response_end_edge = 0;
 
+  // reports since the last core reset, and whether cfg_out_ready fell ahead of the present one
+  int reports_since_reset = 0;
+  int report_end_edge = -1;
+  bit stalled_before_start = 1'b0;
+
+  // every report seen, with the edge of its first byte
+  localparam int MAX_REPORTS = 256;
+  int record_frame [MAX_REPORTS];
+  logic [7:0] record_status [MAX_REPORTS];
+  int record_start [MAX_REPORTS];
+  int packet_start_edge = 0;
+
+  // the last report offered, from an idle port if cfg_out_valid was low at the edge before
+  bit valid_before = 1'b0;
+  int offer_edge = -1;
+  int offer_frame = -1;
+  int offer_pos = -1;
+  bit offer_idle = 1'b0;
+
   // decoder output
   int ref_lane = 0;
   bit silent = 1'b0;
@@ -290,9 +314,38 @@ module nadir_demod_tb;
     return skew[k] + FRAME_WORDS * file_frame(frame) + pos;
   endfunction
 
+  // symbol k of the 108-symbol alignment pattern, from the PRBS7 x^7 + x^6 + 1
+  function automatic int pattern_symbol(int k);
+    logic [6:0] state;
+    logic [1:0] symbol;
+    state = 7'h7F;
+    for (int b = 0; b <= 2 * k + 1; b++) begin
+      state = {state[5:0], state[6] ^ state[5]};
+      if (b == 2 * k) symbol[1] = state[0];
+      if (b == 2 * k + 1) symbol[0] = state[0];
+    end
+    return symbol;
+  endfunction
+
+  // Word i of the false window holds symbols 2i and 2i + 1 of the pattern, 52 of the 108 moved to
+  // the next slot, so that the window matches 56 symbols.
+  function automatic logic [63:0] false_word(int i);
+    logic [63:0] word;
+    int symbol;
+    word = DARK_WORD;
+    for (int half = 0; half < 2; half++) begin
+      symbol = pattern_symbol(2 * i + half);
+      if ((2 * i + half) * 41 % 108 < 52) symbol = (symbol + 1) % 4;
+      word[32 * half + 8 * symbol +: 8] = 8'd96;
+    end
+    return word;
+  endfunction
+
   function automatic logic [63:0] lane_word(int k, int g);
     int i;
     if (g >= dark_first[k] && g <= dark_last[k]) return DARK_WORD;
+    i = g - word_index(k, false_frame, false_pos - 53);
+    if (false_frame >= 0 && i >= 0 && i < 54) return false_word(i);
     i = file_index(k, g);
     if (i < 0 || i >= words) return '0;
     case (k)
@@ -413,7 +466,7 @@ module nadir_demod_tb;
     frame = -1;
     for (int f = 0; f < MAX_FRAMES; f++) begin
       index = word_index(ref_lane, f, 65) + d_cycles + R - 1;
-      if (index >= captured[ref_lane] || index >= MAX_WORDS) break;
+      if (index >= captured[ref_lane] || index >= MAX_PIN_WORDS) break;
       if (capture_edge[ref_lane][index] > e) break;
       frame = f;
     end
@@ -565,22 +618,28 @@ module nadir_demod_tb;
     return -1;
   endfunction
 
+  function automatic string status_field(int b);
+    case (b)
+      7: return "released";
+      6: return "report lost";
+      5, 4: return $sformatf("reference lane bit %0d", b - 4);
+      default: return $sformatf("lane %0d active", b);
+    endcase
+  endfunction
+
   function automatic void report_done(int e);
     logic [7:0] status;
+    logic [7:0] expected;
+    logic [7:0] care;
+    string wrong;
     int pins_frame;
     int frame;
-    int expected;
+    int header;
+    bit lost;
     status = packet[2];
-    reports_seen++;
     if (verbose)
       $display("%0.3f ns [%s] SNR report %02h %02h %02h %02h %02h %02h %02h", $realtime, test_name,
                packet[0], packet[1], packet[2], packet[3], packet[4], packet[5], packet[6]);
-    if (!status[7]) fail($sformatf("edge %0d: SNR report with the released bit clear", e));
-    if (status[6]) fail($sformatf("edge %0d: SNR report status bit 6 set (0x%02h)", e, status));
-    if (report_ref >= 0 && status[5:4] != report_ref[1:0])
-      fail($sformatf("edge %0d: SNR report gives reference lane %0d, expected %0d", e, status[5:4], report_ref));
-    if (report_mask >= 0 && status[3:0] != report_mask[3:0])
-      fail($sformatf("edge %0d: SNR report active mask 0x%h, expected 0x%h", e, status[3:0], report_mask[3:0]));
     // a lane dropped at pos 64 has a complete pilot in that frame and an SNR figure in its report
     for (int k = 0; k < 4; k++) begin
       if (!status[k] && !pilot_then_drop[k] && packet[3 + k] != 0)
@@ -593,8 +652,8 @@ module nadir_demod_tb;
     pins_frame = ref_frame_now();
     frame = -1;
     for (int f = pins_frame; f >= 0 && f >= pins_frame - report_window; f--) begin
-      expected = frame_header(f);
-      if (expected >= 0 && expected[7:0] == packet[1]) begin
+      header = frame_header(f);
+      if (header >= 0 && header[7:0] == packet[1]) begin
         frame = f;
         break;
       end
@@ -617,6 +676,33 @@ module nadir_demod_tb;
                          e, last_report_frame + 1, frame - 1));
       end
     end
+
+    // From a release on every frame queues a report, so a gap after the last report seen means that
+    // the report before this one was held and replaced. Across a release or a search the frames that
+    // queued reports are not known, so a stall since the last report leaves the bit undecided.
+    lost = frame >= 0 && last_report_frame >= 0 && frame > last_report_frame + 1;
+    if (frame >= 0 && last_report_frame < 0 && reports_since_reset > 0 && stalled_before_start)
+      fail($sformatf("edge %0d: bench fault, cfg_out_ready fell between the last report and the first one after the release in frame %0d, so report lost is undecided",
+                     e, release_frame));
+
+    // every status bit against its expectation, the mask and reference bits where the run gives them
+    expected = {1'b1, lost, 2'(report_ref), 4'(report_mask)};
+    care = {1'b1, frame >= 0, (report_ref >= 0) ? 2'b11 : 2'b00, (report_mask >= 0) ? 4'hF : 4'h0};
+    wrong = "";
+    for (int b = 7; b >= 0; b--)
+      if (care[b] && status[b] !== expected[b])
+        wrong = {wrong, $sformatf(", %s %0b where %0b is expected", status_field(b), status[b], expected[b])};
+    if (wrong != "")
+      fail($sformatf("edge %0d: SNR report for frame %0d with status 0x%02h%s", e, frame, status, wrong));
+
+    if (reports_seen < MAX_REPORTS) begin
+      record_frame[reports_seen] = frame;
+      record_status[reports_seen] = status;
+      record_start[reports_seen] = packet_start_edge;
+    end
+    reports_seen++;
+    reports_since_reset++;
+    report_end_edge = e;
 
     // after a stall over several reports only the newest one may remain
     if (frame >= 0 && stall_end_frame >= 0 && stall_started_report) begin
@@ -665,6 +751,12 @@ module nadir_demod_tb;
     // the choice of packet is made when its first byte is offered
     if (cfg_out_valid && packet_count == 0 && !packet_presented) begin
       packet_presented = 1;
+      if (cfg_out_data == 8'h02) begin
+        offer_edge = e;
+        offer_frame = ref_frame_now();
+        offer_pos = captured[ref_lane] - 1 - word_index(ref_lane, offer_frame, 0);
+        offer_idle = !valid_before;
+      end
       index = first_unstarted_read();
       if (cfg_out_data == 8'h01) begin
         if (index < 0) fail($sformatf("edge %0d: read response offered with no read outstanding", e));
@@ -687,7 +779,11 @@ module nadir_demod_tb;
       stall_started_report = packet_count > 0 && packet[0] == 8'h02;
     end
     if (cfg_out_valid && cfg_out_ready) begin
-      if (packet_count == 0) packet_length = (cfg_out_data == 8'h01) ? 3 : (cfg_out_data == 8'h02) ? 7 : 1;
+      if (packet_count == 0) begin
+        packet_length = (cfg_out_data == 8'h01) ? 3 : (cfg_out_data == 8'h02) ? 7 : 1;
+        packet_start_edge = e;
+        stalled_before_start = ready_low_edge > report_end_edge;
+      end
       packet[packet_count] = cfg_out_data;
       packet_count++;
       if (packet_count == packet_length) begin
@@ -699,6 +795,7 @@ module nadir_demod_tb;
     end
     held_valid = cfg_out_valid && !cfg_out_ready;
     held_data = cfg_out_data;
+    valid_before = cfg_out_valid;
   endfunction
 
   function automatic void clear_cfg_state();
@@ -707,7 +804,9 @@ module nadir_demod_tb;
     packet_count = 0;
     packet_presented = 0;
     held_valid = 0;
+    valid_before = 0;
     last_report_frame = -1;
+    reports_since_reset = 0;
     cfg_in_valid = 0;
     cfg_in_data = '0;
   endfunction
@@ -797,7 +896,7 @@ module nadir_demod_tb;
         t = lane_phase[k] + n * lane_period;
         wait_until(t);
         lane_clk[k] = 1'b1;
-        if (pin_word[k] >= 0 && pin_word[k] < MAX_WORDS) begin
+        if (pin_word[k] >= 0 && pin_word[k] < MAX_PIN_WORDS) begin
           capture_edge[k][pin_word[k]] = core_edges + 1;
           capture_time[k][pin_word[k]] = $realtime;
           captured[k] = pin_word[k] + 1;
@@ -1002,8 +1101,13 @@ module nadir_demod_tb;
     cfg_read(ADDR_HEADER, header);
   endtask
 
+  // an inactive lane shows the weight in use, 0
+  task automatic check_weights(int active_mask);
+    for (int k = 0; k < 4; k++) if (!active_mask[k]) cfg_check(ADDR_WEIGHT0 + k, 8'h00);
+  endtask
+
   // status of a clean run, read mid-frame away from the reports
-  task automatic check_status_clean(int frame, int active_mask = -1);
+  task automatic check_status_clean(int frame, int active_mask = -1, int pos = 2500);
     logic [7:0] status;
     logic [7:0] active;
     logic [7:0] drop;
@@ -1012,7 +1116,7 @@ module nadir_demod_tb;
     logic [7:0] header;
     int expected;
     if (active_mask < 0) active_mask = aligned_mask();
-    wait_ref(frame, 2500);
+    wait_ref(frame, pos);
     read_status(status, active, drop, flow, events, header);
     expected = frame_header(frame);
     $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
@@ -1025,6 +1129,8 @@ module nadir_demod_tb;
     if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", frame, events));
     if (expected >= 0 && header != expected[7:0])
       fail($sformatf("frame %0d: HEADER 0x%02h, expected 0x%02h", frame, header, expected));
+    check_weights(active_mask);
+    cfg_drain();
   endtask
 
   task automatic power_on();
@@ -1154,6 +1260,7 @@ module nadir_demod_tb;
     if (drop != drop_mask) fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, drop_mask));
     if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
     if (events != 8'h08) fail($sformatf("frame %0d: EVENTS 0x%02h, expected the bridge bit alone", frame, events));
+    check_weights(0);
     cfg_write(ADDR_LANE_DROP, drop);
     cfg_write(ADDR_EVENTS, events);
     cfg_check(ADDR_LANE_DROP, 8'h00);
@@ -1302,10 +1409,20 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
+  // after a full search and before its release: nothing released, aligned or active, and no weight
+  task automatic check_searching(int frame);
+    wait_ref(frame, 2500);
+    cfg_check(ADDR_STATUS, 8'h00, 8'hCF);
+    cfg_check(ADDR_ACTIVE, 8'h00);
+    check_weights(0);
+    cfg_drain();
+  endtask
+
   // Every lane misses its marker in frame 9, where a search command lands two cycles after the common
-  // read of pos 53, while that word is still on its way to the frame lock. The search counts as a
-  // restart of the combined marker count, so the three misses in frames 11 to 13 after the new release
-  // must not start another full search.
+  // read of pos 53, while that word is still on its way to the frame lock. After a full search a lane
+  // is held only at a marker one frame after its own last match, so the lanes match in frame 10 and
+  // release in frame 11. The search counts as a restart of the combined marker count, so the three
+  // misses in frames 12 to 14 after the new release must not start another full search.
   task automatic frame_lock_after_search();
     int capture;
     int search_edge;
@@ -1317,19 +1434,19 @@ module nadir_demod_tb;
     $display("%0.3f ns [%s] search command at edge %0d, pos 53 of frame 9 read at edge %0d or %0d",
              $realtime, test_name, search_edge, capture + k_min - L_FIX, capture + k_max - L_FIX);
     wait_edges(LATENCY_BOUND);
-    begin_restart(10);
-    release_frame = 10;
+    begin_restart(11);
+    release_frame = 11;
     last_report_frame = -1;
     cfg_check(ADDR_EVENTS, 8'h01);
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_STATUS, 8'h00, 8'h80);
     cfg_drain();
+    check_searching(10);
 
-    check_status_clean(10, held_mask());
-    wait_frame_start(10);
+    check_status_clean(11, held_mask());
+    wait_frame_start(11);
     report_mask = 4'hF;
-    for (int f = 11; f <= 14; f++) check_status_clean(f);
-    wait_frame_start(14);
+    for (int f = 12; f <= 15; f++) check_status_clean(f);
   endtask
 
   // time of the FIFO write of word g of lane k, one lane cycle after its capture, on the lane's
@@ -1349,13 +1466,13 @@ module nadir_demod_tb;
   endfunction
 
   // Lane 3 lags the reference lane by 10 words, so after a full search it joins a few words after
-  // the release, in the cycle in which its occupancy reaches R - 1. The reference lane and lane 3 are
+  // the release, which comes at the second marker after the search, in the cycle in which its occupancy reaches R - 1. The reference lane and lane 3 are
   // reset in the given frame, and their clocks come back at phases that put that cycle P core edges
   // after lane 3's write of pos 66 and leave it without a common read, because no write of the
   // reference lane crosses in the same core cycle. LANE_EN then clears lane 3 from the next cycle,
   // when it is aligned, so its drop is recorded.
   task automatic disable_after_join(int frame);
-    automatic int join_word = word_index(3, frame + 1, 66);
+    automatic int join_word = word_index(3, frame + 2, 66);
     automatic real slack = lane_period - core_period;
     real step_3;
     real step_ref;
@@ -1392,7 +1509,7 @@ module nadir_demod_tb;
     lead = edge_time(first - 1) - write_time(ref_lane, ref_word);
     trail = write_time(ref_lane, ref_word + 1) - edge_time(first);
     $display("%0.3f ns [%s] lane 3 writes pos 66 of frame %0d %0.3f ns before edge %0d, the reference lane %0.3f ns before edge %0d and %0.3f ns after edge %0d",
-             $realtime, test_name, frame + 1, edge_time(first) - write_3, first, lead, first - 1, trail, first);
+             $realtime, test_name, frame + 2, edge_time(first) - write_3, first, lead, first - 1, trail, first);
     if (first_edge_after(write_3) != first || lead < slack / 4.0 || trail < slack / 4.0)
       fail("bench fault: the clock phases leave no core cycle without a common read at lane 3's join");
 
@@ -1400,29 +1517,30 @@ module nadir_demod_tb;
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_drain();
     wait_edges(LATENCY_BOUND);
-    begin_restart(frame + 1);
-    release_frame = frame + 1;
+    begin_restart(frame + 2);
+    release_frame = frame + 2;
     last_report_frame = -1;
     cfg_check(ADDR_EVENTS, 8'h01);
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_STATUS, 8'h00, 8'h80);
     cfg_drain();
+    check_searching(frame + 1);
 
     // The join is judged in the cycle that starts at edge first + P - 1. The port writes a register in
     // the cycle after its data byte moves, and the cleared enable acts in the cycle after the write.
     cfg_write_at(ADDR_LANE_EN, 8'h07, first + P - 1);
-    wait_ref(frame + 1, 300);
+    wait_ref(frame + 2, 300);
     cfg_check(ADDR_LANE_DROP, 8'h08);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h07);
     cfg_check(ADDR_ACTIVE, held_mask());
     cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
-    cfg_check(ADDR_HEADER, frame_header(frame + 1));
+    cfg_check(ADDR_HEADER, frame_header(frame + 2));
     cfg_write(ADDR_LANE_DROP, 8'h08);
     cfg_write(ADDR_LANE_EN, 8'h0F);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
-    wait_frame_start(frame + 1);
+    wait_frame_start(frame + 2);
   endtask
 
   // lane 1 counts exactly the threshold in frames 1 to 7, lane 2 misses frames 1 to 3 and 5 to 7, and
@@ -1467,7 +1585,7 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     frame_lock_after_search();
-    disable_after_join(14);
+    disable_after_join(15);
   endtask
 
   task automatic run_fade();
@@ -1503,6 +1621,8 @@ module nadir_demod_tb;
       if (!active[2] && inactive_frame < 0) inactive_frame = f;
       if (active[2] && inactive_frame >= 0 && rejoin_frame < 0) rejoin_frame = f;
       if ((drop & 8'hFB) != 0) fail($sformatf("frame %0d: LANE_DROP 0x%02h, only lane 2 may drop", f, drop));
+      check_weights(active);
+      cfg_drain();
     end
     $display("%0.3f ns [%s] lane 2 inactive from frame %0d, dropped by frame %0d, active again by frame %0d",
              $realtime, test_name, inactive_frame, dropped_frame, rejoin_frame);
@@ -1516,9 +1636,9 @@ module nadir_demod_tb;
   endtask
 
   // Every lane is reset for 14,500 words from pos 1000 of frame 12. Frames 13 to 15 have no decoded
-  // header, so the full search after the third one's pos 63 ends the bridge, and the output stays
-  // silent until the release at the lanes' return in frame 16. Entry frames 13 and 14, delivered
-  // inside the bridge with frame 12's header, carry LLRs of 0 only.
+  // header, so the full search after the third one's pos 63 ends the bridge. The lanes return late in
+  // frame 15, match in frame 16 and release in frame 17, and the output stays silent until then. Entry
+  // frames 13 and 14, delivered inside the bridge with frame 12's header, carry LLRs of 0 only.
   task automatic long_fade();
     fade_into_bridge(12, 14500, 2000, 3, 2);
     wait_ref(14, 2500);
@@ -1531,9 +1651,9 @@ module nadir_demod_tb;
     // the read of pos 63 may come up to 16 words late after a stop, and the cut follows within L_FIX
     wait_ref(15, 63 + R + 32);
     wait_edges(LATENCY_BOUND);
-    begin_restart(16);
+    begin_restart(17);
     bridge_on = 0;
-    release_frame = 16;
+    release_frame = 17;
     last_report_frame = -1;
     wait_ref(15, 2500);
     cfg_check(ADDR_STATUS, 8'h00);
@@ -1542,10 +1662,10 @@ module nadir_demod_tb;
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
-    check_status_clean(16, held_mask());
-    wait_frame_start(16);
-    report_mask = 4'hF;
+    check_searching(16);
+    check_status_clean(17, held_mask(), 700);
     wait_frame_start(17);
+    report_mask = 4'hF;
     split_fade();
   endtask
 
@@ -1647,6 +1767,7 @@ module nadir_demod_tb;
 
     wait_ref(frame, 2500);
     cfg_check(ADDR_ACTIVE, others);
+    check_weights(others);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | others);
     cfg_check(ADDR_LANE_DROP, 8'h01 << k);
     cfg_write(ADDR_LANE_DROP, 8'h01 << k);
@@ -1656,6 +1777,7 @@ module nadir_demod_tb;
     wait_ref(frame + 1, 2500);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
     cfg_check(ADDR_ACTIVE, others);
+    check_weights(others);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
 
@@ -1728,14 +1850,14 @@ module nadir_demod_tb;
   endtask
 
   // Lanes 1 and 2 lead the reference lane by 12 and 5 words. The reference lane is reset in the given
-  // frame and comes back with its clock stepped so that its write of pos 66 of frame + 2 falls half the
+  // frame and comes back with its clock stepped so that its write of pos 66 of frame + 3 falls half the
   // slack ahead of a core edge, which leaves the cycle after the common read of pos 53 without a common
-  // read. After a full search lanes 1 and 2 are reset, wait at the marker of frame + 2 and join in that
-  // idle cycle. A LANE_EN write in the same cycle clears lane 1 from the read of pos 54, when it is
-  // aligned and has read nothing, so its drop is recorded. Lane 2 reads from pos 54 on, which the
-  // header of frame + 3 shows with lane 2 alone.
+  // read. A full search releases at the marker of frame + 2, and then lanes 1 and 2 are reset, wait at
+  // the marker of frame + 3 and join in that idle cycle. A LANE_EN write in the same cycle clears lane 1
+  // from the read of pos 54, when it is aligned and has read nothing, so its drop is recorded. Lane 2
+  // reads from pos 54 on, which the header of frame + 4 shows with lane 2 alone.
   task automatic disable_at_idle_join(int frame);
-    automatic int word_66 = word_index(ref_lane, frame + 2, 66);
+    automatic int word_66 = word_index(ref_lane, frame + 3, 66);
     automatic real slack = lane_period - core_period;
     real write_66;
     real lead;
@@ -1758,24 +1880,25 @@ module nadir_demod_tb;
     lead = edge_time(first) - write_66;
     trail = write_time(ref_lane, word_66 + 1) - edge_time(first + 1);
     $display("%0.3f ns [%s] the reference lane writes pos 66 of frame %0d %0.3f ns before edge %0d and pos 67 %0.3f ns after edge %0d",
-             $realtime, test_name, frame + 2, lead, first, trail, first + 1);
-    if (first_edge_after(write_66) != first || lead < slack / 4.0 || trail < slack / 4.0 || !idle_after_pilot(frame + 2))
+             $realtime, test_name, frame + 3, lead, first, trail, first + 1);
+    if (first_edge_after(write_66) != first || lead < slack / 4.0 || trail < slack / 4.0 || !idle_after_pilot(frame + 3))
       fail("bench fault: the clock phase leaves a common read in the cycle after the read of pos 53");
 
     wait_ref(frame, 3600);
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_drain();
     wait_edges(LATENCY_BOUND);
-    begin_restart(frame + 1);
-    release_frame = frame + 1;
+    begin_restart(frame + 2);
+    release_frame = frame + 2;
     last_report_frame = -1;
     cfg_check(ADDR_EVENTS, 8'h01);
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_STATUS, 8'h00, 8'h80);
     cfg_drain();
-    wait_frame_start(frame + 1);
+    check_searching(frame + 1);
+    wait_frame_start(frame + 2);
 
-    wait_ref(frame + 1, 1000);
+    wait_ref(frame + 2, 1000);
     fork
       lane_reset(1, 1000.0);
       lane_reset(2, 1000.0);
@@ -1788,17 +1911,17 @@ module nadir_demod_tb;
     // The read of pos 53 starts at edge first + P - 1 and the idle cycle, in which both lanes join, at
     // edge first + P. A data byte that moves at that edge writes LANE_EN in the idle cycle.
     cfg_write_at(ADDR_LANE_EN, 8'h0D, first + P);
-    wait_ref(frame + 2, 300);
+    wait_ref(frame + 3, 300);
     cfg_check(ADDR_LANE_DROP, 8'h02);
     cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0D);
     cfg_check(ADDR_ACTIVE, 8'h09);
-    cfg_check(ADDR_HEADER, frame_header(frame + 2));
+    cfg_check(ADDR_HEADER, frame_header(frame + 3));
     cfg_write(ADDR_LANE_DROP, 8'h02);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
-    decode_alone(2, frame + 2, 8'h09);
+    decode_alone(2, frame + 3, 8'h09);
   endtask
 
   // Lane 2 is reset in the given frame, waits at the next marker and joins in the cycle after the
@@ -1825,7 +1948,10 @@ module nadir_demod_tb;
     check_status_clean(frame + 4);
   endtask
 
-  // lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window
+  // Lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window. The search
+  // command ahead of the stream needs a second marker one frame after the first, so the block releases
+  // at the marker of frame 1, and its output, which restarts there, is not that of the clean start in
+  // the case file.
   task automatic run_lane_reset();
     logic [7:0] value;
     cfg_write(ADDR_REF_LANE, ref_lane);
@@ -1836,10 +1962,12 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_ref = ref_lane;
-    compare_enabled = 1;
     start_stream();
+    begin_restart(1);
+    release_frame = 1;
+    check_searching(0);
     check_release_status();
-    wait_frame_start(0);
+    wait_frame_start(1);
     report_mask = 4'hF;
     check_status_clean(2);
     lane_rejoin(2, 3);
@@ -1890,15 +2018,72 @@ module nadir_demod_tb;
     held_lane_reset(1, 11);
     fold_stream = 1;
     flapping_bridge(15);
-    disable_at_idle_join(20);
-    ordinary_ahead_join(24);
+    disable_at_idle_join(21);
+    ordinary_ahead_join(26);
+    report_mask = -1;
+    lane_reset_pulse(31);
+    for (int f = 33; f <= 37; f += 2) lane_reset_at_marker(f);
+    wait_ref(39, 20);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_drain();
+  endtask
+
+  // lane 1 dropped by its reset in the given frame, not active in the next one
+  task automatic check_lane_1_out(int frame);
+    wait_ref(frame, 2500);
+    cfg_check(ADDR_ACTIVE, 8'h0D);
+    cfg_check(ADDR_LANE_DROP, 8'h02);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_write(ADDR_LANE_DROP, 8'h02);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    wait_ref(frame + 1, 2500);
+    cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h0F);
+    cfg_check(ADDR_ACTIVE, 8'h0D);
+    check_weights(8'h0D);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_drain();
+  endtask
+
+  // A reset of 100 ps on lane 1 while its pins show pos 17 of the given frame. The reset empties the
+  // lane's marker window, so the marker of that frame is not whole and the lane is active from
+  // frame + 2.
+  task automatic lane_reset_pulse(int frame);
+    automatic int word = word_index(1, frame, 17);
+    wait_word(1, word - 4);
+    while (pin_word[1] < word) #(0.5);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[1] = 1'b0;
+    #(0.1);
+    lane_rst_n[1] = 1'b1;
+    $display("%0.3f ns [%s] lane 1 reset for 100 ps with pos 17 of frame %0d on its pins", $realtime, test_name, frame);
+    check_lane_1_out(frame);
+  endtask
+
+  // Lane 1 is reset for 20 to 200 core cycles at the common read of pos 45 to 55 of the given frame.
+  // Its marker window starts empty, so it judges no window before the marker of frame + 1, and it is
+  // never out of the join window.
+  task automatic lane_reset_at_marker(int frame);
+    automatic int pos = $urandom_range(45, 55);
+    automatic int cycles = $urandom_range(20, 200);
+    wait_ref(frame, 20);
+    cfg_check(ADDR_ACTIVE, 8'h0F);
+    cfg_drain();
+    wait_ref(frame, pos + R - 1);
+    wait_edges(P);
+    $display("%0.3f ns [%s] lane 1 reset for %0d core cycles from the common read of pos %0d of frame %0d",
+             $realtime, test_name, cycles, pos, frame);
+    lane_reset(1, cycles * core_period);
+    check_lane_1_out(frame);
   endtask
 
   // Every lane is reset from pos 1000 of the given frame, lanes 1 to 3 past the end of the bridge and
   // the reference lane for 2,000 words. The reference lane then releases the bridge at the marker of
   // each of the next three frames and is reset again from its pos 73, so that it drops before the
   // common read of pos 63. None of the three frames has a decoded header, and the full search after
-  // the third one's pos 63 ends the bridge.
+  // the third one's pos 63 ends the bridge. The lanes release two markers later.
   task automatic flapping_bridge(int frame);
     automatic int first = word_index(ref_lane, frame, 1000);
     check_status_clean(frame - 1);
@@ -1928,9 +2113,9 @@ module nadir_demod_tb;
 
     wait_ref(frame + 3, 63 + R + 32);
     wait_edges(LATENCY_BOUND);
-    begin_restart(frame + 4);
+    begin_restart(frame + 5);
     bridge_on = 0;
-    release_frame = frame + 4;
+    release_frame = frame + 5;
     last_report_frame = -1;
     wait_ref(frame + 3, 2500);
     cfg_check(ADDR_STATUS, 8'h00);
@@ -1943,10 +2128,11 @@ module nadir_demod_tb;
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
-    check_status_clean(frame + 4, held_mask());
-    wait_frame_start(frame + 4);
-    report_mask = 4'hF;
+    check_searching(frame + 4);
+    check_status_clean(frame + 5, held_mask());
     wait_frame_start(frame + 5);
+    report_mask = 4'hF;
+    wait_frame_start(frame + 6);
   endtask
 
   task automatic run_core_reset_access();
@@ -1976,7 +2162,51 @@ module nadir_demod_tb;
     check_status_clean(4);
     wait_frame_start(5);
     core_reset_in_bridge(5);
+    fold_stream = 1;
     fade_without_resets(8);
+    report_mask = 4'hF;
+    report_lost_reset();
+    leading_lane_search(24, 45);
+    leading_lane_search(30, 4090);
+  endtask
+
+  // Lane 1 leads the reference lane by 12 words, the most that the deskew covers. A search command
+  // at the common read of pos of the frame leaves it with a backlog of about 26 words to read out,
+  // near the marker of the reference lane (pos 45) or of its own (pos 4090). The first marker after
+  // the command arms the lanes and the next one releases. No lane may be active out of step: each is
+  // held at the release and measures its pilot, or searches again and joins at a later marker, and
+  // none sets a LANE_DROP or LANE_FLOW bit. Lanes 1 and 3, which lead by 8 words or more, may miss
+  // the first marker while they read out their backlog.
+  task automatic leading_lane_search(int frame, int pos);
+    automatic int armed = (pos < 53) ? frame : frame + 1;
+    logic [7:0] active;
+    wait_ref(frame, pos + R - 1);
+    report_mask = -1;
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(armed + 1);
+    release_frame = armed + 1;
+    last_report_frame = -1;
+    $display("%0.3f ns [%s] search command at the common read of pos %0d of frame %0d", $realtime, test_name,
+             pos, frame);
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_drain();
+    check_searching(armed);
+    wait_frame_start(armed + 1);
+    for (int f = armed + 1; f <= armed + 3; f++) begin
+      wait_ref(f, 2500);
+      cfg_read(ADDR_ACTIVE, active);
+      $display("%0.3f ns [%s] frame %0d after the search: ACTIVE 0x%02h", $realtime, test_name, f, active);
+      if (!active[ref_lane]) fail($sformatf("frame %0d: ACTIVE 0x%02h without the reference lane", f, active));
+      check_weights(active);
+      cfg_check(ADDR_LANE_DROP, 8'h00);
+      cfg_check(ADDR_LANE_FLOW, 8'h00);
+      cfg_drain();
+    end
+    if (active != 8'h0F) fail($sformatf("ACTIVE 0x%02h in frame %0d, two frames after the release", active, armed + 3));
+    report_mask = 4'hF;
   endtask
 
   // Every lane is reset from pos 1000 of the given frame for 1,500 words, and a core reset at pos 2000
@@ -2005,7 +2235,8 @@ module nadir_demod_tb;
   // Every aperture is dark from pos 4000 of frame - 1 to pos 1000 of frame + 3 while the lanes stay
   // out of reset. The lanes stay aligned through three missed markers, and the fourth miss of the
   // combined marker starts a full search at pos 53 of frame + 3, ahead of the lanes' own drops at
-  // pos 64, so no bridge follows and no LANE_DROP bit is set.
+  // pos 64, so no bridge follows and no LANE_DROP bit is set. The lanes match again in frame + 4 and
+  // release in frame + 5.
   task automatic fade_without_resets(int frame);
     logic [7:0] status;
     logic [7:0] active;
@@ -2027,7 +2258,7 @@ module nadir_demod_tb;
 
     // the read of pos 53 and the outputs before it fall in the gap of the overhead words
     wait_ref(frame + 3, 53 + R - 1);
-    begin_restart(frame + 4);
+    begin_restart(frame + 5);
     wait_ref(frame + 3, 2500);
     read_status(status, active, drop, flow, events, header);
     $display("%0.3f ns [%s] frame %0d after four dark markers: status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
@@ -2040,17 +2271,18 @@ module nadir_demod_tb;
     cfg_write(ADDR_EVENTS, events);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
-    release_frame = frame + 4;
+    release_frame = frame + 5;
     last_report_frame = -1;
     snr_floor = 1;
+    check_searching(frame + 4);
 
     // the held lanes start again at the default weight, and the release frame's header is decoded
-    wait_ref(frame + 4, 120);
-    cfg_check(ADDR_HEADER, frame_header(frame + 4));
+    wait_ref(frame + 5, 120);
+    cfg_check(ADDR_HEADER, frame_header(frame + 5));
     for (int k = 0; k < 4; k++) if (held_mask() & (1 << k)) cfg_check(ADDR_WEIGHT0 + k, default_weight);
     cfg_drain();
-    check_status_clean(frame + 4, held_mask());
-    wait_frame_start(frame + 4);
+    check_status_clean(frame + 5, held_mask());
+    wait_frame_start(frame + 5);
   endtask
 
   task automatic run_mid_writes();
@@ -2096,6 +2328,7 @@ module nadir_demod_tb;
     wait_ref(5, 2500);
     cfg_check(ADDR_LANE_DROP, 8'h01);
     cfg_check(ADDR_ACTIVE, 8'h0E);
+    check_weights(8'h0E);
     cfg_check(ADDR_STATUS, 8'h8E, 8'h8F);
     cfg_write(ADDR_LANE_DROP, 8'h01);
     cfg_check(ADDR_LANE_DROP, 8'h00);
@@ -2120,9 +2353,10 @@ module nadir_demod_tb;
     wait_frame_start(9);
 
     // A full search onto reference lane 2. Lane 1 leads it by 7 words, lane 3 by 3 and lane 0 lags it by
-    // 5, so lane 0 may be held at the release or join after it. Lane 3 is reset from the capture of lane
+    // 5, so lane 0 may be held at the release or join after it. The release comes at the second marker. Lane 3 is reset from the capture of lane
     // 2's pos 61, after its own marker and before the release, so it is not aligned by the release and
     // rejoins at the next marker with no drop recorded.
+    fold_stream = 1;
     wait_ref(9, 1500);
     report_mask = -1;
     report_ref = -1;
@@ -2130,19 +2364,20 @@ module nadir_demod_tb;
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_drain();
     wait_edges(LATENCY_BOUND);
-    begin_restart(10);
+    begin_restart(11);
     ref_lane = 2;
-    release_frame = 10;
+    release_frame = 11;
     last_report_frame = -1;
     cfg_check(ADDR_EVENTS, 8'h01);
     cfg_write(ADDR_EVENTS, 8'h01);
     cfg_check(ADDR_STATUS, 8'h00, 8'h80);
     cfg_drain();
-    wait_ref(10, 61);
-    lane_reset(3, random_real(1000.0, 2000.0));
-    wait_frame_start(10);
+    check_searching(10);
+    wait_ref(11, 61);
+    lane_reset(3, random_real(1100.0, 2000.0));
+    wait_frame_start(11);
 
-    wait_ref(10, 2500);
+    wait_ref(11, 2500);
     cfg_check(ADDR_STATUS, 8'hA7);
     cfg_check(ADDR_ACTIVE, 8'h06, 8'h0E);
     cfg_check(ADDR_LANE_DROP, 8'h00);
@@ -2150,12 +2385,12 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_ref = 2;
-    wait_ref(11, 2500);
+    wait_ref(12, 2500);
     cfg_check(ADDR_STATUS, 8'hAF);
     cfg_check(ADDR_ACTIVE, 8'h07);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
-    wait_ref(12, 2500);
+    wait_ref(13, 2500);
     cfg_check(ADDR_STATUS, 8'hAF);
     cfg_check(ADDR_ACTIVE, 8'h0F);
     cfg_check(ADDR_LANE_DROP, 8'h00);
@@ -2163,10 +2398,76 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_mask = 4'hF;
-    wait_frame_start(12);
-    fold_stream = 1;
-    depth_write_in_bridge(13);
-    search_in_bridge(17);
+    wait_frame_start(13);
+    depth_write_in_bridge(14);
+    search_in_bridge(18);
+    two_lane_reports(22);
+    false_window_search(28);
+  endtask
+
+  // Every lane carries a window of 54 payload words that matches 56 pattern symbols, ending at pos 1222
+  // of the given frame, and a search command lands about 300 words ahead of it. A single match after
+  // a full search only arms a lane, so the window releases nothing, and neither does the marker of
+  // frame + 1, 4096 judged words after no match. The lanes release at the marker of frame + 2 with
+  // the timing of any release.
+  task automatic false_window_search(int frame);
+    automatic int hits = 0;
+    for (int i = 0; i < 108; i++) if ((i * 41) % 108 >= 52) hits++;
+    false_frame = frame;
+    false_pos = 1222;
+    wait_ref(frame, 870 + R - 1);
+    report_mask = -1;
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(frame + 2);
+    release_frame = frame + 2;
+    last_report_frame = -1;
+    $display("%0.3f ns [%s] search command at pos %0d of frame %0d, a window of %0d pattern symbols ends at pos %0d",
+             $realtime, test_name, captured[ref_lane] - 1 - word_index(ref_lane, frame, 0), frame, hits, false_pos);
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_drain();
+    check_searching(frame);
+    check_searching(frame + 1);
+    check_status_clean(frame + 2, held_mask());
+    wait_frame_start(frame + 2);
+    report_mask = 4'hF;
+    check_status_clean(frame + 3);
+  endtask
+
+  // With lanes 0 and 1 alone the SNR divider finishes before the header is decided at pos 63, and
+  // each report must still carry its own frame's header, so three reports in a row are found by
+  // their headers as frames + 1 to + 3. Lanes 2 and 3 rejoin at the marker of frame + 4.
+  task automatic two_lane_reports(int frame);
+    wait_ref(frame, 1000);
+    report_mask = -1;
+    cfg_write(ADDR_LANE_EN, 8'h03);
+    cfg_check(ADDR_LANE_EN, 8'h03);
+    cfg_drain();
+    wait_ref(frame, 2500);
+    cfg_check(ADDR_ACTIVE, 8'h03);
+    check_weights(8'h03);
+    cfg_check(ADDR_LANE_DROP, 8'h0C);
+    cfg_write(ADDR_LANE_DROP, 8'h0C);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+    report_mask = 4'h3;
+    for (int f = frame + 1; f <= frame + 3; f++) begin
+      wait_ref(f, 2500);
+      cfg_check(ADDR_STATUS, 8'h80 | (ref_lane << 4) | 8'h03);
+      cfg_check(ADDR_ACTIVE, 8'h03);
+      cfg_check(ADDR_LANE_DROP, 8'h00);
+      cfg_check(ADDR_HEADER, frame_header(f));
+      check_weights(8'h03);
+      cfg_drain();
+    end
+    cfg_write(ADDR_LANE_EN, 8'h0F);
+    cfg_drain();
+    wait_ref(frame + 4, 2500);
+    report_mask = -1;
+    for (int f = frame + 1; f <= frame + 3; f++) check_lost(f, 0);
+    check_status_clean(frame + 5);
   endtask
 
   // Every lane is reset from pos 1000 of the given frame for 5,000 words, and M is written to 2 in
@@ -2206,7 +2507,7 @@ module nadir_demod_tb;
   endtask
 
   // Every lane is reset from pos 1000 of the given frame for 2,000 words, and a search command onto
-  // lane 0 in the bridge ends it and its release. The lanes release again at the next marker.
+  // lane 0 in the bridge ends it and its release. The lanes release again at the second marker after it.
   task automatic search_in_bridge(int frame);
     fade_into_bridge(frame, 2000, 1400, 0, 0, 1);
     wait_ref(frame, 2000);
@@ -2214,10 +2515,10 @@ module nadir_demod_tb;
     cfg_write(ADDR_CTRL, 8'h03);
     cfg_drain();
     wait_edges(LATENCY_BOUND);
-    begin_restart(frame + 1);
+    begin_restart(frame + 2);
     bridge_on = 0;
     ref_lane = 0;
-    release_frame = frame + 1;
+    release_frame = frame + 2;
     last_report_frame = -1;
     cfg_check(ADDR_STATUS, 8'h00);
     cfg_check(ADDR_ACTIVE, 8'h00);
@@ -2226,10 +2527,11 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_ref = ref_lane;
-    check_status_clean(frame + 1, held_mask());
-    wait_frame_start(frame + 1);
+    check_searching(frame + 1);
+    check_status_clean(frame + 2, held_mask());
+    wait_frame_start(frame + 2);
     report_mask = 4'hF;
-    check_status_clean(frame + 2);
+    check_status_clean(frame + 3);
   endtask
 
   task automatic run_cfg_backpressure();
@@ -2296,6 +2598,315 @@ module nadir_demod_tb;
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
     $display("%0.3f ns [%s] %0d output lines matched", $realtime, test_name, expect_index);
+
+    fold_stream = 1;
+    report_lost();
+    report_lost_twice();
+    report_read_between();
+    report_start_cycle();
+  endtask
+
+  // report lost
+
+  function automatic int report_record(int frame);
+    for (int i = 0; i < reports_seen && i < MAX_REPORTS; i++) if (record_frame[i] == frame) return i;
+    return -1;
+  endfunction
+
+  function automatic int report_started_at(int e);
+    for (int i = 0; i < reports_seen && i < MAX_REPORTS; i++) if (record_start[i] == e) return i;
+    return -1;
+  endfunction
+
+  task automatic check_lost(int frame, bit lost);
+    int i;
+    i = report_record(frame);
+    if (i < 0) begin
+      fail($sformatf("no SNR report seen for frame %0d", frame));
+      return;
+    end
+    $display("%0.3f ns [%s] SNR report for frame %0d started at edge %0d, status 0x%02h, report lost %0b",
+             $realtime, test_name, frame, record_start[i], record_status[i], record_status[i][6]);
+    if (record_status[i][6] !== lost)
+      fail($sformatf("SNR report for frame %0d carries report lost %0b, expected %0b", frame, record_status[i][6], lost));
+  endtask
+
+  task automatic check_replaced(int frame);
+    if (report_record(frame) >= 0)
+      fail($sformatf("SNR report for frame %0d was sent, a newer report should have replaced it", frame));
+  endtask
+
+  // cfg_out_ready low from an idle port, so that the next packet is held
+  task automatic hold_cfg_out();
+    while (cfg_out_valid || packet_count != 0) @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_out_ready = 1'b0;
+  endtask
+
+  task automatic release_cfg_out();
+    @(negedge core_clk);
+    cfg_out_ready = 1'b1;
+  endtask
+
+  task automatic check_overrun(bit expected);
+    cfg_check(ADDR_EVENTS, expected ? 2 : 0);
+    if (expected) begin
+      cfg_write(ADDR_EVENTS, 8'h02);
+      cfg_check(ADDR_EVENTS, 8'h00);
+    end
+    cfg_drain();
+  endtask
+
+  // cfg_out_ready low from an idle port with a read response offered ahead, so that the reports
+  // queue behind it
+  task automatic hold_behind_read();
+    int limit;
+    hold_cfg_out();
+    cfg_check(ADDR_ID, 8'h4E);
+    limit = core_edges + 100;
+    while (!(cfg_out_valid && cfg_out_data == 8'h01) && core_edges < limit) @(posedge core_clk);
+    if (!(cfg_out_valid && cfg_out_data == 8'h01)) fail("bench fault: no read response offered ahead of the reports");
+  endtask
+
+  // Frames count from b, the frame in which the step starts. The report of frame b + 2 stalls after
+  // three bytes, and the one of frame b + 4 replaces that of frame b + 3.
+  task automatic report_lost();
+    automatic int b = ref_frame_now();
+    wait_ref(b + 1, 2500);
+    hold_cfg_out();
+    wait_ref(b + 2, 2500);
+    if (!cfg_out_valid || cfg_out_data != 8'h02) fail("bench fault: no SNR report offered in frame 2");
+    release_cfg_out();
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_out_ready = 1'b0;
+    if (packet_count != 3) fail($sformatf("bench fault: %0d bytes of the report of frame 2 moved, not 3", packet_count));
+    wait_ref(b + 4, 2500);
+    release_cfg_out();
+    wait_ref(b + 5, 2500);
+    check_overrun(1);
+    check_lost(b + 1, 0);
+    check_lost(b + 2, 0);
+    check_replaced(b + 3);
+    check_lost(b + 4, 1);
+    check_lost(b + 5, 0);
+  endtask
+
+  // the reports of frames b + 2 and b + 3 are replaced in turn behind a read response
+  task automatic report_lost_twice();
+    automatic int b = ref_frame_now();
+    wait_ref(b + 1, 2500);
+    hold_behind_read();
+    wait_ref(b + 4, 2500);
+    release_cfg_out();
+    cfg_drain();
+    wait_ref(b + 5, 2500);
+    check_overrun(1);
+    check_lost(b + 1, 0);
+    check_replaced(b + 2);
+    check_replaced(b + 3);
+    check_lost(b + 4, 1);
+    check_lost(b + 5, 0);
+  endtask
+
+  // A read accepted behind an offered report is answered between that report and the next one. A
+  // read answered while the port is stalled goes ahead of the report that replaced a held one.
+  task automatic report_read_between();
+    automatic int b = ref_frame_now();
+    int first_response;
+    int second_response;
+    int i;
+    int j;
+    wait_ref(b + 1, 2500);
+    hold_cfg_out();
+    wait_ref(b + 2, 2500);
+    if (!cfg_out_valid || cfg_out_data != 8'h02) fail("bench fault: no SNR report offered ahead of the read");
+    cfg_check(ADDR_ID, 8'h4E);
+    while (read_queue.size() == 0) @(posedge core_clk);
+    release_cfg_out();
+    cfg_drain();
+    first_response = response_end_edge;
+
+    wait_ref(b + 3, 2500);
+    hold_behind_read();
+    wait_ref(b + 5, 2500);
+    release_cfg_out();
+    cfg_drain();
+    second_response = response_end_edge;
+    wait_ref(b + 6, 2500);
+    check_overrun(1);
+    check_lost(b + 2, 0);
+    check_lost(b + 3, 0);
+    check_replaced(b + 4);
+    check_lost(b + 5, 1);
+    check_lost(b + 6, 0);
+
+    i = report_record(b + 2);
+    j = report_record(b + 3);
+    if (i >= 0 && j >= 0 && !(record_start[i] < first_response && first_response < record_start[j]))
+      fail($sformatf("read response ended at edge %0d, not between the reports of frames %0d and %0d (edges %0d and %0d)",
+                     first_response, b + 2, b + 3, record_start[i], record_start[j]));
+    i = report_record(b + 5);
+    if (i >= 0 && second_response >= record_start[i])
+      fail($sformatf("read response ended at edge %0d, after the report of frame %0d had started at edge %0d",
+                     second_response, b + 5, record_start[i]));
+  endtask
+
+  // A replacement is sent first. Then the report of frame b + 4 is held behind a read response and
+  // replaced by that of frame b + 5, and a core reset clears it before it starts.
+  task automatic report_lost_reset();
+    automatic int b = ref_frame_now();
+    int queue_pos;
+    wait_ref(b + 1, 2500);
+    queue_pos = offer_pos;
+    if (offer_frame != b + 1 || !offer_idle || queue_pos > 1000)
+      fail($sformatf("bench fault: the report of frame %0d was offered at pos %0d of frame %0d, not early in it",
+                     b + 1, queue_pos, offer_frame));
+    hold_behind_read();
+    wait_ref(b + 3, 2500);
+    release_cfg_out();
+    cfg_drain();
+
+    wait_ref(b + 3, 3000);
+    hold_behind_read();
+    wait_ref(b + 5, 2500);
+    $display("%0.3f ns [%s] reports offered at pos %0d of their frame, the core reset goes in at pos 2500 of frame %0d",
+             $realtime, test_name, queue_pos, b + 5);
+    report_mask = -1;
+    core_reset(30);
+    configure(case_m);
+    core_release();
+    cfg_drain();
+    expected_first = b + 6;
+    release_frame = b + 6;
+    wait_frame_start(b + 6);
+    report_mask = 4'hF;
+
+    // the slot is empty after the reset, so the report of frame 7 is queued with report lost 0
+    wait_ref(b + 6, 2500);
+    if (cfg_out_valid) fail("cfg_out_valid high in the release frame after the core reset, a held packet outlived it");
+    wait_ref(b + 7, 2500);
+    release_cfg_out();
+    wait_ref(b + 8, 2500);
+    check_configuration(case_m);
+    check_overrun(0);
+    check_lost(b + 1, 0);
+    check_replaced(b + 2);
+    check_lost(b + 3, 1);
+    check_replaced(b + 4);
+    check_replaced(b + 5);
+    check_lost(b + 7, 0);
+    check_lost(b + 8, 0);
+  endtask
+
+  // edge of the common read of pos of the frame, from the reference lane's write of pos + R - 1
+  function automatic int read_edge(int frame, int pos);
+    return first_edge_after(write_time(ref_lane, word_index(ref_lane, frame, pos + R - 1))) + P - 1;
+  endfunction
+
+  // A report offered from an idle port comes a fixed number of core cycles after the common read of
+  // pos 53, where the SNR divider starts. The offset is taken from every such offer and must not vary.
+  task automatic learn_queue(int frame, inout int offset, inout int samples);
+    int seen;
+    while (offer_frame < frame && ref_frame_now() <= frame) @(posedge core_clk);
+    if (offer_frame != frame || !offer_idle) begin
+      fail($sformatf("bench fault: no SNR report offered from an idle port in frame %0d", frame));
+      return;
+    end
+    seen = offer_edge - read_edge(frame, 53);
+    $display("%0.3f ns [%s] report of frame %0d offered at edge %0d, %0d edges after the read of pos 53",
+             $realtime, test_name, frame, offer_edge, seen);
+    if (samples > 0 && seen != offset)
+      fail($sformatf("report of frame %0d offered %0d edges after the read of pos 53, earlier reports %0d, so the queue cycle cannot be placed",
+                     frame, seen, offset));
+    offset = seen;
+    samples++;
+  endtask
+
+  // The report of frame g - 1 is held behind a read response, and cfg_out_ready rises so that the
+  // response's three bytes move first and the held report starts delta edges from the edge at which
+  // the report of frame g would be offered. The held report is sent if it started no later than the
+  // cycle in which the report of frame g was queued, and replaced otherwise. Trials walk delta until
+  // one edge sends it and the next replaces it, and the first of those is the queue cycle itself.
+  task automatic report_start_cycle();
+    automatic int b = ref_frame_now();
+    int offset;
+    int samples;
+    int delta;
+    int sent_max;
+    int sent_at_max;
+    int replaced_min;
+    int trials;
+    int start;
+    int last;
+    int i;
+    bit sent;
+    bit bracketed;
+    offset = 0;
+    samples = 0;
+    learn_queue(b + 1, offset, samples);
+    learn_queue(b + 2, offset, samples);
+
+    delta = -1;
+    sent_max = -100;
+    sent_at_max = 0;
+    replaced_min = 100;
+    bracketed = 0;
+    trials = 0;
+    last = b + 2;
+    while (trials < 6 && !(bracketed && sent_at_max >= 2)) begin
+      last += 2;
+      wait_ref(last - 2, 2500);
+      hold_behind_read();
+      wait_ref(last - 1, 2500);
+      start = read_edge(last, 53) + offset + delta;
+      while (core_edges < start - 4) @(posedge core_clk);
+      release_cfg_out();
+      wait_ref(last, 2500);
+      trials++;
+      i = report_started_at(start);
+      // the trial counts only if the held report followed the response without a gap
+      if (response_end_edge != start - 1 || i < 0) begin
+        fail($sformatf("bench fault: the read response ended at edge %0d and no SNR report started at edge %0d, so the trial missed its edge",
+                       response_end_edge, start));
+        break;
+      end
+      sent = record_frame[i] == last - 1;
+      $display("%0.3f ns [%s] trial %0d: held report started at edge %0d, %0d edges from the offer of frame %0d's report: the report of frame %0d %s",
+               $realtime, test_name, trials, start, delta, last, last - 1, sent ? "was sent" : "was replaced");
+      check_overrun(!sent);
+      if (sent) begin
+        check_lost(last - 1, 0);
+        check_lost(last, 0);
+        if (delta > sent_max) sent_at_max = 0;
+        if (delta >= sent_max) begin
+          sent_max = delta;
+          sent_at_max++;
+        end
+      end else begin
+        check_replaced(last - 1);
+        check_lost(last, 1);
+        if (delta < replaced_min) replaced_min = delta;
+      end
+      if (sent_max >= replaced_min) begin
+        fail($sformatf("a start %0d edges from the offer sent the held report and one at %0d edges lost it", sent_max, replaced_min));
+        break;
+      end
+      bracketed = replaced_min == sent_max + 1;
+      if (bracketed) delta = sent_max;
+      else if (replaced_min == 100) delta = sent_max + 1;
+      else delta = replaced_min - 1;
+    end
+    learn_queue(last + 1, offset, samples);
+
+    if (!bracketed) begin
+      fail($sformatf("the queue cycle was not bracketed in %0d trials, so a report queued as the held one starts was not shown",
+                     trials));
+    end else begin
+      $display("%0.3f ns [%s] queue cycle %0d edges from the offer, %0d edges after the read of pos 53 (offset the same in %0d frames): %0d held reports started there were sent, the next report with report lost 0 and EVENTS [1] clear, and one edge later the held report was replaced",
+               $realtime, test_name, sent_max, offset + sent_max, samples, sent_at_max);
+      $display("QUEUE CYCLE HIT %0d", sent_at_max);
+    end
   endtask
 
   // set-up
@@ -2415,8 +3026,10 @@ module nadir_demod_tb;
     test_phase = random_real(0.0, TEST_CLK_NS);
     case (test_name)
       "eight_resets": frames_needed = 19.0;
-      "lane_reset": frames_needed = 30.0;
-      "mid_writes": frames_needed = 23.0;
+      "lane_reset": frames_needed = 40.0;
+      "mid_writes": frames_needed = 33.0;
+      "core_reset_access": frames_needed = 38.0;
+      "cfg_backpressure": frames_needed = 50.0;
       default: frames_needed = frames + 2.0;
     endcase
     watchdog_ns = frames_needed * FRAME_WORDS * lane_period + 20000.0;
