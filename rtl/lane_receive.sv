@@ -82,7 +82,7 @@ module lane_receive #(
       .lane_down(lane_down[k])
     );
 
-    // the lane's reset flag empties its window, so a marker cut by the reset never matches.
+    // the lane's reset flag restarts its window's fill, so a marker cut by the reset never matches.
     // the clear stays off in scan, as the buffer's pointer clear does
     assign marker_clear[k] = lane_down[k] & ~test_mode;
 

@@ -64,8 +64,6 @@ module marker_detect
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
-    end else if (clear) begin
-      window <= '0;
     end else if (in_valid) begin
       window <= {hard_symbol(in_slots[4*SAMPLE_W +: 4*SAMPLE_W]),
                  hard_symbol(in_slots[0 +: 4*SAMPLE_W]),
