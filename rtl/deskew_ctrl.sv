@@ -87,6 +87,8 @@ module deskew_ctrl
   logic [NUM_LANES-1:0]             ref_select;
   logic [NUM_LANES-1:0]             ref_select_next;
   logic [TIMEOUT_BITS-1:0]          search_timer;
+  logic [NUM_LANES-1:0][5:0]        write_last;
+  logic [NUM_LANES-1:0]             crossed;
 
   logic [NUM_LANES-1:0]             present;
   logic [NUM_LANES-1:0]             overflow;
@@ -104,6 +106,7 @@ module deskew_ctrl
   logic                             pace_ready;
   logic [5:0]                       ref_occupancy;
   logic                             ref_held;
+  logic                             ref_crossed;
   logic                             ref_present;
   logic                             ref_down;
   logic [5:0]                       ref_write;
@@ -198,6 +201,7 @@ module deskew_ctrl
     ref_aligned = 1'b0;
     ref_occupancy = '0;
     ref_held = 1'b0;
+    ref_crossed = 1'b0;
     ref_present = 1'b0;
     ref_down = 1'b0;
     ref_write = '0;
@@ -206,6 +210,7 @@ module deskew_ctrl
       ref_aligned |= ref_select[k] & aligned[k];
       ref_occupancy |= {6{ref_select[k]}} & occupancy[k];
       ref_held |= ref_select[k] & (state[k] == HELD);
+      ref_crossed |= ref_select[k] & crossed[k];
       ref_present |= ref_select[k] & present[k];
       ref_down |= ref_select[k] & lane_down[k];
       ref_write |= {6{ref_select[k]}} & write_pointer[k];
@@ -291,7 +296,8 @@ module deskew_ctrl
   assign restart = search_cmd || comb_lost || frame_lost;
 
   // release reads the header start of the reference lane, also at the stop of a bridge
-  assign release_read = opening && !restart && ref_held && ref_present &&
+  // it waits for a reference word to cross, so that it sits behind the pins as every paced read
+  assign release_read = opening && !restart && ref_held && ref_present && ref_crossed &&
                         (ref_occupancy >= 6'(READ_POINT)) && (ref_occupancy < 6'(OVERFLOW_LEVEL));
   assign common_read = release_read || (released && !restart && pace_ready);
   assign ref_timeout = !released && !restart && !release_read && (search_timer == '1);
@@ -497,6 +503,21 @@ module deskew_ctrl
         pace_valid <= 1'b0;
       end else if (ref_join) begin
         pace_valid <= 1'b1;
+      end
+    end
+  end
+
+  // word crossings
+  // a held lane's occupancy rises one cycle after its write pointer steps, so the flag comes
+  // from the pointer and keeps the compare off the release read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last <= '0;
+      crossed <= '0;
+    end else begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        write_last[k] <= write_pointer[k];
+        crossed[k] <= write_pointer[k] != write_last[k];
       end
     end
   end
