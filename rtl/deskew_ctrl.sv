@@ -89,9 +89,13 @@ module deskew_ctrl
   logic [TIMEOUT_BITS-1:0]          search_timer;
   logic [NUM_LANES-1:0][5:0]        write_last;
   logic [NUM_LANES-1:0]             crossed;
+  logic [NUM_LANES-1:0]             entered;
+  logic [NUM_LANES-1:0]             drain;
+  logic [NUM_LANES-1:0]             drain_next;
 
   logic [NUM_LANES-1:0]             present;
   logic [NUM_LANES-1:0]             overflow;
+  logic [NUM_LANES-1:0]             draining;
   logic [NUM_LANES-1:0]             ready;
   logic [NUM_LANES-1:0]             result_current;
   logic [NUM_LANES-1:0]             drop;
@@ -160,6 +164,7 @@ module deskew_ctrl
     for (int k = 0; k < NUM_LANES; k++) begin
       present[k] = lane_enable[k] & ~lane_down[k];
       overflow[k] = occupancy[k] >= 6'(OVERFLOW_LEVEL);
+      draining[k] = (entered[k] | drain[k]) & (occupancy[k] >= 6'(DRAIN_LEVEL));
       ready[k] = join_pending[k] ? $signed({2'b00, occupancy[k]}) >= join_level[k] :
                                  $signed({2'b00, occupancy[k]}) >= read_level[k];
       result_current[k] = marker_valid[k] && (marker_tag[k][3:1] == generation[k]);
@@ -357,6 +362,14 @@ module deskew_ctrl
             if (!present[k]) begin
               state_case[c][k] = ABSENT;
               generation_case[c][k] = generation[k] + 3'd1;
+            end else if (draining[k]) begin
+              // A lane that enters with 20 words or more reads and frees them unjudged until its
+              // write side has room for the detector's latency. The words still fill the window.
+              rd_en[k][c] = 1'b1;
+              consume_en[k][c] = 1'b1;
+            end else if (drain[k]) begin
+              // no result of a drained word is judged
+              generation_case[c][k] = generation[k] + 3'd1;
             end else if (result_current[k] && marker_match[k]) begin
               // the matching word ends the pilot, so the head goes to the word after it
               state_case[c][k] = HELD;
@@ -519,6 +532,25 @@ module deskew_ctrl
         write_last[k] <= write_pointer[k];
         crossed[k] <= write_pointer[k] != write_last[k];
       end
+    end
+  end
+
+  // drain on entry to SEARCH
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      drain_next[k] = (state[k] == SEARCH) && present[k] && draining[k];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entered <= '0;
+      drain <= '0;
+    end else begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        entered[k] <= state[k] != SEARCH;
+      end
+      drain <= drain_next;
     end
   end
 

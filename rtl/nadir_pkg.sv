@@ -15,6 +15,7 @@ package nadir_pkg;
   // deskew
   localparam int READ_POINT = 14;
   localparam int OVERFLOW_LEVEL = 28;
+  localparam int DRAIN_LEVEL = 20;
   localparam int JOIN_WINDOW = 16;
 
   // deinterleaver
