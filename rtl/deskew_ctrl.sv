@@ -92,10 +92,18 @@ module deskew_ctrl
   logic [NUM_LANES-1:0]             entered;
   logic [NUM_LANES-1:0]             drain;
   logic [NUM_LANES-1:0]             drain_next;
+  logic [NUM_LANES-1:0]             armed;
+  logic [NUM_LANES-1:0]             armed_next;
+  logic [NUM_LANES-1:0][11:0]       arm_count;
+  logic [NUM_LANES-1:0][11:0]       arm_count_next;
+  logic                             search_seen;
 
   logic [NUM_LANES-1:0]             present;
   logic [NUM_LANES-1:0]             overflow;
   logic [NUM_LANES-1:0]             draining;
+  logic [NUM_LANES-1:0]             judged;
+  logic [NUM_LANES-1:0]             paired;
+  logic                             confirm;
   logic [NUM_LANES-1:0]             ready;
   logic [NUM_LANES-1:0]             result_current;
   logic [NUM_LANES-1:0]             drop;
@@ -168,6 +176,8 @@ module deskew_ctrl
       ready[k] = join_pending[k] ? $signed({2'b00, occupancy[k]}) >= join_level[k] :
                                  $signed({2'b00, occupancy[k]}) >= read_level[k];
       result_current[k] = marker_valid[k] && (marker_tag[k][3:1] == generation[k]);
+      judged[k] = (state[k] == SEARCH) && present[k] && !draining[k] && !drain[k] && result_current[k];
+      paired[k] = armed[k] && (arm_count[k] == 12'(FRAME_WORDS - 1));
       aligned[k] = state[k] == ALIGNED;
       held[k] = state[k] == HELD;
     end
@@ -370,7 +380,7 @@ module deskew_ctrl
             end else if (drain[k]) begin
               // no result of a drained word is judged
               generation_case[c][k] = generation[k] + 3'd1;
-            end else if (result_current[k] && marker_match[k]) begin
+            end else if (result_current[k] && marker_match[k] && (!confirm || paired[k])) begin
               // the matching word ends the pilot, so the head goes to the word after it
               state_case[c][k] = HELD;
               generation_case[c][k] = generation[k] + 3'd1;
@@ -551,6 +561,44 @@ module deskew_ctrl
         entered[k] <= state[k] != SEARCH;
       end
       drain <= drain_next;
+    end
+  end
+
+  // marker confirmation
+  // After a full search and until the release a match holds the lane only when the lane matched
+  // exactly one frame of judged words before. Any other match arms the lane and it searches on.
+  assign confirm = search_seen && !released;
+
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      armed_next[k] = armed[k];
+      arm_count_next[k] = arm_count[k];
+      if (!judged[k]) begin
+        if (state[k] != SEARCH || !present[k] || draining[k] || drain[k]) begin
+          armed_next[k] = 1'b0;
+        end
+      end else if (marker_match[k] && confirm && !paired[k]) begin
+        armed_next[k] = 1'b1;
+        arm_count_next[k] = '0;
+      end else if (marker_match[k] || paired[k]) begin
+        armed_next[k] = 1'b0;
+      end else if (armed[k]) begin
+        arm_count_next[k] = arm_count[k] + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= '0;
+      arm_count <= '0;
+      search_seen <= 1'b0;
+    end else begin
+      armed <= armed_next;
+      arm_count <= arm_count_next;
+      if (restart) begin
+        search_seen <= 1'b1;
+      end
     end
   end
 
