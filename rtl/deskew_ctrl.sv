@@ -373,8 +373,8 @@ module deskew_ctrl
               state_case[c][k] = ABSENT;
               generation_case[c][k] = generation[k] + 3'd1;
             end else if (draining[k]) begin
-              // A lane that enters with 20 words or more reads and frees them unjudged until its
-              // write side has room for the detector's latency. The words still fill the window.
+              // A lane that enters at the drain level or above reads and frees words unjudged until
+              // its write side has room for the detector's latency. The words still fill the window.
               rd_en[k][c] = 1'b1;
               consume_en[k][c] = 1'b1;
             end else if (drain[k]) begin
