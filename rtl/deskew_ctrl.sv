@@ -87,9 +87,23 @@ module deskew_ctrl
   logic [NUM_LANES-1:0]             ref_select;
   logic [NUM_LANES-1:0]             ref_select_next;
   logic [TIMEOUT_BITS-1:0]          search_timer;
+  logic [NUM_LANES-1:0][5:0]        write_last;
+  logic [NUM_LANES-1:0]             crossed;
+  logic [NUM_LANES-1:0]             entered;
+  logic [NUM_LANES-1:0]             drain;
+  logic [NUM_LANES-1:0]             drain_next;
+  logic [NUM_LANES-1:0]             armed;
+  logic [NUM_LANES-1:0]             armed_next;
+  logic [NUM_LANES-1:0][11:0]       arm_count;
+  logic [NUM_LANES-1:0][11:0]       arm_count_next;
+  logic                             search_seen;
 
   logic [NUM_LANES-1:0]             present;
   logic [NUM_LANES-1:0]             overflow;
+  logic [NUM_LANES-1:0]             draining;
+  logic [NUM_LANES-1:0]             judged;
+  logic [NUM_LANES-1:0]             paired;
+  logic                             confirm;
   logic [NUM_LANES-1:0]             ready;
   logic [NUM_LANES-1:0]             result_current;
   logic [NUM_LANES-1:0]             drop;
@@ -104,6 +118,7 @@ module deskew_ctrl
   logic                             pace_ready;
   logic [5:0]                       ref_occupancy;
   logic                             ref_held;
+  logic                             ref_crossed;
   logic                             ref_present;
   logic                             ref_down;
   logic [5:0]                       ref_write;
@@ -157,9 +172,12 @@ module deskew_ctrl
     for (int k = 0; k < NUM_LANES; k++) begin
       present[k] = lane_enable[k] & ~lane_down[k];
       overflow[k] = occupancy[k] >= 6'(OVERFLOW_LEVEL);
+      draining[k] = (entered[k] | drain[k]) & (occupancy[k] >= 6'(DRAIN_LEVEL));
       ready[k] = join_pending[k] ? $signed({2'b00, occupancy[k]}) >= join_level[k] :
                                  $signed({2'b00, occupancy[k]}) >= read_level[k];
       result_current[k] = marker_valid[k] && (marker_tag[k][3:1] == generation[k]);
+      judged[k] = (state[k] == SEARCH) && present[k] && !draining[k] && !drain[k] && result_current[k];
+      paired[k] = armed[k] && (arm_count[k] == 12'(FRAME_WORDS - 1));
       aligned[k] = state[k] == ALIGNED;
       held[k] = state[k] == HELD;
     end
@@ -198,6 +216,7 @@ module deskew_ctrl
     ref_aligned = 1'b0;
     ref_occupancy = '0;
     ref_held = 1'b0;
+    ref_crossed = 1'b0;
     ref_present = 1'b0;
     ref_down = 1'b0;
     ref_write = '0;
@@ -206,6 +225,7 @@ module deskew_ctrl
       ref_aligned |= ref_select[k] & aligned[k];
       ref_occupancy |= {6{ref_select[k]}} & occupancy[k];
       ref_held |= ref_select[k] & (state[k] == HELD);
+      ref_crossed |= ref_select[k] & crossed[k];
       ref_present |= ref_select[k] & present[k];
       ref_down |= ref_select[k] & lane_down[k];
       ref_write |= {6{ref_select[k]}} & write_pointer[k];
@@ -291,7 +311,8 @@ module deskew_ctrl
   assign restart = search_cmd || comb_lost || frame_lost;
 
   // release reads the header start of the reference lane, also at the stop of a bridge
-  assign release_read = opening && !restart && ref_held && ref_present &&
+  // it waits for a reference word to cross, so that it sits behind the pins as every paced read
+  assign release_read = opening && !restart && ref_held && ref_present && ref_crossed &&
                         (ref_occupancy >= 6'(READ_POINT)) && (ref_occupancy < 6'(OVERFLOW_LEVEL));
   assign common_read = release_read || (released && !restart && pace_ready);
   assign ref_timeout = !released && !restart && !release_read && (search_timer == '1);
@@ -351,7 +372,15 @@ module deskew_ctrl
             if (!present[k]) begin
               state_case[c][k] = ABSENT;
               generation_case[c][k] = generation[k] + 3'd1;
-            end else if (result_current[k] && marker_match[k]) begin
+            end else if (draining[k]) begin
+              // A lane that enters at the drain level or above reads and frees words unjudged until
+              // its write side has room for the detector's latency. The words still fill the window.
+              rd_en[k][c] = 1'b1;
+              consume_en[k][c] = 1'b1;
+            end else if (drain[k]) begin
+              // no result of a drained word is judged
+              generation_case[c][k] = generation[k] + 3'd1;
+            end else if (result_current[k] && marker_match[k] && (!confirm || paired[k])) begin
               // the matching word ends the pilot, so the head goes to the word after it
               state_case[c][k] = HELD;
               generation_case[c][k] = generation[k] + 3'd1;
@@ -497,6 +526,78 @@ module deskew_ctrl
         pace_valid <= 1'b0;
       end else if (ref_join) begin
         pace_valid <= 1'b1;
+      end
+    end
+  end
+
+  // word crossings
+  // a held lane's occupancy rises one cycle after its write pointer steps, so the flag comes
+  // from the pointer and keeps the compare off the release read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last <= '0;
+      crossed <= '0;
+    end else begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        write_last[k] <= write_pointer[k];
+        crossed[k] <= write_pointer[k] != write_last[k];
+      end
+    end
+  end
+
+  // drain on entry to SEARCH
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      drain_next[k] = (state[k] == SEARCH) && present[k] && draining[k];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entered <= '0;
+      drain <= '0;
+    end else begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        entered[k] <= state[k] != SEARCH;
+      end
+      drain <= drain_next;
+    end
+  end
+
+  // marker confirmation
+  // After a full search and until the release a match holds the lane only when the lane matched
+  // exactly one frame of judged words before. Any other match arms the lane and it searches on.
+  assign confirm = search_seen && !released;
+
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      armed_next[k] = armed[k];
+      arm_count_next[k] = arm_count[k];
+      if (!judged[k]) begin
+        if (state[k] != SEARCH || !present[k] || draining[k] || drain[k]) begin
+          armed_next[k] = 1'b0;
+        end
+      end else if (marker_match[k] && confirm && !paired[k]) begin
+        armed_next[k] = 1'b1;
+        arm_count_next[k] = '0;
+      end else if (marker_match[k] || paired[k]) begin
+        armed_next[k] = 1'b0;
+      end else if (armed[k]) begin
+        arm_count_next[k] = arm_count[k] + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= '0;
+      arm_count <= '0;
+      search_seen <= 1'b0;
+    end else begin
+      armed <= armed_next;
+      arm_count <= arm_count_next;
+      if (restart) begin
+        search_seen <= 1'b1;
       end
     end
   end

@@ -14,7 +14,8 @@ package nadir_pkg;
 
   // deskew
   localparam int READ_POINT = 14;
-  localparam int OVERFLOW_LEVEL = 30;
+  localparam int OVERFLOW_LEVEL = 28;
+  localparam int DRAIN_LEVEL = 20;
   localparam int JOIN_WINDOW = 16;
 
   // deinterleaver
