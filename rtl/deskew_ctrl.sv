@@ -57,6 +57,7 @@ module deskew_ctrl
   localparam int SETTLE_SAMPLES = 16;
   localparam logic signed [5:0] SETTLE_HALF = 6'(SETTLE_SAMPLES / 2);
   localparam int PATTERN_LAST = 16;
+  localparam int DRIFT_PATTERNS = 312;
   localparam int STOP_SLOTS = 16;
 
   lane_state_t [NUM_LANES-1:0]      state;
@@ -87,8 +88,6 @@ module deskew_ctrl
   logic [NUM_LANES-1:0]             ref_select;
   logic [NUM_LANES-1:0]             ref_select_next;
   logic [TIMEOUT_BITS-1:0]          search_timer;
-  logic [NUM_LANES-1:0][5:0]        write_last;
-  logic [NUM_LANES-1:0]             crossed;
   logic [NUM_LANES-1:0]             entered;
   logic [NUM_LANES-1:0]             drain;
   logic [NUM_LANES-1:0]             drain_next;
@@ -96,7 +95,7 @@ module deskew_ctrl
   logic [NUM_LANES-1:0]             armed_next;
   logic [NUM_LANES-1:0][11:0]       arm_count;
   logic [NUM_LANES-1:0][11:0]       arm_count_next;
-  logic                             search_seen;
+  logic                             released_once;
 
   logic [NUM_LANES-1:0]             present;
   logic [NUM_LANES-1:0]             overflow;
@@ -118,7 +117,6 @@ module deskew_ctrl
   logic                             pace_ready;
   logic [5:0]                       ref_occupancy;
   logic                             ref_held;
-  logic                             ref_crossed;
   logic                             ref_present;
   logic                             ref_down;
   logic [5:0]                       ref_write;
@@ -151,6 +149,8 @@ module deskew_ctrl
   logic                             bridge_seen;
   logic                             opening;
   logic [4:0]                       pattern_count;
+  logic                             pattern_idle;
+  logic [8:0]                       drift_count;
   logic                             pattern_slot;
   logic [4:0]                       stop_slots;
   logic [4:0]                       make_up;
@@ -216,7 +216,6 @@ module deskew_ctrl
     ref_aligned = 1'b0;
     ref_occupancy = '0;
     ref_held = 1'b0;
-    ref_crossed = 1'b0;
     ref_present = 1'b0;
     ref_down = 1'b0;
     ref_write = '0;
@@ -225,7 +224,6 @@ module deskew_ctrl
       ref_aligned |= ref_select[k] & aligned[k];
       ref_occupancy |= {6{ref_select[k]}} & occupancy[k];
       ref_held |= ref_select[k] & (state[k] == HELD);
-      ref_crossed |= ref_select[k] & crossed[k];
       ref_present |= ref_select[k] & present[k];
       ref_down |= ref_select[k] & lane_down[k];
       ref_write |= {6{ref_select[k]}} & write_pointer[k];
@@ -259,9 +257,12 @@ module deskew_ctrl
   end
 
   // fade bridge, 16 reads in 17 cycles while no lane is aligned
+  // In one pattern of every 312 the idle cycle reads too. The bridged read then runs 200 ppm
+  // fast and never falls behind a lane's pins, so it waits at the stop for the reference lane.
   assign bridge = released && !any_aligned;
   assign any_held = |held;
-  assign pattern_slot = pattern_count != 5'(PATTERN_LAST);
+  assign pattern_idle = pattern_count == 5'(PATTERN_LAST);
+  assign pattern_slot = !pattern_idle || (drift_count == 9'(DRIFT_PATTERNS - 1));
 
   // The read stops before pos 54 of every bridged frame so that a returning lane can release
   // the bridge there. Without a held lane the stop ends after 16 slots, which the idle cycles
@@ -283,10 +284,14 @@ module deskew_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pattern_count <= '0;
+      drift_count <= '0;
       stop_slots <= '0;
       make_up <= '0;
     end else begin
-      pattern_count <= pattern_slot ? pattern_count + 5'd1 : 5'd0;
+      pattern_count <= pattern_idle ? 5'd0 : pattern_count + 5'd1;
+      if (pattern_idle) begin
+        drift_count <= (drift_count == 9'(DRIFT_PATTERNS - 1)) ? 9'd0 : drift_count + 9'd1;
+      end
 
       if (!bridge_stop) begin
         stop_slots <= '0;
@@ -311,9 +316,9 @@ module deskew_ctrl
   assign restart = search_cmd || comb_lost || frame_lost;
 
   // release reads the header start of the reference lane, also at the stop of a bridge
-  // it waits for a reference word to cross, so that it sits behind the pins as every paced read
-  assign release_read = opening && !restart && ref_held && ref_present && ref_crossed &&
-                        (ref_occupancy >= 6'(READ_POINT)) && (ref_occupancy < 6'(OVERFLOW_LEVEL));
+  // Only a reference that holds exactly R words releases, so that the release sits as far behind
+  // the pins as every paced read. One held above R after a time-out overflows and searches again.
+  assign release_read = opening && !restart && ref_held && ref_present && (ref_occupancy == 6'(READ_POINT));
   assign common_read = release_read || (released && !restart && pace_ready);
   assign ref_timeout = !released && !restart && !release_read && (search_timer == '1);
   assign payload_next = next_pos == 12'(PAYLOAD_POS);
@@ -530,21 +535,6 @@ module deskew_ctrl
     end
   end
 
-  // word crossings
-  // a held lane's occupancy rises one cycle after its write pointer steps, so the flag comes
-  // from the pointer and keeps the compare off the release read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_last <= '0;
-      crossed <= '0;
-    end else begin
-      for (int k = 0; k < NUM_LANES; k++) begin
-        write_last[k] <= write_pointer[k];
-        crossed[k] <= write_pointer[k] != write_last[k];
-      end
-    end
-  end
-
   // drain on entry to SEARCH
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
@@ -565,9 +555,10 @@ module deskew_ctrl
   end
 
   // marker confirmation
-  // After a full search and until the release a match holds the lane only when the lane matched
-  // exactly one frame of judged words before. Any other match arms the lane and it searches on.
-  assign confirm = search_seen && !released;
+  // After a full search that follows a release, and until the next release, a match holds the lane
+  // only when the lane matched exactly one frame of judged words before. Any other match arms the
+  // lane and it searches on. Before the first release a single match holds it.
+  assign confirm = released_once && !released;
 
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
@@ -592,12 +583,12 @@ module deskew_ctrl
     if (!rst_n) begin
       armed <= '0;
       arm_count <= '0;
-      search_seen <= 1'b0;
+      released_once <= 1'b0;
     end else begin
       armed <= armed_next;
       arm_count <= arm_count_next;
-      if (restart) begin
-        search_seen <= 1'b1;
+      if (release_read) begin
+        released_once <= 1'b1;
       end
     end
   end
