@@ -103,19 +103,22 @@ same edge as the entry it counts. The Gray write pointer crosses to the core
 and the Gray free pointer to the lane side, each through a two-stage
 ``sync_cell``. The lane side drops an incoming word when the FIFO is full
 (write pointer less the synchronized free pointer equal to 32), which protects
-every unread word.
+every unread word. The deskew keeps every lane that it reads in step below
+the level at which this can happen (see Deskew and Sizes and margins).
 
-The core side keeps two pointers per lane. The head is the address of the
-next word to read, and the free pointer, which the lane side sees, never
-passes the head and moves at most one entry per cycle. Occupancy is the
-synchronized write pointer less the head. ``deskew_ctrl`` drives four
-commands: a read at the head (data registered, available the next cycle),
-a consume that frees the word read in the same cycle or advances the free
-pointer by one if it is behind the head, a rewind that sets the head to the
-free pointer, and a skip that advances the head by a count while the free
-pointer follows one entry per cycle. A consumed word is freed in its own read
-cycle, because the lane side of a lane that leads by 12 words has no entry to
-spare for a free pointer one cycle later (see Sizes and margins).
+The core side keeps two pointers per lane. The head is the address of the next
+word to read, and the free pointer, which the lane side sees, never passes the
+head and moves at most one entry per cycle. Occupancy is the synchronized write
+pointer less the head. ``deskew_ctrl`` drives four commands: a read at the head
+(data registered, available the next cycle), a consume that frees the word read
+in the same cycle or advances the free pointer by one if it is behind the head,
+a rewind that sets the head to the free pointer, and a skip that advances the
+head by a count while the free pointer follows one entry per cycle. The
+deskew's levels compare the occupancy register, which holds the write pointer
+through both synchronizer stages less the head after that cycle's read. A
+consumed word is freed in its own read cycle, because the lane side of a lane
+that leads by 12 words has no entry to spare for a free pointer one cycle later
+(see Sizes and margins).
 
 Marker detection
 ~~~~~~~~~~~~~~~~
@@ -124,11 +127,13 @@ A ``marker_detect`` unit keeps the hard decisions of the last 54 words, which
 are 108 symbols. A hard decision is the argmax of the four slots, with ties
 going to the lowest slot. The unit counts the symbols equal to the alignment
 pattern and reports a match when the count reaches ``ALIGN_THRESH`` (50 after
-reset). Its latency from input to result is fixed. No match is reported until
-54 words have entered the window since reset, because the cleared window
-would count its zeros as hits. One unit per lane works on the raw samples at
-the FIFO output and aligns the lanes. One more works on the combined slots and
-judges frame lock.
+reset). Its latency from input to result is fixed, 6 core cycles from the
+buffer read. No match is reported until 54 words have entered the window
+since the core reset or since the lane's reset flag was last set, because the
+cleared window would count its zeros as hits and a window cut by a lane reset
+would join words from before and after it. One unit per
+lane works on the raw samples at the FIFO output and aligns the lanes. One more
+works on the combined slots and judges frame lock.
 
 Deskew
 ~~~~~~
@@ -145,7 +150,7 @@ Deskew
        word that arrives is read and freed
    * - SEARCH
      - read one word per cycle while occupancy is at least 1, and judge the
-       window ending at each word in order
+       window ending at each word in order, after a drain on entry
    * - HELD
      - marker found, head at pos 54, waiting to join
    * - ALIGNED
@@ -154,7 +159,29 @@ Deskew
 A searching lane advances its free pointer for every word judged without a
 match. On a match, which is judged on the word at pos 53, the lane rewinds so
 that its head is exactly at pos 54, and it becomes HELD. A HELD lane whose
-occupancy reaches 30 before it can join returns to SEARCH.
+occupancy reaches the overflow level of 28 before it can join returns to
+SEARCH, without a bit.
+
+Because the free pointer waits for each result, a judging lane holds the 6
+words in flight in the detector on top of its occupancy. A lane that enters
+SEARCH with an occupancy of 20 or more therefore drains first. It reads and
+frees one word per cycle without judging it until its occupancy is below 20,
+and then judges every word as above. The drained words still enter the
+marker window, so the window stays continuous, and the lane's generation
+steps at the end of the drain so that no result of a drained word is used.
+
+After a full search that follows a release, and until the next release, a
+match makes a searching lane HELD only when the same lane matched exactly
+4096 judged words earlier, one frame before. Any other match arms the lane,
+in place of an earlier arm, and the lane searches on as after a word without
+a match. The arm is cleared when the lane leaves SEARCH, at the end of a
+drain, and when 4096 judged words pass without the paired match. A payload
+window that resembles the pattern in one frame therefore cannot release the
+block. Before the first release after a core reset, a single match makes a
+lane HELD, so that acquisition after a core reset takes one marker. After a
+release, joins and the release of a fade bridge take a single match too,
+because the join window and the bridge's stop check the lane's position
+against frame timing.
 
 The reference lane is ``REF_LANE`` if that lane is enabled and out of reset,
 and otherwise the lowest enabled lane. From a full search until the release
@@ -166,15 +193,19 @@ reference moves to the next enabled lane in cyclic order and ``EVENTS`` bit 2
 is set, and again after every further 2^15 core cycles without a release.
 After the first time-out the reference moves only at further time-outs.
 
-The release happens when the reference lane is HELD and its occupancy is at
-least R = 14 words. The release is the first common read, of pos 54, and every
-HELD lane becomes ALIGNED with it. From then on every ALIGNED lane is read
-once in each cycle in which the pace level is at least R. The pace level is
-the reference lane's synchronized write pointer less a pace pointer, which is
-set to the reference lane's head at the release and advances at every common
-read. A word at pos n is therefore read when the reference lane's word
-n + R - 1 has crossed the synchronizer, so the release and every later read
-sit a fixed number of words behind the pins.
+The release happens when the HELD reference lane holds exactly R = 14 words. At
+a start, and at a bridge's stop, the read is waiting when the reference lane's
+occupancy rises to R, so the release read is timed from the write of its word
+54 + R - 1, as every later paced read is. A reference lane that is HELD with
+more than R words (after a time-out that moves the reference onto a HELD lane)
+does not release, and it returns to SEARCH at the overflow level. The release
+is the first common read, of pos 54, and every HELD lane becomes ALIGNED with
+it. From then on every ALIGNED lane is read once in each cycle in which the
+pace level is at least R. The pace level is the reference lane's synchronized
+write pointer less a pace pointer, which is set to the reference lane's head at
+the release and advances at every common read. A word at pos n is therefore
+read when the reference lane's word n + R - 1 has crossed the synchronizer, so
+the release and every later read sit a fixed number of words behind the pins.
 
 The pace pointer follows the reference lane whenever that lane is out of reset,
 so pacing does not depend on whether the lane is ALIGNED, HELD, searching or
@@ -257,7 +288,7 @@ in ``LANE_DROP`` or ``LANE_FLOW``, on any of the events below. Its reset flag
 or a cleared enable makes it ABSENT, and the other events return it to SEARCH.
 
 - its reset flag, or its enable cleared,
-- overflow, an occupancy of 30 or more,
+- overflow, an occupancy of 28 or more,
 - underflow, an occupancy of 0 at a common read,
 - its own marker missed at pos 53 in four frames running, counting only the
   frames in which the lane was active at pos 0. This drop takes effect from
@@ -294,9 +325,11 @@ the demapper and the deinterleaver run on without any lane. ``STATUS`` bit 6
 shows the bridge, and ``EVENTS`` bit 3 records its start.
 
 - While no lane is ALIGNED, the common read follows a pattern of 16 reads in
-  every 17 core cycles, which is the nominal lane word rate. A counter of 17
-  states runs freely from the core reset, and its last state is the idle
-  cycle.
+  every 17 core cycles, which is the nominal lane word rate, and in one
+  pattern of every 312 the idle cycle is a read as well. The bridged read
+  thus runs 200 ppm faster than the nominal rate and never falls behind a
+  lane's pins. A counter of 17 states runs freely from the core reset, and
+  its last state is the idle cycle.
 - No lane is active, so every word of the bridge has weight 0 on every lane.
   The combined slots are zero, and the demapper gives LLRs of 0. The
   deinterleaver steps at its usual payload positions, so the words that it
@@ -328,9 +361,9 @@ before pos 54 of every bridged frame.
      - The reference in use stays if it is HELD. Otherwise it moves to the
        lowest-index HELD lane, and on to a lower-index lane that becomes HELD
        before the release, which sets ``EVENTS`` bit 2. The read stays
-       stopped until the reference lane holds R words. Its read of pos 54 is
-       then a release in every respect: every HELD lane becomes ALIGNED and
-       active with that read, the reference lane takes the read point R and
+       stopped until the reference lane holds R words. Its read of pos 54
+       is then a release in every respect: every HELD lane becomes ALIGNED
+       and active with that read, the reference lane takes the read point R and
        the pace pointer starts at its head, and the other lanes' offsets are
        measured and settled against it.
 
@@ -359,9 +392,9 @@ A bridge therefore follows lane resets, ``LANE_EN``, overflow or underflow, or
 marker losses of lanes that faded at different times.
 
 Frame starts that the output delivers during a bridge are timed by the
-bridged read and not by any lane's pins. They stay within 2.2 lane words of
-the pacing before the bridge, and they can come up to 16 words later while
-the read makes up a stop (see Sizes and margins).
+bridged read and not by any lane's pins. They lead the pacing before the
+bridge by up to 4.7 lane words and never lag it, and they can come up to 16
+words later while the read makes up a stop (see Sizes and margins).
 
 Gain loop
 ~~~~~~~~~
@@ -449,29 +482,29 @@ and none needs a bypass. The pointer update of branch j is not needed until
 its next visit, 12 steps later, which takes the pointer loop out of the
 single-cycle address path.
 
-The read word is selected along three chains of four branches (0 to 3, 4 to
-7 and 8 to 11), so that only one 32-bit word per chain runs along the macros.
-Beside each macro's read register, a select flag is loaded one cycle ahead
-from the branch number of the step pipeline, and the register forwards its
-word when the flag is set, or zero. The forwarded words of a chain are ORed in
-branch order, each strip adding its own word to that of the branch before it,
-and the results of the three chains are ORed into the output register. The
-Floorplan section gives the macro that holds each branch. The odd branches forward the low byte of
-their word in the same way for the repetition-4 pair, under a second flag
-that is set when the selected branch is the odd branch or the even branch
-before it. Each strip's read register, flags, gating and OR stage are held
-under the instance path ``u_deinterleaver.g_branch[j]``. The select adds no
-register, so the latency does not change.
+The read word is selected along three chains of four branches (0 to 3, 4 to 7
+and 8 to 11), so that only one 32-bit word per chain runs along the macros.
+Beside each macro's read register, a select flag is loaded one cycle ahead from
+the branch number of the step pipeline, and the register forwards its word when
+the flag is set, or zero. The forwarded words of a chain are ORed in branch
+order, each strip adding its own word to that of the branch before it, and the
+results of the three chains are ORed into the output register. The Floorplan
+section gives the macro that holds each branch. The odd branches forward the
+low byte of their word in the same way for the repetition-4 pair, under a
+second flag that is set when the selected branch is the odd branch or the even
+branch before it. Each strip's read register, flags, gating and OR stage are
+held under the instance path ``u_deinterleaver.g_branch[j]``. The select adds
+no register, so the latency does not change.
 
 At r = 4, on each even step, the deinterleaver reads branches j and j + 1
 together. They are separate macros and the odd word is already stored, so
 the output does not wait for it. The write of branch j + 1 stays at its own
 step.
 
-The deinterleaver restarts at reset, at every release except a bridge's, and
-at the first payload start (pos 64) after a write of ``DEPTH_M``, where the
-new M takes effect. A restart clears the pointers, the commutator, the step
-count and the descriptor FIFO synchronously. The step count starts again at the first
+The deinterleaver restarts at reset, at every release except a bridge's, and at
+the first payload start (pos 64) after a write of ``DEPTH_M``, where the new M
+takes effect. A restart clears the pointers, the commutator, the step count and
+the descriptor FIFO synchronously. The step count starts again at the first
 payload start after a restart.
 
 The descriptor FIFO carries each entry frame across the delay. At every
@@ -656,9 +689,9 @@ absorbs the +/-100 ppm offset.
 
 Each domain has its own tree behind its clock multiplexer. The five
 multiplexers are kept as single cells where the wrappers put them, since the
-scan checks find each domain by its multiplexer. The wrapper's cell has drive 4,
-and the last repairs on the routed layout grow each multiplexer to drive 8. The
-floorplan places the core multiplexer at the middle of the centre's height
+scan checks find each domain by its multiplexer. The wrapper's cell has drive
+4, and the last repairs on the routed layout grow each multiplexer to drive 8.
+The floorplan places the core multiplexer at the middle of the centre's height
 below the second gap of the north row, and each lane multiplexer at the middle
 of its lane block. The upper levels of the core tree run up to 1.9 mm from the
 root, so the core tree's trunks use wide wires. The lane trees lie within their
@@ -673,20 +706,20 @@ north of it directly. Each lane multiplexer takes ``test_clk`` by a feed of its
 own, which starts beside the port buffer and whose wire keeps the core tree's
 wide-wire rule. Lane 3 (0.66 mm away), whose tree behind the multiplexer is the
 deepest, takes it from a full-size buffer on the pin's own net, beside the port
-buffer rather than behind it. Lanes 1 and 2 (1.02 and 1.28 mm away) take it from a
-full-size inverter each, behind a root inverter on the port buffer's output.
-Lane 0 (1.64 mm away) takes it from a buffer on the pin's net with an inverter
-pair half way along its wire. Every feed inverts an even number of times. At the
-slow corner an inverter drives a long wire faster than a buffer, whose small
-first stage is slow, but it loads the stage before it five times as much, so the
-two lane inverters hang on one root inverter and the port buffer drives only that
-inverter and the core multiplexer. No tree balances these inputs against each other: a balanced test
-tree delivered every input with the farthest. The pin's net carries three
-buffers, at a rising slew of 0.40 ns on the routes; with all four lane buffers on
-it its slew reached 0.47 ns against the 0.5 ns limit. The
-functional constraints do not define ``test_clk``, so its nets are kept from
-every repair after the clock tree stage, which would otherwise buffer them as
-signals.
+buffer rather than behind it. Lanes 1 and 2 (1.02 and 1.28 mm away) take it
+from a full-size inverter each, behind a root inverter on the port buffer's
+output. Lane 0 (1.64 mm away) takes it from a buffer on the pin's net with an
+inverter pair half way along its wire. Every feed inverts an even number of
+times. At the slow corner an inverter drives a long wire faster than a buffer,
+whose small first stage is slow, but it loads the stage before it five times as
+much, so the two lane inverters hang on one root inverter and the port buffer
+drives only that inverter and the core multiplexer. No tree balances these
+inputs against each other: a balanced test tree delivered every input with the
+farthest. The pin's net carries three buffers, at a rising slew of 0.40 ns on
+the routes; with all four lane buffers on it its slew reached 0.47 ns against
+the 0.5 ns limit. The functional constraints do not define ``test_clk``, so its
+nets are kept from every repair after the clock tree stage, which would
+otherwise buffer them as signals.
 
 Insertion delay is at most 3.5 ns on every clock. Skew is at most 0.5 ns in
 each lane domain and 0.7 ns in the core. The lane ports are timed from the
@@ -765,8 +798,8 @@ derate.
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-78 the eight pointers have a bit delay
-of at most 0.936 ns and a bit-to-bit skew of at most 0.269 ns.
+each other. On the routed layout of run layout-78 the eight pointers have a bit
+delay of at most 0.936 ns and a bit-to-bit skew of at most 0.269 ns.
 
 Resets
 ------
@@ -1087,10 +1120,23 @@ both directions, at +/-100 ppm and with a FIFO of 32. R = 15, or a free
 pointer that moves one cycle after the read, would cover a lead of only about
 12.2 words, which a lane 12 words ahead exceeds at some clock phases.
 
-The overflow level of 30 sits two words below the 32 entries, because a held
-lane's write pointer can run at most two words ahead of what the core has
-synchronized. The leading lane's occupancy peaks at R + 13 = 27, three below
-the level.
+The derivation holds for a read that is timed from a write of the reference
+lane with R words held, which every paced read is and, by the release rule,
+every release too. On the occupancy register (see Elastic buffer) a lane that
+leads by less than 13 T_lane then holds at most R + 13 = 27 words at a read.
+A lane seen at 28 has its word n + 30 written before the free of word n can
+cross, so its write side may already be dropping words. The overflow level is
+therefore 28 for HELD and ALIGNED lanes. A HELD lane that would join above 27
+returns to SEARCH instead and joins at a later marker.
+
+A searching lane frees a word only when its result arrives, 6 cycles after
+the read, so its write side counts the 6 words in flight, up to 3 words
+written but not yet synchronized and up to 3 entries freed but not yet seen
+in the lane clock, on top of the occupancy. Judging only below 20 words keeps
+that count at 31 or less. A lane that drains from 28 reads about 150 words
+before it judges again. A word that its write side drops at the start of the
+drain therefore lies more than 54 words before the first judged window, and
+no match spans it.
 
 Join window
 ~~~~~~~~~~~
@@ -1102,30 +1148,35 @@ by delta words (negative when it leads), the common read is then near pos
 Over 12 words of path difference at any phase, d lies between -14 and 12,
 inside the window. A lane behind skips at most 12 of the 13 words it holds. A
 lane ahead waits up to 14 words and holds at most R + 13 = 27 words when it
-joins, below the overflow level.
+joins, below the overflow level of 28.
 
 Fade bridge
 ~~~~~~~~~~~
 
-The bridged read runs at the nominal word rate, and the lanes may run 100 ppm
-fast or slow against it. Over three frames (12,288 positions) the common read
-therefore moves by up to 1.23 lane words against the lanes' pins. It also
-reads in bursts of 16 cycles, which take it up to 16/17 of a word ahead of a
-read paced by a lane. The bridged read thus stays within 2.2 lane words of
-the pacing before the bridge, and a lane within the deskew range leads it by
-less than 15.2 words or lags it by less than 15.2.
+The bridged read runs 200 ppm fast against the nominal word rate, and the
+lanes may run 100 ppm fast or slow against it, so it gains 100 to 300 ppm on
+every lane's pins. It starts from the paced read at the last drop, and over
+three frames (12,288 positions) it moves ahead by 1.23 to 3.69 lane words. It
+also reads in bursts of 16 cycles, which take it up to 16/17 of a word ahead
+of a read paced by a lane. The bridged read thus leads the pacing before the
+bridge by at most 4.7 lane words and never lags it.
 
-The stop before pos 54 must find such a lane HELD on the marker of the same
-frame.
+The stop before pos 54 must find a returning lane HELD on the marker of the
+same frame, and the release must come when the reference lane's occupancy
+rises to R, as at a clean start.
 
-- A lane that leads the bridged read is HELD before the stop. When the read
-  reaches pos 54 it holds less than R + 13 + 1.23 words, that is 28 at most,
-  below the overflow level of 30, and the bridge is released at once.
+- The read never lags the pins, so it reaches the stop before the reference
+  lane's word 54 + R - 1 has crossed and waits there. The release then holds
+  every lane within the deskew range below the overflow level, as at a clean
+  start (see FIFO depth and read point), and a lane that leads the new
+  reference lane by 12 words is held at it. A read that came late would
+  release above R, where a lane 12 words ahead would hold 28 and the
+  pin-to-read latency would move by the excess.
 - A lane that lags is HELD about 7 core cycles after its word at pos 53 has
   crossed, for the buffer read, the marker detection and the state update.
-  When the read reaches pos 54, a lane at the read point has crossed pos 66,
-  so a lane that lags by up to about 5 words is HELD already, and the 16
-  slots of the stop cover a lag of about 20 words.
+  When a read at the pacing reaches pos 54, a lane at the read point has
+  crossed pos 66, so with the read up to 4.7 words early the 16 slots of the
+  stop cover a lag of about 15 words.
 
 Lanes held at a bridge's release follow the rule of a release, so a lane
 that lags the new reference lane by 5 to 10 words is held or joins later as
@@ -1167,7 +1218,11 @@ On random data a window matches 27 of 108 symbols on average. A threshold of
 lane per frame of search. A lane at a pulse amplitude of one noise sigma
 decides 55% of its symbols correctly and matches 59.6 on average, so it misses
 its marker in 2.5% of frames, and four misses running, which drop the lane,
-have a probability of 4.2e-7 per frame.
+have a probability of 4.2e-7 per frame. After a full search that follows a
+release, the release needs two matches one frame apart. A search then ends
+on average about 1.6 frames after it starts, against 0.5 with one marker,
+and a search reaches the time-out of 2^15 core cycles (7.5 frames) with a
+probability of about 1e-5.
 
 Layout margins
 ~~~~~~~~~~~~~~
@@ -1216,12 +1271,27 @@ Open limitations
   must discard the frame starts delivered while ``STATUS`` bit 6 is set.
 - The marker threshold of 50 has little margin against payload windows, which
   are not random data in the sense of the figure above. In ``stream_m1`` the
-  best payload windows matched 46 to 49 of 108 symbols.
+  best payload windows matched 46 to 49 of 108 symbols. After a full search
+  that follows a release, a payload window releases the block only if it
+  recurs at the same pos one frame later, so a frame-periodic window still
+  can. Before the first release after a core reset a single payload window
+  can release it.
 - At a pulse amplitude of one noise sigma the majority decode of the header
   can fail, and the header carries no check. In ``low_snr`` the header of
   frame 1 was sent as 0x2a and decoded as 0x28, so a repetition of 4 was read
   as 1 and the frame was demapped at r = 1.
 - The best payload window of the ``rep_change`` case reaches 51 matches, above
   the threshold of 50, on an aligned lane, where only the check at pos 53
-  counts. A searching lane could take such a window for its marker. The best
-  payload window of the ``fade`` case reaches 49 matches.
+  counts. A searching lane could take such a window for its marker before the
+  first release after a core reset, and would be armed by it otherwise. The
+  best payload window of the ``fade`` case reaches 49 matches.
+- A lane that leads the reference lane by 6 words or more holds 20 words or
+  more at a full search, drains and misses a marker that lies within about
+  150 words of the search. It joins one frame later.
+- While the reference lane is in reset, the lane that paces the read can read
+  up to one lane word later than the reference lane did. A lane that leads by
+  almost 13 words can then reach the overflow level, and it holds 28 at its
+  join until the reference lane returns.
+- A time-out that moves the reference onto a HELD lane with more than R words
+  releases nothing: that lane returns to SEARCH at the overflow level, and
+  the release comes at a later marker.
