@@ -366,12 +366,104 @@ or the reason for none, and what covers it. Testbench runs are the
        input and output groups.
      - ``check-floorplan`` (pin_order, pin_sides)
 
+Deskew levels and acquisition (release 1.4)
+-------------------------------------------
+
+Release 1.4 changes the deskew's levels and the acquisition rules: an overflow
+level of 28, a release only with the reference lane at exactly R, a drain on
+entry to SEARCH from 20 words, a bridged read 200 ppm fast, and a marker
+confirmed by a second one a frame later after every full search that follows a
+release. The first form of the change (release from R to 27 words timed from a
+reference word's crossing, confirmation after every full search) was reviewed
+against the requirements and the plan by working cases through a cycle model
+of the elastic buffer and the deskew, and the rows below are its findings. The
+review found sound the write side's worst count of 31 for an aligned lane in
+steady state and for a held lane joining at a release timed from a reference
+write, the drain at 20 (a judging lane's write side counts at most 30), and
+the confirmation at one noise sigma (a search ends on average 1.6 frames after
+it starts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR-38
+     - The overflow level of 28 is right only on one definition of occupancy.
+       Compared at the synchronizer's output, a lane that leads by 12.5 words
+       is seen at 28 in its read cycle, is dropped for overflow, and holds 28
+       again at every join, so an aperture within range is lost for good.
+     - serious
+     - The levels compare the occupancy register, the write pointer through
+       both synchronizer stages less the head after that cycle's read, on
+       which a lane leading by less than 13 words peaks at 27. The
+       specification states the definition (Elastic buffer).
+     - the runs with 12 words of skew (``eight_resets``, ``mid_writes``,
+       ``clean``) with ``LANE_FLOW`` checked at 0
+   * - DR-39
+     - A release with the reference from R + 1 to 27 words, after a time-out
+       onto a HELD lane or at a bridge's stop that the read reaches late:
+       after a time-out onto a lane holding 20, the pin-to-release latency is
+       6.4 core cycles longer than at a clean start, and after a bridge at
+       M = 46 the first frame start comes 4.1 words late.
+     - moderate
+     - The release needs the reference at exactly R. A reference held above R
+       does not release and returns to SEARCH at the overflow level. The
+       bridged read never arrives late (DR-40).
+     - ``mid_writes`` and ``fade`` (releases after searches and bridges),
+       ``check-latency``
+   * - DR-40
+     - At +100 ppm the bridged read falls 0.41 words a frame behind the lanes'
+       pins. A lane 12.9 words ahead of the new reference then holds 28 at the
+       stop, and with the release waiting for a rise it cannot end the bridge
+       in 31% of phases one frame after the bridge starts and in 86% at 2.9
+       frames, so the fade ends in a full search.
+     - moderate
+     - The bridged read runs 200 ppm fast (one more read slot in every 312
+       patterns), never lags the pins, and waits at the stop until the
+       reference lane holds R, so the release is timed as at a start.
+     - ``core_reset_access`` (a bridge ended by a lane 12 words ahead),
+       ``clean`` and ``fade``
+   * - DR-41
+     - While the reference lane is in reset, the pacing lane can read later
+       than the reference lane did. A lane 12.99 words ahead is dropped for
+       overflow in 25% to 76% of runs and holds 28 at each join until the
+       reference lane returns. Release 1.3 dropped words silently in the same
+       case.
+     - minor
+     - None in this release: listed in the specification's open limitations.
+     - none
+   * - DR-42
+     - A payload window of 50 or more matches at the same pos in consecutive
+       frames (identical fill frames) confirms itself and releases the block
+       at a false position.
+     - minor
+     - None: a check of the header's frame count between the two markers
+       would fail with the header decode at one noise sigma. Listed in the
+       specification's open limitations.
+     - none
+   * - DR-43
+     - Eight core resets with a search command written after each (while
+       configuring) need two markers each with confirmation after every full
+       search, about 72,900 core cycles against the 50,000 required.
+     - moderate
+     - Confirmation applies only to full searches after a release, so the
+       first release after a core reset takes one marker.
+     - ``eight_resets`` (both runs), ``check-resets``
+
 Lost-report change (release 1.4)
 --------------------------------
 
-The change that sets bit 6 of the SNR report's status byte when the report replaced a
-held one was reviewed against the requirements, the released interface document and
-the released RTL and netlist before it was made. Its rows are below.
+The lost-report change sets bit 6 of the SNR report's status byte when the report
+replaced a held one. It was reviewed against the requirements, the released interface
+document and the released RTL and netlist before it was made, as an ECO on release
+1.3's database (``eco/lost_report/``, which runs at commit 4ef6a7e). Release 1.4
+carries it in its RTL instead, so ECO-1 is covered by the model check and the
+testbench, and ECO-2 to ECO-4 concern the ECO's own scripts alone. Its rows are below.
 
 .. list-table::
    :header-rows: 1
