@@ -536,7 +536,12 @@ Configuration
 registers, and sends read responses and the per-frame SNR report on
 ``cfg_out``. A write of M or of the lane enables acts only through a
 deinterleaver restart or a lane's own search, never on a running branch or a
-running lane.
+running lane. The lane enables hold only the lanes that ``NUM_LANES`` builds.
+A frame's report is queued when the divider has finished and the header
+decision at pos 63 has been taken, whichever comes last, so the report
+carries that frame's header even when the common read pauses between pos 53
+and pos 63. ``WEIGHT0`` to ``WEIGHT3`` show the weight in use, which is 0
+while the lane is inactive and after a full search.
 
 Pipeline and latency
 --------------------
