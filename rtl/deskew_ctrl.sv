@@ -35,6 +35,7 @@ module deskew_ctrl
   output logic [NUM_LANES-1:0]      member,
   output logic                      released,
   output logic                      bridge,
+  output logic                      bridge_status,
   output logic [NUM_LANES-1:0]      aligned,
   output logic [1:0]                ref_used,
   output logic [NUM_LANES-1:0]      drop_event,
@@ -57,7 +58,6 @@ module deskew_ctrl
   localparam int SETTLE_SAMPLES = 16;
   localparam logic signed [5:0] SETTLE_HALF = 6'(SETTLE_SAMPLES / 2);
   localparam int PATTERN_LAST = 16;
-  localparam int DRIFT_PATTERNS = 312;
   localparam int STOP_SLOTS = 16;
 
   lane_state_t [NUM_LANES-1:0]      state;
@@ -96,6 +96,9 @@ module deskew_ctrl
   logic [NUM_LANES-1:0][11:0]       arm_count;
   logic [NUM_LANES-1:0][11:0]       arm_count_next;
   logic                             released_once;
+  logic [NUM_LANES-1:0][5:0]        write_last;
+  logic [NUM_LANES-1:0]             crossed;
+  logic                             catch_up;
 
   logic [NUM_LANES-1:0]             present;
   logic [NUM_LANES-1:0]             overflow;
@@ -117,6 +120,7 @@ module deskew_ctrl
   logic                             pace_ready;
   logic [5:0]                       ref_occupancy;
   logic                             ref_held;
+  logic                             ref_crossed;
   logic                             ref_present;
   logic                             ref_down;
   logic [5:0]                       ref_write;
@@ -149,8 +153,6 @@ module deskew_ctrl
   logic                             bridge_seen;
   logic                             opening;
   logic [4:0]                       pattern_count;
-  logic                             pattern_idle;
-  logic [8:0]                       drift_count;
   logic                             pattern_slot;
   logic [4:0]                       stop_slots;
   logic [4:0]                       make_up;
@@ -216,6 +218,7 @@ module deskew_ctrl
     ref_aligned = 1'b0;
     ref_occupancy = '0;
     ref_held = 1'b0;
+    ref_crossed = 1'b0;
     ref_present = 1'b0;
     ref_down = 1'b0;
     ref_write = '0;
@@ -224,6 +227,7 @@ module deskew_ctrl
       ref_aligned |= ref_select[k] & aligned[k];
       ref_occupancy |= {6{ref_select[k]}} & occupancy[k];
       ref_held |= ref_select[k] & (state[k] == HELD);
+      ref_crossed |= ref_select[k] & crossed[k];
       ref_present |= ref_select[k] & present[k];
       ref_down |= ref_select[k] & lane_down[k];
       ref_write |= {6{ref_select[k]}} & write_pointer[k];
@@ -257,12 +261,9 @@ module deskew_ctrl
   end
 
   // fade bridge, 16 reads in 17 cycles while no lane is aligned
-  // In one pattern of every 312 the idle cycle reads too. The bridged read then runs 200 ppm
-  // fast and never falls behind a lane's pins, so it waits at the stop for the reference lane.
   assign bridge = released && !any_aligned;
   assign any_held = |held;
-  assign pattern_idle = pattern_count == 5'(PATTERN_LAST);
-  assign pattern_slot = !pattern_idle || (drift_count == 9'(DRIFT_PATTERNS - 1));
+  assign pattern_slot = pattern_count != 5'(PATTERN_LAST);
 
   // The read stops before pos 54 of every bridged frame so that a returning lane can release
   // the bridge there. Without a held lane the stop ends after 16 slots, which the idle cycles
@@ -284,14 +285,10 @@ module deskew_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pattern_count <= '0;
-      drift_count <= '0;
       stop_slots <= '0;
       make_up <= '0;
     end else begin
-      pattern_count <= pattern_idle ? 5'd0 : pattern_count + 5'd1;
-      if (pattern_idle) begin
-        drift_count <= (drift_count == 9'(DRIFT_PATTERNS - 1)) ? 9'd0 : drift_count + 9'd1;
-      end
+      pattern_count <= pattern_slot ? pattern_count + 5'd1 : 5'd0;
 
       if (!bridge_stop) begin
         stop_slots <= '0;
@@ -316,9 +313,13 @@ module deskew_ctrl
   assign restart = search_cmd || comb_lost || frame_lost;
 
   // release reads the header start of the reference lane, also at the stop of a bridge
-  // Only a reference that holds exactly R words releases, so that the release sits as far behind
-  // the pins as every paced read. One held above R after a time-out overflows and searches again.
-  assign release_read = opening && !restart && ref_held && ref_present && (ref_occupancy == 6'(READ_POINT));
+  // A start releases only in the cycle in which the reference reaches R words, so that the read
+  // sits as far behind the pins as every paced read; a reference held above R overflows and
+  // searches again. At a bridge's stop the reference may lead the bridged read, so anything from
+  // R up to the overflow level releases there, and the reads catch up on the pacing after it.
+  assign release_read = opening && !restart && ref_held && ref_present &&
+                        (bridge_stop ? (ref_occupancy >= 6'(READ_POINT)) && (ref_occupancy < 6'(OVERFLOW_LEVEL)) :
+                                       ref_crossed && (ref_occupancy == 6'(READ_POINT)));
   assign common_read = release_read || (released && !restart && pace_ready);
   assign ref_timeout = !released && !restart && !release_read && (search_timer == '1);
   assign payload_next = next_pos == 12'(PAYLOAD_POS);
@@ -531,6 +532,21 @@ module deskew_ctrl
         pace_valid <= 1'b0;
       end else if (ref_join) begin
         pace_valid <= 1'b1;
+      end
+    end
+  end
+
+  // word crossings
+  // a held lane's occupancy rises one cycle after its write pointer steps, so the flag comes
+  // from the pointer and keeps the compare off the release read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last <= '0;
+      crossed <= '0;
+    end else begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        write_last[k] <= write_pointer[k];
+        crossed[k] <= write_pointer[k] != write_last[k];
       end
     end
   end
@@ -767,6 +783,7 @@ module deskew_ctrl
       ref_moved_event <= 1'b0;
       bridge_event <= 1'b0;
       bridge_seen <= 1'b0;
+      catch_up <= 1'b0;
     end else begin
       drop_event <= drop;
       window_event <= out_of_window;
@@ -776,7 +793,18 @@ module deskew_ctrl
       ref_moved_event <= ref_timeout || bridge_move;
       bridge_event <= bridge && !bridge_seen;
       bridge_seen <= bridge;
+      if (restart) begin
+        catch_up <= 1'b0;
+      end else if (release_read && bridge) begin
+        catch_up <= 1'b1;
+      end else if (released && !bridge && !common_read) begin
+        catch_up <= 1'b0;
+      end
     end
   end
+
+  // The bridge shows until the reads after a bridge's release have caught up on the pacing,
+  // because frame starts until then are timed by that catch-up and not by the pins.
+  assign bridge_status = bridge || catch_up;
 
 endmodule

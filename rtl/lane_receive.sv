@@ -58,6 +58,7 @@ module lane_receive #(
   logic [4:0]                window_delta;
   logic                      marker_live;
   logic                      frame_lost;
+  logic                      bridged;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     elastic_buffer buffer (
@@ -139,7 +140,8 @@ module lane_receive #(
     .restart(restart),
     .member(member),
     .released(released),
-    .bridge(bridge),
+    .bridge(bridged),
+    .bridge_status(bridge),
     .aligned(aligned),
     .ref_used(ref_used),
     .drop_event(drop_event),
@@ -158,7 +160,7 @@ module lane_receive #(
     .rst_n(rst_n),
     .restart(restart),
     .released(released),
-    .bridge(bridge),
+    .bridge(bridged),
     .common_read(common_read),
     .member(member),
     .next_pos(next_pos),
