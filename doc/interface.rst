@@ -262,7 +262,8 @@ writes. Bits that are not listed read 0, and so do the bits of lanes that
      - STATUS
      - RO
      - 0x00
-     - [7] released, [6] fade bridge, [5:4] reference lane in use, [3:0]
+     - [7] released, [6] fade bridge, until the reads after its release
+       have caught up on the pacing, [5:4] reference lane in use, [3:0]
        aligned mask
    * - 0x11
      - ACTIVE
@@ -369,9 +370,9 @@ frame, so the fade reaches the decoder as erasures after the deinterleaver
 delay, and the words stored before it leave unchanged. A bridged entry frame
 is delivered with ``dec_frame_start`` and the cycle count and code rate of
 the last decided header. L_FIX and D do not change. A frame start that falls
-inside a bridge, while ``STATUS`` [6] is set, is timed by the bridged read
-and not by a lane's pins, within the bounds that the Nadir-DEMOD
-specification, section Fade bridge, gives.
+inside a bridge, while ``STATUS`` [6] is set, is timed by the bridged read or
+by the catch-up after the bridge's release, and not by a lane's pins, within
+the bounds that the Nadir-DEMOD specification, section Fade bridge, gives.
 
 Concurrent requests and restarts
 --------------------------------
@@ -487,13 +488,17 @@ Concurrent requests and restarts
        SNR report.
    * - lanes return during a bridge
      - The bridge ends with a release at pos 54 of the first frame whose
-       marker a returning lane receives whole, and ``STATUS`` [6] clears.
-       The reference in use stays if it is held at its marker. Otherwise
+       marker a returning lane receives whole. ``STATUS`` [6] clears when
+       the reads after that release have caught up on the pacing, at once
+       when the reference lane held R words at the stop and within about
+       17 core cycles for each word more. The reference in use stays if it is held at its marker. Otherwise
        it moves to the lowest-index held lane, and on to a lower-index lane
        that is held before the release, and ``EVENTS`` [2] is set. The
        lanes held at that release are active from it, and that frame's header
-       is decoded. L_FIX does not change, and Lambda holds at the reference
-       lane's pins as after a release.
+       is decoded. L_FIX does not change, and once ``STATUS`` [6] has
+       cleared Lambda holds at the reference lane's pins as after a
+       release. A lane that would hold 28 words or more at that release
+       joins at a later marker.
    * - two lanes return in the same frame of a bridge
      - As at a release. The reference lane is chosen as above, and a lane
        that lags it by 4 words or less is held at the release.

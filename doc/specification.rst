@@ -193,13 +193,14 @@ reference moves to the next enabled lane in cyclic order and ``EVENTS`` bit 2
 is set, and again after every further 2^15 core cycles without a release.
 After the first time-out the reference moves only at further time-outs.
 
-The release happens when the HELD reference lane holds exactly R = 14 words. At
-a start, and at a bridge's stop, the read is waiting when the reference lane's
-occupancy rises to R, so the release read is timed from the write of its word
-54 + R - 1, as every later paced read is. A reference lane that is HELD with
-more than R words (after a time-out that moves the reference onto a HELD lane)
-does not release, and it returns to SEARCH at the overflow level. The release
-is the first common read, of pos 54, and every HELD lane becomes ALIGNED with
+The release happens in the cycle in which the occupancy of the HELD reference
+lane rises to R = 14 words, that is, when its word 54 + R - 1 has just
+crossed, so the release read is timed from a write of the reference lane, as
+every later paced read is. A reference lane that already holds R words or more
+when it becomes the reference (after a time-out that moves the reference onto
+a HELD lane) does not release, and it returns to SEARCH at the overflow level.
+A bridge's stop has its own rule (see Fade bridge). The release is the first
+common read, of pos 54, and every HELD lane becomes ALIGNED with
 it. From then on every ALIGNED lane is read once in each cycle in which the
 pace level is at least R. The pace level is the reference lane's synchronized
 write pointer less a pace pointer, which is set to the reference lane's head at
@@ -325,11 +326,9 @@ the demapper and the deinterleaver run on without any lane. ``STATUS`` bit 6
 shows the bridge, and ``EVENTS`` bit 3 records its start.
 
 - While no lane is ALIGNED, the common read follows a pattern of 16 reads in
-  every 17 core cycles, which is the nominal lane word rate, and in one
-  pattern of every 312 the idle cycle is a read as well. The bridged read
-  thus runs 200 ppm faster than the nominal rate and never falls behind a
-  lane's pins. A counter of 17 states runs freely from the core reset, and
-  its last state is the idle cycle.
+  every 17 core cycles, which is the nominal lane word rate. A counter of 17
+  states runs freely from the core reset, and its last state is the idle
+  cycle.
 - No lane is active, so every word of the bridge has weight 0 on every lane.
   The combined slots are zero, and the demapper gives LLRs of 0. The
   deinterleaver steps at its usual payload positions, so the words that it
@@ -360,11 +359,13 @@ before pos 54 of every bridged frame.
    * - a lane HELD
      - The reference in use stays if it is HELD. Otherwise it moves to the
        lowest-index HELD lane, and on to a lower-index lane that becomes HELD
-       before the release, which sets ``EVENTS`` bit 2. The read stays
-       stopped until the reference lane holds R words. Its read of pos 54
-       is then a release in every respect: every HELD lane becomes ALIGNED
-       and active with that read, the reference lane takes the read point R and
-       the pace pointer starts at its head, and the other lanes' offsets are
+       before the release, which sets ``EVENTS`` bit 2. The read stays stopped
+       until the reference lane holds R words, and it reads at once if the
+       reference lane holds more, up to 27. A HELD lane that holds 28 or more
+       returns to SEARCH and joins at a later marker. The read of pos 54 is
+       then a release in every respect: every HELD lane becomes ALIGNED and
+       active with that read, the reference lane takes the read point R and the
+       pace pointer starts at its head, and the other lanes' offsets are
        measured and settled against it.
 
 Lanes that return later join by the join window against the new reference
@@ -391,10 +392,16 @@ full search at pos 53 of the fourth, ahead of the lanes' own drops at pos 64.
 A bridge therefore follows lane resets, ``LANE_EN``, overflow or underflow, or
 marker losses of lanes that faded at different times.
 
-Frame starts that the output delivers during a bridge are timed by the
-bridged read and not by any lane's pins. They lead the pacing before the
-bridge by up to 4.7 lane words and never lag it, and they can come up to 16
-words later while the read makes up a stop (see Sizes and margins).
+A release at the stop with the reference lane holding more than R words is
+followed by a common read in every cycle until the pace level is back at R,
+about 17 cycles for each word above R. ``STATUS`` bit 6 stays set until the
+first cycle in which the read waits for the pace level.
+
+Frame starts that the output delivers while ``STATUS`` bit 6 is set are timed
+by the bridged read or by the catch-up after the bridge's release, and not by
+any lane's pins. They stay within 2.2 lane words of the pacing before the
+bridge, and they can come up to 16 words later while the read makes up a stop
+and up to 13 words later during a catch-up (see Sizes and margins).
 
 Gain loop
 ~~~~~~~~~
@@ -1158,30 +1165,34 @@ joins, below the overflow level of 28.
 Fade bridge
 ~~~~~~~~~~~
 
-The bridged read runs 200 ppm fast against the nominal word rate, and the
-lanes may run 100 ppm fast or slow against it, so it gains 100 to 300 ppm on
-every lane's pins. It starts from the paced read at the last drop, and over
-three frames (12,288 positions) it moves ahead by 1.23 to 3.69 lane words. It
-also reads in bursts of 16 cycles, which take it up to 16/17 of a word ahead
-of a read paced by a lane. The bridged read thus leads the pacing before the
-bridge by at most 4.7 lane words and never lags it.
+The bridged read runs at the nominal word rate, and the lanes may run 100 ppm
+fast or slow against it. Over three frames (12,288 positions) the common read
+therefore moves by up to 1.23 lane words against the lanes' pins. It also
+reads in bursts of 16 cycles, which take it up to 16/17 of a word ahead of a
+read paced by a lane. The bridged read thus stays within 2.2 lane words of
+the pacing before the bridge.
 
 The stop before pos 54 must find a returning lane HELD on the marker of the
-same frame, and the release must come when the reference lane's occupancy
-rises to R, as at a clean start.
+same frame.
 
-- The read never lags the pins, so it reaches the stop before the reference
-  lane's word 54 + R - 1 has crossed and waits there. The release then holds
-  every lane within the deskew range below the overflow level, as at a clean
-  start (see FIFO depth and read point), and a lane that leads the new
-  reference lane by 12 words is held at it. A read that came late would
-  release above R, where a lane 12 words ahead would hold 28 and the
-  pin-to-read latency would move by the excess.
+- A returning lane that leads the pacing before the bridge is HELD before
+  the stop, and when the read reaches pos 54 it holds R words plus its lead
+  plus up to 2.2 words. The release takes the reference lane from R to 27
+  words, so a reference lane that leads the old pacing by up to about 11
+  words releases the bridge at that marker. The other HELD lanes join at
+  the release when they hold 27 or less, and a lane that would hold more
+  returns to SEARCH and joins at a later marker by the join window, because
+  an unpaced release with a lane at 28 would let its write side drop a word.
+  A release with every HELD lane at 27 or less leaves at most 31 words on
+  each write side, whatever the cycle of the release.
 - A lane that lags is HELD about 7 core cycles after its word at pos 53 has
   crossed, for the buffer read, the marker detection and the state update.
-  When a read at the pacing reaches pos 54, a lane at the read point has
-  crossed pos 66, so with the read up to 4.7 words early the 16 slots of the
-  stop cover a lag of about 15 words.
+  When the read reaches pos 54, a lane at the read point has crossed pos 66,
+  so a lane that lags by up to about 5 words is HELD already, and the 16
+  slots of the stop cover a lag of about 20 words.
+- After a release with the reference lane at K words the reads catch up on
+  the pacing in about 17 (K - R) core cycles, at most 13 words, and the frame
+  starts in that time come up to K - R words late.
 
 Lanes held at a bridge's release follow the rule of a release, so a lane
 that lags the new reference lane by 5 to 10 words is held or joins later as
@@ -1297,6 +1308,11 @@ Open limitations
   up to one lane word later than the reference lane did. A lane that leads by
   almost 13 words can then reach the overflow level, and it holds 28 at its
   join until the reference lane returns.
-- A time-out that moves the reference onto a HELD lane with more than R words
-  releases nothing: that lane returns to SEARCH at the overflow level, and
-  the release comes at a later marker.
+- A time-out that moves the reference onto a HELD lane that holds R words or
+  more releases nothing: that lane returns to SEARCH at the overflow level,
+  and the release comes at a later marker.
+- At a bridge's stop, a returning reference lane that leads the pacing
+  before the bridge by more than about 11 words reaches the overflow level
+  before the read, so that marker does not end the bridge. A lane that leads
+  the new reference lane by 12 words can be left out of a bridge's release,
+  and joins one frame later.
