@@ -370,14 +370,17 @@ Deskew levels and acquisition (release 1.4)
 -------------------------------------------
 
 Release 1.4 changes the deskew's levels and the acquisition rules: an overflow
-level of 28, a release only with the reference lane at exactly R, a drain on
-entry to SEARCH from 20 words, a bridged read 200 ppm fast, and a marker
-confirmed by a second one a frame later after every full search that follows a
-release. The first form of the change (release from R to 27 words timed from a
-reference word's crossing, confirmation after every full search) was reviewed
-against the requirements and the plan by working cases through a cycle model
-of the elastic buffer and the deskew, and the rows below are its findings. The
-review found sound the write side's worst count of 31 for an aligned lane in
+level of 28, a release at a start only in the cycle in which the reference
+lane reaches R, a release at a bridge's stop from R to 27 words with the
+bridge status held through the catch-up, a drain on entry to SEARCH from 20
+words, and a marker confirmed by a second one a frame later after every full
+search that follows a release. The change was reviewed twice against the
+requirements and the plan, by working cases through a cycle model of the
+elastic buffer and the deskew. Rows DR-38 to DR-43 come from the review of
+its first form (a release from R to 27 words timed from a reference word's
+crossing, confirmation after every full search), rows DR-44 to DR-46 from the
+review of its second form (a release only at exactly R, and a bridged read
+200 ppm fast). The first review found sound the write side's worst count of 31 for an aligned lane in
 steady state and for a held lane joining at a release timed from a reference
 write, the drain at 20 (a judging lane's write side counts at most 30), and
 the confirmation at one noise sigma (a search ends on average 1.6 frames after
@@ -411,9 +414,12 @@ it starts).
        6.4 core cycles longer than at a clean start, and after a bridge at
        M = 46 the first frame start comes 4.1 words late.
      - moderate
-     - The release needs the reference at exactly R. A reference held above R
-       does not release and returns to SEARCH at the overflow level. The
-       bridged read never arrives late (DR-40).
+     - A start releases only in the cycle in which the reference reaches R.
+       A reference that holds R or more when it becomes the reference (after
+       a time-out) does not release and returns to SEARCH at the overflow
+       level. A bridge's stop releases from R to 27 (DR-44), and ``STATUS``
+       [6] stays set until the catch-up reads are back on the pacing, so the
+       late frame starts are marked as timed by the bridge.
      - ``mid_writes`` and ``fade`` (releases after searches and bridges),
        ``check-latency``
    * - DR-40
@@ -423,9 +429,11 @@ it starts).
        in 31% of phases one frame after the bridge starts and in 86% at 2.9
        frames, so the fade ends in a full search.
      - moderate
-     - The bridged read runs 200 ppm fast (one more read slot in every 312
-       patterns), never lags the pins, and waits at the stop until the
-       reference lane holds R, so the release is timed as at a start.
+     - The stop releases from R to 27 words, and a lane that would hold 28
+       joins at a later marker by the join window. A release with every HELD
+       lane at 27 or less leaves at most 31 words on each write side in any
+       cycle. The faster bridged read first chosen here was withdrawn
+       (DR-44, DR-45).
      - ``core_reset_access`` (a bridge ended by a lane 12 words ahead),
        ``clean`` and ``fade``
    * - DR-41
@@ -454,6 +462,35 @@ it starts).
      - Confirmation applies only to full searches after a release, so the
        first release after a core reset takes one marker.
      - ``eight_resets`` (both runs), ``check-resets``
+   * - DR-44
+     - With a release only at exactly R, a returning lane that leads the old
+       pacing by more than about 2 words already holds more than R when the
+       bridged read reaches the stop, at this marker and the next. With the
+       skews of ``clean`` and lanes 1 and 2 returning alone, the fade ends in
+       a full search in 1%, 61% and 96% of phases at -100, 0 and +100 ppm, and
+       at a lead of 5 words or more in every phase.
+     - serious
+     - A bridge's stop releases from R to 27 words, as before, and the
+       bridge status holds through the catch-up (DR-39).
+     - ``fade``, ``core_reset_access``
+   * - DR-45
+     - The bridged read at 200 ppm fast can start up to one cycle behind the
+       paced read and lag by up to 2 cycles before its first extra slot, and
+       its frame starts lead by up to 5.6 words, not the 4.7 stated.
+     - minor
+     - The faster read is withdrawn, and the bridged read keeps its nominal
+       pattern and its bounds of 2.2 words.
+     - ``fade``, ``clean``
+   * - DR-46
+     - A release on occupancy alone comes a cycle late when the reference
+       moves (time-out, ``REF_LANE`` write, a move at the stop) onto a lane
+       that reached R in the cycle before, which widens the pin-to-release
+       spread to 9.998 ns against one core cycle.
+     - minor
+     - A start releases only in the cycle in which the reference's word has
+       just crossed. A reference that is already at R when it becomes the
+       reference waits for a later marker.
+     - ``check-resets``, ``check-latency``
 
 Lost-report change (release 1.4)
 --------------------------------
