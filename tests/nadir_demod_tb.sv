@@ -1949,9 +1949,8 @@ module nadir_demod_tb;
   endtask
 
   // Lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window. The search
-  // command ahead of the stream needs a second marker one frame after the first, so the block releases
-  // at the marker of frame 1, and its output, which restarts there, is not that of the clean start in
-  // the case file.
+  // command ahead of the stream comes before any release, so a single marker releases the block at
+  // frame 0 and the output is that of the clean start in the case file.
   task automatic run_lane_reset();
     logic [7:0] value;
     cfg_write(ADDR_REF_LANE, ref_lane);
@@ -1962,12 +1961,10 @@ module nadir_demod_tb;
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
     report_ref = ref_lane;
+    compare_enabled = 1;
     start_stream();
-    begin_restart(1);
-    release_frame = 1;
-    check_searching(0);
     check_release_status();
-    wait_frame_start(1);
+    wait_frame_start(0);
     report_mask = 4'hF;
     check_status_clean(2);
     lane_rejoin(2, 3);
