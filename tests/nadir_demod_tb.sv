@@ -185,6 +185,7 @@ module nadir_demod_tb;
   int dark_first [4] = '{default: -1};
   int dark_last [4] = '{default: -1};
   int pin_word [4] = '{default: -1};
+  real relock_offset [4] = '{default: 0.0};
   int captured [4] = '{default: 0};
   int capture_edge [4][MAX_PIN_WORDS];
   real capture_time [4][MAX_PIN_WORDS];
@@ -1221,6 +1222,32 @@ module nadir_demod_tb;
     $display("%0.3f ns [%s] lane %0d reset released with its clock %0.3f ns later", $realtime, test_name, k, step);
   endtask
 
+  // The lane clock, and the words with it, come back up to 0.95 of a word earlier or later. The
+  // step is taken in two halves, each just after a rising edge, so that an earlier clock shortens
+  // a low phase and gives no glitch. Over many resets the lane's path wanders, kept within two
+  // words of where it started.
+  task automatic lane_reset_relock(int k, int cycles);
+    real step;
+    wait_lane_edge(k);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[k] = 1'b0;
+    #(cycles * core_period);
+    step = random_real(-0.95, 0.95) * lane_period;
+    if (relock_offset[k] + step > 2.0 * lane_period || relock_offset[k] + step < -2.0 * lane_period) step = -step;
+    relock_offset[k] += step;
+    repeat (2) begin
+      wait_lane_edge(k);
+      #(0.1);
+      lane_phase[k] += step / 2.0;
+    end
+    repeat (2) wait_lane_edge(k);
+    #(0.5);
+    lane_rst_n[k] = 1'b1;
+    if (verbose)
+      $display("%0.3f ns [%s] lane %0d reset for %0d core cycles, clock back %0.3f ns later", $realtime, test_name,
+               k, cycles, step);
+  endtask
+
   // Lane k is held in reset from just after the capture of its word first - 1 until just after the
   // capture of its word last, so that it writes none of the words first to last.
   task automatic lane_outage(int k, int first, int last);
@@ -1315,6 +1342,56 @@ module nadir_demod_tb;
       $display("FIGURE mslot_per_s %0.2f", mslot);
       if (mslot < 800.0) fail($sformatf("throughput %0.2f Mslot/s, below 800", mslot));
     end
+    relock_reports(7, 16);
+  endtask
+
+  // Lanes 0 and 1 alone, with lane 1 as the reference 4 words behind lane 0. Lane 1 is reset for 2 to
+  // 50 core cycles once in every one to two frames, and its clock comes back at a new phase. Lane 0
+  // paces the read until lane 1 rejoins at the next marker, and the rejoin can pause the common read
+  // between pos 53 and 63, after the SNR divider has started. Every SNR report must still carry the
+  // header of the frame whose pilot it measured, and every frame must give one.
+  task automatic relock_reports(int frame, int resets);
+    int first;
+    int last;
+    fold_stream = 1;
+    wait_ref(frame, 1000);
+    cfg_write(ADDR_REF_LANE, 1);
+    cfg_write(ADDR_LANE_EN, 8'h03);
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    ref_lane = 1;
+    report_ref = 1;
+    report_mask = -1;
+    pace_lane = 0;
+    begin_restart(frame + 2);
+    release_frame = frame + 2;
+    last_report_frame = -1;
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_LANE_DROP, 8'hFF);
+    cfg_drain();
+    check_searching(frame + 1);
+    wait_ref(frame + 2, 2500);
+    cfg_check(ADDR_STATUS, 8'h93);
+    cfg_check(ADDR_ACTIVE, 8'h03);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+
+    for (int i = 0; i < resets; i++) begin
+      wait_word(1, captured[1] + $urandom_range(4000, 8000));
+      lane_reset_relock(1, $urandom_range(2, 50));
+    end
+    last = ref_frame_now() + 1;
+    wait_ref(last + 1, 2500);
+    cfg_check(ADDR_ACTIVE, 8'h03);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_drain();
+    first = 0;
+    for (int f = frame + 3; f <= last; f++) if (report_record(f) >= 0) first++;
+    $display("%0.3f ns [%s] %0d lane 1 resets with a new clock phase, SNR reports for %0d of frames %0d to %0d",
+             $realtime, test_name, resets, first, frame + 3, last);
+    if (first != last - frame - 2) fail($sformatf("SNR reports missing in frames %0d to %0d", frame + 3, last));
   endtask
 
   // Lane 2 lags the reference lane by 15 words, so it is judged out of the join window at every
@@ -3022,6 +3099,7 @@ module nadir_demod_tb;
     for (int k = 0; k < 4; k++) lane_phase[k] = random_real(0.0, lane_period);
     test_phase = random_real(0.0, TEST_CLK_NS);
     case (test_name)
+      "workload": frames_needed = 40.0;
       "eight_resets": frames_needed = 19.0;
       "lane_reset": frames_needed = 40.0;
       "mid_writes": frames_needed = 33.0;
