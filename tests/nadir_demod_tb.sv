@@ -1154,11 +1154,17 @@ module nadir_demod_tb;
     cfg_drain();
   endtask
 
-  task automatic start_stream();
+  // with early_lane, the stream starts just after that lane's falling edge
+  task automatic start_stream(int early_lane = -1);
     begin_restart(0);
     release_frame = 0;
     d_cycles = deinterleaver_delay(case_m);
-    #(random_real(0.0, 10.0));
+    if (early_lane >= 0) begin
+      @(negedge lane_clk[early_lane]);
+      #(0.02 * lane_period);
+    end else begin
+      #(random_real(0.0, 10.0));
+    end
     stream_on = 1;
     $display("%0.3f ns [%s] stream starts", $realtime, test_name);
   endtask
@@ -1434,8 +1440,22 @@ module nadir_demod_tb;
   // From frame 6 M is 46, and two fades are bridged with every LLR against the reference model: every
   // lane reset for 20 us in frame 8, and the lanes reset one after another in frame 11.
   task automatic run_clean();
+    real lead;
     compare_enabled = 1;
-    start_stream();
+
+    // Lane 2 leads the reference lane by 12.9 words. Its clock edges move 0.1 of a word behind lane 0's,
+    // and the stream starts between lane 0's falling edge and lane 2's, so lane 2 takes every word
+    // 0.9 of a word ahead of lane 0.
+    lane_phase[2] += lane_phase[0] + 0.1 * lane_period - lane_phase[2] -
+                     lane_period * $floor((lane_phase[0] + 0.1 * lane_period - lane_phase[2]) / lane_period);
+    wait_edges(4);
+    start_stream(0);
+    wait_word(0, 100);
+    lead = (skew[0] - skew[2]) * lane_period + capture_time[0][100] - capture_time[2][100];
+    $display("%0.3f ns [%s] lane 2 leads the reference lane by %0.2f words", $realtime, test_name, lead / lane_period);
+    if (lead < 12.85 * lane_period || lead > 12.95 * lane_period) fail("bench fault: lane 2 does not lead by 12.9 words");
+
+    // every LANE_FLOW read until the lane resets of frame 8 must find 0
     check_release_status();
     wait_frame_start(0);
     report_mask = 4'hF;
