@@ -89,6 +89,38 @@ proc reset_node {sinks prefix} {
   return [list $x $y [$buffer findITerm A]]
 }
 
+# Buffers and inverters that only re-drive a reset pin stand at the pin, so that each path
+# to a synchronizer or its test-mode mux starts there. On layout-79 synthesis put an inverter
+# pair between core_rst_n and both the core's test-mode mux and lane 0's reset gate, placement
+# left it beside lane 0, and the core's path ran west and back east: 8.2 ns against 8.
+set core_box [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![string match *_rst_n [$bterm getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      $inst setLocation $x $y
+      puts "reset re-driver [$inst getName] moved to [$bterm getName]"
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+
 set reset_trees {}
 foreach net [$block getNets] {
   set pins 0
