@@ -189,7 +189,7 @@ FINAL_CHECKS := SCAN_NETLIST=$(FINAL)/final.v XPROP_NETLIST=$(FINAL)/final.v \
 # options of the sign-off command: --record for the run whose figures runs/signoff.csv keeps
 SIGNOFF_ARGS ?=
 
-OWN_CHECKS := check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-floorplan
+OWN_CHECKS := check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-reports check-floorplan
 
 signoff:
 	$(MAKE) flow gds views image

@@ -189,6 +189,26 @@ check-lanes: $(LANES_RTL) checks/lane_count_tb.sv
 	@grep -e 'LANE_EN reads' -e '^ERROR' -e '^LANE COUNT' $(LANES_DIR)/lanes.log
 	@grep -q '^LANE COUNT PASS' $(LANES_DIR)/lanes.log
 
-checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views check-gain check-lanes
+# SNR report headers of a block built with two lanes while the reference lane 1 is reset in every
+# frame, at several seeds because the lanes' clock phases decide which frames the defect reaches
+REPORTS_RTL ?= $(CHECK_RTL)
+REPORTS_DIR := $(CHECK_DIR)/reports
+REPORTS_SEEDS ?= 1 2 3 4 5 6
 
-.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes checks
+check-reports: $(REPORTS_RTL) checks/report_header_tb.sv tests/cases/stream_m1/params.hex
+	@mkdir -p $(REPORTS_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module report_header_tb \
+	  -j 3 --Mdir $(REPORTS_DIR)/obj $(KIT_MODELS) $(SRAM_MODEL) $(REPORTS_RTL) checks/report_header_tb.sv \
+	  > $(REPORTS_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(REPORTS_DIR)/build.log; exit 1; }
+	failed=0; \
+	for seed in $(REPORTS_SEEDS); do \
+	  timeout $(CHECK_TIMEOUT) $(REPORTS_DIR)/obj/Vreport_header_tb +seed=$$seed > $(REPORTS_DIR)/seed$$seed.log 2>&1; \
+	  echo "seed $$seed: $$(grep -e '^[0-9]* SNR reports' $(REPORTS_DIR)/seed$$seed.log)"; \
+	  grep -m 5 '^ERROR' $(REPORTS_DIR)/seed$$seed.log; \
+	  grep -q '^REPORT HEADER PASS' $(REPORTS_DIR)/seed$$seed.log || failed=1; \
+	done; \
+	exit $$failed
+
+checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views check-gain check-lanes check-reports
+
+.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-reports checks
