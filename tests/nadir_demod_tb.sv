@@ -57,6 +57,7 @@ module nadir_demod_tb;
   localparam logic [5:0] ADDR_LANE_FLOW = 6'h13;
   localparam logic [5:0] ADDR_EVENTS = 6'h14;
   localparam logic [5:0] ADDR_HEADER = 6'h15;
+  localparam logic [5:0] ADDR_SNR1 = 6'h19;
   localparam logic [5:0] ADDR_WEIGHT0 = 6'h1C;
 
   localparam int BYTE_WRITE_ADDR = 0;
@@ -2048,6 +2049,74 @@ module nadir_demod_tb;
   // Lane 2 leads the reference lane by 5 words, so its rejoin waits inside the join window. The search
   // command ahead of the stream comes before any release, so a single marker releases the block at
   // frame 0 and the output is that of the clean start in the case file.
+  // Lanes 0 and 1 are reset together at pos 200 to 1000 of the given frame, lanes 2 and 3 with them
+  // until pos 1000 of the next frame, which starts a bridge. Lanes 0 and 1 leave reset 300 to 600
+  // words before the next marker, where the reference lane ends the bridge. Lane 1 leads it by 12
+  // words and may then hold 28 or more. It is either held at the release and active from it, or it
+  // searches again and is active from a later frame start, and it must never be active out of step:
+  // while it is active its SNR figure is measured, and no LANE_DROP bit is set after the release.
+  task automatic leading_lane_bridge(int frame);
+    automatic int pos = $urandom_range(200, 1000);
+    automatic int first = word_index(0, frame, pos);
+    automatic int last = word_index(0, frame + 1, 53) - $urandom_range(300, 600);
+    logic [7:0] status;
+    logic [7:0] active;
+    logic [7:0] snr;
+    for (int k = 2; k < 4; k++) begin
+      automatic int lane = k;
+      fork
+        lane_outage(lane, word_index(lane, frame, pos), word_index(lane, frame + 1, 1000));
+      join_none
+    end
+    fork
+      begin
+        while (captured[0] < first) wait_lane_edge(0);
+        #(random_real(1.0, 4.0));
+        lane_rst_n[1:0] = 2'b00;
+        while (captured[0] <= last) wait_lane_edge(0);
+        #(0.5);
+        lane_rst_n[1:0] = 2'b11;
+        $display("%0.3f ns [%s] lanes 0 and 1 reset from pos %0d of frame %0d to %0d words before the marker",
+                 $realtime, test_name, pos, frame, word_index(0, frame + 1, 53) - last);
+      end
+    join_none
+    bridge_entry(frame, pos, pos + 1000);
+
+    // The reference lane releases the bridge at the next marker with at most 27 words, so the
+    // catch-up of at most 13 words is over, and STATUS bit 6 clear, when its pins show pos 54 + 27 + 32.
+    wait_ref(frame + 1, 54 + R + 32);
+    bridge_on = 0;
+    release_frame = frame + 1;
+    last_report_frame = -1;
+    wait_ref(frame + 1, 54 + 27 + 32);
+    cfg_read(ADDR_STATUS, status);
+    if (status[7:4] != (4'h8 | ref_lane) || !status[0])
+      fail($sformatf("frame %0d: STATUS 0x%02h after the bridge's release", frame + 1, status));
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+
+    for (int f = frame + 1; f <= frame + 4; f++) begin
+      wait_ref(f, 2500);
+      cfg_read(ADDR_ACTIVE, active);
+      cfg_read(ADDR_SNR1, snr);
+      $display("%0.3f ns [%s] frame %0d after the bridge: ACTIVE 0x%02h, SNR1 0x%02h", $realtime, test_name, f,
+               active, snr);
+      if (!active[0]) fail($sformatf("frame %0d: ACTIVE 0x%02h without the reference lane", f, active));
+      if (f >= frame + 3 && active != 8'h0F)
+        fail($sformatf("frame %0d: ACTIVE 0x%02h, every lane must be active two frames after the bridge", f, active));
+      if (active[1] && f >= frame + 2 && snr == 0)
+        fail($sformatf("frame %0d: lane 1 active with SNR1 0, out of step", f));
+      check_weights(active);
+      cfg_check(ADDR_LANE_DROP, 8'h00);
+      cfg_check(ADDR_LANE_FLOW, 8'h00);
+      cfg_check(ADDR_EVENTS, 8'h00);
+      cfg_drain();
+    end
+    wait_ref(frame + 5, 150);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_drain();
+  endtask
+
   task automatic run_lane_reset();
     logic [7:0] value;
     cfg_write(ADDR_REF_LANE, ref_lane);
@@ -2120,6 +2189,7 @@ module nadir_demod_tb;
     wait_ref(39, 20);
     cfg_check(ADDR_ACTIVE, 8'h0F);
     cfg_drain();
+    for (int f = 40; f <= 50; f += 5) leading_lane_bridge(f);
   endtask
 
   // lane 1 dropped by its reset in the given frame, not active in the next one
@@ -3121,7 +3191,7 @@ module nadir_demod_tb;
     case (test_name)
       "workload": frames_needed = 40.0;
       "eight_resets": frames_needed = 19.0;
-      "lane_reset": frames_needed = 40.0;
+      "lane_reset": frames_needed = 57.0;
       "mid_writes": frames_needed = 33.0;
       "core_reset_access": frames_needed = 38.0;
       "cfg_backpressure": frames_needed = 50.0;
