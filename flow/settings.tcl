@@ -200,8 +200,9 @@ set clock_even_rounds 3
 # most rounds of the last repairs on the routed design
 set eco_rounds 8
 # Sign-off read 15 repaired signal pins at up to 0.511 ns that the flow had read under 0.5 ns
-# (layout-22), so the last repairs work to a slew limit below the specification's 0.5 ns.
-set eco_max_slew 0.47
+# (layout-22), and an antenna buffer's input at 0.504 ns that the flow had read under 0.47 ns
+# (layout-80), so the last repairs work to a slew limit well below the specification's 0.5 ns.
+set eco_max_slew 0.46
 set slew_limit 0.5
 # Sign-off allows 150 ps at register clock pins at the typical corner, and read up to 3 ps
 # more there than the flow's extraction (layout-53).
