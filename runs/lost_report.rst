@@ -2,7 +2,11 @@ Lost-report ECO on release 1.3 (lost-report-1)
 ==============================================
 
 Release 1.4 sets bit 6 of the SNR report's status byte in a report that replaced a held
-one. The change was made as an ECO on the final database of run layout-78 (release 1.3):
+one. Release 1.4 became a new layout whose RTL carries the bit with the mends of
+``release_14.rst``, so the ECO below is no longer built or signed off; its scripts,
+patches and configuration stay in ``eco/lost_report/`` and run at commit 4ef6a7e
+(``make lost-report``). The change was first made as an ECO on the final database of
+run layout-78 (release 1.3):
 ``make lost-report THREADS=8`` on that build with commit 6aa5ea7, then ``signoff run
 signoff/nadir_demod_lost_report.toml --only logic,timing,layout,decks -j 8`` on the
 result, with the frozen check's two exceptions that commit 55b3b1a later added to the
@@ -10,8 +14,7 @@ configuration. At commit b69fa4d the patched sources and their synthesis were ma
 with the testbench patch, and the cone was written again with the same content and the
 layout steps did not run again, since their inputs were unchanged. The function group
 (bench, coverage, mutants, gate simulation) and the faults were run apart from it,
-below. No ``make signoff`` from a clean checkout has run the change yet, so release 1.4
-is not signed off.
+below. No ``make signoff`` from a clean checkout ran the ECO.
 
 Cone
 ----
