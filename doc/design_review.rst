@@ -405,8 +405,8 @@ it starts).
        both synchronizer stages less the head after that cycle's read, on
        which a lane leading by less than 13 words peaks at 27. The
        specification states the definition (Elastic buffer).
-     - the runs with 12 words of skew (``eight_resets``, ``mid_writes``,
-       ``clean``) with ``LANE_FLOW`` checked at 0
+     - ``clean`` (lane 2 held 12.9 words ahead of the reference lane with
+       ``LANE_FLOW`` checked at 0), the runs with 12 words of skew
    * - DR-39
      - A release with the reference from R + 1 to 27 words, after a time-out
        onto a HELD lane or at a bridge's stop that the read reaches late:
@@ -434,8 +434,8 @@ it starts).
        lane at 27 or less leaves at most 31 words on each write side in any
        cycle. The faster bridged read first chosen here was withdrawn
        (DR-44, DR-45).
-     - ``core_reset_access`` (a bridge ended by a lane 12 words ahead),
-       ``clean`` and ``fade``
+     - ``lane_reset`` (three bridges ended by lanes 0 and 1, lane 1 twelve
+       words ahead), ``clean`` and ``fade``
    * - DR-41
      - While the reference lane is in reset, the pacing lane can read later
        than the reference lane did. A lane 12.99 words ahead is dropped for
@@ -472,7 +472,7 @@ it starts).
      - serious
      - A bridge's stop releases from R to 27 words, as before, and the
        bridge status holds through the catch-up (DR-39).
-     - ``fade``, ``core_reset_access``
+     - ``lane_reset`` (bridges ended by a leading lane), ``fade``
    * - DR-45
      - The bridged read at 200 ppm fast can start up to one cycle behind the
        paced read and lag by up to 2 cycles before its first extra slot, and
@@ -490,7 +490,7 @@ it starts).
      - A start releases only in the cycle in which the reference's word has
        just crossed. A reference that is already at R when it becomes the
        reference waits for a later marker.
-     - ``check-resets``, ``check-latency``
+     - none: no run moves the reference onto a lane that holds R
 
 Lost-report change (release 1.4)
 --------------------------------
