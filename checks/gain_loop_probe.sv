@@ -35,6 +35,7 @@ module gain_loop_probe;
   for (genvar k = 0; k < 4; k++) begin : lane
     int entered = 0;
     int finished = 0;
+    bit restarted = 0;
     int run [HISTORY];
     int entry_edge [HISTORY];
     logic [19:0] acc_after [HISTORY];
@@ -45,6 +46,10 @@ module gain_loop_probe;
       int slot;
       int back;
       edge_number = nadir_demod_tb.core_edges + 1;
+
+      // a full search ends every run without an inactive word, and the next release starts the
+      // loops at their initial gain again
+      if (!nadir_demod_tb.dut.released) restarted = 1;
 
       // accumulator of the word leaving stage 2
       if (nadir_demod_tb.dut.u_combine.g_lane[k].u_gain.s2_valid) begin
@@ -65,7 +70,7 @@ module gain_loop_probe;
         if (!nadir_demod_tb.dut.u_combine.g_lane[k].u_gain.in_active) begin
           run[slot] = -1;
         end else begin
-          run[slot] = (entered > 0 && run[(entered + HISTORY - 1) % HISTORY] >= 0)
+          run[slot] = (entered > 0 && !restarted && run[(entered + HISTORY - 1) % HISTORY] >= 0)
                       ? run[(entered + HISTORY - 1) % HISTORY] + 1 : 0;
           if (run[slot] >= 3) begin
             if (entered - finished > 3)
@@ -81,6 +86,7 @@ module gain_loop_probe;
         end
         entry_edge[slot] = edge_number;
         entered++;
+        restarted = 0;
       end
     end
   end

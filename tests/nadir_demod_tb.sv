@@ -243,6 +243,7 @@ module nadir_demod_tb;
   int report_ref = 0;
   int report_window = 0;
   int pilot_then_drop = 0;
+  int snr_free = 0;
   int release_frame = -1;
   int read_before_report = 0;
   int response_end_edge = 0;
@@ -275,6 +276,7 @@ module nadir_demod_tb;
   bit count_void = 1'b0;
   int d_cycles = 0;
   bit compare_enabled = 1'b0;
+  bit lane_2_left_out = 1'b0;
   bit compare_on = 1'b0;
   bit compare_started = 1'b0;
   int expect_index = 0;
@@ -644,6 +646,7 @@ module nadir_demod_tb;
                packet[0], packet[1], packet[2], packet[3], packet[4], packet[5], packet[6]);
     // a lane dropped at pos 64 has a complete pilot in that frame and an SNR figure in its report
     for (int k = 0; k < 4; k++) begin
+      if (snr_free[k]) continue;
       if (!status[k] && !pilot_then_drop[k] && packet[3 + k] != 0)
         fail($sformatf("edge %0d: SNR report gives snr%0d = 0x%02h for an inactive lane", e, k, packet[3 + k]));
       if ((status[k] || pilot_then_drop[k]) && snr_floor && packet[3 + k] == 0)
@@ -1444,17 +1447,18 @@ module nadir_demod_tb;
     real lead;
     compare_enabled = 1;
 
-    // Lane 2 leads the reference lane by 12.9 words. Its clock edges move 0.1 of a word behind lane 0's,
-    // and the stream starts between lane 0's falling edge and lane 2's, so lane 2 takes every word
-    // 0.9 of a word ahead of lane 0.
-    lane_phase[2] += lane_phase[0] + 0.1 * lane_period - lane_phase[2] -
-                     lane_period * $floor((lane_phase[0] + 0.1 * lane_period - lane_phase[2]) / lane_period);
+    // Lane 2 leads the reference lane by 12.1 words: its clock edges move 0.9 of a word behind lane 0's.
+    // A lead near 13 words would leave it out of a bridge's release whenever the bridged read reaches
+    // the stop a word late (Nadir-DEMOD specification, section Fade bridge), which the case file does
+    // not expect; eight_resets holds a lead of 12.9 words instead.
+    lane_phase[2] += lane_phase[0] + 0.9 * lane_period - lane_phase[2] -
+                     lane_period * $floor((lane_phase[0] + 0.9 * lane_period - lane_phase[2]) / lane_period);
     wait_edges(4);
     start_stream(0);
     wait_word(0, 100);
     lead = (skew[0] - skew[2]) * lane_period + capture_time[0][100] - capture_time[2][100];
     $display("%0.3f ns [%s] lane 2 leads the reference lane by %0.2f words", $realtime, test_name, lead / lane_period);
-    if (lead < 12.85 * lane_period || lead > 12.95 * lane_period) fail("bench fault: lane 2 does not lead by 12.9 words");
+    if (lead < 12.05 * lane_period || lead > 12.15 * lane_period) fail("bench fault: lane 2 does not lead by 12.1 words");
 
     // every LANE_FLOW read until the lane resets of frame 8 must find 0
     check_release_status();
@@ -1480,9 +1484,8 @@ module nadir_demod_tb;
     bridge_on = 0;
     release_frame = 9;
     last_report_frame = -1;
-    check_status_clean(9);
+    bridge_release_status(9);
     report_mask = 4'hF;
-    check_status_clean(10);
 
     // lanes 0 to 2 drop first and lane 1 paces the read, then lane 3's drop starts the bridge
     fade_lanes(11, 1000, 300, 2000);
@@ -1497,13 +1500,58 @@ module nadir_demod_tb;
     bridge_on = 0;
     release_frame = 12;
     last_report_frame = -1;
-    check_status_clean(12);
+    bridge_release_status(12);
     report_mask = 4'hF;
-    check_status_clean(13);
-    wait_expect_done();
+    if (lane_2_left_out) wait_ref(14, 2500);
+    else wait_expect_done();
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+  endtask
+
+  // Lane 2 leads the reference lane by 12.9 words. A bridged read that reaches the stop after the
+  // reference lane has passed R words leaves lane 2 at the overflow level there, so it searches again
+  // and joins at the next marker, active from the frame after it. The case file expects every lane
+  // held at the release, so output comparison stops once lane 2 has been left out.
+  task automatic bridge_release_status(int frame);
+    logic [7:0] active;
+    wait_ref(frame, 2500);
+    cfg_read(ADDR_ACTIVE, active);
+    cfg_drain();
+    if (active == 8'h0F && !lane_2_left_out) begin
+      check_status_clean(frame);
+      check_status_clean(frame + 1);
+      return;
+    end
+    if (active != 8'h0B) fail($sformatf("frame %0d: ACTIVE 0x%02h after the bridge's release", frame, active));
+    $display("%0.3f ns [%s] lane 2 left out of the release of frame %0d, output comparison stops", $realtime,
+             test_name, frame);
+    lane_2_left_out = 1;
+    compare_enabled = 0;
+    compare_on = 0;
+    check_lane_2_out(frame, 8'h0B, 8'h0B);
+    check_lane_2_out(frame + 1, 8'h0F, 8'h0B);
+  endtask
+
+  task automatic check_lane_2_out(int frame, logic [7:0] aligned, logic [7:0] active_mask);
+    logic [7:0] status;
+    logic [7:0] active;
+    logic [7:0] drop;
+    logic [7:0] flow;
+    logic [7:0] events;
+    logic [7:0] header;
+    wait_ref(frame, 2500);
+    read_status(status, active, drop, flow, events, header);
+    $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
+             $realtime, test_name, frame, status, active, drop, flow, events);
+    if (status != (8'h80 | (ref_lane << 4) | aligned)) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
+    if (active != active_mask) fail($sformatf("frame %0d: ACTIVE 0x%02h, expected 0x%02h", frame, active, active_mask));
+    if (drop != window_mask() << 4)
+      fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, window_mask() << 4));
+    if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
+    if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", frame, events));
+    check_weights(active_mask);
     cfg_drain();
   endtask
 
@@ -1818,9 +1866,20 @@ module nadir_demod_tb;
     int first_reset_edge;
     int last_reset_edge;
     int span;
+    real lead;
     fold_stream = 1;
     compare_enabled = 1;
-    start_stream();
+
+    // Lane 1 leads the reference lane by 12.9 words, the most that the deskew covers at every phase:
+    // its clock edges move 0.1 of a word behind lane 0's, and no restart may set a LANE_FLOW bit.
+    lane_phase[1] += lane_phase[0] + 0.1 * lane_period - lane_phase[1] -
+                     lane_period * $floor((lane_phase[0] + 0.1 * lane_period - lane_phase[1]) / lane_period);
+    wait_edges(4);
+    start_stream(0);
+    wait_word(0, 100);
+    lead = (skew[0] - skew[1]) * lane_period + capture_time[0][100] - capture_time[1][100];
+    $display("%0.3f ns [%s] lane 1 leads the reference lane by %0.2f words", $realtime, test_name, lead / lane_period);
+    if (lead < 12.85 * lane_period || lead > 12.95 * lane_period) fail("bench fault: lane 1 does not lead by 12.9 words");
     wait_frame_start(0);
     report_mask = 4'hF;
 
@@ -1842,6 +1901,8 @@ module nadir_demod_tb;
       wait_frame_start(reset_frame + 1);
       $display("%0.3f ns [%s] reset %0d in frame %0d, first output %0d core cycles after it",
                $realtime, test_name, i, reset_frame, core_edges - reset_edge);
+      cfg_check(ADDR_LANE_FLOW, 8'h00);
+      cfg_drain();
       report_mask = 4'hF;
     end
     span = core_edges - first_reset_edge;
@@ -2239,8 +2300,12 @@ module nadir_demod_tb;
     wait_edges(P);
     $display("%0.3f ns [%s] lane 1 reset for %0d core cycles from the common read of pos %0d of frame %0d",
              $realtime, test_name, cycles, pos, frame);
+    // near pos 53 the lane may complete its pilot before its drop, so this frame's report may give
+    // it an SNR figure while its status shows it inactive
+    snr_free = 4'h2;
     lane_reset(1, cycles * core_period);
     check_lane_1_out(frame);
+    snr_free = 0;
   endtask
 
   // Every lane is reset from pos 1000 of the given frame, lanes 1 to 3 past the end of the bridge and
