@@ -405,8 +405,9 @@ it starts).
        both synchronizer stages less the head after that cycle's read, on
        which a lane leading by less than 13 words peaks at 27. The
        specification states the definition (Elastic buffer).
-     - ``clean`` (lane 2 held 12.9 words ahead of the reference lane with
-       ``LANE_FLOW`` checked at 0), the runs with 12 words of skew
+     - ``eight_resets`` (lane 1 held 12.9 words ahead of the reference lane,
+       ``LANE_FLOW`` read at 0 after every restart), the runs with 12 words of
+       skew
    * - DR-39
      - A release with the reference from R + 1 to 27 words, after a time-out
        onto a HELD lane or at a bridge's stop that the read reaches late:

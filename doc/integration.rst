@@ -7,10 +7,9 @@ supply pins are on met5. The front-end macro abuts its west edge and the decoder
 lies to its east. The ports, packets and registers are specified in the
 Nadir-DEMOD interface.
 
-Every figure below is from run layout-78, which ``make signoff`` built from a
-clean checkout of commit 218d62d (RTL 9e3f18c), the layout of release 1.3. Its
-sign-off verdict is SIGNOFF PASS, and every check of the project's own passed on
-it.
+Every figure below is from run layout-81, the layout of release 1.4 (RTL
+3206336, layout scripts of commit dad90bf), as ``make signoff`` and the
+project's own checks read it. Its outcome is in the README.
 
 Pins
 ----
@@ -70,19 +69,21 @@ Clocks
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - the lane clock at the block's pin
-     - 2.244 to 2.958 ns, skew at most 0.217 ns in a lane
+     - 2.275 to 3.459 ns, skew at most 0.302 ns in a lane
    * - ``core_clk``
      - 9.411 ns (106.25 MHz)
      - the mean arrival over the core registers
-     - 2.742 to 3.050 ns, skew 0.308 ns
+     - 2.980 to 3.380 ns, skew 0.400 ns
    * - ``test_clk``
      - 40 ns (25 MHz), shift only
      - the mean arrival at the registers
-     - 2.985 to 3.398 ns, skew 0.412 ns
+     - 3.166 to 3.789 ns, skew 0.623 ns
 
 The insertion figures are from the project's clock check (``check-clocks``) on
-the final layout of run layout-78 with its maximum extraction. Every clock meets
-the 3.5 ns limit.
+the final layout of run layout-81 with its maximum extraction. Every functional
+clock meets the 3.5 ns limit. ``test_clk`` misses it by 0.289 ns at an entry
+flip-flop of lane 1's elastic buffer, an open item of this release, so a chip
+test tree balanced to the block must allow for 3.789 ns.
 
 Each lane clock is its own domain, asynchronous to every other clock. The front
 end launches data and clock together, so each ``lane_clk<k>`` must be routed with
@@ -95,7 +96,7 @@ early by that register's arrival, against the clocks of the decoder's and the
 controller's registers. The Liberty views carry the clock tree of every
 functional clock as its insertion. The arrival to balance against is below: the
 difference between the port budget times that ``check-views`` wrote for the flat
-extracted design and for the Liberty views of run layout-78, over the
+extracted design and for the Liberty views of run layout-81, over the
 configuration and decoder ports.
 
 .. list-table::
@@ -104,11 +105,11 @@ configuration and decoder ports.
    * - corner
      - core port reference arrival, early to late
    * - ss, 1.60 V, 100 C
-     - 2.688 to 2.971 ns
+     - 2.941 to 3.250 ns
    * - tt, 1.80 V, 25 C
-     - 1.515 to 1.674 ns
+     - 1.657 to 1.831 ns
    * - ff, 1.95 V, -40 C
-     - 1.040 to 1.150 ns
+     - 1.133 to 1.253 ns
 
 Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
 The core multiplexer stands at the middle of the centre's height, between the
@@ -120,8 +121,8 @@ latest arrival over every domain.
 ``test_clk`` is not a clock in functional mode and must be held low there.
 
 The lane and core domains meet only inside the block, at the Gray pointers, the
-lane reset flags and the FIFO words. On run layout-78 every Gray pointer bit
-arrives within 0.936 ns and no pointer has more than 0.269 ns of bit-to-bit
+lane reset flags and the FIFO words. On run layout-81 every Gray pointer bit
+arrives within 1.087 ns and no pointer has more than 0.406 ns of bit-to-bit
 skew, against limits of 8 ns and 1.0 ns (``check-gray``, slow corner, maximum
 extraction).
 
@@ -171,10 +172,10 @@ synchronizers' first stages and of the elastic buffers' read registers, because 
 (``check-scan``) asserts on the netlist that each of these flip-flops has its scan
 enable at 1 and captures its scan input at every ``test_clk`` edge of the shift.
 
-The port slacks of run layout-78 at the functional budgets, from ``check-views``
+The port slacks of run layout-81 at the functional budgets, from ``check-views``
 on the flat extracted design (setup at ss, hold at ff), are below. They leave out
 the clock reconvergence credit of the block's reference register, which the chip
-cannot take either. ``cfg_out_ready`` has the least setup margin, 0.245 ns, so
+cannot take either. ``cfg_out_ready`` has the least setup margin, 0.454 ns, so
 its 4.7 ns input budget must be met in full.
 
 .. list-table::
@@ -184,22 +185,22 @@ its 4.7 ns input budget must be met in full.
      - setup slack at ss
      - hold slack at ff
    * - lane inputs
-     - 1.741 ns
-     - 0.492 ns
+     - 0.589 ns
+     - 0.454 ns
    * - configuration inputs
-     - 0.245 ns (``cfg_out_ready``)
-     - 0.195 ns
+     - 0.454 ns (``cfg_out_ready``)
+     - 0.252 ns
    * - configuration outputs
-     - 2.556 ns
-     - 0.328 ns
+     - 2.364 ns
+     - 0.253 ns
    * - decoder outputs
-     - 3.957 ns
-     - 0.113 ns
+     - 3.782 ns
+     - 0.140 ns
 
 ``check-views`` times mode ``func`` alone. In mode ``shift`` the sign-off run of
-layout-78 gives the outputs 25.660 ns of setup slack at ss and 0.260 ns of hold
+layout-81 gives the outputs 24.648 ns of setup slack at ss and 0.304 ns of hold
 slack at ff, and no path from an input is below the mode's worst slacks of
-16.866 ns (setup, ss) and 0.104 ns (hold, ff).
+16.798 ns (setup, ss) and 0.113 ns (hold, ff).
 
 Power
 -----
@@ -216,8 +217,8 @@ The static IR limit is 3% per rail, counted from the chip supply to every cell,
 and the drops of the chip grid and of the block add. The block holds 1.5% from
 its met5 pins, and the chip grid must deliver the supply to those pins within the
 other 1.5%. The block's own drop was 0.044% (0.799 mV) on each of ``vccd1`` and
-``vssd1`` at the whole sign-off of run layout-78, with ideal supplies at the met5
-pins and 240.6 mW (about 134 mA at 1.80 V, typical corner) at the workload's
+``vssd1`` at the whole sign-off of run layout-81, with ideal supplies at the met5
+pins and 236.6 mW (about 131 mA at 1.80 V, typical corner) at the workload's
 activity. Both figures rest on 6 mW per SRAM macro and are
 estimates.
 
@@ -255,16 +256,19 @@ two-stage synchronizer in its own domain. No order is needed between the pins.
 
 - ``core_rst_n`` resets the whole block, lane write sides included. Through the
   core reset synchronizer's asynchronous clear and the reset tree, the ``dec_*``
-  outputs go low within 10.198 ns of its falling edge at ss and the ``cfg_*``
-  outputs within 9.665 ns (``make reset-outputs`` on the final layout of run
-  layout-78 and its maximum extraction, with the late derate). The outputs are therefore low at every core edge from
-  the third after the fall. ``cfg_in_ready`` rises no later than four
+  outputs go low within 9.825 ns of its falling edge at ss and the ``cfg_*``
+  outputs within 8.468 ns (``make reset-outputs`` on the final layout of run
+  layout-81 and its maximum extraction, with the late derate). The outputs are
+  therefore low at every core edge from the third after the fall. ``cfg_in_ready`` rises no later than four
   core cycles after ``core_rst_n`` rises.
 - ``lane<k>_rst_n`` resets lane k's write side alone, and the rest of the block
   runs on. If lane k was the last aligned lane, a fade bridge follows.
 - After a reset the block searches for its markers and releases on the first
   marker that the reference lane receives whole. ``DEPTH_M``, ``LLR_SHIFT`` and the
-  other datapath settings must be written before that release.
+  other datapath settings must be written before that release. A full search
+  after a release (search command, lost frame lock, a bridge that no lane ends)
+  releases only on a marker that the same lane's marker one frame earlier
+  confirms, so it takes a frame more.
 - In shift every reset pin is held high, and the reset synchronizers pass their
   pins straight through, so no flip-flop is cleared.
 
@@ -288,7 +292,7 @@ Nadir-DEMOD specification, section Pipeline and latency.
        lane's pin
      - (R + 1) T_lane + tau, with (P - 1) T_core < tau <= P T_core after the
        write
-     - 168.845 to 179.023 ns, within 8.643 ns (0.92 core cycle) over eight resets
+     - 168.888 to 178.299 ns, within 8.889 ns (0.94 core cycle) over eight resets
        at each offset
    * - release read to the read of the word D lane words after pos 65
      - 11 + D valid cycles
@@ -298,11 +302,11 @@ Nadir-DEMOD specification, section Pipeline and latency.
      - 15 after every reset
 
 The measured column is from the run record Eight resets, on the RTL and on the
-final netlist of run layout-78 at -100 and +100 ppm. Only tau moves, within one
+final netlist of run layout-81 at -100 and +100 ppm. Only tau moves, within one
 core period, as the lane and core clocks drift and across resets. The pin-to-pin
-latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.197 to 319.378 ns
-over the twelve testbench runs of the sign-off of layout-78, on the RTL
-(``check-latency``), and moved by at most 8.843 ns (0.94 core cycle) within a
+latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.068 to 319.383 ns
+over the twelve testbench runs of the sign-off of layout-81, on the RTL
+(``check-latency``), and moved by at most 9.310 ns (0.99 core cycle) within a
 run. The eight-reset check passed on the RTL and on the final netlist.
 
 Fade bridge
@@ -313,7 +317,8 @@ The release stays set, and frame timing, the demapper and the deinterleaver run
 on without any lane. The common read takes 16 words in every 17 core cycles,
 the nominal lane word rate, and ``dec_valid`` keeps its cadence. The bridge is
 seen in the registers of the Nadir-DEMOD interface, section Registers:
-``STATUS`` bit 6 is set while it lasts, and ``EVENTS`` bit 3 records its start.
+``STATUS`` bit 6 is set while it lasts and until the reads after its release
+have caught up on the pacing, and ``EVENTS`` bit 3 records its start.
 
 - Every word that the common read takes while no lane is active leaves as LLRs
   of 0, and so does every word whose entry frame is bridged. A bridged frame is
@@ -321,9 +326,11 @@ seen in the registers of the Nadir-DEMOD interface, section Registers:
   header. The fade thus reaches the decoder as erasures after the deinterleaver
   delay, and the words stored before it leave unchanged.
 - Frame starts delivered while ``STATUS`` bit 6 is set are timed by the bridged
-  read and not by any lane's pins. They lie within 2.2 lane words of the pacing
-  before the bridge, or up to 16 words later while the read makes up a stop
-  before a marker, so ranging and time transfer must discard them.
+  read, or by the catch-up after the bridge's release, and not by any lane's
+  pins. They lie within 2.2 lane words of the pacing before the bridge, or up
+  to 16 words later while the read makes up a stop before a marker and up to
+  13 words later during a catch-up, so ranging and time transfer must discard
+  them.
 - A bridge ends with a release at the marker of the first frame that a
   returning lane receives whole. The frame count, D and L_FIX are kept, and
   Lambda holds again at the pins of the reference lane in use.
@@ -343,20 +350,20 @@ views gives each chain's clock, length and end flip-flops.
 
    * - chains
      - domain
-     - flip-flops each (run layout-78)
+     - flip-flops each (run layout-81)
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - ``lane_clk0`` to ``lane_clk3``
      - 1070 and 1069
    * - 8 to 15
      - ``core_clk``
-     - 1020 (chains 11 and 15) and 1021
+     - 1033 (chains 8 and 12) and 1032
 
 A shift holds ``test_mode`` and ``scan_en`` high and every reset pin high, and
 clocks ``test_clk`` alone at up to 25 MHz, so a load takes 1070 cycles. In
 functional use ``test_mode``, ``scan_en`` and ``scan_in`` must be tied or driven
 low and ``test_clk`` held low. Capture cycles (``test_mode`` 1, ``scan_en`` 0)
 are not a timed mode of this block. The scan check shifted a random pattern
-through all sixteen chains of the final netlist of run layout-78 intact.
+through all sixteen chains of the final netlist of run layout-81 intact.
 
 SRAM model
 ----------
@@ -406,8 +413,8 @@ from the functional constraints without their port drivers, so that no arc
 counts a driver that the chip supplies. Their clock-to-output arcs carry no
 derate, so the chip's own 5% applies to them, while their setup and hold arcs
 already hold the block's. Timed so, every port slack through each view was within
-14.1 ps of the flat extracted design's at ss, 11.1 ps at tt and 6.2 ps at ff
-(``check-views``, run layout-78, against 20 ps).
+14.5 ps of the flat extracted design's at ss, 10.6 ps at tt and 6.7 ps at ff
+(``check-views``, run layout-81, against 20 ps).
 
 Open limitations
 ----------------

@@ -782,7 +782,7 @@ the lanes' latest sinks come at 3.312 to 3.398 ns: lane 3's feed passes one
 buffer, against three cells on each of the others', which makes up for its deeper
 tree.
 
-The trees of run layout-78 (``make signoff`` on commit 218d62d) give the
+The trees of run layout-81 (``make signoff`` on commit 853cbdb) give the
 following at the slow corner, as the late arrival at each sink with the 5% late
 derate.
 
@@ -794,24 +794,24 @@ derate.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 2.742 to 3.050
-     - 0.308
+     - 2.980 to 3.380
+     - 0.400
      - met
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.244 to 2.958
-     - 0.217 at most
+     - 2.275 to 3.459
+     - 0.302 at most
      - met
    * - ``test_clk``
-     - 2.985 to 3.398
-     - 0.412
-     - met
+     - 3.166 to 3.789
+     - 0.623
+     - insertion not met
 
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-78 the eight pointers have a bit
-delay of at most 0.936 ns and a bit-to-bit skew of at most 0.269 ns.
+each other. On the routed layout of run layout-81 the eight pointers have a bit
+delay of at most 1.087 ns and a bit-to-bit skew of at most 0.406 ns.
 
 Resets
 ------
@@ -1033,9 +1033,9 @@ Utilization is cell area over the free area of a region. It is a ceiling of
 55% in every fence and in the open centre, which leaves a cell fill of 53%
 beside the taps, and each region is held within 5 points of it on the final
 layout. Over the core less the macros and their halos the final layout must lie
-within 3 points of 55%. On the final layout of run layout-78 it fills 53.9%, the
-lane blocks 55.2 to 57.9%, the open centre 53.1%, the output region 49.6% and the
-read strips 40.2 to 48.8%. The fences hold through placement. The clock tree
+within 3 points of 55%. On the final layout of run layout-81 it fills 54.4%, the
+lane blocks 55.5 to 59.7%, the open centre 53.4%, the output region 48.4% and the
+read strips 37.6 to 49.3%. The fences hold through placement. The clock tree
 builder keeps its buffers and its wires out of every region, so the regions
 are removed while the trees are built. The read register strips get their
 fences back before the first repair and keep them until fill, so that repair,
@@ -1243,28 +1243,27 @@ probability of about 1e-5.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-78 (``make
-signoff`` on commit 218d62d), as the whole sign-off read it; its verdict, with
-the run's figures recorded, was SIGNOFF PASS, and the release run on the same
-build passed too.
+The table gives the routed and extracted layout of run layout-81 (``make
+signoff`` on commit 853cbdb), as the whole sign-off read it; its verdict, with the
+run's figures recorded, was SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-78
+     - run layout-81
      - target
    * - setup slack, ``func``, ss
-     - +0.279 ns
+     - +0.167 ns
      - at least 0, met
    * - hold slack, every mode and corner
-     - +0.104 ns
+     - +0.113 ns
      - at least 0, met
    * - slew, load and fanout
-     - no pin over; worst slew 0.477 ns at ss
+     - no pin over; worst slew 0.469 ns at ss
      - 0.5 ns, met
    * - clock pin slew at tt
-     - 133.4 ps worst, no pin over
+     - 137.3 ps worst, no pin over
      - 150 ps, met
    * - detailed route, DRC and LVS
      - 0 violations, clean
@@ -1273,7 +1272,7 @@ build passed too.
      - 0.044% (0.799 mV)
      - 1.5%, met
    * - wire length
-     - 4.67 m
+     - 4.77 m
      -
 
 Open limitations

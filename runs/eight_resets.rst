@@ -1,9 +1,9 @@
 Eight resets
 ============
 
-This file is generated from the RTL and the final netlist of run layout-78 by this command::
+This file is generated from the RTL and the final netlist of run layout-81 by this command::
 
-    make check-resets LAYOUT_RUN=layout-78
+    make check-resets LAYOUT_RUN=layout-81
 
 It is the record of the release layout.
 
@@ -28,77 +28,77 @@ by one.
 RTL
 ---
 
-At -100 ppm, core period 9.411 ns, eight resets within 30427 core cycles, 31329 to the first output after the last: pass.
+At -100 ppm, core period 9.411 ns, eight resets within 30554 core cycles, 31388 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
 ====== ===== ============ =========== =================== ============ ================ ===========
-start  0     2087.867     -           171.316             299          15               333
-1      1     43053.950    482.2       173.302             299          15               333
-2      2     84020.033    337.4       175.289             299          15               333
-3      3     124986.116   519.1       177.276             299          15               332
-4      4     165942.788   467.4       169.851             299          15               333
-5      5     206908.871   363.4       171.838             299          15               333
-6      6     247874.954   297.5       173.824             299          15               333
-7      7     288841.037   509.2       175.811             299          15               333
-8      8     329807.120   518.4       177.798             299          15               332
+start  0     2144.333     -           177.777             299          15               332
+1      1     43101.005    561.4       170.352             299          15               333
+2      2     84067.088    472.3       172.339             299          15               333
+3      3     125033.171   282.1       174.326             299          15               333
+4      4     165999.254   575.2       176.312             299          15               332
+5      5     206955.926   456.3       168.888             299          15               333
+6      6     247922.009   313.2       170.874             299          15               333
+7      7     288888.092   371.4       172.861             299          15               333
+8      8     329854.175   485.2       174.848             299          15               333
 ------ ----- ------------ ----------- ------------------- ------------ ---------------- -----------
-spread                                7.947 (0.84 cycle)  0            0                1
+spread                                8.889 (0.94 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========
 
-At +100 ppm, core period 9.411 ns, eight resets within 30594 core cycles, 31294 to the first output after the last: pass.
+At +100 ppm, core period 9.411 ns, eight resets within 30521 core cycles, 31238 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
 ====== ===== ============ =========== =================== ============ ================ ===========
-start  0     2089.853     -           172.883             299          15               333
-1      1     43046.525    455.4       173.650             299          15               333
-2      2     84003.197    407.1       174.418             299          15               333
-3      3     124959.869   353.4       175.185             299          15               333
-4      4     165916.541   437.2       175.953             299          15               332
-5      5     206873.213   368.4       176.721             299          15               332
-6      6     247829.885   286.4       177.488             299          15               332
-7      7     288777.146   479.4       168.845             299          15               333
-8      8     329733.818   314.4       169.612             299          15               333
+start  0     2127.497     -           170.531             299          15               333
+1      1     43084.169    413.1       171.298             299          15               333
+2      2     84040.841    459.4       172.066             299          15               333
+3      3     124997.513   527.4       172.833             299          15               333
+4      4     165954.185   289.4       173.601             299          15               333
+5      5     206910.857   252.4       174.369             299          15               333
+6      6     247867.529   312.3       175.136             299          15               333
+7      7     288824.201   440.4       175.904             299          15               332
+8      8     329780.873   332.1       176.671             299          15               332
 ------ ----- ------------ ----------- ------------------- ------------ ---------------- -----------
-spread                                8.643 (0.92 cycle)  0            0                1
+spread                                6.140 (0.65 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========
 
 Final netlist (build/nadir_demod/final/final.v)
 -----------------------------------------------
 
-At -100 ppm, core period 9.411 ns, eight resets within 30427 core cycles, 31329 to the first output after the last: pass.
+At -100 ppm, core period 9.411 ns, eight resets within 30554 core cycles, 31388 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
 ====== ===== ============ =========== =================== ============ ================ ===========
-start  0     2087.867     -           171.316             299          15               333
-1      1     43053.950    482.2       173.302             299          15               333
-2      2     84020.033    337.4       175.289             299          15               333
-3      3     124986.116   519.1       177.276             299          15               332
-4      4     165942.788   467.4       169.851             299          15               333
-5      5     206908.871   363.4       171.838             299          15               333
-6      6     247874.954   297.5       173.824             299          15               333
-7      7     288841.037   509.2       175.811             299          15               333
-8      8     329807.120   518.4       177.798             299          15               332
+start  0     2144.333     -           177.777             299          15               332
+1      1     43101.005    561.4       170.352             299          15               333
+2      2     84067.088    472.3       172.339             299          15               333
+3      3     125033.171   282.1       174.326             299          15               333
+4      4     165999.254   575.2       176.312             299          15               333
+5      5     206965.337   457.3       178.299             299          15               332
+6      6     247922.009   313.2       170.874             299          15               333
+7      7     288888.092   371.4       172.861             299          15               333
+8      8     329854.175   485.2       174.848             299          15               333
 ------ ----- ------------ ----------- ------------------- ------------ ---------------- -----------
 spread                                7.947 (0.84 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========
 
-At +100 ppm, core period 9.411 ns, eight resets within 30594 core cycles, 31294 to the first output after the last: pass.
+At +100 ppm, core period 9.411 ns, eight resets within 30521 core cycles, 31238 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
 ====== ===== ============ =========== =================== ============ ================ ===========
-start  0     2089.853     -           172.883             299          15               333
-1      1     43046.525    455.4       173.650             299          15               333
-2      2     84003.197    407.1       174.418             299          15               333
-3      3     124959.869   353.4       175.185             299          15               333
-4      4     165916.541   437.2       175.953             299          15               333
-5      5     206873.213   368.4       176.721             299          15               332
-6      6     247829.885   286.4       177.488             299          15               332
-7      7     288786.557   480.4       178.256             299          15               332
-8      8     329743.229   315.4       179.023             299          15               332
+start  0     2127.497     -           170.531             299          15               333
+1      1     43084.169    413.1       171.298             299          15               333
+2      2     84040.841    459.4       172.066             299          15               333
+3      3     124997.513   527.4       172.833             299          15               333
+4      4     165954.185   289.4       173.601             299          15               333
+5      5     206910.857   252.4       174.369             299          15               333
+6      6     247867.529   312.3       175.136             299          15               333
+7      7     288824.201   440.4       175.904             299          15               333
+8      8     329780.873   332.1       176.671             299          15               332
 ------ ----- ------------ ----------- ------------------- ------------ ---------------- -----------
 spread                                6.140 (0.65 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========

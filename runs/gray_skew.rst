@@ -1,9 +1,9 @@
 Gray pointer skew
 =================
 
-This file is generated from the layout of run layout-78 by this command::
+This file is generated from the layout of run layout-81 by this command::
 
-    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-78
+    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-81
 
 It is the record of the release layout.
 
@@ -23,14 +23,14 @@ Pointers
 ==== ============ ========== ========== ========== ======
 lane pointer      late (ns)  early (ns) skew (ns)  result
 ==== ============ ========== ========== ========== ======
-0    write        0.805      0.629      0.176      pass
-0    free         0.813      0.660      0.154      pass
-1    write        0.810      0.618      0.192      pass
-1    free         0.921      0.670      0.251      pass
-2    write        0.805      0.639      0.167      pass
-2    free         0.881      0.656      0.225      pass
-3    write        0.848      0.636      0.212      pass
-3    free         0.936      0.667      0.269      pass
+0    write        0.907      0.611      0.295      pass
+0    free         1.087      0.681      0.406      pass
+1    write        0.842      0.618      0.225      pass
+1    free         0.869      0.651      0.218      pass
+2    write        0.806      0.609      0.197      pass
+2    free         0.849      0.655      0.194      pass
+3    write        0.834      0.616      0.218      pass
+3    free         0.906      0.684      0.222      pass
 ==== ============ ========== ========== ========== ======
 
 Bits
@@ -44,54 +44,54 @@ core clock and ``free_sync.stage1`` in the lane clock, both in
 ==== ======= === ========== ==========
 lane pointer bit late (ns)  early (ns)
 ==== ======= === ========== ==========
-0    write   0   0.753      0.629
-0    write   1   0.785      0.660
-0    write   2   0.803      0.675
-0    write   3   0.805      0.676
-0    write   4   0.794      0.666
-0    write   5   0.804      0.675
-0    free    0   0.813      0.687
-0    free    1   0.786      0.660
-0    free    2   0.788      0.662
-0    free    3   0.787      0.661
-0    free    4   0.795      0.669
-0    free    5   0.804      0.678
-1    write   0   0.742      0.618
-1    write   1   0.775      0.652
-1    write   2   0.752      0.629
-1    write   3   0.796      0.673
-1    write   4   0.752      0.628
-1    write   5   0.810      0.687
-1    free    0   0.921      0.766
-1    free    1   0.853      0.725
-1    free    2   0.860      0.732
-1    free    3   0.825      0.697
-1    free    4   0.798      0.670
-1    free    5   0.830      0.702
-2    write   0   0.805      0.679
-2    write   1   0.769      0.642
-2    write   2   0.775      0.648
-2    write   3   0.794      0.668
-2    write   4   0.795      0.668
-2    write   5   0.766      0.639
-2    free    0   0.881      0.727
-2    free    1   0.831      0.704
-2    free    2   0.833      0.706
-2    free    3   0.799      0.673
-2    free    4   0.794      0.667
-2    free    5   0.783      0.656
-3    write   0   0.848      0.726
-3    write   1   0.815      0.690
-3    write   2   0.801      0.676
-3    write   3   0.761      0.636
-3    write   4   0.771      0.646
-3    write   5   0.775      0.651
-3    free    0   0.936      0.784
-3    free    1   0.812      0.684
-3    free    2   0.846      0.718
-3    free    3   0.795      0.667
-3    free    4   0.816      0.688
-3    free    5   0.918      0.763
+0    write   0   0.907      0.763
+0    write   1   0.749      0.626
+0    write   2   0.764      0.641
+0    write   3   0.735      0.611
+0    write   4   0.784      0.661
+0    write   5   0.770      0.646
+0    free    0   0.811      0.684
+0    free    1   0.816      0.689
+0    free    2   0.810      0.683
+0    free    3   0.808      0.681
+0    free    4   1.087      0.860
+0    free    5   0.856      0.730
+1    write   0   0.819      0.695
+1    write   1   0.775      0.651
+1    write   2   0.763      0.640
+1    write   3   0.820      0.697
+1    write   4   0.842      0.722
+1    write   5   0.742      0.618
+1    free    0   0.854      0.727
+1    free    1   0.869      0.744
+1    free    2   0.859      0.733
+1    free    3   0.778      0.651
+1    free    4   0.807      0.680
+1    free    5   0.850      0.723
+2    write   0   0.746      0.623
+2    write   1   0.732      0.609
+2    write   2   0.782      0.657
+2    write   3   0.806      0.681
+2    write   4   0.758      0.635
+2    write   5   0.765      0.641
+2    free    0   0.786      0.659
+2    free    1   0.782      0.655
+2    free    2   0.815      0.688
+2    free    3   0.788      0.661
+2    free    4   0.784      0.657
+2    free    5   0.849      0.722
+3    write   0   0.834      0.710
+3    write   1   0.764      0.639
+3    write   2   0.741      0.616
+3    write   3   0.767      0.643
+3    write   4   0.773      0.649
+3    write   5   0.763      0.639
+3    free    0   0.811      0.684
+3    free    1   0.819      0.691
+3    free    2   0.906      0.751
+3    free    3   0.873      0.749
+3    free    4   0.832      0.705
+3    free    5   0.830      0.703
 ==== ======= === ========== ==========
 
 All 8 pointers are within both limits.

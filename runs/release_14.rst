@@ -84,7 +84,35 @@ an antenna buffer's input, where sign-off's extraction read 0.034 ns more than t
 flow's, more than the 0.03 ns that the last repairs' aim left, so the aim is now
 0.46 ns.
 
+Layout-81 took the slew aim of 0.46 ns: the last repairs kept round 4 of 4 at setup
++0.081 ns and hold +0.120 ns in the flow's reading, and sign-off read setup +0.167 ns
+and hold +0.113 ns with every slew, load and fanout limit met. Its final DEF
+(SHA-256 6dd433c2) came out the same from a second clean clone at eight threads. Its
+route overflowed 20,336 tracks against layout-78's 10,967 and still closed with no
+router violation.
+
 A trial layout of an earlier form of the deskew change (commit 7495474) reached the last
 repairs at route -0.076 ns and hold +0.085 ns and was stopped when the form changed.
 Synthesis estimates before repair moved between -1.25 and -2.0 ns with each RTL change,
 also when the deskew itself did not change, so only layouts judged the change.
+
+Sign-off of layout-81
+---------------------
+
+The first ``make signoff`` on layout-81 (fresh clone of commit 63bfa5b) ended SIGNOFF
+FAIL on gate simulation alone: its random starts move the testbench's clock phases, and
+three checks failed on behaviour that the specification allows. In ``lane_reset`` a lane
+reset from the common read of pos 50 to 55 can come after the lane's complete pilot, so
+its report carries an SNR figure while its status shows it inactive. In ``clean`` lane
+2, held 12.9 words ahead, was left out of a bridge's release when the bridged read
+reached the stop a word late, which the case file does not expect; it now leads by 12.1
+words (twelve seeds pass), and ``eight_resets`` holds the 12.9-word lead with
+``LANE_FLOW`` read after every restart. The gain loop probe took the runs on both sides
+of a full search as one. With those mended, the second run (commit 853cbdb, same layout)
+ended SIGNOFF PASS (``signoff.rst``).
+
+The project's clock check fails on ``test_clk``: 3.789 ns of insertion at ss against
+3.5 ns, at an entry flip-flop of lane 1's elastic buffer that stands 250 um from its
+entry clock gate, two tree levels after it (release 1.3: 3.398 ns). It is listed in
+``signoff/pending``, so release 1.4 is not signed off. No change has been tried.
+

@@ -952,3 +952,43 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.014
      - `lost_report.rst`
+   * - trial-7495474
+     - 7495474
+     - last repairs (stopped when the deskew rules changed)
+     - -0.076 (route, flow)
+     - not read
+     - +0.085 (route, flow)
+     - not read
+     - 0 (route)
+     - not read
+     - `release_14.rst`
+   * - layout-79
+     - 3206336
+     - GDS; sign-off slack and electrical only
+     - -0.217 (sign-off)
+     - not read
+     - +0.102 (sign-off)
+     - not read
+     - not read
+     - not read
+     - `release_14.rst`
+   * - layout-80
+     - 3206336
+     - GDS (reset re-drivers at their pin); sign-off slack and electrical only
+     - +0.135 (sign-off)
+     - 0 (sign-off)
+     - +0.113 (sign-off)
+     - not read
+     - not read
+     - not read
+     - `release_14.rst`
+   * - layout-81
+     - 3206336
+     - GDS (slew aim 0.46 ns), release 1.4's layout, make signoff
+     - +0.167 (sign-off)
+     - 0 (sign-off)
+     - +0.113 (sign-off)
+     - 20,336 (route)
+     - 0
+     - 1.024
+     - `release_14.rst`

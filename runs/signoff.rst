@@ -1,6 +1,48 @@
 Sign-off runs
 =============
 
+Layout-81: release 1.4, SIGNOFF PASS, own clock check failed
+------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` ran on commit 853cbdb in a
+clone whose layout stages had been built at eight threads from the same stage inputs
+(its final DEF has the SHA-256 6dd433c2 of a build from a fresh clone of commit
+63bfa5b), and wrote the run's figures into ``runs/signoff.csv``. An earlier run on the
+fresh clone's build failed gate simulation on three testbench checks that the random
+starts broke (``release_14.rst``); they were mended before this run. Every group passed:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 1433 s
+   PASS  electrical   19 of 19 items passed, 1962 s
+   PASS  slack        42 of 42 items passed, 1964 s
+   PASS  drc          3 of 3 items passed, 2090 s
+   PASS  clocks       22 of 22 items passed, 2388 s
+   PASS  gatesim      24 of 24 items passed, 2646 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nadir_demod: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   slack setup/func/ss_100C_1v60 0.16729 ns (at least 0), u_frame_lock.match$_DFF_PP0_/Q to u_receive.g_lane[0].buffer.head[1]$_DFF_PP0_/D
+   slack hold/func/ff_n40C_1v95 0.11299 ns (at least 0), u_receive.g_lane[1].buffer.g_entry[29].stored[30]$_DFF_P_/Q to u_receive.g_lane[1].buffer.g_entry[28].stored[30]$_DFF_P_/SCD
+   electrical slew/func/ss_100C_1v60 0 pins over; worst load_slew28768/A 0.4687 ns (at most 0.5)
+   clocks slew/func/tt_025C_1v80 137.32 ps (at most 150), u_combine.g_lane[0].u_gain.product_high[83]$_DFF_PP0_/CLK; 0 of 16814 pins over
+   ir drop/vccd1 0.044389 % (at most 1.5), 0.799 mV at u_deinterleaver.g_branch[0].memory.macro (361.79, 1386.03)
+   goals die_area_um2 5.7398e+06 (at most 5.75e+06)
+
+The project's own checks in the same run all passed but ``check-clocks``:
+
+.. code-block:: text
+
+   clock        sinks      min (ns)      max (ns) skew (ns)  result
+   test_clk     16838         3.166         3.789     0.623  FAIL
+   FAIL 1 problems in mode shift
+
+Figures (report.json): cell area 1,023,490 um2, synthesis 58,446 cells, power 236.6 mW
+at tt, wire length 4.77 m, coverage 98.4% of lines and 96.7% of branches, mutants 29 of
+30 (one proved equivalent) and 20 of 20, one survivor (``test_mode`` stuck at 0 in the
+lane marker window's clear). ``signoff run --release`` was not run on this build.
+
 Layout-78: release 1.3, SIGNOFF PASS
 ------------------------------------
 

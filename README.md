@@ -15,8 +15,8 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-78 (`make signoff` on commit 218d62d,
-RTL 9e3f18c), the layout of release 1.3: five macros along each long edge, a pair at the
+The picture is the routed layout of run layout-81 (`make signoff` on commit 853cbdb,
+RTL 3206336), the layout of release 1.4: five macros along each long edge, a pair at the
 east end of the centre between them, the four lane blocks at the west end of the centre
 with their pins on the west edge, the clock pins in the second gaps of the north and
 south rows, and the decoder pins on the east edge.
@@ -24,125 +24,111 @@ south rows, and the decoder pins on the east edge.
 Targets
 -------
 
-Every measured figure comes from run layout-78 (`make signoff THREADS=8
-SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 218d62d; verdict **SIGNOFF
-PASS**, and `signoff run --release` on the same build: **SIGNOFF PASS**). Runs are listed
-in `runs/runs.rst`, the closure of this floorplan in `runs/routed_closure.rst`, the
-sign-off excerpts in `runs/signoff.rst`. The commits after 218d62d change records and
-documents only, no stage's inputs.
+Every measured figure comes from run layout-81 (`make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 10"` on commit 853cbdb, in a clone whose layout stages were
+built at eight threads from the same stage inputs; verdict **SIGNOFF PASS; the project's clock check failed on `test_clk`**). Its final
+DEF has the same SHA-256 (6dd433c2) as a build from a fresh clone of commit 63bfa5b.
+Runs are listed in `runs/runs.rst`, release 1.4's in `runs/release_14.rst`, the
+sign-off excerpts in `runs/signoff.rst`.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.279 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.104 ns | sign-off slack |
-| slew, load and fanout | 0.5 ns | 0.477 ns worst, no pin over | sign-off electrical |
-| clock-pin slew at tt | 150 ps | 133.4 ps | sign-off clocks |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.245 ns at ss (`cfg_out_ready`, flat extracted) | sign-off slack, `check-views` |
-| Gray pointers, each bit | <= 8 ns | 0.936 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.269 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.217 / 0.308 ns; test_clk 0.412 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | lanes 2.958 ns, core_clk 3.050 ns, test_clk 3.398 ns (late-derated at ss) | `check-clocks`, `runs/routed_closure.rst` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.167 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.113 ns | sign-off slack |
+| slew, load and fanout | 0.5 ns | 0.469 ns worst, no pin over | sign-off electrical |
+| clock-pin slew at tt | 150 ps | 137.3 ps | sign-off clocks |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.454 ns at ss (`cfg_out_ready`, flat extracted) | sign-off slack, `check-views` |
+| Gray pointers, each bit | <= 8 ns | 1.087 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.406 ns worst | `check-gray`, `runs/gray_skew.rst` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.302 / 0.400 ns; test_clk 0.623 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 3.459 ns, core_clk 3.380 ns; **test_clk 3.789 ns, not met** (late-derated at ss) | `check-clocks`, `signoff/pending` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
-| lane-pin-to-release spread | <= 1 core cycle | 8.843 ns (0.94 cycle) worst over the runs; eight resets within one cycle, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
+| lane-pin-to-release spread | <= 1 core cycle | 9.310 ns (0.99 cycle) worst within a run; eight resets within 0.94 cycle, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
-| eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,091 and 31,268 (testbench) | sign-off bench, `check-resets` |
-| gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 94,150 corrections | `check-gain` on the RTL |
+| eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,300 and 31,400 (testbench, lane 1 12.9 words ahead) | sign-off bench, `check-resets` |
+| gain loop, sample to correcting gain | <= 8 core cycles | 3 to 5 over 242,651 corrections | `check-gain` on the RTL |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload |
-| hand-off views against the flat design | port slack within 20 ps | within 14.1 ps at ss, 11.1 at tt, 6.2 at ff | `check-views` |
-| cells | about 85,000 | 57,631 at four lanes (synthesis); 81,243 placed with taps, trees and repairs | sign-off size |
+| hand-off views against the flat design | port slack within 20 ps | within 14.5 ps at ss, 10.6 at tt, 6.7 at ff | `check-views` |
+| cells | about 85,000 | 58,446 at four lanes (synthesis) | sign-off size |
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
-| utilization | 55% | 53.9% of the core less macros and halos; every region within 5 points of its ceiling | `check-floorplan` (64 of 64) |
+| utilization | 55% | 54.4% of the core less macros and halos, within 3 points of 55% | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 240.6 mW | sign-off ir and power |
-| testbench coverage | 90% lines and branches | 98.1% and 96.2% | sign-off coverage |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | sign-off mutants |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 236.6 mW | sign-off ir and power |
+| testbench coverage | 90% lines and branches | 98.4% and 96.7% | sign-off coverage |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-**Signed off**: run layout-78 (`make signoff` in a clean clone of commit 218d62d, RTL
-9e3f18c, eight threads, with `--record`) ended **SIGNOFF PASS** (29 groups passed;
-frozen, rebuilt, levels, faults and record not applicable), and `signoff run --release`
-on the same build ended **SIGNOFF PASS** as well (`runs/signoff.rst`).
+**Not signed off**: run layout-81 (`make signoff` on commit 853cbdb, RTL 3206336, eight
+threads, with `--record`) ended **SIGNOFF PASS** (28 groups passed; lock, frozen,
+rebuilt, levels, faults and record not applicable), but one of the project's own checks
+failed in the same run: `check-clocks` reads `test_clk` at 3.166 to 3.789 ns at ss in
+mode `shift`, over the 3.5 ns insertion limit, at an entry flip-flop of lane 1's elastic
+buffer behind its entry clock gate (`signoff/pending`). `signoff run --release` has not
+been run on this build.
 
-Every check of the project's own passed in the same run: scan shift through all 16
-chains, the four-state reset check on the RTL and the netlist, Gray pointers, clock skew
-and insertion (`test_clk` 2.985 to 3.398 ns, `core_clk` 2.742 to 3.050 ns, the lane
-clocks 2.244 to 2.958 ns), latency, the eight resets on the RTL and the netlist, the
-hand-off views, the gain loop and the floorplan (64 of 64). `signoff/pending` holds no
-open item. CI (`.ci/run` with an empty home folder) passed in a clean clone of commit
-218d62d, and again, with the sign-off groups run beside the flow, in clean clones of
-commit 48e12d3 (42 minutes, see Building and testing) and of commit 843827e (40
-minutes, with the scan check's capture assertion and the lost-report make include): the
-bench, mutant and coverage groups, the flow through the last repairs (the same rounds as
-layout-78, and on 843827e a final DEF with the same SHA-256, 2ac3986f, although the
-shift constraints' comments changed the tree stage's inputs), the gate, the early
-sign-off, the floorplan check and the equivalence proof of the final netlist
-(EQUIVALENT).
+Every other check of the project's own passed in that run: scan shift through all 16
+chains with the capture of the 308 flip-flops behind the shift hold exceptions, the
+four-state reset check on the RTL and the netlist, Gray pointers, the functional clocks'
+skew and insertion (`core_clk` 2.980 to 3.380 ns, the lane clocks 2.275 to 3.459 ns),
+latency, the eight resets on the RTL and the netlist, the hand-off views, the gain loop,
+`LANE_EN` on two- and three-lane blocks, the SNR report headers of a two-lane block at
+six seeds, and the floorplan (64 of 64). CI has not run on release 1.4 here.
 
-Release 1.4, the lost-report change made as an ECO on release 1.3's final database
-(`make lost-report`, `eco/lost_report/`), is **not signed off yet**. Its first run,
-lost-report-1 on layout-78's database, passed every logic, timing, layout and deck check
-of its configuration `signoff/nadir_demod_lost_report.toml` (23 of 23, the frozen check
-among them), with setup +0.281 ns, hold +0.104 ns and a worst slew of 0.487 ns at ss
-(`runs/lost_report.rst`). Run apart, its bench (all 17 runs), coverage, gate simulation
-and mutant checks passed, and both faults on the new bit (stuck at 0 and at 1) failed
-the bench as they must. Its design check fails: the patched bench has 17 runs, and
-the sign-off command allows 12 (`signoff/pending`). No `make signoff` from a clean checkout
-has run both configurations yet.
+Closed in release 1.4: the six defects of release 1.3 that `runs/release_14.rst` lists,
+each with a test that fails on release 1.3's RTL (the exceptions are below), the
+report-lost bit, and the interface and specification corrections. Every sign-off group
+passed on layout-81.
 
-RTL freeze is declared at commit 9e3f18c. No RTL change has been made since.
+Open:
 
-Closed: every sign-off group (setup, hold, slew, clock-pin slew, DRC, LVS, IR at 1.5%,
-antennas, the die goal at 5.740 mm2, coverage, mutants, equivalence, gate-level
-simulation), the insertion and skew of every clock, and the project's checks listed
-above. `test_clk`, 29 ps over on layout-77, now meets 3.5 ns with 102 ps to spare: lane
-3's multiplexer takes its test input from a buffer on the pin's net, lanes 1 and 2 from
-inverters behind a root inverter, and lane 0's half-way repeater is an inverter pair
-(`runs/routed_closure.rst`). The earlier runs layout-68, layout-70 (release 1.1),
-layout-72 (release 1.2) and layout-77 also ended SIGNOFF PASS.
-
-Open, as weaknesses rather than misses:
-
-- the slew margin is small: the worst pin at ss is at 0.477 ns against 0.5 ns.
-- the least port setup margin fell to 0.245 ns at ss (`cfg_out_ready`, against a 4.7 ns
-  input budget; 0.753 ns on layout-77), so the chip must meet that budget in full.
-- the gcell at the south-west corner of the pair's west macro stays over capacity at the
-  route stage, so a round of the last repairs may need to route the nets of its
-  violations again (layouts 74 to 77 did; on layout-78 every round closed without it).
-  That step stops the stage with an error naming the nets when the route is still open
-  after two attempts. This stop has not been met on a layout, and no test covers it.
-- CI takes about 42 minutes, over the aim of 30, and the last repairs bound it (see
-  Building and testing). CI does not yet run the lost-report change.
-- release 1.4: the change's five bench runs must be folded into the released twelve;
-  the worst slew rose to 0.487 ns at the cone's input from the release flag, since the
-  ECO repairs to 0.5 ns and not to the release's 0.47 ns aim; the project's own checks
-  have not run on its layout.
-- the change's testbench found that a report offered on `cfg_out` with
-  `cfg_out_ready` low is sent, not replaced, in both releases. The interface document
-  now counts a packet as started once it is offered, as the RTL does.
+- `test_clk` insertion 3.789 ns against 3.5 ns (above). Release 1.3 met it at 3.398 ns;
+  the lane 1 block's entry flip-flops now stand up to 250 um from their clock gates.
+- tests that do not show their defect on release 1.3: the fade-bridge input of the
+  write-side drop defect (lane 1 twelve words ahead leaving reset 300 to 600 words before
+  the marker that ends a bridge) did not reproduce it in the testbench or in a probe
+  bench, so the `lane_reset` bridges pass on both releases; the time-out input of that
+  defect is not in the testbench; the main testbench's report-header step passes on
+  release 1.3, and only `check-reports` (two built lanes) shows that defect.
+- one surviving mutant: `test_mode` stuck at 0 in the lane marker window's clear, which
+  no run reaches because no run holds `test_mode` high with a lane in reset.
+- the testbench's twelve runs take 41 s under the sign-off command, over its 40 s aim.
+- the route of layout-81 overflowed 20,336 tracks at the global route (layout-78:
+  10,967), and its detailed route closed with no violation.
+- the least port setup margin is 0.454 ns at ss (`cfg_out_ready`, against a 4.7 ns input
+  budget), so the chip must meet that budget in full.
+- the limitations that the specification lists under Open limitations, among them the
+  payload windows that can still release the block (a window that recurs every frame,
+  or one in the first frames after a core reset), and a lane 12 words ahead that a
+  bridge's release can leave out for a frame.
 
 Release
 -------
 
-Release 1.4 is in progress: the lost-report change (the SNR report's status bit 6 is 1
-in a report that replaced a held one, `doc/interface.rst`), made on release 1.3's final
-database without changing its RTL, flow, constraints or synthesis script. `make
-lost-report` applies the patches in `eco/lost_report/` to a copy of the sources,
-synthesizes it with the release's script, copies the changed register's cone into the
-database, places and routes only it, and writes `build/lost_report/final`. `make views
-LAYOUT=build/lost_report/final VIEWS_OUT=build/lost_report/views` writes its hand-off
-views, and `make signoff` runs both configurations and the project's checks on both
-layouts. `make flow` still rebuilds release 1.3's database.
+Release 1.4 is a new layout, run layout-81, of RTL that mends six defects of release 1.3
+and carries the report-lost bit of the SNR report (`runs/release_14.rst`): a lane's
+write side could drop words that the core still counted, so that a lane ran aligned out
+of step after a search command, a time-out or a bridge (the overflow level is now 28,
+a start releases as the reference lane reaches R, a bridge's stop releases from R to 27
+with `STATUS` [6] held through the catch-up, and a lane that enters SEARCH with 20 words
+or more drains first); a full search could release on a payload window (after a release,
+a marker needs a second one a frame later); a lane reset left the marker window filled;
+an SNR report could carry the previous frame's header; the `LANE_EN` bits of lanes that
+are not built read back; and `WEIGHT0` to `WEIGHT3` kept the last weight during a search.
+The design review's rows DR-38 to DR-46 hold the review of the changed deskew rules.
+The lost-report change was first made as an ECO on release 1.3's database; its scripts,
+patches and sign-off configuration stay in `eco/lost_report/`, outside the build and CI,
+and run at commit 4ef6a7e (`make lost-report`).
 
 Release 1.3 is commit 218d62d, tagged `v1.3`: run layout-78, `make signoff` from a clean
 checkout and `signoff run --release` on the same build, both **SIGNOFF PASS**
 (`runs/signoff.rst`). Its hand-off views come from `make views`: GDS, LEF, Liberty at ss,
 tt and ff (each written in a session of its own with one corner loaded), the netlist,
 SPEF, the SDC of each mode, the pin order and the chain file; `doc/integration.rst`
-gives what chip integration needs. Nothing is open in it. The Gray pointer and
-eight-reset records in `runs/` are this release's. The commits after 218d62d add its
-records and documents, and change no stage's inputs.
+gave what chip integration needed for it. Nothing was open in it. The commits after
+218d62d up to 644ca21 add its records, documents and the lost-report ECO, and change no
+stage's inputs of that layout.
 
 Release 1.2 is commit 92d39f5, tagged `v1.2` (run layout-72, both verdicts SIGNOFF PASS,
 `test_clk` insertion 4.086 ns open). Release 1.1 is commit 4ce97db, tagged `v1.1` (run
@@ -180,9 +166,14 @@ then runs the whole sign-off and the project's own checks in `checks/` (scan shi
 through every chain with the capture of the flip-flops behind the shift hold
 exceptions, a four-state reset check, Gray pointer delay and skew, clock skew and
 insertion, the latency figures of the testbench runs, the eight-reset run on the RTL and
-the netlist, the hand-off views, the gain loop and the floorplan).
+the netlist, the hand-off views, the gain loop, `LANE_EN` on blocks built with two and
+three lanes, the SNR report headers of a two-lane block, and the floorplan).
 
-CI times, from `.ci/run` with an empty home folder in a clean clone of commit 48e12d3
+CI has not been timed on release 1.4: its layout's flow, from the floorplan to GDS and
+the views, took 11 minutes 47 seconds at eight threads for layout-81 (four rounds of the
+last repairs), against about 40 minutes for layout-78 (seven rounds). The figures below
+are release 1.3's. CI times, from `.ci/run` with an empty home folder in a clean clone
+of commit 48e12d3
 on 15 cores (eight layout threads, five sign-off jobs). Two simulations and a synthesis
 of other work ran on the machine at the same time, so the layout steps are slower than
 on an idle machine: the two long detailed routes of the last repairs took 753 and 699 s
@@ -203,12 +194,11 @@ here and 582 and 468 s in the eight-thread CI run of commit d8da59f.
 | gate and equivalence proof (side by side) | 2,497 | 15 |
 | whole run | 0 | 2,512 |
 
-The last repairs bound CI: their rounds' detailed routes clear the crowded mouths of the
-read strips mostly on one core (750 s of wall time for 950 s of CPU in round 1), so more
-threads do not shorten them, and the sign-off groups end well before them. Cutting their
-rounds would change the layout of the release, so CI lasts as long as the flow, about 32
-minutes on the timings of commit d8da59f's run and 42 on this one, and does not reach
-the aim of 30 minutes without dropping a check or changing the released layout.
+On release 1.3's layout the last repairs bound CI: their rounds' detailed routes cleared
+the crowded mouths of the read strips mostly on one core, and CI did not reach the aim of
+30 minutes. On release 1.4's layout those rounds are short, so the sign-off groups beside
+the flow (about 20 minutes on release 1.3's bench) are likely to bound it; this has not
+been measured.
 
 Two report targets read the final layout for the records and the integration notes:
 `make reset-outputs` gives the latest arrival from `core_rst_n`'s fall at the decoder
