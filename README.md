@@ -90,7 +90,9 @@ Open:
   the marker that ends a bridge) did not reproduce it in the testbench or in a probe
   bench, so the `lane_reset` bridges pass on both releases; the time-out input of that
   defect is not in the testbench; the main testbench's report-header step passes on
-  release 1.3, and only `check-reports` (two built lanes) shows that defect.
+  release 1.3, and only `check-reports` (two built lanes) shows that defect; the
+  lane-reset window tests were shown failing on release 1.4's RTL with that one mend
+  taken out, since the `lane_reset` run fails earlier on release 1.3's.
 - one surviving mutant: `test_mode` stuck at 0 in the lane marker window's clear, which
   no run reaches because no run holds `test_mode` high with a lane in reset.
 - the testbench's twelve runs take 41 s under the sign-off command, over its 40 s aim.
@@ -117,6 +119,8 @@ a marker needs a second one a frame later); a lane reset left the marker window 
 an SNR report could carry the previous frame's header; the `LANE_EN` bits of lanes that
 are not built read back; and `WEIGHT0` to `WEIGHT3` kept the last weight during a search.
 The design review's rows DR-38 to DR-46 hold the review of the changed deskew rules.
+Its hand-off views come from `make views` on layout-81, as release 1.3's did. It is not
+tagged, since it is not signed off.
 The lost-report change was first made as an ECO on release 1.3's database; its scripts,
 patches and sign-off configuration stay in `eco/lost_report/`, outside the build and CI,
 and run at commit 4ef6a7e (`make lost-report`).
