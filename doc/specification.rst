@@ -746,8 +746,9 @@ north row to the core multiplexer, 0.81 mm. ``test_clk`` drives the core
 domain through the same multiplexer, so its pin stands in the second gap of the
 south row, directly below; its port buffer at the head of the gap is 0.35 mm
 from the multiplexer, and from there it reaches the lane multiplexers over 0.66
-to 1.64 mm. The budget below uses the stage delays of run layout-78 (its final
-layout) at the slow corner with the 5% late derate.
+to 1.64 mm. The budget below uses the stage delays of run layout-78 (release 1.3's
+layout) at the slow corner with the 5% late derate; layout-81's insertion
+figures follow it.
 
 .. list-table::
    :header-rows: 1
