@@ -431,9 +431,9 @@ it starts).
        frames, so the fade ends in a full search.
      - moderate
      - The stop releases from R to 27 words, and a lane that would hold 28
-       joins at a later marker by the join window. A release with every HELD
-       lane at 27 or less leaves at most 31 words on each write side in any
-       cycle. The faster bridged read first chosen here was withdrawn
+       joins at a later marker by the join window. With every HELD lane at 27
+       or less the review's model found at most 31 words on each write side
+       for releases up to two cycles after the reference reached R. The faster bridged read first chosen here was withdrawn
        (DR-44, DR-45).
      - ``lane_reset`` (three bridges ended by lanes 0 and 1, lane 1 twelve
        words ahead), ``clean`` and ``fade``

@@ -1184,8 +1184,11 @@ same frame.
   the release when they hold 27 or less, and a lane that would hold more
   returns to SEARCH and joins at a later marker by the join window, because
   an unpaced release with a lane at 28 would let its write side drop a word.
-  A release with every HELD lane at 27 or less leaves at most 31 words on
-  each write side, whatever the cycle of the release.
+  A HELD lane seen at 27 words wrote its next word less than 2 core cycles
+  before the release, so its word n + 30 comes about 1.8 ns after the free
+  of word n has been registered, in whichever cycle the release falls; the
+  design review's cycle model found at most 31 words on each write side for
+  releases up to two cycles after the reference lane reached R.
 - A lane that lags is HELD about 7 core cycles after its word at pos 53 has
   crossed, for the buffer read, the marker detection and the state update.
   When the read reaches pos 54, a lane at the read point has crossed pos 66,

@@ -1112,7 +1112,7 @@ module nadir_demod_tb;
   endtask
 
   // status of a clean run, read mid-frame away from the reports
-  task automatic check_status_clean(int frame, int active_mask = -1, int pos = 2500);
+  task automatic check_status_clean(int frame, int active_mask = -1, int pos = 2500, int aligned = -1);
     logic [7:0] status;
     logic [7:0] active;
     logic [7:0] drop;
@@ -1121,12 +1121,13 @@ module nadir_demod_tb;
     logic [7:0] header;
     int expected;
     if (active_mask < 0) active_mask = aligned_mask();
+    if (aligned < 0) aligned = aligned_mask();
     wait_ref(frame, pos);
     read_status(status, active, drop, flow, events, header);
     expected = frame_header(frame);
     $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h header 0x%02h",
              $realtime, test_name, frame, status, active, drop, flow, events, header);
-    if (status != (8'h80 | (ref_lane << 4) | aligned_mask())) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
+    if (status != (8'h80 | (ref_lane << 4) | aligned)) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
     if (active != active_mask) fail($sformatf("frame %0d: ACTIVE 0x%02h, expected 0x%02h", frame, active, active_mask));
     if (drop != window_mask() << 4)
       fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, window_mask() << 4));
@@ -1530,29 +1531,8 @@ module nadir_demod_tb;
     lane_2_left_out = 1;
     compare_enabled = 0;
     compare_on = 0;
-    check_lane_2_out(frame, 8'h0B, 8'h0B);
-    check_lane_2_out(frame + 1, 8'h0F, 8'h0B);
-  endtask
-
-  task automatic check_lane_2_out(int frame, logic [7:0] aligned, logic [7:0] active_mask);
-    logic [7:0] status;
-    logic [7:0] active;
-    logic [7:0] drop;
-    logic [7:0] flow;
-    logic [7:0] events;
-    logic [7:0] header;
-    wait_ref(frame, 2500);
-    read_status(status, active, drop, flow, events, header);
-    $display("%0.3f ns [%s] frame %0d status 0x%02h active 0x%02h lane_drop 0x%02h lane_flow 0x%02h events 0x%02h",
-             $realtime, test_name, frame, status, active, drop, flow, events);
-    if (status != (8'h80 | (ref_lane << 4) | aligned)) fail($sformatf("frame %0d: STATUS 0x%02h", frame, status));
-    if (active != active_mask) fail($sformatf("frame %0d: ACTIVE 0x%02h, expected 0x%02h", frame, active, active_mask));
-    if (drop != window_mask() << 4)
-      fail($sformatf("frame %0d: LANE_DROP 0x%02h, expected 0x%02h", frame, drop, window_mask() << 4));
-    if (flow != 0) fail($sformatf("frame %0d: LANE_FLOW 0x%02h", frame, flow));
-    if (events != 0) fail($sformatf("frame %0d: EVENTS 0x%02h", frame, events));
-    check_weights(active_mask);
-    cfg_drain();
+    check_status_clean(frame, 8'h0B, 2500, 8'h0B);
+    check_status_clean(frame + 1, 8'h0B);
   endtask
 
   // after a full search and before its release: nothing released, aligned or active, and no weight

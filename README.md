@@ -29,7 +29,10 @@ SIGNOFF_ARGS="--record -j 10"` on commit 853cbdb, in a clone whose layout stages
 built at eight threads from the same stage inputs; verdict **SIGNOFF PASS; the project's clock check failed on `test_clk`**). Its final
 DEF has the same SHA-256 (6dd433c2) as a build from a fresh clone of commit 63bfa5b.
 Runs are listed in `runs/runs.rst`, release 1.4's in `runs/release_14.rst`, the
-sign-off excerpts in `runs/signoff.rst`.
+sign-off excerpts in `runs/signoff.rst`. The commits after 853cbdb change records and
+documents, and fold one testbench task into another without changing a stage's
+inputs; the twelve runs pass on that testbench in Verilator with stand-in cell models,
+and no sign-off has run on it.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
