@@ -625,6 +625,9 @@ proc clock_port {net} {
     set master [[$inst getMaster] getName]
     if {$master in [list $::clock_mux_cell $::clock_mux_routed_cell]} {
       set net [[$inst findITerm A0] getNet]
+    } elseif {[string match *clock_mux.mux_cell [$inst getName]] && [$inst findITerm B2] ne "NULL"} {
+      # the clock ECO's AND-OR-invert multiplexer, functional clock on A1
+      set net [[$inst findITerm A1] getNet]
     } elseif {[$inst findITerm GCLK] ne "NULL"} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {__(clk)?(buf|inv)} $master]} {

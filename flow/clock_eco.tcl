@@ -1,0 +1,239 @@
+source flow/settings.tcl
+set out $build_dir/clock_eco
+file mkdir $out
+
+# Clock ECO on the repaired, routed database of the last repairs. test_clk enters each
+# domain at that domain's clock multiplexer, a buffer stage or three after its pin and the
+# 0.46 mm of wire up the south gap, so in shift it reaches the multiplexers 0.15 to 0.9 ns
+# after the functional clocks, and the trees behind them end within 0.04 to 0.4 ns of the
+# 3.5 ns insertion limit in functional mode. On layout-81 test_clk's latest sinks came at
+# 3.789 ns (lane 1), 3.654 ns (lane 3) and 3.566 ns (core). This stage shortens every
+# domain's clock path at its multiplexer and leaves the rest of each tree as it is: the
+# multiplexer becomes an AND-OR-invert gate, which passes the functional clock while the
+# select is low and test_clk while it is high, inverted, and each tree buffer that it
+# drives becomes an inverter beside the gate, on that buffer's own output net, so every
+# register keeps its clock edge. The drive-8 multiplexer took 0.35 to 0.50 ns at the slow
+# corner and the drive-16 buffer behind it 0.35 to 0.49 ns, each two or three stages
+# deep. The inverters have drive 8, or drive 4 each where the gate drives two: behind
+# drive-16 inverters the gate's output slew reached 0.52 to 0.58 ns at the slow corner.
+set clock_mux_gate sky130_fd_sc_hd__a22oi_4
+set select_inverter sky130_fd_sc_hd__inv_1
+set root_inverter_drive 8
+
+define_corners slow fast typical
+read_liberty -corner slow $lib_slow
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $lib_fast
+read_liberty -corner fast $sram_lib
+read_liberty -corner typical $lib_typical
+read_liberty -corner typical $sram_lib
+read_db $build_dir/eco/eco.odb
+set ::clock_tree_built 1
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+set block [ord::get_db_block]
+source flow/route_rules.tcl
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# signal pins of a cell, each disconnected, and the cell removed; dont-touch nets are freed
+# and returned
+proc remove_cell {inst} {
+  $inst setDoNotTouch 0
+  set freed {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend freed $net
+    }
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  return $freed
+}
+
+proc new_cell {master name location pins} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  foreach {pin net} $pins {
+    [$cell findITerm $pin] connect $net
+  }
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+proc read_extracted {name} {
+  foreach {corner rules suffix} [list slow $::rc_rules_max max fast $::rc_rules_min min typical $::rc_rules_nom nom] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::out/$name.$suffix.spef
+  }
+  foreach {corner suffix} {slow max fast min typical nom} {
+    read_spef -corner $corner $::out/$name.$suffix.spef
+  }
+}
+
+# latest test_clk sink, in shift mode
+proc test_insertion {} {
+  read_sdc constraints/$::top.shift.sdc
+  set latest 0
+  set sink ""
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set sink [get_full_name $pin]
+    }
+  }
+  read_sdc $::sdc_func
+  if {$sink eq ""} {
+    error "test_clk reaches no register"
+  }
+  return [list $latest $sink]
+}
+
+foreach {corner suffix} {slow max fast min typical nom} {
+  read_spef -corner $corner $build_dir/eco/eco.$suffix.spef
+}
+read_sdc $sdc_func
+set insertion_before [test_insertion]
+puts [format "latest test_clk sink before: %.3f ns at %s" {*}$insertion_before]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+# clock multiplexers as AND-OR-invert gates, and the tree cells behind them as inverters
+set muxes 0
+foreach name [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *clock_mux.mux_cell] {
+  set inst [$block findInst $name]
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  foreach pin {A0 A1 S X} {
+    if {![dict exists $nets $pin]} {
+      error "clock multiplexer $name has no net on $pin"
+    }
+  }
+  set location [$inst getLocation]
+  set freed [remove_cell $inst]
+  set select_n [odb::dbNet_create $block ${name}_select_n]
+  new_cell $select_inverter ${name}_select_inv $location [list A [dict get $nets S] Y $select_n]
+  set gate [new_cell $clock_mux_gate $name $location [list A1 [dict get $nets A0] A2 $select_n \
+    B1 [dict get $nets A1] B2 [dict get $nets S] Y [dict get $nets X]]]
+  $gate setDoNotTouch 1
+
+  set out_net [dict get $nets X]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  foreach load $loads {
+    set master [[$load getMaster] getName]
+    if {![regexp {__clkbuf_[0-9]+$} $master]} {
+      error "clock multiplexer $name drives $master, not a tree buffer"
+    }
+    set drive [expr {[llength $loads] > 1 ? $root_inverter_drive / 2 : $root_inverter_drive}]
+    set load_name [$load getName]
+    set load_net [[output_pin $load] getNet]
+    lappend freed {*}[remove_cell $load]
+    new_cell sky130_fd_sc_hd__clkinv_$drive $load_name $location [list A $out_net Y $load_net]
+    puts "$load_name: $master to sky130_fd_sc_hd__clkinv_$drive"
+  }
+  foreach net $freed {
+    $net setDoNotTouch 1
+  }
+  incr muxes
+}
+if {$muxes != 5} {
+  error "expected five clock multiplexers, replaced $muxes"
+}
+global_connect
+
+# Only the new cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental -allow_congestion {*}$route_options
+repair_antennas -ratio_margin $antenna_margin
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
+route_again $out/drc.rpt
+set handle [open $out/drc.rpt]
+set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+close $handle
+if {$violations} {
+  error "the route does not close: $violations violations left in $out/drc.rpt"
+}
+check_antennas -report_file $out/antenna.rpt
+
+read_extracted clock_eco
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+# The new cells and nets are held to the last repairs' slew aim, in both modes' terms: the
+# test pins are left free, as sign-off reads both modes.
+set test_pins [get_ports {test_mode scan_en scan_in*}]
+unset_case_analysis $test_pins
+set_max_transition $eco_max_slew [current_design]
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $out/electrical.txt
+set_case_analysis 0 $test_pins
+set handle [open $out/electrical.txt]
+set misses [llength [regexp -all -inline -line {VIOLATED} [read $handle]]]
+close $handle
+if {$misses} {
+  error "$misses slew or load misses over the aim, in $out/electrical.txt"
+}
+puts [format "latest test_clk sink after: %.3f ns at %s" {*}[test_insertion]]
+
+write_db $out/clock_eco.odb
+write_def $out/clock_eco.def
