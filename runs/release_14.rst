@@ -113,6 +113,97 @@ ended SIGNOFF PASS (``signoff.rst``).
 
 The project's clock check fails on ``test_clk``: 3.789 ns of insertion at ss against
 3.5 ns, at an entry flip-flop of lane 1's elastic buffer that stands 250 um from its
-entry clock gate, two tree levels after it (release 1.3: 3.398 ns). It is listed in
-``signoff/pending``, so release 1.4 is not signed off. No change has been tried.
+entry clock gate, two tree levels after it (release 1.3: 3.398 ns). It was listed in
+``signoff/pending``; the clock ECO below closes it.
+
+Test clock insertion
+--------------------
+
+In shift, ``test_clk`` enters every domain at that domain's clock multiplexer. On
+layout-81 it reached the multiplexers at 0.81 to 1.29 ns, against 0.35 to 0.66 ns for
+the functional clocks: its pin's net runs 0.46 mm up the south gap from the port driver
+that the specification assumes (0.30 ns), and the lanes' feeds add one to three cells.
+Behind the multiplexers the trees took 1.66 ns (lane 2) to 2.36 ns (core), and they
+reach their functional clocks' latest sinks within 0.04 ns (lane 3, 3.459 ns) and
+0.12 ns (core, 3.380 ns) of the 3.5 ns limit, so the shift mode ran over it in four
+domains: core 3.566 ns, lanes 3.562, 3.789, 3.389 and 3.654 ns. Release 1.3's layout had
+met it at 3.398 ns with the same flow; on layout-81 the lane trees of lanes 1 and 3 came
+out 0.3 to 0.5 ns deeper and the core tree 0.33 ns deeper, on a route that overflowed
+twice as many tracks.
+
+The figures below are the latest sink of each functional clock and the latest
+``test_clk`` sink among the registers that each functional clock reaches (core, lanes 0
+to 3), at ss with the 5% late derate. Tree-stage figures are the flow's estimates on
+layout-81's placement; the others are on extracted routes.
+
+Tree-stage probes, each a tree stage run on layout-81's placement (four threads; the
+unchanged tree stage gave the same figures at four and eight threads):
+
+==========================================  ==============================  ==============================
+change                                      functional (ns)                 ``test_clk`` (ns)
+==========================================  ==============================  ==============================
+none (layout-81's tree stage)               3.275; 2.569 2.752 2.362 3.247  3.436; 3.418 3.370 3.282 3.363
+sink clusters of 64 (48 built)              3.693; 2.414 2.674 2.486 2.814  not read
+sink clusters of 24                         3.567; 2.590 2.659 2.476 3.170  not read
+clusters at most 300 um across              3.720; 2.587 2.553 2.376 2.932  not read
+clusters of 64, core rebuilt at 48          3.397; 2.414 2.674 2.486 2.814  3.577; 3.279 3.275 3.313 3.093
+lane trees rebuilt at 64 behind the muxes   3.275; 2.691 2.844 2.419 3.047  3.436; 3.542 3.462 3.339 3.164
+each entry clock gate copied per quadrant   3.334; 2.722 2.812 2.640 2.739  3.478; 3.621 3.101 3.556 3.078
+  of its registers (384 copies), feeds as
+  in the next row
+lanes 1 and 3 on the pin's net, lane 2      3.275; 2.569 2.752 2.362 3.247  3.402; 3.458 3.167 3.347 3.418
+  from a buffer at lane 3's multiplexer
+as the row above, each multiplexer a pair   3.100; 2.414 2.610 2.169 3.025  3.257; 3.322 3.053 3.210 3.233
+  of passing NAND gates and a joining one
+==========================================  ==============================  ==============================
+
+Every change to the tree stage moved the core tree, whose latest sink sets the core's
+insertion in both modes, and no option made all five trees shallower. Three of them were
+taken on through routing and the last repairs:
+
+- clusters of 64 with the core rebuilt at 48: route -0.255 ns (flow), functional core
+  3.493 ns, ``test_clk`` 3.689 ns in the core; the last repairs held -0.25 to -0.28 ns
+  over four rounds and the run was stopped.
+- the gate copies with those feeds: route -0.672 ns, ``test_clk`` 3.782 ns at lane 0;
+  the last repairs read -0.56 and -0.89 ns and the run was stopped.
+- those feeds and the NAND multiplexers (four threads): route +0.519 ns, ``test_clk``
+  3.390 to 3.534 ns; the last repairs fell to -1.35 ns in their first round and kept a
+  round at -3.19 ns, on a path from ``u_frame_lock.match`` to lane 2's occupancy counter
+  through about 25 buffers that the rounds' repairs and routes had strung out.
+
+A new layout therefore moved setup by as much as it gained in insertion. The change that
+was kept works on layout-81's repaired database instead, as a stage of its own between
+the last repairs and the final stage (``flow/clock_eco.tcl``): only the new cells move,
+only their nets are routed again, and the trees behind the multiplexers stay as they
+are. Trials of that stage (four threads unless named):
+
+==============================================  ==============================================
+change at the multiplexers                      result
+==============================================  ==============================================
+NAND pair; lanes 1 and 2 on the pin's net       ``test_clk`` 3.589; 3.590 3.543 3.228 3.614: five
+(eight threads)                                 buffers on the pin's net slowed the rest
+a22oi gate, drive-16 inverters at the           3.408; 3.383 3.302 3.325 3.404; sign-off: 16
+buffers' places (drive 8 where two); lane 1     slews over, 0.59 to 0.93 ns at the gates' outputs
+on the pin's net (eight threads)                and 0.547 ns on the pin's net, which the reroute
+                                                moved from met2 to met4 (0.443 ns in the flow)
+mux2i gate, drive-16 inverters, lane 1 on the   3.479; 3.438 3.365 3.495 3.475
+pin's net
+a22oi gate, drive-16 inverters beside the       3.350; 3.356 3.245 3.304 3.198; gate outputs 0.52
+gate; lane 1 on the pin's net                   to 0.58 ns (flow)
+as above, lane 1's buffer drive 8               lane 1 3.518
+a22oi gate, drive-8 inverters beside the gate   3.273; 3.269 3.478 3.318 3.204; gate outputs 0.33
+(drive 4 where two), feeds as built             to 0.36 ns, pin's net 0.376 ns (flow), untouched
+==============================================  ==============================================
+
+The last row is the stage as committed (2104b93). At eight threads on layout-81's
+repaired database it gave the same figures: ``test_clk`` 2.872 to 3.478 ns (skew
+0.605 ns), ``core_clk`` 2.734 to 3.135 ns, the lane clocks 2.164 to 3.135 ns, flow setup
++0.079 ns and hold +0.120 ns; ``check-clocks`` and ``check-floorplan`` (64 of 64) passed,
+sign-off's slack, electrical, clocks, structure and crossings groups passed on it
+(setup +0.165 ns, hold +0.108 ns), and the equivalence proof of its final netlist
+against the RTL ended EQUIVALENT. Lane 1's
+``test_clk`` margin is 22 ps: its feed passes the port buffer and two inverters, and a
+fourth buffer on the pin's net, which would have saved 0.23 ns, breaks the slew limit
+there.
+
 

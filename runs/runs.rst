@@ -992,3 +992,33 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.024
      - `release_14.rst`
+   * - tree probes 1 to 9
+     - 3206336
+     - tree stage on layout-81's placement (cluster sizes and spans, rebuilt trees, gate copies, test clock feeds, NAND multiplexers), estimates only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `release_14.rst`
+   * - clock trials A to C
+     - 3206336
+     - last repairs from layout-81's placement with a changed tree stage (A, B stopped; C at four threads)
+     - -0.25 (A), -0.89 (B), -3.19 (C) (flow)
+     - not read
+     - +0.11 to +0.12 (flow)
+     - not read
+     - not read
+     - not read
+     - `release_14.rst`
+   * - clock ECO trials
+     - 3206336
+     - clock ECO stage on layout-81's repaired database (multiplexer gates, inverters, test clock feeds)
+     - +0.079 to +0.084 (flow); +0.165 (sign-off, the stage as committed)
+     - not read
+     - +0.108 (sign-off, the stage as committed)
+     - not read
+     - 0
+     - not read
+     - `release_14.rst`
