@@ -1,9 +1,9 @@
 Eight resets
 ============
 
-This file is generated from the RTL and the final netlist of run layout-81 by this command::
+This file is generated from the RTL and the final netlist of run layout-82 by this command::
 
-    make check-resets LAYOUT_RUN=layout-81
+    make check-resets LAYOUT_RUN=layout-82
 
 It is the record of the release layout.
 

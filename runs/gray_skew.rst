@@ -1,9 +1,9 @@
 Gray pointer skew
 =================
 
-This file is generated from the layout of run layout-81 by this command::
+This file is generated from the layout of run layout-82 by this command::
 
-    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-81
+    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-82
 
 It is the record of the release layout.
 
@@ -28,7 +28,7 @@ lane pointer      late (ns)  early (ns) skew (ns)  result
 1    write        0.842      0.618      0.225      pass
 1    free         0.869      0.651      0.218      pass
 2    write        0.806      0.609      0.197      pass
-2    free         0.849      0.655      0.194      pass
+2    free         0.849      0.655      0.193      pass
 3    write        0.834      0.616      0.218      pass
 3    free         0.906      0.684      0.222      pass
 ==== ============ ========== ========== ========== ======
@@ -46,7 +46,7 @@ lane pointer bit late (ns)  early (ns)
 ==== ======= === ========== ==========
 0    write   0   0.907      0.763
 0    write   1   0.749      0.626
-0    write   2   0.764      0.641
+0    write   2   0.766      0.642
 0    write   3   0.735      0.611
 0    write   4   0.784      0.661
 0    write   5   0.770      0.646
@@ -70,7 +70,7 @@ lane pointer bit late (ns)  early (ns)
 1    free    5   0.850      0.723
 2    write   0   0.746      0.623
 2    write   1   0.732      0.609
-2    write   2   0.782      0.657
+2    write   2   0.783      0.657
 2    write   3   0.806      0.681
 2    write   4   0.758      0.635
 2    write   5   0.765      0.641
@@ -91,7 +91,7 @@ lane pointer bit late (ns)  early (ns)
 3    free    2   0.906      0.751
 3    free    3   0.873      0.749
 3    free    4   0.832      0.705
-3    free    5   0.830      0.703
+3    free    5   0.830      0.702
 ==== ======= === ========== ==========
 
 All 8 pointers are within both limits.
