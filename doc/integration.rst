@@ -7,8 +7,8 @@ supply pins are on met5. The front-end macro abuts its west edge and the decoder
 lies to its east. The ports, packets and registers are specified in the
 Nadir-DEMOD interface.
 
-Every figure below is from run layout-81, the layout of release 1.4 (RTL
-3206336, layout scripts of commit dad90bf), as ``make signoff`` and the
+Every figure below is from run layout-82, the layout of release 1.4 (RTL
+3206336, layout scripts of commit 2104b93), as ``make signoff`` and the
 project's own checks read it. Its outcome is in the README.
 
 Pins
@@ -69,21 +69,20 @@ Clocks
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - the lane clock at the block's pin
-     - 2.275 to 3.459 ns, skew at most 0.302 ns in a lane
+     - 2.164 to 3.135 ns, skew at most 0.299 ns in a lane
    * - ``core_clk``
      - 9.411 ns (106.25 MHz)
      - the mean arrival over the core registers
-     - 2.980 to 3.380 ns, skew 0.400 ns
+     - 2.734 to 3.135 ns, skew 0.401 ns
    * - ``test_clk``
      - 40 ns (25 MHz), shift only
      - the mean arrival at the registers
-     - 3.166 to 3.789 ns, skew 0.623 ns
+     - 2.872 to 3.478 ns, skew 0.605 ns
 
 The insertion figures are from the project's clock check (``check-clocks``) on
-the final layout of run layout-81 with its maximum extraction. Every functional
-clock meets the 3.5 ns limit. ``test_clk`` misses it by 0.289 ns at an entry
-flip-flop of lane 1's elastic buffer, an open item of this release, so a chip
-test tree balanced to the block must allow for 3.789 ns.
+the final layout of run layout-82 with its maximum extraction. Every clock meets
+the 3.5 ns limit, ``test_clk`` with 22 ps to spare at an entry flip-flop of lane
+1's elastic buffer.
 
 Each lane clock is its own domain, asynchronous to every other clock. The front
 end launches data and clock together, so each ``lane_clk<k>`` must be routed with
@@ -96,7 +95,7 @@ early by that register's arrival, against the clocks of the decoder's and the
 controller's registers. The Liberty views carry the clock tree of every
 functional clock as its insertion. The arrival to balance against is below: the
 difference between the port budget times that ``check-views`` wrote for the flat
-extracted design and for the Liberty views of run layout-81, over the
+extracted design and for the Liberty views of run layout-82, over the
 configuration and decoder ports.
 
 .. list-table::
@@ -105,13 +104,17 @@ configuration and decoder ports.
    * - corner
      - core port reference arrival, early to late
    * - ss, 1.60 V, 100 C
-     - 2.941 to 3.250 ns
+     - 2.718 to 3.005 ns
    * - tt, 1.80 V, 25 C
-     - 1.657 to 1.831 ns
+     - 1.524 to 1.685 ns
    * - ff, 1.95 V, -40 C
-     - 1.133 to 1.253 ns
+     - 1.037 to 1.146 ns
 
 Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
+In the layout each one is an AND-OR-invert gate (``sky130_fd_sc_hd__a22oi_4``,
+under the multiplexer's own instance name) with an inverter on its select, and
+the first cells of its tree are inverters beside it, so the registers see the
+clock edge of the RTL.
 The core multiplexer stands at the middle of the centre's height, between the
 ``core_clk`` pin above it and the ``test_clk`` pin below it, and each lane
 multiplexer stands at the middle of its lane block. ``test_clk`` reaches the five
@@ -121,7 +124,7 @@ latest arrival over every domain.
 ``test_clk`` is not a clock in functional mode and must be held low there.
 
 The lane and core domains meet only inside the block, at the Gray pointers, the
-lane reset flags and the FIFO words. On run layout-81 every Gray pointer bit
+lane reset flags and the FIFO words. On run layout-82 every Gray pointer bit
 arrives within 1.087 ns and no pointer has more than 0.406 ns of bit-to-bit
 skew, against limits of 8 ns and 1.0 ns (``check-gray``, slow corner, maximum
 extraction).
@@ -172,11 +175,12 @@ synchronizers' first stages and of the elastic buffers' read registers, because 
 (``check-scan``) asserts on the netlist that each of these flip-flops has its scan
 enable at 1 and captures its scan input at every ``test_clk`` edge of the shift.
 
-The port slacks of run layout-81 at the functional budgets, from ``check-views``
+The port slacks of run layout-82 at the functional budgets, from ``check-views``
 on the flat extracted design (setup at ss, hold at ff), are below. They leave out
 the clock reconvergence credit of the block's reference register, which the chip
-cannot take either. ``cfg_out_ready`` has the least setup margin, 0.454 ns, so
-its 4.7 ns input budget must be met in full.
+cannot take either. ``lane3_data[10]`` has the least setup margin, 0.296 ns, so
+the lane inputs' 4.0 ns budget must be met in full, and ``cfg_out_ready`` has
+0.478 ns against its 4.7 ns input budget.
 
 .. list-table::
    :header-rows: 1
@@ -185,22 +189,22 @@ its 4.7 ns input budget must be met in full.
      - setup slack at ss
      - hold slack at ff
    * - lane inputs
-     - 0.589 ns
-     - 0.454 ns
+     - 0.296 ns (``lane3_data[10]``)
+     - 0.506 ns
    * - configuration inputs
-     - 0.454 ns (``cfg_out_ready``)
-     - 0.252 ns
+     - 0.478 ns (``cfg_out_ready``)
+     - 0.262 ns
    * - configuration outputs
-     - 2.364 ns
-     - 0.253 ns
+     - 2.388 ns
+     - 0.263 ns
    * - decoder outputs
-     - 3.782 ns
-     - 0.140 ns
+     - 3.804 ns
+     - 0.150 ns
 
 ``check-views`` times mode ``func`` alone. In mode ``shift`` the sign-off run of
-layout-81 gives the outputs 24.648 ns of setup slack at ss and 0.304 ns of hold
+layout-82 gives the outputs 24.412 ns of setup slack at ss and 0.304 ns of hold
 slack at ff, and no path from an input is below the mode's worst slacks of
-16.798 ns (setup, ss) and 0.113 ns (hold, ff).
+16.734 ns (setup, ss) and 0.108 ns (hold, ff).
 
 Power
 -----
@@ -217,8 +221,8 @@ The static IR limit is 3% per rail, counted from the chip supply to every cell,
 and the drops of the chip grid and of the block add. The block holds 1.5% from
 its met5 pins, and the chip grid must deliver the supply to those pins within the
 other 1.5%. The block's own drop was 0.044% (0.799 mV) on each of ``vccd1`` and
-``vssd1`` at the whole sign-off of run layout-81, with ideal supplies at the met5
-pins and 236.6 mW (about 131 mA at 1.80 V, typical corner) at the workload's
+``vssd1`` at the whole sign-off of run layout-82, with ideal supplies at the met5
+pins and 236.5 mW (about 131 mA at 1.80 V, typical corner) at the workload's
 activity. Both figures rest on 6 mW per SRAM macro and are
 estimates.
 
@@ -258,7 +262,7 @@ two-stage synchronizer in its own domain. No order is needed between the pins.
   core reset synchronizer's asynchronous clear and the reset tree, the ``dec_*``
   outputs go low within 9.825 ns of its falling edge at ss and the ``cfg_*``
   outputs within 8.468 ns (``make reset-outputs`` on the final layout of run
-  layout-81 and its maximum extraction, with the late derate). The outputs are
+  layout-82 and its maximum extraction, with the late derate). The outputs are
   therefore low at every core edge from the third after the fall. ``cfg_in_ready`` rises no later than four
   core cycles after ``core_rst_n`` rises.
 - ``lane<k>_rst_n`` resets lane k's write side alone, and the rest of the block
@@ -302,10 +306,10 @@ Nadir-DEMOD specification, section Pipeline and latency.
      - 15 after every reset
 
 The measured column is from the run record Eight resets, on the RTL and on the
-final netlist of run layout-81 at -100 and +100 ppm. Only tau moves, within one
+final netlist of run layout-82 at -100 and +100 ppm. Only tau moves, within one
 core period, as the lane and core clocks drift and across resets. The pin-to-pin
 latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.068 to 319.383 ns
-over the twelve testbench runs of the sign-off of layout-81, on the RTL
+over the twelve testbench runs of the sign-off of layout-82, on the RTL
 (``check-latency``), and moved by at most 9.310 ns (0.99 core cycle) within a
 run. The eight-reset check passed on the RTL and on the final netlist.
 
@@ -350,7 +354,7 @@ views gives each chain's clock, length and end flip-flops.
 
    * - chains
      - domain
-     - flip-flops each (run layout-81)
+     - flip-flops each (run layout-82)
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - ``lane_clk0`` to ``lane_clk3``
      - 1070 and 1069
@@ -363,7 +367,7 @@ clocks ``test_clk`` alone at up to 25 MHz, so a load takes 1070 cycles. In
 functional use ``test_mode``, ``scan_en`` and ``scan_in`` must be tied or driven
 low and ``test_clk`` held low. Capture cycles (``test_mode`` 1, ``scan_en`` 0)
 are not a timed mode of this block. The scan check shifted a random pattern
-through all sixteen chains of the final netlist of run layout-81 intact.
+through all sixteen chains of the final netlist of run layout-82 intact.
 
 SRAM model
 ----------
@@ -414,7 +418,7 @@ counts a driver that the chip supplies. Their clock-to-output arcs carry no
 derate, so the chip's own 5% applies to them, while their setup and hold arcs
 already hold the block's. Timed so, every port slack through each view was within
 14.5 ps of the flat extracted design's at ss, 10.6 ps at tt and 6.7 ps at ff
-(``check-views``, run layout-81, against 20 ps).
+(``check-views``, run layout-82, against 20 ps).
 
 Open limitations
 ----------------

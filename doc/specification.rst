@@ -700,9 +700,20 @@ their word rates are equal and their phases are unrelated. The core reads at
 absorbs the +/-100 ppm offset.
 
 Each domain has its own tree behind its clock multiplexer. The five
-multiplexers are kept as single cells where the wrappers put them, since the
-scan checks find each domain by its multiplexer. The wrapper's cell has drive
-4, and the last repairs on the routed layout grow each multiplexer to drive 8.
+multiplexers are kept as single cells where the wrappers put them through
+placement, scan stitching, the clock trees and the repairs, since the scan
+stitching finds each domain by its multiplexer. The wrapper's cell has drive 4,
+and the last repairs on the routed layout grow each multiplexer to drive 8. The
+clock ECO stage after the last repairs then rebuilds each multiplexer as an
+AND-OR-invert gate (``a22oi``, drive 4) with an inverter on its select: the gate
+passes the functional clock while ``test_mode`` is low and ``test_clk`` while it
+is high, inverted, and each tree buffer that the multiplexer drove becomes an
+inverter beside the gate, on that buffer's own output net (drive 8, or drive 4
+each where the multiplexer drove two), so every register keeps its clock edge.
+That takes the two- and three-stage cells at the head of each tree down to one
+inverting stage each, and leaves the rest of every tree as built. Drive-16
+inverters there left the gate's output slew at 0.52 to 0.58 ns at the slow
+corner.
 The floorplan places the core multiplexer at the middle of the centre's height
 below the second gap of the north row, and each lane multiplexer at the middle
 of its lane block. The upper levels of the core tree run up to 1.9 mm from the
@@ -729,7 +740,8 @@ drives only that inverter and the core multiplexer. No tree balances these
 inputs against each other: a balanced test tree delivered every input with the
 farthest. The pin's net carries three buffers, at a rising slew of 0.40 ns on
 the routes; with all four lane buffers on it its slew reached 0.47 ns against
-the 0.5 ns limit. The functional constraints do not define ``test_clk``, so its
+the 0.5 ns limit, and a fourth buffer added by the clock ECO (lane 1's) took it
+to 0.547 ns in sign-off's reading. The functional constraints do not define ``test_clk``, so its
 nets are kept from every repair after the clock tree stage, which would
 otherwise buffer them as signals.
 
@@ -747,8 +759,8 @@ domain through the same multiplexer, so its pin stands in the second gap of the
 south row, directly below; its port buffer at the head of the gap is 0.35 mm
 from the multiplexer, and from there it reaches the lane multiplexers over 0.66
 to 1.64 mm. The budget below uses the stage delays of run layout-78 (release 1.3's
-layout) at the slow corner with the 5% late derate; layout-81's insertion
-figures follow it.
+layout) at the slow corner with the 5% late derate, before the clock ECO stage;
+layout-82's insertion figures follow it.
 
 .. list-table::
    :header-rows: 1
@@ -778,14 +790,21 @@ figures follow it.
 
 The trees are built from full-size cells alone (drive 16), which took the core
 tree 0.65 ns earlier at the tree stage than a tree with drive-8 cells. The core
-tree is the larger part of both clocks' insertion in the core domain. In shift,
-the lanes' latest sinks come at 3.312 to 3.398 ns: lane 3's feed passes one
-buffer, against three cells on each of the others', which makes up for its deeper
-tree.
+tree is the larger part of both clocks' insertion in the core domain. On
+layout-78, in shift, the lanes' latest sinks came at 3.312 to 3.398 ns: lane 3's
+feed passes one buffer, against three cells on each of the others', which makes
+up for its deeper tree. Layout-81's trees behind the multiplexers came out 0.3 to
+0.5 ns deeper in lanes 1 and 3 and 0.33 ns deeper in the core, and its shift mode
+reached 3.789 ns at lane 1 and 3.566 ns in the core. The clock ECO stage's gate
+and inverters take the multiplexer and the first tree cell from 0.72 to 1.00 ns
+down to 0.46 to 0.64 ns in the functional clocks: on the same database the latest ``core_clk`` sink came 0.245 ns
+earlier and the latest ``test_clk`` sink 0.311 ns earlier. The design keeps a
+margin of 22 ps there, at lane 1, whose feed passes the port buffer and two
+inverters.
 
-The trees of run layout-81 (``make signoff`` on commit 853cbdb) give the
-following at the slow corner, as the late arrival at each sink with the 5% late
-derate.
+The trees of run layout-82 (``make signoff`` on commit 9e1d46b: layout-81's
+repaired database with the clock ECO stage) give the following at the slow
+corner, as the late arrival at each sink with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -795,23 +814,23 @@ derate.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 2.980 to 3.380
-     - 0.400
+     - 2.734 to 3.135
+     - 0.401
      - met
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.275 to 3.459
-     - 0.302 at most
+     - 2.164 to 3.135
+     - 0.299 at most
      - met
    * - ``test_clk``
-     - 3.166 to 3.789
-     - 0.623
-     - insertion not met
+     - 2.872 to 3.478
+     - 0.605
+     - met
 
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-81 the eight pointers have a bit
+each other. On the routed layout of run layout-82 the eight pointers have a bit
 delay of at most 1.087 ns and a bit-to-bit skew of at most 0.406 ns.
 
 Resets
@@ -1034,7 +1053,7 @@ Utilization is cell area over the free area of a region. It is a ceiling of
 55% in every fence and in the open centre, which leaves a cell fill of 53%
 beside the taps, and each region is held within 5 points of it on the final
 layout. Over the core less the macros and their halos the final layout must lie
-within 3 points of 55%. On the final layout of run layout-81 it fills 54.4%, the
+within 3 points of 55%. On the final layout of run layout-82 it fills 54.4%, the
 lane blocks 55.5 to 59.7%, the open centre 53.4%, the output region 48.4% and the
 read strips 37.6 to 49.3%. The fences hold through placement. The clock tree
 builder keeps its buffers and its wires out of every region, so the regions
@@ -1247,21 +1266,21 @@ probability of about 1e-5.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-81 (``make
-signoff`` on commit 853cbdb), as the whole sign-off read it; its verdict, with the
+The table gives the routed and extracted layout of run layout-82 (``make
+signoff`` on commit 9e1d46b), as the whole sign-off read it; its verdict, with the
 run's figures recorded, was SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-81
+     - run layout-82
      - target
    * - setup slack, ``func``, ss
-     - +0.167 ns
+     - +0.165 ns
      - at least 0, met
    * - hold slack, every mode and corner
-     - +0.113 ns
+     - +0.108 ns
      - at least 0, met
    * - slew, load and fanout
      - no pin over; worst slew 0.469 ns at ss

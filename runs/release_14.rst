@@ -206,4 +206,19 @@ against the RTL ended EQUIVALENT. Lane 1's
 fourth buffer on the pin's net, which would have saved 0.23 ns, breaks the slew limit
 there.
 
+The stage stops on a slew or load over the last repairs' aim of 0.46 ns in either mode.
+Run with drive-16 inverters in place of drive 8 on layout-81's database (four threads),
+it stopped with 11 such misses, as it should.
 
+Sign-off of layout-82
+---------------------
+
+``make signoff`` on commit 9e1d46b, in a clean clone from an empty build folder at
+eight threads, rebuilt every stage: the stages up to the last repairs wrote the same
+DEFs as layout-81's, the clock ECO stage took 31 s and wrote the same final DEF and
+netlist as its trial on layout-81's database (SHA-256 635c945c and 4ee6f520), and the
+whole flow from synthesis to the views took 14 minutes 39 seconds. The sign-off ended
+SIGNOFF PASS with setup +0.165 ns and hold +0.108 ns, and every check of the project's
+own passed, ``check-clocks`` among them (``signoff.rst``). ``signoff run --release`` on the same build, from a
+clone inside the project's folder with the recorded figures, ended SIGNOFF PASS (30 groups,
+the lock and the record among them). Release 1.4 is tagged ``v1.4`` at commit 9e1d46b.

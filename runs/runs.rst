@@ -1022,3 +1022,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `release_14.rst`
+   * - layout-82
+     - 3206336
+     - GDS (layout-81's stages and the clock ECO stage), release 1.4's layout, make signoff
+     - +0.165 (sign-off)
+     - 0 (sign-off)
+     - +0.108 (sign-off)
+     - 20,336 (route)
+     - 0
+     - 1.023
+     - `release_14.rst`

@@ -1,6 +1,71 @@
 Sign-off runs
 =============
 
+Layout-82: release 1.4, SIGNOFF PASS
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` ran in a clean clone of commit
+9e1d46b from an empty build folder, and wrote the run's figures into
+``runs/signoff.csv``. Its stages up to the last repairs wrote the same DEFs as
+layout-81's (last repairs SHA-256 6f45b3a2), and the clock ECO stage then rebuilt the
+clock multiplexers (final DEF 635c945c). Every group passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1553 s
+   PASS  slack        42 of 42 items passed, 1555 s
+   PASS  lvs          10 of 10 items passed, 2275 s
+   PASS  drc          3 of 3 items passed, 2359 s
+   PASS  clocks       22 of 22 items passed, 2633 s
+   PASS  gatesim      24 of 24 items passed, 2819 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nadir_demod: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   slack setup/func/ss_100C_1v60 0.16467 ns (at least 0), u_frame_lock.match$_DFF_PP0_/Q to u_receive.g_lane[0].buffer.head[1]$_DFF_PP0_/D
+   slack hold/func/ff_n40C_1v95 0.1083 ns (at least 0), u_receive.g_lane[3].buffer.g_entry[10].stored[3]$_DFF_P_/Q to u_receive.g_lane[3].buffer.g_entry[11].stored[3]$_DFF_P_/SCD
+   electrical slew/func/ss_100C_1v60 0 pins over; worst load_slew28768/A 0.4687 ns (at most 0.5)
+   clocks slew/func/tt_025C_1v80 137.32 ps (at most 150), u_combine.g_lane[0].u_gain.product_high[83]$_DFF_PP0_/CLK; 0 of 16814 pins over
+   clocks port_skew/shift/ss_100C_1v60/test_clk 0.22331 ns (at most 1.2), u_receive.g_lane[3].buffer.capture_data[20]$_DFF_P_/CLK at 2.849, mean 3.072; 0 of 380 port registers over
+   ir drop/vccd1 0.044389 % (at most 1.5), 0.799 mV at u_deinterleaver.g_branch[0].memory.macro (361.79, 1386.03)
+   goals die_area_um2 5.7398e+06 (at most 5.75e+06)
+
+The lock was not compared, since the clone stood outside the project's folder. The
+project's own checks in the same run all passed; the clock check read:
+
+.. code-block:: text
+
+   clock        sinks      min (ns)      max (ns) skew (ns)  result
+   core_clk      8282         2.734         3.135     0.401  pass
+   lane_clk0     2139         2.242         2.441     0.199  pass
+   lane_clk1     2139         2.585         2.884     0.299  pass
+   lane_clk2     2139         2.164         2.295     0.131  pass
+   lane_clk3     2139         2.870         3.135     0.265  pass
+   test_clk     16838         2.872         3.478     0.605  pass
+
+Figures (report.json): cell area 1,023,453 um2, synthesis 58,446 cells, 80,735 placed
+cells, power 236.5 mW at tt, wire length 4.77 m, coverage 98.4% of lines and 96.7% of
+branches, mutants 29 of 30 (one proved equivalent) and 20 of 20, one survivor
+(``test_mode`` stuck at 0 in the lane marker window's clear); the testbench's runs took
+48 s. ``check-views``: within 14.5 ps at ss, 10.6 at tt, 6.7 at ff; least port setup
+0.296 ns at ``lane3_data[10]``. ``check-floorplan``: 64 of 64, 54.4% overall. The gate
+(``make gate``) passed on the same build.
+
+``signoff run signoff/nadir_demod.toml --release --out build/signoff/release -j 10`` then
+ran on the same build from a clone of commit 9eef104 (records only after 9e1d46b) inside
+the project's folder, so that the lock was compared, and with ``runs/signoff.csv`` holding
+this run's figures:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1944 s
+   PASS  clocks       22 of 22 items passed, 2300 s
+   PASS  drc          3 of 3 items passed, 2814 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nadir_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
 Layout-81: release 1.4, SIGNOFF PASS, own clock check failed
 ------------------------------------------------------------
 

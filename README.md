@@ -15,7 +15,7 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-81 (`make signoff` on commit 853cbdb,
+The picture is the routed layout of run layout-82 (`make signoff` on commit 9e1d46b,
 RTL 3206336), the layout of release 1.4: five macros along each long edge, a pair at the
 east end of the centre between them, the four lane blocks at the west end of the centre
 with their pins on the west edge, the clock pins in the second gaps of the north and
@@ -24,27 +24,25 @@ south rows, and the decoder pins on the east edge.
 Targets
 -------
 
-Every measured figure comes from run layout-81 (`make signoff THREADS=8
-SIGNOFF_ARGS="--record -j 10"` on commit 853cbdb, in a clone whose layout stages were
-built at eight threads from the same stage inputs; verdict **SIGNOFF PASS; the project's clock check failed on `test_clk`**). Its final
-DEF has the same SHA-256 (6dd433c2) as a build from a fresh clone of commit 63bfa5b.
-Runs are listed in `runs/runs.rst`, release 1.4's in `runs/release_14.rst`, the
-sign-off excerpts in `runs/signoff.rst`. The commits after 853cbdb change records and
-documents, and fold one testbench task into another without changing a stage's
-inputs; the twelve runs pass on that testbench in Verilator with stand-in cell models,
-and no sign-off has run on it.
+Every measured figure comes from run layout-82 (`make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 9e1d46b, from an empty build
+folder; verdict **SIGNOFF PASS**, and every check of the project's own passed). Its
+stages up to the last repairs wrote the same DEFs as layout-81's, and the clock ECO
+stage then rebuilt the five clock multiplexers (`runs/release_14.rst`). Runs are listed
+in `runs/runs.rst`, release 1.4's in `runs/release_14.rst`, the sign-off excerpts in
+`runs/signoff.rst`. The commits after 9e1d46b change records and documents only.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.167 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.113 ns | sign-off slack |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.165 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.108 ns | sign-off slack |
 | slew, load and fanout | 0.5 ns | 0.469 ns worst, no pin over | sign-off electrical |
 | clock-pin slew at tt | 150 ps | 137.3 ps | sign-off clocks |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.454 ns at ss (`cfg_out_ready`, flat extracted) | sign-off slack, `check-views` |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.296 ns at ss (`lane3_data[10]`, flat extracted) | sign-off slack, `check-views` |
 | Gray pointers, each bit | <= 8 ns | 1.087 ns worst | `check-gray`, `runs/gray_skew.rst` |
 | Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.406 ns worst | `check-gray`, `runs/gray_skew.rst` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.302 / 0.400 ns; test_clk 0.623 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | lanes 3.459 ns, core_clk 3.380 ns; **test_clk 3.789 ns, not met** (late-derated at ss) | `check-clocks`, `signoff/pending` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.299 / 0.401 ns; test_clk 0.605 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 3.135 ns, core_clk 3.135 ns, test_clk 3.478 ns (late-derated at ss) | `check-clocks` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
 | lane-pin-to-release spread | <= 1 core cycle | 9.310 ns (0.99 cycle) worst within a run; eight resets within 0.94 cycle, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
 | release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets`, `runs/eight_resets.rst` |
@@ -56,38 +54,46 @@ and no sign-off has run on it.
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
 | utilization | 55% | 54.4% of the core less macros and halos, within 3 points of 55% | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 236.6 mW | sign-off ir and power |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 236.5 mW | sign-off ir and power |
 | testbench coverage | 90% lines and branches | 98.4% and 96.7% | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-**Not signed off**: run layout-81 (`make signoff` on commit 853cbdb, RTL 3206336, eight
-threads, with `--record`) ended **SIGNOFF PASS** (28 groups passed; lock, frozen,
-rebuilt, levels, faults and record not applicable), but one of the project's own checks
-failed in the same run: `check-clocks` reads `test_clk` at 3.166 to 3.789 ns at ss in
-mode `shift`, over the 3.5 ns insertion limit, at an entry flip-flop of lane 1's elastic
-buffer behind its entry clock gate (`signoff/pending`). `signoff run --release` has not
-been run on this build.
-
-Every other check of the project's own passed in that run: scan shift through all 16
-chains with the capture of the 308 flip-flops behind the shift hold exceptions, the
-four-state reset check on the RTL and the netlist, Gray pointers, the functional clocks'
-skew and insertion (`core_clk` 2.980 to 3.380 ns, the lane clocks 2.275 to 3.459 ns),
-latency, the eight resets on the RTL and the netlist, the hand-off views, the gain loop,
-`LANE_EN` on two- and three-lane blocks, the SNR report headers of a two-lane block at
-six seeds, and the floorplan (64 of 64). CI has not run on release 1.4 here.
+**Signed off**: run layout-82 (`make signoff` in a clean clone of commit 9e1d46b, RTL
+3206336, eight threads, with `--record`) ended **SIGNOFF PASS** (28 groups passed;
+lock, frozen, rebuilt, levels, faults and record not applicable, the lock because the
+clone stood outside the project's folder), and `signoff run --release` on the same build
+ended **SIGNOFF PASS** (30 groups passed, the lock and the record among them; frozen,
+rebuilt, levels and faults not applicable). Every check of the project's own passed in the same run: scan
+shift through all 16 chains with the capture of the 308 flip-flops behind the shift hold
+exceptions, the four-state reset check on the RTL and the netlist, Gray pointers, clock
+skew and insertion (`test_clk` 2.872 to 3.478 ns, `core_clk` 2.734 to 3.135 ns, the
+lane clocks 2.164 to 3.135 ns), latency, the eight resets on the RTL and the netlist,
+the hand-off views, the gain loop, `LANE_EN` on two- and three-lane blocks, the SNR
+report headers of a two-lane block at six seeds, and the floorplan (64 of 64). The
+equivalence proof against the RTL ended EQUIVALENT on a final netlist with the same
+SHA-256 (4ee6f520), from the clock ECO stage's trial on layout-81's database, and the
+gate on router violations, unrouted nets, supplies, macros and slack passed on the
+build. CI has not run on release 1.4 here.
 
 Closed in release 1.4: the six defects of release 1.3 that `runs/release_14.rst` lists,
 each with a test that fails on release 1.3's RTL (the exceptions are below), the
-report-lost bit, and the interface and specification corrections. Every sign-off group
-passed on layout-81.
+report-lost bit, the interface and specification corrections, and `test_clk` insertion,
+which layout-81 missed at 3.789 ns: the clock ECO stage (`flow/clock_eco.tcl`) rebuilds
+each clock multiplexer as an AND-OR-invert gate with inverters beside it in place of the
+tree buffers that it drove, which brings each domain's latest sink 0.10 to 0.32 ns earlier
+in functional mode and 0.07 to 0.45 ns earlier in shift.
 
 Open:
 
-- `test_clk` insertion 3.789 ns against 3.5 ns (above). Release 1.3 met it at 3.398 ns;
-  the lane 1 block's entry flip-flops now stand up to 250 um from their clock gates.
+- `test_clk` meets its insertion limit by 22 ps, at lane 1, whose feed passes the port
+  buffer and two inverters; a buffer of its own on the pin's net, which would save
+  0.23 ns, takes that net's slew over the limit. The clock trees of lanes 1 and 3 and of
+  the core came out 0.3 to 0.5 ns deeper on layout-81 than on release 1.3's layout, and
+  no change to the tree stage tried here made all five shallower without losing setup in
+  the last repairs (`runs/release_14.rst`).
 - tests that do not show their defect on release 1.3: the fade-bridge input of the
   write-side drop defect (lane 1 twelve words ahead leaving reset 300 to 600 words before
   the marker that ends a bridge) did not reproduce it in the testbench or in a probe
@@ -98,11 +104,14 @@ Open:
   taken out, since the `lane_reset` run fails earlier on release 1.3's.
 - one surviving mutant: `test_mode` stuck at 0 in the lane marker window's clear, which
   no run reaches because no run holds `test_mode` high with a lane in reset.
-- the testbench's twelve runs take 41 s under the sign-off command, over its 40 s aim.
-- the route of layout-81 overflowed 20,336 tracks at the global route (layout-78:
-  10,967), and its detailed route closed with no violation.
-- the least port setup margin is 0.454 ns at ss (`cfg_out_ready`, against a 4.7 ns input
-  budget), so the chip must meet that budget in full.
+- the testbench's twelve runs took 48 s under the sign-off command in layout-82's run
+  (41 s in layout-81's), over its 40 s aim.
+- the route of layout-81, which layout-82 keeps but for the clock ECO's 32 nets,
+  overflowed 20,336 tracks at the global route (layout-78: 10,967), and its detailed
+  route closed with no violation.
+- the least port setup margin is 0.296 ns at ss (`lane3_data[10]`, against the 4.0 ns
+  lane input budget), since the clock ECO brought the lane clocks up to 0.32 ns earlier,
+  so the front end must meet that budget in full.
 - the limitations that the specification lists under Open limitations, among them the
   payload windows that can still release the block (a window that recurs every frame,
   or one in the first frames after a core reset), and a lane 12 words ahead that a
@@ -111,7 +120,9 @@ Open:
 Release
 -------
 
-Release 1.4 is a new layout, run layout-81, of RTL that mends six defects of release 1.3
+Release 1.4 is commit 9e1d46b, tagged `v1.4`: run layout-82, `make signoff` from a clean
+checkout and `signoff run --release` on the same build (`runs/signoff.rst`). It is a new
+layout of RTL that mends six defects of release 1.3
 and carries the report-lost bit of the SNR report (`runs/release_14.rst`): a lane's
 write side could drop words that the core still counted, so that a lane ran aligned out
 of step after a search command, a time-out or a bridge (the overflow level is now 28,
@@ -122,8 +133,9 @@ a marker needs a second one a frame later); a lane reset left the marker window 
 an SNR report could carry the previous frame's header; the `LANE_EN` bits of lanes that
 are not built read back; and `WEIGHT0` to `WEIGHT3` kept the last weight during a search.
 The design review's rows DR-38 to DR-46 hold the review of the changed deskew rules.
-Its hand-off views come from `make views` on layout-81, as release 1.3's did. It is not
-tagged, since it is not signed off.
+The layout is layout-81's placement, trees and routes with the clock ECO stage after the
+last repairs, which layout-81 had missed `test_clk` insertion without. Its hand-off
+views come from `make views` on layout-82, as release 1.3's did.
 The lost-report change was first made as an ECO on release 1.3's database; its scripts,
 patches and sign-off configuration stay in `eco/lost_report/`, outside the build and CI,
 and run at commit 4ef6a7e (`make lost-report`).
@@ -176,9 +188,10 @@ insertion, the latency figures of the testbench runs, the eight-reset run on the
 the netlist, the hand-off views, the gain loop, `LANE_EN` on blocks built with two and
 three lanes, the SNR report headers of a two-lane block, and the floorplan).
 
-CI has not been timed on release 1.4: its layout's flow, from the floorplan to GDS and
-the views, took 11 minutes 47 seconds at eight threads for layout-81 (four rounds of the
-last repairs), against about 40 minutes for layout-78 (seven rounds). The figures below
+CI has not been timed on release 1.4: its layout's flow, from synthesis to GDS, the
+views and the picture, took 14 minutes 39 seconds at eight threads for layout-82 (four
+rounds of the last repairs, 5 minutes 53 seconds, and 31 seconds of clock ECO), against
+about 40 minutes for layout-78 (seven rounds). The figures below
 are release 1.3's. CI times, from `.ci/run` with an empty home folder in a clean clone
 of commit 48e12d3
 on 15 cores (eight layout threads, five sign-off jobs). Two simulations and a synthesis
