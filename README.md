@@ -174,7 +174,7 @@ machine (`THREADS=8 SIGNOFF_JOBS=5` on 15 cores, `THREADS=4` below 12 cores):
 
 `make test` runs two parts side by side. `make ci-bench` is `signoff run
 signoff/nadir_demod.toml --only lock,design,bench,mutants,coverage`. `make ci` runs the
-flow at full size through detailed routing and the last repairs, and then the gate on
+flow at full size through detailed routing, the last repairs and the clock ECO, and then the gate on
 router violations, unrouted nets, loose supplies, stray macros and slack that
 `signoff/pending` does not list, and the equivalence proof of the last netlist against
 the RTL. The early sign-off on the placed DEF and the floorplan and scan check start as
