@@ -76,7 +76,8 @@ report headers of a two-lane block at six seeds, and the floorplan (64 of 64). T
 equivalence proof against the RTL ended EQUIVALENT on a final netlist with the same
 SHA-256 (4ee6f520), from the clock ECO stage's trial on layout-81's database, and the
 gate on router violations, unrouted nets, supplies, macros and slack passed on the
-build. CI has not run on release 1.4 here.
+build. A local run of `.ci/run` on commit 5e1625f passed (Building and testing); the
+project's CI has not reported on release 1.4 here.
 
 Closed in release 1.4: the six defects of release 1.3 that `runs/release_14.rst` lists,
 each with a test that fails on release 1.3's RTL (the exceptions are below), the
@@ -188,11 +189,14 @@ insertion, the latency figures of the testbench runs, the eight-reset run on the
 the netlist, the hand-off views, the gain loop, `LANE_EN` on blocks built with two and
 three lanes, the SNR report headers of a two-lane block, and the floorplan).
 
-CI has not been timed on release 1.4: its layout's flow, from synthesis to GDS, the
-views and the picture, took 14 minutes 39 seconds at eight threads for layout-82 (four
-rounds of the last repairs, 5 minutes 53 seconds, and 31 seconds of clock ECO), against
-about 40 minutes for layout-78 (seven rounds). The figures below
-are release 1.3's. CI times, from `.ci/run` with an empty home folder in a clean clone
+On release 1.4, `.ci/run` with an empty home folder in a clean clone of commit 5e1625f on
+15 cores (eight layout threads, five sign-off jobs, an idle machine) passed in 1,957 s:
+the flow through the clock ECO, the early sign-off, the floorplan check, the gate and the
+equivalence proof (EQUIVALENT) ended after 802 s, and the sign-off's mutant group, done at
+1,954 s, bound the run. Layout-82's flow, from synthesis to GDS, the views and the picture,
+took 14 minutes 39 seconds at eight threads (four rounds of the last repairs, 5 minutes
+53 seconds, and 31 seconds of clock ECO), against about 40 minutes for layout-78 (seven
+rounds). The figures below are release 1.3's. CI times, from `.ci/run` with an empty home folder in a clean clone
 of commit 48e12d3
 on 15 cores (eight layout threads, five sign-off jobs). Two simulations and a synthesis
 of other work ran on the machine at the same time, so the layout steps are slower than
