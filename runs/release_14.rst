@@ -157,8 +157,12 @@ as the row above, each multiplexer a pair   3.100; 2.414 2.610 2.169 3.025  3.25
   of passing NAND gates and a joining one
 ==========================================  ==============================  ==============================
 
-Every change to the tree stage moved the core tree, whose latest sink sets the core's
-insertion in both modes, and no option made all five trees shallower. Three of them were
+Two more probes are not in the table: the tree builder's own copies of the clock gates
+(127 copies; its own estimate put lane 2's tree 0.4 ns later and lane 3's 0.3 ns
+earlier), and trees built net by net behind each gate (lanes 2.9 to 4.1 ns, since the
+builder then did not balance the gated branches against the rest). Every change to the
+tree stage moved the core tree, whose latest sink sets the core's insertion in both
+modes, and no option made all five trees shallower. Three of them were
 taken on through routing and the last repairs:
 
 - clusters of 64 with the core rebuilt at 48: route -0.255 ns (flow), functional core

@@ -992,7 +992,7 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.024
      - `release_14.rst`
-   * - tree probes 1 to 9
+   * - tree probes 1 to 10
      - 3206336
      - tree stage on layout-81's placement (cluster sizes and spans, rebuilt trees, gate copies, test clock feeds, NAND multiplexers), estimates only
      - not read
