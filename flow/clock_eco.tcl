@@ -4,10 +4,11 @@ file mkdir $out
 
 # Clock ECO on the repaired, routed database of the last repairs. test_clk enters each
 # domain at that domain's clock multiplexer, a buffer stage or three after its pin and the
-# 0.46 mm of wire up the south gap, so in shift it reaches the multiplexers 0.15 to 0.9 ns
-# after the functional clocks, and the trees behind them end within 0.04 to 0.4 ns of the
-# 3.5 ns insertion limit in functional mode. On layout-81 test_clk's latest sinks came at
-# 3.789 ns (lane 1), 3.654 ns (lane 3) and 3.566 ns (core). This stage shortens every
+# 0.46 mm of wire up the south gap, so in shift it reaches the multiplexers 0.15 to 0.94 ns
+# after the functional clocks, while the functional clocks' latest sinks already came within
+# 0.04 ns (lane 3) and 0.12 ns (core) of the 3.5 ns insertion limit. On layout-81
+# test_clk's latest sinks came at 3.789 ns (lane 1), 3.654 ns (lane 3) and 3.566 ns
+# (core). This stage shortens every
 # domain's clock path at its multiplexer and leaves the rest of each tree as it is: the
 # multiplexer becomes an AND-OR-invert gate, which passes the functional clock while the
 # select is low and test_clk while it is high, inverted, and each tree buffer that it

@@ -136,8 +136,9 @@ The figures below are the latest sink of each functional clock and the latest
 to 3), at ss with the 5% late derate. Tree-stage figures are the flow's estimates on
 layout-81's placement; the others are on extracted routes.
 
-Tree-stage probes, each a tree stage run on layout-81's placement (four threads; the
-unchanged tree stage gave the same figures at four and eight threads):
+Tree-stage probes, each a tree stage run on layout-81's placement (four threads, eight for
+the gate copies and for the read of the two-build row; the unchanged tree stage gave the
+same figures at four and eight threads):
 
 ==========================================  ==============================  ==============================
 change                                      functional (ns)                 ``test_clk`` (ns)

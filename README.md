@@ -30,7 +30,9 @@ folder; verdict **SIGNOFF PASS**, and every check of the project's own passed). 
 stages up to the last repairs wrote the same DEFs as layout-81's, and the clock ECO
 stage then rebuilt the five clock multiplexers (`runs/release_14.rst`). Runs are listed
 in `runs/runs.rst`, release 1.4's in `runs/release_14.rst`, the sign-off excerpts in
-`runs/signoff.rst`. The commits after 9e1d46b change records and documents only.
+`runs/signoff.rst`. The commits after 9e1d46b change records and documents, and one
+comment in `flow/clock_eco.tcl`, with which the stage wrote the same final DEF again on
+layout-82's build.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
