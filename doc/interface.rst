@@ -438,8 +438,8 @@ Concurrent requests and restarts
        set, and the output is silent until the next release plus 11 + D
        valid cycles. Once the block has released since the core reset, the
        next release needs two markers one frame apart on the reference lane
-       (Nadir-DEMOD specification, section Deskew), so it comes one frame
-       later than the release after a core reset.
+       (Nadir-DEMOD specification, section Deskew), and a match that a
+       searching lane made before the command counts as the first.
    * - core reset alone
      - While ``core_rst_n`` is low, ``cfg_in_ready``, ``cfg_out_valid``,
        ``dec_valid`` and every ``dec_*`` output are low, the lane write sides

@@ -222,9 +222,8 @@ here and 582 and 468 s in the eight-thread CI run of commit d8da59f.
 
 On release 1.3's layout the last repairs bound CI: their rounds' detailed routes cleared
 the crowded mouths of the read strips mostly on one core, and CI did not reach the aim of
-30 minutes. On release 1.4's layout those rounds are short, so the sign-off groups beside
-the flow (about 20 minutes on release 1.3's bench) are likely to bound it; this has not
-been measured.
+30 minutes. On release 1.4's layout those rounds are short, and the sign-off's mutant
+group bound the run (above).
 
 Two report targets read the final layout for the records and the integration notes:
 `make reset-outputs` gives the latest arrival from `core_rst_n`'s fall at the decoder
