@@ -549,3 +549,53 @@ testbench, and ECO-2 to ECO-4 concern the ECO's own scripts alone. Its rows are 
      - The target is ``make lost-report`` with its own build folder, and
        ``make views`` takes the layout folder (``LAYOUT``).
      - ``make lost-report``; ``make views LAYOUT=build/lost_report/final``
+
+Fade bridge lead (release 1.5)
+------------------------------
+
+Release 1.5 starts every fade bridge with 5 read slots to make up, so that the
+bridged read runs 5 words ahead of the pacing before the bridge and a returning
+lane that leads that pacing by 12 words is held below the overflow level at the
+stop. The change was reviewed against the requirements, the released
+specification and interface documents and the RTL, by working cases through a
+cycle model of the elastic buffer, the pattern, the stop and the reference move,
+and through the testbench. The review found sound the lag side (a lane 13 words
+behind is held in cycle 8 to 14 of a stop that ends with its 17th slot), two and
+three lanes returning with the reference moving, a bridge that starts during a
+catch-up, the three-frame limit, the width of the make-up count (at most 28 of
+31) and the join window after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - BL-1
+     - The 5 words are taken in idle cycles only, so a bridge that starts
+       within about 12 words of the stop reaches it without them. With lane 2
+       13 words ahead, held and waiting to join, and lane 0's enable cleared
+       in the cycle of the common read of pos 51, lane 2 stands at 27 at the
+       stop, the reference moves onto it in one cycle, lane 2 reaches 28 and
+       searches again, and the bridge ends a frame late. The cycle model gives
+       2% to 40% of phases for a drop 1 to 12 words before the stop and a
+       lane 12.2 to 12.95 words ahead; the testbench showed it in 1 of 4 runs.
+     - minor
+     - None in this release: a release in the cycle of the move would select
+       the pace pointer and the read point from the lane that is moved to,
+       on the common read's late path. Listed in the specification's open
+       limitations.
+     - none: 120 further runs of the same input with drops 1 to 3 words
+       before the stop passed
+   * - BL-2
+     - The draft figures were wrong: the bridged read can lead by as little
+       as 2.8 words (the pattern's idle cycle can fall behind the pacing's),
+       a leading lane's occupancy can show 25 at the release, and a catch-up
+       can still be 13 words after a bridge that started near a stop.
+     - minor
+     - The specification states 2.8 to 7.2 words, at most 25 words and 13
+       words of catch-up.
+     - ``bridge_lead``; the phase sweep of ``runs/release_15.rst``

@@ -319,7 +319,8 @@ Fade bridge
 When the last aligned lane drops after a release, the block bridges the fade.
 The release stays set, and frame timing, the demapper and the deinterleaver run
 on without any lane. The common read takes 16 words in every 17 core cycles,
-the nominal lane word rate, and ``dec_valid`` keeps its cadence. The bridge is
+the nominal lane word rate, and 5 words more at the start of the bridge, and
+``dec_valid`` keeps its cadence. The bridge is
 seen in the registers of the Nadir-DEMOD interface, section Registers:
 ``STATUS`` bit 6 is set while it lasts and until the reads after its release
 have caught up on the pacing, and ``EVENTS`` bit 3 records its start.
@@ -331,10 +332,10 @@ have caught up on the pacing, and ``EVENTS`` bit 3 records its start.
   delay, and the words stored before it leave unchanged.
 - Frame starts delivered while ``STATUS`` bit 6 is set are timed by the bridged
   read, or by the catch-up after the bridge's release, and not by any lane's
-  pins. They lie within 2.2 lane words of the pacing before the bridge, or up
-  to 16 words later while the read makes up a stop before a marker and up to
-  13 words later during a catch-up, so ranging and time transfer must discard
-  them.
+  pins. They come up to 7.2 lane words ahead of the pacing before the bridge,
+  up to about 17 words behind it while the read makes up a stop before a
+  marker, and up to 13 words behind the new reference lane's pacing during a
+  catch-up, so ranging and time transfer must discard them.
 - A bridge ends with a release at the marker of the first frame that a
   returning lane receives whole. The frame count, D and L_FIX are kept, and
   Lambda holds again at the pins of the reference lane in use.

@@ -497,8 +497,10 @@ Concurrent requests and restarts
        lanes held at that release are active from it, and that frame's header
        is decoded. L_FIX does not change, and once ``STATUS`` [6] has
        cleared Lambda holds at the reference lane's pins as after a
-       release. A lane that would hold 28 words or more at that release
-       joins at a later marker.
+       release. A returning lane within the 12 words of path that the deskew
+       covers holds at most 25 words at that release and is held in it,
+       except after a bridge that started within about 12 words of the stop
+       (Nadir-DEMOD specification, section Open limitations).
    * - two lanes return in the same frame of a bridge
      - As at a release. The reference lane is chosen as above, and a lane
        that lags it by 4 words or less is held at the release.

@@ -328,7 +328,10 @@ shows the bridge, and ``EVENTS`` bit 3 records its start.
 - While no lane is ALIGNED, the common read follows a pattern of 16 reads in
   every 17 core cycles, which is the nominal lane word rate. A counter of 17
   states runs freely from the core reset, and its last state is the idle
-  cycle.
+  cycle. The bridge starts with 5 slots to make up, which the read takes in
+  the next 5 idle cycles, so that it runs 5 words ahead of the pacing before
+  the bridge and a returning lane that leads that pacing still holds fewer
+  than 28 words at the stop (see Sizes and margins).
 - No lane is active, so every word of the bridge has weight 0 on every lane.
   The combined slots are zero, and the demapper gives LLRs of 0. The
   deinterleaver steps at its usual payload positions, so the words that it
@@ -399,9 +402,11 @@ first cycle in which the read waits for the pace level.
 
 Frame starts that the output delivers while ``STATUS`` bit 6 is set are timed
 by the bridged read or by the catch-up after the bridge's release, and not by
-any lane's pins. They stay within 2.2 lane words of the pacing before the
-bridge, and they can come up to 16 words later while the read makes up a stop
-and up to 13 words later during a catch-up (see Sizes and margins).
+any lane's pins. They come up to 7.2 lane words ahead of the pacing before the
+bridge, 8.8 to 13.2 words behind it while the read makes up a stop (up to about
+17 when the bridge started within 85 core cycles of that stop), and up to 13
+words behind the new reference lane's pacing during a catch-up (see Sizes and
+margins).
 
 Gain loop
 ~~~~~~~~~
@@ -1187,35 +1192,54 @@ Fade bridge
 
 The bridged read runs at the nominal word rate, and the lanes may run 100 ppm
 fast or slow against it. Over three frames (12,288 positions) the common read
-therefore moves by up to 1.23 lane words against the lanes' pins. It also
-reads in bursts of 16 cycles, which take it up to 16/17 of a word ahead of a
-read paced by a lane. The bridged read thus stays within 2.2 lane words of
-the pacing before the bridge.
+therefore moves by up to 1.23 lane words against the lanes' pins. The 5 slots
+that a bridge starts with are taken in the next 5 idle cycles of the pattern,
+within 85 core cycles, and the read takes every cycle until then, so it never
+falls behind the pacing before the bridge while it gains them. After that the
+pattern's idle cycle and the pacing's own skip each come once in 17 cycles at
+unrelated phases, so the read leads by 4 to 6 words at the nominal rate, and
+by 2.8 to 7.2 lane words with the drift.
 
 The stop before pos 54 must find a returning lane HELD on the marker of the
 same frame.
 
-- A returning lane that leads the pacing before the bridge is HELD before
-  the stop, and when the read reaches pos 54 it holds R words plus its lead
-  plus up to 2.2 words. The release takes the reference lane from R to 27
-  words, so a reference lane that leads the old pacing by up to about 11
-  words releases the bridge at that marker. The other HELD lanes join at
-  the release when they hold 27 or less, and a lane that would hold more
-  returns to SEARCH and joins at a later marker by the join window, because
-  an unpaced release with a lane at 28 would let its write side drop a word.
-  A HELD lane seen at 27 words wrote its next word less than 2 core cycles
-  before the release, so its word n + 30 comes about 1.8 ns after the free
-  of word n has been registered, in whichever cycle the release falls; the
-  design review's cycle model found at most 31 words on each write side for
-  releases up to two cycles after the reference lane reached R.
+- A returning lane leads the pacing before the bridge by less than
+  13 T_lane (12 words of path and the clock phases), so it leads the bridged
+  read at the stop by less than 13 - 2.8 = 10.2 words. It is HELD before the
+  stop, and once the reference has moved onto it its occupancy shows at most
+  R + 11 = 25 words, against the release's limit of 27. The release therefore
+  ends the bridge at that marker. A bridge that starts within about 12 words
+  of the stop has not yet gained its 5 words there (see Open limitations).
+- The other HELD lanes join at the release when they hold 27 or less. When
+  the reference lane holds R at the release, a lane that leads it by less than
+  13 T_lane holds at most 27 (see FIFO depth and read point). When it holds
+  more, it leads the bridged read, and every other lane leads the read by less
+  than 10.2 words too. A lane within the deskew range that is HELD at the stop
+  therefore joins at the release. A lane that would hold 28 or more returns to
+  SEARCH and joins at a later marker by the join window, because an unpaced
+  release with a lane at 28 would let its write side drop a word. A HELD lane
+  seen at 27 words wrote its next word less than 2 core cycles before the
+  release, so its word n + 30 comes about 1.8 ns after the free of word n has
+  been registered, in whichever cycle the release falls; the design review's
+  cycle model found at most 31 words on each write side for releases up to
+  two cycles after the reference lane reached R.
 - A lane that lags is HELD about 7 core cycles after its word at pos 53 has
-  crossed, for the buffer read, the marker detection and the state update.
-  When the read reaches pos 54, a lane at the read point has crossed pos 66,
-  so a lane that lags by up to about 5 words is HELD already, and the 16
-  slots of the stop cover a lag of about 20 words.
+  crossed, for the buffer read, the marker detection and the state update. A
+  lane that lags the pacing before the bridge by less than 13 T_lane lags the
+  bridged read by less than 13 + 7.2 = 20.2 words, and it is HELD in cycle 8
+  to 14 of the stop. Without a HELD lane the stop ends with its 17th pattern
+  slot, 17 or 18 cycles after it starts, so the lag has a margin of 3 to 4
+  cycles. The release then waits until the lane holds R words, so the stop
+  lasts up to 22 core cycles.
 - After a release with the reference lane at K words the reads catch up on
   the pacing in about 17 (K - R) core cycles, at most 13 words, and the frame
   starts in that time come up to K - R words late.
+
+The lead of 5 words sits between the two margins. A leading lane holds at
+most 25 words, 2 below the limit (1 when a lane other than the reference
+lane paced the read before the bridge), and a lagging lane is HELD at least
+3 cycles before the stop would end. Each word more of lead moves one word of
+margin from the lagging side to the leading side.
 
 Lanes held at a bridge's release follow the rule of a release, so a lane
 that lags the new reference lane by 5 to 10 words is held or joins later as
@@ -1323,6 +1347,12 @@ Open limitations
   counts. A searching lane could take such a window for its marker before the
   first release after a core reset, and would be armed by it otherwise. The
   best payload window of the ``fade`` case reaches 49 matches.
+- A bridge that starts within about 12 words of the stop before pos 54 reaches
+  the stop before the read has gained its 5 words. When a lane that leads the
+  pacing by 12.2 words or more is then HELD, waiting to join, and the
+  reference moves onto it at the stop, the move takes a cycle in which the
+  lane can reach 28 words. It returns to SEARCH, and the bridge ends at the
+  next marker, so that frame is delivered as LLRs of 0.
 - A lane that leads the reference lane by 6 words or more holds 20 words or
   more at a full search, drains and misses a marker that lies within about
   150 words of the search. It joins one frame later.
@@ -1333,8 +1363,3 @@ Open limitations
 - A time-out that moves the reference onto a HELD lane that holds R words or
   more releases nothing: that lane returns to SEARCH at the overflow level,
   and the release comes at a later marker.
-- At a bridge's stop, a returning reference lane that leads the pacing
-  before the bridge by more than about 11 words reaches the overflow level
-  before the read, so that marker does not end the bridge. A lane that leads
-  the new reference lane by 12 words can be left out of a bridge's release,
-  and joins one frame later.
