@@ -81,8 +81,13 @@ doc/images/layout.png: $(BUILD)/final/layout.png
 
 image: doc/images/layout.png
 
-# hand-off views, of release 1.3's layout unless LAYOUT names another final folder
-LAYOUT ?= $(BUILD)/final
+# Release 1.5 is release 1.4's layout with the fade bridge's lead made by ECO.
+include eco/bridge_lead/bridge_lead.mk
+RELEASE_CONFIG := signoff/$(TOP)_bridge_lead.toml
+
+# hand-off views and the checks of the final layout, of release 1.5's unless LAYOUT names
+# another final folder
+LAYOUT ?= $(BRIDGE_FINAL)
 VIEWS_OUT ?= $(BUILD)/views
 FINAL := $(LAYOUT)
 export VIEWS_LAYOUT := $(FINAL)
@@ -167,10 +172,11 @@ gate: $(BUILD)/$(LAST_STAGE)/$(LAST_STAGE).odb
 ci:
 	$(MAKE) -j 4 gate early check-floorplan equivalence
 
-# the sign-off command's bench, coverage and mutant groups, beside the flow
+# the sign-off command's bench, coverage and mutant groups on the release's patched
+# sources, beside the flow
 SIGNOFF_JOBS ?= 4
-ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(SIGNOFF_JOBS)
+ci-bench: bridge-lead-src
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 test:
 	$(MAKE) -j 2 ci-bench ci
@@ -193,11 +199,16 @@ SIGNOFF_ARGS ?=
 
 OWN_CHECKS := check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-reports check-floorplan
 
+# The checks that simulate the RTL read the patched copy of the release.
+RELEASE_CHECKS = CHECK_RTL="$(addprefix $(BRIDGE_SRC)/,$(RTL_FILES))" \
+  RESETS_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv GAIN_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv
+
 signoff:
-	$(MAKE) flow gds views image
+	$(MAKE) flow gds image bridge-lead
+	$(MAKE) views
 	status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
+	signoff run $(RELEASE_CONFIG) --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
 .PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci ci-bench test clean-layout signoff

@@ -108,8 +108,7 @@
       "+test=cfg_backpressure +ppm=-100 +seed=8",
       "+test=low_snr +seed=9",
       "+test=clean +ppm=100 +seed=10",
-      "+test=marker_loss +ppm=-100 +seed=11",
-      "+test=bridge_lead +ppm=100 +period_ns=9.41176 +seed=12"
+      "+test=marker_loss +ppm=-100 +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

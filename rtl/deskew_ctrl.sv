@@ -59,7 +59,6 @@ module deskew_ctrl
   localparam logic signed [5:0] SETTLE_HALF = 6'(SETTLE_SAMPLES / 2);
   localparam int PATTERN_LAST = 16;
   localparam int STOP_SLOTS = 16;
-  localparam int BRIDGE_LEAD = 5;
 
   lane_state_t [NUM_LANES-1:0]      state;
   lane_state_t [NUM_LANES-1:0]      state_next;
@@ -268,9 +267,7 @@ module deskew_ctrl
 
   // The read stops before pos 54 of every bridged frame so that a returning lane can release
   // the bridge there. Without a held lane the stop ends after 16 slots, which the idle cycles
-  // then make up. A bridge starts with BRIDGE_LEAD slots to make up, so that the read runs that
-  // many words ahead of the pacing before it, and a lane that leads that pacing by 12 words is
-  // still below the overflow level when the read reaches the stop.
+  // then make up.
   assign bridge_stop = bridge && (next_pos == 12'(HEADER_POS));
   assign bridge_read = bridge_stop ? (pattern_slot && !any_held && (stop_slots == 5'(STOP_SLOTS))) :
                                      (pattern_slot || (make_up != '0));
@@ -289,7 +286,7 @@ module deskew_ctrl
     if (!rst_n) begin
       pattern_count <= '0;
       stop_slots <= '0;
-      make_up <= 5'(BRIDGE_LEAD);
+      make_up <= '0;
     end else begin
       pattern_count <= pattern_slot ? pattern_count + 5'd1 : 5'd0;
 
@@ -300,7 +297,7 @@ module deskew_ctrl
       end
 
       if (!bridge) begin
-        make_up <= 5'(BRIDGE_LEAD);
+        make_up <= '0;
       end else if (bridge_stop && pattern_slot && !common_read && (make_up != '1)) begin
         make_up <= make_up + 5'd1;
       end else if (!bridge_stop && !pattern_slot && common_read) begin

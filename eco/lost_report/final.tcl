@@ -1,10 +1,10 @@
 source flow/settings.tcl
-set out $::env(LOST_DIR)/final
+set out $::env(ECO_DIR)/final
 file mkdir $out
 
 read_liberty $lib_slow
 read_liberty $sram_lib
-read_db $::env(LOST_DIR)/patch/patch.odb
+read_db $::env(ECO_DIR)/patch/patch.odb
 
 # fill
 filler_placement $fill_cells

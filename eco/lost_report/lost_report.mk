@@ -40,7 +40,7 @@ $(LOST)/$(1)/inputs.sha256: $(2) eco/lost_report/$(1).tcl flow/settings.tcl flow
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(LOST)/$(1)/$(1).odb: $(LOST)/$(1)/inputs.sha256
-	LOST_DIR=$(LOST) LOST_START=$(LOST_START) LOST_CONE=$(LOST)/cone.tcl $(PNR) eco/lost_report/$(1).tcl \
+	ECO_DIR=$(LOST) ECO_START=$(LOST_START) ECO_CONE=$(LOST)/cone.tcl $(PNR) eco/lost_report/$(1).tcl \
 	  > $(LOST)/$(1)/$(1).log 2>&1 || { tail -n 30 $(LOST)/$(1)/$(1).log; exit 1; }
 endef
 $(eval $(call lost_step,patch,$(LOST_START) $(BUILD)/final/final.max.spef $(BUILD)/final/final.min.spef $(LOST)/cone.tcl $(SDC) $(MACRO_VIEWS)))

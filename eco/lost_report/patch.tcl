@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set work $::env(LOST_DIR)
+set work $::env(ECO_DIR)
 set out $work/patch
 file mkdir $out
 
@@ -8,7 +8,7 @@ read_liberty -corner slow $lib_slow
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $lib_fast
 read_liberty -corner fast $sram_lib
-read_db $::env(LOST_START)
+read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_max_transition $slew_limit [current_design]
@@ -20,7 +20,7 @@ set db [ord::get_db]
 source flow/route_rules.tcl
 
 # released timing, on the final stage's wires
-set start_dir [file dirname $::env(LOST_START)]
+set start_dir [file dirname $::env(ECO_START)]
 read_spef -corner slow $start_dir/final.max.spef
 read_spef -corner fast $start_dir/final.min.spef
 set test_pins [get_ports {test_mode scan_en scan_in*}]
@@ -139,7 +139,7 @@ proc best_copy {net x y} {
   return $best
 }
 
-source $::env(LOST_CONE)
+source $::env(ECO_CONE)
 
 # the registers that the cone feeds
 set x 0
