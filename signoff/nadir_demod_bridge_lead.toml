@@ -17,11 +17,12 @@ gds = "build/bridge_lead/final/final.gds"
 [frozen]
 start = "build/nadir_demod/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The cones of two bits of the bridge's make-up count are replaced; only their cells and the nets that they touch change."
+reason = "Two OR gates set two bits of the bridge's make-up count outside a bridge; only they and the five nets that they touch change."
 
+# The cone is two OR gates; the trial run added no repair cell.
 [[goal]]
 figure = "cells_added"
-max = 24
+max = 2
 
 # legalization moves only what was added or resized
 [[goal]]

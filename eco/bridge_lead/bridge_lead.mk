@@ -27,11 +27,11 @@ BRIDGE_SYNTH := $(BRIDGE_SRC)/build/$(TOP)/synth
 $(BRIDGE_SYNTH)/$(TOP).v: $(BRIDGE)/design.json tools/synth.tcl $(MACRO_VIEWS)
 	cd $(BRIDGE_SRC) && $(SYNTH) $(abspath tools/synth.tcl) > synth.log 2>&1 || { tail -n 40 synth.log; exit 1; }
 
-# The changed registers' cones go into release 1.4's final database by the steps of the
-# lost-report change, which apply such a cone to a released layout.
-$(BRIDGE)/cone.tcl: $(BRIDGE_SYNTH)/$(TOP).v eco/lost_report/cone.py eco/bridge_lead/registers.txt $(SYNTH_NETLIST)
-	python3 eco/lost_report/cone.py $(SYNTH_DIR)/registers.tsv $(BRIDGE_SYNTH)/$(TOP).v $(BRIDGE_SYNTH)/registers.tsv \
-	  eco/bridge_lead/registers.txt $@ $(BRIDGE)/cone.txt
+# The two registers' new next state goes into release 1.4's final database by the steps of
+# the lost-report change, which apply such a cone to a released layout. The cone is written
+# by hand: the one that its generator copies from the patched netlist has 337 cells, since
+# the count's next state reads the common read.
+BRIDGE_CONE := eco/bridge_lead/cone.tcl
 
 # Each step runs again only when the checksum of its inputs changes.
 define bridge_step
@@ -41,10 +41,10 @@ $(BRIDGE)/$(1)/inputs.sha256: $(2) eco/lost_report/$(1).tcl flow/settings.tcl fl
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BRIDGE)/$(1)/$(1).odb: $(BRIDGE)/$(1)/inputs.sha256
-	ECO_DIR=$(BRIDGE) ECO_START=$(BRIDGE_START) ECO_CONE=$(BRIDGE)/cone.tcl $(PNR) eco/lost_report/$(1).tcl \
+	ECO_DIR=$(BRIDGE) ECO_START=$(BRIDGE_START) ECO_CONE=$(BRIDGE_CONE) $(PNR) eco/lost_report/$(1).tcl \
 	  > $(BRIDGE)/$(1)/$(1).log 2>&1 || { tail -n 30 $(BRIDGE)/$(1)/$(1).log; exit 1; }
 endef
-$(eval $(call bridge_step,patch,$(BRIDGE_START) $(BUILD)/final/final.max.spef $(BUILD)/final/final.min.spef $(BRIDGE)/cone.tcl $(SDC) $(MACRO_VIEWS)))
+$(eval $(call bridge_step,patch,$(BRIDGE_START) $(BUILD)/final/final.max.spef $(BUILD)/final/final.min.spef $(BRIDGE_CONE) $(BRIDGE_SYNTH)/$(TOP).v $(SDC) $(MACRO_VIEWS)))
 $(eval $(call bridge_step,final,$(BRIDGE)/patch/patch.odb $(MACRO_VIEWS)))
 
 # The final step writes the database last, so its other outputs follow it.
