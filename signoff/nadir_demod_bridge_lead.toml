@@ -33,6 +33,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 
+# The change's run, on the patched testbench: the bench holds the twelve runs of release
+# 1.4, the most that it may have. It sets the nominal core period, against which the lanes
+# run 100 ppm fast; at the SDC's 9.411 ns they would run only 19 ppm fast.
+[[extra_bench]]
+top = "nadir_demod_tb"
+files = ["build/bridge_lead/src/tests/nadir_demod_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bridge_lead +ppm=100 +period_ns=9.41176 +seed=12"]
+
 # The bench must catch the bridge without its lead.
 [[fault]]
 name = "bridge_lead_0"

@@ -8,7 +8,7 @@ BRIDGE_START := $(BUILD)/final/final.odb
 $(BRIDGE_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum design.json $(RTL_FILES) tests/nadir_demod_tb.sv model/*.py constraints/$(TOP).func.sdc $(BRIDGE_PATCHES) \
-	  eco/lost_report/design.py eco/bridge_lead/bench_runs.txt > $@.new
+	  eco/bridge_lead/design.py > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BRIDGE)/design.json: $(BRIDGE_SRC)/inputs.sha256
@@ -18,7 +18,7 @@ $(BRIDGE)/design.json: $(BRIDGE_SRC)/inputs.sha256
 	cp tests/nadir_demod_tb.sv $(BRIDGE_SRC)/tests/
 	for patch in $(BRIDGE_PATCHES); do patch -d $(BRIDGE_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	ln -sfn $(abspath $(VIEWS_DIR)) $(BRIDGE_SRC)/build/views
-	python3 eco/lost_report/design.py design.json $(BRIDGE_SRC) eco/bridge_lead/bench_runs.txt $@
+	python3 eco/bridge_lead/design.py design.json $(BRIDGE_SRC) $@
 
 bridge-lead-src: $(BRIDGE)/design.json
 
