@@ -168,9 +168,9 @@ gate: $(BUILD)/$(LAST_STAGE)/$(LAST_STAGE).odb
 	grep -E '^worst|^GATE' $(BUILD)/$(LAST_STAGE)/gate.log
 
 # The early sign-off and the floorplan check need only the placed design, so they run
-# beside the later stages, and the gate beside the equivalence proof.
+# beside the later stages, and the gate beside the equivalence proof and the release's ECO.
 ci:
-	$(MAKE) -j 4 gate early check-floorplan equivalence
+	$(MAKE) -j 4 gate early check-floorplan equivalence bridge-lead
 
 # the sign-off command's bench, coverage and mutant groups on the release's patched
 # sources, beside the flow

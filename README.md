@@ -117,8 +117,10 @@ Open:
   so the front end must meet that budget in full.
 - the limitations that the specification lists under Open limitations, among them the
   payload windows that can still release the block (a window that recurs every frame,
-  or one in the first frames after a core reset), and a lane 12 words ahead that a
-  bridge's release can leave out for a frame.
+  or one in the first frames after a core reset), and a bridge that starts within about
+  12 words of its stop, before the read has gained its lead of 5 words, where a lane
+  12.2 words or more ahead can still reach the overflow level while the reference moves
+  onto it (design review BL-1; no test shows it: 120 runs of that input passed).
 
 Release
 -------
@@ -176,7 +178,8 @@ machine (`THREADS=8 SIGNOFF_JOBS=5` on 15 cores, `THREADS=4` below 12 cores):
     make test THREADS=8 SIGNOFF_JOBS=5
 
 `make test` runs two parts side by side. `make ci-bench` is `signoff run
-signoff/nadir_demod.toml --only lock,design,bench,mutants,coverage`. `make ci` runs the
+signoff/nadir_demod_bridge_lead.toml --only lock,design,bench,mutants,coverage` on the
+release's patched copy of the sources (`make bridge-lead-src`). `make ci` runs the
 flow at full size through detailed routing, the last repairs and the clock ECO, and then the gate on
 router violations, unrouted nets, loose supplies, stray macros and slack that
 `signoff/pending` does not list, and the equivalence proof of the last netlist against
