@@ -155,7 +155,7 @@ views: $(HANDOFF) $(LIBERTY_VIEWS) $(VIEWS_OUT)/$(TOP).nom.spef $(VIEWS_OUT)/$(T
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/place/placed.def
 check-floorplan: $(BUILD)/place/placed.def flow/pin_order.txt
-	CHECK_DEF=$(CHECK_DEF) $(PNR) flow/check_floorplan.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def $(PNR) flow/check_floorplan.tcl
 
 early: $(BUILD)/place/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early

@@ -258,6 +258,9 @@ foreach region [$block getRegions] {
 }
 if {[dict size $region_boxes] == 0} {
   set floorplan_def [file join [file dirname $def_file] .. floorplan floorplan.def]
+  if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
+    set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
+  }
   if {![file readable $floorplan_def]} {
     puts "FAIL cannot read $floorplan_def for the fences"
     exit 1

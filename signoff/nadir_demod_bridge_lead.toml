@@ -42,11 +42,13 @@ files = ["build/bridge_lead/src/tests/nadir_demod_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bridge_lead +ppm=100 +period_ns=9.41176 +seed=12"]
 
-# The bench must catch the bridge without its lead.
+# The change's run must catch the bridge without its lead. An extra bench runs in the
+# coverage and mutant groups, not in the bench group, and the mutant group needs every run
+# to pass with no mutant on.
 [[fault]]
 name = "bridge_lead_0"
 build = "sed -i 's/BRIDGE_LEAD = 5;/BRIDGE_LEAD = 0;/' build/bridge_lead/src/rtl/deskew_ctrl.sv && grep -q 'BRIDGE_LEAD = 0;' build/bridge_lead/src/rtl/deskew_ctrl.sv"
-fails = "bench"
+fails = "mutants"
 
 [[mode]]
 name = "func"
