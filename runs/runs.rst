@@ -1032,3 +1032,23 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.023
      - `release_14.rst`
+   * - layout-83
+     - 3ed6950
+     - last repairs, round 3 of 8 (stopped): the mended RTL laid out anew
+     - -2.272 (route); -1.352, -2.698 (rounds 1, 2)
+     - not read
+     - +0.085 (route)
+     - 18,179 (route)
+     - 0 (route)
+     - not read
+     - `release_15.rst`
+   * - bridge-lead-1
+     - 3206336 with eco/bridge_lead (46b5d23)
+     - GDS: layout-82's database with the bridge-lead ECO, release 1.5, make signoff
+     - +0.164 (sign-off)
+     - 0 (sign-off)
+     - +0.108 (sign-off)
+     - 20,336 (layout-82's route)
+     - 0
+     - 1.023
+     - `release_15.rst`

@@ -1,6 +1,29 @@
 Sign-off runs
 =============
 
+Bridge-lead-1: release 1.5, SIGNOFF FAIL on the fault check
+------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` in a clean clone of commit
+46b5d23 from an empty build folder: release 1.4's layout rebuilt (final DEF 635c945c) and
+the bridge-lead ECO on it. 29 groups passed and the fault check failed, because its
+fault was given to the bench group, which does not run the change's extra bench
+(``release_15.rst``). The run's figures were written into ``runs/signoff.csv`` under
+``nadir_demod_bridge_lead``.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 262 s
+   PASS  equiv        6 of 6 items passed, 1063 s
+   PASS  slack        42 of 42 items passed, 3155 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  faults       0 of 1 items passed, 2119 s
+   SIGNOFF FAIL nadir_demod_bridge_lead (not signed off): 29 passed; failed: faults; not applicable: lock, rebuilt, levels, record
+
+   slack setup/func/ss_100C_1v60 0.16432 ns (at least 0), u_frame_lock.match$_DFF_PP0_/Q to u_receive.g_lane[0].buffer.head[1]$_DFF_PP0_/D
+   goals cells_added 2 (at most 2)
+   faults bridge_lead_0: no item of bench went from pass to fail
+
 Layout-82: release 1.4, SIGNOFF PASS
 ------------------------------------
 

@@ -16,7 +16,8 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
 The picture is the routed layout of run layout-82 (`make signoff` on commit 9e1d46b,
-RTL 3206336), the layout of release 1.4: five macros along each long edge, a pair at the
+RTL 3206336), the layout of release 1.4, which release 1.5 keeps but for the two gates
+of its ECO: five macros along each long edge, a pair at the
 east end of the centre between them, the four lane blocks at the west end of the centre
 with their pins on the west edge, the clock pins in the second gaps of the north and
 south rows, and the decoder pins on the east edge.
@@ -24,19 +25,19 @@ south rows, and the decoder pins on the east edge.
 Targets
 -------
 
-Every measured figure comes from run layout-82 (`make signoff THREADS=8
-SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 9e1d46b, from an empty build
-folder; verdict **SIGNOFF PASS**, and every check of the project's own passed). Its
-stages up to the last repairs wrote the same DEFs as layout-81's, and the clock ECO
-stage then rebuilt the five clock multiplexers (`runs/release_14.rst`). Runs are listed
-in `runs/runs.rst`, release 1.4's in `runs/release_14.rst`, the sign-off excerpts in
-`runs/signoff.rst`. The commits after 9e1d46b change records and documents, and one
-comment in `flow/clock_eco.tcl`, with which the stage wrote the same final DEF again on
-layout-82's build.
+Every measured figure comes from run bridge-lead-1 (`make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 46b5d23, from an empty build
+folder; verdict **SIGNOFF FAIL** on the fault check alone, and every check of the
+project's own passed but the floorplan check, which passed when run again after a fix of
+its invocation; see Status). It rebuilt release 1.4's layout, with the same final DEF as layout-82 (SHA-256 635c945c),
+and then the bridge-lead ECO on it: two gates added, five nets routed again, no cell
+moved (`runs/release_15.rst`). Runs are listed in `runs/runs.rst`, release 1.5's in
+`runs/release_15.rst`, the sign-off excerpts in `runs/signoff.rst`. The commits after
+46b5d23 change records, documents and the `ci` target alone.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.165 ns | sign-off slack |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.164 ns | sign-off slack |
 | hold at ss, tt and ff, both modes | >= 0 | +0.108 ns | sign-off slack |
 | slew, load and fanout | 0.5 ns | 0.469 ns worst, no pin over | sign-off electrical |
 | clock-pin slew at tt | 150 ps | 137.3 ps | sign-off clocks |
@@ -52,34 +53,50 @@ layout-82's build.
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 to 5 over 242,651 corrections | `check-gain` on the RTL |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload |
 | hand-off views against the flat design | port slack within 20 ps | within 14.5 ps at ss, 10.6 at tt, 6.7 at ff | `check-views` |
-| cells | about 85,000 | 58,446 at four lanes (synthesis) | sign-off size |
+| cells | about 85,000 | 58,355 at four lanes (synthesis of the patched RTL; the layout keeps release 1.4's 58,446 and the ECO's two gates) | sign-off size |
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
 | utilization | 55% | 54.4% of the core less macros and halos, within 3 points of 55% | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
 | static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 236.5 mW | sign-off ir and power |
-| testbench coverage | 90% lines and branches | 98.4% and 96.7% | sign-off coverage |
+| testbench coverage | 90% lines and branches | 98.6% and 96.9% (patched RTL, the change's run included) | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-**Signed off**: run layout-82 (`make signoff` in a clean clone of commit 9e1d46b, RTL
-3206336, eight threads, with `--record`) ended **SIGNOFF PASS** (28 groups passed;
-lock, frozen, rebuilt, levels, faults and record not applicable, the lock because the
-clone stood outside the project's folder), and `signoff run --release` on the same build
-ended **SIGNOFF PASS** (30 groups passed, the lock and the record among them; frozen,
-rebuilt, levels and faults not applicable). Every check of the project's own passed in the same run: scan
-shift through all 16 chains with the capture of the 308 flip-flops behind the shift hold
-exceptions, the four-state reset check on the RTL and the netlist, Gray pointers, clock
-skew and insertion (`test_clk` 2.872 to 3.478 ns, `core_clk` 2.734 to 3.135 ns, the
-lane clocks 2.164 to 3.135 ns), latency, the eight resets on the RTL and the netlist,
-the hand-off views, the gain loop, `LANE_EN` on two- and three-lane blocks, the SNR
-report headers of a two-lane block at six seeds, and the floorplan (64 of 64). The
-equivalence proof against the RTL ended EQUIVALENT on a final netlist with the same
-SHA-256 (4ee6f520), from the clock ECO stage's trial on layout-81's database, and the
-gate on router violations, unrouted nets, supplies, macros and slack passed on the
-build. A local run of `.ci/run` on commit 5e1625f passed (Building and testing); the
-project's CI has not reported on release 1.4 here.
+**Not signed off.** Release 1.5 is release 1.4's layout with the bridge-lead ECO. Run
+bridge-lead-1 (`make signoff` in a clean clone of commit 46b5d23, eight threads, with
+`--record`, from an empty build folder) ended **SIGNOFF FAIL**: 29 groups passed and
+only the fault check failed (lock, rebuilt, levels and record not applicable, the lock
+because the clone stood outside the project's folder). The fault takes the lead away
+and was set to fail the bench group, but the change's run is an extra bench of the
+configuration, since the bench already holds the twelve runs that the sign-off command
+allows, and an extra bench runs in the coverage and mutant groups and not in the bench
+group. The configuration now gives the mutant group (commit 05e4d82), whose runs with
+no mutant on must all pass; `signoff run --only faults` with it was started on the same
+build and had not ended when this was written. The change's run passed in that sign-off's
+coverage and mutant groups, and the equivalence proof and the frozen check passed: the
+ECO's netlist equals the patched RTL's synthesis, with ports, pins, pin order, outline,
+placement and clock tree as released and two cells added. The project's own checks
+passed on the ECO's layout and the patched RTL (scan shift with the shift-capture check,
+four-state reset, Gray pointers, clock skew and insertion, latency, eight resets, views,
+gain loop, `LANE_EN`, SNR report headers), with the same clock, Gray, view and latency
+reports as layout-82, except the floorplan check, which looked for the fences beside the
+ECO's final folder; given the flow's floorplan (commit 05e4d82) it passed, 64 of 64, on
+the same build. `signoff run --release` was not run on this build. The figures in the
+table are this run's; the specification's and the integration notes' layout figures are
+layout-82's, which the ECO's checks read again unchanged.
+
+Release 1.4 (layout-82) is signed off: `make signoff` and `signoff run --release` both
+ended **SIGNOFF PASS** (`runs/signoff.rst`).
+
+Closed in release 1.5: a returning lane that leads the pacing before a fade bridge by
+12 words now releases the bridge at its first whole marker, and a lane that leads the new
+reference lane by 12 words is held at a bridge's release. A bridge starts with 5 read
+slots to make up, so the bridged read runs 5 words ahead of that pacing. The change's
+test, `bridge_lead` in the patched testbench, fails on release 1.4's RTL at every one of
+eight seeds tried and passes with the change (`runs/release_15.rst`); its review is rows
+BL-1 and BL-2 of the design review.
 
 Closed in release 1.4: the six defects of release 1.3 that `runs/release_14.rst` lists,
 each with a test that fails on release 1.3's RTL (the exceptions are below), the
@@ -107,8 +124,12 @@ Open:
   taken out, since the `lane_reset` run fails earlier on release 1.3's.
 - one surviving mutant: `test_mode` stuck at 0 in the lane marker window's clear, which
   no run reaches because no run holds `test_mode` high with a lane in reset.
-- the testbench's twelve runs took 48 s under the sign-off command in layout-82's run
-  (41 s in layout-81's), over its 40 s aim.
+- the testbench's twelve runs took 34.6 s under the sign-off command in run
+  bridge-lead-1 (48 s in layout-82's run, on a busier machine), within its 40 s aim; the
+  change's extra run adds 1.9 s.
+- the change's test (`bridge_lead`) is an extra bench, which `signoff run --release`
+  leaves out, and the fault that shows it catching release 1.4's behaviour has not been
+  judged by a completed sign-off run.
 - the route of layout-81, which layout-82 keeps but for the clock ECO's 32 nets,
   overflowed 20,336 tracks at the global route (layout-78: 10,967), and its detailed
   route closed with no violation.
@@ -124,6 +145,14 @@ Open:
 
 Release
 -------
+
+Release 1.5 is not signed off (Status). It is release 1.4's layout with the bridge-lead
+ECO (`eco/bridge_lead/`, `make bridge-lead`): the RTL and testbench patches, applied to a
+copy of the sources, and two OR gates put into release 1.4's final database by the
+lost-report change's layout script, so `rtl/` and `tests/` stay as release 1.4 has them.
+Its layout is `build/bridge_lead/final`, from which `make views` writes the hand-off
+views. Layout-83, the mended RTL laid out anew at commit 3ed6950, did not converge and is
+recorded in `runs/release_15.rst`.
 
 Release 1.4 is commit 9e1d46b, tagged `v1.4`: run layout-82, `make signoff` from a clean
 checkout and `signoff run --release` on the same build (`runs/signoff.rst`). It is a new
