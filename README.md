@@ -275,6 +275,7 @@ The design has one level, so no flat timing across a hierarchy is needed.
 | `checks/` | the project's own checks |
 | `scripts/` | pin order and macro view generators, the two report scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `eco/` | the ECOs on released layouts: `bridge_lead` (release 1.5) and `lost_report` (run at commit 4ef6a7e) |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | tool command lines, synthesis script and tool notes |
