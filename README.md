@@ -212,7 +212,8 @@ release's patched copy of the sources (`make bridge-lead-src`). `make ci` runs t
 flow at full size through detailed routing, the last repairs and the clock ECO, and then the gate on
 router violations, unrouted nets, loose supplies, stray macros and slack that
 `signoff/pending` does not list, and the equivalence proof of the last netlist against
-the RTL. The early sign-off on the placed DEF and the floorplan and scan check start as
+the RTL, beside the release's ECO (`make bridge-lead`), which stops on a router violation
+or on a limit that its two gates break. The early sign-off on the placed DEF and the floorplan and scan check start as
 soon as placement ends, beside the later stages. The layout runs at a pinned thread
 count, so that a CI run at eight threads writes the same final DEF as the release runs.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views,
