@@ -154,8 +154,15 @@ the change's run passed in the coverage and mutant groups on the patched RTL::
     BENCH PASS
 
 Commit 05e4d82 gives the fault to the mutant group, whose runs with no mutant on must all
-pass, and ``signoff run --only faults`` with it was started on the same build; it had not
-ended when these records were written, so the fault stays unjudged.
+pass. ``signoff run --only faults`` with it on the same build ran the faulted copy's mutant
+group, which failed on the change's run::
+
+    ERROR mutants      0 of 1 items passed, 992 s
+            error run: with no mutant on, run test=bridge_lead,ppm=100,period_ns=9.41176,seed=12 of nadir_demod_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: 6 errors in run bridge_lead
+    212187.564 ns ERROR [bridge_lead] edge 22545: read of 0x10 gave 0x00, expected 0xa4 (mask 0xff)
+
+Its run of the same group without the fault had not ended when these records were
+written, so the fault check has no verdict.
 
 The project's own checks passed on the ECO's layout and the patched RTL, and the clock,
 Gray pointer, view and latency reports equal layout-82's byte for byte. The floorplan

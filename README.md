@@ -73,8 +73,10 @@ and was set to fail the bench group, but the change's run is an extra bench of t
 configuration, since the bench already holds the twelve runs that the sign-off command
 allows, and an extra bench runs in the coverage and mutant groups and not in the bench
 group. The configuration now gives the mutant group (commit 05e4d82), whose runs with
-no mutant on must all pass; `signoff run --only faults` with it was started on the same
-build and had not ended when this was written. The change's run passed in that sign-off's
+no mutant on must all pass. `signoff run --only faults` with it on the same build saw
+the faulted copy's mutant group fail on the change's run (BENCH FAIL, 6 errors: `STATUS`
+0x00 where 0xA4 is expected after the first bridge), but its run of the same group
+without the fault had not ended at landing, so the fault check has no verdict. The change's run passed in that sign-off's
 coverage and mutant groups, and the equivalence proof and the frozen check passed: the
 ECO's netlist equals the patched RTL's synthesis, with ports, pins, pin order, outline,
 placement and clock tree as released and two cells added. The project's own checks
