@@ -81,7 +81,7 @@ doc/images/layout.png: $(BUILD)/final/layout.png
 
 image: doc/images/layout.png
 
-# Release 1.5 is release 1.4's layout with the fade bridge's lead made by ECO.
+# Release 1.5 is release 1.4's layout with the fade bridge's head start made by ECO.
 include eco/bridge_lead/bridge_lead.mk
 RELEASE_CONFIG := signoff/$(TOP)_bridge_lead.toml
 

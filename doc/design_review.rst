@@ -550,8 +550,8 @@ testbench, and ECO-2 to ECO-4 concern the ECO's own scripts alone. Its rows are 
        ``make views`` takes the layout folder (``LAYOUT``).
      - ``make lost-report``; ``make views LAYOUT=build/lost_report/final``
 
-Fade bridge lead (release 1.5)
-------------------------------
+Fade bridge head start (release 1.5)
+------------------------------------
 
 Release 1.5 starts every fade bridge with 5 read slots to make up, so that the
 bridged read runs 5 words ahead of the pacing before the bridge and a returning
@@ -591,7 +591,7 @@ catch-up, the three-frame limit, the width of the make-up count (at most 28 of
      - none: 120 further runs of the same input with drops 1 to 3 words
        before the stop passed
    * - BL-2
-     - The draft figures were wrong: the bridged read can lead by as little
+     - The draft figures were wrong: the bridged read can be ahead by as little
        as 2.8 words (the pattern's idle cycle can fall behind the pacing's),
        a leading lane's occupancy can show 25 at the release, and a catch-up
        can still be 13 words after a bridge that started near a stop.

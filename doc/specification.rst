@@ -1235,10 +1235,10 @@ same frame.
   the pacing in about 17 (K - R) core cycles, at most 13 words, and the frame
   starts in that time come up to K - R words late.
 
-The lead of 5 words sits between the two margins. A leading lane holds at
+The head start of 5 words sits between the two margins. A leading lane holds at
 most 25 words, 2 below the limit (1 when a lane other than the reference
 lane paced the read before the bridge), and a lagging lane is HELD at least
-3 cycles before the stop would end. Each word more of lead moves one word of
+3 cycles before the stop would end. Each word more of head start moves one word of
 margin from the lagging side to the leading side.
 
 Lanes held at a bridge's release follow the rule of a release, so a lane

@@ -1,5 +1,5 @@
-Release 1.5: fade bridge lead on a new layout
-=============================================
+Release 1.5: fade bridge head start by ECO
+==========================================
 
 Release 1.5 mends one defect of release 1.4. A returning lane whose path leads the pacing before a fade bridge by 12 words
 could reach the overflow level of 28 as a HELD lane before the bridged read reached its
@@ -101,7 +101,7 @@ The RTL patch (``eco/bridge_lead/rtl.patch``) keeps the count's reset value at 0
 that its flip-flops keep their type; outside a bridge the count then holds 5 from the
 cycle after the core reset. Synthesis of the patched copy with the release's script, and
 the lost-report change's cone generator, gave a cone of 337 cells, since the count's next
-state reads the common read. Bits 0 and 2 are the ones that the lead sets, and their
+state reads the common read. Bits 0 and 2 are the ones that the head start sets, and their
 released next state is 0 outside a bridge, so the cone is written by hand
 (``eco/bridge_lead/cone.tcl``): each register takes the OR of its released next state
 and the inverted bridge flag, the output of the inverter behind the AND of the release
@@ -143,7 +143,7 @@ with the same final DEF as layout-82 (SHA-256 635c945c), and the ECO added its t
     goals cells_added 2 (at most 2); cells_moved_unchanged -2 (at most 0)
     slack setup/func/ss_100C_1v60 0.16432 ns, hold/func/ff_n40C_1v95 0.1083 ns
 
-The fault took the lead away and was set to fail the bench group, but the change's run
+The fault took the head start away and was set to fail the bench group, but the change's run
 is an extra bench, which the command runs in the coverage and mutant groups only; the
 bench group's twelve runs passed on the faulted copy as on release 1.4. In the same run
 the change's run passed in the coverage and mutant groups on the patched RTL::

@@ -1,6 +1,6 @@
 include = "signoff/nadir_demod.limits.toml"
 
-# Release 1.5: release 1.4's final layout with the fade bridge's lead made by ECO. The
+# Release 1.5: release 1.4's final layout with the fade bridge's head start made by ECO. The
 # patched copy of the sources, its synthesized netlist and the patched layout all come
 # from build/bridge_lead (make bridge-lead).
 design = "build/bridge_lead/design.json"
@@ -42,7 +42,7 @@ files = ["build/bridge_lead/src/tests/nadir_demod_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bridge_lead +ppm=100 +period_ns=9.41176 +seed=12"]
 
-# The change's run must catch the bridge without its lead. An extra bench runs in the
+# The change's run must catch the bridge without its head start. An extra bench runs in the
 # coverage and mutant groups, not in the bench group, and the mutant group needs every run
 # to pass with no mutant on.
 [[fault]]

@@ -1,4 +1,4 @@
-# The lead sets bits 0 and 2 of the make-up count outside a bridge, where their released next
+# The head start sets bits 0 and 2 of the make-up count outside a bridge, where their released next
 # state is 0, so each register takes the OR of that next state and the inverted bridge flag,
 # the output of _3010_ behind the AND of the release and no lane aligned.
 set cone_cells {

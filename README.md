@@ -68,7 +68,7 @@ Status
 bridge-lead-1 (`make signoff` in a clean clone of commit 46b5d23, eight threads, with
 `--record`, from an empty build folder) ended **SIGNOFF FAIL**: 29 groups passed and
 only the fault check failed (lock, rebuilt, levels and record not applicable, the lock
-because the clone stood outside the project's folder). The fault takes the lead away
+because the clone stood outside the project's folder). The fault takes the 5-word head start away
 and was set to fail the bench group, but the change's run is an extra bench of the
 configuration, since the bench already holds the twelve runs that the sign-off command
 allows, and an extra bench runs in the coverage and mutant groups and not in the bench
@@ -141,7 +141,7 @@ Open:
 - the limitations that the specification lists under Open limitations, among them the
   payload windows that can still release the block (a window that recurs every frame,
   or one in the first frames after a core reset), and a bridge that starts within about
-  12 words of its stop, before the read has gained its lead of 5 words, where a lane
+  12 words of its stop, before the read has gained its head start of 5 words, where a lane
   12.2 words or more ahead can still reach the overflow level while the reference moves
   onto it (design review BL-1; no test shows it: 120 runs of that input passed).
 
