@@ -33,7 +33,8 @@ its invocation; see Status). It rebuilt release 1.4's layout, with the same fina
 and then the bridge-lead ECO on it: two gates added, five nets routed again, no cell
 moved (`runs/release_15.rst`). Runs are listed in `runs/runs.rst`, release 1.5's in
 `runs/release_15.rst`, the sign-off excerpts in `runs/signoff.rst`. The commits after
-46b5d23 change records, documents and the `ci` target alone.
+46b5d23 change records, documents, comments, the `ci` target, the floorplan check's
+invocation and the group that judges the fault (05e4d82), and no layout input.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
