@@ -173,10 +173,11 @@ ci:
 	$(MAKE) -j 4 gate early check-floorplan equivalence bridge-lead
 
 # the sign-off command's bench, coverage and mutant groups on the release's patched
-# sources, beside the flow
+# sources, beside the flow, then the change's runs (check-bridge)
 SIGNOFF_JOBS ?= 4
 ci-bench: bridge-lead-src
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	$(MAKE) release-check-bridge
 
 test:
 	$(MAKE) -j 2 ci-bench ci
@@ -197,11 +198,17 @@ FINAL_CHECKS := SCAN_NETLIST=$(FINAL)/final.v XPROP_NETLIST=$(FINAL)/final.v \
 # options of the sign-off command: --record for the run whose figures runs/signoff.csv keeps
 SIGNOFF_ARGS ?=
 
-OWN_CHECKS := check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-reports check-floorplan
+OWN_CHECKS := check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-reports check-floorplan check-bridge
 
 # The checks that simulate the RTL read the patched copy of the release.
 RELEASE_CHECKS = CHECK_RTL="$(addprefix $(BRIDGE_SRC)/,$(RTL_FILES))" \
-  RESETS_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv GAIN_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv
+  RESETS_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv GAIN_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv \
+  BRIDGE_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv
+
+# The change's runs on the patched copy as it stands: the sign-off command's fault runs this
+# in a copy where the head start is taken out, so it must not make the copy again.
+release-check-bridge:
+	$(MAKE) check-bridge $(RELEASE_CHECKS)
 
 signoff:
 	$(MAKE) flow gds image bridge-lead
@@ -211,5 +218,5 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci ci-bench test clean-layout signoff
+.PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci ci-bench test clean-layout signoff release-check-bridge
 .DELETE_ON_ERROR:

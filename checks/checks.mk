@@ -209,6 +209,31 @@ check-reports: $(REPORTS_RTL) checks/report_header_tb.sv tests/cases/stream_m1/p
 	done; \
 	exit $$failed
 
-checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views check-gain check-lanes check-reports
+# The fade bridge's head start: the testbench's bridge_lead run at several seeds, at the
+# nominal core period, against which the lanes run 100 ppm fast. The bench must have that run
+# (release 1.5's patched copy).
+BRIDGE_BENCH ?= $(RESETS_BENCH)
+BRIDGE_SEEDS ?= 12 13 14 15 16 17 18 19
+BRIDGE_DIR := $(CHECK_DIR)/bridge
 
-.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-reports checks
+check-bridge: $(CHECK_RTL) $(BRIDGE_BENCH)
+	rm -rf $(BRIDGE_DIR)
+	mkdir -p $(BRIDGE_DIR)
+	@failed=0; runs=0; \
+	for seed in $(BRIDGE_SEEDS); do \
+	  log=$(BRIDGE_DIR)/seed$$seed.log; runs=$$((runs + 1)); \
+	  timeout $(CHECK_TIMEOUT) $(call SIM_RUN,nadir_demod_tb,$$seed,$(CELL_DEFINES) $(KIT_MODELS) $(SRAM_MODEL) \
+	    $(CHECK_RTL) $(BRIDGE_BENCH) +test=bridge_lead +ppm=100 +period_ns=9.41176 +seed=$$seed) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -e '^BENCH FAIL' -e ' ERROR ' $$log; then \
+	    echo "seed $$seed: pass"; \
+	  else \
+	    echo "seed $$seed: fail (exit $$status)"; grep -m 3 -e ' ERROR ' -e '^ERROR' $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$runs -eq 0 ] || [ $$failed -ne 0 ]; then echo "BRIDGE CHECK FAIL: $$failed of $$runs runs failed"; exit 1; fi; \
+	echo "BRIDGE CHECK PASS: $$runs runs"
+
+checks: check-scan check-xprop check-gray check-latency check-clocks check-resets check-views check-gain check-lanes check-reports check-bridge
+
+.PHONY: check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-reports check-bridge checks

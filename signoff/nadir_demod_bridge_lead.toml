@@ -42,13 +42,14 @@ files = ["build/bridge_lead/src/tests/nadir_demod_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bridge_lead +ppm=100 +period_ns=9.41176 +seed=12"]
 
-# The change's run must catch the bridge without its head start. An extra bench runs in the
-# coverage and mutant groups, not in the bench group, and the mutant group needs every run
-# to pass with no mutant on.
+# The change's runs must catch the bridge without its head start. An extra bench counts in the
+# coverage and mutant groups but not at a release, so the fault is judged by the own check
+# that runs the change's run at eight seeds on the patched copy.
 [[fault]]
 name = "bridge_lead_0"
 build = "sed -i 's/BRIDGE_LEAD = 5;/BRIDGE_LEAD = 0;/' build/bridge_lead/src/rtl/deskew_ctrl.sv && grep -q 'BRIDGE_LEAD = 0;' build/bridge_lead/src/rtl/deskew_ctrl.sv"
-fails = "mutants"
+command = "make release-check-bridge THREADS=4"
+says = "BRIDGE CHECK FAIL"
 
 [[mode]]
 name = "func"
