@@ -10,8 +10,8 @@ Nadir-DEMOD interface.
 Every figure below is from run layout-82, the layout of release 1.4 (RTL
 3206336, layout scripts of commit 2104b93), as ``make signoff`` and the
 project's own checks read it. Release 1.5 keeps that layout but for the two
-gates of its ECO, and its run bridge-lead-1 read the same clock, Gray pointer,
-port and latency figures. Both outcomes are in the README.
+gates of its ECO, and its sign-off run bridge-lead-2 read the same clock, Gray
+pointer, port and latency figures. Both releases' outcomes are in the README.
 
 Pins
 ----

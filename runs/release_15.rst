@@ -43,8 +43,10 @@ reached 28 and searched again, and the third bridged frame's header count starte
 search. At the SDC's core period of 9.411 ns, 81 ppm fast, the lanes ran only
 19 ppm fast against the read and release 1.4 failed at one seed of eight, which is why
 the run sets the nominal period. The bench holds twelve runs, the most that the sign-off
-command takes, so the run is the ECO configuration's extra bench; ``signoff run
---release`` leaves extra benches out. The ``lane_reset`` run's leading-lane bridges now also
+command takes, so the run is the ECO configuration's extra bench, which counts in the
+coverage and mutant groups but not at ``signoff run --release``. The own check
+``check-bridge`` (``make release-check-bridge``) runs it at seeds 12 to 19 on the patched
+copy, and the sign-off's fault runs that check with the head start taken out. The ``lane_reset`` run's leading-lane bridges now also
 require lane 1, 12 words ahead of the reference lane, in the bridge's release; on release
 1.4's RTL that check failed at two of six seeds (21 and 24) and passed at the bench's
 seed 4.
@@ -115,8 +117,14 @@ hold at ff             +0.120 ns                   +0.120 ns
 electrical misses      0                           0
 cells added            -                           2 (``or2_1``)
 cells moved            -                           0
-nets rerouted          -                           5
+nets routed again      -                           8
 =====================  ==========================  ==========================
+
+The script routes again the five nets that the gates touch: the two new nets to the
+registers' D pins, the two next-state nets that now end at the gates, and the bridge
+flag, which gains two loads. The detailed router also moved the wires of three nets
+beside them (``u_receive._0460_``, ``u_receive.deskew._0853_`` and ``_1594_``), whose
+pins are unchanged, so the sign-off's frozen check counts 8 nets routed again.
 
 The equivalence proof of the sign-off run below compares the patched netlist with the
 patched RTL, which shows that the two gates give the RTL's next state.
@@ -184,4 +192,40 @@ placed cells               80,735                 80,737
 coverage, lines/branches   98.4% / 96.7%          98.6% / 96.9%
 mutants, all/control       29 of 30 / 20 of 20    29 of 30 / 20 of 20
 bench, twelve runs         48.0 s                 34.6 s
+=========================  =====================  ==========================
+
+Sign-off: run bridge-lead-2
+---------------------------
+
+An extra bench counts in the coverage and mutant groups but not at ``signoff run
+--release``, so a fault that only those groups catch could not pass at a release. Commit
+b8240b8 adds the own check ``check-bridge``, which runs the change's run at seeds 12 to 19
+on the patched copy (``make release-check-bridge``, which does not make the copy again),
+and gives it the fault: ``make signoff`` and ``make ci-bench`` run it too. On
+bridge-lead-1's build a faults-only run of that configuration saw the check pass 8 of 8
+runs without the fault and fail 8 of 8 with it, each with ``STATUS`` 0x00 where 0xA4 is
+expected after the first bridge.
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` then ran in a clean clone of
+commit b8240b8 inside the project's folder, from an empty build folder, in 76 minutes. It
+wrote the same final DEFs as bridge-lead-1 (635c945c, then 00aeef45 after the ECO) and
+ended **SIGNOFF PASS**: 31 groups passed, the lock among them, and the fault check ran the
+own check on a clean and a faulted copy::
+
+    PASS  faults       1 of 1 items passed, 26 s
+    faults bridge_lead_0 the command exited with 2 and printed 'BRIDGE CHECK FAIL'
+    SIGNOFF PASS nadir_demod_bridge_lead: 31 passed; not applicable: rebuilt, levels, record
+
+Every own check passed, ``check-bridge`` with 8 of 8 runs. ``signoff run --release`` on the
+same build ended **SIGNOFF PASS** with 32 groups, the record among them; with the extra
+bench left out, coverage was 98.4% of lines and 96.7% of branches, and the mutants 29 of
+30 and 20 of 20. The figures equal bridge-lead-1's but for the testbench's time:
+
+=========================  =====================  ==========================
+figure                     bridge-lead-1          bridge-lead-2 (release 1.5)
+=========================  =====================  ==========================
+setup at ss / hold at ff   +0.164 / +0.108 ns     +0.164 / +0.108 ns
+coverage, lines/branches   98.6% / 96.9%          98.6% / 96.9%; 98.4% / 96.7% at the release
+bench, twelve runs         34.6 s                 35.0 s (37.4 s in the release run)
+fault check                failed (bench group)   passed (``check-bridge``)
 =========================  =====================  ==========================

@@ -1052,3 +1052,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.023
      - `release_15.rst`
+   * - bridge-lead-2
+     - 3206336 with eco/bridge_lead (b8240b8)
+     - GDS: layout-82's database with the bridge-lead ECO, release 1.5, make signoff and signoff run --release
+     - +0.164 (sign-off)
+     - 0 (sign-off)
+     - +0.108 (sign-off)
+     - 20,336 (layout-82's route)
+     - 0
+     - 1.023
+     - `release_15.rst`

@@ -1,6 +1,66 @@
 Sign-off runs
 =============
 
+Bridge-lead-2: release 1.5, SIGNOFF PASS
+----------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` in a clean clone of commit
+b8240b8, inside the project's folder so that the lock was compared, from an empty build
+folder, in 76 minutes: release 1.4's layout rebuilt (final DEF 635c945c, as layout-82's)
+and the bridge-lead ECO on it (final DEF 00aeef45, as in bridge-lead-1). Every group
+passed, and the fault, now judged by the own check ``check-bridge``, was caught. The
+run's figures equal the ones that ``runs/signoff.csv`` holds from bridge-lead-1, so the
+file did not change.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 307 s
+   PASS  equiv        6 of 6 items passed, 2216 s
+   PASS  bench        20 of 20 items passed, 2289 s
+   PASS  coverage     3 of 3 items passed, 2455 s
+   PASS  slack        42 of 42 items passed, 2591 s
+   PASS  mutants      2 of 2 items passed, 3663 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 26 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nadir_demod_bridge_lead: 31 passed; not applicable: rebuilt, levels, record
+
+   slack setup/func/ss_100C_1v60 0.16432 ns (at least 0), u_frame_lock.match$_DFF_PP0_/Q to u_receive.g_lane[0].buffer.head[1]$_DFF_PP0_/D
+   slack hold/func/ff_n40C_1v95 0.1083 ns (at least 0), u_receive.g_lane[3].buffer.g_entry[10].stored[3]$_DFF_P_/Q to u_receive.g_lane[3].buffer.g_entry[11].stored[3]$_DFF_P_/SCD
+   goals cells_added 2 (at most 2)
+   faults bridge_lead_0 the command exited with 2 and printed 'BRIDGE CHECK FAIL'
+
+The project's own checks in the same run all passed, with the clock, Gray pointer, view
+and latency reports equal byte for byte to bridge-lead-1's:
+
+.. code-block:: text
+
+   PASS 5 clocks in mode func
+   PASS 1 clocks in mode shift
+   PASS 12 runs
+   PASS 4 runs, record build/checks/eight_resets.rst
+   GAIN LOOP PASS: 242651 corrections in 4 lanes, 3 to 5 core cycles from a sample to its gain (bound 8)
+   LANE COUNT PASS
+   BRIDGE CHECK PASS: 8 runs
+
+``signoff run signoff/nadir_demod_bridge_lead.toml --release --out build/signoff/release
+-j 10`` then ran on the same build and clone, in 53 minutes. At a release the extra bench
+is left out, so coverage is the twelve runs' alone (98.4% of lines, 96.7% of branches);
+the mutants were 29 of 30 and 20 of 20 as before:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1178 s
+   PASS  drc          3 of 3 items passed, 2241 s
+   PASS  coverage     3 of 3 items passed, 2372 s
+   PASS  mutants      2 of 2 items passed, 2663 s
+   PASS  gatesim      24 of 24 items passed, 3147 s
+   PASS  faults       1 of 1 items passed, 27 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS nadir_demod_bridge_lead: 32 passed; not applicable: rebuilt, levels
+
 Bridge-lead-1: release 1.5, SIGNOFF FAIL on the fault check
 ------------------------------------------------------------
 

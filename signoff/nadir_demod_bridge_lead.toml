@@ -17,7 +17,7 @@ gds = "build/bridge_lead/final/final.gds"
 [frozen]
 start = "build/nadir_demod/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "Two OR gates set two bits of the bridge's make-up count outside a bridge; only they and the five nets that they touch change."
+reason = "Two OR gates set two bits of the bridge's make-up count outside a bridge; only they, the five nets that they touch and the wires that the router moves beside them change."
 
 # The cone is two OR gates; the trial run added no repair cell.
 [[goal]]

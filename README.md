@@ -25,16 +25,16 @@ south rows, and the decoder pins on the east edge.
 Targets
 -------
 
-Every measured figure comes from run bridge-lead-1 (`make signoff THREADS=8
-SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 46b5d23, from an empty build
-folder; verdict **SIGNOFF FAIL** on the fault check alone, and every check of the
-project's own passed but the floorplan check, which passed when run again after a fix of
-its invocation; see Status). It rebuilt release 1.4's layout, with the same final DEF as layout-82 (SHA-256 635c945c),
-and then the bridge-lead ECO on it: two gates added, five nets routed again, no cell
-moved (`runs/release_15.rst`). Runs are listed in `runs/runs.rst`, release 1.5's in
-`runs/release_15.rst`, the sign-off excerpts in `runs/signoff.rst`. The commits after
-46b5d23 change records, documents, comments, the `ci` target, the floorplan check's
-invocation and the group that judges the fault (05e4d82), and no layout input.
+Every measured figure comes from run bridge-lead-2 (`make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit b8240b8, from an empty build
+folder; verdict **SIGNOFF PASS**, and every check of the project's own passed; `signoff
+run --release` on the same build, **SIGNOFF PASS**). It rebuilt release 1.4's layout,
+with the same final DEF as layout-82 (SHA-256 635c945c), and then the bridge-lead ECO on
+it: two gates added, the five nets that they touch routed again and three beside them
+moved by the router, no cell moved (`runs/release_15.rst`). Runs are listed in
+`runs/runs.rst`, release 1.5's in `runs/release_15.rst`, the sign-off excerpts in
+`runs/signoff.rst`. The commits after b8240b8 change records, documents and the frozen
+check's stated reason, and no layout input or check.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
@@ -59,39 +59,27 @@ invocation and the group that judges the fault (05e4d82), and no layout input.
 | utilization | 55% | 54.4% of the core less macros and halos, within 3 points of 55% | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
 | static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 236.5 mW | sign-off ir and power |
-| testbench coverage | 90% lines and branches | 98.6% and 96.9% (patched RTL, the change's run included) | sign-off coverage |
+| testbench coverage | 90% lines and branches | 98.6% and 96.9% (patched RTL, the change's run included); 98.4% and 96.7% by the twelve runs alone, at the release | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-**Not signed off.** Release 1.5 is release 1.4's layout with the bridge-lead ECO. Run
-bridge-lead-1 (`make signoff` in a clean clone of commit 46b5d23, eight threads, with
-`--record`, from an empty build folder) ended **SIGNOFF FAIL**: 29 groups passed and
-only the fault check failed (lock, rebuilt, levels and record not applicable, the lock
-because the clone stood outside the project's folder). The fault takes the 5-word head start away
-and was set to fail the bench group, but the change's run is an extra bench of the
-configuration, since the bench already holds the twelve runs that the sign-off command
-allows, and an extra bench runs in the coverage and mutant groups and not in the bench
-group. The configuration now gives the mutant group (commit 05e4d82), whose runs with
-no mutant on must all pass. `signoff run --only faults` with it on the same build saw
-the faulted copy's mutant group fail on the change's run (BENCH FAIL, 6 errors: `STATUS`
-0x00 where 0xA4 is expected after the first bridge), but its run of the same group
-without the fault had not ended at landing, so the fault check has no verdict. The change's run passed in that sign-off's
-coverage and mutant groups, and the equivalence proof and the frozen check passed: the
-ECO's netlist equals the patched RTL's synthesis, with ports, pins, pin order, outline,
-placement and clock tree as released and two cells added. The project's own checks
-passed on the ECO's layout and the patched RTL (scan shift with the shift-capture check,
-four-state reset, Gray pointers, clock skew and insertion, latency, eight resets, views,
-gain loop, `LANE_EN`, SNR report headers), with the same clock, Gray, view and latency
-reports as layout-82, except the floorplan check, which looked for the fences beside the
-ECO's final folder; given the flow's floorplan (commit 05e4d82) it passed, 64 of 64, on
-the same build. `signoff run --release` was not run on this build. The figures in the
-table are this run's; the specification's and the integration notes' layout figures are
-layout-82's, which the ECO's checks read again unchanged.
+**Signed off.** Release 1.5 is release 1.4's layout with the bridge-lead ECO. Run
+bridge-lead-2 (`make signoff` in a clean clone of commit b8240b8 inside the project's
+folder, eight threads, with `--record`, from an empty build folder) ended **SIGNOFF
+PASS** with 31 groups passed (rebuilt, levels and record not applicable), and every own
+check passed, with the same clock, Gray, view and latency reports as layout-82.
+`signoff run --release` on the same build ended **SIGNOFF PASS** with 32 groups. The
+change's run is not among the testbench's twelve runs, the most that the sign-off command
+takes: it is the configuration's extra bench, which counts in the coverage and mutant
+groups but not at a release, and the own check `check-bridge`, which runs it at eight
+seeds on the patched copy and which the sign-off's fault runs with the head start taken
+out (caught: 8 of 8 runs fail). The earlier run bridge-lead-1 (commit 46b5d23) ended
+SIGNOFF FAIL on that fault alone, when it was set to a group that does not run the
+extra bench (`runs/release_15.rst`).
 
-Release 1.4 (layout-82) is signed off: `make signoff` and `signoff run --release` both
-ended **SIGNOFF PASS** (`runs/signoff.rst`).
+Release 1.4 (layout-82) was signed off the same way (`runs/signoff.rst`).
 
 Closed in release 1.5: a returning lane that leads the pacing before a fade bridge by
 12 words now releases the bridge at its first whole marker, and a lane that leads the new
@@ -127,12 +115,9 @@ Open:
   taken out, since the `lane_reset` run fails earlier on release 1.3's.
 - one surviving mutant: `test_mode` stuck at 0 in the lane marker window's clear, which
   no run reaches because no run holds `test_mode` high with a lane in reset.
-- the testbench's twelve runs took 34.6 s under the sign-off command in run
-  bridge-lead-1 (48 s in layout-82's run, on a busier machine), within its 40 s aim; the
-  change's extra run adds 1.9 s.
-- the change's test (`bridge_lead`) is an extra bench, which `signoff run --release`
-  leaves out, and the fault that shows it catching release 1.4's behaviour has not been
-  judged by a completed sign-off run.
+- the testbench's twelve runs took 35.0 s under the sign-off command in run
+  bridge-lead-2 and 37.4 s in its release run (48 s in layout-82's run, on a busier
+  machine), within their 40 s aim; the change's extra run adds about 2 s.
 - the route of layout-81, which layout-82 keeps but for the clock ECO's 32 nets,
   overflowed 20,336 tracks at the global route (layout-78: 10,967), and its detailed
   route closed with no violation.
@@ -149,7 +134,9 @@ Open:
 Release
 -------
 
-Release 1.5 is not signed off (Status). It is release 1.4's layout with the bridge-lead
+Release 1.5 is commit b8240b8, tagged `v1.5`: run bridge-lead-2, `make signoff` from a
+clean checkout and `signoff run --release` on the same build (`runs/signoff.rst`). It is
+release 1.4's layout with the bridge-lead
 ECO (`eco/bridge_lead/`, `make bridge-lead`): the RTL and testbench patches, applied to a
 copy of the sources, and two OR gates put into release 1.4's final database by the
 lost-report change's layout script, so `rtl/` and `tests/` stay as release 1.4 has them.
@@ -211,7 +198,8 @@ machine (`THREADS=8 SIGNOFF_JOBS=5` on 15 cores, `THREADS=4` below 12 cores):
 
 `make test` runs two parts side by side. `make ci-bench` is `signoff run
 signoff/nadir_demod_bridge_lead.toml --only lock,design,bench,mutants,coverage` on the
-release's patched copy of the sources (`make bridge-lead-src`). `make ci` runs the
+release's patched copy of the sources (`make bridge-lead-src`), followed by the change's
+run at eight seeds on that copy (`make release-check-bridge`). `make ci` runs the
 flow at full size through detailed routing, the last repairs and the clock ECO, and then the gate on
 router violations, unrouted nets, loose supplies, stray macros and slack that
 `signoff/pending` does not list, and the equivalence proof of the last netlist against
@@ -225,7 +213,8 @@ through every chain with the capture of the flip-flops behind the shift hold
 exceptions, a four-state reset check, Gray pointer delay and skew, clock skew and
 insertion, the latency figures of the testbench runs, the eight-reset run on the RTL and
 the netlist, the hand-off views, the gain loop, `LANE_EN` on blocks built with two and
-three lanes, the SNR report headers of a two-lane block, and the floorplan).
+three lanes, the SNR report headers of a two-lane block, the floorplan, and the
+change's run at eight seeds on the patched copy, `check-bridge`).
 
 On release 1.4, `.ci/run` with an empty home folder in a clean clone of commit 5e1625f on
 15 cores (eight layout threads, five sign-off jobs, an idle machine) passed in 1,957 s:
