@@ -216,6 +216,12 @@ the netlist, the hand-off views, the gain loop, `LANE_EN` on blocks built with t
 three lanes, the SNR report headers of a two-lane block, the floorplan, and the
 change's run at eight seeds on the patched copy, `check-bridge`).
 
+On release 1.5, `.ci/run` with an empty home folder in a clean clone of commit 67127c7 on
+15 cores (eight layout threads, five sign-off jobs, an otherwise idle machine) passed in
+3,375 s: the flow, the gate, the equivalence proof (EQUIVALENT) and the bridge-lead ECO
+ended after about 11 minutes, the sign-off's bench and coverage groups at 2,227 s, and its
+mutant group, done at 3,357 s, bound the run; `check-bridge` then passed 8 of 8 runs.
+
 On release 1.4, `.ci/run` with an empty home folder in a clean clone of commit 5e1625f on
 15 cores (eight layout threads, five sign-off jobs, an idle machine) passed in 1,957 s:
 the flow through the clock ECO, the early sign-off, the floorplan check, the gate and the
