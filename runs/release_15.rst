@@ -201,10 +201,16 @@ An extra bench counts in the coverage and mutant groups but not at ``signoff run
 --release``, so a fault that only those groups catch could not pass at a release. Commit
 b8240b8 adds the own check ``check-bridge``, which runs the change's run at seeds 12 to 19
 on the patched copy (``make release-check-bridge``, which does not make the copy again),
-and gives it the fault: ``make signoff`` and ``make ci-bench`` run it too. On
-bridge-lead-1's build a faults-only run of that configuration saw the check pass 8 of 8
-runs without the fault and fail 8 of 8 with it, each with ``STATUS`` 0x00 where 0xA4 is
-expected after the first bridge.
+and gives it the fault: ``make signoff`` and ``make ci-bench`` run it too. Two
+faults-only runs of that configuration on bridge-lead-1's build decided its form. In the
+first the check's text of failure stood in the recipe that make echoed, so the clean copy
+printed it too and the fault check failed on that; the recipe is now silent. In the second
+the check passed 8 of 8 runs without the fault and failed 8 of 8 with it, each with
+``STATUS`` 0x00 where 0xA4 is expected after the first bridge, and the fault check failed
+only on the open row, which nothing failed under any more and which was removed. Two
+starts of ``make signoff`` before the run below were stopped within minutes, during
+synthesis and the route stage, so that the run would take b8240b8 and stand inside the
+project's folder, where the lock is compared; they judged nothing.
 
 ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` then ran in a clean clone of
 commit b8240b8 inside the project's folder, from an empty build folder, in 76 minutes. It
