@@ -59,6 +59,7 @@ module deskew_ctrl
   localparam logic signed [5:0] SETTLE_HALF = 6'(SETTLE_SAMPLES / 2);
   localparam int PATTERN_LAST = 16;
   localparam int STOP_SLOTS = 16;
+  localparam int BRIDGE_LEAD = 5;
 
   lane_state_t [NUM_LANES-1:0]      state;
   lane_state_t [NUM_LANES-1:0]      state_next;
@@ -87,6 +88,10 @@ module deskew_ctrl
   logic [1:0]                       ref_used_next;
   logic [NUM_LANES-1:0]             ref_select;
   logic [NUM_LANES-1:0]             ref_select_next;
+  logic [NUM_LANES-1:0]             ref_in;
+  logic [NUM_LANES-1:0]             first_held;
+  logic                             ref_was_held;
+  logic                             stop_move;
   logic [TIMEOUT_BITS-1:0]          search_timer;
   logic [NUM_LANES-1:0]             entered;
   logic [NUM_LANES-1:0]             drain;
@@ -224,14 +229,14 @@ module deskew_ctrl
     ref_write = '0;
     ref_head = '0;
     for (int k = 0; k < NUM_LANES; k++) begin
-      ref_aligned |= ref_select[k] & aligned[k];
-      ref_occupancy |= {6{ref_select[k]}} & occupancy[k];
-      ref_held |= ref_select[k] & (state[k] == HELD);
-      ref_crossed |= ref_select[k] & crossed[k];
-      ref_present |= ref_select[k] & present[k];
-      ref_down |= ref_select[k] & lane_down[k];
-      ref_write |= {6{ref_select[k]}} & write_pointer[k];
-      ref_head |= {6{ref_select[k]}} & read_pointer[k];
+      ref_aligned |= ref_in[k] & aligned[k];
+      ref_occupancy |= {6{ref_in[k]}} & occupancy[k];
+      ref_held |= ref_in[k] & (state[k] == HELD);
+      ref_crossed |= ref_in[k] & crossed[k];
+      ref_present |= ref_in[k] & present[k];
+      ref_down |= ref_in[k] & lane_down[k];
+      ref_write |= {6{ref_in[k]}} & write_pointer[k];
+      ref_head |= {6{ref_in[k]}} & read_pointer[k];
     end
     pace_lane = ref_used;
     if (!ref_aligned) begin
@@ -267,7 +272,9 @@ module deskew_ctrl
 
   // The read stops before pos 54 of every bridged frame so that a returning lane can release
   // the bridge there. Without a held lane the stop ends after 16 slots, which the idle cycles
-  // then make up.
+  // then make up. A bridge starts with BRIDGE_LEAD slots to make up, so that the read runs that
+  // many words ahead of the pacing before it, and a lane that leads that pacing by 12 words is
+  // still below the overflow level when the read reaches the stop.
   assign bridge_stop = bridge && (next_pos == 12'(HEADER_POS));
   assign bridge_read = bridge_stop ? (pattern_slot && !any_held && (stop_slots == 5'(STOP_SLOTS))) :
                                      (pattern_slot || (make_up != '0));
@@ -281,6 +288,24 @@ module deskew_ctrl
       end
     end
   end
+
+  // At the stop a reference lane that is not held gives way to the lowest-index held lane in
+  // the same cycle, so that this lane's first cycle as the reference can be the release. The
+  // reference lane of the cycle, ref_in, selects every reference figure below; the registered
+  // choice follows it in the next cycle.
+  always_comb begin
+    logic lower_held;
+    lower_held = 1'b0;
+    ref_was_held = 1'b0;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      first_held[k] = held[k] && !lower_held;
+      lower_held |= held[k];
+      ref_was_held |= ref_select[k] && held[k];
+    end
+  end
+
+  assign stop_move = bridge_stop && any_held && !ref_was_held;
+  assign ref_in = stop_move ? first_held : ref_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,7 +322,7 @@ module deskew_ctrl
       end
 
       if (!bridge) begin
-        make_up <= '0;
+        make_up <= 5'(BRIDGE_LEAD);
       end else if (bridge_stop && pattern_slot && !common_read && (make_up != '1)) begin
         make_up <= make_up + 5'd1;
       end else if (!bridge_stop && !pattern_slot && common_read) begin
@@ -461,7 +486,7 @@ module deskew_ctrl
 
           // a lane held near the overflow level must free the word of its first read at once
           consume_en[k][c] = 1'b1;
-          if (ref_select[k]) begin
+          if (ref_in[k]) begin
             ref_join_case[c] = 1'b1;
           end
         end
@@ -500,7 +525,7 @@ module deskew_ctrl
           end
         end
       end
-      if (ref_select[k]) begin
+      if (ref_in[k]) begin
         join_level_next[k] = 8'(READ_POINT);
       end
     end
@@ -638,10 +663,10 @@ module deskew_ctrl
       settle_count_next[k] = settle_count[k];
       settle_vote_next[k] = settle_vote[k];
       settle_level_next[k] = read_level_next[k];
-      if (state[k] == HELD && state_next[k] == ALIGNED && !ref_select[k]) begin
+      if (state[k] == HELD && state_next[k] == ALIGNED && !ref_in[k]) begin
         settle_count_next[k] = 5'(SETTLE_SAMPLES);
         settle_vote_next[k] = '0;
-      end else if (!member[k] || ref_select[k]) begin
+      end else if (!member[k] || ref_in[k]) begin
         settle_count_next[k] = '0;
       end else if (settle_count[k] != '0) begin
         settle_count_next[k] = settle_count[k] - 5'd1;
@@ -705,12 +730,12 @@ module deskew_ctrl
   end
 
   // The choice follows the configuration until the release or the first time-out. At the stop
-  // of a bridge a reference lane that is not held gives way to the lowest-index held lane, and a
-  // lane that took over gives way to a lower-index one, so that the choice does not depend on
-  // which lane's marker crossed first.
+  // of a bridge a reference lane that is not held gives way to the lowest-index held lane, also
+  // in a cycle that releases, and a lane that took over gives way to a lower-index one until the
+  // release, so that the choice does not depend on which lane's marker crossed first.
   // the reference lane is also held one-hot, loaded from the same next value
-  assign bridge_move = bridge_stop && !restart && !release_read && any_held &&
-                       (!ref_held || (bridge_moved && (held_choice != ref_used)));
+  assign bridge_move = bridge_stop && !restart && any_held &&
+                       (!ref_was_held || (!release_read && bridge_moved && (held_choice != ref_used)));
 
   always_comb begin
     ref_used_next = ref_used;
