@@ -137,50 +137,6 @@ proc better {score other} {
   return 0
 }
 
-# A round whose route does not close after the router's calls takes the nets of the
-# violations off the routes and routes them again, up to twice. On layouts 74 and 75 the
-# calls of round 2 and round 3 left 4 to 7 shorts at the south-west corner of the pair's
-# west macro, a gcell that the route stage's congestion report already puts over its
-# capacity (18 tracks, 30 to 31 used), and no layout could be extracted from that. A route
-# that still does not close stops the stage.
-proc reroute_violations {report round} {
-  for {set attempt 1} {1} {incr attempt} {
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set count [llength [regexp -all -inline -line {^violation type} $text]]
-    if {$count == 0} {
-      return
-    }
-    if {$attempt > 2} {
-      error "round $round: the route does not close, $count violations left in $report"
-    }
-    set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
-    global_route -start_incremental
-    set cleared 0
-    foreach entry $nets {
-      set name [string range $entry 4 end]
-      set net [$::block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$::block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "round $round: no net $name of the route's violations"
-      }
-      if {[$net isSpecial]} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "round $round: $count violations left; $cleared of their nets routed again (attempt $attempt)"
-    global_route -end_incremental -allow_congestion {*}$::route_options
-    detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
-  }
-}
-
 # A copy of a clock driver on its input net takes the half of its sinks farthest from it.
 proc split_driver {inst} {
   set name [$inst getName]
@@ -417,7 +373,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_antennas -ratio_margin $antenna_margin
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
   route_again $out/drc.rpt
-  reroute_violations $out/drc.rpt $round
+  reroute_violations $out/drc.rpt "round $round"
 
   extract_corners eco
   report_worst_slack -max -digits 3

@@ -41,6 +41,7 @@ check_placement
 # detailed route
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
 route_again $out/drc.rpt
+reroute_violations $out/drc.rpt route
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/route.odb

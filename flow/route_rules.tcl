@@ -31,3 +31,47 @@ proc route_again {report} {
     detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
   }
 }
+
+# A route that does not close after the router's calls takes the nets of the violations off
+# the routes and routes them again, up to twice. On layouts 74 and 75 the calls of the last
+# repairs' rounds 2 and 3 left 4 to 7 shorts at the south-west corner of the pair's west
+# macro, a gcell that the congestion report already puts over its capacity (18 tracks, 30 to
+# 31 used), and layout-84's route stage left 5 there, so no layout could be extracted. A
+# route that still does not close stops the stage.
+proc reroute_violations {report label} {
+  for {set attempt 1} {1} {incr attempt} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set count [llength [regexp -all -inline -line {^violation type} $text]]
+    if {$count == 0} {
+      return
+    }
+    if {$attempt > 2} {
+      error "$label: the route does not close, $count violations left in $report"
+    }
+    set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
+    global_route -start_incremental
+    set cleared 0
+    foreach entry $nets {
+      set name [string range $entry 4 end]
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "$label: no net $name of the route's violations"
+      }
+      if {[$net isSpecial]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "$label: $count violations left; $cleared of their nets routed again (attempt $attempt)"
+    global_route -end_incremental -allow_congestion {*}$::route_options
+    detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
+  }
+}
