@@ -33,11 +33,13 @@ proc route_again {report} {
 }
 
 # A route that does not close after the router's calls takes the nets of the violations off
-# the routes and routes them again, up to twice. On layouts 74 and 75 the calls of the last
-# repairs' rounds 2 and 3 left 4 to 7 shorts at the south-west corner of the pair's west
+# the routes and routes them again, up to three times. On layouts 74 and 75 the calls of the
+# last repairs' rounds 2 and 3 left 4 to 7 shorts at the south-west corner of the pair's west
 # macro, a gcell that the congestion report already puts over its capacity (18 tracks, 30 to
-# 31 used), and layout-84's route stage left 5 there, so no layout could be extracted. A
-# route that still does not close stops the stage.
+# 31 used), and layout-84's route stage left 5 there, so no layout could be extracted. Its
+# two attempts on the nets of the shorts alone left 3 and then 1, since those nets came back
+# to the same full gcells, so every net whose global route passes within a gcell of a
+# violation is routed again with them. A route that still does not close stops the stage.
 proc reroute_violations {report label} {
   for {set attempt 1} {1} {incr attempt} {
     set handle [open $report]
@@ -47,13 +49,11 @@ proc reroute_violations {report label} {
     if {$count == 0} {
       return
     }
-    if {$attempt > 2} {
+    if {$attempt > 3} {
       error "$label: the route does not close, $count violations left in $report"
     }
-    set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
-    global_route -start_incremental
-    set cleared 0
-    foreach entry $nets {
+    set nets {}
+    foreach entry [lsort -unique [regexp -all -inline {net:\S+} $text]] {
       set name [string range $entry 4 end]
       set net [$::block findNet $name]
       if {$net eq "NULL"} {
@@ -62,6 +62,34 @@ proc reroute_violations {report label} {
       if {$net eq "NULL"} {
         error "$label: no net $name of the route's violations"
       }
+      dict set nets [$net getName] $net
+    }
+    set reach [expr {round(7.0 * [$::block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * [$::block getDbUnitsPerMicron])}}]
+    }
+    foreach net [$::block getNets] {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set near 0
+        foreach area $boxes {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach &&
+              [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          dict set nets [$net getName] $net
+          break
+        }
+      }
+    }
+    global_route -start_incremental
+    set cleared 0
+    foreach net [dict values $nets] {
       if {[$net isSpecial]} {
         continue
       }
@@ -70,7 +98,7 @@ proc reroute_violations {report label} {
         incr cleared
       }
     }
-    puts "$label: $count violations left; $cleared of their nets routed again (attempt $attempt)"
+    puts "$label: $count violations left; $cleared nets at them routed again (attempt $attempt)"
     global_route -end_incremental -allow_congestion {*}$::route_options
     detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
   }
