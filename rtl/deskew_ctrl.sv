@@ -89,8 +89,8 @@ module deskew_ctrl
   logic [NUM_LANES-1:0]             ref_select;
   logic [NUM_LANES-1:0]             ref_select_next;
   logic [NUM_LANES-1:0]             ref_in;
-  logic [NUM_LANES-1:0]             first_held;
-  logic                             ref_was_held;
+  logic [NUM_LANES-1:0]             first_joinable;
+  logic                             ref_joinable;
   logic                             stop_move;
   logic [TIMEOUT_BITS-1:0]          search_timer;
   logic [NUM_LANES-1:0]             entered;
@@ -149,6 +149,8 @@ module deskew_ctrl
   logic                             ref_timeout;
   logic                             payload_next;
   logic [NUM_LANES-1:0]             held;
+  logic [NUM_LANES-1:0]             joinable;
+  logic                             any_joinable;
   logic                             any_held;
   logic [1:0]                       held_choice;
   logic                             bridge_move;
@@ -187,6 +189,7 @@ module deskew_ctrl
       paired[k] = armed[k] && (arm_count[k] == 12'(FRAME_WORDS - 1));
       aligned[k] = state[k] == ALIGNED;
       held[k] = state[k] == HELD;
+      joinable[k] = held[k] && present[k] && !overflow[k];
     end
   end
 
@@ -283,29 +286,31 @@ module deskew_ctrl
   always_comb begin
     held_choice = ref_used;
     for (int k = NUM_LANES - 1; k >= 0; k--) begin
-      if (held[k]) begin
+      if (joinable[k]) begin
         held_choice = 2'(k);
       end
     end
   end
 
-  // At the stop a reference lane that is not held gives way to the lowest-index held lane in
-  // the same cycle, so that this lane's first cycle as the reference can be the release. The
-  // reference lane of the cycle, ref_in, selects every reference figure below; the registered
-  // choice follows it in the next cycle.
+  // At the stop a reference lane that cannot join gives way to the lowest-index held lane
+  // that can, in the same cycle, so that this lane's first cycle as the reference can be the
+  // release. A held lane that leaves or overflows in this cycle cannot join. The reference
+  // lane of the cycle, ref_in, selects every reference figure below; the registered choice
+  // follows it in the next cycle.
   always_comb begin
-    logic lower_held;
-    lower_held = 1'b0;
-    ref_was_held = 1'b0;
+    logic lower;
+    lower = 1'b0;
+    ref_joinable = 1'b0;
     for (int k = 0; k < NUM_LANES; k++) begin
-      first_held[k] = held[k] && !lower_held;
-      lower_held |= held[k];
-      ref_was_held |= ref_select[k] && held[k];
+      first_joinable[k] = joinable[k] && !lower;
+      lower |= joinable[k];
+      ref_joinable |= ref_select[k] && joinable[k];
     end
+    any_joinable = lower;
   end
 
-  assign stop_move = bridge_stop && any_held && !ref_was_held;
-  assign ref_in = stop_move ? first_held : ref_select;
+  assign stop_move = bridge_stop && any_joinable && !ref_joinable;
+  assign ref_in = stop_move ? first_joinable : ref_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -730,12 +735,12 @@ module deskew_ctrl
   end
 
   // The choice follows the configuration until the release or the first time-out. At the stop
-  // of a bridge a reference lane that is not held gives way to the lowest-index held lane, also
-  // in a cycle that releases, and a lane that took over gives way to a lower-index one until the
-  // release, so that the choice does not depend on which lane's marker crossed first.
+  // of a bridge a reference lane that cannot join gives way to the lowest-index held lane that
+  // can, also in a cycle that releases, and a lane that took over gives way to a lower-index one
+  // until the release, so that the choice does not depend on which lane's marker crossed first.
   // the reference lane is also held one-hot, loaded from the same next value
-  assign bridge_move = bridge_stop && !restart && any_held &&
-                       (!ref_was_held || (!release_read && bridge_moved && (held_choice != ref_used)));
+  assign bridge_move = bridge_stop && !restart && any_joinable &&
+                       (!ref_joinable || (!release_read && bridge_moved && (held_choice != ref_used)));
 
   always_comb begin
     ref_used_next = ref_used;
