@@ -154,6 +154,30 @@ foreach name [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst get
     if {![regexp {__clkbuf_[0-9]+$} $master]} {
       error "clock multiplexer $name drives $master, not a tree buffer"
     }
+  }
+
+  # A multiplexer that drives more than two tree buffers (lane 2 on layout-85 drove four leaf
+  # buffers) keeps them behind one inverter of its own: four drive-4 inverters took the
+  # gate's output slew to 0.60 ns, and drive-2 ones left 0.67 ns on their leaf nets.
+  if {[llength $loads] > 2} {
+    set root_net [odb::dbNet_create $block ${name}_root]
+    foreach load $loads {
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      foreach iterm [$load getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $out_net} {
+          $iterm disconnect
+          $iterm connect $root_net
+        }
+      }
+      $load setDoNotTouch $kept
+    }
+    new_cell sky130_fd_sc_hd__clkinv_$root_inverter_drive ${name}_root_inv $location [list A $out_net Y $root_net]
+    puts "${name}_root_inv: sky130_fd_sc_hd__clkinv_$root_inverter_drive before [llength $loads] tree buffers"
+    set loads {}
+  }
+  foreach load $loads {
+    set master [[$load getMaster] getName]
     set drive [expr {[llength $loads] > 1 ? $root_inverter_drive / 2 : $root_inverter_drive}]
     set load_name [$load getName]
     set load_net [[output_pin $load] getNet]
