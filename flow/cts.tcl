@@ -61,41 +61,9 @@ if {[llength $clock_muxes] != 5} {
 set_dont_touch $clock_muxes
 
 # Clock trees. The upper levels run up to 2 mm from the root, so every level above the
-# leaves gets wide wires. The tree builder's depth jumps with the number of leaf clusters:
-# on layout-85's placement the core tree had 11 levels and 3.29 to 3.34 ns of latency at 48
-# sinks a cluster, and 9 levels and 2.85 to 2.88 ns at 46, where release 1.4's placement had
-# 9 levels at 48. The trees are built at each size of clock_sink_clusters, and those whose
-# latest sink comes earliest are kept.
-proc latest_sink {} {
-  set latest 0.0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  return $latest
-}
-
-proc build_trees {size} {
-  clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
-    -apply_ndr $::clock_ndr -sink_clustering_size $size {*}$::clock_tree_options
-}
-
-set best_size ""
-foreach size $clock_sink_clusters {
-  build_trees $size
-  set latest [latest_sink]
-  puts [format "sink clusters of %d: latest sink %.3f ns" $size $latest]
-  if {$best_size eq "" || $latest < $best_latest} {
-    set best_size $size
-    set best_latest $latest
-  }
-}
-if {$best_size != [lindex $clock_sink_clusters end]} {
-  build_trees $best_size
-}
-puts [format "trees kept: sink clusters of %d, latest sink %.3f ns" $best_size [latest_sink]]
+# leaves gets wide wires.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -apply_ndr $clock_ndr -sink_clustering_size $clock_sink_cluster {*}$clock_tree_options
 
 
 # tree cells

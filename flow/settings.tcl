@@ -165,9 +165,8 @@ set lib_fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set clock_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_skew_aim 0
-# sinks per leaf cluster, the sizes that the tree stage tries; the default gave about 25 and
-# a tree one level deeper
-set clock_sink_clusters {44 46 48 50 52}
+# sinks per leaf cluster; the default gave about 25 and a tree one level deeper
+set clock_sink_cluster 48
 # Non-default rules on every level but the leaves: on the netlist of df6298f the routed
 # core tree then ended 0.11 ns earlier at its late end, with 0.05 ns less skew, than with
 # rules on the upper half only.
