@@ -107,7 +107,7 @@
       "+test=mid_writes +seed=7",
       "+test=cfg_backpressure +ppm=-100 +seed=8",
       "+test=low_snr +seed=9",
-      "+test=clean +ppm=100 +seed=10",
+      "+test=clean +ppm=100 +seed=10 +period_ns=9.41176",
       "+test=marker_loss +ppm=-100 +seed=11"
     ]
   },

@@ -209,9 +209,8 @@ check-reports: $(REPORTS_RTL) checks/report_header_tb.sv tests/cases/stream_m1/p
 	done; \
 	exit $$failed
 
-# The fade bridge's head start: the testbench's bridge_lead run at several seeds, at the
-# nominal core period, against which the lanes run 100 ppm fast. The bench must have that run
-# (release 1.5's patched copy).
+# The fade bridges of the testbench's clean run at more seeds than the bench's own, at the
+# nominal core period, against which the lanes run 100 ppm fast.
 BRIDGE_BENCH ?= $(RESETS_BENCH)
 BRIDGE_SEEDS ?= 12 13 14 15 16 17 18 19
 BRIDGE_DIR := $(CHECK_DIR)/bridge
@@ -223,7 +222,7 @@ check-bridge: $(CHECK_RTL) $(BRIDGE_BENCH)
 	for seed in $(BRIDGE_SEEDS); do \
 	  log=$(BRIDGE_DIR)/seed$$seed.log; runs=$$((runs + 1)); \
 	  timeout $(CHECK_TIMEOUT) $(call SIM_RUN,nadir_demod_tb,$$seed,$(CELL_DEFINES) $(KIT_MODELS) $(SRAM_MODEL) \
-	    $(CHECK_RTL) $(BRIDGE_BENCH) +test=bridge_lead +ppm=100 +period_ns=9.41176 +seed=$$seed) > $$log 2>&1; \
+	    $(CHECK_RTL) $(BRIDGE_BENCH) +test=clean +ppm=100 +period_ns=9.41176 +seed=$$seed) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -e '^BENCH FAIL' -e ' ERROR ' $$log; then \
 	    echo "seed $$seed: pass"; \

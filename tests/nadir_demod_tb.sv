@@ -291,6 +291,7 @@ module nadir_demod_tb;
   real throughput_ns = 0.0;
   int throughput_frames = 0;
   bit throughput_void = 1'b0;
+  int llr_cycles [MAX_FRAMES] = '{default: 0};
 
   // helpers
 
@@ -583,6 +584,7 @@ module nadir_demod_tb;
         return;
       end
       frame_valid_count++;
+      if (current_frame >= 0 && current_frame < MAX_FRAMES && dec_llr != 0) llr_cycles[current_frame]++;
       seen = {dec_frame_start, dec_code_rate, dec_llr};
       if (current_frame >= erased_first && current_frame <= erased_last && dec_llr != 0)
         fail($sformatf("edge %0d: dec_llr 0x%04h in entry frame %0d, which entered during a fade bridge",
@@ -1443,9 +1445,11 @@ module nadir_demod_tb;
 
   // Every marker count is 108 and ALIGN_THRESH is 108, so every lane aligns and the frame lock holds.
   // From frame 6 M is 46, and two fades are bridged with every LLR against the reference model: every
-  // lane reset for 20 us in frame 8, and the lanes reset one after another in frame 11.
+  // lane reset for 20 us in frame 8, and the lanes reset one after another in frame 11. The run then
+  // goes on into the bridges of bridge_returns.
   task automatic run_clean();
     real lead;
+    int frame;
     compare_enabled = 1;
 
     // Lane 2 leads the reference lane by 12.1 words: its clock edges move 0.9 of a word behind lane 0's.
@@ -1503,12 +1507,36 @@ module nadir_demod_tb;
     last_report_frame = -1;
     bridge_release_status(12);
     report_mask = 4'hF;
+
+    // the lanes run on past the case files into the bridges below
+    fold_stream = 1;
     if (lane_2_left_out) wait_ref(14, 2500);
     else wait_expect_done();
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_check(ADDR_LANE_FLOW, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
+
+    // on into the bridges, with lane 3 disabled and the case's own M again
+    frame = ref_frame_now() + 1;
+    wait_ref(frame - 1, 1000);
+    report_mask = -1;
+    cfg_write(ADDR_LANE_EN, 8'h07);
+    cfg_write(ADDR_DEPTH_M, case_m);
+    cfg_check(ADDR_LANE_EN, 8'h07);
+    cfg_check(ADDR_DEPTH_M, case_m);
+    cfg_drain();
+    wait_ref(frame, 32 + R - 1);
+    wait_edges(k_min);
+    d_cycles = deinterleaver_delay(case_m);
+    begin_restart(frame);
+    cfg_check(ADDR_LANE_DROP, 8'h08);
+    cfg_write(ADDR_LANE_DROP, 8'h08);
+    cfg_drain();
+    wait_frame_start(frame);
+    report_mask = 8'h07;
+    check_status_clean(frame, 8'h07, 2500, 8'h07);
+    bridge_returns(frame + 1);
   endtask
 
   // Lane 2 leads the reference lane by 12.9 words. A bridged read that reaches the stop after the
@@ -2093,9 +2121,9 @@ module nadir_demod_tb;
   // Lanes 0 and 1 are reset together at pos 200 to 1000 of the given frame, lanes 2 and 3 with them
   // until pos 1000 of the next frame, which starts a bridge. Lanes 0 and 1 leave reset 300 to 600
   // words before the next marker, where the reference lane ends the bridge. Lane 1 leads it by 12
-  // words and may then hold 28 or more. It is either held at the release and active from it, or it
-  // searches again and is active from a later frame start, and it must never be active out of step:
-  // while it is active its SNR figure is measured, and no LANE_DROP bit is set after the release.
+  // words and holds 27 or less at the release, so it is held and active from it, and it must never
+  // be active out of step: while it is active its SNR figure is measured, and no LANE_DROP bit is
+  // set after the release.
   task automatic leading_lane_bridge(int frame);
     automatic int pos = $urandom_range(200, 1000);
     automatic int first = word_index(0, frame, pos);
@@ -2142,7 +2170,9 @@ module nadir_demod_tb;
       cfg_read(ADDR_SNR1, snr);
       $display("%0.3f ns [%s] frame %0d after the bridge: ACTIVE 0x%02h, SNR1 0x%02h", $realtime, test_name, f,
                active, snr);
-      if (!active[0]) fail($sformatf("frame %0d: ACTIVE 0x%02h without the reference lane", f, active));
+      if (active[1:0] != 2'b11)
+        fail($sformatf("frame %0d: ACTIVE 0x%02h without the reference lane and lane 1, which the release holds", f,
+                       active));
       if (f >= frame + 3 && active != 8'h0F)
         fail($sformatf("frame %0d: ACTIVE 0x%02h, every lane must be active two frames after the bridge", f, active));
       if (active[1] && f >= frame + 2 && snr == 0)
@@ -2156,6 +2186,180 @@ module nadir_demod_tb;
     wait_ref(frame + 5, 150);
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_drain();
+  endtask
+
+  // The lanes of mask return from a fade bridge, and lane, the lowest of them, takes over as the
+  // reference lane. The checks hold from the bridge's release at pos 54 of frame.
+  task automatic check_bridge_release(int frame, int lane, int mask);
+    wait_ref(frame, 54 + 27 + 32);
+    bridge_on = 0;
+    release_frame = frame;
+    last_report_frame = -1;
+    wait_ref(frame, 600);
+    cfg_check(ADDR_STATUS, 8'h80 | (lane << 4) | mask);
+    cfg_check(ADDR_ACTIVE, mask);
+    cfg_check(ADDR_LANE_DROP, 8'h00);
+    cfg_check(ADDR_LANE_FLOW, 8'h00);
+    cfg_check(ADDR_EVENTS, 8'h04);
+    cfg_write(ADDR_EVENTS, 8'h04);
+    cfg_check(ADDR_EVENTS, 8'h00);
+    cfg_drain();
+    report_ref = lane;
+    report_mask = mask;
+    snr_free = 0;
+  endtask
+
+  // the same, with the new reference lane's pins timing the output from the next frame start
+  task automatic check_bridge_return(int frame, int lane, int mask);
+    int cycles;
+    check_bridge_release(frame, lane, mask);
+    wait_frame_start(frame + 1);
+    cycles = frame_cycles(frame_header(frame));
+    $display("%0.3f ns [%s] frame %0d released by lane %0d: %0d of %0d valid cycles with LLRs", $realtime,
+             test_name, frame, lane, llr_cycles[frame], cycles);
+    // a bridged frame carries LLRs of 0 throughout, and a returning lane starts at the default weight
+    if (4 * llr_cycles[frame] < cycles)
+      fail($sformatf("frame %0d: %0d of %0d valid cycles with LLRs, the returning lanes do not carry it", frame,
+                     llr_cycles[frame], cycles));
+    check_status_clean(frame + 1, mask, 2500, mask);
+  endtask
+
+  // The lanes of mask are reset just after pos 63 of frame, on the reference lane's pins, so that
+  // the bridge runs as long as one can, through two frames to pos 54 of the third.
+  task automatic bridge_start(int frame, int mask);
+    wait_ref(frame, 100);
+    wait_lane_edge(ref_lane);
+    #(random_real(1.0, 4.0));
+    for (int k = 0; k < 4; k++) if (mask[k]) lane_rst_n[k] = 1'b0;
+    bridge_on = 1;
+    report_mask = -1;
+    report_ref = -1;
+    // the report for this frame may come before or after the drop
+    snr_free = mask;
+    kept_header[frame + 1] = frame_header(frame);
+    kept_header[frame + 2] = frame_header(frame);
+    erased_first = frame + 1;
+    erased_last = frame + 2;
+    wait_ref(frame, 2100);
+    check_bridge(frame, mask);
+  endtask
+
+  // Lanes 1 and 2 are reset after the checks of the given frame, which starts a bridge, and lane 0
+  // returns and takes the reference back at the next marker. Lane 2 then leaves reset and is held
+  // on the marker of frame + 2, where it waits to join 12.9 words ahead of lane 0's pacing. Lane 0
+  // is reset just after its write of pos 66 there, so that its drop comes with the common read of
+  // pos 53 and the bridge reaches its stop, with none of its head start gained, in the cycle in
+  // which lane 2 would have joined. The reference must move onto lane 2 in the cycle of the release.
+  task automatic late_bridge(int frame);
+    automatic int word_66 = word_index(0, frame + 2, 66);
+    real write_66;
+    real ahead;
+    wait_ref(frame, 2600);
+    wait_lane_edge(ref_lane);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[2:1] = 2'b00;
+    bridge_on = 1;
+    report_mask = -1;
+    report_ref = -1;
+    snr_free = 8'h06;
+    wait_ref(frame, 3000);
+    check_bridge(frame, 8'h06);
+
+    // Lanes 0 and 2 come back with their clocks moved together, so that lane 0 writes pos 66 of
+    // frame + 2 0.65 of a core period ahead of a core edge. Lane 2 then holds 27 words at the stop
+    // and writes its 28th in the next cycle, as it does at about three phases in four.
+    write_66 = write_time(0, word_66);
+    relock_step(0, edge_time(first_edge_after(write_66)) - 0.65 * core_period - write_66);
+    relock_lead(2, 0, 12.9);
+    wait_lane_edge(0);
+    #(0.5);
+    lane_rst_n[0] = 1'b1;
+    ref_lane = 0;
+    write_66 = write_time(0, word_66);
+    ahead = edge_time(first_edge_after(write_66)) - write_66;
+    $display("%0.3f ns [%s] lane 0 writes pos 66 of frame %0d %0.3f ns ahead of edge %0d", $realtime, test_name,
+             frame + 2, ahead, first_edge_after(write_66));
+    if (ahead < 0.6 * core_period || ahead > 0.7 * core_period)
+      fail("bench fault: lane 0's write of pos 66 is not 0.65 of a core period ahead of a core edge");
+    check_bridge_release(frame + 1, 0, 8'h01);
+
+    wait_ref(frame + 1, 1000);
+    wait_lane_edge(2);
+    #(0.5);
+    lane_rst_n[2] = 1'b1;
+    while (captured[0] <= word_66 + 1) wait_lane_edge(0);
+    #(random_real(1.0, 4.0));
+    lane_rst_n[0] = 1'b0;
+    bridge_on = 1;
+    report_mask = -1;
+    report_ref = -1;
+    snr_free = 8'h01;
+    ref_lane = 2;
+    $display("%0.3f ns [%s] lane 0 reset after its write of pos 66 of frame %0d", $realtime, test_name, frame + 2);
+
+    // the drop and the bridge's start are cleared once lane 2 has released it
+    wait_ref(frame + 2, 54 + 27 + 32);
+    cfg_check(ADDR_LANE_DROP, 8'h01);
+    cfg_check(ADDR_EVENTS, 8'h0C);
+    cfg_write(ADDR_LANE_DROP, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h08);
+    cfg_drain();
+    check_bridge_return(frame + 2, 2, 8'h04);
+  endtask
+
+  // Lanes 0 to 2 are aligned, and lane 1 leads lane 0 by 3 words. Lane 2 comes back from the first
+  // bridge's reset 12 words and 0.9 of a word of clock phase ahead of lane 0, the most that the
+  // deskew takes. In that bridge lane 2 returns alone, ahead of the paced read before the bridge by
+  // all of that lead, and releases the bridge at its first whole marker. In the second lane 0
+  // returns alone, lagging that pacing by as much. In the third lanes 1 and 2 return, lane 1 takes
+  // over, and lane 2 leads it by 9 words. The last two are those of late_bridge.
+  task automatic bridge_returns(int frame);
+    bridge_start(frame, 8'h07);
+    relock_lead(2, 0, 12.9);
+    wait_word(2, word_index(2, frame + 2, 1837));
+    #(0.5);
+    lane_rst_n[2] = 1'b1;
+    ref_lane = 2;
+    check_bridge_return(frame + 3, 2, 8'h04);
+
+    bridge_start(frame + 5, 8'h04);
+    wait_word(2, word_index(2, frame + 7, 1837));
+    #(0.5);
+    lane_rst_n[0] = 1'b1;
+    ref_lane = 0;
+    check_bridge_return(frame + 8, 0, 8'h01);
+
+    bridge_start(frame + 10, 8'h01);
+    wait_word(2, word_index(2, frame + 12, 1837));
+    #(0.5);
+    lane_rst_n[2:1] = 2'b11;
+    ref_lane = 1;
+    check_bridge_return(frame + 13, 1, 8'h06);
+    late_bridge(frame + 14);
+  endtask
+
+  // Lane k's clock moves by step while the lane is in reset, in quarters, each just after a rising
+  // edge, so that the clock has no glitch.
+  task automatic relock_step(int k, real step);
+    repeat (4) begin
+      wait_lane_edge(k);
+      #(0.1);
+      lane_phase[k] += step / 4.0;
+    end
+    repeat (2) wait_lane_edge(k);
+  endtask
+
+  // lane k, in reset, comes back leading lane base by the given words
+  task automatic relock_lead(int k, int base, real words);
+    automatic int g = ((captured[k] < captured[base]) ? captured[k] : captured[base]) - 1;
+    real lead;
+    lead = (skew[base] - skew[k]) * lane_period + capture_time[base][g] - capture_time[k][g];
+    relock_step(k, lead - words * lane_period);
+    g = ((captured[k] < captured[base]) ? captured[k] : captured[base]) - 1;
+    lead = (skew[base] - skew[k]) * lane_period + capture_time[base][g] - capture_time[k][g];
+    $display("%0.3f ns [%s] lane %0d leads lane %0d by %0.2f words", $realtime, test_name, k, base, lead / lane_period);
+    if (lead < (words - 0.05) * lane_period || lead > (words + 0.05) * lane_period)
+      fail($sformatf("bench fault: lane %0d does not lead lane %0d by %0.1f words", k, base, words));
   endtask
 
   task automatic run_lane_reset();
@@ -3192,6 +3396,99 @@ module nadir_demod_tb;
     end
   endtask
 
+  // Each run is a process of its own. With every run in the main process, the simulator that
+  // the sign-off uses wrote one function of 13 MB, which took its compiler 13 minutes.
+  bit run_start = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    wait (run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "rep_change") begin
+      run_rep_change();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "fade") begin
+      run_fade();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "low_snr") begin
+      run_low_snr();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "clean") begin
+      run_clean();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "marker_loss") begin
+      run_marker_loss();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "eight_resets") begin
+      run_eight_resets();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "lane_reset") begin
+      run_lane_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "core_reset_access") begin
+      run_core_reset_access();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "mid_writes") begin
+      run_mid_writes();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "cfg_backpressure") begin
+      run_cfg_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
   initial begin : main
     real frames_needed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3240,6 +3537,7 @@ module nadir_demod_tb;
       "mid_writes": frames_needed = 33.0;
       "core_reset_access": frames_needed = 38.0;
       "cfg_backpressure": frames_needed = 50.0;
+      "clean": frames_needed = 38.0;
       default: frames_needed = frames + 2.0;
     endcase
     watchdog_ns = frames_needed * FRAME_WORDS * lane_period + 20000.0;
@@ -3253,19 +3551,8 @@ module nadir_demod_tb;
     setup_done = 1;
 
     power_on();
-    case (test_name)
-      "workload": run_workload();
-      "rep_change": run_rep_change();
-      "fade": run_fade();
-      "low_snr": run_low_snr();
-      "clean": run_clean();
-      "marker_loss": run_marker_loss();
-      "eight_resets": run_eight_resets();
-      "lane_reset": run_lane_reset();
-      "core_reset_access": run_core_reset_access();
-      "mid_writes": run_mid_writes();
-      default: run_cfg_backpressure();
-    endcase
+    run_start = 1'b1;
+    wait (run_done);
     cfg_drain();
     wait_edges(4);
     finish_run();
