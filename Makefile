@@ -81,13 +81,9 @@ doc/images/layout.png: $(BUILD)/final/layout.png
 
 image: doc/images/layout.png
 
-# Release 1.5 is release 1.4's layout with the fade bridge's head start made by ECO.
-include eco/bridge_lead/bridge_lead.mk
-RELEASE_CONFIG := signoff/$(TOP)_bridge_lead.toml
-
-# hand-off views and the checks of the final layout, of release 1.5's unless LAYOUT names
+# hand-off views and the checks of the final layout, of the flow's unless LAYOUT names
 # another final folder
-LAYOUT ?= $(BRIDGE_FINAL)
+LAYOUT ?= $(BUILD)/final
 VIEWS_OUT ?= $(BUILD)/views
 FINAL := $(LAYOUT)
 export VIEWS_LAYOUT := $(FINAL)
@@ -168,16 +164,16 @@ gate: $(BUILD)/$(LAST_STAGE)/$(LAST_STAGE).odb
 	grep -E '^worst|^GATE' $(BUILD)/$(LAST_STAGE)/gate.log
 
 # The early sign-off and the floorplan check need only the placed design, so they run
-# beside the later stages, and the gate beside the equivalence proof and the release's ECO.
+# beside the later stages, and the gate beside the equivalence proof.
 ci:
-	$(MAKE) -j 4 gate early check-floorplan equivalence bridge-lead
+	$(MAKE) -j 4 gate early check-floorplan equivalence
 
-# the sign-off command's bench, coverage and mutant groups on the release's patched
-# sources, beside the flow, then the change's runs (check-bridge)
+# the sign-off command's bench, coverage and mutant groups beside the flow, then the fade
+# bridge's runs at more seeds (check-bridge)
 SIGNOFF_JOBS ?= 4
-ci-bench: bridge-lead-src
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(SIGNOFF_JOBS)
-	$(MAKE) release-check-bridge
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	$(MAKE) check-bridge
 
 test:
 	$(MAKE) -j 2 ci-bench ci
@@ -200,23 +196,13 @@ SIGNOFF_ARGS ?=
 
 OWN_CHECKS := check-scan check-xprop check-gray check-clocks check-latency check-resets check-views check-gain check-lanes check-reports check-floorplan check-bridge
 
-# The checks that simulate the RTL read the patched copy of the release.
-RELEASE_CHECKS = CHECK_RTL="$(addprefix $(BRIDGE_SRC)/,$(RTL_FILES))" \
-  RESETS_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv GAIN_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv \
-  BRIDGE_BENCH=$(BRIDGE_SRC)/tests/nadir_demod_tb.sv
-
-# The change's runs on the patched copy as it stands: the sign-off command's fault runs this
-# in a copy where the head start is taken out, so it must not make the copy again.
-release-check-bridge:
-	$(MAKE) check-bridge $(RELEASE_CHECKS)
-
 signoff:
-	$(MAKE) flow gds image bridge-lead
+	$(MAKE) flow gds image
 	$(MAKE) views
 	status=0; \
-	signoff run $(RELEASE_CONFIG) --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) $(RELEASE_CHECKS) || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci ci-bench test clean-layout signoff release-check-bridge
+.PHONY: all flow gds image views reset-outputs clock-trace check-floorplan early gate ci ci-bench test clean-layout signoff
 .DELETE_ON_ERROR:

@@ -9,6 +9,18 @@ synth = "build/nadir_demod/synth/nadir_demod.v"
 def = "build/nadir_demod/final/final.def"
 gds = "build/nadir_demod/final/final.gds"
 
+# The bench must catch a fade bridge without its head start, and a reference move at a
+# bridge's stop that takes a cycle of its own before the release.
+[[fault]]
+name = "bridge_lead_0"
+build = "sed -i 's/BRIDGE_LEAD = 5;/BRIDGE_LEAD = 0;/' rtl/deskew_ctrl.sv && grep -q 'BRIDGE_LEAD = 0;' rtl/deskew_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "bridge_move_late"
+build = "sed -i 's/assign ref_in = stop_move ? first_joinable : ref_select;/assign ref_in = ref_select;/' rtl/deskew_ctrl.sv && grep -q 'assign ref_in = ref_select;' rtl/deskew_ctrl.sv"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nadir_demod.func.sdc"]
