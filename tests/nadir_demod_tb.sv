@@ -1432,6 +1432,7 @@ module nadir_demod_tb;
 
   task automatic run_low_snr();
     compare_enabled = 1;
+    fold_stream = 1;
     start_stream();
     check_release_status();
     wait_frame_start(0);
@@ -1441,6 +1442,34 @@ module nadir_demod_tb;
     cfg_check(ADDR_LANE_DROP, 8'h00);
     cfg_check(ADDR_EVENTS, 8'h00);
     cfg_drain();
+    lane_3_search(frames + 1);
+  endtask
+
+  // A full search onto reference lane 3 from pos 1000 of the given frame. Lane 3 arms at the next
+  // marker and releases at the one after it, with every lane held because the skews are equal.
+  // Lane 2 matches only 48 symbols in frame 3 of the case, which the fold repeats as frame 6, so the
+  // search starts after frame 6 to keep lane 2 held at the release.
+  task automatic lane_3_search(int frame);
+    wait_ref(frame, 1000);
+    report_mask = -1;
+    report_ref = -1;
+    cfg_write(ADDR_REF_LANE, 3);
+    cfg_write(ADDR_CTRL, 8'h03);
+    cfg_drain();
+    wait_edges(LATENCY_BOUND);
+    begin_restart(frame + 2);
+    ref_lane = 3;
+    report_ref = 3;
+    release_frame = frame + 2;
+    last_report_frame = -1;
+    cfg_check(ADDR_REF_LANE, 8'h03);
+    cfg_check(ADDR_STATUS, 8'h30);
+    cfg_check(ADDR_EVENTS, 8'h01);
+    cfg_write(ADDR_EVENTS, 8'h01);
+    cfg_drain();
+    check_searching(frame + 1);
+    check_status_clean(frame + 2, held_mask(), 300);
+    wait_frame_start(frame + 2);
   endtask
 
   // Every marker count is 108 and ALIGN_THRESH is 108, so every lane aligns and the frame lock holds.
@@ -3538,6 +3567,7 @@ module nadir_demod_tb;
       "core_reset_access": frames_needed = 38.0;
       "cfg_backpressure": frames_needed = 50.0;
       "clean": frames_needed = 38.0;
+      "low_snr": frames_needed = 10.0;
       default: frames_needed = frames + 2.0;
     endcase
     watchdog_ns = frames_needed * FRAME_WORDS * lane_period + 20000.0;
