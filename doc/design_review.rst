@@ -584,12 +584,10 @@ catch-up, the three-frame limit, the width of the make-up count (at most 28 of
        2% to 40% of phases for a drop 1 to 12 words before the stop and a
        lane 12.2 to 12.95 words ahead; the testbench showed it in 1 of 4 runs.
      - minor
-     - None in this release: a release in the cycle of the move would select
-       the pace pointer and the read point from the lane that is moved to,
-       on the common read's late path. Listed in the specification's open
-       limitations.
-     - none: 120 further runs of the same input with drops 1 to 3 words
-       before the stop passed
+     - Closed in release 1.6: the reference moves onto the lane in the first
+       cycle of the stop, and that cycle can be the release (BL-3).
+     - the ``clean`` run's last bridge, which starts with the common read of
+       pos 53 (fails on release 1.5's RTL at every seed tried)
    * - BL-2
      - The draft figures were wrong: the bridged read can be ahead by as little
        as 2.8 words (the pattern's idle cycle can fall behind the pacing's),
@@ -598,4 +596,59 @@ catch-up, the three-frame limit, the width of the make-up count (at most 28 of
      - minor
      - The specification states 2.8 to 7.2 words, at most 25 words and 13
        words of catch-up.
-     - ``bridge_lead``; the phase sweep of ``runs/release_15.rst``
+     - the ``clean`` run's bridges; the phase sweep of ``runs/release_15.rst``
+
+Reference move at a bridge's stop (release 1.6)
+-----------------------------------------------
+
+Release 1.6 lays out the head start in the RTL and moves the reference at a
+bridge's stop onto the lowest-index held lane that can join in the cycle in which
+the read reaches the stop, so that this cycle can be the release. The change was
+reviewed against the requirements, the specification, the interface and the RTL
+by simulating the lane receive RTL (elastic buffers, marker detectors, deskew and
+frame timing) with four lanes at a common ppm, over the ppm, the clock phases,
+the lanes' leads and the cycle of the last drop. The review found sound: a lane
+12 to 12.99 words ahead released in the first cycle of the stop with 21 to 27
+words and at most 31 words on each write side, in 2,658 runs (455 of them a frame
+late on release 1.5's RTL), also when the bridge started in the cycle of the read
+of pos 53; several held lanes joined at levels of 1 to 27; later moves onto
+lower-index lanes and lanes held late in the stop were on time; a search command
+in the first cycle of the stop restarts as before; and the pace pointer, the
+levels and the settling after the release matched a release one cycle after a
+move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - BL-3
+     - The first draft moved onto the lowest-index held lane even when it was
+       leaving. With lanes 1 and 2 held 10.3 and 12.95 words ahead of lane 0,
+       lane 0 dropped at the common read of pos 53 and lane 1's reset reaching
+       the core in the first cycle of the stop, the reference moved onto
+       lane 1, which could not release, and lane 2 reached 28 in the next cycle
+       and searched again: 53 of 200 runs ended a frame late, and 54 of 150
+       with lane 1's ``LANE_EN`` cleared instead.
+     - minor
+     - The move takes only a held lane that is enabled, out of reset and below
+       the overflow level in that cycle, and a reference in use that is not
+       gives way in the same cycle: 500 of 500 runs on time.
+     - the review's runs only; no testbench run puts a reset into the first
+       cycle of a stop
+   * - BL-4
+     - A lane that lags is held before the join window judges it, at 13
+       words. When the last aligned lane drops at the common read of pos 54,
+       before that judgement, the bridge starts after pos 54, so its first
+       stop is a frame later; the lane (7.5 words behind, held at 7 words)
+       reaches 28 while it waits, searches again and ends the bridge at the
+       next marker: 78 of 100 such runs, on release 1.5's RTL as on the new
+       one.
+     - minor
+     - None: a bridge ends only at a stop, and the rest of that frame is
+       bridged. Listed in the specification's open limitations.
+     - the review's runs only

@@ -491,16 +491,17 @@ Concurrent requests and restarts
        marker a returning lane receives whole. ``STATUS`` [6] clears when
        the reads after that release have caught up on the pacing, at once
        when the reference lane held R words at the stop and within about
-       17 core cycles for each word more. The reference in use stays if it is held at its marker. Otherwise
-       it moves to the lowest-index held lane, and on to a lower-index lane
-       that is held before the release, and ``EVENTS`` [2] is set. The
-       lanes held at that release are active from it, and that frame's header
-       is decoded. L_FIX does not change, and once ``STATUS`` [6] has
-       cleared Lambda holds at the reference lane's pins as after a
+       17 core cycles for each word more. The reference in use stays if it
+       is held at its marker and is enabled and out of reset. Otherwise it
+       moves to the lowest-index such held lane in the cycle in which the
+       read reaches the stop, which can already be the release, and on to a
+       lower-index lane that is held before the release, and ``EVENTS`` [2]
+       is set. The lanes held at that release are active from it, and that
+       frame's header is decoded. L_FIX does not change, and once ``STATUS``
+       [6] has cleared Lambda holds at the reference lane's pins as after a
        release. A returning lane within the 12 words of path that the deskew
-       covers holds at most 25 words at that release and is held in it,
-       except after a bridge that started within about 12 words of the stop
-       (Nadir-DEMOD specification, section Open limitations).
+       covers holds at most 27 words at that release, or 25 when the bridge
+       started more than about 12 words before the stop, and is held in it.
    * - two lanes return in the same frame of a bridge
      - As at a release. The reference lane is chosen as above, and a lane
        that lags it by 4 words or less is held at the release.

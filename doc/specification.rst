@@ -360,12 +360,15 @@ before pos 54 of every bridged frame.
        goes on. The slots that the stop took are made up in the idle cycles of
        the pattern that follow.
    * - a lane HELD
-     - The reference in use stays if it is HELD. Otherwise it moves to the
-       lowest-index HELD lane, and on to a lower-index lane that becomes HELD
-       before the release, which sets ``EVENTS`` bit 2. The read stays stopped
-       until the reference lane holds R words, and it reads at once if the
-       reference lane holds more, up to 27. A HELD lane that holds 28 or more
-       returns to SEARCH and joins at a later marker. The read of pos 54 is
+     - The reference in use stays if it is HELD and can join, that is, it is
+       enabled, out of reset and below the overflow level in that cycle.
+       Otherwise it moves to the lowest-index HELD lane that can join, and that
+       lane's occupancy decides the release in the same cycle. A lane that took
+       over moves on, one cycle later, to a lower-index lane that becomes HELD
+       before the release. Each move sets ``EVENTS`` bit 2. The read stays
+       stopped until the reference lane holds R words, and it reads at once if
+       the reference lane holds more, up to 27. A HELD lane that holds 28 or
+       more returns to SEARCH and joins at a later marker. The read of pos 54 is
        then a release in every respect: every HELD lane becomes ALIGNED and
        active with that read, the reference lane takes the read point R and the
        pace pointer starts at its head, and the other lanes' offsets are
@@ -1206,23 +1209,26 @@ same frame.
 - A returning lane leads the pacing before the bridge by less than
   13 T_lane (12 words of path and the clock phases), so it leads the bridged
   read at the stop by less than 13 - 2.8 = 10.2 words. It is HELD before the
-  stop, and once the reference has moved onto it its occupancy shows at most
-  R + 11 = 25 words, against the release's limit of 27. The release therefore
-  ends the bridge at that marker. A bridge that starts within about 12 words
-  of the stop has not yet gained its 5 words there (see Open limitations).
+  stop, and its occupancy shows at most R + 11 = 25 words there, against the
+  release's limit of 27. A bridge that starts within about 12 words of the
+  stop reaches it before the read has gained its 5 words, and the lane then
+  holds up to R + 13 = 27, because the bridged read never falls behind the
+  pacing before the bridge (see FIFO depth and read point). The reference
+  moves onto the lane in the first cycle of the stop, and that cycle is the
+  release. The release therefore ends the bridge at that marker.
 - The other HELD lanes join at the release when they hold 27 or less. When
   the reference lane holds R at the release, a lane that leads it by less than
   13 T_lane holds at most 27 (see FIFO depth and read point). When it holds
-  more, it leads the bridged read, and every other lane leads the read by less
-  than 10.2 words too. A lane within the deskew range that is HELD at the stop
-  therefore joins at the release. A lane that would hold 28 or more returns to
-  SEARCH and joins at a later marker by the join window, because an unpaced
-  release with a lane at 28 would let its write side drop a word. A HELD lane
-  seen at 27 words wrote its next word less than 2 core cycles before the
-  release, so its word n + 30 comes about 1.8 ns after the free of word n has
-  been registered, in whichever cycle the release falls; the design review's
-  cycle model found at most 31 words on each write side for releases up to
-  two cycles after the reference lane reached R.
+  more, the release comes in the first cycle of the stop, where no lane within
+  the deskew range holds more than 27. A lane within the deskew range that is
+  HELD at the stop therefore joins at the release. A lane that would hold 28
+  or more returns to SEARCH and joins at a later marker by the join window,
+  because an unpaced release with a lane at 28 would let its write side drop
+  a word. A HELD lane seen at 27 words wrote its next word less than 2 core
+  cycles before the release, so its word n + 30 comes about 1.8 ns after the
+  free of word n has been registered, in whichever cycle the release falls;
+  the design review's cycle model found at most 31 words on each write side
+  for releases up to two cycles after the reference lane reached R.
 - A lane that lags is HELD about 7 core cycles after its word at pos 53 has
   crossed, for the buffer read, the marker detection and the state update. A
   lane that lags the pacing before the bridge by less than 13 T_lane lags the
@@ -1235,11 +1241,11 @@ same frame.
   the pacing in about 17 (K - R) core cycles, at most 13 words, and the frame
   starts in that time come up to K - R words late.
 
-The head start of 5 words sits between the two margins. A leading lane holds at
-most 25 words, 2 below the limit (1 when a lane other than the reference
-lane paced the read before the bridge), and a lagging lane is HELD at least
-3 cycles before the stop would end. Each word more of head start moves one word of
-margin from the lagging side to the leading side.
+The head start of 5 words sits between the two margins. Once it is gained, a
+leading lane holds at most 25 words, 2 below the limit (1 when a lane other
+than the reference lane paced the read before the bridge), and a lagging lane
+is HELD at least 3 cycles before the stop would end. Each word more of head
+start moves one word of margin from the lagging side to the leading side.
 
 Lanes held at a bridge's release follow the rule of a release, so a lane
 that lags the new reference lane by 5 to 10 words is held or joins later as
@@ -1347,12 +1353,12 @@ Open limitations
   counts. A searching lane could take such a window for its marker before the
   first release after a core reset, and would be armed by it otherwise. The
   best payload window of the ``fade`` case reaches 49 matches.
-- A bridge that starts within about 12 words of the stop before pos 54 reaches
-  the stop before the read has gained its 5 words. When a lane that leads the
-  pacing by 12.2 words or more is then HELD, waiting to join, and the
-  reference moves onto it at the stop, the move takes a cycle in which the
-  lane can reach 28 words. It returns to SEARCH, and the bridge ends at the
-  next marker, so that frame is delivered as LLRs of 0.
+- A lane that lags is HELD before the join window judges it, which it does
+  once the lane holds R - 1 = 13 words. When the last ALIGNED lane drops at
+  the common read of pos 54 or later, before that judgement, the bridge starts
+  after pos 54 and its first stop is a frame later. The lane reaches 28 words
+  while it waits, returns to SEARCH and ends the bridge at the next marker, so
+  the rest of that frame is delivered as LLRs of 0.
 - A lane that leads the reference lane by 6 words or more holds 20 words or
   more at a full search, drains and misses a marker that lies within about
   150 words of the search. It joins one frame later.
