@@ -11,7 +11,9 @@ Every figure below is from run layout-82, the layout of release 1.4 (RTL
 3206336, layout scripts of commit 2104b93), as ``make signoff`` and the
 project's own checks read it. Release 1.5 keeps that layout but for the two
 gates of its ECO, and its sign-off run bridge-lead-2 read the same clock, Gray
-pointer, port and latency figures. Both releases' outcomes are in the README.
+pointer, port and latency figures. Release 1.5 (tag ``v1.5``) is the block to
+integrate: release 1.6 is a new layout, which is not signed off. The releases'
+outcomes are in the README.
 
 Pins
 ----

@@ -1062,3 +1062,53 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.023
      - `release_15.rst`
+   * - layout-84
+     - 92a384d
+     - route (stopped in the last repairs when the RTL changed): 5 shorts at the pair's west macro after four router calls; closed by the new reroute
+     - -0.076 (route)
+     - -0.239 (route)
+     - +0.044 (route)
+     - 16,009 (route)
+     - 5, then 0 (route)
+     - 1.061 (route)
+     - `release_16.rst`
+   * - layout-85
+     - baf52f1
+     - GDS; check-clocks failed (core_clk 3.677 ns, test_clk 3.883 ns) after the clock ECO stopped once on lane 2's gate slew (0.60 ns)
+     - +0.124 (sign-off slack group)
+     - 0 (flow)
+     - +0.049 (sign-off slack group)
+     - 13,785 (route)
+     - 0
+     - 1.050 (route)
+     - `release_16.rst`
+   * - layout-86
+     - baf52f1
+     - tree stage (stopped): trees built at five cluster sizes in one session
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - `release_16.rst`
+   * - layout-87
+     - baf52f1
+     - clock ECO (stopped): trees at 46 sinks a cluster, core gate slew 0.521 ns, test_clk 3.847 ns before it
+     - -0.016 (clock ECO)
+     - not read
+     - +0.119 (clock ECO)
+     - 19,894 (route)
+     - 0
+     - 1.076 (route)
+     - `release_16.rst`
+   * - layout-88
+     - baf52f1 (flow of 6102ec9)
+     - GDS and views, make signoff: SIGNOFF PASS; check-clocks failed (core_clk 3.677 ns, test_clk 3.883 ns); final DEF as layout-85's
+     - +0.124 (sign-off)
+     - 0 (sign-off)
+     - +0.049 (sign-off)
+     - 13,785 (route)
+     - 0
+     - 1.017
+     - `release_16.rst`, `signoff.rst`

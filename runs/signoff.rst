@@ -1,6 +1,58 @@
 Sign-off runs
 =============
 
+Layout-88: release 1.6, SIGNOFF PASS, own clock check failed
+-------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` in a clean clone of commit
+6102ec9, inside the project's folder so that the lock was compared, from an empty build
+folder, in 46.5 minutes. The flow rebuilt layout-85's layout (final DEF 6b09164a, the
+same), and every group of the sign-off passed; both faults were caught by the ``clean``
+run. ``runs/signoff.csv`` takes the run's figures.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        20 of 20 items passed, 130 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  equiv        6 of 6 items passed, 224 s
+   PASS  coverage     3 of 3 items passed, 231 s
+   PASS  slack        42 of 42 items passed, 376 s
+   PASS  clocks       22 of 22 items passed, 684 s
+   PASS  mutants      2 of 2 items passed, 972 s
+   PASS  drc          3 of 3 items passed, 1591 s
+   PASS  faults       2 of 2 items passed, 141 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nadir_demod: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+   slack setup/func/ss_100C_1v60 0.12368 ns (at least 0), u_receive.g_lane[0].buffer.occupancy[2]$_DFF_PP0_/Q to u_receive.g_lane[0].buffer.occupancy[1]$_DFF_PP0_/D
+   slack hold/func/ff_n40C_1v95 0.097104 ns (at least 0), u_deinterleaver.write_repetition[0]$_DFF_PP0_/Q to u_deinterleaver.select_repetition[0]$_DFF_PP0_/D
+   faults bridge_lead_0 caught by bench:run/test=clean,ppm=100,seed=10,period_ns=9.41176: BENCH FAIL: 6 errors in run clean
+   faults bridge_move_late caught by bench:run/test=clean,ppm=100,seed=10,period_ns=9.41176: BENCH FAIL: 21 errors in run clean
+
+The mutant group left control mutant 105 alive (``present[3]`` stuck at 0 in the
+reference lane's present flag), since no run had lane 3 as the reference at a release;
+commit 1d6926b adds that release to the ``low_snr`` run, which then fails with the mutant.
+
+The project's own checks all passed but ``check-clocks``::
+
+   clock        sinks      min (ns)      max (ns) skew (ns)  result
+   core_clk      8282         3.265         3.677     0.412  FAIL
+   lane_clk0     2139         2.211         2.424     0.213  pass
+   lane_clk1     2139         2.474         2.644     0.170  pass
+   lane_clk2     2139         2.190         2.339     0.149  pass
+   lane_clk3     2139         2.775         3.064     0.289  pass
+   test_clk     16838         2.803         3.883     1.080  FAIL
+
+Scan 16 chains and 308 flip-flops behind the shift hold exceptions, xprop, Gray pointers
+(0.922 ns worst bit, 0.280 ns worst skew), latency (12 runs), eight resets (RTL and
+netlist), views (within 15.0 ps), gain loop (246,281 corrections, 3 to 4 cycles), lane
+count, report headers, floorplan (64 of 64) and ``check-bridge`` (8 of 8) passed.
+
+Figures (report.json): cell area 1,017,127 um2, synthesis 59,122 cells, 82,808 placed
+cells, power 234.8 mW, IR drop 0.044% (0.799 mV), wire 4.696 m, coverage 98.4% of lines
+and 96.7% of branches, mutants 29 of 30 and 19 of 20.
+
 Bridge-lead-2: release 1.5, SIGNOFF PASS
 ----------------------------------------
 

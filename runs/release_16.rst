@@ -1,0 +1,189 @@
+Release 1.6: reference move at a bridge's stop
+==============================================
+
+Release 1.6 mends one defect of release 1.5. A fade bridge that started within about
+12 words of its stop reached the stop before the read had gained its head start of 5
+words, so a returning lane that led the pacing by 12 words and most of a word of clock
+phase stood at 26 or 27 words there. The reference in use was not HELD, so the reference
+moved onto that lane in one cycle and the release could come only in the next, in which
+the lane could write its 28th word and return to SEARCH. The bridge then ended at the next
+marker, and the frame that the lane carried reached the decoder as LLRs of 0. The same
+extra cycle followed a move at any stop, also when the bridge started in the cycle of the
+read of pos 53. The reference now moves onto the lowest-index held lane that can join in
+the cycle in which the stop finds it, and that cycle can be the release (``ref_in`` in
+``deskew_ctrl``). The head start, which release 1.5 made by ECO, is in the RTL too. The
+rules are in the specification (Fade bridge, Sizes and margins) and the review's rows BL-3
+and BL-4 in the design review, where BL-1 is closed.
+
+Release 1.6 is a new layout of that RTL, and it is not signed off: its clock trees came out
+deeper than release 1.4's, and ``core_clk`` and ``test_clk`` miss the 3.5 ns insertion
+limit (layout-85 and layout-88 below).
+
+Test against release 1.5
+------------------------
+
+The testbench's ``clean`` run (case ``clean``, +100 ppm against the nominal core period of
+9.41176 ns, seed 10) goes on after its own checks into the three bridges that release 1.5
+ran as the extra bench ``bridge_lead``, and then into a new one. Lanes 1 and 2 are reset,
+lane 0 takes the reference back at the next marker, and lane 2 comes back held on the
+marker of frame 34, 12.9 words ahead of lane 0's pacing. Lane 0 is reset just after its
+write of pos 66 there, so its drop comes with the common read of pos 53 and the bridge
+reaches its stop with none of its head start gained, in the cycle in which lane 2 would
+have joined. The bridge must end at pos 54 of frame 34 with lane 2 as the reference lane,
+and frame 34 must carry LLRs. The bench moves lanes 0 and 2 together before that frame so
+that lane 0's write of pos 66 lands 0.65 of a core period ahead of a core edge, where
+release 1.5 fails at every phase from 0 to 0.69 of a period. Built by Verilator with
+behavioural models of the kit cells, and by the simulator:
+
+==================================  ======================  ======================
+RTL                                 seed 10 (the bench's)   seeds 12 to 19
+==================================  ======================  ======================
+release 1.5 (b8240b8 with patch)    fails at frame 34       fail, all eight
+new RTL, same-cycle move taken out  fails at frame 34       fail, all eight
+new RTL (baf52f1)                   passes                  pass
+==================================  ======================  ======================
+
+On release 1.5 the run ends::
+
+    1399861.792 ns ERROR [clean] edge 148736: read of 0x10 gave 0xe0, expected 0xa4 (mask 0xff)
+    1399890.027 ns ERROR [clean] edge 148739: read of 0x11 gave 0x00, expected 0x04 (mask 0xff)
+    1400313.556 ns ERROR [clean] edge 148784: no dec_frame_start for frame 34, due at edge 148782
+
+The own check ``check-bridge`` runs the ``clean`` run at seeds 12 to 19 with the
+simulator; on release 1.5's RTL it ended ``BRIDGE CHECK FAIL: 8 of 8 runs failed``, each at
+frame 34 as above.
+
+With the head start taken out (``BRIDGE_LEAD = 0``) the run fails at its first bridge at
+every seed, which the sign-off's fault ``bridge_lead_0`` uses; the new bridge alone does
+not catch that fault. The bridges of the old ``bridge_lead`` run reached their lead of
+12.9 words only at the simulator's seed 12 and 11.9 words at seeds 13 to 19; the run now
+moves lane 2's clock while the lane is in reset and checks the lead. Its release with
+``LANE_EN`` at 0x07 from power-on is replaced by a status check after lane 3 is disabled
+in the run; releases with lanes disabled are also checked in the ``workload`` run and in
+every bridge.
+
+Review
+------
+
+A cycle-level harness of the lane receive RTL (elastic buffers, marker detectors, deskew,
+frame timing), not committed, swept the ppm, the clock phases, the lanes' leads and the
+cycle of the last drop. A lane 12 to 12.99 words ahead released in the first cycle of the
+stop with 21 to 27 words in 2,658 of 2,658 runs, where release 1.5's RTL ended 455 of
+them a frame late. The first draft moved onto a held lane whose reset reached the core in
+that cycle (BL-3, 53 of 200 runs a frame late), and the move now takes only a lane that
+can join. The review also found BL-4, which release 1.5 has too and which stays open.
+
+Testbench build time
+--------------------
+
+The sign-off command builds the testbench with Verilator, which inlines every task into its
+process. With all twelve runs dispatched from the main process it wrote one function of
+13.5 MB, which its compiler took about 13 minutes for, once in each of the bench, coverage
+and mutant groups. Each run is now a process of its own, and the same build took 48 to 55
+seconds. The twelve runs' logs were the same line for line before and after. With the
+bench, coverage and mutant groups side by side at five jobs, in a clean clone of 614c0eb:
+
+=============================  =========================  =========================
+group                          before (release 1.4 RTL)   after
+=============================  =========================  =========================
+bench                          1,582 s                    132 s
+coverage                       938 s                      133 s
+mutants                        1,684 s                    454 s
+=============================  =========================  =========================
+
+The runs before shared the machine with a layout run.
+
+``.ci/run`` with an empty home folder in a clean clone of commit 1bbade0, on 15 cores with
+eight layout threads and five sign-off jobs, passed in 842 s. Its bench, coverage and
+mutant groups passed after 117, 133 and 336 s, and the flow bound the run: the last
+repairs took 9.6 minutes. The same run took 3,375 s on release 1.5 and 1,957 s on release
+1.4, each bound by the mutant group.
+
+Layout-84 and layout-85: the new RTL laid out
+---------------------------------------------
+
+Layout-84 (RTL 92a384d) synthesized 59,109 cells. Its route stage's four router calls left
+63, 22, 5 and 5 violations, all 5 shorts at the south-west corner of the pair's west macro,
+the gcell that every layout since layout-74 has had over capacity (18 tracks, 30 to 31
+used), and the extraction stopped on them. Taking the nets of the shorts off and routing
+them again, as the last repairs already did, left 3 and then 1. The procedure now also takes
+off every net whose global route passes within a gcell of a violation (79 nets), which
+closed the route in one attempt. The RTL then changed for BL-3 and the run was stopped.
+
+Layout-85 (RTL baf52f1, 59,134 cells) closed its route in the router's first call with
+13,785 tracks of global overflow, and the last repairs ended after six rounds at +0.003 ns
+of setup and +0.125 ns of hold in the flow's timing. The clock ECO stopped: lane 2's
+multiplexer drove four leaf buffers, and four drive-4 inverters took the gate's output to
+0.60 ns of slew against the 0.46 ns aim. A multiplexer with more than two tree buffers now
+keeps them behind one drive-8 inverter. The layout then reached GDS, and sign-off's slack
+and clocks groups passed (+0.124 ns setup, +0.049 ns hold), but ``check-clocks`` failed::
+
+    clock        sinks      min (ns)      max (ns) skew (ns)  result
+    core_clk      8282         3.265         3.677     0.412  FAIL
+    test_clk     16838         2.803         3.883     1.080  FAIL
+
+The tree stage built the core tree with 11 levels and 3.29 to 3.34 ns of latency, where
+release 1.4's placement had 9 levels and 2.99 to 3.02 ns with the same settings.
+
+Tree depth
+----------
+
+The tree stage alone, on layout-85's placement, takes seconds. Its latencies in ns, at the
+sink cluster sizes tried:
+
+========  ========  ========  ========  ========  ========  ================
+size      core_clk  lane_clk0 lane_clk1 lane_clk2 lane_clk3 slew at a sink
+========  ========  ========  ========  ========  ========  ================
+40        3.22      2.45      2.57      2.25      2.90      165 ps
+44        3.60      2.47      2.59      2.33      2.88      176 ps
+46        2.88      2.39      2.59      2.28      3.03      184 ps
+48        3.34      2.37      2.59      2.29      2.89      181 ps
+50        3.19      2.37      2.58      2.29      2.89      194 ps
+52        3.06      2.32      2.53      2.40      2.54      198 ps
+54        3.25      2.25      2.54      2.40      2.54      211 ps
+58        3.10      2.32      2.52      2.40      2.54      219 ps
+62        2.96      2.36      2.52      2.26      2.65      243 ps
+========  ========  ========  ========  ========  ========  ================
+
+The latencies jump with the size and follow no trend. Release 1.4's placement gave
+2.99 to 3.02 ns for the core at 48. Layout-86 built the trees at each of 44 to 52 in one
+session and kept the earliest; trees built again in one session do not repeat a fresh build
+(the final build at 46 gave 2.426 ns in the stage's estimate, against 2.118 ns in its first
+build), so it was stopped. Layout-87 set 46: the core tree had 9 levels and 2.85 to 2.88 ns,
+but lane 3's came out at 2.96 to 3.03 ns and ``test_clk`` reached its latest sink at
+3.847 ns before the clock ECO, which then stopped with the core gate's output at 0.521 ns of
+slew and setup at -0.016 ns. There the gate's root inverter had found no free site beside
+the gate and stood 91 um away. Placing each inverter where the buffer that it replaces
+stood, tried on the same database, left the core gate at 0.518 ns and took lane 2's and
+lane 3's gates to 0.584 and 0.646 ns, so it was not kept. The flow went back to 48.
+
+Sign-off: run layout-88
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` ran in a clean clone of commit
+6102ec9, with the tree stage back at 48 sinks a cluster, from an empty build folder, in
+46.5 minutes. The flow wrote layout-85's final DEF again (SHA-256 6b09164a). The sign-off
+ended SIGNOFF PASS with 30 groups, and both faults, the head start taken out and the
+move's same cycle taken out, were caught by the ``clean`` run. Every own check passed but
+``check-clocks`` (``runs/signoff.rst``):
+
+=========================  =====================  =====================
+figure                     release 1.5            layout-88 (1.6)
+=========================  =====================  =====================
+setup at ss                +0.164 ns              +0.124 ns
+hold, all corners          +0.108 ns              +0.049 ns
+core_clk insertion         3.135 ns               3.677 ns (limit 3.5)
+test_clk insertion         3.478 ns               3.883 ns (limit 3.5)
+lane insertion, worst      3.135 ns               3.064 ns
+clock-pin slew at tt       137.3 ps               129.7 ps
+Gray bit, worst / skew     1.087 / 0.406 ns       0.922 / 0.280 ns
+least port setup at ss     0.296 ns               0.187 ns
+synthesized cells          58,355                 59,122
+power                      236.5 mW               234.8 mW
+global route overflow      20,336                 13,785
+=========================  =====================  =====================
+
+The control mutant that survived there (``present[3]`` stuck at 0) is caught since commit
+1d6926b, whose ``low_snr`` run releases with lane 3 as the reference. ``signoff run
+--release`` was not run, since the open item fails it.
+
