@@ -195,14 +195,32 @@ if {$muxes != 5} {
 }
 global_connect
 
-# Only the new cells move in legalization.
+# Legalization moves the new cells and the cells within clock_eco_room of a multiplexer, so
+# that the gate and its inverters find sites beside it. With every other cell locked, the
+# rows around layout-87's core multiplexer were full: the core root inverter went 91 um from
+# the gate, and its wire took the gate's output slew to 0.52 ns.
+set clock_eco_room [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
+set mux_places {}
+foreach name [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *clock_mux.mux_cell] {
+  lappend mux_places [[$block findInst $name] getLocation]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
       [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach place $mux_places {
+      lassign $place mux_x mux_y
+      if {abs($x - $mux_x) <= $clock_eco_room && abs($y - $mux_y) <= $clock_eco_room} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
 detailed_placement

@@ -165,8 +165,11 @@ set lib_fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set clock_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_skew_aim 0
-# sinks per leaf cluster; the default gave about 25 and a tree one level deeper
-set clock_sink_cluster 48
+# Sinks per leaf cluster. The default gave about 25 and a tree one level deeper. The tree
+# builder's depth jumps with the number of clusters: on layout-85's placement the core tree
+# had 11 levels and 3.29 to 3.34 ns of latency at 48, 10 at 44 and 50, and 9 levels and 2.85
+# to 2.88 ns at 46, with about the same largest slew at a register (181 and 184 ps).
+set clock_sink_cluster 46
 # Non-default rules on every level but the leaves: on the netlist of df6298f the routed
 # core tree then ended 0.11 ns earlier at its late end, with 0.05 ns less skew, than with
 # rules on the upper half only.
