@@ -187,3 +187,53 @@ The control mutant that survived there (``present[3]`` stuck at 0) is caught sin
 1d6926b, whose ``low_snr`` run releases with lane 3 as the reference. ``signoff run
 --release`` was not run, since the open item fails it.
 
+Layout-89: trees at 46 sinks a cluster, with room at the clock ECO
+------------------------------------------------------------------
+
+On layout-87 the clock ECO's legalization, with every other cell locked, had found no free
+site beside the core multiplexer: the root inverter stood 91 um from its gate, and that
+wire took the gate's output slew to 0.52 ns. The stage now lets the cells within 15 um of
+each multiplexer move as well. On layout-87's database every gate then stood at 0.33 to
+0.34 ns, and the latest sinks came at 3.004 ns (``core_clk``), 3.251 ns (``lane_clk3``)
+and 3.436 ns (``test_clk``). ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"``
+ran with that and 46 sinks a cluster in a clean clone of commit fd6ead3 (run layout-89,
+42.5 minutes). The sign-off ended SIGNOFF PASS with 30 groups, the mutants at 29 of 30
+and 20 of 20, and ``check-clocks`` passed::
+
+    clock        sinks      min (ns)      max (ns) skew (ns)  result
+    core_clk      8282         2.713         3.004     0.290  pass
+    lane_clk0     2139         2.239         2.449     0.210  pass
+    lane_clk1     2139         2.453         2.636     0.183  pass
+    lane_clk2     2139         2.152         2.286     0.134  pass
+    lane_clk3     2139         3.014         3.251     0.237  pass
+    test_clk     16838         3.042         3.436     0.394  pass
+
+``check-floorplan`` failed on one of its 64 items::
+
+    FAIL utilization_lane3: 60.6% of 216683 um2 (lane3)
+
+against the bound of 5 points over 55% in every region. Lane 3's tree came out 0.19 to
+0.24 ns later than at 48 sinks a cluster, and the lane's inputs, whose budgets count from
+the lane clock at the pin, took about twice as many hold buffers in its fence as on
+layout-88 (123 against 60 in its eastern box). Its least port setup margin fell to
+0.132 ns at ss (``lane3_data[21]``). Every other own check passed.
+
+=========================  =====================  =====================
+figure                     layout-88 (48)         layout-89 (46)
+=========================  =====================  =====================
+setup at ss                +0.124 ns              +0.178 ns
+hold, all corners          +0.049 ns              +0.108 ns
+core_clk insertion         3.677 ns               3.004 ns
+test_clk insertion         3.883 ns               3.436 ns
+lane_clk3 insertion        3.064 ns               3.251 ns
+lane 3 fence utilization   57.3%                  60.6% (bound 60%)
+least port setup at ss     0.187 ns               0.132 ns
+cell area                  1.017 mm2              1.042 mm2
+global route overflow      13,785                 19,894
+=========================  =====================  =====================
+
+Layout-90 (trees at 52 sinks a cluster, where the tree stage alone gave the core tree 3.00
+to 3.06 ns and lane 3's 2.42 to 2.54 ns) reached the route stage at -0.594 ns of setup, and
+the first round of the last repairs routed 1,380 nets again and still had 54 violations
+after three router calls, so it was stopped.
+

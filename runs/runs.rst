@@ -1112,3 +1112,23 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.017
      - `release_16.rst`, `signoff.rst`
+   * - layout-89
+     - baf52f1 (flow of fd6ead3)
+     - GDS and views, make signoff: SIGNOFF PASS; check-clocks passed (test_clk 3.436 ns); check-floorplan failed (lane 3's fence 60.6%, bound 60%)
+     - +0.178 (sign-off)
+     - 0 (sign-off)
+     - +0.108 (sign-off)
+     - 19,894 (route)
+     - 0
+     - 1.042
+     - `release_16.rst`, `signoff.rst`
+   * - layout-90
+     - baf52f1 (flow of fd6ead3, 52 sinks a cluster)
+     - last repairs, round 1 (stopped): 54 violations after three router calls
+     - -0.594 (route)
+     - -18.603 (route)
+     - +0.103 (route)
+     - not read
+     - 54 (round 1)
+     - not read
+     - `release_16.rst`

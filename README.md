@@ -15,7 +15,7 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-88 (`make signoff` on commit 6102ec9),
+The picture is the routed layout of run layout-89 (`make signoff` on commit fd6ead3),
 the layout of release 1.6, which is not signed off (see Status): five macros along each
 long edge, a pair at the east end of the centre between them, the four lane blocks at the
 west end of the centre with their pins on the west edge, the clock pins in the second gaps
@@ -25,55 +25,55 @@ signed-off release, has release 1.4's layout (layout-82) with the same floorplan
 Targets
 -------
 
-Every measured figure comes from run layout-88 (`make signoff THREADS=8
-SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 6102ec9 inside the project's
+Every measured figure comes from run layout-89 (`make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit fd6ead3 inside the project's
 folder, from an empty build folder; verdict **SIGNOFF PASS**, and every check of the
-project's own passed but `check-clocks`), unless a row names another run. Runs are listed
-in `runs/runs.rst`, release 1.6's in `runs/release_16.rst`, the sign-off excerpts in
-`runs/signoff.rst`. The commits after 6102ec9 add a check to the testbench's `low_snr` run
-and change records and documents, and no layout input; the coverage and mutant rows come
-from the CI run of commit 1bbade0 (Building and testing), which ran the bench with that check.
+project's own passed but `check-floorplan`), unless a row names another run. Runs are
+listed in `runs/runs.rst`, release 1.6's in `runs/release_16.rst`, the sign-off excerpts in
+`runs/signoff.rst`. The commits after fd6ead3 change records and documents, and no layout
+input or check.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.124 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.049 ns (shift at ff; +0.097 ns in func) | sign-off slack |
-| slew, load and fanout | 0.5 ns | 0.477 ns worst, no pin over | sign-off electrical |
-| clock-pin slew at tt | 150 ps | 129.7 ps | sign-off clocks |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.187 ns at ss (`cfg_out_ready`, flat extracted) | sign-off slack, `check-views` |
-| Gray pointers, each bit | <= 8 ns | 0.922 ns worst | `check-gray` |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.280 ns worst | `check-gray` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.289 / 0.412 ns; test_clk 1.080 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | **missed**: core_clk 3.677 ns, test_clk 3.883 ns; lanes 3.064 ns (late-derated at ss) | `check-clocks` |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.178 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.108 ns | sign-off slack |
+| slew, load and fanout | 0.5 ns | 0.481 ns worst, no pin over | sign-off electrical |
+| clock-pin slew at tt | 150 ps | 137.8 ps | sign-off clocks |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.132 ns at ss (`lane3_data[21]`, flat extracted) | sign-off slack, `check-views` |
+| Gray pointers, each bit | <= 8 ns | 0.923 ns worst | `check-gray` |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.281 ns worst | `check-gray` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.237 / 0.290 ns; test_clk 0.394 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 3.251 ns, core_clk 3.004 ns, test_clk 3.436 ns (late-derated at ss) | `check-clocks` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
 | lane-pin-to-release spread | <= 1 core cycle | 9.310 ns (0.99 cycle) worst within a run; eight resets within 0.92 cycle, RTL and netlist | `check-resets` |
 | release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets` |
 | eight resets at M = 1, 12 words skew, +/-100 ppm | within 50,000 core cycles | 31,300 and 31,400 (testbench, lane 1 12.9 words ahead) | sign-off bench, `check-resets` |
 | gain loop, sample to correcting gain | <= 8 core cycles | 3 to 4 over 246,281 corrections | `check-gain` on the RTL |
 | throughput | 800 Mslot/s | 800.07 at +100 ppm | testbench workload |
-| hand-off views against the flat design | port slack within 20 ps | within 15.0 ps at ss, 10.7 at tt, 6.5 at ff | `check-views` |
+| hand-off views against the flat design | port slack within 20 ps | within 18.4 ps at ss, 12.4 at tt, 7.9 at ff | `check-views` |
 | cells | about 85,000 | 59,122 at four lanes | sign-off size |
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
-| utilization | 55% | 54.1% of the core less macros and halos, within 3 points of 55% | `check-floorplan` (64 of 64) |
+| utilization | 55% | 55.4% of the core less macros and halos, within 3 points of 55%; **lane 3's fence 60.6%**, over the floorplan check's bound of 60% in each region | `check-floorplan` (63 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 234.8 mW | sign-off ir and power |
-| testbench coverage | 90% lines and branches | 98.4% and 96.7% (CI run of 1bbade0; layout-88's run: the same) | sign-off coverage |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 (CI run of 1bbade0; layout-88's run, before the `low_snr` check: 19 of 20) | sign-off mutants |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 239.1 mW | sign-off ir and power |
+| testbench coverage | 90% lines and branches | 98.4% and 96.7% | sign-off coverage |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
 **Not signed off.** Release 1.5 (tag `v1.5`, commit b8240b8) stays the signed-off
 release and the block to integrate. This commit holds release 1.6: the RTL that mends the
-fade bridge's reference move, with its tests, laid out anew. Its run layout-88 (`make
-signoff` in a clean clone of commit 6102ec9, eight threads, with `--record`, from an empty
+fade bridge's reference move, with its tests, laid out anew. Its run layout-89 (`make
+signoff` in a clean clone of commit fd6ead3, eight threads, with `--record`, from an empty
 build folder) ended **SIGNOFF PASS** with 30 groups passed (frozen, rebuilt, levels and
 record not applicable) and both faults caught, and every own check passed but
-`check-clocks`: `core_clk` reaches its latest sink at 3.677 ns and `test_clk` at 3.883 ns,
-against the 3.5 ns insertion limit (`signoff/pending`). The tree stage built the core tree
-with 11 levels where release 1.4's placement had 9 with the same settings, and the
-attempts to make it shallower are in `runs/release_16.rst`. `signoff run --release` was
-not run, since an open item fails it.
+`check-floorplan`: lane 3's fence holds 60.6% of cells, over the check's bound of 60% in
+each region (`signoff/pending`). The clock trees at 46 sinks a leaf cluster meet the 3.5 ns
+insertion limit, where 48 missed it on this RTL's placement (layout-88: `core_clk`
+3.677 ns, `test_clk` 3.883 ns), but lane 3's tree came out later, and its inputs took more
+hold buffers in its fence. `signoff run --release` was not run, since an open item fails
+it. The layouts tried are in `runs/release_16.rst`.
 
 Closed in release 1.6 (not signed off): a fade bridge that starts within about 12 words of
 its stop, before the read has gained its head start, now ends at that marker when a lane
@@ -101,10 +101,10 @@ in functional mode and 0.07 to 0.45 ns earlier in shift.
 
 Open:
 
-- `core_clk` and `test_clk` insertion on release 1.6's layout, 3.677 and 3.883 ns against
-  3.5 ns (above). Over sink cluster sizes of 40 to 62 the tree builder's latencies jump
-  without a trend; the size that gave the core tree 9 levels gave lane 3's a deeper one
-  and stopped the clock ECO on the core gate's slew (layout-87).
+- lane 3's fence at 60.6% on release 1.6's layout, against the floorplan check's bound of
+  60% (above). The tree builder's latencies jump with the sink cluster size without a
+  trend: at 48 the core tree had 11 levels and missed the insertion limit, at 46 lane 3's
+  tree came out later, and at 52 the last repairs did not converge (layout-90).
 - on release 1.5's layout, the released one, `test_clk` meets its insertion limit by
   22 ps (3.478 ns, at lane 1), and the least port setup margin is 0.296 ns at ss
   (`lane3_data[10]`, against the 4.0 ns lane input budget).
@@ -126,13 +126,13 @@ Open:
   taken out, since the `lane_reset` run fails earlier on release 1.3's.
 - one surviving mutant: `test_mode` stuck at 0 in the lane marker window's clear, which
   no run reaches because no run holds `test_mode` high with a lane in reset.
-- the testbench's twelve runs took 46 s under the sign-off command in run layout-88, over
+- the testbench's twelve runs took 42 s under the sign-off command in run layout-89, over
   their 40 s aim, on a machine that ran every other sign-off group beside them; on a quiet
   machine they take about 29 s.
-- the route of layout-88 overflowed 13,785 tracks at the global route, and its detailed
+- the route of layout-89 overflowed 19,894 tracks at the global route, and its detailed
   route closed with no violation in the router's first call.
-- the least port setup margin is 0.187 ns at ss (`cfg_out_ready`, against the 4.7 ns
-  configuration input budget), so the controller must meet that budget in full.
+- the least port setup margin on release 1.6's layout is 0.132 ns at ss (`lane3_data[21]`,
+  against the 4.0 ns lane input budget), so the front end must meet that budget in full.
 - the limitations that the specification lists under Open limitations, among them the
   payload windows that can still release the block (a window that recurs every frame,
   or one in the first frames after a core reset).
@@ -140,8 +140,8 @@ Open:
 Release
 -------
 
-Release 1.6 is not released: its layout, layout-88 at commit 6102ec9, misses the
-insertion limit (Status), and no tag is set. Its flow and sign-off configuration are
+Release 1.6 is not released: its layout, layout-89 at commit fd6ead3, misses the
+floorplan check's bound in lane 3's fence (Status), and no tag is set. Its flow and sign-off configuration are
 `make signoff` and `signoff/nadir_demod.toml` of this commit.
 
 Release 1.5 is commit b8240b8, tagged `v1.5`: run bridge-lead-2, `make signoff` from a
