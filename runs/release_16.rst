@@ -15,9 +15,12 @@ the cycle in which the stop finds it, and that cycle can be the release (``ref_i
 rules are in the specification (Fade bridge, Sizes and margins) and the review's rows BL-3
 and BL-4 in the design review, where BL-1 is closed.
 
-Release 1.6 is a new layout of that RTL, and it is not signed off: its clock trees came out
-deeper than release 1.4's, and ``core_clk`` and ``test_clk`` miss the 3.5 ns insertion
-limit (layout-85 and layout-88 below).
+Release 1.6 is a new layout of that RTL, and it is not signed off. With the flow's
+settings of release 1.4 the core tree came out two levels deeper and ``core_clk`` and
+``test_clk`` missed the 3.5 ns insertion limit (layout-85, layout-88). With 46 sinks a leaf
+cluster and room beside the clock multiplexers in the clock ECO every clock meets it, but
+lane 3's fence holds 60.6% of cells against the floorplan check's bound of 60% (layout-89,
+the layout of this release's commits).
 
 Test against release 1.5
 ------------------------
@@ -93,11 +96,11 @@ mutants                        1,684 s                    454 s
 
 The runs before shared the machine with a layout run.
 
-``.ci/run`` with an empty home folder in a clean clone of commit 1bbade0, on 15 cores with
-eight layout threads and five sign-off jobs, passed in 842 s. Its bench, coverage and
-mutant groups passed after 117, 133 and 336 s, and the flow bound the run: the last
-repairs took 9.6 minutes. The same run took 3,375 s on release 1.5 and 1,957 s on release
-1.4, each bound by the mutant group.
+``.ci/run`` with an empty home folder in a clean clone, on 15 cores with eight layout
+threads and five sign-off jobs, passed in 842 s at commit 1bbade0 (layout-88's flow) and
+in 684 s at commit 2c0ba60 (layout-89's). The bench, coverage and mutant groups passed
+after 117 to 134, 130 to 133 and 336 to 350 s, and the flow bound both runs. The same run
+took 3,375 s on release 1.5 and 1,957 s on release 1.4, each bound by the mutant group.
 
 Layout-84 and layout-85: the new RTL laid out
 ---------------------------------------------

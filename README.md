@@ -83,7 +83,7 @@ cycle can be the release (design review BL-1 and BL-3). The head start of 5 slot
 release 1.5 made by ECO, is in the RTL. The testbench's `clean` run goes on into the
 three bridges of release 1.5's change and a new bridge that starts with the read of
 pos 53; it fails on release 1.5's RTL at seed 10 and at seeds 12 to 19 and passes on the
-new RTL (`runs/release_16.rst`). CI now takes about 14 minutes, against 56 minutes
+new RTL (`runs/release_16.rst`). CI now takes about 11 minutes, against 56 minutes
 on release 1.5 (Building and testing).
 
 Closed in release 1.5: a returning lane that leads the pacing before a fade bridge by
@@ -225,17 +225,18 @@ the netlist, the hand-off views, the gain loop, `LANE_EN` on blocks built with t
 three lanes, the SNR report headers of a two-lane block, the floorplan, and the `clean`
 run at eight more seeds, `check-bridge`).
 
-On release 1.6, `.ci/run` with an empty home folder in a clean clone of commit 1bbade0 on
+On release 1.6, `.ci/run` with an empty home folder in a clean clone of commit 2c0ba60 on
 15 cores (eight layout threads, five sign-off jobs, an otherwise idle machine) passed in
-842 s, within the 30-minute aim. The sign-off's bench, coverage and mutant groups passed
-after 117, 133 and 336 s, and `check-bridge` passed 8 of 8 runs after them. The flow bound
-the run: synthesis to the clock trees took 1.1 minutes, the route stage 2.6 minutes and the
-last repairs 9.6 minutes, and the gate (worst setup +0.004 ns and hold +0.117 ns in the
-flow's timing) and the equivalence proof (EQUIVALENT) ended at 842 s. On release 1.5 the
-same run took 3,375 s, bound by the mutant group: the sign-off command builds the
-testbench with Verilator, which then wrote the twelve runs as one function of 13.5 MB that
-its compiler took about 13 minutes for, in each group. Each run is now a process of its own
-in the testbench, and the build takes under a minute (`runs/release_16.rst`).
+684 s, within the 30-minute aim, and wrote layout-89's layout. The sign-off's bench,
+coverage and mutant groups passed after 134, 130 and 350 s, and `check-bridge` passed 8 of
+8 runs after them. The flow bound the run: synthesis to the clock trees took 1.1 minutes,
+the route stage 4.2 minutes and the last repairs 5.4 minutes, and the gate (worst setup
++0.022 ns and hold +0.120 ns in the flow's timing) and the equivalence proof (EQUIVALENT)
+ended at 684 s. On release 1.5 the same run took 3,375 s, bound by the mutant group: the
+sign-off command builds the testbench with Verilator, which then wrote the twelve runs as
+one function of 13.5 MB that its compiler took about 13 minutes for, in each group. Each
+run is now a process of its own in the testbench, and the build takes under a minute
+(`runs/release_16.rst`).
 
 Two report targets read the final layout for the records and the integration notes:
 `make reset-outputs` gives the latest arrival from `core_rst_n`'s fall at the decoder
