@@ -209,20 +209,22 @@ check-reports: $(REPORTS_RTL) checks/report_header_tb.sv tests/cases/stream_m1/p
 	done; \
 	exit $$failed
 
-# The fade bridges of the testbench's clean run at more seeds than the bench's own, at the
-# nominal core period, against which the lanes run 100 ppm fast.
+# The fade bridges of the testbench's clean run at more seeds than the bench's own, with the
+# plusargs of that run in design.json but its seed.
 BRIDGE_BENCH ?= $(RESETS_BENCH)
+BRIDGE_ARGS := $(shell python3 -c 'import json; runs = [r for r in json.load(open("design.json"))["bench"]["plusargs"] if r.split()[0] == "+test=clean"]; print(" ".join(a for a in runs[0].split() if not a.startswith("+seed=")) if len(runs) == 1 else "")')
 BRIDGE_SEEDS ?= 12 13 14 15 16 17 18 19
 BRIDGE_DIR := $(CHECK_DIR)/bridge
 
 check-bridge: $(CHECK_RTL) $(BRIDGE_BENCH)
 	rm -rf $(BRIDGE_DIR)
 	mkdir -p $(BRIDGE_DIR)
+	@if [ -z "$(BRIDGE_ARGS)" ]; then echo "BRIDGE CHECK FAIL: design.json has no single clean run"; exit 1; fi
 	@failed=0; runs=0; \
 	for seed in $(BRIDGE_SEEDS); do \
 	  log=$(BRIDGE_DIR)/seed$$seed.log; runs=$$((runs + 1)); \
 	  timeout $(CHECK_TIMEOUT) $(call SIM_RUN,nadir_demod_tb,$$seed,$(CELL_DEFINES) $(KIT_MODELS) $(SRAM_MODEL) \
-	    $(CHECK_RTL) $(BRIDGE_BENCH) +test=clean +ppm=100 +period_ns=9.41176 +seed=$$seed) > $$log 2>&1; \
+	    $(CHECK_RTL) $(BRIDGE_BENCH) $(BRIDGE_ARGS) +seed=$$seed) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -e '^BENCH FAIL' -e ' ERROR ' $$log; then \
 	    echo "seed $$seed: pass"; \

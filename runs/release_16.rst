@@ -58,9 +58,10 @@ frame 34 as above.
 
 With the head start taken out (``BRIDGE_LEAD = 0``) the run fails at its first bridge at
 every seed, which the sign-off's fault ``bridge_lead_0`` uses; the new bridge alone does
-not catch that fault. The bridges of the old ``bridge_lead`` run reached their lead of
-12.9 words only at the simulator's seed 12 and 11.9 words at seeds 13 to 19; the run now
-moves lane 2's clock while the lane is in reset and checks the lead. Its release with
+not catch that fault. In the bridges of the old ``bridge_lead`` run lane 2 was 12.9 words
+ahead only at the simulator's seed 12, and 11.9 words ahead at seeds 13 to 19; the run now
+moves lane 2's clock while the lane is in reset and checks how far ahead it comes out. Its
+release with
 ``LANE_EN`` at 0x07 from power-on is replaced by a status check after lane 3 is disabled
 in the run; releases with lanes disabled are also checked in the ``workload`` run and in
 every bridge.

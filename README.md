@@ -30,8 +30,9 @@ SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit fd6ead3 inside the pro
 folder, from an empty build folder; verdict **SIGNOFF PASS**, and every check of the
 project's own passed but `check-floorplan`), unless a row names another run. Runs are
 listed in `runs/runs.rst`, release 1.6's in `runs/release_16.rst`, the sign-off excerpts in
-`runs/signoff.rst`. The commits after fd6ead3 change records and documents, and no layout
-input or check.
+`runs/signoff.rst`. The commits after fd6ead3 change records and documents, write the
+testbench's search command once (every run's log is the same line for line) and let
+`check-bridge` take the `clean` run's plusargs from `design.json`; no layout input changes.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
