@@ -98,9 +98,10 @@ mutants                        1,684 s                    454 s
 The runs before shared the machine with a layout run.
 
 ``.ci/run`` with an empty home folder in a clean clone, on 15 cores with eight layout
-threads and five sign-off jobs, passed in 842 s at commit 1bbade0 (layout-88's flow) and
-in 684 s at commit 2c0ba60 (layout-89's). The bench, coverage and mutant groups passed
-after 117 to 134, 130 to 133 and 336 to 350 s, and the flow bound both runs. The same run
+threads and five sign-off jobs, passed in 842 s at commit 1bbade0 (layout-88's flow), and
+in 684 s at commit 2c0ba60 and 690 s at commit f7e68c4 (layout-89's). The bench, coverage
+and mutant groups passed after 117 to 138, 110 to 133 and 336 to 370 s, and the flow bound
+every run. The same run
 took 3,375 s on release 1.5 and 1,957 s on release 1.4, each bound by the mutant group.
 
 Layout-84 and layout-85: the new RTL laid out

@@ -226,14 +226,14 @@ the netlist, the hand-off views, the gain loop, `LANE_EN` on blocks built with t
 three lanes, the SNR report headers of a two-lane block, the floorplan, and the `clean`
 run at eight more seeds, `check-bridge`).
 
-On release 1.6, `.ci/run` with an empty home folder in a clean clone of commit 2c0ba60 on
+On release 1.6, `.ci/run` with an empty home folder in a clean clone of commit f7e68c4 on
 15 cores (eight layout threads, five sign-off jobs, an otherwise idle machine) passed in
-684 s, within the 30-minute aim, and wrote layout-89's layout. The sign-off's bench,
-coverage and mutant groups passed after 134, 130 and 350 s, and `check-bridge` passed 8 of
-8 runs after them. The flow bound the run: synthesis to the clock trees took 1.1 minutes,
-the route stage 4.2 minutes and the last repairs 5.4 minutes, and the gate (worst setup
+690 s, within the 30-minute aim, and wrote layout-89's final DEF. The sign-off's bench,
+coverage and mutant groups passed after 138, 110 and 370 s, and `check-bridge` passed 8 of
+8 runs after them. The flow bound the run: synthesis to the clock trees took 1.0 minute,
+the route stage 4.4 minutes and the last repairs 5.3 minutes, and the gate (worst setup
 +0.022 ns and hold +0.120 ns in the flow's timing) and the equivalence proof (EQUIVALENT)
-ended at 684 s. On release 1.5 the same run took 3,375 s, bound by the mutant group: the
+ended at 690 s. On release 1.5 the same run took 3,375 s, bound by the mutant group: the
 sign-off command builds the testbench with Verilator, which then wrote the twelve runs as
 one function of 13.5 MB that its compiler took about 13 minutes for, in each group. Each
 run is now a process of its own in the testbench, and the build takes under a minute
