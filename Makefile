@@ -2,7 +2,7 @@ TOP := nadir_demod
 BUILD := build/$(TOP)
 
 # layout stages in flow order; a stage takes part once its script exists
-FLOW_ORDER := floorplan pdn scan_swap place cts route eco clock_eco final
+FLOW_ORDER := floorplan pdn scan_swap place cts route eco clock_eco fences final
 STAGES := $(foreach stage,$(FLOW_ORDER),$(if $(wildcard flow/$(stage).tcl),$(stage)))
 LAST_STAGE := $(lastword $(STAGES))
 
@@ -27,15 +27,17 @@ inputs_cts = $(SDC) constraints/$(TOP).shift.sdc $(MACRO_VIEWS) $(CELL_LIB_SLOW)
 inputs_route = flow/route_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
 inputs_eco = flow/route_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
 inputs_clock_eco = flow/route_rules.tcl $(SDC) constraints/$(TOP).shift.sdc $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
+inputs_fences = flow/route_rules.tcl $(SDC) $(BUILD)/floorplan/floorplan.def $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
 inputs_final = $(MACRO_VIEWS) $(CELL_LIB_SLOW)
 
 # outputs of each stage besides its database
-outputs_floorplan =
+outputs_floorplan = $(BUILD)/floorplan/floorplan.def
 outputs_place = $(BUILD)/place/placed.def $(BUILD)/place/$(TOP).v
 outputs_cts = $(BUILD)/cts/cts.def $(BUILD)/cts/cts.spef
 outputs_route = $(BUILD)/route/route.def $(BUILD)/route/route.spef
 outputs_eco = $(BUILD)/eco/eco.def
 outputs_clock_eco = $(BUILD)/clock_eco/clock_eco.def
+outputs_fences = $(BUILD)/fences/fences.def
 outputs_final = $(BUILD)/final/final.def $(BUILD)/final/final.v $(BUILD)/final/final.max.spef $(BUILD)/final/final.min.spef
 
 # A stage runs again only when the checksum of its inputs changes, whatever their dates.

@@ -4,7 +4,7 @@ file mkdir $out
 
 read_liberty $lib_slow
 read_liberty $sram_lib
-read_db $build_dir/clock_eco/clock_eco.odb
+read_db $build_dir/fences/fences.odb
 
 # the read strips' fences, kept through the repairs, end here
 set block [ord::get_db_block]
