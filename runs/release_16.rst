@@ -218,9 +218,8 @@ and 20 of 20, and ``check-clocks`` passed::
     FAIL utilization_lane3: 60.6% of 216683 um2 (lane3)
 
 against the bound of 5 points over 55% in every region. Lane 3's tree came out 0.19 to
-0.24 ns later than at 48 sinks a cluster, and the lane's inputs, whose budgets count from
-the lane clock at the pin, took about twice as many hold buffers in its fence as on
-layout-88 (123 against 60 in its eastern box). Its least port setup margin fell to
+0.24 ns later than at 48 sinks a cluster. The fence holds more repair buffers and hold
+cells than on layout-88 (Lane 3's fence, below). Its least port setup margin fell to
 0.132 ns at ss (``lane3_data[21]``). Every other own check passed.
 
 =========================  =====================  =====================
@@ -241,4 +240,68 @@ Layout-90 (trees at 52 sinks a cluster, where the tree stage alone gave the core
 to 3.06 ns and lane 3's 2.42 to 2.54 ns) reached the route stage at -0.594 ns of setup, and
 the first round of the last repairs routed 1,380 nets again and still had 54 violations
 after three router calls, so it was stopped.
+
+Lane 3's fence
+--------------
+
+The floorplan check counts each cell where its centre stands, in the fences of the
+floorplan, which the flow drops after placement. Read that way on the final databases
+(cell area in um2; repair buffers are the cells named ``rebuffer*`` and ``load_slew*``,
+hold cells ``hold*``):
+
+=========================  ==============  ==============  ==============  ==============
+figure                     layout-88,      layout-89,      layout-89,      layout-94,
+                           lane 3          lane 3          lane 2          lane 3
+=========================  ==============  ==============  ==============  ==============
+repair buffers             13,546          17,431          9,240           13,305
+hold cells                 2,024           3,207           2,794           3,234
+clock tree cells           8,464           8,750           5,588           8,750
+all cells                  124,223         131,261         120,721         127,127
+share of the fence         57.3%           60.6%           55.5%           58.7%
+=========================  ==============  ==============  ==============  ==============
+
+The placement is the same in layouts 88 and 89. The repair buffers, not the hold cells,
+made most of the difference: 4,300 um2 more of the slew repair's buffers (1,046 against
+704), against 1,180 um2 more hold cells and 2,000 um2 more in lane 3's own cells, sized up
+by the repairs. Most of layout-89's hold cells in lane 3's fence stand on the scan hops
+between the elastic buffer's words (173 of the 439 are driven by a word's flip-flop, 203
+by another hold cell). The earlier reading, that the lane's inputs took the extra hold
+buffers, does not hold: on layout-89's clock ECO database lane 3's inputs keep 0.73 ns or
+more of hold slack at ff (lanes 0 to 2: 0.51 ns or more). On layout-89's extracted wires, 817 of the repair
+buffers in lane 3's fence (7,365 um2) stood on paths with 2 ns or more of setup slack and
+0.3 ns or more of hold slack.
+
+Tried and not kept:
+
+- Wider fences for the east lanes (tree growth 1.24 for lanes 1 and 3, the others at
+  1.17) and for all four lanes (1.21): the outline stays, but the placement is new, and the
+  tree stage alone gave the core tree 3.27 to 3.30 ns (11 to 14 levels) and 3.43 to
+  3.47 ns at 46 sinks a cluster, and 3.10 to 3.13 ns and 3.29 to 3.31 ns at 48 and 50 on
+  the first of them, against 2.85 to 2.88 ns on layout-89's placement. Placements only, not
+  laid out.
+- Sizing for area alone: ``repair_timing -recover_power 100`` on lane 3's cells, every
+  other cell untouchable, on layout-89's clock ECO database, took 1,030 um2 (60.1%), with
+  setup unchanged at +0.022 ns; not enough.
+- Layout-91: the last repairs took every repair buffer out of lane 3's fence (1,931) before
+  their first round. The rounds buffered the nets again on the extracted wires, but kept
+  setup at -0.072 ns (a deskew path into lane 3's read registers, whose setup repair had
+  been taken out), and the clock ECO then stopped on 11 slew and load misses.
+- Layout-92: the same with only the buffers on paths that keep 2 ns of setup slack and
+  0.3 ns of hold slack (955). The last repairs closed in three rounds at +0.023 ns with
+  lane 3's fence at 59.5%, but the clock ECO's antenna repair moved the route of one net
+  that the rounds had left at 0.460 ns of slew, to 0.574 ns, and the clock ECO stopped.
+
+Kept: the fence stage (``flow/fences.tcl``), after the clock ECO, so that the trees and the
+clock ECO are layout-89's. In a fence over 58% it takes out the repair buffers on paths
+with 2 ns of setup slack and 0.3 ns of hold slack, routes the nets that they joined, and
+repairs slew, load, setup and hold on the extracted wires in rounds, and stops with an
+error unless no slew or load miss is left and setup and hold are met. Layout-93, a first
+form whose repairs ran in the same round as the removal, ended with lane 3's fence at
+58.8% and passed sign-off's slack and electrical groups (``signoff run --only
+slack,electrical``: setup +0.177 ns, hold +0.109 ns). Layout-94, the stage as committed
+(the joined nets routed and extracted before any repair, the setup repair's inverter pairs
+left in), on layout-89's clock ECO database at eight threads: 796 buffers out, three
+rounds (64, 20 and 0 misses), setup +0.021 ns and hold +0.125 ns in the flow's timing,
+lane 3's fence at 58.7%, ``check-floorplan`` 64 of 64, ``check-clocks`` with ``core_clk``
+at 3.004 ns, ``lane_clk3`` at 3.245 ns and ``test_clk`` at 3.445 ns, and the gate passed.
 

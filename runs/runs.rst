@@ -1132,3 +1132,43 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 54 (round 1)
      - not read
      - `release_16.rst`
+   * - layout-91
+     - baf52f1 (layout-89's route, last repairs taking every repair buffer out of lane 3's fence)
+     - clock ECO (stopped): 11 slew and load misses over the aim; the last repairs kept round 5 of 8, lane 3's fence at 59.4%
+     - -0.072 (last repairs)
+     - not read
+     - +0.127 (last repairs)
+     - 19,894 (route)
+     - 0 (last repairs)
+     - not read
+     - `release_16.rst`
+   * - layout-92
+     - baf52f1 (layout-89's route, last repairs taking out the buffers with 2 ns of setup slack)
+     - clock ECO (stopped): 5 slew and load misses over the aim, one net at 0.574 ns; lane 3's fence at 59.5% after the last repairs
+     - +0.023 (last repairs)
+     - not read
+     - +0.124 (last repairs)
+     - 19,894 (route)
+     - 0 (last repairs)
+     - not read
+     - `release_16.rst`
+   * - layout-93
+     - baf52f1 (layout-89's clock ECO, fence stage in its first form)
+     - final; signoff --only slack,electrical: PASS; lane 3's fence 58.8%
+     - +0.177 (sign-off)
+     - 0 (sign-off)
+     - +0.109 (sign-off)
+     - 19,894 (route)
+     - 0
+     - not read
+     - `release_16.rst`
+   * - layout-94
+     - baf52f1 (layout-89's clock ECO, fence stage of 2b27528)
+     - final; check-floorplan 64 of 64 (lane 3's fence 58.7%), check-clocks and the gate passed
+     - +0.021 (fence stage)
+     - not read
+     - +0.125 (fence stage)
+     - 19,894 (route)
+     - 0
+     - not read
+     - `release_16.rst`

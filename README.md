@@ -15,8 +15,8 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-89 (`make signoff` on commit fd6ead3),
-the layout of release 1.6, which is not signed off (see Status): five macros along each
+The picture is the routed layout of run layout-95 (`make signoff` on commit 2b27528),
+the layout of release 1.6 (see Status): five macros along each
 long edge, a pair at the east end of the centre between them, the four lane blocks at the
 west end of the centre with their pins on the west edge, the clock pins in the second gaps
 of the north and south rows, and the decoder pins on the east edge. Release 1.5, the
@@ -63,18 +63,18 @@ testbench's search command once (every run's log is the same line for line) and 
 Status
 ------
 
-**Not signed off.** Release 1.5 (tag `v1.5`, commit b8240b8) stays the signed-off
-release and the block to integrate. This commit holds release 1.6: the RTL that mends the
-fade bridge's reference move, with its tests, laid out anew. Its run layout-89 (`make
-signoff` in a clean clone of commit fd6ead3, eight threads, with `--record`, from an empty
-build folder) ended **SIGNOFF PASS** with 30 groups passed (frozen, rebuilt, levels and
-record not applicable) and both faults caught, and every own check passed but
-`check-floorplan`: lane 3's fence holds 60.6% of cells, over the check's bound of 60% in
-each region (`signoff/pending`). The clock trees at 46 sinks a leaf cluster meet the 3.5 ns
-insertion limit, where 48 missed it on this RTL's placement (layout-88: `core_clk`
-3.677 ns, `test_clk` 3.883 ns), but lane 3's tree came out later, and its inputs took more
-hold buffers in its fence. `signoff run --release` was not run, since an open item fails
-it. The layouts tried are in `runs/release_16.rst`.
+**Release 1.6: `make signoff` passed; `signoff run --release` not yet run at this
+commit.** Release 1.5 (tag `v1.5`, commit b8240b8) stays the released block until the
+release run passes. Release 1.6 holds the RTL that mends the fade bridge's reference move,
+with its tests, laid out anew. Its run layout-95 (`make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 2b27528, from an empty build
+folder, 43.7 minutes) ended **SIGNOFF PASS** with 30 groups passed (frozen, rebuilt, levels
+and record not applicable) and both faults caught, and every own check passed, the
+floorplan check with lane 3's fence at 58.7% against its bound of 60%. It is layout-89's
+placement, trees and clock ECO with the fence stage after them (`flow/fences.tcl`), which
+takes the repair buffers with 2 ns of setup slack out of a fence over 58% and repairs
+those nets again on the extracted wires. The Targets table below still gives layout-89's
+figures; the layouts tried are in `runs/release_16.rst`.
 
 Closed in release 1.6 (not signed off): a fade bridge that starts within about 12 words of
 its stop, before the read has gained its head start, now ends at that marker when a lane
@@ -102,10 +102,6 @@ in functional mode and 0.07 to 0.45 ns earlier in shift.
 
 Open:
 
-- lane 3's fence at 60.6% on release 1.6's layout, against the floorplan check's bound of
-  60% (above). The tree builder's latencies jump with the sink cluster size without a
-  trend: at 48 the core tree had 11 levels and missed the insertion limit, at 46 lane 3's
-  tree came out later, and at 52 the last repairs did not converge (layout-90).
 - on release 1.5's layout, the released one, `test_clk` meets its insertion limit by
   22 ps (3.478 ns, at lane 1), and the least port setup margin is 0.296 ns at ss
   (`lane3_data[10]`, against the 4.0 ns lane input budget).
@@ -141,9 +137,8 @@ Open:
 Release
 -------
 
-Release 1.6 is not released: its layout, layout-89 at commit fd6ead3, misses the
-floorplan check's bound in lane 3's fence (Status), and no tag is set. Its flow and sign-off configuration are
-`make signoff` and `signoff/nadir_demod.toml` of this commit.
+Release 1.6 is not yet released: its layout, layout-95 at commit 2b27528, passed `make
+signoff` and every own check, and `signoff run --release` is still to run on its build.
 
 Release 1.5 is commit b8240b8, tagged `v1.5`: run bridge-lead-2, `make signoff` from a
 clean checkout and `signoff run --release` on the same build (`runs/signoff.rst`). It is
@@ -211,7 +206,8 @@ machine (`THREADS=8 SIGNOFF_JOBS=5` on 15 cores, `THREADS=4` below 12 cores):
 `make test` runs two parts side by side. `make ci-bench` is `signoff run
 signoff/nadir_demod.toml --only lock,design,bench,mutants,coverage`, followed by the
 `clean` run's fade bridges at eight more seeds (`make check-bridge`). `make ci` runs the
-flow at full size through detailed routing, the last repairs and the clock ECO, and then
+flow at full size through detailed routing, the last repairs, the clock ECO and the fence
+stage, and then
 the gate on router violations, unrouted nets, loose supplies, stray macros and slack that
 `signoff/pending` does not list, and the equivalence proof of the last netlist against
 the RTL. The early sign-off on the placed DEF and the floorplan and scan check start as
