@@ -7,13 +7,10 @@ supply pins are on met5. The front-end macro abuts its west edge and the decoder
 lies to its east. The ports, packets and registers are specified in the
 Nadir-DEMOD interface.
 
-Every figure below is from run layout-82, the layout of release 1.4 (RTL
-3206336, layout scripts of commit 2104b93), as ``make signoff`` and the
-project's own checks read it. Release 1.5 keeps that layout but for the two
-gates of its ECO, and its sign-off run bridge-lead-2 read the same clock, Gray
-pointer, port and latency figures. Release 1.5 (tag ``v1.5``) is the block to
-integrate: release 1.6 is a new layout, which is not signed off. The releases'
-outcomes are in the README.
+Every figure below is from run layout-96, the layout of release 1.6 (RTL
+baf52f1, layout scripts of commit 2b27528), as ``make signoff`` and the
+project's own checks read it. Release 1.6 (tag ``v1.6``) is the block to
+integrate. The releases' outcomes are in the README.
 
 Pins
 ----
@@ -73,20 +70,20 @@ Clocks
    * - ``lane_clk0`` to ``lane_clk3``
      - 9.999 ns (100 MHz +/-100 ppm)
      - the lane clock at the block's pin
-     - 2.164 to 3.135 ns, skew at most 0.299 ns in a lane
+     - 2.152 to 3.245 ns, skew at most 0.233 ns in a lane
    * - ``core_clk``
      - 9.411 ns (106.25 MHz)
      - the mean arrival over the core registers
-     - 2.734 to 3.135 ns, skew 0.401 ns
+     - 2.713 to 3.004 ns, skew 0.291 ns
    * - ``test_clk``
      - 40 ns (25 MHz), shift only
      - the mean arrival at the registers
-     - 2.872 to 3.478 ns, skew 0.605 ns
+     - 3.056 to 3.445 ns, skew 0.389 ns
 
 The insertion figures are from the project's clock check (``check-clocks``) on
-the final layout of run layout-82 with its maximum extraction. Every clock meets
-the 3.5 ns limit, ``test_clk`` with 22 ps to spare at an entry flip-flop of lane
-1's elastic buffer.
+the final layout of run layout-96 with its maximum extraction. Every clock meets
+the 3.5 ns limit, ``test_clk`` with 55 ps to spare at an entry flip-flop of lane
+3's elastic buffer.
 
 Each lane clock is its own domain, asynchronous to every other clock. The front
 end launches data and clock together, so each ``lane_clk<k>`` must be routed with
@@ -99,7 +96,7 @@ early by that register's arrival, against the clocks of the decoder's and the
 controller's registers. The Liberty views carry the clock tree of every
 functional clock as its insertion. The arrival to balance against is below: the
 difference between the port budget times that ``check-views`` wrote for the flat
-extracted design and for the Liberty views of run layout-82, over the
+extracted design and for the Liberty views of run layout-96, over the
 configuration and decoder ports.
 
 .. list-table::
@@ -108,11 +105,11 @@ configuration and decoder ports.
    * - corner
      - core port reference arrival, early to late
    * - ss, 1.60 V, 100 C
-     - 2.718 to 3.005 ns
+     - 2.646 to 2.924 ns
    * - tt, 1.80 V, 25 C
-     - 1.524 to 1.685 ns
+     - 1.475 to 1.631 ns
    * - ff, 1.95 V, -40 C
-     - 1.037 to 1.146 ns
+     - 1.005 to 1.111 ns
 
 Each domain's tree starts at a ``clock_mux`` that passes ``test_clk`` in shift.
 In the layout each one is an AND-OR-invert gate (``sky130_fd_sc_hd__a22oi_4``,
@@ -128,8 +125,8 @@ latest arrival over every domain.
 ``test_clk`` is not a clock in functional mode and must be held low there.
 
 The lane and core domains meet only inside the block, at the Gray pointers, the
-lane reset flags and the FIFO words. On run layout-82 every Gray pointer bit
-arrives within 1.087 ns and no pointer has more than 0.406 ns of bit-to-bit
+lane reset flags and the FIFO words. On run layout-96 every Gray pointer bit
+arrives within 0.923 ns and no pointer has more than 0.280 ns of bit-to-bit
 skew, against limits of 8 ns and 1.0 ns (``check-gray``, slow corner, maximum
 extraction).
 
@@ -179,12 +176,12 @@ synchronizers' first stages and of the elastic buffers' read registers, because 
 (``check-scan``) asserts on the netlist that each of these flip-flops has its scan
 enable at 1 and captures its scan input at every ``test_clk`` edge of the shift.
 
-The port slacks of run layout-82 at the functional budgets, from ``check-views``
+The port slacks of run layout-96 at the functional budgets, from ``check-views``
 on the flat extracted design (setup at ss, hold at ff), are below. They leave out
 the clock reconvergence credit of the block's reference register, which the chip
-cannot take either. ``lane3_data[10]`` has the least setup margin, 0.296 ns, so
+cannot take either. ``lane3_data[21]`` has the least setup margin, 0.125 ns, so
 the lane inputs' 4.0 ns budget must be met in full, and ``cfg_out_ready`` has
-0.478 ns against its 4.7 ns input budget.
+0.494 ns against its 4.7 ns input budget.
 
 .. list-table::
    :header-rows: 1
@@ -193,22 +190,22 @@ the lane inputs' 4.0 ns budget must be met in full, and ``cfg_out_ready`` has
      - setup slack at ss
      - hold slack at ff
    * - lane inputs
-     - 0.296 ns (``lane3_data[10]``)
-     - 0.506 ns
+     - 0.125 ns (``lane3_data[21]``)
+     - 0.513 ns
    * - configuration inputs
-     - 0.478 ns (``cfg_out_ready``)
-     - 0.262 ns
+     - 0.494 ns (``cfg_out_ready``)
+     - 0.182 ns
    * - configuration outputs
-     - 2.388 ns
-     - 0.263 ns
+     - 1.415 ns
+     - 0.323 ns
    * - decoder outputs
-     - 3.804 ns
-     - 0.150 ns
+     - 3.840 ns
+     - 0.124 ns
 
 ``check-views`` times mode ``func`` alone. In mode ``shift`` the sign-off run of
-layout-82 gives the outputs 24.412 ns of setup slack at ss and 0.304 ns of hold
+layout-96 gives the outputs 23.824 ns of setup slack at ss and 0.314 ns of hold
 slack at ff, and no path from an input is below the mode's worst slacks of
-16.734 ns (setup, ss) and 0.108 ns (hold, ff).
+16.866 ns (setup, ss) and 0.107 ns (hold, ff).
 
 Power
 -----
@@ -225,8 +222,8 @@ The static IR limit is 3% per rail, counted from the chip supply to every cell,
 and the drops of the chip grid and of the block add. The block holds 1.5% from
 its met5 pins, and the chip grid must deliver the supply to those pins within the
 other 1.5%. The block's own drop was 0.044% (0.799 mV) on each of ``vccd1`` and
-``vssd1`` at the whole sign-off of run layout-82, with ideal supplies at the met5
-pins and 236.5 mW (about 131 mA at 1.80 V, typical corner) at the workload's
+``vssd1`` at the whole sign-off of run layout-96, with ideal supplies at the met5
+pins and 238.6 mW (about 133 mA at 1.80 V, typical corner) at the workload's
 activity. Both figures rest on 6 mW per SRAM macro and are
 estimates.
 
@@ -264,9 +261,9 @@ two-stage synchronizer in its own domain. No order is needed between the pins.
 
 - ``core_rst_n`` resets the whole block, lane write sides included. Through the
   core reset synchronizer's asynchronous clear and the reset tree, the ``dec_*``
-  outputs go low within 9.825 ns of its falling edge at ss and the ``cfg_*``
-  outputs within 8.468 ns (``make reset-outputs`` on the final layout of run
-  layout-82 and its maximum extraction, with the late derate). The outputs are
+  outputs go low within 10.502 ns of its falling edge at ss and the ``cfg_*``
+  outputs within 10.110 ns (``make reset-outputs`` on the final layout of run
+  layout-96 and its maximum extraction, with the late derate). The outputs are
   therefore low at every core edge from the third after the fall. ``cfg_in_ready`` rises no later than four
   core cycles after ``core_rst_n`` rises.
 - ``lane<k>_rst_n`` resets lane k's write side alone, and the rest of the block
@@ -300,7 +297,7 @@ Nadir-DEMOD specification, section Pipeline and latency.
        lane's pin
      - (R + 1) T_lane + tau, with (P - 1) T_core < tau <= P T_core after the
        write
-     - 168.888 to 178.299 ns, within 8.889 ns (0.94 core cycle) over eight resets
+     - 169.152 to 179.085 ns, within 8.644 ns (0.92 core cycle) over eight resets
        at each offset
    * - release read to the read of the word D lane words after pos 65
      - 11 + D valid cycles
@@ -310,10 +307,10 @@ Nadir-DEMOD specification, section Pipeline and latency.
      - 15 after every reset
 
 The measured column is from the run record Eight resets, on the RTL and on the
-final netlist of run layout-82 at -100 and +100 ppm. Only tau moves, within one
+final netlist of run layout-96 at -100 and +100 ppm. Only tau moves, within one
 core period, as the lane and core clocks drift and across resets. The pin-to-pin
 latency Lambda = (R + 1) T_lane + tau + L_FIX T_core was 310.068 to 319.383 ns
-over the twelve testbench runs of the sign-off of layout-82, on the RTL
+over the twelve testbench runs of the sign-off of layout-96, on the RTL
 (``check-latency``), and moved by at most 9.310 ns (0.99 core cycle) within a
 run. The eight-reset check passed on the RTL and on the final netlist.
 
@@ -359,7 +356,7 @@ views gives each chain's clock, length and end flip-flops.
 
    * - chains
      - domain
-     - flip-flops each (run layout-82)
+     - flip-flops each (run layout-96)
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - ``lane_clk0`` to ``lane_clk3``
      - 1070 and 1069
@@ -372,7 +369,7 @@ clocks ``test_clk`` alone at up to 25 MHz, so a load takes 1070 cycles. In
 functional use ``test_mode``, ``scan_en`` and ``scan_in`` must be tied or driven
 low and ``test_clk`` held low. Capture cycles (``test_mode`` 1, ``scan_en`` 0)
 are not a timed mode of this block. The scan check shifted a random pattern
-through all sixteen chains of the final netlist of run layout-82 intact.
+through all sixteen chains of the final netlist of run layout-96 intact.
 
 SRAM model
 ----------
@@ -422,14 +419,14 @@ from the functional constraints without their port drivers, so that no arc
 counts a driver that the chip supplies. Their clock-to-output arcs carry no
 derate, so the chip's own 5% applies to them, while their setup and hold arcs
 already hold the block's. Timed so, every port slack through each view was within
-14.5 ps of the flat extracted design's at ss, 10.6 ps at tt and 6.7 ps at ff
-(``check-views``, run layout-82, against 20 ps).
+18.4 ps of the flat extracted design's at ss, 12.4 ps at tt and 7.9 ps at ff
+(``check-views``, run layout-96, against 20 ps).
 
 Open limitations
 ----------------
 
-- The slew margin is small: the worst pin at ss is at 0.477 ns against the
-  0.5 ns limit (a combiner register's data input).
+- The slew margin is small: the worst pin at ss is at 0.481 ns against the
+  0.5 ns limit (a hold cell's input).
 - The Liberty views model mode ``func`` only and carry no ``test_clk`` arcs.
   Shift timing at the chip level needs the netlist and SPEF with the ``shift``
   constraints.

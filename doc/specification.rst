@@ -768,7 +768,7 @@ south row, directly below; its port buffer at the head of the gap is 0.35 mm
 from the multiplexer, and from there it reaches the lane multiplexers over 0.66
 to 1.64 mm. The budget below uses the stage delays of run layout-78 (release 1.3's
 layout) at the slow corner with the 5% late derate, before the clock ECO stage;
-layout-82's insertion figures follow it.
+the insertion figures of release 1.6's layout follow it.
 
 .. list-table::
    :header-rows: 1
@@ -806,13 +806,13 @@ up for its deeper tree. Layout-81's trees behind the multiplexers came out 0.3 t
 reached 3.789 ns at lane 1 and 3.566 ns in the core. The clock ECO stage's gate
 and inverters take the multiplexer and the first tree cell from 0.72 to 1.00 ns
 down to 0.46 to 0.64 ns in the functional clocks: on the same database the latest ``core_clk`` sink came 0.245 ns
-earlier and the latest ``test_clk`` sink 0.311 ns earlier. The design keeps a
-margin of 22 ps there, at lane 1, whose feed passes the port buffer and two
-inverters.
+earlier and the latest ``test_clk`` sink 0.311 ns earlier.
 
-The trees of run layout-82 (``make signoff`` on commit 9e1d46b: layout-81's
-repaired database with the clock ECO stage) give the following at the slow
-corner, as the late arrival at each sink with the 5% late derate.
+The trees of run layout-96 (``make signoff`` on commit 29dfb81, the layout of
+release 1.6, with the trees at 46 sinks a leaf cluster) give the following at the
+slow corner, as the late arrival at each sink with the 5% late derate. The
+latest ``test_clk`` sink is an entry flip-flop of lane 3's elastic buffer, 55 ps
+inside the limit.
 
 .. list-table::
    :header-rows: 1
@@ -822,24 +822,24 @@ corner, as the late arrival at each sink with the 5% late derate.
      - skew (ns)
      - result
    * - ``core_clk``
-     - 2.734 to 3.135
-     - 0.401
+     - 2.713 to 3.004
+     - 0.291
      - met
    * - ``lane_clk0`` to ``lane_clk3``
-     - 2.164 to 3.135
-     - 0.299 at most
+     - 2.152 to 3.245
+     - 0.233 at most
      - met
    * - ``test_clk``
-     - 2.872 to 3.478
-     - 0.605
+     - 3.056 to 3.445
+     - 0.389
      - met
 
 
 The crossings are the Gray pointers in both directions, the lane reset flags
 and the FIFO words, which the read pointer qualifies. Each bit is bounded by a
 maximum delay of 8 ns, and the bits of every Gray pointer lie within 1.0 ns of
-each other. On the routed layout of run layout-82 the eight pointers have a bit
-delay of at most 1.087 ns and a bit-to-bit skew of at most 0.406 ns.
+each other. On the routed layout of run layout-96 the eight pointers have a bit
+delay of at most 0.923 ns and a bit-to-bit skew of at most 0.280 ns.
 
 Resets
 ------
@@ -1061,14 +1061,19 @@ Utilization is cell area over the free area of a region. It is a ceiling of
 55% in every fence and in the open centre, which leaves a cell fill of 53%
 beside the taps, and each region is held within 5 points of it on the final
 layout. Over the core less the macros and their halos the final layout must lie
-within 3 points of 55%. On the final layout of run layout-82 it fills 54.4%, the
-lane blocks 55.5 to 59.7%, the open centre 53.4%, the output region 48.4% and the
-read strips 37.6 to 49.3%. The fences hold through placement. The clock tree
+within 3 points of 55%. On the final layout of run layout-96 it fills 55.2%, the
+lane blocks 55.5 to 58.7%, the open centre 54.9%, the output region 48.4% and the
+read strips 39.0 to 54.7%. The fences hold through placement. The clock tree
 builder keeps its buffers and its wires out of every region, so the regions
 are removed while the trees are built. The read register strips get their
 fences back before the first repair and keep them until fill, so that repair,
 hold and tree cells are placed beside them. The floorplan's database keeps
-every fence for the floorplan check.
+every fence for the floorplan check. The repairs after placement leave their
+buffers where the nets run, so after the clock ECO a fence stage reads each
+fence as the check does, takes the repair buffers on paths with 2 ns of setup
+slack and 0.3 ns of hold slack out of any fence over 58%, and repairs those nets
+again on the extracted wires. On the same placement, trees and clock ECO, lane
+3's fence stood at 60.6% before that stage and 58.7% after it.
 
 Pins are placed on the edges as follows, 342 in all. The project's pin order
 gives every pin's edge, layer and place. It is generated once for the outline
@@ -1296,24 +1301,24 @@ probability of about 1e-5.
 Layout margins
 ~~~~~~~~~~~~~~
 
-The table gives the routed and extracted layout of run layout-82 (``make
-signoff`` on commit 9e1d46b), as the whole sign-off read it; its verdict, with the
-run's figures recorded, was SIGNOFF PASS.
+The table gives the routed and extracted layout of run layout-96 (``make
+signoff`` on commit 29dfb81, the layout of release 1.6), as the whole sign-off
+read it; its verdict, with the run's figures recorded, was SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run layout-82
+     - run layout-96
      - target
    * - setup slack, ``func``, ss
-     - +0.165 ns
+     - +0.177 ns
      - at least 0, met
    * - hold slack, every mode and corner
-     - +0.108 ns
+     - +0.107 ns
      - at least 0, met
    * - slew, load and fanout
-     - no pin over; worst slew 0.469 ns at ss
+     - no pin over; worst slew 0.481 ns at ss
      - 0.5 ns, met
    * - clock pin slew at tt
      - 137.3 ps worst, no pin over
@@ -1325,7 +1330,7 @@ run's figures recorded, was SIGNOFF PASS.
      - 0.044% (0.799 mV)
      - 1.5%, met
    * - wire length
-     - 4.77 m
+     - 4.82 m
      -
 
 Open limitations

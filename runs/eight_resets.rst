@@ -1,9 +1,9 @@
 Eight resets
 ============
 
-This file is generated from the RTL and the final netlist of run layout-82 by this command::
+This file is generated from the RTL and the final netlist of run layout-96 by this command::
 
-    make check-resets LAYOUT_RUN=layout-82
+    make check-resets LAYOUT_RUN=layout-96
 
 It is the record of the release layout.
 
@@ -28,79 +28,79 @@ by one.
 RTL
 ---
 
-At -100 ppm, core period 9.411 ns, eight resets within 30554 core cycles, 31388 to the first output after the last: pass.
+At -100 ppm, core period 9.411 ns, eight resets within 30346 core cycles, 31106 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
 ====== ===== ============ =========== =================== ============ ================ ===========
-start  0     2144.333     -           177.777             299          15               332
-1      1     43101.005    561.4       170.352             299          15               333
-2      2     84067.088    472.3       172.339             299          15               333
-3      3     125033.171   282.1       174.326             299          15               333
-4      4     165999.254   575.2       176.312             299          15               332
-5      5     206955.926   456.3       168.888             299          15               333
-6      6     247922.009   313.2       170.874             299          15               333
-7      7     288888.092   371.4       172.861             299          15               333
-8      8     329854.175   485.2       174.848             299          15               333
+start  0     2129.116     -           169.152             299          15               333
+1      1     43095.199    248.1       171.139             299          15               333
+2      2     84061.282    490.2       173.125             299          15               333
+3      3     125027.365   315.3       175.112             299          15               333
+4      4     165993.448   365.4       177.099             299          15               332
+5      5     206950.120   297.4       169.674             299          15               333
+6      6     247916.203   364.2       171.661             299          15               333
+7      7     288882.286   361.3       173.647             299          15               333
+8      8     329848.369   365.3       175.634             299          15               333
 ------ ----- ------------ ----------- ------------------- ------------ ---------------- -----------
-spread                                8.889 (0.94 cycle)  0            0                1
+spread                                7.947 (0.84 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========
 
-At +100 ppm, core period 9.411 ns, eight resets within 30521 core cycles, 31238 to the first output after the last: pass.
+At +100 ppm, core period 9.411 ns, eight resets within 30293 core cycles, 31136 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
 ====== ===== ============ =========== =================== ============ ================ ===========
-start  0     2127.497     -           170.531             299          15               333
-1      1     43084.169    413.1       171.298             299          15               333
-2      2     84040.841    459.4       172.066             299          15               333
-3      3     124997.513   527.4       172.833             299          15               333
-4      4     165954.185   289.4       173.601             299          15               333
-5      5     206910.857   252.4       174.369             299          15               333
-6      6     247867.529   312.3       175.136             299          15               333
-7      7     288824.201   440.4       175.904             299          15               332
-8      8     329780.873   332.1       176.671             299          15               332
+start  0     2130.194     -           172.600             299          15               333
+1      1     43086.866    320.3       173.368             299          15               333
+2      2     84043.538    404.2       174.136             299          15               333
+3      3     125000.210   511.3       174.903             299          15               333
+4      4     165956.882   478.3       175.671             299          15               332
+5      5     206913.554   533.4       176.438             299          15               332
+6      6     247870.226   340.2       177.206             299          15               332
+7      7     288826.898   261.2       177.974             299          15               332
+8      8     329774.159   470.4       169.330             299          15               333
 ------ ----- ------------ ----------- ------------------- ------------ ---------------- -----------
-spread                                6.140 (0.65 cycle)  0            0                1
+spread                                8.644 (0.92 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========
 
 Final netlist (build/nadir_demod/final/final.v)
 -----------------------------------------------
 
-At -100 ppm, core period 9.411 ns, eight resets within 30554 core cycles, 31388 to the first output after the last: pass.
+At -100 ppm, core period 9.411 ns, eight resets within 30346 core cycles, 31106 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
 ====== ===== ============ =========== =================== ============ ================ ===========
-start  0     2144.333     -           177.777             299          15               332
-1      1     43101.005    561.4       170.352             299          15               333
-2      2     84067.088    472.3       172.339             299          15               333
-3      3     125033.171   282.1       174.326             299          15               333
-4      4     165999.254   575.2       176.312             299          15               333
-5      5     206965.337   457.3       178.299             299          15               332
-6      6     247922.009   313.2       170.874             299          15               333
-7      7     288888.092   371.4       172.861             299          15               333
-8      8     329854.175   485.2       174.848             299          15               333
+start  0     2138.527     -           178.563             299          15               332
+1      1     43095.199    248.1       171.139             299          15               333
+2      2     84061.282    490.2       173.125             299          15               333
+3      3     125027.365   315.3       175.112             299          15               333
+4      4     165993.448   365.4       177.099             299          15               332
+5      5     206959.531   298.4       179.085             299          15               332
+6      6     247916.203   364.2       171.661             299          15               333
+7      7     288882.286   361.3       173.647             299          15               333
+8      8     329848.369   365.3       175.634             299          15               333
 ------ ----- ------------ ----------- ------------------- ------------ ---------------- -----------
-spread                                7.947 (0.84 cycle)  0            0                1
+spread                                7.946 (0.84 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========
 
-At +100 ppm, core period 9.411 ns, eight resets within 30521 core cycles, 31238 to the first output after the last: pass.
+At +100 ppm, core period 9.411 ns, eight resets within 30293 core cycles, 31136 to the first output after the last: pass.
 
 ====== ===== ============ =========== =================== ============ ================ ===========
 reset  frame release (ns) after reset pin to release (ns) valid cycles then core cycles core cycles
 ====== ===== ============ =========== =================== ============ ================ ===========
-start  0     2127.497     -           170.531             299          15               333
-1      1     43084.169    413.1       171.298             299          15               333
-2      2     84040.841    459.4       172.066             299          15               333
-3      3     124997.513   527.4       172.833             299          15               333
-4      4     165954.185   289.4       173.601             299          15               333
-5      5     206910.857   252.4       174.369             299          15               333
-6      6     247867.529   312.3       175.136             299          15               333
-7      7     288824.201   440.4       175.904             299          15               333
-8      8     329780.873   332.1       176.671             299          15               332
+start  0     2130.194     -           172.600             299          15               333
+1      1     43086.866    320.3       173.368             299          15               333
+2      2     84043.538    404.2       174.136             299          15               333
+3      3     125000.210   511.3       174.903             299          15               333
+4      4     165956.882   478.3       175.671             299          15               333
+5      5     206913.554   533.4       176.438             299          15               332
+6      6     247870.226   340.2       177.206             299          15               332
+7      7     288826.898   261.2       177.974             299          15               332
+8      8     329783.570   471.4       178.741             299          15               332
 ------ ----- ------------ ----------- ------------------- ------------ ---------------- -----------
-spread                                6.140 (0.65 cycle)  0            0                1
+spread                                6.141 (0.65 cycle)  0            0                1
 ====== ===== ============ =========== =================== ============ ================ ===========
 
 Result: pass.

@@ -1,9 +1,9 @@
 Gray pointer skew
 =================
 
-This file is generated from the layout of run layout-82 by this command::
+This file is generated from the layout of run layout-96 by this command::
 
-    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-82
+    make check-gray GRAY_DEF=build/nadir_demod/final/final.def GRAY_SPEF=build/nadir_demod/final/final.max.spef LAYOUT_RUN=layout-96
 
 It is the record of the release layout.
 
@@ -23,14 +23,14 @@ Pointers
 ==== ============ ========== ========== ========== ======
 lane pointer      late (ns)  early (ns) skew (ns)  result
 ==== ============ ========== ========== ========== ======
-0    write        0.907      0.611      0.295      pass
-0    free         1.087      0.681      0.406      pass
-1    write        0.842      0.618      0.225      pass
-1    free         0.869      0.651      0.218      pass
-2    write        0.806      0.609      0.197      pass
-2    free         0.849      0.655      0.193      pass
-3    write        0.834      0.616      0.218      pass
-3    free         0.906      0.684      0.222      pass
+0    write        0.842      0.646      0.197      pass
+0    free         0.826      0.627      0.199      pass
+1    write        0.923      0.643      0.280      pass
+1    free         0.836      0.642      0.195      pass
+2    write        0.833      0.635      0.197      pass
+2    free         0.822      0.638      0.184      pass
+3    write        0.849      0.657      0.192      pass
+3    free         0.819      0.640      0.179      pass
 ==== ============ ========== ========== ========== ======
 
 Bits
@@ -44,54 +44,54 @@ core clock and ``free_sync.stage1`` in the lane clock, both in
 ==== ======= === ========== ==========
 lane pointer bit late (ns)  early (ns)
 ==== ======= === ========== ==========
-0    write   0   0.907      0.763
-0    write   1   0.749      0.626
-0    write   2   0.766      0.642
-0    write   3   0.735      0.611
-0    write   4   0.784      0.661
-0    write   5   0.770      0.646
-0    free    0   0.811      0.684
-0    free    1   0.816      0.689
-0    free    2   0.810      0.683
-0    free    3   0.808      0.681
-0    free    4   1.087      0.860
-0    free    5   0.856      0.730
+0    write   0   0.796      0.672
+0    write   1   0.770      0.646
+0    write   2   0.817      0.692
+0    write   3   0.826      0.701
+0    write   4   0.842      0.721
+0    write   5   0.773      0.648
+0    free    0   0.826      0.701
+0    free    1   0.753      0.627
+0    free    2   0.821      0.696
+0    free    3   0.825      0.697
+0    free    4   0.807      0.679
+0    free    5   0.808      0.681
 1    write   0   0.819      0.695
-1    write   1   0.775      0.651
-1    write   2   0.763      0.640
-1    write   3   0.820      0.697
-1    write   4   0.842      0.722
-1    write   5   0.742      0.618
-1    free    0   0.854      0.727
-1    free    1   0.869      0.744
-1    free    2   0.859      0.733
-1    free    3   0.778      0.651
-1    free    4   0.807      0.680
-1    free    5   0.850      0.723
-2    write   0   0.746      0.623
-2    write   1   0.732      0.609
-2    write   2   0.783      0.657
-2    write   3   0.806      0.681
-2    write   4   0.758      0.635
-2    write   5   0.765      0.641
-2    free    0   0.786      0.659
-2    free    1   0.782      0.655
-2    free    2   0.815      0.688
-2    free    3   0.788      0.661
-2    free    4   0.784      0.657
-2    free    5   0.849      0.722
-3    write   0   0.834      0.710
-3    write   1   0.764      0.639
-3    write   2   0.741      0.616
-3    write   3   0.767      0.643
-3    write   4   0.773      0.649
-3    write   5   0.763      0.639
-3    free    0   0.811      0.684
-3    free    1   0.819      0.691
-3    free    2   0.906      0.751
-3    free    3   0.873      0.749
-3    free    4   0.832      0.705
-3    free    5   0.830      0.702
+1    write   1   0.778      0.653
+1    write   2   0.896      0.782
+1    write   3   0.849      0.727
+1    write   4   0.923      0.777
+1    write   5   0.768      0.643
+1    free    0   0.836      0.710
+1    free    1   0.827      0.701
+1    free    2   0.793      0.666
+1    free    3   0.823      0.696
+1    free    4   0.769      0.642
+1    free    5   0.805      0.679
+2    write   0   0.787      0.663
+2    write   1   0.833      0.710
+2    write   2   0.760      0.635
+2    write   3   0.761      0.636
+2    write   4   0.763      0.639
+2    write   5   0.776      0.651
+2    free    0   0.776      0.649
+2    free    1   0.822      0.695
+2    free    2   0.817      0.691
+2    free    3   0.769      0.644
+2    free    4   0.779      0.653
+2    free    5   0.764      0.638
+3    write   0   0.849      0.720
+3    write   1   0.821      0.693
+3    write   2   0.798      0.670
+3    write   3   0.785      0.657
+3    write   4   0.807      0.679
+3    write   5   0.841      0.712
+3    free    0   0.770      0.643
+3    free    1   0.789      0.662
+3    free    2   0.790      0.663
+3    free    3   0.781      0.654
+3    free    4   0.767      0.640
+3    free    5   0.819      0.692
 ==== ======= === ========== ==========
 
 All 8 pointers are within both limits.

@@ -15,12 +15,14 @@ the cycle in which the stop finds it, and that cycle can be the release (``ref_i
 rules are in the specification (Fade bridge, Sizes and margins) and the review's rows BL-3
 and BL-4 in the design review, where BL-1 is closed.
 
-Release 1.6 is a new layout of that RTL, and it is not signed off. With the flow's
-settings of release 1.4 the core tree came out two levels deeper and ``core_clk`` and
-``test_clk`` missed the 3.5 ns insertion limit (layout-85, layout-88). With 46 sinks a leaf
-cluster and room beside the clock multiplexers in the clock ECO every clock meets it, but
-lane 3's fence holds 60.6% of cells against the floorplan check's bound of 60% (layout-89,
-the layout of this release's commits).
+Release 1.6 is a new layout of that RTL. With the flow's settings of release 1.4 the core
+tree came out two levels deeper and ``core_clk`` and ``test_clk`` missed the 3.5 ns
+insertion limit (layout-85, layout-88). With 46 sinks a leaf cluster and room beside the
+clock multiplexers in the clock ECO every clock meets it, but lane 3's fence held 60.6% of
+cells against the floorplan check's bound of 60% (layout-89). A fence stage after the
+clock ECO takes the spare repair buffers out of a fence over 58% and repairs those nets
+on the extracted wires, which left lane 3's fence at 58.7% on the same placement, trees
+and clock ECO (layout-94 to layout-96).
 
 Test against release 1.5
 ------------------------
@@ -282,12 +284,13 @@ Tried and not kept:
 - Sizing for area alone: ``repair_timing -recover_power 100`` on lane 3's cells, every
   other cell untouchable, on layout-89's clock ECO database, took 1,030 um2 (60.1%), with
   setup unchanged at +0.022 ns; not enough.
-- Layout-91: the last repairs took every repair buffer out of lane 3's fence (1,931) before
+- Layout-91: the last repairs took every repair cell out of lane 3's fence (1,931 named
+  ``rebuffer`` or ``load_slew``) before
   their first round. The rounds buffered the nets again on the extracted wires, but kept
   setup at -0.072 ns (a deskew path into lane 3's read registers, whose setup repair had
   been taken out), and the clock ECO then stopped on 11 slew and load misses.
 - Layout-92: the same with only the buffers on paths that keep 2 ns of setup slack and
-  0.3 ns of hold slack (955). The last repairs closed in three rounds at +0.023 ns with
+  0.3 ns of hold slack (955 cells). The last repairs closed in three rounds at +0.023 ns with
   lane 3's fence at 59.5%, but the clock ECO's antenna repair moved the route of one net
   that the rounds had left at 0.460 ns of slew, to 0.574 ns, and the clock ECO stopped.
 
@@ -300,8 +303,48 @@ form whose repairs ran in the same round as the removal, ended with lane 3's fen
 58.8% and passed sign-off's slack and electrical groups (``signoff run --only
 slack,electrical``: setup +0.177 ns, hold +0.109 ns). Layout-94, the stage as committed
 (the joined nets routed and extracted before any repair, the setup repair's inverter pairs
-left in), on layout-89's clock ECO database at eight threads: 796 buffers out, three
-rounds (64, 20 and 0 misses), setup +0.021 ns and hold +0.125 ns in the flow's timing,
+left in), on layout-89's clock ECO database at eight threads: 796 buffers out (21 more
+that it found were refused as port feedthroughs or constrained), 3,276 slew and load misses
+on the joined nets as routed unbuffered, then three rounds (64, 20 and 0 misses), setup +0.021 ns and hold +0.125 ns in the flow's timing,
 lane 3's fence at 58.7%, ``check-floorplan`` 64 of 64, ``check-clocks`` with ``core_clk``
 at 3.004 ns, ``lane_clk3`` at 3.245 ns and ``test_clk`` at 3.445 ns, and the gate passed.
 
+Sign-off: layouts 95 and 96
+---------------------------
+
+Layout-95: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` in a clean clone of
+commit 2b27528 inside the project's folder, from an empty build folder, 43.7 minutes. The
+flow rebuilt layout-89's clock ECO database (DEF 016e0b47) and layout-94's final DEF
+(f2a72679). SIGNOFF PASS with 30 groups (frozen, rebuilt, levels and record not
+applicable), both faults caught, setup +0.177 ns, hold +0.107 ns, and every own check
+passed (``runs/signoff.rst``).
+
+=========================  =====================  =====================
+figure                     layout-89              layout-95
+=========================  =====================  =====================
+setup at ss                +0.178 ns              +0.177 ns
+hold, all corners          +0.108 ns              +0.107 ns
+core_clk insertion         3.004 ns               3.004 ns
+test_clk insertion         3.436 ns               3.445 ns
+lane_clk3 insertion        3.251 ns               3.245 ns
+lane 3 fence utilization   60.6% (bound 60%)      58.7%
+overall utilization        55.4%                  55.2%
+least port setup at ss     0.132 ns               0.125 ns
+worst slew at ss           0.481 ns               0.481 ns
+cell area                  1.042 mm2              1.038 mm2
+power                      239.1 mW               238.6 mW
+=========================  =====================  =====================
+
+``signoff run --release`` then started on that build, and was stopped during its DRC group: a
+make call for the Gray and eight-reset records in the same clone, at four threads, counted
+the thread count as a changed input of every stage and laid the layout out again under
+the running check. Layout-96 repeated ``make signoff`` in a new clean clone, of commit
+29dfb81, which changes only records and the open items against 2b27528.
+
+Layout-96: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"`` in a clean clone of
+commit 29dfb81, from an empty build folder, 46.6 minutes: the same final DEF (f2a72679),
+SIGNOFF PASS with 30 groups, the same 17 recorded figures, and every own check passed with
+layout-95's figures. ``signoff run --release`` on the same build
+and clone ended SIGNOFF PASS with 31 groups, the record group comparing the 19 recorded
+figures, in 30.2 minutes; the bench noted 43 s for the twelve runs there. Release 1.6 is
+commit 29dfb81, tagged ``v1.6``.

@@ -1172,3 +1172,23 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - not read
      - `release_16.rst`
+   * - layout-95
+     - baf52f1 (flow of 2b27528)
+     - GDS and views, make signoff: SIGNOFF PASS, every own check passed (lane 3's fence 58.7%); release run stopped when a make call at four threads laid the build out again
+     - +0.177 (sign-off)
+     - 0 (sign-off)
+     - +0.107 (sign-off)
+     - 19,894 (route)
+     - 0
+     - 1.038
+     - `release_16.rst`, `signoff.rst`
+   * - layout-96
+     - baf52f1 (flow of 2b27528, commit 29dfb81)
+     - GDS and views, make signoff: SIGNOFF PASS, every own check passed, final DEF as layout-95's; signoff run --release on the same build: SIGNOFF PASS (31 groups); release 1.6, tag v1.6
+     - +0.177 (sign-off)
+     - 0 (sign-off)
+     - +0.107 (sign-off)
+     - 19,894 (route)
+     - 0
+     - 1.038
+     - `release_16.rst`, `signoff.rst`

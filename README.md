@@ -15,36 +15,35 @@ Configuration and status travel as in-band packets on an 8-bit valid/ready port.
 
 <img src="doc/images/layout.png" alt="routed layout" width="520">
 
-The picture is the routed layout of run layout-95 (`make signoff` on commit 2b27528),
+The picture is the routed layout of run layout-96 (`make signoff` on commit 29dfb81),
 the layout of release 1.6 (see Status): five macros along each
 long edge, a pair at the east end of the centre between them, the four lane blocks at the
 west end of the centre with their pins on the west edge, the clock pins in the second gaps
-of the north and south rows, and the decoder pins on the east edge. Release 1.5, the
-signed-off release, has release 1.4's layout (layout-82) with the same floorplan.
+of the north and south rows, and the decoder pins on the east edge. Release 1.5 had
+release 1.4's layout (layout-82), with the same floorplan.
 
 Targets
 -------
 
-Every measured figure comes from run layout-89 (`make signoff THREADS=8
-SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit fd6ead3 inside the project's
+Every measured figure comes from run layout-96 (`make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 29dfb81 inside the project's
 folder, from an empty build folder; verdict **SIGNOFF PASS**, and every check of the
-project's own passed but `check-floorplan`), unless a row names another run. Runs are
-listed in `runs/runs.rst`, release 1.6's in `runs/release_16.rst`, the sign-off excerpts in
-`runs/signoff.rst`. The commits after fd6ead3 change records and documents, write the
-testbench's search command once (every run's log is the same line for line) and let
-`check-bridge` take the `clean` run's plusargs from `design.json`; no layout input changes.
+project's own passed), unless a row names another run. Runs are listed in
+`runs/runs.rst`, release 1.6's in `runs/release_16.rst`, the sign-off excerpts in
+`runs/signoff.rst`. The commits after 29dfb81 change records and documents; no layout
+input changes.
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.178 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.108 ns | sign-off slack |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV | 9.411 ns, WNS >= 0 | +0.177 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.107 ns | sign-off slack |
 | slew, load and fanout | 0.5 ns | 0.481 ns worst, no pin over | sign-off electrical |
-| clock-pin slew at tt | 150 ps | 137.8 ps | sign-off clocks |
-| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.132 ns at ss (`lane3_data[21]`, flat extracted) | sign-off slack, `check-views` |
+| clock-pin slew at tt | 150 ps | 137.3 ps | sign-off clocks |
+| lane, decoder and configuration port budgets | 4.0, 3.8, 4.7 / 4.2 ns | in the SDC; every port slack met, least setup 0.125 ns at ss (`lane3_data[21]`, flat extracted) | sign-off slack, `check-views` |
 | Gray pointers, each bit | <= 8 ns | 0.923 ns worst | `check-gray` |
-| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.281 ns worst | `check-gray` |
-| clock skew, lanes / core | 0.5 / 0.7 ns | 0.237 / 0.290 ns; test_clk 0.394 ns | `check-clocks` |
-| insertion delay, every clock | <= 3.5 ns | lanes 3.251 ns, core_clk 3.004 ns, test_clk 3.436 ns (late-derated at ss) | `check-clocks` |
+| Gray pointers, bit-to-bit skew | <= 1.0 ns | 0.280 ns worst | `check-gray` |
+| clock skew, lanes / core | 0.5 / 0.7 ns | 0.233 / 0.291 ns; test_clk 0.389 ns | `check-clocks` |
+| insertion delay, every clock | <= 3.5 ns | lanes 3.245 ns, core_clk 3.004 ns, test_clk 3.445 ns (late-derated at ss) | `check-clocks` |
 | fixed latency, release to east pins | <= 16 cycles + D, identical | 15 cycles + D; K 19 to 20 on every frame of the twelve runs | `check-latency` |
 | lane-pin-to-release spread | <= 1 core cycle | 9.310 ns (0.99 cycle) worst within a run; eight resets within 0.92 cycle, RTL and netlist | `check-resets` |
 | release-to-pins latency after every reset | identical | identical after every reset, RTL and netlist | `check-resets` |
@@ -54,29 +53,28 @@ testbench's search command once (every run's log is the same line for line) and 
 | hand-off views against the flat design | port slack within 20 ps | within 18.4 ps at ss, 12.4 at tt, 7.9 at ff | `check-views` |
 | cells | about 85,000 | 59,122 at four lanes | sign-off size |
 | outline, halos included | <= 7 mm2; goal 5.75 mm2 at 2:1 | 5.740 mm2, 3552.58 x 1615.68 um, 2.199:1 (met) | sign-off goals, `check-floorplan` |
-| utilization | 55% | 55.4% of the core less macros and halos, within 3 points of 55%; **lane 3's fence 60.6%**, over the floorplan check's bound of 60% in each region | `check-floorplan` (63 of 64) |
+| utilization | 55% | 55.2% of the core less macros and halos, within 3 points of 55%; every region within 5 points of 55%: lane blocks 55.5 to 58.7%, open centre 54.9% | `check-floorplan` (64 of 64) |
 | signal routing | met1 to met4 | met1 to met4; DRC and LVS clean | sign-off routing, drc, lvs |
-| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 239.1 mW | sign-off ir and power |
+| static IR drop | 1.5% per rail for the block's own grid (half of the 3%) | 0.044% (0.799 mV) on each rail, ideal supplies at the met5 pins; 238.6 mW | sign-off ir and power |
 | testbench coverage | 90% lines and branches | 98.4% and 96.7% | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 (1 proved equivalent) / 20 of 20 | sign-off mutants |
 
 Status
 ------
 
-**Release 1.6: `make signoff` passed; `signoff run --release` not yet run at this
-commit.** Release 1.5 (tag `v1.5`, commit b8240b8) stays the released block until the
-release run passes. Release 1.6 holds the RTL that mends the fade bridge's reference move,
-with its tests, laid out anew. Its run layout-95 (`make signoff THREADS=8
-SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 2b27528, from an empty build
-folder, 43.7 minutes) ended **SIGNOFF PASS** with 30 groups passed (frozen, rebuilt, levels
-and record not applicable) and both faults caught, and every own check passed, the
-floorplan check with lane 3's fence at 58.7% against its bound of 60%. It is layout-89's
-placement, trees and clock ECO with the fence stage after them (`flow/fences.tcl`), which
-takes the repair buffers with 2 ns of setup slack out of a fence over 58% and repairs
-those nets again on the extracted wires. The Targets table below still gives layout-89's
-figures; the layouts tried are in `runs/release_16.rst`.
+**Signed off: release 1.6** (tag `v1.6`, commit 29dfb81) is the block to integrate. Its
+run layout-96 (`make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"` in a clean clone of
+commit 29dfb81, from an empty build folder, 46.6 minutes) ended **SIGNOFF PASS** with 30
+groups passed (frozen, rebuilt, levels and record not applicable) and both faults caught,
+every own check passed, and `signoff run --release` on the same build ended **SIGNOFF
+PASS**. Release 1.6 holds the RTL that mends the fade bridge's reference move, with its
+tests, laid out anew: layout-89's placement, trees at 46 sinks a leaf cluster and clock
+ECO, with the fence stage after them (`flow/fences.tcl`), which takes the repair buffers
+on paths with 2 ns of setup slack out of a fence over 58% and repairs those nets again on
+the extracted wires. That took lane 3's fence from 60.6%, over the floorplan check's bound
+of 60%, to 58.7%. The layouts tried are in `runs/release_16.rst`.
 
-Closed in release 1.6 (not signed off): a fade bridge that starts within about 12 words of
+Closed in release 1.6: a fade bridge that starts within about 12 words of
 its stop, before the read has gained its head start, now ends at that marker when a lane
 12 words ahead waits held to join: at a bridge's stop the reference moves onto the
 lowest-index held lane that can join in the cycle in which the stop finds it, and that
@@ -102,9 +100,10 @@ in functional mode and 0.07 to 0.45 ns earlier in shift.
 
 Open:
 
-- on release 1.5's layout, the released one, `test_clk` meets its insertion limit by
-  22 ps (3.478 ns, at lane 1), and the least port setup margin is 0.296 ns at ss
-  (`lane3_data[10]`, against the 4.0 ns lane input budget).
+- on release 1.6's layout `test_clk` meets its insertion limit by 55 ps (3.445 ns, at an
+  entry flip-flop of lane 3's elastic buffer), and the least port setup margin is
+  0.125 ns at ss (`lane3_data[21]`, against the 4.0 ns lane input budget), so the front
+  end must meet that budget in full.
 - a lane that lags and is held, but not yet judged by the join window, when the last
   aligned lane drops at the common read of pos 54 or later: the bridge's first stop is a
   frame later, the lane reaches the overflow level while it waits, and the rest of that
@@ -123,13 +122,16 @@ Open:
   taken out, since the `lane_reset` run fails earlier on release 1.3's.
 - one surviving mutant: `test_mode` stuck at 0 in the lane marker window's clear, which
   no run reaches because no run holds `test_mode` high with a lane in reset.
-- the testbench's twelve runs took 42 s under the sign-off command in run layout-89, over
-  their 40 s aim, on a machine that ran every other sign-off group beside them; on a quiet
-  machine they take about 29 s.
-- the route of layout-89 overflowed 19,894 tracks at the global route, and its detailed
-  route closed with no violation in the router's first call.
-- the least port setup margin on release 1.6's layout is 0.132 ns at ss (`lane3_data[21]`,
-  against the 4.0 ns lane input budget), so the front end must meet that budget in full.
+- the testbench's twelve runs took 39.6 s under the sign-off command in run layout-96, 43 s
+  in its release run and 41 s in layout-95, against their 40 s aim, on a machine that ran every other sign-off
+  group beside them; on a quiet machine they take about 29 s.
+- release 1.6's route is layout-89's: it overflowed 19,894 tracks at the global route, and
+  its detailed route closed with no violation in the router's first call.
+- the fence stage removes buffers and buffers the same nets again: it chose 817 buffers
+  (7,365 um2) in lane 3's fence and took out 796, and the fence's cell area fell by
+  4,134 um2, so the fence stands 1.3 points under its bound. Its first extraction reads the joined nets unbuffered (3,276
+  slew and load misses on release 1.6's layout) and the rounds repair them; the stage
+  stops with an error if they do not close.
 - the limitations that the specification lists under Open limitations, among them the
   payload windows that can still release the block (a window that recurs every frame,
   or one in the first frames after a core reset).
@@ -137,8 +139,13 @@ Open:
 Release
 -------
 
-Release 1.6 is not yet released: its layout, layout-95 at commit 2b27528, passed `make
-signoff` and every own check, and `signoff run --release` is still to run on its build.
+Release 1.6 is commit 29dfb81, tagged `v1.6`: run layout-96, `make signoff` from a clean
+checkout and `signoff run --release` on the same build, both **SIGNOFF PASS**
+(`runs/signoff.rst`), with every own check passed. Its hand-off views come from `make
+views`, and `doc/integration.rst` gives its figures. The commits after 29dfb81 add its
+records and documents and change no stage's inputs. The bridge-lead ECO that release 1.5
+carried is not needed by this layout: its scripts, patches and sign-off configuration
+stay in `eco/bridge_lead/`, outside the build and CI, and run at commit b8240b8.
 
 Release 1.5 is commit b8240b8, tagged `v1.5`: run bridge-lead-2, `make signoff` from a
 clean checkout and `signoff run --release` on the same build (`runs/signoff.rst`). It is
