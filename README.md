@@ -82,7 +82,7 @@ cycle can be the release (design review BL-1 and BL-3). The head start of 5 slot
 release 1.5 made by ECO, is in the RTL. The testbench's `clean` run goes on into the
 three bridges of release 1.5's change and a new bridge that starts with the read of
 pos 53; it fails on release 1.5's RTL at seed 10 and at seeds 12 to 19 and passes on the
-new RTL (`runs/release_16.rst`). CI now takes about 11 minutes, against 56 minutes
+new RTL (`runs/release_16.rst`). CI now takes about 15 minutes, against 56 minutes
 on release 1.5 (Building and testing).
 
 Closed in release 1.5: a returning lane that leads the pacing before a fade bridge by
@@ -123,15 +123,15 @@ Open:
 - one surviving mutant: `test_mode` stuck at 0 in the lane marker window's clear, which
   no run reaches because no run holds `test_mode` high with a lane in reset.
 - the testbench's twelve runs took 39.6 s under the sign-off command in run layout-96, 43 s
-  in its release run and 41 s in layout-95, against their 40 s aim, on a machine that ran every other sign-off
-  group beside them; on a quiet machine they take about 29 s.
+  in its release run and 41 s in layout-95, against their 40 s aim, on a machine that ran
+  every other sign-off group beside them; on a quiet machine they take about 29 s.
 - release 1.6's route is layout-89's: it overflowed 19,894 tracks at the global route, and
   its detailed route closed with no violation in the router's first call.
 - the fence stage removes buffers and buffers the same nets again: it chose 817 buffers
   (7,365 um2) in lane 3's fence and took out 796, and the fence's cell area fell by
-  4,134 um2, so the fence stands 1.3 points under its bound. Its first extraction reads the joined nets unbuffered (3,276
-  slew and load misses on release 1.6's layout) and the rounds repair them; the stage
-  stops with an error if they do not close.
+  4,134 um2, so the fence stands 1.3 points under its bound. Its first extraction reads
+  the joined nets unbuffered (3,276 slew and load misses on release 1.6's layout) and the
+  rounds repair them; the stage stops with an error if they do not close.
 - the limitations that the specification lists under Open limitations, among them the
   payload windows that can still release the block (a window that recurs every frame,
   or one in the first frames after a core reset).
@@ -229,15 +229,16 @@ the netlist, the hand-off views, the gain loop, `LANE_EN` on blocks built with t
 three lanes, the SNR report headers of a two-lane block, the floorplan, and the `clean`
 run at eight more seeds, `check-bridge`).
 
-On release 1.6, `.ci/run` with an empty home folder in a clean clone of commit f7e68c4 on
+On release 1.6, `.ci/run` with an empty home folder in a clean clone of commit 2ccd3cd on
 15 cores (eight layout threads, five sign-off jobs, an otherwise idle machine) passed in
-690 s, within the 30-minute aim, and wrote layout-89's final DEF. The sign-off's bench,
-coverage and mutant groups passed after 138, 110 and 370 s, and `check-bridge` passed 8 of
-8 runs after them. The flow bound the run: synthesis to the clock trees took 1.0 minute,
-the route stage 4.4 minutes and the last repairs 5.3 minutes, and the gate (worst setup
-+0.022 ns and hold +0.120 ns in the flow's timing) and the equivalence proof (EQUIVALENT)
-ended at 690 s. On release 1.5 the same run took 3,375 s, bound by the mutant group: the
-sign-off command builds the testbench with Verilator, which then wrote the twelve runs as
+880 s, within the 30-minute aim, and wrote layout-96's final DEF (f2a72679). The sign-off's
+bench, coverage and mutant groups passed after 154, 155 and 399 s, and `check-bridge`
+passed 8 of 8 runs after them. The flow bound the run: synthesis to the clock trees took
+1.3 minutes, the route stage 4.8 minutes, the last repairs 6.2 minutes, the clock ECO
+0.5 minute and the fence stage 1.5 minutes, and the gate (worst setup +0.021 ns and hold
++0.125 ns in the flow's timing) and the equivalence proof (EQUIVALENT) ended at 880 s.
+On release 1.5 the same run took 3,375 s, bound by the mutant group: the sign-off command
+builds the testbench with Verilator, which then wrote the twelve runs as
 one function of 13.5 MB that its compiler took about 13 minutes for, in each group. Each
 run is now a process of its own in the testbench, and the build takes under a minute
 (`runs/release_16.rst`).
