@@ -25,9 +25,9 @@ inputs_floorplan = $(SYNTH_NETLIST) $(MACRO_VIEWS) $(KIT_LEF) $(CELL_LIB_SLOW) f
 inputs_place = flow/scan_stitch.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW)
 inputs_cts = $(SDC) constraints/$(TOP).shift.sdc $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
 inputs_route = flow/route_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
-inputs_eco = flow/route_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
-inputs_clock_eco = flow/route_rules.tcl $(SDC) constraints/$(TOP).shift.sdc $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
-inputs_fences = flow/route_rules.tcl $(SDC) $(BUILD)/floorplan/floorplan.def $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
+inputs_eco = flow/route_rules.tcl flow/eco_rules.tcl $(SDC) $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
+inputs_clock_eco = flow/route_rules.tcl flow/eco_rules.tcl $(SDC) constraints/$(TOP).shift.sdc $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
+inputs_fences = flow/route_rules.tcl flow/eco_rules.tcl $(SDC) $(BUILD)/floorplan/floorplan.def $(MACRO_VIEWS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST)
 inputs_final = $(MACRO_VIEWS) $(CELL_LIB_SLOW)
 
 # outputs of each stage besides its database

@@ -35,6 +35,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 set block [ord::get_db_block]
 source flow/route_rules.tcl
+source flow/eco_rules.tcl
 
 proc output_pin {inst} {
   foreach iterm [$inst getITerms] {
@@ -75,15 +76,6 @@ proc new_cell {master name location pins} {
   return $cell
 }
 
-proc read_extracted {name} {
-  foreach {corner rules suffix} [list slow $::rc_rules_max max fast $::rc_rules_min min typical $::rc_rules_nom nom] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::out/$name.$suffix.spef
-  }
-  foreach {corner suffix} {slow max fast min typical nom} {
-    read_spef -corner $corner $::out/$name.$suffix.spef
-  }
-}
 
 # latest test_clk sink, in shift mode
 proc test_insertion {} {
@@ -113,10 +105,7 @@ puts [format "latest test_clk sink before: %.3f ns at %s" {*}$insertion_before]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [snapshot]
 global_route -start_incremental
 
 # clock multiplexers as AND-OR-invert gates, and the tree cells behind them as inverters
@@ -204,50 +193,25 @@ set mux_places {}
 foreach name [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *clock_mux.mux_cell] {
   lappend mux_places [[$block findInst $name] getLocation]
 }
-set locked {}
+set free [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    set near 0
-    foreach place $mux_places {
-      lassign $place mux_x mux_y
-      if {abs($x - $mux_x) <= $clock_eco_room && abs($y - $mux_y) <= $clock_eco_room} {
-        set near 1
-      }
-    }
-    if {!$near} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  lassign [$inst getLocation] x y
+  foreach place $mux_places {
+    lassign $place mux_x mux_y
+    if {abs($x - $mux_x) <= $clock_eco_room && abs($y - $mux_y) <= $clock_eco_room} {
+      dict set free [$inst getName] 1
     }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed $before $free
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
-    }
-  }
-}
-foreach net [dict keys $touched] {
+set touched [changed_nets $before]
+foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "nets routed again: [dict size $touched]"
+puts "nets routed again: [llength $touched]"
 global_route -end_incremental -allow_congestion {*}$route_options
 repair_antennas -ratio_margin $antenna_margin
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
@@ -260,19 +224,14 @@ if {$violations} {
 }
 check_antennas -report_file $out/antenna.rpt
 
-read_extracted clock_eco
+extract_corners clock_eco
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # The new cells and nets are held to the last repairs' slew aim, in both modes' terms: the
 # test pins are left free, as sign-off reads both modes.
 set test_pins [get_ports {test_mode scan_en scan_in*}]
-unset_case_analysis $test_pins
 set_max_transition $eco_max_slew [current_design]
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $out/electrical.txt
-set_case_analysis 0 $test_pins
-set handle [open $out/electrical.txt]
-set misses [llength [regexp -all -inline -line {VIOLATED} [read $handle]]]
-close $handle
+set misses [electrical_misses $out/electrical.txt]
 if {$misses} {
   error "$misses slew or load misses over the aim, in $out/electrical.txt"
 }

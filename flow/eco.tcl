@@ -20,16 +20,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 
 set block [ord::get_db_block]
 
-# timing on the extracted routes; the timer takes them from SPEF, each corner its own wires
-proc extract_corners {name} {
-  foreach {corner rules suffix} [list slow $::rc_rules_max max fast $::rc_rules_min min typical $::rc_rules_nom nom] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::out/$name.$suffix.spef
-  }
-  foreach {corner suffix} {slow max fast min typical nom} {
-    read_spef -corner $corner $::out/$name.$suffix.spef
-  }
-}
+source flow/eco_rules.tcl
 extract_corners route
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -51,30 +42,6 @@ report_worst_slack -min -digits 3
 # rounds end once no slew or load limit is broken in either mode.
 source flow/route_rules.tcl
 set test_pins [get_ports {test_mode scan_en scan_in*}]
-
-proc snapshot {} {
-  set state [dict create]
-  foreach inst [$::block getInsts] {
-    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $state
-}
-
-# electrical misses with the test pins free, as sign-off reads both modes
-proc electrical_misses {file} {
-  unset_case_analysis $::test_pins
-  report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
-  set_case_analysis 0 $::test_pins
-  set pins [dict create]
-  set handle [open $file]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
-      dict set pins $pin 1
-    }
-  }
-  close $handle
-  return [dict size $pins]
-}
 
 # Sign-off's extraction read long clock wires up to a third slower than the flow's (0.59
 # against 0.445 ns at the clock copy of one macro, 0.503 against 0.458 ns at one leaf buffer,
@@ -330,50 +297,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_max_transition $eco_max_slew [current_design]
   }
 
-  # Only new and resized cells move in legalization. With every cell free, the legalizer
-  # moved thousands of neighbours in the open centre, whose fill reaches 0.70, the rounds
-  # routed up to 11,000 nets again, and setup fell from -0.004 to -2.479 ns over five rounds.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net 1
-      }
-    }
-  }
-  foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "round $round: nets routed again: [dict size $touched]"
-  global_route -end_incremental -allow_congestion {*}$route_options
-
-  # antennas left by the first route and by this round's wires
-  repair_antennas -ratio_margin $antenna_margin
-  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
-  route_again $out/drc.rpt
-  reroute_violations $out/drc.rpt "round $round"
+  legalize_changed $before
+  route_nets [changed_nets $before] "round $round"
 
   extract_corners eco
   report_worst_slack -max -digits 3

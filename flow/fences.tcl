@@ -7,12 +7,12 @@ file mkdir $out
 # leave their buffers where the nets run, so a lane block can fill beyond its share: on
 # layout-89 lane 3's fence held 60.6% against the floorplan check's ceiling of 60%, with
 # 1,944 repair cells (rebuffer*, load_slew*) in it against 1,095 in lane 2's, and 817 of its
-# buffers stood on paths with 2 ns or more of setup slack on the extracted wires. In a
-# fence whose cells exceed fence_aim, 2 points under the ceiling, this stage takes out the
-# repair buffers whose paths keep about a fifth of the period of setup slack and 0.3 ns of
-# hold slack, routes the nets that they joined, and then repairs slew, load, setup and hold
-# on the extracted wires, in rounds like those of the last repairs. A layout whose fences
-# all stand within the aim passes through unchanged.
+# buffers stood on paths with 2 ns or more of setup slack and 0.3 ns or more of hold slack
+# on the extracted wires. In a fence whose cells exceed fence_aim, 2 points under the
+# ceiling, this stage takes out the repair buffers whose paths keep about a fifth of the
+# period of setup slack and 0.3 ns of hold slack, routes the nets that they joined, and
+# then repairs slew, load, setup and hold on the extracted wires, in rounds like those of
+# the last repairs. A layout whose fences all stand within the aim passes through unchanged.
 set fence_aim [expr {$utilization + $utilization_tolerance - 0.02}]
 set repair_buffer_pattern {^(rebuffer|load_slew)[0-9]+$}
 # the setup repair's pairs of inverters carry the same names and stay
@@ -37,6 +37,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/route_rules.tcl
+source flow/eco_rules.tcl
 set test_pins [get_ports {test_mode scan_en scan_in*}]
 
 foreach {corner suffix} {slow max fast min typical nom} {
@@ -150,58 +151,11 @@ proc report_fences {fences label} {
   }
 }
 
-proc snapshot {} {
-  set state [dict create]
-  foreach inst [$::block getInsts] {
-    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $state
-}
-
-# timing on the extracted routes, each corner its own wires
-proc extract_corners {} {
-  foreach {corner rules suffix} [list slow $::rc_rules_max max fast $::rc_rules_min min typical $::rc_rules_nom nom] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::out/fences.$suffix.spef
-  }
-  foreach {corner suffix} {slow max fast min typical nom} {
-    read_spef -corner $corner $::out/fences.$suffix.spef
-  }
-}
-
-# slew and load misses over the repairs' aim with the test pins free, as sign-off reads
-# both modes
-proc electrical_misses {file} {
-  unset_case_analysis $::test_pins
-  report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
-  set_case_analysis 0 $::test_pins
-  set handle [open $file]
-  set misses [llength [regexp -all -inline -line {VIOLATED} [read $handle]]]
-  close $handle
-  return $misses
-}
-
 set fences [floorplan_fences]
 report_fences $fences before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set buffers [crowded_fence_buffers $fences]
-
-# The wires of the given nets go, and they are routed again with the rest kept.
-proc route_nets {nets label} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "$label: nets routed again: [llength $nets]"
-  global_route -end_incremental -allow_congestion {*}$::route_options
-  repair_antennas -ratio_margin $::antenna_margin
-  detailed_route -output_drc $::out/drc.rpt -droute_end_iter $::route_iterations -verbose 1
-  route_again $::out/drc.rpt
-  reroute_violations $::out/drc.rpt $label
-  extract_corners
-}
 
 proc report_round {label file} {
   set misses [electrical_misses $file]
@@ -240,11 +194,13 @@ if {!$clean} {
     }
   }
   route_nets [dict keys $joined] "buffers out"
+  extract_corners fences
   set clean [report_round "buffers out" $out/electrical_0.txt]
 }
 
 # repairs of slew, load, setup and hold on the extracted wires, in rounds; the cells that
-# change and their nets are routed again, and every other wire stays
+# change and their nets are routed again, and every other wire stays (route_nets stops the
+# stage if a route does not close)
 for {set round 1} {!$clean && $round <= $eco_rounds} {incr round} {
   set before [snapshot]
   global_route -start_incremental
@@ -254,49 +210,15 @@ for {set round 1} {!$clean && $round <= $eco_rounds} {incr round} {
   repair_timing -setup {*}$setup_repair_options
   repair_timing -hold -hold_margin $hold_margin
 
-  # only new and resized cells move in legalization
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net 1
-      }
-    }
-  }
-  route_nets [dict keys $touched] "round $round"
+  legalize_changed $before
+  route_nets [changed_nets $before] "round $round"
+  extract_corners fences
   set clean [report_round "round $round" $out/electrical_$round.txt]
 }
 if {!$clean} {
   error "the fences' repairs did not close in $eco_rounds rounds"
 }
 
-set handle [open $out/drc.rpt a+]
-seek $handle 0
-set violations [llength [regexp -all -inline -line {^violation type} [read $handle]]]
-close $handle
-if {$violations} {
-  error "the route does not close: $violations violations left in $out/drc.rpt"
-}
 check_antennas -report_file $out/antenna.rpt
 report_fences $fences after
 report_worst_slack -max -digits 3

@@ -284,17 +284,24 @@ Tried and not kept:
   the first of them, against 2.85 to 2.88 ns on layout-89's placement. Placements only, not
   laid out.
 - Sizing for area alone: ``repair_timing -recover_power 100`` on lane 3's cells, every
-  other cell untouchable, on layout-89's clock ECO database, took 1,030 um2 (60.1%), with
-  setup unchanged at +0.022 ns; not enough.
+  other cell untouchable, on layout-89's clock ECO database, took 1,005 um2 at a setup
+  margin of 0.1 ns (worst setup unchanged at +0.022 ns) and 1,032 um2 at a margin of 0
+  (+0.004 ns), leaving the fence at 60.1%; not enough. These were estimates in one session,
+  not routed.
 - Layout-91: the last repairs took every repair cell out of lane 3's fence (1,931 named
-  ``rebuffer`` or ``load_slew``) before
-  their first round. The rounds buffered the nets again on the extracted wires, but kept
-  setup at -0.072 ns (a deskew path into lane 3's read registers, whose setup repair had
-  been taken out), and the clock ECO then stopped on 11 slew and load misses.
+  ``rebuffer`` or ``load_slew``) before their first round. The rounds buffered the nets
+  again on the extracted wires, but kept setup at -0.072 ns, on a path from lane 2's
+  ``occupancy`` register through the read control into lane 3's read register
+  ``rd_data[54]``, which ran through slew buffers of the rounds where repair buffers had
+  stood; the setup repair took back no step there. The clock ECO then stopped on 11 slew
+  and load misses.
 - Layout-92: the same with only the buffers on paths that keep 2 ns of setup slack and
   0.3 ns of hold slack (955 cells). The last repairs closed in three rounds at +0.023 ns with
-  lane 3's fence at 59.5%, but the clock ECO's antenna repair moved the route of one net
-  that the rounds had left at 0.460 ns of slew, to 0.574 ns, and the clock ECO stopped.
+  lane 3's fence at 59.5%, but one net that the rounds had left at 0.460 ns of slew read
+  0.574 ns after the clock ECO, whose cells stood 75 um or more from the nearest
+  multiplexer, outside the stage's room, so its wire was changed by the clock ECO's routing
+  (incremental global route and antenna repair). The clock ECO, which has no repair round,
+  stopped.
 
 Kept: the fence stage (``flow/fences.tcl``), after the clock ECO, so that the trees and the
 clock ECO are layout-89's. In a fence over 58% it takes out the repair buffers on paths
@@ -306,7 +313,8 @@ form whose repairs ran in the same round as the removal, ended with lane 3's fen
 slack,electrical``: setup +0.177 ns, hold +0.109 ns). Layout-94, the stage as committed
 (the joined nets routed and extracted before any repair, the setup repair's inverter pairs
 left in), on layout-89's clock ECO database at eight threads: 796 buffers out (21 more
-that it found were refused as port feedthroughs or constrained), 3,276 slew and load misses
+that the removal refused: not a buffer to it, a port feedthrough or constrained), 3,276 slew
+and load misses
 on the joined nets as routed unbuffered, then three rounds (64, 20 and 0 misses), setup +0.021 ns and hold +0.125 ns in the flow's timing,
 lane 3's fence at 58.7%, ``check-floorplan`` 64 of 64, ``check-clocks`` with ``core_clk``
 at 3.004 ns, ``lane_clk3`` at 3.245 ns and ``test_clk`` at 3.445 ns, and the gate passed.
@@ -350,3 +358,13 @@ layout-95's figures. ``signoff run --release`` on the same build
 and clone ended SIGNOFF PASS with 31 groups, the record group comparing the 19 recorded
 figures, in 30.2 minutes; the bench noted 43 s for the twelve runs there. Release 1.6 is
 commit 29dfb81, tagged ``v1.6``.
+
+Layout-97: the procedures that the last repairs, the clock ECO and the fence stage share
+(snapshot, legalization of the changed cells, their nets, routing them again, extraction,
+electrical misses) moved into ``flow/eco_rules.tcl``, in place of a copy in each stage. On
+layout-96's route stage at eight threads the three stages and the final stage wrote the
+same databases again: last repairs DEF 1753a204, clock ECO DEF 016e0b47, the same fence
+stage DEF and final DEF f2a72679. The fence stage now counts its electrical misses by pin,
+as the last repairs do: 3,217 pins after the buffers went, where layout-96 counted 3,276
+report lines.
+

@@ -1192,3 +1192,13 @@ Area is the logic cell area (the macros add 3.41 mm2).
      - 0
      - 1.038
      - `release_16.rst`, `signoff.rst`
+   * - layout-97
+     - baf52f1 (layout-96's route stage; the three stages after it with their shared procedures in flow/eco_rules.tcl)
+     - final: the same last repairs, clock ECO, fence stage and final DEFs as layout-96 (f2a72679)
+     - +0.021 (fence stage)
+     - not read
+     - +0.125 (fence stage)
+     - 19,894 (route)
+     - 0
+     - 1.038
+     - `release_16.rst`

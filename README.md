@@ -30,8 +30,9 @@ SIGNOFF_ARGS="--record -j 10"` in a clean clone of commit 29dfb81 inside the pro
 folder, from an empty build folder; verdict **SIGNOFF PASS**, and every check of the
 project's own passed), unless a row names another run. Runs are listed in
 `runs/runs.rst`, release 1.6's in `runs/release_16.rst`, the sign-off excerpts in
-`runs/signoff.rst`. The commits after 29dfb81 change records and documents; no layout
-input changes.
+`runs/signoff.rst`. The commits after 29dfb81 change records and documents, and move the
+procedures that the last repairs, the clock ECO and the fence stage share into
+`flow/eco_rules.tcl`; the flow then writes the same final DEF (run layout-97).
 
 | target (Nadir-DEMOD requirements, section Targets and Also required) | limit | measured | check |
 | --- | --- | --- | --- |
@@ -70,8 +71,8 @@ every own check passed, and `signoff run --release` on the same build ended **SI
 PASS**. Release 1.6 holds the RTL that mends the fade bridge's reference move, with its
 tests, laid out anew: layout-89's placement, trees at 46 sinks a leaf cluster and clock
 ECO, with the fence stage after them (`flow/fences.tcl`), which takes the repair buffers
-on paths with 2 ns of setup slack out of a fence over 58% and repairs those nets again on
-the extracted wires. That took lane 3's fence from 60.6%, over the floorplan check's bound
+on paths with 2 ns of setup slack and 0.3 ns of hold slack out of a fence over 58% and
+repairs those nets again on the extracted wires. That took lane 3's fence from 60.6%, over the floorplan check's bound
 of 60%, to 58.7%. The layouts tried are in `runs/release_16.rst`.
 
 Closed in release 1.6: a fade bridge that starts within about 12 words of
@@ -130,8 +131,12 @@ Open:
 - the fence stage removes buffers and buffers the same nets again: it chose 817 buffers
   (7,365 um2) in lane 3's fence and took out 796, and the fence's cell area fell by
   4,134 um2, so the fence stands 1.3 points under its bound. Its first extraction reads
-  the joined nets unbuffered (3,276 slew and load misses on release 1.6's layout) and the
-  rounds repair them; the stage stops with an error if they do not close.
+  the joined nets unbuffered (3,217 pins with slew or load misses on release 1.6's layout,
+  run layout-97) and the rounds repair them; the stage stops with an error if they do not
+  close. It mends the symptom: the route stage's repair on global routes, which left the
+  spare buffers, is unchanged.
+- the clock ECO has no repair round: a slew miss that its own routing leaves stops it
+  (layout-92, where a net the last repairs had left at 0.460 ns read 0.574 ns after it).
 - the limitations that the specification lists under Open limitations, among them the
   payload windows that can still release the block (a window that recurs every frame,
   or one in the first frames after a core reset).
@@ -143,7 +148,8 @@ Release 1.6 is commit 29dfb81, tagged `v1.6`: run layout-96, `make signoff` from
 checkout and `signoff run --release` on the same build, both **SIGNOFF PASS**
 (`runs/signoff.rst`), with every own check passed. Its hand-off views come from `make
 views`, and `doc/integration.rst` gives its figures. The commits after 29dfb81 add its
-records and documents and change no stage's inputs. The bridge-lead ECO that release 1.5
+records and documents and move the procedures that three layout stages share into one
+file; the flow then writes the same final DEF (run layout-97). The bridge-lead ECO that release 1.5
 carried is not needed by this layout: its scripts, patches and sign-off configuration
 stay in `eco/bridge_lead/`, outside the build and CI, and run at commit b8240b8.
 
