@@ -105,7 +105,8 @@ in 684 s at commit 2c0ba60 and 690 s at commit f7e68c4 (layout-89's). The bench,
 and mutant groups passed after 117 to 138, 110 to 133 and 336 to 370 s, and the flow bound
 every run. With the fence stage, at commit 2ccd3cd, it passed in 880 s and wrote
 layout-96's final DEF: the groups took 154, 155 and 399 s, the last repairs 6.2 minutes and
-the fence stage 1.5 minutes. The same run took 3,375 s on release 1.5 and 1,957 s on
+the fence stage 1.5 minutes. At commit d4591fe (layout-97's flow) it passed in 881 s with
+the same final DEF. The same run took 3,375 s on release 1.5 and 1,957 s on
 release 1.4, each bound by the mutant group.
 
 Layout-84 and layout-85: the new RTL laid out

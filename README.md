@@ -243,6 +243,8 @@ passed 8 of 8 runs after them. The flow bound the run: synthesis to the clock tr
 1.3 minutes, the route stage 4.8 minutes, the last repairs 6.2 minutes, the clock ECO
 0.5 minute and the fence stage 1.5 minutes, and the gate (worst setup +0.021 ns and hold
 +0.125 ns in the flow's timing) and the equivalence proof (EQUIVALENT) ended at 880 s.
+At commit d4591fe, with the shared procedures of the layout-editing stages, the same run
+passed in 881 s and wrote the same final DEF.
 On release 1.5 the same run took 3,375 s, bound by the mutant group: the sign-off command
 builds the testbench with Verilator, which then wrote the twelve runs as
 one function of 13.5 MB that its compiler took about 13 minutes for, in each group. Each
